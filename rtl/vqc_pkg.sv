@@ -23,6 +23,11 @@ package vqc_pkg;
   localparam int SLOT_W = 7;
   localparam int ENTRY_W = 5;
 
+  // SCAN CHAINS
+  localparam int SLICE_CHAINS = 22;
+  localparam int TOP_CHAINS = 9;
+  localparam int SCAN_CHAINS = SLICE_COUNT * SLICE_CHAINS + TOP_CHAINS;
+
   // STATE LINE FIELDS
   localparam int ST_CLASS_LSB = 0;
   localparam int ST_PKT_COUNT_LSB = 3;

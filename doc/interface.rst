@@ -1,0 +1,526 @@
+Interface of vqc_top
+====================
+
+The engine takes enqueue and credit updates for 128K virtual output queues, keeps the active queues decompressed in four cache slices and answers every credit grant on the response port. This note gives what is seen at the ports and registers of ``vqc_top``, and the ports between the top and a slice. Cycle numbers count ``core_clk`` rising edges. A transfer on a valid/ready port happens on an edge where both are high.
+
+Ports
+-----
+
+All ports are sampled or driven on the rising edge of the clock named in the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.0 GHz (100 MHz in scan shift)
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, low active
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - async
+     - configuration reset, low active
+   * - ``cfg_clk_en``
+     - in
+     - 1
+     - ``clk``
+     - high in the core cycle before each rising edge of the AXI clock
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     - static
+     - test controls, low in functional use
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - ``SCAN_CHAINS``
+     - ``clk``
+     - one port pair per scan chain
+   * - ``enq_valid``, ``enq_ready``, ``enq_data``
+     - in, out, in
+     - 1, 1, 64
+     - ``clk``
+     - enqueue updates
+   * - ``crd_valid``, ``crd_ready``, ``crd_data``
+     - in, out, in
+     - 1, 1, 64
+     - ``clk``
+     - credit grants
+   * - ``rsp_valid``, ``rsp_ready``, ``rsp_data``
+     - out, in, out
+     - 1, 1, 64
+     - ``clk``
+     - credit responses
+   * - ``rm_rd_valid``, ``rm_rd_ready``, ``rm_rd_addr``, ``rm_rd_tag``
+     - out, in, out, out
+     - 1, 1, 17, 7
+     - ``clk``
+     - record reads
+   * - ``rm_rdata_valid``, ``rm_rdata_ready``, ``rm_rdata``, ``rm_rdata_tag``
+     - in, out, in, in
+     - 1, 1, 64, 7
+     - ``clk``
+     - record read returns
+   * - ``rm_wr_valid``, ``rm_wr_ready``, ``rm_wr_addr``, ``rm_wr_data``
+     - out, in, out, out
+     - 1, 1, 17, 64
+     - ``clk``
+     - record writes
+   * - ``cfg_awvalid``, ``cfg_awready``, ``cfg_awaddr``
+     - in, out, in
+     - 1, 1, 12
+     - AXI
+     - AXI4-Lite write address
+   * - ``cfg_wvalid``, ``cfg_wready``, ``cfg_wdata``, ``cfg_wstrb``
+     - in, out, in, in
+     - 1, 1, 32, 4
+     - AXI
+     - AXI4-Lite write data
+   * - ``cfg_bvalid``, ``cfg_bready``, ``cfg_bresp``
+     - out, in, out
+     - 1, 1, 2
+     - AXI
+     - AXI4-Lite write response
+   * - ``cfg_arvalid``, ``cfg_arready``, ``cfg_araddr``
+     - in, out, in
+     - 1, 1, 12
+     - AXI
+     - AXI4-Lite read address
+   * - ``cfg_rvalid``, ``cfg_rready``, ``cfg_rdata``, ``cfg_rresp``
+     - out, in, out, out
+     - 1, 1, 32, 2
+     - AXI
+     - AXI4-Lite read data
+   * - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``
+     - in, in, in, in, out
+     - 1
+     - ``tck``
+     - IEEE 1149.1 test access port; ``tdo`` changes on the falling edge
+
+The AXI clock is ``clk`` gated by ``cfg_clk_en``, so the AXI ports are sampled on every second rising edge of ``clk``, the one that follows a cycle with ``cfg_clk_en`` high. The AXI protection inputs are not provided, since the slave treats every access alike.
+
+Update formats
+--------------
+
+Bits not listed are ignored.
+
+.. list-table:: ``enq_data``
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 16:0
+     - ``qid``
+     - queue
+   * - 19:17
+     - ``class``
+     - traffic class; the queue takes the class of its latest enqueue
+   * - 33:20
+     - ``length``
+     - packet length in bytes
+   * - 53:34
+     - ``pointer``
+     - packet buffer address
+
+.. list-table:: ``crd_data``
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 16:0
+     - ``qid``
+     - queue
+   * - 39:20
+     - ``grant``
+     - credit change in bytes, two's complement (a debit is negative)
+
+Queue state
+-----------
+
+Each queue has a 128-bit state. All arithmetic wraps at the field's width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - after an enqueue
+     - after a grant
+   * - 2:0
+     - ``class``
+     - ``class`` of the update
+     - unchanged
+   * - 20:3
+     - ``pkt_count``
+     - plus 1
+     - unchanged
+   * - 46:21
+     - ``depth``
+     - plus ``length``
+     - unchanged
+   * - 70:47
+     - ``credit``
+     - unchanged
+     - plus ``grant``, sign-extended
+   * - 90:71
+     - ``head``
+     - ``pointer`` if ``pkt_count`` was 0, else unchanged
+     - unchanged
+   * - 110:91
+     - ``tail``
+     - ``pointer``
+     - unchanged
+   * - 127:111
+     - ``qid``
+     - the queue's own ID, never packed into a record
+     -
+
+A queue whose record has never been written reads as record 0 from the record memory, which decompresses to a zero state with ``credit`` equal to the base of class 0.
+
+Responses
+---------
+
+Every accepted grant is answered exactly once, by one response on ``rsp_data``.
+
+.. list-table:: ``rsp_data``
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 16:0
+     - ``qid``
+     - queue
+   * - 24:17
+     - ``grants``
+     - number of grants that this response answers, 1 to 255
+   * - 25
+     - ``fill``
+     - 0 for a hit response, 1 for a fill response
+   * - 49:26
+     - ``credit``
+     - the queue's credit balance after the last grant answered
+   * - 63:50
+     - ``pkt_count``
+     - the queue's packet count at that point, held at 16383 when larger
+
+- A grant that finds its queue in the cache is answered by a hit response of its own, with ``grants`` equal to 1.
+- Grants that arrive while the queue's record is being fetched are merged, and the fill that installs the queue answers all of them with one fill response.
+- When a hit response reaches the output queues while a fill response of the same queue is still waiting there, the hit response takes over the fill response's grants and the fill response is dropped, so that the port never shows an older state after a newer one.
+- ``grants`` counts at most 255. A miss entry or a merged response that would pass 255 holds at 255 and sets the sticky ``MERGE_SAT`` status bit. The credit stream brings at most one grant per cycle and a record read returns within 200 cycles (a requirement on the record memory), so this cannot happen in normal use.
+
+Ordering
+--------
+
+- Per queue, responses leave in the order of the grants that they answer. The ``credit`` field of successive responses of one queue shows every grant applied exactly once, in the credit stream's order.
+- Responses of different queues may leave in any order.
+- The order between the two streams is free. Within one stream the order of acceptance is kept. So the ``pkt_count`` of successive responses of one queue never falls, never exceeds the enqueues of that queue accepted before the response leaves, and after a flush the record holds every accepted enqueue.
+- A hit grant's response leaves (``rsp_valid`` first high) at most 10 cycles after the grant was accepted, while ``rsp_ready`` is high and the engine runs the sustained workload. Eight cycles is the unloaded figure.
+- An update sees the result of the previous update to the same queue, even when the two are accepted on consecutive cycles.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - an enqueue and a grant to one queue accepted on the same edge
+     - both applied, in either order; the grant's response shows ``pkt_count`` with or without that enqueue
+   * - updates to a queue whose record is being fetched
+     - merged into its miss entry, in stream order, and applied on top of the fetched record
+   * - an update to a queue that a fill is evicting at that moment
+     - applied before the eviction if it reached the cache first, else it misses and refetches after the writeback is accepted by the record memory; never lost
+   * - a miss on a queue whose writeback is still pending
+     - its read is issued only after the record memory has accepted the write
+   * - two misses to queues of one set, with every way busy
+     - each fill evicts the least recently used way; a way is never evicted twice by one fill
+   * - AXI write of a mask or base while the engine is not quiesced
+     - refused with ``SLVERR``, configuration unchanged
+   * - AXI write of a mask or base while quiesced
+     - applied to the configuration and to every slice's copy before ``BRESP`` is returned
+   * - AXI access while the core reset is active
+     - not accepted (``cfg_awready``, ``cfg_wready``, ``cfg_arready`` low) until the core reset ends
+   * - flush while updates are offered
+     - the update ports stop accepting when the flush is started and reopen when it is done
+   * - MBIST start while the engine is not quiesced
+     - refused: the ``refused`` status bit is set and nothing else changes
+
+Record memory port
+------------------
+
+- A read carries the queue ID as its address and a tag of 7 bits, the return-buffer slot. The engine issues a read only for a free slot, and ``rm_rdata_ready`` is low only while the core reset is active or BIST runs.
+- The record memory must return every accepted read once, in any order, with its tag, within 200 cycles; a read accepted after a write to the same address has been accepted returns that write's data; the write channel never waits on read returns.
+- ``rm_rd_valid`` and ``rm_wr_valid`` are low while the core reset is active and while BIST runs.
+- At most one read per queue is outstanding, and a queue is read again only after its last write was accepted.
+
+Resets
+------
+
+The three resets are asserted and released through two-flop synchronizers on the clock of their domain, so each takes effect two or three edges after the pin changes and lasts while the pin is low. A reset that lasts at least 4 core cycles is enough.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it clears
+     - what it keeps
+   * - ``rst_n`` alone (core)
+     - update ports (not ready), input queues, pipelines, cache valid bits and LRU, miss queues, writeback buffer and pending FIFOs, response queues, status counters and sticky bits, flush and BIST control. Return-buffer slots whose read was accepted and has not returned become stale; their returns are accepted after the reset and dropped, and the slot is free again. Other slots are freed.
+     - codec masks and bases in the top and in the slices, the AXI slave state
+   * - ``cfg_rst_n`` alone (configuration)
+     - the AXI slave: an access in progress is abandoned without a response
+     - codec masks and bases, everything on the core reset
+   * - ``rst_n`` and ``cfg_rst_n`` together (full reset)
+     - all of the above, the codec masks and bases (to zero) and the stale marks of the slot table
+     -
+   * - ``trst_n`` (TAP)
+     - TAP controller and instruction (to IDCODE); a running BIST is aborted, which clears the cache
+     - everything on the core clock otherwise
+
+Queues held in the cache are lost on a core reset. Software flushes first when the queues must survive; after the flush the records in the record memory are current and are refetched after the reset under the kept masks. "Together" means that both resets are active for at least one common core cycle.
+
+In the first cycle after a core reset ends, the update ports may already show ready, and an update accepted then is processed normally.
+
+AXI4-Lite registers
+-------------------
+
+Addresses are byte addresses; accesses are 32-bit, and a write honours ``cfg_wstrb``. An unmapped address answers ``DECERR`` (``2'b11``), and reads 0. A write to a read-only register is ignored with ``OKAY``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - bits
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5643_0001
+     - identification
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - 0
+     - bit 0 ``FLUSH``: write 1 to start a flush; reads 1 until the flush is done
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0
+     - bit 0 ``QUIESCED``, bit 1 ``FLUSH_BUSY``, bit 2 ``BIST_ACTIVE``, bit 3 ``OVERFLOW`` (sticky), bit 4 ``MERGE_SAT`` (sticky)
+   * - 0x00C
+     - ``STATUS_CLEAR``
+     - W1C
+     - 0
+     - write 1 to bit 3 or 4 to clear that sticky bit
+   * - 0x010
+     - ``OVERFLOW_COUNT``
+     - RO
+     - 0
+     - records packed in format 7 without a covering mask, saturating
+   * - 0x014
+     - ``READ_COUNT``
+     - RO
+     - 0
+     - record reads accepted, wrapping
+   * - 0x018
+     - ``WRITE_COUNT``
+     - RO
+     - 0
+     - record writes accepted, wrapping
+   * - 0x100 + 16f + 4w
+     - ``MASK[f][w]``
+     - RW
+     - 0
+     - bits 32w+31 to 32w of format mask f (f 0 to 7, w 0 to 3)
+   * - 0x180 + 4c
+     - ``BASE[c]``
+     - RW
+     - 0
+     - bits 23:0, credit base of class c (c 0 to 7); bits 31:24 read 0
+
+The status counters and sticky bits are on the core reset; ``MASK`` and ``BASE`` only on a full reset. ``MASK`` and ``BASE`` reads return the copy held in slice 0.
+
+Flush
+-----
+
+Writing 1 to ``CONTROL.FLUSH`` closes the update ports. The engine lets every accepted update finish, fills every miss, then writes back every valid line, waits for every write to be accepted, clears the cache's valid bits, and reopens the ports. ``FLUSH`` reads 0 again once the engine is quiesced. A flush started while one is running has no further effect.
+
+The engine is quiesced when the update ports are closed, input queues, pipelines, miss queues and response queues are empty, no return-buffer slot is busy, and the writeback buffer and every writeback-pending FIFO are empty. ``STATUS.QUIESCED`` shows it. The ports are closed while a flush or BIST runs, and are open otherwise, so ``QUIESCED`` is seen as 1 in the last cycles of a flush and whenever the engine is idle with no traffic offered.
+
+Codec
+-----
+
+A record is ``{format[2:0], payload[60:0]}``. Software programs eight 128-bit masks and eight 24-bit per-class credit bases.
+
+Packing a state ``s``:
+
+1. Clear the ``qid`` field, and replace ``credit`` by ``zigzag(credit - BASE[class])``, where ``zigzag(d) = {d[22:0], 1'b0} ^ {24{d[23]}}``, so a small negative delta has only low bits set.
+2. Take the lowest format ``f`` whose mask covers every set bit of the result. If none does, take format 7, count one in ``OVERFLOW_COUNT`` and set ``STATUS.OVERFLOW``; the bits outside mask 7 are lost.
+3. Gather the bits under ``MASK[f]``, lowest first, into the payload. A mask with more than 61 ones loses the bits beyond the 61st.
+
+Unpacking deposits the payload under ``MASK[format]``, lowest bit first, decodes ``credit`` as ``(z >> 1) ^ {24{z[0]}}`` plus ``BASE[class]``, and sets ``qid`` from the queue's own ID.
+
+Test access port
+----------------
+
+The instruction register has 4 bits and captures ``4'b0001``. Unused codes select ``BYPASS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - instruction
+     - data register
+   * - 0x1
+     - ``IDCODE``
+     - 32 bits, 0x1564_C0DF (version 1, part 0x564C, manufacturer 0x06F, bit 0 set)
+   * - 0x8
+     - ``MBIST_CTRL``
+     - 2 bits: bit 0 ``start``, bit 1 ``abort``; acted on at Update-DR
+   * - 0x9
+     - ``MBIST_STATUS``
+     - 38 bits, captured at Capture-DR: bit 0 ``done``, bit 1 ``refused``, bit 2 ``running``, bit 3 ``quiesced``, bits 37:4 one fail bit per macro
+   * - 0xF
+     - ``BYPASS``
+     - 1 bit, captures 0
+
+A start is accepted only while the engine is quiesced and no BIST runs; otherwise ``refused`` is set until the next start. An accepted start clears ``done``, ``refused`` and the fail bits, closes the update and record memory ports, and runs March C- with two data backgrounds on all 34 macros at once. When every engine has finished, ``done`` is set, the fail bits hold, and BIST exits. ``abort``, ``trst_n`` or the controller entering Test-Logic-Reset stops a running BIST; the fail bits then mean nothing and ``done`` stays 0. Every exit clears the cache valid bits, LRU state and buffer pointers before the ports reopen. A full BIST takes under 3,000 core cycles.
+
+.. list-table:: MBIST_STATUS fail bits
+   :header-rows: 1
+
+   * - bits
+     - macros
+   * - 4 + 8s to 7 + 8s
+     - slice s: tag ways 0 to 3
+   * - 8 + 8s to 11 + 8s
+     - slice s: state macros, pair 0 low and high half, pair 1 low and high half
+   * - 36, 37
+     - top: return buffer, writeback buffer
+
+Between the top and a slice
+---------------------------
+
+Each slice has the ports below; every output is driven from a register and every input is taken into logic that ends in a register of the slice, so no path crosses the slice edge twice. Data inputs marked broadcast go to all four slices; valids are per slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - port
+     - dir
+     - width
+     - meaning
+   * - clock
+     - ``clk``, ``rst_n``, ``cfg_rst_n``
+     - in
+     - 1
+     - core clock; synchronized core reset; synchronized full reset (clears the configuration copy)
+   * - test
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, ``SLICE_CHAINS``
+     - scan
+   * - update
+     - ``upd_enq_valid``, ``upd_enq_data``
+     - in
+     - 1, 64 (broadcast)
+     - enqueue lane; the top sends only while it holds a credit for the slice's enqueue input queue
+   * - update
+     - ``upd_enq_credit``
+     - out
+     - 1
+     - one entry of the enqueue input queue freed
+   * - update
+     - ``upd_crd_valid``, ``upd_crd_data``, ``upd_crd_credit``
+     - in, in, out
+     - 1, 64, 1
+     - credit lane, alike
+   * - response
+     - ``rsp_valid``, ``rsp_data``
+     - out
+     - 1, 64
+     - one response; the top always takes it
+   * - response
+     - ``rsp_hit_credit``, ``rsp_fill_credit``
+     - in
+     - 1
+     - one hit (fill) response entry of this slice freed at the top, including a fill response absorbed by a hit
+   * - refetch
+     - ``rreq_valid``, ``rreq_qid``, ``rreq_entry``, ``rreq_ready``
+     - out, out, out, in
+     - 1, 17, 5, 1
+     - record read request for a miss entry
+   * - return
+     - ``rret_valid``, ``rret_data``, ``rret_entry``
+     - in
+     - 1, 64 (broadcast), 5 (broadcast)
+     - a returned record for a miss entry; the top sends only while it holds a return credit
+   * - return
+     - ``rret_credit``
+     - out
+     - 1
+     - one return entry of the slice freed
+   * - writeback
+     - ``wb_valid``, ``wb_data``, ``wb_ready``
+     - out, out, in
+     - 1, 32, 1
+     - one record in two beats, bits 31:0 first
+   * - writeback
+     - ``wb_head_valid``, ``wb_head_qid``, ``wb_head_ready``
+     - out, out, in
+     - 1, 17, 1
+     - queue IDs of pending writebacks, in order, sent ahead of their records' acknowledgments
+   * - writeback
+     - ``wb_ack``
+     - in
+     - 1
+     - the record memory accepted the slice's oldest pending write
+   * - configuration
+     - ``cbus_we``, ``cbus_addr``, ``cbus_wdata``
+     - in
+     - 1, 8, 8 (broadcast)
+     - byte write into the codec configuration copy: masks at 16f + b, bases at 128 + 3c + b
+   * - configuration
+     - ``cbus_rdata``
+     - out
+     - 8
+     - the copy's byte at ``cbus_addr``, one cycle later
+   * - control
+     - ``ctl_flush``
+     - in
+     - 1
+     - one-cycle pulse: write back every valid line and clear the valid bits
+   * - status
+     - ``sts_idle``, ``sts_overflow``, ``sts_merge_sat``
+     - out
+     - 1
+     - slice quiesced; one record packed without a covering mask; a merge count held at 255
+   * - BIST
+     - ``bist_sel``, ``bist_start``, ``bist_abort``
+     - in
+     - 1
+     - macros on the BIST engine (static while BIST runs); start pulse; abort pulse
+   * - BIST
+     - ``bist_done``, ``bist_fail``
+     - out
+     - 1, 8
+     - engine finished; one fail bit per macro, in the order of the fail-bit table
+
+On valid/ready pairs between the levels, both signals leave registers, and a transfer happens on an edge where both are high.

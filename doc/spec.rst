@@ -1,0 +1,284 @@
+VOQ state cache and record codec
+================================
+
+The engine holds the active virtual output queues of 128K queues (``qid[16:0]``) decompressed, and applies enqueue updates from the packet writer and credit grants from the fabric scheduler to them. Compressed 64-bit records of all queues live in the chip's record memory, outside the block. Eight engines serve the chip's one million queues. The ports, formats and registers are given in the interface note; this note is the plan of the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - core clock
+     - 1.000 ns at SS, 0.63 V, 100 C
+   * - throughput
+     - 2 updates per cycle, with each slice missing up to once in 4 cycles
+   * - record memory
+     - one 64-bit read and one 64-bit write per cycle, 48-cycle round trip at the port
+   * - hit latency
+     - 8 cycles from acceptance to ``rsp_valid`` unloaded, at most 10 at the sustained load
+   * - same queue
+     - an update sees the previous update's result on the next cycle
+   * - levels
+     - ``vqc_slice`` hardened and placed four times, ``vqc_top`` with its own logic in the spine
+   * - macros
+     - 34: per slice four ``fakeram7_64x28`` and four ``fakeregfile_128x64``, two ``fakeregfile_128x64`` at the top
+
+Data flow
+---------
+
+A steering stage at the top hashes each queue ID to one of four slices and a set inside it (``h = qid[7:0] ^ qid[15:8] ^ qid[16]``, slice ``h[1:0]``, set ``h[7:2]``). Each slice caches 256 queues (4 ways by 64 sets, 128-bit state). A hit is updated in place and a grant answered at once. A miss never stalls the stream: it waits in the slice's miss queue, where later updates to the same queue merge as pending deltas, while its record is read from the record memory. On return the record is decompressed, merged and installed by a fill, and the victim line is compressed and written back.
+
+Units
+-----
+
+Slice (``vqc_slice``, instances ``u_slice0`` to ``u_slice3``):
+
+- ``slice_in``: enqueue and credit input queues, and the arbiter that issues one update, fill or flush eviction per cycle.
+- ``tag``: four tag macros, 4-way compare, 256 valid flops and tree pseudo-LRU in flops.
+- ``state``: four state macros; a pair holds two ways, each 128-bit line split over a low and a high macro.
+- ``update``: line bypass, update ALU, response formation.
+- ``missq``: miss entries with pending deltas, refetch requests, the fill buffer and the writeback-pending FIFO.
+- ``compress``, ``decompress``, ``bfly_decode``: the codec.
+- ``slice_cfg``: the slice's copy of the codec configuration.
+- ``slice_mbist``: BIST engine for the slice's eight macros.
+
+Top (``vqc_top``):
+
+- ``ingress``: port registers with skid buffers, queue hash, credit counters for the slices' input queues, update lanes.
+- ``egress``: per-slice hit and fill response queues, round-robin merge with hits first, output register.
+- ``recport``: refetch arbiter, slot table, return buffer, writeback buffer and its per-slice address FIFOs.
+- ``cfg``: AXI4-Lite slave on ``axi_clk``, registers on ``core_clk``, configuration bus, flush control, status counters.
+- ``tap``: IEEE 1149.1 TAP and its data registers on ``tck``.
+- ``mbist_ctrl``: BIST start and result collection for all 34 macros, and the BIST engine for the two top macros.
+- Wrappers: macros (with their BIST input muxes), the AXI clock gate, reset synchronizers and two-flop synchronizers.
+
+Pipeline
+--------
+
+Cycle 0 is the cycle in which a port accepts the update. Each row is the cycle in which that stage's register holds it, for a hit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+     - level
+     - work
+   * - 1
+     - P
+     - top
+     - port register; hash; input queue credit; lanes driven
+   * - 2
+     - L
+     - slice
+     - input queue head; arbiter; tag address (or the fill's tag write)
+   * - 3
+     - T
+     - slice
+     - tag read, 4-way compare with the valid flops, state read address
+   * - 4
+     - D
+     - slice
+     - state read, 128 bits from the pair that holds the way
+   * - 5
+     - X
+     - slice
+     - line bypass and update ALU; miss merge or allocation; victim to ``compress``
+   * - 6
+     - W
+     - slice
+     - state write; response register
+   * - 7
+     - M
+     - top
+     - response queue
+   * - 8
+     - O
+     - top
+     - output register, ``rsp_valid``
+
+Two cycles of the 10 are in reserve.
+
+Rules between the stages:
+
+- The state read of an op sees every write that landed on an earlier edge. A result in W and the two results written on the edge of the op's own read or just after are bypassed into X by line (set and way), youngest first. The X-to-X path forwards the previous result in one cycle.
+- Credits go first at the arbiter. Fills, then enqueues, take every slot that no credit needs. When the oldest waiting enqueue or fill has waited 8 cycles it takes the next slot, which delays a credit by one cycle at most.
+- A credit issues only while the miss queue has a free entry for it and for every update in flight from T to X. An enqueue issues only while, beyond that, 4 more entries are free (the credit reserve), so a burst of enqueue misses never blocks hit credits.
+- A credit issues only with a free hit response slot, and a fill only with a free fill response slot; a slot is returned at X when the op makes no response of that kind, otherwise by the top when the response leaves.
+- A fill takes one slot. At L it picks the victim way (an invalid way first, else pseudo-LRU), writes the new tag, sets the valid bit and updates LRU. Each line keeps its own queue ID, so the victim needs no tag read. At X the victim's state (with bypass) goes to ``compress``, and the decompressed record plus the entry's merged deltas becomes the new line. An invalid victim makes no writeback. The fill's response, for the grants merged into the entry, leaves from W.
+- A fill issues only when its decompressed record is in the fill buffer, the writeback path has room for a record and the writeback-pending FIFO has a free entry.
+- A valid victim joins the writeback-pending FIFO at the fill's X. A miss checks that FIFO at its own X together with the victim of a fill in W, and if its queue is there it holds its refetch until that write is acknowledged.
+- An update that read the tags before a fill's tag write and misses merges into that fill's entry, because the fill reads the entry's deltas at its own X, after every older update has merged.
+- Valid bits and LRU are flops, cleared in one cycle by core reset, at a flush's last line and at every BIST exit. Tag macro contents mean nothing while a way is invalid, so no tag clear is needed.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - role
+     - kit macro
+     - use
+     - slice
+     - top
+   * - tags, 64 sets x 28 bits, one macro per way
+     - ``fakeram7_64x28`` (1RW, 14.63 x 6.0 um)
+     - read every slot, write on fill; bits 16:0 hold the queue ID, the rest are written 0
+     - 4
+     -
+   * - state, 128 words x 64 bits, a pair holds ways 2p and 2p+1 at address ``{way[0], set}``
+     - ``fakeregfile_128x64`` (1R1W, 8.36 x 33.6 um)
+     - read at T's edge, write at W's edge
+     - 4
+     -
+   * - return buffer, slot-addressed
+     - ``fakeregfile_128x64``
+     - write on return, read toward the slices
+     -
+     - 1
+   * - writeback buffer, FIFO
+     - ``fakeregfile_128x64``
+     - write from the slices, read toward the write channel
+     -
+     - 1
+
+The kit ships no model for ``fakeram7_64x28`` and one with other ports for ``fakeregfile_128x64``, so we keep our own behavioural models of both. A read of an address that is written on the same edge returns the old word. Their Liberty is typical only (0.7 V, 25 C, 218 ps clock to output): timing derates them by 10%, and every figure that rests on it is an estimate. All macro pins are on the left edge on M4.
+
+Miss queue
+----------
+
+Each of the ``MISS_DEPTH`` entries holds the queue ID and set, and the pending deltas: number of enqueues and their bytes, the first and last pointer, the last class, the credit sum and the number of grants. An update that misses at X merges into the entry of its queue if there is one, otherwise allocates a free entry. An entry asks for its record (``rreq``) as soon as no writeback of its queue is pending, oldest first. A returned record goes through ``decompress`` into the fill buffer, and the fill applies the deltas in the order of the interface note: ``pkt_count`` plus the count, ``depth`` plus the bytes, ``tail`` the last pointer, ``head`` the first pointer if the fetched ``pkt_count`` was 0, ``class`` the last class, ``credit`` plus the sum. The fill frees the entry at its X.
+
+Merge counts are 8 bits. The credit stream brings at most one grant per cycle and the record memory answers within 200 cycles, so they cannot pass 255 in use; if they would, they hold at 255 and ``sts_merge_sat`` pulses.
+
+Record memory protocol
+----------------------
+
+The top issues a read only for a free return-buffer slot, and records the slice and miss entry in that slot. A return is written into the buffer at its slot; a transfer reads it and sends it to its slice while that slice has a return credit, then frees the slot.
+
+The slot table survives a core reset. A slot whose read was accepted and has not returned becomes stale: its return is accepted after the reset and dropped, and the allocator skips it until then. Slots whose record had returned, or whose request was not yet accepted, are freed. Only a full reset clears the stale marks.
+
+Each slice keeps a writeback-pending FIFO of victim queue IDs (16 entries). It sends the IDs in order, up to 4 ahead of their acknowledgments, over ``wb_head`` into an address FIFO per slice at the top. The writeback buffer holds the records, in order of arrival, with a slice number each; the top takes each write's address from the head of that slice's address FIFO and acknowledges the slice when the record memory accepts the write. The acknowledgment removes the oldest pending entry. A single ``wb_head`` per write, with a 3-cycle loop through the acknowledgment, would space one slice's writes 3 cycles apart, which is half the rate the miss-heavy workload needs.
+
+The engine is quiesced when the update ports are closed, input queues, pipelines, miss queues, fill buffers and response queues are empty, no slot is busy, and the writeback buffer and pending FIFOs are empty.
+
+Codec
+-----
+
+The codec packs a state under one of eight programmable masks into ``{format, payload[60:0]}`` and back, as the interface note defines. Parallel extract runs on a 128-bit inverse butterfly and parallel deposit on a 128-bit butterfly, with the 7 x 64 control bits decoded for each record from its mask by prefix population counts, as in "Fast Bit Gather, Bit Scatter and Bit Permutation Instructions for Commodity Microprocessors" (Hilewitz and Lee, the sections on the hardware decoder), on the networks of "A New Basis for Shifters in General-Purpose Processors". Both directions are pipelined at one record per cycle. Masks and bases are written only while the engine is quiesced, because records in the memory were packed under the old values.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - modes
+   * - ``core_clk``
+     - port ``clk``
+     - 1.000 ns; 10 ns in shift
+     - all
+   * - ``axi_clk``
+     - AXI clock gate on ``core_clk``, enabled by ``cfg_clk_en``
+     - 2.000 ns
+     - func, capture, mbist
+   * - ``tck``
+     - port ``tck``
+     - 20 ns, asynchronous
+     - all
+
+The chip's clock controller drives ``cfg_clk_en`` high in the core cycle before each edge of its 500 MHz clock, so our gated clock rises with it. ``axi_clk`` is a generated clock on the gate's output with edges 1, 2 and 5 of the master. The gate's test enable is ``scan_en``, so in shift the AXI registers shift on ``core_clk`` and the shift constraints define no ``axi_clk``. Paths between ``axi_clk`` and ``core_clk`` are synchronous and timed. A signal from ``core_clk`` to ``axi_clk`` is held for two core cycles, and a one-cycle pulse the other way is stretched, so neither side misses an edge of the other. ``tck`` crossings use two-flop synchronizers and toggle handshakes.
+
+Resets
+------
+
+``rst_n`` (core), ``cfg_rst_n`` (configuration) and ``trst_n`` (TAP) are each taken through a two-flop synchronizer without asynchronous clear, on both edges, before they reach any logic. An asynchronous assertion would otherwise reach the D inputs of synchronous-reset flops and of state that must survive a reset (the slot table) inside their setup window. Functional flops use synchronous resets, since no ASAP7 scan flop has an asynchronous one. The TAP controller's flops are reset by the synchronized ``trst_n`` as well. In test mode the synchronizers are bypassed, so the tester controls the resets directly.
+
+The codec configuration and its slice copies are cleared only by a full reset, both resets at once. A configuration reset alone would otherwise wipe the masks under live queues: the next fill would unpack its record under zero masks, and the flush that software needs before it may write masks again would pack every line under them. What each reset does is given in the interface note.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - ``core_clk``
+     - other
+   * - func
+     - 0
+     - 0
+     - 1 ns
+     - BIST select 0
+   * - shift
+     - 1
+     - 1
+     - 10 ns
+     -
+   * - capture
+     - 0
+     - 1
+     - 1 ns
+     -
+   * - mbist
+     - 0
+     - 0
+     - 1 ns
+     - BIST select 1
+
+The BIST select is a core register set by an accepted BIST start and cleared at its exit. It drives the macros' input muxes, and the constraints of func and mbist hold its output by case analysis.
+
+Test
+----
+
+Full scan of every flop on ``core_clk`` and ``axi_clk`` with muxed-D scan flops. The TAP's flops on ``tck`` and the reset synchronizers' flops are left out. Each chain holds at most 350 flops, and every chain of both levels is within 5% of the longest. Each slice has its own chains with scan ports on its edge, and each chain has its own top port pair, so no chain crosses a partition edge. Every slice chain ends in a lockup latch at the slice edge, and a lockup latch sits wherever a chain passes between the ``core_clk`` tree and the AXI gated branch. Chains are ordered by placement after a first global placement.
+
+Each slice's BIST engine runs its eight macros in parallel, and the top's engine its two, all started together. March C- (10 operations a word) with two data backgrounds on 128 words takes about 2,600 cycles, far inside the 20,000 allowed. The TAP's instructions are in the interface note. TDO changes on the falling edge of ``tck``, as IEEE 1149.1 requires, and the tester samples it one ``tck`` period later, so its 10 ns budget is taken against the falling edge.
+
+Sizing
+------
+
+Slice slots at the miss-heavy point are 0.5 updates and 0.25 fills a cycle. A miss entry lives from allocation at X to its fill's X: request and port 3 cycles, round trip 48, return register and buffer 3, transfer 1, decompress 3, fill L to X 4, about 62 cycles. At 0.25 misses a cycle that is 15.5 busy entries on average, plus up to 4 held for updates between L and X and the credit reserve of 4, with the record read port near full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``MISS_DEPTH``
+     - sustains
+   * - 8
+     - about one miss in 8 cycles per slice
+   * - 16
+     - about one miss in 4.7 cycles per slice
+   * - 24
+     - the workload's one miss in 4 cycles, when the read port keeps up
+   * - 32
+     - the same, with margin for read-port waits
+
+The figures for 8 and 16 follow from the entry lifetime; the workload run measures the chosen size, and the first synthesis records the cell counts at 16, 24 and 32.
+
+Floorplan
+---------
+
+The top is 3:2, about 245 x 163 um: four partitions of about 117 x 77 um at the corners and a cross-shaped spine with 10 um arms. ``u_slice0`` is NW in R0, ``u_slice1`` NE in MY, ``u_slice2`` SW in MX and ``u_slice3`` SE in R180. The slice's ports are on its east edge in R0, so every copy faces the north-south arm. Along that edge, from the die-centre end: clock, update lanes, responses, record interface, configuration and BIST, then scan at the outer end. Utilization is standard cells with taps plus macros over the partition's area, on the routed partition, at 56%; the outline is fixed from it at RTL freeze.
+
+The west arm holds ``ingress`` near the centre, the centre the lane fan-out and the clock branch point, the north arm the two record buffers stacked lengthwise (67.2 of 77 um) with only the ``rm_*`` port registers at its end, the inner ends of the east and west arms the rest of ``recport``, the east arm ``egress``, and the south arm ``cfg``, ``tap``, ``mbist_ctrl``, the AXI clock gate and the reset synchronizers.
+
+Partitions route signals on M1 to M6 and the top on M1 to M7; M8 and M9 carry power only. Over a partition the top has only M7, which runs north-south, so all east-west top routing stays in the horizontal arm.
+
+Inside a slice the macros stand on the outer edges with their pins toward the logic, tags near the input side, state macros between the compare and the ALU, and the codec between the record pins and the state macros.
+
+Power
+-----
+
+Slice grid on M1/M2 rails and M5/M6 straps, pins on M6. Top: M7 straps joining the slices' M6 pins, and M8/M9 meshes. Bumps sit at 50 um pitch over the whole top, VDD and VSS offset by 25 um. The 3% static drop at 1.25 times the miss-heavy workload's power is shared as 1.8% at the top and 0.6% in a slice, both at the workload's own power, since 2.4% x 1.25 = 3.0%.
+
+Clock tree
+----------
+
+``clk`` enters at the south centre, runs up the south arm to the centre and branches equally to the four slices' clock pins at the centre end of their port edges. The top's registers hang on their own subtree, balanced to the slices' insertion delay from their timing views. Macro clock pins hang on the register tree.
