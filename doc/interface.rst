@@ -270,7 +270,7 @@ Record memory port
 Resets
 ------
 
-The three resets are asserted and released through two-flop synchronizers on the clock of their domain, so each takes effect two or three edges after the pin changes and lasts while the pin is low. A reset that lasts at least 4 core cycles is enough.
+``rst_n`` and ``cfg_rst_n`` are asserted and released through two-flop synchronizers on ``core_clk``, so each takes effect two or three edges after the pin changes and lasts while the pin is low. A reset that lasts at least 4 core cycles is enough. ``trst_n`` acts on the TAP at once, without ``tck``.
 
 .. list-table::
    :header-rows: 1

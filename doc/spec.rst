@@ -196,7 +196,9 @@ The chip's clock controller drives ``cfg_clk_en`` high in the core cycle before 
 Resets
 ------
 
-``rst_n`` (core), ``cfg_rst_n`` (configuration) and ``trst_n`` (TAP) are each taken through a two-flop synchronizer without asynchronous clear, on both edges, before they reach any logic. An asynchronous assertion would otherwise reach the D inputs of synchronous-reset flops and of state that must survive a reset (the slot table) inside their setup window. Functional flops use synchronous resets, since no ASAP7 scan flop has an asynchronous one. The TAP controller's flops are reset by the synchronized ``trst_n`` as well. In test mode the synchronizers are bypassed, so the tester controls the resets directly.
+``rst_n`` (core) and ``cfg_rst_n`` (configuration) are each taken through a two-flop synchronizer on ``core_clk`` without asynchronous clear, on both edges, before they reach any logic. An asynchronous assertion would otherwise reach the D inputs of synchronous-reset flops and of state that must survive a reset (the slot table) inside their setup window. Functional flops use synchronous resets, since no ASAP7 scan flop has an asynchronous one. In test mode the synchronizers are bypassed, so the tester controls the resets directly.
+
+``trst_n`` clears the TAP's flops asynchronously, as IEEE 1149.1 requires, and ``tck`` need not run. Those flops are outside scan. The core sees a TAP reset only through a two-flop synchronizer, as a BIST abort.
 
 The codec configuration and its slice copies are cleared only by a full reset, both resets at once. A configuration reset alone would otherwise wipe the masks under live queues: the next fill would unpack its record under zero masks, and the flush that software needs before it may write masks again would pack every line under them. What each reset does is given in the interface note.
 
