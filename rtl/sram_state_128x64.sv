@@ -1,0 +1,44 @@
+// State and record buffer macro behind its BIST input multiplexer, with both ports on one clock.
+module sram_state_128x64 (
+  input  logic        clk,
+  input  logic        bist_sel,
+  input  logic        ren,
+  input  logic [6:0]  raddr,
+  input  logic        wen,
+  input  logic [6:0]  waddr,
+  input  logic [63:0] wdata,
+  input  logic        bist_ren,
+  input  logic [6:0]  bist_raddr,
+  input  logic        bist_wen,
+  input  logic [6:0]  bist_waddr,
+  input  logic [63:0] bist_wdata,
+  output logic [63:0] rdata
+);
+
+  logic        macro_ren;
+  logic [6:0]  macro_raddr;
+  logic        macro_wen;
+  logic [6:0]  macro_waddr;
+  logic [63:0] macro_wdata;
+
+  // BIST SELECT
+  assign macro_ren = bist_sel ? bist_ren : ren;
+  assign macro_raddr = bist_sel ? bist_raddr : raddr;
+  assign macro_wen = bist_sel ? bist_wen : wen;
+  assign macro_waddr = bist_sel ? bist_waddr : waddr;
+  assign macro_wdata = bist_sel ? bist_wdata : wdata;
+
+  // Whole words only, so the bit mask is tied on.
+  fakeregfile_128x64 u_macro (
+    .rclk      (clk),
+    .ren_in    (macro_ren),
+    .raddr_in  (macro_raddr),
+    .rdata_out (rdata),
+    .wclk      (clk),
+    .wen_in    (macro_wen),
+    .waddr_in  (macro_waddr),
+    .wdata_in  (macro_wdata),
+    .wmask_in  ({64{1'b1}})
+  );
+
+endmodule

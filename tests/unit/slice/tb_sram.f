@@ -1,0 +1,5 @@
+models/fakeram7_64x28.sv
+models/fakeregfile_128x64.sv
+rtl/sram_tag_64x28.sv
+rtl/sram_state_128x64.sv
+tests/unit/slice/tb_sram.sv
