@@ -1,0 +1,285 @@
+import random
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "model"))
+
+import vqc_model as m  # noqa: E402
+
+
+def random_state(rng, config, fmt):
+    """A state whose packed form is exactly covered by mask fmt."""
+    coded = m.pdep(rng.getrandbits(m.PAYLOAD_W), config.masks[fmt])
+    cls = m.get(coded, "class")
+    credit = (m.unzigzag(m.get(coded, "credit")) + config.bases[cls]) & 0xFFFFFF
+    return m.put(coded, "credit", credit)
+
+
+def lowest_cover(coded, config):
+    for fmt in range(8):
+        if coded & ~config.masks[fmt] == 0:
+            return fmt
+    return None
+
+
+# ZIGZAG
+def test_zigzag_small_deltas_have_low_bits():
+    assert m.zigzag(0) == 0
+    assert m.zigzag(-1 & 0xFFFFFF) == 1
+    assert m.zigzag(1) == 2
+    assert m.zigzag(-2 & 0xFFFFFF) == 3
+    assert m.zigzag(-(1 << 23) & 0xFFFFFF) == 0xFFFFFF
+
+
+def test_zigzag_round_trip():
+    rng = random.Random(3)
+    for delta in list(range(-600, 600)) + [rng.getrandbits(24) for _ in range(2000)]:
+        delta &= 0xFFFFFF
+        assert m.unzigzag(m.zigzag(delta)) == delta
+
+
+# PARALLEL EXTRACT AND DEPOSIT
+def test_pext_pdep_round_trip():
+    rng = random.Random(5)
+    for _ in range(500):
+        mask = rng.getrandbits(128) & rng.getrandbits(128)
+        value = rng.getrandbits(128)
+        gathered = m.pext(value, mask)
+        assert gathered < 1 << bin(mask).count("1")
+        assert m.pdep(gathered, mask) == value & mask
+
+
+def test_pext_takes_lowest_bit_first():
+    assert m.pext(0b1010_0000, 0b1111_0000) == 0b1010
+    assert m.pdep(0b01, 0b1001_0000) == 0b0001_0000
+
+
+# CODEC
+def test_record_zero_is_zero_state_with_class_zero_base():
+    config = m.traffic_config()
+    config.bases[0] = 0x123456
+    state = m.unpack(0, 77, config)
+    assert m.get(state, "credit") == 0x123456
+    assert m.get(state, "qid") == 77
+    assert m.put(m.put(state, "credit", 0), "qid", 0) == 0
+
+
+@pytest.mark.parametrize("fmt", range(8))
+def test_covered_state_round_trips_in_lowest_format(fmt):
+    rng = random.Random(fmt)
+    config = m.traffic_config()
+    for _ in range(200):
+        state = m.put(random_state(rng, config, fmt), "qid", rng.getrandbits(17))
+        record, overflow = m.pack(state, config)
+        assert not overflow
+        coded = m.put(m.put(state, "qid", 0), "credit",
+                      m.zigzag(m.get(state, "credit") - config.bases[m.get(state, "class")]))
+        assert record >> 61 == lowest_cover(coded, config)
+        assert m.unpack(record, m.get(state, "qid"), config) == state
+
+
+def test_negative_delta_packs_in_low_format():
+    config = m.traffic_config()
+    state = m.put(m.put(0, "class", 2), "credit", (config.bases[2] - 5) & 0xFFFFFF)
+    record, overflow = m.pack(state, config)
+    assert not overflow and record >> 61 == 0
+    assert m.unpack(record, 0, config) == state
+
+
+def test_uncovered_state_overflows_into_format_seven():
+    config = m.traffic_config()
+    state = m.put(m.put(0, "tail", 1 << 19), "pkt_count", 1)
+    record, overflow = m.pack(state, config)
+    assert overflow and record >> 61 == 7
+    restored = m.unpack(record, 0, config)
+    assert m.get(restored, "tail") == 0
+    assert m.get(restored, "pkt_count") == 1
+
+
+def test_mask_wider_than_payload_loses_upper_bits():
+    wide = ((1 << 47) - 1) | (((1 << 30) - 1) << 71)
+    config = m.Config([0] * 7 + [wide], [0] * 8)
+    state = (1 << 85) | (1 << 80) | 0b101
+    record, overflow = m.pack(state, config)
+    assert not overflow and record >> 61 == 7
+    assert m.unpack(record, 0, config) == (1 << 80) | 0b101
+
+
+def test_empty_mask_covers_only_zero():
+    config = m.Config([0, (1 << 111) - 1] + [0] * 6, [0] * 8)
+    assert m.pack(0, config) == (0, False)
+    record, overflow = m.pack(1 << 5, config)
+    assert record >> 61 == 1 and not overflow
+
+
+# UPDATES AND MERGES
+def random_update(rng, qid):
+    if rng.random() < 0.5:
+        return "enq", m.make(m.ENQ_FIELDS, qid=qid, **{"class": rng.randrange(8)},
+                             length=rng.randrange(1, 1 << 14), pointer=rng.getrandbits(20))
+    return "crd", m.make(m.CRD_FIELDS, qid=qid, grant=rng.getrandbits(20))
+
+
+def sequential(state, updates):
+    for kind, data in updates:
+        state = m.apply_enqueue(state, data) if kind == "enq" else m.apply_grant(state, data)
+    return state
+
+
+def test_enqueue_sets_head_only_on_empty_queue():
+    first = m.make(m.ENQ_FIELDS, qid=1, length=10, pointer=0x111)
+    second = m.make(m.ENQ_FIELDS, qid=1, length=20, pointer=0x222)
+    state = m.apply_enqueue(m.apply_enqueue(0, first), second)
+    assert m.get(state, "head") == 0x111 and m.get(state, "tail") == 0x222
+    assert m.get(state, "pkt_count") == 2 and m.get(state, "depth") == 30
+
+
+def test_grant_is_sign_extended():
+    state = m.apply_grant(m.put(0, "credit", 10), m.make(m.CRD_FIELDS, qid=0, grant=(-25) & 0xFFFFF))
+    assert m.get(state, "credit") == (-15) & 0xFFFFFF
+
+
+def test_merged_deltas_equal_sequential_updates():
+    rng = random.Random(11)
+    for trial in range(300):
+        fetched = m.put(rng.getrandbits(111), "pkt_count", rng.choice([0, 1, rng.getrandbits(12)]))
+        updates = [random_update(rng, 9) for _ in range(rng.randrange(1, 12))]
+        entry = m.MissEntry(9)
+        for kind, data in updates:
+            entry.merge(kind, data)
+        assert entry.apply(fetched) == sequential(fetched, updates), trial
+
+
+def test_merge_count_holds_at_255():
+    entry = m.MissEntry(3)
+    for _ in range(300):
+        entry.merge("crd", m.make(m.CRD_FIELDS, qid=3, grant=1))
+    assert entry.grants == 255 and entry.saturated and entry.credit_sum == 300
+
+
+# ENGINE
+def run_engine(seed, operations=3000, queues=40):
+    """Random updates, returns, writes and response pops in any order the interface allows."""
+    rng = random.Random(seed)
+    config = m.traffic_config()
+    engine = m.Engine(config, ways=2, sets_per_slice=64)
+    qids = [m.qid_for(rng.randrange(4), rng.randrange(2), rng.getrandbits(9)) for _ in range(queues)]
+    truth = {}
+    credits = {}
+    responses = []
+    for _ in range(operations):
+        action = rng.random()
+        if action < 0.5:
+            qid = rng.choice(qids)
+            kind = "enq" if rng.random() < 0.5 else "crd"
+            if kind == "enq":
+                data = m.make(m.ENQ_FIELDS, qid=qid, **{"class": rng.randrange(8)},
+                              length=rng.randrange(1, 30), pointer=rng.getrandbits(10))
+            else:
+                data = m.make(m.CRD_FIELDS, qid=qid, grant=rng.randrange(1, 50))
+            state = truth.get(qid, m.unpack(0, qid, config))
+            truth[qid] = m.apply_enqueue(state, data) if kind == "enq" else m.apply_grant(state, data)
+            if kind == "crd":
+                credits.setdefault(qid, []).append(m.get(truth[qid], "credit"))
+            engine.update(kind, data)
+        elif action < 0.7 and engine.reads:
+            engine.fill(rng.choice(engine.reads))
+        elif action < 0.85 and engine.writes:
+            engine.accept_write(0)
+        elif engine.waiting:
+            heads = [index for index, word in enumerate(engine.waiting)
+                     if all(m.get(older, "qid", m.RSP_FIELDS) != m.get(word, "qid", m.RSP_FIELDS)
+                            for older in engine.waiting[:index])]
+            responses.append(engine.pop_response(rng.choice(heads)))
+    while engine.reads or engine.writes or engine.miss:
+        if engine.writes:
+            engine.accept_write(0)
+        elif engine.reads:
+            engine.fill(engine.reads[0])
+    engine.flush()
+    while engine.writes:
+        engine.accept_write(0)
+    while engine.waiting:
+        responses.append(engine.pop_response(0))
+    return engine, config, truth, credits, responses
+
+
+@pytest.mark.parametrize("seed", [1, 2, 3])
+def test_engine_final_records_hold_every_update(seed):
+    engine, config, truth, _, _ = run_engine(seed)
+    for qid, state in truth.items():
+        assert m.unpack(engine.record(qid), qid, config) == state
+
+
+@pytest.mark.parametrize("seed", [1, 2, 3])
+def test_engine_answers_every_grant_in_order(seed):
+    engine, _, _, credits, responses = run_engine(seed)
+    answered = {}
+    for word in responses:
+        qid = m.get(word, "qid", m.RSP_FIELDS)
+        count = m.get(word, "grants", m.RSP_FIELDS)
+        assert 1 <= count <= 255
+        done = answered.get(qid, 0) + count
+        assert m.get(word, "credit", m.RSP_FIELDS) == credits[qid][done - 1]
+        answered[qid] = done
+    assert answered == {qid: len(values) for qid, values in credits.items()}
+
+
+def test_hit_response_absorbs_waiting_fill_response():
+    config = m.traffic_config()
+    engine = m.Engine(config)
+    qid = m.qid_for(1, 5, 3)
+    for grant in (5, 7):
+        engine.update("crd", m.make(m.CRD_FIELDS, qid=qid, grant=grant))
+    engine.fill(qid)
+    engine.update("crd", m.make(m.CRD_FIELDS, qid=qid, grant=11))
+    assert len(engine.waiting) == 1
+    word = engine.waiting[0]
+    assert m.get(word, "grants", m.RSP_FIELDS) == 3
+    assert m.get(word, "fill", m.RSP_FIELDS) == 0
+    assert m.get(word, "credit", m.RSP_FIELDS) == 23
+
+
+def test_miss_on_pending_writeback_waits_for_the_write():
+    config = m.traffic_config()
+    engine = m.Engine(config, ways=1)
+    first = m.qid_for(0, 0, 1)
+    second = m.qid_for(0, 0, 2)
+    engine.update("crd", m.make(m.CRD_FIELDS, qid=first, grant=3))
+    engine.fill(first)
+    engine.update("crd", m.make(m.CRD_FIELDS, qid=second, grant=4))
+    engine.fill(second)
+    engine.update("crd", m.make(m.CRD_FIELDS, qid=first, grant=5))
+    assert first not in engine.reads
+    engine.accept_write(0)
+    assert first in engine.reads
+    engine.fill(first)
+    assert m.get(engine.cache[first], "credit") == 8
+
+
+# HASH AND VECTORS
+def test_qid_for_hashes_to_slice_and_set():
+    rng = random.Random(2)
+    for _ in range(1000):
+        slice_index, set_index, upper = rng.randrange(4), rng.randrange(64), rng.getrandbits(9)
+        qid = m.qid_for(slice_index, set_index, upper)
+        assert m.queue_slice(qid) == slice_index and m.queue_set(qid) == set_index and qid >> 8 == upper
+
+
+def test_committed_vectors_match_the_generator(tmp_path):
+    m.write_vectors(tmp_path, 1)
+    for name in ("traffic_config.hex", "codec_config.hex", "codec_cases.hex"):
+        assert (tmp_path / name).read_text() == (ROOT / "tests" / "cases" / name).read_text(), name
+
+
+def test_vector_cases_are_consistent():
+    rng = random.Random(1)
+    configs = m.codec_configs(rng)
+    for row in m.codec_cases(rng, configs):
+        config = configs[row[0] >> 24]
+        qid = row[0] & 0x1FFFF
+        assert m.unpack(row[1], qid, config) == row[4]
+        assert m.pack(row[5], config) == (row[6], bool(row[7]))
