@@ -141,6 +141,9 @@ module tb_mbist;
   int  protocol_errors = 0;
   bit  exit_previous = 1'b0;
   bit  sel_previous = 1'b0;
+  bit  toggle_previous = 1'b0;
+  int  request_cycles = -1;
+  int  last_request_cycles = 0;
 
   always @(posedge clk) begin
     if (bist_exit) begin
@@ -161,6 +164,18 @@ module tb_mbist;
     if (!sel_previous && bist_sel) begin
       run_cycles = 1;
     end
+
+    // Core cycles from the start toggle leaving the TAP to the exit pulse.
+    if (start_toggle !== toggle_previous) begin
+      request_cycles = 0;
+    end else if (request_cycles >= 0) begin
+      request_cycles++;
+    end
+    if (bist_exit && request_cycles >= 0) begin
+      last_request_cycles = request_cycles;
+      request_cycles = -1;
+    end
+    toggle_previous = start_toggle;
 
     // The select is only ever high inside a busy window, and every exit is a single cycle.
     if (rst_n && bist_sel && !bist_busy) begin
@@ -267,7 +282,7 @@ module tb_mbist;
     check(status.quiesced === 1'b1, "quiesced reads 1");
     check(status.fail === expected_fail, $sformatf("first run fail bits %h, expected %h", status.fail, expected_fail));
     check(last_run_cycles > 0 && last_run_cycles < 3000, $sformatf("BIST select high for %0d cycles", last_run_cycles));
-    $display("BIST run: select high for %0d core cycles", last_run_cycles);
+    $display("BIST run: select high for %0d core cycles, %0d cycles from the TAP update to the exit pulse", last_run_cycles, last_request_cycles);
     held = status;
 
     // Refused when done but not quiesced: done and the fail bits stay.
