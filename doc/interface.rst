@@ -257,7 +257,7 @@ Where requests meet
    * - flush while updates are offered
      - the update ports stop accepting when the flush is started and reopen when it is done
    * - MBIST start while the engine is not quiesced
-     - refused: the ``refused`` status bit is set and nothing else changes
+     - refused: the update ports pause for 4 cycles, the ``refused`` status bit is set, and nothing else changes
 
 Record memory port
 ------------------
@@ -361,7 +361,7 @@ Flush
 
 Writing 1 to ``CONTROL.FLUSH`` closes the update ports. The engine lets every accepted update finish, fills every miss, then writes back every valid line, waits for every write to be accepted, clears the cache's valid bits, and reopens the ports. ``FLUSH`` reads 0 again once the engine is quiesced. A flush started while one is running has no further effect.
 
-The engine is quiesced when the update ports are closed, input queues, pipelines, miss queues and response queues are empty, no return-buffer slot is busy, and the writeback buffer and every writeback-pending FIFO are empty. ``STATUS.QUIESCED`` shows it. The ports are closed while a flush or BIST runs, and are open otherwise, so ``QUIESCED`` is seen as 1 in the last cycles of a flush and whenever the engine is idle with no traffic offered.
+The engine is quiesced when the ingress stage, input queues, pipelines, miss queues, fill buffers and response queues are empty, no return-buffer slot is busy, and the writeback buffer and every writeback-pending FIFO are empty. Valid lines may stay in the cache. ``STATUS.QUIESCED`` shows it, so it reads 1 whenever the engine is idle with no traffic offered, and at the end of a flush. A mask or base write checks it when the write is accepted, so software stops both update streams before it writes the configuration.
 
 Codec
 -----
@@ -400,7 +400,7 @@ The instruction register has 4 bits and captures ``4'b0001``. Unused codes selec
      - ``BYPASS``
      - 1 bit, captures 0
 
-A start is accepted only while the engine is quiesced and no BIST runs; otherwise ``refused`` is set until the next start. An accepted start clears ``done``, ``refused`` and the fail bits, closes the update and record memory ports, and runs March C- with two data backgrounds on all 34 macros at once. When every engine has finished, ``done`` is set, the fail bits hold, and BIST exits. ``abort``, ``trst_n`` or the controller entering Test-Logic-Reset stops a running BIST; the fail bits then mean nothing and ``done`` stays 0. Every exit clears the cache valid bits, LRU state and buffer pointers before the ports reopen. A full BIST takes under 3,000 core cycles.
+A start first closes the update ports for 4 cycles, so that no update can slip in, and then checks that the engine is quiesced and no BIST runs. If not, ``refused`` is set until the next start and the ports reopen; nothing else changes. An accepted start clears ``done``, ``refused`` and the fail bits, closes the update and record memory ports, and runs March C- with two data backgrounds on all 34 macros at once. When every engine has finished, ``done`` is set, the fail bits hold, and BIST exits. ``abort``, ``trst_n`` or the controller entering Test-Logic-Reset stops a running BIST; the fail bits then mean nothing and ``done`` stays 0. Every exit clears the cache valid bits, LRU state and buffer pointers before the ports reopen. A full BIST takes under 3,000 core cycles.
 
 .. list-table:: MBIST_STATUS fail bits
    :header-rows: 1

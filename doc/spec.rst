@@ -161,7 +161,7 @@ The slot table survives a core reset. A slot whose read was accepted and has not
 
 Each slice keeps a writeback-pending FIFO of victim queue IDs (16 entries). It sends the IDs in order, up to 4 ahead of their acknowledgments, over ``wb_head`` into an address FIFO per slice at the top. The writeback buffer holds the records, in order of arrival, with a slice number each; the top takes each write's address from the head of that slice's address FIFO and acknowledges the slice when the record memory accepts the write. The acknowledgment removes the oldest pending entry. A single ``wb_head`` per write, with a 3-cycle loop through the acknowledgment, would space one slice's writes 3 cycles apart, which is half the rate the miss-heavy workload needs.
 
-The engine is quiesced when the update ports are closed, input queues, pipelines, miss queues, fill buffers and response queues are empty, no slot is busy, and the writeback buffer and pending FIFOs are empty.
+The engine is quiesced when the ingress stage, input queues, pipelines, miss queues, fill buffers and response queues are empty, no slot is busy, and the writeback buffer and pending FIFOs are empty. Cached lines may stay valid. A BIST start closes the update ports for 4 cycles before it checks, so that the check cannot race an update.
 
 Codec
 -----
