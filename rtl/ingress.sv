@@ -1,0 +1,73 @@
+// Update ports of the engine: enqueue and credit lanes steered to the slices by queue hash.
+module ingress
+  import vqc_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   close,
+  input  logic                   enq_valid,
+  output logic                   enq_ready,
+  input  logic [63:0]            enq_data,
+  input  logic                   crd_valid,
+  output logic                   crd_ready,
+  input  logic [63:0]            crd_data,
+  output logic [SLICE_COUNT-1:0] upd_enq_valid,
+  output logic [63:0]            upd_enq_data,
+  input  logic [SLICE_COUNT-1:0] upd_enq_credit,
+  output logic [SLICE_COUNT-1:0] upd_crd_valid,
+  output logic [63:0]            upd_crd_data,
+  input  logic [SLICE_COUNT-1:0] upd_crd_credit,
+  output logic                   idle
+);
+
+  // Only the fields that the slices use are carried; the ignored bits go out as 0.
+  localparam int ENQ_W = ENQ_POINTER_LSB + POINTER_W;
+  localparam int CRD_W = QID_W + GRANT_W;
+
+  logic [ENQ_W-1:0] enq_lane;
+  logic [CRD_W-1:0] crd_lane;
+  logic             enq_idle;
+  logic             crd_idle;
+
+  // ENQUEUE LANE
+  ingress_lane #(
+    .DATA_W  (ENQ_W),
+    .CREDITS (8)
+  ) u_enq_lane (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .close       (close),
+    .in_valid    (enq_valid),
+    .in_ready    (enq_ready),
+    .in_data     (enq_data[ENQ_W-1:0]),
+    .lane_valid  (upd_enq_valid),
+    .lane_data   (enq_lane),
+    .lane_credit (upd_enq_credit),
+    .idle        (enq_idle)
+  );
+
+  assign upd_enq_data = {{(64 - ENQ_W){1'b0}}, enq_lane};
+
+  // CREDIT LANE
+  ingress_lane #(
+    .DATA_W  (CRD_W),
+    .CREDITS (4)
+  ) u_crd_lane (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .close       (close),
+    .in_valid    (crd_valid),
+    .in_ready    (crd_ready),
+    .in_data     ({crd_data[CRD_GRANT_LSB +: GRANT_W], crd_data[QID_W-1:0]}),
+    .lane_valid  (upd_crd_valid),
+    .lane_data   (crd_lane),
+    .lane_credit (upd_crd_credit),
+    .idle        (crd_idle)
+  );
+
+  assign upd_crd_data = {{(64 - CRD_GRANT_LSB - GRANT_W){1'b0}}, crd_lane[QID_W +: GRANT_W],
+                         {(CRD_GRANT_LSB - QID_W){1'b0}}, crd_lane[QID_W-1:0]};
+
+  assign idle = enq_idle & crd_idle;
+
+endmodule
