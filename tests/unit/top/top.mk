@@ -11,8 +11,9 @@ VERILATOR ?= verilator
 # BENCHES
 TOP_UNIT_SOURCES_ingress := rtl/vqc_pkg.sv rtl/ingress_lane.sv rtl/ingress.sv
 TOP_UNIT_SOURCES_egress := rtl/vqc_pkg.sv rtl/slice_round_robin.sv rtl/egress_queue.sv rtl/egress.sv
+TOP_UNIT_SOURCES_cfg := rtl/vqc_pkg.sv rtl/axi_slave.sv rtl/status_counter.sv rtl/cfg.sv rtl/slice_cfg.sv
 
-TOP_UNIT_BENCHES := ingress egress
+TOP_UNIT_BENCHES := ingress egress cfg
 
 # RUNS
 # Each bench runs in the simulator and in Verilator, which sign-off uses for the testbench.
