@@ -23,6 +23,10 @@ package vqc_pkg;
   localparam int SLOT_W = 7;
   localparam int ENTRY_W = 5;
 
+  // CODEC LATENCIES
+  localparam int COMPRESS_LATENCY = 3;
+  localparam int DECOMPRESS_LATENCY = 2;
+
   // SCAN CHAINS
   localparam int SLICE_CHAINS = 22;
   localparam int TOP_CHAINS = 9;
