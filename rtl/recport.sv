@@ -5,7 +5,6 @@ module recport
   input  logic                                clk,
   input  logic                                rst_n,
   input  logic                                full_rst_n,
-  input  logic                                bist_busy,
   input  logic                                bist_exit,
   input  logic                                bist_sel,
   input  logic [SLICE_COUNT-1:0]              rreq_valid,
@@ -132,7 +131,7 @@ module recport
     .grant_index (request_index)
   );
 
-  assign issue = |request_valid_q & free_any & ~skid_valid_q & ~bist_busy;
+  assign issue = |request_valid_q & free_any & ~skid_valid_q & ~bist_sel;
   assign issue_grant = request_grant & {SLICE_COUNT{issue}};
 
   // SLOT TABLE
@@ -205,7 +204,7 @@ module recport
       return_ready_q <= 1'b1;
       return_valid_q <= 1'b0;
     end else begin
-      return_ready_q <= ~bist_busy;
+      return_ready_q <= ~bist_sel;
       return_valid_q <= rm_rdata_valid & rm_rdata_ready;
     end
   end
@@ -282,7 +281,7 @@ module recport
   writeback_path u_writeback (
     .clk           (clk),
     .rst_n         (rst_n),
-    .bist_busy     (bist_busy),
+    .bist_sel      (bist_sel),
     .bist_exit     (bist_exit),
     .wb_valid      (wb_valid),
     .wb_data       (wb_data),

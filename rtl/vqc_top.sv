@@ -199,7 +199,6 @@ module vqc_top
     .clk                    (clk),
     .rst_n                  (core_rst_n),
     .full_rst_n             (full_rst_n),
-    .bist_busy              (bist_busy),
     .bist_exit              (bist_exit),
     .bist_sel               (bist_sel),
     .rreq_valid             (rreq_valid),

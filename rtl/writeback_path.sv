@@ -4,7 +4,7 @@ module writeback_path
 (
   input  logic                              clk,
   input  logic                              rst_n,
-  input  logic                              bist_busy,
+  input  logic                              bist_sel,
   input  logic                              bist_exit,
   input  logic [SLICE_COUNT-1:0]            wb_valid,
   input  logic [SLICE_COUNT-1:0][31:0]      wb_data,
@@ -225,7 +225,7 @@ module writeback_path
     end
   end
 
-  assign issue = have_record_q && !bist_busy && (!port_valid_q || rm_wr_ready);
+  assign issue = have_record_q && !bist_sel && (!port_valid_q || rm_wr_ready);
   assign buffer_ren = issue;
   assign buffer_raddr = head_pointer;
   assign accept = rm_wr_valid & rm_wr_ready;

@@ -15,7 +15,6 @@ module recport_read_tb;
   logic                                clk;
   logic                                rst_n;
   logic                                full_rst_n;
-  logic                                bist_busy;
   logic                                bist_exit;
   logic                                bist_sel;
   logic [SLICE_COUNT-1:0]              rreq_valid;
@@ -64,7 +63,6 @@ module recport_read_tb;
     .clk                    (clk),
     .rst_n                  (rst_n),
     .full_rst_n             (full_rst_n),
-    .bist_busy              (bist_busy),
     .bist_exit              (bist_exit),
     .bist_sel               (bist_sel),
     .rreq_valid             (rreq_valid),
@@ -278,7 +276,6 @@ module recport_read_tb;
     stale_dropped = 0;
     memory_holds = 1'b0;
     delay_limit = 60;
-    bist_busy = 1'b0;
     bist_exit = 1'b0;
     bist_sel = 1'b0;
     rreq_valid = '0;
@@ -383,14 +380,15 @@ module recport_read_tb;
     settle(400);
     check(idle && outstanding.size() == 0, "traffic after the full reset completes");
 
-    // BIST holds new reads back.
+    // BIST holds new reads back; it starts only with every slot free.
+    settle(300);
     request_percent = 80;
-    bist_busy = 1'b1;
+    bist_sel = 1'b1;
     run(5);
     accepted_before = reads_accepted;
     run(50);
-    check(reads_accepted == accepted_before, "no read issued while BIST is busy");
-    bist_busy = 1'b0;
+    check(reads_accepted == accepted_before, "no read issued while BIST runs");
+    bist_sel = 1'b0;
     settle(400);
     check(idle, "idle after BIST");
 

@@ -13,7 +13,6 @@ module recport_write_tb;
   logic                              clk;
   logic                              rst_n;
   logic                              full_rst_n;
-  logic                              bist_busy;
   logic                              bist_exit;
   logic                              bist_sel;
   logic [SLICE_COUNT-1:0]            wb_valid;
@@ -58,7 +57,6 @@ module recport_write_tb;
     .clk                    (clk),
     .rst_n                  (rst_n),
     .full_rst_n             (full_rst_n),
-    .bist_busy              (bist_busy),
     .bist_exit              (bist_exit),
     .bist_sel               (bist_sel),
     .rreq_valid             ('0),
@@ -278,7 +276,6 @@ module recport_write_tb;
     write_events = 0;
     acks = 0;
     address_waits = 0;
-    bist_busy = 1'b0;
     bist_exit = 1'b0;
     bist_sel = 1'b0;
     wb_data = '0;
@@ -322,22 +319,25 @@ module recport_write_tb;
     drain(200);
     check(all_acknowledged() && idle, "drained after full load");
 
-    // BIST holds writes back and clears the pointers at its exit.
+    // BIST holds writes back and clears the pointers at its exit. The slices stop sending first,
+    // as they do once the engine is quiesced.
     make_percent = 30;
     head_percent = 50;
     beat_percent = 60;
     accept_percent = 60;
     run(300);
-    bist_busy = 1'b1;
+    make_percent = 0;
+    head_percent = 0;
+    beat_percent = 0;
+    run(4);
+    bist_sel = 1'b1;
     run(3);
     writes_before = writes;
-    make_percent = 0;
     run(40);
-    check(writes - writes_before <= 1, "no write issued while BIST is busy");
-    bist_busy = 1'b0;
+    check(writes - writes_before <= 1, "no write issued while BIST runs");
+    bist_sel = 1'b0;
     drain(200);
-    check(all_acknowledged() && idle, "buffered writes complete after a BIST refusal");
-    bist_busy = 1'b1;
+    check(all_acknowledged() && idle, "buffered writes complete after BIST");
     bist_sel = 1'b1;
     run(20);
     @(negedge clk);
@@ -345,7 +345,6 @@ module recport_write_tb;
     bist_sel = 1'b0;
     @(negedge clk);
     bist_exit = 1'b0;
-    bist_busy = 1'b0;
     make_percent = 40;
     head_percent = 60;
     beat_percent = 60;
