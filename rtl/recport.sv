@@ -71,8 +71,7 @@ module recport
   logic [ENTRY_W-1:0]                         rret_entry_q;
   logic [RECORD_W-1:0]                        rret_data_q;
   logic [SLICE_COUNT-1:0][2:0]                credit_q;
-  logic [SLICE_COUNT-1:0]                     one_left_q;
-  logic [SLICE_COUNT-1:0]                     two_left_q;
+  logic [SLICE_COUNT-1:0]                     credit_ok_q;
 
   logic [SLICE_COUNT-1:0]                     request_take;
   logic [SLICE_COUNT-1:0]                     request_grant;
@@ -83,11 +82,11 @@ module recport
   logic                                       issue;
   logic [SLICE_COUNT-1:0]                     issue_grant;
   logic                                       port_take;
+  logic                                       pick_next;
   logic                                       pick_valid;
   logic [SLOT_W-1:0]                          pick_slot;
   logic [1:0]                                 pick_slice;
   logic [ENTRY_W-1:0]                         pick_entry;
-  logic [SLICE_COUNT-1:0]                     credit_ok;
   logic                                       slots_idle;
   logic                                       buffer_wen;
   logic [SLOT_W-1:0]                          buffer_waddr;
@@ -148,7 +147,8 @@ module recport
     .unsent_slot  ({skid_tag_q, port_tag_q}),
     .return_valid (return_valid_q),
     .return_slot  (return_tag_q),
-    .credit_ok    (credit_ok),
+    .credit_ok    (credit_ok_q),
+    .pick_next    (pick_next),
     .pick_valid   (pick_valid),
     .pick_slot    (pick_slot),
     .pick_slice   (pick_slice),
@@ -262,17 +262,14 @@ module recport
     logic [2:0] credit_next;
 
     assign credit_next = credit_q[s] - 3'(pick_valid && pick_slice == 2'(s)) + 3'(rret_credit[s]);
-    assign credit_ok[s] = pick_valid ? two_left_q[s] : one_left_q[s];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         credit_q[s] <= 3'(RETURN_CREDITS);
-        one_left_q[s] <= 1'b1;
-        two_left_q[s] <= 1'b1;
+        credit_ok_q[s] <= 1'b1;
       end else begin
         credit_q[s] <= credit_next;
-        one_left_q[s] <= credit_next >= 3'd1;
-        two_left_q[s] <= credit_next >= 3'd2;
+        credit_ok_q[s] <= credit_next >= (pick_next ? 3'd2 : 3'd1);
       end
     end
   end

@@ -15,6 +15,7 @@ module slot_table
   input  logic                        return_valid,
   input  logic [SLOT_W-1:0]           return_slot,
   input  logic [SLICE_COUNT-1:0]      credit_ok,
+  output logic                        pick_next,      // a slot is picked on this edge
   output logic                        pick_valid,
   output logic [SLOT_W-1:0]           pick_slot,
   output logic [1:0]                  pick_slice,
@@ -163,6 +164,7 @@ module slot_table
     pick_slot_q <= {chosen_group, member};
   end
 
+  assign pick_next = any_found;
   assign pick_valid = pick_valid_q;
   assign pick_slot = pick_slot_q;
   assign pick_slice = slice_q[pick_slot_q];
