@@ -28,10 +28,6 @@ module writeback_path
   localparam int DEPTH = 1 << SLOT_W;
   localparam int ADDRESS_DEPTH = 4;
 
-  // Stop granting second beats a few records short of full; the slices' pending FIFOs keep the
-  // buffer far below this.
-  localparam int ROOM_LIMIT = DEPTH - 4;
-
   logic [SLICE_COUNT-1:0][31:0]             low_q;
   logic [SLICE_COUNT-1:0]                   low_valid_q;
   logic [SLICE_COUNT-1:0]                   ready_q;
@@ -58,7 +54,6 @@ module writeback_path
   logic [SLICE_COUNT-1:0]                   beat;
   logic [SLICE_COUNT-1:0]                   high_beat;
   logic [SLICE_COUNT-1:0]                   low_valid_next;
-  logic                                     room;
   logic [SLICE_COUNT-1:0]                   beat_grant;
   logic [1:0]                               high_index;
   logic [SLOT_W-1:0]                        head_pointer;
@@ -84,12 +79,11 @@ module writeback_path
   assign beat = wb_valid & ready_q;
   assign high_beat = beat & low_valid_q;
   assign low_valid_next = low_valid_q ^ beat;
-  assign room = count_q < (SLOT_W + 1)'(ROOM_LIMIT);
 
   slice_round_robin u_beat_arbiter (
     .clk         (clk),
     .rst_n       (rst_n),
-    .request     (low_valid_next & {SLICE_COUNT{room}}),
+    .request     (low_valid_next),
     .advance     (1'b1),
     .grant       (beat_grant),
     .grant_index ()
