@@ -262,7 +262,7 @@ Where requests meet
 Record memory port
 ------------------
 
-- A read carries the queue ID as its address and a tag of 7 bits, the return-buffer slot. The engine issues a read only for a free slot, and ``rm_rdata_ready`` is low only while the core reset is active or BIST runs.
+- A read carries the queue ID as its address and a tag of 7 bits, the return-buffer slot, which is the slice number (bits 6:5) and the miss entry (bits 4:0). The engine issues a read only for a free slot, and ``rm_rdata_ready`` is low only while the core reset is active or BIST runs.
 - The record memory must return every accepted read once, in any order, with its tag, within 200 cycles; a read accepted after a write to the same address has been accepted returns that write's data; the write channel never waits on read returns.
 - ``rm_rd_valid`` and ``rm_wr_valid`` are low while the core reset is active and while BIST runs.
 - At most one read per queue is outstanding, and a queue is read again only after its last write was accepted.
@@ -456,12 +456,12 @@ Each slice has the ports below; every output is driven from a register and every
      - ``rsp_valid``, ``rsp_data``
      - out
      - 1, 64
-     - one response; the top always takes it
+     - one response; the top always takes it, since it reserved the room when it sent the credit or the record
    * - response
-     - ``rsp_hit_credit``, ``rsp_fill_credit``
-     - in
+     - ``rsp_no_hit``, ``rsp_no_fill``
+     - out
      - 1
-     - one hit (fill) response entry of this slice freed at the top, including a fill response absorbed by a hit
+     - in the cycle a response would leave W: the credit op made no hit response (it missed), or the fill made no fill response (no grants merged)
    * - refetch
      - ``rreq_valid``, ``rreq_qid``, ``rreq_entry``, ``rreq_ready``
      - out, out, out, in
@@ -471,7 +471,7 @@ Each slice has the ports below; every output is driven from a register and every
      - ``rret_valid``, ``rret_data``, ``rret_entry``
      - in
      - 1, 64 (broadcast), 5 (broadcast)
-     - a returned record for a miss entry; the top sends only while it holds a return credit
+     - a returned record for a miss entry; the top sends only while it holds a return credit for the slice and a free fill response entry
    * - return
      - ``rret_credit``
      - out

@@ -45,7 +45,7 @@ Slice (``vqc_slice``, instances ``u_slice0`` to ``u_slice3``):
 Top (``vqc_top``):
 
 - ``ingress``: port registers with skid buffers, queue hash, credit counters for the slices' input queues, update lanes.
-- ``egress``: per-slice hit and fill response queues, round-robin merge with hits first, output register.
+- ``egress``: a hit response queue and a fill response queue shared by the slices, in arrival order, hits first, output register.
 - ``recport``: refetch arbiter, slot table, return buffer, writeback buffer and its per-slice address FIFOs.
 - ``cfg``: AXI4-Lite slave on ``axi_clk``, registers on ``core_clk``, configuration bus, flush control, status counters.
 - ``tap``: IEEE 1149.1 TAP and its data registers on ``tck``.
@@ -104,7 +104,7 @@ Rules between the stages:
 - The state read of an op sees every write that landed on an earlier edge. A result in W and the two results written on the edge of the op's own read or just after are bypassed into X by line (set and way), youngest first. The X-to-X path forwards the previous result in one cycle.
 - Credits go first at the arbiter. Fills, then enqueues, take every slot that no credit needs. When the oldest waiting enqueue or fill has waited 8 cycles it takes the next slot, which delays a credit by one cycle at most.
 - A credit issues only while the miss queue has a free entry for it and for every update in flight from T to X. An enqueue issues only while, beyond that, 4 more entries are free (the credit reserve), so a burst of enqueue misses never blocks hit credits.
-- A credit issues only with a free hit response slot, and a fill only with a free fill response slot; a slot is returned at X when the op makes no response of that kind, otherwise by the top when the response leaves.
+- The slice never waits for response space. The top reserves an entry of its hit response queue (10 entries) when it sends a credit to a slice, and an entry of its fill response queue (12 entries) when it transfers a returned record. The entry is released when its response leaves or is absorbed, or when the slice reports at W that the op made no response of that kind (``rsp_no_hit``, ``rsp_no_fill``). The queues are shared because any one slice may take all of the traffic, and storage split per slice would be four times larger.
 - A fill takes one slot. At L it picks the victim way (an invalid way first, else pseudo-LRU), writes the new tag, sets the valid bit and updates LRU. Each line keeps its own queue ID, so the victim needs no tag read. At X the victim's state (with bypass) goes to ``compress``, and the decompressed record plus the entry's merged deltas becomes the new line. An invalid victim makes no writeback. The fill's response, for the grants merged into the entry, leaves from W.
 - A fill issues only when its decompressed record is in the fill buffer, the writeback path has room for a record and the writeback-pending FIFO has a free entry.
 - A valid victim joins the writeback-pending FIFO at the fill's X. A miss checks that FIFO at its own X together with the victim of a fill in W, and if its queue is there it holds its refetch until that write is acknowledged.
@@ -155,9 +155,9 @@ Merge counts are 8 bits. The credit stream brings at most one grant per cycle an
 Record memory protocol
 ----------------------
 
-The top issues a read only for a free return-buffer slot, and records the slice and miss entry in that slot. A return is written into the buffer at its slot; a transfer reads it and sends it to its slice while that slice has a return credit, then frees the slot.
+Each miss entry owns one return-buffer slot, ``{slice, entry}``, so the 128 slots cover four slices of up to 32 entries and the top stores no slice or entry per slot. A return is written into the buffer at its slot; a transfer reads it and sends it to its slice while that slice has a return credit and a fill response entry is free, then frees the slot.
 
-The slot table survives a core reset. A slot whose read was accepted and has not returned becomes stale: its return is accepted after the reset and dropped, and the allocator skips it until then. Slots whose record had returned, or whose request was not yet accepted, are freed. Only a full reset clears the stale marks.
+The slot table survives a core reset. A slot whose read was accepted and has not returned becomes stale: its return is accepted after the reset and dropped, and a new request of that miss entry waits at the top until then (at most the record memory's 200 cycles). Slots whose record had returned, or whose request was not yet accepted, are freed. Only a full reset clears the stale marks.
 
 Each slice keeps a writeback-pending FIFO of victim queue IDs (16 entries). It sends the IDs in order, up to 4 ahead of their acknowledgments, over ``wb_head`` into an address FIFO per slice at the top. The writeback buffer holds the records, in order of arrival, with a slice number each; the top takes each write's address from the head of that slice's address FIFO and acknowledges the slice when the record memory accepts the write. The acknowledgment removes the oldest pending entry. A single ``wb_head`` per write, with a 3-cycle loop through the acknowledgment, would space one slice's writes 3 cycles apart, which is half the rate the miss-heavy workload needs.
 
