@@ -148,6 +148,21 @@ The specification leaves these open, and the models fix them.
   the queue IDs of its pending entries to the address FIFO in order, up to 4 ahead of their
   acknowledgments, and a write waits until both its record and its address are at the heads.
 
+Three of these differ from the specification as it stands, which must change to match:
+
+- The specification holds a fill until the pending FIFO has a free entry. The valid victims of fills
+  between T and X join it later, at their X, so they must be counted too. A FIFO of one entry with one
+  way overflows in the model otherwise.
+- The specification holds a refetch until the victim's write is acknowledged. The held entry must be
+  re-checked every cycle instead.
+- The interface must state that the record memory holds no read outstanding at a full reset.
+
+The specification reserves response room at the top when a credit or a record is sent to a slice,
+rather than at the slice's arbiter. Both reserve an entry for every response between L and W, which is
+what the model checks. The specification also ties each miss entry to its own return slot, and a new
+request of an entry whose slot is stale waits at the top. The protocol model lets an entry take any
+free slot, so it covers that mapping as one of its choices.
+
 Findings
 --------
 
