@@ -218,7 +218,7 @@ Every accepted grant is answered exactly once, by one response on ``rsp_data``.
 
 - A grant that finds its queue in the cache is answered by a hit response of its own, with ``grants`` equal to 1.
 - Grants that arrive while the queue's record is being fetched are merged, and the fill that installs the queue answers all of them with one fill response.
-- When a hit response reaches the output queues while a fill response of the same queue is still waiting there, the hit response takes over the fill response's grants and the fill response is dropped, so that the port never shows an older state after a newer one.
+- When a hit response reaches the output queues while fill responses of the same queue are still waiting there, the hit response takes over their grants and they are dropped, so that the port never shows an older state after a newer one.
 - ``grants`` counts at most 255. A miss entry or a merged response that would pass 255 holds at 255 and sets the sticky ``MERGE_SAT`` status bit. The credit stream brings at most one grant per cycle and a record read returns within 200 cycles (a requirement on the record memory), so this cannot happen in normal use.
 
 Ordering
@@ -263,7 +263,7 @@ Record memory port
 ------------------
 
 - A read carries the queue ID as its address and a tag of 7 bits, the return-buffer slot, which is the slice number (bits 6:5) and the miss entry (bits 4:0). The engine issues a read only for a free slot, and ``rm_rdata_ready`` is low only while the core reset is active or BIST runs.
-- The record memory must return every accepted read once, in any order, with its tag, within 200 cycles; a read accepted after a write to the same address has been accepted returns that write's data; the write channel never waits on read returns.
+- The record memory must return every accepted read once, in any order, with its tag, within 200 cycles, and must hold no read when a full reset is applied; a read accepted after a write to the same address has been accepted returns that write's data; the write channel never waits on read returns.
 - ``rm_rd_valid`` and ``rm_wr_valid`` are low while the core reset is active and while BIST runs.
 - At most one read per queue is outstanding, and a queue is read again only after its last write was accepted.
 

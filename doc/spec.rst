@@ -106,8 +106,8 @@ Rules between the stages:
 - A credit issues only while the miss queue has a free entry for it and for every update in flight from T to X. An enqueue issues only while, beyond that, 4 more entries are free (the credit reserve), so a burst of enqueue misses never blocks hit credits.
 - The slice never waits for response space. The top reserves an entry of its hit response queue (10 entries) when it sends a credit to a slice, and an entry of its fill response queue (12 entries) when it transfers a returned record. The entry is released when its response leaves or is absorbed, or when the slice reports at W that the op made no response of that kind (``rsp_no_hit``, ``rsp_no_fill``). The queues are shared because any one slice may take all of the traffic, and storage split per slice would be four times larger.
 - A fill takes one slot. At L it picks the victim way (an invalid way first, else pseudo-LRU), writes the new tag, sets the valid bit and updates LRU. Each line keeps its own queue ID, so the victim needs no tag read. At X the victim's state (with bypass) goes to ``compress``, and the decompressed record plus the entry's merged deltas becomes the new line. An invalid victim makes no writeback. The fill's response, for the grants merged into the entry, leaves from W.
-- A fill issues only when its decompressed record is in the fill buffer, the writeback path has room for a record and the writeback-pending FIFO has a free entry.
-- A valid victim joins the writeback-pending FIFO at the fill's X. A miss checks that FIFO at its own X together with the victim of a fill in W, and if its queue is there it holds its refetch until that write is acknowledged.
+- A fill issues only when its decompressed record is in the fill buffer, the writeback path has room for a record, and the writeback-pending FIFO has room for its own victim and for the victims of fills still in T, D and X, which have not joined it yet.
+- A valid victim joins the writeback-pending FIFO at the fill's X. A held miss entry re-checks in every cycle whether its queue is in that FIFO or is the victim of a fill in X or W, and asks for its record only when it is in neither. A release on the acknowledgment alone can deadlock: if the victim's write was acknowledged before the miss was held, no later acknowledgment comes.
 - An update that read the tags before a fill's tag write and misses merges into that fill's entry, because the fill reads the entry's deltas at its own X, after every older update has merged.
 - Valid bits and LRU are flops, cleared in one cycle by core reset, at a flush's last line and at every BIST exit. Tag macro contents mean nothing while a way is invalid, so no tag clear is needed.
 
@@ -156,6 +156,8 @@ Record memory protocol
 ----------------------
 
 Each miss entry owns one return-buffer slot, ``{slice, entry}``, so the 128 slots cover four slices of up to 32 entries and the top stores no slice or entry per slot. A return is written into the buffer at its slot; a transfer reads it and sends it to its slice while that slice has a return credit and a fill response entry is free, then frees the slot.
+
+The slot table survives a core reset, but not a full reset, so the record memory must hold no read when a full reset is applied (as at power-up, or with the memory reset too). A return for a slot that the cleared table does not expect would otherwise be installed under a reused tag.
 
 The slot table survives a core reset. A slot whose read was accepted and has not returned becomes stale: its return is accepted after the reset and dropped, and a new request of that miss entry waits at the top until then (at most the record memory's 200 cycles). Slots whose record had returned, or whose request was not yet accepted, are freed. Only a full reset clears the stale marks.
 
