@@ -1,0 +1,290 @@
+// Update input queues, flush walk and the arbiter that issues one operation per cycle at L.
+module slice_in
+  import vqc_pkg::*;
+#(
+  parameter int MISS_DEPTH = 24,
+  parameter int ENQ_DEPTH = 8,
+  parameter int CRD_DEPTH = 4,
+  localparam int OPERAND_W = POINTER_W + LENGTH_W + CLASS_W,
+  localparam int FREE_W = $clog2(MISS_DEPTH + 1)
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  clear,
+
+  // UPDATE LANES
+  input  logic                  upd_enq_valid,
+  input  logic [63:0]           upd_enq_data,
+  output logic                  upd_enq_credit,
+  input  logic                  upd_crd_valid,
+  input  logic [63:0]           upd_crd_data,
+  output logic                  upd_crd_credit,
+
+  // MISS QUEUE AND WRITEBACK PATH
+  input  logic [FREE_W-1:0]     free_count,
+  input  logic                  fill_ready,
+  input  logic [QID_W-1:0]      fill_qid,
+  input  logic [SET_W-1:0]      fill_set,
+  input  logic                  writeback_room,
+  input  logic                  missq_empty,
+  input  logic                  writeback_idle,
+
+  // FLUSH
+  input  logic                  ctl_flush,
+  output logic [SET_W-1:0]      walk_set,
+  input  logic [WAY_COUNT-1:0]  walk_valid,
+  output logic                  flush_clear,
+  output logic                  sts_idle,
+
+  // ISSUE AT L
+  output logic                  issue_credit,
+  output logic                  issue_enqueue,
+  output logic                  issue_fill,
+  output logic                  issue_evict,
+  output logic [QID_W-1:0]      issue_qid,
+  output logic [SET_W-1:0]      issue_set,
+  output logic [1:0]            issue_way,
+  output logic [OPERAND_W-1:0]  issue_operand
+);
+
+  localparam int ENQ_PTR_W = $clog2(ENQ_DEPTH);
+  localparam int CRD_PTR_W = $clog2(CRD_DEPTH);
+  localparam int ENQ_ENTRY_W = QID_W + SET_W + OPERAND_W;
+  localparam int CRD_ENTRY_W = QID_W + SET_W + GRANT_W;
+
+  // Enqueues keep their free-entry margin over credits, so enqueue misses never block hit credits.
+  localparam int CREDIT_RESERVE = 4;
+  localparam int AGE_LIMIT = 8;
+  localparam int AGE_W = $clog2(AGE_LIMIT + 1);
+
+  logic [ENQ_ENTRY_W-1:0]    enq_store [ENQ_DEPTH];
+  logic [ENQ_PTR_W-1:0]      enq_head;
+  logic [ENQ_PTR_W-1:0]      enq_tail;
+  logic [ENQ_PTR_W:0]        enq_count;
+  logic [ENQ_ENTRY_W-1:0]    enq_entry;
+  logic [CRD_ENTRY_W-1:0]    crd_store [CRD_DEPTH];
+  logic [CRD_PTR_W-1:0]      crd_head;
+  logic [CRD_PTR_W-1:0]      crd_tail;
+  logic [CRD_PTR_W:0]        crd_count;
+  logic [CRD_ENTRY_W-1:0]    crd_entry;
+  logic                      enq_waiting;
+  logic                      crd_waiting;
+
+  logic [2:0]                update_stages;
+  logic [3:0]                busy_stages;
+  logic [1:0]                updates_in_flight;
+  logic [AGE_W-1:0]          enq_age;
+  logic [AGE_W-1:0]          fill_age;
+  logic                      credit_owed;
+
+  logic                      credit_ok;
+  logic                      enqueue_ok;
+  logic                      fill_ok;
+  logic                      evict_ok;
+  logic                      enqueue_aged;
+  logic                      fill_aged;
+  logic                      aged_turn;
+
+  logic                      flush_drain;
+  logic                      flush_walk;
+  logic                      drained;
+  logic [1:0]                walk_way;
+
+  // INPUT QUEUES
+  // The lanes are written straight into the queues; the top sends only against a queue credit.
+  always_ff @(posedge clk) begin
+    if (upd_enq_valid) begin
+      enq_store[enq_tail] <= {upd_enq_data[ENQ_QID_LSB +: QID_W],
+                              queue_set(upd_enq_data[ENQ_QID_LSB +: QID_W]),
+                              upd_enq_data[ENQ_CLASS_LSB +: OPERAND_W]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (upd_crd_valid) begin
+      crd_store[crd_tail] <= {upd_crd_data[CRD_QID_LSB +: QID_W],
+                              queue_set(upd_crd_data[CRD_QID_LSB +: QID_W]),
+                              upd_crd_data[CRD_GRANT_LSB +: GRANT_W]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      enq_head <= '0;
+      enq_tail <= '0;
+      enq_count <= '0;
+      crd_head <= '0;
+      crd_tail <= '0;
+      crd_count <= '0;
+    end else begin
+      enq_tail <= enq_tail + ENQ_PTR_W'(upd_enq_valid);
+      enq_head <= enq_head + ENQ_PTR_W'(issue_enqueue);
+      enq_count <= enq_count + (ENQ_PTR_W+1)'(upd_enq_valid) - (ENQ_PTR_W+1)'(issue_enqueue);
+      crd_tail <= crd_tail + CRD_PTR_W'(upd_crd_valid);
+      crd_head <= crd_head + CRD_PTR_W'(issue_credit);
+      crd_count <= crd_count + (CRD_PTR_W+1)'(upd_crd_valid) - (CRD_PTR_W+1)'(issue_credit);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      upd_enq_credit <= 1'b0;
+      upd_crd_credit <= 1'b0;
+    end else begin
+      upd_enq_credit <= issue_enqueue;
+      upd_crd_credit <= issue_credit;
+    end
+  end
+
+  assign enq_entry = enq_store[enq_head];
+  assign crd_entry = crd_store[crd_head];
+  assign enq_waiting = enq_count != '0;
+  assign crd_waiting = crd_count != '0;
+
+  // OPERATIONS IN FLIGHT
+  // Bit 0 is T, bit 1 D, bit 2 X and bit 3 W.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update_stages <= '0;
+      busy_stages <= '0;
+    end else begin
+      update_stages <= {update_stages[1:0], issue_credit | issue_enqueue};
+      busy_stages <= {busy_stages[2:0], issue_credit | issue_enqueue | issue_fill | issue_evict};
+    end
+  end
+
+  assign updates_in_flight = 2'(update_stages[0]) + 2'(update_stages[1]) + 2'(update_stages[2]);
+
+  // ISSUE CONDITIONS
+  // Every update from T to X may still allocate a miss entry, so each one holds a free entry.
+  assign credit_ok = crd_waiting
+                   && free_count > FREE_W'(updates_in_flight);
+  assign enqueue_ok = enq_waiting
+                    && free_count > FREE_W'(updates_in_flight) + FREE_W'(CREDIT_RESERVE);
+  assign fill_ok = fill_ready
+                 && writeback_room;
+  assign evict_ok = flush_walk
+                  && walk_valid != '0
+                  && writeback_room;
+
+  // AGE BOUND
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      enq_age <= '0;
+      fill_age <= '0;
+      credit_owed <= 1'b0;
+    end else begin
+      if (!enq_waiting || issue_enqueue) begin
+        enq_age <= '0;
+      end else if (enq_age != AGE_W'(AGE_LIMIT)) begin
+        enq_age <= enq_age + 1'b1;
+      end
+      if (!fill_ready || issue_fill) begin
+        fill_age <= '0;
+      end else if (fill_age != AGE_W'(AGE_LIMIT)) begin
+        fill_age <= fill_age + 1'b1;
+      end
+      credit_owed <= aged_turn && credit_ok;
+    end
+  end
+
+  // An aged operation passes a credit only if no credit was passed in the slot before, so a
+  // credit waits one cycle at most.
+  assign enqueue_aged = enqueue_ok && enq_age == AGE_W'(AGE_LIMIT);
+  assign fill_aged = fill_ok && fill_age == AGE_W'(AGE_LIMIT);
+  assign aged_turn = (enqueue_aged || fill_aged) && !(credit_ok && credit_owed);
+
+  // ARBITER
+  always_comb begin
+    issue_credit = 1'b0;
+    issue_enqueue = 1'b0;
+    issue_fill = 1'b0;
+    issue_evict = 1'b0;
+    if (aged_turn) begin
+      issue_fill = fill_aged;
+      issue_enqueue = !fill_aged;
+    end else if (credit_ok) begin
+      issue_credit = 1'b1;
+    end else if (fill_ok) begin
+      issue_fill = 1'b1;
+    end else if (enqueue_ok) begin
+      issue_enqueue = 1'b1;
+    end else begin
+      issue_evict = evict_ok;
+    end
+  end
+
+  always_comb begin
+    issue_qid = crd_entry[CRD_ENTRY_W-1 -: QID_W];
+    issue_set = crd_entry[GRANT_W +: SET_W];
+    issue_operand = OPERAND_W'(crd_entry[GRANT_W-1:0]);
+    if (issue_fill) begin
+      issue_qid = fill_qid;
+      issue_set = fill_set;
+    end else if (issue_enqueue) begin
+      issue_qid = enq_entry[ENQ_ENTRY_W-1 -: QID_W];
+      issue_set = enq_entry[OPERAND_W +: SET_W];
+      issue_operand = enq_entry[OPERAND_W-1:0];
+    end else if (issue_evict) begin
+      issue_set = walk_set;
+    end
+  end
+
+  assign issue_way = walk_way;
+
+  // FLUSH WALK
+  // After the flush request everything ahead of the walk drains; the walk then evicts the valid
+  // ways of one set per step, lowest way first, and moves on when the set has none left.
+  assign drained = !enq_waiting
+                && !crd_waiting
+                && busy_stages == '0
+                && missq_empty;
+
+  always_comb begin
+    walk_way = 2'd3;
+    for (int way = WAY_COUNT - 1; way >= 0; way--) begin
+      if (walk_valid[way]) begin
+        walk_way = 2'(way);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      flush_drain <= 1'b0;
+      flush_walk <= 1'b0;
+      walk_set <= '0;
+    end else begin
+      if (ctl_flush && !flush_walk) begin
+        flush_drain <= 1'b1;
+      end else if (flush_drain && drained) begin
+        flush_drain <= 1'b0;
+        flush_walk <= 1'b1;
+      end else if (flush_walk && walk_valid == '0) begin
+        walk_set <= walk_set + 1'b1;
+        if (walk_set == '1) begin
+          flush_walk <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign flush_clear = flush_walk && walk_valid == '0 && walk_set == '1;
+
+  // IDLE STATUS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sts_idle <= 1'b0;
+    end else begin
+      sts_idle <= !ctl_flush
+               && !flush_drain
+               && !flush_walk
+               && !enq_waiting
+               && !crd_waiting
+               && busy_stages == '0
+               && missq_empty
+               && writeback_idle;
+    end
+  end
+
+endmodule
