@@ -1,0 +1,128 @@
+if {![info exists sdc_mode]} {
+    set sdc_mode flow
+}
+
+# CORE CLOCK
+if {$sdc_mode eq "shift"} {
+    set core_period 10000
+} else {
+    set core_period 1000
+}
+create_clock -name core_clk -period $core_period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The macros have a typical view only, so they get twice the derate of the cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_64x28 */fakeregfile_128x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_64x28 */fakeregfile_128x64}]
+
+# PORT DRIVERS AND LOADS
+# Timing views leave the driver out, since the top drives the pins with its own cells.
+if {$sdc_mode ne "views"} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# MODE
+# Values of scan enable, test mode and BIST select by mode; a dash leaves the input free, as
+# the flow does so that shift paths get hold repair.
+set mode_values [dict get {
+    func    {0 0 0}
+    views   {0 0 0}
+    mbist   {0 0 1}
+    capture {0 1 -}
+    shift   {1 1 -}
+    flow    {- - -}
+} $sdc_mode]
+lassign $mode_values scan_enable test_mode_value bist_select
+
+if {$scan_enable ne "-"} {
+    # The tester holds scan enable static: high only while chains shift.
+    set_case_analysis $scan_enable [get_ports scan_en]
+}
+if {$test_mode_value ne "-"} {
+    # Test mode is static: high in shift and capture, low in func and mbist.
+    set_case_analysis $test_mode_value [get_ports test_mode]
+}
+if {$bist_select ne "-"} {
+    # The BIST select steers the macro input muxes and holds still in func and while BIST runs.
+    set_case_analysis $bist_select [get_ports bist_sel]
+}
+
+# PORT BUDGETS
+# A slice input comes from a top register in the spine: 60 ps clock to output, up to 200 ps
+# of top logic and about 130 um of buffered wire across the arm and the centre (120 ps), so
+# 400 ps are spent outside and the slice keeps 570 ps after uncertainty. Every slice output
+# leaves a register, which needs about 150 ps with the wire to the east edge; the top keeps
+# the other 600 ps for the wire and its first logic.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+set input_budget 400
+set output_budget 600
+
+# CLOCK AND RESETS
+set reset_inputs [get_ports {rst_n cfg_rst_n}]
+set_input_delay {*}$outside -max $input_budget $reset_inputs
+set_input_delay {*}$outside -min 0 $reset_inputs
+
+# UPDATE LANES
+set update_inputs [get_ports {upd_enq_valid upd_enq_data* upd_crd_valid upd_crd_data*}]
+set update_outputs [get_ports {upd_enq_credit upd_crd_credit}]
+set_input_delay {*}$outside -max $input_budget $update_inputs
+set_input_delay {*}$outside -min 0 $update_inputs
+set_output_delay {*}$outside -max $output_budget $update_outputs
+set_output_delay {*}$outside -min 0 $update_outputs
+
+# RESPONSES
+set response_inputs [get_ports {rsp_hit_credit rsp_fill_credit}]
+set response_outputs [get_ports {rsp_valid rsp_data*}]
+set_input_delay {*}$outside -max $input_budget $response_inputs
+set_input_delay {*}$outside -min 0 $response_inputs
+set_output_delay {*}$outside -max $output_budget $response_outputs
+set_output_delay {*}$outside -min 0 $response_outputs
+
+# RECORD INTERFACE
+set record_inputs [get_ports {rreq_ready rret_valid rret_data* rret_entry* wb_ready wb_head_ready wb_ack}]
+set record_outputs [get_ports {rreq_valid rreq_qid* rreq_entry* rret_credit wb_valid wb_data* wb_head_valid wb_head_qid*}]
+set_input_delay {*}$outside -max $input_budget $record_inputs
+set_input_delay {*}$outside -min 0 $record_inputs
+set_output_delay {*}$outside -max $output_budget $record_outputs
+set_output_delay {*}$outside -min 0 $record_outputs
+
+# CONFIGURATION AND STATUS
+set config_inputs [get_ports {cbus_we cbus_addr* cbus_wdata* ctl_flush}]
+set config_outputs [get_ports {cbus_rdata* sts_idle sts_overflow sts_merge_sat}]
+set_input_delay {*}$outside -max $input_budget $config_inputs
+set_input_delay {*}$outside -min 0 $config_inputs
+set_output_delay {*}$outside -max $output_budget $config_outputs
+set_output_delay {*}$outside -min 0 $config_outputs
+
+# BIST
+set bist_inputs [get_ports {bist_sel bist_start bist_abort}]
+set bist_outputs [get_ports {bist_done bist_fail*}]
+set_input_delay {*}$outside -max $input_budget $bist_inputs
+set_input_delay {*}$outside -min 0 $bist_inputs
+set_output_delay {*}$outside -max $output_budget $bist_outputs
+set_output_delay {*}$outside -min 0 $bist_outputs
+
+# TEST
+# In shift the chains run at 100 MHz and the top gives each scan port 4 ns, plus the wire
+# between the top pin and the slice (500 ps at most).
+if {$sdc_mode eq "shift"} {
+    set scan_budget 4500
+} else {
+    set scan_budget $output_budget
+}
+set test_inputs [get_ports {test_mode scan_en}]
+set_input_delay {*}$outside -max $input_budget $test_inputs
+set_input_delay {*}$outside -min 0 $test_inputs
+set_input_delay {*}$outside -max [expr {$sdc_mode eq "shift" ? $scan_budget : $input_budget}] [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

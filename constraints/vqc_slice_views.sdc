@@ -1,0 +1,2 @@
+set sdc_mode views
+source constraints/vqc_slice.sdc

@@ -1,0 +1,49 @@
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_width [ord::dbu_to_microns [$die dx]]
+set die_height [ord::dbu_to_microns [$die dy]]
+
+proc macros_of {master} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} {
+            lappend found [$inst getName]
+        }
+    }
+    return [lsort -dictionary $found]
+}
+
+# Macro pins are on the left edge in R0, so MY turns them to the right. Two macros face each
+# other across a channel that holds both pin rows; the tap step drops the channel's rows.
+proc place_facing_pairs {names x y width channel} {
+    foreach {left right} $names {
+        place_macro -macro_name $left -location [list $x $y] -orientation MY -exact
+        place_macro -macro_name $right -location [list [expr {$x + $width + $channel}] $y] -orientation R0 -exact
+        set x [expr {$x + 2 * $width + $channel}]
+    }
+}
+
+# STATE MACROS
+# Two facing pairs flush with the north edge at the west end, channels opening south into the
+# update logic; the backs of the inner two touch.
+set state_width 8.36
+set state_channel 6.0
+set state_names [macros_of fakeregfile_128x64]
+place_facing_pairs $state_names 0.0 [expr {$die_height - 33.6}] $state_width $state_channel
+
+# TAG MACROS
+# Two facing pairs flush with the south edge, east of middle and near the update lane pins;
+# 14 um stay free toward the east edge for the port registers and input queues.
+set tag_width 14.63
+set tag_channel 3.0
+set tag_names [macros_of fakeram7_64x28]
+set tag_span [expr {2 * (2 * $tag_width + $tag_channel)}]
+set tag_x [expr {$die_width - 14.0 - $tag_span}]
+set tag_x [expr {round($tag_x / 0.054) * 0.054}]
+place_facing_pairs $tag_names $tag_x 0.0 $tag_width $tag_channel
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+    }
+}

@@ -1,0 +1,43 @@
+export DESIGN_NAME = vqc_top
+export DESIGN_NICKNAME = vqc_top
+export PLATFORM = asap7
+
+# NETLIST AND CONSTRAINTS
+export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/synth/vqc_top/vqc_top.v
+export SDC_FILE = $(PROJECT_ROOT)/constraints/vqc_top_flow.sdc
+
+# LIBRARIES
+# The slice comes as the abstract and timing views of its placed layout.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLICE_VIEWS = $(PROJECT_ROOT)/build/flow/vqc_slice/views
+export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(SLICE_VIEWS)/vqc_slice.lef
+export ADDITIONAL_LIBS += $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(SLICE_VIEWS)/vqc_slice_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(SLICE_VIEWS)/vqc_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(SLICE_VIEWS)/vqc_slice_fast.lib
+export GDS_ALLOW_EMPTY = fake.* vqc_slice
+
+# FLOORPLAN
+include $(PROJECT_ROOT)/build/flow/vqc_top/outline.mk
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/vqc_top/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/vqc_top/macros.tcl
+export MACRO_PLACE_HALO = 0.5 0.5
+export MACRO_ROWS_HALO_X = 0.3
+export MACRO_ROWS_HALO_Y = 0.3
+export TAPCELL_TCL = $(PROJECT_ROOT)/flow/tapcell.tcl
+export TAP_ROW_MIN_WIDTH = 5
+export PDN_TCL = $(PROJECT_ROOT)/flow/vqc_top/pdn.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export SCAN_EXCLUDE = u_core_reset_sync.* u_cfg_reset_sync.*
+
+# ROUTING LAYERS
+# Signals up to M7; M8 and M9 carry power only.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.70
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0

@@ -1,0 +1,48 @@
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_width [ord::dbu_to_microns [$die dx]]
+set die_height [ord::dbu_to_microns [$die dy]]
+set arm $::env(ARM)
+
+proc master_size {name} {
+    set master [[[ord::get_db_block] findInst $name] getMaster]
+    return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
+}
+
+# SLICES
+# One slice at each corner, mirrored so that every copy's port edge faces the north-south arm
+# and its clock pin lies at the centre.
+lassign [master_size u_slice0] slice_width slice_height
+set east_x [expr {$slice_width + $arm}]
+set north_y [expr {$slice_height + $arm}]
+place_macro -macro_name u_slice0 -location [list 0 $north_y] -orientation R0 -exact
+place_macro -macro_name u_slice1 -location [list $east_x $north_y] -orientation MY -exact
+place_macro -macro_name u_slice2 -location [list 0 0] -orientation MX -exact
+place_macro -macro_name u_slice3 -location [list $east_x 0] -orientation R180 -exact
+
+# RECORD BUFFERS
+# Stacked lengthwise in the north arm against its east side, pins facing the gap beside the
+# north-west slice; the writeback buffer, which feeds the write port, sits at the north end.
+set buffers {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+        lappend buffers [$inst getName]
+    }
+}
+set return_buffer [lsearch -inline -glob $buffers *return_buffer*]
+set writeback_buffer [lsearch -inline -glob $buffers *writeback_buffer*]
+if {$return_buffer eq "" || $writeback_buffer eq ""} {
+    error "top macros: record buffers not found among $buffers"
+}
+lassign [master_size $return_buffer] buffer_width buffer_height
+set buffer_x [expr {$slice_width + $arm - $buffer_width}]
+set buffer_x [expr {round($buffer_x / 0.054) * 0.054}]
+place_macro -macro_name $return_buffer -location [list $buffer_x $north_y] -orientation R0 -exact
+place_macro -macro_name $writeback_buffer -location [list $buffer_x [expr {$north_y + $buffer_height}]] \
+    -orientation R0 -exact
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+    }
+}

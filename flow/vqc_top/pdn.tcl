@@ -1,0 +1,38 @@
+source [file join [file dirname [info script]] grid.tcl]
+
+# SUPPLIES
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ARMS AND MESH
+# Rails under the arms' rows, M5 and M6 straps in the arms, M7 straps over the whole die that
+# land on the slices' M6 pins, and an M8/M9 mesh under the bumps. The vias between M6 and M7
+# and between M8 and M9 need a cut pitch of their own to keep the deck's spacing.
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width $::m7_strap_width -spacing $::m7_strap_spacing \
+    -pitch $::m7_strap_pitch -offset $::m7_strap_offset
+add_pdn_stripe -grid top -layer M8 -width $::m8_strap_width -pitch $::m8_strap_pitch -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width $::m9_strap_width -pitch $::m9_strap_pitch -offset 5.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# SLICES
+# Each slice's M6 supply pins join the M7 straps that pass over it.
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells vqc_slice -halo {0 0 0 0}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+
+# RECORD BUFFERS
+define_pdn_grid -name buffers -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {0.3 0.3 0.3 0.3}
+add_pdn_stripe -grid buffers -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
+add_pdn_connect -grid buffers -layers {M4 M5}
+add_pdn_connect -grid buffers -layers {M5 M6}

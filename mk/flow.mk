@@ -1,0 +1,147 @@
+# LAYOUT FLOW
+# Each stage runs through flow/run_stage.py, which redoes it only when the content of its
+# inputs has changed.
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+PYTHON ?= python3
+STAGE := $(PYTHON) flow/run_stage.py
+LEVELS := vqc_slice vqc_top
+
+# SOURCES
+# The design files list the sources; macro models are simulation only.
+design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
+RTL_DEFAULT := rtl/vqc_pkg.sv $(filter-out rtl/vqc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+MACRO_MODELS := %fakeram7_64x28.sv %fakeram7_64x28.v %fakeregfile_128x64.sv %fakeregfile_128x64.v
+SLICE_FILES ?= $(filter-out $(MACRO_MODELS),$(or $(call design_files,designs/vqc_slice.json),$(RTL_DEFAULT)))
+TOP_FILES ?= $(filter-out $(MACRO_MODELS),$(or $(call design_files,design.json),$(RTL_DEFAULT)))
+
+# SYNTHESIS
+SYNTH_DIR := build/synth
+SYNTH_PARAMETERS ?=
+SLICE_NETLIST := $(SYNTH_DIR)/vqc_slice/vqc_slice.v
+TOP_NETLIST := $(SYNTH_DIR)/vqc_top/vqc_top.v
+UTILIZATION ?= 0.56
+SLICE_VIEW_LIB := build/flow/vqc_slice/views/vqc_slice_slow.lib
+
+.PHONY: synth synth-slice synth-top synth-count
+synth: synth-slice synth-top
+
+synth-slice:
+	@mkdir -p $(SYNTH_DIR)/vqc_slice
+	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
+	$(STAGE) $(SYNTH_DIR)/vqc_slice/stage.sha \
+	  --inputs $(SYNTH_SCRIPT) tools/tools.mk constraints/vqc_slice.sdc constraints/vqc_slice_flow.sdc $(SLICE_FILES) \
+	  --outputs $(SLICE_NETLIST) -- \
+	  sh -c '$(SYNTH) $(SYNTH_SCRIPT) vqc_slice $(SYNTH_DIR)/vqc_slice constraints/vqc_slice_flow.sdc $(THREADS) $(SLICE_FILES) > $(SYNTH_DIR)/vqc_slice/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/vqc_slice/synth.log; exit 1; }'
+	@grep -h "FLOW-040" $(SYNTH_DIR)/vqc_slice/synth.log || true
+
+synth-top:
+	@mkdir -p $(SYNTH_DIR)/vqc_top
+	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_BLACKBOXES=vqc_slice \
+	SYNTH_BLOCK_LIBS="$(wildcard $(SLICE_VIEW_LIB))" \
+	$(STAGE) $(SYNTH_DIR)/vqc_top/stage.sha \
+	  --inputs $(SYNTH_SCRIPT) tools/tools.mk constraints/vqc_top.sdc constraints/vqc_top_flow.sdc $(TOP_FILES) $(wildcard $(SLICE_VIEW_LIB)) \
+	  --outputs $(TOP_NETLIST) -- \
+	  sh -c '$(SYNTH) $(SYNTH_SCRIPT) vqc_top $(SYNTH_DIR)/vqc_top constraints/vqc_top_flow.sdc $(THREADS) $(TOP_FILES) > $(SYNTH_DIR)/vqc_top/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/vqc_top/synth.log; exit 1; }'
+	@grep -h "FLOW-040" $(SYNTH_DIR)/vqc_top/synth.log || true
+
+synth-count: synth
+	@for level in $(LEVELS); do \
+	  $(PYTHON) scripts/cell_counts.py $(SYNTH_DIR)/$$level/cells_by_module.txt $(SYNTH_DIR)/$$level/registers.tsv \
+	    > $(SYNTH_DIR)/$$level/counts.txt && cat $(SYNTH_DIR)/$$level/counts.txt; \
+	done
+
+# LAYOUT
+# The stock flow runs each stage; our scripts in flow/ are its hooks. The platform's list of
+# barred cells is replaced on the command line, where DFFHQx4 joins it (no scan twin).
+FLOW_DIR := build/flow
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(FLOW_DIR)/$(1) \
+	PROJECT_ROOT=$(CURDIR) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
+	DONT_USE_CELLS="$(DONT_USE)" SKIP_REPORT_METRICS=1
+results = $(FLOW_DIR)/$(1)/results/asap7/$(1)/base
+ASAP7_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram7_64x28.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+FLOORPLAN_SCRIPTS = flow/$(1)/config.mk flow/$(1)/pins.tcl flow/$(1)/macros.tcl flow/$(1)/pdn.tcl \
+	flow/scan_swap.tcl flow/tapcell.tcl tools/tools.mk
+PLACE_SCRIPTS = flow/$(1)/config.mk flow/scan_stitch.tcl tools/tools.mk
+
+.PHONY: outline-slice floorplan-slice place-slice
+outline-slice: synth-slice
+	@mkdir -p $(FLOW_DIR)/vqc_slice
+	$(PYTHON) flow/outline.py --level slice --netlist $(SLICE_NETLIST) --lef $(ASAP7_LEFS) \
+	  --utilization $(UTILIZATION) --output $(FLOW_DIR)/vqc_slice/outline.mk
+
+floorplan-slice: outline-slice
+	$(STAGE) $(FLOW_DIR)/vqc_slice/floorplan.sha \
+	  --inputs $(SLICE_NETLIST) constraints/vqc_slice.sdc constraints/vqc_slice_flow.sdc \
+	    $(FLOW_DIR)/vqc_slice/outline.mk $(call FLOORPLAN_SCRIPTS,vqc_slice) \
+	  --outputs $(call results,vqc_slice)/2_floorplan.odb -- \
+	  $(call orfs,vqc_slice) do-yosys do-1_synth do-floorplan
+
+place-slice: floorplan-slice
+	$(STAGE) $(FLOW_DIR)/vqc_slice/place.sha \
+	  --inputs $(FLOW_DIR)/vqc_slice/floorplan.sha $(call PLACE_SCRIPTS,vqc_slice) \
+	  --outputs $(call results,vqc_slice)/3_place.odb -- \
+	  $(call orfs,vqc_slice) do-place
+
+# PLACED REPORTS
+SLOW_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach family,AO INVBUF OA SEQ SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_SS_nldm_2*.lib*)))
+FAST_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach family,AO INVBUF OA SEQ SIMPLE,$(filter-out %250407.lib.gz,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_FF_nldm_2*.lib*))))
+MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+.PHONY: report-place-slice
+report-place-slice: place-slice
+	@DESIGN=vqc_slice ODB=$(call results,vqc_slice)/3_place.odb SDC=constraints/vqc_slice_func.sdc \
+	OUT=$(FLOW_DIR)/vqc_slice/placed PLATFORM_DIR=$(PLATFORM_DIR) \
+	LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" FAST_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" \
+	$(PNR_RUN) -threads $(THREADS) flow/report_placed.tcl > $(FLOW_DIR)/vqc_slice/placed.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/vqc_slice/placed.log; exit 1; }
+	@cat $(FLOW_DIR)/vqc_slice/placed/timing.txt $(FLOW_DIR)/vqc_slice/placed/area.txt
+
+# SLICE VIEWS
+# The top places against the placed slice's abstract and times against its views.
+SLICE_VIEWS := $(FLOW_DIR)/vqc_slice/views
+.PHONY: views-slice
+views-slice: place-slice
+	@for corner in slow fast; do \
+	  libs="$(SLOW_LIBS) $(MACRO_LIBS)"; [ $$corner = fast ] && libs="$(FAST_LIBS) $(MACRO_LIBS)"; \
+	  $(STAGE) $(SLICE_VIEWS)/$$corner.sha \
+	    --inputs $(FLOW_DIR)/vqc_slice/place.sha constraints/vqc_slice.sdc constraints/vqc_slice_views.sdc flow/write_views.tcl \
+	    --outputs $(SLICE_VIEWS)/vqc_slice_$$corner.lib -- \
+	    env DESIGN=vqc_slice ODB=$(call results,vqc_slice)/3_place.odb SDC=constraints/vqc_slice_views.sdc \
+	      CORNER=$$corner LIBS="$$libs" OUT=$(SLICE_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	      $(PNR_RUN) -threads $(THREADS) flow/write_views.tcl > $(SLICE_VIEWS).$$corner.log 2>&1 \
+	  || { tail -20 $(SLICE_VIEWS).$$corner.log; exit 1; }; \
+	done
+
+# TOP
+.PHONY: outline-top floorplan-top place-top report-place-top
+outline-top: outline-slice synth-top
+	@mkdir -p $(FLOW_DIR)/vqc_top
+	$(PYTHON) flow/outline.py --level top --netlist $(TOP_NETLIST) --lef $(ASAP7_LEFS) \
+	  --slice-outline $(FLOW_DIR)/vqc_slice/outline.mk --output $(FLOW_DIR)/vqc_top/outline.mk
+
+floorplan-top: outline-top views-slice
+	$(STAGE) $(FLOW_DIR)/vqc_top/floorplan.sha \
+	  --inputs $(TOP_NETLIST) constraints/vqc_top.sdc constraints/vqc_top_flow.sdc $(FLOW_DIR)/vqc_top/outline.mk \
+	    $(SLICE_VIEWS)/slow.sha $(SLICE_VIEWS)/fast.sha flow/vqc_top/grid.tcl $(call FLOORPLAN_SCRIPTS,vqc_top) \
+	  --outputs $(call results,vqc_top)/2_floorplan.odb -- \
+	  $(call orfs,vqc_top) do-yosys do-1_synth do-floorplan
+
+place-top: floorplan-top
+	$(STAGE) $(FLOW_DIR)/vqc_top/place.sha \
+	  --inputs $(FLOW_DIR)/vqc_top/floorplan.sha $(call PLACE_SCRIPTS,vqc_top) \
+	  --outputs $(call results,vqc_top)/3_place.odb -- \
+	  $(call orfs,vqc_top) do-place
+
+report-place-top: place-top
+	@DESIGN=vqc_top ODB=$(call results,vqc_top)/3_place.odb SDC=constraints/vqc_top_func.sdc \
+	OUT=$(FLOW_DIR)/vqc_top/placed PLATFORM_DIR=$(PLATFORM_DIR) \
+	LIBS="$(SLOW_LIBS) $(MACRO_LIBS) $(SLICE_VIEWS)/vqc_slice_slow.lib" \
+	FAST_LIBS="$(FAST_LIBS) $(MACRO_LIBS) $(SLICE_VIEWS)/vqc_slice_fast.lib" \
+	$(PNR_RUN) -threads $(THREADS) flow/report_placed.tcl > $(FLOW_DIR)/vqc_top/placed.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/vqc_top/placed.log; exit 1; }
+	@cat $(FLOW_DIR)/vqc_top/placed/timing.txt $(FLOW_DIR)/vqc_top/placed/area.txt

@@ -1,0 +1,360 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "E": "R90", "W": "R270", "FE": "MX90", "FW": "MY90"}
+LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+MAX_CHAIN = 350
+CHAIN_SPREAD = 0.05
+
+
+class Def:
+    def __init__(self, path):
+        text = open(path).read()
+        self.units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        box = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()
+        self.die = [int(value) / self.units for value in box]
+        self.components = {}
+        section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M).group(1)
+        for match in re.finditer(r"- (\S+) (\S+)(.*?);", section, re.S):
+            name, master, rest = match.groups()
+            place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", rest)
+            entry = {"master": master, "placed": bool(place)}
+            if place:
+                entry["x"] = int(place.group(2)) / self.units
+                entry["y"] = int(place.group(3)) / self.units
+                entry["orient"] = ORIENT[place.group(4)]
+            self.components[unescape(name)] = entry
+        self.pins = {}
+        section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M).group(1)
+        for block in re.split(r"\n\s*- ", "\n" + section)[1:]:
+            name = unescape(block.split()[0])
+            if "USE POWER" in block or "USE GROUND" in block:
+                continue
+            layer = re.search(r"\+ LAYER (\S+)", block)
+            place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", block)
+            self.pins[name] = {
+                "layer": layer.group(1) if layer else None,
+                "x": int(place.group(2)) / self.units if place else None,
+                "y": int(place.group(3)) / self.units if place else None,
+            }
+        self.nets = {}
+        section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M).group(1)
+        for match in re.finditer(r"- (\S+)(.*?);", section, re.S):
+            name, rest = match.groups()
+            terms = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", rest)]
+            self.nets[unescape(name)] = terms
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        for line in open(path):
+            start = re.match(r"^MACRO\s+(\S+)", line)
+            if start:
+                name = start.group(1)
+            size = re.match(r"^\s+SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", line)
+            if size and name:
+                sizes[name] = (float(size.group(1)), float(size.group(2)))
+    return sizes
+
+
+def config_values(path):
+    values = {}
+    for line in open(path):
+        match = re.match(r"^export\s+(\w+)\s*\+?=\s*(.*?)\s*$", line)
+        if match:
+            values[match.group(1)] = match.group(2)
+    return values
+
+
+class Checker:
+    def __init__(self):
+        self.failed = 0
+
+    def judge(self, name, ok, detail):
+        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
+        if not ok:
+            self.failed += 1
+
+
+def footprint(component, sizes):
+    width, height = sizes[component["master"]]
+    if component["orient"] in ("R90", "R270", "MX90", "MY90"):
+        width, height = height, width
+    return component["x"], component["y"], component["x"] + width, component["y"] + height
+
+
+def check_common(design, sizes, settings, top_layer, check):
+    unplaced = [name for name, entry in design.components.items() if not entry["placed"]]
+    check.judge("placed", not unplaced, f"{len(unplaced)} unplaced instances {unplaced[:3]}")
+    unknown = sorted({entry["master"] for entry in design.components.values()} - set(sizes))
+    check.judge("masters", not unknown, f"masters without LEF {unknown[:3]}")
+    flow_top = settings.get("MAX_ROUTING_LAYER")
+    check.judge("routing layers", flow_top == top_layer,
+                f"flow routes signals up to {flow_top}, the target is {top_layer}")
+    high = [name for name, pin in design.pins.items()
+            if pin["layer"] not in LAYER_ORDER[:LAYER_ORDER.index(top_layer) + 1]]
+    check.judge("pin layers", not high, f"{len(high)} signal pins above {top_layer} {high[:3]}")
+    unplaced_pins = [name for name, pin in design.pins.items() if pin["x"] is None]
+    check.judge("pins placed", not unplaced_pins, f"{len(unplaced_pins)} pins unplaced {unplaced_pins[:3]}")
+
+
+def utilization(design, sizes):
+    x0, y0, x1, y1 = design.die
+    area = 0.0
+    for entry in design.components.values():
+        master = entry["master"]
+        if master.startswith(("FILLER", "DECAP")):
+            continue
+        width, height = sizes[master]
+        area += width * height
+    return 100.0 * area / ((x1 - x0) * (y1 - y0))
+
+
+def macros(design, sizes, master):
+    return sorted((entry["x"], entry["y"], name, entry) for name, entry in design.components.items()
+                  if entry["master"] == master)
+
+
+def check_facing_pairs(design, sizes, master, check):
+    found = macros(design, sizes, master)
+    problems = []
+    for index in range(0, len(found), 2):
+        pair = found[index:index + 2]
+        if len(pair) != 2:
+            problems.append(f"{pair[0][2]} has no partner")
+            continue
+        (_, _, left_name, left), (_, _, right_name, right) = pair
+        if left["orient"] != "MY" or right["orient"] != "R0" or abs(left["y"] - right["y"]) > 1e-3:
+            problems.append(f"{left_name} {left['orient']} and {right_name} {right['orient']} do not face each other")
+            continue
+        channel = (footprint(left, sizes)[2], left["y"], right["x"], footprint(left, sizes)[3])
+        inside = [name for name, entry in design.components.items()
+                  if entry["placed"] and not master_is_macro(entry["master"]) and
+                  channel[0] - 1e-3 < entry["x"] < channel[2] - 1e-3 and channel[1] - 1e-3 < entry["y"] < channel[3]]
+        if inside:
+            problems.append(f"{len(inside)} cells in the channel of {left_name} ({inside[0]})")
+    check.judge(f"{master} facing pairs", not problems and found, "; ".join(problems) or f"{len(found)} macros in pairs")
+
+
+def master_is_macro(master):
+    return master.startswith("fake") or master.startswith("vqc_")
+
+
+def check_keepouts(design, sizes, check):
+    blocks = [(name, footprint(entry, sizes)) for name, entry in design.components.items()
+              if master_is_macro(entry["master"])]
+    overlaps = []
+    for name, entry in design.components.items():
+        if master_is_macro(entry["master"]) or not entry["placed"]:
+            continue
+        x0, y0, x1, y1 = footprint(entry, sizes)
+        for block, (bx0, by0, bx1, by1) in blocks:
+            if x0 < bx1 - 1e-3 and x1 > bx0 + 1e-3 and y0 < by1 - 1e-3 and y1 > by0 + 1e-3:
+                overlaps.append(f"{name} on {block}")
+    check.judge("keep-outs", not overlaps, f"{len(overlaps)} cells over macros {overlaps[:2]}")
+
+
+def edge_of(design, pin):
+    x0, y0, x1, y1 = design.die
+    distances = {"west": pin["x"] - x0, "east": x1 - pin["x"], "south": pin["y"] - y0, "north": y1 - pin["y"]}
+    return min(distances, key=distances.get)
+
+
+def check_chains(design, check, expect_latch=True):
+    loads = {}
+    outputs = {}
+    for net, terms in design.nets.items():
+        for inst, pin in terms:
+            if pin in ("QN", "Q", "Y"):
+                outputs[inst] = net
+            else:
+                loads.setdefault(net, []).append((inst, pin))
+
+    def master(inst):
+        return design.components.get(inst, {}).get("master", "")
+
+    # The next flop or latch of a chain, through the buffers and inverters that repair added.
+    def next_element(net):
+        frontier = [net]
+        seen = set()
+        while frontier:
+            current = frontier.pop(0)
+            if current in seen:
+                continue
+            seen.add(current)
+            for inst, pin in loads.get(current, []):
+                if pin == "SI":
+                    return "flop", inst
+                if pin == "D" and master(inst).startswith("DLL"):
+                    return "latch", inst
+            for inst, pin in loads.get(current, []):
+                if re.match(r"(BUF|HB|INV)", master(inst)) and inst in outputs:
+                    frontier.append(outputs[inst])
+        return None, None
+
+    def reaches_scan_out(net):
+        frontier = [net]
+        seen = set()
+        while frontier:
+            current = frontier.pop(0)
+            if current in seen:
+                continue
+            seen.add(current)
+            if any(inst == "PIN" and pin.startswith("scan_out") for inst, pin in design.nets.get(current, [])):
+                return True
+            for inst, pin in loads.get(current, []):
+                if re.match(r"(BUF|HB|INV)", master(inst)) and inst in outputs:
+                    frontier.append(outputs[inst])
+        return False
+
+    scan_flops = [name for name, entry in design.components.items() if entry["master"].startswith("SDF")]
+    pin_net = {}
+    for net, terms in design.nets.items():
+        for inst, pin in terms:
+            if inst == "PIN":
+                pin_net[pin] = net
+    chains = []
+    for name in sorted(design.pins):
+        match = re.match(r"scan_in\[(\d+)\]$", name)
+        if not match or name not in pin_net:
+            continue
+        net = pin_net[name]
+        length = 0
+        ends_in_latch = False
+        visited = set()
+        while net is not None:
+            kind, inst = next_element(net)
+            if kind is None or inst in visited:
+                break
+            visited.add(inst)
+            net = outputs.get(inst)
+            if kind == "flop":
+                length += 1
+            elif net is not None and reaches_scan_out(net):
+                ends_in_latch = True
+                break
+        if length:
+            chains.append((int(match.group(1)), length, ends_in_latch))
+    if not chains:
+        check.judge("scan chains", not scan_flops, f"no chain stitched, {len(scan_flops)} scan flops")
+        return []
+    total = sum(length for _, length, _ in chains)
+    longest = max(length for _, length, _ in chains)
+    shortest = min(length for _, length, _ in chains)
+    check.judge("chain flops", total == len(scan_flops), f"{total} flops in chains of {len(scan_flops)} scan flops")
+    check.judge("chain length", longest <= MAX_CHAIN, f"{len(chains)} chains, longest {longest} flops")
+    check.judge("chain balance", shortest >= (1 - CHAIN_SPREAD) * longest, f"shortest {shortest}, longest {longest}")
+    if expect_latch:
+        open_ends = [index for index, _, latch in chains if not latch]
+        check.judge("chain end latches", not open_ends, f"chains without an end latch {open_ends[:5]}")
+    return chains
+
+
+def check_slice(design, sizes, settings, check, utilization_range):
+    value = utilization(design, sizes)
+    low, high = utilization_range
+    check.judge("utilization", low <= value <= high, f"{value:.1f}% of the partition, placed, range {low}-{high}%")
+    check_keepouts(design, sizes, check)
+    check_facing_pairs(design, sizes, "fakeregfile_128x64", check)
+    check_facing_pairs(design, sizes, "fakeram7_64x28", check)
+    x0, y0, x1, y1 = design.die
+    state = macros(design, sizes, "fakeregfile_128x64")
+    tags = macros(design, sizes, "fakeram7_64x28")
+    north = all(abs(footprint(entry, sizes)[3] - y1) < 1e-3 for *_, entry in state)
+    south = all(abs(entry["y"] - y0) < 1e-3 for *_, entry in tags)
+    check.judge("macro edges", north and south, "state macros flush north, tag macros flush south")
+    wrong = [name for name, pin in design.pins.items() if edge_of(design, pin) != "east" or pin["layer"] != "M6"]
+    check.judge("pin side", not wrong, f"{len(wrong)} pins off the east edge or off M6 {wrong[:3]}")
+    order = ["clk", "upd_", "rsp_", "rreq_", "cbus_", "scan_"]
+    lowest = {}
+    for group in order:
+        ys = [pin["y"] for name, pin in design.pins.items() if name.startswith(group) and pin["y"] is not None]
+        lowest[group] = min(ys) if ys else None
+    ys = [lowest[group] for group in order if lowest[group] is not None]
+    check.judge("pin order", ys == sorted(ys) and len(ys) == len(order),
+                "from the centre end: " + ", ".join(f"{group} {lowest[group]}" for group in order))
+    check_chains(design, check)
+
+
+def check_top(design, sizes, settings, check, arm_limit):
+    slices = {name: entry for name, entry in design.components.items() if entry["master"] == "vqc_slice"}
+    x0, y0, x1, y1 = design.die
+    ratio = (x1 - x0) / (y1 - y0)
+    check.judge("aspect", abs(ratio - 1.5) < 0.02, f"die {x1 - x0:.2f} x {y1 - y0:.2f} um, ratio {ratio:.3f}")
+    expect = {"u_slice0": ("R0", "west", "north"), "u_slice1": ("MY", "east", "north"),
+              "u_slice2": ("MX", "west", "south"), "u_slice3": ("R180", "east", "south")}
+    problems = []
+    boxes = {}
+    for name, (orient, side, level) in expect.items():
+        entry = slices.get(name)
+        if entry is None:
+            problems.append(f"{name} missing")
+            continue
+        box = footprint(entry, sizes)
+        boxes[name] = box
+        at_side = abs(box[0] - x0) < 1e-3 if side == "west" else abs(box[2] - x1) < 1e-3
+        at_level = abs(box[3] - y1) < 1e-3 if level == "north" else abs(box[1] - y0) < 1e-3
+        if entry["orient"] != orient or not (at_side and at_level):
+            problems.append(f"{name} {entry['orient']} at ({box[0]:.2f}, {box[1]:.2f})")
+    check.judge("slices", not problems, "; ".join(problems) or "R0, MY, MX, R180 at the four corners")
+    if len(boxes) == 4:
+        vertical = boxes["u_slice1"][0] - boxes["u_slice0"][2]
+        horizontal = boxes["u_slice0"][1] - boxes["u_slice2"][3]
+        check.judge("arms", 0 < vertical <= arm_limit and 0 < horizontal <= arm_limit,
+                    f"north-south arm {vertical:.2f} um, east-west arm {horizontal:.2f} um, limit {arm_limit}")
+        buffers = macros(design, sizes, "fakeregfile_128x64")
+        in_arm = all(boxes["u_slice0"][2] - 1e-3 <= footprint(e, sizes)[0] and footprint(e, sizes)[2] <= boxes["u_slice1"][0] + 1e-3
+                     and footprint(e, sizes)[1] >= boxes["u_slice0"][1] - 1e-3 for *_, e in buffers)
+        check.judge("record buffers", len(buffers) == 2 and in_arm, f"{len(buffers)} buffers in the north arm")
+    check_keepouts(design, sizes, check)
+    sides = {"enq_": "west", "crd_": "west", "rsp_": "east", "rm_": "north", "cfg_": "south", "tck": "south",
+             "tms": "south", "tdi": "south", "tdo": "south", "trst_n": "south", "clk": "south"}
+    wrong = []
+    for name, pin in design.pins.items():
+        for prefix, side in sides.items():
+            if name.startswith(prefix) and edge_of(design, pin) != side:
+                wrong.append(f"{name} on {edge_of(design, pin)}")
+                break
+    if len(boxes) == 4:
+        band = (boxes["u_slice2"][3], boxes["u_slice0"][1])
+        for name, pin in design.pins.items():
+            if name.startswith(("enq_", "crd_", "rsp_")) and not band[0] <= pin["y"] <= band[1]:
+                wrong.append(f"{name} outside the arm")
+    check.judge("pin sides", not wrong, f"{len(wrong)} misplaced {wrong[:3]}")
+    check_chains(design, check)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", choices=["slice", "top"], required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--config", required=True, help="the level's flow config.mk")
+    parser.add_argument("--top-layer", required=True, help="highest signal layer of the level")
+    parser.add_argument("--utilization", nargs=2, type=float, default=[50.0, 56.0])
+    parser.add_argument("--arm", type=float, default=10.0)
+    args = parser.parse_args()
+
+    design = Def(args.def_file)
+    sizes = lef_sizes(args.lef)
+    settings = config_values(args.config)
+    check = Checker()
+    check_common(design, sizes, settings, args.top_layer, check)
+    if args.level == "slice":
+        check_slice(design, sizes, settings, check, args.utilization)
+    else:
+        check_top(design, sizes, settings, check, args.arm)
+    print(f"{'FAIL' if check.failed else 'PASS'} floorplan {args.level}: {check.failed} checks failed")
+    sys.exit(1 if check.failed else 0)
+
+
+if __name__ == "__main__":
+    main()
