@@ -72,40 +72,37 @@ set_input_delay {*}$outside -max $input_budget $reset_inputs
 set_input_delay {*}$outside -min 0 $reset_inputs
 
 # UPDATE LANES
-set update_inputs [get_ports {upd_enq_valid upd_enq_data* upd_crd_valid upd_crd_data*}]
-set update_outputs [get_ports {upd_enq_credit upd_crd_credit}]
+set update_inputs [get_ports -filter "direction == input" upd_*]
+set update_outputs [get_ports -filter "direction == output" upd_*]
 set_input_delay {*}$outside -max $input_budget $update_inputs
 set_input_delay {*}$outside -min 0 $update_inputs
 set_output_delay {*}$outside -max $output_budget $update_outputs
 set_output_delay {*}$outside -min 0 $update_outputs
 
 # RESPONSES
-set response_inputs [get_ports {rsp_hit_credit rsp_fill_credit}]
-set response_outputs [get_ports {rsp_valid rsp_data*}]
-set_input_delay {*}$outside -max $input_budget $response_inputs
-set_input_delay {*}$outside -min 0 $response_inputs
+set response_outputs [get_ports -filter "direction == output" rsp_*]
 set_output_delay {*}$outside -max $output_budget $response_outputs
 set_output_delay {*}$outside -min 0 $response_outputs
 
 # RECORD INTERFACE
-set record_inputs [get_ports {rreq_ready rret_valid rret_data* rret_entry* wb_ready wb_head_ready wb_ack}]
-set record_outputs [get_ports {rreq_valid rreq_qid* rreq_entry* rret_credit wb_valid wb_data* wb_head_valid wb_head_qid*}]
+set record_inputs [get_ports -filter "direction == input" {rreq_* rret_* wb_*}]
+set record_outputs [get_ports -filter "direction == output" {rreq_* rret_* wb_*}]
 set_input_delay {*}$outside -max $input_budget $record_inputs
 set_input_delay {*}$outside -min 0 $record_inputs
 set_output_delay {*}$outside -max $output_budget $record_outputs
 set_output_delay {*}$outside -min 0 $record_outputs
 
 # CONFIGURATION AND STATUS
-set config_inputs [get_ports {cbus_we cbus_addr* cbus_wdata* ctl_flush}]
-set config_outputs [get_ports {cbus_rdata* sts_idle sts_overflow sts_merge_sat}]
+set config_inputs [get_ports -filter "direction == input" {cbus_* ctl_* sts_*}]
+set config_outputs [get_ports -filter "direction == output" {cbus_* ctl_* sts_*}]
 set_input_delay {*}$outside -max $input_budget $config_inputs
 set_input_delay {*}$outside -min 0 $config_inputs
 set_output_delay {*}$outside -max $output_budget $config_outputs
 set_output_delay {*}$outside -min 0 $config_outputs
 
 # BIST
-set bist_inputs [get_ports {bist_sel bist_start bist_abort}]
-set bist_outputs [get_ports {bist_done bist_fail*}]
+set bist_inputs [get_ports -filter "direction == input" bist_*]
+set bist_outputs [get_ports -filter "direction == output" bist_*]
 set_input_delay {*}$outside -max $input_budget $bist_inputs
 set_input_delay {*}$outside -min 0 $bist_inputs
 set_output_delay {*}$outside -max $output_budget $bist_outputs
@@ -114,15 +111,21 @@ set_output_delay {*}$outside -min 0 $bist_outputs
 # TEST
 # In shift the chains run at 100 MHz and the top gives each scan port 4 ns, plus the wire
 # between the top pin and the slice (500 ps at most).
-if {$sdc_mode eq "shift"} {
-    set scan_budget 4500
-} else {
-    set scan_budget $output_budget
-}
 set test_inputs [get_ports {test_mode scan_en}]
 set_input_delay {*}$outside -max $input_budget $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
-set_input_delay {*}$outside -max [expr {$sdc_mode eq "shift" ? $scan_budget : $input_budget}] [get_ports scan_in*]
+if {$sdc_mode eq "shift"} {
+    set_input_delay {*}$outside -max 4500 [get_ports scan_in*]
+    set_output_delay {*}$outside -max 4500 [get_ports scan_out*]
+} else {
+    set_input_delay {*}$outside -max $input_budget [get_ports scan_in*]
+}
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+if {$sdc_mode in {func capture mbist}} {
+    # Each chain ends in a lockup latch that opens on the falling edge, and the tester strobes
+    # the scan outputs only while the chains shift, so outside shift they carry no timed data.
+    set_false_path -setup -to [get_ports scan_out*]
+} elseif {$sdc_mode ne "shift"} {
+    set_output_delay {*}$outside -max 0 [get_ports scan_out*]
+}

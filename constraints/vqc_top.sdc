@@ -95,14 +95,20 @@ set_input_delay {*}$core_outside -min 0 [get_ports {cfg_clk_en test_mode scan_en
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 if {$sdc_mode eq "shift"} {
-    set scan_budget 4000
+    set_input_delay {*}$core_outside -max 4000 [get_ports scan_in*]
+    set_output_delay {*}$core_outside -max 4000 [get_ports scan_out*]
 } else {
-    set scan_budget 500
+    set_input_delay {*}$core_outside -max 500 [get_ports scan_in*]
 }
-set_input_delay {*}$core_outside -max $scan_budget [get_ports scan_in*]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_outside -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+if {$sdc_mode in {func capture mbist}} {
+    # Each chain ends in a lockup latch that opens on the falling edge, and the tester strobes
+    # the scan outputs only while the chains shift, so outside shift they carry no timed data.
+    set_false_path -setup -to [get_ports scan_out*]
+} elseif {$sdc_mode ne "shift"} {
+    set_output_delay {*}$core_outside -max 0 [get_ports scan_out*]
+}
 
 # UPDATE STREAMS
 set_input_delay {*}$core_outside -max 450 [get_ports {enq_valid enq_data* crd_valid crd_data*}]

@@ -145,3 +145,13 @@ report-place-top: place-top
 	$(PNR_RUN) -threads $(THREADS) flow/report_placed.tcl > $(FLOW_DIR)/vqc_top/placed.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/vqc_top/placed.log; exit 1; }
 	@cat $(FLOW_DIR)/vqc_top/placed/timing.txt $(FLOW_DIR)/vqc_top/placed/area.txt
+
+# PICTURES
+.PHONY: pictures
+pictures:
+	$(PYTHON) flow/draw_layout.py --def $(FLOW_DIR)/vqc_slice/placed/vqc_slice.def --lef $(ASAP7_LEFS) \
+	  --png runs/vqc_slice_placed.png
+	@if [ -f $(FLOW_DIR)/vqc_top/placed/vqc_top.def ]; then \
+	  $(PYTHON) flow/draw_layout.py --def $(FLOW_DIR)/vqc_top/placed/vqc_top.def \
+	    --lef $(ASAP7_LEFS) $(SLICE_VIEWS)/vqc_slice.lef --png runs/vqc_top_placed.png; \
+	fi

@@ -13,8 +13,8 @@ set pin_width 0.032
 
 set groups {
     dense {clk rst_n cfg_rst_n}
-    dense {upd_enq_valid upd_enq_data* upd_enq_credit upd_crd_valid upd_crd_data* upd_crd_credit}
-    dense {rsp_valid rsp_data* rsp_hit_credit rsp_fill_credit}
+    dense {upd_*}
+    dense {rsp_*}
     spread {rreq_* rret_* wb_valid wb_data* wb_ready wb_head_* wb_ack}
     spread {cbus_* ctl_flush sts_* bist_*}
     spread {test_mode scan_en scan_in* scan_out*}
@@ -70,7 +70,8 @@ foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
         continue
     }
-    if {[[lindex [$bterm getBPins] 0] getPlacementStatus] eq "NONE"} {
+    set bpins [$bterm getBPins]
+    if {![llength $bpins] || [[lindex $bpins 0] getPlacementStatus] eq "NONE"} {
         error "port [$bterm getName] is in no pin group"
     }
 }

@@ -121,7 +121,8 @@ foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
         continue
     }
-    if {[[lindex [$bterm getBPins] 0] getPlacementStatus] eq "NONE"} {
+    set bpins [$bterm getBPins]
+    if {![llength $bpins] || [[lindex $bpins 0] getPlacementStatus] eq "NONE"} {
         error "port [$bterm getName] is on no side"
     }
 }
