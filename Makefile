@@ -1,3 +1,4 @@
+.DEFAULT_GOAL := help
 -include tools/tools.mk
 include $(sort $(wildcard mk/*.mk))
 
