@@ -1,0 +1,1542 @@
+module vqc_tb;
+  import vqc_bench_pkg::*;
+
+  localparam int CHAINS = vqc_pkg::SCAN_CHAINS;
+
+  // REGISTERS
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CONTROL = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_STATUS_CLEAR = 12'h00C;
+  localparam logic [11:0] REG_OVERFLOW_COUNT = 12'h010;
+  localparam logic [11:0] REG_READ_COUNT = 12'h014;
+  localparam logic [11:0] REG_WRITE_COUNT = 12'h018;
+  localparam logic [11:0] REG_MASK = 12'h100;
+  localparam logic [11:0] REG_BASE = 12'h180;
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+  localparam logic [1:0] DECERR = 2'b11;
+  localparam logic [31:0] ID_VALUE = 32'h5643_0001;
+  localparam int QUIESCED_BIT = 0;
+  localparam int FLUSH_BUSY_BIT = 1;
+  localparam int BIST_ACTIVE_BIT = 2;
+  localparam int OVERFLOW_BIT = 3;
+  localparam int MERGE_SAT_BIT = 4;
+
+  // TAP
+  localparam logic [3:0] IR_IDCODE = 4'h1;
+  localparam logic [3:0] IR_MBIST_CTRL = 4'h8;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'h9;
+  localparam logic [3:0] IR_BYPASS = 4'hF;
+  localparam logic [31:0] IDCODE = 32'h1564_C0DF;
+  localparam int BIST_CYCLE_LIMIT = 3000;
+
+  // CLOCK AND PHASES
+  // Inputs change a quarter period after the rising edge and outputs are read a quarter
+  // period before the next, so no reading races the design's own edge.
+  real    period_ns;
+  real    quarter;
+  logic   clk;
+  logic   drive_tick;
+  logic   sample_tick;
+  longint cycle;
+
+  // DUT PORTS
+  logic              rst_n;
+  logic              cfg_rst_n;
+  logic              cfg_clk_en;
+  logic              test_mode;
+  logic              scan_en;
+  logic [CHAINS-1:0] scan_in;
+  logic [CHAINS-1:0] scan_out;
+  logic              enq_valid;
+  logic              enq_ready;
+  logic [63:0]       enq_data;
+  logic              crd_valid;
+  logic              crd_ready;
+  logic [63:0]       crd_data;
+  logic              rsp_valid;
+  logic              rsp_ready;
+  logic [63:0]       rsp_data;
+  logic              rm_rd_valid;
+  logic              rm_rd_ready;
+  logic [16:0]       rm_rd_addr;
+  logic [6:0]        rm_rd_tag;
+  logic              rm_rdata_valid;
+  logic              rm_rdata_ready;
+  logic [63:0]       rm_rdata;
+  logic [6:0]        rm_rdata_tag;
+  logic              rm_wr_valid;
+  logic              rm_wr_ready;
+  logic [16:0]       rm_wr_addr;
+  logic [63:0]       rm_wr_data;
+  logic              cfg_awvalid;
+  logic              cfg_awready;
+  logic [11:0]       cfg_awaddr;
+  logic              cfg_wvalid;
+  logic              cfg_wready;
+  logic [31:0]       cfg_wdata;
+  logic [3:0]        cfg_wstrb;
+  logic              cfg_bvalid;
+  logic              cfg_bready;
+  logic [1:0]        cfg_bresp;
+  logic              cfg_arvalid;
+  logic              cfg_arready;
+  logic [11:0]       cfg_araddr;
+  logic              cfg_rvalid;
+  logic              cfg_rready;
+  logic [31:0]       cfg_rdata;
+  logic [1:0]        cfg_rresp;
+  logic              tck;
+  logic              trst_n;
+  logic              tms;
+  logic              tdi;
+  logic              tdo;
+
+  // BENCH CONTROLS
+  scoreboard sb;
+  string     test;
+  int        seed;
+  longint    timeout_cycles;
+  logic      checking;
+  int        core_reset_countdown;
+  int        cfg_reset_countdown;
+  int        core_low;
+  int        core_high;
+  int        cfg_low;
+  logic      core_quiet;
+  logic      cfg_quiet;
+  logic      return_ready_free;
+  logic      bist_window;
+  int        memory_generation;
+  int        enqueue_valid_percent;
+  int        credit_valid_percent;
+  int        rsp_ready_percent;
+  logic      rsp_hold;
+  int        read_ready_percent;
+  int        write_ready_percent;
+  int        delay_min;
+  int        delay_max;
+  logic      hold_returns;
+  logic      hold_writes;
+  int        bready_percent;
+  int        rready_percent;
+  int        memory_errors;
+  int        memory_outstanding;
+  int        axi_errors;
+  longint    axi_read_address_cycle;
+  int        tap_errors;
+  int        bench_errors;
+  codec_t    traffic_codec;
+
+  // PORT MONITOR STATE
+  logic      response_waiting;
+  longint    response_first;
+  longint    reads_since_reset;
+  longint    writes_since_reset;
+  int        overflow_since_reset;
+  int        overflow_base;
+  int        overflow_sticky_base;
+  logic      accepted_log[4096];
+  logic      memory_log[4096];
+  longint    quiet_since;
+  longint    last_write_cycle[4];
+  int        back_to_back_writes[4];
+  logic [16:0] last_write_queue;
+
+  // WORKLOAD STATE
+  logic      generating;
+  int        cold_permille;
+  int        enqueue_turn;
+  int        credit_turn;
+  logic      single_slice;
+  int        slice_choice;
+  logic      measuring;
+  longint    window_updates;
+  longint    window_reads;
+  int        window_latency;
+
+  // DESIGN UNDER TEST
+  vqc_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .cfg_rst_n     (cfg_rst_n),
+    .cfg_clk_en    (cfg_clk_en),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .enq_valid     (enq_valid),
+    .enq_ready     (enq_ready),
+    .enq_data      (enq_data),
+    .crd_valid     (crd_valid),
+    .crd_ready     (crd_ready),
+    .crd_data      (crd_data),
+    .rsp_valid     (rsp_valid),
+    .rsp_ready     (rsp_ready),
+    .rsp_data      (rsp_data),
+    .rm_rd_valid   (rm_rd_valid),
+    .rm_rd_ready   (rm_rd_ready),
+    .rm_rd_addr    (rm_rd_addr),
+    .rm_rd_tag     (rm_rd_tag),
+    .rm_rdata_valid(rm_rdata_valid),
+    .rm_rdata_ready(rm_rdata_ready),
+    .rm_rdata      (rm_rdata),
+    .rm_rdata_tag  (rm_rdata_tag),
+    .rm_wr_valid   (rm_wr_valid),
+    .rm_wr_ready   (rm_wr_ready),
+    .rm_wr_addr    (rm_wr_addr),
+    .rm_wr_data    (rm_wr_data),
+    .cfg_awvalid   (cfg_awvalid),
+    .cfg_awready   (cfg_awready),
+    .cfg_awaddr    (cfg_awaddr),
+    .cfg_wvalid    (cfg_wvalid),
+    .cfg_wready    (cfg_wready),
+    .cfg_wdata     (cfg_wdata),
+    .cfg_wstrb     (cfg_wstrb),
+    .cfg_bvalid    (cfg_bvalid),
+    .cfg_bready    (cfg_bready),
+    .cfg_bresp     (cfg_bresp),
+    .cfg_arvalid   (cfg_arvalid),
+    .cfg_arready   (cfg_arready),
+    .cfg_araddr    (cfg_araddr),
+    .cfg_rvalid    (cfg_rvalid),
+    .cfg_rready    (cfg_rready),
+    .cfg_rdata     (cfg_rdata),
+    .cfg_rresp     (cfg_rresp),
+    .tck           (tck),
+    .trst_n        (trst_n),
+    .tms           (tms),
+    .tdi           (tdi),
+    .tdo           (tdo)
+  );
+
+  // DRIVERS AND MODELS
+  update_driver u_enqueue (
+    .drive_tick   (drive_tick),
+    .sample_tick  (sample_tick),
+    .ready        (enq_ready),
+    .valid_percent(enqueue_valid_percent),
+    .valid        (enq_valid),
+    .data         (enq_data)
+  );
+
+  update_driver u_credit (
+    .drive_tick   (drive_tick),
+    .sample_tick  (sample_tick),
+    .ready        (crd_ready),
+    .valid_percent(credit_valid_percent),
+    .valid        (crd_valid),
+    .data         (crd_data)
+  );
+
+  record_memory u_memory (
+    .drive_tick         (drive_tick),
+    .sample_tick        (sample_tick),
+    .checking           (checking),
+    .quiet              (core_quiet),
+    .return_ready_free  (return_ready_free),
+    .generation         (memory_generation),
+    .read_ready_percent (read_ready_percent),
+    .write_ready_percent(write_ready_percent),
+    .delay_min          (delay_min),
+    .delay_max          (delay_max),
+    .hold_returns       (hold_returns),
+    .hold_writes        (hold_writes),
+    .rm_rd_valid        (rm_rd_valid),
+    .rm_rd_ready        (rm_rd_ready),
+    .rm_rd_addr         (rm_rd_addr),
+    .rm_rd_tag          (rm_rd_tag),
+    .rm_rdata_valid     (rm_rdata_valid),
+    .rm_rdata_ready     (rm_rdata_ready),
+    .rm_rdata           (rm_rdata),
+    .rm_rdata_tag       (rm_rdata_tag),
+    .rm_wr_valid        (rm_wr_valid),
+    .rm_wr_ready        (rm_wr_ready),
+    .rm_wr_addr         (rm_wr_addr),
+    .rm_wr_data         (rm_wr_data),
+    .errors             (memory_errors),
+    .outstanding        (memory_outstanding)
+  );
+
+  axi_lite_driver u_axi (
+    .drive_tick        (drive_tick),
+    .sample_tick       (sample_tick),
+    .checking          (checking && (cfg_rst_n ? 1'b1 : cfg_quiet)),
+    .abandon           (!cfg_rst_n),
+    .bready_percent    (bready_percent),
+    .rready_percent    (rready_percent),
+    .cfg_clk_en        (cfg_clk_en),
+    .cfg_awvalid       (cfg_awvalid),
+    .cfg_awready       (cfg_awready),
+    .cfg_awaddr        (cfg_awaddr),
+    .cfg_wvalid        (cfg_wvalid),
+    .cfg_wready        (cfg_wready),
+    .cfg_wdata         (cfg_wdata),
+    .cfg_wstrb         (cfg_wstrb),
+    .cfg_bvalid        (cfg_bvalid),
+    .cfg_bready        (cfg_bready),
+    .cfg_bresp         (cfg_bresp),
+    .cfg_arvalid       (cfg_arvalid),
+    .cfg_arready       (cfg_arready),
+    .cfg_araddr        (cfg_araddr),
+    .cfg_rvalid        (cfg_rvalid),
+    .cfg_rready        (cfg_rready),
+    .cfg_rdata         (cfg_rdata),
+    .cfg_rresp         (cfg_rresp),
+    .errors            (axi_errors),
+    .read_address_cycle(axi_read_address_cycle)
+  );
+
+  tap_driver u_tap (
+    .tdo   (tdo),
+    .tck   (tck),
+    .tms   (tms),
+    .tdi   (tdi),
+    .trst_n(trst_n),
+    .errors(tap_errors)
+  );
+
+  // START VALUES
+  initial begin
+    cycle = 0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    rsp_ready = 1'b0;
+    checking = 1'b0;
+    core_reset_countdown = 16;
+    cfg_reset_countdown = 16;
+    core_low = 0;
+    core_high = 0;
+    cfg_low = 0;
+    core_quiet = 1'b0;
+    cfg_quiet = 1'b0;
+    return_ready_free = 1'b1;
+    bist_window = 1'b0;
+    memory_generation = 0;
+    enqueue_valid_percent = 100;
+    credit_valid_percent = 100;
+    rsp_ready_percent = 100;
+    rsp_hold = 1'b0;
+    read_ready_percent = 100;
+    write_ready_percent = 100;
+    delay_min = 48;
+    delay_max = 48;
+    hold_returns = 1'b0;
+    hold_writes = 1'b0;
+    bready_percent = 100;
+    rready_percent = 100;
+    bench_errors = 0;
+    response_waiting = 1'b0;
+    response_first = 0;
+    reads_since_reset = 0;
+    writes_since_reset = 0;
+    overflow_since_reset = 0;
+    overflow_base = 0;
+    overflow_sticky_base = 0;
+    quiet_since = 0;
+    last_write_queue = '0;
+    for (int index = 0; index < 4096; index++) begin
+      accepted_log[index] = 1'b0;
+      memory_log[index] = 1'b0;
+    end
+    for (int index = 0; index < 4; index++) begin
+      last_write_cycle[index] = -10;
+      back_to_back_writes[index] = 0;
+    end
+    generating = 1'b0;
+    cold_permille = 500;
+    enqueue_turn = 0;
+    credit_turn = 2;
+    single_slice = 1'b0;
+    slice_choice = 0;
+    measuring = 1'b0;
+    window_updates = 0;
+    window_reads = 0;
+    window_latency = 0;
+  end
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    quarter = period_ns / 4.0;
+    clk = 1'b0;
+    drive_tick = 1'b0;
+    sample_tick = 1'b0;
+    forever begin
+      #(quarter);
+      sample_tick = 1'b0;
+      clk = 1'b1;
+      #(quarter);
+      drive_tick = 1'b1;
+      #(quarter);
+      clk = 1'b0;
+      drive_tick = 1'b0;
+      #(quarter);
+      sample_tick = 1'b1;
+    end
+  end
+
+  function automatic void fail(string text);
+    bench_errors++;
+    if (bench_errors <= 40)
+      $display("ERROR cycle %0d: %s", cycle, text);
+  endfunction
+
+  // DRIVE PHASE
+  always @(posedge drive_tick) begin
+    cycle++;
+    rst_n = core_reset_countdown == 0;
+    if (core_reset_countdown > 0)
+      core_reset_countdown--;
+    cfg_rst_n = cfg_reset_countdown == 0;
+    if (cfg_reset_countdown > 0)
+      cfg_reset_countdown--;
+    if (rst_n) begin
+      core_low = 0;
+      if (core_high < 1000000)
+        core_high++;
+    end else begin
+      core_high = 0;
+      core_low++;
+    end
+    cfg_low = cfg_rst_n ? 0 : cfg_low + 1;
+
+    // the synchronizers take up to three edges each way
+    core_quiet = !rst_n && core_low >= 4;
+    cfg_quiet = !cfg_rst_n && cfg_low >= 4;
+    return_ready_free = !rst_n || core_high < 6 || bist_window;
+    rsp_ready = !rsp_hold && $urandom_range(99) < rsp_ready_percent;
+  end
+
+  // SAMPLE PHASE
+  always @(posedge sample_tick) begin
+    int latency;
+    logic [1:0] written_slice;
+    sb.cycle = cycle;
+    if (checking) begin
+
+      // ports held while the logic behind them is in reset
+      if (core_quiet && (enq_ready || crd_ready))
+        fail("update port ready during the core reset");
+      if (core_quiet && rsp_valid)
+        fail("response valid during the core reset");
+      if (cfg_clk_en && ((core_quiet && core_low >= 6) || (cfg_quiet && cfg_low >= 6)) &&
+          (cfg_awready || cfg_wready || cfg_arready))
+        fail($sformatf("AXI ready (aw %0b w %0b ar %0b) during a %s reset", cfg_awready, cfg_wready, cfg_arready,
+                       core_quiet ? "core" : "configuration"));
+
+      // responses, oldest events first
+      if (rsp_valid && !response_waiting) begin
+        response_first = cycle;
+        response_waiting = 1'b1;
+      end
+      if (!rsp_valid)
+        response_waiting = 1'b0;
+      if (rsp_valid && rsp_ready) begin
+        latency = sb.on_response(rsp_data, response_first);
+        response_waiting = 1'b0;
+        if (measuring && latency > window_latency)
+          window_latency = latency;
+      end
+
+      // record memory
+      if (rm_wr_valid && rm_wr_ready) begin
+        sb.on_write(rm_wr_addr, rm_wr_data, 1'b0);
+        writes_since_reset++;
+        last_write_queue = rm_wr_addr;
+        written_slice = slice_of(rm_wr_addr);
+        if (last_write_cycle[written_slice] == cycle - 1)
+          back_to_back_writes[written_slice]++;
+        last_write_cycle[written_slice] = cycle;
+      end
+      if (rm_rd_valid && rm_rd_ready) begin
+        sb.on_read(rm_rd_addr, 1'b0);
+        reads_since_reset++;
+        if (measuring)
+          window_reads++;
+      end
+
+      // updates
+      if (enq_valid && enq_ready)
+        sb.on_enqueue(enq_data);
+      if (crd_valid && crd_ready)
+        sb.on_grant(crd_data);
+      if (measuring)
+        window_updates += (enq_valid && enq_ready) + (crd_valid && crd_ready);
+      accepted_log[cycle % 4096] = (enq_valid && enq_ready) || (crd_valid && crd_ready);
+      memory_log[cycle % 4096] = rm_rd_valid || rm_wr_valid;
+      if (rsp_valid || rm_rd_valid || rm_wr_valid || enq_valid || crd_valid || memory_outstanding != 0)
+        quiet_since = cycle;
+    end
+
+    // reset events after the transfers of this cycle
+    if (core_low == 4) begin
+      sb.generation++;
+      memory_generation++;
+    end
+    if (core_high == 1 && checking) begin
+      sb.resync();
+      reads_since_reset = 0;
+      writes_since_reset = 0;
+      overflow_base = sb.overflow_writes;
+      overflow_sticky_base = sb.overflow_writes;
+      response_waiting = 1'b0;
+    end
+  end
+
+  // WATCHDOG
+  initial begin
+    if (!$value$plusargs("timeout=%d", timeout_cycles))
+      timeout_cycles = 60000;
+    while (cycle < timeout_cycles)
+      @(posedge sample_tick);
+    fail($sformatf("watchdog: run %s still going after %0d cycles", test, timeout_cycles));
+    finish_run();
+  end
+
+  // UPDATE WORDS
+  // Bits that the formats leave unused carry noise, which the engine must ignore.
+  function automatic logic [63:0] enqueue_word(logic [16:0] qid, int class_value, int length, int pointer);
+    logic [63:0] word;
+    word = {$urandom, $urandom};
+    word[16:0] = qid;
+    word[19:17] = class_value[2:0];
+    word[33:20] = length[13:0];
+    word[53:34] = pointer[19:0];
+    return word;
+  endfunction
+
+  function automatic logic [63:0] grant_word(logic [16:0] qid, int grant);
+    logic [63:0] word;
+    word = {$urandom, $urandom};
+    word[16:0] = qid;
+    word[39:20] = grant[19:0];
+    return word;
+  endfunction
+
+  task automatic send_enqueue(logic [16:0] qid);
+    u_enqueue.push(enqueue_word(qid, $urandom_range(7), $urandom_range(255, 1), $urandom_range(1023)));
+  endtask
+
+  task automatic send_grant(logic [16:0] qid, int grant);
+    u_credit.push(grant_word(qid, grant));
+  endtask
+
+  function automatic int small_grant();
+    int grant;
+    grant = $urandom_range(120, 1);
+    return ($urandom_range(2) == 0) ? -grant : grant;
+  endfunction
+
+  // WAITING
+  task automatic wait_cycles(int count);
+    repeat (count)
+      @(posedge sample_tick);
+  endtask
+
+  // Waits until the update drivers are empty, every grant is answered and the ports have
+  // been quiet for a while.
+  task automatic drain(string what, int limit = 20000);
+    longint start;
+    start = cycle;
+    while (cycle - start < limit &&
+           (u_enqueue.waiting() != 0 || u_credit.waiting() != 0 || sb.pending_grants() != 0 ||
+            cycle - quiet_since < 40))
+      @(posedge sample_tick);
+    if (cycle - start >= limit)
+      fail($sformatf("%s: engine not idle after %0d cycles (%0d grants unanswered, %0d enqueues and %0d grants unsent, %0d reads out)",
+                     what, limit, sb.pending_grants(), u_enqueue.waiting(), u_credit.waiting(), memory_outstanding));
+  endtask
+
+  // AXI HELPERS
+  task automatic axi_write(logic [11:0] address, logic [31:0] word, logic [1:0] expected, string what);
+    logic [1:0] response;
+    u_axi.write(address, word, response);
+    if (response !== expected)
+      fail($sformatf("%s: write of %03h answered %b, expected %b", what, address, response, expected));
+  endtask
+
+  task automatic axi_read(logic [11:0] address, output logic [31:0] word, input logic [1:0] expected, input string what);
+    logic [1:0] response;
+    bit completed;
+    u_axi.read(address, word, response, completed);
+    if (!completed || response !== expected)
+      fail($sformatf("%s: read of %03h answered %b, expected %b", what, address, response, expected));
+  endtask
+
+  task automatic axi_expect(logic [11:0] address, logic [31:0] expected, string what);
+    logic [31:0] word;
+    axi_read(address, word, OKAY, what);
+    if (word !== expected)
+      fail($sformatf("%s: register %03h reads %08h, expected %08h", what, address, word, expected));
+  endtask
+
+  task automatic program_codec(codec_t codec);
+    for (int format = 0; format < 8; format++)
+      for (int word = 0; word < 4; word++)
+        axi_write(REG_MASK + 12'(16 * format + 4 * word), codec.masks[format][32 * word +: 32], OKAY, "mask write");
+    for (int class_index = 0; class_index < 8; class_index++)
+      axi_write(REG_BASE + 12'(4 * class_index), {8'd0, codec.bases[class_index]}, OKAY, "base write");
+    sb.set_codec(codec);
+  endtask
+
+  task automatic expect_codec(codec_t codec, string what);
+    for (int format = 0; format < 8; format++)
+      for (int word = 0; word < 4; word++)
+        axi_expect(REG_MASK + 12'(16 * format + 4 * word), codec.masks[format][32 * word +: 32], what);
+    for (int class_index = 0; class_index < 8; class_index++)
+      axi_expect(REG_BASE + 12'(4 * class_index), {8'd0, codec.bases[class_index]}, what);
+  endtask
+
+  task automatic load_codec(string path, int index, output codec_t codec);
+    logic [127:0] words[0:63];
+    $readmemh(path, words);
+    for (int format = 0; format < 8; format++)
+      codec.masks[format] = words[16 * index + format];
+    for (int class_index = 0; class_index < 8; class_index++)
+      codec.bases[class_index] = words[16 * index + 8 + class_index][23:0];
+  endtask
+
+  // Counters and sticky bits against the ports' history since the last core reset.
+  // OVERFLOW is expected when the bench's own codec packed a record without a covering
+  // mask since the bit was last cleared.
+  task automatic check_counters(string what, logic expect_merge_sat = 1'b0);
+    logic [31:0] word;
+    logic expect_overflow;
+    expect_overflow = sb.overflow_writes > overflow_sticky_base;
+    axi_expect(REG_READ_COUNT, 32'(reads_since_reset), what);
+    axi_expect(REG_WRITE_COUNT, 32'(writes_since_reset), what);
+    axi_expect(REG_OVERFLOW_COUNT, 32'(sb.overflow_writes - overflow_base), what);
+    axi_read(REG_STATUS, word, OKAY, what);
+    if (word[OVERFLOW_BIT] !== expect_overflow || word[MERGE_SAT_BIT] !== expect_merge_sat)
+      fail($sformatf("%s: STATUS %08h, expected OVERFLOW %0b MERGE_SAT %0b", what, word, expect_overflow, expect_merge_sat));
+  endtask
+
+  // FLUSH
+  // Two reads of CONTROL that both show FLUSH bound a stretch in which the flush ran, so
+  // no update may be accepted between them.
+  task automatic flush_engine(string what, int limit = 12000);
+    logic [31:0] word;
+    longint start;
+    longint busy_seen;
+    start = cycle;
+    busy_seen = -1;
+    sb.flush_request();
+    axi_write(REG_CONTROL, 32'd1, OKAY, what);
+    forever begin
+      axi_read(REG_CONTROL, word, OKAY, what);
+      if (!word[0])
+        break;
+      if (busy_seen >= 0)
+        check_no_activity(busy_seen, axi_read_address_cycle, 1'b0, what);
+      busy_seen = cycle;
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: flush not done after %0d cycles", what, limit));
+        break;
+      end
+    end
+    sb.flush_check();
+  endtask
+
+  function automatic void check_no_activity(longint from, longint to, logic memory_too, string what);
+    for (longint index = from; index <= to && index > to - 4000; index++) begin
+      if (accepted_log[index % 4096])
+        fail($sformatf("%s: update accepted in cycle %0d while the ports were closed", what, index));
+      if (memory_too && memory_log[index % 4096])
+        fail($sformatf("%s: record memory request in cycle %0d during BIST", what, index));
+    end
+  endfunction
+
+  // WORKLOAD GENERATOR
+  // Each stream visits the slices in turn; a hot queue per set stays cached and the cold
+  // queues are drawn from the rest of the ID space, so cold updates nearly always miss.
+  function automatic logic [16:0] pick_queue(int slice_index, logic enqueue);
+    logic [16:0] qid;
+    logic [127:0] state;
+    logic [23:0] credit;
+    if ($urandom_range(999) >= cold_permille) begin
+      qid = qid_for(slice_index, $urandom_range(63), 9'h1FF);
+      state = sb.truth_of(qid);
+      if (!enqueue || (state[20:3] < 18'd50 && state[46:21] < 26'd28000))
+        return qid;
+    end
+    return qid_for(slice_index, $urandom_range(63), $urandom_range(9'h1FE));
+  endfunction
+
+  function automatic int workload_grant(logic [16:0] qid);
+    logic [127:0] state;
+    int credit;
+    int grant;
+    state = sb.truth_of(qid);
+    credit = int'(signed'(state[70:47]));
+    grant = $urandom_range(700, 1);
+    if (credit > 6000 || (credit > -6000 && $urandom_range(99) < 40))
+      grant = -grant;
+    return grant;
+  endfunction
+
+  function automatic int next_slice(ref int turn);
+    int chosen;
+    chosen = single_slice ? slice_choice : turn;
+    turn = (turn + 1) % 4;
+    return chosen;
+  endfunction
+
+  always @(posedge sample_tick) begin
+    logic [16:0] qid;
+    if (generating) begin
+      while (u_enqueue.waiting() < 3) begin
+        qid = pick_queue(next_slice(enqueue_turn), 1'b1);
+        u_enqueue.push(enqueue_word(qid, $urandom_range(7), $urandom_range(1023, 1), $urandom_range(1023)));
+      end
+      while (u_credit.waiting() < 3) begin
+        qid = pick_queue(next_slice(credit_turn), 1'b0);
+        u_credit.push(grant_word(qid, workload_grant(qid)));
+      end
+    end
+  end
+
+  task automatic traffic(int cycles, int permille);
+    cold_permille = permille;
+    generating = 1'b1;
+    wait_cycles(cycles);
+    generating = 1'b0;
+  endtask
+
+  // RESETS
+  task automatic start_up();
+    while (core_reset_countdown > 0 || cfg_reset_countdown > 0)
+      @(posedge sample_tick);
+    u_tap.release_reset();
+    wait_cycles(4);
+    checking = 1'b1;
+    wait_cycles(4);
+    u_tap.reset_by_tms();
+  endtask
+
+  task automatic core_reset(int length);
+    @(posedge drive_tick);
+    core_reset_countdown = length;
+    wait_cycles(length + 1);
+  endtask
+
+  task automatic finish_run();
+    int total;
+    total = bench_errors + sb.errors + memory_errors + axi_errors + tap_errors;
+    $display("bench: %0d enqueues, %0d grants, %0d hit and %0d fill responses (%0d grants merged), %0d reads, %0d writes",
+             sb.enqueues_accepted, sb.grants_accepted, sb.hit_responses, sb.fill_responses, sb.merged_grants,
+             sb.reads_accepted, sb.writes_accepted);
+    $display("bench: %0d cycles, worst hit latency %0d, errors: bench %0d scoreboard %0d memory %0d AXI %0d TAP %0d",
+             cycle, sb.latency_worst, bench_errors, sb.errors, memory_errors, axi_errors, tap_errors);
+    if (total != 0)
+      $display("BENCH FAIL");
+    else
+      $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // Every run ends flushed: each record in the memory must then equal its queue's state.
+  task automatic finish_clean(string what);
+    int checked;
+    generating = 1'b0;
+    drain({what, " drain"});
+    flush_engine({what, " final flush"});
+    drain({what, " after the final flush"});
+    checked = sb.final_check();
+    $display("bench: %0d queue records checked after the final flush", checked);
+  endtask
+
+  // TAP HELPERS
+  task automatic mbist_control(logic start, logic abort);
+    logic [3:0] captured;
+    logic [63:0] ignored;
+    u_tap.shift_ir(IR_MBIST_CTRL, captured);
+    if (captured !== 4'b0001)
+      fail($sformatf("instruction register captured %b", captured));
+    u_tap.shift_dr(2, {62'd0, abort, start}, ignored);
+  endtask
+
+  task automatic mbist_status(output logic [37:0] status);
+    logic [3:0] captured;
+    logic [63:0] value;
+    u_tap.shift_ir(IR_MBIST_STATUS, captured);
+    if (captured !== 4'b0001)
+      fail($sformatf("instruction register captured %b", captured));
+    u_tap.shift_dr(38, 64'd0, value);
+    status = value[37:0];
+  endtask
+
+  // The core cycle in which the last data register scan captured.
+  function automatic longint capture_cycle();
+    return cycle - longint'(($realtime - u_tap.capture_time) / period_ns) - 1;
+  endfunction
+
+  task automatic expect_idcode(string what);
+    logic [63:0] value;
+    u_tap.shift_dr(32, 64'd0, value);
+    if (value[31:0] !== IDCODE)
+      fail($sformatf("%s: IDCODE scan gave %08h", what, value[31:0]));
+  endtask
+
+  // No record write until a fifth queue comes to a set, then exactly one, of one of the four.
+  task automatic fill_order(int slice_index, int set_index, int upper, string what);
+    longint writes_before;
+    logic [16:0] members[4];
+    writes_before = sb.writes_accepted;
+    for (int way = 0; way < 4; way++) begin
+      members[way] = qid_for(slice_index, set_index, upper + way);
+      send_grant(members[way], 3);
+      drain(what);
+    end
+    if (sb.writes_accepted != writes_before)
+      fail($sformatf("%s: %0d record writes while the set still had a free way", what, sb.writes_accepted - writes_before));
+    send_grant(qid_for(slice_index, set_index, upper + 4), 3);
+    drain(what);
+    if (sb.writes_accepted != writes_before + 1)
+      fail($sformatf("%s: the fifth queue of a set caused %0d writes", what, sb.writes_accepted - writes_before));
+    else if (last_write_queue != members[0] && last_write_queue != members[1] &&
+             last_write_queue != members[2] && last_write_queue != members[3])
+      fail($sformatf("%s: the eviction wrote queue %05h, not one of the set", what, last_write_queue));
+  endtask
+
+  // WORKLOAD
+  task automatic run_workload();
+    int warm;
+    int window;
+    if (!$value$plusargs("warm=%d", warm))
+      warm = 2000;
+    if (!$value$plusargs("window=%d", window))
+      window = 4000;
+    if (!$value$plusargs("cold=%d", cold_permille))
+      cold_permille = 500;
+    program_codec(traffic_codec);
+    generating = 1'b1;
+    wait_cycles(warm);
+    measuring = 1'b1;
+    wait_cycles(window);
+    measuring = 1'b0;
+    generating = 1'b0;
+    $display("FIGURE updates_per_cycle %.4f", real'(window_updates) / real'(window));
+    $display("FIGURE misses_per_slice_cycle %.4f", real'(window_reads) / real'(4 * window));
+    $display("FIGURE hit_latency_max_cycles %0d", window_latency);
+    finish_clean("workload");
+    check_counters("workload");
+  endtask
+
+  // SAME QUEUE
+  task automatic run_same_queue();
+    logic [16:0] target;
+    logic [16:0] cold;
+    logic [16:0] group[8];
+    logic [16:0] pair[2];
+    logic [16:0] spread[4];
+    program_codec(traffic_codec);
+    sb.strict_latency = 1'b1;
+
+    // one cached queue from both streams every cycle
+    target = qid_for(0, 5, 3);
+    send_grant(target, 5);
+    drain("warm one queue");
+    for (int index = 0; index < 40; index++) begin
+      send_enqueue(target);
+      send_grant(target, small_grant());
+    end
+    drain("one queue back to back");
+
+    // one cold queue: misses merge, then hits follow the fill
+    cold = qid_for(1, 7, 9);
+    for (int index = 0; index < 70; index++) begin
+      send_enqueue(cold);
+      send_grant(cold, small_grant());
+    end
+    drain("cold queue back to back");
+
+    // a burst of grants to one slice
+    for (int index = 0; index < 8; index++) begin
+      group[index] = qid_for(2, 3 * index, 17 + index);
+      send_grant(group[index], 1);
+    end
+    drain("warm one slice");
+    for (int index = 0; index < 120; index++) begin
+      send_grant(group[index % 8], small_grant());
+      send_enqueue(group[7 - index % 8]);
+    end
+    drain("one slice burst");
+
+    // two queues of one set, alternating
+    pair[0] = qid_for(3, 11, 40);
+    pair[1] = qid_for(3, 11, 41);
+    send_grant(pair[0], 2);
+    send_grant(pair[1], 2);
+    drain("warm one set");
+    for (int index = 0; index < 60; index++) begin
+      send_grant(pair[index % 2], small_grant());
+      send_enqueue(pair[(index + 1) % 2]);
+    end
+    drain("one set alternating");
+
+    // every slice in turn
+    for (int index = 0; index < 4; index++) begin
+      spread[index] = qid_for(index, 20, 50);
+      send_grant(spread[index], 1);
+    end
+    drain("warm every slice");
+    for (int index = 0; index < 80; index++) begin
+      send_grant(spread[index % 4], small_grant());
+      send_enqueue(spread[(index + 1) % 4]);
+    end
+    drain("slices in turn");
+
+    // grants with gaps between them
+    for (int index = 0; index < 30; index++) begin
+      send_grant(target, small_grant());
+      if (index % 3 == 0)
+        send_enqueue(target);
+      wait_cycles(1 + index % 3);
+    end
+    drain("spaced grants");
+
+    // one grant alone
+    sb.latency_worst = 0;
+    wait_cycles(20);
+    send_grant(target, 7);
+    drain("lone grant");
+    $display("bench: unloaded hit latency %0d cycles", sb.latency_worst);
+    sb.strict_latency = 1'b0;
+    finish_clean("same_queue");
+    check_counters("same_queue");
+  endtask
+
+  // MISSES, FILLS AND EVICTIONS
+  task automatic run_misses();
+    logic [16:0] ways[4];
+    logic [16:0] newcomer;
+    logic [16:0] target;
+    logic [16:0] hot[4];
+    int pairs_before;
+    program_codec(traffic_codec);
+
+    // an empty way is filled before any valid line is evicted
+    fill_order(1, 9, 60, "fill order after reset");
+
+    // merges on cold queues of every slice
+    for (int index = 0; index < 30; index++) begin
+      for (int slice_index = 0; slice_index < 4; slice_index++) begin
+        send_enqueue(qid_for(slice_index, 30, 70));
+        send_grant(qid_for(slice_index, 30, 70), small_grant());
+      end
+    end
+    drain("merges");
+
+    // A fill evicts one of four busy ways while all four are being updated, and the
+    // victim's queue misses again in the cycles after; half the trials hold the write
+    // channel so the refetch has to wait for the writeback.
+    for (int trial = 0; trial < 8; trial++) begin
+      for (int way = 0; way < 4; way++) begin
+        ways[way] = qid_for(trial % 4, 40 + trial, 80 + way);
+        send_grant(ways[way], 7);
+      end
+      drain("victim set warm");
+      newcomer = qid_for(trial % 4, 40 + trial, 90 + trial);
+      send_grant(newcomer, 9);
+      if (trial >= 4)
+        send_grant(qid_for(trial % 4, 40 + trial, 100 + trial), 4);
+      wait_cycles(35 + 5 * (trial % 4));
+      hold_writes = trial % 2;
+      for (int index = 0; index < 48; index++) begin
+        send_enqueue(ways[index % 4]);
+        send_grant(ways[(index + 1) % 4], small_grant());
+      end
+      wait_cycles(40);
+      hold_writes = 1'b0;
+      drain("victim in flight");
+    end
+
+    // a hit response must not overtake the fill response of its queue
+    for (int trial = 0; trial < 4; trial++) begin
+      target = qid_for(trial, 50, 110);
+      send_grant(target, 11);
+      wait_cycles(40 + 4 * trial);
+      rsp_hold = 1'b1;
+      for (int index = 0; index < 30; index++)
+        send_grant(target, 13 + index);
+      wait_cycles(60);
+      rsp_hold = 1'b0;
+      drain("hit behind fill");
+    end
+
+    // writebacks of one slice on consecutive cycles
+    for (int set_index = 0; set_index < 64; set_index++)
+      for (int way = 0; way < 4; way++)
+        send_grant(qid_for(2, set_index, 120 + way), 1);
+    drain("slice 2 warm");
+    pairs_before = back_to_back_writes[2];
+    single_slice = 1'b1;
+    slice_choice = 2;
+    traffic(300, 1000);
+    single_slice = 1'b0;
+    drain("slice 2 misses");
+    $display("bench: %0d pairs of slice 2 writebacks on consecutive cycles", back_to_back_writes[2] - pairs_before);
+    if (back_to_back_writes[2] == pairs_before)
+      fail("no two writebacks of one slice went out on consecutive cycles");
+
+    // hit credits while the miss queue is nearly full of enqueue misses
+    for (int index = 0; index < 4; index++) begin
+      hot[index] = qid_for(3, index, 130);
+      send_grant(hot[index], 2);
+    end
+    drain("hot queues warm");
+    delay_min = 150;
+    delay_max = 190;
+    sb.strict_latency = 1'b1;
+    for (int index = 0; index < 120; index++)
+      send_enqueue(qid_for(3, $urandom_range(63, 4), 200 + index));
+    wait_cycles(30);
+    for (int index = 0; index < 150; index++) begin
+      send_grant(hot[index % 4], small_grant());
+      wait_cycles(2);
+    end
+    drain("full miss queue");
+    sb.strict_latency = 1'b0;
+    delay_min = 48;
+    delay_max = 48;
+    finish_clean("misses");
+    check_counters("misses");
+  endtask
+
+  // BACKPRESSURE
+  task automatic run_backpressure();
+    logic [31:0] word;
+    program_codec(traffic_codec);
+    read_ready_percent = 70;
+    write_ready_percent = 60;
+    delay_min = 10;
+    delay_max = 190;
+    rsp_ready_percent = 60;
+    enqueue_valid_percent = 70;
+    credit_valid_percent = 80;
+    bready_percent = 40;
+    rready_percent = 40;
+    fork
+      traffic(3000, 300);
+      begin
+        for (int index = 0; index < 12; index++) begin
+          axi_read(REG_STATUS, word, OKAY, "status under traffic");
+          axi_read(REG_READ_COUNT, word, OKAY, "count under traffic");
+          hold_returns = index % 3 == 1;
+          rsp_hold = index % 4 == 2;
+          wait_cycles(150);
+        end
+        hold_returns = 1'b0;
+        rsp_hold = 1'b0;
+      end
+    join
+    read_ready_percent = 100;
+    write_ready_percent = 100;
+    rsp_ready_percent = 100;
+    enqueue_valid_percent = 100;
+    credit_valid_percent = 100;
+    bready_percent = 100;
+    rready_percent = 100;
+    finish_clean("backpressure");
+    check_counters("backpressure");
+  endtask
+
+  // CORE RESET
+  task automatic run_reset_core();
+    program_codec(traffic_codec);
+    delay_min = 20;
+    delay_max = 120;
+
+    // alone in mid-traffic, with an AXI read and updates offered across it
+    cold_permille = 400;
+    generating = 1'b1;
+    wait_cycles(500);
+    fork
+      axi_expect(REG_ID, ID_VALUE, "read across the core reset");
+    join_none
+    core_reset(8);
+    wait_cycles(500);
+    generating = 1'b0;
+    drain("after the first core reset");
+    check_counters("after the first core reset");
+
+    // two in quick succession with many reads out and late returns
+    delay_min = 150;
+    delay_max = 199;
+    cold_permille = 700;
+    generating = 1'b1;
+    wait_cycles(300);
+    core_reset(6);
+    wait_cycles(25);
+    core_reset(6);
+    wait_cycles(800);
+    generating = 1'b0;
+    drain("after two core resets");
+
+    // returns held in the buffer and requests not yet taken when the reset comes
+    delay_min = 5;
+    delay_max = 20;
+    read_ready_percent = 30;
+    single_slice = 1'b1;
+    slice_choice = 0;
+    cold_permille = 800;
+    generating = 1'b1;
+    wait_cycles(150);
+    hold_returns = 1'b1;
+    wait_cycles(60);
+    hold_returns = 1'b0;
+    wait_cycles(8);
+    core_reset(6);
+    read_ready_percent = 100;
+    wait_cycles(300);
+    generating = 1'b0;
+    single_slice = 1'b0;
+    delay_min = 48;
+    delay_max = 48;
+    finish_clean("reset_core");
+    check_counters("reset_core");
+  endtask
+
+  // CONFIGURATION RESET
+  task automatic run_reset_cfg();
+    logic [1:0] response;
+    codec_t cleared;
+    program_codec(traffic_codec);
+    cold_permille = 300;
+    generating = 1'b1;
+    wait_cycles(300);
+
+    // a write whose response is held back is abandoned by the reset
+    bready_percent = 0;
+    fork
+      u_axi.write(REG_STATUS_CLEAR, 32'd0, response);
+    join_none
+    wait_cycles(16);
+    @(posedge drive_tick);
+    cfg_reset_countdown = 8;
+    wait_cycles(3);
+    fork
+      axi_expect(REG_MASK + 12'h004, traffic_codec.masks[0][63:32], "read across the configuration reset");
+    join_none
+    wait_cycles(6);
+    bready_percent = 100;
+    wait_cycles(40);
+    expect_codec(traffic_codec, "masks after the configuration reset");
+    wait_cycles(400);
+    generating = 1'b0;
+    finish_clean("reset_cfg");
+    check_counters("reset_cfg");
+
+    // both resets together clear the configuration
+    @(posedge drive_tick);
+    core_reset_countdown = 8;
+    cfg_reset_countdown = 8;
+    wait_cycles(20);
+    cleared = '0;
+    expect_codec(cleared, "masks after a full reset");
+    sb.set_codec(cleared);
+    axi_expect(REG_ID, ID_VALUE, "after a full reset");
+    check_counters("after a full reset");
+  endtask
+
+  // TAP RESET
+  task automatic run_reset_tap();
+    logic [3:0] captured;
+    logic [63:0] value;
+    logic [3:0] bypass_codes[3];
+    program_codec(traffic_codec);
+
+    // instruction capture, IDCODE and BYPASS
+    u_tap.shift_ir(IR_IDCODE, captured);
+    if (captured !== 4'b0001)
+      fail($sformatf("instruction register captured %b", captured));
+    expect_idcode("IDCODE");
+    bypass_codes = '{IR_BYPASS, 4'h3, 4'h0};
+    foreach (bypass_codes[index]) begin
+      u_tap.shift_ir(bypass_codes[index], captured);
+      u_tap.shift_dr(9, 64'h1A5, value);
+      if (value[8:0] !== 9'h14A)
+        fail($sformatf("bypass scan with instruction %h gave %03h, expected 14a", bypass_codes[index], value[8:0]));
+    end
+
+    // TRST_N alone in mid-traffic, then a scan in the first TCK cycles after it
+    cold_permille = 300;
+    generating = 1'b1;
+    wait_cycles(200);
+    u_tap.shift_ir(IR_MBIST_STATUS, captured);
+    u_tap.pulse_reset();
+    expect_idcode("first scan after TRST_N");
+    wait_cycles(200);
+
+    // Test-Logic-Reset by TMS also selects IDCODE
+    u_tap.shift_ir(IR_BYPASS, captured);
+    u_tap.reset_by_tms();
+    expect_idcode("after Test-Logic-Reset");
+    wait_cycles(200);
+    generating = 1'b0;
+    finish_clean("reset_tap");
+    check_counters("reset_tap");
+  endtask
+
+  // FLUSH
+  task automatic run_flush();
+    int keys[$];
+    int checked;
+    program_codec(traffic_codec);
+    cold_permille = 300;
+
+    // flushes while updates are offered
+    generating = 1'b1;
+    wait_cycles(800);
+    flush_engine("flush under traffic");
+    wait_cycles(300);
+    fork
+      flush_engine("second flush under traffic");
+      begin
+        wait_cycles(6);
+        axi_write(REG_CONTROL, 32'd1, OKAY, "flush written twice");
+      end
+    join
+    wait_cycles(300);
+    generating = 1'b0;
+
+    // flush, core reset, then every queue is fetched again
+    drain("before flush and reset");
+    flush_engine("flush before the core reset");
+    drain("after the flush");
+    checked = sb.final_check();
+    foreach (sb.queues[key])
+      if (sb.queues[key].touched)
+        keys.push_back(key);
+    core_reset(8);
+    wait_cycles(8);
+    foreach (keys[index])
+      send_grant(17'(keys[index]), 0);
+    drain("refetch of every queue", 40000);
+    $display("bench: %0d queues fetched again after the core reset", keys.size());
+    traffic(300, 300);
+    finish_clean("flush");
+    check_counters("flush");
+  endtask
+
+  // MBIST
+  task automatic run_mbist();
+    logic [37:0] status;
+    logic [37:0] previous;
+    logic [31:0] word;
+    longint started;
+    longint busy_seen;
+    program_codec(traffic_codec);
+    cold_permille = 300;
+
+    // refused in mid-traffic
+    generating = 1'b1;
+    wait_cycles(300);
+    mbist_control(1'b1, 1'b0);
+    mbist_status(status);
+    if (status[2:0] !== 3'b010)
+      fail($sformatf("start in mid-traffic: MBIST_STATUS %010h, expected refused only", status));
+    wait_cycles(200);
+    generating = 1'b0;
+    drain("after the refused start");
+    flush_engine("flush before BIST");
+    drain("before BIST");
+    axi_read(REG_STATUS, word, OKAY, "status before BIST");
+    if (!word[QUIESCED_BIT])
+      fail($sformatf("STATUS %08h: not quiesced before BIST", word));
+    mbist_status(status);
+    if (!status[3])
+      fail($sformatf("MBIST_STATUS %010h: not quiesced before BIST", status));
+
+    // a full run, with updates offered while it runs
+    bist_window = 1'b1;
+    sb.generation++;
+    memory_generation++;
+    mbist_control(1'b1, 1'b0);
+    started = cycle;
+    wait_cycles(100);
+    axi_read(REG_STATUS, word, OKAY, "status during BIST");
+    if (!word[BIST_ACTIVE_BIT])
+      fail($sformatf("STATUS %08h during BIST: BIST_ACTIVE low", word));
+    for (int index = 0; index < 6; index++) begin
+      send_enqueue(qid_for(index % 4, 33, 150 + index));
+      send_grant(qid_for(index % 4, 33, 150 + index), 5);
+    end
+    busy_seen = -1;
+    forever begin
+      mbist_status(status);
+      if (status[0] || cycle - started > 20000)
+        break;
+      if (!status[2])
+        fail($sformatf("MBIST_STATUS %010h: neither running nor done", status));
+      if (busy_seen >= 0)
+        check_no_activity(busy_seen, capture_cycle(), 1'b1, "BIST");
+      busy_seen = capture_cycle();
+    end
+    $display("bench: BIST done between %0d and %0d cycles after the start", busy_seen - started, capture_cycle() - started);
+    if (status[2:0] !== 3'b001 || status[37:4] !== '0)
+      fail($sformatf("BIST: MBIST_STATUS %010h, expected done with no fail bit", status));
+    if (busy_seen - started > BIST_CYCLE_LIMIT)
+      fail($sformatf("BIST still running %0d cycles after its start", busy_seen - started));
+    wait_cycles(10);
+    bist_window = 1'b0;
+    drain("updates held during BIST");
+
+    // the cache comes out of BIST empty
+    fill_order(0, 12, 160, "fill order after BIST");
+
+    // aborted by TRST_N
+    traffic(300, 300);
+    drain("before the aborted BIST");
+    flush_engine("flush before the aborted BIST");
+    drain("quiet before the aborted BIST");
+    bist_window = 1'b1;
+    sb.generation++;
+    memory_generation++;
+    mbist_control(1'b1, 1'b0);
+    wait_cycles(400);
+    mbist_status(status);
+    if (status[2:0] !== 3'b100)
+      fail($sformatf("BIST before TRST_N: MBIST_STATUS %010h, expected running", status));
+    u_tap.pulse_reset();
+    expect_idcode("after TRST_N during BIST");
+    mbist_status(status);
+    if (status[2:0] !== 3'b000)
+      fail($sformatf("BIST after TRST_N: MBIST_STATUS %010h, expected stopped and not done", status));
+    bist_window = 1'b0;
+    traffic(300, 300);
+    drain("traffic after the aborted BIST");
+
+    // aborted through MBIST_CTRL
+    flush_engine("flush before the second aborted BIST");
+    drain("quiet before the second aborted BIST");
+    bist_window = 1'b1;
+    sb.generation++;
+    memory_generation++;
+    mbist_control(1'b1, 1'b0);
+    wait_cycles(300);
+    mbist_control(1'b0, 1'b1);
+    mbist_status(status);
+    previous = status;
+    if (status[2:0] !== 3'b000)
+      fail($sformatf("BIST after abort: MBIST_STATUS %010h, expected stopped and not done", status));
+    bist_window = 1'b0;
+    traffic(300, 300);
+    finish_clean("mbist");
+    check_counters("mbist");
+  endtask
+
+  // AXI REGISTERS
+  task automatic run_axi();
+    logic [31:0] word;
+    logic [1:0] response;
+    bit completed;
+    logic [16:0] target;
+    logic [11:0] unmapped[7];
+    logic [11:0] read_only[5];
+
+    // reset values
+    axi_expect(REG_ID, ID_VALUE, "ID");
+    axi_expect(REG_CONTROL, 32'd0, "CONTROL after reset");
+    axi_expect(REG_STATUS, 32'd1, "STATUS when idle");
+    check_counters("counters after reset");
+
+    // byte strobes
+    axi_write(REG_MASK, 32'hA5A5_5A5A, OKAY, "mask write");
+    axi_expect(REG_MASK, 32'hA5A5_5A5A, "mask read back");
+    u_axi.write_lagged(REG_MASK, 32'hFFFF_FFFF, 4'b0101, 0, response, completed);
+    if (response !== OKAY)
+      fail("strobed mask write not OKAY");
+    axi_expect(REG_MASK, 32'hA5FF_5AFF, "mask after a strobed write");
+
+    // every mask and base register
+    for (int index = 0; index < 32; index++)
+      axi_write(REG_MASK + 12'(4 * index), 32'h1357_9BDF ^ (32'h0101_0101 * index), OKAY, "mask pattern");
+    for (int index = 0; index < 8; index++)
+      axi_write(REG_BASE + 12'(4 * index), 32'hFFFF_FFF0 | index, OKAY, "base pattern");
+    for (int index = 0; index < 32; index++)
+      axi_expect(REG_MASK + 12'(4 * index), 32'h1357_9BDF ^ (32'h0101_0101 * index), "mask pattern");
+    for (int index = 0; index < 8; index++)
+      axi_expect(REG_BASE + 12'(4 * index), 32'h00FF_FFF0 | index, "base pattern");
+
+    // address and data arriving apart
+    u_axi.write_lagged(REG_MASK + 12'h024, 32'h0BAD_F00D, 4'hF, 3, response, completed);
+    if (response !== OKAY)
+      fail("write with late data not OKAY");
+    u_axi.write_lagged(REG_MASK + 12'h028, 32'hFEED_0001, 4'hF, -3, response, completed);
+    if (response !== OKAY)
+      fail("write with late address not OKAY");
+    axi_expect(REG_MASK + 12'h024, 32'h0BAD_F00D, "write with late data");
+    axi_expect(REG_MASK + 12'h028, 32'hFEED_0001, "write with late address");
+
+    // unmapped addresses
+    unmapped = '{12'h01C, 12'h020, 12'h0FC, 12'h1A0, 12'h1FC, 12'h400, 12'hFFC};
+    foreach (unmapped[index]) begin
+      axi_read(unmapped[index], word, DECERR, "unmapped read");
+      if (word !== 32'd0)
+        fail($sformatf("unmapped read of %03h gave %08h", unmapped[index], word));
+    end
+    axi_write(12'h01C, 32'hFFFF_FFFF, DECERR, "unmapped write");
+    axi_write(12'h800, 32'hFFFF_FFFF, DECERR, "unmapped write");
+
+    // read-only registers ignore writes
+    read_only = '{REG_ID, REG_STATUS, REG_OVERFLOW_COUNT, REG_READ_COUNT, REG_WRITE_COUNT};
+    foreach (read_only[index])
+      axi_write(read_only[index], 32'hFFFF_FFFF, OKAY, "read-only write");
+    axi_expect(REG_ID, ID_VALUE, "ID after a write");
+    axi_expect(REG_STATUS, 32'd1, "STATUS after a write");
+    check_counters("counters after writes");
+
+    // configuration refused while the engine is busy
+    program_codec(traffic_codec);
+    cold_permille = 300;
+    generating = 1'b1;
+    wait_cycles(200);
+    axi_write(REG_MASK + 12'h024, 32'hFFFF_FFFF, SLVERR, "mask write under traffic");
+    axi_write(REG_BASE + 12'h00C, 32'h0012_3456, SLVERR, "base write under traffic");
+    axi_expect(REG_MASK + 12'h024, traffic_codec.masks[2][63:32], "mask after a refused write");
+    axi_expect(REG_BASE + 12'h00C, {8'd0, traffic_codec.bases[3]}, "base after a refused write");
+    wait_cycles(200);
+    generating = 1'b0;
+    drain("after traffic");
+    check_counters("counters after traffic");
+
+    // records packed without a covering mask
+    for (int index = 0; index < 3; index++)
+      u_enqueue.push(enqueue_word(qid_for(index, 60, 170), 1, 5, 20'hFFFFF - index));
+    drain("overflow enqueues");
+    flush_engine("flush of overflowing queues");
+    drain("after the overflow flush");
+    if (sb.overflow_writes - overflow_base != 3)
+      fail($sformatf("bench codec packed %0d records without a covering mask, expected 3", sb.overflow_writes - overflow_base));
+    check_counters("after overflow");
+    axi_write(REG_STATUS_CLEAR, 32'h0000_0008, OKAY, "clear OVERFLOW");
+    overflow_sticky_base = sb.overflow_writes;
+    check_counters("after clearing OVERFLOW");
+
+    // a merge count held at 255 when a return is late beyond the memory's limit
+    target = qid_for(2, 61, 171);
+    sb.saturation_allowed = 1'b1;
+    hold_returns = 1'b1;
+    for (int index = 0; index < 300; index++)
+      send_grant(target, 1);
+    while (u_credit.waiting() != 0)
+      @(posedge sample_tick);
+    wait_cycles(10);
+    hold_returns = 1'b0;
+    drain("saturated merge");
+    sb.saturation_allowed = 1'b0;
+    check_counters("after a saturated merge", 1'b1);
+    axi_write(REG_STATUS_CLEAR, 32'h0000_0010, OKAY, "clear MERGE_SAT");
+    check_counters("after clearing MERGE_SAT");
+
+    // a core reset clears counters and sticky bits and keeps the configuration
+    traffic(200, 300);
+    drain("before the core reset");
+    flush_engine("flush before the core reset");
+    drain("after the flush");
+    core_reset(8);
+    wait_cycles(8);
+    axi_expect(REG_STATUS, 32'd1, "STATUS after a core reset");
+    check_counters("counters after a core reset");
+    expect_codec(traffic_codec, "configuration after a core reset");
+    traffic(200, 300);
+    finish_clean("axi");
+    check_counters("axi");
+  endtask
+
+  // CODEC VECTORS
+  task automatic run_codec();
+    logic [127:0] cases[0:1023];
+    logic [127:0] row[8];
+    codec_t codec;
+    int overflows;
+    int overflow_start;
+    logic [16:0] qid;
+    $readmemh("tests/cases/codec_cases.hex", cases);
+    for (int set_index = 0; set_index < 4; set_index++) begin
+      load_codec("tests/cases/codec_config.hex", set_index, codec);
+      program_codec(codec);
+
+      // records as the model packed them, fetched by a zero grant
+      for (int index = 0; index < 32; index++) begin
+        qid = cases[8 * (32 * set_index + index)][16:0];
+        u_memory.preload(qid, cases[8 * (32 * set_index + index) + 1][63:0]);
+        sb.preload(qid, cases[8 * (32 * set_index + index) + 1][63:0]);
+        if (sb.truth_of(qid) !== cases[8 * (32 * set_index + index) + 4])
+          fail($sformatf("bench codec unpacks case %0d.%0d differently from the model: %032h, model %032h",
+                         set_index, index, sb.truth_of(qid), cases[8 * (32 * set_index + index) + 4]));
+        send_grant(qid, 0);
+      end
+      drain("codec fetch");
+
+      // one enqueue and one grant, then the flush packs each state
+      for (int index = 0; index < 32; index++) begin
+        for (int word = 0; word < 8; word++)
+          row[word] = cases[8 * (32 * set_index + index) + word];
+        if (row[0][21])
+          u_enqueue.push(row[2][63:0]);
+      end
+      drain("codec enqueues");
+      for (int index = 0; index < 32; index++) begin
+        for (int word = 0; word < 8; word++)
+          row[word] = cases[8 * (32 * set_index + index) + word];
+        if (row[0][20])
+          u_credit.push(row[3][63:0]);
+      end
+      drain("codec grants");
+      overflow_start = sb.overflow_writes;
+      flush_engine("codec flush");
+      drain("after the codec flush");
+      overflows = 0;
+      for (int index = 0; index < 32; index++) begin
+        for (int word = 0; word < 8; word++)
+          row[word] = cases[8 * (32 * set_index + index) + word];
+        qid = row[0][16:0];
+        overflows += row[7][0];
+        if (sb.truth_of(qid) !== row[5])
+          fail($sformatf("bench state of case %0d.%0d differs from the model", set_index, index));
+        if (u_memory.peek(qid) !== row[6][63:0])
+          fail($sformatf("case %0d.%0d queue %05h: record %016h written, model packs %016h",
+                         set_index, index, qid, u_memory.peek(qid), row[6][63:0]));
+      end
+      if (sb.overflow_writes - overflow_start != overflows)
+        fail($sformatf("codec set %0d: bench counted %0d overflow records, model %0d", set_index,
+                       sb.overflow_writes - overflow_start, overflows));
+      check_counters("codec set");
+    end
+    finish_clean("codec");
+    check_counters("codec");
+  endtask
+
+  initial begin
+    sb = new();
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    load_codec("tests/cases/traffic_config.hex", 0, traffic_codec);
+    start_up();
+    case (test)
+      "workload": run_workload();
+      "same_queue": run_same_queue();
+      "misses": run_misses();
+      "backpressure": run_backpressure();
+      "reset_core": run_reset_core();
+      "reset_cfg": run_reset_cfg();
+      "reset_tap": run_reset_tap();
+      "flush": run_flush();
+      "mbist": run_mbist();
+      "axi": run_axi();
+      "codec": run_codec();
+      default: fail($sformatf("no run named %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule
