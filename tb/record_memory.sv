@@ -24,7 +24,8 @@ module record_memory (
   input  logic [16:0] rm_wr_addr,
   input  logic [63:0] rm_wr_data,
   output int          errors,
-  output int          outstanding
+  output int          outstanding,
+  output int          stale_returns
 );
 
   typedef struct {
@@ -52,6 +53,7 @@ module record_memory (
     now = 0;
     errors = 0;
     outstanding = 0;
+    stale_returns = 0;
   end
 
   function automatic void fail(string text);
@@ -144,8 +146,11 @@ module record_memory (
     end
 
     // return channel
-    if (presenting && rm_rdata_ready)
+    if (presenting && rm_rdata_ready) begin
       presenting = 1'b0;
+      if (returning.generation != generation)
+        stale_returns++;
+    end
     outstanding = reads.size() + (presenting ? 1 : 0);
   end
 

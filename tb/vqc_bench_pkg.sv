@@ -201,7 +201,10 @@ package vqc_bench_pkg;
     int hit_responses;
     int fill_responses;
     int merged_grants;
+    int absorbed_responses;
+    longint last_grant_cycle;
     int latency_worst;
+    string latency_worst_case;
     longint enqueues_accepted;
     longint grants_accepted;
     longint writes_accepted;
@@ -217,7 +220,9 @@ package vqc_bench_pkg;
       hit_responses = 0;
       fill_responses = 0;
       merged_grants = 0;
+      absorbed_responses = 0;
       latency_worst = 0;
+      latency_worst_case = "";
       enqueues_accepted = 0;
       grants_accepted = 0;
       writes_accepted = 0;
@@ -328,6 +333,7 @@ package vqc_bench_pkg;
                         qid, count, response[25], response[49:26], history.credits[history.answered + count]));
       end
       history.answered += taken;
+      last_grant_cycle = history.grant_cycles[history.answered - 1];
       if (history.answered > history.grant_floor)
         history.grant_floor = history.answered;
 
@@ -349,11 +355,16 @@ package vqc_bench_pkg;
         merged_grants += taken;
       end else begin
         hit_responses++;
+        if (taken > 1)
+          absorbed_responses++;
         latency = int'(first_valid - history.grant_cycles[history.answered - 1]);
         if (strict_latency && latency > HIT_LATENCY_LIMIT)
           error($sformatf("hit response for queue %05h left %0d cycles after its grant", qid, latency));
-        if (latency > latency_worst)
+        if (latency > latency_worst) begin
           latency_worst = latency;
+          latency_worst_case = $sformatf("queue %05h, grant accepted in cycle %0d, rsp_valid from cycle %0d, rsp_data %016h",
+                                         qid, history.grant_cycles[history.answered - 1], first_valid, response);
+        end
       end
       return latency;
     endfunction

@@ -99,6 +99,7 @@ module vqc_tb;
   int        seed;
   longint    timeout_cycles;
   logic      checking;
+  logic      tracing;
   int        core_reset_countdown;
   int        cfg_reset_countdown;
   int        core_low;
@@ -123,6 +124,9 @@ module vqc_tb;
   int        rready_percent;
   int        memory_errors;
   int        memory_outstanding;
+  int        stale_returns;
+  longint    written_at[int];
+  int        refetches_after_write;
   int        axi_errors;
   longint    axi_read_address_cycle;
   int        tap_errors;
@@ -143,6 +147,16 @@ module vqc_tb;
   longint    last_write_cycle[4];
   int        back_to_back_writes[4];
   logic [16:0] last_write_queue;
+
+  // WATCHED QUEUE
+  typedef struct {
+    longint cycle;
+    logic   fill;
+    int     grants;
+    longint grant_cycle;
+  } watched_t;
+  logic [16:0] watch_queue;
+  watched_t    watch_log[$];
 
   // WORKLOAD STATE
   logic      generating;
@@ -256,7 +270,8 @@ module vqc_tb;
     .rm_wr_addr         (rm_wr_addr),
     .rm_wr_data         (rm_wr_data),
     .errors             (memory_errors),
-    .outstanding        (memory_outstanding)
+    .outstanding        (memory_outstanding),
+    .stale_returns      (stale_returns)
   );
 
   axi_lite_driver u_axi (
@@ -307,6 +322,7 @@ module vqc_tb;
     cfg_rst_n = 1'b0;
     rsp_ready = 1'b0;
     checking = 1'b0;
+    tracing = $test$plusargs("trace");
     core_reset_countdown = 16;
     cfg_reset_countdown = 16;
     core_low = 0;
@@ -339,6 +355,8 @@ module vqc_tb;
     overflow_sticky_base = 0;
     quiet_since = 0;
     last_write_queue = '0;
+    watch_queue = '1;
+    refetches_after_write = 0;
     for (int index = 0; index < 4096; index++) begin
       accepted_log[index] = 1'b0;
       memory_log[index] = 1'b0;
@@ -436,9 +454,27 @@ module vqc_tb;
       end
       if (!rsp_valid)
         response_waiting = 1'b0;
+      if (tracing) begin
+        if (rsp_valid && rsp_ready)
+          $display("trace %0d response %016h", cycle, rsp_data);
+        if (rm_wr_valid && rm_wr_ready)
+          $display("trace %0d write %05h slice %0d %016h", cycle, rm_wr_addr, slice_of(rm_wr_addr), rm_wr_data);
+        if (rm_rd_valid && rm_rd_ready)
+          $display("trace %0d read %05h slice %0d tag %0d", cycle, rm_rd_addr, slice_of(rm_rd_addr), rm_rd_tag);
+        if (rm_rdata_valid && rm_rdata_ready)
+          $display("trace %0d return tag %0d %016h", cycle, rm_rdata_tag, rm_rdata);
+        if (enq_valid && enq_ready)
+          $display("trace %0d enqueue %016h", cycle, enq_data);
+        if (crd_valid && crd_ready)
+          $display("trace %0d grant %016h", cycle, crd_data);
+        if (enq_valid && !enq_ready || crd_valid && !crd_ready)
+          $display("trace %0d stall enqueue %0b credit %0b", cycle, enq_valid && !enq_ready, crd_valid && !crd_ready);
+      end
       if (rsp_valid && rsp_ready) begin
         latency = sb.on_response(rsp_data, response_first);
         response_waiting = 1'b0;
+        if (rsp_data[16:0] == watch_queue)
+          watch_log.push_back('{cycle, rsp_data[25], int'(rsp_data[24:17]), sb.last_grant_cycle});
         if (measuring && latency > window_latency)
           window_latency = latency;
       end
@@ -448,6 +484,7 @@ module vqc_tb;
         sb.on_write(rm_wr_addr, rm_wr_data, 1'b0);
         writes_since_reset++;
         last_write_queue = rm_wr_addr;
+        written_at[int'(rm_wr_addr)] = cycle;
         written_slice = slice_of(rm_wr_addr);
         if (last_write_cycle[written_slice] == cycle - 1)
           back_to_back_writes[written_slice]++;
@@ -456,6 +493,8 @@ module vqc_tb;
       if (rm_rd_valid && rm_rd_ready) begin
         sb.on_read(rm_rd_addr, 1'b0);
         reads_since_reset++;
+        if (written_at.exists(int'(rm_rd_addr)) && cycle - written_at[int'(rm_rd_addr)] < 100)
+          refetches_after_write++;
         if (measuring)
           window_reads++;
       end
@@ -720,6 +759,7 @@ module vqc_tb;
 
   task automatic core_reset(int length);
     @(posedge drive_tick);
+    $display("bench: core reset in cycle %0d with %0d reads outstanding", cycle, memory_outstanding);
     core_reset_countdown = length;
     wait_cycles(length + 1);
   endtask
@@ -730,8 +770,9 @@ module vqc_tb;
     $display("bench: %0d enqueues, %0d grants, %0d hit and %0d fill responses (%0d grants merged), %0d reads, %0d writes",
              sb.enqueues_accepted, sb.grants_accepted, sb.hit_responses, sb.fill_responses, sb.merged_grants,
              sb.reads_accepted, sb.writes_accepted);
-    $display("bench: %0d cycles, worst hit latency %0d, errors: bench %0d scoreboard %0d memory %0d AXI %0d TAP %0d",
-             cycle, sb.latency_worst, bench_errors, sb.errors, memory_errors, axi_errors, tap_errors);
+    $display("bench: %0d cycles, worst hit latency %0d (%s)", cycle, sb.latency_worst, sb.latency_worst_case);
+    $display("bench: errors: bench %0d scoreboard %0d memory %0d AXI %0d TAP %0d",
+             bench_errors, sb.errors, memory_errors, axi_errors, tap_errors);
     if (total != 0)
       $display("BENCH FAIL");
     else
@@ -813,13 +854,17 @@ module vqc_tb;
       window = 4000;
     if (!$value$plusargs("cold=%d", cold_permille))
       cold_permille = 500;
+    if (!$value$plusargs("credit_percent=%d", credit_valid_percent))
+      credit_valid_percent = 100;
     program_codec(traffic_codec);
     generating = 1'b1;
     wait_cycles(warm);
     measuring = 1'b1;
+    sb.latency_worst = 0;
     wait_cycles(window);
     measuring = 1'b0;
     generating = 1'b0;
+    $display("bench: worst hit latency in the window %0d (%s)", sb.latency_worst, sb.latency_worst_case);
     $display("FIGURE updates_per_cycle %.4f", real'(window_updates) / real'(window));
     $display("FIGURE misses_per_slice_cycle %.4f", real'(window_reads) / real'(4 * window));
     $display("FIGURE hit_latency_max_cycles %0d", window_latency);
@@ -918,6 +963,7 @@ module vqc_tb;
     logic [16:0] target;
     logic [16:0] hot[4];
     int pairs_before;
+    longint released;
     program_codec(traffic_codec);
 
     // an empty way is filled before any valid line is evicted
@@ -956,30 +1002,58 @@ module vqc_tb;
       drain("victim in flight");
     end
 
-    // a hit response must not overtake the fill response of its queue
+    // A hit response must not overtake the fill response of its queue. With the response
+    // port held, a hit whose grant came 20 cycles before the release was in the output
+    // queues while the fill response waited there, so it must have taken it over.
     for (int trial = 0; trial < 4; trial++) begin
       target = qid_for(trial, 50, 110);
+      watch_queue = target;
+      watch_log.delete();
       send_grant(target, 11);
       wait_cycles(40 + 4 * trial);
       rsp_hold = 1'b1;
       for (int index = 0; index < 30; index++)
         send_grant(target, 13 + index);
       wait_cycles(60);
+      released = cycle;
       rsp_hold = 1'b0;
       drain("hit behind fill");
+      foreach (watch_log[index]) begin
+        if (index > 0 && watch_log[index - 1].fill && !watch_log[index].fill &&
+            watch_log[index - 1].cycle >= released && watch_log[index].grant_cycle <= released - 20)
+          fail($sformatf("queue %05h: fill response (%0d grants) left in cycle %0d, then a hit response for a grant accepted in cycle %0d; the hit should have taken it over",
+                         target, watch_log[index - 1].grants, watch_log[index - 1].cycle, watch_log[index].grant_cycle));
+      end
     end
+    watch_queue = '1;
 
     // writebacks of one slice on consecutive cycles
     for (int set_index = 0; set_index < 64; set_index++)
       for (int way = 0; way < 4; way++)
         send_grant(qid_for(2, set_index, 120 + way), 1);
     drain("slice 2 warm");
+    // The write channel is held in stretches, so the writeback buffer collects several
+    // slice 2 records that can then leave on consecutive cycles.
     pairs_before = back_to_back_writes[2];
     single_slice = 1'b1;
     slice_choice = 2;
-    traffic(300, 1000);
+    cold_permille = 1000;
+    generating = 1'b1;
+    for (int stretch = 0; stretch < 6; stretch++) begin
+      hold_writes = 1'b1;
+      wait_cycles(30);
+      hold_writes = 1'b0;
+      wait_cycles(30);
+    end
+    generating = 1'b0;
     single_slice = 1'b0;
     drain("slice 2 misses");
+    $display("bench: %0d hit responses took over fill responses, %0d queues fetched again soon after their writeback",
+             sb.absorbed_responses, refetches_after_write);
+    if (sb.absorbed_responses == 0)
+      fail("no hit response took over a waiting fill response");
+    if (refetches_after_write == 0)
+      fail("no victim's queue was fetched again after its writeback");
     $display("bench: %0d pairs of slice 2 writebacks on consecutive cycles", back_to_back_writes[2] - pairs_before);
     if (back_to_back_writes[2] == pairs_before)
       fail("no two writebacks of one slice went out on consecutive cycles");
@@ -1098,6 +1172,9 @@ module vqc_tb;
     single_slice = 1'b0;
     delay_min = 48;
     delay_max = 48;
+    $display("bench: %0d returns of reads from before a core reset", stale_returns);
+    if (stale_returns == 0)
+      fail("no read was outstanding across a core reset");
     finish_clean("reset_core");
     check_counters("reset_core");
   endtask

@@ -1,0 +1,57 @@
+# TOP-LEVEL BENCH
+# Every run of design.json's bench, from the repository root, in the simulator and in
+# Verilator. A run passes when its last bench line is BENCH PASS.
+PYTHON ?= python3
+VERILATOR ?= verilator
+BENCH_DIR := build/bench
+BENCH_PERIOD := 1.0
+BENCH_THREADS ?= 4
+BENCH_ONLY ?= .
+
+design_field = $(shell $(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); print(" ".join($(1)))')
+BENCH_SOURCES = $(call design_field,d["files"] + d["bench"]["files"])
+BENCH_RUNS = $(PYTHON) -c 'import json; [print(entry) for entry in json.load(open("design.json"))["bench"]["plusargs"]]' | grep -E -- '$(BENCH_ONLY)'
+
+# Runs each plusargs entry through the command in $(1) and keeps one log per run.
+define bench_each
+	@mkdir -p $(BENCH_DIR)/$(2)
+	@failed=0; \
+	while read -r args; do \
+	  name=$$(echo $$args | tr -d '+' | tr ' ' ','); \
+	  log=$(BENCH_DIR)/$(2)/$$name.log; \
+	  start=$$(date +%s.%N); \
+	  $(1) $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  verdict=$$(grep -v '^- ' $$log | grep -v '^ *$$' | tail -1); \
+	  printf '%-22s %-12s %6.1f s  %s\n' "$$name" "$$verdict" "$$seconds" "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
+	  [ "$$verdict" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log || failed=1; \
+	done < <($(BENCH_RUNS)); \
+	exit $$failed
+endef
+
+.PHONY: bench bench-verilator bench-sim bench-model bench-vectors
+
+bench: bench-model bench-verilator bench-sim
+
+$(BENCH_DIR)/files.f: design.json $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))' 2>/dev/null)
+	@mkdir -p $(BENCH_DIR)
+	@printf '%s\n' $(BENCH_SOURCES) > $@
+
+$(BENCH_DIR)/verilator/Vvqc_tb: $(BENCH_DIR)/files.f
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module vqc_tb \
+	  -j $(BENCH_THREADS) -Mdir $(BENCH_DIR)/verilator -o Vvqc_tb -f $< > $(BENCH_DIR)/verilator.log 2>&1 \
+	  || { tail -20 $(BENCH_DIR)/verilator.log; exit 1; }
+
+bench-verilator: SHELL := /bin/bash
+bench-verilator: $(BENCH_DIR)/verilator/Vvqc_tb
+	$(call bench_each,$(BENCH_DIR)/verilator/Vvqc_tb,verilator)
+
+bench-sim: SHELL := /bin/bash
+bench-sim: $(BENCH_DIR)/files.f
+	$(call bench_each,$(SIM) -f $(BENCH_DIR)/files.f --timescale 1ns/1ps --top vqc_tb,sim)
+
+bench-model:
+	$(PYTHON) -m pytest -q tests/model
+
+bench-vectors:
+	$(PYTHON) model/vqc_model.py vectors --out tests/cases
