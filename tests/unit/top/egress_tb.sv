@@ -1,9 +1,9 @@
-// Unit bench of the response port: hit and fill queues, absorption of fills by hits, order and credits.
+// Unit bench of the response port: shared queues, arrival order, hits first, absorption and room given back.
 module egress_tb;
   import vqc_pkg::*;
 
-  localparam int HIT_SLOTS = 8;
-  localparam int FILL_SLOTS = 4;
+  localparam int HIT_ROOM = 10;
+  localparam int FILL_ROOM = 12;
   localparam int QUEUES_PER_SLICE = 3;
 
   typedef struct {
@@ -12,49 +12,63 @@ module egress_tb;
     logic                       fill;
     int                         grants;
     logic [RSP_PKT_COUNT_W-1:0] pkt_count;
+    int                         arrival;
   } response_t;
 
   logic                         clk;
   logic                         rst_n;
   logic [SLICE_COUNT-1:0]       slice_rsp_valid;
   logic [SLICE_COUNT-1:0][63:0] slice_rsp_data;
-  logic [SLICE_COUNT-1:0]       rsp_hit_credit;
-  logic [SLICE_COUNT-1:0]       rsp_fill_credit;
   logic                         rsp_valid;
   logic                         rsp_ready;
   logic [63:0]                  rsp_data;
+  logic                         hit_release;
+  logic [3:0]                   fill_release;
   logic                         merge_sat;
   logic                         idle;
 
   int          passed;
   int          failed;
   logic [63:0] random_state;
+  int          cycle;
   int          send_percent;
   int          fill_percent;
   int          ready_percent;
   int          fill_grants_limit;
-  int          hit_slots[SLICE_COUNT];
-  int          fill_slots[SLICE_COUNT];
+  int          hit_room;
+  int          fill_room;
   int          next_sequence[logic [QID_W-1:0]];
   int          last_out[logic [QID_W-1:0]];
   response_t   produced[logic [QID_W-1:0]][$];   // responses sent by the slices, not yet accounted
+  int          waiting_hits[$];                  // arrival cycles of hits not yet at the port
+  int          last_hit_arrival;
+  int          last_fill_arrival;
   int          responses_out;
   int          absorbed_total;
+  int          absorbed_given;
   int          merge_sat_seen;
-  int          collisions;      // a fill held back on the edge where a hit absorbs it
+  int          fill_release_seen;
+  int          hit_release_seen;
+  int          multi_arrivals;    // cycles with three or four arrivals of one kind
+  int          last_visible;      // cycle in which the last new response appeared at the port
+  logic [QID_W-1:0] last_visible_qid;
+  logic        last_visible_fill;
+  int          last_visible_grants;
   logic        held_valid;
   logic [63:0] held_data;
+  logic        took_hit;
+  logic        took_fill;
 
   egress u_egress (
     .clk             (clk),
     .rst_n           (rst_n),
     .slice_rsp_valid (slice_rsp_valid),
     .slice_rsp_data  (slice_rsp_data),
-    .rsp_hit_credit  (rsp_hit_credit),
-    .rsp_fill_credit (rsp_fill_credit),
     .rsp_valid       (rsp_valid),
     .rsp_ready       (rsp_ready),
     .rsp_data        (rsp_data),
+    .hit_release     (hit_release),
+    .fill_release    (fill_release),
     .merge_sat       (merge_sat),
     .idle            (idle)
   );
@@ -102,76 +116,80 @@ module egress_tb;
     return word;
   endfunction
 
-  // The credit field carries a per-queue order number, so the order of states is visible.
-  function automatic response_t make_response(int slice, logic fill, int grants);
+  // SLICE MODEL
+  // A slice sends a response only into room that the top has reserved for it; the room comes
+  // back through the release outputs. The credit field carries a per-queue order number.
+  task automatic send(int slice, logic fill, int grants, logic [QID_W-1:0] qid);
     response_t item;
-    item.qid = queue_of(slice, random_below(QUEUES_PER_SLICE));
-    if (!next_sequence.exists(item.qid)) begin
-      next_sequence[item.qid] = 1;
+    item.qid = qid;
+    if (!next_sequence.exists(qid)) begin
+      next_sequence[qid] = 1;
     end
-    item.order = next_sequence[item.qid];
-    next_sequence[item.qid]++;
+    item.order = next_sequence[qid];
+    next_sequence[qid]++;
     item.fill = fill;
     item.grants = grants;
     item.pkt_count = RSP_PKT_COUNT_W'(random64());
-    return item;
-  endfunction
-
-  // SLICE MODEL
-  // A slice sends a response only with a slot of its kind and gets the slot back by credit.
-  task automatic send(int slice, logic fill, int grants, logic [QID_W-1:0] qid, bit fixed_queue);
-    response_t item;
-    item = make_response(slice, fill, grants);
-    if (fixed_queue) begin
-      next_sequence[item.qid]--;
-      item.qid = qid;
-      if (!next_sequence.exists(qid)) begin
-        next_sequence[qid] = 1;
-      end
-      item.order = next_sequence[qid];
-      next_sequence[qid]++;
-    end
+    item.arrival = cycle + 1;
     if (fill) begin
-      fill_slots[slice]--;
+      fill_room--;
     end else begin
-      hit_slots[slice]--;
+      hit_room--;
     end
-    produced[item.qid].push_back(item);
+    produced[qid].push_back(item);
     slice_rsp_valid[slice] = 1'b1;
     slice_rsp_data[slice] = pack(item);
   endtask
 
+  // PORT MONITOR
+  // cycle counts rising edges; an arrival takes the number of the edge that stores it.
   always @(posedge clk) begin
-    if (rst_n) begin
-      for (int s = 0; s < SLICE_COUNT; s++) begin
-        if (rsp_hit_credit[s]) begin
-          hit_slots[s]++;
-        end
-        if (rsp_fill_credit[s]) begin
-          fill_slots[s]++;
-        end
-        check(hit_slots[s] <= HIT_SLOTS && fill_slots[s] <= FILL_SLOTS, "no credit returned twice");
-      end
-    end
-  end
-
-  // OUTPUT MONITOR
-  // A hit must carry its own grant and every earlier fill of its queue that has not left.
-  always @(posedge clk) begin
+    int hits_now;
+    int fills_now;
+    cycle++;
     if (!rst_n) begin
       held_valid <= 1'b0;
+      took_hit <= 1'b0;
+      took_fill <= 1'b0;
+      waiting_hits.delete();
     end else begin
+      hits_now = 0;
+      fills_now = 0;
+      for (int s = 0; s < SLICE_COUNT; s++) begin
+        if (slice_rsp_valid[s] && !slice_rsp_data[s][RSP_FILL_BIT]) begin
+          waiting_hits.push_back(cycle);
+          hits_now++;
+        end
+        if (slice_rsp_valid[s] && slice_rsp_data[s][RSP_FILL_BIT]) begin
+          fills_now++;
+        end
+      end
+      if (hits_now >= 3 || fills_now >= 3) begin
+        multi_arrivals++;
+      end
+
+      // room given back
+      check(hit_release == took_hit, "hit room given back once per hit that left the port");
+      check(int'(fill_release) >= int'(took_fill), "fill room given back for a fill that left the port");
+      hit_room += int'(hit_release);
+      fill_room += int'(fill_release);
+      hit_release_seen += int'(hit_release);
+      fill_release_seen += int'(fill_release);
+      absorbed_given += int'(fill_release) - int'(took_fill);
+      check(hit_room <= HIT_ROOM && fill_room <= FILL_ROOM, "no room given back twice");
+      took_hit <= rsp_valid && rsp_ready && !rsp_data[RSP_FILL_BIT];
+      took_fill <= rsp_valid && rsp_ready && rsp_data[RSP_FILL_BIT];
+
       if (held_valid) begin
         check(rsp_valid && rsp_data == held_data, "response held while not taken");
+      end
+      if (rsp_valid && !held_valid) begin
+        visible(rsp_data);
       end
       held_valid <= rsp_valid && !rsp_ready;
       held_data <= rsp_data;
       if (merge_sat) begin
         merge_sat_seen++;
-      end
-      if (u_egress.out_free && !u_egress.hit_any && |u_egress.fill_grant
-          && u_egress.fill_blocked[u_egress.fill_index]) begin
-        collisions++;
       end
       if (rsp_valid && rsp_ready) begin
         account(rsp_data);
@@ -179,6 +197,39 @@ module egress_tb;
     end
   end
 
+  // A response appears at the port: hits in arrival order, fills in arrival order, and a fill
+  // only once every hit that arrived before its load has gone ahead of it.
+  task automatic visible(logic [63:0] word);
+    logic [QID_W-1:0] qid;
+    int               order;
+    int               arrival;
+    qid = word[RSP_QID_LSB +: QID_W];
+    order = int'(word[RSP_CREDIT_LSB +: CREDIT_W]);
+    arrival = -1;
+    for (int i = 0; i < produced[qid].size(); i++) begin
+      if (produced[qid][i].order == order) begin
+        arrival = produced[qid][i].arrival;
+      end
+    end
+    last_visible = cycle;
+    last_visible_qid = qid;
+    last_visible_fill = word[RSP_FILL_BIT];
+    last_visible_grants = int'(word[RSP_GRANTS_LSB +: COUNT_W]);
+    if (word[RSP_FILL_BIT]) begin
+      check(arrival >= last_fill_arrival, "fills leave in arrival order");
+      last_fill_arrival = arrival;
+      check(waiting_hits.size() == 0 || waiting_hits[0] >= cycle - 1, "no fill ahead of a waiting hit");
+    end else begin
+      check(waiting_hits.size() != 0 && waiting_hits[0] == arrival, "hits leave in arrival order");
+      check(arrival >= last_hit_arrival, "hit arrival order kept");
+      last_hit_arrival = arrival;
+      if (waiting_hits.size() != 0) begin
+        void'(waiting_hits.pop_front());
+      end
+    end
+  endtask
+
+  // A hit must carry its own grant and every earlier fill of its queue that has not left.
   task automatic account(logic [63:0] word);
     logic [QID_W-1:0] qid;
     int               order;
@@ -235,13 +286,18 @@ module egress_tb;
       slice_rsp_valid = '0;
       rsp_ready = random_below(100) < ready_percent;
       for (int s = 0; s < SLICE_COUNT; s++) begin
+        int grants;
+        int queue;
         if (random_below(100) < send_percent) begin
           if (random_below(100) < fill_percent) begin
-            if (fill_slots[s] > 0) begin
-              send(s, 1'b1, 1 + random_below(fill_grants_limit), '0, 1'b0);
+            grants = 1 + random_below(fill_grants_limit);
+            queue = random_below(QUEUES_PER_SLICE);
+            if (fill_room > 0) begin
+              send(s, 1'b1, grants, queue_of(s, queue));
             end
-          end else if (hit_slots[s] > 0) begin
-            send(s, 1'b0, 1, '0, 1'b0);
+          end else if (hit_room > 0) begin
+            queue = random_below(QUEUES_PER_SLICE);
+            send(s, 1'b0, 1, queue_of(s, queue));
           end
         end
       end
@@ -250,22 +306,44 @@ module egress_tb;
     slice_rsp_valid = '0;
   endtask
 
-  task automatic drain(int cycles);
+  task automatic idle_cycles(int cycles);
     repeat (cycles) begin
       @(negedge clk);
       slice_rsp_valid = '0;
-      rsp_ready = 1'b1;
+    end
+  endtask
+
+  task automatic drain(int cycles);
+    rsp_ready = 1'b1;
+    idle_cycles(cycles);
+  endtask
+
+  // Up to four responses in one cycle, one per slice.
+  task automatic burst(int count, logic fill, int first_slice);
+    @(negedge clk);
+    slice_rsp_valid = '0;
+    for (int n = 0; n < count; n++) begin
+      int s;
+      int queue;
+      s = (first_slice + n) % SLICE_COUNT;
+      queue = random_below(QUEUES_PER_SLICE);
+      send(s, fill, fill ? 2 : 1, queue_of(s, queue));
     end
   endtask
 
   task automatic clear_model();
+    hit_room = HIT_ROOM;
+    fill_room = FILL_ROOM;
     for (int s = 0; s < SLICE_COUNT; s++) begin
-      hit_slots[s] = HIT_SLOTS;
-      fill_slots[s] = FILL_SLOTS;
       for (int i = 0; i < QUEUES_PER_SLICE; i++) begin
         produced[queue_of(s, i)].delete();
       end
     end
+    waiting_hits.delete();
+    last_hit_arrival = 0;
+    last_fill_arrival = 0;
+    absorbed_total = 0;
+    absorbed_given = 0;
   endtask
 
   function automatic bit model_empty();
@@ -279,19 +357,18 @@ module egress_tb;
     return 1'b1;
   endfunction
 
-  task automatic check_slots(string when);
-    for (int s = 0; s < SLICE_COUNT; s++) begin
-      check(hit_slots[s] == HIT_SLOTS && fill_slots[s] == FILL_SLOTS, {"every slot returned ", when});
-    end
+  task automatic check_room(string when);
+    check(hit_room == HIT_ROOM && fill_room == FILL_ROOM, {"all room given back ", when});
+    check(absorbed_given == absorbed_total, {"room of every absorbed fill given back once ", when});
   endtask
 
   // SEQUENCE
   initial begin
     int seed;
     int sent_at;
-    int seen_at;
     int out_before;
     int sat_before;
+    int release_before;
     logic [QID_W-1:0] queue_a;
     logic [QID_W-1:0] queue_b;
     logic [QID_W-1:0] queue_c;
@@ -301,10 +378,13 @@ module egress_tb;
     random_state = 64'(seed);
     passed = 0;
     failed = 0;
+    cycle = 0;
     responses_out = 0;
-    absorbed_total = 0;
     merge_sat_seen = 0;
-    collisions = 0;
+    fill_release_seen = 0;
+    hit_release_seen = 0;
+    multi_arrivals = 0;
+    last_visible = 0;
     send_percent = 30;
     fill_percent = 40;
     ready_percent = 100;
@@ -318,36 +398,36 @@ module egress_tb;
       @(negedge clk);
     end
     rst_n = 1'b1;
-
-    // Unloaded hit: two cycles from the slice's response register to rsp_valid.
-    @(negedge clk);
-    send(1, 1'b0, 1, '0, 1'b0);
-    sent_at = int'($time);
-    @(negedge clk);
-    slice_rsp_valid = '0;
-    seen_at = -1;
-    repeat (4) begin
-      @(posedge clk);
-      if (rsp_valid && seen_at < 0) begin
-        seen_at = int'($time);
-      end
-    end
-    check(seen_at - sent_at == 25, "hit leaves two cycles after the slice sends it");
-    drain(4);
-
-    // Hits first: a fill occupies the output, another fill waits, then a hit overtakes it.
     queue_a = queue_of(0, 0);
     queue_b = queue_of(0, 1);
     queue_c = queue_of(2, 0);
+
+    // Unloaded hit: two cycles from the slice's response register to rsp_valid.
+    @(negedge clk);
+    send(1, 1'b0, 1, queue_of(1, 0));
+    sent_at = cycle;
+    idle_cycles(4);
+    check(last_visible - sent_at == 3, "hit leaves two cycles after the slice sends it");
+    drain(4);
+
+    // Four hits in one cycle leave on four consecutive cycles, in slice order.
+    burst(4, 1'b0, 0);
+    sent_at = cycle;
+    out_before = responses_out;
+    idle_cycles(8);
+    check(responses_out - out_before == 4, "four hits of one cycle all leave");
+    check(last_visible - sent_at == 6, "the fourth of four hits leaves three cycles after the first");
+
+    // Hits first: a fill occupies the output, another fill waits, then a hit overtakes it.
     @(negedge clk);
     rsp_ready = 1'b0;
-    send(0, 1'b1, 3, queue_b, 1'b1);
+    send(0, 1'b1, 3, queue_b);
     @(negedge clk);
     slice_rsp_valid = '0;
-    send(0, 1'b1, 5, queue_a, 1'b1);
+    send(0, 1'b1, 5, queue_a);
     @(negedge clk);
     slice_rsp_valid = '0;
-    send(2, 1'b0, 1, queue_c, 1'b1);
+    send(2, 1'b0, 1, queue_c);
     @(negedge clk);
     slice_rsp_valid = '0;
     out_before = responses_out;
@@ -359,67 +439,201 @@ module egress_tb;
     drain(6);
     check(responses_out - out_before == 3, "three responses");
 
-    // Absorption: a fill waits, a hit of its queue takes its grants and its slot comes back at once.
+    // Full queues: with a fill at the port, ten hits fill the hit queue in three cycles; with a
+    // hit at the port, twelve fills fill the fill queue. Everything leaves, in order.
     @(negedge clk);
     rsp_ready = 1'b0;
-    send(0, 1'b1, 3, queue_b, 1'b1);
+    send(3, 1'b1, 1, queue_of(3, 2));
     @(negedge clk);
     slice_rsp_valid = '0;
-    send(0, 1'b1, 5, queue_a, 1'b1);
     @(negedge clk);
-    slice_rsp_valid = '0;
-    repeat (3) begin
-      @(negedge clk);
-    end
-    check(fill_slots[0] == FILL_SLOTS - 1, "waiting fill holds its slot");
-    send(0, 1'b0, 1, queue_a, 1'b1);
-    @(negedge clk);
-    slice_rsp_valid = '0;
-    repeat (3) begin
-      @(negedge clk);
-    end
-    check(fill_slots[0] == FILL_SLOTS, "absorbed fill's slot returned while the port waits");
+    burst(4, 1'b0, 0);
+    burst(4, 1'b0, 1);
+    burst(2, 1'b0, 2);
+    burst(4, 1'b1, 0);
+    burst(4, 1'b1, 2);
+    burst(3, 1'b1, 1);
+    check(hit_room == 0 && fill_room == 0, "every entry reserved");
     out_before = responses_out;
-    rsp_ready = 1'b1;
+    idle_cycles(5);
+    drain(40);
+    check(responses_out - out_before == 22, "full hit and fill queues drain");
+    check_room("after the full hit queue");
+    @(negedge clk);
+    rsp_ready = 1'b0;
+    send(3, 1'b0, 1, queue_of(3, 2));
+    @(negedge clk);
+    slice_rsp_valid = '0;
+    @(negedge clk);
+    for (int n = 0; n < 3; n++) begin
+      @(negedge clk);
+      slice_rsp_valid = '0;
+      for (int s = 0; s < SLICE_COUNT; s++) begin
+        send(s, 1'b1, 1, queue_of(s, n));
+      end
+    end
+    check(fill_room == 0, "twelve fills reserved");
+    out_before = responses_out;
+    drain(40);
+    check(responses_out - out_before == 13, "full fill queue drains");
+    check_room("after the full fill queue");
+
+    // Absorption: a fill waits, a hit of its queue takes its grants, and its room comes back
+    // while the port still waits.
+    @(negedge clk);
+    rsp_ready = 1'b0;
+    send(0, 1'b1, 3, queue_b);
+    @(negedge clk);
+    slice_rsp_valid = '0;
+    send(0, 1'b1, 5, queue_a);
+    @(negedge clk);
+    slice_rsp_valid = '0;
+    idle_cycles(3);
+    check(fill_room == FILL_ROOM - 2, "waiting fills hold their room");
+    release_before = fill_release_seen;
+    send(0, 1'b0, 1, queue_a);
+    @(negedge clk);
+    slice_rsp_valid = '0;
+    idle_cycles(3);
+    check(fill_release_seen - release_before == 1, "absorbed fill's room given back while the port waits");
+    out_before = responses_out;
     drain(6);
     check(responses_out - out_before == 2, "absorbed fill never leaves");
-    check_slots("after absorption");
+    check_room("after absorption");
+
+    // A hit that waits behind two others takes every older fill of its queue, but not the fill
+    // of its queue that arrived after it and is already waiting when the hit reaches the head.
+    @(negedge clk);
+    rsp_ready = 1'b0;
+    send(1, 1'b0, 1, queue_of(1, 2));
+    @(negedge clk);
+    slice_rsp_valid = '0;
+    send(0, 1'b0, 1, queue_of(0, 2));
+    send(3, 1'b0, 1, queue_of(3, 2));
+    @(negedge clk);
+    slice_rsp_valid = '0;
+    send(1, 1'b1, 4, queue_of(1, 1));
+    @(negedge clk);
+    slice_rsp_valid = '0;
+    send(1, 1'b1, 6, queue_of(1, 1));
+    @(negedge clk);
+    slice_rsp_valid = '0;
+    send(2, 1'b1, 2, queue_of(2, 1));
+    @(negedge clk);
+    slice_rsp_valid = '0;
+    send(1, 1'b0, 1, queue_of(1, 1));
+    @(negedge clk);
+    slice_rsp_valid = '0;
+    send(1, 1'b1, 9, queue_of(1, 1));
+    idle_cycles(3);
+    drain(12);
+    check(last_visible_qid == queue_of(1, 1) && last_visible_fill, "a fill after the hit leaves last");
+    check(last_visible_grants == 9, "the later fill keeps its own grants");
+    check(model_empty(), "absorbing hit and the later fill answered");
+    check_room("after multiple absorption");
+
+    // With the port busy until just after a hit arrives, a hit that absorbs leaves one cycle
+    // later than one that does not.
+    @(negedge clk);
+    rsp_ready = 1'b0;
+    send(3, 1'b0, 1, queue_of(3, 1));
+    @(negedge clk);
+    slice_rsp_valid = '0;
+    send(2, 1'b1, 7, queue_of(2, 0));
+    idle_cycles(2);
+    send(2, 1'b0, 1, queue_of(2, 2));
+    sent_at = cycle;
+    @(negedge clk);
+    slice_rsp_valid = '0;
+    rsp_ready = 1'b1;
+    idle_cycles(2);
+    check(last_visible - sent_at == 3, "hit behind a busy port leaves two cycles after the slice sends it");
+    drain(4);
+    @(negedge clk);
+    rsp_ready = 1'b0;
+    send(3, 1'b0, 1, queue_of(3, 1));
+    @(negedge clk);
+    slice_rsp_valid = '0;
+    send(2, 1'b1, 7, queue_of(2, 2));
+    idle_cycles(2);
+    send(2, 1'b0, 1, queue_of(2, 2));
+    sent_at = cycle;
+    @(negedge clk);
+    slice_rsp_valid = '0;
+    rsp_ready = 1'b1;
+    idle_cycles(3);
+    check(last_visible_qid == queue_of(2, 2) && !last_visible_fill && last_visible_grants == 8,
+          "hit took over the waiting fill");
+    check(last_visible - sent_at == 4, "absorbing hit leaves one cycle later");
+    drain(6);
+    check_room("after the absorption latency");
+
+    // A fill already in the output register is not absorbed; it leaves first with its own grants.
+    @(negedge clk);
+    rsp_ready = 1'b0;
+    send(3, 1'b1, 5, queue_of(3, 0));
+    idle_cycles(3);
+    send(3, 1'b0, 1, queue_of(3, 0));
+    idle_cycles(3);
+    drain(6);
+    check(last_visible_qid == queue_of(3, 0) && !last_visible_fill && last_visible_grants == 1,
+          "hit after a fill at the port answers its own grant");
+    check_room("after a fill at the port");
+
+    // Two hits of one cycle, each with a waiting fill of its queue, both absorb.
+    @(negedge clk);
+    rsp_ready = 1'b0;
+    send(0, 1'b1, 2, queue_of(0, 2));
+    idle_cycles(2);
+    send(1, 1'b1, 3, queue_of(1, 0));
+    send(2, 1'b1, 4, queue_of(2, 0));
+    idle_cycles(2);
+    send(1, 1'b0, 1, queue_of(1, 0));
+    send(2, 1'b0, 1, queue_of(2, 0));
+    idle_cycles(4);
+    out_before = responses_out;
+    drain(10);
+    check(responses_out - out_before == 3, "two hits of one cycle absorb their fills");
+    check_room("after two absorbing hits");
 
     // Saturation: two waiting fills of one queue and a hit make more than 255 grants.
     sat_before = merge_sat_seen;
     @(negedge clk);
     rsp_ready = 1'b0;
-    send(1, 1'b1, 7, queue_of(1, 1), 1'b1);
+    send(1, 1'b1, 7, queue_of(1, 1));
     @(negedge clk);
     slice_rsp_valid = '0;
-    send(1, 1'b1, 200, queue_of(1, 0), 1'b1);
+    send(1, 1'b1, 200, queue_of(1, 0));
     @(negedge clk);
     slice_rsp_valid = '0;
-    send(1, 1'b1, 100, queue_of(1, 0), 1'b1);
+    send(1, 1'b1, 100, queue_of(1, 0));
     @(negedge clk);
     slice_rsp_valid = '0;
-    send(1, 1'b0, 1, queue_of(1, 0), 1'b1);
+    send(1, 1'b0, 1, queue_of(1, 0));
     @(negedge clk);
     slice_rsp_valid = '0;
     drain(10);
     check(merge_sat_seen == sat_before + 1, "merge saturation pulsed once");
-    check_slots("after saturation");
+    check_room("after saturation");
 
-    // Random traffic, including fills that leave on the edge where a hit of their queue arrives.
+    // Random traffic with up to four arrivals a cycle and the port often waiting.
+    multi_arrivals = 0;
     for (int phase = 0; phase < 8; phase++) begin
       ready_percent = 30 + 10 * phase;
-      send_percent = 20 + 10 * (phase % 4);
+      send_percent = 20 + 20 * (phase % 4);
       fill_percent = 20 + 15 * (phase % 3);
       run(1500);
     end
     drain(60);
     check(model_empty(), "every grant answered");
-    check(collisions > 0, "a fill met a hit of its queue on its way out");
-    check_slots("after random traffic");
+    check(multi_arrivals > 0, "three or four arrivals of one kind in a cycle");
+    check(absorbed_total > 0, "fills absorbed in random traffic");
+    check_room("after random traffic");
     check(idle, "idle when drained");
 
-    // Reset in mid-traffic: queues are cleared and the slices start with every slot again.
+    // Reset in mid-traffic: queues are cleared and the room starts full again.
     ready_percent = 40;
+    send_percent = 60;
     run(300);
     rst_n = 1'b0;
     repeat (3) begin
@@ -433,9 +647,9 @@ module egress_tb;
     run(1000);
     drain(60);
     check(model_empty(), "every grant answered after the reset");
-    check_slots("after the reset");
+    check_room("after the reset");
 
-    $display("%0d responses, %0d fills absorbed, %0d on their way out", responses_out, absorbed_total, collisions);
+    $display("%0d responses, %0d fills absorbed, %0d busy arrival cycles", responses_out, absorbed_total, multi_arrivals);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1);

@@ -10,7 +10,7 @@ VERILATOR ?= verilator
 
 # BENCHES
 TOP_UNIT_SOURCES_ingress := rtl/vqc_pkg.sv rtl/ingress_lane.sv rtl/ingress.sv
-TOP_UNIT_SOURCES_egress := rtl/vqc_pkg.sv rtl/slice_round_robin.sv rtl/egress_queue.sv rtl/egress.sv
+TOP_UNIT_SOURCES_egress := rtl/vqc_pkg.sv rtl/egress_hit_queue.sv rtl/egress_fill_queue.sv rtl/egress.sv
 TOP_UNIT_SOURCES_cfg := rtl/vqc_pkg.sv rtl/axi_slave.sv rtl/status_counter.sv rtl/cfg.sv rtl/slice_cfg.sv
 TOP_UNIT_SOURCES_recport := rtl/vqc_pkg.sv rtl/find_first_set.sv rtl/slice_round_robin.sv rtl/slot_table.sv \
 	rtl/writeback_path.sv rtl/sram_state_128x64.sv models/fakeregfile_128x64.sv rtl/recport.sv
@@ -30,7 +30,7 @@ top-unit-$(1):
 
 top-unit-$(1)-verilator:
 	mkdir -p $(TOP_UNIT_BUILD)/verilator/$(1)
-	$(VERILATOR) --binary --timing --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style --top-module $(1)_tb \
+	$(VERILATOR) --binary --timing --assert --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style --top-module $(1)_tb \
 		-Mdir $(TOP_UNIT_BUILD)/verilator/$(1) -o $(1)_tb \
 		$(addprefix $(TOP_ROOT)/,$(TOP_UNIT_SOURCES_$(1))) $(TOP_UNIT_DIR)/$(1)_tb.sv
 	$(TOP_UNIT_BUILD)/verilator/$(1)/$(1)_tb +seed=$(SIM_SEED)
