@@ -17,6 +17,8 @@ module ingress
   output logic [SLICE_COUNT-1:0] upd_crd_valid,
   output logic [63:0]            upd_crd_data,
   input  logic [SLICE_COUNT-1:0] upd_crd_credit,
+  input  logic                   hit_release,
+  input  logic [SLICE_COUNT-1:0] rsp_no_hit,
   output logic                   idle
 );
 
@@ -28,6 +30,9 @@ module ingress
   logic [CRD_W-1:0] crd_lane;
   logic             enq_idle;
   logic             crd_idle;
+  logic             crd_send;
+  logic             hit_room;
+  logic             hit_full;
 
   // ENQUEUE LANE
   ingress_lane #(
@@ -43,6 +48,8 @@ module ingress
     .lane_valid  (upd_enq_valid),
     .lane_data   (enq_lane),
     .lane_credit (upd_enq_credit),
+    .space       (1'b1),
+    .lane_send   (),
     .idle        (enq_idle)
   );
 
@@ -62,12 +69,31 @@ module ingress
     .lane_valid  (upd_crd_valid),
     .lane_data   (crd_lane),
     .lane_credit (upd_crd_credit),
+    .space       (hit_room),
+    .lane_send   (crd_send),
     .idle        (crd_idle)
+  );
+
+  // HIT RESPONSE ROOM
+  // Each credit sent holds an entry of the shared hit response queue until its response leaves
+  // the port or the slice reports a miss.
+  space_counter #(
+    .SIZE      (10),
+    .RELEASE_W (1)
+  ) u_hit_room (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .take          (|upd_crd_valid),
+    .take_next     (crd_send),
+    .release_count (hit_release),
+    .release_pulse (rsp_no_hit),
+    .room          (hit_room),
+    .full          (hit_full)
   );
 
   assign upd_crd_data = {{(64 - CRD_GRANT_LSB - GRANT_W){1'b0}}, crd_lane[QID_W +: GRANT_W],
                          {(CRD_GRANT_LSB - QID_W){1'b0}}, crd_lane[QID_W-1:0]};
 
-  assign idle = enq_idle & crd_idle;
+  assign idle = enq_idle & crd_idle & hit_full;
 
 endmodule

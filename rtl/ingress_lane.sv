@@ -14,6 +14,8 @@ module ingress_lane
   output logic [SLICE_COUNT-1:0] lane_valid,
   output logic [DATA_W-1:0]      lane_data,
   input  logic [SLICE_COUNT-1:0] lane_credit,
+  input  logic                   space,      // room for what the update will send back
+  output logic                   lane_send,
   output logic                   idle
 );
 
@@ -54,7 +56,7 @@ module ingress_lane
     assign credit_ok[s] = valid_q[s] ? two_left_q[s] : one_left_q[s];
   end
 
-  assign send = head_valid & credit_ok[head_slice];
+  assign send = head_valid & credit_ok[head_slice] & space;
   assign held_next = head_valid & ~send;
 
   always_ff @(posedge clk) begin
@@ -80,6 +82,7 @@ module ingress_lane
 
   assign lane_valid = valid_q;
   assign lane_data = data_q;
+  assign lane_send = send;
 
   // CREDITS
   for (genvar s = 0; s < SLICE_COUNT; s++) begin : g_count

@@ -1,9 +1,10 @@
-// Unit bench of the update ports: steering, input queue credits, the held update and port closing.
+// Unit bench of the update ports: steering, input queue credits, hit response room, the held update and port closing.
 module ingress_tb;
   import vqc_pkg::*;
 
   localparam int ENQ_DEPTH = 8;
   localparam int CRD_DEPTH = 4;
+  localparam int HIT_ROOM = 10;
 
   logic                   clk;
   logic                   rst_n;
@@ -20,6 +21,8 @@ module ingress_tb;
   logic [SLICE_COUNT-1:0] upd_crd_valid;
   logic [63:0]            upd_crd_data;
   logic [SLICE_COUNT-1:0] upd_crd_credit;
+  logic                   hit_release;
+  logic [SLICE_COUNT-1:0] rsp_no_hit;
   logic                   idle;
 
   int          passed;
@@ -32,6 +35,17 @@ module ingress_tb;
   logic        close_before;
   int          enq_accepted;
   int          crd_accepted;
+  int          miss_percent;    // chance that a credit op misses and gives its room back at once
+  int          leave_percent;   // chance that the response port takes a waiting hit in a cycle
+  bit          port_stopped;    // the response port takes nothing, as with rsp_ready low
+  int          reserved;        // credits sent whose room has not come back
+  int          reserved_peak;
+  int          hit_waiting;     // hit responses of the model waiting at the port
+  int          no_hit_waiting[SLICE_COUNT];
+  int          crd_sent;
+  int          multi_release;   // cycles with three or more releases
+  bit          release_burst;   // the port and all four slices give room back in one cycle
+  int          single_releases; // hits that a stopped port still takes, one a cycle
 
   logic [63:0] enq_expected[$];
   logic [63:0] crd_expected[$];
@@ -54,6 +68,8 @@ module ingress_tb;
     .upd_crd_valid  (upd_crd_valid),
     .upd_crd_data   (upd_crd_data),
     .upd_crd_credit (upd_crd_credit),
+    .hit_release    (hit_release),
+    .rsp_no_hit     (rsp_no_hit),
     .idle           (idle)
   );
 
@@ -112,12 +128,42 @@ module ingress_tb;
 
   // SLICE MODEL
   // Lanes are checked against the order of acceptance; each slice pops its queues at random and
-  // returns a credit from a register, as the slice does.
+  // returns a credit from a register, as the slice does. A popped credit op either misses and
+  // pulses rsp_no_hit, or makes a hit response that waits for the response port, which gives
+  // the room back through hit_release.
   always @(posedge clk) begin
+    int releases;
     if (!rst_n) begin
       upd_enq_credit <= '0;
       upd_crd_credit <= '0;
+      rsp_no_hit <= '0;
+      hit_release <= 1'b0;
     end else begin
+      releases = int'(hit_release);
+      for (int s = 0; s < SLICE_COUNT; s++) begin
+        releases += int'(rsp_no_hit[s]);
+      end
+      reserved -= releases;
+      if (releases >= 3) begin
+        multi_release++;
+      end
+      if (|upd_crd_valid) begin
+        reserved++;
+        crd_sent++;
+      end
+      check(reserved <= HIT_ROOM, "credit lane within the hit response room");
+      if (reserved > reserved_peak) begin
+        reserved_peak = reserved;
+      end
+      hit_release <= 1'b0;
+      if (hit_waiting != 0 && port_stopped && single_releases != 0) begin
+        single_releases--;
+        hit_waiting--;
+        hit_release <= 1'b1;
+      end else if (hit_waiting != 0 && !port_stopped && random_below(100) < leave_percent) begin
+        hit_waiting--;
+        hit_release <= 1'b1;
+      end
       for (int s = 0; s < SLICE_COUNT; s++) begin
         if (upd_enq_valid[s]) begin
           check(enq_expected.size() != 0, "enqueue lane without an accepted update");
@@ -149,7 +195,23 @@ module ingress_tb;
         if (crd_queue[s].size() != 0 && random_below(100) < pop_percent) begin
           void'(crd_queue[s].pop_front());
           upd_crd_credit[s] <= 1'b1;
+          if (random_below(100) < miss_percent) begin
+            no_hit_waiting[s]++;
+          end else begin
+            hit_waiting++;
+          end
         end
+        rsp_no_hit[s] <= 1'b0;
+        if (no_hit_waiting[s] != 0 && (!port_stopped || miss_percent == 100)) begin
+          no_hit_waiting[s]--;
+          rsp_no_hit[s] <= 1'b1;
+        end
+      end
+      if (release_burst) begin
+        release_burst = 1'b0;
+        hit_waiting -= 5;
+        hit_release <= 1'b1;
+        rsp_no_hit <= '1;
       end
     end
   end
@@ -214,7 +276,10 @@ module ingress_tb;
     for (int s = 0; s < SLICE_COUNT; s++) begin
       enq_queue[s].delete();
       crd_queue[s].delete();
+      no_hit_waiting[s] = 0;
     end
+    reserved = 0;
+    hit_waiting = 0;
     rst_n = 1'b1;
   endtask
 
@@ -231,6 +296,19 @@ module ingress_tb;
     failed = 0;
     enq_accepted = 0;
     crd_accepted = 0;
+    miss_percent = 30;
+    leave_percent = 70;
+    port_stopped = 1'b0;
+    reserved = 0;
+    reserved_peak = 0;
+    hit_waiting = 0;
+    crd_sent = 0;
+    multi_release = 0;
+    release_burst = 1'b0;
+    single_releases = 0;
+    for (int s = 0; s < SLICE_COUNT; s++) begin
+      no_hit_waiting[s] = 0;
+    end
     close = 1'b0;
     close_before = 1'b0;
     focus = 1'b0;
@@ -255,15 +333,93 @@ module ingress_tb;
     // Random traffic at several pop rates.
     for (int phase = 0; phase < 6; phase++) begin
       pop_percent = 10 + 20 * phase;
+      leave_percent = 20 + 15 * phase;
+      miss_percent = 10 + 15 * (phase % 3);
       drive(600);
     end
     pop_percent = 100;
+    leave_percent = 100;
     quiet(40);
+    check(reserved_peak == HIT_ROOM, "the credit lane used all of the hit response room");
+    check(multi_release > 0, "several releases in one cycle");
     check(enq_expected.size() == 0 && crd_expected.size() == 0, "every accepted update reached a slice");
     for (int s = 0; s < SLICE_COUNT; s++) begin
       check(enq_queue[s].size() == 0 && crd_queue[s].size() == 0, "slice queues drained");
     end
     check(idle, "idle once every credit is back");
+
+    // Hit response room: with the response port stopped and every credit op a hit, ten credits
+    // use up the room; the lanes are then empty but the ports are not idle, and an eleventh
+    // credit waits in the port register although its slice has queue credits. One release of
+    // the port and four miss pulses in one cycle let exactly five more go.
+    port_stopped = 1'b1;
+    miss_percent = 0;
+    pop_percent = 100;
+    taken = crd_sent;
+    ready_cycles = crd_accepted;
+    for (int n = 0; n < 100 && crd_accepted - ready_cycles < HIT_ROOM; n++) begin
+      @(negedge clk);
+      if (!crd_valid || crd_ready) begin
+        crd_valid = crd_accepted - ready_cycles < HIT_ROOM;
+        crd_data = new_update();
+      end
+    end
+    @(negedge clk);
+    crd_valid = 1'b0;
+    quiet(20);
+    check(crd_sent - taken == HIT_ROOM, "ten credits sent into a stopped response port");
+    check(crd_ready, "credit port open with the lanes empty");
+    check(!idle, "not idle while hit response room is out");
+    repeat (20) begin
+      @(negedge clk);
+      if (!crd_valid || crd_ready) begin
+        crd_valid = 1'b1;
+        crd_data = new_update();
+      end
+    end
+    check(crd_sent - taken == HIT_ROOM, "no credit beyond the room");
+    check(!crd_ready, "credit port not ready while the hit response room is used up");
+    @(negedge clk);
+    release_burst = 1'b1;
+    repeat (20) begin
+      @(negedge clk);
+      if (!crd_valid || crd_ready) begin
+        crd_valid = 1'b1;
+        crd_data = new_update();
+      end
+    end
+    check(crd_sent - taken == HIT_ROOM + 5, "five more credits after five releases in one cycle");
+    single_releases = HIT_ROOM - 1;
+    quiet(30);
+    check(reserved == 2 && !idle, "not idle with room out after the held credit went");
+    single_releases = 1;
+    quiet(10);
+    check(reserved == 1 && !idle, "not idle with one hit response entry out");
+    single_releases = 1;
+    quiet(10);
+    check(idle, "idle once the hit response room is back");
+    port_stopped = 1'b0;
+    miss_percent = 30;
+    leave_percent = 100;
+    quiet(60);
+    check(crd_expected.size() == 0, "held credit sent once the port takes responses again");
+
+    // Only misses, with the port stopped: the miss pulses alone keep the credits flowing.
+    port_stopped = 1'b1;
+    miss_percent = 100;
+    taken = crd_sent;
+    repeat (60) begin
+      @(negedge clk);
+      if (!crd_valid || crd_ready) begin
+        crd_valid = 1'b1;
+        crd_data = new_update();
+      end
+    end
+    check(crd_sent - taken > 3 * HIT_ROOM, "miss pulses give the room back");
+    crd_valid = 1'b0;
+    port_stopped = 1'b0;
+    miss_percent = 30;
+    quiet(40);
 
     // Held update: slice 2 stops popping, so its ninth enqueue waits in the port register.
     pop_percent = 0;

@@ -9,7 +9,7 @@ TOP_UNIT_BUILD := $(TOP_ROOT)/build/unit/top
 VERILATOR ?= verilator
 
 # BENCHES
-TOP_UNIT_SOURCES_ingress := rtl/vqc_pkg.sv rtl/ingress_lane.sv rtl/ingress.sv
+TOP_UNIT_SOURCES_ingress := rtl/vqc_pkg.sv rtl/space_counter.sv rtl/ingress_lane.sv rtl/ingress.sv
 TOP_UNIT_SOURCES_egress := rtl/vqc_pkg.sv rtl/egress_hit_queue.sv rtl/egress_fill_queue.sv rtl/egress.sv
 TOP_UNIT_SOURCES_cfg := rtl/vqc_pkg.sv rtl/axi_slave.sv rtl/status_counter.sv rtl/cfg.sv rtl/slice_cfg.sv
 TOP_UNIT_SOURCES_recport := rtl/vqc_pkg.sv rtl/find_first_set.sv rtl/slice_round_robin.sv rtl/slot_table.sv \
