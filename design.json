@@ -83,7 +83,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -96,7 +96,8 @@
       "+test=flush",
       "+test=mbist",
       "+test=axi",
-      "+test=codec"
+      "+test=codec",
+      "+test=mixed +seed=7"
     ]
   },
   "spec": "doc/spec.rst",

@@ -7,6 +7,10 @@ BENCH_DIR := build/bench
 BENCH_PERIOD := 1.0
 BENCH_THREADS ?= 4
 BENCH_ONLY ?= .
+FLOW_HOME ?= /opt/orfs/flow
+
+# The clock gate wrapper instantiates a kit cell, whose model comes from the platform.
+BENCH_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 design_field = $(shell $(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); print(" ".join($(1)))')
 BENCH_SOURCES = $(call design_field,d["files"] + d["bench"]["files"])
@@ -21,8 +25,10 @@ define bench_each
 	  log=$(BENCH_DIR)/$(2)/$$name.log; \
 	  start=$$(date +%s.%N); \
 	  $(1) $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  status=$$?; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  verdict=$$(grep -v '^- ' $$log | grep -v '^ *$$' | tail -1); \
+	  [ $$status -eq 0 ] || verdict="$$verdict, exit $$status"; \
 	  printf '%-22s %-12s %6.1f s  %s\n' "$$name" "$$verdict" "$$seconds" "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
 	  [ "$$verdict" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log || failed=1; \
 	done < <($(BENCH_RUNS)); \
@@ -39,7 +45,7 @@ $(BENCH_DIR)/files.f: design.json $(shell $(PYTHON) -c 'import json; d = json.lo
 
 $(BENCH_DIR)/verilator/Vvqc_tb: $(BENCH_DIR)/files.f
 	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module vqc_tb \
-	  -j $(BENCH_THREADS) -Mdir $(BENCH_DIR)/verilator -o Vvqc_tb -f $< > $(BENCH_DIR)/verilator.log 2>&1 \
+	  -j $(BENCH_THREADS) -Mdir $(BENCH_DIR)/verilator -o Vvqc_tb -f $< -v $(BENCH_CELLS) > $(BENCH_DIR)/verilator.log 2>&1 \
 	  || { tail -20 $(BENCH_DIR)/verilator.log; exit 1; }
 
 bench-verilator: SHELL := /bin/bash
@@ -48,7 +54,7 @@ bench-verilator: $(BENCH_DIR)/verilator/Vvqc_tb
 
 bench-sim: SHELL := /bin/bash
 bench-sim: $(BENCH_DIR)/files.f
-	$(call bench_each,$(SIM) -f $(BENCH_DIR)/files.f --timescale 1ns/1ps --top vqc_tb,sim)
+	$(call bench_each,$(SIM) -f $(BENCH_DIR)/files.f -v $(BENCH_CELLS) --timescale 1ns/1ps --top vqc_tb,sim)
 
 bench-model:
 	$(PYTHON) -m pytest -q tests/model

@@ -662,17 +662,24 @@ module vqc_tb;
     logic [31:0] word;
     longint start;
     longint busy_seen;
+    logic status_busy;
     start = cycle;
     busy_seen = -1;
     sb.flush_request();
     axi_write(REG_CONTROL, 32'd1, OKAY, what);
+    status_busy = 1'b1;
     forever begin
       axi_read(REG_CONTROL, word, OKAY, what);
       if (!word[0])
         break;
-      if (busy_seen >= 0)
+      if (busy_seen >= 0) begin
         check_no_activity(busy_seen, axi_read_address_cycle, 1'b0, what);
+        if (!status_busy)
+          fail($sformatf("%s: STATUS.FLUSH_BUSY low between two reads of CONTROL.FLUSH high", what));
+      end
       busy_seen = cycle;
+      axi_read(REG_STATUS, word, OKAY, what);
+      status_busy = word[FLUSH_BUSY_BIT];
       if (cycle - start > limit) begin
         fail($sformatf("%s: flush not done after %0d cycles", what, limit));
         break;
@@ -1527,6 +1534,51 @@ module vqc_tb;
     check_counters("axi");
   endtask
 
+  // MIXED
+  // Phases of random load, back-pressure and memory timing, with flushes and core resets
+  // dropped in between.
+  task automatic run_mixed();
+    int delays[3][2];
+    int pick;
+    logic [31:0] word;
+    delays = '{'{48, 48}, '{10, 190}, '{100, 199}};
+    program_codec(traffic_codec);
+    for (int phase = 0; phase < 12; phase++) begin
+      pick = $urandom_range(2);
+      delay_min = delays[pick][0];
+      delay_max = delays[pick][1];
+      rsp_ready_percent = ($urandom_range(2) == 0) ? 50 : 100;
+      read_ready_percent = ($urandom_range(2) == 0) ? 70 : 100;
+      write_ready_percent = ($urandom_range(2) == 0) ? 60 : 100;
+      enqueue_valid_percent = ($urandom_range(1) == 0) ? 60 : 100;
+      credit_valid_percent = ($urandom_range(1) == 0) ? 80 : 100;
+      bready_percent = $urandom_range(100, 30);
+      rready_percent = $urandom_range(100, 30);
+      cold_permille = $urandom_range(700);
+      generating = 1'b1;
+      wait_cycles(150);
+      axi_read(REG_STATUS, word, OKAY, "status under mixed traffic");
+      wait_cycles(150);
+      case ($urandom_range(5))
+        0: flush_engine("flush under mixed traffic");
+        1: core_reset($urandom_range(10, 4));
+        default: ;
+      endcase
+      generating = 1'b0;
+    end
+    rsp_ready_percent = 100;
+    read_ready_percent = 100;
+    write_ready_percent = 100;
+    enqueue_valid_percent = 100;
+    credit_valid_percent = 100;
+    bready_percent = 100;
+    rready_percent = 100;
+    delay_min = 48;
+    delay_max = 48;
+    finish_clean("mixed");
+    check_counters("mixed");
+  endtask
+
   // CODEC VECTORS
   task automatic run_codec();
     logic [127:0] cases[0:1023];
@@ -1611,6 +1663,7 @@ module vqc_tb;
       "mbist": run_mbist();
       "axi": run_axi();
       "codec": run_codec();
+      "mixed": run_mixed();
       default: fail($sformatf("no run named %s", test));
     endcase
     finish_run();
