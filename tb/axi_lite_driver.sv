@@ -85,12 +85,12 @@ module axi_lite_driver (
   endfunction
 
   // DRIVE
-  // The clock controller enables every other core edge; inputs change only just after an
+  // The clock controller enables every other core edge. Inputs change only just after an
   // AXI edge, so they are steady for the two core cycles before the next one.
   always @(posedge drive_tick) begin
     now++;
     cfg_clk_en = !cfg_clk_en;
-    // a configuration reset abandons the accesses in progress; new ones wait for its end
+    // a configuration reset abandons the accesses in progress, and new ones wait for its end
     if (abandon && !abandoned) begin
       address_wanted = 1'b0;
       data_wanted = 1'b0;

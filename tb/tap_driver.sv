@@ -55,7 +55,7 @@ module tap_driver (
       fail("tdo changed away from a falling edge of tck");
   end
 
-  // One TCK cycle: TMS and TDI change on the falling edge, TDO is taken on the rising edge.
+  // TMS and TDI change on the falling edge of TCK, and TDO is taken on the rising edge.
   task automatic step(input logic tms_value, input logic tdi_value, output logic tdo_value);
     @(negedge tck);
     tms = tms_value;

@@ -17,7 +17,7 @@ module update_driver (
   end
 
   // PRESENT
-  // An offered update stays valid until it is taken; the data bus carries noise otherwise.
+  // An offered update stays valid until it is taken. The data bus carries noise otherwise.
   always @(posedge drive_tick) begin
     if (!offered && items.size() > 0 && $urandom_range(99) < valid_percent)
       offered = 1'b1;

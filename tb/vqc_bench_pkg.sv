@@ -123,9 +123,9 @@ package vqc_bench_pkg;
   endfunction
 
   // QUEUE HISTORY
-  // One queue's updates since its record was last taken as the truth: the state after
-  // each enqueue and the credit after each grant, so any write or response can be
-  // matched against the prefixes of both streams that it may hold.
+  // The updates of one queue since its record was last taken as the truth. Keeping the
+  // state after each enqueue and the credit after each grant lets any write or response
+  // be matched against the prefixes of both streams that it may hold.
   class queue_history;
     logic [16:0] qid;
     int generation;
@@ -263,7 +263,7 @@ package vqc_bench_pkg;
         queues.delete(int'(qid));
     endfunction
 
-    // Cache contents are lost: every queue is again what its record says.
+    // After a core reset every queue is again what its record says.
     function void resync();
       logic [127:0] start;
       foreach (queues[key]) begin

@@ -698,7 +698,7 @@ module vqc_tb;
   endfunction
 
   // WORKLOAD GENERATOR
-  // Each stream visits the slices in turn; a hot queue per set stays cached and the cold
+  // Each stream visits the slices in turn. A hot queue per set stays cached and the cold
   // queues are drawn from the rest of the ID space, so cold updates nearly always miss.
   function automatic logic [16:0] pick_queue(int slice_index, logic enqueue);
     logic [16:0] qid;
@@ -787,7 +787,7 @@ module vqc_tb;
     $finish;
   endtask
 
-  // Every run ends flushed: each record in the memory must then equal its queue's state.
+  // Every run ends flushed, and each record in the memory must then equal its queue's state.
   task automatic finish_clean(string what);
     int checked;
     generating = 1'b0;
@@ -899,7 +899,7 @@ module vqc_tb;
     end
     drain("one queue back to back");
 
-    // one cold queue: misses merge, then hits follow the fill
+    // one cold queue, merged misses then hits
     cold = qid_for(1, 7, 9);
     for (int index = 0; index < 70; index++) begin
       send_enqueue(cold);
@@ -986,8 +986,8 @@ module vqc_tb;
     drain("merges");
 
     // A fill evicts one of four busy ways while all four are being updated, and the
-    // victim's queue misses again in the cycles after; half the trials hold the write
-    // channel so the refetch has to wait for the writeback.
+    // victim's queue misses again in the cycles after. Half the trials hold the write
+    // channel, so the refetch has to wait for the writeback.
     for (int trial = 0; trial < 8; trial++) begin
       for (int way = 0; way < 4; way++) begin
         ways[way] = qid_for(trial % 4, 40 + trial, 80 + way);
