@@ -10,7 +10,7 @@ module egress
   input  logic                         rsp_ready,
   output logic [63:0]                  rsp_data,
   output logic                         hit_release,    // a hit response left the port
-  output logic [3:0]                   fill_release,   // fill entries given back, left or absorbed
+  output logic [1:0]                   fill_release,   // fill entries given back, left or absorbed
   output logic                         merge_sat,
   output logic                         idle
 );
@@ -20,16 +20,14 @@ module egress
   localparam int HIT_DEPTH = 10;
   localparam int FILL_DEPTH = 12;
   localparam int HIT_COUNT_W = $clog2(HIT_DEPTH + 1);
-  localparam int SUM_W = COUNT_W + $clog2(FILL_DEPTH);
-  localparam int TALLY_W = $clog2(FILL_DEPTH + 1);
 
   logic                               out_valid_q;
   logic [63:0]                        out_data_q;
-  logic                               merge_q;           // the head hit took over fills on the last edge
-  logic                               merged_q;          // the head hit waits with its summed grants
+  logic                               merged_q;          // the head hit holds its summed grants
   logic [COUNT_W-1:0]                 merged_grants_q;
+  logic                               saturated_q;       // the head hit's sum held at 255
   logic                               hit_release_q;
-  logic [TALLY_W-1:0]                 fill_release_q;
+  logic [1:0]                         fill_release_q;
   logic                               merge_sat_q;
 
   logic [SLICE_COUNT-1:0][ITEM_W-1:0] slice_item;
@@ -42,9 +40,10 @@ module egress
   logic [ITEM_W-1:0]                  fill_head;
   logic                               absorb_enable;
   logic                               absorbing;
-  logic [SUM_W-1:0]                   absorbed_grants;
-  logic [TALLY_W-1:0]                 absorbed_count;
-  logic [SUM_W:0]                     grant_total;
+  logic                               absorbed;
+  logic [COUNT_W-1:0]                 absorbed_grants;
+  logic [COUNT_W-1:0]                 grant_base;
+  logic [COUNT_W:0]                   grant_total;
   logic                               saturated;
   logic [COUNT_W-1:0]                 merged_grants;
   logic [ITEM_W-1:0]                  hit_item;
@@ -92,28 +91,26 @@ module egress
     .absorb_enable   (absorb_enable),
     .head_qid        (hit_head[RSP_QID_LSB +: QID_W]),
     .absorbing       (absorbing),
+    .absorbed        (absorbed),
     .absorbed_grants (absorbed_grants),
-    .absorbed_count  (absorbed_count),
     .head_valid      (fill_valid),
     .head_item       (fill_head),
     .pop             (fill_pop)
   );
 
   // MERGE
-  // A head hit that finds fills of its queue takes them over and waits one cycle, in which their
-  // grants are added to its own; it can leave at the end of that cycle.
-  assign absorb_enable = hit_valid & ~merge_q & ~merged_q;
-  assign grant_total = (SUM_W + 1)'(hit_head[RSP_GRANTS_LSB +: COUNT_W]) + (SUM_W + 1)'(absorbed_grants);
-  assign saturated = grant_total > (SUM_W + 1)'(255);
+  // A head hit waits while it finds fills of its queue, taking one over a cycle; the grants of
+  // each are added to its own in the next cycle, and it leaves in the first cycle that finds
+  // none, with the last addition in its response.
+  assign absorb_enable = hit_valid;
+  assign grant_base = merged_q ? merged_grants_q : hit_head[RSP_GRANTS_LSB +: COUNT_W];
+  assign grant_total = {1'b0, grant_base} + {1'b0, absorbed ? absorbed_grants : '0};
+  assign saturated = grant_total[COUNT_W];
   assign merged_grants = saturated ? '1 : grant_total[COUNT_W-1:0];
 
   always_comb begin
     hit_item = hit_head;
-    if (merge_q) begin
-      hit_item[RSP_GRANTS_LSB +: COUNT_W] = merged_grants;
-    end else if (merged_q) begin
-      hit_item[RSP_GRANTS_LSB +: COUNT_W] = merged_grants_q;
-    end
+    hit_item[RSP_GRANTS_LSB +: COUNT_W] = merged_grants;
   end
 
   // OUTPUT REGISTER
@@ -129,18 +126,18 @@ module egress
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid_q <= 1'b0;
-      merge_q <= 1'b0;
       merged_q <= 1'b0;
+      saturated_q <= 1'b0;
       hit_release_q <= 1'b0;
       fill_release_q <= '0;
       merge_sat_q <= 1'b0;
     end else begin
       out_valid_q <= load | (out_valid_q & ~rsp_ready);
-      merge_q <= absorbing;
-      merged_q <= (merge_q | merged_q) & ~hit_pop;
+      merged_q <= (absorbed | merged_q) & ~hit_pop;
+      saturated_q <= (saturated_q | saturated) & ~hit_pop;
       hit_release_q <= port_take & ~out_data_q[RSP_FILL_BIT];
-      fill_release_q <= TALLY_W'(port_take & out_data_q[RSP_FILL_BIT]) + absorbed_count;
-      merge_sat_q <= merge_q & saturated;
+      fill_release_q <= 2'(port_take & out_data_q[RSP_FILL_BIT]) + 2'(absorbed);
+      merge_sat_q <= hit_pop & (saturated_q | saturated);
     end
   end
 
@@ -152,7 +149,7 @@ module egress
         out_data_q <= {fill_head[ITEM_W-1:RSP_FILL_BIT], 1'b1, fill_head[RSP_FILL_BIT-1:0]};
       end
     end
-    if (merge_q) begin
+    if (absorbed) begin
       merged_grants_q <= merged_grants;
     end
   end
@@ -162,6 +159,6 @@ module egress
   assign hit_release = hit_release_q;
   assign fill_release = fill_release_q;
   assign merge_sat = merge_sat_q;
-  assign idle = ~hit_valid & ~fill_valid & ~out_valid_q & ~merge_q & ~hit_release_q & ~|fill_release_q;
+  assign idle = ~hit_valid & ~fill_valid & ~out_valid_q & ~hit_release_q & ~|fill_release_q;
 
 endmodule

@@ -15,16 +15,14 @@ module egress_fill_queue
   input  logic                                  absorb_enable,
   input  logic [QID_W-1:0]                      head_qid,          // queue of the oldest waiting hit
   output logic                                  absorbing,
-  output logic [COUNT_W+$clog2(DEPTH)-1:0]      absorbed_grants,   // taken over on the last edge
-  output logic [$clog2(DEPTH+1)-1:0]            absorbed_count,
+  output logic                                  absorbed,          // a fill was taken over on the last edge
+  output logic [COUNT_W-1:0]                    absorbed_grants,
   output logic                                  head_valid,
   output logic [ITEM_W-1:0]                     head_item,
   input  logic                                  pop
 );
 
   localparam int STAMP_W = $clog2(HIT_DEPTH + 1);
-  localparam int TALLY_W = $clog2(DEPTH + 1);
-  localparam int SUM_W = COUNT_W + $clog2(DEPTH);
 
   logic [DEPTH-1:0][ITEM_W-1:0]      item_q;
   logic [DEPTH-1:0]                  valid_q;
@@ -33,15 +31,22 @@ module egress_fill_queue
 
   logic [SLICE_COUNT-1:0][1:0]       rank;
   logic [2:0]                        arrivals;
-  logic [DEPTH-1:0][2:0]             free_rank;
+  logic [DEPTH-1:0]                  free;
+  logic [DEPTH-1:0][SLICE_COUNT-1:0] place;       // [i][r]: entry i takes the arrival of rank r
   logic [DEPTH-1:0]                  insert;
   logic [DEPTH-1:0][DEPTH-1:0]       ahead;      // [j][i]: entry j is waiting and older than entry i
   logic [DEPTH-1:0]                  oldest;
   logic [DEPTH-1:0]                  match;
-  logic [STAMP_W-1:0]                new_stamp;
+  logic [DEPTH-1:0]                  take;
+  logic [DEPTH-1:0]                  seen_match;
+  logic [STAMP_W-1:0]                stamp_stay;
+  logic [STAMP_W-1:0]                stamp_pop;
 
   // PLACEMENT
-  // Arrivals of one cycle take the free entries in slice order, lowest entry first.
+  // Arrivals of one cycle are ranked in slice order. Ranks 0 to 3 take the lowest, the highest,
+  // the second lowest and the second highest free entry, which are distinct while there are at
+  // least as many free entries as arrivals; the reservations at the top guarantee that. Each
+  // is found by prefix ORs, so no count runs through the twelve entries.
   always_comb begin
     arrivals = '0;
     for (int s = 0; s < SLICE_COUNT; s++) begin
@@ -50,15 +55,33 @@ module egress_fill_queue
     end
   end
 
-  always_comb begin
-    logic [2:0] seen;
-    seen = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      free_rank[i] = seen;
-      if (!valid_q[i] && seen != 3'd4) begin
-        seen = seen + 3'd1;
+  assign free = ~valid_q;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_place
+    logic below_one;
+    logic below_two;
+    logic above_one;
+    logic above_two;
+
+    always_comb begin
+      below_one = 1'b0;
+      below_two = 1'b0;
+      for (int j = 0; j < i; j++) begin
+        below_two = below_two | (below_one & free[j]);
+        below_one = below_one | free[j];
+      end
+      above_one = 1'b0;
+      above_two = 1'b0;
+      for (int j = DEPTH - 1; j > i; j--) begin
+        above_two = above_two | (above_one & free[j]);
+        above_one = above_one | free[j];
       end
     end
+
+    assign place[i][0] = free[i] & ~below_one;
+    assign place[i][1] = free[i] & ~above_one;
+    assign place[i][2] = free[i] & below_one & ~below_two;
+    assign place[i][3] = free[i] & above_one & ~above_two;
   end
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
@@ -66,7 +89,7 @@ module egress_fill_queue
     logic [ITEM_W-1:0]      chosen;
 
     for (genvar s = 0; s < SLICE_COUNT; s++) begin : g_select
-      assign select[s] = in_valid[s] && !valid_q[i] && free_rank[i] == {1'b0, rank[s]};
+      assign select[s] = in_valid[s] && place[i][rank[s]];
     end
 
     always_comb begin
@@ -91,7 +114,7 @@ module egress_fill_queue
     assign ahead[i][i] = 1'b0;
 
     for (genvar j = i + 1; j < DEPTH; j++) begin : g_pair
-      logic first_q;   // entry i arrived ahead entry j
+      logic first_q;   // entry i arrived before entry j
 
       always_ff @(posedge clk) begin
         if (insert[j]) begin
@@ -126,26 +149,41 @@ module egress_fill_queue
   assign head_valid = |valid_q;
 
   // ABSORPTION
-  // The hit at the head takes over every waiting fill of its queue that arrived ahead it, which
+  // The hit at the head takes over every waiting fill of its queue that arrived before it, which
   // is every fill of that queue whose stamp has run down to zero. Fills never leave while a hit
-  // waits, so none of them is lost between the hit's arrival and its turn.
+  // waits, so none of them is lost between the hit's arrival and its turn. One fill is taken a
+  // cycle, the lowest entry first, so that its grants need a single adder.
   for (genvar i = 0; i < DEPTH; i++) begin : g_match
     assign match[i] = absorb_enable && valid_q[i] && stamp_q[i] == '0
                    && item_q[i][RSP_QID_LSB +: QID_W] == head_qid;
   end
 
+  always_comb begin
+    seen_match[0] = 1'b0;
+    for (int i = 1; i < DEPTH; i++) begin
+      seen_match[i] = seen_match[i-1] | match[i-1];
+    end
+  end
+
+  assign take = match & ~seen_match;
   assign absorbing = |match;
 
   // STAMPS
-  // A fill counts the hits that wait ahead of it; each hit leaving the queue takes one off.
-  assign new_stamp = hit_count - STAMP_W'(hit_pop);
+  // A fill counts the hits that wait ahead of it; each hit leaving the queue takes one off. Both
+  // outcomes are formed ahead, so that the late pop only selects.
+  assign stamp_stay = hit_count;
+  assign stamp_pop = hit_count - STAMP_W'(1);
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
+  for (genvar i = 0; i < DEPTH; i++) begin : g_stamp
+    logic [STAMP_W-1:0] lower;
+
+    assign lower = stamp_q[i] == '0 ? '0 : stamp_q[i] - STAMP_W'(1);
+
+    always_ff @(posedge clk) begin
       if (insert[i]) begin
-        stamp_q[i] <= new_stamp;
-      end else if (hit_pop && stamp_q[i] != '0) begin
-        stamp_q[i] <= stamp_q[i] - STAMP_W'(1);
+        stamp_q[i] <= hit_pop ? stamp_pop : stamp_stay;
+      end else if (hit_pop) begin
+        stamp_q[i] <= lower;
       end
     end
   end
@@ -156,29 +194,27 @@ module egress_fill_queue
       valid_q <= '0;
       absorbed_q <= '0;
     end else begin
-      valid_q <= (valid_q & ~match & ~({DEPTH{pop}} & oldest)) | insert;
-      absorbed_q <= match;
+      valid_q <= (valid_q & ~take & ~({DEPTH{pop}} & oldest)) | insert;
+      absorbed_q <= take;
     end
   end
 
-  // An absorbed entry may be written again on the next edge, so its grants are summed in the
+  // An absorbed entry may be written again on the next edge, so its grants are read in the
   // cycle after the absorption, while the entry still holds them.
   always_comb begin
     absorbed_grants = '0;
-    absorbed_count = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      if (absorbed_q[i]) begin
-        absorbed_grants = absorbed_grants + SUM_W'(item_q[i][RSP_GRANTS_LSB +: COUNT_W]);
-        absorbed_count = absorbed_count + TALLY_W'(1);
-      end
+      absorbed_grants = absorbed_grants | ({COUNT_W{absorbed_q[i]}} & item_q[i][RSP_GRANTS_LSB +: COUNT_W]);
     end
   end
 
+  assign absorbed = |absorbed_q;
+
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) $countones(~valid_q) >= int'(arrivals))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $countones(~valid_q) >= int'(arrivals))
     else $error("fill response queue overflow");
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop && hit_count != '0))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && hit_count != '0))
     else $error("fill response left while a hit waits");
 
 endmodule

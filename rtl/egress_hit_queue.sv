@@ -28,6 +28,7 @@ module egress_hit_queue
   logic [SLICE_COUNT-1:0][INDEX_W-1:0]  target;
   logic [2:0]                           arrivals;
   logic [INDEX_W:0]                     write_sum;
+  logic [LEVEL_W:0]                     count_in;
   logic [LEVEL_W:0]                     count_next;
 
   // PLACEMENT
@@ -70,7 +71,9 @@ module egress_hit_queue
 
   // POINTERS
   assign write_sum = (INDEX_W + 1)'(write_q) + (INDEX_W + 1)'(arrivals);
-  assign count_next = (LEVEL_W + 1)'(count_q) + (LEVEL_W + 1)'(arrivals) - (LEVEL_W + 1)'(pop);
+  // The count moves by the arrivals first, so that the late pop only selects.
+  assign count_in = (LEVEL_W + 1)'(count_q) + (LEVEL_W + 1)'(arrivals);
+  assign count_next = pop ? count_in - (LEVEL_W + 1)'(1) : count_in;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -92,10 +95,10 @@ module egress_hit_queue
   assign count = count_q;
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) count_next <= (LEVEL_W + 1)'(DEPTH))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) count_next <= (LEVEL_W + 1)'(DEPTH))
     else $error("hit response queue overflow");
 
-  assert property (@(posedge clk) disable iff (!rst_n) !pop || head_valid)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !pop || head_valid)
     else $error("hit response queue popped while empty");
 
 endmodule

@@ -54,10 +54,10 @@ module space_counter
   assign full = full_q;
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) count_next >= 0)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) count_next >= 0)
     else $error("response room below zero");
 
-  assert property (@(posedge clk) disable iff (!rst_n) count_next <= SUM_W'(SIZE))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) count_next <= SUM_W'(SIZE))
     else $error("response room above its size");
 
 endmodule

@@ -23,7 +23,7 @@ module egress_tb;
   logic                         rsp_ready;
   logic [63:0]                  rsp_data;
   logic                         hit_release;
-  logic [3:0]                   fill_release;
+  logic [1:0]                   fill_release;
   logic                         merge_sat;
   logic                         idle;
 
@@ -596,7 +596,8 @@ module egress_tb;
     check(responses_out - out_before == 3, "two hits of one cycle absorb their fills");
     check_room("after two absorbing hits");
 
-    // Saturation: two waiting fills of one queue and a hit make more than 255 grants.
+    // Saturation: three waiting fills of one queue and a hit pass 255 grants twice over, and the
+    // response reports it once.
     sat_before = merge_sat_seen;
     @(negedge clk);
     rsp_ready = 1'b0;
@@ -607,6 +608,9 @@ module egress_tb;
     @(negedge clk);
     slice_rsp_valid = '0;
     send(1, 1'b1, 100, queue_of(1, 0));
+    @(negedge clk);
+    slice_rsp_valid = '0;
+    send(1, 1'b1, 50, queue_of(1, 0));
     @(negedge clk);
     slice_rsp_valid = '0;
     send(1, 1'b0, 1, queue_of(1, 0));
