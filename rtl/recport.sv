@@ -15,6 +15,8 @@ module recport
   output logic [RECORD_W-1:0]                 rret_data,
   output logic [ENTRY_W-1:0]                  rret_entry,
   input  logic [SLICE_COUNT-1:0]              rret_credit,
+  input  logic [1:0]                          fill_release,
+  input  logic [SLICE_COUNT-1:0]              rsp_no_fill,
   input  logic [SLICE_COUNT-1:0]              wb_valid,
   input  logic [SLICE_COUNT-1:0][31:0]        wb_data,
   output logic [SLICE_COUNT-1:0]              wb_ready,
@@ -60,6 +62,7 @@ module recport
   logic [QID_W-1:0]                           skid_addr_q;
   logic [SLOT_W-1:0]                          skid_tag_q;
   logic                                       read_event_q;
+  logic [SLOT_W-1:0]                          accept_slot_q;
   logic                                       return_ready_q;
   logic                                       return_valid_q;
   logic [SLOT_W-1:0]                          return_tag_q;
@@ -74,19 +77,21 @@ module recport
   logic [SLICE_COUNT-1:0]                     credit_ok_q;
 
   logic [SLICE_COUNT-1:0]                     request_take;
+  logic [SLICE_COUNT-1:0]                     request_hold;
+  logic [SLICE_COUNT-1:0][ENTRY_W-1:0]        request_entry_next;
+  logic [SLICE_COUNT-1:0]                     request_open;
   logic [SLICE_COUNT-1:0]                     request_grant;
   logic [1:0]                                 request_index;
   logic [SLICE_COUNT-1:0]                     request_valid_next;
-  logic                                       free_any;
-  logic [SLOT_W-1:0]                          free_slot;
+  logic [SLOT_W-1:0]                          request_slot;
   logic                                       issue;
   logic [SLICE_COUNT-1:0]                     issue_grant;
   logic                                       port_take;
   logic                                       pick_next;
   logic                                       pick_valid;
   logic [SLOT_W-1:0]                          pick_slot;
-  logic [1:0]                                 pick_slice;
-  logic [ENTRY_W-1:0]                         pick_entry;
+  logic                                       fill_room;
+  logic                                       fill_full;
   logic                                       slots_idle;
   logic                                       buffer_wen;
   logic [SLOT_W-1:0]                          buffer_waddr;
@@ -96,7 +101,8 @@ module recport
   logic                                       writeback_idle;
 
   // REFETCH REQUESTS
-  // One request per slice waits here, so the slices' ready comes from a register.
+  // One request per slice waits here, so the slices' ready comes from a register. A request whose
+  // slot still holds a read from before a core reset waits, and keeps its slice's ready low.
   assign request_take = rreq_valid & request_ready_q;
   assign request_valid_next = request_take | (request_valid_q & ~issue_grant);
 
@@ -111,53 +117,56 @@ module recport
   end
 
   for (genvar s = 0; s < SLICE_COUNT; s++) begin : g_request
+    assign request_entry_next[s] = request_take[s] ? rreq_entry[s] : request_entry_q[s];
+
     always_ff @(posedge clk) begin
       if (request_take[s]) begin
         request_qid_q[s] <= rreq_qid[s];
-        request_entry_q[s] <= rreq_entry[s];
       end
+      request_entry_q[s] <= request_entry_next[s];
     end
   end
 
   assign rreq_ready = request_ready_q;
 
+  assign request_open = request_valid_q & ~request_hold;
+
   slice_round_robin u_read_arbiter (
     .clk         (clk),
     .rst_n       (rst_n),
-    .request     (request_valid_q),
+    .request     (request_open),
     .advance     (issue),
     .grant       (request_grant),
     .grant_index (request_index)
   );
 
-  assign issue = |request_valid_q & free_any & ~skid_valid_q & ~bist_sel;
+  assign issue = |request_open & ~skid_valid_q & ~bist_sel;
   assign issue_grant = request_grant & {SLICE_COUNT{issue}};
+
+  // Each miss entry has its own slot.
+  assign request_slot = {request_index, request_entry_q[request_index]};
 
   // SLOT TABLE
   slot_table u_slot_table (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .full_rst_n   (full_rst_n),
-    .alloc        (issue),
-    .alloc_slice  (request_index),
-    .alloc_entry  (request_entry_q[request_index]),
-    .free_any     (free_any),
-    .free_slot    (free_slot),
-    .unsent_valid ({skid_valid_q, port_valid_q}),
-    .unsent_slot  ({skid_tag_q, port_tag_q}),
-    .return_valid (return_valid_q),
-    .return_slot  (return_tag_q),
-    .credit_ok    (credit_ok_q),
-    .pick_next    (pick_next),
-    .pick_valid   (pick_valid),
-    .pick_slot    (pick_slot),
-    .pick_slice   (pick_slice),
-    .pick_entry   (pick_entry),
-    .idle         (slots_idle)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .full_rst_n    (full_rst_n),
+    .accept        (read_event_q),
+    .accept_slot   (accept_slot_q),
+    .return_valid  (return_valid_q),
+    .return_slot   (return_tag_q),
+    .request_entry (request_entry_next),
+    .request_hold  (request_hold),
+    .credit_ok     (credit_ok_q),
+    .room          (fill_room),
+    .pick_next     (pick_next),
+    .pick_valid    (pick_valid),
+    .pick_slot     (pick_slot),
+    .idle          (slots_idle)
   );
 
   // READ PORT
-  // A skid register behind the port register keeps rm_rd_ready away from the slot allocator.
+  // A skid register behind the port register keeps rm_rd_ready away from the request choice.
   assign port_take = ~port_valid_q | rm_rd_ready;
 
   always_ff @(posedge clk) begin
@@ -175,11 +184,11 @@ module recport
   always_ff @(posedge clk) begin
     if (port_take) begin
       port_addr_q <= skid_valid_q ? skid_addr_q : request_qid_q[request_index];
-      port_tag_q <= skid_valid_q ? skid_tag_q : free_slot;
+      port_tag_q <= skid_valid_q ? skid_tag_q : request_slot;
     end
     if (!skid_valid_q) begin
       skid_addr_q <= request_qid_q[request_index];
-      skid_tag_q <= free_slot;
+      skid_tag_q <= request_slot;
     end
   end
 
@@ -193,6 +202,11 @@ module recport
     end else begin
       read_event_q <= rm_rd_valid & rm_rd_ready;
     end
+  end
+
+  // The slot table marks a read when the record memory has taken it.
+  always_ff @(posedge clk) begin
+    accept_slot_q <= port_tag_q;
   end
 
   assign read_event = read_event_q;
@@ -248,8 +262,8 @@ module recport
   end
 
   always_ff @(posedge clk) begin
-    transfer_slice_q <= pick_slice;
-    transfer_entry_q <= pick_entry;
+    transfer_slice_q <= pick_slot[SLOT_W-1 -: 2];
+    transfer_entry_q <= pick_slot[ENTRY_W-1:0];
     rret_entry_q <= transfer_entry_q;
     rret_data_q <= return_buffer_rdata;
   end
@@ -261,7 +275,7 @@ module recport
   for (genvar s = 0; s < SLICE_COUNT; s++) begin : g_credit
     logic [2:0] credit_next;
 
-    assign credit_next = credit_q[s] - 3'(pick_valid && pick_slice == 2'(s)) + 3'(rret_credit[s]);
+    assign credit_next = credit_q[s] - 3'(pick_valid && pick_slot[SLOT_W-1 -: 2] == 2'(s)) + 3'(rret_credit[s]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -273,6 +287,23 @@ module recport
       end
     end
   end
+
+  // FILL RESPONSE ROOM
+  // Each record sent to a slice holds an entry of the shared fill response queue until its
+  // response leaves the port or is absorbed, or the slice reports a fill without one.
+  space_counter #(
+    .SIZE      (12),
+    .RELEASE_W (2)
+  ) u_fill_room (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .take          (pick_valid),
+    .take_next     (pick_next),
+    .release_count (fill_release),
+    .release_pulse (rsp_no_fill),
+    .room          (fill_room),
+    .full          (fill_full)
+  );
 
   // WRITEBACK
   writeback_path u_writeback (
@@ -317,7 +348,8 @@ module recport
 
   assign rm_wr_data = writeback_buffer_rdata;
 
-  assign idle = slots_idle & ~|request_valid_q & ~port_valid_q & ~skid_valid_q & ~return_valid_q
-              & ~pick_valid & ~transfer_valid_q & ~|rret_valid_q & writeback_idle;
+  assign idle = slots_idle & ~|request_valid_q & ~port_valid_q & ~skid_valid_q & ~read_event_q
+              & ~return_valid_q & ~pick_valid & ~transfer_valid_q & ~|rret_valid_q & fill_full
+              & writeback_idle;
 
 endmodule

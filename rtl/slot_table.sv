@@ -1,174 +1,163 @@
-// Return-buffer slot table: allocation for reads, returns, transfer choice and stale slots.
+// Return-buffer slot table: one slot per miss entry, its state across resets, and the transfer choice.
 module slot_table
   import vqc_pkg::*;
 (
-  input  logic                        clk,
-  input  logic                        rst_n,
-  input  logic                        full_rst_n,
-  input  logic                        alloc,
-  input  logic [1:0]                  alloc_slice,
-  input  logic [ENTRY_W-1:0]          alloc_entry,
-  output logic                        free_any,
-  output logic [SLOT_W-1:0]           free_slot,
-  input  logic [1:0]                  unsent_valid,   // reads held in the port register and its skid
-  input  logic [1:0][SLOT_W-1:0]      unsent_slot,
-  input  logic                        return_valid,
-  input  logic [SLOT_W-1:0]           return_slot,
-  input  logic [SLICE_COUNT-1:0]      credit_ok,
-  output logic                        pick_next,      // a slot is picked on this edge
-  output logic                        pick_valid,
-  output logic [SLOT_W-1:0]           pick_slot,
-  output logic [1:0]                  pick_slice,
-  output logic [ENTRY_W-1:0]          pick_entry,
-  output logic                        idle
+  input  logic                                clk,
+  input  logic                                rst_n,
+  input  logic                                full_rst_n,
+  input  logic                                accept,         // a read was accepted on the last edge
+  input  logic [SLOT_W-1:0]                   accept_slot,
+  input  logic                                return_valid,
+  input  logic [SLOT_W-1:0]                   return_slot,
+  input  logic [SLICE_COUNT-1:0][ENTRY_W-1:0] request_entry,  // entry of each slice's request after this edge
+  output logic [SLICE_COUNT-1:0]              request_hold,   // the entry's slot is not free yet
+  input  logic [SLICE_COUNT-1:0]              credit_ok,
+  input  logic                                room,           // a fill response entry is free
+  output logic                                pick_next,      // a slot is picked on this edge
+  output logic                                pick_valid,
+  output logic [SLOT_W-1:0]                   pick_slot,
+  output logic                                idle
 );
 
   localparam int SLOTS = 1 << SLOT_W;
-  localparam int GROUP_W = 3;
-  localparam int GROUP_SIZE = 1 << GROUP_W;
-  localparam int GROUPS = SLOTS / GROUP_SIZE;
-  localparam int GROUP_INDEX_W = SLOT_W - GROUP_W;
+  localparam int ENTRIES = 1 << ENTRY_W;
 
+  // A read enters the table when the record memory accepts it; one still in the port registers
+  // is cleared with them by a reset.
   typedef enum logic [1:0] {
     FREE     = 2'd0,
-    BUSY     = 2'd1,
+    ACCEPTED = 2'd1,
     RETURNED = 2'd2,
     STALE    = 2'd3
   } slot_state_t;
 
-  slot_state_t [SLOTS-1:0]              state_q;
-  logic [SLOTS-1:0][1:0]                slice_q;
-  logic [SLOTS-1:0][ENTRY_W-1:0]        entry_q;
-  logic                                 pick_valid_q;
-  logic [SLOT_W-1:0]                    pick_slot_q;
-  logic [GROUP_INDEX_W-1:0]             last_group_q;
+  slot_state_t [SLOTS-1:0]               state_q;
+  logic                                  pick_valid_q;
+  logic [SLOT_W-1:0]                     pick_slot_q;
+  logic [SLICE_COUNT-1:0][ENTRY_W-1:0]   last_entry_q;
+  logic [SLICE_COUNT-1:0]                hold_q;
 
-  logic [SLOTS-1:0]                     free;
-  logic [SLOTS-1:0]                     eligible;
-  logic [GROUPS-1:0]                    group_request;
-  logic [GROUPS-1:0]                    group_later;
-  logic                                 later_found;
-  logic [GROUP_INDEX_W-1:0]             later_group;
-  logic                                 any_found;
-  logic [GROUP_INDEX_W-1:0]             any_group;
-  logic [GROUP_INDEX_W-1:0]             chosen_group;
-  logic [GROUP_SIZE-1:0]                members;
-  logic [GROUP_W-1:0]                   member;
-
-  // ALLOCATION
-  for (genvar i = 0; i < SLOTS; i++) begin : g_free
-    assign free[i] = state_q[i] == FREE;
-  end
-
-  find_first_set #(
-    .WIDTH (SLOTS)
-  ) u_free_finder (
-    .request (free),
-    .found   (free_any),
-    .index   (free_slot)
-  );
+  logic [SLOTS-1:0]                      returned;
+  logic [SLOTS-1:0]                      free;
+  logic [SLICE_COUNT-1:0]                slice_request;
+  logic [SLICE_COUNT-1:0]                slice_grant;
+  logic [1:0]                            chosen_slice;
+  logic [ENTRIES-1:0]                    members;
+  logic [ENTRIES-1:0]                    after_last;
+  logic                                  later_found;
+  logic [ENTRY_W-1:0]                    later_entry;
+  logic [ENTRY_W-1:0]                    first_entry;
+  logic [ENTRY_W-1:0]                    chosen_entry;
 
   // SLOT STATES
   // A core reset keeps the table: a read that the record memory holds turns stale and its
   // return is dropped later; every other slot is freed. Only the full reset clears it.
   for (genvar i = 0; i < SLOTS; i++) begin : g_slot
-    logic taken;
+    logic accepting;
     logic returning;
     logic leaving;
-    logic unsent;
 
-    assign taken = alloc && free_slot == SLOT_W'(i);
+    assign accepting = accept && accept_slot == SLOT_W'(i);
     assign returning = return_valid && return_slot == SLOT_W'(i);
     assign leaving = pick_valid_q && pick_slot_q == SLOT_W'(i);
-    assign unsent = (unsent_valid[0] && unsent_slot[0] == SLOT_W'(i))
-                  || (unsent_valid[1] && unsent_slot[1] == SLOT_W'(i));
 
     always_ff @(posedge clk) begin
       if (!full_rst_n) begin
         state_q[i] <= FREE;
       end else if (!rst_n) begin
         case (state_q[i])
-          BUSY:     state_q[i] <= (unsent || returning) ? FREE : STALE;
+          FREE:     state_q[i] <= accepting ? STALE : FREE;
+          ACCEPTED: state_q[i] <= returning ? FREE : STALE;
           RETURNED: state_q[i] <= FREE;
-          STALE:    state_q[i] <= returning ? FREE : STALE;
-          default:  state_q[i] <= FREE;
+          default:  state_q[i] <= returning ? FREE : STALE;
         endcase
       end else begin
         case (state_q[i])
-          FREE:     state_q[i] <= taken ? BUSY : FREE;
-          BUSY:     state_q[i] <= returning ? RETURNED : BUSY;
+          FREE:     state_q[i] <= accepting ? ACCEPTED : FREE;
+          ACCEPTED: state_q[i] <= returning ? RETURNED : ACCEPTED;
           RETURNED: state_q[i] <= leaving ? FREE : RETURNED;
           default:  state_q[i] <= returning ? FREE : STALE;
         endcase
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (taken) begin
-        slice_q[i] <= alloc_slice;
-        entry_q[i] <= alloc_entry;
-      end
-    end
-
-    assign eligible[i] = state_q[i] == RETURNED && !leaving && credit_ok[slice_q[i]];
+    assign returned[i] = state_q[i] == RETURNED && !leaving;
+    assign free[i] = state_q[i] == FREE;
   end
+
+  // REQUEST HOLD
+  // After a core reset a new read of an entry waits until the stale read of its slot has returned.
+  // The check is registered to keep the slot lookup off the read choice; a read then goes one
+  // cycle after its slot is freed.
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLICE_COUNT; s++) begin
+      hold_q[s] <= !free[{2'(s), request_entry[s]}];
+    end
+  end
+
+  assign request_hold = hold_q;
 
   // TRANSFER CHOICE
-  // Groups of eight slots take turns, starting after the group served last; inside a group
-  // the lowest slot goes first.
-  for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    assign group_request[g] = |eligible[g*GROUP_SIZE +: GROUP_SIZE];
-    assign group_later[g] = group_request[g] && GROUP_INDEX_W'(g) > last_group_q;
+  // Slices with a returned record, a return credit and fill response room take turns; inside a
+  // slice the entries take turns, starting after the one sent last.
+  for (genvar s = 0; s < SLICE_COUNT; s++) begin : g_slice
+    assign slice_request[s] = |returned[s*ENTRIES +: ENTRIES] & credit_ok[s] & room;
+  end
+
+  slice_round_robin u_slice_arbiter (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .request     (slice_request),
+    .advance     (|slice_request),
+    .grant       (slice_grant),
+    .grant_index (chosen_slice)
+  );
+
+  assign members = returned[chosen_slice*ENTRIES +: ENTRIES];
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_after
+    assign after_last[e] = members[e] && ENTRY_W'(e) > last_entry_q[chosen_slice];
   end
 
   find_first_set #(
-    .WIDTH (GROUPS)
+    .WIDTH (ENTRIES)
   ) u_later_finder (
-    .request (group_later),
+    .request (after_last),
     .found   (later_found),
-    .index   (later_group)
+    .index   (later_entry)
   );
 
   find_first_set #(
-    .WIDTH (GROUPS)
-  ) u_group_finder (
-    .request (group_request),
-    .found   (any_found),
-    .index   (any_group)
-  );
-
-  assign chosen_group = later_found ? later_group : any_group;
-  assign members = eligible[chosen_group*GROUP_SIZE +: GROUP_SIZE];
-
-  find_first_set #(
-    .WIDTH (GROUP_SIZE)
-  ) u_member_finder (
+    .WIDTH (ENTRIES)
+  ) u_first_finder (
     .request (members),
     .found   (),
-    .index   (member)
+    .index   (first_entry)
   );
 
+  assign chosen_entry = later_found ? later_entry : first_entry;
+  assign pick_next = |slice_grant;
+
+  // The entry sent last is noted one edge after its pick, off the pick path; the pick in between
+  // cannot take it again, since it is leaving.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pick_valid_q <= 1'b0;
-      last_group_q <= '0;
+      last_entry_q <= '0;
     end else begin
-      pick_valid_q <= any_found;
-      if (any_found) begin
-        last_group_q <= chosen_group;
+      pick_valid_q <= pick_next;
+      if (pick_valid_q) begin
+        last_entry_q[pick_slot_q[SLOT_W-1 -: 2]] <= pick_slot_q[ENTRY_W-1:0];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    pick_slot_q <= {chosen_group, member};
+    pick_slot_q <= {chosen_slice, chosen_entry};
   end
 
-  assign pick_next = any_found;
   assign pick_valid = pick_valid_q;
   assign pick_slot = pick_slot_q;
-  assign pick_slice = slice_q[pick_slot_q];
-  assign pick_entry = entry_q[pick_slot_q];
   assign idle = &free;
 
 endmodule

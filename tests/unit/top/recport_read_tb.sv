@@ -1,9 +1,10 @@
-// Unit bench of the record reads: slot allocation, returns to the slices, and the slot table under resets.
+// Unit bench of the record reads: fixed slots, returns to the slices under fill response room, and stale slots across resets.
 module recport_read_tb;
   import vqc_pkg::*;
 
-  localparam int ENTRIES = 24;
+  localparam int ENTRIES = 32;
   localparam int RETURN_CREDITS = 4;
+  localparam int FILL_ROOM = 12;
   localparam int SLOTS = 1 << SLOT_W;
 
   typedef struct {
@@ -25,6 +26,8 @@ module recport_read_tb;
   logic [RECORD_W-1:0]                 rret_data;
   logic [ENTRY_W-1:0]                  rret_entry;
   logic [SLICE_COUNT-1:0]              rret_credit;
+  logic [1:0]                          fill_release;
+  logic [SLICE_COUNT-1:0]              rsp_no_fill;
   logic                                rm_rd_valid;
   logic                                rm_rd_ready;
   logic [QID_W-1:0]                    rm_rd_addr;
@@ -50,6 +53,19 @@ module recport_read_tb;
   int          read_events;
   int          records_delivered;
   int          stale_dropped;
+  int          no_fill_percent;   // chance that a fill merged no grant and pulses rsp_no_fill
+  bit          port_stopped;      // the response port takes no fill response
+  int          port_release;      // fill responses a stopped port still takes, two a cycle
+  bit          release_burst;     // the port gives back two and all four slices pulse in one cycle
+  int          fill_reserved;     // records sent whose fill response room has not come back
+  int          fill_reserved_peak;
+  int          fill_waiting;      // fill responses of the model waiting at the port
+  int          no_fill_waiting[SLICE_COUNT];
+  int          transfers;
+  int          multi_release;
+  logic [SLICE_COUNT-1:0] requesting;   // slices that make new requests
+  int          return_cycle[SLICE_COUNT][ENTRIES];
+  int          longest_wait;            // cycles from a return to its transfer
 
   // Slice model: an entry is free, waits for its read, or holds its record until its fill.
   logic [QID_W-1:0] entry_qid[SLICE_COUNT][ENTRIES];
@@ -73,6 +89,8 @@ module recport_read_tb;
     .rret_data              (rret_data),
     .rret_entry             (rret_entry),
     .rret_credit            (rret_credit),
+    .fill_release           (fill_release),
+    .rsp_no_fill            (rsp_no_fill),
     .wb_valid               ('0),
     .wb_data                ('0),
     .wb_ready               (),
@@ -137,15 +155,48 @@ module recport_read_tb;
   endfunction
 
   // SLICES
+  // A fill that consumes a record either makes a fill response, which waits for the response
+  // port, or merged no grant and pulses rsp_no_fill; both give the fill response room back.
   always @(posedge clk) begin
+    int releases;
     cycle++;
     if (read_event) begin
       read_events++;
     end
     if (!rst_n) begin
       check(!rm_rd_valid && !rm_rdata_ready, "record port closed during the core reset");
+      fill_release <= '0;
+      rsp_no_fill <= '0;
     end
     if (rst_n) begin
+      releases = int'(fill_release);
+      for (int s = 0; s < SLICE_COUNT; s++) begin
+        releases += int'(rsp_no_fill[s]);
+      end
+      if (releases >= 3) begin
+        multi_release++;
+      end
+      fill_reserved -= releases;
+      fill_reserved += $countones(rret_valid);
+      transfers += $countones(rret_valid);
+      check(fill_reserved <= FILL_ROOM, "records sent only into fill response room");
+      if (fill_reserved > fill_reserved_peak) begin
+        fill_reserved_peak = fill_reserved;
+      end
+      fill_release <= '0;
+      if (port_release != 0 && fill_waiting != 0) begin
+        int count;
+        count = port_release < 2 ? port_release : 2;
+        count = fill_waiting < count ? fill_waiting : count;
+        fill_release <= 2'(count);
+        fill_waiting -= count;
+        port_release -= count;
+      end else if (fill_waiting != 0 && !port_stopped && random_below(100) < 60) begin
+        int count;
+        count = 1 + random_below(fill_waiting < 2 ? fill_waiting : 2);
+        fill_release <= 2'(count);
+        fill_waiting -= count;
+      end
       for (int s = 0; s < SLICE_COUNT; s++) begin
         // request taken
         if (rreq_valid[s] && rreq_ready[s]) begin
@@ -160,15 +211,28 @@ module recport_read_tb;
           entry_state[s][rret_entry] = 2;
           held[s].push_back(int'(rret_entry));
           records_delivered++;
+          if (cycle - return_cycle[s][rret_entry] > longest_wait) begin
+            longest_wait = cycle - return_cycle[s][rret_entry];
+          end
         end
         // fill consumes a record
         rret_credit[s] <= 1'b0;
         if (held[s].size() != 0 && random_below(100) < consume_percent) begin
           entry_state[s][held[s].pop_front()] = 0;
           rret_credit[s] <= 1'b1;
+          if (random_below(100) < no_fill_percent) begin
+            no_fill_waiting[s]++;
+          end else begin
+            fill_waiting++;
+          end
+        end
+        rsp_no_fill[s] <= 1'b0;
+        if (no_fill_waiting[s] != 0) begin
+          no_fill_waiting[s]--;
+          rsp_no_fill[s] <= 1'b1;
         end
         // next request
-        if (!(rreq_valid[s] && !rreq_ready[s]) && random_below(100) < request_percent) begin
+        if (!(rreq_valid[s] && !rreq_ready[s]) && requesting[s] && random_below(100) < request_percent) begin
           int entry;
           entry = random_below(ENTRIES);
           if (entry_state[s][entry] == 0) begin
@@ -180,6 +244,12 @@ module recport_read_tb;
           end
         end
       end
+      if (release_burst) begin
+        release_burst = 1'b0;
+        fill_waiting -= 6;
+        fill_release <= 2'd2;
+        rsp_no_fill <= '1;
+      end
     end
   end
 
@@ -189,6 +259,8 @@ module recport_read_tb;
     if (rm_rd_valid && rm_rd_ready) begin
       read_t item;
       check(!tag_busy[rm_rd_tag], "no slot reused while its read is outstanding");
+      check(entry_state[rm_rd_tag[6:5]][rm_rd_tag[4:0]] == 1
+            && entry_qid[rm_rd_tag[6:5]][rm_rd_tag[4:0]] == rm_rd_addr, "read tag is the slice and entry of its request");
       tag_busy[rm_rd_tag] = 1'b1;
       item.tag = rm_rd_tag;
       item.qid = rm_rd_addr;
@@ -200,6 +272,7 @@ module recport_read_tb;
       if (tag_stale[rm_rdata_tag]) begin
         stale_dropped++;
       end
+      return_cycle[rm_rdata_tag[6:5]][rm_rdata_tag[4:0]] = cycle;
       tag_busy[rm_rdata_tag] = 1'b0;
       tag_stale[rm_rdata_tag] = 1'b0;
       rm_rdata_valid <= 1'b0;
@@ -232,10 +305,15 @@ module recport_read_tb;
         entry_state[s][e] = 0;
       end
       held[s].delete();
+      no_fill_waiting[s] = 0;
     end
+    fill_reserved = 0;
+    fill_waiting = 0;
     rreq_valid = '0;
     rret_credit = '0;
     rst_n = 1'b1;
+    #1;
+    check(rm_rdata_ready || bist_sel, "return port ready in the first cycle after a core reset");
   endtask
 
   task automatic run(int cycles);
@@ -263,6 +341,9 @@ module recport_read_tb;
   initial begin
     int seed;
     int accepted_before;
+    int stale_entry;
+    int free_entry;
+    int ready_cycles;
 
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
@@ -274,6 +355,17 @@ module recport_read_tb;
     read_events = 0;
     records_delivered = 0;
     stale_dropped = 0;
+    no_fill_percent = 30;
+    port_stopped = 1'b0;
+    port_release = 0;
+    release_burst = 1'b0;
+    fill_reserved = 0;
+    fill_reserved_peak = 0;
+    fill_waiting = 0;
+    transfers = 0;
+    multi_release = 0;
+    requesting = '1;
+    longest_wait = 0;
     memory_holds = 1'b0;
     delay_limit = 60;
     bist_exit = 1'b0;
@@ -290,6 +382,7 @@ module recport_read_tb;
       for (int e = 0; e < ENTRIES; e++) begin
         entry_state[s][e] = 0;
       end
+      no_fill_waiting[s] = 0;
     end
     rst_n = 1'b0;
     full_rst_n = 1'b0;
@@ -311,6 +404,68 @@ module recport_read_tb;
     check(outstanding.size() == 0, "every read returned");
     check(idle, "every slot free once the records are delivered");
     check(read_events == reads_accepted, "one read event per accepted read");
+    check(fill_reserved_peak == FILL_ROOM, "transfers used all of the fill response room");
+    check(multi_release > 0, "several fill room releases in one cycle");
+
+    // Fill response room: with the response port stopped and every fill making a response,
+    // twelve records go to the slices and the rest wait in the buffer although the slices have
+    // return credits. Six entries given back in one cycle, two by the port and four by miss
+    // pulses, let exactly six more go, and fills that make no response give their room back by
+    // their pulses alone.
+    port_stopped = 1'b1;
+    no_fill_percent = 0;
+    request_percent = 80;
+    accept_percent = 100;
+    return_percent = 100;
+    consume_percent = 100;
+    accepted_before = transfers;
+    run(200);
+    request_percent = 0;
+    run(150);
+    check(transfers - accepted_before == FILL_ROOM, "twelve records sent into a stopped response port");
+    check(outstanding.size() == 0 && reads_accepted > records_delivered, "returned records wait for fill response room");
+    @(negedge clk);
+    release_burst = 1'b1;
+    accepted_before = transfers;
+    run(30);
+    check(transfers - accepted_before == 6, "six more records after six entries given back in one cycle");
+    no_fill_percent = 100;
+    @(negedge clk);
+    port_release = FILL_ROOM;
+    run(300);
+    check(reads_accepted == records_delivered, "fills without a response give their room back by their pulses");
+    port_stopped = 1'b0;
+    no_fill_percent = 30;
+    settle(300);
+    check(idle, "idle once the fill response room is back");
+    port_stopped = 1'b1;
+    no_fill_percent = 0;
+    requesting = 4'b0011;
+    request_percent = 100;
+    run(4);
+    request_percent = 0;
+    requesting = '1;
+    run(200);
+    check(reads_accepted == records_delivered && fill_waiting != 0 && !idle,
+          "not idle while delivered fills hold response room");
+    port_stopped = 1'b0;
+    run(100);
+    check(idle, "idle once the port took the fill responses");
+
+    // Fairness inside a slice: slice 0 alone, consuming slowly, keeps every entry busy, and a
+    // returned record waits for the others' turns only, never for ever.
+    requesting = 4'b0001;
+    request_percent = 100;
+    consume_percent = 10;
+    delay_limit = 8;
+    run(100);
+    longest_wait = 0;
+    run(2000);
+    check(longest_wait < 700, "returned records of one slice taken in turn");
+    requesting = '1;
+    delay_limit = 60;
+    settle(400);
+    check(idle, "idle after the fairness run");
 
     // Core reset with reads outstanding and reads waiting at the port: accepted reads turn stale,
     // their returns are dropped, and new reads never reuse them meanwhile.
@@ -335,17 +490,66 @@ module recport_read_tb;
       check(idle, "no slot lost across the core reset");
     end
 
-    // A reset while the memory holds its returns: the table keeps the stale slots across a second
-    // core reset, and the allocator uses only the others.
+    // A read that the record memory accepts on the last edge before a core reset turns stale. A
+    // new request of its entry is taken into the top and waits there, with its slice's ready
+    // low, until the stale return has come; another slice goes on meanwhile.
+    settle(300);
+    memory_holds = 1'b1;
+    request_percent = 0;
+    accept_percent = 0;
+    stale_entry = 7;
+    free_entry = 9;
+    @(negedge clk);
+    entry_state[1][stale_entry] = 3;
+    entry_qid[1][stale_entry] = QID_W'(random64());
+    rreq_valid[1] = 1'b1;
+    rreq_qid[1] = entry_qid[1][stale_entry];
+    rreq_entry[1] = ENTRY_W'(stale_entry);
+    run(10);
+    check(rm_rd_valid && rm_rd_tag == {2'd1, 5'(stale_entry)}, "read waits at the record port");
+    accept_percent = 100;
+    @(negedge clk);
+    core_reset(3);
+    check(tag_stale[{2'd1, 5'(stale_entry)}], "read accepted on the last edge before the reset");
+    accept_percent = 100;
+    @(negedge clk);
+    entry_state[1][stale_entry] = 3;
+    entry_qid[1][stale_entry] = QID_W'(random64());
+    rreq_valid[1] = 1'b1;
+    rreq_qid[1] = entry_qid[1][stale_entry];
+    rreq_entry[1] = ENTRY_W'(stale_entry);
+    entry_state[2][free_entry] = 3;
+    entry_qid[2][free_entry] = QID_W'(random64());
+    rreq_valid[2] = 1'b1;
+    rreq_qid[2] = entry_qid[2][free_entry];
+    rreq_entry[2] = ENTRY_W'(free_entry);
+    run(3);
+    check(entry_state[1][stale_entry] == 1, "request of a stale entry taken into the top");
+    ready_cycles = 0;
+    repeat (40) begin
+      @(negedge clk);
+      ready_cycles += int'(rreq_ready[1]);
+    end
+    check(ready_cycles == 0, "slice ready low while its request waits for a stale slot");
+    check(tag_busy[{2'd2, 5'(free_entry)}] && tag_stale[{2'd1, 5'(stale_entry)}], "another slice's read goes while one waits");
+    memory_holds = 1'b0;
+    settle(400);
+    check(entry_state[1][stale_entry] == 0, "waiting request read once its stale return came");
+    check(stale_count() == 0 && idle, "stale slots freed after the waiting request");
+
+    // Resets in a row while the memory holds its returns: the table keeps the stale slots across
+    // the later core resets, and new reads use only the other slots.
     request_percent = 80;
     accept_percent = 80;
     consume_percent = 60;
     run(300);
     memory_holds = 1'b1;
     core_reset(3);
+    run(1);
+    core_reset(2);
     run(100);
     core_reset(4);
-    check(stale_count() > 0, "stale slots across two core resets");
+    check(stale_count() > 0, "stale slots across three core resets");
     run(200);
     memory_holds = 1'b0;
     settle(500);

@@ -67,6 +67,8 @@ module recport_write_tb;
     .rret_data              (),
     .rret_entry             (),
     .rret_credit            ('0),
+    .fill_release           ('0),
+    .rsp_no_fill            ('0),
     .wb_valid               (wb_valid),
     .wb_data                (wb_data),
     .wb_ready               (wb_ready),
@@ -238,6 +240,16 @@ module recport_write_tb;
     run(cycles);
   endtask
 
+  // Every record made so far has both its beats in the top.
+  function automatic bit records_in();
+    for (int s = 0; s < SLICE_COUNT; s++) begin
+      if (unsent_record[s].size() != 0 || wb_valid[s]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   function automatic bit all_acknowledged();
     for (int s = 0; s < SLICE_COUNT; s++) begin
       if (pending[s].size() != 0 || written[s] != 0) begin
@@ -319,8 +331,8 @@ module recport_write_tb;
     drain(200);
     check(all_acknowledged() && idle, "drained after full load");
 
-    // BIST holds writes back and clears the pointers at its exit. The slices stop sending first,
-    // as they do once the engine is quiesced.
+    // BIST holds writes back and clears the pointers at its exit. The slices finish their records
+    // and stop first, as they do once the engine is quiesced.
     make_percent = 30;
     head_percent = 50;
     beat_percent = 60;
@@ -328,7 +340,10 @@ module recport_write_tb;
     run(300);
     make_percent = 0;
     head_percent = 0;
-    beat_percent = 0;
+    beat_percent = 100;
+    for (int n = 0; n < 100 && !records_in(); n++) begin
+      run(1);
+    end
     run(4);
     bist_sel = 1'b1;
     run(3);
