@@ -1,4 +1,4 @@
-// Writeback side of the record port: beat assembly, buffer order, address FIFOs and acknowledgments.
+// Writeback side of the record port: beat assembly, a buffer region per slice, address FIFOs and acknowledgments.
 module writeback_path
   import vqc_pkg::*;
 (
@@ -25,7 +25,7 @@ module writeback_path
   output logic                              idle
 );
 
-  localparam int DEPTH = 1 << SLOT_W;
+  localparam int REGION_W = SLOT_W - 2;
   localparam int ADDRESS_DEPTH = 4;
 
   logic [SLICE_COUNT-1:0][31:0]             low_q;
@@ -34,10 +34,11 @@ module writeback_path
   logic                                     stage_valid_q;
   logic [RECORD_W-1:0]                      stage_data_q;
   logic [1:0]                               stage_slice_q;
-  logic [DEPTH-1:0][1:0]                    record_slice_q;
-  logic [SLOT_W-1:0]                        write_pointer_q;
-  logic [SLOT_W-1:0]                        read_pointer_q;
-  logic [SLOT_W:0]                          count_q;
+  logic [SLICE_COUNT-1:0][REGION_W-1:0]     write_q;
+  logic [SLICE_COUNT-1:0][REGION_W-1:0]     read_q;
+  logic [SLICE_COUNT-1:0][REGION_W:0]       count_q;
+  logic [SLICE_COUNT-1:0]                   have_q;           // a record and its address can go
+  logic [SLICE_COUNT-1:0]                   have_two_q;       // and another behind them
   logic [SLICE_COUNT-1:0][ADDRESS_DEPTH-1:0][QID_W-1:0] address_q;
   logic [SLICE_COUNT-1:0][1:0]              address_write_q;
   logic [SLICE_COUNT-1:0][1:0]              address_read_q;
@@ -49,28 +50,23 @@ module writeback_path
   logic [SLICE_COUNT-1:0]                   ack_q;
   logic                                     write_event_q;
   logic                                     issue_q;
-  logic                                     have_record_q;
+  logic [1:0]                               issue_region_q;
 
   logic [SLICE_COUNT-1:0]                   beat;
   logic [SLICE_COUNT-1:0]                   high_beat;
   logic [SLICE_COUNT-1:0]                   low_valid_next;
   logic [SLICE_COUNT-1:0]                   beat_grant;
   logic [1:0]                               high_index;
-  logic [SLOT_W-1:0]                        head_pointer;
-  logic [SLOT_W-1:0]                        next_pointer;
-  logic [SLOT_W:0]                          pending;
-  logic [SLOT_W:0]                          pending_written;
-  logic [1:0]                               head_slice;
-  logic [1:0]                               kept_slice;
-  logic [1:0]                               next_slice;
+  logic [SLICE_COUNT-1:0]                   written;
   logic [SLICE_COUNT-1:0]                   head_take;
   logic [SLICE_COUNT-1:0]                   popped;
-  logic [SLICE_COUNT-1:0][1:0]              address_read;
-  logic [SLICE_COUNT-1:0][2:0]              address_count;
-  logic [SLICE_COUNT-1:0][2:0]              address_count_kept;
-  logic                                     have_kept;
-  logic                                     have_popped;
+  logic [SLICE_COUNT-1:0]                   ready;
+  logic [SLICE_COUNT-1:0][REGION_W-1:0]     read_head;
+  logic [SLICE_COUNT-1:0][1:0]              address_head;
+  logic [SLICE_COUNT-1:0]                   region_grant;
+  logic [1:0]                               region;
   logic                                     issue;
+  logic                                     port_take;
   logic                                     accept;
 
   // BEAT ASSEMBLY
@@ -133,63 +129,51 @@ module writeback_path
   end
 
   assign buffer_wen = stage_valid_q;
-  assign buffer_waddr = write_pointer_q;
+  assign buffer_waddr = {stage_slice_q, write_q[stage_slice_q]};
   assign buffer_wdata = stage_data_q;
 
-  // BUFFER ORDER
+  // REGIONS
+  // Each slice's records take their own quarter of the buffer in arrival order, so a record
+  // needs no slice number, and a record waiting for its address holds back only its own slice.
   // A read issued on the last edge is charged to the pointers and counts on this one, so that
   // rm_wr_ready reaches only the read enable and the port registers.
-  always_ff @(posedge clk) begin
-    if (stage_valid_q) begin
-      record_slice_q[write_pointer_q] <= stage_slice_q;
-    end
-  end
-
-  assign head_pointer = read_pointer_q + SLOT_W'(issue_q);
-  assign next_pointer = head_pointer + SLOT_W'(1);
-  assign pending = count_q - (SLOT_W + 1)'(issue_q);
-  assign pending_written = pending + (SLOT_W + 1)'(stage_valid_q);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || bist_exit) begin
-      write_pointer_q <= '0;
-      read_pointer_q <= '0;
-      count_q <= '0;
-      issue_q <= 1'b0;
-    end else begin
-      write_pointer_q <= write_pointer_q + SLOT_W'(stage_valid_q);
-      read_pointer_q <= head_pointer;
-      count_q <= pending_written;
-      issue_q <= issue;
-    end
-  end
-
-  assign head_slice = record_slice_q[head_pointer];
-  assign kept_slice = (stage_valid_q && write_pointer_q == head_pointer) ? stage_slice_q : head_slice;
-  assign next_slice = (stage_valid_q && write_pointer_q == next_pointer) ? stage_slice_q
-                    : record_slice_q[next_pointer];
-
-  // ADDRESS FIFOS
-  // The ready to the slices ignores a read on this edge, which costs a head one cycle at most.
   assign head_take = wb_head_valid & head_ready_q;
 
-  for (genvar s = 0; s < SLICE_COUNT; s++) begin : g_address
-    assign popped[s] = issue_q && port_slice_q == 2'(s);
-    assign address_read[s] = address_read_q[s] + 2'(popped[s]);
-    assign address_count[s] = address_count_q[s] - 3'(popped[s]);
-    assign address_count_kept[s] = address_count[s] + 3'(head_take[s]);
+  for (genvar s = 0; s < SLICE_COUNT; s++) begin : g_region
+    logic [REGION_W:0] count_plus;
+    logic [2:0]        address_plus;
+
+    assign written[s] = stage_valid_q && stage_slice_q == 2'(s);
+    assign popped[s] = issue_q && issue_region_q == 2'(s);
+    assign ready[s] = popped[s] ? have_two_q[s] : have_q[s];
+    assign read_head[s] = read_q[s] + REGION_W'(popped[s]);
+    assign address_head[s] = address_read_q[s] + 2'(popped[s]);
+    assign count_plus = count_q[s] + (REGION_W + 1)'(written[s]) - (REGION_W + 1)'(popped[s]);
+    assign address_plus = address_count_q[s] + 3'(head_take[s]) - 3'(popped[s]);
 
     always_ff @(posedge clk) begin
       if (!rst_n || bist_exit) begin
+        write_q[s] <= '0;
+        read_q[s] <= '0;
+        count_q[s] <= '0;
+        have_q[s] <= 1'b0;
+        have_two_q[s] <= 1'b0;
         address_write_q[s] <= '0;
         address_read_q[s] <= '0;
         address_count_q[s] <= '0;
         head_ready_q[s] <= 1'b0;
       end else begin
+        write_q[s] <= write_q[s] + REGION_W'(written[s]);
+        read_q[s] <= read_head[s];
+        count_q[s] <= count_plus;
         address_write_q[s] <= address_write_q[s] + 2'(head_take[s]);
-        address_read_q[s] <= address_read[s];
-        address_count_q[s] <= address_count_kept[s];
-        head_ready_q[s] <= address_count_kept[s] < 3'(ADDRESS_DEPTH);
+        address_read_q[s] <= address_head[s];
+        address_count_q[s] <= address_plus;
+        // The ready to the slice ignores a write issued on this edge, which costs a head one
+        // cycle at most.
+        head_ready_q[s] <= address_plus < 3'(ADDRESS_DEPTH);
+        have_q[s] <= count_plus != '0 && address_plus != '0;
+        have_two_q[s] <= count_plus > (REGION_W + 1)'(1) && address_plus > 3'd1;
       end
     end
 
@@ -204,25 +188,29 @@ module writeback_path
 
   // WRITE PORT
   // The buffer's read register is the port's data register: a record is read only when the
-  // port is free or is taken on this edge, and the macro output holds while it waits. Whether
-  // a record can go next is kept in a register for both outcomes of this edge.
-  assign have_kept = |pending_written && |address_count_kept[kept_slice];
-  assign have_popped = pending_written > (SLOT_W + 1)'(1)
-                    && (next_slice == head_slice ? address_count_kept[next_slice] > 3'd1
-                                                 : |address_count_kept[next_slice]);
+  // port is free or is taken on this edge, and the macro output holds while it waits.
+  slice_round_robin u_region_arbiter (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .request     (ready),
+    .advance     (issue),
+    .grant       (region_grant),
+    .grant_index (region)
+  );
+
+  assign port_take = !port_valid_q || rm_wr_ready;
+  assign issue = |ready && !bist_sel && port_take;
+  assign buffer_ren = issue;
+  assign buffer_raddr = {region, read_head[region]};
+  assign accept = rm_wr_valid & rm_wr_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n || bist_exit) begin
-      have_record_q <= 1'b0;
+      issue_q <= 1'b0;
     end else begin
-      have_record_q <= issue ? have_popped : have_kept;
+      issue_q <= issue;
     end
   end
-
-  assign issue = have_record_q && !bist_sel && (!port_valid_q || rm_wr_ready);
-  assign buffer_ren = issue;
-  assign buffer_raddr = head_pointer;
-  assign accept = rm_wr_valid & rm_wr_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -232,10 +220,13 @@ module writeback_path
     end
   end
 
+  // The address registers load whenever the port is free, so that only the valid flag waits
+  // for a record to be issued.
   always_ff @(posedge clk) begin
-    if (issue) begin
-      port_addr_q <= address_q[head_slice][address_read[head_slice]];
-      port_slice_q <= head_slice;
+    issue_region_q <= region;
+    if (port_take) begin
+      port_addr_q <= address_q[region][address_head[region]];
+      port_slice_q <= region;
     end
   end
 
@@ -259,10 +250,17 @@ module writeback_path
   assign write_event = write_event_q;
 
   always_comb begin
-    idle = ~stage_valid_q & ~port_valid_q & ~|pending & ~|low_valid_q & ~|ack_q;
+    idle = ~stage_valid_q & ~port_valid_q & ~issue_q & ~|low_valid_q & ~|ack_q;
     for (int s = 0; s < SLICE_COUNT; s++) begin
-      idle = idle & ~|address_count[s];
+      idle = idle & ~|count_q[s] & ~|address_count_q[s];
     end
+  end
+
+  // CHECKS
+  for (genvar s = 0; s < SLICE_COUNT; s++) begin : g_check
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                     !(written[s] && count_q[s] == (REGION_W + 1)'(1 << REGION_W)))
+      else $error("writeback region overflow");
   end
 
 endmodule

@@ -1,4 +1,4 @@
-// Unit bench of the record writes: two-beat assembly, buffer order, address FIFOs and acknowledgments.
+// Unit bench of the record writes: two-beat assembly, buffer regions, address FIFOs and acknowledgments.
 module recport_write_tb;
   import vqc_pkg::*;
 
@@ -41,6 +41,8 @@ module recport_write_tb;
   int          write_events;
   int          acks;
   int          address_waits;   // cycles with a buffered record whose address has not come
+  bit          head_stopped[SLICE_COUNT];
+  int          slice_writes[SLICE_COUNT];
   int          made[SLICE_COUNT];
   bit          high_beat[SLICE_COUNT];
   int          heads_sent[SLICE_COUNT];      // heads taken by the top and not yet acknowledged
@@ -178,7 +180,7 @@ module recport_write_tb;
 
         // next head, at most four ahead of the acknowledgments
         if (!(wb_head_valid[s] && !wb_head_ready[s]) && unsent_head[s].size() != 0
-            && heads_sent[s] < HEADS_AHEAD
+            && heads_sent[s] < HEADS_AHEAD && !head_stopped[s]
             && random_below(100) < head_percent) begin
           wb_head_valid[s] <= 1'b1;
           wb_head_qid[s] <= unsent_head[s][0].qid;
@@ -208,8 +210,10 @@ module recport_write_tb;
       if (write_event) begin
         write_events++;
       end
-      if (u_recport.u_writeback.pending != 0 && !u_recport.u_writeback.have_record_q) begin
-        address_waits++;
+      for (int s = 0; s < SLICE_COUNT; s++) begin
+        if (u_recport.u_writeback.count_q[s] != 0 && u_recport.u_writeback.address_count_q[s] == 0) begin
+          address_waits++;
+        end
       end
       if (rm_wr_valid && rm_wr_ready) begin
         int s;
@@ -223,6 +227,7 @@ module recport_write_tb;
           void'(unwritten[s].pop_front());
         end
         written[s]++;
+        slice_writes[s]++;
       end
     end
     rm_wr_ready <= random_below(100) < accept_percent;
@@ -295,6 +300,8 @@ module recport_write_tb;
     rm_wr_ready = 1'b0;
     for (int s = 0; s < SLICE_COUNT; s++) begin
       made[s] = 0;
+      head_stopped[s] = 1'b0;
+      slice_writes[s] = 0;
     end
     clear_slices();
     rst_n = 1'b0;
@@ -330,6 +337,25 @@ module recport_write_tb;
     check(writes - writes_before >= 950, "about one write a cycle at full load");
     drain(200);
     check(all_acknowledged() && idle, "drained after full load");
+
+    // A record whose address has not come holds back only its own slice: slice 0 sends records
+    // but no queue IDs, and the other slices keep writing at full rate.
+    head_stopped[0] = 1'b1;
+    make_percent = 100;
+    head_percent = 100;
+    beat_percent = 100;
+    accept_percent = 100;
+    run(50);
+    writes_before = writes;
+    for (int s = 0; s < SLICE_COUNT; s++) begin
+      slice_writes[s] = 0;
+    end
+    run(300);
+    check(slice_writes[0] == 0, "no write of a slice without its address");
+    check(writes - writes_before >= 280, "other slices write at full rate while one waits for addresses");
+    head_stopped[0] = 1'b0;
+    drain(200);
+    check(all_acknowledged() && idle, "the waiting slice's records go once their addresses come");
 
     // BIST holds writes back and clears the pointers at its exit. The slices finish their records
     // and stop first, as they do once the engine is quiesced.
