@@ -19,13 +19,16 @@ module status_counter #(
   logic [15:0]       low_next;
   logic [15:0]       high_next;
   logic              overflow;
+  logic              high_carry_ones;
 
-  // The carry needs only the low bits of the half and a flag kept from the last edge.
+  // The carry needs only the low bits of the half and a flag kept from the last edge, and the
+  // high half's all-ones flag is chosen by the carry rather than taken from the sum.
   assign low_part = {1'b0, low_q[STEP_W-1:0]} + {1'b0, step};
   assign carry = low_top_ones_q & low_part[STEP_W];
   assign overflow = SATURATE & high_ones_q & carry;
   assign low_next = overflow ? '1 : low_q + 16'(step);
   assign high_next = overflow ? '1 : high_q + 16'(carry);
+  assign high_carry_ones = high_q == 16'hFFFE;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -37,7 +40,7 @@ module status_counter #(
       low_q <= low_next;
       high_q <= high_next;
       low_top_ones_q <= &low_next[15:STEP_W];
-      high_ones_q <= &high_next;
+      high_ones_q <= overflow | (carry ? high_carry_ones : high_ones_q);
     end
   end
 
