@@ -40,9 +40,7 @@
     "rtl/vqc_top.sv",
     "rtl/wb_out.sv",
     "rtl/wb_pending.sv",
-    "rtl/writeback_path.sv",
-    "models/fakeram7_64x28.sv",
-    "models/fakeregfile_128x64.sv"
+    "rtl/writeback_path.sv"
   ],
   "inc": [],
   "clocks": [

@@ -9,11 +9,13 @@ BENCH_THREADS ?= 4
 BENCH_ONLY ?= .
 FLOW_HOME ?= /opt/orfs/flow
 
-# The clock gate wrapper instantiates a kit cell, whose model comes from the platform.
+# The clock gate wrapper instantiates a kit cell, whose model comes from the platform, and
+# the macros take our behavioural models, which design.json leaves to the sign-off config.
 BENCH_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_MODELS ?= models/fakeram7_64x28.sv models/fakeregfile_128x64.sv
 
 design_field = $(shell $(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); print(" ".join($(1)))')
-BENCH_SOURCES = $(call design_field,d["files"] + d["bench"]["files"])
+BENCH_SOURCES = $(call design_field,d["files"]) $(BENCH_MODELS) $(call design_field,d["bench"]["files"])
 BENCH_RUNS = $(PYTHON) -c 'import json; [print(entry) for entry in json.load(open("design.json"))["bench"]["plusargs"]]' | grep -E -- '$(BENCH_ONLY)'
 
 # Runs each plusargs entry through the command in $(1) and keeps one log per run.
