@@ -871,6 +871,7 @@ module vqc_tb;
     wait_cycles(window);
     measuring = 1'b0;
     generating = 1'b0;
+    credit_valid_percent = 100;
     $display("bench: worst hit latency in the window %0d (%s)", sb.latency_worst, sb.latency_worst_case);
     $display("FIGURE updates_per_cycle %.4f", real'(window_updates) / real'(window));
     $display("FIGURE misses_per_slice_cycle %.4f", real'(window_reads) / real'(4 * window));
