@@ -105,7 +105,7 @@ module egress
   assign absorb_enable = hit_valid;
   assign grant_base = merged_q ? merged_grants_q : hit_head[RSP_GRANTS_LSB +: COUNT_W];
   assign grant_total = {1'b0, grant_base} + {1'b0, absorbed ? absorbed_grants : '0};
-  assign saturated = grant_total[COUNT_W];
+  assign saturated = absorbed & grant_total[COUNT_W];
   assign merged_grants = saturated ? '1 : grant_total[COUNT_W-1:0];
 
   always_comb begin
