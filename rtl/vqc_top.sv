@@ -70,8 +70,8 @@ module vqc_top
   logic [SLICE_COUNT-1:0]              upd_crd_credit;
   logic [SLICE_COUNT-1:0]              slice_rsp_valid;
   logic [SLICE_COUNT-1:0][63:0]        slice_rsp_data;
-  logic [SLICE_COUNT-1:0]              rsp_hit_credit;
-  logic [SLICE_COUNT-1:0]              rsp_fill_credit;
+  logic [SLICE_COUNT-1:0]              rsp_no_hit;
+  logic [SLICE_COUNT-1:0]              rsp_no_fill;
   logic [SLICE_COUNT-1:0]              rreq_valid;
   logic [SLICE_COUNT-1:0][QID_W-1:0]   rreq_qid;
   logic [SLICE_COUNT-1:0][ENTRY_W-1:0] rreq_entry;
@@ -105,6 +105,8 @@ module vqc_top
   logic                                egress_idle;
   logic                                recport_idle;
   logic                                egress_merge_sat;
+  logic                                hit_release;
+  logic [1:0]                          fill_release;
   logic                                read_event;
   logic                                write_event;
   logic                                quiesced;
@@ -176,6 +178,8 @@ module vqc_top
     .upd_crd_valid  (upd_crd_valid),
     .upd_crd_data   (upd_crd_data),
     .upd_crd_credit (upd_crd_credit),
+    .hit_release    (hit_release),
+    .rsp_no_hit     (rsp_no_hit),
     .idle           (ingress_idle)
   );
 
@@ -185,11 +189,11 @@ module vqc_top
     .rst_n           (core_rst_n),
     .slice_rsp_valid (slice_rsp_valid),
     .slice_rsp_data  (slice_rsp_data),
-    .rsp_hit_credit  (rsp_hit_credit),
-    .rsp_fill_credit (rsp_fill_credit),
     .rsp_valid       (rsp_valid),
     .rsp_ready       (rsp_ready),
     .rsp_data        (rsp_data),
+    .hit_release     (hit_release),
+    .fill_release    (fill_release),
     .merge_sat       (egress_merge_sat),
     .idle            (egress_idle)
   );
@@ -209,6 +213,8 @@ module vqc_top
     .rret_data              (rret_data),
     .rret_entry             (rret_entry),
     .rret_credit            (rret_credit),
+    .fill_release           (fill_release),
+    .rsp_no_fill            (rsp_no_fill),
     .wb_valid               (wb_valid),
     .wb_data                (wb_data),
     .wb_ready               (wb_ready),
@@ -347,8 +353,8 @@ module vqc_top
     .upd_crd_credit  (upd_crd_credit[0]),
     .rsp_valid       (slice_rsp_valid[0]),
     .rsp_data        (slice_rsp_data[0]),
-    .rsp_hit_credit  (rsp_hit_credit[0]),
-    .rsp_fill_credit (rsp_fill_credit[0]),
+    .rsp_no_hit      (rsp_no_hit[0]),
+    .rsp_no_fill     (rsp_no_fill[0]),
     .rreq_valid      (rreq_valid[0]),
     .rreq_qid        (rreq_qid[0]),
     .rreq_entry      (rreq_entry[0]),
@@ -395,8 +401,8 @@ module vqc_top
     .upd_crd_credit  (upd_crd_credit[1]),
     .rsp_valid       (slice_rsp_valid[1]),
     .rsp_data        (slice_rsp_data[1]),
-    .rsp_hit_credit  (rsp_hit_credit[1]),
-    .rsp_fill_credit (rsp_fill_credit[1]),
+    .rsp_no_hit      (rsp_no_hit[1]),
+    .rsp_no_fill     (rsp_no_fill[1]),
     .rreq_valid      (rreq_valid[1]),
     .rreq_qid        (rreq_qid[1]),
     .rreq_entry      (rreq_entry[1]),
@@ -443,8 +449,8 @@ module vqc_top
     .upd_crd_credit  (upd_crd_credit[2]),
     .rsp_valid       (slice_rsp_valid[2]),
     .rsp_data        (slice_rsp_data[2]),
-    .rsp_hit_credit  (rsp_hit_credit[2]),
-    .rsp_fill_credit (rsp_fill_credit[2]),
+    .rsp_no_hit      (rsp_no_hit[2]),
+    .rsp_no_fill     (rsp_no_fill[2]),
     .rreq_valid      (rreq_valid[2]),
     .rreq_qid        (rreq_qid[2]),
     .rreq_entry      (rreq_entry[2]),
@@ -491,8 +497,8 @@ module vqc_top
     .upd_crd_credit  (upd_crd_credit[3]),
     .rsp_valid       (slice_rsp_valid[3]),
     .rsp_data        (slice_rsp_data[3]),
-    .rsp_hit_credit  (rsp_hit_credit[3]),
-    .rsp_fill_credit (rsp_fill_credit[3]),
+    .rsp_no_hit      (rsp_no_hit[3]),
+    .rsp_no_fill     (rsp_no_fill[3]),
     .rreq_valid      (rreq_valid[3]),
     .rreq_qid        (rreq_qid[3]),
     .rreq_entry      (rreq_entry[3]),
