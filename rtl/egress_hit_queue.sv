@@ -24,15 +24,15 @@ module egress_hit_queue
   logic [LEVEL_W-1:0]                   count_q;
 
   logic [SLICE_COUNT-1:0][1:0]          rank;
-  logic [SLICE_COUNT-1:0][INDEX_W:0]    reach;
-  logic [SLICE_COUNT-1:0][INDEX_W-1:0]  target;
+  logic [DEPTH-1:0][SLICE_COUNT-1:0]    place;       // [i][r]: entry i takes the arrival of rank r
   logic [2:0]                           arrivals;
   logic [INDEX_W:0]                     write_sum;
   logic [LEVEL_W:0]                     count_in;
   logic [LEVEL_W:0]                     count_next;
 
   // PLACEMENT
-  // Arrivals of one cycle take consecutive entries in slice order.
+  // Arrivals of one cycle take consecutive entries in slice order. Each entry knows its distance
+  // from the write pointer ahead of the arrivals, so an arrival only compares its rank.
   always_comb begin
     arrivals = '0;
     for (int s = 0; s < SLICE_COUNT; s++) begin
@@ -41,10 +41,14 @@ module egress_hit_queue
     end
   end
 
-  for (genvar s = 0; s < SLICE_COUNT; s++) begin : g_target
-    assign reach[s] = (INDEX_W + 1)'(write_q) + (INDEX_W + 1)'(rank[s]);
-    assign target[s] = reach[s] >= (INDEX_W + 1)'(DEPTH) ? INDEX_W'(reach[s] - (INDEX_W + 1)'(DEPTH))
-                                                        : INDEX_W'(reach[s]);
+  for (genvar i = 0; i < DEPTH; i++) begin : g_place
+    logic [INDEX_W-1:0] distance;
+
+    assign distance = INDEX_W'(i) >= write_q ? INDEX_W'(i) - write_q : INDEX_W'(i + DEPTH) - write_q;
+
+    for (genvar r = 0; r < SLICE_COUNT; r++) begin : g_rank
+      assign place[i][r] = distance == INDEX_W'(r);
+    end
   end
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
@@ -52,7 +56,7 @@ module egress_hit_queue
     logic [ITEM_W-1:0]      chosen;
 
     for (genvar s = 0; s < SLICE_COUNT; s++) begin : g_select
-      assign select[s] = in_valid[s] && target[s] == INDEX_W'(i);
+      assign select[s] = in_valid[s] && place[i][rank[s]];
     end
 
     always_comb begin
