@@ -218,7 +218,7 @@ Every accepted grant is answered exactly once, by one response on ``rsp_data``.
 
 - A grant that finds its queue in the cache is answered by a hit response of its own, with ``grants`` equal to 1.
 - Grants that arrive while the queue's record is being fetched are merged, and the fill that installs the queue answers all of them with one fill response.
-- When a hit response reaches the output queues while fill responses of the same queue are still waiting there, the hit response takes over their grants and they are dropped, so that the port never shows an older state after a newer one.
+- When a hit response reaches the head of the output queue while fill responses of the same queue are still waiting, the hit response takes over their grants and they are dropped, so that the port never shows an older state after a newer one. A response already shown on ``rsp_data`` with ``rsp_valid`` high stays until it is taken, as the valid/ready rule requires, so a fill response in the output register leaves before a later hit of its queue.
 - ``grants`` counts at most 255. A miss entry or a merged response that would pass 255 holds at 255 and sets the sticky ``MERGE_SAT`` status bit. The credit stream brings at most one grant per cycle and a record read returns within 200 cycles (a requirement on the record memory), so this cannot happen in normal use.
 
 Ordering

@@ -45,7 +45,7 @@ Slice (``vqc_slice``, instances ``u_slice0`` to ``u_slice3``):
 Top (``vqc_top``):
 
 - ``ingress``: port registers with skid buffers, queue hash, credit counters for the slices' input queues, update lanes.
-- ``egress``: a hit response queue and a fill response queue shared by the slices, in arrival order, hits first, output register.
+- ``egress``: a hit response queue and a fill response queue shared by the slices, in arrival order, hits first, output register. The hit at the head takes over the older waiting fill responses of its queue, one a cycle, before it leaves.
 - ``recport``: refetch arbiter, slot table, return buffer, writeback buffer and its per-slice address FIFOs.
 - ``cfg``: AXI4-Lite slave on ``axi_clk``, registers on ``core_clk``, configuration bus, flush control, status counters.
 - ``tap``: IEEE 1149.1 TAP and its data registers on ``tck``.
@@ -104,7 +104,7 @@ Rules between the stages:
 - The state read of an op sees every write that landed on an earlier edge. A result in W and the two results written on the edge of the op's own read or just after are bypassed into X by line (set and way), youngest first. The X-to-X path forwards the previous result in one cycle.
 - Credits go first at the arbiter. Fills, then enqueues, take every slot that no credit needs. When the oldest waiting enqueue or fill has waited 8 cycles it takes the next slot, which delays a credit by one cycle at most.
 - A credit issues only while the miss queue has a free entry for it and for every update in flight from T to X. An enqueue issues only while, beyond that, 4 more entries are free (the credit reserve), so a burst of enqueue misses never blocks hit credits.
-- The slice never waits for response space. The top reserves an entry of its hit response queue (10 entries) when it sends a credit to a slice, and an entry of its fill response queue (12 entries) when it transfers a returned record. The entry is released when its response leaves or is absorbed, or when the slice reports at W that the op made no response of that kind (``rsp_no_hit``, ``rsp_no_fill``). The queues are shared because any one slice may take all of the traffic, and storage split per slice would be four times larger.
+- The slice never waits for response space. The top reserves an entry of its hit response queue (10 entries) when it sends a credit to a slice, and an entry of its fill response queue (12 entries) when it transfers a returned record. The entry is released when its response is taken at the port or is absorbed, or when the slice reports at W that the op made no response of that kind (``rsp_no_hit``, ``rsp_no_fill``). The queues are shared because any one slice may take all of the traffic, and storage split per slice would be four times larger.
 - A fill takes one slot. At L it picks the victim way (an invalid way first, else pseudo-LRU), writes the new tag, sets the valid bit and updates LRU. Each line keeps its own queue ID, so the victim needs no tag read. At X the victim's state (with bypass) goes to ``compress``, and the decompressed record plus the entry's merged deltas becomes the new line. An invalid victim makes no writeback. The fill's response, for the grants merged into the entry, leaves from W.
 - A fill issues only when its decompressed record is in the fill buffer, the writeback path has room for a record, and the writeback-pending FIFO has room for its own victim and for the victims of fills still in T, D and X, which have not joined it yet.
 - A valid victim joins the writeback-pending FIFO at the fill's X. A held miss entry re-checks in every cycle whether its queue is in that FIFO or is the victim of a fill in X or W, and asks for its record only when it is in neither. A release on the acknowledgment alone can deadlock: if the victim's write was acknowledged before the miss was held, no later acknowledgment comes.
@@ -161,9 +161,9 @@ The slot table survives a core reset, but not a full reset, so the record memory
 
 The slot table survives a core reset. A slot whose read was accepted and has not returned becomes stale: its return is accepted after the reset and dropped, and a new request of that miss entry waits at the top until then (at most the record memory's 200 cycles). Slots whose record had returned, or whose request was not yet accepted, are freed. Only a full reset clears the stale marks.
 
-Each slice keeps a writeback-pending FIFO of victim queue IDs (16 entries). It sends the IDs in order, up to 4 ahead of their acknowledgments, over ``wb_head`` into an address FIFO per slice at the top. The writeback buffer holds the records, in order of arrival, with a slice number each; the top takes each write's address from the head of that slice's address FIFO and acknowledges the slice when the record memory accepts the write. The acknowledgment removes the oldest pending entry. A single ``wb_head`` per write, with a 3-cycle loop through the acknowledgment, would space one slice's writes 3 cycles apart, which is half the rate the miss-heavy workload needs.
+Each slice keeps a writeback-pending FIFO of victim queue IDs (16 entries). It sends the IDs in order, up to 4 ahead of their acknowledgments, over ``wb_head`` into an address FIFO per slice at the top. The writeback buffer is split into four regions of 32 records, one per slice, so a record needs no slice number and a record that waits for its address holds back only its own slice. The write channel takes the regions in turn, the address of each write comes from the head of that slice's address FIFO, and the slice is acknowledged when the record memory accepts the write. Writes of one slice keep their order; writes of different slices interleave. The acknowledgment removes the oldest pending entry. A single ``wb_head`` per write, with a 3-cycle loop through the acknowledgment, would space one slice's writes 3 cycles apart, which is half the rate the miss-heavy workload needs.
 
-The engine is quiesced when the ingress stage, input queues, pipelines, miss queues, fill buffers and response queues are empty, no slot is busy, and the writeback buffer and pending FIFOs are empty. Cached lines may stay valid. A BIST start closes the update ports for 4 cycles before it checks, so that the check cannot race an update.
+The engine is quiesced when the ingress stage, input queues, pipelines, miss queues, fill buffers and response queues are empty, all response room is released, no slot is busy, and the writeback buffer and pending FIFOs are empty. Cached lines may stay valid. A BIST start closes the update ports for 4 cycles before it checks, so that the check cannot race an update.
 
 Codec
 -----
