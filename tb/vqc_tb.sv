@@ -135,6 +135,8 @@ module vqc_tb;
 
   // PORT MONITOR STATE
   logic      response_waiting;
+  logic      response_stalled;
+  logic [63:0] stalled_response;
   longint    response_first;
   longint    reads_since_reset;
   longint    writes_since_reset;
@@ -151,6 +153,7 @@ module vqc_tb;
   // WATCHED QUEUE
   typedef struct {
     longint cycle;
+    longint shown;
     logic   fill;
     int     grants;
     longint grant_cycle;
@@ -347,6 +350,8 @@ module vqc_tb;
     rready_percent = 100;
     bench_errors = 0;
     response_waiting = 1'b0;
+    response_stalled = 1'b0;
+    stalled_response = '0;
     response_first = 0;
     reads_since_reset = 0;
     writes_since_reset = 0;
@@ -447,6 +452,13 @@ module vqc_tb;
         fail($sformatf("AXI ready (aw %0b w %0b ar %0b) during a %s reset", cfg_awready, cfg_wready, cfg_arready,
                        core_quiet ? "core" : "configuration"));
 
+      // a shown response stays until it is taken
+      if (response_stalled && (!rsp_valid || rsp_data !== stalled_response))
+        fail($sformatf("response %016h withdrawn or changed to %016h (valid %0b) before rsp_ready", stalled_response,
+                       rsp_data, rsp_valid));
+      response_stalled = rsp_valid && !rsp_ready;
+      stalled_response = rsp_data;
+
       // responses, oldest events first
       if (rsp_valid && !response_waiting) begin
         response_first = cycle;
@@ -474,7 +486,7 @@ module vqc_tb;
         latency = sb.on_response(rsp_data, response_first);
         response_waiting = 1'b0;
         if (rsp_data[16:0] == watch_queue)
-          watch_log.push_back('{cycle, rsp_data[25], int'(rsp_data[24:17]), sb.last_grant_cycle});
+          watch_log.push_back('{cycle, response_first, rsp_data[25], int'(rsp_data[24:17]), sb.last_grant_cycle});
         if (measuring && latency > window_latency)
           window_latency = latency;
       end
@@ -492,6 +504,9 @@ module vqc_tb;
       end
       if (rm_rd_valid && rm_rd_ready) begin
         sb.on_read(rm_rd_addr, 1'b0);
+        if (rm_rd_tag[6:5] != slice_of(rm_rd_addr))
+          fail($sformatf("read of queue %05h (slice %0d) carries tag %0d of slice %0d", rm_rd_addr, slice_of(rm_rd_addr),
+                         rm_rd_tag, rm_rd_tag[6:5]));
         reads_since_reset++;
         if (written_at.exists(int'(rm_rd_addr)) && cycle - written_at[int'(rm_rd_addr)] < 100)
           refetches_after_write++;
@@ -524,6 +539,7 @@ module vqc_tb;
       overflow_base = sb.overflow_writes;
       overflow_sticky_base = sb.overflow_writes;
       response_waiting = 1'b0;
+      response_stalled = 1'b0;
     end
   end
 
@@ -971,7 +987,10 @@ module vqc_tb;
     logic [16:0] target;
     logic [16:0] hot[4];
     int pairs_before;
+    int absorbed_before;
+    int absorbed_held;
     longint released;
+    logic [16:0] blocker;
     program_codec(traffic_codec);
 
     // an empty way is filled before any valid line is evicted
@@ -1010,15 +1029,22 @@ module vqc_tb;
       drain("victim in flight");
     end
 
-    // A hit response must not overtake the fill response of its queue. With the response
-    // port held, a hit whose grant came 20 cycles before the release was in the output
-    // queues while the fill response waited there, so it must have taken it over.
+    // A hit response must not overtake the fill response of its queue. The response port
+    // is held with another queue's hit in the output register, so the fill response waits
+    // in its queue while hits of its queue arrive. A hit whose grant came 20 cycles before
+    // the release was at the head of the hit queue by then and must take the fill over.
+    absorbed_before = sb.absorbed_responses;
     for (int trial = 0; trial < 4; trial++) begin
       target = qid_for(trial, 50, 110);
+      blocker = qid_for((trial + 1) % 4, 51, 111);
+      send_grant(blocker, 1);
+      drain("blocker warm");
       watch_queue = target;
       watch_log.delete();
       send_grant(target, 11);
       wait_cycles(40 + 4 * trial);
+      send_grant(blocker, 2);
+      wait_cycles(2);
       rsp_hold = 1'b1;
       for (int index = 0; index < 30; index++)
         send_grant(target, 13 + index);
@@ -1028,12 +1054,13 @@ module vqc_tb;
       drain("hit behind fill");
       foreach (watch_log[index]) begin
         if (index > 0 && watch_log[index - 1].fill && !watch_log[index].fill &&
-            watch_log[index - 1].cycle >= released && watch_log[index].grant_cycle <= released - 20)
-          fail($sformatf("queue %05h: fill response (%0d grants) left in cycle %0d, then a hit response for a grant accepted in cycle %0d; the hit should have taken it over",
-                         target, watch_log[index - 1].grants, watch_log[index - 1].cycle, watch_log[index].grant_cycle));
+            watch_log[index - 1].shown >= released && watch_log[index].grant_cycle <= released - 20)
+          fail($sformatf("queue %05h: fill response (%0d grants) shown in cycle %0d, then a hit response for a grant accepted in cycle %0d; the hit should have taken it over",
+                         target, watch_log[index - 1].grants, watch_log[index - 1].shown, watch_log[index].grant_cycle));
       end
     end
     watch_queue = '1;
+    absorbed_held = sb.absorbed_responses - absorbed_before;
 
     // writebacks of one slice on consecutive cycles
     for (int set_index = 0; set_index < 64; set_index++)
@@ -1056,10 +1083,10 @@ module vqc_tb;
     generating = 1'b0;
     single_slice = 1'b0;
     drain("slice 2 misses");
-    $display("bench: %0d hit responses took over fill responses, %0d queues fetched again soon after their writeback",
-             sb.absorbed_responses, refetches_after_write);
-    if (sb.absorbed_responses == 0)
-      fail("no hit response took over a waiting fill response");
+    $display("bench: %0d hit responses took over fill responses (%0d behind a held port), %0d queues fetched again soon after their writeback",
+             sb.absorbed_responses, absorbed_held, refetches_after_write);
+    if (absorbed_held == 0)
+      fail("no hit response took over a fill response waiting behind the held port");
     if (refetches_after_write == 0)
       fail("no victim's queue was fetched again after its writeback");
     $display("bench: %0d pairs of slice 2 writebacks on consecutive cycles", back_to_back_writes[2] - pairs_before);
