@@ -452,11 +452,11 @@ module vqc_tb;
         fail($sformatf("AXI ready (aw %0b w %0b ar %0b) during a %s reset", cfg_awready, cfg_wready, cfg_arready,
                        core_quiet ? "core" : "configuration"));
 
-      // a shown response stays until it is taken
-      if (response_stalled && (!rsp_valid || rsp_data !== stalled_response))
+      // a shown response stays until it is taken, unless a core reset clears it
+      if (response_stalled && rst_n && (!rsp_valid || rsp_data !== stalled_response))
         fail($sformatf("response %016h withdrawn or changed to %016h (valid %0b) before rsp_ready", stalled_response,
                        rsp_data, rsp_valid));
-      response_stalled = rsp_valid && !rsp_ready;
+      response_stalled = rst_n && rsp_valid && !rsp_ready;
       stalled_response = rsp_data;
 
       // responses, oldest events first
