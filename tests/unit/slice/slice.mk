@@ -4,7 +4,7 @@ endif
 
 VERILATOR ?= verilator
 SLICE_UNIT_BUILD := build/unit/slice
-SLICE_UNIT_BENCHES := tb_sram tb_pipe
+SLICE_UNIT_BENCHES := tb_sram tb_pipe tb_slice
 
 .PHONY: unit-slice unit-slice-verilator
 

@@ -158,6 +158,13 @@ module tb_pipe;
 
   always #5 clk = ~clk;
 
+  // A bench that hangs fails.
+  initial begin
+    #20000000;
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $fatal(1, "tb_pipe timed out");
+  end
+
   // DUT
   slice_in #(.MISS_DEPTH(MISS_DEPTH)) u_slice_in (
     .clk              (clk),

@@ -1,0 +1,1008 @@
+// Slice bench: vqc_slice against the record port, the response side and a model of the queues.
+module tb_slice;
+  import vqc_pkg::*;
+
+  parameter int MISS_DEPTH = 24;
+
+  localparam int OPERAND_W = POINTER_W + LENGTH_W + CLASS_W;
+
+  typedef struct {
+    bit                    fill;
+    int                    grants;
+    logic [CREDIT_W-1:0]   credit;
+    logic [13:0]           pkt_count;
+    longint                cycle;
+  } answer_t;
+
+  typedef struct {
+    logic [QID_W-1:0]      qid;
+    logic [RECORD_W-1:0]   record;
+  } write_t;
+
+  typedef struct {
+    logic [ENTRY_W-1:0]    entry;
+    logic [QID_W-1:0]      qid;
+    logic [RECORD_W-1:0]   record;
+    longint                due;
+  } read_t;
+
+  // DUT SIGNALS
+  logic                    clk = 1'b0;
+  logic                    rst_n;
+  logic                    cfg_rst_n;
+  logic [SLICE_CHAINS-1:0] scan_out;
+  logic                    upd_enq_valid;
+  logic [63:0]             upd_enq_data;
+  logic                    upd_enq_credit;
+  logic                    upd_crd_valid;
+  logic [63:0]             upd_crd_data;
+  logic                    upd_crd_credit;
+  logic                    rsp_valid;
+  logic [63:0]             rsp_data;
+  logic                    rsp_no_hit;
+  logic                    rsp_no_fill;
+  logic                    rreq_valid;
+  logic [QID_W-1:0]        rreq_qid;
+  logic [ENTRY_W-1:0]      rreq_entry;
+  logic                    rreq_ready;
+  logic                    rret_valid;
+  logic [RECORD_W-1:0]     rret_data;
+  logic [ENTRY_W-1:0]      rret_entry;
+  logic                    rret_credit;
+  logic                    wb_valid;
+  logic [31:0]             wb_data;
+  logic                    wb_ready;
+  logic                    wb_head_valid;
+  logic [QID_W-1:0]        wb_head_qid;
+  logic                    wb_head_ready;
+  logic                    wb_ack;
+  logic                    cbus_we;
+  logic [7:0]              cbus_addr;
+  logic [7:0]              cbus_wdata;
+  logic [7:0]              cbus_rdata;
+  logic                    ctl_flush;
+  logic                    sts_idle;
+  logic                    sts_overflow;
+  logic                    sts_merge_sat;
+  logic                    bist_sel;
+  logic                    bist_start;
+  logic                    bist_abort;
+  logic                    bist_done;
+  logic [7:0]              bist_fail;
+
+  // BENCH STATE
+  int                      passed;
+  int                      failed;
+  longint                  cycle;
+  int                      enq_credits;
+  int                      crd_credits;
+  int                      return_credits;
+  int                      ready_percent;
+  int                      read_latency_min;
+  int                      read_latency_max;
+  int                      write_latency;
+  bit                      hold_returns;
+  logic [STATE_W-1:0]      mask [8];
+  logic [CREDIT_W-1:0]     base [8];
+  logic [STATE_W-1:0]      golden [logic [QID_W-1:0]];
+  logic [RECORD_W-1:0]     memory [logic [QID_W-1:0]];
+  int                      unanswered [logic [QID_W-1:0]];
+  answer_t                 answers [logic [QID_W-1:0]][$];
+  longint                  no_hit_cycles [$];
+  longint                  no_fill_cycles [$];
+  write_t                  expected_writes [$];
+  int                      writes_pending [logic [QID_W-1:0]];
+  read_t                   reads [$];
+  bit                      entry_busy [32];
+  logic [RECORD_W-1:0]     written_records [$];
+  logic [QID_W-1:0]        addresses [$];
+  logic [31:0]             low_beat;
+  bit                      upper_beat;
+  int                      write_wait;
+  int                      heads_ahead;
+  bit                      ack_due;
+  bit                      line_valid [64][4];
+  logic [QID_W-1:0]        line_qid [64][4];
+  logic [2:0]              lru [64];
+  logic [SET_W-1:0]        touch_set [$];
+  logic [1:0]              touch_way [$];
+  longint                  touch_cycle [$];
+  longint                  last_fill_cycle;
+  logic [QID_W-1:0]        last_victim;
+  bit                      last_victim_valid;
+  longint                  victim_ack_cycle [logic [QID_W-1:0]];
+  int                      victim_in_flight_seen;
+  int                      victim_miss_seen [5];
+  int                      held_refetch_seen;
+  int                      responses_seen;
+  int                      writes_seen;
+  int                      merge_sat_seen;
+  int                      overflow_seen;
+  bit                      lanes_paused;
+  event                    reset_test;
+  int                      hit_after_fill_seen;
+  longint                  fill_answer_cycle [logic [QID_W-1:0]];
+
+  always #5 clk = ~clk;
+
+  // A bench that hangs fails.
+  initial begin
+    #20000000;
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $fatal(1, "tb_slice timed out");
+  end
+
+  vqc_slice #(.MISS_DEPTH(MISS_DEPTH)) u_dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .cfg_rst_n      (cfg_rst_n),
+    .test_mode      (1'b0),
+    .scan_en        (1'b0),
+    .scan_in        ('0),
+    .scan_out       (scan_out),
+    .upd_enq_valid  (upd_enq_valid),
+    .upd_enq_data   (upd_enq_data),
+    .upd_enq_credit (upd_enq_credit),
+    .upd_crd_valid  (upd_crd_valid),
+    .upd_crd_data   (upd_crd_data),
+    .upd_crd_credit (upd_crd_credit),
+    .rsp_valid      (rsp_valid),
+    .rsp_data       (rsp_data),
+    .rsp_no_hit     (rsp_no_hit),
+    .rsp_no_fill    (rsp_no_fill),
+    .rreq_valid     (rreq_valid),
+    .rreq_qid       (rreq_qid),
+    .rreq_entry     (rreq_entry),
+    .rreq_ready     (rreq_ready),
+    .rret_valid     (rret_valid),
+    .rret_data      (rret_data),
+    .rret_entry     (rret_entry),
+    .rret_credit    (rret_credit),
+    .wb_valid       (wb_valid),
+    .wb_data        (wb_data),
+    .wb_ready       (wb_ready),
+    .wb_head_valid  (wb_head_valid),
+    .wb_head_qid    (wb_head_qid),
+    .wb_head_ready  (wb_head_ready),
+    .wb_ack         (wb_ack),
+    .cbus_we        (cbus_we),
+    .cbus_addr      (cbus_addr),
+    .cbus_wdata     (cbus_wdata),
+    .cbus_rdata     (cbus_rdata),
+    .ctl_flush      (ctl_flush),
+    .sts_idle       (sts_idle),
+    .sts_overflow   (sts_overflow),
+    .sts_merge_sat  (sts_merge_sat),
+    .bist_sel       (bist_sel),
+    .bist_start     (bist_start),
+    .bist_abort     (bist_abort),
+    .bist_done      (bist_done),
+    .bist_fail      (bist_fail)
+  );
+
+  // CHECKS
+  task automatic check(input bit condition, input string what);
+    if (condition) begin
+      passed++;
+    end else begin
+      failed++;
+      if (failed < 20) begin
+        $display("FAIL cycle %0d: %s", cycle, what);
+      end
+    end
+  endtask
+
+  // CODEC MODEL
+  // Packing and unpacking as the interface note defines them, under the bench's own masks.
+  function automatic logic [RECORD_W-1:0] pack(input logic [STATE_W-1:0] state);
+    logic [STATE_W-1:0] line;
+    logic [CREDIT_W-1:0] delta;
+    logic [PAYLOAD_W-1:0] payload;
+    int format;
+    int bit_count;
+    line = state;
+    line[ST_QID_LSB +: QID_W] = '0;
+    delta = line[ST_CREDIT_LSB +: CREDIT_W] - base[line[ST_CLASS_LSB +: CLASS_W]];
+    line[ST_CREDIT_LSB +: CREDIT_W] = {delta[CREDIT_W-2:0], 1'b0} ^ {CREDIT_W{delta[CREDIT_W-1]}};
+    format = 7;
+    for (int f = 6; f >= 0; f--) begin
+      if ((line & ~mask[f]) == '0) begin
+        format = f;
+      end
+    end
+    payload = '0;
+    bit_count = 0;
+    for (int position = 0; position < STATE_W; position++) begin
+      if (mask[format][position] && bit_count < PAYLOAD_W) begin
+        payload[bit_count] = line[position];
+        bit_count++;
+      end
+    end
+    return {3'(format), payload};
+  endfunction
+
+  function automatic logic [STATE_W-1:0] unpack(input logic [RECORD_W-1:0] record,
+                                                input logic [QID_W-1:0] qid);
+    logic [STATE_W-1:0] line;
+    logic [CREDIT_W-1:0] zigzag;
+    int format;
+    int bit_count;
+    format = int'(record[REC_FORMAT_LSB +: FORMAT_W]);
+    line = '0;
+    bit_count = 0;
+    for (int position = 0; position < STATE_W; position++) begin
+      if (mask[format][position] && bit_count < PAYLOAD_W) begin
+        line[position] = record[bit_count];
+        bit_count++;
+      end
+    end
+    zigzag = line[ST_CREDIT_LSB +: CREDIT_W];
+    line[ST_CREDIT_LSB +: CREDIT_W] = ((zigzag >> 1) ^ {CREDIT_W{zigzag[0]}})
+                                    + base[line[ST_CLASS_LSB +: CLASS_W]];
+    line[ST_QID_LSB +: QID_W] = qid;
+    return line;
+  endfunction
+
+  // QUEUE IDS
+  // The upper bits are folded back into the low byte so that the hash lands on the wanted set.
+  function automatic logic [QID_W-1:0] queue_in_set(input int set, input int index);
+    logic [8:0] upper;
+    logic [7:0] low;
+    upper = 9'(index);
+    low = {6'(set), 2'b00} ^ upper[7:0] ^ {7'd0, upper[8]};
+    return {upper, low};
+  endfunction
+
+  function automatic logic [STATE_W-1:0] state_of(input logic [QID_W-1:0] qid);
+    if (golden.exists(qid)) begin
+      return golden[qid];
+    end
+    return unpack(memory.exists(qid) ? memory[qid] : '0, qid);
+  endfunction
+
+  function automatic logic [13:0] saturated(input logic [PKT_COUNT_W-1:0] count);
+    return count > 18'd16383 ? 14'h3fff : count[13:0];
+  endfunction
+
+  function automatic bit resident(input logic [QID_W-1:0] qid, output int way);
+    int set;
+    set = int'(queue_set(qid));
+    for (int w = 0; w < 4; w++) begin
+      if (line_valid[set][w] && line_qid[set][w] == qid) begin
+        way = w;
+        return 1'b1;
+      end
+    end
+    way = 0;
+    return 1'b0;
+  endfunction
+
+  function automatic logic [2:0] lru_touch(input logic [2:0] bits, input int way);
+    logic [2:0] result;
+    result = bits;
+    result[2] = way < 2;
+    if (way >= 2) begin
+      result[1] = way == 2;
+    end else begin
+      result[0] = way == 0;
+    end
+    return result;
+  endfunction
+
+  function automatic void apply_touches();
+    while (touch_cycle.size() > 0 && touch_cycle[0] <= cycle) begin
+      lru[touch_set[0]] = lru_touch(lru[touch_set[0]], int'(touch_way[0]));
+      void'(touch_set.pop_front());
+      void'(touch_way.pop_front());
+      void'(touch_cycle.pop_front());
+    end
+  endfunction
+
+  // MODEL AT L
+  // Updates are applied in the order in which the arbiter issues them; the bench mirrors the
+  // tags, valid bits and pseudo-LRU to know which updates hit and which line each fill evicts.
+  always @(posedge clk) begin
+    if (rst_n && !bist_sel) begin
+      int way;
+      bit hit;
+      logic [STATE_W-1:0] line;
+      logic [QID_W-1:0] qid;
+      qid = u_dut.issue_qid;
+
+      if (u_dut.issue_fill) begin
+        int set;
+        int expected_way;
+        bit all_valid;
+        set = int'(u_dut.issue_set);
+        all_valid = 1'b1;
+        expected_way = -1;
+        for (int w = 3; w >= 0; w--) begin
+          if (!line_valid[set][w]) begin
+            expected_way = w;
+            all_valid = 1'b0;
+          end
+        end
+        if (all_valid) begin
+          expected_way = lru[set][2] ? (lru[set][1] ? 3 : 2) : (lru[set][0] ? 1 : 0);
+        end
+        check(int'(u_dut.u_tag.victim_way) == expected_way,
+              $sformatf("fill of %h picks way %0d, expected %0d", qid, u_dut.u_tag.victim_way, expected_way));
+        if (all_valid) begin
+          logic [QID_W-1:0] victim;
+          victim = line_qid[set][expected_way];
+          if (((u_dut.u_tag.t_credit || u_dut.u_tag.t_enqueue) && u_dut.u_tag.t_qid == victim)
+              || ((u_dut.d_credit || u_dut.d_enqueue) && u_dut.d_qid == victim)) begin
+            victim_in_flight_seen++;
+          end
+          last_victim = victim;
+          last_victim_valid = 1'b1;
+          expected_writes.push_back('{victim, pack(state_of(victim))});
+          writes_pending[victim] = (writes_pending.exists(victim) ? writes_pending[victim] : 0) + 1;
+        end else begin
+          last_victim_valid = 1'b0;
+        end
+        last_fill_cycle = cycle;
+        line_valid[set][expected_way] = 1'b1;
+        line_qid[set][expected_way] = qid;
+        apply_touches();
+        lru[set] = lru_touch(lru[set], expected_way);
+        if (unanswered.exists(qid) && unanswered[qid] > 0) begin
+          line = state_of(qid);
+          answers[qid].push_back('{1'b1, unanswered[qid] > 255 ? 255 : unanswered[qid],
+                                   line[ST_CREDIT_LSB +: CREDIT_W],
+                                   saturated(line[ST_PKT_COUNT_LSB +: PKT_COUNT_W]), cycle + 4});
+          unanswered[qid] = 0;
+        end else begin
+          no_fill_cycles.push_back(cycle + 4);
+        end
+      end
+
+      apply_touches();
+
+      if (u_dut.issue_evict) begin
+        logic [QID_W-1:0] victim;
+        check(line_valid[u_dut.issue_set][u_dut.issue_way], "eviction of a valid line");
+        victim = line_qid[u_dut.issue_set][u_dut.issue_way];
+        expected_writes.push_back('{victim, pack(state_of(victim))});
+        writes_pending[victim] = (writes_pending.exists(victim) ? writes_pending[victim] : 0) + 1;
+        line_valid[u_dut.issue_set][u_dut.issue_way] = 1'b0;
+      end
+
+      if (u_dut.issue_credit || u_dut.issue_enqueue) begin
+        logic [OPERAND_W-1:0] operand;
+        operand = u_dut.issue_operand;
+        hit = resident(qid, way);
+        if (hit) begin
+          touch_set.push_back(u_dut.issue_set);
+          touch_way.push_back(2'(way));
+          touch_cycle.push_back(cycle + 2);
+        end
+        if (last_victim_valid && qid == last_victim && cycle > last_fill_cycle
+            && cycle <= last_fill_cycle + 4) begin
+          victim_miss_seen[int'(cycle - last_fill_cycle)]++;
+        end
+        line = state_of(qid);
+        if (u_dut.issue_enqueue) begin
+          logic [PKT_COUNT_W-1:0] count;
+          count = line[ST_PKT_COUNT_LSB +: PKT_COUNT_W];
+          line[ST_CLASS_LSB +: CLASS_W] = operand[0 +: CLASS_W];
+          line[ST_PKT_COUNT_LSB +: PKT_COUNT_W] = count + 1'b1;
+          line[ST_DEPTH_LSB +: DEPTH_W] = line[ST_DEPTH_LSB +: DEPTH_W]
+                                        + DEPTH_W'(operand[CLASS_W +: LENGTH_W]);
+          line[ST_TAIL_LSB +: POINTER_W] = operand[CLASS_W + LENGTH_W +: POINTER_W];
+          if (count == '0) begin
+            line[ST_HEAD_LSB +: POINTER_W] = operand[CLASS_W + LENGTH_W +: POINTER_W];
+          end
+        end else begin
+          line[ST_CREDIT_LSB +: CREDIT_W] = line[ST_CREDIT_LSB +: CREDIT_W]
+                                          + CREDIT_W'(signed'(operand[GRANT_W-1:0]));
+          if (hit) begin
+            answers[qid].push_back('{1'b0, 1, line[ST_CREDIT_LSB +: CREDIT_W],
+                                     saturated(line[ST_PKT_COUNT_LSB +: PKT_COUNT_W]), cycle + 4});
+          end else begin
+            unanswered[qid] = (unanswered.exists(qid) ? unanswered[qid] : 0) + 1;
+            no_hit_cycles.push_back(cycle + 4);
+          end
+        end
+        golden[qid] = line;
+      end
+    end
+  end
+
+  // RESPONSES
+  always @(posedge clk) begin
+    if (rst_n && rsp_valid) begin
+      logic [QID_W-1:0] qid;
+      qid = rsp_data[RSP_QID_LSB +: QID_W];
+      responses_seen++;
+      if (!answers.exists(qid) || answers[qid].size() == 0) begin
+        check(1'b0, $sformatf("unexpected response for %h", qid));
+      end else begin
+        answer_t answer;
+        answer = answers[qid][0];
+        void'(answers[qid].pop_front());
+        check(rsp_data[RSP_FILL_BIT] == answer.fill, $sformatf("response kind of %h", qid));
+        check(int'(rsp_data[RSP_GRANTS_LSB +: COUNT_W]) == answer.grants,
+              $sformatf("grants of %h: %0d, expected %0d", qid, rsp_data[RSP_GRANTS_LSB +: COUNT_W], answer.grants));
+        check(rsp_data[RSP_CREDIT_LSB +: CREDIT_W] == answer.credit,
+              $sformatf("credit of %h: %h, expected %h", qid, rsp_data[RSP_CREDIT_LSB +: CREDIT_W], answer.credit));
+        check(rsp_data[RSP_PKT_COUNT_LSB +: RSP_PKT_COUNT_W] == answer.pkt_count,
+              $sformatf("packet count of %h", qid));
+        check(cycle == answer.cycle, $sformatf("response of %h at cycle %0d, expected %0d", qid, cycle, answer.cycle));
+        if (rsp_data[RSP_FILL_BIT]) begin
+          fill_answer_cycle[qid] = cycle;
+        end else if (fill_answer_cycle.exists(qid) && fill_answer_cycle[qid] == cycle - 1) begin
+          hit_after_fill_seen++;
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      bit no_hit_due;
+      bit no_fill_due;
+      no_hit_due = no_hit_cycles.size() > 0 && no_hit_cycles[0] == cycle;
+      no_fill_due = no_fill_cycles.size() > 0 && no_fill_cycles[0] == cycle;
+      check(rsp_no_hit == no_hit_due, "no-hit report of a credit that missed");
+      check(rsp_no_fill == no_fill_due, "no-fill report of a fill without grants");
+      if (no_hit_due) begin
+        void'(no_hit_cycles.pop_front());
+      end
+      if (no_fill_due) begin
+        void'(no_fill_cycles.pop_front());
+      end
+      merge_sat_seen += int'(sts_merge_sat);
+      overflow_seen += int'(sts_overflow);
+    end
+  end
+
+  // RECORD MEMORY
+  // Records and queue IDs pair up in order, as at the top, and each accepted write is
+  // acknowledged. A read takes the record as the memory holds it when the read is accepted,
+  // after any write accepted on the same edge, and returns it after a random delay, in any
+  // order, against the slice's return credits.
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (!rst_n) begin
+      written_records.delete();
+      addresses.delete();
+      upper_beat = 1'b0;
+      heads_ahead = 0;
+      write_wait = 0;
+      ack_due = 1'b0;
+      reads.delete();
+      return_credits = 4;
+      for (int entry = 0; entry < 32; entry++) begin
+        entry_busy[entry] = 1'b0;
+      end
+    end else begin
+      if (wb_valid && wb_ready) begin
+        if (upper_beat) begin
+          written_records.push_back({wb_data, low_beat});
+        end else begin
+          low_beat = wb_data;
+        end
+        upper_beat = !upper_beat;
+      end
+      if (wb_head_valid && wb_head_ready) begin
+        addresses.push_back(wb_head_qid);
+        heads_ahead++;
+        check(heads_ahead <= 4, "queue IDs sent at most 4 ahead of their acknowledgments");
+      end
+      ack_due = 1'b0;
+      if (written_records.size() > 0 && addresses.size() > 0) begin
+        if (write_wait >= write_latency) begin
+          check(expected_writes.size() > 0, "write was expected");
+          if (expected_writes.size() > 0) begin
+            check(addresses[0] == expected_writes[0].qid,
+                  $sformatf("write address %h, expected %h", addresses[0], expected_writes[0].qid));
+            check(written_records[0] == expected_writes[0].record,
+                  $sformatf("record of %h: %h, expected %h", addresses[0], written_records[0], expected_writes[0].record));
+            void'(expected_writes.pop_front());
+          end
+          memory[addresses[0]] = written_records[0];
+          writes_pending[addresses[0]]--;
+          victim_ack_cycle[addresses[0]] = cycle;
+          writes_seen++;
+          void'(written_records.pop_front());
+          void'(addresses.pop_front());
+          ack_due = 1'b1;
+          heads_ahead--;
+          write_wait = 0;
+        end else begin
+          write_wait++;
+        end
+      end
+
+      if (rreq_valid && rreq_ready) begin
+        bit outstanding;
+        outstanding = 1'b0;
+        foreach (reads[index]) begin
+          outstanding |= reads[index].qid == rreq_qid;
+        end
+        check(!outstanding, $sformatf("one read at a time for %h", rreq_qid));
+        check(!entry_busy[rreq_entry], "request of an entry whose record is on its way");
+        check(!writes_pending.exists(rreq_qid) || writes_pending[rreq_qid] == 0,
+              $sformatf("refetch of %h only after its write was accepted", rreq_qid));
+        if (victim_ack_cycle.exists(rreq_qid)) begin
+          held_refetch_seen++;
+          victim_ack_cycle.delete(rreq_qid);
+        end
+        entry_busy[rreq_entry] = 1'b1;
+        reads.push_back('{rreq_entry, rreq_qid, memory.exists(rreq_qid) ? memory[rreq_qid] : '0,
+                          cycle + longint'($urandom_range(read_latency_max, read_latency_min))});
+      end
+      if (rret_valid) begin
+        return_credits--;
+      end
+      if (rret_credit) begin
+        return_credits++;
+      end
+      check(return_credits >= 0 && return_credits <= 4, "return credits in range");
+    end
+  end
+
+  always @(negedge clk) begin
+    rreq_ready <= $urandom_range(99, 0) < ready_percent;
+    rret_valid <= 1'b0;
+    rret_data <= 'x;
+    rret_entry <= 'x;
+    if (rst_n && !hold_returns && return_credits > 0 && !rret_valid) begin
+      automatic int due [$];
+      foreach (reads[index]) begin
+        if (reads[index].due <= cycle) begin
+          due.push_back(index);
+        end
+      end
+      if (due.size() > 0) begin
+        int pick;
+        pick = due[$urandom_range(due.size() - 1, 0)];
+        rret_valid <= 1'b1;
+        rret_data <= reads[pick].record;
+        rret_entry <= reads[pick].entry;
+        entry_busy[reads[pick].entry] = 1'b0;
+        reads.delete(pick);
+      end
+    end
+  end
+
+  always @(negedge clk) begin
+    wb_ack <= ack_due;
+    wb_ready <= $urandom_range(99, 0) < ready_percent;
+    // Not limited by the top's FIFO of 4, so that the slice's own limit is what holds.
+    wb_head_ready <= $urandom_range(99, 0) < ready_percent;
+  end
+
+  // LANE CREDITS
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      enq_credits <= 8;
+      crd_credits <= 4;
+    end else begin
+      enq_credits <= enq_credits + int'(upd_enq_credit) - int'(upd_enq_valid);
+      crd_credits <= crd_credits + int'(upd_crd_credit) - int'(upd_crd_valid);
+    end
+  end
+
+  // LANE DRIVERS
+  task automatic send_enqueue(input logic [QID_W-1:0] qid, input int length, input int pointer,
+                              input int traffic_class);
+    while (enq_credits == 0 || !rst_n || lanes_paused) begin
+      @(negedge clk);
+    end
+    upd_enq_valid = 1'b1;
+    upd_enq_data = '0;
+    upd_enq_data[ENQ_QID_LSB +: QID_W] = qid;
+    upd_enq_data[ENQ_CLASS_LSB +: CLASS_W] = CLASS_W'(traffic_class);
+    upd_enq_data[ENQ_LENGTH_LSB +: LENGTH_W] = LENGTH_W'(length);
+    upd_enq_data[ENQ_POINTER_LSB +: POINTER_W] = POINTER_W'(pointer);
+    upd_enq_data[63:54] = 10'h3ff;
+    @(negedge clk);
+    upd_enq_valid = 1'b0;
+    upd_enq_data = 'x;
+  endtask
+
+  task automatic send_credit(input logic [QID_W-1:0] qid, input int grant);
+    while (crd_credits == 0 || !rst_n || lanes_paused) begin
+      @(negedge clk);
+    end
+    upd_crd_valid = 1'b1;
+    upd_crd_data = '0;
+    upd_crd_data[CRD_QID_LSB +: QID_W] = qid;
+    upd_crd_data[CRD_GRANT_LSB +: GRANT_W] = GRANT_W'(grant);
+    upd_crd_data[19:17] = 3'b111;
+    upd_crd_data[63:40] = 24'hffffff;
+    @(negedge clk);
+    upd_crd_valid = 1'b0;
+    upd_crd_data = 'x;
+  endtask
+
+  task automatic wait_idle();
+    int waited;
+    waited = 0;
+    repeat (3) @(negedge clk);
+    while (!(sts_idle && reads.size() == 0 && expected_writes.size() == 0) && waited < 20000) begin
+      @(negedge clk);
+      waited++;
+    end
+    check(waited < 20000, "slice went idle");
+  endtask
+
+  task automatic check_done();
+    foreach (unanswered[qid]) begin
+      check(unanswered[qid] == 0, $sformatf("grants of %h left unanswered", qid));
+    end
+    foreach (answers[qid]) begin
+      check(answers[qid].size() == 0, $sformatf("responses of %h missing", qid));
+    end
+    check(no_hit_cycles.size() == 0 && no_fill_cycles.size() == 0, "every no-response report seen");
+  endtask
+
+  task automatic flush_all();
+    int lines;
+    int seen;
+    lines = 0;
+    for (int set = 0; set < 64; set++) begin
+      for (int way = 0; way < 4; way++) begin
+        lines += int'(line_valid[set][way]);
+      end
+    end
+    seen = writes_seen;
+    ctl_flush = 1'b1;
+    @(negedge clk);
+    ctl_flush = 1'b0;
+    check(!sts_idle, "idle falls after the flush request");
+    wait_idle();
+    check(writes_seen - seen == lines,
+          $sformatf("flush wrote back %0d lines, expected %0d", writes_seen - seen, lines));
+    for (int set = 0; set < 64; set++) begin
+      for (int way = 0; way < 4; way++) begin
+        line_valid[set][way] = 1'b0;
+      end
+      lru[set] = '0;
+    end
+    foreach (golden[qid]) begin
+      check(memory.exists(qid) && memory[qid] == pack(golden[qid]), $sformatf("record of %h after the flush", qid));
+    end
+    check_done();
+  endtask
+
+  // Queues held in the cache are lost; they read back their last written records.
+  task automatic forget_cache();
+    for (int set = 0; set < 64; set++) begin
+      lru[set] = '0;
+      for (int way = 0; way < 4; way++) begin
+        line_valid[set][way] = 1'b0;
+      end
+    end
+    golden.delete();
+    unanswered.delete();
+    answers.delete();
+    no_hit_cycles.delete();
+    no_fill_cycles.delete();
+    expected_writes.delete();
+    writes_pending.delete();
+    touch_set.delete();
+    touch_way.delete();
+    touch_cycle.delete();
+  endtask
+
+  // Lets exactly one due return out, in the cycle after the next edge.
+  task automatic release_one_return();
+    @(posedge clk);
+    hold_returns = 1'b0;
+    @(posedge clk);
+    hold_returns = 1'b1;
+  endtask
+
+  task automatic write_config(input int address, input logic [7:0] value);
+    cbus_we = 1'b1;
+    cbus_addr = 8'(address);
+    cbus_wdata = value;
+    @(negedge clk);
+    cbus_we = 1'b0;
+  endtask
+
+  // RANDOM TRAFFIC
+  task automatic random_traffic(input int updates, input int sets, input int per_set);
+    fork
+      for (int n = 0; n < updates; n++) begin
+        send_enqueue(queue_in_set($urandom_range(sets - 1, 0), $urandom_range(per_set - 1, 0)),
+                     $urandom_range(63, 0), $urandom_range(4095, 0), $urandom_range(7, 0));
+        repeat ($urandom_range(1, 0)) @(negedge clk);
+      end
+      for (int n = 0; n < updates; n++) begin
+        send_credit(queue_in_set($urandom_range(sets - 1, 0), $urandom_range(per_set - 1, 0)),
+                    $urandom_range(15, 0) - 8);
+        repeat ($urandom_range(1, 0)) @(negedge clk);
+      end
+    join
+  endtask
+
+  // The reset runs beside the traffic that it interrupts.
+  initial begin
+    @(reset_test);
+    repeat (700) @(negedge clk);
+    lanes_paused = 1'b1;
+    rst_n = 1'b0;
+    repeat (4) @(negedge clk);
+    forget_cache();
+    rst_n = 1'b1;
+    upd_enq_valid = 1'b1;
+    upd_enq_data = '0;
+    upd_enq_data[ENQ_QID_LSB +: QID_W] = queue_in_set(2, 1);
+    upd_enq_data[ENQ_LENGTH_LSB +: LENGTH_W] = 14'd9;
+    upd_crd_valid = 1'b1;
+    upd_crd_data = '0;
+    upd_crd_data[CRD_QID_LSB +: QID_W] = queue_in_set(2, 1);
+    upd_crd_data[CRD_GRANT_LSB +: GRANT_W] = 20'd2;
+    @(negedge clk);
+    upd_enq_valid = 1'b0;
+    upd_crd_valid = 1'b0;
+    lanes_paused = 1'b0;
+    repeat (2) @(negedge clk);
+    check(u_dut.u_slice_in.update_stages != '0, "updates taken in the first cycle after the reset");
+  end
+
+  initial begin
+    logic [QID_W-1:0] queue_a;
+    longint sent;
+    passed = 0;
+    failed = 0;
+    cycle = 0;
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    bist_sel = 1'b0;
+    bist_start = 1'b0;
+    bist_abort = 1'b0;
+    ctl_flush = 1'b0;
+    cbus_we = 1'b0;
+    cbus_addr = '0;
+    cbus_wdata = '0;
+    upd_enq_valid = 1'b0;
+    upd_crd_valid = 1'b0;
+    upd_enq_data = 'x;
+    upd_crd_data = 'x;
+    ready_percent = 100;
+    read_latency_min = 48;
+    read_latency_max = 48;
+    write_latency = 4;
+    hold_returns = 1'b0;
+    last_victim_valid = 1'b0;
+    last_fill_cycle = 0;
+    victim_in_flight_seen = 0;
+    victim_miss_seen = '{default: 0};
+    held_refetch_seen = 0;
+    responses_seen = 0;
+    writes_seen = 0;
+    merge_sat_seen = 0;
+    overflow_seen = 0;
+    lanes_paused = 1'b0;
+    hit_after_fill_seen = 0;
+    for (int set = 0; set < 64; set++) begin
+      lru[set] = '0;
+      for (int way = 0; way < 4; way++) begin
+        line_valid[set][way] = 1'b0;
+        line_qid[set][way] = '0;
+      end
+    end
+
+    // MASKS AND BASES
+    // Format 0 covers a small queue, format 1 one with more packets and larger fields; both
+    // leave out high bits that the traffic never sets.
+    mask[0] = '0;
+    mask[0][ST_CLASS_LSB +: 3] = '1;
+    mask[0][ST_PKT_COUNT_LSB +: 4] = '1;
+    mask[0][ST_DEPTH_LSB +: 9] = '1;
+    mask[0][ST_CREDIT_LSB +: 8] = '1;
+    mask[0][ST_HEAD_LSB +: 12] = '1;
+    mask[0][ST_TAIL_LSB +: 12] = '1;
+    mask[1] = '0;
+    mask[1][ST_CLASS_LSB +: 3] = '1;
+    mask[1][ST_PKT_COUNT_LSB +: 9] = '1;
+    mask[1][ST_DEPTH_LSB +: 15] = '1;
+    mask[1][ST_CREDIT_LSB +: 10] = '1;
+    mask[1][ST_HEAD_LSB +: 12] = '1;
+    mask[1][ST_TAIL_LSB +: 12] = '1;
+    for (int f = 2; f < 8; f++) begin
+      mask[f] = mask[1];
+    end
+    for (int c = 0; c < 8; c++) begin
+      base[c] = CREDIT_W'(c * 7 - 20);
+    end
+    repeat (4) @(negedge clk);
+    cfg_rst_n = 1'b1;
+    for (int f = 0; f < 8; f++) begin
+      for (int b = 0; b < 16; b++) begin
+        write_config(16 * f + b, mask[f][8 * b +: 8]);
+      end
+    end
+    for (int c = 0; c < 8; c++) begin
+      for (int b = 0; b < 3; b++) begin
+        write_config(128 + 3 * c + b, base[c][8 * b +: 8]);
+      end
+    end
+    cbus_addr = 8'(16 * 1 + 2);
+    @(negedge clk);
+    check(cbus_rdata == mask[1][23:16], "configuration byte read back");
+    rst_n = 1'b1;
+
+    // HIT UPDATE AND RESPONSE
+    // The first enqueue misses and installs the queue; the credit then hits in 5 cycles.
+    queue_a = queue_in_set(5, 3);
+    send_enqueue(queue_a, 100, 77, 2);
+    wait_idle();
+    sent = cycle;
+    send_credit(queue_a, 12);
+    while (!rsp_valid) begin
+      @(negedge clk);
+    end
+    check(cycle - sent == 5, $sformatf("lane to response %0d cycles, expected 5", cycle - sent));
+    check(!rsp_data[RSP_FILL_BIT] && rsp_data[RSP_GRANTS_LSB +: COUNT_W] == 8'd1, "hit response with one grant");
+    wait_idle();
+
+    // BACK-TO-BACK SAME QUEUE
+    fork
+      for (int n = 0; n < 8; n++) begin
+        send_enqueue(queue_a, n + 1, 200 + n, n);
+      end
+      for (int n = 0; n < 4; n++) begin
+        send_credit(queue_a, n - 2);
+      end
+    join
+    wait_idle();
+
+    // MISS, MERGE, FILL AND WRITEBACK
+    // Three grants and two enqueues merge into one entry while the read is out; the fill
+    // answers the grants with one response.
+    begin
+      logic [QID_W-1:0] queue_b;
+      queue_b = queue_in_set(7, 9);
+      fork
+        for (int n = 0; n < 3; n++) begin
+          send_credit(queue_b, 5 - n);
+        end
+        for (int n = 0; n < 2; n++) begin
+          send_enqueue(queue_b, 10 + n, 900 + n, 5);
+        end
+      join
+      wait_idle();
+      check(responses_seen >= 6, "fill answered the merged grants");
+    end
+
+    // FILL WITH VICTIM UPDATES IN FLIGHT AND HELD REFETCH OF THE VICTIM
+    // Writes are accepted as soon as they arrive. Four queues fill set 9 and a fifth misses
+    // there. Its record is let out so that two credits to the victim sit in T and D when the
+    // fill issues, and four more issue in the four slots after it; those miss, and their
+    // refetch must wait until the victim's own write is accepted.
+    write_latency = 0;
+    read_latency_min = 6;
+    read_latency_max = 6;
+    for (int n = 0; n < 4; n++) begin
+      send_enqueue(queue_in_set(9, 40 + n), 10 + n, 300 + n, 1);
+      wait_idle();
+    end
+    for (int round = 0; round < 4; round++) begin
+      logic [QID_W-1:0] victim;
+      int victim_way;
+      victim_way = lru[9][2] ? (lru[9][1] ? 3 : 2) : (lru[9][0] ? 1 : 0);
+      victim = line_qid[9][victim_way];
+      hold_returns = 1'b1;
+      send_enqueue(queue_in_set(9, 60 + round), 5, 400 + round, 3);
+      repeat (20) @(negedge clk);
+      release_one_return();
+      repeat (1 + DECOMPRESS_LATENCY) @(negedge clk);
+      send_credit(victim, round + 1);
+      send_credit(victim, -round);
+      @(negedge clk);
+      for (int n = 0; n < 4; n++) begin
+        send_credit(victim, n);
+      end
+      hold_returns = 1'b0;
+      wait_idle();
+    end
+    check(victim_in_flight_seen == 4, $sformatf("fills with victim updates in T and D: %0d of 4", victim_in_flight_seen));
+    for (int d = 1; d <= 4; d++) begin
+      check(victim_miss_seen[d] == 4, $sformatf("misses on the victim %0d cycles after its fill: %0d of 4", d, victim_miss_seen[d]));
+    end
+    check(held_refetch_seen >= 4, $sformatf("refetches of an evicted queue after its write: %0d", held_refetch_seen));
+
+    // HIT ON THE CYCLE AFTER THE FILL'S TAG WRITE
+    // The fill's response must leave ahead of the hit's, for the top to merge them in order.
+    begin
+      logic [QID_W-1:0] queue_d;
+      queue_d = queue_in_set(12, 5);
+      hold_returns = 1'b1;
+      send_credit(queue_d, 3);
+      repeat (20) @(negedge clk);
+      release_one_return();
+      repeat (2 + DECOMPRESS_LATENCY) @(negedge clk);
+      send_credit(queue_d, 4);
+      hold_returns = 1'b0;
+      wait_idle();
+      check(hit_after_fill_seen == 1, "hit response right behind the fill response of its queue");
+    end
+    write_latency = 4;
+    read_latency_min = 48;
+    read_latency_max = 48;
+
+    // MERGE COUNT HELD AT 255
+    // With the return held back, 260 grants merge into one entry; the fill answers 255.
+    begin
+      logic [QID_W-1:0] queue_c;
+      queue_c = queue_in_set(33, 1);
+      merge_sat_seen = 0;
+      hold_returns = 1'b1;
+      for (int n = 0; n < 260; n++) begin
+        send_credit(queue_c, 1);
+      end
+      repeat (10) @(negedge clk);
+      hold_returns = 1'b0;
+      wait_idle();
+      check(merge_sat_seen == 5, $sformatf("merge saturation reports: %0d, expected 5", merge_sat_seen));
+      merge_sat_seen = 0;
+    end
+
+    // FLUSH
+    flush_all();
+
+    // RANDOM TRAFFIC WITH BACKPRESSURE
+    ready_percent = 70;
+    read_latency_min = 10;
+    read_latency_max = 90;
+    write_latency = 6;
+    random_traffic(3000, 3, 9);
+    wait_idle();
+    random_traffic(3000, 24, 3);
+    wait_idle();
+    flush_all();
+
+    // CORE RESET IN MID-TRAFFIC
+    // Everything in flight is lost; an enqueue and a credit in the first cycle after the reset
+    // are taken.
+    -> reset_test;
+    random_traffic(600, 4, 6);
+    wait_idle();
+    flush_all();
+    check(u_dut.u_slice_cfg.cfg_mask[1] == mask[1], "masks kept over a core reset");
+
+    // BIST EXIT
+    // The queues cached before BIST are lost and read back their last written records; BIST
+    // also writes its patterns over every tag, so a stale valid bit would hit on them.
+    random_traffic(400, 4, 4);
+    wait_idle();
+    bist_sel = 1'b1;
+    bist_start = 1'b1;
+    @(negedge clk);
+    bist_start = 1'b0;
+    begin
+      int waited;
+      waited = 0;
+      while (!bist_done && waited < 5000) begin
+        @(negedge clk);
+        waited++;
+      end
+      check(bist_done && bist_fail == '0, $sformatf("BIST done %b fail %b", bist_done, bist_fail));
+    end
+    bist_sel = 1'b0;
+    forget_cache();
+    @(negedge clk);
+    for (int set = 0; set < 64; set++) begin
+      check(u_dut.u_tag.valid[set] == '0 && u_dut.u_tag.lru[set] == '0, "valid bits and LRU clear after BIST");
+    end
+    random_traffic(400, 4, 4);
+    wait_idle();
+    flush_all();
+
+    check(overflow_seen == 0, "every record fits a format");
+    check(merge_sat_seen == 0, "no merge count saturated in traffic");
+    check(responses_seen > 2000, $sformatf("responses seen: %0d", responses_seen));
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) begin
+      $fatal(1, "tb_slice failed");
+    end
+    $finish;
+  end
+
+endmodule
