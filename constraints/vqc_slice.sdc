@@ -123,8 +123,11 @@ if {$sdc_mode eq "shift"} {
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 if {$sdc_mode in {func capture mbist}} {
-    # Each chain ends in a lockup latch that opens on the falling edge, and the tester strobes
-    # the scan outputs only while the chains shift, so outside shift they carry no timed data.
+    set_output_delay {*}$outside -max $output_budget [get_ports scan_out*]
+    # The RTL ties every scan output to 0, and the layout puts a chain's end lockup latch in
+    # place of that tie, so the only path to a scan output comes from the last flop of a chain,
+    # through a latch that opens on the falling edge. No function uses it, and the tester
+    # strobes the scan outputs only while the chains shift, which the shift mode times.
     set_false_path -setup -to [get_ports scan_out*]
 } elseif {$sdc_mode ne "shift"} {
     set_output_delay {*}$outside -max 0 [get_ports scan_out*]

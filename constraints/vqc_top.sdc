@@ -1,8 +1,8 @@
 if {![info exists sdc_mode]} {
     set sdc_mode flow
 }
-set axi_gate_pin [get_pins -hierarchical u_axi_clock_gate*/GCLK]
-set bist_select_pin [get_pins -hierarchical u_mbist_ctrl*bist_sel_q*/QN]
+set axi_gate_pin [get_pins u_axi_clock_gate.u_cell/GCLK]
+set bist_select_pin [get_pins -of_objects [get_cells u_mbist_ctrl.bist_sel_q*] -filter "direction == output"]
 
 # CORE CLOCK
 if {$sdc_mode eq "shift"} {
@@ -77,8 +77,8 @@ if {$test_mode_value ne "-"} {
 }
 if {$bist_select ne "-"} {
     # The BIST select register steers every macro input mux and holds still in func and while
-    # BIST runs.
-    set_case_analysis $bist_select $bist_select_pin
+    # BIST runs. Its flop has only QN, which carries the complement of the select.
+    set_case_analysis [expr {!$bist_select}] $bist_select_pin
 }
 
 # PORT BUDGETS
@@ -90,10 +90,24 @@ set_input_delay {*}$core_outside -max 500 [get_ports {cfg_clk_en test_mode scan_
 set_input_delay {*}$core_outside -min 0 [get_ports {cfg_clk_en test_mode scan_en}]
 # Resets are asynchronous. In func and mbist they reach the core through two-flop synchronizers;
 # in test mode the tester drives them through the bypass and moves them only between shift and
-# capture. Either way only the wire and the bypass are bounded, to one core period, with no
-# hold check.
+# capture. The bypassed core reset also closes rm_rd_valid, rm_wr_valid, rm_rdata_ready,
+# enq_ready and crd_ready through one AND gate, a path from port to port that carries no data.
+# Either way only the wire and the bypass are bounded, to one core period with the outputs'
+# budget taken off, with no hold check.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
+if {$sdc_mode eq "flow"} {
+    # Test mode is static, held by case analysis in every other mode; the flow leaves it free
+    # only for the reset bypass, whose port to port paths above carry the timing of that mode.
+    set_false_path -from [get_ports test_mode]
+}
+
+# TAP RESET
+# trst_n clears the TAP's flops asynchronously and nothing else. The tester holds tms high
+# while it releases trst_n, so the controller stays in Test-Logic-Reset whichever tck edge
+# first sees the release. The wire is bounded to half a tck period, with no removal check.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports trst_n]
+set_false_path -hold -from [get_ports trst_n]
 if {$sdc_mode eq "shift"} {
     set_input_delay {*}$core_outside -max 4000 [get_ports scan_in*]
     set_output_delay {*}$core_outside -max 4000 [get_ports scan_out*]
@@ -103,8 +117,11 @@ if {$sdc_mode eq "shift"} {
 set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 if {$sdc_mode in {func capture mbist}} {
-    # Each chain ends in a lockup latch that opens on the falling edge, and the tester strobes
-    # the scan outputs only while the chains shift, so outside shift they carry no timed data.
+    set_output_delay {*}$core_outside -max 500 [get_ports scan_out*]
+    # The RTL ties every scan output to 0, and the layout puts a chain's end lockup latch in
+    # place of that tie, so the only path to a scan output comes from the last flop of a chain,
+    # through a latch that opens on the falling edge. No function uses it, and the tester
+    # strobes the scan outputs only while the chains shift, which the shift mode times.
     set_false_path -setup -to [get_ports scan_out*]
 } elseif {$sdc_mode ne "shift"} {
     set_output_delay {*}$core_outside -max 0 [get_ports scan_out*]
@@ -145,8 +162,8 @@ set_output_delay {*}$axi_outside -min 0 $axi_outputs
 
 # TAP
 set tck_outside [at_mean_arrival tck]
-set_input_delay {*}$tck_outside -max 10000 [get_ports {tms tdi trst_n}]
-set_input_delay {*}$tck_outside -min 0 [get_ports {tms tdi trst_n}]
+set_input_delay {*}$tck_outside -max 10000 [get_ports {tms tdi}]
+set_input_delay {*}$tck_outside -min 0 [get_ports {tms tdi}]
 # TDO changes on the falling edge of tck and the tester samples it one tck period later, so
 # its budget is taken against the falling edge.
 set_output_delay {*}$tck_outside -clock_fall -max 10000 [get_ports tdo]

@@ -43,3 +43,19 @@ reason = "scan flops, chains and their end latches are added by the layout flow 
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches end every scan chain at the slice edge"
+
+# PORT BUDGETS
+# The slice's share of each top path between a spine register and a slice register, as the
+# constraints derive it.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
