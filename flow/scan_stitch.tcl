@@ -2,6 +2,55 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
 
+# A buffer or inverter that repair put on a port: one signal input, one output, no clock.
+proc is_repeater {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential]} {
+        return 0
+    }
+    set inputs 0
+    set outputs 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$mterm getIoType] eq "INPUT"} {
+            incr inputs
+        } elseif {[$mterm getIoType] eq "OUTPUT"} {
+            incr outputs
+        }
+    }
+    return [expr {$inputs == 1 && $outputs == 1}]
+}
+
+# Whether a port's net reaches a hardened block, through repeaters in either direction.
+proc reaches_block {net} {
+    set frontier [list $net]
+    set seen {}
+    while {[llength $frontier]} {
+        set net [lindex $frontier 0]
+        set frontier [lrange $frontier 1 end]
+        if {$net eq "NULL" || [dict exists $seen [$net getId]]} {
+            continue
+        }
+        dict set seen [$net getId] 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} {
+                return 1
+            }
+            if {[is_repeater $inst]} {
+                foreach other [$inst getITerms] {
+                    if {[$other getSigType] ni {POWER GROUND}} {
+                        lappend frontier [$other getNet]
+                    }
+                }
+            }
+        }
+    }
+    return 0
+}
+
 # Scan ports of this level's own chains: those that reach no hardened block.
 proc scan_port_bits {block prefix} {
     set bits {}
@@ -9,20 +58,35 @@ proc scan_port_bits {block prefix} {
         if {![regexp "^${prefix}\\\[(\\d+)\\\]$" [$bterm getName] -> index]} {
             continue
         }
-        set net [$bterm getNet]
-        set to_block 0
-        if {$net ne "NULL"} {
-            foreach iterm [$net getITerms] {
-                if {[[[$iterm getInst] getMaster] isBlock]} {
-                    set to_block 1
-                }
-            }
-        }
-        if {!$to_block} {
+        if {![reaches_block [$bterm getNet]]} {
             lappend bits [list $index $bterm]
         }
     }
     return [lmap pair [lsort -integer -index 0 $bits] {lindex $pair 1}]
+}
+
+# A tie that held a scan output low, with the repeaters after it, goes once the output has its
+# latch.
+proc remove_driver {iterm} {
+    set inst [$iterm getInst]
+    $iterm disconnect
+    set inputs {}
+    foreach other [$inst getITerms] {
+        if {[$other isInputSignal] && [$other getNet] ne "NULL"} {
+            lappend inputs [$other getNet]
+        }
+    }
+    if {[string match TIE* [[$inst getMaster] getName]] || [is_repeater $inst]} {
+        odb::dbInst_destroy $inst
+        foreach net $inputs {
+            if {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+                set driver [lindex [$net getITerms] 0]
+                if {[$driver isOutputSignal]} {
+                    remove_driver $driver
+                }
+            }
+        }
+    }
 }
 
 proc inst_center {inst} {
@@ -86,6 +150,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set length [expr {$flop_count / $chain_count + ($chain < $flop_count % $chain_count ? 1 : 0)}]
     set members [lrange $ordered $start [expr {$start + $length - 1}]]
     incr start $length
+
+    # Flops of one clock branch stay together in placement order, so that a chain that holds
+    # core and AXI flops changes branch, and needs a lockup latch, once.
+    set by_clock [dict create]
+    foreach inst $members {
+        dict lappend by_clock [[clock_net $inst] getId] $inst
+    }
+    set members [concat {*}[dict values $by_clock]]
     if {[string match *first_q* [[lindex $members end] getName]] && $length > 1} {
         set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
     }
@@ -130,11 +202,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     foreach iterm [$out_net getITerms] {
         if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-            $iterm disconnect
-            if {[string match TIE* [[$driver getMaster] getName]]} {
-                odb::dbInst_destroy $driver
-            }
+            remove_driver $iterm
         }
     }
     set latch [odb::dbInst_create $block $latch_master scan_lockup_${chain}_end]

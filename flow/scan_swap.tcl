@@ -6,10 +6,11 @@ if {$scan_enable eq "NULL"} {
 }
 
 # Flops of the TAP clock and those named in SCAN_EXCLUDE (reset synchronizers) stay out of scan.
+# The timer's names lose the escapes that the database keeps before brackets.
 set excluded {}
 if {[llength [get_clocks -quiet tck]]} {
     foreach cell [all_registers -clock [get_clocks tck] -cells] {
-        dict set excluded [get_full_name $cell] 1
+        dict set excluded [string map {\\ ""} [get_full_name $cell]] 1
     }
 }
 set exclude_patterns {}
@@ -24,7 +25,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set name [$inst getName]
-    if {[dict exists $excluded $name]} {
+    if {[dict exists $excluded [string map {\\ ""} $name]]} {
         continue
     }
     set skip 0
@@ -54,4 +55,4 @@ foreach inst [$block getInsts] {
     [$scan_inst findITerm SE] connect $scan_enable
     incr swapped
 }
-puts "scan swap: $swapped flops now scan flops"
+puts "scan swap: $swapped flops now scan flops, [dict size $excluded] on tck left out"

@@ -22,7 +22,6 @@ SYNTH_PARAMETERS ?=
 SLICE_NETLIST := $(SYNTH_DIR)/vqc_slice/vqc_slice.v
 TOP_NETLIST := $(SYNTH_DIR)/vqc_top/vqc_top.v
 UTILIZATION ?= 0.56
-SLICE_VIEW_LIB := build/flow/vqc_slice/views/vqc_slice_slow.lib
 
 .PHONY: synth synth-slice synth-top synth-count
 synth: synth-slice synth-top
@@ -39,9 +38,8 @@ synth-slice:
 synth-top:
 	@mkdir -p $(SYNTH_DIR)/vqc_top
 	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_BLACKBOXES=vqc_slice \
-	SYNTH_BLOCK_LIBS="$(wildcard $(SLICE_VIEW_LIB))" \
 	$(STAGE) $(SYNTH_DIR)/vqc_top/stage.sha \
-	  --inputs $(SYNTH_SCRIPT) tools/tools.mk constraints/vqc_top.sdc constraints/vqc_top_flow.sdc $(TOP_FILES) $(wildcard $(SLICE_VIEW_LIB)) \
+	  --inputs $(SYNTH_SCRIPT) tools/tools.mk constraints/vqc_top.sdc constraints/vqc_top_flow.sdc $(TOP_FILES) \
 	  --outputs $(TOP_NETLIST) -- \
 	  sh -c '$(SYNTH) $(SYNTH_SCRIPT) vqc_top $(SYNTH_DIR)/vqc_top constraints/vqc_top_flow.sdc $(THREADS) $(TOP_FILES) > $(SYNTH_DIR)/vqc_top/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/vqc_top/synth.log; exit 1; }'
 	@grep -h "FLOW-040" $(SYNTH_DIR)/vqc_top/synth.log || true
@@ -90,6 +88,7 @@ place-slice: floorplan-slice
 # PLACED REPORTS
 SLOW_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach family,AO INVBUF OA SEQ SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_SS_nldm_2*.lib*)))
 FAST_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach family,AO INVBUF OA SEQ SIMPLE,$(filter-out %250407.lib.gz,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_FF_nldm_2*.lib*))))
+TYPICAL_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach family,AO INVBUF OA SEQ SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_TT_nldm_2*.lib*)))
 MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
 .PHONY: report-place-slice
@@ -102,12 +101,17 @@ report-place-slice: place-slice
 	@cat $(FLOW_DIR)/vqc_slice/placed/timing.txt $(FLOW_DIR)/vqc_slice/placed/area.txt
 
 # SLICE VIEWS
-# The top places against the placed slice's abstract and times against its views.
+# The top places against the placed slice's abstract and times against its views. Each corner's
+# view is written in a session of its own, which loads that corner alone.
 SLICE_VIEWS := $(FLOW_DIR)/vqc_slice/views
 .PHONY: views-slice
 views-slice: place-slice
-	@for corner in slow fast; do \
-	  libs="$(SLOW_LIBS) $(MACRO_LIBS)"; [ $$corner = fast ] && libs="$(FAST_LIBS) $(MACRO_LIBS)"; \
+	@for corner in slow fast typical; do \
+	  case $$corner in \
+	    slow) libs="$(SLOW_LIBS) $(MACRO_LIBS)" ;; \
+	    fast) libs="$(FAST_LIBS) $(MACRO_LIBS)" ;; \
+	    typical) libs="$(TYPICAL_LIBS) $(MACRO_LIBS)" ;; \
+	  esac; \
 	  $(STAGE) $(SLICE_VIEWS)/$$corner.sha \
 	    --inputs $(FLOW_DIR)/vqc_slice/place.sha constraints/vqc_slice.sdc constraints/vqc_slice_views.sdc flow/write_views.tcl \
 	    --outputs $(SLICE_VIEWS)/vqc_slice_$$corner.lib -- \
