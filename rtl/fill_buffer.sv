@@ -32,7 +32,7 @@ module fill_buffer
   // FILL AT X
   input  logic                  fill_done,
   output logic [STATE_W-1:0]    fill_record,
-  output logic [ENTRY_W-1:0]    fill_entry
+  output logic [ENTRY_W-1:0]    next_entry
 );
 
   localparam int INDEX_W = $clog2(DEPTH);
@@ -97,8 +97,9 @@ module fill_buffer
   assign fill_set = store_set[issue_pointer[INDEX_W-1:0]];
 
   // FILL AT X
-  // Fills reach X in issue order, so the oldest buffered record is the one in X.
+  // Fills reach X in issue order, so the oldest buffered record is the one in X, and the one
+  // after it belongs to the next fill while a fill is in X.
   assign fill_record = {{(STATE_W - LINE_W){1'b0}}, store_line[free_pointer]};
-  assign fill_entry = store_entry[free_pointer];
+  assign next_entry = store_entry[free_pointer + INDEX_W'(fill_done)];
 
 endmodule

@@ -104,11 +104,20 @@ module missq
   logic                          x_pending_match;
   logic [PENDING_PLACE_W-1:0]  x_pending_pointer;
   logic [MISS_DEPTH-1:0]         last_target;
+  logic [MISS_DEPTH-1:0]         x_fill_select;
 
   // MERGE AT X
   logic [MISS_DEPTH-1:0]         first_free;
   logic                          merging;
   logic [MISS_DEPTH-1:0]         target;
+  logic [MISS_DEPTH-1:0]         read_select;
+  logic [COUNT_W-1:0]            read_count;
+  logic [BYTES_W-1:0]            read_bytes;
+  logic [POINTER_W-1:0]          read_first;
+  logic [POINTER_W-1:0]          read_last;
+  logic [CLASS_W-1:0]            read_class;
+  logic [CREDIT_W-1:0]           read_credit;
+  logic [COUNT_W-1:0]            read_grants;
   logic [COUNT_W-1:0]            old_count;
   logic [BYTES_W-1:0]            old_bytes;
   logic [POINTER_W-1:0]          old_first;
@@ -153,7 +162,7 @@ module missq
   logic                          request_load;
 
   // FILL AND WRITEBACK
-  logic [ENTRY_W-1:0]            fill_entry;
+  logic [ENTRY_W-1:0]            next_fill_entry;
   logic [QID_W-1:0]              decoded_qid;
   logic                          pending_room;
   logic                          pending_empty;
@@ -195,11 +204,16 @@ module missq
     end
   end
 
+  // The fill that reaches X next takes the oldest record not yet freed, or the one after it
+  // while another fill is in X.
   always_ff @(posedge clk) begin
     x_match <= search_match;
     x_pending_match <= pending_search_match;
     x_pending_pointer <= pending_search_pointer;
     last_target <= target;
+    for (int entry = 0; entry < MISS_DEPTH; entry++) begin
+      x_fill_select[entry] <= next_fill_entry == ENTRY_W'(entry);
+    end
   end
 
   // TARGET AT X
@@ -234,28 +248,41 @@ module missq
     end
   end
 
-  // MERGE
-  // A new entry starts from zero deltas; a merge reads its entry through the one-hot target.
+  // READ PORT AT X
+  // A merge and a fill never meet in X, so they share one read of the deltas, selected by
+  // one-hot vectors that were all registered at D.
+  assign read_select = fill_done ? x_fill_select : (x_chain ? last_target : x_match);
+
   always_comb begin
-    old_count = '0;
-    old_bytes = '0;
-    old_first = '0;
-    old_last = '0;
-    old_class = '0;
-    old_credit = '0;
-    old_grants = '0;
+    read_count = '0;
+    read_bytes = '0;
+    read_first = '0;
+    read_last = '0;
+    read_class = '0;
+    read_credit = '0;
+    read_grants = '0;
     for (int entry = 0; entry < MISS_DEPTH; entry++) begin
-      if (merging && target[entry]) begin
-        old_count = old_count | entry_count[entry];
-        old_bytes = old_bytes | entry_bytes[entry];
-        old_first = old_first | entry_first[entry];
-        old_last = old_last | entry_last[entry];
-        old_class = old_class | entry_class[entry];
-        old_credit = old_credit | entry_credit[entry];
-        old_grants = old_grants | entry_grants[entry];
+      if (read_select[entry]) begin
+        read_count = read_count | entry_count[entry];
+        read_bytes = read_bytes | entry_bytes[entry];
+        read_first = read_first | entry_first[entry];
+        read_last = read_last | entry_last[entry];
+        read_class = read_class | entry_class[entry];
+        read_credit = read_credit | entry_credit[entry];
+        read_grants = read_grants | entry_grants[entry];
       end
     end
   end
+
+  // MERGE
+  // A new entry starts from zero deltas.
+  assign old_count = merging ? read_count : '0;
+  assign old_bytes = merging ? read_bytes : '0;
+  assign old_first = merging ? read_first : '0;
+  assign old_last = merging ? read_last : '0;
+  assign old_class = merging ? read_class : '0;
+  assign old_credit = merging ? read_credit : '0;
+  assign old_grants = merging ? read_grants : '0;
 
   assign operand_class = miss_operand[0 +: CLASS_W];
   assign operand_length = miss_operand[CLASS_W +: LENGTH_W];
@@ -369,7 +396,7 @@ module missq
           entry_valid[entry] <= 1'b1;
           entry_held[entry] <= hold_new;
         end else begin
-          if (fill_done && fill_entry == ENTRY_W'(entry)) begin
+          if (fill_done && x_fill_select[entry]) begin
             entry_valid[entry] <= 1'b0;
           end
           if (release_first[entry]) begin
@@ -464,17 +491,17 @@ module missq
     .issue_fill    (issue_fill),
     .fill_done     (fill_done),
     .fill_record   (fill_record),
-    .fill_entry    (fill_entry)
+    .next_entry    (next_fill_entry)
   );
 
   // DELTAS FOR THE FILL AT X
-  assign merge_count = entry_count[fill_entry];
-  assign merge_bytes = DEPTH_W'(entry_bytes[fill_entry]);
-  assign merge_first = entry_first[fill_entry];
-  assign merge_last = entry_last[fill_entry];
-  assign merge_class = entry_class[fill_entry];
-  assign merge_credit = entry_credit[fill_entry];
-  assign merge_grants = entry_grants[fill_entry];
+  assign merge_count = read_count;
+  assign merge_bytes = DEPTH_W'(read_bytes);
+  assign merge_first = read_first;
+  assign merge_last = read_last;
+  assign merge_class = read_class;
+  assign merge_credit = read_credit;
+  assign merge_grants = read_grants;
 
   // WRITEBACK
   wb_pending #(.DEPTH(PENDING_DEPTH), .AHEAD(PENDING_AHEAD)) u_wb_pending (

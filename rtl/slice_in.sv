@@ -31,8 +31,8 @@ module slice_in
 
   // FLUSH
   input  logic                  ctl_flush,
-  output logic [SET_W-1:0]      walk_set,
-  input  logic [WAY_COUNT-1:0]  walk_valid,
+  output logic [SET_W-1:0]      lookup_set,
+  input  logic [WAY_COUNT-1:0]  lookup_valid,
   output logic                  flush_clear,
   output logic                  sts_idle,
 
@@ -49,8 +49,8 @@ module slice_in
 
   localparam int ENQ_PTR_W = $clog2(ENQ_DEPTH);
   localparam int CRD_PTR_W = $clog2(CRD_DEPTH);
-  localparam int ENQ_ENTRY_W = QID_W + SET_W + OPERAND_W;
-  localparam int CRD_ENTRY_W = QID_W + SET_W + GRANT_W;
+  localparam int ENQ_ENTRY_W = QID_W + OPERAND_W;
+  localparam int CRD_ENTRY_W = QID_W + GRANT_W;
 
   // Enqueues keep their free-entry margin over credits, so enqueue misses never block hit credits.
   localparam int CREDIT_RESERVE = 4;
@@ -89,22 +89,19 @@ module slice_in
   logic                      flush_walk;
   logic                      drained;
   logic [1:0]                walk_way;
+  logic [SET_W-1:0]          walk_set;
 
   // INPUT QUEUES
   // The lanes are written straight into the queues; the top sends only against a queue credit.
   always_ff @(posedge clk) begin
     if (upd_enq_valid) begin
-      enq_store[enq_tail] <= {upd_enq_data[ENQ_QID_LSB +: QID_W],
-                              queue_set(upd_enq_data[ENQ_QID_LSB +: QID_W]),
-                              upd_enq_data[ENQ_CLASS_LSB +: OPERAND_W]};
+      enq_store[enq_tail] <= {upd_enq_data[ENQ_QID_LSB +: QID_W], upd_enq_data[ENQ_CLASS_LSB +: OPERAND_W]};
     end
   end
 
   always_ff @(posedge clk) begin
     if (upd_crd_valid) begin
-      crd_store[crd_tail] <= {upd_crd_data[CRD_QID_LSB +: QID_W],
-                              queue_set(upd_crd_data[CRD_QID_LSB +: QID_W]),
-                              upd_crd_data[CRD_GRANT_LSB +: GRANT_W]};
+      crd_store[crd_tail] <= {upd_crd_data[CRD_QID_LSB +: QID_W], upd_crd_data[CRD_GRANT_LSB +: GRANT_W]};
     end
   end
 
@@ -164,7 +161,7 @@ module slice_in
   assign fill_ok = fill_ready
                  && writeback_room;
   assign evict_ok = flush_walk
-                  && walk_valid != '0
+                  && lookup_valid != '0
                   && writeback_room;
 
   // AGE BOUND
@@ -216,14 +213,14 @@ module slice_in
 
   always_comb begin
     issue_qid = crd_entry[CRD_ENTRY_W-1 -: QID_W];
-    issue_set = crd_entry[GRANT_W +: SET_W];
+    issue_set = queue_set(crd_entry[CRD_ENTRY_W-1 -: QID_W]);
     issue_operand = OPERAND_W'(crd_entry[GRANT_W-1:0]);
     if (issue_fill) begin
       issue_qid = fill_qid;
       issue_set = fill_set;
     end else if (issue_enqueue) begin
       issue_qid = enq_entry[ENQ_ENTRY_W-1 -: QID_W];
-      issue_set = enq_entry[OPERAND_W +: SET_W];
+      issue_set = queue_set(enq_entry[ENQ_ENTRY_W-1 -: QID_W]);
       issue_operand = enq_entry[OPERAND_W-1:0];
     end else if (issue_evict) begin
       issue_set = walk_set;
@@ -243,7 +240,7 @@ module slice_in
   always_comb begin
     walk_way = 2'd3;
     for (int way = WAY_COUNT - 1; way >= 0; way--) begin
-      if (walk_valid[way]) begin
+      if (lookup_valid[way]) begin
         walk_way = 2'(way);
       end
     end
@@ -260,7 +257,7 @@ module slice_in
       end else if (flush_drain && drained) begin
         flush_drain <= 1'b0;
         flush_walk <= 1'b1;
-      end else if (flush_walk && walk_valid == '0) begin
+      end else if (flush_walk && lookup_valid == '0) begin
         walk_set <= walk_set + 1'b1;
         if (walk_set == '1) begin
           flush_walk <= 1'b0;
@@ -269,7 +266,11 @@ module slice_in
     end
   end
 
-  assign flush_clear = flush_walk && walk_valid == '0 && walk_set == '1;
+  assign flush_clear = flush_walk && lookup_valid == '0 && walk_set == '1;
+
+  // The tag block reads one set of valid bits: the walk's set during a flush, else the set of
+  // the next fill, whose victim it picks.
+  assign lookup_set = flush_walk ? walk_set : fill_set;
 
   // IDLE STATUS
   always_ff @(posedge clk) begin

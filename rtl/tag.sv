@@ -20,9 +20,9 @@ module tag
   input  logic [OPERAND_W-1:0]            issue_operand,
   output logic                            reserve_victim,
 
-  // FLUSH WALK
-  input  logic [SET_W-1:0]                walk_set,
-  output logic [WAY_COUNT-1:0]            walk_valid,
+  // VALID BITS OF THE NEXT FILL OR THE FLUSH WALK
+  input  logic [SET_W-1:0]                lookup_set,
+  output logic [WAY_COUNT-1:0]            lookup_valid,
 
   // STATE READ AT T
   output logic [1:0]                      read_enable,
@@ -97,9 +97,10 @@ module tag
   endfunction
 
   // VICTIM AT L
-  // An invalid way goes first, else the way the pseudo-LRU points to.
-  assign fill_valid = valid[issue_set];
-  assign fill_lru = lru[issue_set];
+  // An invalid way goes first, else the way the pseudo-LRU points to. The lookup set is the
+  // fill's own set whenever a fill issues.
+  assign fill_valid = valid[lookup_set];
+  assign fill_lru = lru[lookup_set];
 
   always_comb begin
     victim_valid = &fill_valid;
@@ -291,6 +292,6 @@ module tag
     end
   end
 
-  assign walk_valid = valid[walk_set];
+  assign lookup_valid = fill_valid;
 
 endmodule

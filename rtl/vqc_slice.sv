@@ -78,8 +78,8 @@ module vqc_slice
   logic                                writeback_room;
   logic                                missq_empty;
   logic                                writeback_idle;
-  logic [SET_W-1:0]                    walk_set;
-  logic [WAY_COUNT-1:0]                walk_valid;
+  logic [SET_W-1:0]                    lookup_set;
+  logic [WAY_COUNT-1:0]                lookup_valid;
   logic                                flush_clear;
   logic                                issue_credit;
   logic                                issue_enqueue;
@@ -181,8 +181,8 @@ module vqc_slice
     .missq_empty    (missq_empty),
     .writeback_idle (writeback_idle),
     .ctl_flush      (ctl_flush),
-    .walk_set       (walk_set),
-    .walk_valid     (walk_valid),
+    .lookup_set     (lookup_set),
+    .lookup_valid   (lookup_valid),
     .flush_clear    (flush_clear),
     .sts_idle       (sts_idle),
     .issue_credit   (issue_credit),
@@ -210,8 +210,8 @@ module vqc_slice
     .issue_way      (issue_way),
     .issue_operand  (issue_operand),
     .reserve_victim (reserve_victim),
-    .walk_set       (walk_set),
-    .walk_valid     (walk_valid),
+    .lookup_set     (lookup_set),
+    .lookup_valid   (lookup_valid),
     .read_enable    (read_enable),
     .read_address   (read_address),
     .d_credit       (d_credit),

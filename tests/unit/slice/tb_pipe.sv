@@ -56,8 +56,8 @@ module tb_pipe;
   logic                  missq_empty;
   logic                  writeback_idle;
   logic                  ctl_flush;
-  logic [SET_W-1:0]      walk_set;
-  logic [WAY_COUNT-1:0]  walk_valid;
+  logic [SET_W-1:0]      lookup_set;
+  logic [WAY_COUNT-1:0]  lookup_valid;
   logic                  flush_clear;
   logic                  sts_idle;
   logic                  issue_credit;
@@ -184,8 +184,8 @@ module tb_pipe;
     .missq_empty      (missq_empty),
     .writeback_idle   (writeback_idle),
     .ctl_flush        (ctl_flush),
-    .walk_set         (walk_set),
-    .walk_valid       (walk_valid),
+    .lookup_set       (lookup_set),
+    .lookup_valid     (lookup_valid),
     .flush_clear      (flush_clear),
     .sts_idle         (sts_idle),
     .issue_credit     (issue_credit),
@@ -211,8 +211,8 @@ module tb_pipe;
     .issue_set      (issue_set),
     .issue_way      (issue_way),
     .issue_operand  (issue_operand),
-    .walk_set       (walk_set),
-    .walk_valid     (walk_valid),
+    .lookup_set     (lookup_set),
+    .lookup_valid   (lookup_valid),
     .read_enable    (read_enable),
     .read_address   (read_address),
     .d_credit       (d_credit),
