@@ -120,6 +120,9 @@ module tb_slice;
   int                      overflow_seen;
   bit                      lanes_paused;
   event                    reset_test;
+  longint                  credit_lane_cycles [$];
+  int                      hit_latency_max;
+  int                      requests_seen;
   int                      hit_after_fill_seen;
   longint                  fill_answer_cycle [logic [QID_W-1:0]];
 
@@ -396,6 +399,11 @@ module tb_slice;
         end else begin
           line[ST_CREDIT_LSB +: CREDIT_W] = line[ST_CREDIT_LSB +: CREDIT_W]
                                           + CREDIT_W'(signed'(operand[GRANT_W-1:0]));
+          if (hit && credit_lane_cycles.size() > 0
+              && hit_latency_max < int'(cycle + 4 - credit_lane_cycles[0])) begin
+            hit_latency_max = int'(cycle + 4 - credit_lane_cycles[0]);
+          end
+          void'(credit_lane_cycles.pop_front());
           if (hit) begin
             answers[qid].push_back('{1'b0, 1, line[ST_CREDIT_LSB +: CREDIT_W],
                                      saturated(line[ST_PKT_COUNT_LSB +: PKT_COUNT_W]), cycle + 4});
@@ -530,6 +538,7 @@ module tb_slice;
           victim_ack_cycle.delete(rreq_qid);
         end
         entry_busy[rreq_entry] = 1'b1;
+        requests_seen++;
         reads.push_back('{rreq_entry, rreq_qid, memory.exists(rreq_qid) ? memory[rreq_qid] : '0,
                           cycle + longint'($urandom_range(read_latency_max, read_latency_min))});
       end
@@ -608,6 +617,7 @@ module tb_slice;
       @(negedge clk);
     end
     upd_crd_valid = 1'b1;
+    credit_lane_cycles.push_back(cycle);
     upd_crd_data = '0;
     upd_crd_data[CRD_QID_LSB +: QID_W] = qid;
     upd_crd_data[CRD_GRANT_LSB +: GRANT_W] = GRANT_W'(grant);
@@ -728,12 +738,14 @@ module tb_slice;
     rst_n = 1'b0;
     repeat (4) @(negedge clk);
     forget_cache();
+    credit_lane_cycles.delete();
     rst_n = 1'b1;
     upd_enq_valid = 1'b1;
     upd_enq_data = '0;
     upd_enq_data[ENQ_QID_LSB +: QID_W] = queue_in_set(2, 1);
     upd_enq_data[ENQ_LENGTH_LSB +: LENGTH_W] = 14'd9;
     upd_crd_valid = 1'b1;
+    credit_lane_cycles.push_back(cycle);
     upd_crd_data = '0;
     upd_crd_data[CRD_QID_LSB +: QID_W] = queue_in_set(2, 1);
     upd_crd_data[CRD_GRANT_LSB +: GRANT_W] = 20'd2;
@@ -780,6 +792,8 @@ module tb_slice;
     overflow_seen = 0;
     lanes_paused = 1'b0;
     hit_after_fill_seen = 0;
+    hit_latency_max = 0;
+    requests_seen = 0;
     for (int set = 0; set < 64; set++) begin
       lru[set] = '0;
       for (int way = 0; way < 4; way++) begin
@@ -966,6 +980,63 @@ module tb_slice;
     wait_idle();
     flush_all();
     check(u_dut.u_slice_cfg.cfg_mask[1] == mask[1], "masks kept over a core reset");
+
+    // SUSTAINED LOAD
+    // Half an update per cycle, alternating lanes, and half of them to queues never seen
+    // before, against a record round trip of 48 cycles plus the top's 7. The slice must take
+    // every update as offered, miss about once in four cycles, and answer every hit credit
+    // within 7 cycles of its lane, which leaves the top its 3 of the 10.
+    begin
+      longint start;
+      int accepted;
+      int fresh;
+      int requests_before;
+      ready_percent = 100;
+      write_latency = 2;
+      read_latency_min = 55;
+      read_latency_max = 55;
+      hit_latency_max = 0;
+      for (int n = 0; n < 64; n++) begin
+        send_credit(queue_in_set(n, 300), 0);
+      end
+      wait_idle();
+      hit_latency_max = 0;
+      requests_before = requests_seen;
+      accepted = 0;
+      fresh = 0;
+      start = cycle;
+      for (int n = 0; n < 2000; n++) begin
+        logic [QID_W-1:0] queue;
+        if (n % 2 == 0) begin
+          queue = queue_in_set(fresh % 64, 320 + fresh / 64);
+          fresh++;
+        end else begin
+          queue = queue_in_set($urandom_range(63, 0), 300);
+        end
+        if (n % 4 < 2) begin
+          send_enqueue(queue, 20, 1000 + n, 1);
+        end else begin
+          send_credit(queue, 1);
+        end
+        accepted++;
+        @(negedge clk);
+      end
+      begin
+        real rate;
+        real miss_rate;
+        rate = real'(accepted) / real'(cycle - start);
+        miss_rate = real'(requests_seen - requests_before) / real'(cycle - start);
+        check(rate >= 0.49, $sformatf("updates per cycle under load: %0.3f", rate));
+        check(miss_rate >= 0.23, $sformatf("misses per cycle under load: %0.3f", miss_rate));
+        check(hit_latency_max <= 7, $sformatf("longest lane to hit response: %0d cycles", hit_latency_max));
+        $display("sustained load: %0.3f updates and %0.3f misses per cycle, hit response within %0d cycles",
+                 rate, miss_rate, hit_latency_max);
+      end
+      wait_idle();
+      flush_all();
+      ready_percent = 70;
+      write_latency = 6;
+    end
 
     // BIST EXIT
     // The queues cached before BIST are lost and read back their last written records; BIST
