@@ -20,7 +20,6 @@ module fill_buffer
   output logic [ENTRY_W-1:0]    decode_entry,
   input  logic                  decoded_valid,
   input  logic [STATE_W-1:0]    decoded_state,
-  input  logic [ENTRY_W-1:0]    decoded_entry,
   input  logic [QID_W-1:0]      decoded_qid,
 
   // FILL AT L
@@ -31,15 +30,13 @@ module fill_buffer
 
   // FILL AT X
   input  logic                  fill_done,
-  output logic [STATE_W-1:0]    fill_record,
-  output logic [ENTRY_W-1:0]    next_entry
+  output logic [STATE_W-1:0]    fill_record
 );
 
   localparam int INDEX_W = $clog2(DEPTH);
   localparam int LINE_W = ST_QID_LSB;
 
   logic [LINE_W-1:0]     store_line [DEPTH];
-  logic [ENTRY_W-1:0]    store_entry [DEPTH];
   logic [QID_W-1:0]      store_qid [DEPTH];
   logic [SET_W-1:0]      store_set [DEPTH];
   logic [INDEX_W:0]      write_pointer;
@@ -65,7 +62,6 @@ module fill_buffer
   always_ff @(posedge clk) begin
     if (decoded_valid) begin
       store_line[write_pointer[INDEX_W-1:0]] <= decoded_state[LINE_W-1:0];
-      store_entry[write_pointer[INDEX_W-1:0]] <= decoded_entry;
       store_qid[write_pointer[INDEX_W-1:0]] <= decoded_qid;
       store_set[write_pointer[INDEX_W-1:0]] <= queue_set(decoded_qid);
     end
@@ -97,9 +93,7 @@ module fill_buffer
   assign fill_set = store_set[issue_pointer[INDEX_W-1:0]];
 
   // FILL AT X
-  // Fills reach X in issue order, so the oldest buffered record is the one in X, and the one
-  // after it belongs to the next fill while a fill is in X.
+  // Fills reach X in issue order, so the oldest buffered record is the one in X.
   assign fill_record = {{(STATE_W - LINE_W){1'b0}}, store_line[free_pointer]};
-  assign next_entry = store_entry[free_pointer + INDEX_W'(fill_done)];
 
 endmodule

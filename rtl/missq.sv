@@ -99,18 +99,16 @@ module missq
 
   // SEARCH RESULTS CARRIED FROM D TO X
   logic [MISS_DEPTH-1:0]         search_match;
-  logic [MISS_DEPTH-1:0]         x_match;
-  logic                          x_chain;
+  logic                          chain;
+  logic [MISS_DEPTH-1:0]         x_read_select;
+  logic                          x_merging;
   logic                          x_pending_match;
   logic [PENDING_PLACE_W-1:0]  x_pending_pointer;
-  logic [MISS_DEPTH-1:0]         last_target;
-  logic [MISS_DEPTH-1:0]         x_fill_select;
 
   // MERGE AT X
   logic [MISS_DEPTH-1:0]         first_free;
   logic                          merging;
   logic [MISS_DEPTH-1:0]         target;
-  logic [MISS_DEPTH-1:0]         read_select;
   logic [COUNT_W-1:0]            read_count;
   logic [BYTES_W-1:0]            read_bytes;
   logic [POINTER_W-1:0]          read_first;
@@ -162,7 +160,6 @@ module missq
   logic                          request_load;
 
   // FILL AND WRITEBACK
-  logic [ENTRY_W-1:0]            next_fill_entry;
   logic [QID_W-1:0]              decoded_qid;
   logic                          pending_room;
   logic                          pending_empty;
@@ -188,32 +185,34 @@ module missq
   endfunction
 
   // SEARCH AT D
-  // The queue's entry and its pending writeback are looked up a cycle early. The op in X may
-  // still allocate the entry that the op in D needs, so that case is carried as a chain.
+  // The entry that the op in D will read at X is found a cycle early by its queue ID, for a
+  // miss and for a fill alike, since a fill's entry holds its queue until the fill's X. The
+  // op in X may still allocate the entry that the op in D needs, so that case takes the
+  // target of X (a chain).
   always_comb begin
     for (int entry = 0; entry < MISS_DEPTH; entry++) begin
       search_match[entry] = entry_valid[entry] && entry_qid[entry] == d_qid;
     end
   end
 
+  assign chain = miss_valid && d_qid == miss_qid;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      x_chain <= 1'b0;
+      x_merging <= 1'b0;
     end else begin
-      x_chain <= d_miss && miss_valid && d_qid == miss_qid;
+      x_merging <= d_miss && (chain || search_match != '0);
     end
   end
 
-  // The fill that reaches X next takes the oldest record not yet freed, or the one after it
-  // while another fill is in X.
   always_ff @(posedge clk) begin
-    x_match <= search_match;
+    if (chain) begin
+      x_read_select <= target;
+    end else begin
+      x_read_select <= search_match;
+    end
     x_pending_match <= pending_search_match;
     x_pending_pointer <= pending_search_pointer;
-    last_target <= target;
-    for (int entry = 0; entry < MISS_DEPTH; entry++) begin
-      x_fill_select[entry] <= next_fill_entry == ENTRY_W'(entry);
-    end
   end
 
   // TARGET AT X
@@ -227,17 +226,8 @@ module missq
     end
   end
 
-  assign merging = x_chain || x_match != '0;
-
-  always_comb begin
-    if (x_chain) begin
-      target = last_target;
-    end else if (x_match != '0) begin
-      target = x_match;
-    end else begin
-      target = first_free;
-    end
-  end
+  assign merging = x_merging;
+  assign target = merging ? x_read_select : first_free;
 
   always_comb begin
     target_entry = '0;
@@ -249,9 +239,8 @@ module missq
   end
 
   // READ PORT AT X
-  // A merge and a fill never meet in X, so they share one read of the deltas, selected by
-  // one-hot vectors that were all registered at D.
-  assign read_select = fill_done ? x_fill_select : (x_chain ? last_target : x_match);
+  // A merge and a fill never meet in X, so they share one read of the deltas, through a
+  // one-hot select registered at D.
 
   always_comb begin
     read_count = '0;
@@ -262,7 +251,7 @@ module missq
     read_credit = '0;
     read_grants = '0;
     for (int entry = 0; entry < MISS_DEPTH; entry++) begin
-      if (read_select[entry]) begin
+      if (x_read_select[entry]) begin
         read_count = read_count | entry_count[entry];
         read_bytes = read_bytes | entry_bytes[entry];
         read_first = read_first | entry_first[entry];
@@ -396,7 +385,7 @@ module missq
           entry_valid[entry] <= 1'b1;
           entry_held[entry] <= hold_new;
         end else begin
-          if (fill_done && x_fill_select[entry]) begin
+          if (fill_done && x_read_select[entry]) begin
             entry_valid[entry] <= 1'b0;
           end
           if (release_first[entry]) begin
@@ -483,15 +472,13 @@ module missq
     .decode_entry  (decode_entry),
     .decoded_valid (decoded_valid),
     .decoded_state (decoded_state),
-    .decoded_entry (decoded_entry),
     .decoded_qid   (decoded_qid),
     .fill_ready    (fill_ready),
     .fill_qid      (fill_qid),
     .fill_set      (fill_set),
     .issue_fill    (issue_fill),
     .fill_done     (fill_done),
-    .fill_record   (fill_record),
-    .next_entry    (next_fill_entry)
+    .fill_record   (fill_record)
   );
 
   // DELTAS FOR THE FILL AT X
