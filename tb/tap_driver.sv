@@ -104,6 +104,44 @@ module tap_driver (
     step(1'b0, 1'b0, ignored);
   endtask
 
+  // A scan that stops in Pause after its first bits. With resume it shifts the rest after
+  // Exit2, else it goes from Exit2 straight to Update.
+  task automatic shift_paused(input logic instruction, input int width, input int split, input logic resume,
+                              input logic [63:0] value, output logic [63:0] captured);
+    logic ignored;
+    captured = '0;
+    step(1'b1, 1'b0, ignored);
+    if (instruction)
+      step(1'b1, 1'b0, ignored);
+    step(1'b0, 1'b0, ignored);
+    step(1'b0, 1'b0, ignored);
+    capture_time = $realtime;
+    for (int index = 0; index < split; index++)
+      step(index == split - 1, value[index], captured[index]);
+    step(1'b0, 1'b0, ignored);
+    step(1'b0, 1'b0, ignored);
+    step(1'b1, 1'b0, ignored);
+    if (resume) begin
+      step(1'b0, 1'b0, ignored);
+      for (int index = split; index < width; index++)
+        step(index == width - 1, value[index], captured[index]);
+    end
+    step(1'b1, 1'b0, ignored);
+    step(1'b0, 1'b0, ignored);
+  endtask
+
+  // Capture and straight out through Exit1 to Update, shifting nothing.
+  task automatic capture_only(input logic instruction);
+    logic ignored;
+    step(1'b1, 1'b0, ignored);
+    if (instruction)
+      step(1'b1, 1'b0, ignored);
+    step(1'b0, 1'b0, ignored);
+    step(1'b1, 1'b0, ignored);
+    step(1'b1, 1'b0, ignored);
+    step(1'b0, 1'b0, ignored);
+  endtask
+
   // TRST_N with TCK stopped, then Run-Test/Idle on the first TCK cycle after it.
   task automatic pulse_reset();
     logic ignored;

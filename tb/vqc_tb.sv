@@ -1276,6 +1276,25 @@ module vqc_tb;
         fail($sformatf("bypass scan with instruction %h gave %03h, expected 14a", bypass_codes[index], value[8:0]));
     end
 
+    // scans through Pause, and captures that shift nothing
+    u_tap.shift_ir(IR_IDCODE, captured);
+    u_tap.shift_paused(1'b0, 32, 13, 1'b1, 64'd0, value);
+    if (value[31:0] !== IDCODE)
+      fail($sformatf("IDCODE scan through Pause-DR gave %08h", value[31:0]));
+    u_tap.capture_only(1'b0);
+    u_tap.capture_only(1'b1);
+    expect_idcode("IDCODE after captures that shifted nothing");
+    u_tap.shift_paused(1'b1, 4, 2, 1'b1, {60'd0, IR_BYPASS}, value);
+    if (value[3:0] !== 4'b0001)
+      fail($sformatf("instruction scan through Pause-IR captured %b", value[3:0]));
+    u_tap.shift_dr(9, 64'h1A5, value);
+    if (value[8:0] !== 9'h14A)
+      fail($sformatf("bypass scan after a paused instruction scan gave %03h", value[8:0]));
+    u_tap.shift_paused(1'b1, 4, 4, 1'b0, {60'd0, IR_IDCODE}, value);
+    u_tap.shift_paused(1'b0, 32, 32, 1'b0, 64'd0, value);
+    if (value[31:0] !== IDCODE)
+      fail($sformatf("IDCODE after scans that left Pause for Update gave %08h", value[31:0]));
+
     // TRST_N alone in mid-traffic, then a scan in the first TCK cycles after it
     cold_permille = 300;
     generating = 1'b1;
@@ -1451,6 +1470,7 @@ module vqc_tb;
     logic [16:0] target;
     logic [11:0] unmapped[7];
     logic [11:0] read_only[5];
+    logic [16:0] blocker;
 
     // reset values
     axi_expect(REG_ID, ID_VALUE, "ID");
@@ -1531,8 +1551,13 @@ module vqc_tb;
     overflow_sticky_base = sb.overflow_writes;
     check_counters("after clearing OVERFLOW");
 
-    // a merge count held at 255 when a return is late beyond the memory's limit
+    // A merge count held at 255 when a return is late beyond the memory's limit. The
+    // saturated fill response then waits behind another queue's hit held in the output
+    // register, and a hit of its own queue takes it over, so the sum passes 255 again.
     target = qid_for(2, 61, 171);
+    blocker = qid_for(3, 62, 172);
+    send_grant(blocker, 1);
+    drain("blocker warm");
     sb.saturation_allowed = 1'b1;
     hold_returns = 1'b1;
     for (int index = 0; index < 300; index++)
@@ -1540,7 +1565,15 @@ module vqc_tb;
     while (u_credit.waiting() != 0)
       @(posedge sample_tick);
     wait_cycles(10);
+    send_grant(blocker, 1);
+    wait_cycles(2);
+    rsp_hold = 1'b1;
+    wait_cycles(20);
     hold_returns = 1'b0;
+    wait_cycles(60);
+    send_grant(target, 1);
+    wait_cycles(30);
+    rsp_hold = 1'b0;
     drain("saturated merge");
     sb.saturation_allowed = 1'b0;
     check_counters("after a saturated merge", 1'b1);
