@@ -156,6 +156,7 @@ module missq
   logic [REQUEST_W-1:0]          request_head;
   logic [REQUEST_W-1:0]          request_tail;
   logic [REQUEST_W:0]            request_count;
+  logic [REQUEST_W:0]            request_added;
   logic [REQUEST_W-1:0]          request_second;
   logic                          request_load;
 
@@ -417,7 +418,9 @@ module missq
     end
   end
 
+  // The port's ready only picks between two counts, since it arrives late.
   assign request_load = (!rreq_valid || rreq_ready) && request_count != '0;
+  assign request_added = request_count + (REQUEST_W+1)'(release_valid) + (REQUEST_W+1)'(ready_new);
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -433,8 +436,11 @@ module missq
       if (request_load) begin
         request_head <= ring_next(request_head);
       end
-      request_count <= request_count + (REQUEST_W+1)'(release_valid) + (REQUEST_W+1)'(ready_new)
-                     - (REQUEST_W+1)'(request_load);
+      if (request_load) begin
+        request_count <= request_added - 1'b1;
+      end else begin
+        request_count <= request_added;
+      end
     end
   end
 

@@ -79,8 +79,12 @@ module tag
   logic                      t_hit;
   logic [1:0]                t_hit_way;
 
-  logic [2:0]                d_lru;
-  logic [2:0]                touched_lru;
+  logic [WAY_COUNT-1:0]      stored_valid;
+  logic [2:0]                stored_lru;
+  logic                      t_forward;
+  logic                      d_touch;
+  logic [2:0]                t_filled_lru;
+  logic [2:0]                d_base_lru;
 
   // Tree pseudo-LRU: bit 2 points to the half to replace next, bit 1 to the way in the upper
   // half, bit 0 to the way in the lower half. A touch points every bit on its path away.
@@ -98,9 +102,14 @@ module tag
 
   // VICTIM AT L
   // An invalid way goes first, else the way the pseudo-LRU points to. The lookup set is the
-  // fill's own set whenever a fill issues.
-  assign fill_valid = valid[lookup_set];
-  assign fill_lru = lru[lookup_set];
+  // fill's own set whenever a fill issues. A fill writes its valid bit and LRU at T, to keep the
+  // write decode off the victim path, so a fill right behind it in the same set takes them
+  // from T.
+  assign stored_valid = valid[lookup_set];
+  assign stored_lru = lru[lookup_set];
+  assign t_forward = t_fill && t_set == lookup_set;
+  assign fill_valid = t_forward ? stored_valid | (WAY_COUNT'(1) << t_way) : stored_valid;
+  assign fill_lru = t_forward ? lru_touch(stored_lru, t_way) : stored_lru;
 
   always_comb begin
     victim_valid = &fill_valid;
@@ -264,9 +273,11 @@ module tag
   end
 
   // VALID BITS AND LRU
-  // A hit touches its way at D. A fill at L in the same set is younger and is applied on top.
-  assign d_lru = lru[d_set];
-  assign touched_lru = lru_touch(d_lru, d_way);
+  // A hit touches its way at D and a fill at T. When both meet in one set, the fill was at L a
+  // cycle before the hit reached D, so its touch goes first.
+  assign d_touch = (d_credit || d_enqueue) && d_hit;
+  assign t_filled_lru = lru_touch(lru[t_set], t_way);
+  assign d_base_lru = t_fill && t_set == d_set ? t_filled_lru : lru[d_set];
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear || flush_clear) begin
@@ -275,16 +286,12 @@ module tag
         lru[set] <= '0;
       end
     end else begin
-      if ((d_credit || d_enqueue) && d_hit) begin
-        lru[d_set] <= touched_lru;
+      if (t_fill) begin
+        valid[t_set][t_way] <= 1'b1;
+        lru[t_set] <= t_filled_lru;
       end
-      if (issue_fill) begin
-        valid[issue_set][victim_way] <= 1'b1;
-        if ((d_credit || d_enqueue) && d_hit && d_set == issue_set) begin
-          lru[issue_set] <= lru_touch(touched_lru, victim_way);
-        end else begin
-          lru[issue_set] <= lru_touch(fill_lru, victim_way);
-        end
+      if (d_touch) begin
+        lru[d_set] <= lru_touch(d_base_lru, d_way);
       end
       if (issue_evict) begin
         valid[issue_set][issue_way] <= 1'b0;
