@@ -841,6 +841,11 @@ module tb_slice;
     @(negedge clk);
     check(cbus_rdata == mask[1][23:16], "configuration byte read back");
     rst_n = 1'b1;
+    @(negedge clk);
+    check(!$isunknown({upd_enq_credit, upd_crd_credit, rsp_valid, rsp_no_hit, rsp_no_fill, rreq_valid,
+                       rret_credit, wb_valid, wb_head_valid, sts_idle, sts_overflow, sts_merge_sat,
+                       bist_done, scan_out}),
+          "control outputs known after reset");
 
     // HIT UPDATE AND RESPONSE
     // The first enqueue misses and installs the queue; the credit then hits in 5 cycles.
