@@ -87,7 +87,7 @@ module missq
   // ENTRIES
   logic [MISS_DEPTH-1:0]         entry_valid;
   logic [MISS_DEPTH-1:0]         entry_held;
-  logic [PENDING_PLACE_W-1:0]  entry_hold [MISS_DEPTH];
+  logic [PENDING_PLACE_W-1:0]    entry_hold [MISS_DEPTH];
   logic [QID_W-1:0]              entry_qid [MISS_DEPTH];
   logic [COUNT_W-1:0]            entry_count [MISS_DEPTH];
   logic [BYTES_W-1:0]            entry_bytes [MISS_DEPTH];
@@ -101,9 +101,8 @@ module missq
   logic [MISS_DEPTH-1:0]         search_match;
   logic                          chain;
   logic [MISS_DEPTH-1:0]         x_read_select;
-  logic                          x_merging;
   logic                          x_pending_match;
-  logic [PENDING_PLACE_W-1:0]  x_pending_pointer;
+  logic [PENDING_PLACE_W-1:0]    x_pending_pointer;
 
   // MERGE AT X
   logic [MISS_DEPTH-1:0]         first_free;
@@ -139,9 +138,9 @@ module missq
   // HOLD
   logic                          w_victim_valid;
   logic [QID_W-1:0]              w_victim_qid;
-  logic [PENDING_PLACE_W-1:0]  w_victim_pointer;
+  logic [PENDING_PLACE_W-1:0]    w_victim_pointer;
   logic                          victim_hold;
-  logic [PENDING_PLACE_W-1:0]  hold_pointer;
+  logic [PENDING_PLACE_W-1:0]    hold_pointer;
   logic                          hold_new;
   logic                          ready_new;
   logic [MISS_DEPTH-1:0]         pending_now;
@@ -167,10 +166,10 @@ module missq
   logic                          record_room;
   logic                          record_empty;
   logic                          pending_search_match;
-  logic [PENDING_PLACE_W-1:0]  pending_search_pointer;
-  logic [PENDING_PLACE_W-1:0]  pending_head;
-  logic [PENDING_PLACE_W-1:0]  pending_count;
-  logic [PENDING_PLACE_W-1:0]  pending_tail;
+  logic [PENDING_PLACE_W-1:0]    pending_search_pointer;
+  logic [PENDING_PLACE_W-1:0]    pending_head;
+  logic [PENDING_PLACE_W-1:0]    pending_count;
+  logic [PENDING_PLACE_W-1:0]    pending_tail;
 
   // Index arithmetic wraps at the ring's size, which need not be a power of two.
   function automatic logic [REQUEST_W-1:0] ring_next(input logic [REQUEST_W-1:0] index);
@@ -200,9 +199,9 @@ module missq
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      x_merging <= 1'b0;
+      merging <= 1'b0;
     end else begin
-      x_merging <= d_miss && (chain || search_match != '0);
+      merging <= d_miss && (chain || search_match != '0);
     end
   end
 
@@ -227,7 +226,6 @@ module missq
     end
   end
 
-  assign merging = x_merging;
   assign target = merging ? x_read_select : first_free;
 
   always_comb begin
@@ -242,7 +240,6 @@ module missq
   // READ PORT AT X
   // A merge and a fill never meet in X, so they share one read of the deltas, through a
   // one-hot select registered at D.
-
   always_comb begin
     read_count = '0;
     read_bytes = '0;

@@ -18,16 +18,16 @@ module wb_pending
   // VICTIM AT X
   input  logic                  push,
   input  logic [QID_W-1:0]      push_qid,
-  output logic [PLACE_W-1:0]  tail,
+  output logic [PLACE_W-1:0]    tail,
 
   // SEARCH AT D
   input  logic [QID_W-1:0]      search_qid,
   output logic                  search_match,
-  output logic [PLACE_W-1:0]  search_pointer,
+  output logic [PLACE_W-1:0]    search_pointer,
 
   // OCCUPANCY FOR HELD MISSES
-  output logic [PLACE_W-1:0]  head,
-  output logic [PLACE_W-1:0]  count,
+  output logic [PLACE_W-1:0]    head,
+  output logic [PLACE_W-1:0]    count,
 
   // TOP
   output logic                  wb_head_valid,
@@ -40,8 +40,8 @@ module wb_pending
 
   logic [QID_W-1:0]      store [DEPTH];
   logic [DEPTH-1:0]      slot_valid;
-  logic [PLACE_W-1:0]  sent;
-  logic [PLACE_W-1:0]  reserved;
+  logic [PLACE_W-1:0]    sent;
+  logic [PLACE_W-1:0]    reserved;
   logic                  send;
   logic [DEPTH-1:0]      slot_match;
   logic [INDEX_W-1:0]    match_index;
