@@ -150,6 +150,21 @@ report-place-top: place-top
 	  || { tail -20 $(FLOW_DIR)/vqc_top/placed.log; exit 1; }
 	@cat $(FLOW_DIR)/vqc_top/placed/timing.txt $(FLOW_DIR)/vqc_top/placed/area.txt
 
+# SPINE ROUTING
+# A global route of the placed top gives the overflow at the cuts across the arms, and the
+# placement density along them.
+TOP_ROUTE := $(FLOW_DIR)/vqc_top/route
+.PHONY: arm-cuts
+arm-cuts: report-place-top
+	@mkdir -p $(TOP_ROUTE)
+	ODB=$(call results,vqc_top)/3_place.odb OUT=$(TOP_ROUTE) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+	  $(PNR_RUN) -threads $(THREADS) flow/global_route.tcl > $(TOP_ROUTE)/global_route.log 2>&1 \
+	  || { tail -20 $(TOP_ROUTE)/global_route.log; exit 1; }
+	@grep -A12 "Final congestion report" $(TOP_ROUTE)/global_route.log
+	$(PYTHON) scripts/arm_cuts.py --def $(FLOW_DIR)/vqc_top/placed/vqc_top.def --lef $(ASAP7_LEFS) \
+	  $(SLICE_VIEWS)/vqc_slice.lef --guide $(TOP_ROUTE)/route.guide --congestion $(TOP_ROUTE)/congestion.rpt \
+	  | tee $(TOP_ROUTE)/arm_cuts.txt
+
 # PICTURES
 .PHONY: pictures
 pictures:

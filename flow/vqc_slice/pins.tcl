@@ -1,7 +1,8 @@
 # Every port sits on the east edge on M6, which passes over the record buffers beside the
 # north slices. Groups follow the order from the die-centre end (south in R0): the update
-# lanes and responses are packed on every track so that they stay near the centre; the rest
-# spread over the remaining edge, with scan at the outer end.
+# lanes, responses and record interface are packed on every track so that they stay within
+# the first 23 um from the centre, below the record buffers; the rest spread over the
+# remaining edge, with scan at the outer end.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die dx]]
@@ -15,7 +16,7 @@ set groups {
     dense {clk rst_n cfg_rst_n}
     dense {upd_*}
     dense {rsp_*}
-    spread {rreq_* rret_* wb_valid wb_data* wb_ready wb_head_* wb_ack}
+    dense {rreq_* rret_* wb_valid wb_data* wb_ready wb_head_* wb_ack}
     spread {cbus_* ctl_flush sts_* bist_*}
     spread {test_mode scan_en scan_in* scan_out*}
 }

@@ -22,7 +22,10 @@ place_macro -macro_name u_slice3 -location [list $east_x 0] -orientation R180 -e
 
 # RECORD BUFFERS
 # Stacked lengthwise in the north arm against its east side, pins facing the gap beside the
-# north-west slice; the writeback buffer, which feeds the write port, sits at the north end.
+# north-west slice. The writeback buffer, which feeds the write port, is the upper one and ends
+# port_room below the north edge, where the rm_* port registers stand; the arm's centre end
+# stays free for the north slices' record pins and the wires that pass the centre.
+set port_room 10.0
 set buffers {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
@@ -37,9 +40,10 @@ if {$return_buffer eq "" || $writeback_buffer eq ""} {
 lassign [master_size $return_buffer] buffer_width buffer_height
 set buffer_x [expr {$slice_width + $arm - $buffer_width}]
 set buffer_x [expr {round($buffer_x / 0.054) * 0.054}]
-place_macro -macro_name $return_buffer -location [list $buffer_x $north_y] -orientation R0 -exact
-place_macro -macro_name $writeback_buffer -location [list $buffer_x [expr {$north_y + $buffer_height}]] \
-    -orientation R0 -exact
+set writeback_y [expr {floor(($die_height - $port_room - $buffer_height) / 0.27) * 0.27}]
+set return_y [expr {$writeback_y - $buffer_height}]
+place_macro -macro_name $return_buffer -location [list $buffer_x $return_y] -orientation R0 -exact
+place_macro -macro_name $writeback_buffer -location [list $buffer_x $writeback_y] -orientation R0 -exact
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
