@@ -2,3 +2,10 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 top_spine_capacity,vqc_top,global placement (failed),,,,,,4260.8,runs/top_spine_capacity.rst
 slice_first_synthesis,vqc_slice,synthesis,,,,,,7456.6,runs/slice_first_synthesis.rst
 slice_first_placement,vqc_slice,detailed placement,10.5,0.0,-3.0,,,8564.5,runs/slice_first_placement.rst
+synthesis_chains,vqc_slice,synthesis,,,,,,7187.2,runs/synthesis_chains.rst
+synthesis_chains,vqc_top,synthesis,,,,,,2877.5,runs/synthesis_chains.rst
+slice_second_placement,vqc_slice,detailed placement,32.4,0.0,5.6,,,8226.9,runs/slice_second_placement.rst
+top_first_placement,vqc_top,detailed placement (chains wrong),-1460.3,-26755.9,4.9,,,3583.2,runs/top_first_placement.rst
+top_spine_overflow_centre_buffers,vqc_top,global route (overflow),-287.8,-8162.0,-8.3,52657,,3522.9,runs/top_spine_overflow.rst
+top_spine_overflow,vqc_top,global route (overflow),-34.4,-54.9,-5.7,34472,,3489.1,runs/top_spine_overflow.rst
+ci_flow,vqc_slice,detailed placement (CI),,,,,,,runs/ci_flow.rst

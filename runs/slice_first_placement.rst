@@ -42,5 +42,3 @@ What failed or was not checked
   chains (345 or 346 flops each).
 - The RTL was the working tree's, not yet committed, and the clock tree, routing and hold
   repair are still to come.
-
-.. image:: vqc_slice_placed.png
