@@ -260,7 +260,11 @@ module cfg
         done_rdata_q <= '0;
       end
     end else if (engine_q == ENGINE_READ && step_q >= 3'd2) begin
-      done_rdata_q[8*capture_byte +: 8] <= cbus_rdata;
+      for (int index = 0; index < 4; index++) begin
+        if (capture_byte == 2'(index)) begin
+          done_rdata_q[8*index +: 8] <= cbus_rdata;
+        end
+      end
     end
   end
 
