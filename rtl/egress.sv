@@ -18,7 +18,7 @@ module egress
   // An item is a response without its fill bit.
   localparam int ITEM_W = 63;
   localparam int HIT_DEPTH = 10;
-  localparam int FILL_DEPTH = 12;
+  localparam int FILL_DEPTH = 24;
   localparam int HIT_COUNT_W = $clog2(HIT_DEPTH + 1);
 
   logic                               out_valid_q;

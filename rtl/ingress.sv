@@ -32,6 +32,7 @@ module ingress
   logic             crd_idle;
   logic             crd_send;
   logic             hit_room;
+  logic             hit_room_next;
   logic             hit_full;
 
   // ENQUEUE LANE
@@ -49,6 +50,7 @@ module ingress
     .lane_data   (enq_lane),
     .lane_credit (upd_enq_credit),
     .space       (1'b1),
+    .space_next  (1'b1),
     .lane_send   (),
     .idle        (enq_idle)
   );
@@ -70,13 +72,15 @@ module ingress
     .lane_data   (crd_lane),
     .lane_credit (upd_crd_credit),
     .space       (hit_room),
+    .space_next  (hit_room_next),
     .lane_send   (crd_send),
     .idle        (crd_idle)
   );
 
   // HIT RESPONSE ROOM
   // Each credit sent holds an entry of the shared hit response queue until its response leaves
-  // the port or the slice reports a miss.
+  // the port or the slice reports a miss. The credit port opens only with room for the next
+  // send, so an accepted grant never waits for room, and the room bounds the hit latency.
   space_counter #(
     .SIZE      (10),
     .RELEASE_W (1)
@@ -88,6 +92,7 @@ module ingress
     .release_count (hit_release),
     .release_pulse (rsp_no_hit),
     .room          (hit_room),
+    .room_next     (hit_room_next),
     .full          (hit_full)
   );
 

@@ -15,6 +15,7 @@ module ingress_lane
   output logic [DATA_W-1:0]      lane_data,
   input  logic [SLICE_COUNT-1:0] lane_credit,
   input  logic                   space,      // room for what the update will send back
+  input  logic                   space_next, // that room on the next edge
   output logic                   lane_send,
   output logic                   idle
 );
@@ -65,7 +66,7 @@ module ingress_lane
       held_q <= 1'b0;
       valid_q <= '0;
     end else begin
-      ready_q <= ~close & ~held_next;
+      ready_q <= ~close & ~held_next & space_next;
       held_q <= held_next;
       for (int s = 0; s < SLICE_COUNT; s++) begin
         valid_q[s] <= send && head_slice == 2'(s);

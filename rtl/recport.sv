@@ -292,7 +292,7 @@ module recport
   // Each record sent to a slice holds an entry of the shared fill response queue until its
   // response leaves the port or is absorbed, or the slice reports a fill without one.
   space_counter #(
-    .SIZE      (12),
+    .SIZE      (24),
     .RELEASE_W (2)
   ) u_fill_room (
     .clk           (clk),
@@ -302,6 +302,7 @@ module recport
     .release_count (fill_release),
     .release_pulse (rsp_no_fill),
     .room          (fill_room),
+    .room_next     (),
     .full          (fill_full)
   );
 

@@ -12,6 +12,7 @@ module space_counter
   input  logic [RELEASE_W-1:0]   release_count,
   input  logic [SLICE_COUNT-1:0] release_pulse,
   output logic                   room,            // a send may go on the next edge
+  output logic                   room_next,       // the value that room takes on this edge
   output logic                   full
 );
 
@@ -45,11 +46,12 @@ module space_counter
       full_q <= 1'b1;
     end else begin
       count_q <= count_next[LEVEL_W-1:0];
-      room_q <= count_next >= needed;
+      room_q <= room_next;
       full_q <= count_next == SUM_W'(SIZE);
     end
   end
 
+  assign room_next = count_next >= needed;
   assign room = room_q;
   assign full = full_q;
 

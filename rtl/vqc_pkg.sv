@@ -28,7 +28,7 @@ package vqc_pkg;
   localparam int DECOMPRESS_LATENCY = 2;
 
   // SCAN CHAINS
-  localparam int SLICE_CHAINS = 26;
+  localparam int SLICE_CHAINS = 28;
   localparam int TOP_CHAINS = 10;
   localparam int SCAN_CHAINS = SLICE_COUNT * SLICE_CHAINS + TOP_CHAINS;
 

@@ -2,7 +2,7 @@
 module vqc_slice
   import vqc_pkg::*;
 #(
-  parameter int MISS_DEPTH = 24,
+  parameter int MISS_DEPTH = 32,
   parameter int ENQ_DEPTH = 8,
   parameter int CRD_DEPTH = 4,
   parameter int FILL_DEPTH = 4,

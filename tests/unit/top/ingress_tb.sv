@@ -349,9 +349,9 @@ module ingress_tb;
     check(idle, "idle once every credit is back");
 
     // Hit response room: with the response port stopped and every credit op a hit, ten credits
-    // use up the room; the lanes are then empty but the ports are not idle, and an eleventh
-    // credit waits in the port register although its slice has queue credits. One release of
-    // the port and four miss pulses in one cycle let exactly five more go.
+    // use up the room; the lanes are then empty but the ports are not idle, and the credit port
+    // closes, so no grant is accepted that would have to wait for room. One release of the port
+    // and four miss pulses in one cycle let exactly five more go.
     port_stopped = 1'b1;
     miss_percent = 0;
     pop_percent = 100;
@@ -368,7 +368,7 @@ module ingress_tb;
     crd_valid = 1'b0;
     quiet(20);
     check(crd_sent - taken == HIT_ROOM, "ten credits sent into a stopped response port");
-    check(crd_ready, "credit port open with the lanes empty");
+    check(!crd_ready, "credit port closed with the room used up and the lanes empty");
     check(!idle, "not idle while hit response room is out");
     repeat (20) begin
       @(negedge clk);
@@ -391,10 +391,10 @@ module ingress_tb;
     check(crd_sent - taken == HIT_ROOM + 5, "five more credits after five releases in one cycle");
     single_releases = HIT_ROOM - 1;
     quiet(30);
-    check(reserved == 2 && !idle, "not idle with room out after the held credit went");
+    check(reserved == 1 && !idle, "not idle with one hit response entry out");
     single_releases = 1;
     quiet(10);
-    check(reserved == 1 && !idle, "not idle with one hit response entry out");
+    check(reserved == 0 && idle, "idle once the last hit response entry is back");
     single_releases = 1;
     quiet(10);
     check(idle, "idle once the hit response room is back");
