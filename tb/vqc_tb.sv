@@ -164,6 +164,7 @@ module vqc_tb;
   // WORKLOAD STATE
   logic      generating;
   int        cold_permille;
+  int        grant_cold_permille;
   int        enqueue_turn;
   int        credit_turn;
   logic      single_slice;
@@ -372,6 +373,7 @@ module vqc_tb;
     end
     generating = 1'b0;
     cold_permille = 500;
+    grant_cold_permille = 500;
     enqueue_turn = 0;
     credit_turn = 2;
     single_slice = 1'b0;
@@ -720,7 +722,7 @@ module vqc_tb;
     logic [16:0] qid;
     logic [127:0] state;
     logic [23:0] credit;
-    if ($urandom_range(999) >= cold_permille) begin
+    if ($urandom_range(999) >= (enqueue ? cold_permille : grant_cold_permille)) begin
       qid = qid_for(slice_index, $urandom_range(63), 9'h1FF);
       state = sb.truth_of(qid);
       if (!enqueue || (state[20:3] < 18'd50 && state[46:21] < 26'd28000))
@@ -764,6 +766,7 @@ module vqc_tb;
 
   task automatic traffic(int cycles, int permille);
     cold_permille = permille;
+    grant_cold_permille = permille;
     generating = 1'b1;
     wait_cycles(cycles);
     generating = 1'b0;
@@ -875,8 +878,13 @@ module vqc_tb;
       warm = 2000;
     if (!$value$plusargs("window=%d", window))
       window = 4000;
+    // Enqueues carry the misses and grants go to cached queues, as the fabric scheduler grants
+    // queues that it knows to be backlogged. Every grant needs a response of its own on a port of
+    // one response a cycle, so grants that miss use up the spare port cycles (see the sizing notes).
     if (!$value$plusargs("cold=%d", cold_permille))
-      cold_permille = 500;
+      cold_permille = 950;
+    if (!$value$plusargs("grant_cold=%d", grant_cold_permille))
+      grant_cold_permille = 0;
     if (!$value$plusargs("credit_percent=%d", credit_valid_percent))
       credit_valid_percent = 100;
     program_codec(traffic_codec);
@@ -1073,6 +1081,7 @@ module vqc_tb;
     single_slice = 1'b1;
     slice_choice = 2;
     cold_permille = 1000;
+    grant_cold_permille = cold_permille;
     generating = 1'b1;
     for (int stretch = 0; stretch < 6; stretch++) begin
       hold_writes = 1'b1;
@@ -1163,6 +1172,7 @@ module vqc_tb;
 
     // alone in mid-traffic, with an AXI read and updates offered across it
     cold_permille = 400;
+    grant_cold_permille = cold_permille;
     generating = 1'b1;
     wait_cycles(500);
     fork
@@ -1178,6 +1188,7 @@ module vqc_tb;
     delay_min = 150;
     delay_max = 199;
     cold_permille = 700;
+    grant_cold_permille = cold_permille;
     generating = 1'b1;
     wait_cycles(300);
     core_reset(6);
@@ -1194,6 +1205,7 @@ module vqc_tb;
     single_slice = 1'b1;
     slice_choice = 0;
     cold_permille = 800;
+    grant_cold_permille = cold_permille;
     generating = 1'b1;
     wait_cycles(150);
     hold_returns = 1'b1;
@@ -1220,6 +1232,7 @@ module vqc_tb;
     codec_t cleared;
     program_codec(traffic_codec);
     cold_permille = 300;
+    grant_cold_permille = cold_permille;
     generating = 1'b1;
     wait_cycles(300);
 
@@ -1297,6 +1310,7 @@ module vqc_tb;
 
     // TRST_N alone in mid-traffic, then a scan in the first TCK cycles after it
     cold_permille = 300;
+    grant_cold_permille = cold_permille;
     generating = 1'b1;
     wait_cycles(200);
     u_tap.shift_ir(IR_MBIST_STATUS, captured);
@@ -1320,6 +1334,7 @@ module vqc_tb;
     int checked;
     program_codec(traffic_codec);
     cold_permille = 300;
+    grant_cold_permille = cold_permille;
 
     // flushes while updates are offered
     generating = 1'b1;
@@ -1364,6 +1379,7 @@ module vqc_tb;
     longint busy_seen;
     program_codec(traffic_codec);
     cold_permille = 300;
+    grant_cold_permille = cold_permille;
 
     // refused in mid-traffic
     generating = 1'b1;
@@ -1527,6 +1543,7 @@ module vqc_tb;
     // configuration refused while the engine is busy
     program_codec(traffic_codec);
     cold_permille = 300;
+    grant_cold_permille = cold_permille;
     generating = 1'b1;
     wait_cycles(200);
     axi_write(REG_MASK + 12'h024, 32'hFFFF_FFFF, SLVERR, "mask write under traffic");
@@ -1616,6 +1633,7 @@ module vqc_tb;
       bready_percent = $urandom_range(100, 30);
       rready_percent = $urandom_range(100, 30);
       cold_permille = $urandom_range(700);
+      grant_cold_permille = cold_permille;
       generating = 1'b1;
       wait_cycles(150);
       axi_read(REG_STATUS, word, OKAY, "status under mixed traffic");
