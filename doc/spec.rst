@@ -104,7 +104,7 @@ Rules between the stages:
 - The state read of an op sees every write that landed on an earlier edge. A result in W and the two results written on the edge of the op's own read or just after are bypassed into X by line (set and way), youngest first. The X-to-X path forwards the previous result in one cycle.
 - Credits go first at the arbiter. Fills, then enqueues, take every slot that no credit needs. When the oldest waiting enqueue or fill has waited 8 cycles it takes the next slot, which delays a credit by one cycle at most.
 - A credit issues only while the miss queue has a free entry for it and for every update in flight from T to X. An enqueue issues only while, beyond that, 4 more entries are free (the credit reserve), so a burst of enqueue misses never blocks hit credits.
-- The slice never waits for response space. The top reserves an entry of its hit response queue (10 entries) when it sends a credit to a slice, and an entry of its fill response queue (12 entries) when it transfers a returned record. The entry is released when its response is taken at the port or is absorbed, or when the slice reports at W that the op made no response of that kind (``rsp_no_hit``, ``rsp_no_fill``). The queues are shared because any one slice may take all of the traffic, and storage split per slice would be four times larger.
+- The slice never waits for response space. The top reserves an entry of its hit response queue (10 entries) when it sends a credit to a slice, and an entry of its fill response queue (24 entries) when it transfers a returned record. The credit port opens only while hit room is left for the grant it would accept, so an accepted grant never waits for room, and the 10 entries bound a hit's time from acceptance to the port. The entry is released when its response is taken at the port or is absorbed, or when the slice reports at W that the op made no response of that kind (``rsp_no_hit``, ``rsp_no_fill``). The queues are shared because any one slice may take all of the traffic, and storage split per slice would be four times larger.
 - A fill takes one slot. At L it picks the victim way (an invalid way first, else pseudo-LRU), writes the new tag, sets the valid bit and updates LRU. Each line keeps its own queue ID, so the victim needs no tag read. At X the victim's state (with bypass) goes to ``compress``, and the decompressed record plus the entry's merged deltas becomes the new line. An invalid victim makes no writeback. The fill's response, for the grants merged into the entry, leaves from W.
 - A fill issues only when its decompressed record is in the fill buffer, the writeback path has room for a record, and the writeback-pending FIFO has room for its own victim and for the victims of fills still in T, D and X, which have not joined it yet.
 - A valid victim joins the writeback-pending FIFO at the fill's X. A held miss entry re-checks in every cycle whether its queue is in that FIFO or is the victim of a fill in X or W, and asks for its record only when it is in neither. A release on the acknowledgment alone can deadlock: if the victim's write was acknowledged before the miss was held, no later acknowledgment comes.
@@ -151,6 +151,19 @@ Miss queue
 Each of the ``MISS_DEPTH`` entries holds the queue ID and set, and the pending deltas: number of enqueues and their bytes, the first and last pointer, the last class, the credit sum and the number of grants. An update that misses at X merges into the entry of its queue if there is one, otherwise allocates a free entry. An entry asks for its record (``rreq``) as soon as no writeback of its queue is pending, oldest first. A returned record goes through ``decompress`` into the fill buffer, and the fill applies the deltas in the order of the interface note: ``pkt_count`` plus the count, ``depth`` plus the bytes, ``tail`` the last pointer, ``head`` the first pointer if the fetched ``pkt_count`` was 0, ``class`` the last class, ``credit`` plus the sum. The fill frees the entry at its X.
 
 Merge counts are 8 bits. The credit stream brings at most one grant per cycle and the record memory answers within 200 cycles, so they cannot pass 255 in use; if they would, they hold at 255 and ``sts_merge_sat`` pulses.
+
+Slice details
+-------------
+
+- The miss search runs at D by queue ID, for misses and fills alike, together with the search of the writeback-pending FIFO. Back-to-back misses to one queue are carried along as a chain, so the second merges into the entry that the first allocates. The search of a fill in W covers the victim that has not yet joined the FIFO.
+- A held entry keeps the FIFO position of its victim's write and re-checks in every cycle whether that position is still in the FIFO.
+- Refetch requests leave in the order entries become ready; a released held entry goes ahead of a new one in the same cycle.
+- A hit touches the LRU at D. A fill writes its valid bit and LRU at T, with a forward to a fill right behind it in the same set, and when a fill at T and a hit at D touch one set the fill's touch is applied first.
+- A fill or flush eviction issues only with a free place in the 4-record writeback FIFO and in the 16-entry pending FIFO; places are reserved at L only for valid victims.
+- The enqueue byte sum of an entry is 22 bits, exact up to 255 enqueues. A fill with no merged enqueues keeps class, head and tail as fetched.
+- The age bound counts the cycles since that queue last issued while its head waits. An aged op passes a credit only if no credit was passed in the slot before.
+- Flush walk: after ``ctl_flush`` the slice waits until its input queues, pipeline and miss queue are empty, then visits each set and evicts its lowest valid way, at most one a cycle. The valid bit is cleared at the eviction's L, and valid bits and LRU are cleared together at the last set. ``sts_idle`` falls in the cycle after ``ctl_flush``, and no lane update arrives after it.
+- Valid bits, LRU and buffer pointers are held clear while ``bist_sel`` is high, which gives the cleared state at every BIST exit.
 
 Record memory protocol
 ----------------------
@@ -248,28 +261,50 @@ Each slice's BIST engine runs its eight macros in parallel, and the top's engine
 Sizing
 ------
 
-Slice slots at the miss-heavy point are 0.5 updates and 0.25 fills a cycle. A miss entry lives from allocation at X to its fill's X: request and port 3 cycles, round trip 48, return register and buffer 3, transfer 1, decompress 3, fill L to X 4, about 62 cycles. At 0.25 misses a cycle that is 15.5 busy entries on average, plus up to 4 held for updates between L and X and the credit reserve of 4, with the record read port near full.
+Slice slots at the miss-heavy point are 0.5 updates and 0.25 fills a cycle. A miss entry lives from allocation to its fill's X: request and port 3 cycles, round trip 48, return register and buffer 3, transfer 1, decompress 2, fill L to X 4, about 61 cycles, plus the waits at a record read port that the workload keeps nearly full. At 0.25 misses a cycle that is over 15 busy entries on average, plus up to 4 held for updates between L and X and the credit reserve of 4.
+
+The workload run at each size (enqueues carry the misses, grants go to cached queues; ``+seed=1`` to ``3``; 24 fill response entries, 10 hit response entries) and the slice's cells and flops from a trial synthesis at the slow corner:
 
 .. list-table::
    :header-rows: 1
 
    * - ``MISS_DEPTH``
-     - sustains
+     - updates a cycle
+     - misses a slice cycle
+     - worst hit, cycles
+     - slice cells
+     - slice flops
    * - 8
-     - about one miss in 8 cycles per slice
+     - 1.17
+     - 0.056 (one in 18)
+     - 10
+     -
+     -
    * - 16
-     - about one miss in 4.7 cycles per slice
+     - 1.61 to 1.62
+     - 0.158 to 0.161 (one in 6.3)
+     - 10
+     - 36,782
+     - 7,429
    * - 24
-     - the workload's one miss in 4 cycles, when the read port keeps up
+     - 1.965 to 1.974
+     - 0.244 to 0.246
+     - 10
+     - 39,644
+     - 8,515
    * - 32
-     - the same, with margin for read-port waits
+     - 1.978 to 1.989
+     - 0.245 to 0.249
+     - 10 to 11
+     - 44,634
+     - 9,596
 
-The figures for 8 and 16 follow from the entry lifetime; the workload run measures the chosen size, and the first synthesis records the cell counts at 16, 24 and 32.
+Only 32 entries meet 1.98 updates a cycle, and only at some seeds, so ``MISS_DEPTH`` is 32 and the margin is thin. Eight entries carry one miss in 18 cycles, not the one in 6 that the requirements expected, because a miss lives about 61 cycles rather than the bare 48-cycle round trip. With half the grants missing (``+grant_cold=500``) the response port, which must answer every grant, holds the engine at about 1.4 updates a cycle at 24 and 32 entries.
 
 Floorplan
 ---------
 
-The top is 3:2, about 245 x 163 um: four partitions of about 117 x 77 um at the corners and a cross-shaped spine with 10 um arms. ``u_slice0`` is NW in R0, ``u_slice1`` NE in MY, ``u_slice2`` SW in MX and ``u_slice3`` SE in R180. The slice's ports are on its east edge in R0, so every copy faces the north-south arm. Along that edge, from the die-centre end: clock, update lanes, responses, record interface, configuration and BIST, then scan at the outer end. Utilization is standard cells with taps plus macros over the partition's area, on the routed partition, at 56%; the outline is fixed from it at RTL freeze.
+The top is 3:2 with four partitions at the corners and a cross-shaped spine with 10 um arms. The plan's 245 x 163 um top and 117 x 77 um partitions came from a 26,000-cell slice; the outlines are derived from the synthesized slice at 56% in the floorplan note, and are fixed at RTL freeze. ``u_slice0`` is NW in R0, ``u_slice1`` NE in MY, ``u_slice2`` SW in MX and ``u_slice3`` SE in R180. The slice's ports are on its east edge in R0, so every copy faces the north-south arm. Along that edge, from the die-centre end: clock, update lanes, responses, record interface, configuration and BIST, then scan at the outer end. Utilization is standard cells with taps plus macros over the partition's area, on the routed partition, at 56%; the outline is fixed from it at RTL freeze.
 
 The west arm holds ``ingress`` near the centre, the centre the lane fan-out and the clock branch point, the north arm the two record buffers stacked lengthwise (67.2 of 77 um) with only the ``rm_*`` port registers at its end, the inner ends of the east and west arms the rest of ``recport``, the east arm ``egress``, and the south arm ``cfg``, ``tap``, ``mbist_ctrl``, the AXI clock gate and the reset synchronizers.
 
