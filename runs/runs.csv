@@ -9,3 +9,4 @@ top_first_placement,vqc_top,detailed placement (chains wrong),-1460.3,-26755.9,4
 top_spine_overflow_centre_buffers,vqc_top,global route (overflow),-287.8,-8162.0,-8.3,52657,,3522.9,runs/top_spine_overflow.rst
 top_spine_overflow,vqc_top,global route (overflow),-34.4,-54.9,-5.7,34472,,3489.1,runs/top_spine_overflow.rst
 ci_flow,vqc_slice,detailed placement (CI),,,,,,,runs/ci_flow.rst
+miss_depth_sizing,vqc_top,workload bench,,,,,,,runs/miss_depth_sizing.rst
