@@ -13,7 +13,7 @@ Fixes, in one step:
 - The credit port opens only while hit room is left, so an accepted grant never waits for it.
 - ``MISS_DEPTH`` is chosen from the runs below.
 
-Runs of ``test=workload`` in Verilator, each with a 4,000-cycle window after 2,000 cycles of warm-up, from commit a2812d1 with only ``MISS_DEPTH`` changed:
+Runs of ``test=workload`` in Verilator, each with a 4,000-cycle window after 2,000 cycles of warm-up, from commit 39ac27d with only ``MISS_DEPTH`` changed:
 
 .. list-table::
    :header-rows: 1
