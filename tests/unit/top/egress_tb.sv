@@ -3,7 +3,7 @@ module egress_tb;
   import vqc_pkg::*;
 
   localparam int HIT_ROOM = 10;
-  localparam int FILL_ROOM = 12;
+  localparam int FILL_ROOM = 24;
   localparam int QUEUES_PER_SLICE = 3;
 
   typedef struct {
@@ -440,7 +440,7 @@ module egress_tb;
     check(responses_out - out_before == 3, "three responses");
 
     // Full queues: with a fill at the port, ten hits fill the hit queue in three cycles; with a
-    // hit at the port, twelve fills fill the fill queue. Everything leaves, in order.
+    // hit at the port, as many fills as it holds fill the fill queue. Everything leaves, in order.
     @(negedge clk);
     rsp_ready = 1'b0;
     send(3, 1'b1, 1, queue_of(3, 2));
@@ -453,11 +453,14 @@ module egress_tb;
     burst(4, 1'b1, 0);
     burst(4, 1'b1, 2);
     burst(3, 1'b1, 1);
+    burst(4, 1'b1, 3);
+    burst(4, 1'b1, 0);
+    burst(4, 1'b1, 2);
     check(hit_room == 0 && fill_room == 0, "every entry reserved");
     out_before = responses_out;
     idle_cycles(5);
-    drain(40);
-    check(responses_out - out_before == 22, "full hit and fill queues drain");
+    drain(60);
+    check(responses_out - out_before == HIT_ROOM + FILL_ROOM, "full hit and fill queues drain");
     check_room("after the full hit queue");
     @(negedge clk);
     rsp_ready = 1'b0;
@@ -465,17 +468,17 @@ module egress_tb;
     @(negedge clk);
     slice_rsp_valid = '0;
     @(negedge clk);
-    for (int n = 0; n < 3; n++) begin
+    for (int n = 0; n < FILL_ROOM / SLICE_COUNT; n++) begin
       @(negedge clk);
       slice_rsp_valid = '0;
       for (int s = 0; s < SLICE_COUNT; s++) begin
         send(s, 1'b1, 1, queue_of(s, n));
       end
     end
-    check(fill_room == 0, "twelve fills reserved");
+    check(fill_room == 0, "every fill entry reserved");
     out_before = responses_out;
-    drain(40);
-    check(responses_out - out_before == 13, "full fill queue drains");
+    drain(60);
+    check(responses_out - out_before == FILL_ROOM + 1, "full fill queue drains");
     check_room("after the full fill queue");
 
     // Absorption: a fill waits, a hit of its queue takes its grants, and its room comes back

@@ -4,7 +4,7 @@ module recport_read_tb;
 
   localparam int ENTRIES = 32;
   localparam int RETURN_CREDITS = 4;
-  localparam int FILL_ROOM = 12;
+  localparam int FILL_ROOM = 24;
   localparam int SLOTS = 1 << SLOT_W;
 
   typedef struct {
@@ -404,11 +404,10 @@ module recport_read_tb;
     check(outstanding.size() == 0, "every read returned");
     check(idle, "every slot free once the records are delivered");
     check(read_events == reads_accepted, "one read event per accepted read");
-    check(fill_reserved_peak == FILL_ROOM, "transfers used all of the fill response room");
     check(multi_release > 0, "several fill room releases in one cycle");
 
     // Fill response room: with the response port stopped and every fill making a response,
-    // twelve records go to the slices and the rest wait in the buffer although the slices have
+    // the room's worth of records goes to the slices and the rest wait in the buffer although the slices have
     // return credits. Six entries given back in one cycle, two by the port and four by miss
     // pulses, let exactly six more go, and fills that make no response give their room back by
     // their pulses alone.
@@ -422,7 +421,8 @@ module recport_read_tb;
     run(200);
     request_percent = 0;
     run(150);
-    check(transfers - accepted_before == FILL_ROOM, "twelve records sent into a stopped response port");
+    check(transfers - accepted_before == FILL_ROOM, "the room's worth of records sent into a stopped response port");
+    check(fill_reserved_peak == FILL_ROOM, "transfers used all of the fill response room");
     check(outstanding.size() == 0 && reads_accepted > records_delivered, "returned records wait for fill response room");
     @(negedge clk);
     release_burst = 1'b1;
