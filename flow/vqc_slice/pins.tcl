@@ -49,9 +49,10 @@ foreach {kind patterns} $groups {
     }
 }
 set tracks [expr {int(($die_height - $track_offset) / $track_pitch)}]
-set spread_step [expr {max(1, ($tracks - $dense_count - 2) / max(1, $spread_count))}]
+set first_track 8
+set spread_step [expr {max(1, ($tracks - $first_track - $dense_count - 2) / max(1, $spread_count))}]
 
-set track 8
+set track $first_track
 set x [expr {$die_width - $pin_length / 2}]
 foreach {kind names} $placed {
     set step [expr {$kind eq "dense" ? 1 : $spread_step}]
