@@ -10,3 +10,4 @@ top_spine_overflow_centre_buffers,vqc_top,global route (overflow),-287.8,-8162.0
 top_spine_overflow,vqc_top,global route (overflow),-34.4,-54.9,-5.7,34472,,3489.1,runs/top_spine_overflow.rst
 ci_flow,vqc_slice,detailed placement (CI),,,,,,,runs/ci_flow.rst
 miss_depth_sizing,vqc_top,workload bench,,,,,,,runs/miss_depth_sizing.rst
+slice_third_placement,vqc_slice,detailed placement,-33.4,-124.7,-0.5,,,7503.7,runs/slice_third_placement.rst
