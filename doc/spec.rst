@@ -22,6 +22,8 @@ The engine holds the active virtual output queues of 128K queues (``qid[16:0]``)
      - ``vqc_slice`` hardened and placed four times, ``vqc_top`` with its own logic in the spine
    * - macros
      - 34: per slice four ``fakeram7_64x28`` and four ``fakeregfile_128x64``, two ``fakeregfile_128x64`` at the top
+   * - miss entries
+     - 32 per slice (``MISS_DEPTH``), chosen in the sizing section
 
 Data flow
 ---------
