@@ -24,7 +24,8 @@ module axi_lite_driver (
   input  logic [31:0] cfg_rdata,
   input  logic [1:0]  cfg_rresp,
   output int          errors,
-  output longint      read_address_cycle
+  output longint      read_address_cycle,
+  output longint      write_accept_cycle
 );
 
   longint      now;
@@ -75,6 +76,7 @@ module axi_lite_driver (
     address_lag = 0;
     data_lag = 0;
     read_address_cycle = 0;
+    write_accept_cycle = 0;
     abandoned = 1'b0;
   end
 
@@ -140,6 +142,8 @@ module axi_lite_driver (
         address_wanted = 1'b0;
       if (cfg_wvalid && cfg_wready)
         data_wanted = 1'b0;
+      if (((cfg_awvalid && cfg_awready) || (cfg_wvalid && cfg_wready)) && !address_wanted && !data_wanted)
+        write_accept_cycle = now;
       if (cfg_bvalid && cfg_bready && write_open) begin
         response_seen = 1'b1;
         response_code = cfg_bresp;

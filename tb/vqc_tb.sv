@@ -129,6 +129,7 @@ module vqc_tb;
   int        refetches_after_write;
   int        axi_errors;
   longint    axi_read_address_cycle;
+  longint    axi_write_accept_cycle;
   int        tap_errors;
   int        bench_errors;
   codec_t    traffic_codec;
@@ -147,6 +148,8 @@ module vqc_tb;
   logic      memory_log[4096];
   longint    quiet_since;
   longint    last_write_cycle[4];
+  longint    last_enqueue_cycle;
+  longint    last_grant_cycle;
   int        back_to_back_writes[4];
   logic [16:0] last_write_queue;
 
@@ -304,7 +307,8 @@ module vqc_tb;
     .cfg_rdata         (cfg_rdata),
     .cfg_rresp         (cfg_rresp),
     .errors            (axi_errors),
-    .read_address_cycle(axi_read_address_cycle)
+    .read_address_cycle(axi_read_address_cycle),
+    .write_accept_cycle(axi_write_accept_cycle)
   );
 
   tap_driver u_tap (
@@ -361,6 +365,8 @@ module vqc_tb;
     overflow_sticky_base = 0;
     quiet_since = 0;
     last_write_queue = '0;
+    last_enqueue_cycle = -100;
+    last_grant_cycle = -100;
     watch_queue = '1;
     refetches_after_write = 0;
     for (int index = 0; index < 4096; index++) begin
@@ -517,10 +523,14 @@ module vqc_tb;
       end
 
       // updates
-      if (enq_valid && enq_ready)
+      if (enq_valid && enq_ready) begin
         sb.on_enqueue(enq_data);
-      if (crd_valid && crd_ready)
+        last_enqueue_cycle = cycle;
+      end
+      if (crd_valid && crd_ready) begin
         sb.on_grant(crd_data);
+        last_grant_cycle = cycle;
+      end
       if (measuring)
         window_updates += (enq_valid && enq_ready) + (crd_valid && crd_ready);
       accepted_log[cycle % 4096] = (enq_valid && enq_ready) || (crd_valid && crd_ready);
@@ -911,6 +921,7 @@ module vqc_tb;
     logic [16:0] group[8];
     logic [16:0] pair[2];
     logic [16:0] spread[4];
+    logic [16:0] fresh[96];
     program_codec(traffic_codec);
     sb.strict_latency = 1'b1;
 
@@ -967,6 +978,35 @@ module vqc_tb;
       send_enqueue(spread[(index + 1) % 4]);
     end
     drain("slices in turn");
+
+    // Two updates of one line two or three cycles apart, with other lines' updates between
+    // them, so the second reads the first's result from W or from the write one edge older.
+    // Each line takes one such pair and nothing later, so the final flush shows every field
+    // that the second update kept.
+    for (int trial = 0; trial < 96; trial++) begin
+      fresh[trial] = qid_for(trial % 4, trial / 4, 52);
+      send_grant(fresh[trial], 1);
+    end
+    for (int index = 0; index < 4; index++) begin
+      send_grant(qid_for(index, 31, 53), 1);
+      send_grant(qid_for(index, 32, 53), 1);
+    end
+    drain("warm the paired lines");
+    for (int trial = 0; trial < 96; trial++) begin
+      int apart;
+      apart = 2 + (trial / 4) % 2;
+      for (int step = 0; step <= apart; step++) begin
+        logic [16:0] qid;
+        qid = (step == 0 || step == apart) ? fresh[trial] : qid_for(trial % 4, 30 + step, 53);
+        if (($urandom_range(2) != 0) ^ (step == apart))
+          u_enqueue.push(enqueue_word(qid, $urandom_range(7), $urandom_range(255, 1), $urandom_range(20'hFFFFF)));
+        else
+          send_grant(qid, small_grant());
+        wait_cycles(1);
+      end
+      wait_cycles(10);
+    end
+    drain("one line two cycles apart");
 
     // grants with gaps between them
     for (int index = 0; index < 30; index++) begin
@@ -1119,6 +1159,34 @@ module vqc_tb;
       wait_cycles(2);
     end
     drain("full miss queue");
+
+    // Hit credits with 1 to 3 miss entries free. The enqueue misses stay below the credit
+    // reserve and grant misses take the entries beyond it, so a credit may then issue
+    // whenever no update is in flight. The cache starts empty, so every cold queue misses.
+    flush_engine("flush before the miss entry count");
+    drain("after the flush");
+    for (int slice_index = 0; slice_index < 4; slice_index++) begin
+      int enqueue_misses;
+      int grant_misses;
+      enqueue_misses = 25 - 3 * slice_index;
+      grant_misses = 29 + slice_index % 3 - enqueue_misses;
+      for (int index = 0; index < 4; index++) begin
+        hot[index] = qid_for(slice_index, index, 140);
+        send_grant(hot[index], 2);
+      end
+      drain("hot queues warm");
+      for (int index = 0; index < enqueue_misses; index++)
+        send_enqueue(qid_for(slice_index, 4 + index, 210 + slice_index));
+      wait_cycles(enqueue_misses + 10);
+      for (int index = 0; index < grant_misses; index++)
+        send_grant(qid_for(slice_index, 32 + index, 220 + slice_index), small_grant());
+      wait_cycles(grant_misses + 12);
+      for (int index = 0; index < 24; index++) begin
+        send_grant(hot[index % 4], small_grant());
+        wait_cycles(5);
+      end
+      drain("miss queue with a few entries free");
+    end
     sb.strict_latency = 1'b0;
     delay_min = 48;
     delay_max = 48;
@@ -1487,6 +1555,7 @@ module vqc_tb;
     logic [11:0] unmapped[7];
     logic [11:0] read_only[5];
     logic [16:0] blocker;
+    int checked_writes;
 
     // reset values
     axi_expect(REG_ID, ID_VALUE, "ID");
@@ -1554,6 +1623,44 @@ module vqc_tb;
     generating = 1'b0;
     drain("after traffic");
     check_counters("counters after traffic");
+
+    // A mask write accepted on the edge that accepts an update, or in the cycles after, takes
+    // effect while that update is in the engine, so it must be refused. The update comes at
+    // every offset around the write, on either stream, to a cached queue.
+    target = qid_for(1, 9, 33);
+    send_grant(target, 3);
+    drain("warm the queue beside the writes");
+    checked_writes = 0;
+    for (int trial = 0; trial < 20; trial++) begin
+      logic [1:0] code;
+      longint update_cycle;
+      while (cfg_clk_en)
+        @(posedge sample_tick);
+      fork
+        begin
+          wait_cycles(4);
+          u_axi.write(REG_MASK + 12'h024, traffic_codec.masks[2][63:32], code);
+        end
+        begin
+          wait_cycles(trial % 10);
+          if (trial < 10)
+            send_enqueue(target);
+          else
+            send_grant(target, small_grant());
+        end
+      join
+      update_cycle = trial < 10 ? last_enqueue_cycle : last_grant_cycle;
+      if (axi_write_accept_cycle >= update_cycle && axi_write_accept_cycle <= update_cycle + 5) begin
+        checked_writes++;
+        if (code !== SLVERR)
+          fail($sformatf("mask write accepted in cycle %0d answered %b with the %s of cycle %0d in the engine",
+                         axi_write_accept_cycle, code, trial < 10 ? "enqueue" : "grant", update_cycle));
+      end
+      drain("after a write beside an update");
+    end
+    if (checked_writes < 10)
+      fail($sformatf("only %0d mask writes were accepted with an update in the engine", checked_writes));
+    axi_expect(REG_MASK + 12'h024, traffic_codec.masks[2][63:32], "mask after the writes beside updates");
 
     // records packed without a covering mask
     for (int index = 0; index < 3; index++)
