@@ -24,7 +24,7 @@ The block keeps the active virtual output queues of a chassis ingress traffic ma
 | partition utilization | 56% | 53.4% placed, outline from 56% | runs/slice_third_placement.rst |
 | top channels | at most 10 um | 9.99 um | doc/floorplan.rst |
 
-Closed: the specification and interface notes; both Murphi models (no error, no deadlock); every unit of both levels in RTL; the testbench, whose twelve runs pass; sign-off's lock, design and bench checks at both levels; coverage of the top bench (99.6% lines, 96.5% branches, before the last sizing change); the flow through placement of both levels with scan stitched by placement; early sign-off of both levels.
+Closed: the specification and interface notes; both Murphi models (no error, no deadlock); every unit of both levels in RTL; the testbench, whose twelve runs pass; sign-off's lock, design and bench checks at both levels; sign-off's mutant check (27 of 30 in the general draw, 16 of 20 in control) and coverage (99.85% of lines, 99.03% of branches) at commit 3038789; the flow through placement of both levels with scan stitched by placement; early sign-off of both levels.
 
 Open, with their figures in `signoff/pending`:
 
@@ -32,7 +32,7 @@ Open, with their figures in `signoff/pending`:
 - The workload figures meet their limits at the default seed only, with little margin.
 - Both levels miss setup at placement by about 34 ps.
 - The slice is 1.7 times, and the placed engine 1.8 times, the size estimates, mostly in the miss queue, the codec and the configuration copies.
-- Sign-off's mutant check caught 24 of 30 in its general draw (85% needed).
+- Three mutants of the general draw survive: a March engine's compare after an abort, and two that only reorder transfers of returned records, which the specification leaves free.
 - Clock trees, routing, GDS, sign-off in every mode, the scan shift and BIST simulations on the routed netlist, and the hand-off views.
 
 ## Repository
