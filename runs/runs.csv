@@ -11,3 +11,4 @@ top_spine_overflow,vqc_top,global route (overflow),-34.4,-54.9,-5.7,34472,,3489.
 ci_flow,vqc_slice,detailed placement (CI),,,,,,,runs/ci_flow.rst
 miss_depth_sizing,vqc_top,workload bench,,,,,,,runs/miss_depth_sizing.rst
 slice_third_placement,vqc_slice,detailed placement,-33.4,-124.7,-0.5,,,7503.7,runs/slice_third_placement.rst
+signoff_function,vqc_top,sign-off function checks,,,,,,,runs/signoff_function.rst
