@@ -3,6 +3,11 @@ SIM := poppy sim
 SIM_VERILATE := poppy verilate
 SIM_SEED ?= 1
 
+# gate_sim TOP,SOURCES,CELL MODELS,NETLIST compiles and runs at once in four states; a netlist
+# runs from X without its timing. A failed check exits nonzero.
+gate_sim = $(SIM) --threads $(GATE_THREADS) --build-threads $(GATE_THREADS) --timescale 1ns/1ps --seed $(SIM_SEED) \
+	$(if $(4),-nospecify) --top $(1) $(2) $(addprefix -v ,$(3))
+
 # SYNTHESIS
 SYNTH := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
