@@ -53,6 +53,69 @@ Other checks
 - The Murphi models of the record protocol and of the slice pipeline (``make model``), described in the model-checking note.
 - Sign-off's bench, coverage and mutant checks, which run the bench above.
 
+Gate-level simulations
+----------------------
+
+``make gate`` runs the simulator on the layout netlists, in four states from X and without timing, with the kit's cell models and our behavioural macro models. The netlists are written from the routed databases (``6_final``) once they exist and from the placed ones (``3_place``) until then. ``GATE_SLICE_ODB`` and ``GATE_TOP_ODB`` name other databases. The kit models only its R cells, so the L and SL cells take the same models under their own names. Flop and latch outputs get 10 ps, so that a flop behind more zero-delay clock buffers than the flop that drives it still takes the data from before the edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it checks
+   * - ``gate-scan-slice``
+     - shift (``test_mode`` and ``scan_en`` high, 100 MHz) through all 28 chains of the slice netlist
+   * - ``gate-scan-top``
+     - shift through the top's own chains and the four slices' chains from the top's scan ports, on the top netlist with the slice netlist in each copy
+   * - ``gate-mbist-good``
+     - BIST of all 34 macros started through the TAP (``tck`` 50 MHz, off the 1 GHz core clock's grid), status read back through the TAP until done, every fail bit clear, done within 20,000 core cycles, update ports closed and record port quiet while it runs
+   * - ``gate-mbist-stuck``
+     - the same run with one cell stuck in one macro (``GATE_STUCK_MACRO``, ``GATE_STUCK_CELL``), which must be the only macro reported failing
+   * - ``gate-xcheck-rtl``, ``gate-xcheck-netlist``
+     - no control output unknown in any cycle from the release of reset through 300 idle cycles, 2,000 cycles of traffic and 300 more
+
+Chain lengths come from the netlist. ``tb/gate/scan_chains.py`` follows each ``scan_in`` port through repeaters, scan flops and lockup latches to its ``scan_out`` port, into and out of each slice copy, and counts the flops and the inversions (every SDFH flop inverts, having only QN). It fails when a chain does not end on its own port, when a scan flop is on no chain or on two, or when a chain's length, first flop or last flop differs from the layout flow's chain report. Each chain then takes a pseudo-random sequence of its own, and its output must show that sequence, inverted where the chain inverts, exactly its length in cycles later, with no X. The testbenches also stop on a netlist whose scan ports differ in number from the RTL's, which the connection itself does not check.
+
+The stuck-cell models (``models/stuck/``) are our macro models with one read bit forced, in the instance whose path ends with ``+stuck_macro``. The testbench names each fail bit by the MBIST_STATUS table of "Interface of vqc_top", section "Test access port".
+
+The control outputs checked are ``enq_ready``, ``crd_ready``, ``rsp_valid``, ``rm_rd_valid``, ``rm_rdata_ready``, ``rm_wr_valid``, the five AXI valid and ready outputs and ``tdo`` at the top, and each slice's credits, response flags, refetch, writeback and status valids, ``bist_done`` and ``bist_fail``. The top has no ``tdo`` enable. The traffic covers enqueues and grants to random queues with random back-pressure, record reads returned after 48 cycles, writebacks, AXI reads and writes and an IDCODE scan.
+
+Results
+^^^^^^^
+
+We ran these on the slice placed from commit bc7c76b and on the top placed from the same commit in a separate build, since the shared top placement then predated the 28-chain slice. ``make gate`` took 30 s on 2 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - figures
+   * - scan, slice
+     - ``SCAN PASS``
+     - 28 chains of 342 to 343 flops, 9,596 flops, 407 shift cycles
+   * - scan, top
+     - ``SCAN PASS``
+     - 122 chains of 342 to 441 flops, 42,794 flops, 123 lockup latches, 505 shift cycles
+   * - BIST, good macros
+     - ``MBIST PASS``
+     - 34 macros pass, ports reopen 2,576 core cycles after the start's Update-DR (closed for 2,570), done on the 4th status read
+   * - BIST, stuck cell
+     - ``MBIST PASS``
+     - ``u_slice2.u_tag.u_way1`` word 37 bit 13 stuck at 1, only that macro fails (MBIST_STATUS bit 21), same cycle counts
+   * - unknowns, RTL
+     - ``XCHECK PASS``
+     - 2,600 cycles with 649 enqueues, 1,213 grants and responses, 1,856 record reads, 862 record writes and 4 AXI reads
+   * - unknowns, netlist
+     - ``XCHECK PASS``
+     - the same cycles and the same counts as the RTL
+
+A slice netlist with the clock tree of a trial run (``4_cts``) also passed the slice scan, both BIST runs and the netlist check for unknowns.
+
+Each check was seen to fail on a bad input. A chain table with one chain a flop long, one short and one with its inversion flipped gave ``SCAN FAIL: 3 of 28 chains, 131 wrong bits``. The top placed before the slice had 28 chains left 2,736 slice flops on no chain. A stuck cell without its expected fail bit gave ``MBIST FAIL``. An AXI slave whose read valid lost its reset gave ``XCHECK FAIL: 4 cycles with an unknown control output``.
+
+The top's 10 chains hold 441 flops each, above the 350 that the specification allows for a chain and 29% longer than the slice's, so the scan run passes on a chain plan that misses its limit. The routed netlists have not been run yet.
+
 What is not checked yet
 -----------------------
 
