@@ -29,7 +29,7 @@ package vqc_pkg;
 
   // SCAN CHAINS
   localparam int SLICE_CHAINS = 28;
-  localparam int TOP_CHAINS = 10;
+  localparam int TOP_CHAINS = 13;
   localparam int SCAN_CHAINS = SLICE_COUNT * SLICE_CHAINS + TOP_CHAINS;
 
   // STATE LINE FIELDS
