@@ -88,6 +88,12 @@ module cfg
   flush_state_t  flush_q;
   logic [2:0]    flush_wait_q;
   logic          ctl_flush_q;
+  logic          ingress_idle_q;
+  logic          egress_idle_q;
+  logic          recport_idle_q;
+  logic [SLICE_COUNT-1:0] slice_idle_q;
+  logic          read_event_q;
+  logic          write_event_q;
   logic          quiesced_q;
   logic          overflow_q;
   logic          merge_sat_q;
@@ -321,6 +327,28 @@ module cfg
   assign close = flush_busy;
 
   // STATUS
+  // The idle flags and events come from units at the far ends of the spine, so each is
+  // registered on its own before it is combined, and the flag lags by one more cycle. New work
+  // enters only through the ingress, whose flag also goes in unregistered, so an update taken in
+  // the last cycle before the ports close still clears the flag at the BIST start's check.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ingress_idle_q <= 1'b0;
+      egress_idle_q <= 1'b0;
+      recport_idle_q <= 1'b0;
+      slice_idle_q <= '0;
+      read_event_q <= 1'b0;
+      write_event_q <= 1'b0;
+    end else begin
+      ingress_idle_q <= ingress_idle;
+      egress_idle_q <= egress_idle;
+      recport_idle_q <= recport_idle;
+      slice_idle_q <= slice_idle;
+      read_event_q <= read_event;
+      write_event_q <= write_event;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       quiesced_q <= 1'b0;
@@ -329,7 +357,7 @@ module cfg
       overflow_q <= 1'b0;
       merge_sat_q <= 1'b0;
     end else begin
-      quiesced_q <= ingress_idle & egress_idle & recport_idle & &slice_idle;
+      quiesced_q <= ingress_idle & ingress_idle_q & egress_idle_q & recport_idle_q & &slice_idle_q;
       overflow_events_q <= 3'(slice_overflow[0]) + 3'(slice_overflow[1])
                          + 3'(slice_overflow[2]) + 3'(slice_overflow[3]);
       merge_event_q <= |slice_merge_sat | egress_merge_sat;
@@ -354,14 +382,14 @@ module cfg
   status_counter u_read_counter (
     .clk   (clk),
     .rst_n (rst_n),
-    .step  (read_event),
+    .step  (read_event_q),
     .count (read_count)
   );
 
   status_counter u_write_counter (
     .clk   (clk),
     .rst_n (rst_n),
-    .step  (write_event),
+    .step  (write_event_q),
     .count (write_count)
   );
 
