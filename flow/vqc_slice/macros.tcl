@@ -29,7 +29,13 @@ proc place_facing_pairs {names x y width channel} {
 set state_width 8.36
 set state_channel 6.0
 set state_names [macros_of fakeregfile_128x64]
-place_facing_pairs $state_names 0.0 [expr {$die_height - 33.6}] $state_width $state_channel
+set state_y [expr {$die_height - 33.6}]
+
+# The macros' pins lie on the M4 tracks only when the origin is a whole number of M4 pitches
+# from the tracks' own origin; off them, the router finds no way into any pin.
+set m4_pitch 0.048
+set state_y [expr {floor($state_y / $m4_pitch) * $m4_pitch}]
+place_facing_pairs $state_names 0.0 $state_y $state_width $state_channel
 
 # TAG MACROS
 # Two facing pairs flush with the south edge, east of middle and near the update lane pins;
