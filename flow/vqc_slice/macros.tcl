@@ -14,11 +14,49 @@ proc macros_of {master} {
 }
 
 # Macro pins are on the left edge in R0, so MY turns them to the right. Two macros face each
-# other across a channel that holds both pin rows; the tap step drops the channel's rows.
-proc place_facing_pairs {names x y width channel} {
+# other across a channel that holds both pin rows, and the backs of neighbouring pairs touch;
+# the tap step drops the channel's rows.
+proc pin_columns {names x width channel} {
+    set columns {}
     foreach {left right} $names {
-        place_macro -macro_name $left -location [list $x $y] -orientation MY -exact
-        place_macro -macro_name $right -location [list [expr {$x + $width + $channel}] $y] -orientation R0 -exact
+        lappend columns [expr {$x + $width - 0.012}] [expr {$x + $width + $channel + 0.012}]
+        set x [expr {$x + 2 * $width + $channel}]
+    }
+    return $columns
+}
+
+# The router reaches a macro pin along M4 from the channel. Where an M5 track crosses a pin
+# column it drops a via onto the pins instead, and the via's M4 enclosure breaks the spacing to
+# the macro's own M4 supply rails (800 violations on the two macros so placed). The row moves
+# east and its channels widen, by under 0.05 um each, until every pin column keeps 0.02 um from
+# the nearest M5 track.
+proc clear_of_m5_tracks {names x width channel} {
+    for {set shift 0} {$shift < 48} {incr shift} {
+        for {set widen 0} {$widen <= 60} {incr widen} {
+            set trial_x [expr {$x + $shift / 1000.0}]
+            set trial_channel [expr {$channel + $widen / 1000.0}]
+            set clear 1
+            foreach column [pin_columns $names $trial_x $width $trial_channel] {
+                set phase [expr {fmod($column - 0.012, 0.048)}]
+                if {min($phase, 0.048 - $phase) < 0.0199} {
+                    set clear 0
+                    break
+                }
+            }
+            if {$clear} {
+                return [list $trial_x $trial_channel]
+            }
+        }
+    }
+    error "no place for macros [join $names] keeps their pins off the M5 tracks"
+}
+
+proc place_facing_pairs {names x y width channel} {
+    lassign [clear_of_m5_tracks $names $x $width $channel] x channel
+    foreach {left right} $names {
+        set right_x [expr {$x + $width + $channel}]
+        place_macro -macro_name $left -location [list [format %.3f $x] $y] -orientation MY -exact
+        place_macro -macro_name $right -location [list [format %.3f $right_x] $y] -orientation R0 -exact
         set x [expr {$x + 2 * $width + $channel}]
     }
 }
