@@ -100,23 +100,92 @@ report-place-slice: place-slice
 	  || { tail -20 $(FLOW_DIR)/vqc_slice/placed.log; exit 1; }
 	@cat $(FLOW_DIR)/vqc_slice/placed/timing.txt $(FLOW_DIR)/vqc_slice/placed/area.txt
 
+# CLOCK TREE AND ROUTING
+# Each stage starts from the stamp of the one before. Detailed routing runs at a fixed thread
+# count, since the router's result depends on it.
+ROUTE_THREADS := 6
+CTS_SCRIPTS = flow/$(1)/config.mk flow/clock_tree_setup.tcl flow/clock_tree_repair.tcl \
+	constraints/$(1).sdc constraints/$(1)_flow.sdc tools/tools.mk
+ROUTE_SCRIPTS = flow/$(1)/config.mk tools/tools.mk
+CORNER_CASE = case $$corner in \
+	  slow) libs="$(SLOW_LIBS) $(MACRO_LIBS)" ;; \
+	  fast) libs="$(FAST_LIBS) $(MACRO_LIBS)" ;; \
+	  typical) libs="$(TYPICAL_LIBS) $(MACRO_LIBS)" ;; \
+	esac
+SLICE_FINAL := $(FLOW_DIR)/vqc_slice/final
+
+.PHONY: cts-slice grt-slice route-slice final-slice
+cts-slice: place-slice
+	$(STAGE) $(FLOW_DIR)/vqc_slice/cts.sha \
+	  --inputs $(FLOW_DIR)/vqc_slice/place.sha $(call CTS_SCRIPTS,vqc_slice) \
+	  --outputs $(call results,vqc_slice)/4_cts.odb -- \
+	  $(call orfs,vqc_slice) do-cts
+
+grt-slice: cts-slice
+	$(STAGE) $(FLOW_DIR)/vqc_slice/grt.sha \
+	  --inputs $(FLOW_DIR)/vqc_slice/cts.sha $(call ROUTE_SCRIPTS,vqc_slice) flow/vqc_slice/route_layers.tcl \
+	  --outputs $(call results,vqc_slice)/5_1_grt.odb -- \
+	  $(call orfs,vqc_slice) do-5_1_grt
+
+route-slice: grt-slice
+	$(STAGE) $(FLOW_DIR)/vqc_slice/route.sha \
+	  --inputs $(FLOW_DIR)/vqc_slice/grt.sha $(call ROUTE_SCRIPTS,vqc_slice) \
+	  --outputs $(call results,vqc_slice)/5_route.odb -- \
+	  $(call orfs,vqc_slice) NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+final-slice: route-slice
+	$(STAGE) $(FLOW_DIR)/vqc_slice/final.sha \
+	  --inputs $(FLOW_DIR)/vqc_slice/route.sha $(call ROUTE_SCRIPTS,vqc_slice) \
+	  --outputs $(call results,vqc_slice)/6_final.odb $(call results,vqc_slice)/6_final.gds -- \
+	  $(call orfs,vqc_slice) do-finish do-gds
+	@mkdir -p $(SLICE_FINAL)
+	$(STAGE) $(SLICE_FINAL)/handoff.sha \
+	  --inputs $(FLOW_DIR)/vqc_slice/final.sha flow/write_def.tcl flow/write_netlist.tcl \
+	  --outputs $(SLICE_FINAL)/vqc_slice.def $(SLICE_FINAL)/vqc_slice.v -- \
+	  sh -c 'ODB=$(call results,vqc_slice)/6_final.odb DEF=$(SLICE_FINAL)/vqc_slice.def $(PNR_RUN) -threads $(THREADS) flow/write_def.tcl \
+	    && ODB=$(call results,vqc_slice)/6_final.odb NETLIST=$(SLICE_FINAL)/vqc_slice.v $(PNR_RUN) -threads $(THREADS) flow/write_netlist.tcl' \
+	  > $(SLICE_FINAL)/handoff.log 2>&1 || { tail -20 $(SLICE_FINAL)/handoff.log; exit 1; }
+	@for corner in slow fast typical; do \
+	  $(CORNER_CASE); \
+	  $(STAGE) $(SLICE_FINAL)/$$corner.sha \
+	    --inputs $(FLOW_DIR)/vqc_slice/final.sha constraints/vqc_slice.sdc constraints/vqc_slice_flow.sdc flow/write_parasitics.tcl \
+	    --outputs $(SLICE_FINAL)/vqc_slice_$$corner.spef $(SLICE_FINAL)/timing_$$corner.txt -- \
+	    env DESIGN=vqc_slice ODB=$(call results,vqc_slice)/6_final.odb SDC=constraints/vqc_slice_flow.sdc \
+	      CORNER=$$corner LIBS="$$libs" OUT=$(SLICE_FINAL) PLATFORM_DIR=$(PLATFORM_DIR) \
+	      $(PNR_RUN) -threads $(THREADS) flow/write_parasitics.tcl > $(SLICE_FINAL)/parasitics.$$corner.log 2>&1 \
+	  || { tail -20 $(SLICE_FINAL)/parasitics.$$corner.log; exit 1; }; \
+	done
+
+# Timing of a stage at both corners from the flow's constraints, on the tree and the global
+# routes once they stand.
+report_stage = ODB=$(call results,$(1))/$(2).odb SDC=constraints/$(1)_flow.sdc OUT=$(FLOW_DIR)/$(1)/$(2) \
+	PARASITICS=$(3) LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" FAST_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(PNR_RUN) -threads $(THREADS) flow/report_stage.tcl > $(FLOW_DIR)/$(1)/$(2).log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/$(1)/$(2).log; exit 1; }; \
+	cat $(FLOW_DIR)/$(1)/$(2)/timing.txt
+
+.PHONY: report-cts-slice report-grt-slice
+report-cts-slice: cts-slice
+	@$(call report_stage,vqc_slice,4_cts,placement)
+
+report-grt-slice: grt-slice
+	@$(call report_stage,vqc_slice,5_1_grt,global_routing)
+
 # SLICE VIEWS
-# The top places against the placed slice's abstract and times against its views. Each corner's
-# view is written in a session of its own, which loads that corner alone.
+# The top places against the routed slice's abstract and times against its views, which read
+# the slice's extracted wires. Each corner's view is written in a session of its own, which
+# loads that corner alone.
 SLICE_VIEWS := $(FLOW_DIR)/vqc_slice/views
 .PHONY: views-slice
-views-slice: place-slice
+views-slice: final-slice
 	@for corner in slow fast typical; do \
-	  case $$corner in \
-	    slow) libs="$(SLOW_LIBS) $(MACRO_LIBS)" ;; \
-	    fast) libs="$(FAST_LIBS) $(MACRO_LIBS)" ;; \
-	    typical) libs="$(TYPICAL_LIBS) $(MACRO_LIBS)" ;; \
-	  esac; \
+	  $(CORNER_CASE); \
 	  $(STAGE) $(SLICE_VIEWS)/$$corner.sha \
-	    --inputs $(FLOW_DIR)/vqc_slice/place.sha constraints/vqc_slice.sdc constraints/vqc_slice_views.sdc flow/write_views.tcl \
+	    --inputs $(FLOW_DIR)/vqc_slice/final.sha $(SLICE_FINAL)/vqc_slice_$$corner.spef \
+	      constraints/vqc_slice.sdc constraints/vqc_slice_views.sdc flow/write_views.tcl \
 	    --outputs $(SLICE_VIEWS)/vqc_slice_$$corner.lib -- \
-	    env DESIGN=vqc_slice ODB=$(call results,vqc_slice)/3_place.odb SDC=constraints/vqc_slice_views.sdc \
-	      CORNER=$$corner LIBS="$$libs" OUT=$(SLICE_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    env DESIGN=vqc_slice ODB=$(call results,vqc_slice)/6_final.odb SPEF=$(SLICE_FINAL)/vqc_slice_$$corner.spef \
+	      SDC=constraints/vqc_slice_views.sdc CORNER=$$corner LIBS="$$libs" OUT=$(SLICE_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	      $(PNR_RUN) -threads $(THREADS) flow/write_views.tcl > $(SLICE_VIEWS).$$corner.log 2>&1 \
 	  || { tail -20 $(SLICE_VIEWS).$$corner.log; exit 1; }; \
 	done

@@ -41,3 +41,18 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.62
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+
+# CLOCK TREE
+# The tree starts at the clock pin at the centre end of the port edge. Skew is bounded, or the
+# builder spends it on timing and the port registers drift from the mean arrival. Timing is
+# repaired by our own hook, after the macro clock pins join the tree and the constraints are
+# read again against it.
+export CLOCK_WIRE_LAYER = M5
+export CTS_ARGS = -max_skew 30
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_CONSTRAINTS = $(PROJECT_ROOT)/constraints/vqc_slice_flow.sdc
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/clock_tree_setup.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/clock_tree_repair.tcl
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/vqc_slice/route_layers.tcl
