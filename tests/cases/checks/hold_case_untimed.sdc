@@ -1,0 +1,5 @@
+create_clock -name core_clk -period 1000 [get_ports clk]
+set_input_delay -clock core_clk 0 [get_ports d]
+set_output_delay -clock core_clk 0 [get_ports q]
+# A mode in which the buffered path has no hold check, so its buffers do not count there.
+set_false_path -hold -to [get_pins capture/D]
