@@ -1,0 +1,6 @@
+module vqc_slice (clk, a, y);
+  input clk;
+  input a;
+  output y;
+  DFFHQNx1_ASAP7_75t_R capture (.CLK(clk), .D(a), .QN(y));
+endmodule
