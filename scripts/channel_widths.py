@@ -48,14 +48,14 @@ def main():
                 verdict.fail(f"{first} and {second}", f"overlap by {overlap_x:.3f} x {overlap_y:.3f} um")
                 continue
             if overlap_y > EPSILON:
-                gap, along, axis = max(a[0], b[0]) - min(a[2], b[2]), overlap_y, "east-west"
+                gap, along, axis = max(a[0], b[0]) - min(a[2], b[2]), overlap_y, "north-south"
             elif overlap_x > EPSILON:
-                gap, along, axis = max(a[1], b[1]) - min(a[3], b[3]), overlap_x, "north-south"
+                gap, along, axis = max(a[1], b[1]) - min(a[3], b[3]), overlap_x, "east-west"
             else:
                 continue
             channels += 1
             verdict.judge(f"channel {first} to {second}", gap <= args.limit + EPSILON,
-                          f"{gap:.3f} um wide ({axis} gap, {along:.3f} um long), limit {args.limit:g} um")
+                          f"{gap:.3f} um wide ({axis} channel, {along:.3f} um long), limit {args.limit:g} um")
     verdict.judge("channels", channels == 4, f"{channels} channels between the slices, 4 expected")
     sys.exit(verdict.finish("channel widths"))
 

@@ -168,6 +168,8 @@ def main():
             verdict.fail(f"hold buffers {mode}", str(error))
             continue
         area = sum(area for _, area in timed)
+        if not buffers:
+            print(f"note: {mode} found no cell named {args.pattern}, as before hold repair")
         share = 100.0 * area / cells if cells else 100.0
         verdict.judge(f"hold buffers {mode}", share < args.limit,
                       f"{len(timed)} of {len(buffers)} hold buffers on this mode's hold paths, {area:.2f} um2, "
