@@ -183,7 +183,7 @@ The engine is quiesced when the ingress stage, input queues, pipelines, miss que
 Codec
 -----
 
-The codec packs a state under one of eight programmable masks into ``{format, payload[60:0]}`` and back, as the interface note defines. Parallel extract runs on a 128-bit inverse butterfly and parallel deposit on a 128-bit butterfly, with the 7 x 64 control bits decoded for each record from its mask by prefix population counts, as in "Fast Bit Gather, Bit Scatter and Bit Permutation Instructions for Commodity Microprocessors" (Hilewitz and Lee, the sections on the hardware decoder), on the networks of "A New Basis for Shifters in General-Purpose Processors". Both directions are pipelined at one record per cycle. Masks and bases are written only while the engine is quiesced, because records in the memory were packed under the old values.
+The codec packs a state under one of eight programmable masks into ``{format, payload[60:0]}`` and back, as the interface note defines. Parallel extract runs on a 128-bit inverse butterfly and parallel deposit on a 128-bit butterfly, with the 7 x 64 control bits decoded for each record from its mask by prefix population counts, as in "Fast Bit Gather, Bit Scatter and Bit Permutation Instructions for Commodity Microprocessors" (Hilewitz and Lee, the sections on the hardware decoder), on the networks of "A New Basis for Shifters in General-Purpose Processors". Both directions are pipelined at one record per cycle, ``compress`` in 3 cycles and ``decompress`` in 3. The first stage of ``decompress`` is the slice's return register, so a returned record reaches the fill buffer 3 cycles after it enters the slice. The prefix counts alone fill most of a cycle, and a configuration byte reaches the format multiplexer over a long wire, so each direction registers its selected mask together with the population counts of its blocks (8 bits in ``compress``, 4 bits in ``decompress``), and ``decompress`` also registers the prefix counts before its network. Masks and bases are written only while the engine is quiesced, because records in the memory were packed under the old values. Since no mask changes under a record in flight, ``decompress`` selects the mask a second time, from the record's format, to clear the positions outside it, rather than carry it.
 
 Clocks
 ------
@@ -263,7 +263,7 @@ Each slice's BIST engine runs its eight macros in parallel, and the top's engine
 Sizing
 ------
 
-Slice slots at the miss-heavy point are 0.5 updates and 0.25 fills a cycle. A miss entry lives from allocation to its fill's X: request and port 3 cycles, round trip 48, return register and buffer 3, transfer 1, decompress 2, fill L to X 4, about 61 cycles, plus the waits at a record read port that the workload keeps nearly full. At 0.25 misses a cycle that is over 15 busy entries on average, plus up to 4 held for updates between L and X and the credit reserve of 4.
+Slice slots at the miss-heavy point are 0.5 updates and 0.25 fills a cycle. A miss entry lives from allocation to its fill's X: request and port 3 cycles, round trip 48, return register and buffer 3, transfer and decompress 3, fill L to X 4, about 61 cycles, plus the waits at a record read port that the workload keeps nearly full. At 0.25 misses a cycle that is over 15 busy entries on average, plus up to 4 held for updates between L and X and the credit reserve of 4.
 
 The workload run at each size (enqueues carry the misses, grants go to cached queues; ``+seed=1`` to ``3``; 24 fill response entries, 10 hit response entries) and the slice's cells and flops from a trial synthesis at the slow corner:
 

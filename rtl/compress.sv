@@ -30,8 +30,7 @@ module compress
   logic [LINE_W-1:0]             line_q;
   logic [FORMAT_COUNT-1:0]       covered;
   logic [FORMAT_W-1:0]           format;
-  logic [STATE_W-1:0]            mask;
-  logic [STATE_W-1:0]            mask_q;
+  logic [LINE_W-1:0]             mask;
   logic [LINE_W-1:0]             selected_q;
   logic [FORMAT_W-1:0]           format_q;
   logic                          overflow_q;
@@ -82,22 +81,26 @@ module compress
     end
   end
 
-  assign mask = cfg_mask[format];
+  assign mask = cfg_mask[format][LINE_W-1:0];
 
   // Only an overflowing line has bits outside its mask, and they are cleared here.
   always_ff @(posedge clk) begin
-    mask_q <= mask;
-    selected_q <= line_q & mask[LINE_W-1:0];
+    selected_q <= line_q & mask;
     format_q <= format;
     overflow_q <= ~|covered;
   end
 
   // EXTRACT
+  // The decoder registers the mask with the counts of its 8-bit blocks, next to the selected bits,
+  // which moves three adder levels out of the extract cycle. Mask bits above the line are left
+  // out, since the line has no ones there to gather.
   bfly_decode #(
+    .MASK_W          (LINE_W),
+    .BLOCK_W         (8),
     .PREFIX_REGISTER (1'b0)
   ) u_decode (
     .clk  (clk),
-    .mask (mask_q),
+    .mask (mask),
     .swap (swap)
   );
 

@@ -17,17 +17,19 @@ module decompress
 );
 
   // Cycles from in_valid to out_valid.
-  localparam int LATENCY = 2;
+  localparam int LATENCY = 3;
 
   // The queue ID field is inserted by the slice, so only the bits below it are rebuilt.
   localparam int LINE_W = ST_QID_LSB;
 
-  logic [STATE_W-1:0]            mask;
+  logic [LINE_W-1:0]             mask;
+  logic [FORMAT_W-1:0]           select_format_q;
+  logic [PAYLOAD_W-1:0]          select_payload_q;
   logic [6:0][63:0]              swap;
   logic [LATENCY-1:0]            valid_pipe;
   logic [LATENCY-1:0][TAG_W-1:0] tag_pipe;
-  logic [PAYLOAD_W-1:0]          payload_q;
-  logic [LINE_W-1:0]             mask_q;
+  logic [FORMAT_W-1:0]           decode_format_q;
+  logic [PAYLOAD_W-1:0]          decode_payload_q;
   logic [STATE_W-1:0]            scattered;
   logic [LINE_W-1:0]             line;
   logic [CREDIT_W-1:0]           credit_zigzag;
@@ -50,11 +52,16 @@ module decompress
   end
 
   // DECODE
-  // The prefix counts are registered inside the decoder, so the switch settings come a cycle
-  // after the mask, together with the payload.
-  assign mask = cfg_mask[in_record[REC_FORMAT_LSB +: FORMAT_W]];
+  // The record comes straight from the slice's return port and the configuration bytes from far
+  // away, so only the format multiplexer and the counts of the mask's 4-bit blocks come ahead of
+  // the decoder's first register. The switch settings come two cycles after the record, with the
+  // payload. Mask bits above the line are left out, since the ones there only take payload bits
+  // past those the line keeps.
+  assign mask = cfg_mask[in_record[REC_FORMAT_LSB +: FORMAT_W]][LINE_W-1:0];
 
   bfly_decode #(
+    .MASK_W          (LINE_W),
+    .BLOCK_W         (4),
     .PREFIX_REGISTER (1'b1)
   ) u_decode (
     .clk  (clk),
@@ -62,21 +69,24 @@ module decompress
     .swap (swap)
   );
 
-  // FIRST STAGE REGISTERS
   always_ff @(posedge clk) begin
-    payload_q <= in_record[PAYLOAD_W-1:0];
-    mask_q <= mask[LINE_W-1:0];
+    select_format_q <= in_record[REC_FORMAT_LSB +: FORMAT_W];
+    select_payload_q <= in_record[PAYLOAD_W-1:0];
+    decode_format_q <= select_format_q;
+    decode_payload_q <= select_payload_q;
   end
 
   // DEPOSIT
   // Positions outside the mask receive payload bits past the mask's ones, so they are cleared.
+  // The mask is selected again for that rather than carried, since masks change only while the
+  // engine is quiesced.
   bfly_network u_network (
-    .data_in  ({{(STATE_W - PAYLOAD_W){1'b0}}, payload_q}),
+    .data_in  ({{(STATE_W - PAYLOAD_W){1'b0}}, decode_payload_q}),
     .swap     (swap),
     .data_out (scattered)
   );
 
-  assign line = scattered[LINE_W-1:0] & mask_q;
+  assign line = scattered[LINE_W-1:0] & cfg_mask[decode_format_q][LINE_W-1:0];
 
   // CREDIT BALANCE
   assign credit_zigzag = line[ST_CREDIT_LSB +: CREDIT_W];

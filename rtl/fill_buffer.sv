@@ -43,19 +43,12 @@ module fill_buffer
   logic [INDEX_W:0]      issue_pointer;
   logic [INDEX_W-1:0]    free_pointer;
 
-  // RETURN REGISTER
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      decode_valid <= 1'b0;
-    end else begin
-      decode_valid <= rret_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    decode_record <= rret_data;
-    decode_entry <= rret_entry;
-  end
+  // RETURNS
+  // A returned record goes straight to decompress, whose first stage registers it with the
+  // mask of its format.
+  assign decode_valid = rret_valid;
+  assign decode_record = rret_data;
+  assign decode_entry = rret_entry;
 
   // BUFFER
   // The queue ID and set are stored with the record, so the fill's tag address comes from flops.

@@ -25,7 +25,7 @@ package vqc_pkg;
 
   // CODEC LATENCIES
   localparam int COMPRESS_LATENCY = 3;
-  localparam int DECOMPRESS_LATENCY = 2;
+  localparam int DECOMPRESS_LATENCY = 3;
 
   // SCAN CHAINS
   localparam int SLICE_CHAINS = 28;

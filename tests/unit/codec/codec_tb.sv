@@ -3,7 +3,7 @@ module codec_tb;
   import vqc_pkg::*;
 
   localparam int COMPRESS_LATENCY = 3;
-  localparam int DECOMPRESS_LATENCY = 2;
+  localparam int DECOMPRESS_LATENCY = 3;
   localparam int TAG_W = 12;
   localparam int PHASE_COUNT = 48;
   localparam int PHASE_CYCLES = 1500;
