@@ -324,9 +324,11 @@ module recport
     .buffer_wdata  (buffer_wdata),
     .buffer_ren    (buffer_ren),
     .buffer_raddr  (buffer_raddr),
+    .buffer_rdata  (writeback_buffer_rdata),
     .rm_wr_valid   (rm_wr_valid),
     .rm_wr_ready   (rm_wr_ready),
     .rm_wr_addr    (rm_wr_addr),
+    .rm_wr_data    (rm_wr_data),
     .write_event   (write_event),
     .idle          (writeback_idle)
   );
@@ -346,8 +348,6 @@ module recport
     .bist_wdata (buffer_bist_wdata),
     .rdata      (writeback_buffer_rdata)
   );
-
-  assign rm_wr_data = writeback_buffer_rdata;
 
   assign idle = slots_idle & ~|request_valid_q & ~port_valid_q & ~skid_valid_q & ~read_event_q
               & ~return_valid_q & ~pick_valid & ~transfer_valid_q & ~|rret_valid_q & fill_full

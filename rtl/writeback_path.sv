@@ -18,9 +18,11 @@ module writeback_path
   output logic [RECORD_W-1:0]               buffer_wdata,
   output logic                              buffer_ren,
   output logic [SLOT_W-1:0]                 buffer_raddr,
+  input  logic [RECORD_W-1:0]               buffer_rdata,
   output logic                              rm_wr_valid,
   input  logic                              rm_wr_ready,
   output logic [QID_W-1:0]                  rm_wr_addr,
+  output logic [RECORD_W-1:0]               rm_wr_data,
   output logic                              write_event,
   output logic                              idle
 );
@@ -47,6 +49,11 @@ module writeback_path
   logic                                     port_valid_q;
   logic [QID_W-1:0]                         port_addr_q;
   logic [1:0]                               port_slice_q;
+  logic                                     skid_valid_q;     // an older record waits in the skid
+  logic                                     skid_offer_q;     // copy of skid_valid_q for the port
+  logic [RECORD_W-1:0]                      skid_data_q;
+  logic [QID_W-1:0]                         skid_addr_q;
+  logic [1:0]                               skid_slice_q;
   logic [SLICE_COUNT-1:0]                   ack_q;
   logic                                     write_event_q;
   logic                                     issue_q;
@@ -66,7 +73,10 @@ module writeback_path
   logic [SLICE_COUNT-1:0]                   region_grant;
   logic [1:0]                               region;
   logic                                     issue;
-  logic                                     port_take;
+  logic                                     offer_valid;
+  logic                                     skid_set;
+  logic                                     skid_load;
+  logic [1:0]                               offer_slice;
   logic                                     accept;
 
   // BEAT ASSEMBLY
@@ -187,8 +197,9 @@ module writeback_path
   assign wb_head_ready = head_ready_q;
 
   // WRITE PORT
-  // The buffer's read register is the port's data register: a record is read only when the
-  // port is free or is taken on this edge, and the macro output holds while it waits.
+  // The buffer's read register holds the newest record at the port. A record issued while the
+  // port waits moves the waiting one into the skid, which is offered first. Issuing waits only
+  // for the skid, so that rm_wr_ready reaches the port's own registers and nothing else.
   slice_round_robin u_region_arbiter (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -198,10 +209,12 @@ module writeback_path
     .grant_index (region)
   );
 
-  assign port_take = !port_valid_q || rm_wr_ready;
-  assign issue = |ready && !bist_sel && port_take;
+  assign issue = |ready && !bist_sel && !skid_valid_q;
   assign buffer_ren = issue;
   assign buffer_raddr = {region, read_head[region]};
+  assign offer_valid = port_valid_q | skid_valid_q;
+  assign skid_set = issue && port_valid_q && !rm_wr_ready;
+  assign skid_load = !skid_offer_q && !rm_wr_ready;
   assign accept = rm_wr_valid & rm_wr_ready;
 
   always_ff @(posedge clk) begin
@@ -215,23 +228,35 @@ module writeback_path
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_valid_q <= 1'b0;
+      skid_valid_q <= 1'b0;
+      skid_offer_q <= 1'b0;
     end else begin
-      port_valid_q <= issue | (port_valid_q & ~rm_wr_ready);
+      port_valid_q <= issue | (port_valid_q & (skid_valid_q | ~rm_wr_ready));
+      skid_valid_q <= skid_valid_q ? ~rm_wr_ready : skid_set;
+      skid_offer_q <= skid_valid_q ? ~rm_wr_ready : skid_set;
     end
   end
 
-  // The address registers load whenever the port is free, so that only the valid flag waits
-  // for a record to be issued.
+  // The skid copies the port's record in every cycle that it is not taken, whether or not a
+  // new record is issued behind it, so that its enable does not wait for the issue choice.
+  // The port's multiplexers select on their own copy of the skid flag.
   always_ff @(posedge clk) begin
     issue_region_q <= region;
-    if (port_take) begin
+    if (issue) begin
       port_addr_q <= address_q[region][address_head[region]];
       port_slice_q <= region;
     end
+    if (skid_load) begin
+      skid_data_q <= buffer_rdata;
+      skid_addr_q <= port_addr_q;
+      skid_slice_q <= port_slice_q;
+    end
   end
 
-  assign rm_wr_valid = port_valid_q & rst_n;
-  assign rm_wr_addr = port_addr_q;
+  assign offer_slice = skid_offer_q ? skid_slice_q : port_slice_q;
+  assign rm_wr_valid = offer_valid & rst_n;
+  assign rm_wr_addr = skid_offer_q ? skid_addr_q : port_addr_q;
+  assign rm_wr_data = skid_offer_q ? skid_data_q : buffer_rdata;
 
   // ACKNOWLEDGMENTS
   always_ff @(posedge clk) begin
@@ -240,7 +265,7 @@ module writeback_path
       write_event_q <= 1'b0;
     end else begin
       for (int s = 0; s < SLICE_COUNT; s++) begin
-        ack_q[s] <= accept && port_slice_q == 2'(s);
+        ack_q[s] <= accept && offer_slice == 2'(s);
       end
       write_event_q <= accept;
     end
@@ -250,7 +275,7 @@ module writeback_path
   assign write_event = write_event_q;
 
   always_comb begin
-    idle = ~stage_valid_q & ~port_valid_q & ~issue_q & ~|low_valid_q & ~|ack_q;
+    idle = ~stage_valid_q & ~offer_valid & ~issue_q & ~|low_valid_q & ~|ack_q;
     for (int s = 0; s < SLICE_COUNT; s++) begin
       idle = idle & ~|count_q[s] & ~|address_count_q[s];
     end
