@@ -2,7 +2,7 @@
 import argparse
 import re
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 
 sys.path.insert(0, __file__.rsplit("/", 1)[0])
 from check_floorplan import Def, footprint, lef_sizes  # noqa: E402
@@ -92,6 +92,62 @@ def congestion_boxes(path):
     return boxes
 
 
+# The unit of each top cell: its module instance (the second level inside egress and recport).
+# Cells that synthesis or repair left without a module name take the unit that most of their
+# neighbours have, over a few passes.
+def cell_units(design):
+    units = {}
+    for name in design.components:
+        parts = name.split(".")
+        if not name.startswith("u_") or len(parts) == 1:
+            units[name] = None
+        elif parts[0] in ("u_egress", "u_recport") and len(parts) > 2 and parts[1].startswith("u_"):
+            units[name] = parts[0] + "." + parts[1]
+        else:
+            units[name] = parts[0]
+    neighbours = defaultdict(list)
+    for net, terms in design.nets.items():
+        if len(terms) > 40:
+            continue
+        cells = [inst for inst, _ in terms if inst in design.components and design.components[inst]["master"] != "vqc_slice"]
+        for inst in cells:
+            neighbours[inst].extend(other for other in cells if other != inst)
+    for _ in range(6):
+        found = {}
+        for name, unit in units.items():
+            if unit is not None:
+                continue
+            votes = Counter(units[other] for other in neighbours[name] if units[other])
+            if votes:
+                found[name] = votes.most_common(1)[0][0]
+        units.update(found)
+    return units
+
+
+def net_groups(design, units):
+    groups = {}
+    for net, terms in design.nets.items():
+        labels = set()
+        for inst, pin in terms:
+            if inst == "PIN":
+                labels.add("port " + pin.split("_")[0].split("[")[0])
+            elif design.components.get(inst, {}).get("master") == "vqc_slice":
+                labels.add("slice " + pin.split("_")[0])
+            else:
+                labels.add(units.get(inst) or "top")
+        groups[net] = " ".join(sorted(labels))
+    return groups
+
+
+def groups_across(guides, groups, layers, along, at, low, high, count):
+    found = crossings(guides, layers, along, at, low, high)
+    nets = set().union(*found.values()) if found else set()
+    tally = Counter(groups.get(net, "?") for net in nets)
+    print(f"{along} = {at:.1f}: {len(nets)} nets")
+    for group, number in tally.most_common(count):
+        print(f"  {number:5d}  {group}")
+
+
 # Cell area over row area, and the router's overflow, in steps along each arm.
 def density_along(design, sizes, congestion, arm, span, step, along):
     low, high = span
@@ -135,6 +191,7 @@ def main():
     parser.add_argument("--congestion", required=True)
     parser.add_argument("--adjustment", type=float, default=0.25, help="the global router's capacity reduction")
     parser.add_argument("--step", type=float, default=20.0, help="length of each step along an arm, um")
+    parser.add_argument("--groups", type=int, default=8, help="net groups listed at each line across an arm")
     args = parser.parse_args()
 
     design = Def(args.def_file)
@@ -181,6 +238,15 @@ def main():
     density_along(design, sizes, boxes_congested, (die[0], die[2]), (arm_south, arm_north), args.step, "x")
     print("\nnorth-south arm, south to north")
     density_along(design, sizes, boxes_congested, (die[1], die[3]), (arm_west, arm_east), args.step, "y")
+
+    # Nets by the units that they join, at the cuts and at the middle of each half arm.
+    groups = net_groups(design, cell_units(design))
+    print("\nnets across the east-west arm by the units that they join")
+    for at in (arm_west / 2, arm_west, arm_east, (arm_east + die[2]) / 2):
+        groups_across(guides, groups, ("M2", "M4", "M6"), "x", at, arm_south, arm_north, args.groups)
+    print("\nnets across the north-south arm by the units that they join")
+    for at in (arm_south / 2, arm_south, arm_north, (arm_north + die[3]) / 2):
+        groups_across(guides, groups, ("M3", "M5", "M7"), "y", at, arm_west, arm_east, args.groups)
 
 
 if __name__ == "__main__":
