@@ -12,3 +12,4 @@ ci_flow,vqc_slice,detailed placement (CI),,,,,,,runs/ci_flow.rst
 miss_depth_sizing,vqc_top,workload bench,,,,,,,runs/miss_depth_sizing.rst
 slice_third_placement,vqc_slice,detailed placement,-33.4,-124.7,-0.5,,,7503.7,runs/slice_third_placement.rst
 signoff_function,vqc_top,sign-off function checks,,,,,,,runs/signoff_function.rst
+slice_decompress_stage,vqc_slice,detailed placement,50.6,0.0,-2.5,,,7381.9,runs/slice_decompress_stage.rst
