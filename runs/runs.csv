@@ -13,3 +13,8 @@ miss_depth_sizing,vqc_top,workload bench,,,,,,,runs/miss_depth_sizing.rst
 slice_third_placement,vqc_slice,detailed placement,-33.4,-124.7,-0.5,,,7503.7,runs/slice_third_placement.rst
 signoff_function,vqc_top,sign-off function checks,,,,,,,runs/signoff_function.rst
 slice_decompress_stage,vqc_slice,detailed placement,50.6,0.0,-2.5,,,7381.9,runs/slice_decompress_stage.rst
+top_current_slice,vqc_top,global route (overflow),-457.4,-57146.2,-5.4,98649,,4460.6,runs/top_spine_centre.rst
+top_cfg_idle_registers,vqc_top,global route (overflow),-145.3,-8868.7,-7.2,102506,,4417.4,runs/top_spine_centre.rst
+top_write_skid,vqc_top,global route (overflow),-538.2,-63555.2,-8.1,113596,,4482.3,runs/top_spine_centre.rst
+top_port_room_region,vqc_top,global route (overflow),-495.4,-102077.3,-8.2,176001,,4525.8,runs/top_spine_centre.rst
+top_without_egress_queues,vqc_top,global route (overflow; measurement only),,,,16630,,2114.6,runs/top_spine_centre.rst
