@@ -32,27 +32,26 @@ specification, 56%, counted as standard cells with taps plus macros over the par
    * - quantity
      - value
    * - slice cells after synthesis
-     - 5,785.4 um2, 8,515 flops
-   * - grown by scan (620.7 um2) and 10%
-     - 7,046.7 um2
+     - 6,425.9 um2, 9,596 flops
+   * - grown by scan (699.5 um2) and 10%
+     - 7,838.0 um2
    * - macros (four of each kind)
      - 1,474.7 um2
    * - taps
-     - 88.1 um2
+     - 95.3 um2
    * - slice area at 56%
-     - 15,374 um2
+     - 16,800 um2
    * - slice outline
-     - 153.144 x 100.440 um (15,381.8 um2)
+     - 160.002 x 105.030 um (16,805.0 um2)
    * - top outline
-     - 316.278 x 210.870 um, ratio 1.49987
+     - 329.994 x 220.050 um, ratio 1.49963
    * - spine area
-     - 5,166 um2 (east-west arm 3,160, north and south arms 2,007)
+     - 5,395 um2 (east-west arm 3,297, north and south arms 2,098)
    * - spine rows less the record buffers
-     - 4,605 um2
+     - 4,833 um2
 
 The core of the slice stops 1.08 um (20 sites) short of its east edge, so that the power
-straps end before the pin column and leave every M6 track there to the ports. The placed
-slice comes to 53.5%, which leaves the 10% growth for the tree and repair.
+straps end before the pin column and leave every M6 track there to the ports.
 
 Slice
 -----
@@ -130,8 +129,8 @@ Slices and arms
 ~~~~~~~~~~~~~~~
 
 ``u_slice0`` is at the north-west corner in R0, ``u_slice1`` north-east in MY, ``u_slice2``
-south-west in MX and ``u_slice3`` south-east in R180. The north-south arm runs from x = 153.144
-to 163.134 um and the east-west arm from y = 100.440 to 110.430 um. Each slice's clock pin and
+south-west in MX and ``u_slice3`` south-east in R180. The north-south arm runs from x = 160.002
+to 169.992 um and the east-west arm from y = 105.030 to 115.020 um. Each slice's clock pin and
 update lanes are at the centre end of its port edge.
 
 Record buffers
@@ -139,14 +138,16 @@ Record buffers
 
 The return buffer and the writeback buffer are stacked lengthwise in the north arm against its
 east side, with their pins facing the 1.62 um gap beside the north-west slice. The arm is
-100.44 um long and the pair 67.2 um, which leaves 33.2 um. We keep 10.1 um of it at the north
-end for the ``rm_*`` port registers, so the writeback buffer (y = 167.13 to 200.73 um) ends
-there, and the return buffer (from y = 133.53 um) sits below it. The other 23.1 um at the
+105.03 um long and the pair 67.2 um, which leaves 37.8 um. We keep 10.1 um of it at the north
+end for the ``rm_*`` port registers, so the writeback buffer (y = 176.31 to 209.91 um) ends
+there, and the return buffer (from y = 142.71 um) sits below it. The other 27.7 um at the
 centre end hold the north slices' record pins, the logic between them and the wires that pass
 the centre on every layer up to M7.
 
-With the buffers at the centre end instead, global routing of the same netlists overflowed by
-52,657 tracks against 34,472 now (see the top's spine record).
+With the buffers at the centre end instead, global routing of the earlier netlists overflowed
+by 52,657 tracks against 34,472 (see the top's spine record). A 16 um port room with the port
+registers held in a region there overflowed by 176,001 against 113,596 without (see the top's
+centre record), so the room stays at 10 um and unfenced.
 
 Spine contents
 ~~~~~~~~~~~~~~
@@ -156,48 +157,87 @@ buffers and the ``rm_*`` port registers in the north arm, the rest of ``recport`
 ends of the east and west arms, ``egress`` in the east arm, and ``cfg``, ``tap``,
 ``mbist_ctrl``, the AXI clock gate and the reset synchronizers in the south arm. Placement has
 no fences, and the placed top puts the units as follows (tenth, median and ninetieth
-percentile of the cell positions).
+percentile of the cell positions, at the 32-entry slice, with cells that have no module name
+counted with the unit of most of their neighbours).
 
 .. list-table::
    :header-rows: 1
 
    * - unit
      - cells
+     - area (um2)
      - x (um)
      - y (um)
    * - ``egress``
-     - 7,964
-     - 157 / 210 / 295
-     - 48 / 103 / 108
+     - 15,724
+     - 2,389.5
+     - 132 / 170 / 300
+     - 55 / 108 / 113
    * - ``recport``
-     - 5,419
-     - 24 / 74 / 156
-     - 102 / 106 / 118
-   * - glue and repair at the top
-     - 4,346
-     - 58 / 158 / 243
-     - 44 / 105 / 201
+     - 7,095
+     - 1,000.6
+     - 24 / 71 / 166
+     - 107 / 112 / 140
    * - ``cfg``
-     - 1,216
-     - 154 / 157 / 161
-     - 4 / 15 / 26
-   * - ``mbist_ctrl``
-     - 471
-     - 75 / 155 / 160
-     - 31 / 105 / 206
+     - 1,567
+     - 218.9
+     - 160 / 164 / 168
+     - 2 / 13 / 59
    * - ``ingress``
-     - 423
-     - 2 / 8 / 12
-     - 102 / 105 / 109
+     - 983
+     - 126.7
+     - 1 / 8 / 156
+     - 106 / 110 / 113
+   * - ``mbist_ctrl``
+     - 578
+     - 76.4
+     - 84 / 162 / 167
+     - 26 / 116 / 141
    * - ``tap``
-     - 242
-     - 133 / 158 / 162
-     - 25 / 29 / 105
+     - 265
+     - 37.4
+     - 161 / 166 / 168
+     - 22 / 26 / 119
 
-``ingress`` lies at the west end beside the update ports, ``egress`` fills the east arm and
-reaches down the south arm, and ``recport`` spreads along the west arm instead of staying at
-its inner end. The spine's rows hold 2,927 um2 of cells, 64% of the 4,605 um2 beside the
-buffers.
+``ingress`` lies at the west end beside the update ports and ``cfg`` and ``tap`` at the south
+end. ``egress`` fills the east arm, straddles the centre and reaches down the south arm, and
+``recport`` spreads along the west arm instead of staying at its inner end. The spine's rows
+hold 3,881 um2 of cells, 80% of the 4,833 um2 beside the buffers, and ``egress`` alone is 62% of
+them.
+
+Centre cuts
+~~~~~~~~~~~
+
+The slices' update, response and record pins lie along the north-south arm just beyond the
+centre square, so every wire between a south slice and a unit north, east or west of the centre
+crosses the south cut, and likewise for the north slices. Counted from the slice pins, with
+``egress`` east, ``recport`` west and north and ``cfg`` south, the south cut carries at least
+565 nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - nets across the south cut
+   * - update lanes (shared) and the two slices' valids and credits
+     - 136
+   * - responses of the two south slices
+     - 134
+   * - return broadcast (shared) and the two slices' valids and credits
+     - 73
+   * - refetch requests of the two south slices
+     - 48
+   * - writebacks of the two south slices
+     - 108
+   * - configuration, status and BIST of the two north slices
+     - about 65
+
+The cut has 481 usable tracks (see Layers), so the top overflows there whatever the placement.
+With ``egress``'s queues replaced by a bare merge register, the spine 32% full, global routing
+still carried 563 and 612 nets across the south and north cuts and overflowed by 16,630 tracks.
+Getting under the cut needs interfaces split by slice pair (response queues, and a record port
+front end that passes one chosen request and one assembled writeback), fewer spine cells, or
+both. The top's centre record gives the figures.
 
 Ports
 ~~~~~
@@ -224,17 +264,17 @@ of the RTL package, so a change of ``MISS_DEPTH`` needs only a new ``SLICE_CHAIN
      - flops a chain
      - lockup latches
    * - slice
-     - 8,515
-     - 26
-     - 327 or 328
+     - 9,596
+     - 28
+     - 342 or 343
      - one at each chain end
    * - top
-     - 3,371
-     - 10
-     - 337 or 338
+     - 4,504
+     - 13
+     - 346 or 347
      - one at each chain end, one where the chain with AXI flops changes branch
 
-Every chain of both levels is within 3.3% of the longest (338) and under 350. The TAP's 62
+Every chain of both levels is within 1.5% of the longest (347) and under 350. The TAP's 62
 flops on ``tck`` and the four reset synchronizer flops stay out of scan.
 
 Layers
@@ -273,8 +313,8 @@ of each cut across it.
      - usable
    * - across the north-south arm
      - M3, M5, M7
-     - 278, 208, 156
-     - 482
+     - 277, 208, 156
+     - 481
    * - across the east-west arm
      - M2, M4, M6
      - 259, 208, 156
@@ -293,4 +333,30 @@ Power grid
 - Vias between M6 and M7 use a cut pitch of 0.078 um and those between M8 and M9 one of
   0.114 um, to keep the deck's spacing.
 
-The clock tree is not built yet, and static IR drop is not measured yet.
+Static IR drop is not measured yet.
+
+Clock tree
+----------
+
+The top's tree is not built yet. It has to meet the following.
+
+- ``clk`` enters on M7 at the south edge, on the north-south arm's centre line. The trunk runs up
+  the south arm to the centre on M5 and M7 at double width and spacing, and the flow estimates
+  clock wires with M5's resistance.
+- At the centre, four equal branches drive the four slices' clock pins, which sit at the centre
+  end of each port edge, within a micron of the centre square's corners. Each branch is one
+  buffer stage of the same cell and length.
+- The top's own registers, about 4,500 over the whole spine, hang on a subtree of their own from
+  the centre. Its mean arrival is set to the slices' pin arrival plus the slice's insertion delay
+  from its timing view at each corner, so that paths between the levels see no more skew than
+  paths inside either.
+- The record buffers' clock pins are taken off the net before the tree is built and joined to
+  the register subtree after it, so that the builder does not clock them with the slices on a
+  macro branch.
+- The AXI clock gate stays in the south arm beside ``cfg``. Its output gets a branch of its own
+  for the 105 AXI registers and the lockup latch, balanced against the core registers of
+  ``cfg``, since paths between ``axi_clk`` and ``core_clk`` are timed.
+- The placed slice's views show 3.4 to 4.6 pF on the clock pin and no insertion delay, so the
+  balance can only be set from the routed slice's views.
+- The record buffers' inputs need about 50 ps of hold at every corner, and ``scan_en`` gets a
+  buffer tree of its own.
