@@ -33,6 +33,7 @@ class Level:
         self.loads = {}
         self.output = {}
         self.clock = {}
+        self.inputs = {}
         for net, terms in design.nets.items():
             for inst, pin in terms:
                 if inst == "PIN":
@@ -45,6 +46,7 @@ class Level:
                     self.output[(inst, pin)] = net
                 else:
                     self.loads.setdefault(net, []).append((inst, pin))
+                    self.inputs.setdefault(inst, []).append(net)
                     if pin == "CLK":
                         self.clock[inst] = net
 
@@ -97,12 +99,7 @@ class Level:
         return None
 
     def input_nets(self, inst):
-        if not hasattr(self, "_inputs"):
-            self._inputs = {}
-            for net, terms in self.loads.items():
-                for load, pin in terms:
-                    self._inputs.setdefault(load, []).append(net)
-        return self._inputs.get(inst, [])
+        return self.inputs.get(inst, [])
 
     # The clock branch of a register: the port at the root, or the clock gate that it hangs on.
     def branch(self, inst):
@@ -199,7 +196,7 @@ def describe_latch(level, chain, latch, previous, at_end):
     return f"{latch} (crossing from the {before} to the {after})"
 
 
-def check_level(level, synchronizers, verdict, expected):
+def check_level(level, verdict, expected):
     ports = sorted((p for p in level.design.pins if re.match(r"scan_in\[\d+\]$", p)), key=lambda p: int(p[8:-1]))
     if not ports:
         verdict.fail(f"{level.name} ports", "no scan_in ports")
@@ -231,7 +228,7 @@ def print_chain(level, chain):
         print(f"  lockup {describe_latch(level, chain, latch, previous, at_end)}")
 
 
-def check_lockups(level, chain, verdict):
+def check_lockups(level, chain):
     problems = []
     if not chain["latches"] or not chain["latches"][-1][2]:
         problems.append("no lockup latch at the end")
@@ -267,8 +264,8 @@ def main():
         verdict.fail("inputs", str(error))
         sys.exit(verdict.finish("chain report"))
 
-    slice_chains = check_level(slice_level, synchronizers, verdict, counts["SLICE_CHAINS"])
-    top_chains = check_level(top_level, synchronizers, verdict, counts["TOP_CHAINS"])
+    slice_chains = check_level(slice_level, verdict, counts["SLICE_CHAINS"])
+    top_chains = check_level(top_level, verdict, counts["TOP_CHAINS"])
     by_port = {chain["port"]: chain for chain in slice_chains}
 
     # SLICE CHAINS AT THE TOP
@@ -319,7 +316,7 @@ def main():
                   f"chains ending on a synchronizer's first stage ({', '.join(sorted(synchronizers))}): {ends[:4]}")
     problems = []
     for level, chain in own:
-        problems += [f"{level.name} {chain['port']}: {problem}" for problem in check_lockups(level, chain, verdict)]
+        problems += [f"{level.name} {chain['port']}: {problem}" for problem in check_lockups(level, chain)]
     latches = sum(len(chain["latches"]) for _, chain in own)
     verdict.judge("lockup latches", not problems, f"{latches} latches; {'; '.join(problems[:4]) or 'every chain end and branch change has one'}")
     sys.exit(verdict.finish("chain report"))
