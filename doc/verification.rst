@@ -116,6 +116,112 @@ Each check was seen to fail on a bad input. A chain table with one chain a flop 
 
 The top's 10 chains hold 441 flops each, above the 350 that the specification allows for a chain and 29% longer than the slice's, so the scan run passes on a chain plan that misses its limit. The routed netlists have not been run yet.
 
+Own checks
+----------
+
+Sign-off does not judge the scan chain plan, the floorplan targets, the hold buffer share, the IR drop that the two levels add up to, or timing across the hierarchy. Short scripts in ``scripts/`` hold the layout to these targets. Each prints a ``PASS`` or ``FAIL`` line per item, and its last line gives the verdict. A missing file, an unreadable entry or a missing section fails, and so does a timing session that stops. ``make checks`` runs all of them on the routed levels (each level's final DEF, netlist and parasitics from the flow, and the IR figures of each level's sign-off run), and ``make checks CHECK_STAGE=placed`` on the placed ones. ``make checks-cases`` runs every script on its bad inputs in ``tests/cases/checks`` and passes only when each fails on its own item.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - what it checks
+     - inputs
+     - bad input that fails it
+   * - ``chain_report.py``
+     - Each chain's level, length, first and last flop and every lockup latch (at the level's edge, or between the core clock tree and the AXI gated branch). Chains of at most 350 flops, all within 5% of the longest of both levels, none ending on a synchronizer's first stage, a latch at every chain end and clock branch change, the chain counts of the RTL package, every scan flop on one chain, and each top scan port pair through one slice chain.
+     - both levels' DEFs, the RTL for the synchronizer instances
+     - generated chains of 351 flops, a top chain one flop short, a chain ending on ``u_tap_sync.first_q``, a branch change without a latch, and the counts of the package against a two-chain slice
+   * - ``utilization.py``
+     - Standard cells with taps plus macros over the partition's area. Fill and decap are left out.
+     - the slice DEF and the LEFs
+     - a 12 um square partition holding a 64x28 macro (61%), and a missing DEF
+   * - ``channel_widths.py``
+     - The gap between each pair of neighbouring slices, at most 10 um, with all four slices inside the die and apart.
+     - the top DEF and the slice LEF
+     - slices 20 um apart
+   * - ``slvt_share.py``
+     - SLVT cells at most 32% of the standard cells of the slice, of the top's own, and of four slices with the top. Taps, fill, decap and macros are left out.
+     - both DEFs and the LEFs
+     - a slice with two SLVT cells of three
+   * - ``hold_buffers.py``
+     - Hold buffer area under 10% of the standard cell area, per mode and level. Hold repair names its buffers ``hold<N>``. In each mode, a buffer counts when one of that mode's hold checks is timed through it (its output has a finite hold slack), so a buffer that serves only shift paths does not count in the functional mode. The share of all hold buffers is printed too.
+     - each level's netlist, fast-corner Liberty and parasitics, and the level's SDC of each mode
+     - eight hold buffers between two flops (58%), which pass in a mode that sets that path false for hold
+   * - ``instance_total.py``
+     - Placed instances, four slices and the top's own with taps, macros apart, against the estimate of about 120,000. The estimate is no bar, so only an unplaced or unreadable layout fails.
+     - both DEFs and the LEFs
+     - a DEF whose component list is shorter than its count
+   * - ``flat_timing.tcl``
+     - Setup and hold WNS and TNS of the linked engine with each slice copy's parasitics read under its instance, per mode and corner, failing on negative slack. The slices' tag and state macros get the same 10% derate as the top's record buffers, since their views are typical only.
+     - both levels' netlists, each level's SPEF per corner, the top's SDC of each mode, one session for each mode and corner
+     - a two-level netlist under 200 ps of hold uncertainty, and a missing SPEF
+   * - ``ir_share.py``
+     - The slice's and the top's worst static drop added per rail, at most 3%.
+     - each level's ``report.json`` from sign-off
+     - drops of 0.55% and 2.6% on VDD (3.15%), and a missing report
+
+For the utilization target the documents give the value, 56%, and the outline derived from it. We take the band as 50 to 56% on the placed slice, which still has the 10% growth for the tree and repair to come, and 54 to 58% on the routed one.
+
+Results so far
+^^^^^^^^^^^^^^
+
+No level is routed in the shared build yet, so we ran ``make checks CHECK_STAGE=placed`` on the placed slice of commit 32e260d and the placed top of commit a578ac6. The flat timing there has ideal clocks and no parasitics, and the placed netlists have no hold buffers, so those two rows only show that the scripts run. The top was placed against a smaller slice with 26 chains, and the checks that compare the two levels fail on that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figures
+   * - chain report
+     - FAIL
+     - slice 28 chains of 342 or 343 flops, top 10 of 337 or 338, 1.7% apart, 39 latches; the top has 10 chains where the package now has 13, and reaches 26 of each slice's 28
+   * - utilization
+     - PASS
+     - 53.4% placed (7,503.8 um2 of cells and taps, 1,474.7 um2 of macros, 16,805.0 um2)
+   * - channel widths
+     - FAIL
+     - three slices over the die edge with the present slice outline; 9.99 um for all four channels with a copy of the slice LEF at the outline that the top was placed with (153.144 x 100.440 um)
+   * - SLVT share
+     - PASS
+     - slice 8.5%, top 7.1%, engine 8.4% of 215,368 cells
+   * - hold buffers
+     - PASS
+     - no hold buffers before the clock tree
+   * - instance total
+     - PASS
+     - 4 x 50,606 + 21,356 = 223,780, 1.86 times the estimate, 34 macros
+   * - flat timing
+     - FAIL
+     - setup slack +74.9 ps slow and +162.3 ps fast in the functional mode, hold -12.0 ps slow and -11.3 ps fast at scan inputs before hold repair
+   * - IR drop share
+     - FAIL
+     - no sign-off report with an ir check yet
+
+We also ran the slice's scripts on a routed slice from a separate trial build of the routing flow, with the placed top beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figures
+   * - chain report, slice
+     - PASS
+     - 28 chains of 342 or 343 flops through the routed netlist's repeaters and hold buffers, 9,596 flops
+   * - utilization
+     - PASS
+     - 54.5% routed (7,685.2 um2 of cells and taps, 1,474.7 um2 of macros; 6,834.3 um2 of fill and decap left out)
+   * - SLVT share, slice
+     - PASS
+     - 5.6% of 49,766 cells
+   * - hold buffers, slice
+     - PASS
+     - 1,172 hold buffers, 99.5 um2, 1.30% in all; 1.28% in func, 1.30% in shift and capture, 1.07% in mbist (fast corner, extracted parasitics)
+
+Flat timing read the routed slice's parasitics under all four copies in about 15 s a session (1.2 GB). Its slack is not a result, because the placed top has no clock tree and its clock reaches the top's flops 6.5 ns late. The slice's extracted file left 4,380 loads of 401 nets without a resistor to their driver, which the timer reported.
+
 What is not checked yet
 -----------------------
 
