@@ -83,12 +83,12 @@ build/checks/placed/vqc_slice.v build/checks/placed/vqc_top.v:
 	ODB=$< NETLIST=$(abspath $@) $(PNR_RUN) flow/write_netlist.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
 
 # BAD INPUTS
-# Each case must fail on its own item; the good chain case must pass, so that the chain
-# report's failures come from the faults planted in the others.
+# Each case must fail on its own item. The good chain and flat timing cases must pass, so that
+# the failures of the others come from the faults planted in them.
 CASES := tests/cases/checks
 CASE_DIR := build/checks/cases
 CASE_LEFS = $(ASAP7_LEFS) $(CASES)/slice_box.lef
-FLAT_CASE = $(MAKE) --no-print-directory flat-timing FLAT_OUT=$(CASE_DIR)/flat FLAT_MODES=func FLAT_CORNERS=fast \
+FLAT_CASE = $(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_CORNERS=fast \
 	FLAT_TOP_NETLIST=$(CASES)/flat_top.v FLAT_SLICE_NETLIST=$(CASES)/flat_slice.v FLAT_SDC=$(CASES)/flat_hold.sdc
 
 define expect
@@ -130,8 +130,9 @@ checks-cases:
 	  --sdc func=$(CASES)/hold_case.sdc untimed=$(CASES)/hold_case_untimed.sdc)
 	$(call expect,ir_over,drop VDD,$(PYTHON) scripts/ir_share.py --slice $(CASES)/ir_slice --top $(CASES)/ir_top)
 	$(call expect,ir_missing,inputs,$(PYTHON) scripts/ir_share.py --slice $(CASES)/ir_slice --top $(CASES)/no_such_run)
-	$(call expect,flat_hold,hold func fast,$(FLAT_CASE) FLAT_NO_PARASITICS=1 FLAT_IDEAL_CLOCKS=1)
-	$(call expect,flat_no_spef,inputs,$(FLAT_CASE) FLAT_NO_PARASITICS=0 FLAT_IDEAL_CLOCKS=1 \
+	$(call expect,flat_good,pass,$(FLAT_CASE) FLAT_OUT=$(CASE_DIR)/flat_good FLAT_NO_PARASITICS=1 FLAT_IDEAL_CLOCKS=1 FLAT_SDC=$(CASES)/flat_good.sdc)
+	$(call expect,flat_hold,hold func fast,$(FLAT_CASE) FLAT_OUT=$(CASE_DIR)/flat_hold FLAT_NO_PARASITICS=1 FLAT_IDEAL_CLOCKS=1)
+	$(call expect,flat_no_spef,inputs,$(FLAT_CASE) FLAT_OUT=$(CASE_DIR)/flat_no_spef FLAT_NO_PARASITICS=0 FLAT_IDEAL_CLOCKS=1 \
 	  FLAT_TOP_SPEF_fast=$(CASES)/no_such.spef FLAT_SLICE_SPEF_fast=$(CASES)/no_such.spef)
 	@if [ -f $(CASE_DIR)/missed ]; then echo "FAIL bad inputs: $$(tr '\n' ' ' < $(CASE_DIR)/missed)"; exit 1; fi
 	@echo "PASS bad inputs: every case failed on its item"

@@ -134,13 +134,13 @@ def main():
                if path and not os.path.isfile(path)]
     if missing or not all(mode and path for mode, path in modes):
         verdict.fail("inputs", f"missing files {missing[:3]} or a --sdc entry without MODE=FILE")
-        sys.exit(verdict.finish("hold buffers"))
+        sys.exit(verdict.finish(f"hold buffers {args.top}"))
     try:
         areas = liberty_areas(args.libs)
         cells = cell_area(netlist_cells(args.netlist, args.top), areas, args.left_out)
     except (OSError, ValueError) as error:
         verdict.fail("inputs", str(error))
-        sys.exit(verdict.finish("hold buffers"))
+        sys.exit(verdict.finish(f"hold buffers {args.top}"))
 
     print(f"Counts cells named {args.pattern} ({args.top}); a mode counts those through which one of its "
           f"hold checks is timed. Cell area leaves out {' '.join(args.left_out)}.")
@@ -175,7 +175,7 @@ def main():
                       f"{len(timed)} of {len(buffers)} hold buffers on this mode's hold paths, {area:.2f} um2, "
                       f"{share:.2f}% of {cells:.1f} um2 of cells (all hold buffers {100.0 * every / cells:.2f}%), "
                       f"limit {args.limit:g}%")
-    sys.exit(verdict.finish("hold buffers"))
+    sys.exit(verdict.finish(f"hold buffers {args.top}"))
 
 
 if __name__ == "__main__":
