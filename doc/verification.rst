@@ -119,7 +119,7 @@ The top's 10 chains hold 441 flops each, above the 350 that the specification al
 Own checks
 ----------
 
-Sign-off does not judge the scan chain plan, the floorplan targets, the hold buffer share, the IR drop that the two levels add up to, or timing across the hierarchy. Short scripts in ``scripts/`` hold the layout to these targets. Each prints a ``PASS`` or ``FAIL`` line per item, and its last line gives the verdict. A missing file, an unreadable entry or a missing section fails, and so does a timing session that stops. ``make checks`` runs all of them on the routed levels (each level's final DEF, netlist and parasitics from the flow, and the IR figures of each level's sign-off run), and ``make checks CHECK_STAGE=placed`` on the placed ones. ``make checks-cases`` runs every script on its bad inputs in ``tests/cases/checks`` and passes only when each fails on its own item.
+Sign-off does not judge the scan chain plan, the floorplan targets, the hold buffer share, the IR drop that the two levels add up to, or timing across the hierarchy. Short scripts in ``scripts/`` hold the layout to these targets. Each prints a ``PASS`` or ``FAIL`` line per item, and its last line gives the verdict. A missing file, an unreadable entry or a missing section fails, and so does a timing session that stops. ``make checks`` runs all of them on the routed levels (each level's final DEF, netlist and parasitics from the flow, and the IR figures of each level's sign-off run), and ``make checks CHECK_STAGE=placed`` on the placed ones. ``make checks-cases`` runs every script on its bad inputs in ``tests/cases/checks`` and passes only when each fails on its own item, and when a good chain pair and a good two-level netlist pass.
 
 .. list-table::
    :header-rows: 1
