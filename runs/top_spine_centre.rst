@@ -44,6 +44,11 @@ Runs
      - 1,552.8 (32.1%)
      - 16,630
      - not comparable
+   * - ``top_pair_merge``
+     - as above, each slice pair merged beside its pins first, for measurement only
+     - 1,584.0 (32.8%)
+     - 13,593
+     - not comparable
 
 The spine has 4,833 um2 of rows beside the two record buffers (east-west arm 3,297 um2, north
 and south arms 2,098 um2, less 562 um2 of buffers). Hold before the tree stays between -5.4 and
@@ -115,7 +120,11 @@ south cut carries at least the following, counted from the slice's pins.
 The cut has 481 usable vertical tracks (641 before the router's 25% reduction). The run with
 the queues replaced by a merge register confirms it: with the spine 32% full it still carries
 563 and 612 nets across the south and north cuts and overflows by 16,630, and by 7,587 with no
-capacity reduction at all.
+capacity reduction at all. Merging each pair's responses beside its pins first takes the cuts
+to 530 and 551 nets and the overflow to 13,593. What is left there is the update lanes (83),
+the return broadcast (63 to 66), the writebacks (44 to 53) and the writeback path itself, which
+straddles the centre between the slices' writeback pins and the writeback buffer in the north
+arm (63 to 82 of its own nets, and 36 more to the buffer's input multiplexers).
 
 Candidates
 ----------
