@@ -104,7 +104,7 @@ Two cycles of the 10 are in reserve.
 Rules between the stages:
 
 - The state read of an op sees every write that landed on an earlier edge. A result in W and the two results written on the edge of the op's own read or just after are bypassed into X by line (set and way), youngest first. The X-to-X path forwards the previous result in one cycle.
-- Credits go first at the arbiter. Fills, then enqueues, take every slot that no credit needs. When the oldest waiting enqueue or fill has waited 8 cycles it takes the next slot, which delays a credit by one cycle at most.
+- Credits go first at the arbiter. Fills, then enqueues, take every slot that no credit needs. When the waiting enqueue or fill has been passed over in 8 cycles in which it could have issued, it takes the next slot, which delays a credit by one cycle at most.
 - A credit issues only while the miss queue has a free entry for it and for every update in flight from T to X. An enqueue issues only while, beyond that, 4 more entries are free (the credit reserve), so a burst of enqueue misses never blocks hit credits.
 - The slice never waits for response space. The top reserves an entry of its hit response queue (10 entries) when it sends a credit to a slice, and an entry of its fill response queue (24 entries) when it transfers a returned record. The credit port opens only while hit room is left for the grant it would accept, so an accepted grant never waits for room, and the 10 entries bound a hit's time from acceptance to the port. The entry is released when its response is taken at the port or is absorbed, or when the slice reports at W that the op made no response of that kind (``rsp_no_hit``, ``rsp_no_fill``). The queues are shared because any one slice may take all of the traffic, and storage split per slice would be four times larger.
 - A fill takes one slot. At L it picks the victim way (an invalid way first, else pseudo-LRU), writes the new tag, sets the valid bit and updates LRU. Each line keeps its own queue ID, so the victim needs no tag read. At X the victim's state (with bypass) goes to ``compress``, and the decompressed record plus the entry's merged deltas becomes the new line. An invalid victim makes no writeback. The fill's response, for the grants merged into the entry, leaves from W.
@@ -163,7 +163,7 @@ Slice details
 - A hit touches the LRU at D. A fill writes its valid bit and LRU at T, with a forward to a fill right behind it in the same set, and when a fill at T and a hit at D touch one set the fill's touch is applied first.
 - A fill or flush eviction issues only with a free place in the 4-record writeback FIFO and in the 16-entry pending FIFO; places are reserved at L only for valid victims.
 - The enqueue byte sum of an entry is 22 bits, exact up to 255 enqueues. A fill with no merged enqueues keeps class, head and tail as fetched.
-- The age bound counts the cycles since that queue last issued while its head waits. An aged op passes a credit only if no credit was passed in the slot before.
+- The age bound counts the cycles in which the head of that queue could have issued and another op took the slot (an enqueue with the credit reserve free, a fill with its record and writeback room). Cycles spent waiting for miss entries or writeback room do not count, because an op that has just become ready would otherwise take a credit's slot at once, and each such slot delays a hit response on a port that has no spare cycle. An aged op passes a credit only if no credit was passed in the slot before.
 - Flush walk: after ``ctl_flush`` the slice waits until its input queues, pipeline and miss queue are empty, then visits each set and evicts its lowest valid way, at most one a cycle. The valid bit is cleared at the eviction's L, and valid bits and LRU are cleared together at the last set. ``sts_idle`` falls in the cycle after ``ctl_flush``, and no lane update arrives after it.
 - Valid bits, LRU and buffer pointers are held clear while ``bist_sel`` is high, which gives the cleared state at every BIST exit.
 
@@ -301,7 +301,7 @@ The workload run at each size (enqueues carry the misses, grants go to cached qu
      - 44,634
      - 9,596
 
-Only 32 entries meet 1.98 updates a cycle, and only at some seeds, so ``MISS_DEPTH`` is 32 and the margin is thin. Eight entries carry one miss in 18 cycles, not the one in 6 that the requirements expected, because a miss lives about 61 cycles rather than the bare 48-cycle round trip. With half the grants missing (``+grant_cold=500``) the response port, which must answer every grant, holds the engine at about 1.4 updates a cycle at 24 and 32 entries.
+Only 32 entries meet 1.98 updates a cycle, and only at some seeds, so ``MISS_DEPTH`` is 32 and the margin is thin. Once the age bound counted only the cycles in which an op could issue, 32 entries gave 1.982 to 1.996 updates a cycle over seeds 1 to 40 (the workload margin record in runs/). Eight entries carry one miss in 18 cycles, not the one in 6 that the requirements expected, because a miss lives about 61 cycles rather than the bare 48-cycle round trip. With half the grants missing (``+grant_cold=500``) the response port, which must answer every grant, holds the engine at about 1.4 updates a cycle at 24 and 32 entries.
 
 Floorplan
 ---------

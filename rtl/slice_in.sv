@@ -165,6 +165,9 @@ module slice_in
                   && writeback_room;
 
   // AGE BOUND
+  // Only cycles in which the operation could have issued count. An operation that has just
+  // become ready after a wait for miss entries or writeback room would otherwise take a credit's
+  // slot at once, and each such slot delays a hit response on a port that has no spare cycle.
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       enq_age <= '0;
@@ -173,12 +176,12 @@ module slice_in
     end else begin
       if (!enq_waiting || issue_enqueue) begin
         enq_age <= '0;
-      end else if (enq_age != AGE_W'(AGE_LIMIT)) begin
+      end else if (enqueue_ok && enq_age != AGE_W'(AGE_LIMIT)) begin
         enq_age <= enq_age + 1'b1;
       end
       if (!fill_ready || issue_fill) begin
         fill_age <= '0;
-      end else if (fill_age != AGE_W'(AGE_LIMIT)) begin
+      end else if (fill_ok && fill_age != AGE_W'(AGE_LIMIT)) begin
         fill_age <= fill_age + 1'b1;
       end
       credit_owed <= aged_turn && credit_ok;

@@ -145,8 +145,10 @@ module tb_pipe;
   int                    lane_credits;
   longint                no_hit_cycles [$];
   longint                no_fill_cycles [$];
-  int                    enq_wait;
+  int                    enq_wait;               // cycles in which the head enqueue could have issued
   int                    fill_wait;
+  int                    enq_waited;             // every cycle since the head enqueue arrived
+  int                    ready_after_wait_seen;
   int                    enq_wait_max;
   int                    fill_wait_max;
   bit                    credit_passed;
@@ -474,6 +476,7 @@ module tb_pipe;
       lane_credits = 0;
       enq_wait = 0;
       fill_wait = 0;
+      enq_waited = 0;
       credit_passed = 1'b0;
       update_stages = '0;
     end else begin
@@ -500,6 +503,10 @@ module tb_pipe;
         check(!credit_passed, "a credit is passed at most once in a row");
         credits_passed++;
       end
+      if (enqueue_ok && enq_wait < 8 && enq_waited >= 8 && credit_ok) begin
+        check(issue_credit, "an enqueue that has waited long but was ready for fewer than 8 cycles does not pass a credit");
+        ready_after_wait_seen++;
+      end
       if ((enqueue_aged || fill_aged) && !(credit_ok && credit_passed)) begin
         check(fill_aged ? issue_fill : issue_enqueue, "an aged fill, else an aged enqueue, takes the slot");
       end else if (!credit_ok && fill_ok) begin
@@ -511,8 +518,9 @@ module tb_pipe;
         enq_wait_max = enq_wait;
       end
       credit_passed = credit_ok && !issue_credit;
-      enq_wait = (lane_enqueues == 0 || issue_enqueue) ? 0 : enq_wait + 1;
-      fill_wait = (!fill_ready || issue_fill) ? 0 : fill_wait + 1;
+      enq_wait = (lane_enqueues == 0 || issue_enqueue) ? 0 : enq_wait + int'(enqueue_ok);
+      fill_wait = (!fill_ready || issue_fill) ? 0 : fill_wait + int'(fill_ok);
+      enq_waited = (lane_enqueues == 0 || issue_enqueue) ? 0 : enq_waited + 1;
       lane_enqueues += int'(upd_enq_valid) - int'(issue_enqueue);
       lane_credits += int'(upd_crd_valid) - int'(issue_credit);
       update_stages = {update_stages[1:0], issue_credit || issue_enqueue};
@@ -815,6 +823,7 @@ module tb_pipe;
     standin_depth = MISS_DEPTH;
     credits_passed = 0;
     enq_wait_max = 0;
+    ready_after_wait_seen = 0;
     victim_miss_seen = '{default: 0};
     responses_seen = 0;
     evictions_seen = 0;
@@ -934,6 +943,30 @@ module tb_pipe;
     wait_idle();
     check(credits_passed > 5, $sformatf("credits passed by aged enqueues: %0d", credits_passed));
     check(enq_wait_max == 8, $sformatf("longest enqueue wait under credits: %0d", enq_wait_max));
+
+    // AGE AFTER A WAIT FOR MISS ENTRIES
+    // Three held fills leave too few entries for the credit reserve while credits flow, so an
+    // enqueue waits. When the fills free their entries it must not pass a credit at once.
+    standin_depth = 10;
+    hold_fills = 1'b1;
+    for (int n = 0; n < 3; n++) begin
+      send_enqueue(queue_in_set(30 + n, 50), 1, 900 + n, 0);
+    end
+    fork
+      for (int n = 0; n < 80; n++) begin
+        send_credit(queue_a, 1);
+      end
+      for (int n = 0; n < 3; n++) begin
+        send_enqueue(queue_a, 1, 950 + n, 0);
+      end
+      begin
+        repeat (16) @(negedge clk);
+        hold_fills = 1'b0;
+      end
+    join
+    wait_idle();
+    standin_depth = MISS_DEPTH;
+    check(ready_after_wait_seen > 0, $sformatf("enqueues ready after a long wait with a credit waiting: %0d", ready_after_wait_seen));
 
     // FLUSH
     flush_all();
