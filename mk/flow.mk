@@ -138,19 +138,43 @@ final-slice: route-slice
 	  --inputs $(FLOW_DIR)/vqc_slice/route.sha $(call ROUTE_SCRIPTS,vqc_slice) \
 	  --outputs $(call results,vqc_slice)/6_final.odb $(call results,vqc_slice)/6_final.gds -- \
 	  $(call orfs,vqc_slice) do-finish do-gds
+
+# ECO
+# Repairs that sign-off asks of the routed slice run on its final database, in a flow variant
+# of their own that the final stage then takes to GDS. The slice's hand-off comes from there.
+SLICE_ECO := $(FLOW_DIR)/vqc_slice/results/asap7/vqc_slice/eco
+config_value = $(shell sed -n 's/^export $(2) = //p' flow/$(1)/config.mk)
+ECO_FILL_CELLS := $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
+.PHONY: eco-slice handoff-slice
+eco-slice: final-slice
+	@mkdir -p $(SLICE_ECO)
+	$(STAGE) $(FLOW_DIR)/vqc_slice/eco.sha \
+	  --inputs $(FLOW_DIR)/vqc_slice/final.sha flow/eco_port_buffers.tcl flow/vqc_slice/route_layers.tcl \
+	    $(call ROUTE_SCRIPTS,vqc_slice) \
+	  --outputs $(SLICE_ECO)/6_final.odb $(SLICE_ECO)/6_final.gds -- \
+	  sh -c 'env ODB=$(call results,vqc_slice)/6_final.odb SDC=$(call results,vqc_slice)/6_final.sdc OUT=$(SLICE_ECO) \
+	      LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) FILL_CELLS="$(ECO_FILL_CELLS)" \
+	      PORT_BUFFER=BUFx2_ASAP7_75t_R PORT_BUFFER_MASTERS="BUF*" ROUTE_LAYERS_TCL=flow/vqc_slice/route_layers.tcl \
+	      MIN_ROUTING_LAYER=$(call config_value,vqc_slice,MIN_ROUTING_LAYER) \
+	      MAX_ROUTING_LAYER=$(call config_value,vqc_slice,MAX_ROUTING_LAYER) MIN_CLK_ROUTING_LAYER=M4 \
+	      $(PNR_RUN) -threads $(ROUTE_THREADS) flow/eco_port_buffers.tcl > $(SLICE_ECO)/eco.log 2>&1 \
+	    || { tail -20 $(SLICE_ECO)/eco.log; exit 1; }; \
+	    $(call orfs,vqc_slice) FLOW_VARIANT=eco do-6_report do-gds'
+
+handoff-slice: eco-slice
 	@mkdir -p $(SLICE_FINAL)
 	$(STAGE) $(SLICE_FINAL)/handoff.sha \
-	  --inputs $(FLOW_DIR)/vqc_slice/final.sha flow/write_def.tcl flow/write_netlist.tcl \
+	  --inputs $(FLOW_DIR)/vqc_slice/eco.sha flow/write_def.tcl flow/write_netlist.tcl \
 	  --outputs $(SLICE_FINAL)/vqc_slice.def $(SLICE_FINAL)/vqc_slice.v -- \
-	  sh -c 'ODB=$(call results,vqc_slice)/6_final.odb DEF=$(SLICE_FINAL)/vqc_slice.def $(PNR_RUN) -threads $(THREADS) flow/write_def.tcl \
-	    && ODB=$(call results,vqc_slice)/6_final.odb NETLIST=$(SLICE_FINAL)/vqc_slice.v $(PNR_RUN) -threads $(THREADS) flow/write_netlist.tcl' \
+	  sh -c 'ODB=$(SLICE_ECO)/6_final.odb DEF=$(SLICE_FINAL)/vqc_slice.def $(PNR_RUN) -threads $(THREADS) flow/write_def.tcl \
+	    && ODB=$(SLICE_ECO)/6_final.odb NETLIST=$(SLICE_FINAL)/vqc_slice.v $(PNR_RUN) -threads $(THREADS) flow/write_netlist.tcl' \
 	  > $(SLICE_FINAL)/handoff.log 2>&1 || { tail -20 $(SLICE_FINAL)/handoff.log; exit 1; }
 	@for corner in slow fast typical; do \
 	  $(CORNER_CASE); \
 	  $(STAGE) $(SLICE_FINAL)/$$corner.sha \
-	    --inputs $(FLOW_DIR)/vqc_slice/final.sha constraints/vqc_slice.sdc constraints/vqc_slice_flow.sdc flow/write_parasitics.tcl \
+	    --inputs $(FLOW_DIR)/vqc_slice/eco.sha constraints/vqc_slice.sdc constraints/vqc_slice_flow.sdc flow/write_parasitics.tcl \
 	    --outputs $(SLICE_FINAL)/vqc_slice_$$corner.spef $(SLICE_FINAL)/timing_$$corner.txt -- \
-	    env DESIGN=vqc_slice ODB=$(call results,vqc_slice)/6_final.odb SDC=constraints/vqc_slice_flow.sdc \
+	    env DESIGN=vqc_slice ODB=$(SLICE_ECO)/6_final.odb SDC=constraints/vqc_slice_flow.sdc \
 	      CORNER=$$corner LIBS="$$libs" OUT=$(SLICE_FINAL) PLATFORM_DIR=$(PLATFORM_DIR) \
 	      $(PNR_RUN) -threads $(THREADS) flow/write_parasitics.tcl > $(SLICE_FINAL)/parasitics.$$corner.log 2>&1 \
 	  || { tail -20 $(SLICE_FINAL)/parasitics.$$corner.log; exit 1; }; \
@@ -172,19 +196,19 @@ report-grt-slice: grt-slice
 	@$(call report_stage,vqc_slice,5_1_grt,global_routing)
 
 # SLICE VIEWS
-# The top places against the routed slice's abstract and times against its views, which read
+# The top places against the slice's routed abstract and times against its views, which read
 # the slice's extracted wires. Each corner's view is written in a session of its own, which
 # loads that corner alone.
 SLICE_VIEWS := $(FLOW_DIR)/vqc_slice/views
 .PHONY: views-slice
-views-slice: final-slice
+views-slice: handoff-slice
 	@for corner in slow fast typical; do \
 	  $(CORNER_CASE); \
 	  $(STAGE) $(SLICE_VIEWS)/$$corner.sha \
-	    --inputs $(FLOW_DIR)/vqc_slice/final.sha $(SLICE_FINAL)/vqc_slice_$$corner.spef \
+	    --inputs $(FLOW_DIR)/vqc_slice/eco.sha $(SLICE_FINAL)/vqc_slice_$$corner.spef \
 	      constraints/vqc_slice.sdc constraints/vqc_slice_views.sdc flow/write_views.tcl \
 	    --outputs $(SLICE_VIEWS)/vqc_slice_$$corner.lib -- \
-	    env DESIGN=vqc_slice ODB=$(call results,vqc_slice)/6_final.odb SPEF=$(SLICE_FINAL)/vqc_slice_$$corner.spef \
+	    env DESIGN=vqc_slice ODB=$(SLICE_ECO)/6_final.odb SPEF=$(SLICE_FINAL)/vqc_slice_$$corner.spef \
 	      SDC=constraints/vqc_slice_views.sdc CORNER=$$corner LIBS="$$libs" OUT=$(SLICE_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	      $(PNR_RUN) -threads $(THREADS) flow/write_views.tcl > $(SLICE_VIEWS).$$corner.log 2>&1 \
 	  || { tail -20 $(SLICE_VIEWS).$$corner.log; exit 1; }; \

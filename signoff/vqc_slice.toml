@@ -4,7 +4,7 @@ design = "designs/vqc_slice.json"
 [files]
 synth = "build/synth/vqc_slice/vqc_slice.v"
 def = "build/flow/vqc_slice/final/vqc_slice.def"
-gds = "build/flow/vqc_slice/results/asap7/vqc_slice/base/6_final.gds"
+gds = "build/flow/vqc_slice/results/asap7/vqc_slice/eco/6_final.gds"
 
 # MODES
 [[mode]]
