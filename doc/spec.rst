@@ -54,6 +54,8 @@ Top (``vqc_top``):
 - ``mbist_ctrl``: BIST start and result collection for all 34 macros, and the BIST engine for the two top macros.
 - Wrappers: macros (with their BIST input muxes), the AXI clock gate, reset synchronizers and two-flop synchronizers.
 
+The hit response queue is a ring of two rows of five banks. The arrivals of one cycle take consecutive positions, so each bank takes at most one of them through a rotation of the four slices' responses, and every entry is written from its bank's single input. Five banks rather than four keep the ring at the 10 entries of the hit room, because four consecutive positions fall into distinct banks also across the wrap. The fill response queue places its arrivals in any free entry, since an absorbed fill can leave a gap anywhere in it, and each of its entries still selects among the four slices.
+
 Pipeline
 --------
 

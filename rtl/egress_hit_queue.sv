@@ -1,4 +1,4 @@
-// Hit response queue shared by the slices: a ring in arrival order, up to one arrival per slice a cycle.
+// Hit response queue shared by the slices: a ring in arrival order, banked by position, up to one arrival per slice a cycle.
 module egress_hit_queue
   import vqc_pkg::*;
 #(
@@ -15,24 +15,40 @@ module egress_hit_queue
   output logic [$clog2(DEPTH+1)-1:0]         count
 );
 
-  localparam int INDEX_W = $clog2(DEPTH);
+  // The banks are the smallest divisor of the depth that is at least the slice count, so that the
+  // arrivals of one cycle fall into distinct banks, also across the wrap. Ten entries take five
+  // banks of two rather than four banks of three, which would add two entries.
+  function automatic int bank_count(int depth);
+    bank_count = depth;
+    for (int banks = depth - 1; banks >= SLICE_COUNT; banks--) begin
+      if (depth % banks == 0) begin
+        bank_count = banks;
+      end
+    end
+  endfunction
+
+  localparam int BANKS = bank_count(DEPTH);
+  localparam int ROWS = DEPTH / BANKS;
+  localparam int BANK_W = $clog2(BANKS);
+  localparam int ROW_W = ROWS > 1 ? $clog2(ROWS) : 1;
   localparam int LEVEL_W = $clog2(DEPTH + 1);
 
-  logic [DEPTH-1:0][ITEM_W-1:0]         item_q;
-  logic [INDEX_W-1:0]                   write_q;
-  logic [INDEX_W-1:0]                   read_q;
-  logic [LEVEL_W-1:0]                   count_q;
+  logic [BANKS-1:0][ROWS-1:0][ITEM_W-1:0] item_q;
+  logic [ROW_W-1:0]                       write_row_q;
+  logic [BANK_W-1:0]                      write_bank_q;
+  logic [ROW_W-1:0]                       read_row_q;
+  logic [BANK_W-1:0]                      read_bank_q;
+  logic [LEVEL_W-1:0]                     count_q;
 
-  logic [SLICE_COUNT-1:0][1:0]          rank;
-  logic [DEPTH-1:0][SLICE_COUNT-1:0]    place;       // [i][r]: entry i takes the arrival of rank r
-  logic [2:0]                           arrivals;
-  logic [INDEX_W:0]                     write_sum;
-  logic [LEVEL_W:0]                     count_in;
-  logic [LEVEL_W:0]                     count_next;
+  logic [SLICE_COUNT-1:0][1:0]            rank;
+  logic [2:0]                             arrivals;
+  logic [ROW_W-1:0]                       next_row;
+  logic [BANK_W:0]                        bank_sum;
+  logic                                   row_step;
+  logic [LEVEL_W:0]                       count_in;
+  logic [LEVEL_W:0]                       count_next;
 
-  // PLACEMENT
-  // Arrivals of one cycle take consecutive entries in slice order. Each entry knows its distance
-  // from the write pointer ahead of the arrivals, so an arrival only compares its rank.
+  // RANKS
   always_comb begin
     arrivals = '0;
     for (int s = 0; s < SLICE_COUNT; s++) begin
@@ -41,22 +57,24 @@ module egress_hit_queue
     end
   end
 
-  for (genvar i = 0; i < DEPTH; i++) begin : g_place
-    logic [INDEX_W-1:0] distance;
+  assign next_row = write_row_q == ROW_W'(ROWS - 1) ? '0 : write_row_q + ROW_W'(1);
 
-    assign distance = INDEX_W'(i) >= write_q ? INDEX_W'(i) - write_q : INDEX_W'(i + DEPTH) - write_q;
-
-    for (genvar r = 0; r < SLICE_COUNT; r++) begin : g_rank
-      assign place[i][r] = distance == INDEX_W'(r);
-    end
-  end
-
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+  // BANK WRITES
+  // Arrivals of one cycle take consecutive positions from the write position, so each bank takes
+  // at most one: bank b takes the rank of its distance from the write bank, in the write row if b
+  // is at or beyond the write bank, else in the next row.
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    logic [BANK_W-1:0]      distance;
     logic [SLICE_COUNT-1:0] select;
     logic [ITEM_W-1:0]      chosen;
+    logic [ROW_W-1:0]       row;
+
+    assign distance = BANK_W'(b) >= write_bank_q ? BANK_W'(b) - write_bank_q
+                                                 : BANK_W'(b + BANKS) - write_bank_q;
+    assign row = BANK_W'(b) >= write_bank_q ? write_row_q : next_row;
 
     for (genvar s = 0; s < SLICE_COUNT; s++) begin : g_select
-      assign select[s] = in_valid[s] && place[i][rank[s]];
+      assign select[s] = in_valid[s] && BANK_W'(rank[s]) == distance;
     end
 
     always_comb begin
@@ -66,36 +84,48 @@ module egress_hit_queue
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (|select) begin
-        item_q[i] <= chosen;
+    for (genvar i = 0; i < ROWS; i++) begin : g_entry
+      always_ff @(posedge clk) begin
+        if (|select && row == ROW_W'(i)) begin
+          item_q[b][i] <= chosen;
+        end
       end
     end
   end
 
   // POINTERS
-  assign write_sum = (INDEX_W + 1)'(write_q) + (INDEX_W + 1)'(arrivals);
+  assign bank_sum = (BANK_W + 1)'(write_bank_q) + (BANK_W + 1)'(arrivals);
+  assign row_step = bank_sum >= (BANK_W + 1)'(BANKS);
   // The count moves by the arrivals first, so that the late pop only selects.
   assign count_in = (LEVEL_W + 1)'(count_q) + (LEVEL_W + 1)'(arrivals);
   assign count_next = pop ? count_in - (LEVEL_W + 1)'(1) : count_in;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_q <= '0;
-      read_q <= '0;
+      write_row_q <= '0;
+      write_bank_q <= '0;
+      read_row_q <= '0;
+      read_bank_q <= '0;
       count_q <= '0;
     end else begin
-      write_q <= write_sum >= (INDEX_W + 1)'(DEPTH) ? INDEX_W'(write_sum - (INDEX_W + 1)'(DEPTH))
-                                                   : INDEX_W'(write_sum);
+      write_bank_q <= row_step ? BANK_W'(bank_sum - (BANK_W + 1)'(BANKS)) : BANK_W'(bank_sum);
+      if (row_step) begin
+        write_row_q <= next_row;
+      end
       if (pop) begin
-        read_q <= read_q == INDEX_W'(DEPTH - 1) ? '0 : read_q + INDEX_W'(1);
+        if (read_bank_q == BANK_W'(BANKS - 1)) begin
+          read_bank_q <= '0;
+          read_row_q <= read_row_q == ROW_W'(ROWS - 1) ? '0 : read_row_q + ROW_W'(1);
+        end else begin
+          read_bank_q <= read_bank_q + BANK_W'(1);
+        end
       end
       count_q <= count_next[LEVEL_W-1:0];
     end
   end
 
   assign head_valid = count_q != '0;
-  assign head_item = item_q[read_q];
+  assign head_item = item_q[read_bank_q][read_row_q];
   assign count = count_q;
 
   // CHECKS

@@ -5,6 +5,7 @@ module egress_tb;
   localparam int HIT_ROOM = 10;
   localparam int FILL_ROOM = 24;
   localparam int QUEUES_PER_SLICE = 3;
+  localparam int HIT_RING = 10;
 
   typedef struct {
     logic [QID_W-1:0]           qid;
@@ -14,6 +15,12 @@ module egress_tb;
     logic [RSP_PKT_COUNT_W-1:0] pkt_count;
     int                         arrival;
   } response_t;
+
+  typedef struct {
+    int               arrival;
+    logic [QID_W-1:0] qid;
+    int               order;
+  } waiting_t;
 
   logic                         clk;
   logic                         rst_n;
@@ -40,7 +47,7 @@ module egress_tb;
   int          next_sequence[logic [QID_W-1:0]];
   int          last_out[logic [QID_W-1:0]];
   response_t   produced[logic [QID_W-1:0]][$];   // responses sent by the slices, not yet accounted
-  int          waiting_hits[$];                  // arrival cycles of hits not yet at the port
+  waiting_t    waiting_hits[$];                  // hits not yet at the port, in slice order within a cycle
   int          last_hit_arrival;
   int          last_fill_arrival;
   int          responses_out;
@@ -50,6 +57,7 @@ module egress_tb;
   int          fill_release_seen;
   int          hit_release_seen;
   int          multi_arrivals;    // cycles with three or four arrivals of one kind
+  int          hits_sent;         // since the last reset, which gives the hit ring's write position
   int          last_visible;      // cycle in which the last new response appeared at the port
   logic [QID_W-1:0] last_visible_qid;
   logic        last_visible_fill;
@@ -135,6 +143,7 @@ module egress_tb;
       fill_room--;
     end else begin
       hit_room--;
+      hits_sent++;
     end
     produced[qid].push_back(item);
     slice_rsp_valid[slice] = 1'b1;
@@ -157,7 +166,8 @@ module egress_tb;
       fills_now = 0;
       for (int s = 0; s < SLICE_COUNT; s++) begin
         if (slice_rsp_valid[s] && !slice_rsp_data[s][RSP_FILL_BIT]) begin
-          waiting_hits.push_back(cycle);
+          waiting_hits.push_back('{cycle, slice_rsp_data[s][RSP_QID_LSB +: QID_W],
+                                   int'(slice_rsp_data[s][RSP_CREDIT_LSB +: CREDIT_W])});
           hits_now++;
         end
         if (slice_rsp_valid[s] && slice_rsp_data[s][RSP_FILL_BIT]) begin
@@ -218,9 +228,11 @@ module egress_tb;
     if (word[RSP_FILL_BIT]) begin
       check(arrival >= last_fill_arrival, "fills leave in arrival order");
       last_fill_arrival = arrival;
-      check(waiting_hits.size() == 0 || waiting_hits[0] >= cycle - 1, "no fill ahead of a waiting hit");
+      check(waiting_hits.size() == 0 || waiting_hits[0].arrival >= cycle - 1, "no fill ahead of a waiting hit");
     end else begin
-      check(waiting_hits.size() != 0 && waiting_hits[0] == arrival, "hits leave in arrival order");
+      check(waiting_hits.size() != 0 && waiting_hits[0].arrival == arrival, "hits leave in arrival order");
+      check(waiting_hits.size() != 0 && waiting_hits[0].qid == qid && waiting_hits[0].order == order,
+            "hits of one cycle leave in slice order");
       check(arrival >= last_hit_arrival, "hit arrival order kept");
       last_hit_arrival = arrival;
       if (waiting_hits.size() != 0) begin
@@ -331,9 +343,21 @@ module egress_tb;
     end
   endtask
 
+  // Hits in one cycle from the slices set in the pattern, each to its own queue.
+  task automatic burst_pattern(int pattern);
+    @(negedge clk);
+    slice_rsp_valid = '0;
+    for (int s = 0; s < SLICE_COUNT; s++) begin
+      if (pattern[s]) begin
+        send(s, 1'b0, 1, queue_of(s, 2));
+      end
+    end
+  endtask
+
   task automatic clear_model();
     hit_room = HIT_ROOM;
     fill_room = FILL_ROOM;
+    hits_sent = 0;
     for (int s = 0; s < SLICE_COUNT; s++) begin
       for (int i = 0; i < QUEUES_PER_SLICE; i++) begin
         produced[queue_of(s, i)].delete();
@@ -622,6 +646,57 @@ module egress_tb;
     drain(10);
     check(merge_sat_seen == sat_before + 1, "merge saturation pulsed once");
     check_room("after saturation");
+
+    // Every write position of the hit ring (two rows of five banks) with every pattern of
+    // arrivals in one cycle. Some hits take over a waiting fill of their queue; with four
+    // arrivals, two more cycles fill the queue, so that it wraps from every position.
+    for (int pattern = 1; pattern < 16; pattern++) begin
+      for (int position = 0; position < HIT_RING; position++) begin
+        int expected;
+        int absorbing;
+        int absorbed_before;
+
+        while (hits_sent % HIT_RING != position) begin
+          @(negedge clk);
+          slice_rsp_valid = '0;
+          rsp_ready = 1'b1;
+          if (hit_room > 0) begin
+            send(3, 1'b0, 1, queue_of(3, 0));
+          end
+        end
+        drain(4);
+        check(idle, "drained before the pattern");
+        @(negedge clk);
+        rsp_ready = 1'b0;
+        send(0, 1'b1, 1, queue_of(0, 0));
+        @(negedge clk);
+        slice_rsp_valid = '0;
+        absorbing = 0;
+        for (int s = 0; s < SLICE_COUNT; s++) begin
+          if (pattern[s] && (position + s) % 2 == 1) begin
+            send(s, 1'b1, 2 + s, queue_of(s, 2));
+            absorbing++;
+          end
+        end
+        burst_pattern(pattern);
+        expected = 1 + $countones(4'(pattern));
+        if (pattern == 15) begin
+          burst(4, 1'b0, 1);
+          burst(2, 1'b0, 2);
+          expected += 6;
+          check(hit_room == 0, "hit queue full at this position");
+        end
+        @(negedge clk);
+        slice_rsp_valid = '0;
+        out_before = responses_out;
+        absorbed_before = absorbed_total;
+        drain(expected + absorbing + 6);
+        check(responses_out - out_before == expected, "every hit of the pattern and the fill at the port answered");
+        check(absorbed_total - absorbed_before == absorbing, "every waiting fill taken over by its hit");
+        check(model_empty(), "pattern answered");
+        check_room("after a pattern");
+      end
+    end
 
     // Random traffic with up to four arrivals a cycle and the port often waiting.
     multi_arrivals = 0;
