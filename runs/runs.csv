@@ -19,3 +19,4 @@ top_write_skid,vqc_top,global route (overflow),-538.2,-63555.2,-8.1,113596,,4482
 top_port_room_region,vqc_top,global route (overflow),-495.4,-102077.3,-8.2,176001,,4525.8,runs/top_spine_centre.rst
 top_without_egress_queues,vqc_top,global route (overflow; measurement only),,,,16630,,2114.6,runs/top_spine_centre.rst
 top_pair_merge,vqc_top,global route (overflow; measurement only),,,,13593,,2145.8,runs/top_spine_centre.rst
+workload_margin,vqc_top,workload bench,,,,,,,runs/workload_margin.rst
