@@ -140,8 +140,9 @@ final-slice: route-slice
 	  $(call orfs,vqc_slice) do-finish do-gds
 
 # ECO
-# Repairs that sign-off asks of the routed slice run on its final database, in a flow variant
-# of their own that the final stage then takes to GDS. The slice's hand-off comes from there.
+# Repairs that sign-off asks of the routed slice run on its final database, with extracted
+# wires, in a flow variant of their own that the final stage then takes to GDS. The slice's
+# hand-off comes from there.
 SLICE_ECO := $(FLOW_DIR)/vqc_slice/results/asap7/vqc_slice/eco
 config_value = $(shell sed -n 's/^export $(2) = //p' flow/$(1)/config.mk)
 ECO_FILL_CELLS := $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
@@ -149,15 +150,16 @@ ECO_FILL_CELLS := $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t
 eco-slice: final-slice
 	@mkdir -p $(SLICE_ECO)
 	$(STAGE) $(FLOW_DIR)/vqc_slice/eco.sha \
-	  --inputs $(FLOW_DIR)/vqc_slice/final.sha flow/eco_port_buffers.tcl flow/vqc_slice/route_layers.tcl \
-	    $(call ROUTE_SCRIPTS,vqc_slice) \
+	  --inputs $(FLOW_DIR)/vqc_slice/final.sha flow/eco_repair.tcl flow/vqc_slice/route_layers.tcl \
+	    constraints/vqc_slice.sdc constraints/vqc_slice_flow.sdc $(call ROUTE_SCRIPTS,vqc_slice) \
 	  --outputs $(SLICE_ECO)/6_final.odb $(SLICE_ECO)/6_final.gds -- \
-	  sh -c 'env ODB=$(call results,vqc_slice)/6_final.odb SDC=$(call results,vqc_slice)/6_final.sdc OUT=$(SLICE_ECO) \
-	      LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) FILL_CELLS="$(ECO_FILL_CELLS)" \
-	      PORT_BUFFER=BUFx2_ASAP7_75t_R PORT_BUFFER_MASTERS="BUF*" ROUTE_LAYERS_TCL=flow/vqc_slice/route_layers.tcl \
+	  sh -c 'env ODB=$(call results,vqc_slice)/6_final.odb SDC=constraints/vqc_slice_flow.sdc OUT=$(SLICE_ECO) \
+	      LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" FAST_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	      FILL_CELLS="$(ECO_FILL_CELLS)" PORT_BUFFER=BUFx2_ASAP7_75t_R PORT_BUFFER_MASTERS="BUF*" \
+	      HOLD_SLACK_MARGIN=$(call config_value,vqc_slice,HOLD_SLACK_MARGIN) ROUTE_LAYERS_TCL=flow/vqc_slice/route_layers.tcl \
 	      MIN_ROUTING_LAYER=$(call config_value,vqc_slice,MIN_ROUTING_LAYER) \
 	      MAX_ROUTING_LAYER=$(call config_value,vqc_slice,MAX_ROUTING_LAYER) MIN_CLK_ROUTING_LAYER=M4 \
-	      $(PNR_RUN) -threads $(ROUTE_THREADS) flow/eco_port_buffers.tcl > $(SLICE_ECO)/eco.log 2>&1 \
+	      $(PNR_RUN) -threads $(ROUTE_THREADS) flow/eco_repair.tcl > $(SLICE_ECO)/eco.log 2>&1 \
 	    || { tail -20 $(SLICE_ECO)/eco.log; exit 1; }; \
 	    $(call orfs,vqc_slice) FLOW_VARIANT=eco do-6_report do-gds'
 
