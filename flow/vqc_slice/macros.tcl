@@ -27,7 +27,7 @@ proc pin_columns {names x width channel} {
 
 # The router reaches a macro pin along M4 from the channel. Where an M5 track crosses a pin
 # column it drops a via onto the pins instead, and the via's M4 enclosure breaks the spacing to
-# the macro's own M4 supply rails (800 violations on the two macros so placed). The row moves
+# the macro's own M4 supply rails (about 800 violations at the two macros so placed). The row moves
 # east and its channels widen, by under 0.05 um each, until every pin column keeps 0.02 um from
 # the nearest M5 track.
 proc clear_of_m5_tracks {names x width channel} {
@@ -70,7 +70,7 @@ set state_names [macros_of fakeregfile_128x64]
 set state_y [expr {$die_height - 33.6}]
 
 # The macros' pins lie on the M4 tracks only when the origin is a whole number of M4 pitches
-# from the tracks' own origin; off them, the router finds no way into any pin.
+# from the tracks' own origin. Off them, the router finds no way into any pin.
 set m4_pitch 0.048
 set state_y [expr {floor($state_y / $m4_pitch) * $m4_pitch}]
 place_facing_pairs $state_names 0.0 $state_y $state_width $state_channel
