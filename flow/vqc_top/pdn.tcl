@@ -8,7 +8,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ARMS AND MESH
 # Rails under the arms' rows, M5 and M6 straps in the arms, M7 straps over the whole die that
-# land on the slices' M6 pins, and an M8/M9 mesh under the bumps. The vias between M6 and M7
+# land on the slices' M6 pins, and an M8/M9 mesh of VDD and VSS pairs that reaches the die's
+# edges, so that every bump has a strap of its rail under it. The vias between M6 and M7
 # and between M8 and M9 need a cut pitch of their own to keep the deck's spacing.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -17,8 +18,10 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width $::m7_strap_width -spacing $::m7_strap_spacing \
     -pitch $::m7_strap_pitch -offset $::m7_strap_offset
-add_pdn_stripe -grid top -layer M8 -width $::m8_strap_width -pitch $::m8_strap_pitch -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width $::m9_strap_width -pitch $::m9_strap_pitch -offset 5.0
+add_pdn_stripe -grid top -layer M8 -width $::m8_strap_width -spacing $::m8_strap_spacing \
+    -pitch $::m8_strap_pitch -offset $::m8_strap_offset -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width $::m9_strap_width -spacing $::m9_strap_spacing \
+    -pitch $::m9_strap_pitch -offset $::m9_strap_offset -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
