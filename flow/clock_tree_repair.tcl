@@ -1,7 +1,7 @@
 set block [ord::get_db_block]
 
 # LEAF BUFFERS
-# Every tree cell that drives register clock pins, with its place.
+# Every tree cell that drives register clock pins, with its place and the registers' clocks.
 set leaves {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -12,9 +12,11 @@ foreach inst [$block getInsts] {
         if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} {
             continue
         }
+        set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+        set clocks [lsort [lmap clock [get_property $pin clocks] {get_name $clock}]]
         foreach other [[$iterm getNet] getITerms] {
             if {[$other isOutputSignal]} {
-                dict set leaves [[$other getInst] getName] [[$other getInst] getLocation]
+                dict set leaves [[$other getInst] getName] [list [[$other getInst] getLocation] $clocks]
                 break
             }
         }
@@ -24,14 +26,71 @@ if {![dict size $leaves]} {
     error "clock tree repair: no leaf buffer drives a register"
 }
 
+# A cell at the free row site nearest to a point, held there so that legalizing moves its
+# neighbours instead: used where full rows beside a macro would push its clock buffer far off.
+proc hold_at_nearest_site {inst x y} {
+    set block [ord::get_db_block]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set fixed {}
+    foreach other [$block getInsts] {
+        if {[$other getPlacementStatus] in {FIRM LOCKED COVER FIXED} && ![[$other getMaster] isBlock]} {
+            set box [$other getBBox]
+            lappend fixed [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+        }
+    }
+    set rows {}
+    foreach row [$block getRows] {
+        lappend rows [list [expr {abs([[$row getBBox] yMin] - $y)}] $row]
+    }
+    set best ""
+    foreach entry [lsort -integer -index 0 $rows] {
+        lassign $entry row_distance row
+        if {$best ne "" && $row_distance >= [lindex $best 0]} {
+            break
+        }
+        set box [$row getBBox]
+        set site [[$row getSite] getWidth]
+        set row_y [$box yMin]
+        foreach offset {0 -1 1 -2 2 -3 3 -4 4 -5 5 -6 6 -7 7 -8 8} {
+            set site_x [expr {[$box xMin] + (($x - [$box xMin]) / $site + $offset) * $site}]
+            if {$site_x < [$box xMin] || $site_x + $width > [$box xMax]} {
+                continue
+            }
+            set taken 0
+            foreach other $fixed {
+                lassign $other x_min x_max y_min y_max
+                if {$x_min < $site_x + $width && $x_max > $site_x && $y_min < $row_y + $height && $y_max > $row_y} {
+                    set taken 1
+                    break
+                }
+            }
+            if {!$taken} {
+                set distance [expr {abs($site_x - $x) + $row_distance}]
+                if {$best eq "" || $distance < [lindex $best 0]} {
+                    set best [list $distance $site_x $row_y [$row getOrient]]
+                }
+                break
+            }
+        }
+    }
+    lassign $best distance site_x row_y orient
+    $inst setOrient $orient
+    $inst setLocation $site_x $row_y
+    $inst setPlacementStatus FIRM
+}
+
 # MACRO CLOCK PINS
 # A macro clock pin loads as much as forty registers, so each macro gets a buffer of its own,
-# a copy of the nearest leaf buffer on that leaf's input net. The macro is then clocked as the
-# registers around its pins are.
+# a copy of the nearest leaf buffer of its own clock on that leaf's input net. The macro is then
+# clocked as the registers around its pins are. Where the rows beside the pins are full and the
+# buffer lands far off, CLOCK_MACRO_CELL names a stronger cell for it.
 set macro_pins {}
+set macro_clocks {}
 foreach entry $::macro_clock_pins {
-    lassign $entry inst_name pin_name
+    lassign $entry inst_name pin_name net_name clocks
     dict lappend macro_pins $inst_name $pin_name
+    dict set macro_clocks $inst_name $clocks
 }
 dict for {inst_name pin_names} $macro_pins {
     set inst [$block findInst $inst_name]
@@ -41,13 +100,20 @@ dict for {inst_name pin_names} $macro_pins {
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set nearest ""
     set nearest_distance 0
-    dict for {name location} $leaves {
+    dict for {name leaf} $leaves {
+        lassign $leaf location clocks
+        if {$clocks ne [dict get $macro_clocks $inst_name]} {
+            continue
+        }
         lassign $location leaf_x leaf_y
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$nearest eq "" || $distance < $nearest_distance} {
             set nearest $name
             set nearest_distance $distance
         }
+    }
+    if {$nearest eq ""} {
+        error "clock tree repair: no leaf buffer on [dict get $macro_clocks $inst_name] for $inst_name"
     }
     set leaf [$block findInst $nearest]
     set input_net ""
@@ -56,8 +122,12 @@ dict for {inst_name pin_names} $macro_pins {
             set input_net [$leaf_iterm getNet]
         }
     }
+    set master [$leaf getMaster]
+    if {[info exists ::env(CLOCK_MACRO_CELL)]} {
+        set master [[ord::get_db] findMaster $::env(CLOCK_MACRO_CELL)]
+    }
     set buffer_name "clkbuf_macro_[regsub -all {[^A-Za-z0-9]} $inst_name _]"
-    set buffer [odb::dbInst_create $block [$leaf getMaster] $buffer_name]
+    set buffer [odb::dbInst_create $block $master $buffer_name]
     set net [odb::dbNet_create $block "${buffer_name}_clk"]
     $net setSigType CLOCK
     foreach buffer_iterm [$buffer getITerms] {
@@ -72,6 +142,9 @@ dict for {inst_name pin_names} $macro_pins {
     }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    if {[info exists ::env(CLOCK_MACRO_ROW_SITE)]} {
+        hold_at_nearest_site $buffer $x $y
+    }
     puts "clock tree repair: $inst_name ([join $pin_names {, }]) on $buffer_name, fed like $nearest, [format %.1f [ord::dbu_to_microns $nearest_distance]] um away"
 }
 global_connect

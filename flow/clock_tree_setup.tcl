@@ -8,10 +8,25 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 # MACRO CLOCK PINS
 # The tree builder puts macros on a branch of their own, which clocked them well ahead of the
 # registers beside them. Their clock pins leave the clock here and join the register tree once
-# it stands.
+# it stands. CLOCK_TREE_MACROS, where set, names the masters that this applies to, so that a
+# hardened block's clock pin stays on the clock for the tree to reach.
+set detached_masters "*"
+if {[info exists ::env(CLOCK_TREE_MACROS)]} {
+    set detached_masters $::env(CLOCK_TREE_MACROS)
+}
 set ::macro_clock_pins {}
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        continue
+    }
+    set listed 0
+    foreach pattern $detached_masters {
+        if {[string match $pattern [$master getName]]} {
+            set listed 1
+        }
+    }
+    if {!$listed} {
         continue
     }
     foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "is_clock==1"] {
@@ -20,7 +35,8 @@ foreach inst [$block getInsts] {
         if {$net eq "NULL"} {
             continue
         }
-        lappend ::macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
+        set clocks [lsort [lmap clock [get_property $pin clocks] {get_name $clock}]]
+        lappend ::macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName] $clocks]
         $iterm disconnect
     }
 }

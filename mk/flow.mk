@@ -253,12 +253,123 @@ TOP_ROUTE := $(FLOW_DIR)/vqc_top/route
 arm-cuts: report-place-top
 	@mkdir -p $(TOP_ROUTE)
 	ODB=$(call results,vqc_top)/3_place.odb OUT=$(TOP_ROUTE) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+	  ROUTE_LAYERS_TCL=flow/vqc_top/route_layers.tcl \
 	  $(PNR_RUN) -threads $(THREADS) flow/global_route.tcl > $(TOP_ROUTE)/global_route.log 2>&1 \
 	  || { tail -20 $(TOP_ROUTE)/global_route.log; exit 1; }
 	@grep -A12 "Final congestion report" $(TOP_ROUTE)/global_route.log
 	$(PYTHON) scripts/arm_cuts.py --def $(FLOW_DIR)/vqc_top/placed/vqc_top.def --lef $(ASAP7_LEFS) \
 	  $(SLICE_VIEWS)/vqc_slice.lef --guide $(TOP_ROUTE)/route.guide --congestion $(TOP_ROUTE)/congestion.rpt \
 	  | tee $(TOP_ROUTE)/arm_cuts.txt
+
+# TOP CLOCK TREE AND ROUTING
+# As for the slice, each stage starts from the stamp of the one before. The top's hooks build the
+# trunk and branches, balance the register subtree against the slice views, set the routing
+# layers' capacity and give M8 and M9 their resistance for the final report.
+TOP_FINAL := $(FLOW_DIR)/vqc_top/final
+TOP_CTS_SCRIPTS := $(call CTS_SCRIPTS,vqc_top) flow/vqc_top/clock_tree.tcl flow/vqc_top/clock_balance.tcl \
+	flow/vqc_top/clock_view.tcl
+TOP_ROUTE_SCRIPTS := $(call ROUTE_SCRIPTS,vqc_top) flow/vqc_top/route_layers.tcl
+TOP_LIBS_slow := $(SLOW_LIBS) $(MACRO_LIBS) $(SLICE_VIEWS)/vqc_slice_slow.lib
+TOP_LIBS_fast := $(FAST_LIBS) $(MACRO_LIBS) $(SLICE_VIEWS)/vqc_slice_fast.lib
+TOP_LIBS_typical := $(TYPICAL_LIBS) $(MACRO_LIBS) $(SLICE_VIEWS)/vqc_slice_typical.lib
+
+.PHONY: cts-top grt-top route-top final-top handoff-top
+cts-top: place-top
+	$(STAGE) $(FLOW_DIR)/vqc_top/cts.sha \
+	  --inputs $(FLOW_DIR)/vqc_top/place.sha $(TOP_CTS_SCRIPTS) \
+	  --outputs $(call results,vqc_top)/4_cts.odb -- \
+	  $(call orfs,vqc_top) do-cts
+
+grt-top: cts-top
+	$(STAGE) $(FLOW_DIR)/vqc_top/grt.sha \
+	  --inputs $(FLOW_DIR)/vqc_top/cts.sha $(TOP_ROUTE_SCRIPTS) \
+	  --outputs $(call results,vqc_top)/5_1_grt.odb -- \
+	  $(call orfs,vqc_top) do-5_1_grt
+
+route-top: grt-top
+	$(STAGE) $(FLOW_DIR)/vqc_top/route.sha \
+	  --inputs $(FLOW_DIR)/vqc_top/grt.sha $(TOP_ROUTE_SCRIPTS) \
+	  --outputs $(call results,vqc_top)/5_route.odb -- \
+	  $(call orfs,vqc_top) NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+final-top: route-top
+	$(STAGE) $(FLOW_DIR)/vqc_top/final.sha \
+	  --inputs $(FLOW_DIR)/vqc_top/route.sha $(TOP_ROUTE_SCRIPTS) flow/vqc_top/final_layers.tcl \
+	  --outputs $(call results,vqc_top)/6_final.odb $(call results,vqc_top)/6_final.gds -- \
+	  $(call orfs,vqc_top) do-finish do-gds
+
+handoff-top: final-top
+	@mkdir -p $(TOP_FINAL)
+	$(STAGE) $(TOP_FINAL)/handoff.sha \
+	  --inputs $(FLOW_DIR)/vqc_top/final.sha flow/write_def.tcl flow/write_netlist.tcl \
+	  --outputs $(TOP_FINAL)/vqc_top.def $(TOP_FINAL)/vqc_top.v -- \
+	  sh -c 'ODB=$(call results,vqc_top)/6_final.odb DEF=$(TOP_FINAL)/vqc_top.def $(PNR_RUN) -threads $(THREADS) flow/write_def.tcl \
+	    && ODB=$(call results,vqc_top)/6_final.odb NETLIST=$(TOP_FINAL)/vqc_top.v $(PNR_RUN) -threads $(THREADS) flow/write_netlist.tcl' \
+	  > $(TOP_FINAL)/handoff.log 2>&1 || { tail -20 $(TOP_FINAL)/handoff.log; exit 1; }
+	@for corner in slow fast typical; do \
+	  case $$corner in \
+	    slow) libs="$(TOP_LIBS_slow)" ;; \
+	    fast) libs="$(TOP_LIBS_fast)" ;; \
+	    typical) libs="$(TOP_LIBS_typical)" ;; \
+	  esac; \
+	  $(STAGE) $(TOP_FINAL)/$$corner.sha \
+	    --inputs $(FLOW_DIR)/vqc_top/final.sha constraints/vqc_top.sdc constraints/vqc_top_flow.sdc flow/write_parasitics.tcl \
+	    --outputs $(TOP_FINAL)/vqc_top_$$corner.spef $(TOP_FINAL)/timing_$$corner.txt -- \
+	    env DESIGN=vqc_top ODB=$(call results,vqc_top)/6_final.odb SDC=constraints/vqc_top_flow.sdc \
+	      CORNER=$$corner LIBS="$$libs" OUT=$(TOP_FINAL) PLATFORM_DIR=$(PLATFORM_DIR) \
+	      $(PNR_RUN) -threads $(THREADS) flow/write_parasitics.tcl > $(TOP_FINAL)/parasitics.$$corner.log 2>&1 \
+	  || { tail -20 $(TOP_FINAL)/parasitics.$$corner.log; exit 1; }; \
+	done
+
+# Timing of a top stage at both corners, with the slice views of each corner.
+report_top = ODB=$(call results,vqc_top)/$(1).odb SDC=constraints/vqc_top_flow.sdc OUT=$(FLOW_DIR)/vqc_top/$(1) \
+	PARASITICS=$(2) LIBS="$(TOP_LIBS_slow)" FAST_LIBS="$(TOP_LIBS_fast)" PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_WIRE_LAYER=M5 \
+	$(PNR_RUN) -threads $(THREADS) flow/report_stage.tcl > $(FLOW_DIR)/vqc_top/$(1).log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/vqc_top/$(1).log; exit 1; }; \
+	cat $(FLOW_DIR)/vqc_top/$(1)/timing.txt
+
+.PHONY: report-cts-top report-grt-top clock-top power-top
+report-cts-top: cts-top
+	@$(call report_top,4_cts,placement)
+
+report-grt-top: grt-top
+	@$(call report_top,5_1_grt,global_routing)
+
+# Clock arrival at both levels, one session a corner: the top's registers, the record buffers,
+# and the slices' registers behind their clock pins as each corner's view gives them. After the
+# tree by placement estimates, after routing from the extracted wires.
+CLOCK_STAGE ?= 4_cts
+clock-top:
+	@for corner in slow fast; do \
+	  case $$corner in \
+	    slow) libs="$(TOP_LIBS_slow)" ;; \
+	    fast) libs="$(TOP_LIBS_fast)" ;; \
+	  esac; \
+	  env ODB=$(call results,vqc_top)/$(CLOCK_STAGE).odb SDC=constraints/vqc_top_flow.sdc CORNER=$$corner LIBS="$$libs" \
+	    SLICE_VIEW=$(SLICE_VIEWS)/vqc_slice_$$corner.lib PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_WIRE_LAYER=M5 \
+	    $(if $(filter 6_final,$(CLOCK_STAGE)),SPEF=$(TOP_FINAL)/vqc_top_$$corner.spef) \
+	    OUT=$(FLOW_DIR)/vqc_top/clock_$(CLOCK_STAGE)_$$corner.txt \
+	    $(PNR_RUN) -threads $(THREADS) flow/vqc_top/clock_report.tcl > $(FLOW_DIR)/vqc_top/clock_$(CLOCK_STAGE)_$$corner.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/vqc_top/clock_$(CLOCK_STAGE)_$$corner.log; exit 1; }; \
+	  cat $(FLOW_DIR)/vqc_top/clock_$(CLOCK_STAGE)_$$corner.txt; \
+	done
+
+# The grid of the routed top: each rail in one piece, and its static drop with the bumps as
+# sources, the same feed points that sign-off reads from signoff/vqc_top.toml.
+TOP_POWER := $(FLOW_DIR)/vqc_top/power
+power-top: handoff-top
+	@mkdir -p $(TOP_POWER)
+	ODB=$(call results,vqc_top)/6_final.odb OUT=$(TOP_POWER) VOLTAGE=0.7 \
+	  $(PNR_RUN) -threads $(THREADS) flow/vqc_top/bumps.tcl > $(TOP_POWER)/bumps.log 2>&1 \
+	  || { tail -20 $(TOP_POWER)/bumps.log; exit 1; }
+	@grep -F -x -f $(TOP_POWER)/power_sources.toml signoff/vqc_top.toml > /dev/null \
+	  && [ $$(grep -F -x -c -f $(TOP_POWER)/power_sources.toml signoff/vqc_top.toml) -eq 2 ] \
+	  || { echo "FAIL power sources in signoff/vqc_top.toml differ from the bumps over this grid"; exit 1; }
+	ODB=$(call results,vqc_top)/6_final.odb SPEF=$(TOP_FINAL)/vqc_top_typical.spef OUT=$(TOP_POWER) \
+	  LIBS="$(TOP_LIBS_typical)" SDC=constraints/vqc_top_func.sdc PLATFORM_DIR=$(PLATFORM_DIR) VOLTAGE=0.7 \
+	  $(PNR_RUN) -threads $(THREADS) flow/vqc_top/power_grid.tcl > $(TOP_POWER)/power_grid.log 2>&1 \
+	  || { tail -20 $(TOP_POWER)/power_grid.log; exit 1; }
+	@cat $(TOP_POWER)/power_grid.txt
 
 # PICTURES
 .PHONY: pictures

@@ -41,3 +41,32 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.70
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+
+# CLOCK TREE
+# Our hook builds the trunk up the south arm, the branch point and the four slice branches, and
+# the tree builder works only below them. The record buffers' clock pins leave the clock for the
+# build and join the register tree after it. The register subtree is then delayed to the slices'
+# insertion delay, and timing is repaired by our own hook against the finished tree.
+export CLOCK_WIRE_LAYER = M5
+export CLOCK_TREE_MACROS = fakeregfile_128x64
+export CLOCK_TRUNK_CELL = BUFx12_ASAP7_75t_R
+export CLOCK_BRANCH_CELL = BUFx4_ASAP7_75t_R
+export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
+export CLOCK_MACRO_CELL = BUFx12f_ASAP7_75t_R
+export CLOCK_MACRO_ROW_SITE = 1
+export CLOCK_BALANCE_PS = 10
+export AXI_CLOCK_GATE = u_axi_clock_gate.u_cell
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_CONSTRAINTS = $(PROJECT_ROOT)/constraints/vqc_top_flow.sdc
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/vqc_top/clock_tree.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/vqc_top/clock_balance.tcl
+
+# ROUTING
+# The centre cuts still overflow, so this pass routes with congestion allowed and a bounded
+# number of detailed routing iterations, to reach GDS and count what is left.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/vqc_top/route_layers.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export DETAILED_ROUTE_END_ITERATION = 10
+
+# FINAL
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/vqc_top/final_layers.tcl

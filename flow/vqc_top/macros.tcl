@@ -38,11 +38,21 @@ if {$return_buffer eq "" || $writeback_buffer eq ""} {
     error "top macros: record buffers not found among $buffers"
 }
 lassign [master_size $return_buffer] buffer_width buffer_height
+
+# The router reaches the pins along M4 from the gap. They lie on the M4 tracks only when the
+# origin is a whole number of M4 pitches up, and the pin column must stay off the M5 tracks
+# (0.012 um plus a whole pitch), where a via onto a pin breaks the spacing to the macro's own
+# rails. Half a pitch between two M5 tracks meets both.
+set m4_pitch 0.048
 set buffer_x [expr {$slice_width + $arm - $buffer_width}]
-set buffer_x [expr {round($buffer_x / 0.054) * 0.054}]
-set writeback_y [expr {floor(($die_height - $port_room - $buffer_height) / 0.27) * 0.27}]
-set return_y [expr {$writeback_y - $buffer_height}]
-place_macro -macro_name $return_buffer -location [list $buffer_x $return_y] -orientation R0 -exact
+set buffer_x [expr {floor(($buffer_x - $m4_pitch / 2) / $m4_pitch) * $m4_pitch + $m4_pitch / 2}]
+set writeback_y [expr {floor(($die_height - $port_room - $buffer_height) / $m4_pitch) * $m4_pitch}]
+
+# The return buffer is mirrored, so that its clock pins, at the top of the pin edge in R0, come
+# to its south end beside the rows there, where their buffer can stand. Mirrored, the pins sit
+# on the tracks from half a pitch up.
+set return_y [expr {$writeback_y - $buffer_height - $m4_pitch / 2}]
+place_macro -macro_name $return_buffer -location [list $buffer_x $return_y] -orientation MX -exact
 place_macro -macro_name $writeback_buffer -location [list $buffer_x $writeback_y] -orientation R0 -exact
 
 foreach inst [$block getInsts] {

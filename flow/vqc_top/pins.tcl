@@ -110,12 +110,20 @@ place_centred [concat [scan_bits 0 $slice_chains] [lrange $record 0 [expr {$half
     [concat [lrange $record $half end] [scan_bits $slice_chains $slice_chains]] north $centre
 
 # SOUTH
-place_pin -pin_name clk -layer M7 -location [list [lindex [lindex [free_tracks M7 $centre [expr {$centre + 1}]] 0] 0] 0.2] \
-    -pin_size {0.032 0.4} -force_to_die_boundary
+# clk takes the free M7 track nearest the arm's centre line, and the other south ports spread
+# out from it on both sides.
+set clock_x ""
+foreach track [free_tracks M7 [expr {$centre - 3}] [expr {$centre + 3}]] {
+    set at [lindex $track 0]
+    if {$clock_x eq "" || abs($at - $centre) < abs($clock_x - $centre)} {
+        set clock_x $at
+    }
+}
+place_pin -pin_name clk -layer M7 -location [list $clock_x 0.2] -pin_size {0.032 0.4} -force_to_die_boundary
 set axi [ports_matching {cfg_aw* cfg_w* cfg_b* cfg_ar* cfg_rvalid cfg_rready cfg_rdata* cfg_rresp*}]
 place_centred [concat [scan_bits [expr {2 * $slice_chains}] $slice_chains] $axi [ports_matching {rst_n cfg_rst_n cfg_clk_en}]] \
     [concat [ports_matching {test_mode scan_en tck trst_n tms tdi tdo}] [scan_bits [expr {4 * $slice_chains}] $top_chains] \
-        [scan_bits [expr {3 * $slice_chains}] $slice_chains]] south [expr {$centre + 0.6}]
+        [scan_bits [expr {3 * $slice_chains}] $slice_chains]] south $clock_x
 
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
