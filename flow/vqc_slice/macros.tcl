@@ -13,9 +13,9 @@ proc macros_of {master} {
     return [lsort -dictionary $found]
 }
 
-# Macro pins are on the left edge in R0, so MY turns them to the right. Two macros face each
-# other across a channel that holds both pin rows, and the backs of neighbouring pairs touch;
-# the tap step drops the channel's rows.
+# Macro pins are on the left edge in R0 and MX, and MY and R180 turn them to the right. Two
+# macros face each other across a channel that holds both pin rows, and the backs of
+# neighbouring pairs touch; the tap step drops the channel's rows.
 proc pin_columns {names x width channel} {
     set columns {}
     foreach {left right} $names {
@@ -51,29 +51,34 @@ proc clear_of_m5_tracks {names x width channel} {
     error "no place for macros [join $names] keeps their pins off the M5 tracks"
 }
 
-proc place_facing_pairs {names x y width channel} {
+proc place_facing_pairs {names x y width channel orientations} {
     lassign [clear_of_m5_tracks $names $x $width $channel] x channel
+    lassign $orientations left_orientation right_orientation
     foreach {left right} $names {
         set right_x [expr {$x + $width + $channel}]
-        place_macro -macro_name $left -location [list [format %.3f $x] $y] -orientation MY -exact
-        place_macro -macro_name $right -location [list [format %.3f $right_x] $y] -orientation R0 -exact
+        place_macro -macro_name $left -location [list [format %.3f $x] [format %.3f $y]] \
+            -orientation $left_orientation -exact
+        place_macro -macro_name $right -location [list [format %.3f $right_x] [format %.3f $y]] \
+            -orientation $right_orientation -exact
         set x [expr {$x + 2 * $width + $channel}]
     }
 }
 
 # STATE MACROS
 # Two facing pairs flush with the north edge at the west end, channels opening south into the
-# update logic; the backs of the inner two touch.
+# update logic; the backs of the inner two touch. The macros stand upside down (R180 and MX),
+# because their clock pins lie 2 um from one end: at the channel's closed north end they got
+# 33 um of wire from the rows and a clock slew of 88 to 129 ps at typical.
 set state_width 8.36
 set state_channel 6.0
 set state_names [macros_of fakeregfile_128x64]
 set state_y [expr {$die_height - 33.6}]
 
-# The macros' pins lie on the M4 tracks only when the origin is a whole number of M4 pitches
-# from the tracks' own origin. Off them, the router finds no way into any pin.
+# Upside down, the macros' pins lie on the M4 tracks only when the origin is half an M4 pitch
+# past a whole number of pitches. Off them, the router finds no way into any pin.
 set m4_pitch 0.048
-set state_y [expr {floor($state_y / $m4_pitch) * $m4_pitch}]
-place_facing_pairs $state_names 0.0 $state_y $state_width $state_channel
+set state_y [expr {floor(($state_y - $m4_pitch / 2) / $m4_pitch) * $m4_pitch + $m4_pitch / 2}]
+place_facing_pairs $state_names 0.0 $state_y $state_width $state_channel {R180 MX}
 
 # TAG MACROS
 # Two facing pairs flush with the south edge, east of middle and near the update lane pins;
@@ -84,7 +89,7 @@ set tag_names [macros_of fakeram7_64x28]
 set tag_span [expr {2 * (2 * $tag_width + $tag_channel)}]
 set tag_x [expr {$die_width - 14.0 - $tag_span}]
 set tag_x [expr {round($tag_x / 0.054) * 0.054}]
-place_facing_pairs $tag_names $tag_x 0.0 $tag_width $tag_channel
+place_facing_pairs $tag_names $tag_x 0.0 $tag_width $tag_channel {MY R0}
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
