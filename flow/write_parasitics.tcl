@@ -6,7 +6,12 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 # PARASITICS
 # The kit has one set of extraction rules, so each corner's file differs only by its session.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# EXTRACT_ARGS, where set, adds options, such as keeping a layout that still has faults.
+set extract_args {}
+if {[info exists ::env(EXTRACT_ARGS)]} {
+    set extract_args $::env(EXTRACT_ARGS)
+}
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}$extract_args
 file mkdir $::env(OUT)
 write_spef $::env(OUT)/$::env(DESIGN)_$::env(CORNER).spef
 read_spef $::env(OUT)/$::env(DESIGN)_$::env(CORNER).spef

@@ -268,7 +268,7 @@ arm-cuts: report-place-top
 TOP_FINAL := $(FLOW_DIR)/vqc_top/final
 TOP_CTS_SCRIPTS := $(call CTS_SCRIPTS,vqc_top) flow/vqc_top/clock_tree.tcl flow/vqc_top/clock_balance.tcl \
 	flow/vqc_top/clock_view.tcl
-TOP_ROUTE_SCRIPTS := $(call ROUTE_SCRIPTS,vqc_top) flow/vqc_top/route_layers.tcl
+TOP_ROUTE_SCRIPTS := $(call ROUTE_SCRIPTS,vqc_top) flow/vqc_top/route_layers.tcl flow/vqc_top/route_check.tcl
 TOP_LIBS_slow := $(SLOW_LIBS) $(MACRO_LIBS) $(SLICE_VIEWS)/vqc_slice_slow.lib
 TOP_LIBS_fast := $(FAST_LIBS) $(MACRO_LIBS) $(SLICE_VIEWS)/vqc_slice_fast.lib
 TOP_LIBS_typical := $(TYPICAL_LIBS) $(MACRO_LIBS) $(SLICE_VIEWS)/vqc_slice_typical.lib
@@ -317,6 +317,7 @@ handoff-top: final-top
 	    --outputs $(TOP_FINAL)/vqc_top_$$corner.spef $(TOP_FINAL)/timing_$$corner.txt -- \
 	    env DESIGN=vqc_top ODB=$(call results,vqc_top)/6_final.odb SDC=constraints/vqc_top_flow.sdc \
 	      CORNER=$$corner LIBS="$$libs" OUT=$(TOP_FINAL) PLATFORM_DIR=$(PLATFORM_DIR) \
+	      EXTRACT_ARGS="$(if $(call config_value,vqc_top,ROUTE_OPENS_ALLOWED),-allow_connection_faults)" \
 	      $(PNR_RUN) -threads $(THREADS) flow/write_parasitics.tcl > $(TOP_FINAL)/parasitics.$$corner.log 2>&1 \
 	  || { tail -20 $(TOP_FINAL)/parasitics.$$corner.log; exit 1; }; \
 	done

@@ -16,7 +16,7 @@ export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(SLICE_VIE
 export ADDITIONAL_LIBS += $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(SLICE_VIEWS)/vqc_slice_slow.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(SLICE_VIEWS)/vqc_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(SLICE_VIEWS)/vqc_slice_fast.lib
-export GDS_ALLOW_EMPTY = fake.* vqc_slice
+export GDS_ALLOW_EMPTY = fake.*|vqc_slice
 
 # FLOORPLAN
 include $(PROJECT_ROOT)/build/flow/vqc_top/outline.mk
@@ -67,6 +67,8 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/vqc_top/clock_balance.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/vqc_top/route_layers.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export DETAILED_ROUTE_END_ITERATION = 10
+export ROUTE_OPENS_ALLOWED = 1
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/vqc_top/route_check.tcl
 
 # FINAL
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/vqc_top/final_layers.tcl

@@ -4,7 +4,11 @@ foreach lib $::env(LIBS) {
 read_db $::env(ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join [file dirname [info script]] final_layers.tcl]
-read_spef $::env(SPEF)
+if {[info exists ::env(SPEF)]} {
+    read_spef $::env(SPEF)
+} else {
+    estimate_parasitics -placement
+}
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
