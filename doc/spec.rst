@@ -303,7 +303,7 @@ The workload run at each size (enqueues carry the misses, grants go to cached qu
      - 44,634
      - 9,596
 
-Only 32 entries meet 1.98 updates a cycle, and only at some seeds, so ``MISS_DEPTH`` is 32 and the margin is thin. Once the age bound counted only the cycles in which an op could issue, 32 entries gave 1.982 to 1.996 updates a cycle over seeds 1 to 40 (the workload margin record in runs/). Eight entries carry one miss in 18 cycles, not the one in 6 that the requirements expected, because a miss lives about 61 cycles rather than the bare 48-cycle round trip. With half the grants missing (``+grant_cold=500``) the response port, which must answer every grant, holds the engine at about 1.4 updates a cycle at 24 and 32 entries.
+Only 32 entries meet 1.98 updates a cycle, and only at some seeds, so ``MISS_DEPTH`` is 32 and the margin is thin. Once the age bound counted only the cycles in which an op could issue, 32 entries gave 1.982 to 1.996 updates a cycle over 40 seeds in Verilator, but 1.975 to 1.996 over 30 seeds of the four-state simulator, so the margin is still thin (the workload margin record in runs/). Eight entries carry one miss in 18 cycles, not the one in 6 that the requirements expected, because a miss lives about 61 cycles rather than the bare 48-cycle round trip. With half the grants missing (``+grant_cold=500``) the response port, which must answer every grant, holds the engine at about 1.4 updates a cycle at 24 and 32 entries.
 
 Floorplan
 ---------
