@@ -221,7 +221,7 @@ After the change all 12 bench runs pass in Verilator and in the four-state simul
 What is left
 ------------
 
-The worst hit is still 11 cycles at 2 of 40 seeds (2 and 28), and 10 at most others. Both traces show the same cause: three hits ahead of the late one each took over a waiting fill response within its eight cycles of flight (seed 28, cycles 4017, 4024 and 4027; seed 2, cycles 3632, 3635 and 3639), and each take-over held the head of the hit response queue for a cycle. The hit room cannot prevent this, because the take-overs come after the grant was accepted. It is not a property of the workload: as a trial, we let the head hit leave in the cycle that it finds a single waiting fill, with that fill's grants added at once. Over seeds 1 to 40 the worst hit was then 8 cycles, and the credit port never closed for room. That trial puts the compare, the choice, the grant select and the add in one cycle before the output register, which we do not expect to meet 1.0 GHz, so it is not a design. A design that does the same finds the waiting fills of the next head a cycle early (the second hit in the queue, or the arriving one when the queue empties), registers the match, and in the next cycle adds the grants of a single match as the hit leaves. That takes one more compare bank of 24 queue IDs and a read of the second hit in the egress. A prototype of it on the scratch copy gave the same figures as the trial at every one of the 40 seeds, and all 12 bench runs passed. We did not land it: it changes the take-over rule of the specification, the egress unit bench would need cases for it, and the hit response queue has just been rebuilt in banks, on which it must be redone. Note also that it does not help the throughput on its own (below).
+The worst hit is still 11 cycles at 2 of 40 seeds (2 and 28), and 10 at most others. Both traces show the same cause: three hits ahead of the late one each took over a waiting fill response within its eight cycles of flight (seed 28, cycles 4017, 4024 and 4027; seed 2, cycles 3632, 3635 and 3639), and each take-over held the head of the hit response queue for a cycle. The hit room cannot prevent this, because the take-overs come after the grant was accepted. It is not a property of the workload: as a trial, we let the head hit leave in the cycle that it finds a single waiting fill, with that fill's grants added at once. Over seeds 1 to 40 the worst hit was then 8 cycles, and the credit port never closed for room. That trial puts the compare, the choice, the grant select and the add in one cycle before the output register, which we do not expect to meet 1.0 GHz, so it is not a design. A design that does the same finds the waiting fills of the next head a cycle early (the second hit in the queue, or the arriving one when the queue empties), registers the match, and in the next cycle adds the grants of a single match as the hit leaves. That takes one more compare bank of 24 queue IDs and a read of the second hit in the egress. A prototype of it on the scratch copy gave the same figures as the trial at every one of the 40 seeds, and all 12 bench runs passed. We did not land it: it changes the take-over rule of the specification, the egress unit bench would need cases for it, and the hit response queue has just been rebuilt in banks, on which it must be redone. On its own it removes the credit stalls but leaves the enqueue stalls as they are (below).
 
 The remaining throughput loss is the enqueue stream held for one slice, behind its fills or for its miss entries, which follows a backlog of that slice's returned records. A slice drains its backlog through its 4 return credits, each of which comes back only after the fill's X (in seed 3, slice 0 had returned records but no return credit in 2,116 of the 4,000 cycles, the other slices in 1,448 to 2,015). This part does not improve with every change on the response side: with the take-over trial, seed 31 fell from 1.9823 to 1.9683 on 127 enqueue stalls. As a trial, 5 return credits a slice (with 8 fill buffer entries, since the buffer's pointers wrap at a power of two) cut the enqueue stalls from 18.4 to 7.0 a window over seeds 1 to 40, and gave 1.9817 to 1.9965 updates a cycle (mean 1.9931); 6 credits gave the same. Together with the take-over prototype they gave 1.9830 to 2.0000 (mean 1.9979) with a worst hit of 8 cycles at every seed, and all 12 bench runs passed. In the four-state simulator (seeds 1 to 30) the prototype alone gave 1.9855 to 2.0000 with a worst hit of 8, the return credits alone 1.9860 to 1.9968 with 3 worst hits of 11, and both together 1.9940 to 2.0000 with a worst hit of 8. The return credits and the fill buffer belong to the record port and the slice's fill path, and the extra buffer entries cost about 540 flops a slice, so this is for their owners to weigh. The record read port idled in 9 to 108 cycles a window. In the cycles that we traced (seed 3) no request had yet reached the top's request registers, and the slices' request queues held none or one, so these are gaps in the stream of misses rather than requests held back.
 
