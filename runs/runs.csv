@@ -20,4 +20,4 @@ top_port_room_region,vqc_top,global route (overflow),-495.4,-102077.3,-8.2,17600
 top_without_egress_queues,vqc_top,global route (overflow; measurement only),,,,16630,,2114.6,runs/top_spine_centre.rst
 top_pair_merge,vqc_top,global route (overflow; measurement only),,,,13593,,2145.8,runs/top_spine_centre.rst
 workload_margin,vqc_top,workload bench,,,,,,,runs/workload_margin.rst
-slice_first_route,vqc_slice,final (ECO; sign-off slack and electrical pass),29.2,0.0,12.5,0,0,7586.2,runs/slice_first_route.rst
+slice_first_route,vqc_slice,final (ECO; sign-off slack and electrical pass),36.0,0.0,12.5,1,0,7541.9,runs/slice_first_route.rst

@@ -5,9 +5,10 @@ We took the slice from its placed database through the clock tree, global and de
 fill and the final stage, then an ECO on the routed database, and wrote its hand-off views from
 the result. Every stage is a make target (``cts-slice``, ``grt-slice``, ``route-slice``,
 ``final-slice``, ``eco-slice``, ``handoff-slice``, ``views-slice``) at 6 threads. The figures
-below are from the slice RTL of commit a65beea with the flow of commit 5a37d43. The whole
-chain from synthesis to views takes about 9 minutes, and two runs from the same inputs gave the
-same figures at every stage.
+below are from the slice RTL of commit a65beea with the flow of commit 362c829. The whole
+chain from synthesis to views takes about 9 minutes, and runs from the same inputs gave the same
+figures at every stage (three times on commit 5a37d43, twice on 362c829, one of them in a copy of
+the tree).
 
 Faults met on the way
 ---------------------
@@ -43,6 +44,13 @@ The first runs used the RTL before the codec mask stage, in a copy of the tree.
      - state macro clock pins 400 ps late, a leaf at 129 fF and a 139 ps slew
      - a macro clock pin is 25 fF, and four of them hung on one leaf net
      - each macro gets its own copy of the nearest leaf buffer, on that leaf's input net
+   * - sign-off clocks (our own reading)
+     - clock slew 88 to 129 ps at typical at the state macros' clock pins, against the 60 ps
+       limit; those macros clocked 47 to 63 ps after the registers' mean arrival
+     - the clock pins lie 2 um from one end of the macro, which was the closed north end of
+       each channel, so each clock wire ran 33 um up from the rows
+     - state macros upside down (R180 and MX), origin half an M4 pitch off the grid; 47 ps of
+       slew, about 30 ps after the mean, and 953 hold buffers in place of 1,644
    * - sign-off electrical
      - ``port_buffers``: 28 ports meet logic with no buffer (``scan_out[0]`` to
        ``scan_out[27]``)
@@ -70,39 +78,40 @@ wires at M5's resistance), global route its own estimates, the final rows our ow
      - hold worst
      - what else
    * - placement (ideal clock)
-     - +10.1 ps
-     - +3.4 ps
-     - 48,678 cells, 7,349.3 um2, 53.1%
+     - +27.4 ps
+     - -0.4 ps
+     - 48,785 cells, 7,362.8 um2, 53.2%
    * - clock tree and repair
-     - +1.1 ps
-     - +9.6 ps
-     - 399 tree buffers and 8 macro buffers, latency 274 to 278 ps and 3.5 ps of skew by the
-       builder, 48.6 ps apart by the timer with derates; 1,061 hold buffers
+     - +13.9 ps
+     - +10.0 ps
+     - 399 tree buffers and 8 macro buffers, latency 275 to 278 ps and 3.1 ps of skew by the
+       builder, 48.1 ps apart by the timer with derates; 400 hold buffers
    * - global route and repair
-     - +10.6 ps
-     - +10.2 ps
-     - overflow 0; 377 more hold buffers
+     - +14.1 ps
+     - +10.5 ps
+     - 314 more hold buffers; overflow 3 gcell edges after the first route and 1 after the
+       repairs, each one track over the derated M6 with free tracks under it
    * - detailed route
      -
      -
-     - 4,768 violations in the first round, 0 after 9
+     - 5,021 violations in the first round, 0 after 10
    * - final, extracted, before the ECO
-     - +22.3 ps
-     - -1.1 ps
-     - typical +173.4 ps and +1.8 ps
+     - +25.3 ps
+     - +9.3 ps
+     -
    * - after the ECO
-     - +22.3 ps
-     - +12.6 ps
-     - 50,833 cells, 7,586.2 um2, 54.5%; hold buffers 1,644 cells, 126.2 um2 (1.7%)
+     - +25.3 ps
+     - +12.5 ps
+     - typical +171.3 ps and +20.4 ps; 50,169 cells, 7,541.9 um2, 54.3%; hold buffers 953
+       cells, 70.2 um2 (0.9%)
 
-TNS is 0 at every stage. The scan enable has a buffer tree of 499 cells, 11 deep, fanout 48 at
+TNS is 0 at every stage. The scan enable has a buffer tree of 513 cells, 10 deep, fanout 47 at
 most, to all 9,698 scan flops. The hold report of the tree stage shows scan shift ends
 (``.../SI``) among the worst, so the flow constraints do leave shift paths to hold repair.
 
-The tag macros are clocked about 10 ps after the registers' mean arrival (slow corner, extracted).
-The state macros come 47 to 63 ps after it, since their clock pins sit at the top of 6 um
-channels without rows and each wire runs 33 um up from the buffer below the macro. Timing closes
-with it, but the read paths of the state macros carry that lateness.
+At the slow corner on extracted wires, the tag macros are clocked about 10 ps and the state
+macros about 31 ps after the registers' mean arrival (253 ps), with 24 and 47 ps of slew at
+typical. The worst register clock pin has 27 ps.
 
 Sign-off
 --------
@@ -111,13 +120,14 @@ Sign-off
 
 ::
 
-  PASS  electrical   25 of 25 items passed, 402 s
-  PASS  slack        72 of 72 items passed, 406 s
-  figures: period_ns=1 setup_slack_ns=0.029142 hold_slack_ns=0.012461
+  PASS  electrical   25 of 25 items passed, 584 s
+  PASS  slack        72 of 72 items passed, 588 s
+  figures: period_ns=1 setup_slack_ns=0.03602 hold_slack_ns=0.01253
   SIGNOFF PARTIAL vqc_slice (not signed off): 2 passed
 
-Setup is +29.2 ps and hold +12.5 ps over every mode and corner. With the port buffers alone
-(commit ff0a46d), the same layout gave ``PASS slack 72 of 72`` with setup +29.2 ps and hold
+Setup is +36.0 ps and hold +12.5 ps over every mode and corner. Before the macros were turned
+over (commit 5a37d43), the same checks passed at +29.2 ps and +12.5 ps. With the port buffers alone
+(commit ff0a46d), that layout gave ``PASS slack 72 of 72`` with setup +29.2 ps and hold
 +1.0 ps. The first routed layout, on the RTL before the codec mask stage and without an ECO,
 gave ``PASS slack 72 of 72`` (setup +32.7 ps, hold +7.8 ps) and ``FAIL electrical 24 of 25``
 with ``fail port_buffers: 28 ports meet logic with no buffer or pad between``.
@@ -130,9 +140,12 @@ Open and unchecked
   run); the top has not been timed against them yet.
 - Not run: sign-off's clocks, routing, antenna, DRC, LVS, power and IR checks, and flat timing
   with the top. Paths into the macros rest on their typical-only views and are estimates.
-- The global route of the intermediate RTL (commit 1912d68) ended with 4 gcell edges one track
-  over on M6 after the repair's incremental routes, with free tracks under each; detailed
-  routing still closed with 0 violations. The RTL of this run gave 0.
-- Fifteen M5 straps of the power grid reach 23 nm below the die; only DRC would judge them.
-- Hold repair in the ECO added 248 buffers for 2 ends under the 10 ps margin, since it also
+- Global routing does not end at zero overflow on this layout: one gcell edge at the north-east
+  corner of the state macros (45.0 to 45.6 um, 103.7 to 104.5 um) is one M6 track over the
+  derated capacity, with free tracks under it. Detailed routing closed with 0 violations. The
+  layout before the macros were turned over ended at 0, and the intermediate RTL (commit
+  1912d68) at 4 edges.
+- Thirty-six M5 straps of the power grid reach up to 23 nm past the die's north or south edge;
+  only DRC would judge them.
+- Hold repair in the ECO added 239 buffers for 3 ends under the 10 ps margin, since it also
   pads ends near it.
