@@ -47,7 +47,7 @@ Slice (``vqc_slice``, instances ``u_slice0`` to ``u_slice3``):
 Top (``vqc_top``):
 
 - ``ingress``: port registers with skid buffers, queue hash, credit counters for the slices' input queues, update lanes.
-- ``egress``: a hit response queue and a fill response queue shared by the slices, in arrival order, hits first, output register. The hit at the head takes over the older waiting fill responses of its queue, one a cycle, before it leaves.
+- ``egress``: a hit response queue and a fill response queue shared by the slices, in arrival order, hits first, output register. The hit at the head takes over the older waiting fill responses of its queue, one a cycle, and leaves with the last of them.
 - ``recport``: refetch arbiter, slot table, return buffer, writeback buffer and its per-slice address FIFOs.
 - ``cfg``: AXI4-Lite slave on ``axi_clk``, registers on ``core_clk``, configuration bus, flush control, status counters.
 - ``tap``: IEEE 1149.1 TAP and its data registers on ``tck``.
@@ -55,6 +55,13 @@ Top (``vqc_top``):
 - Wrappers: macros (with their BIST input muxes), the AXI clock gate, reset synchronizers and two-flop synchronizers.
 
 The hit response queue is a ring of two rows of five banks. The arrivals of one cycle take consecutive positions, so each bank takes at most one of them through a rotation of the four slices' responses, and every entry is written from its bank's single input. Five banks rather than four keep the ring at the 10 entries of the hit room, because four consecutive positions fall into distinct banks also across the wrap. The fill response queue places its arrivals in any free entry, since an absorbed fill can leave a gap anywhere in it, and each of its entries still selects among the four slices.
+
+A take-over costs no port cycle when the hit finds a single waiting fill of its queue. The hit leaves in the cycle in which it takes the fill over, with the fill's grants added to its own, and each further fill of its queue holds it for one cycle. The queue IDs are compared a cycle ahead, so that the match comes from registers:
+
+- The compare runs on the hit that heads the queue in the next cycle. That is the second hit when the head leaves, and the first arrival in slice order when the queue is empty or empties. Its older fills are those with at most one hit ahead of them.
+- The result is registered per fill entry, and in the next cycle the bits of entries that are still valid are the head's fills. While the head stays, its bits carry over.
+- A fill that is taken over or leaves in the compare cycle is masked by its valid bit. Its entry cannot be written again before the bits are formed anew.
+- A fill that arrives in the compare cycle is younger than the hit, so it is not compared. A fill and a hit of one queue never arrive together, because both come from the queue's slice, which sends one response a cycle.
 
 Pipeline
 --------
@@ -303,7 +310,7 @@ The workload run at each size (enqueues carry the misses, grants go to cached qu
      - 44,634
      - 9,596
 
-Only 32 entries meet 1.98 updates a cycle, and only at some seeds, so ``MISS_DEPTH`` is 32 and the margin is thin. Once the age bound counted only the cycles in which an op could issue, 32 entries gave 1.982 to 1.996 updates a cycle over 40 seeds in Verilator, but 1.975 to 1.996 over 30 seeds of the four-state simulator, so the margin is still thin (the workload margin record in runs/). Eight entries carry one miss in 18 cycles, not the one in 6 that the requirements expected, because a miss lives about 61 cycles rather than the bare 48-cycle round trip. With half the grants missing (``+grant_cold=500``) the response port, which must answer every grant, holds the engine at about 1.4 updates a cycle at 24 and 32 entries.
+Only 32 entries meet 1.98 updates a cycle, and only at some seeds, so ``MISS_DEPTH`` is 32 and the margin is thin. Once the age bound counted only the cycles in which an op could issue, 32 entries gave 1.982 to 1.996 updates a cycle over 40 seeds in Verilator, but 1.975 to 1.996 over 30 seeds of the four-state simulator, so the margin is still thin (the workload margin record in runs/). Since a single take-over costs no port cycle, the worst hit is 8 cycles at every one of those 40 seeds in Verilator, with 1.968 to 2.000 updates a cycle. The lowest, seed 31, loses its cycles in the enqueue stream behind returned records. Eight entries carry one miss in 18 cycles, not the one in 6 that the requirements expected, because a miss lives about 61 cycles rather than the bare 48-cycle round trip. With half the grants missing (``+grant_cold=500``) the response port, which must answer every grant, holds the engine at about 1.4 updates a cycle at 24 and 32 entries.
 
 Floorplan
 ---------

@@ -36,12 +36,16 @@ module egress
   logic                               hit_valid;
   logic [ITEM_W-1:0]                  hit_head;
   logic [HIT_COUNT_W-1:0]             hit_count;
+  logic [ITEM_W-1:0]                  hit_second;
+  logic [QID_W-1:0]                   arrival_qid;
+  logic                               next_valid;
+  logic [QID_W-1:0]                   next_qid;
+  logic                               next_select;
   logic                               fill_valid;
   logic [ITEM_W-1:0]                  fill_head;
-  logic                               absorb_enable;
   logic                               absorbing;
-  logic                               absorbed;
-  logic [COUNT_W-1:0]                 absorbed_grants;
+  logic                               several;
+  logic [COUNT_W-1:0]                 take_grants;
   logic [COUNT_W-1:0]                 grant_base;
   logic [COUNT_W:0]                   grant_total;
   logic                               saturated;
@@ -69,12 +73,13 @@ module egress
   ) u_hit_queue (
     .clk        (clk),
     .rst_n      (rst_n),
-    .in_valid   (hit_in),
-    .in_item    (slice_item),
-    .head_valid (hit_valid),
-    .head_item  (hit_head),
-    .pop        (hit_pop),
-    .count      (hit_count)
+    .in_valid    (hit_in),
+    .in_item     (slice_item),
+    .head_valid  (hit_valid),
+    .head_item   (hit_head),
+    .pop         (hit_pop),
+    .count       (hit_count),
+    .second_item (hit_second)
   );
 
   egress_fill_queue #(
@@ -88,24 +93,40 @@ module egress
     .in_item         (slice_item),
     .hit_count       (hit_count),
     .hit_pop         (hit_pop),
-    .absorb_enable   (absorb_enable),
-    .head_qid        (hit_head[RSP_QID_LSB +: QID_W]),
+    .next_valid      (next_valid),
+    .next_qid        (next_qid),
+    .next_select     (next_select),
     .absorbing       (absorbing),
-    .absorbed        (absorbed),
-    .absorbed_grants (absorbed_grants),
+    .several         (several),
+    .take_grants     (take_grants),
     .head_valid      (fill_valid),
     .head_item       (fill_head),
     .pop             (fill_pop)
   );
 
+  // NEXT HEAD
+  // The hit that heads after this cycle: the second one if the head leaves, else the first
+  // arrival in slice order when the queue empties or is empty.
+  always_comb begin
+    arrival_qid = '0;
+    for (int s = SLICE_COUNT - 1; s >= 0; s--) begin
+      if (hit_in[s]) begin
+        arrival_qid = slice_item[s][RSP_QID_LSB +: QID_W];
+      end
+    end
+  end
+
+  assign next_valid = hit_count >= HIT_COUNT_W'(2) || |hit_in;
+  assign next_qid = hit_count >= HIT_COUNT_W'(2) ? hit_second[RSP_QID_LSB +: QID_W] : arrival_qid;
+  assign next_select = hit_pop | ~hit_valid;
+
   // MERGE
-  // A head hit waits while it finds fills of its queue, taking one over a cycle; the grants of
-  // each are added to its own in the next cycle, and it leaves in the first cycle that finds
-  // none, with the last addition in its response.
-  assign absorb_enable = hit_valid;
+  // A head hit takes over one fill of its queue a cycle and adds its grants at once. It waits
+  // while more than one is left, and leaves with the last one, so a single take-over costs no
+  // port cycle.
   assign grant_base = merged_q ? merged_grants_q : hit_head[RSP_GRANTS_LSB +: COUNT_W];
-  assign grant_total = {1'b0, grant_base} + {1'b0, absorbed ? absorbed_grants : '0};
-  assign saturated = absorbed & grant_total[COUNT_W];
+  assign grant_total = {1'b0, grant_base} + {1'b0, take_grants};
+  assign saturated = grant_total[COUNT_W];
   assign merged_grants = saturated ? '1 : grant_total[COUNT_W-1:0];
 
   always_comb begin
@@ -116,7 +137,7 @@ module egress
   // OUTPUT REGISTER
   // Fills wait while any hit does, so that none leaves ahead of a hit that may take it over.
   assign out_free = ~out_valid_q | rsp_ready;
-  assign hit_go = hit_valid & ~absorbing;
+  assign hit_go = hit_valid & ~several;
   assign fill_go = ~hit_valid & fill_valid;
   assign hit_pop = out_free & hit_go;
   assign fill_pop = out_free & fill_go;
@@ -133,10 +154,10 @@ module egress
       merge_sat_q <= 1'b0;
     end else begin
       out_valid_q <= load | (out_valid_q & ~rsp_ready);
-      merged_q <= (absorbed | merged_q) & ~hit_pop;
+      merged_q <= (absorbing | merged_q) & ~hit_pop;
       saturated_q <= (saturated_q | saturated) & ~hit_pop;
       hit_release_q <= port_take & ~out_data_q[RSP_FILL_BIT];
-      fill_release_q <= 2'(port_take & out_data_q[RSP_FILL_BIT]) + 2'(absorbed);
+      fill_release_q <= 2'(port_take & out_data_q[RSP_FILL_BIT]) + 2'(absorbing);
       merge_sat_q <= hit_pop & (saturated_q | saturated);
     end
   end
@@ -149,7 +170,7 @@ module egress
         out_data_q <= {fill_head[ITEM_W-1:RSP_FILL_BIT], 1'b1, fill_head[RSP_FILL_BIT-1:0]};
       end
     end
-    if (absorbed) begin
+    if (absorbing) begin
       merged_grants_q <= merged_grants;
     end
   end

@@ -12,11 +12,12 @@ module egress_fill_queue
   input  logic [SLICE_COUNT-1:0][ITEM_W-1:0]    in_item,
   input  logic [$clog2(HIT_DEPTH+1)-1:0]        hit_count,         // hits waiting before this edge
   input  logic                                  hit_pop,
-  input  logic                                  absorb_enable,
-  input  logic [QID_W-1:0]                      head_qid,          // queue of the oldest waiting hit
+  input  logic                                  next_valid,
+  input  logic [QID_W-1:0]                      next_qid,          // queue of the hit that heads next
+  input  logic                                  next_select,       // the head leaves or none waits
   output logic                                  absorbing,
-  output logic                                  absorbed,          // a fill was taken over on the last edge
-  output logic [COUNT_W-1:0]                    absorbed_grants,
+  output logic                                  several,           // more than one fill to take over
+  output logic [COUNT_W-1:0]                    take_grants,
   output logic                                  head_valid,
   output logic [ITEM_W-1:0]                     head_item,
   input  logic                                  pop
@@ -27,7 +28,7 @@ module egress_fill_queue
   logic [DEPTH-1:0][ITEM_W-1:0]      item_q;
   logic [DEPTH-1:0]                  valid_q;
   logic [DEPTH-1:0][STAMP_W-1:0]     stamp_q;     // hits still waiting that arrived before the entry
-  logic [DEPTH-1:0]                  absorbed_q;
+  logic [DEPTH-1:0]                  look_q;      // waiting fills that the head takes over
 
   logic [SLICE_COUNT-1:0][1:0]       rank;
   logic [2:0]                        arrivals;
@@ -36,6 +37,7 @@ module egress_fill_queue
   logic [DEPTH-1:0]                  insert;
   logic [DEPTH-1:0][DEPTH-1:0]       ahead;      // [j][i]: entry j is waiting and older than entry i
   logic [DEPTH-1:0]                  oldest;
+  logic [DEPTH-1:0]                  next_match;
   logic [DEPTH-1:0]                  match;
   logic [DEPTH-1:0]                  take;
   logic [DEPTH-1:0]                  seen_match;
@@ -149,15 +151,17 @@ module egress_fill_queue
   assign head_valid = |valid_q;
 
   // ABSORPTION
-  // The hit at the head takes over every waiting fill of its queue that arrived before it, which
-  // is every fill of that queue whose stamp has run down to zero. Fills never leave while a hit
-  // waits, so none of them is lost between the hit's arrival and its turn. One fill is taken a
-  // cycle, the lowest entry first, so that its grants need a single adder.
-  for (genvar i = 0; i < DEPTH; i++) begin : g_match
-    assign match[i] = absorb_enable && valid_q[i] && stamp_q[i] == '0
-                   && item_q[i][RSP_QID_LSB +: QID_W] == head_qid;
+  // The head takes over every older waiting fill of its queue, found a cycle ahead on the hit
+  // that heads next (fills with at most one hit ahead). An entry taken over or left since then
+  // is masked by its valid bit, which cannot rise again before the bits are formed anew.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_next
+    assign next_match[i] = next_valid && valid_q[i] && stamp_q[i] <= STAMP_W'(1)
+                        && item_q[i][RSP_QID_LSB +: QID_W] == next_qid;
   end
 
+  assign match = look_q & valid_q;
+
+  // One fill is taken a cycle, the lowest entry first, so that its grants need a single adder.
   always_comb begin
     seen_match[0] = 1'b0;
     for (int i = 1; i < DEPTH; i++) begin
@@ -167,6 +171,14 @@ module egress_fill_queue
 
   assign take = match & ~seen_match;
   assign absorbing = |match;
+  assign several = |(match & seen_match);
+
+  always_comb begin
+    take_grants = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      take_grants = take_grants | ({COUNT_W{take[i]}} & item_q[i][RSP_GRANTS_LSB +: COUNT_W]);
+    end
+  end
 
   // STAMPS
   // A fill counts the hits that wait ahead of it; each hit leaving the queue takes one off. Both
@@ -192,23 +204,12 @@ module egress_fill_queue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_q <= '0;
-      absorbed_q <= '0;
+      look_q <= '0;
     end else begin
       valid_q <= (valid_q & ~take & ~({DEPTH{pop}} & oldest)) | insert;
-      absorbed_q <= take;
+      look_q <= next_select ? next_match : match;
     end
   end
-
-  // An absorbed entry may be written again on the next edge, so its grants are read in the
-  // cycle after the absorption, while the entry still holds them.
-  always_comb begin
-    absorbed_grants = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      absorbed_grants = absorbed_grants | ({COUNT_W{absorbed_q[i]}} & item_q[i][RSP_GRANTS_LSB +: COUNT_W]);
-    end
-  end
-
-  assign absorbed = |absorbed_q;
 
   // CHECKS
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $countones(~valid_q) >= int'(arrivals))
@@ -216,5 +217,8 @@ module egress_fill_queue
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && hit_count != '0))
     else $error("fill response left while a hit waits");
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(|look_q && hit_count == '0))
+    else $error("fill response marked for take-over while no hit waits");
 
 endmodule

@@ -12,7 +12,8 @@ module egress_hit_queue
   output logic                               head_valid,
   output logic [ITEM_W-1:0]                  head_item,
   input  logic                               pop,
-  output logic [$clog2(DEPTH+1)-1:0]         count
+  output logic [$clog2(DEPTH+1)-1:0]         count,
+  output logic [ITEM_W-1:0]                  second_item      // the hit behind the head
 );
 
   // The banks are the smallest divisor of the depth that is at least the slice count, so that the
@@ -47,6 +48,8 @@ module egress_hit_queue
   logic                                   row_step;
   logic [LEVEL_W:0]                       count_in;
   logic [LEVEL_W:0]                       count_next;
+  logic [ROW_W-1:0]                       second_row;
+  logic [BANK_W-1:0]                      second_bank;
 
   // RANKS
   always_comb begin
@@ -126,6 +129,12 @@ module egress_hit_queue
 
   assign head_valid = count_q != '0;
   assign head_item = item_q[read_bank_q][read_row_q];
+
+  // SECOND ENTRY
+  assign second_bank = read_bank_q == BANK_W'(BANKS - 1) ? '0 : read_bank_q + BANK_W'(1);
+  assign second_row = read_bank_q != BANK_W'(BANKS - 1) ? read_row_q
+                    : read_row_q == ROW_W'(ROWS - 1) ? '0 : read_row_q + ROW_W'(1);
+  assign second_item = item_q[second_bank][second_row];
   assign count = count_q;
 
   // CHECKS

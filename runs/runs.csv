@@ -21,3 +21,4 @@ top_without_egress_queues,vqc_top,global route (overflow; measurement only),,,,1
 top_pair_merge,vqc_top,global route (overflow; measurement only),,,,13593,,2145.8,runs/top_spine_centre.rst
 workload_margin,vqc_top,workload bench,,,,,,,runs/workload_margin.rst
 slice_first_route,vqc_slice,final (ECO; sign-off slack and electrical pass),36.0,0.0,12.5,1,0,7541.9,runs/slice_first_route.rst
+egress_takeover,vqc_top,synthesis and workload bench,,,,,,3699.7,runs/workload_margin.rst

@@ -22,6 +22,13 @@ module egress_tb;
     int               order;
   } waiting_t;
 
+  typedef struct {
+    int               cycle;
+    logic [QID_W-1:0] qid;
+    logic             fill;
+    int               grants;
+  } shown_t;
+
   logic                         clk;
   logic                         rst_n;
   logic [SLICE_COUNT-1:0]       slice_rsp_valid;
@@ -62,6 +69,7 @@ module egress_tb;
   logic [QID_W-1:0] last_visible_qid;
   logic        last_visible_fill;
   int          last_visible_grants;
+  shown_t      shown[$];          // responses as they appear at the port, since the last clear
   logic        held_valid;
   logic [63:0] held_data;
   logic        took_hit;
@@ -225,6 +233,7 @@ module egress_tb;
     last_visible_qid = qid;
     last_visible_fill = word[RSP_FILL_BIT];
     last_visible_grants = int'(word[RSP_GRANTS_LSB +: COUNT_W]);
+    shown.push_back('{cycle, qid, word[RSP_FILL_BIT], last_visible_grants});
     if (word[RSP_FILL_BIT]) begin
       check(arrival >= last_fill_arrival, "fills leave in arrival order");
       last_fill_arrival = arrival;
@@ -380,6 +389,16 @@ module egress_tb;
     end
     return 1'b1;
   endfunction
+
+  // The response shown in position index since the last clear, with its cycle and fields.
+  task automatic check_shown(int index, int at, logic [QID_W-1:0] qid, logic fill, int grants, string what);
+    if (index >= shown.size()) begin
+      check(1'b0, {what, ", not shown"});
+      return;
+    end
+    check(shown[index].cycle == at && shown[index].qid == qid && shown[index].fill == fill
+          && shown[index].grants == grants, what);
+  endtask
 
   task automatic check_room(string when);
     check(hit_room == HIT_ROOM && fill_room == FILL_ROOM, {"all room given back ", when});
@@ -559,8 +578,8 @@ module egress_tb;
     check(model_empty(), "absorbing hit and the later fill answered");
     check_room("after multiple absorption");
 
-    // With the port busy until just after a hit arrives, a hit that absorbs leaves one cycle
-    // later than one that does not.
+    // With the port busy until just after a hit arrives, a hit that absorbs leaves as early as
+    // one that does not.
     @(negedge clk);
     rsp_ready = 1'b0;
     send(3, 1'b0, 1, queue_of(3, 1));
@@ -591,7 +610,7 @@ module egress_tb;
     idle_cycles(3);
     check(last_visible_qid == queue_of(2, 2) && !last_visible_fill && last_visible_grants == 8,
           "hit took over the waiting fill");
-    check(last_visible - sent_at == 4, "absorbing hit leaves one cycle later");
+    check(last_visible - sent_at == 3, "absorbing hit leaves as early as one that does not");
     drain(6);
     check_room("after the absorption latency");
 
@@ -622,6 +641,149 @@ module egress_tb;
     drain(10);
     check(responses_out - out_before == 3, "two hits of one cycle absorb their fills");
     check_room("after two absorbing hits");
+
+    // Take-overs on consecutive heads: four hits wait behind a fill held at the port, each with
+    // an older waiting fill of its queue. The first takes its fill over while the port waits,
+    // the others as they reach the head, and all four leave on consecutive cycles.
+    @(negedge clk);
+    rsp_ready = 1'b0;
+    send(3, 1'b1, 1, queue_of(3, 2));
+    @(negedge clk);
+    slice_rsp_valid = '0;
+    for (int s = 0; s < SLICE_COUNT; s++) begin
+      send(s, 1'b1, 3 + s, queue_of(s, 0));
+    end
+    @(negedge clk);
+    slice_rsp_valid = '0;
+    for (int s = 0; s < SLICE_COUNT; s++) begin
+      send(s, 1'b0, 1, queue_of(s, 0));
+    end
+    idle_cycles(3);
+    shown.delete();
+    rsp_ready = 1'b1;
+    sent_at = cycle;
+    idle_cycles(6);
+    for (int s = 0; s < SLICE_COUNT; s++) begin
+      check_shown(s, sent_at + 2 + s, queue_of(s, 0), 1'b0, 4 + s, "consecutive heads each take over a fill in their own cycle");
+    end
+    check(shown.size() == SLICE_COUNT, "no fill of the consecutive heads is shown");
+    check(model_empty(), "consecutive heads answered");
+    check_room("after take-overs on consecutive heads");
+
+    // Back-to-back take-overs as the queue empties: with older fills waiting, hits arrive one a
+    // cycle, and each takes over its fill and leaves as an unloaded hit does.
+    @(negedge clk);
+    rsp_ready = 1'b0;
+    send(3, 1'b1, 1, queue_of(3, 2));
+    @(negedge clk);
+    slice_rsp_valid = '0;
+    for (int s = 0; s < SLICE_COUNT; s++) begin
+      send(s, 1'b1, 2 + s, queue_of(s, 1));
+    end
+    @(negedge clk);
+    slice_rsp_valid = '0;
+    shown.delete();
+    send(0, 1'b0, 1, queue_of(0, 1));
+    sent_at = cycle;
+    for (int s = 1; s < SLICE_COUNT; s++) begin
+      @(negedge clk);
+      slice_rsp_valid = '0;
+      rsp_ready = 1'b1;
+      send(s, 1'b0, 1, queue_of(s, 1));
+    end
+    idle_cycles(6);
+    check_shown(0, sent_at + 1, queue_of(3, 2), 1'b1, 1, "fill at the port shown first");
+    for (int s = 0; s < SLICE_COUNT; s++) begin
+      check_shown(s + 1, sent_at + 3 + s, queue_of(s, 1), 1'b0, 3 + s, "hits arriving one a cycle take over back to back at no port cycle");
+    end
+    check(model_empty(), "back-to-back take-overs answered");
+    check_room("after back-to-back take-overs");
+
+    // A fill of the next head's queue arrives in the cycle in which that head's fills are
+    // matched. It is younger than the hit, so it is not taken over and leaves after it.
+    @(negedge clk);
+    rsp_ready = 1'b0;
+    send(3, 1'b1, 1, queue_of(3, 2));
+    @(negedge clk);
+    slice_rsp_valid = '0;
+    send(0, 1'b1, 3, queue_of(0, 1));
+    @(negedge clk);
+    slice_rsp_valid = '0;
+    send(3, 1'b0, 1, queue_of(3, 1));
+    @(negedge clk);
+    slice_rsp_valid = '0;
+    send(0, 1'b0, 1, queue_of(0, 1));
+    idle_cycles(2);
+    shown.delete();
+    rsp_ready = 1'b1;
+    send(0, 1'b1, 7, queue_of(0, 1));
+    sent_at = cycle;
+    idle_cycles(6);
+    check_shown(0, sent_at + 2, queue_of(3, 1), 1'b0, 1, "head without fills leaves");
+    check_shown(1, sent_at + 3, queue_of(0, 1), 1'b0, 4, "next head takes over only the older fill, at no port cycle");
+    check_shown(2, sent_at + 4, queue_of(0, 1), 1'b1, 7, "fill that arrived in the match cycle leaves after the hit");
+    check(model_empty(), "same-cycle fill case answered");
+    check_room("after a fill in the match cycle");
+
+    // A fill of the arriving hit's queue leaves the queue in the cycle in which the hit's fills
+    // are matched. The hit takes over only the fill of its queue that is still waiting.
+    @(negedge clk);
+    rsp_ready = 1'b0;
+    send(3, 1'b1, 1, queue_of(3, 2));
+    @(negedge clk);
+    slice_rsp_valid = '0;
+    send(1, 1'b1, 2, queue_of(1, 2));
+    @(negedge clk);
+    slice_rsp_valid = '0;
+    send(1, 1'b1, 5, queue_of(1, 2));
+    idle_cycles(2);
+    shown.delete();
+    rsp_ready = 1'b1;
+    send(1, 1'b0, 1, queue_of(1, 2));
+    sent_at = cycle;
+    idle_cycles(6);
+    check_shown(0, sent_at + 2, queue_of(1, 2), 1'b1, 2, "oldest fill leaves in the match cycle with its own grants");
+    check_shown(1, sent_at + 3, queue_of(1, 2), 1'b0, 6, "hit takes over only the fill still waiting");
+    check(shown.size() == 2, "the fill that left is not answered twice");
+    check(model_empty(), "leaving fill case answered");
+    check_room("after a fill leaving in the match cycle");
+
+    // Back-to-back take-overs by one head: three older fills of its queue hold it for two
+    // cycles and the third leaves with it; the next head takes its own fill at no port cycle.
+    @(negedge clk);
+    rsp_ready = 1'b0;
+    send(3, 1'b1, 1, queue_of(3, 2));
+    @(negedge clk);
+    slice_rsp_valid = '0;
+    send(2, 1'b1, 10, queue_of(2, 1));
+    send(1, 1'b1, 20, queue_of(1, 1));
+    @(negedge clk);
+    slice_rsp_valid = '0;
+    send(2, 1'b1, 30, queue_of(2, 1));
+    @(negedge clk);
+    slice_rsp_valid = '0;
+    send(2, 1'b1, 40, queue_of(2, 1));
+    @(negedge clk);
+    slice_rsp_valid = '0;
+    send(3, 1'b0, 1, queue_of(3, 0));
+    @(negedge clk);
+    slice_rsp_valid = '0;
+    send(2, 1'b0, 1, queue_of(2, 1));
+    @(negedge clk);
+    slice_rsp_valid = '0;
+    send(1, 1'b0, 1, queue_of(1, 1));
+    @(negedge clk);
+    slice_rsp_valid = '0;
+    shown.delete();
+    rsp_ready = 1'b1;
+    sent_at = cycle;
+    idle_cycles(8);
+    check_shown(0, sent_at + 2, queue_of(3, 0), 1'b0, 1, "first head leaves");
+    check_shown(1, sent_at + 5, queue_of(2, 1), 1'b0, 81, "three take-overs cost two port cycles");
+    check_shown(2, sent_at + 6, queue_of(1, 1), 1'b0, 21, "next head takes over its fill at no port cycle");
+    check(shown.size() == 3, "no fill shown");
+    check(model_empty(), "several take-overs answered");
+    check_room("after several take-overs by one head");
 
     // Saturation: three waiting fills of one queue and a hit pass 255 grants twice over, and the
     // response reports it once.
