@@ -212,13 +212,24 @@ module egress_fill_queue
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $countones(~valid_q) >= int'(arrivals))
+  // The checks wait for the first reset, since the queue holds anything before it.
+  logic checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) $countones(~valid_q) >= int'(arrivals))
     else $error("fill response queue overflow");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && hit_count != '0))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) !(pop && hit_count != '0))
     else $error("fill response left while a hit waits");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(|look_q && hit_count == '0))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) !(|look_q && hit_count == '0))
     else $error("fill response marked for take-over while no hit waits");
 
 endmodule

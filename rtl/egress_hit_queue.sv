@@ -138,10 +138,21 @@ module egress_hit_queue
   assign count = count_q;
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) count_next <= (LEVEL_W + 1)'(DEPTH))
+  // The checks wait for the first reset, since the queue holds anything before it.
+  logic checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) count_next <= (LEVEL_W + 1)'(DEPTH))
     else $error("hit response queue overflow");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !pop || head_valid)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) !pop || head_valid)
     else $error("hit response queue popped while empty");
 
 endmodule

@@ -56,10 +56,21 @@ module space_counter
   assign full = full_q;
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) count_next >= 0)
+  // The checks wait for the first reset, since the count holds anything before it.
+  logic checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) count_next >= 0)
     else $error("response room below zero");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) count_next <= SUM_W'(SIZE))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) count_next <= SUM_W'(SIZE))
     else $error("response room above its size");
 
 endmodule

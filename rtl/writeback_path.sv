@@ -282,8 +282,19 @@ module writeback_path
   end
 
   // CHECKS
+  // The checks wait for the first reset, since the counts hold anything before it.
+  logic checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   for (genvar s = 0; s < SLICE_COUNT; s++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
                      !(written[s] && count_q[s] == (REGION_W + 1)'(1 << REGION_W)))
       else $error("writeback region overflow");
   end
