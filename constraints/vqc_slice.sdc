@@ -30,25 +30,21 @@ if {$sdc_mode ne "views"} {
 set_load 5 [all_outputs]
 
 # MODE
-# Values of scan enable, test mode and BIST select by mode; a dash leaves the input free, as
-# the flow does so that shift paths get hold repair.
+# Values of scan enable and BIST select by mode; a dash leaves the input free, as the flow does
+# so that shift paths get hold repair.
 set mode_values [dict get {
-    func    {0 0 0}
-    views   {0 0 0}
-    mbist   {0 0 1}
-    capture {0 1 -}
-    shift   {1 1 -}
-    flow    {- - -}
+    func    {0 0}
+    views   {0 0}
+    mbist   {0 1}
+    capture {0 -}
+    shift   {1 -}
+    flow    {- -}
 } $sdc_mode]
-lassign $mode_values scan_enable test_mode_value bist_select
+lassign $mode_values scan_enable bist_select
 
 if {$scan_enable ne "-"} {
     # The tester holds scan enable static: high only while chains shift.
     set_case_analysis $scan_enable [get_ports scan_en]
-}
-if {$test_mode_value ne "-"} {
-    # Test mode is static: high in shift and capture, low in func and mbist.
-    set_case_analysis $test_mode_value [get_ports test_mode]
 }
 if {$bist_select ne "-"} {
     # The BIST select steers the macro input muxes and holds still in func and while BIST runs.
@@ -111,9 +107,8 @@ set_output_delay {*}$outside -min 0 $bist_outputs
 # TEST
 # In shift the chains run at 100 MHz and the top gives each scan port 4 ns, plus the wire
 # between the top pin and the slice (500 ps at most).
-set test_inputs [get_ports {test_mode scan_en}]
-set_input_delay {*}$outside -max $input_budget $test_inputs
-set_input_delay {*}$outside -min 0 $test_inputs
+set_input_delay {*}$outside -max $input_budget [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 if {$sdc_mode eq "shift"} {
     set_input_delay {*}$outside -max 4500 [get_ports scan_in*]
     set_output_delay {*}$outside -max 4500 [get_ports scan_out*]

@@ -433,9 +433,9 @@ Each slice has the ports below; every output is driven from a register and every
      - 1
      - core clock; synchronized core reset; synchronized full reset (clears the configuration copy)
    * - test
-     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - in, in, in, out
-     - 1, 1, ``SLICE_CHAINS``
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, ``SLICE_CHAINS``
      - scan
    * - update
      - ``upd_enq_valid``, ``upd_enq_data``

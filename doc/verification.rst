@@ -64,7 +64,7 @@ Gate-level simulations
    * - target
      - what it checks
    * - ``gate-scan-slice``
-     - shift (``test_mode`` and ``scan_en`` high, 100 MHz) through all 28 chains of the slice netlist
+     - shift (``scan_en`` high, 100 MHz) through all 28 chains of the slice netlist
    * - ``gate-scan-top``
      - shift through the top's own chains and the four slices' chains from the top's scan ports, on the top netlist with the slice netlist in each copy
    * - ``gate-mbist-good``

@@ -13,7 +13,6 @@ module vqc_slice
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     cfg_rst_n,
-  input  logic                     test_mode,
   input  logic                     scan_en,
   input  logic [SLICE_CHAINS-1:0]  scan_in,
   output logic [SLICE_CHAINS-1:0]  scan_out,

@@ -18,7 +18,7 @@ set groups {
     dense {rsp_*}
     dense {rreq_* rret_* wb_valid wb_data* wb_ready wb_head_* wb_ack}
     spread {cbus_* ctl_flush sts_* bist_*}
-    spread {test_mode scan_en scan_in* scan_out*}
+    spread {scan_en scan_in* scan_out*}
 }
 
 proc ports_matching {patterns} {

@@ -26,7 +26,6 @@ module slice_scan_tb;
     .clk           (clk),
     .rst_n         (1'b0),
     .cfg_rst_n     (1'b0),
-    .test_mode     (1'b1),
     .scan_en       (1'b1),
     .scan_in       (scan_in),
     .scan_out      (scan_out),

@@ -139,7 +139,6 @@ module tb_slice;
     .clk            (clk),
     .rst_n          (rst_n),
     .cfg_rst_n      (cfg_rst_n),
-    .test_mode      (1'b0),
     .scan_en        (1'b0),
     .scan_in        ('0),
     .scan_out       (scan_out),
