@@ -18,7 +18,7 @@ Each run is one entry of the bench's plusargs and passes on its last line, ``BEN
    * - ``test=same_queue``
      - back-to-back updates to one queue; bursts to one queue, one slice and one set, each hit answered within 10 cycles
    * - ``test=misses``
-     - an empty way filled before any eviction; merges; fills whose victim has updates in flight, with misses on the victim's queue in the following cycles while the write channel is held; a hit taking over a waiting fill response; one slice's writes on consecutive cycles; hit latency with a nearly full miss queue
+     - an empty way filled before any eviction; merges; fills whose victim has updates in flight, with misses on the victim's queue in the following cycles while the write channel is held; a hit taking over a waiting fill response; one slice's writes on consecutive cycles; hit latency with a nearly full miss queue; misses held for 15 or 16 pending writebacks in miss entries 3 to 22, the youngest at an even and at an odd place of the writeback FIFO; an enqueue merged into the last miss entry
    * - ``test=backpressure``
      - random readiness on every port, late and out-of-order returns, AXI response back-pressure
    * - ``test=reset_core``
@@ -34,7 +34,7 @@ Each run is one entry of the bench's plusargs and passes on its last line, ``BEN
    * - ``test=axi``
      - ID, reset values, write strobes, ``DECERR``, read-only writes, address and data apart, ``SLVERR`` under traffic, counters, sticky bits set and cleared, configuration kept over a core reset
    * - ``test=codec``
-     - 128 vectors under four mask sets from the reference model: formats, negative deltas, overflow and ``OVERFLOW_COUNT``
+     - 128 vectors under four mask sets from the reference model: formats, negative deltas, overflow and ``OVERFLOW_COUNT``; then random masks with random records, among them masks of more than 61 ones whose records must pack again under their first 61 ones
    * - ``test=mixed +seed=7``
      - random phases of load, back-pressure and memory timing, with flushes and core resets in between
 

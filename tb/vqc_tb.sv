@@ -31,6 +31,9 @@ module vqc_tb;
   localparam logic [31:0] IDCODE = 32'h1564_C0DF;
   localparam int BIST_CYCLE_LIMIT = 3000;
 
+  // ENGINE SIZES
+  localparam int MISS_ENTRIES = 32;
+
   // CLOCK AND PHASES
   // Inputs change a quarter period after the rising edge and outputs are read a quarter
   // period before the next, so no reading races the design's own edge.
@@ -151,6 +154,7 @@ module vqc_tb;
   longint    last_enqueue_cycle;
   longint    last_grant_cycle;
   int        back_to_back_writes[4];
+  int        slice_writes[4];
   logic [16:0] last_write_queue;
 
   // WATCHED QUEUE
@@ -376,6 +380,7 @@ module vqc_tb;
     for (int index = 0; index < 4; index++) begin
       last_write_cycle[index] = -10;
       back_to_back_writes[index] = 0;
+      slice_writes[index] = 0;
     end
     generating = 1'b0;
     cold_permille = 500;
@@ -506,6 +511,7 @@ module vqc_tb;
         last_write_queue = rm_wr_addr;
         written_at[int'(rm_wr_addr)] = cycle;
         written_slice = slice_of(rm_wr_addr);
+        slice_writes[written_slice]++;
         if (last_write_cycle[written_slice] == cycle - 1)
           back_to_back_writes[written_slice]++;
         last_write_cycle[written_slice] = cycle;
@@ -548,6 +554,8 @@ module vqc_tb;
       sb.resync();
       reads_since_reset = 0;
       writes_since_reset = 0;
+      for (int index = 0; index < 4; index++)
+        slice_writes[index] = 0;
       overflow_base = sb.overflow_writes;
       overflow_sticky_base = sb.overflow_writes;
       response_waiting = 1'b0;
@@ -1190,8 +1198,86 @@ module vqc_tb;
     sb.strict_latency = 1'b0;
     delay_min = 48;
     delay_max = 48;
+
+    // misses held for their writebacks, up to entry 22, at both parities of the FIFO place
+    held_misses(1, 3, 16, 300);
+    for (int parity = 0; parity < 2; parity++) begin
+      int victims;
+      victims = ((slice_writes[2] + 15) % 2 == parity) ? 16 : 15;
+      held_misses(2, 23 - victims, victims, 310 + parity * 10);
+    end
+
+    // an enqueue merged into the last miss entry
+    merge_into_last_entry(3, 340);
     finish_clean("misses");
     check_counters("misses");
+  endtask
+
+  // Misses held while their queues' writebacks wait, placed in chosen miss entries. After a
+  // flush the miss queue is empty and takes the lowest free entry first, so the padding misses,
+  // whose returns are held, take the entries below first_held and the held misses the entries
+  // from it upwards, in the order their victims joined the writeback FIFO. A held miss that asks
+  // for its record before its write is accepted reads the old record and shows a wrong credit.
+  task automatic held_misses(int slice_index, int first_held, int victims, int upper);
+    logic [16:0] members[16][4];
+    longint start;
+    flush_engine("flush before the held misses");
+    drain("after the flush before the held misses");
+
+    // four queues in each victim set
+    for (int set_index = 0; set_index < victims; set_index++) begin
+      for (int way = 0; way < 4; way++) begin
+        members[set_index][way] = qid_for(slice_index, set_index, upper + way);
+        send_grant(members[set_index][way], 1);
+      end
+    end
+    drain("held miss sets warm");
+
+    // one eviction per set, with the writes held
+    hold_writes = 1'b1;
+    for (int set_index = 0; set_index < victims; set_index++)
+      send_grant(qid_for(slice_index, set_index, upper + 4), 2);
+    start = cycle;
+    while ((u_credit.waiting() != 0 || sb.pending_grants() != 0) && cycle - start < 2000)
+      @(posedge sample_tick);
+    wait_cycles(20);
+
+    // padding misses in empty sets, their returns held
+    hold_returns = 1'b1;
+    for (int index = 0; index < first_held; index++)
+      send_grant(qid_for(slice_index, 32 + index, upper + 5), small_grant());
+    wait_cycles(first_held + 20);
+
+    // every member again, so each set's victim misses and is held
+    for (int set_index = 0; set_index < victims; set_index++)
+      for (int way = 0; way < 4; way++)
+        send_grant(members[set_index][way], small_grant());
+    wait_cycles(4 * victims + 60);
+    hold_returns = 1'b0;
+    wait_cycles(60);
+    hold_writes = 1'b0;
+    drain("held misses", 4000);
+  endtask
+
+  // The miss queue fills with grant misses whose returns are held, so the last grant takes the
+  // last entry. An enqueue to that queue waits for the credit reserve and merges into the entry
+  // once the first fills free it, so the fill takes the head pointer from the merged deltas.
+  task automatic merge_into_last_entry(int slice_index, int upper);
+    logic [16:0] last;
+    flush_engine("flush before the full miss queue");
+    drain("after the flush before the full miss queue");
+    hold_returns = 1'b1;
+    for (int index = 0; index < MISS_ENTRIES - 1; index++)
+      send_grant(qid_for(slice_index, index, upper), small_grant());
+    last = qid_for(slice_index, MISS_ENTRIES - 1, upper);
+    send_grant(last, small_grant());
+    while (u_credit.waiting() != 0)
+      @(posedge sample_tick);
+    wait_cycles(10);
+    u_enqueue.push(enqueue_word(last, 5, 77, 20'h2A5));
+    wait_cycles(2 * MISS_ENTRIES + 60);
+    hold_returns = 1'b0;
+    drain("merge into the last entry", 4000);
   endtask
 
   // BACKPRESSURE
@@ -1825,8 +1911,58 @@ module vqc_tb;
                        sb.overflow_writes - overflow_start, overflows));
       check_counters("codec set");
     end
+
+    // random masks and records
+    for (int round = 0; round < 2; round++)
+      random_codec_round(400 + round);
     finish_clean("codec");
     check_counters("codec");
+  endtask
+
+  // Random masks below the queue ID with random records under them, so that the switches of
+  // both networks see both settings under differing data. Formats 1 to 3 get up to 61 ones,
+  // formats 4 to 7 about seven in eight bits, and format 0 the first 61 ones of format 7. A
+  // record of format 7 fills only those 61 positions, since the payload runs out before the
+  // mask, so the flush must pack its state in format 0. The zero grant shows the unpacked credit
+  // and packet count.
+  task automatic random_codec_round(int upper);
+    codec_t codec;
+    logic [16:0] qid;
+    logic [63:0] record;
+    int ones;
+    codec = '0;
+    for (int format = 1; format < 8; format++) begin
+      ones = 0;
+      for (int position = 0; position < QID_LSB; position++) begin
+        if (format < 4 ? (ones < 61 && $urandom_range(1) == 1) : $urandom_range(7) != 0) begin
+          codec.masks[format][position] = 1'b1;
+          ones++;
+        end
+      end
+    end
+    ones = 0;
+    for (int position = 0; position < QID_LSB; position++) begin
+      if (codec.masks[7][position] && ones < 61) begin
+        codec.masks[0][position] = 1'b1;
+        ones++;
+      end
+    end
+    for (int class_index = 0; class_index < 8; class_index++)
+      codec.bases[class_index] = 24'($urandom);
+    program_codec(codec);
+    for (int index = 0; index < 32; index++) begin
+      qid = qid_for(index % 4, index / 4, upper);
+      record = {$urandom, $urandom};
+      if (index % 2 == 0)
+        record[63:61] = 3'd7;
+      u_memory.preload(qid, record);
+      sb.preload(qid, record);
+      send_grant(qid, 0);
+    end
+    drain("random codec fetch");
+    flush_engine("random codec flush");
+    drain("after the random codec flush");
+    void'(sb.final_check());
   endtask
 
   initial begin
