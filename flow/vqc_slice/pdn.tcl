@@ -6,19 +6,45 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # STANDARD CELL GRID
 # Rails on M1 and M2 under the rows, M5 and M6 straps over them, and the block's supply pins
-# on the M6 straps, where the top's M7 straps land.
+# on the M6 straps, where the top's M7 straps land. A rail reaches M5 through a stack of
+# single vias, so the M5 straps come at half the M6 pitch. At the same pitch, the cells by the
+# macros' clock buffers dropped 3.4 mV.
 define_pdn_grid -name slice -voltage_domains CORE -pins M6
 add_pdn_stripe -grid slice -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid slice -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+
+# One M6 pair lies just inside the state macros' south edge, so that their lowest rails are fed
+# from below as well as from above. The tag macros along the south edge are 6 um tall, and one
+# more pair crosses them at about two thirds of their height. Fed from the bottom pair alone,
+# their M5 straps dropped 9 mV.
+add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.9
+add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 200 -offset 4.1
 add_pdn_connect -grid slice -layers {M1 M2}
 add_pdn_connect -grid slice -layers {M2 M5}
 add_pdn_connect -grid slice -layers {M5 M6}
 
-# MACRO GRID
-# The macros' supply rails run along M4; denser M5 straps cross them and join the M6 straps.
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram7_64x28 fakeregfile_128x64} -halo {0.3 0.3 0.3 0.3}
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
+# MACRO GRIDS
+# The drop analysis draws a macro's current at the middle of its M4 supply rails, so one VDD
+# and VSS pair of M5 straps straddles each macro's centre line, and the rest repeat from it at a
+# pitch that keeps the outer straps clear of the pin edge. They join every M6 pair that crosses
+# the macro.
+proc centred_offset {cell width spacing pitch} {
+    set master [[ord::get_db] findMaster $cell]
+    set half_width [expr {[ord::dbu_to_microns [$master getWidth]] / 2.0}]
+    return [expr {fmod($half_width - ($width + $spacing) / 2.0, $pitch)}]
+}
+
+define_pdn_grid -name tags -voltage_domains CORE -macro -cells fakeram7_64x28 \
+    -halo {0.3 0.3 0.3 0.3}
+add_pdn_stripe -grid tags -layer M5 -width 0.12 -spacing 0.072 -pitch 1.6 \
+    -offset [centred_offset fakeram7_64x28 0.12 0.072 1.6]
+add_pdn_connect -grid tags -layers {M4 M5}
+add_pdn_connect -grid tags -layers {M5 M6}
+
+define_pdn_grid -name states -voltage_domains CORE -macro -cells fakeregfile_128x64 \
+    -halo {0.3 0.3 0.3 0.3}
+add_pdn_stripe -grid states -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 \
+    -offset [centred_offset fakeregfile_128x64 0.12 0.072 1.8]
+add_pdn_connect -grid states -layers {M4 M5}
+add_pdn_connect -grid states -layers {M5 M6}
