@@ -132,7 +132,8 @@ def check_facing_pairs(design, sizes, master, check):
             problems.append(f"{pair[0][2]} has no partner")
             continue
         (_, _, left_name, left), (_, _, right_name, right) = pair
-        if left["orient"] != "MY" or right["orient"] != "R0" or abs(left["y"] - right["y"]) > 1e-3:
+        facing = (left["orient"], right["orient"]) in (("MY", "R0"), ("R180", "MX"))
+        if not facing or abs(left["y"] - right["y"]) > 1e-3:
             problems.append(f"{left_name} {left['orient']} and {right_name} {right['orient']} do not face each other")
             continue
         channel = (footprint(left, sizes)[2], left["y"], right["x"], footprint(left, sizes)[3])
@@ -268,7 +269,9 @@ def check_slice(design, sizes, settings, check, utilization_range):
     x0, y0, x1, y1 = design.die
     state = macros(design, sizes, "fakeregfile_128x64")
     tags = macros(design, sizes, "fakeram7_64x28")
-    north = all(abs(footprint(entry, sizes)[3] - y1) < 1e-3 for *_, entry in state)
+    # The state macros stand upside down with their origin on the M4 pin grid, up to one M4
+    # pitch (0.048 um) below the north edge.
+    north = all(0 <= y1 - footprint(entry, sizes)[3] < 0.048 + 1e-3 for *_, entry in state)
     south = all(abs(entry["y"] - y0) < 1e-3 for *_, entry in tags)
     check.judge("macro edges", north and south, "state macros flush north, tag macros flush south")
     wrong = [name for name, pin in design.pins.items() if edge_of(design, pin) != "east" or pin["layer"] != "M6"]
