@@ -23,3 +23,4 @@ workload_margin,vqc_top,workload bench,,,,,,,runs/workload_margin.rst
 slice_first_route,vqc_slice,final (ECO; sign-off slack and electrical pass),36.0,0.0,12.5,1,0,7541.9,runs/slice_first_route.rst
 egress_takeover,vqc_top,synthesis and workload bench,,,,,,3699.7,runs/workload_margin.rst
 slice_power_grid,vqc_slice,final (ECO; sign-off grid macros power ir slack pass; drop 0.45% both rails),25.7,0.0,12.7,4,0,7529.0,runs/slice_power_grid.rst
+top_first_route,vqc_top,final (GDS; congestion allowed),-199.7,-126330.1,-31.8,97934,393864,3890.4,runs/top_first_route.rst
