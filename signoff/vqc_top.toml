@@ -43,7 +43,7 @@ model = ["models/fakeram7_64x28.sv"]
 [[macro]]
 name = "vqc_slice"
 lef = "build/flow/vqc_slice/views/vqc_slice.lef"
-gds = "build/flow/vqc_slice/results/asap7/vqc_slice/base/6_final.gds"
+gds = "build/flow/vqc_slice/results/asap7/vqc_slice/eco/6_final.gds"
 lib = { slow = "build/flow/vqc_slice/views/vqc_slice_slow.lib", fast = "build/flow/vqc_slice/views/vqc_slice_fast.lib", typical = "build/flow/vqc_slice/views/vqc_slice_typical.lib" }
 
 # SCAN
