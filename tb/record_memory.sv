@@ -11,6 +11,7 @@ module record_memory (
   input  int          delay_max,
   input  logic        hold_returns,
   input  logic        hold_writes,
+  input  logic        memory_reset,
   input  logic        rm_rd_valid,
   output logic        rm_rd_ready,
   input  logic [16:0] rm_rd_addr,
@@ -76,6 +77,13 @@ module record_memory (
     now++;
     rm_rd_ready = $urandom_range(99) < read_ready_percent;
     rm_wr_ready = !hold_writes && $urandom_range(99) < write_ready_percent;
+
+    // The memory is reset with the engine at power-up, so it takes nothing that the engine
+    // shows before its own reset has acted.
+    if (memory_reset) begin
+      rm_rd_ready = 1'b0;
+      rm_wr_ready = 1'b0;
+    end
 
     // oldest due return first
     if (!presenting && !hold_returns) begin

@@ -111,6 +111,7 @@ module vqc_tb;
   logic      core_quiet;
   logic      cfg_quiet;
   logic      return_ready_free;
+  logic      memory_reset;
   logic      bist_window;
   int        memory_generation;
   int        enqueue_valid_percent;
@@ -268,6 +269,7 @@ module vqc_tb;
     .delay_max          (delay_max),
     .hold_returns       (hold_returns),
     .hold_writes        (hold_writes),
+    .memory_reset       (memory_reset),
     .rm_rd_valid        (rm_rd_valid),
     .rm_rd_ready        (rm_rd_ready),
     .rm_rd_addr         (rm_rd_addr),
@@ -343,6 +345,7 @@ module vqc_tb;
     core_quiet = 1'b0;
     cfg_quiet = 1'b0;
     return_ready_free = 1'b1;
+    memory_reset = 1'b1;
     bist_window = 1'b0;
     memory_generation = 0;
     enqueue_valid_percent = 100;
@@ -440,6 +443,8 @@ module vqc_tb;
       core_low++;
     end
     cfg_low = cfg_rst_n ? 0 : cfg_low + 1;
+    if (rst_n && cfg_rst_n)
+      memory_reset = 1'b0;
 
     // the synchronizers take up to three edges each way
     core_quiet = !rst_n && core_low >= 4;
