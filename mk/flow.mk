@@ -375,9 +375,7 @@ power-top: handoff-top
 # PICTURES
 .PHONY: pictures
 pictures:
-	$(PYTHON) flow/draw_layout.py --def $(FLOW_DIR)/vqc_slice/placed/vqc_slice.def --lef $(ASAP7_LEFS) \
-	  --png runs/vqc_slice_placed.png
-	@if [ -f $(FLOW_DIR)/vqc_top/placed/vqc_top.def ]; then \
-	  $(PYTHON) flow/draw_layout.py --def $(FLOW_DIR)/vqc_top/placed/vqc_top.def \
-	    --lef $(ASAP7_LEFS) $(SLICE_VIEWS)/vqc_slice.lef --png runs/vqc_top_placed.png; \
-	fi
+	$(PYTHON) flow/draw_layout.py --def $(SLICE_FINAL)/vqc_slice.def --lef $(ASAP7_LEFS) \
+	  --png runs/vqc_slice_routed.png
+	$(PYTHON) flow/draw_layout.py --def $(FLOW_DIR)/vqc_top/final/vqc_top.def \
+	  --lef $(ASAP7_LEFS) $(SLICE_VIEWS)/vqc_slice.lef --png runs/vqc_top_routed.png
