@@ -49,8 +49,8 @@ puts "top clock tree: AXI clock gate at [format %.1f [ord::dbu_to_microns $gate_
 # and one at the centre of the cross carry it to the branch point.
 set port [$block findBTerm clk]
 lassign [pin_centre $port] port_x port_y
-clock_buffer $::env(CLOCK_TRUNK_CELL) clock_trunk clock_trunk [list $port_x [expr {$centre_y / 2}]] -net clk
-clock_buffer $::env(CLOCK_TRUNK_CELL) clock_centre clock_centre [list $centre_x $centre_y] -net clock_trunk
+clock_buffer $::env(CLOCK_TRUNK_CELL) clock_trunk_buffer clock_trunk [list $port_x [expr {$centre_y / 2}]] -net clk
+clock_buffer $::env(CLOCK_TRUNK_CELL) clock_centre_buffer clock_centre [list $centre_x $centre_y] -net clock_trunk
 
 # SLICE BRANCHES
 # Each slice's clock pin lies at a corner of the centre square, so four buffers of one cell

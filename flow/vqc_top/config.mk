@@ -16,7 +16,8 @@ export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(SLICE_VIE
 export ADDITIONAL_LIBS += $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(SLICE_VIEWS)/vqc_slice_slow.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(SLICE_VIEWS)/vqc_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(SLICE_VIEWS)/vqc_slice_fast.lib
-export GDS_ALLOW_EMPTY = fake.*|vqc_slice
+export GDS_ALLOW_EMPTY = fake.*
+export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/flow/vqc_slice/results/asap7/vqc_slice/eco/6_final.gds
 
 # FLOORPLAN
 include $(PROJECT_ROOT)/build/flow/vqc_top/outline.mk
