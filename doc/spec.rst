@@ -317,6 +317,15 @@ Floorplan
 
 The top is 3:2 with four partitions at the corners and a cross-shaped spine with 10 um arms. The plan's 245 x 163 um top and 117 x 77 um partitions came from a 26,000-cell slice; the outlines are derived from the synthesized slice at 56% in the floorplan note, and are fixed at RTL freeze. ``u_slice0`` is NW in R0, ``u_slice1`` NE in MY, ``u_slice2`` SW in MX and ``u_slice3`` SE in R180. The slice's ports are on its east edge in R0, so every copy faces the north-south arm. Along that edge, from the die-centre end: clock, update lanes, responses, record interface, configuration and BIST, then scan at the outer end. Utilization is standard cells with taps plus macros over the partition's area, on the routed partition, at 56%; the outline is fixed from it at RTL freeze.
 
+RTL freeze is at commit 95793ff. Its slice netlist has 6,308.3 um2 of standard cells with 9,698 flops, 1,474.7 um2 of macros and 94.2 um2 of taps, and the outline follows from it at 56%:
+
+- Scan adds 0.0729 um2 a flop (``SDFHx1`` against ``DFFHQNx1``), 707.0 um2 in all, and repair, hold buffers and the clock tree add 10% (the routed runs in runs/), so the slice's cells come to (6,308.3 + 707.0) x 1.10 = 7,716.8 um2.
+- At 56%, cells, taps and macros need (7,716.8 + 94.2 + 1,474.7) / 0.56 = 16,581.6 um2.
+- The top is 3:2 around 9.99 um arms, so 2w + a = 1.5 (2h + a), that is w = 1.5 h + 2.50 um, and w h = 16,581.6 um2 gives h = 104.31 um.
+- On the row (0.27 um) and site (0.054 um) grid, the slice is 158.976 x 104.490 um (16,611 um2), and the top 2 x 158.976 + 9.99 = 327.942 by 2 x 104.490 + 9.99 = 218.970 um, a ratio of 1.498.
+
+The routed slice at this outline measures 54.5% (runs/slice_power_grid.rst), since the repair and tree grew the cells by less than the 10% allowed.
+
 The west arm holds ``ingress`` near the centre, the centre the lane fan-out and the clock branch point, the north arm the two record buffers stacked lengthwise (67.2 of 77 um) with only the ``rm_*`` port registers at its end, the inner ends of the east and west arms the rest of ``recport``, the east arm ``egress``, and the south arm ``cfg``, ``tap``, ``mbist_ctrl``, the AXI clock gate and the reset synchronizers.
 
 Partitions route signals on M1 to M6 and the top on M1 to M7; M8 and M9 carry power only. Over a partition the top has only M7, which runs north-south, so all east-west top routing stays in the horizontal arm.
