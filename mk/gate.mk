@@ -5,10 +5,11 @@
 GATE_DIR := build/gate
 GATE_THREADS ?= 2
 GATE_TIMEOUT ?= 1800
-final_or_placed = $(firstword $(wildcard $(call results,$(1))/6_final.odb) $(call results,$(1))/3_place.odb)
+final_or_placed = $(firstword $(wildcard $(dir $(call results,$(1)))eco/6_final.odb $(call results,$(1))/6_final.odb) \
+	$(call results,$(1))/3_place.odb)
 GATE_SLICE_ODB ?= $(call final_or_placed,vqc_slice)
 GATE_TOP_ODB ?= $(call final_or_placed,vqc_top)
-chain_report = $(subst /results/,/reports/,$(dir $(1)))scan_chains.txt
+chain_report = $(subst /eco/,/base/,$(subst /results/,/reports/,$(dir $(1))))scan_chains.txt
 
 # One stuck cell for the second BIST run: the macro by its instance path below the top.
 GATE_STUCK_MACRO ?= u_slice2.u_tag.u_way1
