@@ -54,6 +54,18 @@ stage = "layout"
 reason = "scan flops, chains and lockup latches are added by the layout flow after synthesis"
 
 [[allow]]
+what = "unread_input"
+names = ["cfg_awaddr[0]", "cfg_awaddr[1]", "cfg_araddr[0]", "cfg_araddr[1]"]
+reason = "the configuration registers are 32-bit words, so the byte offset within a word is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["enq_data[54]", "enq_data[55]", "enq_data[56]", "enq_data[57]", "enq_data[58]", "enq_data[59]",
+         "enq_data[60]", "enq_data[61]", "enq_data[62]", "enq_data[63]", "crd_data[17]", "crd_data[18]",
+         "crd_data[19]", "crd_data[4*]", "crd_data[5*]", "crd_data[6*]"]
+reason = "the update formats leave these bits unused, and the interface note says they are ignored"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches end the top's chains and separate the core and AXI clock branches"
