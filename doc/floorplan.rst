@@ -338,7 +338,10 @@ Static IR drop is not measured yet.
 Clock tree
 ----------
 
-The top's tree is not built yet. It has to meet the following.
+The top's tree is built by ``flow/vqc_top/clock_tree.tcl`` ahead of the tree builder and
+balanced by ``flow/vqc_top/clock_balance.tcl`` after it, as follows. Its arrivals over both levels
+are in the top's first route record in runs/: the top's registers sit 4.6 ps before the slices'
+middle after the tree, with 55.2 ps of skew over both levels at the slow corner.
 
 - ``clk`` enters on M7 at the south edge, on the north-south arm's centre line. The trunk runs up
   the south arm to the centre on M5 and M7 at double width and spacing, and the flow estimates
@@ -356,7 +359,7 @@ The top's tree is not built yet. It has to meet the following.
 - The AXI clock gate stays in the south arm beside ``cfg``. Its output gets a branch of its own
   for the 105 AXI registers and the lockup latch, balanced against the core registers of
   ``cfg``, since paths between ``axi_clk`` and ``core_clk`` are timed.
-- The placed slice's views show 3.4 to 4.6 pF on the clock pin and no insertion delay, so the
-  balance can only be set from the routed slice's views.
+- The balance is set from the routed slice's views, since the placed slice's views show no
+  insertion delay.
 - The record buffers' inputs need about 50 ps of hold at every corner, and ``scan_en`` gets a
   buffer tree of its own.

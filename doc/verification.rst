@@ -225,7 +225,10 @@ Flat timing read the routed slice's parasitics under all four copies in about 15
 What is not checked yet
 -----------------------
 
-- The bench on the synthesized and routed netlists (gate-level runs).
-- BIST fault detection through the ports: a faulty macro is covered only by the BIST unit bench.
+- The bench on the top's routed netlist: sign-off's gate-level runs pass on the slice's
+  synthesized and routed netlists under the top's RTL, but the top's own whole run stops at its
+  layout (runs/top_first_route.rst).
 - The test-mode branch of the reset synchronizer and the saturation of the status counters.
-- Scan shift through the chains, which needs the stitched netlist.
+- Flat timing across both levels with the top's parasitics, since the top's layout has open nets.
+- BIST fault detection through the ports is covered by the stuck-cell run of ``make gate``, for
+  one cell of one macro; other macros rest on the BIST unit bench.
