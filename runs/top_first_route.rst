@@ -222,3 +222,59 @@ What failed or was not checked
 - The top's scan outputs are driven by the chains' end latches with no port buffer; the slice's
   ECO (``flow/eco_repair.tcl``) was not yet run on the top.
 - IR drop at the workload's power, with the slices' own power, was not run.
+
+Second pass at RTL freeze
+-------------------------
+
+The top was built again by ``make handoff-top THREADS=6`` on the frozen RTL (95793ff) and the
+routed slice's views of the same RTL, with the trunk buffers named apart from their nets and the
+routed slice's GDS merged into the top's (436323f). The layout is the first pass's in kind:
+global route 95,993 tracks over, and the router stopped after its first pass with 332,886
+violations (173,001 shorts) and 31,786 wiring faults. The flow's own extraction gives -201.8 ps
+setup and -52.6 ps hold at the slow corner, +88.3 ps and -32.5 ps at the fast one.
+
+A whole ``signoff run signoff/vqc_top.toml --record`` then ran on it. Its function checks pass at
+the top, and every check that needs the top's parasitics stops on them:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 198 s
+   PASS  rtl          6 of 6 items passed, 724 s
+   PASS  bench        15 of 15 items passed, 1020 s
+   PASS  gatesim      24 of 24 items passed, 1049 s
+   PASS  coverage     3 of 3 items passed, 1081 s
+   FAIL  structure    6 of 7 items passed, 66 s
+           fail unread_input: 41 unread inputs not listed under [[allow]] what = "unread_input": cfg_araddr[0], ...
+   ERROR slack        0 of 1 items passed, 104 s
+           error run: openroad exited with 1: [ERROR STA-1670] .../parasitics/SS.spef line 132586, syntax error
+   FAIL  crossings    11 of 12 items passed, 188 s
+           fail synchroniser/rst_n: cfg_rst_n to u_cfg.cbus_we_q: stage 1 of 2 (u_cfg.cbus_we_q) must feed one flip-flop of its own clock and nothing else, ...
+   FAIL  lvs          5 of 7 items passed, 1349 s
+           fail shorts: 99 shorts: VDD to VSS to _0001_ to _0002_, ...
+           fail opens: 2240 of 30291 nets open: ...
+   FAIL  routing      3 of 50 items passed, 1641 s
+           fail opens: 2552 of 30289 signal nets open: ...
+
+- The unread inputs are the AXI byte offsets of the word registers and the update bits that the
+  formats leave unused; they are now listed with those reasons and have not been run again.
+- The crossing check finds the raw ``cfg_rst_n`` and ``rst_n`` at 285 and 768 flops in func and
+  mbist. The reset synchronizer's test bypass was mapped to an OA222 whose third term joins the
+  raw reset and the second flop (a consensus term), so with ``test_mode`` held at 0 the raw reset
+  still has a timing arc to the flops. The bypass needs a structure that case analysis cuts.
+- The timing, power and IR checks stop because sign-off's extraction writes nets whose wires reach
+  none of their pins without a connection list, which its timer refuses. They need a top that
+  routes.
+
+The gate-level runs of ``make gate`` on the same netlists pass: 125 chains shift through the
+top's ports, BIST of all 34 macros reads back every status after 2,576 cycles, a stuck cell is
+reported in its macro alone, and no control output is unknown after reset. The top's netlist is
+complete; its layout is not.
+
+What failed or was not checked
+------------------------------
+
+- The top does not route, so it has no sign-off timing, power or IR figure, and flat timing across
+  both levels (``make checks``) reads the top's own extraction of an open-net layout (setup
+  -403.4 ps, hold -437.8 ps at the slow corner), which is not a result.
+- The top's DRC and mutant checks ran in this run; their lines are in the sign-off report's
+  excerpt in the README's status if they completed before the landing.
