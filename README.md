@@ -14,22 +14,22 @@ The block keeps the active virtual output queues of a chassis ingress traffic ma
 | misses per slice cycle, workload | at least 0.23 | 0.2461 | runs/slice_signoff.rst |
 | worst hit response, workload | at most 10 cycles | 8, at every one of 40 seeds | runs/workload_margin.rst, bd8511c |
 | slice sign-off, every mode, slow and fast | SIGNOFF PASS | SIGNOFF PASS: setup +29.5 ps, hold +13.0 ps | runs/slice_signoff.rst, 6496cb8 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: no timing, since its layout has open nets | runs/top_first_route.rst |
-| top global-route overflow | none | 97,934; 393,864 router violations | runs/top_first_route.rst |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: function checks pass; no timing, since its layout has open nets | runs/top_first_route.rst, 436323f |
+| top global-route overflow | none | 95,993; 332,886 router violations, 2,552 nets open | runs/top_first_route.rst (second pass), 436323f |
 | static IR drop, slice | at most 0.6% (its share of 3%) | 0.45% on both rails | runs/slice_power_grid.rst |
 | static IR drop, top | at most 1.8% (its share) | not measured by sign-off; 2.87% VDD, 3.82% VSS from the top's own cells by the flow's analysis | runs/top_first_route.rst |
 | partition utilization | 56% | 54.5% routed (our count), 54.8% (sign-off's) | runs/slice_power_grid.rst |
-| top channels | at most 10 um | 9.99 um, all four | `make checks` |
-| SLVT share | at most 32% | slice 3.4%, top 26.7%, engine 6.4% | `make checks` |
-| hold buffers | under 10% of cell area in every mode | slice 1.00%, top 1.13% (every mode at most these) | `make checks` |
-| scan chains | at most 350, within 5% | 28 x 346 to 347 per slice, 13 x 346 to 347 at the top, 0.3% apart | `make checks` (chain report) |
-| scan shift, routed netlists | every chain | 28 chains of the slice, 125 through the top's ports | `make gate` |
-| BIST through the TAP, routed netlists | 34 macros within 20,000 cycles | 34 read back, ports reopened after 2,576 cycles; a stuck cell reported in its macro | `make gate` |
-| control outputs known after reset | none unknown | none in 2,600 cycles, RTL and top netlist | `make gate` |
+| top channels | at most 10 um | 9.99 um, all four | `make checks`, 436323f |
+| SLVT share | at most 32% | slice 3.4%, top 26.7%, engine 6.4% | `make checks`, 436323f |
+| hold buffers | under 10% of cell area in every mode | slice 1.00%, top 1.13% (every mode at most these) | `make checks`, 436323f |
+| scan chains | at most 350, within 5% | 28 x 346 to 347 per slice, 13 x 346 to 347 at the top, 0.3% apart | `make checks` (chain report), 436323f |
+| scan shift, routed netlists | every chain | 28 chains of the slice, 125 through the top's ports | `make gate`, 436323f |
+| BIST through the TAP, routed netlists | 34 macros within 20,000 cycles | 34 read back, ports reopened after 2,576 cycles; a stuck cell reported in its macro | `make gate`, 436323f |
+| control outputs known after reset | none unknown | none in 2,600 cycles, RTL and top netlist | `make gate`, 436323f |
 | coverage | 90% of lines and branches | 99.71% of lines, 99.30% of branches | runs/slice_signoff.rst |
 | mutants | 85% general, 70% control | 28 of 30, 18 of 20 (slice draw) | runs/signoff_function.rst |
 | slice cells | about 26,000 (estimate) | 43,548 synthesized, 48,625 placed | runs/slice_signoff.rst |
-| placed instances in all | about 120,000 (estimate) | 231,870 (4 x 50,401 + 30,266 with taps) | `make checks` |
+| placed instances in all | about 120,000 (estimate) | 231,870 (4 x 50,401 + 30,266 with taps) | `make checks`, 436323f |
 
 Closed: the specification and interface notes; both Murphi models; the RTL of both levels, frozen at 95793ff; the testbench, whose twelve runs pass on RTL and on the slice's synthesized and routed netlists from random and all-ones starts; the slice from RTL to GDS, its ECO and hand-off views (LEF, Liberty per corner, netlist, SPEF per corner), signed off; the scan shift, BIST and unknown-output simulations on the routed netlists of both levels; the project's own checks of chains, utilization, channels, SLVT share, hold buffers and instances.
 
@@ -77,6 +77,6 @@ The project needs the installed `signoff` command, which is its sign-off, OpenRO
 | `make report-place-slice`, `make report-place-top` | each level through placement, with its placed timing |
 | `make arm-cuts` | the top's global-route overflow at the arm cuts |
 | `make clock-top`, `make power-top` | clock arrival over both levels, and the top's bump points against its grid |
-| `make checks` | the own checks on the routed levels: chains, utilization, channels, SLVT share, hold buffers, instances, flat timing, IR drop shares |
-| `make gate` | scan shift, BIST through the TAP and unknown outputs on the routed netlists |
+| `make checks`, 436323f | the own checks on the routed levels: chains, utilization, channels, SLVT share, hold buffers, instances, flat timing, IR drop shares |
+| `make gate`, 436323f | scan shift, BIST through the TAP and unknown outputs on the routed netlists |
 | `make pictures` | the routed slice and top as pictures in runs/ |
