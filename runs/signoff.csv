@@ -14,3 +14,11 @@ vqc_slice,setup_slack_ns,0.029536
 vqc_slice,synth_cells,43548
 vqc_slice,timed_endpoints,79557
 vqc_slice,wire_length_um,326298
+vqc_top,bench_hit_latency_max_cycles,8
+vqc_top,bench_misses_per_slice_cycle,0.2461
+vqc_top,bench_updates_per_cycle,1.9863
+vqc_top,cell_area_um2,4184.82
+vqc_top,core_area_um2,71809.5
+vqc_top,die_area_um2,71809.5
+vqc_top,synth_cells,21503
+vqc_top,wire_length_um,427096

@@ -276,5 +276,12 @@ What failed or was not checked
 - The top does not route, so it has no sign-off timing, power or IR figure, and flat timing across
   both levels (``make checks``) reads the top's own extraction of an open-net layout (setup
   -403.4 ps, hold -437.8 ps at the slow corner), which is not a result.
-- The top's DRC and mutant checks ran in this run; their lines are in the sign-off report's
-  excerpt in the README's status if they completed before the landing.
+- DRC fails in the spine with spacing markers of M2 to M7 and their vias, thousands in each
+  rule, from the congested route. Mutants (4,016 s), levels and goals pass.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 4016 s
+   PASS  levels       1 of 1 items passed, 1 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF FAIL vqc_top (not signed off): 14 passed; failed: structure, crossings, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions
