@@ -29,3 +29,9 @@ uncertainty_ns = [0.008, 0.030]
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.008, 0.030]
+
+# OUTLINE
+# Fixed at RTL freeze from 56% partition utilization: 158.976 x 104.490 um.
+[[goal]]
+figure = "die_area_um2"
+max = 16612

@@ -97,3 +97,9 @@ min = 0.23
 [[goal]]
 figure = "bench_hit_latency_max_cycles"
 max = 10
+
+# OUTLINE
+# Fixed at RTL freeze from 56% partition utilization: 327.942 x 218.970 um.
+[[goal]]
+figure = "die_area_um2"
+max = 71810
