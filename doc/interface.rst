@@ -218,7 +218,8 @@ Every accepted grant is answered exactly once, by one response on ``rsp_data``.
 
 - A grant that finds its queue in the cache is answered by a hit response of its own, with ``grants`` equal to 1.
 - Grants that arrive while the queue's record is being fetched are merged, and the fill that installs the queue answers all of them with one fill response.
-- When a hit response reaches the head of the output queue while fill responses of the same queue are still waiting, the hit response takes over their grants and they are dropped, so that the port never shows an older state after a newer one. A response already shown on ``rsp_data`` with ``rsp_valid`` high stays until it is taken, as the valid/ready rule requires, so a fill response in the output register leaves before a later hit of its queue.
+- A fill response waits in its slice until the top can take it. A hit of the same queue that is formed while the fill response still waits there takes over its grants, and the fill response is dropped, so that the port never shows an older state after a newer one. A fill response that has already left its slice leaves the port before any later hit response of its queue.
+- While ``rsp_ready`` is high, a fill response leaves the port at most 64 cycles after its fill. A fill response that has waited 12 cycles closes the credit port for one cycle, at most once in 8 cycles, to make room for it.
 - ``grants`` counts at most 255. A miss entry or a merged response that would pass 255 holds at 255 and sets the sticky ``MERGE_SAT`` status bit. The credit stream brings at most one grant per cycle and a record read returns within 200 cycles (a requirement on the record memory), so this cannot happen in normal use.
 
 Ordering
@@ -361,7 +362,7 @@ Flush
 
 Writing 1 to ``CONTROL.FLUSH`` closes the update ports. The engine lets every accepted update finish, fills every miss, then writes back every valid line, waits for every write to be accepted, clears the cache's valid bits, and reopens the ports. ``FLUSH`` reads 0 again once the engine is quiesced. A flush started while one is running has no further effect.
 
-The engine is quiesced when the ingress stage, input queues, pipelines, miss queues, fill buffers and response queues are empty, no return-buffer slot is busy, and the writeback buffer and every writeback-pending FIFO are empty. Valid lines may stay in the cache. ``STATUS.QUIESCED`` shows it, so it reads 1 whenever the engine is idle with no traffic offered, and at the end of a flush. A mask or base write checks it when the write is accepted, so software stops both update streams before it writes the configuration.
+The engine is quiesced when the ingress stage, input queues, pipelines, miss queues, fill buffers, fill response stores and registers and the hit response queue are empty, no return-buffer slot is busy, and the writeback buffer and every writeback-pending FIFO are empty. Valid lines may stay in the cache. ``STATUS.QUIESCED`` shows it, so it reads 1 whenever the engine is idle with no traffic offered, and at the end of a flush. A mask or base write checks it when the write is accepted, so software stops both update streams before it writes the configuration.
 
 Codec
 -----
@@ -456,12 +457,22 @@ Each slice has the ports below; every output is driven from a register and every
      - ``rsp_valid``, ``rsp_data``
      - out
      - 1, 64
-     - one response; the top always takes it, since it reserved the room when it sent the credit or the record
+     - one response, a hit (``fill`` 0) or a waiting fill response (``fill`` 1); the top always takes it, since it reserved hit room when it sent the credit, and a fill response is sent only with the slice's fill credit
    * - response
-     - ``rsp_no_hit``, ``rsp_no_fill``
+     - ``rsp_no_hit``
      - out
      - 1
-     - in the cycle a response would leave W: the credit op made no hit response (it missed), or the fill made no fill response (no grants merged)
+     - in the cycle a response would leave W: the credit op made no hit response (it missed)
+   * - response
+     - ``rsp_fill_credit``
+     - in
+     - 1
+     - one-cycle pulse: the slice's fill response register at the top was emptied, so one more fill response may be sent (the slice holds one credit after reset)
+   * - response
+     - ``rsp_fill_late``
+     - out
+     - 1
+     - the oldest fill response waiting in the slice has waited 12 cycles or more
    * - refetch
      - ``rreq_valid``, ``rreq_qid``, ``rreq_entry``, ``rreq_ready``
      - out, out, out, in
@@ -471,7 +482,7 @@ Each slice has the ports below; every output is driven from a register and every
      - ``rret_valid``, ``rret_data``, ``rret_entry``
      - in
      - 1, 64 (broadcast), 5 (broadcast)
-     - a returned record for a miss entry; the top sends only while it holds a return credit for the slice and a free fill response entry
+     - a returned record for a miss entry; the top sends only while it holds a return credit for the slice
    * - return
      - ``rret_credit``
      - out

@@ -38,7 +38,7 @@ Slice (``vqc_slice``, instances ``u_slice0`` to ``u_slice3``):
 - ``slice_in``: enqueue and credit input queues, and the arbiter that issues one update, fill or flush eviction per cycle.
 - ``tag``: four tag macros, 4-way compare, 256 valid flops and tree pseudo-LRU in flops.
 - ``state``: four state macros; a pair holds two ways, each 128-bit line split over a low and a high macro.
-- ``update``: line bypass, update ALU, response formation.
+- ``update``: line bypass, update ALU, response formation, and the fill response store, where a fill's response waits until the top can take it or a later hit of its queue takes it over.
 - ``missq``: miss entries with pending deltas, refetch requests, the fill buffer and the writeback-pending FIFO.
 - ``compress``, ``decompress``, ``bfly_decode``: the codec.
 - ``slice_cfg``: the slice's copy of the codec configuration.
@@ -47,21 +47,14 @@ Slice (``vqc_slice``, instances ``u_slice0`` to ``u_slice3``):
 Top (``vqc_top``):
 
 - ``ingress``: port registers with skid buffers, queue hash, credit counters for the slices' input queues, update lanes.
-- ``egress``: a hit response queue and a fill response queue shared by the slices, in arrival order, hits first, output register. The hit at the head takes over the older waiting fill responses of its queue, one a cycle, and leaves with the last of them.
+- ``egress``: a hit response queue shared by the slices, one fill response register per slice, and the output register. Hits go first.
 - ``recport``: refetch arbiter, slot table, return buffer, writeback buffer and its per-slice address FIFOs.
 - ``cfg``: AXI4-Lite slave on ``axi_clk``, registers on ``core_clk``, configuration bus, flush control, status counters.
 - ``tap``: IEEE 1149.1 TAP and its data registers on ``tck``.
 - ``mbist_ctrl``: BIST start and result collection for all 34 macros, and the BIST engine for the two top macros.
 - Wrappers: macros (with their BIST input muxes), the AXI clock gate, reset synchronizers and two-flop synchronizers.
 
-The hit response queue is a ring of two rows of five banks. The arrivals of one cycle take consecutive positions, so each bank takes at most one of them through a rotation of the four slices' responses, and every entry is written from its bank's single input. Five banks rather than four keep the ring at the 10 entries of the hit room, because four consecutive positions fall into distinct banks also across the wrap. The fill response queue places its arrivals in any free entry, since an absorbed fill can leave a gap anywhere in it, and each of its entries still selects among the four slices.
-
-A take-over costs no port cycle when the hit finds a single waiting fill of its queue. The hit leaves in the cycle in which it takes the fill over, with the fill's grants added to its own, and each further fill of its queue holds it for one cycle. The queue IDs are compared a cycle ahead, so that the match comes from registers:
-
-- The compare runs on the hit that heads the queue in the next cycle. That is the second hit when the head leaves, and the first arrival in slice order when the queue is empty or empties. Its older fills are those with at most one hit ahead of them.
-- The result is registered per fill entry, and in the next cycle the bits of entries that are still valid are the head's fills. While the head stays, its bits carry over.
-- A fill that is taken over or leaves in the compare cycle is masked by its valid bit. Its entry cannot be written again before the bits are formed anew.
-- A fill that arrives in the compare cycle is younger than the hit, so it is not compared. A fill and a hit of one queue never arrive together, because both come from the queue's slice, which sends one response a cycle.
+The hit response queue is a ring of two rows of five banks. The arrivals of one cycle take consecutive positions, so each bank takes at most one of them through a rotation of the four slices' responses, and every entry is written from its bank's single input. Five banks rather than four keep the ring at the 10 entries of the hit room, because four consecutive positions fall into distinct banks also across the wrap.
 
 Pipeline
 --------
@@ -102,7 +95,7 @@ Cycle 0 is the cycle in which a port accepts the update. Each row is the cycle i
    * - 7
      - M
      - top
-     - response queue
+     - hit response queue
    * - 8
      - O
      - top
@@ -115,9 +108,9 @@ Rules between the stages:
 - The state read of an op sees every write that landed on an earlier edge. A result in W and the two results written on the edge of the op's own read or just after are bypassed into X by line (set and way), youngest first. The X-to-X path forwards the previous result in one cycle.
 - Credits go first at the arbiter. Fills, then enqueues, take every slot that no credit needs. When the waiting enqueue or fill has been passed over in 8 cycles in which it could have issued, it takes the next slot, which delays a credit by one cycle at most.
 - A credit issues only while the miss queue has a free entry for it and for every update in flight from T to X. An enqueue issues only while, beyond that, 4 more entries are free (the credit reserve), so a burst of enqueue misses never blocks hit credits.
-- The slice never waits for response space. The top reserves an entry of its hit response queue (10 entries) when it sends a credit to a slice, and an entry of its fill response queue (24 entries) when it transfers a returned record. The credit port opens only while hit room is left for the grant it would accept, so an accepted grant never waits for room, and the 10 entries bound a hit's time from acceptance to the port. The entry is released when its response is taken at the port or is absorbed, or when the slice reports at W that the op made no response of that kind (``rsp_no_hit``, ``rsp_no_fill``). The queues are shared because any one slice may take all of the traffic, and storage split per slice would be four times larger.
+- The slice never waits for hit response space. The top reserves an entry of its hit response queue (10 entries) when it sends a credit to a slice. The credit port opens only while hit room is left for the grant it would accept, so an accepted grant never waits for room, and the 10 entries bound a hit's time from acceptance to the port. The entry is released when its response is taken at the port, or when the slice reports at W that the credit op missed (``rsp_no_hit``). The queue is shared because any one slice may take all of the traffic.
 - A fill takes one slot. At L it picks the victim way (an invalid way first, else pseudo-LRU), writes the new tag, sets the valid bit and updates LRU. Each line keeps its own queue ID, so the victim needs no tag read. At X the victim's state (with bypass) goes to ``compress``, and the decompressed record plus the entry's merged deltas becomes the new line. An invalid victim makes no writeback. The fill's response, for the grants merged into the entry, leaves from W.
-- A fill issues only when its decompressed record is in the fill buffer, the writeback path has room for a record, and the writeback-pending FIFO has room for its own victim and for the victims of fills still in T, D and X, which have not joined it yet.
+- A fill issues only when its decompressed record is in the fill buffer, the fill response store has a free entry for it and for every fill in flight from T to X, the writeback path has room for a record, and the writeback-pending FIFO has room for its own victim and for the victims of fills still in T, D and X, which have not joined it yet.
 - A valid victim joins the writeback-pending FIFO at the fill's X. A held miss entry re-checks in every cycle whether its queue is in that FIFO or is the victim of a fill in X or W, and asks for its record only when it is in neither. A release on the acknowledgment alone can deadlock: if the victim's write was acknowledged before the miss was held, no later acknowledgment comes.
 - An update that read the tags before a fill's tag write and misses merges into that fill's entry, because the fill reads the entry's deltas at its own X, after every older update has merged.
 - Valid bits and LRU are flops, cleared in one cycle by core reset, at a flush's last line and at every BIST exit. Tag macro contents mean nothing while a way is invalid, so no tag clear is needed.
@@ -176,10 +169,32 @@ Slice details
 - Flush walk: after ``ctl_flush`` the slice waits until its input queues, pipeline and miss queue are empty, then visits each set and evicts its lowest valid way, at most one a cycle. The valid bit is cleared at the eviction's L, and valid bits and LRU are cleared together at the last set. ``sts_idle`` falls in the cycle after ``ctl_flush``, and no lane update arrives after it.
 - Valid bits, LRU and buffer pointers are held clear while ``bist_sel`` is high, which gives the cleared state at every BIST exit.
 
+Fill responses
+--------------
+
+A fill whose miss entry merged grants answers them with one fill response. The response waits in the slice that made it, in a fill response store of ``FILL_RSP_DEPTH`` entries (4), not in the miss entry, which the fill frees at its X as before. The store holds at most one response a queue: a fill whose queue already has a waiting response adds its grants to that entry and replaces its state, which is the older one.
+
+The slice decides everything at X, from registers:
+
+- A fill at X that answers grants writes its response into the store on the edge that ends X.
+- A credit op that hits at X takes over the waiting response of its queue, if the store holds one. Its hit response carries the grants of both and its own state, which is the newer, and the store entry is freed on the same edge. The sum holds at 255 and raises ``sts_merge_sat``, as a merge count does.
+- The response register (W) is loaded from X with the hit response when the op at X is a credit hit. Otherwise it takes the oldest waiting fill response, if the slice holds its fill credit, and that entry leaves the store on the same edge. A hit response and a fill response are never sent in one cycle, so a waiting response is either taken over or sent, never both.
+- A response written into the store at the end of X can be sent one cycle later at the earliest. A hit at X one cycle after its queue's fill finds the response in the store. For example, the fill of queue Q is at L in cycle 100 and at X in 103, and a grant of Q that reaches L in 101 hits at X in 104 and takes the response over.
+
+The top's ``egress`` has one fill response register a slice, and the slice holds one fill credit, given back by ``rsp_fill_credit`` when that register's response leaves the port. Hits and fill responses of one slice share its response lane, so they reach the top in the order in which the slice sent them, never two in one cycle.
+
+- A hit that arrives while its slice's fill register holds a response of the same queue is flagged. The flag was set because that fill response left the slice before the hit was formed, so the hit could not take it over and is the newer of the two.
+- The output register takes the head of the hit queue, unless the head is flagged, in which case it takes the fill register of the head's slice first and clears the flags of that slice's hits. With no hit waiting, the fill registers leave in turn.
+- A hit that arrived before the fill response is the older one and leaves first, since hits go first.
+
+So per queue no response shows an older state after a newer one, and every grant is answered exactly once: a grant is counted in a fill response while it waits in the store, in the hit that takes it over, or in the fill register, and each move frees the place that it leaves on the same edge.
+
+At two updates a cycle the credit stream brings one grant a cycle and the port sends one response a cycle, so the sustained figure uses the whole response port. A grant that misses leaves a free cycle at the port, but about 60 cycles before its fill response exists, so with hits first a fill response could wait without bound. When the oldest response in any slice's store, or a response in a fill register, has waited ``FILL_LATE`` cycles (12), the top closes the credit port for one cycle, at most once in 8 cycles. The missing grant leaves a free cycle on every slice's lane about four cycles later and at the port about seven cycles later, in which the late response moves on. With ``rsp_ready`` high, a fill response leaves the port at most 64 cycles after its fill's X. The bound is checked in every bench run and measured with a stated share of grants missing (verification note). Closing the credit port costs updates only while fill responses wait, which the sustained workload, whose grants go to cached queues, does not cause.
+
 Record memory protocol
 ----------------------
 
-Each miss entry owns one return-buffer slot, ``{slice, entry}``, so the 128 slots cover four slices of up to 32 entries and the top stores no slice or entry per slot. A return is written into the buffer at its slot; a transfer reads it and sends it to its slice while that slice has a return credit and a fill response entry is free, then frees the slot.
+Each miss entry owns one return-buffer slot, ``{slice, entry}``, so the 128 slots cover four slices of up to 32 entries and the top stores no slice or entry per slot. A return is written into the buffer at its slot; a transfer reads it and sends it to its slice while that slice has a return credit, then frees the slot. The top keeps two bits a slot (busy and stale), since the slot itself names the slice and the entry.
 
 The slot table survives a core reset, but not a full reset, so the record memory must hold no read when a full reset is applied (as at power-up, or with the memory reset too). A return for a slot that the cleared table does not expect would otherwise be installed under a reused tag.
 
@@ -187,7 +202,7 @@ The slot table survives a core reset. A slot whose read was accepted and has not
 
 Each slice keeps a writeback-pending FIFO of victim queue IDs (16 entries). It sends the IDs in order, up to 4 ahead of their acknowledgments, over ``wb_head`` into an address FIFO per slice at the top. The writeback buffer is split into four regions of 32 records, one per slice, so a record needs no slice number and a record that waits for its address holds back only its own slice. The write channel takes the regions in turn, the address of each write comes from the head of that slice's address FIFO, and the slice is acknowledged when the record memory accepts the write. Writes of one slice keep their order; writes of different slices interleave. The acknowledgment removes the oldest pending entry. A single ``wb_head`` per write, with a 3-cycle loop through the acknowledgment, would space one slice's writes 3 cycles apart, which is half the rate the miss-heavy workload needs.
 
-The engine is quiesced when the ingress stage, input queues, pipelines, miss queues, fill buffers and response queues are empty, all response room is released, no slot is busy, and the writeback buffer and pending FIFOs are empty. Cached lines may stay valid. A BIST start closes the update ports for 4 cycles before it checks, so that the check cannot race an update.
+The engine is quiesced when the ingress stage, input queues, pipelines, miss queues, fill buffers, fill response stores, fill response registers and the hit response queue are empty, all response room is released, no slot is busy, and the writeback buffer and pending FIFOs are empty. Cached lines may stay valid. A BIST start closes the update ports for 4 cycles before it checks, so that the check cannot race an update.
 
 Codec
 -----
@@ -315,7 +330,7 @@ Only 32 entries meet 1.98 updates a cycle, and only at some seeds, so ``MISS_DEP
 Floorplan
 ---------
 
-The top is 3:2 with four partitions at the corners and a cross-shaped spine with 10 um arms. The plan's 245 x 163 um top and 117 x 77 um partitions came from a 26,000-cell slice; the outlines are derived from the synthesized slice at 56% in the floorplan note, and are fixed at RTL freeze. ``u_slice0`` is NW in R0, ``u_slice1`` NE in MY, ``u_slice2`` SW in MX and ``u_slice3`` SE in R180. The slice's ports are on its east edge in R0, so every copy faces the north-south arm. Along that edge, from the die-centre end: clock, update lanes, responses, record interface, configuration and BIST, then scan at the outer end. Utilization is standard cells with taps plus macros over the partition's area, on the routed partition, at 56%; the outline is fixed from it at RTL freeze.
+The top is 3:2 with four partitions at the corners and a cross-shaped spine with 10 um arms. The plan's 245 x 163 um top and 117 x 77 um partitions came from a 26,000-cell slice; the outlines are derived from the synthesized slice at 56% in the floorplan note, and are fixed at RTL freeze. ``u_slice0`` is NW in R0, ``u_slice1`` NE in MY, ``u_slice2`` SW in MX and ``u_slice3`` SE in R180. Utilization is standard cells with taps plus macros over the partition's area, on the routed partition, at 56%; the outline is fixed from it at RTL freeze.
 
 RTL freeze is at commit 95793ff. Its slice netlist has 6,308.3 um2 of standard cells with 9,698 flops, 1,474.7 um2 of macros and 94.2 um2 of taps, and the outline follows from it at 56%:
 
@@ -326,11 +341,32 @@ RTL freeze is at commit 95793ff. Its slice netlist has 6,308.3 um2 of standard c
 
 The routed slice at this outline measures 54.5% (runs/slice_power_grid.rst), since the repair and tree grew the cells by less than the 10% allowed.
 
-The west arm holds ``ingress`` near the centre, the centre the lane fan-out and the clock branch point, the north arm the two record buffers stacked lengthwise (67.2 of 77 um) with only the ``rm_*`` port registers at its end, the inner ends of the east and west arms the rest of ``recport``, the east arm ``egress``, and the south arm ``cfg``, ``tap``, ``mbist_ctrl``, the AXI clock gate and the reset synchronizers.
+Pins on two edges
+~~~~~~~~~~~~~~~~~
+
+A corner partition faces the spine along two edges, and we read "all ports on the edge facing the spine" as those two inner edges, with no port on the die boundary. The first top route showed why one edge cannot serve. Over a partition the top has only M7, which runs north-south, and M8 and M9 carry power only, so no east-west wire can leave the horizontal arm. With all of a slice's ports on one edge, one cut at the centre must carry, for one pair of slices, the update lanes (about 136 nets), the responses (67 after merging the pair), the record traffic (about 150 even with one front end per pair) and the other pair's configuration, status and BIST (about 65). That is about 420 nets against about 481 usable tracks across a 9.99 um arm (641 tracks less the router's reserve for pin access), near 90% for either choice of edge, and the first route measured 484 and 582.
+
+In R0 (``u_slice0``, north-west):
+
+- Update lanes and responses are on the south edge, which faces the east-west arm. That arm carries the update and response flow from the west die edge to the east.
+- The record interface and scan are on the east edge, which faces the north-south arm. That arm carries the record port to the north die edge and test to the south.
+- Configuration, status and BIST go on whichever of the two edges the arm and cut budgets favour, with ``cfg``. The floorplan note gives the choice and its counts.
+- The clock pin is at the inner corner, where the two edges meet.
+- Inside the slice the macros stand on the outer edges (north and west in R0) with their pins toward the logic, and the logic gathers toward the inner corner, with each edge's pins ordered along the data flow.
+
+Ports of the top on the north and south die edges lie within the north-south arm's span, on M3, M5 and M7, since a pin over a partition can leave it only down M7 into the east-west arm and back through the centre. A port whose logic sits in the east-west arm may come straight down M7 over a partition, and is then counted in that arm's budget.
+
+The top's units by arm:
+
+- West arm: ``ingress``, which feeds the west pair directly and the east pair through the centre.
+- East arm: ``egress``, with the hit response queue and the four fill response registers.
+- North arm: the two record buffers with their BIST engine beside them, the ``rm_*`` port registers and the north pair's record front end.
+- South arm: ``tap``, ``mbist_ctrl``, the reset synchronizers, the AXI clock gate, the south pair's record front end, and ``cfg`` unless the budgets move it with the configuration pins.
+- Centre: the clock branch point and the wires that pass.
+
+Before any placement, each centre cut's nets are counted from the pin map and the synthesized top by net class (update, response, record, configuration, BIST, scan with the top's own chains, ports, clock), and no cut may carry more than 60% of its usable tracks (about 290 nets). The top's placed cells may use at most 60% of the spine's rows and 70% of any one arm's rows. Moving the fill responses into the slices takes about 1,500 um2 out of the spine and adds about 375 um2 to each slice, whose utilization at the frozen outline is then reported as measured.
 
 Partitions route signals on M1 to M6 and the top on M1 to M7; M8 and M9 carry power only. Over a partition the top has only M7, which runs north-south, so all east-west top routing stays in the horizontal arm.
-
-Inside a slice the macros stand on the outer edges with their pins toward the logic, tags near the input side, state macros between the compare and the ALU, and the codec between the record pins and the state macros.
 
 Power
 -----
@@ -340,4 +376,4 @@ Slice grid on M1/M2 rails and M5/M6 straps, pins on M6. Top: M7 straps joining t
 Clock tree
 ----------
 
-``clk`` enters at the south centre, runs up the south arm to the centre and branches equally to the four slices' clock pins at the centre end of their port edges. The top's registers hang on their own subtree, balanced to the slices' insertion delay from their timing views. Macro clock pins hang on the register tree.
+``clk`` enters at the south centre, runs up the south arm to the centre and branches equally to the four slices' clock pins at their inner corners. The top's registers hang on their own subtree, balanced to the slices' insertion delay from their timing views. Macro clock pins hang on the register tree.
