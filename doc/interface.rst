@@ -219,7 +219,7 @@ Every accepted grant is answered exactly once, by one response on ``rsp_data``.
 - A grant that finds its queue in the cache is answered by a hit response of its own, with ``grants`` equal to 1.
 - Grants that arrive while the queue's record is being fetched are merged, and the fill that installs the queue answers all of them with one fill response.
 - A fill response waits in its slice until the top can take it. A hit of the same queue that is formed while the fill response still waits there takes over its grants, and the fill response is dropped, so that the port never shows an older state after a newer one. A fill response that has already left its slice leaves the port before any later hit response of its queue.
-- While ``rsp_ready`` is high, a fill response leaves the port at most 64 cycles after its fill. A fill response that has waited 12 cycles closes the credit port for one cycle, at most once in 8 cycles, to make room for it.
+- While ``rsp_ready`` and ``rm_wr_ready`` are high, a fill response leaves the port at most 96 cycles after the record memory returned its queue's record. A fill response that has waited 12 cycles closes the credit port for one cycle, at most once in 8 cycles, to make room for it.
 - ``grants`` counts at most 255. A miss entry or a merged response that would pass 255 holds at 255 and sets the sticky ``MERGE_SAT`` status bit. The credit stream brings at most one grant per cycle and a record read returns within 200 cycles (a requirement on the record memory), so this cannot happen in normal use.
 
 Ordering
