@@ -202,26 +202,34 @@ class MissEntry:
 
 
 # ENGINE
-class Engine:
-    """Transaction-level engine: cache, miss entries, record memory and response queue.
+FILL_RSP_DEPTH = 4
+SLICES = 4
 
-    The caller decides when reads return and when responses leave, so any ordering that
-    the interface allows can be replayed. Timing is not modelled.
+
+class Engine:
+    """Transaction-level engine: cache, miss entries, record memory, fill response stores and port.
+
+    The caller decides when reads return, when a slice sends a waiting fill response on and
+    when responses leave the port, so any ordering that the interface allows can be replayed.
+    Timing is not modelled.
     """
 
-    def __init__(self, config, ways=4, sets_per_slice=64):
+    def __init__(self, config, ways=4, sets_per_slice=64, store_depth=FILL_RSP_DEPTH):
         self.config = config
         self.ways = ways
         self.sets_per_slice = sets_per_slice
+        self.store_depth = store_depth
         self.lines = {}                 # (slice, set) -> list of qids, least recent first
         self.cache = {}                 # qid -> state
         self.miss = {}                  # qid -> MissEntry
         self.memory = {}                # qid -> record
         self.reads = []                 # qids whose record read is outstanding
         self.writes = []                # (qid, record) not yet accepted by the memory
-        self.waiting = []               # responses in the output queue, oldest first
+        self.stores = [[] for _ in range(SLICES)]   # fill responses waiting in each slice, oldest first
+        self.waiting = []               # responses that left their slice, in the order they left
         self.overflow_count = 0
         self.merge_sat = False
+        self.takeovers = 0
 
     def record(self, qid):
         return self.memory.get(qid, 0)
@@ -233,7 +241,7 @@ class Engine:
             self.cache[qid] = apply(self.cache[qid], data)
             self._touch(qid)
             if kind == "crd":
-                self._respond(response(qid, 1, False, self.cache[qid]))
+                self._hit_response(qid)
             return "hit"
         if qid not in self.miss:
             self.miss[qid] = MissEntry(qid)
@@ -250,8 +258,15 @@ class Engine:
         if qid in self.miss and qid not in self.reads and not any(pending == qid for pending, _ in self.writes):
             self.reads.append(qid)
 
+    def can_fill(self, qid):
+        """A fill issues only while its slice's store has room for its response."""
+        store = self.stores[queue_slice(qid)]
+        return len(store) < self.store_depth or any(get(word, "qid", RSP_FIELDS) == qid for word in store)
+
     def fill(self, qid):
         """The read of qid returns (data as of now) and its fill installs the line."""
+        if not self.can_fill(qid):
+            raise RuntimeError(f"fill of {qid:05x} with its slice's fill response store full")
         self.reads.remove(qid)
         entry = self.miss.pop(qid)
         fetched = unpack(self.record(qid), qid, self.config)
@@ -266,7 +281,20 @@ class Engine:
         line.append(qid)
         self.cache[qid] = state
         if entry.grants:
-            self._respond(response(qid, entry.grants, True, state))
+            self._store_fill_response(qid, entry.grants, state)
+
+    def can_send_fill(self, slice_index):
+        """The slice holds its fill credit while the top's fill register of that slice is empty."""
+        if not self.stores[slice_index]:
+            return False
+        return not any(get(word, "fill", RSP_FIELDS) and queue_slice(get(word, "qid", RSP_FIELDS)) == slice_index
+                       for word in self.waiting)
+
+    def send_fill(self, slice_index):
+        """The oldest waiting fill response leaves its slice; no hit can take it over after this."""
+        if not self.can_send_fill(slice_index):
+            raise RuntimeError(f"slice {slice_index} cannot send a fill response")
+        self.waiting.append(self.stores[slice_index].pop(0))
 
     def flush(self):
         for key in list(self.lines):
@@ -275,30 +303,56 @@ class Engine:
                 self.overflow_count += overflow
                 self.writes.append((qid, record))
 
+    def port_heads(self):
+        """Responses that may leave the port now: none of their queue left its slice before them."""
+        heads = []
+        for index, word in enumerate(self.waiting):
+            qid = get(word, "qid", RSP_FIELDS)
+            if all(get(older, "qid", RSP_FIELDS) != qid for older in self.waiting[:index]):
+                heads.append(index)
+        return heads
+
     def pop_response(self, index=0):
+        if index not in self.port_heads():
+            raise RuntimeError("response would pass an older response of its queue")
         return self.waiting.pop(index)
+
+    def quiesced(self):
+        return not (self.miss or self.reads or self.writes or self.waiting or any(self.stores))
 
     def _touch(self, qid):
         line = self.lines[(queue_slice(qid), queue_set(qid))]
         line.remove(qid)
         line.append(qid)
 
-    def _respond(self, word):
-        qid = get(word, "qid", RSP_FIELDS)
-        if not get(word, "fill", RSP_FIELDS):
-            grants = get(word, "grants", RSP_FIELDS)
-            kept = []
-            for older in self.waiting:
-                if get(older, "qid", RSP_FIELDS) == qid and get(older, "fill", RSP_FIELDS):
-                    grants += get(older, "grants", RSP_FIELDS)
-                else:
-                    kept.append(older)
-            if grants > GRANTS_MAX:
-                grants = GRANTS_MAX
-                self.merge_sat = True
-            self.waiting = kept
-            word = put(word, "grants", grants, RSP_FIELDS)
-        self.waiting.append(word)
+    def _saturate(self, grants):
+        if grants > GRANTS_MAX:
+            self.merge_sat = True
+            return GRANTS_MAX
+        return grants
+
+    # A hit takes over the fill response of its queue only while that response still waits
+    # in the slice; the hit's state is the newer one.
+    def _hit_response(self, qid):
+        grants = 1
+        store = self.stores[queue_slice(qid)]
+        for word in list(store):
+            if get(word, "qid", RSP_FIELDS) == qid:
+                grants += get(word, "grants", RSP_FIELDS)
+                store.remove(word)
+                self.takeovers += 1
+        self.waiting.append(response(qid, self._saturate(grants), False, self.cache[qid]))
+
+    # A fill whose queue still has a response waiting adds its grants there and replaces
+    # the older state.
+    def _store_fill_response(self, qid, grants, state):
+        store = self.stores[queue_slice(qid)]
+        for index, word in enumerate(store):
+            if get(word, "qid", RSP_FIELDS) == qid:
+                total = self._saturate(get(word, "grants", RSP_FIELDS) + grants)
+                store[index] = response(qid, total, True, state)
+                return
+        store.append(response(qid, grants, True, state))
 
 
 # VECTORS

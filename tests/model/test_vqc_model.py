@@ -161,18 +161,18 @@ def test_merge_count_holds_at_255():
 
 
 # ENGINE
-def run_engine(seed, operations=3000, queues=40):
-    """Random updates, returns, writes and response pops in any order the interface allows."""
+def run_engine(seed, operations=3000, queues=40, store_depth=m.FILL_RSP_DEPTH):
+    """Random updates, returns, writes, fill sends and port pops in any order the interface allows."""
     rng = random.Random(seed)
     config = m.traffic_config()
-    engine = m.Engine(config, ways=2, sets_per_slice=64)
+    engine = m.Engine(config, ways=2, sets_per_slice=64, store_depth=store_depth)
     qids = [m.qid_for(rng.randrange(4), rng.randrange(2), rng.getrandbits(9)) for _ in range(queues)]
     truth = {}
     credits = {}
     responses = []
     for _ in range(operations):
         action = rng.random()
-        if action < 0.5:
+        if action < 0.45:
             qid = rng.choice(qids)
             kind = "enq" if rng.random() < 0.5 else "crd"
             if kind == "enq":
@@ -185,26 +185,50 @@ def run_engine(seed, operations=3000, queues=40):
             if kind == "crd":
                 credits.setdefault(qid, []).append(m.get(truth[qid], "credit"))
             engine.update(kind, data)
-        elif action < 0.7 and engine.reads:
-            engine.fill(rng.choice(engine.reads))
-        elif action < 0.85 and engine.writes:
+        elif action < 0.6:
+            ready = [qid for qid in engine.reads if engine.can_fill(qid)]
+            if ready:
+                engine.fill(rng.choice(ready))
+        elif action < 0.7 and engine.writes:
             engine.accept_write(0)
+        elif action < 0.85:
+            senders = [index for index in range(m.SLICES) if engine.can_send_fill(index)]
+            if senders:
+                engine.send_fill(rng.choice(senders))
         elif engine.waiting:
-            heads = [index for index, word in enumerate(engine.waiting)
-                     if all(m.get(older, "qid", m.RSP_FIELDS) != m.get(word, "qid", m.RSP_FIELDS)
-                            for older in engine.waiting[:index])]
-            responses.append(engine.pop_response(rng.choice(heads)))
-    while engine.reads or engine.writes or engine.miss:
-        if engine.writes:
-            engine.accept_write(0)
-        elif engine.reads:
-            engine.fill(engine.reads[0])
+            responses.append(engine.pop_response(rng.choice(engine.port_heads())))
+    drain_engine(engine, responses)
     engine.flush()
     while engine.writes:
         engine.accept_write(0)
-    while engine.waiting:
-        responses.append(engine.pop_response(0))
+    assert engine.quiesced()
     return engine, config, truth, credits, responses
+
+
+def drain_engine(engine, responses):
+    while not engine.quiesced():
+        if engine.writes:
+            engine.accept_write(0)
+        elif engine.waiting:
+            responses.append(engine.pop_response(0))
+        elif any(engine.can_send_fill(index) for index in range(m.SLICES)):
+            engine.send_fill(next(index for index in range(m.SLICES) if engine.can_send_fill(index)))
+        elif engine.reads:
+            engine.fill(next(qid for qid in engine.reads if engine.can_fill(qid)))
+
+
+def check_answers(credits, responses):
+    """Every grant answered exactly once, in stream order, with the credit after its last grant."""
+    answered = {}
+    for word in responses:
+        qid = m.get(word, "qid", m.RSP_FIELDS)
+        count = m.get(word, "grants", m.RSP_FIELDS)
+        assert 1 <= count <= 255
+        done = answered.get(qid, 0) + count
+        assert done <= len(credits[qid])
+        assert m.get(word, "credit", m.RSP_FIELDS) == credits[qid][done - 1]
+        answered[qid] = done
+    assert answered == {qid: len(values) for qid, values in credits.items()}
 
 
 @pytest.mark.parametrize("seed", [1, 2, 3])
@@ -214,33 +238,116 @@ def test_engine_final_records_hold_every_update(seed):
         assert m.unpack(engine.record(qid), qid, config) == state
 
 
-@pytest.mark.parametrize("seed", [1, 2, 3])
-def test_engine_answers_every_grant_in_order(seed):
-    engine, _, _, credits, responses = run_engine(seed)
-    answered = {}
-    for word in responses:
-        qid = m.get(word, "qid", m.RSP_FIELDS)
-        count = m.get(word, "grants", m.RSP_FIELDS)
-        assert 1 <= count <= 255
-        done = answered.get(qid, 0) + count
-        assert m.get(word, "credit", m.RSP_FIELDS) == credits[qid][done - 1]
-        answered[qid] = done
-    assert answered == {qid: len(values) for qid, values in credits.items()}
+@pytest.mark.parametrize("seed,depth", [(1, 4), (2, 4), (3, 4), (4, 1), (5, 2)])
+def test_engine_answers_every_grant_in_order(seed, depth):
+    engine, _, _, credits, responses = run_engine(seed, store_depth=depth)
+    check_answers(credits, responses)
+    assert engine.takeovers > 0
 
 
-def test_hit_response_absorbs_waiting_fill_response():
-    config = m.traffic_config()
-    engine = m.Engine(config)
+def grant(qid, value):
+    return m.make(m.CRD_FIELDS, qid=qid, grant=value)
+
+
+def test_hit_takes_over_fill_response_waiting_in_its_slice():
+    engine = m.Engine(m.traffic_config())
     qid = m.qid_for(1, 5, 3)
-    for grant in (5, 7):
-        engine.update("crd", m.make(m.CRD_FIELDS, qid=qid, grant=grant))
+    for value in (5, 7):
+        engine.update("crd", grant(qid, value))
     engine.fill(qid)
-    engine.update("crd", m.make(m.CRD_FIELDS, qid=qid, grant=11))
-    assert len(engine.waiting) == 1
+    assert len(engine.stores[1]) == 1 and not engine.waiting
+    engine.update("crd", grant(qid, 11))
+    assert not engine.stores[1] and len(engine.waiting) == 1
     word = engine.waiting[0]
     assert m.get(word, "grants", m.RSP_FIELDS) == 3
     assert m.get(word, "fill", m.RSP_FIELDS) == 0
     assert m.get(word, "credit", m.RSP_FIELDS) == 23
+
+
+def test_fill_response_that_left_its_slice_leaves_before_a_later_hit():
+    engine = m.Engine(m.traffic_config())
+    qid = m.qid_for(2, 9, 4)
+    for value in (5, 7):
+        engine.update("crd", grant(qid, value))
+    engine.fill(qid)
+    engine.send_fill(2)
+    engine.update("crd", grant(qid, 11))
+    assert [m.get(word, "fill", m.RSP_FIELDS) for word in engine.waiting] == [1, 0]
+    assert engine.port_heads() == [0]
+    with pytest.raises(RuntimeError):
+        engine.pop_response(1)
+    first = engine.pop_response(0)
+    second = engine.pop_response(0)
+    assert (m.get(first, "grants", m.RSP_FIELDS), m.get(first, "credit", m.RSP_FIELDS)) == (2, 12)
+    assert (m.get(second, "grants", m.RSP_FIELDS), m.get(second, "credit", m.RSP_FIELDS)) == (1, 23)
+
+
+@pytest.mark.parametrize("send_first", [False, True])
+def test_take_over_and_send_answer_each_grant_once(send_first):
+    engine = m.Engine(m.traffic_config())
+    qid = m.qid_for(0, 3, 8)
+    credits = {qid: []}
+    total = 0
+    for value in (4, 6, 9):
+        engine.update("crd", grant(qid, value))
+        total += value
+        credits[qid].append(total)
+    engine.fill(qid)
+    if send_first:
+        engine.send_fill(0)
+    engine.update("crd", grant(qid, 2))
+    credits[qid].append(total + 2)
+    assert not engine.can_send_fill(0) or send_first is False and not engine.stores[0]
+    responses = []
+    drain_engine(engine, responses)
+    check_answers(credits, responses)
+    assert len(responses) == (2 if send_first else 1)
+
+
+def test_one_slice_sends_one_fill_response_at_a_time():
+    engine = m.Engine(m.traffic_config())
+    first = m.qid_for(3, 1, 10)
+    second = m.qid_for(3, 2, 10)
+    for qid in (first, second):
+        engine.update("crd", grant(qid, 1))
+        engine.fill(qid)
+    engine.send_fill(3)
+    assert not engine.can_send_fill(3)
+    with pytest.raises(RuntimeError):
+        engine.send_fill(3)
+    engine.pop_response(0)
+    assert engine.can_send_fill(3)
+
+
+def test_store_full_holds_fills():
+    engine = m.Engine(m.traffic_config(), store_depth=2)
+    qids = [m.qid_for(1, index, 20) for index in range(3)]
+    for qid in qids:
+        engine.update("crd", grant(qid, 1))
+    engine.fill(qids[0])
+    engine.fill(qids[1])
+    assert not engine.can_fill(qids[2])
+    with pytest.raises(RuntimeError):
+        engine.fill(qids[2])
+    engine.send_fill(1)
+    assert engine.can_fill(qids[2])
+
+
+def test_refill_adds_to_the_waiting_response_of_its_queue():
+    engine = m.Engine(m.traffic_config(), ways=1)
+    qid = m.qid_for(0, 0, 1)
+    other = m.qid_for(0, 0, 2)
+    engine.update("crd", grant(qid, 3))
+    engine.fill(qid)
+    engine.update("crd", grant(other, 1))
+    engine.fill(other)
+    engine.update("crd", grant(qid, 5))
+    engine.accept_write(0)
+    engine.fill(qid)
+    store = engine.stores[0]
+    assert [m.get(word, "qid", m.RSP_FIELDS) for word in store] == [qid, other]
+    assert m.get(store[0], "grants", m.RSP_FIELDS) == 2
+    assert m.get(store[0], "credit", m.RSP_FIELDS) == 8
 
 
 def test_miss_on_pending_writeback_waits_for_the_write():
