@@ -216,10 +216,10 @@ Every accepted grant is answered exactly once, by one response on ``rsp_data``.
      - ``pkt_count``
      - the queue's packet count at that point, held at 16383 when larger
 
-- A grant that finds its queue in the cache is answered by a hit response of its own, with ``grants`` equal to 1.
+- A grant that finds its queue in the cache is answered by a hit response of its own, with ``grants`` equal to 1, or more when the hit took over a waiting fill response of its queue (below).
 - Grants that arrive while the queue's record is being fetched are merged, and the fill that installs the queue answers all of them with one fill response.
-- A fill response waits in its slice until the top can take it. A hit of the same queue that is formed while the fill response still waits there takes over its grants, and the fill response is dropped, so that the port never shows an older state after a newer one. A fill response that has already left its slice leaves the port before any later hit response of its queue.
-- While ``rsp_ready`` and ``rm_wr_ready`` are high, a fill response leaves the port at most 96 cycles after the record memory returned its queue's record. A fill response that has waited 12 cycles closes the credit port for one cycle, at most once in 8 cycles, to make room for it.
+- A fill response waits until the port has a cycle that no hit needs. A later hit of the same queue takes over its grants, with its own newer state, and the fill response is dropped, so that the port never shows an older state after a newer one. A fill response already shown on ``rsp_data`` stays until it is taken, as the valid/ready rule requires, and the hits of its queue that follow it leave after it.
+- While ``rsp_ready`` and ``rm_wr_ready`` are high, a fill response leaves the port at most 96 cycles after the record memory returned its queue's record. A fill response that has waited 12 cycles closes the credit port for a cycle, to make room for it.
 - ``grants`` counts at most 255. A miss entry or a merged response that would pass 255 holds at 255 and sets the sticky ``MERGE_SAT`` status bit. The credit stream brings at most one grant per cycle and a record read returns within 200 cycles (a requirement on the record memory), so this cannot happen in normal use.
 
 Ordering
@@ -294,7 +294,7 @@ Resets
 
 Queues held in the cache are lost on a core reset. Software flushes first when the queues must survive; after the flush the records in the record memory are current and are refetched after the reset under the kept masks. "Together" means that both resets are active for at least one common core cycle.
 
-In the first cycle after a core reset ends, the update ports may already show ready, and an update accepted then is processed normally.
+After a core reset the update ports stay closed until no return-buffer slot is stale, that is until every read that the record memory held at the reset has returned. With no read outstanding at the reset, the update ports may already show ready in the first cycle after the reset ends, and an update accepted then is processed normally.
 
 AXI4-Lite registers
 -------------------
@@ -441,8 +441,8 @@ Each slice has the ports below; every output is driven from a register and every
    * - update
      - ``upd_enq_valid``, ``upd_enq_data``
      - in
-     - 1, 64 (broadcast)
-     - enqueue lane; the top sends only while it holds a credit for the slice's enqueue input queue
+     - 1, 54 (broadcast)
+     - enqueue lane, bits 53:0 of the enqueue format (the bits above are unused); the top sends only while it holds a credit for the slice's enqueue input queue
    * - update
      - ``upd_enq_credit``
      - out
@@ -451,8 +451,13 @@ Each slice has the ports below; every output is driven from a register and every
    * - update
      - ``upd_crd_valid``, ``upd_crd_data``, ``upd_crd_credit``
      - in, in, out
-     - 1, 64, 1
-     - credit lane, alike
+     - 1, 37 (broadcast), 1
+     - credit lane, alike, carrying ``{grant[19:0], qid[16:0]}``
+   * - update
+     - ``upd_crd_pause``
+     - out
+     - 1
+     - the slice asks for one empty cycle of the credit lane: an enqueue or fill has aged, or its oldest waiting fill response has waited 12 cycles
    * - response
      - ``rsp_valid``, ``rsp_data``
      - out
@@ -468,11 +473,7 @@ Each slice has the ports below; every output is driven from a register and every
      - in
      - 1
      - one-cycle pulse: the slice's fill response register at the top was emptied, so one more fill response may be sent (the slice holds one credit after reset)
-   * - response
-     - ``rsp_fill_late``
-     - out
-     - 1
-     - the oldest fill response waiting in the slice has waited 12 cycles or more
+
    * - refetch
      - ``rreq_valid``, ``rreq_qid``, ``rreq_entry``, ``rreq_ready``
      - out, out, out, in
