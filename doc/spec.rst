@@ -243,7 +243,7 @@ Resets
 
 ``trst_n`` clears the TAP's flops asynchronously, as IEEE 1149.1 requires, and ``tck`` need not run. Those flops are outside scan. The core sees a TAP reset only through a two-flop synchronizer, as a BIST abort.
 
-The codec configuration and its slice copies are cleared only by a full reset, both resets at once. A configuration reset alone would otherwise wipe the masks under live queues: the next fill would unpack its record under zero masks, and the flush that software needs before it may write masks again would pack every line under them. What each reset does is given in the interface note.
+The codec configuration is held only in the slices' copies (``cfg`` forwards each write to all four and reads slice 0's), and the copies are cleared only by a full reset, both resets at once. A configuration reset alone would otherwise wipe the masks under live queues: the next fill would unpack its record under zero masks, and the flush that software needs before it may write masks again would pack every line under them. What each reset does is given in the interface note.
 
 Modes
 -----
