@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 import argparse
 import glob
+import hashlib
 import os
 import re
 import sys
+import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from layout_reader import Def, ReadError, Verdict  # noqa: E402
@@ -11,6 +13,7 @@ from layout_reader import Def, ReadError, Verdict  # noqa: E402
 OUTPUT_PINS = {"Q", "QN", "Y", "GCLK"}
 SYNCHRONIZERS = ("sync_2ff", "reset_sync")
 FIRST_STAGE = "first_q"
+AXI_GATE = "u_axi_clock_gate"
 
 
 def is_flop(master):
@@ -18,11 +21,19 @@ def is_flop(master):
 
 
 def is_latch(master):
-    return master.startswith("DLL")
+    return master.startswith("DLL") or master.startswith("DHL")
 
 
 def is_repeater(master):
     return re.match(r"(BUF|HB|INV|CKINV)", master) is not None
+
+
+def is_inverter(master):
+    return re.match(r"(INV|CKINV)", master) is not None
+
+
+def port_index(port):
+    return int(re.search(r"\[(\d+)\]$", port).group(1))
 
 
 class Level:
@@ -59,68 +70,96 @@ class Level:
                 return self.output[(inst, pin)]
         return None
 
-    # The scan elements that a net reaches, through the repeaters that repair added.
+    # The scan elements that a net reaches through the repeaters that repair added, each with
+    # the parity of the inverters passed on the way.
     def next_elements(self, net):
         found = []
-        frontier = [net]
+        frontier = [(net, 0)]
         seen = set()
         while frontier:
-            current = frontier.pop()
+            current, parity = frontier.pop()
             if current in seen:
                 continue
             seen.add(current)
             for inst, pin in self.loads.get(current, []):
                 master = self.master(inst)
                 if inst == "PIN" and pin.startswith("scan_out"):
-                    found.append(("port", pin))
+                    found.append(("port", pin, parity))
                 elif pin == "SI" and is_flop(master):
-                    found.append(("flop", inst))
+                    found.append(("flop", inst, parity))
                 elif pin == "D" and is_latch(master):
-                    found.append(("latch", inst))
+                    found.append(("latch", inst, parity))
                 elif pin.startswith("scan_in") and master == "vqc_slice":
-                    found.append(("slice", (inst, pin)))
+                    found.append(("slice", (inst, pin), parity))
                 elif is_repeater(master) and self.out_net(inst):
-                    frontier.append(self.out_net(inst))
+                    frontier.append((self.out_net(inst), parity ^ is_inverter(master)))
         return found
 
-    # The element that drives a net, back through repeaters.
+    # The element that drives a net, back through repeaters, with the inverters passed.
     def source_of(self, net):
         seen = set()
+        parity = 0
         while net is not None and net not in seen:
             seen.add(net)
             inst, pin = self.driver.get(net, (None, None))
             if inst is None:
                 return None
-            if is_repeater(self.master(inst)):
-                inputs = self.input_nets(inst)
+            master = self.master(inst)
+            if is_repeater(master):
+                parity ^= is_inverter(master)
+                inputs = self.inputs.get(inst, [])
                 net = inputs[0] if inputs else None
                 continue
-            return inst, pin
+            return inst, pin, parity
         return None
 
-    def input_nets(self, inst):
-        return self.inputs.get(inst, [])
-
-    # The clock branch of a register: the port at the root, or the clock gate that it hangs on.
+    # The clock branch of a register (the port at the root, or the clock gate that it hangs on)
+    # and the parity of the inverters between that root and its clock pin.
     def branch(self, inst):
         net = self.clock.get(inst)
         seen = set()
+        parity = 0
         while net is not None and net not in seen:
             seen.add(net)
             source, pin = self.driver.get(net, (None, None))
             if source is None:
-                return f"undriven net {net}"
+                return f"undriven net {net}", parity
             if source == "PIN":
-                return f"clock tree of port {pin}"
+                return f"clock tree of port {pin}", parity
             master = self.master(source)
             if master.startswith("ICG"):
-                return f"gated branch {source}"
+                return f"gated branch {source}", parity
             if is_repeater(master):
-                inputs = self.input_nets(source)
+                parity ^= is_inverter(master)
+                inputs = self.inputs.get(source, [])
                 net = inputs[0] if inputs else None
                 continue
-            return f"{master} {source}"
-        return "no clock"
+            return f"{master} {source}", parity
+        return "no clock", parity
+
+    def domain(self, inst):
+        """Clock name, edge and branch of a flop or latch, as the report prints them."""
+        branch, parity = self.branch(inst)
+        if branch == "clock tree of port clk":
+            clock = "core_clk" if self.name == "top" else "core_clk (slice pin clk)"
+        elif branch.startswith(f"gated branch {AXI_GATE}"):
+            clock = f"axi_clk ({branch}, open in shift)"
+        else:
+            clock = branch
+        master = self.master(inst)
+        if is_flop(master):
+            rising = master.startswith("SDFH") != bool(parity)
+            edge = "rising edge" if rising else "falling edge"
+        else:
+            low = master.startswith("DLL") != bool(parity)
+            edge = "open while the clock is low" if low else "open while the clock is high"
+        return clock, edge
+
+    def where(self, inst):
+        entry = self.design.components.get(inst, {})
+        if entry.get("x") is None:
+            return "unplaced"
+        return f"({entry['x']:.3f}, {entry['y']:.3f}) um"
 
 
 def synchronizer_instances(rtl_dir):
@@ -152,9 +191,13 @@ def package_counts(path):
 
 
 def trace(level, port, verdict):
-    """Walk one chain from its scan input port; gives the chain or None when it breaks."""
-    chain = {"port": port, "flops": [], "latches": [], "slice": None, "end": None}
+    """Walk one chain from its scan input port; gives the chain or None when it breaks.
+
+    Elements are (kind, name, parity), where parity is that of the inversions from the scan
+    input to the element's data input, so a flop holds the scan input's bit xor its parity."""
+    chain = {"port": port, "elements": [], "flops": [], "latches": [], "slice": None, "end": None, "parity": 0}
     net = level.design.pins[port]["net"]
+    parity = 0
     previous_flop = None
     seen = set()
     while True:
@@ -162,20 +205,25 @@ def trace(level, port, verdict):
         if len(found) != 1:
             verdict.fail(f"{level.name} chain {port}", f"after {len(chain['flops'])} flops the chain reaches {len(found)} scan elements {found[:3]}")
             return None
-        kind, element = found[0]
+        kind, element, step = found[0]
+        parity ^= step
         if kind == "port":
             chain["end"] = element
+            chain["parity"] = parity
             return chain
         if kind == "slice":
             chain["slice"] = element
+            chain["parity"] = parity
             return chain
         if element in seen:
             verdict.fail(f"{level.name} chain {port}", f"loops back to {element}")
             return None
         seen.add(element)
+        chain["elements"].append((kind, element, parity))
         if kind == "flop":
             chain["flops"].append(element)
             previous_flop = element
+            parity ^= 1
         else:
             ahead = level.next_elements(level.out_net(element) or "")
             at_end = len(ahead) == 1 and ahead[0][0] == "port"
@@ -186,18 +234,31 @@ def trace(level, port, verdict):
             return None
 
 
-def describe_latch(level, chain, latch, previous, at_end):
+def segments(level, chain):
+    """Runs of consecutive flops on one clock branch and edge: (first, last, clock, edge)."""
+    runs = []
+    for position, flop in enumerate(chain["flops"], 1):
+        clock, edge = level.domain(flop)
+        if runs and runs[-1][2:] == [clock, edge]:
+            runs[-1][1] = position
+        else:
+            runs.append([position, position, clock, edge])
+    return runs
+
+
+def latch_place(level, chain, latch, previous, at_end):
     if at_end:
-        return f"{latch} (chain end at the {level.name} edge, by {chain['end']})"
+        edge = "slice" if level.name == "slice" else "block"
+        return f"chain end at the {edge} edge, before {chain['end']}"
     flops = chain["flops"]
     following = flops[flops.index(previous) + 1] if previous in flops and flops.index(previous) + 1 < len(flops) else None
-    before = level.branch(previous) if previous else "the scan input"
-    after = level.branch(following) if following else "the scan output"
-    return f"{latch} (crossing from the {before} to the {after})"
+    before = level.domain(previous)[0] if previous else "the scan input"
+    after = level.domain(following)[0] if following else "the scan output"
+    return f"clock domain change from {before} to {after}"
 
 
 def check_level(level, verdict, expected):
-    ports = sorted((p for p in level.design.pins if re.match(r"scan_in\[\d+\]$", p)), key=lambda p: int(p[8:-1]))
+    ports = sorted((p for p in level.design.pins if re.match(r"scan_in\[\d+\]$", p)), key=port_index)
     if not ports:
         verdict.fail(f"{level.name} ports", "no scan_in ports")
     chains = []
@@ -208,7 +269,7 @@ def check_level(level, verdict, expected):
     own = [chain for chain in chains if chain["slice"] is None]
     verdict.judge(f"{level.name} chain count", len(own) == expected, f"{len(own)} chains of its own, {expected} in the package")
     for chain in own:
-        index = chain["port"][8:-1]
+        index = port_index(chain["port"])
         if chain["end"] != f"scan_out[{index}]":
             verdict.fail(f"{level.name} chain {index}", f"enters at {chain['port']} and leaves at {chain['end']}")
     flops = {name for name, entry in level.design.components.items() if is_flop(entry["master"])}
@@ -218,16 +279,6 @@ def check_level(level, verdict, expected):
     return chains
 
 
-def print_chain(level, chain):
-    flops = chain["flops"]
-    index = chain["port"][8:-1]
-    first = flops[0] if flops else "-"
-    last = flops[-1] if flops else "-"
-    print(f"chain {level.name} {index}: {len(flops)} flops, first {first}, last {last}")
-    for latch, previous, at_end in chain["latches"]:
-        print(f"  lockup {describe_latch(level, chain, latch, previous, at_end)}")
-
-
 def check_lockups(level, chain):
     problems = []
     if not chain["latches"] or not chain["latches"][-1][2]:
@@ -235,9 +286,72 @@ def check_lockups(level, chain):
     marks = {previous for _, previous, at_end in chain["latches"] if not at_end}
     flops = chain["flops"]
     for before, after in zip(flops, flops[1:]):
-        if level.branch(before) != level.branch(after) and before not in marks:
+        if level.branch(before)[0] != level.branch(after)[0] and before not in marks:
             problems.append(f"clock branch changes after {before} without a latch")
     return problems
+
+
+# CHAINS AS THE TESTER SEES THEM
+# Each top scan port pair: the top's own chain, or the top's cells before a slice copy, that
+# copy's chain, and the top's repeaters after it. Names below a slice copy take its instance
+# name and a slash.
+def port_chains(top_level, top_chains, slice_level, by_port, verdict):
+    result = []
+    for chain in top_chains:
+        index = port_index(chain["port"])
+        if chain["slice"] is None:
+            result.append({"index": index, "copy": None, "inner": None, "top": chain,
+                           "flops": list(chain["flops"]), "parity": chain["parity"]})
+            continue
+        inst, pin = chain["slice"]
+        inner = by_port.get(pin)
+        out_net = top_level.design.pins.get(f"scan_out[{index}]", {}).get("net")
+        source = top_level.source_of(out_net) if out_net else None
+        wanted = (inst, pin.replace("scan_in", "scan_out"))
+        if inner is None or source is None or source[:2] != wanted:
+            verdict.fail(f"top port {index}", f"enters {inst}/{pin} but scan_out[{index}] comes from {source and source[:2]}")
+            continue
+        flops = list(chain["flops"]) + [f"{inst}/{flop}" for flop in inner["flops"]]
+        parity = chain["parity"] ^ inner["parity"] ^ source[2]
+        result.append({"index": index, "copy": (inst, pin), "inner": inner, "top": chain, "flops": flops, "parity": parity})
+    return result
+
+
+def print_port_chain(top_level, slice_level, entry):
+    index = entry["index"]
+    flops = entry["flops"]
+    if entry["copy"] is None:
+        title = "top's own chain"
+    else:
+        inst, pin = entry["copy"]
+        title = f"{inst} chain {port_index(pin)}"
+    print(f"chain {index}: {title}, scan_in[{index}] to scan_out[{index}], {len(flops)} flops, "
+          f"scan_out shows scan_in {'inverted' if entry['parity'] else 'as shifted in'}")
+    print(f"  first  {flops[0] if flops else '-'}")
+    print(f"  last   {flops[-1] if flops else '-'}")
+    parts = [(top_level, entry["top"], "")]
+    if entry["copy"] is not None:
+        inst, pin = entry["copy"]
+        print(f"  enters {inst}/{pin}, leaves {inst}/{pin.replace('scan_in', 'scan_out')}")
+        parts.append((slice_level, entry["inner"], f"{inst}/"))
+    offset = 0
+    for level, chain, prefix in parts:
+        for first, last, clock, edge in segments(level, chain):
+            print(f"  flops {offset + first} to {offset + last}: {clock}, {edge}")
+        for latch, previous, at_end in chain["latches"]:
+            clock, edge = level.domain(latch)
+            print(f"  lockup {prefix}{latch} ({level.master(latch)}, on {clock}, {edge}) at {level.where(latch)} "
+                  f"in the {level.name}: {latch_place(level, chain, latch, previous, at_end)}")
+        offset += len(chain["flops"])
+
+
+def file_line(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    stamp = time.strftime("%Y-%m-%d %H:%M UTC", time.gmtime(os.path.getmtime(path)))
+    return f"{path} (sha256 {digest.hexdigest()[:12]}, written {stamp})"
 
 
 def main():
@@ -249,10 +363,13 @@ def main():
     parser.add_argument("--spread", type=float, default=0.05)
     parser.add_argument("--chains", nargs=2, type=int, metavar=("SLICE", "TOP"),
                         help="chain counts, in place of those of the RTL package")
+    parser.add_argument("--commit", default="unknown", help="commit of the checkout, for the first line")
     args = parser.parse_args()
 
     verdict = Verdict()
     try:
+        print(f"chain report by scripts/chain_report.py from {file_line(args.slice_def)} and "
+              f"{file_line(args.top_def)}, checkout at {args.commit}")
         synchronizers = synchronizer_instances(args.rtl)
         if args.chains:
             counts = {"SLICE_CHAINS": args.chains[0], "TOP_CHAINS": args.chains[1]}
@@ -260,7 +377,7 @@ def main():
             counts = package_counts(os.path.join(args.rtl, "vqc_pkg.sv"))
         slice_level = Level("slice", Def(args.slice_def))
         top_level = Level("top", Def(args.top_def))
-    except ReadError as error:
+    except (ReadError, OSError) as error:
         verdict.fail("inputs", str(error))
         sys.exit(verdict.finish("chain report"))
 
@@ -269,44 +386,44 @@ def main():
     by_port = {chain["port"]: chain for chain in slice_chains}
 
     # SLICE CHAINS AT THE TOP
-    # Each top scan port pair that serves a slice must reach one slice chain and leave from the
-    # same chain's output.
+    # Each top scan port pair that serves a slice must reach one slice chain, with no flop or
+    # latch of the top before it, and leave from the same chain's output.
+    entries = port_chains(top_level, top_chains, slice_level, by_port, verdict)
     slices = sorted(name for name, entry in top_level.design.components.items() if entry["master"] == "vqc_slice")
-    reached = {}
-    for chain in top_chains:
-        if chain["slice"] is None:
-            continue
-        inst, pin = chain["slice"]
-        index = chain["port"][8:-1]
-        out_net = top_level.design.pins.get(f"scan_out[{index}]", {}).get("net")
-        source = top_level.source_of(out_net) if out_net else None
-        wanted = (inst, pin.replace("scan_in", "scan_out"))
-        if source != wanted:
-            verdict.fail(f"top port {index}", f"enters {inst}/{pin} but scan_out[{index}] comes from {source}")
-            continue
-        reached[(inst, pin)] = index
+    reached = {entry["copy"]: entry["index"] for entry in entries if entry["copy"] is not None}
     missing = [f"{inst}/{port}" for inst in slices for port in by_port if (inst, port) not in reached]
     verdict.judge("slice chains at the top", len(slices) == 4 and not missing,
                   f"{len(reached)} slice chains reached from top ports, {len(slices)} slices; unreached {missing[:4]}")
+    crossing = [entry["index"] for entry in entries if entry["copy"] is not None and entry["top"]["elements"]]
+    verdict.judge("top cells ahead of slice chains", not crossing,
+                  f"top ports whose path into a slice passes a flop or latch of the top: {crossing[:4]}")
 
     # REPORT
+    print()
+    print("Chains as seen at the top's scan ports")
+    for entry in entries:
+        print_port_chain(top_level, slice_level, entry)
+    print()
+    print("The slice's own chains, at its ports")
     for chain in slice_chains:
-        print_chain(slice_level, chain)
-        users = [f"{inst} at top port {index}" for (inst, port), index in sorted(reached.items()) if port == chain["port"]]
-        print(f"  copies: {', '.join(users) or 'none'}")
-    for chain in top_chains:
-        if chain["slice"] is None:
-            print_chain(top_level, chain)
+        flops = chain["flops"]
+        index = port_index(chain["port"])
+        copies = ", ".join(f"{inst} at top port {port}" for (inst, pin), port in sorted(reached.items()) if pin == chain["port"])
+        print(f"chain slice {index}: {len(flops)} flops, first {flops[0] if flops else '-'}, "
+              f"last {flops[-1] if flops else '-'}; copies: {copies or 'none'}")
+    print()
 
     # CHECKS
+    # Lengths as the tester shifts them, at every top port, and at the slice's own ports.
     own = [(slice_level, chain) for chain in slice_chains] + [(top_level, chain) for chain in top_chains if chain["slice"] is None]
-    lengths = [len(chain["flops"]) for _, chain in own]
+    lengths = [(f"top port {entry['index']}", len(entry["flops"])) for entry in entries]
+    lengths += [(f"slice {chain['port']}", len(chain["flops"])) for chain in slice_chains]
     if not lengths:
         verdict.fail("chains", "no chain traced")
         sys.exit(verdict.finish("chain report"))
-    longest = max(lengths)
-    shortest = min(lengths)
-    over = [f"{level.name} {chain['port']}" for level, chain in own if len(chain["flops"]) > args.max_flops]
+    longest = max(length for _, length in lengths)
+    shortest = min(length for _, length in lengths)
+    over = [name for name, length in lengths if length > args.max_flops]
     verdict.judge("chain length", not over, f"longest {longest} flops, limit {args.max_flops}; over: {over[:4]}")
     verdict.judge("chain balance", shortest >= (1 - args.spread) * longest,
                   f"shortest {shortest}, longest {longest} over both levels, {100 * (longest - shortest) / longest:.1f}% apart, limit {100 * args.spread:.0f}%")
