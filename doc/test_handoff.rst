@@ -108,11 +108,11 @@ Scan chain order
    * - ``inversion P``
      - 1 when ``scan_out`` shows the complement of what entered at ``scan_in``
    * - ``cell k PATH LOAD UNLOAD``
-     - the k-th cell from ``scan_in``; the cell takes the ``scan_in`` bit xor LOAD, and its value reaches ``scan_out`` xor UNLOAD
+     - the k-th cell from ``scan_in``; its register takes the ``scan_in`` bit xor LOAD, and its register's value reaches ``scan_out`` xor UNLOAD
    * - ``lockup PATH``
      - a lockup latch at this place in the chain; it holds no bit of its own
 
-Instance paths are those of the top's netlist. A cell inside a slice copy is written ``u_slice<s>/NAME``, and names are written without the netlist's escapes, so ``u_slice0/u_tag.lru[43][2]$_SDFFE_PP0P_`` is the escaped instance ``\u_tag.lru[43][2]$_SDFFE_PP0P_`` inside ``u_slice0``. Before writing the file, make traces the chains a second time through the routed netlists with the scan simulation's own reader, and ``scripts/chain_order.py`` fails unless both traces agree for every chain in length, inversion and latches.
+A cell's register value is the bit that it took at its data or scan input, which synthesis keeps in the RTL's polarity. Instance paths are those of the top's netlist. A cell inside a slice copy is written ``u_slice<s>/NAME``, and names are written without the netlist's escapes, so ``u_slice0/u_tag.lru[43][2]$_SDFFE_PP0P_`` is the escaped instance ``\u_tag.lru[43][2]$_SDFFE_PP0P_`` inside ``u_slice0``. Before writing the file, make traces the chains a second time through the routed netlists with the scan simulation's own reader, and ``scripts/chain_order.py`` fails unless both traces agree for every chain in length, inversion and latches.
 
 Test access port
 ----------------

@@ -23,6 +23,7 @@ hold rst_n 0
 hold cfg_rst_n 0
 hold cfg_clk_en 0
 hold trst_n 0
+hold tck 0
 hold tms 1
 chains {count}
 """
