@@ -1,4 +1,13 @@
 # Strap plan shared by the power grid, the pin placement and the bumps, in microns.
+set ::row_height 0.27
+set ::m5_strap_width 0.12
+set ::m5_strap_spacing 0.072
+set ::m5_strap_pitch 5.4
+set ::m5_strap_offset 0.3
+set ::m6_strap_width 0.288
+set ::m6_strap_spacing 0.096
+set ::m6_strap_pitch 5.4
+set ::m6_strap_offset 0.513
 set ::m7_strap_width 0.544
 set ::m7_strap_spacing 0.2
 set ::m7_strap_pitch 10.8

@@ -1,7 +1,8 @@
-# Ports by side: update streams west and responses east, both inside the horizontal arm; the
-# record memory port north and AXI, TAP, clock, resets and test south, centred on the
-# north-south arm on M7 and clear of the M7 straps. Each slice's scan ports lie on the side
-# nearer to it, the top's own chains south.
+# Update streams enter on the west edge and responses leave on the east, both inside the
+# east-west arm on M4 and M6. The record memory port is on the north edge and AXI, TAP, clock,
+# resets and test on the south, all inside the north-south arm's span on M3, M5 and M7, where
+# their logic stands. Each slice's scan ports lie on the edge nearer to it, on its own side of the
+# arm, and the top's own chains south.
 source [file join [file dirname [info script]] grid.tcl]
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -12,7 +13,10 @@ set slice [[$block findInst u_slice0] getMaster]
 set slice_width [ord::dbu_to_microns [$slice getWidth]]
 set slice_height [ord::dbu_to_microns [$slice getHeight]]
 set ::pin_length 0.4
-set ::tracks {M4 {0.012 0.048 0.024} M5 {0.012 0.048 0.024} M6 {0.016 0.064 0.032} M7 {0.016 0.064 0.032}}
+set ::tracks {
+    M3 {0.009 0.036 0.018} M4 {0.012 0.048 0.024} M5 {0.012 0.048 0.024}
+    M6 {0.016 0.064 0.032} M7 {0.016 0.064 0.032}
+}
 
 proc ports_matching {patterns} {
     set names {}
@@ -28,18 +32,55 @@ proc ports_matching {patterns} {
     return $names
 }
 
-proc scan_bits {first count} {
+# The slice whose pin a port's net reaches, or "" for the top's own logic.
+proc port_slice {name} {
+    set net [[[ord::get_db_block] findBTerm $name] getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq "vqc_slice"} {
+            return [[$iterm getInst] getName]
+        }
+    }
+    return ""
+}
+
+proc scan_ports {owner} {
     set names {}
-    for {set bit $first} {$bit < $first + $count} {incr bit} {
-        lappend names "scan_in\[$bit\]" "scan_out\[$bit\]"
+    foreach name [ports_matching {scan_in* scan_out*}] {
+        if {[port_slice $name] eq $owner} {
+            lappend names $name
+        }
     }
     return $names
 }
 
-proc m7_blocked {x} {
-    set phase [expr {fmod($x - $::m7_strap_offset + 100 * $::m7_strap_pitch, $::m7_strap_pitch)}]
-    set pair [expr {2 * $::m7_strap_width + $::m7_strap_spacing}]
-    return [expr {$phase > $::m7_strap_pitch - 0.1 || $phase < $pair + 0.1}]
+# STRAPS
+# A pin must clear the straps of its own layer, and an M3 or M4 pin also the via stacks that
+# join the rails to the M5 straps.
+proc in_pattern {at offset pitch span} {
+    set phase [expr {fmod($at - $offset + 100 * $pitch, $pitch)}]
+    return [expr {$phase > $pitch - 0.1 || $phase < $span + 0.1}]
+}
+
+proc blocked {layer at} {
+    switch $layer {
+        M3 - M5 {
+            return [in_pattern $at $::m5_strap_offset $::m5_strap_pitch [expr {2 * $::m5_strap_width + $::m5_strap_spacing}]]
+        }
+        M4 {
+            set phase [expr {fmod($at, $::row_height)}]
+            return [expr {$phase < 0.06 || $phase > $::row_height - 0.06}]
+        }
+        M6 {
+            return [in_pattern $at $::m6_strap_offset $::m6_strap_pitch [expr {2 * $::m6_strap_width + $::m6_strap_spacing}]]
+        }
+        M7 {
+            return [in_pattern $at $::m7_strap_offset $::m7_strap_pitch [expr {2 * $::m7_strap_width + $::m7_strap_spacing}]]
+        }
+    }
+    return 0
 }
 
 # Free track positions on the layers between lo and hi, in order.
@@ -49,10 +90,9 @@ proc free_tracks {layers lo hi} {
         lassign [dict get $::tracks $layer] offset pitch width
         for {set k [expr {int(ceil(($lo - $offset) / $pitch))}]} {$offset + $k * $pitch <= $hi} {incr k} {
             set at [expr {$offset + $k * $pitch}]
-            if {$layer eq "M7" && [m7_blocked $at]} {
-                continue
+            if {![blocked $layer $at]} {
+                lappend found [list $at $layer $width]
             }
-            lappend found [list $at $layer $width]
         }
     }
     return [lsort -real -index 0 $found]
@@ -83,35 +123,41 @@ proc place_along {names edge layers lo hi} {
     }
 }
 
-# Ports on M7 with a pitch of two tracks, from the arm's centre outward on both sides.
-proc place_centred {left right edge centre} {
-    set span 0.128
-    set left_end [expr {$centre - 0.1}]
-    place_along $left $edge M7 [expr {$left_end - [llength $left] * $span * 1.15}] $left_end
-    set right_start [expr {$centre + 0.1}]
-    place_along $right $edge M7 $right_start [expr {$right_start + [llength $right] * $span * 1.15}]
+# Groups side by side across a stretch, each given a share of it in proportion to its ports.
+proc place_groups {groups edge layers lo hi} {
+    set total 0
+    foreach names $groups {
+        incr total [llength $names]
+    }
+    set start $lo
+    foreach names $groups {
+        set end [expr {$start + ($hi - $lo) * [llength $names] / double($total)}]
+        place_along $names $edge $layers $start $end
+        set start $end
+    }
 }
 
-set slice_chains [llength [lsearch -all [lmap mterm [$slice getMTerms] {$mterm getName}] scan_in*]]
-set scan_width [llength [ports_matching {scan_in*}]]
-set top_chains [expr {$scan_width - 4 * $slice_chains}]
+set arm_west $slice_width
+set arm_east [expr {$slice_width + $arm}]
 set band_low [expr {$slice_height + 0.2}]
 set band_high [expr {$slice_height + $arm - 0.2}]
-set centre [expr {$slice_width + $arm / 2}]
+set vertical {M3 M5 M7}
 
 # WEST AND EAST
 place_along [ports_matching {enq_* crd_*}] west {M4 M6} $band_low $band_high
 place_along [ports_matching {rsp_*}] east {M4 M6} $band_low $band_high
 
 # NORTH
-set record [ports_matching {rm_*}]
-set half [expr {[llength $record] / 2}]
-place_centred [concat [scan_bits 0 $slice_chains] [lrange $record 0 [expr {$half - 1}]]] \
-    [concat [lrange $record $half end] [scan_bits $slice_chains $slice_chains]] north $centre
+# The north-west slice's scan ports on the arm's west side, the record port in the middle, and
+# the north-east slice's scan ports on the east side.
+place_groups [list [scan_ports u_slice0] [ports_matching {rm_*}] [scan_ports u_slice1]] \
+    north $vertical [expr {$arm_west + 0.1}] [expr {$arm_east - 0.1}]
 
 # SOUTH
-# clk takes the free M7 track nearest the arm's centre line, and the other south ports spread
-# out from it on both sides.
+# clk takes the free M7 track nearest the arm's centre line. West of it the south-west slice's
+# scan ports, the AXI port and the resets; east of it test, the TAP, the top's own chains and the
+# south-east slice's scan ports.
+set centre [expr {$slice_width + $arm / 2}]
 set clock_x ""
 foreach track [free_tracks M7 [expr {$centre - 3}] [expr {$centre + 3}]] {
     set at [lindex $track 0]
@@ -121,9 +167,10 @@ foreach track [free_tracks M7 [expr {$centre - 3}] [expr {$centre + 3}]] {
 }
 place_pin -pin_name clk -layer M7 -location [list $clock_x 0.2] -pin_size {0.032 0.4} -force_to_die_boundary
 set axi [ports_matching {cfg_aw* cfg_w* cfg_b* cfg_ar* cfg_rvalid cfg_rready cfg_rdata* cfg_rresp*}]
-place_centred [concat [scan_bits [expr {2 * $slice_chains}] $slice_chains] $axi [ports_matching {rst_n cfg_rst_n cfg_clk_en}]] \
-    [concat [ports_matching {test_mode scan_en tck trst_n tms tdi tdo}] [scan_bits [expr {4 * $slice_chains}] $top_chains] \
-        [scan_bits [expr {3 * $slice_chains}] $slice_chains]] south $clock_x
+place_groups [list [scan_ports u_slice2] [concat $axi [ports_matching {rst_n cfg_rst_n cfg_clk_en}]]] \
+    south $vertical [expr {$arm_west + 0.1}] [expr {$clock_x - 0.1}]
+place_groups [list [ports_matching {test_mode scan_en tck trst_n tms tdi tdo}] [scan_ports ""] [scan_ports u_slice3]] \
+    south $vertical [expr {$clock_x + 0.1}] [expr {$arm_east - 0.1}]
 
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
