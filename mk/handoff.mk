@@ -61,7 +61,10 @@ handoff-cases:
 	@rm -f $(HANDOFF_CASE_DIR)/missed
 	@sed "s/MBIST_STATUS = 4'h9/MBIST_STATUS = 4'hA/" rtl/tap.sv > $(HANDOFF_CASE_DIR)/tap_opcode.sv
 	@sed "s/ir_shift_q <= 4'b0001/ir_shift_q <= 4'b0101/" rtl/tap.sv > $(HANDOFF_CASE_DIR)/tap_capture.sv
-	@for case in tap_opcode tap_capture; do \
+	@sed "s/IDCODE_VALUE = 32'h1564_C0DF/IDCODE_VALUE = 32'h1564_C0DE/" rtl/tap.sv > $(HANDOFF_CASE_DIR)/tap_idcode.sv
+	@sed "s/MBIST_CTRL:   dr_shifted\[1\] = tdi/MBIST_CTRL:   dr_shifted[2] = tdi/" rtl/tap.sv > $(HANDOFF_CASE_DIR)/tap_length.sv
+	@sed "0,/ir_q <= IDCODE;/s//ir_q <= MBIST_CTRL;/" rtl/tap.sv > $(HANDOFF_CASE_DIR)/tap_reset.sv
+	@for case in tap_opcode tap_capture tap_idcode tap_length tap_reset; do \
 	  cmp -s rtl/tap.sv $(HANDOFF_CASE_DIR)/$$case.sv && { echo "MISS $$case: the RTL no longer has the value it changes"; echo $$case >> $(HANDOFF_CASE_DIR)/missed; }; \
 	done; true
 	$(call expect_handoff,tap_good,pass,$(PYTHON) scripts/tap_description.py --rtl rtl/tap.sv --package rtl/vqc_pkg.sv \
@@ -69,6 +72,17 @@ handoff-cases:
 	  --bsdl $(HANDOFF_CASE_DIR)/tap_good.bsdl --table $(HANDOFF_CASE_DIR)/tap_good.txt)
 	$(call expect_handoff,tap_opcode,FAIL opcode MBIST_STATUS,$(call TAP_CASE,tap_opcode))
 	$(call expect_handoff,tap_capture,FAIL capture,$(call TAP_CASE,tap_capture))
+	$(call expect_handoff,tap_idcode,FAIL IDCODE value,$(call TAP_CASE,tap_idcode))
+	$(call expect_handoff,tap_length,FAIL length MBIST_CTRL,$(call TAP_CASE,tap_length))
+	$(call expect_handoff,tap_reset,FAIL reset instruction,$(call TAP_CASE,tap_reset))
+	@sed 's/^     - ``1000``$$/     - ``1100``/' doc/test_handoff.rst > $(HANDOFF_CASE_DIR)/handoff_opcode.rst
+	@cmp -s doc/test_handoff.rst $(HANDOFF_CASE_DIR)/handoff_opcode.rst && { echo "MISS handoff_opcode: the note no longer has the opcode it changes"; echo handoff_opcode >> $(HANDOFF_CASE_DIR)/missed; }; true
+	$(call expect_handoff,handoff_opcode,FAIL opcode MBIST_CTRL,$(PYTHON) scripts/tap_description.py --rtl rtl/tap.sv \
+	  --package rtl/vqc_pkg.sv --interface doc/interface.rst --handoff $(HANDOFF_CASE_DIR)/handoff_opcode.rst \
+	  --bsdl $(HANDOFF_CASE_DIR)/handoff_opcode.bsdl --table $(HANDOFF_CASE_DIR)/handoff_opcode.txt)
+	$(call expect_handoff,tap_macros,FAIL macros,$(PYTHON) scripts/tap_description.py --rtl rtl/tap.sv --package rtl/vqc_pkg.sv \
+	  --interface doc/interface.rst --handoff doc/test_handoff.rst --slice-netlist $(HANDOFF_TOP_NETLIST) \
+	  --top-netlist $(HANDOFF_TOP_NETLIST) --bsdl $(HANDOFF_CASE_DIR)/tap_macros.bsdl --table $(HANDOFF_CASE_DIR)/tap_macros.txt)
 	$(call expect_handoff,netlist_chains_good,pass,$(call CHAIN_CASE,netlist_chains_good))
 	$(call expect_handoff,netlist_chains_short,FAIL netlist chains,$(call CHAIN_CASE,netlist_chains_short))
 	$(call expect_handoff,chain_top_ahead,FAIL top cells ahead of slice chains,$(PYTHON) scripts/chain_report.py --chains 2 1 \
