@@ -84,7 +84,7 @@ Every signal port is sampled or driven by a register of the block on the rising 
      - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``
      - M7
      - ``tck``
-     - 10 ns; ``tdo`` against the falling edge
+     - 10 ns (``tdo`` against the falling edge)
    * - south
      - clock, resets
      - ``clk``, ``rst_n``, ``cfg_rst_n``
@@ -115,12 +115,12 @@ Clocks
      - notes
    * - ``core_clk``
      - ``clk``
-     - 1.000 ns; 10 ns in scan shift
-     - enters at the south centre on M7; the block's tree reaches the four slices and its own registers
+     - 1.000 ns, or 10 ns in scan shift
+     - enters at the south centre on M7, and the block's tree takes it to the four slices and its own registers
    * - ``axi_clk``
      - gated from ``clk`` inside the block
      - 2.000 ns
-     - the chip supplies no pin; ``cfg_clk_en`` selects the edges
+     - no pin of its own, since ``cfg_clk_en`` selects the edges of ``clk``
    * - ``tck``
      - ``tck``
      - 20 ns
@@ -153,7 +153,7 @@ Resets
      - codec masks and bases, the AXI slave, slots of reads still outstanding (marked stale)
    * - configuration
      - ``cfg_rst_n`` alone
-     - the AXI slave; an access in progress gets no response
+     - the AXI slave, abandoning an access in progress without a response
      - everything on the core reset
    * - TAP
      - ``trst_n``
@@ -171,10 +171,10 @@ Record memory contract
 
 The chip's record memory must:
 
-- return every accepted read exactly once, in any order, with its tag, within 200 cycles;
-- return, for a read accepted after a write to the same address was accepted, that write's data;
-- never hold the write channel for read returns;
-- hold no read at a full reset.
+- return every accepted read exactly once, in any order, with its tag, within 200 cycles
+- return, for a read accepted after a write to the same address was accepted, that write's data
+- never hold the write channel for read returns
+- hold no read at a full reset
 
 The block, for its part, issues a read only for a free tag (128 tags), keeps at most one read per queue outstanding, reads a queue again only after its last write was accepted, and drops ``rm_rdata_ready`` only in core reset and BIST. ``rm_rd_valid`` and ``rm_wr_valid`` stay low in core reset and BIST. A record that has never been written must read as 0. The block's throughput assumes a 48-cycle round trip at the port with one read and one write accepted a cycle.
 
@@ -208,7 +208,7 @@ Timing views and corners
      - setup sign-off, every mode
    * - typical
      - TT, 0.7 V, 25 C
-     - the macros' only model; power and IR analysis
+     - the macros' only model, and power and IR analysis
    * - fast
      - FF, 0.77 V, 0 C
      - hold sign-off, every mode
@@ -223,8 +223,8 @@ Estimates
 
 The kit's ``fakeram7_64x28`` and ``fakeregfile_128x64`` have a typical view only (0.7 V, 25 C, 218 ps clock to output) and no layout. Timing derates them by 10%. These figures rest on them and are estimates:
 
-- every timing figure of a path through a tag, state or record buffer macro, at both levels and in both views;
-- every power and IR drop figure, whose macro power is the estimate above;
+- every timing figure of a path through a tag, state or record buffer macro, at both levels and in both views
+- every power and IR drop figure, whose macro power is the estimate above
 
 The GDS holds the macros as empty cells, and the chip needs real memories of the same outline and pins in their place.
 

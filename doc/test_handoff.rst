@@ -69,11 +69,11 @@ Chain report
 
 ``make chain-report`` traces every chain of both levels from the routed DEFs (``scripts/chain_report.py``) and fails when a check fails:
 
-- each level's chain count against the RTL package, and every scan flop on exactly one chain;
-- each top port pair through exactly one slice chain, and every chain of every slice copy reached;
-- every chain, as the tester shifts it at the top's ports, at most 350 flops and within 5% of the longest;
-- no chain ending on a synchronizer's first stage;
-- a lockup latch at every chain end and wherever consecutive flops hang on different clock branches.
+- each level's chain count against the RTL package, and every scan flop on exactly one chain
+- each top port pair through exactly one slice chain, and every chain of every slice copy reached
+- every chain, as the tester shifts it at the top's ports, at most 350 flops and within 5% of the longest
+- no chain ending on a synchronizer's first stage
+- a lockup latch at every chain end and wherever consecutive flops hang on different clock branches
 
 For each chain the report gives its ports, length, inversion, first and last flop, each segment of flops on one clock and edge, and each lockup latch with its cell, clock, placement and the reason it is there (the partition or block edge, or a clock domain change). The same checks run among the own checks on the routed levels ("Verification", section "Own checks"). A chain table with chains of 351 flops fails it with ``FAIL chain length: longest 351 flops, limit 350``.
 
@@ -108,9 +108,9 @@ Scan chain order
    * - ``inversion P``
      - 1 when ``scan_out`` shows the complement of what entered at ``scan_in``
    * - ``cell k PATH LOAD UNLOAD``
-     - the k-th cell from ``scan_in``; its register takes the ``scan_in`` bit xor LOAD, and its register's value reaches ``scan_out`` xor UNLOAD
+     - the k-th cell from ``scan_in``, whose register takes the ``scan_in`` bit xor LOAD and whose value reaches ``scan_out`` xor UNLOAD
    * - ``lockup PATH``
-     - a lockup latch at this place in the chain; it holds no bit of its own
+     - a lockup latch at this place in the chain, which holds no bit of its own
 
 A cell's register value is the bit that it took at its data or scan input, which synthesis keeps in the RTL's polarity. Instance paths are those of the top's netlist. A cell inside a slice copy is written ``u_slice<s>/NAME``, and names are written without the netlist's escapes, so ``u_slice0/u_tag.lru[43][2]$_SDFFE_PP0P_`` is the escaped instance ``\u_tag.lru[43][2]$_SDFFE_PP0P_`` inside ``u_slice0``. Before writing the file, make traces the chains a second time through the routed netlists with the scan simulation's own reader, and ``scripts/chain_order.py`` fails unless both traces agree for every chain in length, inversion and latches.
 
@@ -230,7 +230,7 @@ We ran the gate-level simulations of "Verification" (section "Gate-level simulat
      - 125 chains of 346 to 347 flops, 43,296 flops, 126 lockup latches, 411 shift cycles
    * - BIST, good macros
      - ``MBIST PASS``
-     - 34 macros read back, all pass; ports reopened 2,576 core cycles after the start (closed for 2,570), done on the 4th status read
+     - all 34 macros read back as passing, the ports reopened 2,576 core cycles after the start (closed for 2,570), done on the 4th status read
    * - BIST, stuck cell
      - ``MBIST PASS``
      - ``u_slice2.u_tag.u_way1`` word 37 bit 13 stuck at 1, reported as the only failing macro (bit 21), same cycle counts
