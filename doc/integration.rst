@@ -38,7 +38,7 @@ The constraints in ``constraints/`` take each port budget against the mean clock
 Ports
 -----
 
-Every signal port is sampled or driven by a register of the block on the rising edge of its clock. The budget is the part of the cycle that the chip may use outside the block, each way, measured from the mean clock arrival at the block's registers. The minimum delay is 0 on every port, so an input may change at the clock edge, and an output does not change before it. Outputs are timed into 5 fF, and inputs from a ``BUFx2`` driver.
+Every signal port is sampled or driven on the rising edge of its clock, except ``tdo``, which changes on the falling edge of ``tck``. The budget is the part of the cycle that the chip may use outside the block, each way, measured from the mean clock arrival at the block's registers. The minimum delay is 0 on every port, so an input may change at the clock edge, and an output does not change before it. Outputs are timed into 5 fF, and inputs from a ``BUFx2`` driver.
 
 .. list-table::
    :header-rows: 1
