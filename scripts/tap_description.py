@@ -354,7 +354,8 @@ def main():
     header = [f"Test access port of vqc_top, written by scripts/tap_description.py from {args.rtl}, checkout at {args.commit}.",
               "The block has no boundary-scan register, so BOUNDARY_LENGTH, BOUNDARY_REGISTER, EXTEST and",
               "SAMPLE/PRELOAD are left out, and this is not a complete IEEE 1149.1 description. The chip's",
-              "own description carries its boundary register and reaches this TAP as the chip wires it."]
+              "own description carries its boundary register and reaches this TAP as the chip wires it.",
+              "The entity lists the TAP's ports only."]
     write_bsdl(args.bsdl, tap, bypass_codes, header)
     write_table(args.table, tap, bypass_codes, macros, header[:1])
     verdict.judge("written", True, f"{args.bsdl} and {args.table}")
