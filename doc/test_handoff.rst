@@ -1,7 +1,7 @@
 Test hand-off of vqc_top
 ========================
 
-The block is tested through full scan of every flop on ``core_clk`` and ``axi_clk`` and through a BIST of its 34 SRAM macros that an IEEE 1149.1 TAP starts and reads. The chip's test team gets three files, each written by make from the routed databases of both levels:
+The block is tested through full scan of every flop on ``core_clk`` and ``axi_clk`` and through a BIST of its 34 SRAM macros that an IEEE 1149.1 TAP starts and reads. The chip's test team gets the files below, each written by make from the routed databases of both levels:
 
 .. list-table::
    :header-rows: 1
@@ -19,7 +19,7 @@ The block is tested through full scan of every flop on ``core_clk`` and ``axi_cl
      - the TAP in BSDL form, and its instructions, register bit maps and BIST sequence as a table
      - ``make tap-description``
 
-``make handoff`` builds all three. The top will be laid out again, so these files are never edited by hand. They are written again by make, and each names the databases and the commit that it came from in its first lines. ``make handoff-record`` copies the chain report to the run records, where the committed copy stands.
+``make handoff`` builds them all. The top will be laid out again, so these files are never edited by hand. They are written again by make, and each names the databases and the commit that it came from in its first lines. ``make handoff-record`` copies the chain report to the run records, where the committed copy stands.
 
 Scan chains
 -----------
