@@ -11,7 +11,6 @@
     "rtl/compress.sv",
     "rtl/decompress.sv",
     "rtl/egress.sv",
-    "rtl/egress_fill_queue.sv",
     "rtl/egress_hit_queue.sv",
     "rtl/fill_buffer.sv",
     "rtl/find_first_set.sv",

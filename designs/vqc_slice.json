@@ -49,7 +49,6 @@
       "rtl/cfg.sv",
       "rtl/clock_gate.sv",
       "rtl/egress.sv",
-      "rtl/egress_fill_queue.sv",
       "rtl/egress_hit_queue.sv",
       "rtl/find_first_set.sv",
       "rtl/ingress.sv",

@@ -1,4 +1,4 @@
-// Response port: shared hit and fill response queues, hits first, into the output register.
+// Response port: the shared hit response queue and one fill response register per slice, hits first, into the output register.
 module egress
   import vqc_pkg::*;
 (
@@ -9,53 +9,49 @@ module egress
   output logic                         rsp_valid,
   input  logic                         rsp_ready,
   output logic [63:0]                  rsp_data,
-  output logic                         hit_release,    // a hit response left the port
-  output logic [1:0]                   fill_release,   // fill entries given back, left or absorbed
-  output logic                         merge_sat,
+  output logic                         hit_release,      // a hit response left the port
+  output logic [SLICE_COUNT-1:0]       rsp_fill_credit,  // the slice's fill register was emptied
+  output logic                         fill_late,        // a fill register has waited FILL_LATE cycles
   output logic                         idle
 );
 
   // An item is a response without its fill bit.
   localparam int ITEM_W = 63;
   localparam int HIT_DEPTH = 10;
-  localparam int FILL_DEPTH = 24;
-  localparam int HIT_COUNT_W = $clog2(HIT_DEPTH + 1);
+  localparam int FILL_LATE = 12;
+  localparam int AGE_W = $clog2(FILL_LATE);
 
   logic                               out_valid_q;
   logic [63:0]                        out_data_q;
-  logic                               merged_q;          // the head hit holds its summed grants
-  logic [COUNT_W-1:0]                 merged_grants_q;
-  logic                               saturated_q;       // the head hit's sum held at 255
   logic                               hit_release_q;
-  logic [1:0]                         fill_release_q;
-  logic                               merge_sat_q;
+  logic [SLICE_COUNT-1:0]             fill_valid_q;
+  logic [SLICE_COUNT-1:0][ITEM_W-1:0] fill_item_q;
+  logic [SLICE_COUNT-1:0][AGE_W-1:0]  fill_age_q;
+  logic [SLICE_COUNT-1:0]             fill_credit_q;
+  logic                               fill_late_q;
 
   logic [SLICE_COUNT-1:0][ITEM_W-1:0] slice_item;
   logic [SLICE_COUNT-1:0]             hit_in;
   logic [SLICE_COUNT-1:0]             fill_in;
+  logic [SLICE_COUNT-1:0]             same_queue;
+  logic [SLICE_COUNT-1:0]             flag_in;
   logic                               hit_valid;
   logic [ITEM_W-1:0]                  hit_head;
-  logic [HIT_COUNT_W-1:0]             hit_count;
-  logic [ITEM_W-1:0]                  hit_second;
-  logic [QID_W-1:0]                   arrival_qid;
-  logic                               next_valid;
-  logic [QID_W-1:0]                   next_qid;
-  logic                               next_select;
-  logic                               fill_valid;
-  logic [ITEM_W-1:0]                  fill_head;
-  logic                               absorbing;
-  logic                               several;
-  logic [COUNT_W-1:0]                 take_grants;
-  logic [COUNT_W-1:0]                 grant_base;
-  logic [COUNT_W:0]                   grant_total;
-  logic                               saturated;
-  logic [COUNT_W-1:0]                 merged_grants;
-  logic [ITEM_W-1:0]                  hit_item;
+  logic [1:0]                         head_slice;
+  logic                               head_flag;
   logic                               out_free;
   logic                               hit_go;
-  logic                               fill_go;
+  logic                               flagged;
   logic                               hit_pop;
-  logic                               fill_pop;
+  logic                               turn_advance;
+  logic [SLICE_COUNT-1:0]             turn_grant;
+  logic [1:0]                         turn_index;
+  logic [SLICE_COUNT-1:0]             fill_pick;
+  logic [1:0]                         fill_index;
+  logic [SLICE_COUNT-1:0]             fill_leave;
+  logic [SLICE_COUNT-1:0]             fill_valid_next;
+  logic [SLICE_COUNT-1:0][AGE_W-1:0]  fill_age_next;
+  logic [SLICE_COUNT-1:0]             fill_late_next;
   logic                               load;
   logic                               port_take;
 
@@ -66,120 +62,135 @@ module egress
     assign fill_in[s] = slice_rsp_valid[s] & slice_rsp_data[s][RSP_FILL_BIT];
   end
 
-  // QUEUES
+  // ORDER FLAGS
+  // A hit that arrives while its slice's fill register holds a response of its queue is the newer
+  // of the two, so it is flagged to let that response go first. A register that leaves on this
+  // edge is ahead of the hit already and flags nothing.
+  for (genvar s = 0; s < SLICE_COUNT; s++) begin : g_flag
+    assign same_queue[s] = slice_item[s][RSP_QID_LSB +: QID_W] == fill_item_q[s][RSP_QID_LSB +: QID_W];
+    assign flag_in[s] = hit_in[s] & fill_valid_q[s] & same_queue[s] & ~fill_leave[s];
+  end
+
+  // HIT QUEUE
   egress_hit_queue #(
     .DEPTH  (HIT_DEPTH),
     .ITEM_W (ITEM_W)
   ) u_hit_queue (
     .clk        (clk),
     .rst_n      (rst_n),
-    .in_valid    (hit_in),
-    .in_item     (slice_item),
-    .head_valid  (hit_valid),
-    .head_item   (hit_head),
-    .pop         (hit_pop),
-    .count       (hit_count),
-    .second_item (hit_second)
+    .in_valid   (hit_in),
+    .in_item    (slice_item),
+    .in_flag    (flag_in),
+    .clear      (fill_leave),
+    .head_valid (hit_valid),
+    .head_item  (hit_head),
+    .head_slice (head_slice),
+    .head_flag  (head_flag),
+    .pop        (hit_pop)
   );
 
-  egress_fill_queue #(
-    .DEPTH     (FILL_DEPTH),
-    .ITEM_W    (ITEM_W),
-    .HIT_DEPTH (HIT_DEPTH)
-  ) u_fill_queue (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .in_valid        (fill_in),
-    .in_item         (slice_item),
-    .hit_count       (hit_count),
-    .hit_pop         (hit_pop),
-    .next_valid      (next_valid),
-    .next_qid        (next_qid),
-    .next_select     (next_select),
-    .absorbing       (absorbing),
-    .several         (several),
-    .take_grants     (take_grants),
-    .head_valid      (fill_valid),
-    .head_item       (fill_head),
-    .pop             (fill_pop)
-  );
-
-  // NEXT HEAD
-  // The hit that heads after this cycle: the second one if the head leaves, else the first
-  // arrival in slice order when the queue empties or is empty.
-  always_comb begin
-    arrival_qid = '0;
-    for (int s = SLICE_COUNT - 1; s >= 0; s--) begin
-      if (hit_in[s]) begin
-        arrival_qid = slice_item[s][RSP_QID_LSB +: QID_W];
-      end
-    end
-  end
-
-  assign next_valid = hit_count >= HIT_COUNT_W'(2) || |hit_in;
-  assign next_qid = hit_count >= HIT_COUNT_W'(2) ? hit_second[RSP_QID_LSB +: QID_W] : arrival_qid;
-  assign next_select = hit_pop | ~hit_valid;
-
-  // MERGE
-  // A head hit takes over one fill of its queue a cycle and adds its grants at once. It waits
-  // while more than one is left, and leaves with the last one, so a single take-over costs no
-  // port cycle.
-  assign grant_base = merged_q ? merged_grants_q : hit_head[RSP_GRANTS_LSB +: COUNT_W];
-  assign grant_total = {1'b0, grant_base} + {1'b0, take_grants};
-  assign saturated = grant_total[COUNT_W];
-  assign merged_grants = saturated ? '1 : grant_total[COUNT_W-1:0];
-
-  always_comb begin
-    hit_item = hit_head;
-    hit_item[RSP_GRANTS_LSB +: COUNT_W] = merged_grants;
-  end
-
-  // OUTPUT REGISTER
-  // Fills wait while any hit does, so that none leaves ahead of a hit that may take it over.
+  // OUTPUT CHOICE
+  // The head hit goes first, unless it is flagged, in which case its slice's fill register goes
+  // ahead of it. With no hit waiting, the fill registers take turns.
   assign out_free = ~out_valid_q | rsp_ready;
-  assign hit_go = hit_valid & ~several;
-  assign fill_go = ~hit_valid & fill_valid;
+  assign flagged = hit_valid & head_flag;
+  assign hit_go = hit_valid & ~head_flag;
   assign hit_pop = out_free & hit_go;
-  assign fill_pop = out_free & fill_go;
-  assign load = hit_pop | fill_pop;
+  assign turn_advance = out_free & ~hit_valid & |fill_valid_q;
+
+  slice_round_robin u_fill_turn (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .request     (fill_valid_q),
+    .advance     (turn_advance),
+    .grant       (turn_grant),
+    .grant_index (turn_index)
+  );
+
+  for (genvar s = 0; s < SLICE_COUNT; s++) begin : g_pick
+    assign fill_pick[s] = flagged ? head_slice == 2'(s) : ~hit_valid & turn_grant[s];
+  end
+
+  assign fill_index = flagged ? head_slice : turn_index;
+  assign fill_leave = fill_pick & {SLICE_COUNT{out_free}};
+  // The same as a hit or fill leaving, written so that rsp_ready meets only registered terms.
+  assign load = out_free & (hit_valid | |fill_valid_q);
   assign port_take = out_valid_q & rsp_ready;
 
+  // OUTPUT REGISTER
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid_q <= 1'b0;
-      merged_q <= 1'b0;
-      saturated_q <= 1'b0;
       hit_release_q <= 1'b0;
-      fill_release_q <= '0;
-      merge_sat_q <= 1'b0;
     end else begin
       out_valid_q <= load | (out_valid_q & ~rsp_ready);
-      merged_q <= (absorbing | merged_q) & ~hit_pop;
-      saturated_q <= (saturated_q | saturated) & ~hit_pop;
       hit_release_q <= port_take & ~out_data_q[RSP_FILL_BIT];
-      fill_release_q <= 2'(port_take & out_data_q[RSP_FILL_BIT]) + 2'(absorbing);
-      merge_sat_q <= hit_pop & (saturated_q | saturated);
     end
   end
 
   always_ff @(posedge clk) begin
     if (load) begin
       if (hit_go) begin
-        out_data_q <= {hit_item[ITEM_W-1:RSP_FILL_BIT], 1'b0, hit_item[RSP_FILL_BIT-1:0]};
+        out_data_q <= {hit_head[ITEM_W-1:RSP_FILL_BIT], 1'b0, hit_head[RSP_FILL_BIT-1:0]};
       end else begin
-        out_data_q <= {fill_head[ITEM_W-1:RSP_FILL_BIT], 1'b1, fill_head[RSP_FILL_BIT-1:0]};
+        out_data_q <= {fill_item_q[fill_index][ITEM_W-1:RSP_FILL_BIT], 1'b1, fill_item_q[fill_index][RSP_FILL_BIT-1:0]};
       end
     end
-    if (absorbing) begin
-      merged_grants_q <= merged_grants;
+  end
+
+  // FILL REGISTERS
+  // A slice sends a fill response only with its credit, which comes back in the cycle after its
+  // register was emptied, so a response never arrives at a full register.
+  for (genvar s = 0; s < SLICE_COUNT; s++) begin : g_fill
+    assign fill_valid_next[s] = fill_in[s] | (fill_valid_q[s] & ~fill_leave[s]);
+    assign fill_age_next[s] = fill_in[s] ? '0
+                            : fill_age_q[s] == AGE_W'(FILL_LATE - 1) ? fill_age_q[s]
+                            : fill_age_q[s] + AGE_W'(1);
+    assign fill_late_next[s] = fill_valid_next[s] && fill_age_next[s] == AGE_W'(FILL_LATE - 1);
+
+    always_ff @(posedge clk) begin
+      if (fill_in[s]) begin
+        fill_item_q[s] <= slice_item[s];
+      end
+      fill_age_q[s] <= fill_age_next[s];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_valid_q <= '0;
+      fill_credit_q <= '0;
+      fill_late_q <= 1'b0;
+    end else begin
+      fill_valid_q <= fill_valid_next;
+      fill_credit_q <= fill_leave;
+      fill_late_q <= |fill_late_next;
     end
   end
 
   assign rsp_valid = out_valid_q;
   assign rsp_data = out_data_q;
   assign hit_release = hit_release_q;
-  assign fill_release = fill_release_q;
-  assign merge_sat = merge_sat_q;
-  assign idle = ~hit_valid & ~fill_valid & ~out_valid_q & ~hit_release_q & ~|fill_release_q;
+  assign rsp_fill_credit = fill_credit_q;
+  assign fill_late = fill_late_q;
+  assign idle = ~hit_valid & ~|fill_valid_q & ~out_valid_q & ~hit_release_q & ~|fill_credit_q;
+
+  // CHECKS
+  // The checks wait for the first reset, since the registers hold anything before it.
+  logic checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) (fill_in & fill_valid_q) == '0)
+    else $error("fill response sent into a full register");
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) !flagged || fill_valid_q[head_slice])
+    else $error("flagged hit without its fill register");
 
 endmodule
