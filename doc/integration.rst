@@ -46,60 +46,56 @@ Every signal port is sampled or driven on the rising edge of its clock, except `
    * - edge
      - interface
      - ports
-     - layer
      - clock
      - budget outside
    * - west
      - enqueue, credit
      - ``enq_*``, ``crd_*``
-     - M4, M6
      - ``core_clk``
      - 450 ps
    * - east
      - responses
      - ``rsp_*``
-     - M4, M6
      - ``core_clk``
      - 400 ps
    * - north
      - record memory
      - ``rm_*``
-     - M7
      - ``core_clk``
      - 550 ps
    * - south
      - AXI4-Lite
      - ``cfg_aw*``, ``cfg_w*``, ``cfg_b*``, ``cfg_ar*``, ``cfg_r*``
-     - M7
      - ``axi_clk``
      - 1.0 ns
    * - south
      - clock enable, test controls
      - ``cfg_clk_en``, ``test_mode``, ``scan_en``
-     - M7
      - ``core_clk``
      - 500 ps in
    * - south
      - TAP
      - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``
-     - M7
      - ``tck``
      - 10 ns (``tdo`` against the falling edge)
    * - south
-     - clock, resets
-     - ``clk``, ``rst_n``, ``cfg_rst_n``
-     - M7
+     - clock
+     - ``clk``
+     - ``core_clk``
+     - the clock itself
+   * - south
+     - resets
+     - ``rst_n``, ``cfg_rst_n``
      - asynchronous
      - one core period of wire
    * - north and south
      - scan
      - ``scan_in[124:0]``, ``scan_out[124:0]``
-     - M7
      - ``core_clk``
      - 4 ns in shift
 
-- North and south ports lie within the span of the north-south arm, and west and east ports within the east-west arm. Their exact places are in the LEF.
-- The scan ports of ``u_slice0`` and ``u_slice1`` (0 to 55) are on the north edge, those of ``u_slice2`` and ``u_slice3`` and the top's own chains (56 to 124) on the south edge.
+- North and south ports lie within the span of the north-south arm, and west and east ports within the east-west arm ("VOQ state cache and record codec", section "Pins on two edges"). Their layers and places are in the LEF.
+- Each slice's scan ports lie on the north or south edge near that slice, and the top's own on the south edge.
 - ``tdo`` changes on the falling edge of ``tck`` and the tester samples it one period later, so its budget is taken against that falling edge.
 - The record memory sits across the die, hence its wider budget.
 
