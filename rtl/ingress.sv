@@ -19,21 +19,28 @@ module ingress
   input  logic [SLICE_COUNT-1:0] upd_crd_credit,
   input  logic                   hit_release,
   input  logic [SLICE_COUNT-1:0] rsp_no_hit,
+  input  logic [SLICE_COUNT-1:0] rsp_fill_late,  // a slice's oldest waiting fill response is late
+  input  logic                   fill_late,      // a fill register at the port is late
   output logic                   idle
 );
 
   // Only the fields that the slices use are carried; the ignored bits go out as 0.
   localparam int ENQ_W = ENQ_POINTER_LSB + POINTER_W;
   localparam int CRD_W = QID_W + GRANT_W;
+  localparam int HOLE_SPACING = 8;
+  localparam int SPACING_W = $clog2(HOLE_SPACING);
 
-  logic [ENQ_W-1:0] enq_lane;
-  logic [CRD_W-1:0] crd_lane;
-  logic             enq_idle;
-  logic             crd_idle;
-  logic             crd_send;
-  logic             hit_room;
-  logic             hit_room_next;
-  logic             hit_full;
+  logic [ENQ_W-1:0]     enq_lane;
+  logic [CRD_W-1:0]     crd_lane;
+  logic                 enq_idle;
+  logic                 crd_idle;
+  logic                 crd_send;
+  logic                 hit_room;
+  logic                 hit_room_next;
+  logic                 hit_full;
+  logic [SPACING_W-1:0] spacing_q;  // cycles left before another hole may be made
+  logic                 hole;
+  logic                 crd_close;
 
   // ENQUEUE LANE
   ingress_lane #(
@@ -57,6 +64,24 @@ module ingress
 
   assign upd_enq_data = {{(64 - ENQ_W){1'b0}}, enq_lane};
 
+  // LATE FILL RESPONSES
+  // Hits go first at the response port, and the credit stream can fill it, so a late fill
+  // response gets a cycle without a grant: the credit port closes for one cycle, at most once in
+  // HOLE_SPACING cycles.
+  assign hole = (fill_late | |rsp_fill_late) & spacing_q == '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spacing_q <= '0;
+    end else if (hole) begin
+      spacing_q <= SPACING_W'(HOLE_SPACING - 1);
+    end else if (spacing_q != '0) begin
+      spacing_q <= spacing_q - SPACING_W'(1);
+    end
+  end
+
+  assign crd_close = close | hole;
+
   // CREDIT LANE
   ingress_lane #(
     .DATA_W  (CRD_W),
@@ -64,7 +89,7 @@ module ingress
   ) u_crd_lane (
     .clk         (clk),
     .rst_n       (rst_n),
-    .close       (close),
+    .close       (crd_close),
     .in_valid    (crd_valid),
     .in_ready    (crd_ready),
     .in_data     ({crd_data[CRD_GRANT_LSB +: GRANT_W], crd_data[QID_W-1:0]}),
