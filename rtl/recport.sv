@@ -15,8 +15,6 @@ module recport
   output logic [RECORD_W-1:0]                 rret_data,
   output logic [ENTRY_W-1:0]                  rret_entry,
   input  logic [SLICE_COUNT-1:0]              rret_credit,
-  input  logic [1:0]                          fill_release,
-  input  logic [SLICE_COUNT-1:0]              rsp_no_fill,
   input  logic [SLICE_COUNT-1:0]              wb_valid,
   input  logic [SLICE_COUNT-1:0][31:0]        wb_data,
   output logic [SLICE_COUNT-1:0]              wb_ready,
@@ -90,8 +88,6 @@ module recport
   logic                                       pick_next;
   logic                                       pick_valid;
   logic [SLOT_W-1:0]                          pick_slot;
-  logic                                       fill_room;
-  logic                                       fill_full;
   logic                                       slots_idle;
   logic                                       buffer_wen;
   logic [SLOT_W-1:0]                          buffer_waddr;
@@ -158,7 +154,6 @@ module recport
     .request_entry (request_entry_next),
     .request_hold  (request_hold),
     .credit_ok     (credit_ok_q),
-    .room          (fill_room),
     .pick_next     (pick_next),
     .pick_valid    (pick_valid),
     .pick_slot     (pick_slot),
@@ -288,24 +283,6 @@ module recport
     end
   end
 
-  // FILL RESPONSE ROOM
-  // Each record sent to a slice holds an entry of the shared fill response queue until its
-  // response leaves the port or is absorbed, or the slice reports a fill without one.
-  space_counter #(
-    .SIZE      (24),
-    .RELEASE_W (2)
-  ) u_fill_room (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .take          (pick_valid),
-    .take_next     (pick_next),
-    .release_count (fill_release),
-    .release_pulse (rsp_no_fill),
-    .room          (fill_room),
-    .room_next     (),
-    .full          (fill_full)
-  );
-
   // WRITEBACK
   writeback_path u_writeback (
     .clk           (clk),
@@ -350,7 +327,6 @@ module recport
   );
 
   assign idle = slots_idle & ~|request_valid_q & ~port_valid_q & ~skid_valid_q & ~read_event_q
-              & ~return_valid_q & ~pick_valid & ~transfer_valid_q & ~|rret_valid_q & fill_full
-              & writeback_idle;
+              & ~return_valid_q & ~pick_valid & ~transfer_valid_q & ~|rret_valid_q & writeback_idle;
 
 endmodule

@@ -12,7 +12,6 @@ module slot_table
   input  logic [SLICE_COUNT-1:0][ENTRY_W-1:0] request_entry,  // entry of each slice's request after this edge
   output logic [SLICE_COUNT-1:0]              request_hold,   // the entry's slot is not free yet
   input  logic [SLICE_COUNT-1:0]              credit_ok,
-  input  logic                                room,           // a fill response entry is free
   output logic                                pick_next,      // a slot is picked on this edge
   output logic                                pick_valid,
   output logic [SLOT_W-1:0]                   pick_slot,
@@ -98,10 +97,10 @@ module slot_table
   assign request_hold = hold_q;
 
   // TRANSFER CHOICE
-  // Slices with a returned record, a return credit and fill response room take turns; inside a
-  // slice the entries take turns, starting after the one sent last.
+  // Slices with a returned record and a return credit take turns; inside a slice the entries
+  // take turns, starting after the one sent last.
   for (genvar s = 0; s < SLICE_COUNT; s++) begin : g_slice
-    assign slice_request[s] = |returned[s*ENTRIES +: ENTRIES] & credit_ok[s] & room;
+    assign slice_request[s] = |returned[s*ENTRIES +: ENTRIES] & credit_ok[s];
   end
 
   slice_round_robin u_slice_arbiter (
