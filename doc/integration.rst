@@ -112,7 +112,7 @@ Clocks
    * - ``core_clk``
      - ``clk``
      - 1.000 ns, or 10 ns in scan shift
-     - enters at the south centre on M7, and the block's tree takes it to the four slices and its own registers
+     - enters at the south centre, and the block's tree takes it to the four slices and its own registers
    * - ``axi_clk``
      - gated from ``clk`` inside the block
      - 2.000 ns
