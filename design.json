@@ -6,6 +6,7 @@
     "rtl/bfly_decode.sv",
     "rtl/bfly_inverse_network.sv",
     "rtl/bfly_network.sv",
+    "rtl/buffer_mbist.sv",
     "rtl/cfg.sv",
     "rtl/clock_gate.sv",
     "rtl/compress.sv",

@@ -46,6 +46,7 @@
     "top": "vqc_tb",
     "files": [
       "rtl/axi_slave.sv",
+      "rtl/buffer_mbist.sv",
       "rtl/cfg.sv",
       "rtl/clock_gate.sv",
       "rtl/egress.sv",

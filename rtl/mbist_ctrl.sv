@@ -1,4 +1,4 @@
-// BIST start, exit and result collection for all 34 macros, with the engine of the top's two buffers.
+// BIST start, exit and result collection for all 34 macros.
 module mbist_ctrl (
   input  logic            clk,
   input  logic            rst_n,
@@ -18,13 +18,8 @@ module mbist_ctrl (
   output logic            bist_abort,              // pulse to the slices
   input  logic [3:0]      bist_done,               // from the slices, with the same delay as bist_fail
   input  logic [3:0][7:0] bist_fail,               // from the slices
-  output logic            buffer_bist_ren,         // to both buffer wrappers
-  output logic            buffer_bist_wen,         // to both buffer wrappers
-  output logic [6:0]      buffer_bist_raddr,       // to both buffer wrappers
-  output logic [6:0]      buffer_bist_waddr,       // to both buffer wrappers
-  output logic [63:0]     buffer_bist_wdata,       // to both buffer wrappers, two distinct nets
-  input  logic [63:0]     return_buffer_rdata,     // rdata of u_return_buffer
-  input  logic [63:0]     writeback_buffer_rdata   // rdata of u_writeback_buffer
+  input  logic            buffer_done,             // from the record buffers' engine
+  input  logic [1:0]      buffer_fail              // from the record buffers' engine
 );
 
   // Cycles from a start to its quiesced check, so that the last update accepted before the ports
@@ -49,11 +44,6 @@ module mbist_ctrl (
   logic [4:0]  seen_low_q;
   logic [33:0] result_q;
 
-  logic        buffer_read;
-  logic        buffer_write;
-  logic [6:0]  buffer_addr;
-  logic        buffer_done;
-  logic [1:0]  buffer_fail;
   logic [4:0]  engine_done;
   logic        start_request;
   logic        stop_request;
@@ -196,29 +186,5 @@ module mbist_ctrl (
   assign bist_sel = bist_sel_q;
   assign bist_start = start_q;
   assign bist_abort = abort_q;
-
-  // BUFFER ENGINE
-  mbist_march #(
-    .ADDR_W (7),
-    .DATA_W (64),
-    .MACROS (2)
-  ) u_buffer_march (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .start     (start_q),
-    .abort     (abort_q),
-    .mem_read  (buffer_read),
-    .mem_write (buffer_write),
-    .mem_addr  (buffer_addr),
-    .mem_wdata (buffer_bist_wdata),
-    .mem_rdata ({writeback_buffer_rdata, return_buffer_rdata}),
-    .done      (buffer_done),
-    .fail      (buffer_fail)
-  );
-
-  assign buffer_bist_ren = buffer_read;
-  assign buffer_bist_wen = buffer_write;
-  assign buffer_bist_raddr = buffer_addr;
-  assign buffer_bist_waddr = buffer_addr;
 
 endmodule
