@@ -21,6 +21,7 @@
     "rtl/mbist_march.sv",
     "rtl/missq.sv",
     "rtl/recport.sv",
+    "rtl/reset_bypass.sv",
     "rtl/reset_sync.sv",
     "rtl/slice_cfg.sv",
     "rtl/slice_in.sv",

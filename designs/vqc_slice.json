@@ -56,6 +56,7 @@
       "rtl/ingress_lane.sv",
       "rtl/mbist_ctrl.sv",
       "rtl/recport.sv",
+      "rtl/reset_bypass.sv",
       "rtl/reset_sync.sv",
       "rtl/slice_round_robin.sv",
       "rtl/slot_table.sv",

@@ -9,9 +9,11 @@ BENCH_THREADS ?= 4
 BENCH_ONLY ?= .
 FLOW_HOME ?= /opt/orfs/flow
 
-# The clock gate wrapper instantiates a kit cell, whose model comes from the platform, and
-# the macros take our behavioural models, which design.json leaves to the sign-off config.
-BENCH_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+# The clock gate and reset bypass wrappers instantiate kit cells, whose models come from the
+# platform, and the macros take our behavioural models, which design.json leaves to the
+# sign-off config.
+BENCH_CELLS ?= $(foreach family,SEQ_RVT_TT_220101 AO_RVT_TT_201020 INVBUF_RVT_TT_201020, \
+	$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_$(family).v)
 BENCH_MODELS ?= models/fakeram7_64x28.sv models/fakeregfile_128x64.sv
 
 design_field = $(shell $(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); print(" ".join($(1)))')
@@ -47,7 +49,7 @@ $(BENCH_DIR)/files.f: design.json $(shell $(PYTHON) -c 'import json; d = json.lo
 
 $(BENCH_DIR)/verilator/Vvqc_tb: $(BENCH_DIR)/files.f
 	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module vqc_tb \
-	  -j $(BENCH_THREADS) -Mdir $(BENCH_DIR)/verilator -o Vvqc_tb -f $< -v $(BENCH_CELLS) > $(BENCH_DIR)/verilator.log 2>&1 \
+	  -j $(BENCH_THREADS) -Mdir $(BENCH_DIR)/verilator -o Vvqc_tb -f $< $(addprefix -v ,$(BENCH_CELLS)) > $(BENCH_DIR)/verilator.log 2>&1 \
 	  || { tail -20 $(BENCH_DIR)/verilator.log; exit 1; }
 
 bench-verilator: SHELL := /bin/bash
@@ -56,7 +58,7 @@ bench-verilator: $(BENCH_DIR)/verilator/Vvqc_tb
 
 bench-sim: SHELL := /bin/bash
 bench-sim: $(BENCH_DIR)/files.f
-	$(call bench_each,$(SIM) -f $(BENCH_DIR)/files.f -v $(BENCH_CELLS) --timescale 1ns/1ps --top vqc_tb,sim)
+	$(call bench_each,$(SIM) -f $(BENCH_DIR)/files.f $(addprefix -v ,$(BENCH_CELLS)) --timescale 1ns/1ps --top vqc_tb,sim)
 
 bench-model:
 	$(PYTHON) -m pytest -q tests/model

@@ -17,6 +17,11 @@ module reset_sync (
   end
 
   // The tester drives the reset directly in test mode.
-  assign rst_out_n = test_mode ? rst_in_n : second_q;
+  reset_bypass u_bypass (
+    .test_mode  (test_mode),
+    .rst_in_n   (rst_in_n),
+    .rst_sync_n (second_q),
+    .rst_out_n  (rst_out_n)
+  );
 
 endmodule
