@@ -71,7 +71,8 @@ module vqc_top
   logic [SLICE_COUNT-1:0]              slice_rsp_valid;
   logic [SLICE_COUNT-1:0][63:0]        slice_rsp_data;
   logic [SLICE_COUNT-1:0]              rsp_no_hit;
-  logic [SLICE_COUNT-1:0]              rsp_no_fill;
+  logic [SLICE_COUNT-1:0]              rsp_fill_credit;
+  logic [SLICE_COUNT-1:0]              rsp_fill_late;
   logic [SLICE_COUNT-1:0]              rreq_valid;
   logic [SLICE_COUNT-1:0][QID_W-1:0]   rreq_qid;
   logic [SLICE_COUNT-1:0][ENTRY_W-1:0] rreq_entry;
@@ -104,9 +105,8 @@ module vqc_top
   logic                                ingress_idle;
   logic                                egress_idle;
   logic                                recport_idle;
-  logic                                egress_merge_sat;
   logic                                hit_release;
-  logic [1:0]                          fill_release;
+  logic                                fill_late;
   logic                                read_event;
   logic                                write_event;
   logic                                quiesced;
@@ -125,6 +125,8 @@ module vqc_top
   logic                                bist_sel;
   logic                                bist_start;
   logic                                bist_abort;
+  logic                                buffer_bist_done;
+  logic [1:0]                          buffer_bist_fail;
   logic                                buffer_bist_ren;
   logic                                buffer_bist_wen;
   logic [SLOT_W-1:0]                   buffer_bist_raddr;
@@ -180,6 +182,8 @@ module vqc_top
     .upd_crd_credit (upd_crd_credit),
     .hit_release    (hit_release),
     .rsp_no_hit     (rsp_no_hit),
+    .rsp_fill_late  (rsp_fill_late),
+    .fill_late      (fill_late),
     .idle           (ingress_idle)
   );
 
@@ -193,8 +197,8 @@ module vqc_top
     .rsp_ready       (rsp_ready),
     .rsp_data        (rsp_data),
     .hit_release     (hit_release),
-    .fill_release    (fill_release),
-    .merge_sat       (egress_merge_sat),
+    .rsp_fill_credit (rsp_fill_credit),
+    .fill_late       (fill_late),
     .idle            (egress_idle)
   );
 
@@ -213,8 +217,6 @@ module vqc_top
     .rret_data              (rret_data),
     .rret_entry             (rret_entry),
     .rret_credit            (rret_credit),
-    .fill_release           (fill_release),
-    .rsp_no_fill            (rsp_no_fill),
     .wb_valid               (wb_valid),
     .wb_data                (wb_data),
     .wb_ready               (wb_ready),
@@ -247,7 +249,8 @@ module vqc_top
   );
 
   // CONFIGURATION
-  // MASK and BASE reads come from slice 0's copy; the other copies are written alike.
+  // MASK and BASE reads come from slice 0's copy; the other copies are written alike. Grant sums
+  // are held at 255 only in the slices now, so the top adds no event of its own.
   cfg u_cfg (
     .clk              (clk),
     .axi_clk          (axi_clk),
@@ -284,7 +287,7 @@ module vqc_top
     .bist_sel         (bist_sel),
     .slice_overflow   (sts_overflow),
     .slice_merge_sat  (sts_merge_sat),
-    .egress_merge_sat (egress_merge_sat),
+    .egress_merge_sat (1'b0),
     .read_event       (read_event),
     .write_event      (write_event),
     .quiesced         (quiesced)
@@ -327,6 +330,19 @@ module vqc_top
     .bist_abort             (bist_abort),
     .bist_done              (bist_done),
     .bist_fail              (bist_fail),
+    .buffer_done            (buffer_bist_done),
+    .buffer_fail            (buffer_bist_fail)
+  );
+
+  // The record buffers' engine stands beside them, so only its start, abort, done and fail bits
+  // cross to the controller.
+  buffer_mbist u_buffer_bist (
+    .clk                    (clk),
+    .rst_n                  (core_rst_n),
+    .bist_start             (bist_start),
+    .bist_abort             (bist_abort),
+    .bist_done              (buffer_bist_done),
+    .bist_fail              (buffer_bist_fail),
     .buffer_bist_ren        (buffer_bist_ren),
     .buffer_bist_wen        (buffer_bist_wen),
     .buffer_bist_raddr      (buffer_bist_raddr),
@@ -353,7 +369,8 @@ module vqc_top
     .rsp_valid       (slice_rsp_valid[0]),
     .rsp_data        (slice_rsp_data[0]),
     .rsp_no_hit      (rsp_no_hit[0]),
-    .rsp_no_fill     (rsp_no_fill[0]),
+    .rsp_fill_credit (rsp_fill_credit[0]),
+    .rsp_fill_late   (rsp_fill_late[0]),
     .rreq_valid      (rreq_valid[0]),
     .rreq_qid        (rreq_qid[0]),
     .rreq_entry      (rreq_entry[0]),
@@ -400,7 +417,8 @@ module vqc_top
     .rsp_valid       (slice_rsp_valid[1]),
     .rsp_data        (slice_rsp_data[1]),
     .rsp_no_hit      (rsp_no_hit[1]),
-    .rsp_no_fill     (rsp_no_fill[1]),
+    .rsp_fill_credit (rsp_fill_credit[1]),
+    .rsp_fill_late   (rsp_fill_late[1]),
     .rreq_valid      (rreq_valid[1]),
     .rreq_qid        (rreq_qid[1]),
     .rreq_entry      (rreq_entry[1]),
@@ -447,7 +465,8 @@ module vqc_top
     .rsp_valid       (slice_rsp_valid[2]),
     .rsp_data        (slice_rsp_data[2]),
     .rsp_no_hit      (rsp_no_hit[2]),
-    .rsp_no_fill     (rsp_no_fill[2]),
+    .rsp_fill_credit (rsp_fill_credit[2]),
+    .rsp_fill_late   (rsp_fill_late[2]),
     .rreq_valid      (rreq_valid[2]),
     .rreq_qid        (rreq_qid[2]),
     .rreq_entry      (rreq_entry[2]),
@@ -494,7 +513,8 @@ module vqc_top
     .rsp_valid       (slice_rsp_valid[3]),
     .rsp_data        (slice_rsp_data[3]),
     .rsp_no_hit      (rsp_no_hit[3]),
-    .rsp_no_fill     (rsp_no_fill[3]),
+    .rsp_fill_credit (rsp_fill_credit[3]),
+    .rsp_fill_late   (rsp_fill_late[3]),
     .rreq_valid      (rreq_valid[3]),
     .rreq_qid        (rreq_qid[3]),
     .rreq_entry      (rreq_entry[3]),
