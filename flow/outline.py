@@ -10,8 +10,8 @@ TAP_DISTANCE = 25.0
 # Arms of 37 rows and 185 sites, the most that stays within 10 um.
 ARM = 9.99
 
-# The core stops short of the east edge so that the M6 straps leave every track there to
-# the port pins.
+# The core stops short of the east and south edges so that the M6 and M5 straps leave every
+# track there to the port pins. Twenty sites are also four rows.
 PIN_MARGIN = 20 * SITE_WIDTH
 
 # Area that the scan swap adds to a flop (SDFHx1 against DFFHQNx1), and the growth from
@@ -54,6 +54,8 @@ def main():
     parser.add_argument("--utilization", type=float, default=0.56)
     parser.add_argument("--level", choices=["slice", "top"], required=True)
     parser.add_argument("--slice-outline", help="make include of the slice, for the top")
+    parser.add_argument("--fixed", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="slice outline fixed at RTL freeze, in place of the derived one")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -82,11 +84,17 @@ def main():
             area = (grown + taps + macro_area) / args.utilization
         width = snap(width, SITE_WIDTH)
         height = snap(height, ROW_HEIGHT)
+        derived = f"{width:.3f} x {height:.3f}"
+        if args.fixed:
+            width, height = args.fixed
+            if abs(width - snap(width, SITE_WIDTH)) > 1e-6 or abs(height - snap(height, ROW_HEIGHT)) > 1e-6:
+                raise SystemExit(f"fixed outline {width} x {height} is off the site and row grid")
         with open(args.output, "w") as out:
             out.write(f"# cells {cell_area:.1f} um2, {flops} flops, macros {macro_area:.1f} um2, taps {taps:.1f} um2\n")
+            out.write(f"# {args.utilization:.0%} gives {derived} um\n")
             out.write(f"SLICE_WIDTH = {width:.3f}\nSLICE_HEIGHT = {height:.3f}\n")
             out.write(f"export DIE_AREA = 0 0 {width:.3f} {height:.3f}\n")
-            out.write(f"export CORE_AREA = 0 0 {width - PIN_MARGIN:.3f} {height:.3f}\n")
+            out.write(f"export CORE_AREA = 0 {PIN_MARGIN:.3f} {width - PIN_MARGIN:.3f} {height:.3f}\n")
         return
 
     values = {}

@@ -66,11 +66,14 @@ FLOORPLAN_SCRIPTS = flow/$(1)/config.mk flow/$(1)/pins.tcl flow/$(1)/macros.tcl 
 	flow/scan_swap.tcl flow/tapcell.tcl tools/tools.mk
 PLACE_SCRIPTS = flow/$(1)/config.mk flow/scan_stitch.tcl tools/tools.mk
 
+# The slice outline was fixed at RTL freeze; the include notes what the netlist would now give.
+SLICE_OUTLINE ?= 158.976 104.490
+
 .PHONY: outline-slice floorplan-slice place-slice
 outline-slice: synth-slice
 	@mkdir -p $(FLOW_DIR)/vqc_slice
 	$(PYTHON) flow/outline.py --level slice --netlist $(SLICE_NETLIST) --lef $(ASAP7_LEFS) \
-	  --utilization $(UTILIZATION) --output $(FLOW_DIR)/vqc_slice/outline.mk
+	  --utilization $(UTILIZATION) $(if $(SLICE_OUTLINE),--fixed $(SLICE_OUTLINE)) --output $(FLOW_DIR)/vqc_slice/outline.mk
 
 floorplan-slice: outline-slice
 	$(STAGE) $(FLOW_DIR)/vqc_slice/floorplan.sha \

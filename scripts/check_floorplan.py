@@ -259,31 +259,66 @@ def check_chains(design, check, expect_latch=True):
     return chains
 
 
+def check_tag_column(design, sizes, check):
+    # Tag macros stand in one column against the west edge, turned so that their pins face east
+    # into the logic, with every origin on a whole M4 pitch.
+    x0, y0, x1, y1 = design.die
+    found = macros(design, sizes, "fakeram7_64x28")
+    problems = []
+    for _, _, name, entry in found:
+        if entry["orient"] != "MY":
+            problems.append(f"{name} {entry['orient']}, pins away from the logic")
+        if not 0 <= entry["x"] - x0 < 0.048:
+            problems.append(f"{name} at x {entry['x']}, off the west edge")
+        pitches = (entry["y"] - y0) / 0.048
+        if abs(pitches - round(pitches)) > 0.01:
+            problems.append(f"{name} at y {entry['y']}, off the M4 pitch")
+    check.judge("fakeram7_64x28 column", found and not problems,
+                "; ".join(problems[:3]) or f"{len(found)} macros against the west edge, pins east")
+
+
+def edge_order(design, groups, edge):
+    # Each group's span along the edge, counted from the inner corner (the south-east in R0).
+    x0, y0, x1, y1 = design.die
+    spans = []
+    for prefixes in groups:
+        along = [x1 - pin["x"] if edge == "south" else pin["y"] - y0 for name, pin in design.pins.items()
+                 if name.startswith(prefixes) and pin["x"] is not None]
+        spans.append((min(along), max(along)) if along else None)
+    ordered = all(spans) and all(spans[index][1] < spans[index + 1][0] for index in range(len(spans) - 1))
+    detail = ", ".join(f"{prefixes[0]} {span[0]:.2f}-{span[1]:.2f}" if span else f"{prefixes[0]} missing"
+                       for prefixes, span in zip(groups, spans))
+    return ordered, detail
+
+
 def check_slice(design, sizes, settings, check, utilization_range):
     value = utilization(design, sizes)
     low, high = utilization_range
     check.judge("utilization", low <= value <= high, f"{value:.1f}% of the partition, placed, range {low}-{high}%")
     check_keepouts(design, sizes, check)
     check_facing_pairs(design, sizes, "fakeregfile_128x64", check)
-    check_facing_pairs(design, sizes, "fakeram7_64x28", check)
+    check_tag_column(design, sizes, check)
     x0, y0, x1, y1 = design.die
     state = macros(design, sizes, "fakeregfile_128x64")
     tags = macros(design, sizes, "fakeram7_64x28")
     # The state macros stand upside down with their origin on the M4 pin grid, up to one M4
-    # pitch (0.048 um) below the north edge.
+    # pitch (0.048 um) below the north edge, and so does the top of the tag column.
     north = all(0 <= y1 - footprint(entry, sizes)[3] < 0.048 + 1e-3 for *_, entry in state)
-    south = all(abs(entry["y"] - y0) < 1e-3 for *_, entry in tags)
-    check.judge("macro edges", north and south, "state macros flush north, tag macros flush south")
-    wrong = [name for name, pin in design.pins.items() if edge_of(design, pin) != "east" or pin["layer"] != "M6"]
-    check.judge("pin side", not wrong, f"{len(wrong)} pins off the east edge or off M6 {wrong[:3]}")
-    order = ["clk", "upd_", "rsp_", "rreq_", "cbus_", "scan_"]
-    lowest = {}
-    for group in order:
-        ys = [pin["y"] for name, pin in design.pins.items() if name.startswith(group) and pin["y"] is not None]
-        lowest[group] = min(ys) if ys else None
-    ys = [lowest[group] for group in order if lowest[group] is not None]
-    check.judge("pin order", ys == sorted(ys) and len(ys) == len(order),
-                "from the centre end: " + ", ".join(f"{group} {lowest[group]}" for group in order))
+    column_top = max((footprint(entry, sizes)[3] for *_, entry in tags), default=y0)
+    corner = 0 <= y1 - column_top < 0.048 + 1e-3
+    check.judge("macro edges", state and north and corner,
+                f"state macros flush north, tag column flush west up to {column_top:.3f} of {y1:.3f} um")
+    # Update lanes and responses face the east-west arm on M5, the rest the north-south arm on
+    # M6; the die's own edges, north and west, hold none.
+    south = ("upd_", "rsp_")
+    wrong = [name for name, pin in design.pins.items()
+             if (edge_of(design, pin), pin["layer"]) != (("south", "M5") if name.startswith(south) else ("east", "M6"))]
+    check.judge("pin side", not wrong, f"{len(wrong)} pins off their edge or layer {wrong[:3]}")
+    ordered, detail = edge_order(design, [("rsp_",), ("upd_",)], "south")
+    check.judge("pin order south", ordered, "from the inner corner: " + detail)
+    ordered, detail = edge_order(design, [("clk", "rst_n", "cfg_rst_n"), ("rreq_", "rret_", "wb_"),
+                                          ("cbus_", "ctl_", "sts_", "bist_"), ("scan_",)], "east")
+    check.judge("pin order east", ordered, "from the inner corner: " + detail)
     check_chains(design, check)
 
 

@@ -2,6 +2,7 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die dx]]
 set die_height [ord::dbu_to_microns [$die dy]]
+set m4_pitch 0.048
 
 proc macros_of {master} {
     set found {}
@@ -11,6 +12,20 @@ proc macros_of {master} {
         }
     }
     return [lsort -dictionary $found]
+}
+
+# The router reaches a macro pin along M4 from outside the macro. Where an M5 track crosses a
+# pin column it drops a via onto the pins instead, and the via's M4 enclosure breaks the spacing
+# to the macro's own M4 supply rails (about 800 violations at the two macros so placed). Every
+# pin column keeps 0.02 um from the nearest M5 track.
+proc clear_of_m5 {columns} {
+    foreach column $columns {
+        set phase [expr {fmod($column - 0.012, 0.048)}]
+        if {min($phase, 0.048 - $phase) < 0.0199} {
+            return 0
+        }
+    }
+    return 1
 }
 
 # Macro pins are on the left edge in R0 and MX, and MY and R180 turn them to the right. Two
@@ -25,71 +40,67 @@ proc pin_columns {names x width channel} {
     return $columns
 }
 
-# The router reaches a macro pin along M4 from the channel. Where an M5 track crosses a pin
-# column it drops a via onto the pins instead, and the via's M4 enclosure breaks the spacing to
-# the macro's own M4 supply rails (about 800 violations at the two macros so placed). The row moves
-# east and its channels widen, by under 0.05 um each, until every pin column keeps 0.02 um from
-# the nearest M5 track.
-proc clear_of_m5_tracks {names x width channel} {
-    for {set shift 0} {$shift < 48} {incr shift} {
-        for {set widen 0} {$widen <= 60} {incr widen} {
+# The row moves east and its channels widen, by under 0.05 um each, until its pin columns clear
+# the M5 tracks.
+proc place_facing_pairs {names x y width channel orientations} {
+    set found 0
+    for {set shift 0} {$shift < 48 && !$found} {incr shift} {
+        for {set widen 0} {$widen <= 60 && !$found} {incr widen} {
             set trial_x [expr {$x + $shift / 1000.0}]
             set trial_channel [expr {$channel + $widen / 1000.0}]
-            set clear 1
-            foreach column [pin_columns $names $trial_x $width $trial_channel] {
-                set phase [expr {fmod($column - 0.012, 0.048)}]
-                if {min($phase, 0.048 - $phase) < 0.0199} {
-                    set clear 0
-                    break
-                }
-            }
-            if {$clear} {
-                return [list $trial_x $trial_channel]
-            }
+            set found [clear_of_m5 [pin_columns $names $trial_x $width $trial_channel]]
         }
     }
-    error "no place for macros [join $names] keeps their pins off the M5 tracks"
-}
-
-proc place_facing_pairs {names x y width channel orientations} {
-    lassign [clear_of_m5_tracks $names $x $width $channel] x channel
+    if {!$found} {
+        error "no place for macros [join $names] keeps their pins off the M5 tracks"
+    }
     lassign $orientations left_orientation right_orientation
     foreach {left right} $names {
-        set right_x [expr {$x + $width + $channel}]
-        place_macro -macro_name $left -location [list [format %.3f $x] [format %.3f $y]] \
+        set right_x [expr {$trial_x + $width + $trial_channel}]
+        place_macro -macro_name $left -location [list [format %.3f $trial_x] [format %.3f $y]] \
             -orientation $left_orientation -exact
         place_macro -macro_name $right -location [list [format %.3f $right_x] [format %.3f $y]] \
             -orientation $right_orientation -exact
-        set x [expr {$x + 2 * $width + $channel}]
+        set trial_x [expr {$trial_x + 2 * $width + $trial_channel}]
     }
 }
 
+# TAG MACROS
+# A column flush with the west edge at its north end, turned (MY) so that every pin row faces
+# east into the compare logic. The macros are 6 um tall, 125 M4 pitches, so with the top one's
+# origin on a whole pitch every pin of the column lies on an M4 track.
+set tag_width 14.63
+set tag_height 6.0
+set tag_names [macros_of fakeram7_64x28]
+set tag_x 0.0
+while {![clear_of_m5 [list [expr {$tag_x + $tag_width - 0.012}]]]} {
+    set tag_x [expr {$tag_x + 0.001}]
+}
+set tag_y [expr {floor(($die_height - $tag_height) / $m4_pitch) * $m4_pitch}]
+foreach name $tag_names {
+    place_macro -macro_name $name -location [list [format %.3f $tag_x] [format %.3f $tag_y]] \
+        -orientation MY -exact
+    set tag_y [expr {$tag_y - $tag_height}]
+}
+
 # STATE MACROS
-# Two facing pairs flush with the north edge at the west end, channels opening south into the
-# update logic; the backs of the inner two touch. The macros stand upside down (R180 and MX),
-# because their clock pins lie 2 um from one end: at the channel's closed north end they got
-# 33 um of wire from the rows and a clock slew of 88 to 129 ps at typical.
+# Two facing pairs flush with the north edge east of the tags, channels opening south into the
+# update logic; the backs of the inner two touch. The gap to the tags holds rows of the
+# 14 um that a tap needs beside the macros' 1 um halos, for the compare logic between the tag
+# pins and the state macros.
+# The macros stand upside down (R180 and MX), because their clock pins lie 2 um from one end:
+# at the channel's closed north end they got 33 um of wire from the rows and a clock slew of
+# 88 to 129 ps at typical.
 set state_width 8.36
 set state_channel 6.0
 set state_names [macros_of fakeregfile_128x64]
+set state_x [expr {$tag_x + $tag_width + 16.2}]
 set state_y [expr {$die_height - 33.6}]
 
 # Upside down, the macros' pins lie on the M4 tracks only when the origin is half an M4 pitch
 # past a whole number of pitches. Off them, the router finds no way into any pin.
-set m4_pitch 0.048
 set state_y [expr {floor(($state_y - $m4_pitch / 2) / $m4_pitch) * $m4_pitch + $m4_pitch / 2}]
-place_facing_pairs $state_names 0.0 $state_y $state_width $state_channel {R180 MX}
-
-# TAG MACROS
-# Two facing pairs flush with the south edge, east of middle and near the update lane pins;
-# 14 um stay free toward the east edge for the port registers and input queues.
-set tag_width 14.63
-set tag_channel 3.0
-set tag_names [macros_of fakeram7_64x28]
-set tag_span [expr {2 * (2 * $tag_width + $tag_channel)}]
-set tag_x [expr {$die_width - 14.0 - $tag_span}]
-set tag_x [expr {round($tag_x / 0.054) * 0.054}]
-place_facing_pairs $tag_names $tag_x 0.0 $tag_width $tag_channel {MY R0}
+place_facing_pairs $state_names $state_x $state_y $state_width $state_channel {R180 MX}
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {

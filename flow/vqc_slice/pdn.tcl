@@ -15,11 +15,10 @@ add_pdn_stripe -grid slice -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followp
 add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 
 # One M6 pair lies just inside the state macros' south edge, so that their lowest rails are fed
-# from below as well as from above. The tag macros along the south edge are 6 um tall, and one
-# more pair crosses them at about two thirds of their height. Fed from the bottom pair alone,
-# their M5 straps dropped 9 mV.
-add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.9
-add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 200 -offset 4.1
+# from below as well as from above. The core starts 1.08 um above the die's south edge, so the
+# pairs lie at 0.9 um past a whole pitch of the die. Each 6 um tag macro has at least one pair
+# across it.
+add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 5.22
 add_pdn_connect -grid slice -layers {M1 M2}
 add_pdn_connect -grid slice -layers {M2 M5}
 add_pdn_connect -grid slice -layers {M5 M6}

@@ -1,71 +1,102 @@
-# Every port sits on the east edge on M6, which passes over the record buffers beside the
-# north slices. Groups follow the order from the die-centre end (south in R0): the update
-# lanes, responses and record interface are packed on every track so that they stay within
-# the first 23 um from the centre, below the record buffers; the rest spread over the
-# remaining edge, with scan at the outer end.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die dx]]
 set die_height [ord::dbu_to_microns [$die dy]]
-set track_offset 0.016
-set track_pitch 0.064
-set pin_length 0.4
-set pin_width 0.032
 
-set groups {
-    dense {clk rst_n cfg_rst_n}
-    dense {upd_*}
+# GROUPS
+# Both edges start at the inner corner, south-east in R0, and run outward. On the south edge
+# the responses come first: they go to the egress unit in the east arm, so a west copy's cross
+# the centre and an east copy's enter the arm at its inner end. From the outer end they would
+# run the length of an arm. The update lanes come from the west arm and pass the west copies'
+# pins on their way to the centre in either order.
+set south_groups {
     dense {rsp_*}
-    dense {rreq_* rret_* wb_valid wb_data* wb_ready wb_head_* wb_ack}
-    spread {cbus_* ctl_flush sts_* bist_*}
+    dense {upd_*}
+}
+
+# On the east edge the record interface, the busiest group, lies next to the clock and resets,
+# then configuration, status and BIST, which come up from the south arm. The scan ports share
+# the rest of the edge.
+set east_groups {
+    dense {clk rst_n cfg_rst_n}
+    dense {rreq_* rret_* wb_*}
+    dense {cbus_* ctl_flush sts_* bist_*}
     spread {scan_en scan_in* scan_out*}
 }
 
-proc ports_matching {patterns} {
-    set names {}
+# Dense groups go by name. Spread groups go by bit index, so that a chain's input and output lie
+# side by side, near the strip of flops that the chain walks.
+proc ports_matching {kind patterns} {
+    set keyed {}
     foreach bterm [[ord::get_db_block] getBTerms] {
         set name [$bterm getName]
         foreach pattern $patterns {
             if {[string match $pattern $name]} {
-                lappend names $name
+                set index -1
+                regexp {\[(\d+)\]$} $name -> index
+                lappend keyed [list $index $name]
                 break
             }
         }
     }
-    return [lsort -dictionary $names]
+    set keyed [lsort -dictionary -index 1 $keyed]
+    if {$kind eq "spread"} {
+        set keyed [lsort -integer -index 0 $keyed]
+    }
+    return [lmap entry $keyed {lindex $entry 1}]
 }
 
-# Dense groups take one track each; spread groups share what is left of the edge.
-set dense_count 0
-set spread_count 0
-set placed {}
-foreach {kind patterns} $groups {
-    set names [ports_matching $patterns]
-    lappend placed $kind $names
-    if {$kind eq "dense"} {
-        incr dense_count [llength $names]
-    } else {
-        incr spread_count [llength $names]
+# Dense groups take one track each; spread groups share what is left of the edge. Track n is
+# counted along the edge from the inner corner, and the first eight stay free at each end.
+proc place_edge {groups layer offset pitch width length corner_at_far_end} {
+    set die [[ord::get_db_block] getDieArea]
+    set die_width [ord::dbu_to_microns [$die dx]]
+    set pin_depth 0.4
+    set corner_tracks 8
+    set tracks [expr {int(($length - $offset) / $pitch) + 1}]
+    set placed {}
+    set dense_count 0
+    set spread_count 0
+    foreach {kind patterns} $groups {
+        set names [ports_matching $kind $patterns]
+        lappend placed $kind $names
+        if {$kind eq "dense"} {
+            incr dense_count [llength $names]
+        } else {
+            incr spread_count [llength $names]
+        }
     }
-}
-set tracks [expr {int(($die_height - $track_offset) / $track_pitch)}]
-set first_track 8
-set spread_step [expr {max(1, ($tracks - $first_track - $dense_count - 2) / max(1, $spread_count))}]
+    set free [expr {$tracks - 2 * $corner_tracks - $dense_count}]
+    set spread_step [expr {max(1, $free / max(1, $spread_count))}]
 
-set track $first_track
-set x [expr {$die_width - $pin_length / 2}]
-foreach {kind names} $placed {
-    set step [expr {$kind eq "dense" ? 1 : $spread_step}]
-    foreach name $names {
-        set y [expr {$track_offset + $track * $track_pitch}]
-        place_pin -pin_name $name -layer M6 -location [list $x $y] \
-            -pin_size [list $pin_length $pin_width] -force_to_die_boundary
-        incr track $step
+    set track $corner_tracks
+    foreach {kind names} $placed {
+        set step [expr {$kind eq "dense" ? 1 : $spread_step}]
+        foreach name $names {
+            if {$track >= $tracks - $corner_tracks} {
+                error "the edge holds $tracks $layer tracks, too few for the ports"
+            }
+            if {$corner_at_far_end} {
+                set along [expr {$offset + ($tracks - 1 - $track) * $pitch}]
+                set location [list $along [expr {$pin_depth / 2}]]
+                set size [list $width $pin_depth]
+            } else {
+                set along [expr {$offset + $track * $pitch}]
+                set location [list [expr {$die_width - $pin_depth / 2}] $along]
+                set size [list $pin_depth $width]
+            }
+            place_pin -pin_name $name -layer $layer -location $location -pin_size $size \
+                -force_to_die_boundary
+            incr track $step
+        }
     }
 }
-if {$track > $tracks} {
-    error "the east edge holds $tracks M6 tracks, and the ports need $track"
-}
+
+# SOUTH EDGE
+place_edge $south_groups M5 0.012 0.048 0.024 $die_width 1
+
+# EAST EDGE
+place_edge $east_groups M6 0.016 0.064 0.032 $die_height 0
 
 # Any port left out of the groups would be placed by chance.
 foreach bterm [$block getBTerms] {
