@@ -14,6 +14,7 @@
     "rtl/egress.sv",
     "rtl/egress_hit_queue.sv",
     "rtl/fill_buffer.sv",
+    "rtl/fill_response_store.sv",
     "rtl/find_first_set.sv",
     "rtl/ingress.sv",
     "rtl/ingress_lane.sv",

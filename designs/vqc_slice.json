@@ -19,6 +19,7 @@
     "rtl/sram_tag_64x28.sv",
     "rtl/state.sv",
     "rtl/tag.sv",
+    "rtl/fill_response_store.sv",
     "rtl/update.sv",
     "rtl/vqc_slice.sv"
   ],

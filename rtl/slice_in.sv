@@ -5,8 +5,10 @@ module slice_in
   parameter int MISS_DEPTH = 24,
   parameter int ENQ_DEPTH = 8,
   parameter int CRD_DEPTH = 4,
+  parameter int FILL_RSP_DEPTH = 4,
   localparam int OPERAND_W = POINTER_W + LENGTH_W + CLASS_W,
-  localparam int FREE_W = $clog2(MISS_DEPTH + 1)
+  localparam int FREE_W = $clog2(MISS_DEPTH + 1),
+  localparam int RESPONSE_FREE_W = $clog2(FILL_RSP_DEPTH + 1)
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -28,6 +30,10 @@ module slice_in
   input  logic                  writeback_room,
   input  logic                  missq_empty,
   input  logic                  writeback_idle,
+
+  // FILL RESPONSE STORE
+  input  logic [RESPONSE_FREE_W-1:0] response_free,
+  input  logic                  response_empty,
 
   // FLUSH
   input  logic                  ctl_flush,
@@ -73,6 +79,8 @@ module slice_in
   logic [2:0]                update_stages;
   logic [3:0]                busy_stages;
   logic [1:0]                updates_in_flight;
+  logic [2:0]                fill_stages;
+  logic [1:0]                fills_in_flight;
   logic [AGE_W-1:0]          enq_age;
   logic [AGE_W-1:0]          fill_age;
   logic                      credit_owed;
@@ -143,23 +151,28 @@ module slice_in
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       update_stages <= '0;
+      fill_stages <= '0;
       busy_stages <= '0;
     end else begin
       update_stages <= {update_stages[1:0], issue_credit | issue_enqueue};
+      fill_stages <= {fill_stages[1:0], issue_fill};
       busy_stages <= {busy_stages[2:0], issue_credit | issue_enqueue | issue_fill | issue_evict};
     end
   end
 
   assign updates_in_flight = 2'(update_stages[0]) + 2'(update_stages[1]) + 2'(update_stages[2]);
+  assign fills_in_flight = 2'(fill_stages[0]) + 2'(fill_stages[1]) + 2'(fill_stages[2]);
 
   // ISSUE CONDITIONS
-  // Every update from T to X may still allocate a miss entry, so each one holds a free entry.
+  // Every update from T to X may still allocate a miss entry, and every fill from T to X a fill
+  // response entry, so each one holds a free entry.
   assign credit_ok = crd_waiting
                    && free_count > FREE_W'(updates_in_flight);
   assign enqueue_ok = enq_waiting
                     && free_count > FREE_W'(updates_in_flight) + FREE_W'(CREDIT_RESERVE);
   assign fill_ok = fill_ready
-                 && writeback_room;
+                 && writeback_room
+                 && response_free > fills_in_flight;
   assign evict_ok = flush_walk
                   && lookup_valid != '0
                   && writeback_room;
@@ -287,6 +300,7 @@ module slice_in
                && !crd_waiting
                && busy_stages == '0
                && missq_empty
+               && response_empty
                && writeback_idle;
     end
   end

@@ -1,11 +1,14 @@
-// Line bypass, update ALU, fill merge and response register, from the X and W pipeline registers.
+// Line bypass, update ALU, fill merge, fill response store and response register, at X and W.
 module update
   import vqc_pkg::*;
 #(
-  localparam int OPERAND_W = POINTER_W + LENGTH_W + CLASS_W
+  parameter int FILL_RSP_DEPTH = 4,
+  localparam int OPERAND_W = POINTER_W + LENGTH_W + CLASS_W,
+  localparam int RESPONSE_FREE_W = $clog2(FILL_RSP_DEPTH + 1)
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  clear,
 
   // D STAGE
   input  logic                  d_credit,
@@ -51,7 +54,13 @@ module update
   output logic                  rsp_valid,
   output logic [63:0]           rsp_data,
   output logic                  rsp_no_hit,
-  output logic                  rsp_no_fill
+  input  logic                  rsp_fill_credit,
+  output logic                  rsp_fill_late,
+
+  // FILL RESPONSE STORE
+  output logic [RESPONSE_FREE_W-1:0] response_free,
+  output logic                  response_empty,
+  output logic                  response_saturated
 );
 
   localparam int PKT_MAX = (1 << RSP_PKT_COUNT_W) - 1;
@@ -93,8 +102,22 @@ module update
   logic [STATE_W-1:0]    result;
   logic [PKT_COUNT_W-1:0] line_pkt_count;
   logic [PKT_COUNT_W-1:0] record_pkt_count;
-  logic [PKT_COUNT_W-1:0] answer_pkt_count;
-  logic                  fill_answers;
+
+  logic                  credit_hit;
+  logic [COUNT_W-1:0]    hit_grants;
+  logic                  send;
+  logic [QID_W-1:0]      send_qid;
+  logic [COUNT_W-1:0]    send_grants;
+  logic [CREDIT_W-1:0]   send_credit;
+  logic [RSP_PKT_COUNT_W-1:0] send_pkt_count;
+
+  // Packet counts above the response field's range show as its largest value.
+  function automatic logic [RSP_PKT_COUNT_W-1:0] response_pkt_count(input logic [PKT_COUNT_W-1:0] count);
+    if (count > PKT_COUNT_W'(PKT_MAX)) begin
+      return RSP_PKT_COUNT_W'(PKT_MAX);
+    end
+    return count[RSP_PKT_COUNT_W-1:0];
+  endfunction
 
   // BYPASS AT D
   // The read on the edge that ends T misses the write on that edge (now in W1) and the write
@@ -193,7 +216,6 @@ module update
   assign miss_operand = x_operand;
 
   assign fill_done = x_fill;
-  assign fill_answers = merge_grants != '0;
 
   assign victim_valid = (x_fill || x_evict) && x_victim_valid;
   assign victim_line = line;
@@ -224,32 +246,59 @@ module update
   assign write_way = w_way;
   assign write_line = w_line;
 
-  // RESPONSE REGISTER
-  assign answer_pkt_count = result[ST_PKT_COUNT_LSB +: PKT_COUNT_W];
+  // FILL RESPONSE STORE
+  // A fill's response waits here; a credit hit at X takes over the waiting response of its
+  // queue, and otherwise the oldest one leaves while the slice holds its fill credit.
+  assign credit_hit = x_credit && x_hit;
 
-  // The top reserved response room for every credit and every fill, and takes it back when
-  // the op answers nothing.
+  fill_response_store #(.DEPTH(FILL_RSP_DEPTH)) u_fill_response_store (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .clear           (clear),
+    .x_credit_hit    (credit_hit),
+    .x_fill          (x_fill),
+    .x_qid           (x_qid),
+    .fill_grants     (merge_grants),
+    .fill_credit     (filled[ST_CREDIT_LSB +: CREDIT_W]),
+    .fill_pkt_count  (response_pkt_count(filled[ST_PKT_COUNT_LSB +: PKT_COUNT_W])),
+    .hit_grants      (hit_grants),
+    .send            (send),
+    .send_qid        (send_qid),
+    .send_grants     (send_grants),
+    .send_credit     (send_credit),
+    .send_pkt_count  (send_pkt_count),
+    .rsp_fill_credit (rsp_fill_credit),
+    .rsp_fill_late   (rsp_fill_late),
+    .free_count      (response_free),
+    .empty           (response_empty),
+    .saturated       (response_saturated)
+  );
+
+  // RESPONSE REGISTER
+  // The hit takes its state from the ALU alone, since a fill is never a credit hit. The select
+  // comes from flops, so the choice adds one mux after the ALU.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rsp_valid <= 1'b0;
       rsp_no_hit <= 1'b0;
-      rsp_no_fill <= 1'b0;
     end else begin
-      rsp_valid <= (x_credit && x_hit) || (x_fill && fill_answers);
+      rsp_valid <= credit_hit || send;
       rsp_no_hit <= x_credit && !x_hit;
-      rsp_no_fill <= x_fill && !fill_answers;
     end
   end
 
   always_ff @(posedge clk) begin
-    rsp_data[RSP_QID_LSB +: QID_W] <= x_qid;
-    rsp_data[RSP_GRANTS_LSB +: COUNT_W] <= x_fill ? merge_grants : COUNT_W'(1);
-    rsp_data[RSP_FILL_BIT] <= x_fill;
-    rsp_data[RSP_CREDIT_LSB +: CREDIT_W] <= result[ST_CREDIT_LSB +: CREDIT_W];
-    if (answer_pkt_count > PKT_COUNT_W'(PKT_MAX)) begin
-      rsp_data[RSP_PKT_COUNT_LSB +: RSP_PKT_COUNT_W] <= RSP_PKT_COUNT_W'(PKT_MAX);
+    rsp_data[RSP_FILL_BIT] <= !credit_hit;
+    if (credit_hit) begin
+      rsp_data[RSP_QID_LSB +: QID_W] <= x_qid;
+      rsp_data[RSP_GRANTS_LSB +: COUNT_W] <= hit_grants;
+      rsp_data[RSP_CREDIT_LSB +: CREDIT_W] <= updated[ST_CREDIT_LSB +: CREDIT_W];
+      rsp_data[RSP_PKT_COUNT_LSB +: RSP_PKT_COUNT_W] <= response_pkt_count(updated[ST_PKT_COUNT_LSB +: PKT_COUNT_W]);
     end else begin
-      rsp_data[RSP_PKT_COUNT_LSB +: RSP_PKT_COUNT_W] <= answer_pkt_count[RSP_PKT_COUNT_W-1:0];
+      rsp_data[RSP_QID_LSB +: QID_W] <= send_qid;
+      rsp_data[RSP_GRANTS_LSB +: COUNT_W] <= send_grants;
+      rsp_data[RSP_CREDIT_LSB +: CREDIT_W] <= send_credit;
+      rsp_data[RSP_PKT_COUNT_LSB +: RSP_PKT_COUNT_W] <= send_pkt_count;
     end
   end
 

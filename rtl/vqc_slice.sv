@@ -7,7 +7,8 @@ module vqc_slice
   parameter int CRD_DEPTH = 4,
   parameter int FILL_DEPTH = 4,
   parameter int PENDING_DEPTH = 16,
-  parameter int PENDING_AHEAD = 4
+  parameter int PENDING_AHEAD = 4,
+  parameter int FILL_RSP_DEPTH = 4
 ) (
   // CLOCK AND TEST
   input  logic                     clk,
@@ -29,7 +30,8 @@ module vqc_slice
   output logic                     rsp_valid,
   output logic [63:0]              rsp_data,
   output logic                     rsp_no_hit,
-  output logic                     rsp_no_fill,
+  input  logic                     rsp_fill_credit,
+  output logic                     rsp_fill_late,
 
   // RECORD PORT
   output logic                     rreq_valid,
@@ -68,6 +70,7 @@ module vqc_slice
 
   localparam int OPERAND_W = POINTER_W + LENGTH_W + CLASS_W;
   localparam int FREE_W = $clog2(MISS_DEPTH + 1);
+  localparam int RESPONSE_FREE_W = $clog2(FILL_RSP_DEPTH + 1);
 
   // L STAGE
   logic [FREE_W-1:0]                   free_count;
@@ -77,6 +80,8 @@ module vqc_slice
   logic                                writeback_room;
   logic                                missq_empty;
   logic                                writeback_idle;
+  logic [RESPONSE_FREE_W-1:0]          response_free;
+  logic                                response_empty;
   logic [SET_W-1:0]                    lookup_set;
   logic [WAY_COUNT-1:0]                lookup_valid;
   logic                                flush_clear;
@@ -125,6 +130,8 @@ module vqc_slice
   logic [SET_W-1:0]                    write_set;
   logic [1:0]                          write_way;
   logic [STATE_W-1:0]                  write_line;
+  logic                                response_saturated;
+  logic                                miss_merge_saturated;
 
   // CODEC
   logic [FORMAT_COUNT-1:0][STATE_W-1:0] cfg_mask;
@@ -159,9 +166,10 @@ module vqc_slice
   // While the macros are on BIST the valid bits, LRU and every buffer pointer are held clear,
   // so the slice leaves BIST empty.
   slice_in #(
-    .MISS_DEPTH (MISS_DEPTH),
-    .ENQ_DEPTH  (ENQ_DEPTH),
-    .CRD_DEPTH  (CRD_DEPTH)
+    .MISS_DEPTH     (MISS_DEPTH),
+    .ENQ_DEPTH      (ENQ_DEPTH),
+    .CRD_DEPTH      (CRD_DEPTH),
+    .FILL_RSP_DEPTH (FILL_RSP_DEPTH)
   ) u_slice_in (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -179,6 +187,8 @@ module vqc_slice
     .writeback_room (writeback_room),
     .missq_empty    (missq_empty),
     .writeback_idle (writeback_idle),
+    .response_free  (response_free),
+    .response_empty (response_empty),
     .ctl_flush      (ctl_flush),
     .lookup_set     (lookup_set),
     .lookup_valid   (lookup_valid),
@@ -251,44 +261,49 @@ module vqc_slice
     .bist_rdata   (state_bist_rdata)
   );
 
-  // BYPASS, ALU AND RESPONSE
-  update u_update (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .d_credit       (d_credit),
-    .d_enqueue      (d_enqueue),
-    .d_fill         (d_fill),
-    .d_evict        (d_evict),
-    .d_qid          (d_qid),
-    .d_set          (d_set),
-    .d_way          (d_way),
-    .d_hit          (d_hit),
-    .d_victim_valid (d_victim_valid),
-    .d_operand      (d_operand),
-    .d_line         (d_line),
-    .miss_valid     (miss_valid),
-    .miss_enqueue   (miss_enqueue),
-    .miss_qid       (miss_qid),
-    .miss_operand   (miss_operand),
-    .fill_done      (fill_done),
-    .fill_record    (fill_record),
-    .merge_count    (merge_count),
-    .merge_bytes    (merge_bytes),
-    .merge_first    (merge_first),
-    .merge_last     (merge_last),
-    .merge_class    (merge_class),
-    .merge_credit   (merge_credit),
-    .merge_grants   (merge_grants),
-    .victim_valid   (victim_valid),
-    .victim_line    (victim_line),
-    .write_enable   (write_enable),
-    .write_set      (write_set),
-    .write_way      (write_way),
-    .write_line     (write_line),
-    .rsp_valid      (rsp_valid),
-    .rsp_data       (rsp_data),
-    .rsp_no_hit     (rsp_no_hit),
-    .rsp_no_fill    (rsp_no_fill)
+  // BYPASS, ALU AND RESPONSES
+  update #(.FILL_RSP_DEPTH(FILL_RSP_DEPTH)) u_update (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .clear              (bist_sel),
+    .d_credit           (d_credit),
+    .d_enqueue          (d_enqueue),
+    .d_fill             (d_fill),
+    .d_evict            (d_evict),
+    .d_qid              (d_qid),
+    .d_set              (d_set),
+    .d_way              (d_way),
+    .d_hit              (d_hit),
+    .d_victim_valid     (d_victim_valid),
+    .d_operand          (d_operand),
+    .d_line             (d_line),
+    .miss_valid         (miss_valid),
+    .miss_enqueue       (miss_enqueue),
+    .miss_qid           (miss_qid),
+    .miss_operand       (miss_operand),
+    .fill_done          (fill_done),
+    .fill_record        (fill_record),
+    .merge_count        (merge_count),
+    .merge_bytes        (merge_bytes),
+    .merge_first        (merge_first),
+    .merge_last         (merge_last),
+    .merge_class        (merge_class),
+    .merge_credit       (merge_credit),
+    .merge_grants       (merge_grants),
+    .victim_valid       (victim_valid),
+    .victim_line        (victim_line),
+    .write_enable       (write_enable),
+    .write_set          (write_set),
+    .write_way          (write_way),
+    .write_line         (write_line),
+    .rsp_valid          (rsp_valid),
+    .rsp_data           (rsp_data),
+    .rsp_no_hit         (rsp_no_hit),
+    .rsp_fill_credit    (rsp_fill_credit),
+    .rsp_fill_late      (rsp_fill_late),
+    .response_free      (response_free),
+    .response_empty     (response_empty),
+    .response_saturated (response_saturated)
   );
 
   // MISS QUEUE
@@ -350,7 +365,7 @@ module vqc_slice
     .wb_head_qid    (wb_head_qid),
     .wb_head_ready  (wb_head_ready),
     .wb_ack         (wb_ack),
-    .sts_merge_sat  (sts_merge_sat)
+    .sts_merge_sat  (miss_merge_saturated)
   );
 
   // CODEC
@@ -386,6 +401,16 @@ module vqc_slice
       sts_overflow <= 1'b0;
     end else begin
       sts_overflow <= record_valid && record_overflow;
+    end
+  end
+
+  // MERGE SATURATION
+  // Miss entries report a cycle later than the fill response store, from their own flop.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sts_merge_sat <= 1'b0;
+    end else begin
+      sts_merge_sat <= miss_merge_saturated || response_saturated;
     end
   end
 
