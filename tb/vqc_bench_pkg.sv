@@ -12,6 +12,7 @@ package vqc_bench_pkg;
   localparam logic [127:0] QID_BITS = {17'h1FFFF, 111'd0};
   localparam int RSP_PKT_MAX = 16383;
   localparam int HIT_LATENCY_LIMIT = 10;
+  localparam int FILL_WAIT_LIMIT = 96;
 
   typedef struct packed {
     logic [7:0][127:0] masks;
@@ -137,6 +138,11 @@ package vqc_bench_pkg;
     int grant_floor;
     int written_enqueues;
     int written_grants;
+    longint last_return;
+    longint wait_start;
+    int wait_target;
+    bit wait_open;
+    bit wait_reported;
     int flush_enqueues;
     int flush_grants;
     bit flush_due;
@@ -159,6 +165,9 @@ package vqc_bench_pkg;
       grant_floor = 0;
       written_enqueues = 0;
       written_grants = 0;
+      last_return = -1;
+      wait_open = 1'b0;
+      wait_reported = 1'b0;
       flush_due = 1'b0;
       touched = 1'b0;
     endfunction
@@ -209,6 +218,17 @@ package vqc_bench_pkg;
     longint grants_accepted;
     longint writes_accepted;
     longint reads_accepted;
+    longint grants_answered;
+    longint grants_dropped;
+
+    // fill responses timed from their queue's record return
+    int fill_wait_limit;
+    longint ports_held_last;
+    int fill_waits;
+    int fill_waits_excused;
+    int fill_wait_worst;
+    string fill_wait_worst_case;
+    bit open_waits[int];
 
     function new();
       codec = '0;
@@ -227,6 +247,14 @@ package vqc_bench_pkg;
       grants_accepted = 0;
       writes_accepted = 0;
       reads_accepted = 0;
+      grants_answered = 0;
+      grants_dropped = 0;
+      fill_wait_limit = FILL_WAIT_LIMIT;
+      ports_held_last = 0;
+      fill_waits = 0;
+      fill_waits_excused = 0;
+      fill_wait_worst = 0;
+      fill_wait_worst_case = "";
     endfunction
 
     function void error(string text);
@@ -255,18 +283,23 @@ package vqc_bench_pkg;
     function void set_codec(codec_t next);
       codec = next;
       queues.delete();
+      open_waits.delete();
     endfunction
 
     function void preload(logic [16:0] qid, logic [63:0] record);
       shadow[int'(qid)] = record;
       if (queues.exists(int'(qid)))
         queues.delete(int'(qid));
+      open_waits.delete(int'(qid));
     endfunction
 
-    // After a core reset every queue is again what its record says.
+    // After a core reset every queue is again what its record says, and the grants that were
+    // still waiting for an answer are lost with the engine's queues.
     function void resync();
       logic [127:0] start;
+      open_waits.delete();
       foreach (queues[key]) begin
+        grants_dropped += queues[key].pending();
         start = unpack_record(record_of(queues[key].qid), queues[key].qid, codec);
         queues[key].restart(start);
       end
@@ -333,7 +366,9 @@ package vqc_bench_pkg;
                         qid, count, response[25], response[49:26], history.credits[history.answered + count]));
       end
       history.answered += taken;
+      grants_answered += taken;
       last_grant_cycle = history.grant_cycles[history.answered - 1];
+      note_fill_wait(history, response[25]);
       if (history.answered > history.grant_floor)
         history.grant_floor = history.answered;
 
@@ -367,6 +402,71 @@ package vqc_bench_pkg;
         end
       end
       return latency;
+    endfunction
+
+    // FILL RESPONSE WAIT
+    // Every grant still unanswered when its queue's record returns was merged into the miss
+    // entry, since its queue was not cached, so the response that answers the last of them is
+    // the fill response or the hit that took it over. Its wait counts from the return, and only
+    // while rsp_ready and rm_wr_ready stayed high.
+    function void on_return(logic [16:0] qid);
+      queue_history history;
+      if (!queues.exists(int'(qid)))
+        return;
+      history = queues[int'(qid)];
+      history.last_return = cycle;
+      if (history.pending() > 0 && !history.wait_open) begin
+        history.wait_open = 1'b1;
+        history.wait_reported = 1'b0;
+        history.wait_start = cycle;
+        history.wait_target = history.grants();
+        open_waits[int'(qid)] = 1'b1;
+      end
+    endfunction
+
+    function void note_fill_wait(queue_history history, bit fill);
+      longint start;
+      int waited;
+      start = -1;
+      if (history.wait_open && history.answered >= history.wait_target) begin
+        start = history.wait_start;
+        history.wait_open = 1'b0;
+        open_waits.delete(int'(history.qid));
+      end else if (fill && !history.wait_open && history.last_return >= 0) begin
+        start = history.last_return;
+      end
+      if (start < 0)
+        return;
+      if (ports_held_last >= start) begin
+        fill_waits_excused++;
+        return;
+      end
+      waited = int'(cycle - start);
+      fill_waits++;
+      if (waited > fill_wait_worst) begin
+        fill_wait_worst = waited;
+        fill_wait_worst_case = $sformatf("queue %05h, record returned in cycle %0d, answered in cycle %0d by a %s response",
+                                         history.qid, start, cycle, fill ? "fill" : "hit");
+      end
+      if (waited > fill_wait_limit && !history.wait_reported)
+        error($sformatf("queue %05h: grants merged before its record returned in cycle %0d answered %0d cycles later",
+                        history.qid, start, waited));
+    endfunction
+
+    // Called every cycle, so that a fill response that never comes fails at its limit.
+    function void check_fill_waits();
+      queue_history history;
+      foreach (open_waits[key]) begin
+        if (!queues.exists(key))
+          continue;
+        history = queues[key];
+        if (!history.wait_reported && ports_held_last < history.wait_start &&
+            cycle - history.wait_start > fill_wait_limit) begin
+          history.wait_reported = 1'b1;
+          error($sformatf("queue %05h: record returned in cycle %0d, grants %0d to %0d still unanswered after %0d cycles",
+                          history.qid, history.wait_start, history.answered + 1, history.wait_target, fill_wait_limit));
+        end
+      end
     endfunction
 
     function void on_write(logic [16:0] qid, logic [63:0] record, bit grace);
@@ -501,6 +601,9 @@ package vqc_bench_pkg;
           checked = checked + 1;
         end
       end
+      if (grants_answered + grants_dropped != grants_accepted)
+        error($sformatf("responses answer %0d grants and core resets dropped %0d, but %0d grants were accepted",
+                        grants_answered, grants_dropped, grants_accepted));
       return checked;
     endfunction
 

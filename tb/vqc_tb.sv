@@ -157,6 +157,10 @@ module vqc_tb;
   int        back_to_back_writes[4];
   int        slice_writes[4];
   logic [16:0] last_write_queue;
+  logic [16:0] tag_queue[128];
+  int          tag_generation[128];
+  longint      read_cycle_of[int];
+  longint      return_cycle_of[int];
 
   // WATCHED QUEUE
   typedef struct {
@@ -168,6 +172,13 @@ module vqc_tb;
   } watched_t;
   logic [16:0] watch_queue;
   watched_t    watch_log[$];
+  longint      watch_grants[$];
+
+  // FILL TIMING SWEEPS
+  typedef enum {SWEEP_IDLE, SWEEP_BUSY, SWEEP_HELD, SWEEP_RELEASE} sweep_t;
+  logic        busy_stream;
+  logic        busy_pause;
+  int          busy_slice;
 
   // WORKLOAD STATE
   logic      generating;
@@ -372,6 +383,10 @@ module vqc_tb;
     overflow_sticky_base = 0;
     quiet_since = 0;
     last_write_queue = '0;
+    for (int index = 0; index < 128; index++) begin
+      tag_queue[index] = '0;
+      tag_generation[index] = -1;
+    end
     last_enqueue_cycle = -100;
     last_grant_cycle = -100;
     watch_queue = '1;
@@ -385,6 +400,9 @@ module vqc_tb;
       back_to_back_writes[index] = 0;
       slice_writes[index] = 0;
     end
+    busy_stream = 1'b0;
+    busy_pause = 1'b0;
+    busy_slice = 0;
     generating = 1'b0;
     cold_permille = 500;
     grant_cold_permille = 500;
@@ -509,6 +527,15 @@ module vqc_tb;
           window_latency = latency;
       end
 
+      // Fill waits count only while both ports that can hold a fill response stay ready.
+      if (!rsp_ready || !rm_wr_ready)
+        sb.ports_held_last = cycle;
+      if (rm_rdata_valid && rm_rdata_ready && tag_generation[rm_rdata_tag] == memory_generation) begin
+        sb.on_return(tag_queue[rm_rdata_tag]);
+        return_cycle_of[int'(tag_queue[rm_rdata_tag])] = cycle;
+      end
+      sb.check_fill_waits();
+
       // record memory
       if (rm_wr_valid && rm_wr_ready) begin
         sb.on_write(rm_wr_addr, rm_wr_data, 1'b0);
@@ -527,6 +554,9 @@ module vqc_tb;
           fail($sformatf("read of queue %05h (slice %0d) carries tag %0d of slice %0d", rm_rd_addr, slice_of(rm_rd_addr),
                          rm_rd_tag, rm_rd_tag[6:5]));
         reads_since_reset++;
+        tag_queue[rm_rd_tag] = rm_rd_addr;
+        tag_generation[rm_rd_tag] = memory_generation;
+        read_cycle_of[int'(rm_rd_addr)] = cycle;
         if (written_at.exists(int'(rm_rd_addr)) && cycle - written_at[int'(rm_rd_addr)] < 100)
           refetches_after_write++;
         if (measuring)
@@ -541,6 +571,8 @@ module vqc_tb;
       if (crd_valid && crd_ready) begin
         sb.on_grant(crd_data);
         last_grant_cycle = cycle;
+        if (crd_data[16:0] == watch_queue)
+          watch_grants.push_back(cycle);
       end
       if (measuring)
         window_updates += (enq_valid && enq_ready) + (crd_valid && crd_ready);
@@ -567,6 +599,43 @@ module vqc_tb;
       response_stalled = 1'b0;
     end
   end
+
+  // FILL RESPONSE STORE PROBE
+  // The only reference into the engine. It is compiled only for the figure runs of the bench's
+  // make file, since the bench's own runs see the ports alone and also run on netlists.
+`ifdef VQC_STORE_PROBE
+  `define FILL_STORE_VALID u_update.u_fill_response_store.entry_valid
+  int store_high[4];
+
+  initial
+    store_high = '{0, 0, 0, 0};
+
+  always @(posedge sample_tick) begin
+    int level[4];
+    level[0] = $countones(dut.u_slice0.`FILL_STORE_VALID);
+    level[1] = $countones(dut.u_slice1.`FILL_STORE_VALID);
+    level[2] = $countones(dut.u_slice2.`FILL_STORE_VALID);
+    level[3] = $countones(dut.u_slice3.`FILL_STORE_VALID);
+    if (checking)
+      for (int index = 0; index < 4; index++)
+        if (level[index] > store_high[index])
+          store_high[index] = level[index];
+  end
+
+  function automatic void report_store();
+    int highest;
+    highest = 0;
+    foreach (store_high[index])
+      if (store_high[index] > highest)
+        highest = store_high[index];
+    $display("bench: fill response store high-water by slice %0d %0d %0d %0d", store_high[0], store_high[1],
+             store_high[2], store_high[3]);
+    $display("FIGURE fill_store_high_water %0d", highest);
+  endfunction
+`else
+  function automatic void report_store();
+  endfunction
+`endif
 
   // WATCHDOG
   initial begin
@@ -820,6 +889,11 @@ module vqc_tb;
              sb.enqueues_accepted, sb.grants_accepted, sb.hit_responses, sb.fill_responses, sb.merged_grants,
              sb.reads_accepted, sb.writes_accepted);
     $display("bench: %0d cycles, worst hit latency %0d (%s)", cycle, sb.latency_worst, sb.latency_worst_case);
+    $display("bench: %0d fill responses timed from their record's return with the ports ready, worst %0d cycles (%s); %0d more behind a held port",
+             sb.fill_waits, sb.fill_wait_worst, sb.fill_wait_worst_case, sb.fill_waits_excused);
+    if (sb.fill_waits > 0)
+      $display("FIGURE fill_wait_max_cycles %0d", sb.fill_wait_worst);
+    report_store();
     $display("bench: errors: bench %0d scoreboard %0d memory %0d AXI %0d TAP %0d",
              bench_errors, sb.errors, memory_errors, axi_errors, tap_errors);
     if (total != 0)
@@ -1041,6 +1115,164 @@ module vqc_tb;
     check_counters("same_queue");
   endtask
 
+  // FILL TIMING
+  // A grant stream of cached queues of one slice, one a cycle, so that credit hits take every
+  // slot at X and a waiting fill response gets out only through the credit port's hole.
+  always @(posedge sample_tick) begin
+    if (busy_stream && !busy_pause && u_credit.waiting() == 0)
+      send_grant(qid_for(busy_slice, $urandom_range(7), 230), small_grant());
+  end
+
+  task automatic wait_until(longint target);
+    while (cycle < target)
+      @(posedge sample_tick);
+  endtask
+
+  // One queue misses with a grant, and two more grants of it, back to back, are accepted at an
+  // offset from a reference cycle that steps by one cycle a trial. For SWEEP_IDLE, SWEEP_BUSY and
+  // SWEEP_HELD the reference is the return of the queue's record, so the grants merge into the
+  // miss entry, hit in the fill's own cycle at X or one to four cycles behind it, or come later.
+  // SWEEP_BUSY runs the grant stream above on the queue's slice, SWEEP_HELD holds the response
+  // port and keeps the fill response in the slice. For SWEEP_RELEASE the port is held until the
+  // reference, with another fill response of the slice at the top, so the second grant's hit
+  // meets the queue's fill response in the cycle in which the slice would send it on.
+  task automatic fill_sweep(sweep_t mode, int first, int last, int cover_first, int cover_last, int upper);
+    logic [16:0] queue;
+    logic [16:0] other;
+    logic [16:0] blockers[4];
+    longint read_at;
+    longint reference;
+    longint release_at;
+    longint start;
+    int slice_index;
+    int offset;
+    int fill_grants;
+    logic took_over;
+    int merged;
+    int taken;
+    int after;
+    bit covered[int];
+    string name;
+    name = mode.name();
+    merged = 0;
+    taken = 0;
+    after = 0;
+    for (int index = 0; index < 4; index++) begin
+      blockers[index] = qid_for(index, 62, 272);
+      send_grant(blockers[index], 1);
+      for (int set_index = 0; set_index < 8; set_index++)
+        send_grant(qid_for(index, set_index, 230), 1);
+    end
+    drain({name, " warm"});
+    sb.strict_latency = mode == SWEEP_IDLE || mode == SWEEP_BUSY;
+    for (int trial = 0; trial <= last - first; trial++) begin
+      slice_index = trial % 4;
+      queue = qid_for(slice_index, 8 + trial, upper);
+      other = qid_for(slice_index, 40 + trial % 20, upper + 1 + trial / 20);
+      watch_queue = queue;
+      watch_log.delete();
+      watch_grants.delete();
+      read_cycle_of.delete(int'(queue));
+      return_cycle_of.delete(int'(queue));
+      if (mode == SWEEP_HELD || mode == SWEEP_RELEASE)
+        send_grant(other, 5);
+      send_grant(queue, 11);
+      start = cycle;
+      while (!read_cycle_of.exists(int'(queue)) && cycle - start < 300)
+        @(posedge sample_tick);
+      if (!read_cycle_of.exists(int'(queue))) begin
+        fail($sformatf("%s trial %0d: queue %05h never read", name, trial, queue));
+        break;
+      end
+      read_at = read_cycle_of[int'(queue)];
+      reference = read_at + ((mode == SWEEP_RELEASE) ? 80 : delay_min);
+      release_at = (mode == SWEEP_RELEASE) ? reference : reference + last + 12;
+      fork
+        if (mode == SWEEP_BUSY) begin
+          wait_until(read_at + 30);
+          busy_slice = slice_index;
+          busy_stream = 1'b1;
+          wait_until(reference + last + 30);
+          busy_stream = 1'b0;
+        end
+        if (mode == SWEEP_HELD || mode == SWEEP_RELEASE) begin
+          wait_until(read_at + 30);
+          send_grant(blockers[(slice_index + 1) % 4], 2);
+          wait_until(read_at + 32);
+          rsp_hold = 1'b1;
+          wait_until(release_at);
+          rsp_hold = 1'b0;
+        end
+        begin
+          wait_until(reference + first + trial - 3);
+          busy_pause = 1'b1;
+          wait_until(reference + first + trial - 1);
+          send_grant(queue, 13);
+          wait_cycles(1);
+          send_grant(queue, 17);
+          while (u_credit.waiting() != 0)
+            @(posedge sample_tick);
+          busy_pause = 1'b0;
+        end
+      join
+      drain({name, " trial"});
+
+      // where the second grant landed, and who answered it
+      if (watch_grants.size() == 3 && (mode == SWEEP_RELEASE || return_cycle_of.exists(int'(queue)))) begin
+        offset = int'(watch_grants[1] - ((mode == SWEEP_RELEASE) ? release_at : return_cycle_of[int'(queue)]));
+        covered[offset] = 1'b1;
+      end else begin
+        fail($sformatf("%s trial %0d: queue %05h with %0d grants accepted and no return seen", name, trial, queue,
+                       watch_grants.size()));
+      end
+      fill_grants = 0;
+      took_over = 1'b0;
+      foreach (watch_log[index]) begin
+        if (watch_log[index].fill)
+          fill_grants += watch_log[index].grants;
+        else if (watch_log[index].grants > 1)
+          took_over = 1'b1;
+      end
+      if (took_over)
+        taken++;
+      else if (fill_grants > 1)
+        merged++;
+      else
+        after++;
+      if (tracing)
+        $display("trace %s trial %0d offset %0d: fill response answers %0d, taken over %0b", name, trial, offset,
+                 fill_grants, took_over);
+    end
+    watch_queue = '1;
+    sb.strict_latency = 1'b0;
+
+    $display("bench: %s sweep, second grant at offsets %0d to %0d: %0d merged into the fill, %0d taken over by a hit, %0d answered apart",
+             name, first, last, merged, taken, after);
+    for (int index = cover_first; index <= cover_last; index++)
+      if (!covered.exists(index))
+        fail($sformatf("%s sweep: no trial had its second grant accepted at offset %0d", name, index));
+    if (taken == 0)
+      fail($sformatf("%s sweep: no hit took over a waiting fill response", name));
+    if (mode != SWEEP_RELEASE && merged == 0)
+      fail($sformatf("%s sweep: no second grant merged into the miss entry", name));
+    if ((mode == SWEEP_IDLE || mode == SWEEP_RELEASE) && after == 0)
+      fail($sformatf("%s sweep: no fill response left before a later hit of its queue", name));
+  endtask
+
+  task automatic fill_timing();
+    fill_sweep(SWEEP_IDLE, -6, 22, -4, 16, 240);
+    fill_sweep(SWEEP_BUSY, -6, 22, -4, 16, 248);
+    fill_sweep(SWEEP_HELD, -6, 22, -4, 16, 256);
+    fill_sweep(SWEEP_RELEASE, -10, 14, -8, 12, 264);
+  endtask
+
+  task automatic run_fill_timing();
+    program_codec(traffic_codec);
+    fill_timing();
+    finish_clean("fill_timing");
+    check_counters("fill_timing");
+  endtask
+
   // MISSES, FILLS AND EVICTIONS
   task automatic run_misses();
     logic [16:0] ways[4];
@@ -1056,6 +1288,9 @@ module vqc_tb;
 
     // an empty way is filled before any valid line is evicted
     fill_order(1, 9, 60, "fill order after reset");
+
+    // grants of a queue at every offset from its fill
+    fill_timing();
 
     // merges on cold queues of every slice
     for (int index = 0; index < 30; index++) begin
@@ -1090,10 +1325,12 @@ module vqc_tb;
       drain("victim in flight");
     end
 
-    // A hit response must not overtake the fill response of its queue. The response port
-    // is held with another queue's hit in the output register, so the fill response waits
-    // in its queue while hits of its queue arrive. A hit whose grant came 20 cycles before
-    // the release was at the head of the hit queue by then and must take the fill over.
+    // A hit takes over the fill response of its queue while that response still waits in its
+    // slice. The response port is held with another queue's hit in the output register, and the
+    // fill response of a second queue of the target's slice takes that slice's place at the top,
+    // so the target's fill response stays in the slice while hits of its queue arrive. A fill
+    // response of the target shown after the release and followed by a hit for a grant accepted
+    // 20 cycles before it was not taken over.
     absorbed_before = sb.absorbed_responses;
     for (int trial = 0; trial < 4; trial++) begin
       target = qid_for(trial, 50, 110);
@@ -1102,6 +1339,7 @@ module vqc_tb;
       drain("blocker warm");
       watch_queue = target;
       watch_log.delete();
+      send_grant(qid_for(trial, 52, 112), 5);
       send_grant(target, 11);
       wait_cycles(40 + 4 * trial);
       send_grant(blocker, 2);
@@ -1116,7 +1354,7 @@ module vqc_tb;
       foreach (watch_log[index]) begin
         if (index > 0 && watch_log[index - 1].fill && !watch_log[index].fill &&
             watch_log[index - 1].shown >= released && watch_log[index].grant_cycle <= released - 20)
-          fail($sformatf("queue %05h: fill response (%0d grants) shown in cycle %0d, then a hit response for a grant accepted in cycle %0d; the hit should have taken it over",
+          fail($sformatf("queue %05h: fill response (%0d grants) shown in cycle %0d, then a hit response for a grant accepted in cycle %0d while it waited in its slice",
                          target, watch_log[index - 1].grants, watch_log[index - 1].shown, watch_log[index].grant_cycle));
       end
     end
@@ -1389,6 +1627,8 @@ module vqc_tb;
   task automatic run_reset_cfg();
     logic [1:0] response;
     codec_t cleared;
+    int keys[$];
+    int stale_before;
     program_codec(traffic_codec);
     cold_permille = 300;
     grant_cold_permille = cold_permille;
@@ -1413,6 +1653,41 @@ module vqc_tb;
     expect_codec(traffic_codec, "masks after the configuration reset");
     wait_cycles(400);
     generating = 1'b0;
+    drain("after the configuration reset");
+
+    // Every queue touched so far takes a zero grant, so each slice unpacks the records that were
+    // written before the reset with its own copy of the masks, and the flush at the end packs
+    // every line with it.
+    foreach (sb.queues[key])
+      if (sb.queues[key].touched)
+        keys.push_back(key);
+    foreach (keys[index])
+      send_grant(17'(keys[index]), 0);
+    drain("zero grants after the configuration reset", 40000);
+    $display("bench: %0d queues fetched or hit after the configuration reset", keys.size());
+
+    // The slot table keeps its stale marks: a core reset with late returns outstanding, then a
+    // configuration reset alone while they are still due. Their returns must still be dropped.
+    delay_min = 150;
+    delay_max = 199;
+    cold_permille = 700;
+    grant_cold_permille = cold_permille;
+    generating = 1'b1;
+    wait_cycles(300);
+    core_reset(6);
+    wait_cycles(20);
+    stale_before = stale_returns;
+    @(posedge drive_tick);
+    cfg_reset_countdown = 8;
+    wait_cycles(400);
+    generating = 1'b0;
+    delay_min = 48;
+    delay_max = 48;
+    $display("bench: %0d returns of reads from before the core reset came after the configuration reset",
+             stale_returns - stale_before);
+    if (stale_returns == stale_before)
+      fail("no return of a read from before the core reset came after the configuration reset");
+    expect_codec(traffic_codec, "masks after the second configuration reset");
     finish_clean("reset_cfg");
     check_counters("reset_cfg");
 
@@ -1974,6 +2249,7 @@ module vqc_tb;
     sb = new();
     if (!$value$plusargs("test=%s", test))
       test = "workload";
+    void'($value$plusargs("fill_wait_limit=%d", sb.fill_wait_limit));
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     load_codec("tests/cases/traffic_config.hex", 0, traffic_codec);
@@ -1982,6 +2258,7 @@ module vqc_tb;
       "workload": run_workload();
       "same_queue": run_same_queue();
       "misses": run_misses();
+      "fill_timing": run_fill_timing();
       "backpressure": run_backpressure();
       "reset_core": run_reset_core();
       "reset_cfg": run_reset_cfg();
