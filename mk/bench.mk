@@ -65,3 +65,36 @@ bench-model:
 
 bench-vectors:
 	$(PYTHON) model/vqc_model.py vectors --out tests/cases
+
+# FIGURE RUNS
+# The workload at each seed and with a share of grants missing, built with the probe of the
+# slices' fill response stores, which the bench's own runs leave out. One log per run in
+# $(BENCH_DIR)/figures and one table row per run.
+BENCH_SEEDS ?= $(shell seq 1 40)
+BENCH_GRANT_COLD ?= 250 500
+BENCH_FIGURE_RUNS = $(foreach seed,$(BENCH_SEEDS),seed=$(seed)) $(foreach share,$(BENCH_GRANT_COLD),grant_cold=$(share))
+
+$(BENCH_DIR)/figures/verilator/Vvqc_tb: $(BENCH_DIR)/files.f
+	@mkdir -p $(BENCH_DIR)/figures
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module vqc_tb \
+	  +define+VQC_STORE_PROBE -j $(BENCH_THREADS) -Mdir $(BENCH_DIR)/figures/verilator -o Vvqc_tb -f $< \
+	  $(addprefix -v ,$(BENCH_CELLS)) > $(BENCH_DIR)/figures/verilator.log 2>&1 \
+	  || { tail -20 $(BENCH_DIR)/figures/verilator.log; exit 1; }
+
+.PHONY: bench-figures
+bench-figures: SHELL := /bin/bash
+bench-figures: $(BENCH_DIR)/figures/verilator/Vvqc_tb
+	@printf '%s\n' $(BENCH_FIGURE_RUNS) | xargs -P $(BENCH_THREADS) -I{} \
+	  sh -c '$< +test=workload +{} +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/figures/{}.log 2>&1'
+	@printf '%-16s %-11s %8s %8s %5s %5s %5s\n' run verdict updates misses hit fill store
+	@failed=0; \
+	for run in $(BENCH_FIGURE_RUNS); do \
+	  log=$(BENCH_DIR)/figures/$$run.log; \
+	  figure() { awk -v name=$$1 '$$1 == "FIGURE" && $$2 == name { print $$3 }' $$log; }; \
+	  verdict=$$(grep -v '^- ' $$log | grep -v '^ *$$' | tail -1); \
+	  printf '%-16s %-11s %8s %8s %5s %5s %5s\n' $$run "$$verdict" "$$(figure updates_per_cycle)" \
+	    "$$(figure misses_per_slice_cycle)" "$$(figure hit_latency_max_cycles)" "$$(figure fill_wait_max_cycles)" \
+	    "$$(figure fill_store_high_water)"; \
+	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
+	done; \
+	exit $$failed
