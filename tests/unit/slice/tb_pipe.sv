@@ -1,10 +1,13 @@
 // Pipeline bench: slice_in, tag, state and update, with the bench answering for the miss queue.
 module tb_pipe;
   import vqc_pkg::*;
+  import fill_store_model_pkg::*;
 
   localparam int MISS_DEPTH = 24;
+  localparam int FILL_RSP_DEPTH = 4;
   localparam int OPERAND_W = POINTER_W + LENGTH_W + CLASS_W;
   localparam int FREE_W = $clog2(MISS_DEPTH + 1);
+  localparam int RESPONSE_FREE_W = $clog2(FILL_RSP_DEPTH + 1);
 
   typedef struct {
     int                    count;
@@ -37,6 +40,16 @@ module tb_pipe;
     bit                    miss;
     logic [QID_W-1:0]      qid;
   } outcome_t;
+
+  typedef struct {
+    longint                cycle;
+    bit                    credit_hit;
+    bit                    fill;
+    logic [QID_W-1:0]      qid;
+    int                    grants;
+    logic [CREDIT_W-1:0]   credit;
+    logic [13:0]           pkt_count;
+  } x_op_t;
 
   // DUT SIGNALS
   logic                  clk = 1'b0;
@@ -103,7 +116,11 @@ module tb_pipe;
   logic                  rsp_valid;
   logic [63:0]           rsp_data;
   logic                  rsp_no_hit;
-  logic                  rsp_no_fill;
+  logic                  rsp_fill_credit;
+  logic                  rsp_fill_late;
+  logic [RESPONSE_FREE_W-1:0] response_free;
+  logic                  response_empty;
+  logic                  response_saturated;
   logic [3:0]            tag_bist_ce;
   logic [3:0]            tag_bist_we;
   logic [3:0][5:0]       tag_bist_addr;
@@ -144,7 +161,13 @@ module tb_pipe;
   int                    lane_enqueues;
   int                    lane_credits;
   longint                no_hit_cycles [$];
-  longint                no_fill_cycles [$];
+  x_op_t                 x_ops [$];
+  fill_store_model       store;
+  int                    store_size;             // entries waiting in the store in this cycle
+  bit                    fill_register_busy;
+  longint                fill_register_release;
+  int                    fill_hold_max;
+  int                    saturations_seen;
   int                    enq_wait;               // cycles in which the head enqueue could have issued
   int                    fill_wait;
   int                    enq_waited;             // every cycle since the head enqueue arrived
@@ -154,6 +177,7 @@ module tb_pipe;
   bit                    credit_passed;
   int                    credits_passed;
   bit [2:0]              update_stages;
+  bit [2:0]              fill_stages;
   int                    victim_miss_seen [5];
   int                    responses_seen;
   int                    evictions_seen;
@@ -185,6 +209,8 @@ module tb_pipe;
     .writeback_room   (writeback_room),
     .missq_empty      (missq_empty),
     .writeback_idle   (writeback_idle),
+    .response_free    (response_free),
+    .response_empty   (response_empty),
     .ctl_flush        (ctl_flush),
     .lookup_set       (lookup_set),
     .lookup_valid     (lookup_valid),
@@ -254,9 +280,10 @@ module tb_pipe;
     .bist_rdata   (state_bist_rdata)
   );
 
-  update u_update (
+  update #(.FILL_RSP_DEPTH(FILL_RSP_DEPTH)) u_update (
     .clk              (clk),
     .rst_n            (rst_n),
+    .clear            (bist_sel),
     .d_credit         (d_credit),
     .d_enqueue        (d_enqueue),
     .d_fill           (d_fill),
@@ -284,7 +311,11 @@ module tb_pipe;
     .victim_valid     (victim_valid),
     .victim_line      (victim_line),
     .rsp_no_hit       (rsp_no_hit),
-    .rsp_no_fill      (rsp_no_fill),
+    .rsp_fill_credit  (rsp_fill_credit),
+    .rsp_fill_late    (rsp_fill_late),
+    .response_free    (response_free),
+    .response_empty   (response_empty),
+    .response_saturated (response_saturated),
     .write_enable     (write_enable),
     .write_set        (write_set),
     .write_way        (write_way),
@@ -406,11 +437,9 @@ module tb_pipe;
         lru[set] = lru_touch(lru[set], expected_way);
         if (unanswered.exists(qid) && unanswered[qid] > 0) begin
           line = state_of(qid);
-          answers[qid].push_back('{1'b1, unanswered[qid], line[ST_CREDIT_LSB +: CREDIT_W],
-                                   saturated(line[ST_PKT_COUNT_LSB +: PKT_COUNT_W]), cycle + 4});
+          x_ops.push_back('{cycle + 3, 1'b0, 1'b1, qid, unanswered[qid], line[ST_CREDIT_LSB +: CREDIT_W],
+                            saturated(line[ST_PKT_COUNT_LSB +: PKT_COUNT_W])});
           unanswered[qid] = 0;
-        end else begin
-          no_fill_cycles.push_back(cycle + 4);
         end
       end
 
@@ -456,8 +485,8 @@ module tb_pipe;
           line[ST_CREDIT_LSB +: CREDIT_W] = line[ST_CREDIT_LSB +: CREDIT_W]
                                           + CREDIT_W'(signed'(issue_operand[GRANT_W-1:0]));
           if (hit) begin
-            answers[qid].push_back('{1'b0, 1, line[ST_CREDIT_LSB +: CREDIT_W],
-                                     saturated(line[ST_PKT_COUNT_LSB +: PKT_COUNT_W]), cycle + 4});
+            x_ops.push_back('{cycle + 3, 1'b1, 1'b0, qid, 1, line[ST_CREDIT_LSB +: CREDIT_W],
+                              saturated(line[ST_PKT_COUNT_LSB +: PKT_COUNT_W])});
           end else begin
             unanswered[qid] = (unanswered.exists(qid) ? unanswered[qid] : 0) + 1;
             no_hit_cycles.push_back(cycle + 4);
@@ -479,8 +508,10 @@ module tb_pipe;
       enq_waited = 0;
       credit_passed = 1'b0;
       update_stages = '0;
+      fill_stages = '0;
     end else begin
       int in_flight;
+      int fills_in_flight;
       bit credit_ok;
       bit enqueue_ok;
       bit fill_ok;
@@ -489,14 +520,15 @@ module tb_pipe;
       in_flight = int'(update_stages[0]) + int'(update_stages[1]) + int'(update_stages[2]);
       credit_ok = lane_credits > 0 && int'(free_count) > in_flight;
       enqueue_ok = lane_enqueues > 0 && int'(free_count) > in_flight + 4;
-      fill_ok = fill_ready && writeback_room;
+      fills_in_flight = int'(fill_stages[0]) + int'(fill_stages[1]) + int'(fill_stages[2]);
+      fill_ok = fill_ready && writeback_room && store_size + fills_in_flight < FILL_RSP_DEPTH;
       enqueue_aged = enqueue_ok && enq_wait >= 8;
       fill_aged = fill_ok && fill_wait >= 8;
       check(int'(issue_credit) + int'(issue_enqueue) + int'(issue_fill) + int'(issue_evict) <= 1,
             "one issue per cycle");
       check(!issue_credit || credit_ok, "credit issued only with a queue entry and free miss entries");
       check(!issue_enqueue || enqueue_ok, "enqueue issued only with the credit reserve free");
-      check(!issue_fill || fill_ok, "fill issued only with its record and writeback room");
+      check(!issue_fill || fill_ok, "fill issued only with its record, writeback room and store room");
       if (credit_ok && !issue_credit) begin
         check((issue_enqueue && enq_wait >= 8) || (issue_fill && fill_wait >= 8),
               "a credit is passed only by an aged enqueue or fill");
@@ -524,27 +556,69 @@ module tb_pipe;
       lane_enqueues += int'(upd_enq_valid) - int'(issue_enqueue);
       lane_credits += int'(upd_crd_valid) - int'(issue_credit);
       update_stages = {update_stages[1:0], issue_credit || issue_enqueue};
+      fill_stages = {fill_stages[1:0], issue_fill};
     end
   end
 
   // RESPONSES THAT ARE NOT MADE
-  // A credit that missed and a fill with no grants each say so in the cycle their response
-  // would have left W.
+  // A credit that missed says so in the cycle its response would have left W.
   always @(posedge clk) begin
     if (rst_n) begin
       bit no_hit_due;
-      bit no_fill_due;
       no_hit_due = no_hit_cycles.size() > 0 && no_hit_cycles[0] == cycle;
-      no_fill_due = no_fill_cycles.size() > 0 && no_fill_cycles[0] == cycle;
       check(rsp_no_hit == no_hit_due, "no-hit report of a credit that missed");
-      check(rsp_no_fill == no_fill_due, "no-fill report of a fill without grants");
-      check(!(rsp_valid && (rsp_no_hit || rsp_no_fill)), "no report together with a response");
+      check(!(rsp_valid && !rsp_data[RSP_FILL_BIT] && rsp_no_hit), "no hit response together with a no-hit report");
       if (no_hit_due) begin
         void'(no_hit_cycles.pop_front());
       end
-      if (no_fill_due) begin
-        void'(no_fill_cycles.pop_front());
+    end
+  end
+
+  // FILL RESPONSE STORE AND THE TOP'S FILL REGISTER
+  // The store model takes the operation at X in each cycle and says which response W shows
+  // next. The top's fill register holds each fill response for a few cycles and then returns
+  // the credit with a one-cycle pulse.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      store.reset();
+      x_ops.delete();
+      fill_register_busy = 1'b0;
+    end else if (!bist_sel) begin
+      x_op_t op;
+      response_t response;
+      check(rsp_fill_late == store.late(cycle), "late flag");
+      check(response_empty == (store.waiting.size() == 0), "store empty flag");
+      op = '{cycle, 1'b0, 1'b0, '0, 0, '0, '0};
+      if (x_ops.size() > 0 && x_ops[0].cycle == cycle) begin
+        op = x_ops.pop_front();
       end
+      response = store.step(op.credit_hit, op.fill, op.qid, op.grants, op.credit, op.pkt_count, cycle);
+      check(store.waiting.size() <= FILL_RSP_DEPTH, "store model within its depth");
+      if (response.valid) begin
+        answers[response.qid].push_back('{response.fill, response.grants, response.credit,
+                                          response.pkt_count, cycle + 1});
+      end
+      if (rsp_fill_credit) begin
+        check(!store.credit_held, "fill credit returned only while the slice has none");
+        store.give_credit();
+      end
+      if (rsp_valid && rsp_data[RSP_FILL_BIT]) begin
+        check(!fill_register_busy, "fill response sent only with the fill credit");
+        fill_register_busy = 1'b1;
+        fill_register_release = cycle + longint'($urandom_range(fill_hold_max, 1));
+      end
+      saturations_seen += int'(response_saturated);
+    end
+  end
+
+  // The arbiter rules read the store's size in the cycle from here, away from the edge at which
+  // the model changes.
+  always @(negedge clk) begin
+    store_size = store.waiting.size();
+    rsp_fill_credit <= 1'b0;
+    if (rst_n && fill_register_busy && cycle >= fill_register_release) begin
+      rsp_fill_credit <= 1'b1;
+      fill_register_busy = 1'b0;
     end
   end
 
@@ -778,6 +852,7 @@ module tb_pipe;
     foreach (answers[qid]) begin
       check(answers[qid].size() == 0, $sformatf("responses of %h missing", qid));
     end
+    check(store.waiting.size() == 0 && x_ops.size() == 0, "no fill response left waiting");
   endtask
 
   // RANDOM TRAFFIC
@@ -804,6 +879,11 @@ module tb_pipe;
     longint sent;
     passed = 0;
     failed = 0;
+    store = new(FILL_RSP_DEPTH);
+    store_size = 0;
+    fill_register_busy = 1'b0;
+    fill_hold_max = 4;
+    saturations_seen = 0;
     cycle = 0;
     rst_n = 1'b0;
     bist_sel = 1'b0;
@@ -973,9 +1053,12 @@ module tb_pipe;
     check_memory();
 
     // RANDOM TRAFFIC WITH WRITEBACK BACKPRESSURE
+    // The top's fill register holds its responses for up to 30 cycles, so that fill responses
+    // wait in the store, fill it and are taken over by hits.
     fill_delay_min = 5;
     fill_delay_max = 40;
     room_percent = 70;
+    fill_hold_max = 30;
     random_traffic(3000, 3, 9);
     wait_idle();
     random_traffic(2000, 16, 3);
@@ -984,6 +1067,7 @@ module tb_pipe;
     random_traffic(1500, 32, 4);
     wait_idle();
     standin_depth = MISS_DEPTH;
+    fill_hold_max = 4;
     flush_all();
     check_memory();
 
@@ -1024,6 +1108,10 @@ module tb_pipe;
     check_memory();
 
     check(responses_seen > 1000, $sformatf("responses seen: %0d", responses_seen));
+    $display("fill responses: %0d sent, %0d taken over, %0d merged in the store",
+             store.sent, store.taken_over, store.merged);
+    check(store.taken_over > 50, $sformatf("fill responses taken over: %0d", store.taken_over));
+    check(saturations_seen == store.saturated, "store saturation reports");
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "tb_pipe failed");

@@ -14,10 +14,12 @@ rtl/slice_mbist.sv
 rtl/slice_in.sv
 rtl/tag.sv
 rtl/state.sv
+rtl/fill_response_store.sv
 rtl/update.sv
 rtl/fill_buffer.sv
 rtl/wb_pending.sv
 rtl/wb_out.sv
 rtl/missq.sv
 rtl/vqc_slice.sv
+tests/unit/slice/fill_store_model.sv
 tests/unit/slice/tb_slice.sv

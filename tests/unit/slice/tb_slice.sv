@@ -1,8 +1,10 @@
 // Slice bench: vqc_slice against the record port, the response side and a model of the queues.
 module tb_slice;
   import vqc_pkg::*;
+  import fill_store_model_pkg::*;
 
   parameter int MISS_DEPTH = 24;
+  parameter int FILL_RSP_DEPTH = 4;
 
   localparam int OPERAND_W = POINTER_W + LENGTH_W + CLASS_W;
 
@@ -18,6 +20,16 @@ module tb_slice;
     logic [QID_W-1:0]      qid;
     logic [RECORD_W-1:0]   record;
   } write_t;
+
+  typedef struct {
+    longint                cycle;
+    bit                    credit_hit;
+    bit                    fill;
+    logic [QID_W-1:0]      qid;
+    int                    grants;
+    logic [CREDIT_W-1:0]   credit;
+    logic [13:0]           pkt_count;
+  } x_op_t;
 
   typedef struct {
     logic [ENTRY_W-1:0]    entry;
@@ -40,7 +52,8 @@ module tb_slice;
   logic                    rsp_valid;
   logic [63:0]             rsp_data;
   logic                    rsp_no_hit;
-  logic                    rsp_no_fill;
+  logic                    rsp_fill_credit;
+  logic                    rsp_fill_late;
   logic                    rreq_valid;
   logic [QID_W-1:0]        rreq_qid;
   logic [ENTRY_W-1:0]      rreq_entry;
@@ -89,7 +102,21 @@ module tb_slice;
   int                      unanswered [logic [QID_W-1:0]];
   answer_t                 answers [logic [QID_W-1:0]][$];
   longint                  no_hit_cycles [$];
-  longint                  no_fill_cycles [$];
+  x_op_t                   x_ops [$];
+  fill_store_model         store;
+  bit [2:0]                fill_stages;
+  bit                      fill_register_busy;
+  longint                  fill_register_release;
+  bit                      hold_fill_credit;
+  int                      fill_hold_min;
+  int                      fill_hold_max;
+  int                      store_full_held;
+  int                      late_seen;
+  int                      taken_at_send;
+  int                      decoy_index;
+  longint                  fill_issue_cycle [logic [QID_W-1:0]];
+  longint                  credit_issue_cycle [logic [QID_W-1:0]];
+  logic [63:0]             responses_of [logic [QID_W-1:0]][$];
   write_t                  expected_writes [$];
   int                      writes_pending [logic [QID_W-1:0]];
   read_t                   reads [$];
@@ -123,8 +150,6 @@ module tb_slice;
   longint                  credit_lane_cycles [$];
   int                      hit_latency_max;
   int                      requests_seen;
-  int                      hit_after_fill_seen;
-  longint                  fill_answer_cycle [logic [QID_W-1:0]];
 
   always #5 clk = ~clk;
 
@@ -135,7 +160,7 @@ module tb_slice;
     $fatal(1, "tb_slice timed out");
   end
 
-  vqc_slice #(.MISS_DEPTH(MISS_DEPTH)) u_dut (
+  vqc_slice #(.MISS_DEPTH(MISS_DEPTH), .FILL_RSP_DEPTH(FILL_RSP_DEPTH)) u_dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .cfg_rst_n      (cfg_rst_n),
@@ -151,7 +176,8 @@ module tb_slice;
     .rsp_valid      (rsp_valid),
     .rsp_data       (rsp_data),
     .rsp_no_hit     (rsp_no_hit),
-    .rsp_no_fill    (rsp_no_fill),
+    .rsp_fill_credit (rsp_fill_credit),
+    .rsp_fill_late  (rsp_fill_late),
     .rreq_valid     (rreq_valid),
     .rreq_qid       (rreq_qid),
     .rreq_entry     (rreq_entry),
@@ -262,6 +288,10 @@ module tb_slice;
     return unpack(memory.exists(qid) ? memory[qid] : '0, qid);
   endfunction
 
+  function automatic int response_count(input logic [QID_W-1:0] qid);
+    return responses_of.exists(qid) ? responses_of[qid].size() : 0;
+  endfunction
+
   function automatic logic [13:0] saturated(input logic [PKT_COUNT_W-1:0] count);
     return count > 18'd16383 ? 14'h3fff : count[13:0];
   endfunction
@@ -344,18 +374,17 @@ module tb_slice;
           last_victim_valid = 1'b0;
         end
         last_fill_cycle = cycle;
+        fill_issue_cycle[qid] = cycle;
         line_valid[set][expected_way] = 1'b1;
         line_qid[set][expected_way] = qid;
         apply_touches();
         lru[set] = lru_touch(lru[set], expected_way);
         if (unanswered.exists(qid) && unanswered[qid] > 0) begin
           line = state_of(qid);
-          answers[qid].push_back('{1'b1, unanswered[qid] > 255 ? 255 : unanswered[qid],
-                                   line[ST_CREDIT_LSB +: CREDIT_W],
-                                   saturated(line[ST_PKT_COUNT_LSB +: PKT_COUNT_W]), cycle + 4});
+          x_ops.push_back('{cycle + 3, 1'b0, 1'b1, qid, unanswered[qid] > 255 ? 255 : unanswered[qid],
+                            line[ST_CREDIT_LSB +: CREDIT_W],
+                            saturated(line[ST_PKT_COUNT_LSB +: PKT_COUNT_W])});
           unanswered[qid] = 0;
-        end else begin
-          no_fill_cycles.push_back(cycle + 4);
         end
       end
 
@@ -403,9 +432,10 @@ module tb_slice;
             hit_latency_max = int'(cycle + 4 - credit_lane_cycles[0]);
           end
           void'(credit_lane_cycles.pop_front());
+          credit_issue_cycle[qid] = cycle;
           if (hit) begin
-            answers[qid].push_back('{1'b0, 1, line[ST_CREDIT_LSB +: CREDIT_W],
-                                     saturated(line[ST_PKT_COUNT_LSB +: PKT_COUNT_W]), cycle + 4});
+            x_ops.push_back('{cycle + 3, 1'b1, 1'b0, qid, 1, line[ST_CREDIT_LSB +: CREDIT_W],
+                              saturated(line[ST_PKT_COUNT_LSB +: PKT_COUNT_W])});
           end else begin
             unanswered[qid] = (unanswered.exists(qid) ? unanswered[qid] : 0) + 1;
             no_hit_cycles.push_back(cycle + 4);
@@ -422,6 +452,7 @@ module tb_slice;
       logic [QID_W-1:0] qid;
       qid = rsp_data[RSP_QID_LSB +: QID_W];
       responses_seen++;
+      responses_of[qid].push_back(rsp_data);
       if (!answers.exists(qid) || answers[qid].size() == 0) begin
         check(1'b0, $sformatf("unexpected response for %h", qid));
       end else begin
@@ -436,28 +467,74 @@ module tb_slice;
         check(rsp_data[RSP_PKT_COUNT_LSB +: RSP_PKT_COUNT_W] == answer.pkt_count,
               $sformatf("packet count of %h", qid));
         check(cycle == answer.cycle, $sformatf("response of %h at cycle %0d, expected %0d", qid, cycle, answer.cycle));
-        if (rsp_data[RSP_FILL_BIT]) begin
-          fill_answer_cycle[qid] = cycle;
-        end else if (fill_answer_cycle.exists(qid) && fill_answer_cycle[qid] == cycle - 1) begin
-          hit_after_fill_seen++;
-        end
       end
+    end
+  end
+
+  // FILL RESPONSE STORE AND THE TOP'S FILL REGISTER
+  // The store model takes the operation at X in each cycle and says which response W shows next.
+  // The top's fill register holds each fill response for a few cycles, or for as long as the
+  // bench holds the credit back, and then returns the credit with a one-cycle pulse.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      store.reset();
+      x_ops.delete();
+      fill_stages = '0;
+      fill_register_busy = 1'b0;
+    end else if (!bist_sel) begin
+      x_op_t op;
+      response_t response;
+      int in_flight;
+      check(rsp_fill_late == store.late(cycle), $sformatf("late flag %b with %0d responses waiting", rsp_fill_late, store.waiting.size()));
+      late_seen += int'(rsp_fill_late);
+      in_flight = int'(fill_stages[0]) + int'(fill_stages[1]) + int'(fill_stages[2]);
+      if (u_dut.issue_fill) begin
+        check(store.waiting.size() + in_flight < FILL_RSP_DEPTH,
+              "fill issued only with a free store entry for it and every fill in flight");
+      end else if (u_dut.fill_ready && u_dut.writeback_room && store.waiting.size() + in_flight >= FILL_RSP_DEPTH) begin
+        store_full_held++;
+      end
+      fill_stages = {fill_stages[1:0], u_dut.issue_fill};
+      op = '{cycle, 1'b0, 1'b0, '0, 0, '0, '0};
+      if (x_ops.size() > 0 && x_ops[0].cycle == cycle) begin
+        op = x_ops.pop_front();
+      end
+      if (op.credit_hit && store.credit_held && store.waiting.size() > 0 && store.waiting[0].qid == op.qid) begin
+        taken_at_send++;
+      end
+      response = store.step(op.credit_hit, op.fill, op.qid, op.grants, op.credit, op.pkt_count, cycle);
+      check(store.waiting.size() <= FILL_RSP_DEPTH, "store model within its depth");
+      if (response.valid) begin
+        answers[response.qid].push_back('{response.fill, response.grants, response.credit,
+                                          response.pkt_count, cycle + 1});
+      end
+      if (rsp_fill_credit) begin
+        check(!store.credit_held, "fill credit returned only while the slice has none");
+        store.give_credit();
+      end
+      if (rsp_valid && rsp_data[RSP_FILL_BIT]) begin
+        check(!fill_register_busy, "fill response sent only with the fill credit");
+        fill_register_busy = 1'b1;
+        fill_register_release = cycle + longint'($urandom_range(fill_hold_max, fill_hold_min));
+      end
+    end
+  end
+
+  always @(negedge clk) begin
+    rsp_fill_credit <= 1'b0;
+    if (rst_n && fill_register_busy && !hold_fill_credit && cycle >= fill_register_release) begin
+      rsp_fill_credit <= 1'b1;
+      fill_register_busy = 1'b0;
     end
   end
 
   always @(posedge clk) begin
     if (rst_n) begin
       bit no_hit_due;
-      bit no_fill_due;
       no_hit_due = no_hit_cycles.size() > 0 && no_hit_cycles[0] == cycle;
-      no_fill_due = no_fill_cycles.size() > 0 && no_fill_cycles[0] == cycle;
       check(rsp_no_hit == no_hit_due, "no-hit report of a credit that missed");
-      check(rsp_no_fill == no_fill_due, "no-fill report of a fill without grants");
       if (no_hit_due) begin
         void'(no_hit_cycles.pop_front());
-      end
-      if (no_fill_due) begin
-        void'(no_fill_cycles.pop_front());
       end
       merge_sat_seen += int'(sts_merge_sat);
       overflow_seen += int'(sts_overflow);
@@ -645,7 +722,8 @@ module tb_slice;
     foreach (answers[qid]) begin
       check(answers[qid].size() == 0, $sformatf("responses of %h missing", qid));
     end
-    check(no_hit_cycles.size() == 0 && no_fill_cycles.size() == 0, "every no-response report seen");
+    check(no_hit_cycles.size() == 0, "every no-response report seen");
+    check(store.waiting.size() == 0 && x_ops.size() == 0, "no fill response left waiting");
   endtask
 
   task automatic flush_all();
@@ -689,7 +767,7 @@ module tb_slice;
     unanswered.delete();
     answers.delete();
     no_hit_cycles.delete();
-    no_fill_cycles.delete();
+    x_ops.delete();
     expected_writes.delete();
     writes_pending.delete();
     touch_set.delete();
@@ -703,6 +781,33 @@ module tb_slice;
     hold_returns = 1'b0;
     @(posedge clk);
     hold_returns = 1'b1;
+  endtask
+
+  // Parks a fill response in the top's fill register and keeps the credit there, so that the
+  // next fill responses wait in the store.
+  task automatic take_fill_credit();
+    hold_fill_credit = 1'b1;
+    if (!fill_register_busy) begin
+      send_credit(queue_in_set(56 + decoy_index % 8, 11 + decoy_index / 8), 1);
+      decoy_index++;
+      while (!fill_register_busy) begin
+        @(negedge clk);
+      end
+    end
+  endtask
+
+  // Waits until the lanes, pipeline, miss queue and record traffic are empty, whatever the
+  // store holds.
+  task automatic wait_drained();
+    int waited;
+    waited = 0;
+    repeat (3) @(negedge clk);
+    while (!(u_dut.u_slice_in.drained && u_dut.writeback_idle && reads.size() == 0
+             && expected_writes.size() == 0) && waited < 20000) begin
+      @(negedge clk);
+      waited++;
+    end
+    check(waited < 20000, "slice drained");
   endtask
 
   task automatic write_config(input int address, input logic [7:0] value);
@@ -790,7 +895,15 @@ module tb_slice;
     merge_sat_seen = 0;
     overflow_seen = 0;
     lanes_paused = 1'b0;
-    hit_after_fill_seen = 0;
+    store = new(FILL_RSP_DEPTH);
+    fill_register_busy = 1'b0;
+    hold_fill_credit = 1'b0;
+    fill_hold_min = 1;
+    fill_hold_max = 4;
+    store_full_held = 0;
+    late_seen = 0;
+    taken_at_send = 0;
+    decoy_index = 0;
     hit_latency_max = 0;
     requests_seen = 0;
     for (int set = 0; set < 64; set++) begin
@@ -841,7 +954,7 @@ module tb_slice;
     check(cbus_rdata == mask[1][23:16], "configuration byte read back");
     rst_n = 1'b1;
     @(negedge clk);
-    check(!$isunknown({upd_enq_credit, upd_crd_credit, rsp_valid, rsp_no_hit, rsp_no_fill, rreq_valid,
+    check(!$isunknown({upd_enq_credit, upd_crd_credit, rsp_valid, rsp_no_hit, rsp_fill_late, rreq_valid,
                        rret_credit, wb_valid, wb_head_valid, sts_idle, sts_overflow, sts_merge_sat,
                        bist_done, scan_out}),
           "control outputs known after reset");
@@ -926,30 +1039,141 @@ module tb_slice;
     end
     check(held_refetch_seen >= 4, $sformatf("refetches of an evicted queue after its write: %0d", held_refetch_seen));
 
-    // HIT ON THE CYCLE AFTER THE FILL'S TAG WRITE
-    // The fill's response must leave ahead of the hit's, for the top to merge them in order.
+    // HIT IN EACH OF THE FOUR CYCLES AFTER ITS QUEUE'S FILL
+    // A second grant of the queue reaches L one to four cycles after the fill. While the top
+    // holds the fill credit every such hit takes the waiting response over. With the credit at
+    // hand the response leaves at the end of the cycle after the fill's X, so only the hit right
+    // behind the fill finds it, in the very cycle in which it would have been sent.
+    for (int held = 0; held < 2; held++) begin
+      for (int distance = 1; distance <= 4; distance++) begin
+        logic [QID_W-1:0] queue_d;
+        int taken_before;
+        int sent_before;
+        queue_d = queue_in_set(40 + 4 * held + distance, 5);
+        if (held == 1) begin
+          take_fill_credit();
+        end
+        taken_before = taken_at_send;
+        hold_returns = 1'b1;
+        send_credit(queue_d, 3);
+        repeat (20) @(negedge clk);
+        release_one_return();
+        repeat (distance + DECOMPRESS_LATENCY) @(negedge clk);
+        send_credit(queue_d, 4);
+        hold_returns = 1'b0;
+        wait_drained();
+        check(credit_issue_cycle[queue_d] - fill_issue_cycle[queue_d] == distance,
+              $sformatf("hit %0d cycles after its fill, expected %0d", credit_issue_cycle[queue_d] - fill_issue_cycle[queue_d], distance));
+        if (held == 1 || distance == 1) begin
+          check(response_count(queue_d) == 1
+                && !responses_of[queue_d][0][RSP_FILL_BIT]
+                && responses_of[queue_d][0][RSP_GRANTS_LSB +: COUNT_W] == 8'd2,
+                $sformatf("hit %0d cycles after the fill takes its response over (held %0d)", distance, held));
+        end else begin
+          check(response_count(queue_d) == 2
+                && responses_of[queue_d][0][RSP_FILL_BIT]
+                && responses_of[queue_d][0][RSP_GRANTS_LSB +: COUNT_W] == 8'd1
+                && !responses_of[queue_d][1][RSP_FILL_BIT]
+                && responses_of[queue_d][1][RSP_GRANTS_LSB +: COUNT_W] == 8'd1,
+                $sformatf("fill response leaves ahead of the hit %0d cycles after the fill", distance));
+        end
+        check(taken_at_send - taken_before == int'(held == 0 && distance == 1),
+              "taken over in the cycle it would have been sent only by the hit right behind the fill");
+        hold_fill_credit = 1'b0;
+        wait_idle();
+      end
+    end
+
+    // TWO FILLS OF ONE QUEUE MERGING IN THE STORE
+    // A queue's fill response waits while four more queues of its set evict it. Its next miss
+    // refetches it after the writeback, and the second fill joins the waiting response with the
+    // newer state.
     begin
-      logic [QID_W-1:0] queue_d;
-      queue_d = queue_in_set(12, 5);
-      hold_returns = 1'b1;
-      send_credit(queue_d, 3);
-      repeat (20) @(negedge clk);
-      release_one_return();
-      repeat (1 + DECOMPRESS_LATENCY) @(negedge clk);
-      send_credit(queue_d, 4);
-      hold_returns = 1'b0;
+      logic [QID_W-1:0] queue_e;
+      int merged_before;
+      int way;
+      queue_e = queue_in_set(50, 1);
+      take_fill_credit();
+      merged_before = store.merged;
+      send_credit(queue_e, 6);
+      wait_drained();
+      for (int n = 0; n < 4; n++) begin
+        send_enqueue(queue_in_set(50, 2 + n), 5, 600 + n, 1);
+        wait_drained();
+      end
+      check(!resident(queue_e, way), "queue evicted with its fill response waiting");
+      send_credit(queue_e, -2);
+      send_credit(queue_e, 9);
+      wait_drained();
+      check(store.merged == merged_before + 1, "second fill joined the waiting response");
+      check(u_dut.u_update.u_fill_response_store.free_count == 3'(FILL_RSP_DEPTH - 1),
+            "one store entry holds both fills of the queue");
+      check(response_count(queue_e) == 0, "nothing sent while the top holds the credit");
+      hold_fill_credit = 1'b0;
       wait_idle();
-      check(hit_after_fill_seen == 1, "hit response right behind the fill response of its queue");
+      check(response_count(queue_e) == 1
+            && responses_of[queue_e][0][RSP_FILL_BIT]
+            && responses_of[queue_e][0][RSP_GRANTS_LSB +: COUNT_W] == 8'd3,
+            "one fill response answers the grants of both fills");
+    end
+
+    // STORE FULL
+    // With the credit held, four fill responses fill the store and two more misses with grants
+    // keep their records in the fill buffer until the top takes responses again.
+    begin
+      int held_before;
+      take_fill_credit();
+      held_before = store_full_held;
+      for (int n = 0; n < 6; n++) begin
+        send_credit(queue_in_set(30 + n, 2), n + 1);
+      end
+      repeat (60) @(negedge clk);
+      check(u_dut.u_update.u_fill_response_store.free_count == '0 && store.waiting.size() == FILL_RSP_DEPTH,
+            "store full");
+      check(store_full_held > held_before, "a ready fill held while the store is full");
+      check(u_dut.fill_ready && !u_dut.missq_empty, "records wait in the fill buffer");
+      check(rsp_fill_late, "late flag while the store is full");
+      hold_fill_credit = 1'b0;
+      wait_idle();
+      for (int n = 0; n < 6; n++) begin
+        check(response_count(queue_in_set(30 + n, 2)) == 1, "every held fill answered once");
+      end
+    end
+
+    // LATE FLAG
+    // A waiting response raises the flag after 12 whole cycles in the store, counted from the
+    // X of its fill.
+    begin
+      logic [QID_W-1:0] queue_f;
+      longint fill_x;
+      queue_f = queue_in_set(36, 1);
+      take_fill_credit();
+      send_credit(queue_f, 2);
+      while (!fill_issue_cycle.exists(queue_f)) begin
+        @(negedge clk);
+      end
+      fill_x = fill_issue_cycle[queue_f] + 3;
+      while (cycle < fill_x + 12) begin
+        @(negedge clk);
+      end
+      check(!rsp_fill_late, "late flag low 12 cycles after the fill's X");
+      @(negedge clk);
+      check(rsp_fill_late, "late flag high 13 cycles after the fill's X");
+      hold_fill_credit = 1'b0;
+      wait_idle();
+      check(!rsp_fill_late, "late flag low once the response has left");
     end
     write_latency = 4;
     read_latency_min = 48;
     read_latency_max = 48;
 
     // MERGE COUNT HELD AT 255
-    // With the return held back, 260 grants merge into one entry; the fill answers 255.
+    // With the return held back, 260 grants merge into one entry; the fill answers 255. With
+    // the credit held, a hit then takes that response over, and its sum also holds at 255.
     begin
       logic [QID_W-1:0] queue_c;
       queue_c = queue_in_set(33, 1);
+      take_fill_credit();
       merge_sat_seen = 0;
       hold_returns = 1'b1;
       for (int n = 0; n < 260; n++) begin
@@ -957,8 +1181,17 @@ module tb_slice;
       end
       repeat (10) @(negedge clk);
       hold_returns = 1'b0;
-      wait_idle();
+      wait_drained();
       check(merge_sat_seen == 5, $sformatf("merge saturation reports: %0d, expected 5", merge_sat_seen));
+      send_credit(queue_c, 1);
+      wait_drained();
+      check(merge_sat_seen == 6, $sformatf("merge saturation reports after the take-over: %0d, expected 6", merge_sat_seen));
+      check(response_count(queue_c) == 1
+            && !responses_of[queue_c][0][RSP_FILL_BIT]
+            && responses_of[queue_c][0][RSP_GRANTS_LSB +: COUNT_W] == 8'd255,
+            "hit answers 255 grants after the take-over");
+      hold_fill_credit = 1'b0;
+      wait_idle();
       merge_sat_seen = 0;
     end
 
@@ -966,14 +1199,18 @@ module tb_slice;
     flush_all();
 
     // RANDOM TRAFFIC WITH BACKPRESSURE
+    // The top's fill register also holds its responses for up to 30 cycles, so fill responses
+    // wait, grow late, fill the store and are taken over by hits.
     ready_percent = 70;
     read_latency_min = 10;
     read_latency_max = 90;
     write_latency = 6;
+    fill_hold_max = 30;
     random_traffic(3000, 3, 9);
     wait_idle();
     random_traffic(3000, 24, 3);
     wait_idle();
+    fill_hold_max = 4;
     flush_all();
 
     // CORE RESET IN MID-TRAFFIC
@@ -1070,6 +1307,10 @@ module tb_slice;
     wait_idle();
     flush_all();
 
+    $display("fill responses: %0d sent, %0d taken over, %0d merged in the store, %0d cycles late, %0d fill slots held for room",
+             store.sent, store.taken_over, store.merged, late_seen, store_full_held);
+    check(store.taken_over > 100 && store.merged > 0 && late_seen > 0 && store_full_held > 0,
+          "traffic took fill responses over, merged them, let them grow late and filled the store");
     check(overflow_seen == 0, "every record fits a format");
     check(merge_sat_seen == 0, "no merge count saturated in traffic");
     check(responses_seen > 2000, $sformatf("responses seen: %0d", responses_seen));
