@@ -207,11 +207,11 @@ SLICES = 4
 
 
 class Engine:
-    """Transaction-level engine: cache, miss entries, record memory, fill response stores and port.
+    """Transaction-level engine: cache, miss entries, record memory, fill responses and port.
 
-    The caller decides when reads return, when a slice sends a waiting fill response on and
-    when responses leave the port, so any ordering that the interface allows can be replayed.
-    Timing is not modelled.
+    The caller decides when reads return, when a slice sends a waiting fill response to its
+    register at the top, when the output register is loaded and when the port takes it, so any
+    ordering that the interface allows can be replayed. Timing is not modelled.
     """
 
     def __init__(self, config, ways=4, sets_per_slice=64, store_depth=FILL_RSP_DEPTH):
@@ -226,7 +226,9 @@ class Engine:
         self.reads = []                 # qids whose record read is outstanding
         self.writes = []                # (qid, record) not yet accepted by the memory
         self.stores = [[] for _ in range(SLICES)]   # fill responses waiting in each slice, oldest first
-        self.waiting = []               # responses that left their slice, in the order they left
+        self.registers = [None] * SLICES            # each slice's fill response register at the top
+        self.hits = []                  # hit response queue, oldest first
+        self.output = None              # the response shown on rsp_data
         self.overflow_count = 0
         self.merge_sat = False
         self.takeovers = 0
@@ -284,17 +286,37 @@ class Engine:
             self._store_fill_response(qid, entry.grants, state)
 
     def can_send_fill(self, slice_index):
-        """The slice holds its fill credit while the top's fill register of that slice is empty."""
-        if not self.stores[slice_index]:
-            return False
-        return not any(get(word, "fill", RSP_FIELDS) and queue_slice(get(word, "qid", RSP_FIELDS)) == slice_index
-                       for word in self.waiting)
+        """The slice holds its fill credit while its fill response register at the top is empty."""
+        return bool(self.stores[slice_index]) and self.registers[slice_index] is None
 
     def send_fill(self, slice_index):
-        """The oldest waiting fill response leaves its slice; no hit can take it over after this."""
+        """The oldest waiting fill response leaves its slice for the slice's register at the top."""
         if not self.can_send_fill(slice_index):
             raise RuntimeError(f"slice {slice_index} cannot send a fill response")
-        self.waiting.append(self.stores[slice_index].pop(0))
+        self.registers[slice_index] = self.stores[slice_index].pop(0)
+
+    def can_show(self):
+        return self.output is None and (bool(self.hits) or any(word is not None for word in self.registers))
+
+    def show(self, slice_index=None):
+        """Loads the output register: the oldest hit, or with no hit waiting a fill register."""
+        if self.output is not None:
+            raise RuntimeError("output register still holds a response")
+        if self.hits:
+            self.output = self.hits.pop(0)
+            return
+        if slice_index is None:
+            slice_index = next(index for index, word in enumerate(self.registers) if word is not None)
+        if self.registers[slice_index] is None:
+            raise RuntimeError(f"fill response register of slice {slice_index} is empty")
+        self.output, self.registers[slice_index] = self.registers[slice_index], None
+
+    def take(self):
+        """The port takes the response shown on rsp_data."""
+        if self.output is None:
+            raise RuntimeError("no response shown")
+        word, self.output = self.output, None
+        return word
 
     def flush(self):
         for key in list(self.lines):
@@ -303,22 +325,9 @@ class Engine:
                 self.overflow_count += overflow
                 self.writes.append((qid, record))
 
-    def port_heads(self):
-        """Responses that may leave the port now: none of their queue left its slice before them."""
-        heads = []
-        for index, word in enumerate(self.waiting):
-            qid = get(word, "qid", RSP_FIELDS)
-            if all(get(older, "qid", RSP_FIELDS) != qid for older in self.waiting[:index]):
-                heads.append(index)
-        return heads
-
-    def pop_response(self, index=0):
-        if index not in self.port_heads():
-            raise RuntimeError("response would pass an older response of its queue")
-        return self.waiting.pop(index)
-
     def quiesced(self):
-        return not (self.miss or self.reads or self.writes or self.waiting or any(self.stores))
+        return not (self.miss or self.reads or self.writes or self.hits or self.output is not None
+                    or any(self.stores) or any(word is not None for word in self.registers))
 
     def _touch(self, qid):
         line = self.lines[(queue_slice(qid), queue_set(qid))]
@@ -331,20 +340,27 @@ class Engine:
             return GRANTS_MAX
         return grants
 
-    # A hit takes over the fill response of its queue only while that response still waits
-    # in the slice; the hit's state is the newer one.
+    # A hit takes over the fill response of its queue while that response waits in the slice's
+    # store or in the slice's register at the top, and carries its own state, the newer one.
+    # A fill response already shown on rsp_data leaves first.
     def _hit_response(self, qid):
+        slice_index = queue_slice(qid)
         grants = 1
-        store = self.stores[queue_slice(qid)]
+        store = self.stores[slice_index]
         for word in list(store):
             if get(word, "qid", RSP_FIELDS) == qid:
                 grants += get(word, "grants", RSP_FIELDS)
                 store.remove(word)
                 self.takeovers += 1
-        self.waiting.append(response(qid, self._saturate(grants), False, self.cache[qid]))
+        register = self.registers[slice_index]
+        if register is not None and get(register, "qid", RSP_FIELDS) == qid:
+            grants += get(register, "grants", RSP_FIELDS)
+            self.registers[slice_index] = None
+            self.takeovers += 1
+        self.hits.append(response(qid, self._saturate(grants), False, self.cache[qid]))
 
-    # A fill whose queue still has a response waiting adds its grants there and replaces
-    # the older state.
+    # A fill whose queue still has a response waiting in the store adds its grants there and
+    # replaces the older state.
     def _store_fill_response(self, qid, grants, state):
         store = self.stores[queue_slice(qid)]
         for index, word in enumerate(store):

@@ -162,7 +162,7 @@ def test_merge_count_holds_at_255():
 
 # ENGINE
 def run_engine(seed, operations=3000, queues=40, store_depth=m.FILL_RSP_DEPTH):
-    """Random updates, returns, writes, fill sends and port pops in any order the interface allows."""
+    """Random updates, returns, writes, fill sends and port steps in any order the interface allows."""
     rng = random.Random(seed)
     config = m.traffic_config()
     engine = m.Engine(config, ways=2, sets_per_slice=64, store_depth=store_depth)
@@ -191,12 +191,16 @@ def run_engine(seed, operations=3000, queues=40, store_depth=m.FILL_RSP_DEPTH):
                 engine.fill(rng.choice(ready))
         elif action < 0.7 and engine.writes:
             engine.accept_write(0)
-        elif action < 0.85:
+        elif action < 0.8:
             senders = [index for index in range(m.SLICES) if engine.can_send_fill(index)]
             if senders:
                 engine.send_fill(rng.choice(senders))
-        elif engine.waiting:
-            responses.append(engine.pop_response(rng.choice(engine.port_heads())))
+        elif action < 0.9:
+            if engine.can_show():
+                loaded = [index for index, word in enumerate(engine.registers) if word is not None]
+                engine.show(rng.choice(loaded) if loaded else None)
+        elif engine.output is not None:
+            responses.append(engine.take())
     drain_engine(engine, responses)
     engine.flush()
     while engine.writes:
@@ -209,8 +213,10 @@ def drain_engine(engine, responses):
     while not engine.quiesced():
         if engine.writes:
             engine.accept_write(0)
-        elif engine.waiting:
-            responses.append(engine.pop_response(0))
+        elif engine.output is not None:
+            responses.append(engine.take())
+        elif engine.can_show():
+            engine.show()
         elif any(engine.can_send_fill(index) for index in range(m.SLICES)):
             engine.send_fill(next(index for index in range(m.SLICES) if engine.can_send_fill(index)))
         elif engine.reads:
@@ -249,41 +255,68 @@ def grant(qid, value):
     return m.make(m.CRD_FIELDS, qid=qid, grant=value)
 
 
+def fetched_with_grants(engine, qid, values):
+    for value in values:
+        engine.update("crd", grant(qid, value))
+    engine.fill(qid)
+
+
 def test_hit_takes_over_fill_response_waiting_in_its_slice():
     engine = m.Engine(m.traffic_config())
     qid = m.qid_for(1, 5, 3)
-    for value in (5, 7):
-        engine.update("crd", grant(qid, value))
-    engine.fill(qid)
-    assert len(engine.stores[1]) == 1 and not engine.waiting
+    fetched_with_grants(engine, qid, (5, 7))
+    assert len(engine.stores[1]) == 1 and not engine.hits
     engine.update("crd", grant(qid, 11))
-    assert not engine.stores[1] and len(engine.waiting) == 1
-    word = engine.waiting[0]
+    assert not engine.stores[1] and len(engine.hits) == 1
+    word = engine.hits[0]
     assert m.get(word, "grants", m.RSP_FIELDS) == 3
     assert m.get(word, "fill", m.RSP_FIELDS) == 0
     assert m.get(word, "credit", m.RSP_FIELDS) == 23
 
 
-def test_fill_response_that_left_its_slice_leaves_before_a_later_hit():
+def test_hit_takes_over_fill_response_in_its_register_at_the_top():
     engine = m.Engine(m.traffic_config())
     qid = m.qid_for(2, 9, 4)
-    for value in (5, 7):
-        engine.update("crd", grant(qid, value))
-    engine.fill(qid)
+    fetched_with_grants(engine, qid, (5, 7))
     engine.send_fill(2)
     engine.update("crd", grant(qid, 11))
-    assert [m.get(word, "fill", m.RSP_FIELDS) for word in engine.waiting] == [1, 0]
-    assert engine.port_heads() == [0]
-    with pytest.raises(RuntimeError):
-        engine.pop_response(1)
-    first = engine.pop_response(0)
-    second = engine.pop_response(0)
-    assert (m.get(first, "grants", m.RSP_FIELDS), m.get(first, "credit", m.RSP_FIELDS)) == (2, 12)
-    assert (m.get(second, "grants", m.RSP_FIELDS), m.get(second, "credit", m.RSP_FIELDS)) == (1, 23)
+    assert engine.registers[2] is None and engine.can_send_fill(2) is False
+    assert [m.get(word, "grants", m.RSP_FIELDS) for word in engine.hits] == [3]
 
 
-@pytest.mark.parametrize("send_first", [False, True])
-def test_take_over_and_send_answer_each_grant_once(send_first):
+def test_fill_response_shown_leaves_before_a_later_hit():
+    engine = m.Engine(m.traffic_config())
+    qid = m.qid_for(2, 9, 4)
+    fetched_with_grants(engine, qid, (5, 7))
+    engine.send_fill(2)
+    engine.show(2)
+    engine.update("crd", grant(qid, 11))
+    first = engine.take()
+    engine.show()
+    second = engine.take()
+    assert (m.get(first, "fill", m.RSP_FIELDS), m.get(first, "grants", m.RSP_FIELDS)) == (1, 2)
+    assert (m.get(second, "fill", m.RSP_FIELDS), m.get(second, "credit", m.RSP_FIELDS)) == (0, 23)
+
+
+def test_hits_go_first():
+    engine = m.Engine(m.traffic_config())
+    cached = m.qid_for(0, 1, 5)
+    missed = m.qid_for(0, 2, 5)
+    fetched_with_grants(engine, cached, (1,))
+    engine.send_fill(0)
+    engine.show(0)
+    engine.take()
+    fetched_with_grants(engine, missed, (2,))
+    engine.send_fill(0)
+    engine.update("crd", grant(cached, 3))
+    engine.show(0)
+    assert m.get(engine.take(), "qid", m.RSP_FIELDS) == cached
+    engine.show(0)
+    assert m.get(engine.take(), "qid", m.RSP_FIELDS) == missed
+
+
+@pytest.mark.parametrize("step", ["store", "register", "shown"])
+def test_take_over_and_send_answer_each_grant_once(step):
     engine = m.Engine(m.traffic_config())
     qid = m.qid_for(0, 3, 8)
     credits = {qid: []}
@@ -293,15 +326,16 @@ def test_take_over_and_send_answer_each_grant_once(send_first):
         total += value
         credits[qid].append(total)
     engine.fill(qid)
-    if send_first:
+    if step in ("register", "shown"):
         engine.send_fill(0)
+    if step == "shown":
+        engine.show(0)
     engine.update("crd", grant(qid, 2))
     credits[qid].append(total + 2)
-    assert not engine.can_send_fill(0) or send_first is False and not engine.stores[0]
     responses = []
     drain_engine(engine, responses)
     check_answers(credits, responses)
-    assert len(responses) == (2 if send_first else 1)
+    assert len(responses) == (2 if step == "shown" else 1)
 
 
 def test_one_slice_sends_one_fill_response_at_a_time():
@@ -309,13 +343,12 @@ def test_one_slice_sends_one_fill_response_at_a_time():
     first = m.qid_for(3, 1, 10)
     second = m.qid_for(3, 2, 10)
     for qid in (first, second):
-        engine.update("crd", grant(qid, 1))
-        engine.fill(qid)
+        fetched_with_grants(engine, qid, (1,))
     engine.send_fill(3)
     assert not engine.can_send_fill(3)
     with pytest.raises(RuntimeError):
         engine.send_fill(3)
-    engine.pop_response(0)
+    engine.show(3)
     assert engine.can_send_fill(3)
 
 
@@ -337,10 +370,8 @@ def test_refill_adds_to_the_waiting_response_of_its_queue():
     engine = m.Engine(m.traffic_config(), ways=1)
     qid = m.qid_for(0, 0, 1)
     other = m.qid_for(0, 0, 2)
-    engine.update("crd", grant(qid, 3))
-    engine.fill(qid)
-    engine.update("crd", grant(other, 1))
-    engine.fill(other)
+    fetched_with_grants(engine, qid, (3,))
+    fetched_with_grants(engine, other, (1,))
     engine.update("crd", grant(qid, 5))
     engine.accept_write(0)
     engine.fill(qid)
