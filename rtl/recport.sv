@@ -64,7 +64,6 @@ module recport
   logic                                       return_ready_q;
   logic                                       return_valid_q;
   logic [SLOT_W-1:0]                          return_tag_q;
-  logic [RECORD_W-1:0]                        return_data_q;
   logic                                       transfer_valid_q;
   logic [1:0]                                 transfer_slice_q;
   logic [ENTRY_W-1:0]                         transfer_entry_q;
@@ -74,6 +73,7 @@ module recport
   logic [SLICE_COUNT-1:0][2:0]                credit_q;
   logic [SLICE_COUNT-1:0]                     credit_ok_q;
 
+  logic                                       return_write;
   logic [SLICE_COUNT-1:0]                     request_take;
   logic [SLICE_COUNT-1:0]                     request_hold;
   logic [SLICE_COUNT-1:0][ENTRY_W-1:0]        request_entry_next;
@@ -207,32 +207,35 @@ module recport
   assign read_event = read_event_q;
 
   // RETURN PORT
-  // Every return is written at its slot; a stale slot is only freed, and its word is never read.
+  // Every return is written at its slot on the edge that accepts it; the buffer stands beside
+  // the port pins and is the port's data register. The slot table sees the return one edge
+  // later, so no transfer reads the slot before its word is written. A stale slot is only freed,
+  // and its word is never read.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       return_ready_q <= 1'b1;
       return_valid_q <= 1'b0;
     end else begin
       return_ready_q <= ~bist_sel;
-      return_valid_q <= rm_rdata_valid & rm_rdata_ready;
+      return_valid_q <= return_write;
     end
   end
 
   always_ff @(posedge clk) begin
     return_tag_q <= rm_rdata_tag;
-    return_data_q <= rm_rdata;
   end
 
   assign rm_rdata_ready = return_ready_q & rst_n;
+  assign return_write = rm_rdata_valid & rm_rdata_ready;
 
   sram_state_128x64 u_return_buffer (
     .clk        (clk),
     .bist_sel   (bist_sel),
     .ren        (pick_valid),
     .raddr      (pick_slot),
-    .wen        (return_valid_q),
-    .waddr      (return_tag_q),
-    .wdata      (return_data_q),
+    .wen        (return_write),
+    .waddr      (rm_rdata_tag),
+    .wdata      (rm_rdata),
     .bist_ren   (buffer_bist_ren),
     .bist_raddr (buffer_bist_raddr),
     .bist_wen   (buffer_bist_wen),

@@ -33,9 +33,6 @@ module writeback_path
   logic [SLICE_COUNT-1:0][31:0]             low_q;
   logic [SLICE_COUNT-1:0]                   low_valid_q;
   logic [SLICE_COUNT-1:0]                   ready_q;
-  logic                                     stage_valid_q;
-  logic [RECORD_W-1:0]                      stage_data_q;
-  logic [1:0]                               stage_slice_q;
   logic [SLICE_COUNT-1:0][REGION_W-1:0]     write_q;
   logic [SLICE_COUNT-1:0][REGION_W-1:0]     read_q;
   logic [SLICE_COUNT-1:0][REGION_W:0]       count_q;
@@ -49,11 +46,6 @@ module writeback_path
   logic                                     port_valid_q;
   logic [QID_W-1:0]                         port_addr_q;
   logic [1:0]                               port_slice_q;
-  logic                                     skid_valid_q;     // an older record waits in the skid
-  logic                                     skid_offer_q;     // copy of skid_valid_q for the port
-  logic [RECORD_W-1:0]                      skid_data_q;
-  logic [QID_W-1:0]                         skid_addr_q;
-  logic [1:0]                               skid_slice_q;
   logic [SLICE_COUNT-1:0]                   ack_q;
   logic                                     write_event_q;
   logic                                     issue_q;
@@ -73,15 +65,12 @@ module writeback_path
   logic [SLICE_COUNT-1:0]                   region_grant;
   logic [1:0]                               region;
   logic                                     issue;
-  logic                                     offer_valid;
-  logic                                     skid_set;
-  logic                                     skid_load;
-  logic [1:0]                               offer_slice;
+  logic                                     port_free;
   logic                                     accept;
 
   // BEAT ASSEMBLY
   // A slice may always send a first beat; its second beat is taken only in a cycle granted to
-  // it, so that at most one record reaches the write stage on an edge.
+  // it, so that at most one record reaches the buffer on an edge.
   assign beat = wb_valid & ready_q;
   assign high_beat = beat & low_valid_q;
   assign low_valid_next = low_valid_q ^ beat;
@@ -115,7 +104,9 @@ module writeback_path
 
   assign wb_ready = ready_q;
 
-  // WRITE STAGE
+  // BUFFER WRITE
+  // A record's second beat goes straight into the buffer together with its first; the macro is
+  // the register at the end of the beat's path.
   always_comb begin
     high_index = '0;
     for (int s = 0; s < SLICE_COUNT; s++) begin
@@ -125,22 +116,9 @@ module writeback_path
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stage_valid_q <= 1'b0;
-    end else begin
-      stage_valid_q <= |high_beat;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    stage_data_q <= {wb_data[high_index], low_q[high_index]};
-    stage_slice_q <= high_index;
-  end
-
-  assign buffer_wen = stage_valid_q;
-  assign buffer_waddr = {stage_slice_q, write_q[stage_slice_q]};
-  assign buffer_wdata = stage_data_q;
+  assign buffer_wen = |high_beat;
+  assign buffer_waddr = {high_index, write_q[high_index]};
+  assign buffer_wdata = {wb_data[high_index], low_q[high_index]};
 
   // REGIONS
   // Each slice's records take their own quarter of the buffer in arrival order, so a record
@@ -153,7 +131,7 @@ module writeback_path
     logic [REGION_W:0] count_plus;
     logic [2:0]        address_plus;
 
-    assign written[s] = stage_valid_q && stage_slice_q == 2'(s);
+    assign written[s] = high_beat[s];
     assign popped[s] = issue_q && issue_region_q == 2'(s);
     assign ready[s] = popped[s] ? have_two_q[s] : have_q[s];
     assign read_head[s] = read_q[s] + REGION_W'(popped[s]);
@@ -197,9 +175,10 @@ module writeback_path
   assign wb_head_ready = head_ready_q;
 
   // WRITE PORT
-  // The buffer's read register holds the newest record at the port. A record issued while the
-  // port waits moves the waiting one into the skid, which is offered first. Issuing waits only
-  // for the skid, so that rm_wr_ready reaches the port's own registers and nothing else.
+  // The buffer's read register is the port's data register and holds its record while the port
+  // waits, so a read is issued only into a free or leaving port. rm_wr_ready then reaches the
+  // read enable, the region choice and the address register, which is a shorter path than the
+  // 64 enables of a skid register behind the port.
   slice_round_robin u_region_arbiter (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -209,12 +188,10 @@ module writeback_path
     .grant_index (region)
   );
 
-  assign issue = |ready && !bist_sel && !skid_valid_q;
+  assign port_free = !port_valid_q || rm_wr_ready;
+  assign issue = |ready && !bist_sel && port_free;
   assign buffer_ren = issue;
   assign buffer_raddr = {region, read_head[region]};
-  assign offer_valid = port_valid_q | skid_valid_q;
-  assign skid_set = issue && port_valid_q && !rm_wr_ready;
-  assign skid_load = !skid_offer_q && !rm_wr_ready;
   assign accept = rm_wr_valid & rm_wr_ready;
 
   always_ff @(posedge clk) begin
@@ -228,35 +205,22 @@ module writeback_path
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_valid_q <= 1'b0;
-      skid_valid_q <= 1'b0;
-      skid_offer_q <= 1'b0;
     end else begin
-      port_valid_q <= issue | (port_valid_q & (skid_valid_q | ~rm_wr_ready));
-      skid_valid_q <= skid_valid_q ? ~rm_wr_ready : skid_set;
-      skid_offer_q <= skid_valid_q ? ~rm_wr_ready : skid_set;
+      port_valid_q <= issue | ~port_free;
     end
   end
 
-  // The skid copies the port's record in every cycle that it is not taken, whether or not a
-  // new record is issued behind it, so that its enable does not wait for the issue choice.
-  // The port's multiplexers select on their own copy of the skid flag.
   always_ff @(posedge clk) begin
     issue_region_q <= region;
     if (issue) begin
       port_addr_q <= address_q[region][address_head[region]];
       port_slice_q <= region;
     end
-    if (skid_load) begin
-      skid_data_q <= buffer_rdata;
-      skid_addr_q <= port_addr_q;
-      skid_slice_q <= port_slice_q;
-    end
   end
 
-  assign offer_slice = skid_offer_q ? skid_slice_q : port_slice_q;
-  assign rm_wr_valid = offer_valid & rst_n;
-  assign rm_wr_addr = skid_offer_q ? skid_addr_q : port_addr_q;
-  assign rm_wr_data = skid_offer_q ? skid_data_q : buffer_rdata;
+  assign rm_wr_valid = port_valid_q & rst_n;
+  assign rm_wr_addr = port_addr_q;
+  assign rm_wr_data = buffer_rdata;
 
   // ACKNOWLEDGMENTS
   always_ff @(posedge clk) begin
@@ -265,7 +229,7 @@ module writeback_path
       write_event_q <= 1'b0;
     end else begin
       for (int s = 0; s < SLICE_COUNT; s++) begin
-        ack_q[s] <= accept && offer_slice == 2'(s);
+        ack_q[s] <= accept && port_slice_q == 2'(s);
       end
       write_event_q <= accept;
     end
@@ -275,7 +239,7 @@ module writeback_path
   assign write_event = write_event_q;
 
   always_comb begin
-    idle = ~stage_valid_q & ~offer_valid & ~issue_q & ~|low_valid_q & ~|ack_q;
+    idle = ~port_valid_q & ~issue_q & ~|low_valid_q & ~|ack_q;
     for (int s = 0; s < SLICE_COUNT; s++) begin
       idle = idle & ~|count_q[s] & ~|address_count_q[s];
     end
