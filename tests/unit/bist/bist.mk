@@ -10,13 +10,15 @@ BIST_UNIT_BUILD := build/unit/bist
 BIST_SIM_FLAGS := --timescale 1ns/1ps --seed $(SIM_SEED)
 BIST_VERILATOR_FLAGS := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --timescale 1ns/1ps
 
-# The clock gate bench needs a model of the kit's gate cell; the sign-off bench brings its own.
-BIST_KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+# The clock gate and reset synchronizer benches need models of the kit's cells; the sign-off
+# bench brings its own.
+BIST_KIT_CELLS := $(foreach family,SEQ_RVT_TT_220101 AO_RVT_TT_201020 INVBUF_RVT_TT_201020, \
+	$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_$(family).v)
 BIST_MODELS := models/fakeram7_64x28.sv models/fakeregfile_128x64.sv
 BIST_FAULT_MODELS := $(BIST_UNIT_DIR)/fault_models/fakeram7_64x28.sv $(BIST_UNIT_DIR)/fault_models/fakeregfile_128x64.sv
 
 # BENCHES
-BIST_SOURCES_infra := -v $(BIST_KIT_CELLS) -f $(BIST_UNIT_DIR)/tb_infra.f
+BIST_SOURCES_infra := $(addprefix -v ,$(BIST_KIT_CELLS)) -f $(BIST_UNIT_DIR)/tb_infra.f
 BIST_TOP_infra := tb_infra
 BIST_SOURCES_tap := -f $(BIST_UNIT_DIR)/tb_tap.f
 BIST_TOP_tap := tb_tap

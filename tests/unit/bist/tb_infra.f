@@ -1,4 +1,5 @@
 rtl/vqc_pkg.sv
+rtl/reset_bypass.sv
 rtl/reset_sync.sv
 rtl/sync_2ff.sv
 rtl/clock_gate.sv

@@ -41,6 +41,8 @@ module tb_mbist;
   logic             bist_abort;
   logic [3:0]       bist_done;
   logic [3:0][7:0]  bist_fail;
+  logic             buffer_done;
+  logic [1:0]       buffer_fail;
   logic             buffer_bist_ren;
   logic             buffer_bist_wen;
   logic [6:0]       buffer_bist_raddr;
@@ -84,6 +86,17 @@ module tb_mbist;
     .bist_abort             (bist_abort),
     .bist_done              (bist_done),
     .bist_fail              (bist_fail),
+    .buffer_done            (buffer_done),
+    .buffer_fail            (buffer_fail)
+  );
+
+  buffer_mbist u_buffer_bist (
+    .clk                    (clk),
+    .rst_n                  (rst_n),
+    .bist_start             (bist_start),
+    .bist_abort             (bist_abort),
+    .bist_done              (buffer_done),
+    .bist_fail              (buffer_fail),
     .buffer_bist_ren        (buffer_bist_ren),
     .buffer_bist_wen        (buffer_bist_wen),
     .buffer_bist_raddr      (buffer_bist_raddr),

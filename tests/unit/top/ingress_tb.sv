@@ -1,10 +1,11 @@
-// Unit bench of the update ports: steering, input queue credits, hit response room, the held update and port closing.
+// Unit bench of the update ports: steering, input queue credits, hit response room, the held update, port closing and the late fill hole.
 module ingress_tb;
   import vqc_pkg::*;
 
   localparam int ENQ_DEPTH = 8;
   localparam int CRD_DEPTH = 4;
   localparam int HIT_ROOM = 10;
+  localparam int HOLE_SPACING = 8;
 
   logic                   clk;
   logic                   rst_n;
@@ -23,6 +24,8 @@ module ingress_tb;
   logic [SLICE_COUNT-1:0] upd_crd_credit;
   logic                   hit_release;
   logic [SLICE_COUNT-1:0] rsp_no_hit;
+  logic [SLICE_COUNT-1:0] rsp_fill_late;
+  logic                   fill_late;
   logic                   idle;
 
   int          passed;
@@ -46,6 +49,11 @@ module ingress_tb;
   int          multi_release;   // cycles with three or more releases
   bit          release_burst;   // the port and all four slices give room back in one cycle
   int          single_releases; // hits that a stopped port still takes, one a cycle
+  int          late_percent;    // chance that a late input is high in a cycle
+  int          hole_wait;       // cycles before the reference allows another hole
+  bit          hole_due;        // the credit port must be closed in this cycle
+  int          holes;
+  int          holes_taken;     // holes in which a grant would otherwise have been accepted
 
   logic [63:0] enq_expected[$];
   logic [63:0] crd_expected[$];
@@ -70,6 +78,8 @@ module ingress_tb;
     .upd_crd_credit (upd_crd_credit),
     .hit_release    (hit_release),
     .rsp_no_hit     (rsp_no_hit),
+    .rsp_fill_late  (rsp_fill_late),
+    .fill_late      (fill_late),
     .idle           (idle)
   );
 
@@ -235,6 +245,41 @@ module ingress_tb;
     close_before <= close;
   end
 
+  // LATE FILL HOLE
+  // A late input in a cycle closes the credit port in the next one, unless a hole was made in
+  // the last HOLE_SPACING - 1 cycles.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      hole_wait = 0;
+      hole_due = 1'b0;
+    end else begin
+      if (hole_due) begin
+        check(!crd_ready, "credit port closed in the cycle after a late fill response is reported");
+        holes++;
+        holes_taken += int'(crd_valid && !held_credit());
+      end
+      hole_due = (fill_late || |rsp_fill_late) && hole_wait == 0;
+      if (hole_due) begin
+        hole_wait = HOLE_SPACING - 1;
+      end else if (hole_wait != 0) begin
+        hole_wait--;
+      end
+    end
+  end
+
+  function automatic bit held_credit();
+    return crd_expected.size() != 0;
+  endfunction
+
+  always @(negedge clk) begin
+    if (late_percent != 0) begin
+      fill_late = random_below(100) < late_percent;
+      for (int s = 0; s < SLICE_COUNT; s++) begin
+        rsp_fill_late[s] = random_below(100 * SLICE_COUNT) < late_percent;
+      end
+    end
+  end
+
   // DRIVER
   // New data is offered only after a transfer, as a valid/ready source must.
   task automatic drive(int cycles);
@@ -283,6 +328,16 @@ module ingress_tb;
     rst_n = 1'b1;
   endtask
 
+  task automatic low_cycles_quiet();
+    int low_cycles;
+    low_cycles = 0;
+    repeat (4 * HOLE_SPACING) begin
+      @(negedge clk);
+      low_cycles += int'(!crd_ready);
+    end
+    check(low_cycles == 0, "no hole without a late fill response");
+  endtask
+
   // SEQUENCE
   initial begin
     int seed;
@@ -306,6 +361,13 @@ module ingress_tb;
     multi_release = 0;
     release_burst = 1'b0;
     single_releases = 0;
+    late_percent = 0;
+    hole_wait = 0;
+    hole_due = 1'b0;
+    holes = 0;
+    holes_taken = 0;
+    fill_late = 1'b0;
+    rsp_fill_late = '0;
     for (int s = 0; s < SLICE_COUNT; s++) begin
       no_hit_waiting[s] = 0;
     end
@@ -487,6 +549,62 @@ module ingress_tb;
     drive(5);
     check(enq_ready || crd_ready || enq_expected.size() != 0 || crd_expected.size() != 0, "ports open again");
 
+    // Late fill hole. With every source of ready kept open, a late input held high closes the
+    // credit port for exactly one cycle in every eight and leaves the enqueue port alone; each
+    // late input alone makes a hole; with none high the credit port stays open.
+    pop_percent = 100;
+    leave_percent = 100;
+    miss_percent = 30;
+    quiet(30);
+    for (int source = 0; source <= SLICE_COUNT; source++) begin
+      int low_cycles;
+      int enq_low_cycles;
+      int last_low;
+      bit spaced;
+      @(negedge clk);
+      if (source == SLICE_COUNT) begin
+        fill_late = 1'b1;
+      end else begin
+        rsp_fill_late[source] = 1'b1;
+      end
+      low_cycles = 0;
+      enq_low_cycles = 0;
+      last_low = -1;
+      spaced = 1'b1;
+      for (int n = 0; n < 8 * HOLE_SPACING; n++) begin
+        @(negedge clk);
+        if (!crd_ready) begin
+          spaced &= last_low < 0 || n - last_low == HOLE_SPACING;
+          last_low = n;
+          low_cycles++;
+        end
+        enq_low_cycles += int'(!enq_ready);
+      end
+      check(low_cycles == 8, "a held late input closes the credit port once in eight cycles");
+      check(spaced, "holes exactly eight cycles apart, one cycle each");
+      check(enq_low_cycles == 0, "the enqueue port stays open through the holes");
+      fill_late = 1'b0;
+      rsp_fill_late = '0;
+      quiet(HOLE_SPACING);
+    end
+    low_cycles_quiet();
+
+    // Random late inputs in random traffic: every hole the reference asks for is seen.
+    late_percent = 15;
+    for (int phase = 0; phase < 3; phase++) begin
+      pop_percent = 40 + 30 * phase;
+      leave_percent = 50 + 25 * phase;
+      drive(800);
+    end
+    late_percent = 0;
+    fill_late = 1'b0;
+    rsp_fill_late = '0;
+    pop_percent = 100;
+    leave_percent = 100;
+    quiet(40);
+    check(holes > 100 && holes_taken > 20, "holes made in traffic, many where a grant was offered");
+    check(crd_expected.size() == 0 && idle, "every grant delivered after the holes");
+
     // Reset in mid-traffic, then traffic again.
     drive(100);
     reset_all(5);
@@ -499,7 +617,7 @@ module ingress_tb;
     check(enq_expected.size() == 0 && crd_expected.size() == 0, "every update after the reset delivered");
     check(idle, "idle at the end");
 
-    $display("%0d enqueues and %0d credits accepted", enq_accepted, crd_accepted);
+    $display("%0d enqueues and %0d credits accepted, %0d holes", enq_accepted, crd_accepted, holes);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1);

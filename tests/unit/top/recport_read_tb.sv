@@ -1,10 +1,9 @@
-// Unit bench of the record reads: fixed slots, returns to the slices under fill response room, and stale slots across resets.
+// Unit bench of the record reads: fixed slots, returns to the slices under their return credits, and stale slots across resets.
 module recport_read_tb;
   import vqc_pkg::*;
 
   localparam int ENTRIES = 32;
   localparam int RETURN_CREDITS = 4;
-  localparam int FILL_ROOM = 24;
   localparam int SLOTS = 1 << SLOT_W;
 
   typedef struct {
@@ -26,8 +25,6 @@ module recport_read_tb;
   logic [RECORD_W-1:0]                 rret_data;
   logic [ENTRY_W-1:0]                  rret_entry;
   logic [SLICE_COUNT-1:0]              rret_credit;
-  logic [1:0]                          fill_release;
-  logic [SLICE_COUNT-1:0]              rsp_no_fill;
   logic                                rm_rd_valid;
   logic                                rm_rd_ready;
   logic [QID_W-1:0]                    rm_rd_addr;
@@ -53,16 +50,8 @@ module recport_read_tb;
   int          read_events;
   int          records_delivered;
   int          stale_dropped;
-  int          no_fill_percent;   // chance that a fill merged no grant and pulses rsp_no_fill
-  bit          port_stopped;      // the response port takes no fill response
-  int          port_release;      // fill responses a stopped port still takes, two a cycle
-  bit          release_burst;     // the port gives back two and all four slices pulse in one cycle
-  int          fill_reserved;     // records sent whose fill response room has not come back
-  int          fill_reserved_peak;
-  int          fill_waiting;      // fill responses of the model waiting at the port
-  int          no_fill_waiting[SLICE_COUNT];
   int          transfers;
-  int          multi_release;
+  int          slice_transfers[SLICE_COUNT];
   logic [SLICE_COUNT-1:0] requesting;   // slices that make new requests
   int          return_cycle[SLICE_COUNT][ENTRIES];
   int          longest_wait;            // cycles from a return to its transfer
@@ -89,8 +78,6 @@ module recport_read_tb;
     .rret_data              (rret_data),
     .rret_entry             (rret_entry),
     .rret_credit            (rret_credit),
-    .fill_release           (fill_release),
-    .rsp_no_fill            (rsp_no_fill),
     .wb_valid               ('0),
     .wb_data                ('0),
     .wb_ready               (),
@@ -155,48 +142,18 @@ module recport_read_tb;
   endfunction
 
   // SLICES
-  // A fill that consumes a record either makes a fill response, which waits for the response
-  // port, or merged no grant and pulses rsp_no_fill; both give the fill response room back.
+  // A slice holds a returned record until its fill consumes it, which gives the return credit
+  // back.
   always @(posedge clk) begin
-    int releases;
     cycle++;
     if (read_event) begin
       read_events++;
     end
     if (!rst_n) begin
       check(!rm_rd_valid && !rm_rdata_ready, "record port closed during the core reset");
-      fill_release <= '0;
-      rsp_no_fill <= '0;
     end
     if (rst_n) begin
-      releases = int'(fill_release);
-      for (int s = 0; s < SLICE_COUNT; s++) begin
-        releases += int'(rsp_no_fill[s]);
-      end
-      if (releases >= 3) begin
-        multi_release++;
-      end
-      fill_reserved -= releases;
-      fill_reserved += $countones(rret_valid);
       transfers += $countones(rret_valid);
-      check(fill_reserved <= FILL_ROOM, "records sent only into fill response room");
-      if (fill_reserved > fill_reserved_peak) begin
-        fill_reserved_peak = fill_reserved;
-      end
-      fill_release <= '0;
-      if (port_release != 0 && fill_waiting != 0) begin
-        int count;
-        count = port_release < 2 ? port_release : 2;
-        count = fill_waiting < count ? fill_waiting : count;
-        fill_release <= 2'(count);
-        fill_waiting -= count;
-        port_release -= count;
-      end else if (fill_waiting != 0 && !port_stopped && random_below(100) < 60) begin
-        int count;
-        count = 1 + random_below(fill_waiting < 2 ? fill_waiting : 2);
-        fill_release <= 2'(count);
-        fill_waiting -= count;
-      end
       for (int s = 0; s < SLICE_COUNT; s++) begin
         // request taken
         if (rreq_valid[s] && rreq_ready[s]) begin
@@ -211,6 +168,7 @@ module recport_read_tb;
           entry_state[s][rret_entry] = 2;
           held[s].push_back(int'(rret_entry));
           records_delivered++;
+          slice_transfers[s]++;
           if (cycle - return_cycle[s][rret_entry] > longest_wait) begin
             longest_wait = cycle - return_cycle[s][rret_entry];
           end
@@ -220,16 +178,6 @@ module recport_read_tb;
         if (held[s].size() != 0 && random_below(100) < consume_percent) begin
           entry_state[s][held[s].pop_front()] = 0;
           rret_credit[s] <= 1'b1;
-          if (random_below(100) < no_fill_percent) begin
-            no_fill_waiting[s]++;
-          end else begin
-            fill_waiting++;
-          end
-        end
-        rsp_no_fill[s] <= 1'b0;
-        if (no_fill_waiting[s] != 0) begin
-          no_fill_waiting[s]--;
-          rsp_no_fill[s] <= 1'b1;
         end
         // next request
         if (!(rreq_valid[s] && !rreq_ready[s]) && requesting[s] && random_below(100) < request_percent) begin
@@ -243,12 +191,6 @@ module recport_read_tb;
             rreq_entry[s] <= ENTRY_W'(entry);
           end
         end
-      end
-      if (release_burst) begin
-        release_burst = 1'b0;
-        fill_waiting -= 6;
-        fill_release <= 2'd2;
-        rsp_no_fill <= '1;
       end
     end
   end
@@ -305,10 +247,7 @@ module recport_read_tb;
         entry_state[s][e] = 0;
       end
       held[s].delete();
-      no_fill_waiting[s] = 0;
     end
-    fill_reserved = 0;
-    fill_waiting = 0;
     rreq_valid = '0;
     rret_credit = '0;
     rst_n = 1'b1;
@@ -344,6 +283,7 @@ module recport_read_tb;
     int stale_entry;
     int free_entry;
     int ready_cycles;
+    int delivered_before[SLICE_COUNT];
 
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
@@ -355,15 +295,7 @@ module recport_read_tb;
     read_events = 0;
     records_delivered = 0;
     stale_dropped = 0;
-    no_fill_percent = 30;
-    port_stopped = 1'b0;
-    port_release = 0;
-    release_burst = 1'b0;
-    fill_reserved = 0;
-    fill_reserved_peak = 0;
-    fill_waiting = 0;
     transfers = 0;
-    multi_release = 0;
     requesting = '1;
     longest_wait = 0;
     memory_holds = 1'b0;
@@ -382,7 +314,7 @@ module recport_read_tb;
       for (int e = 0; e < ENTRIES; e++) begin
         entry_state[s][e] = 0;
       end
-      no_fill_waiting[s] = 0;
+      slice_transfers[s] = 0;
     end
     rst_n = 1'b0;
     full_rst_n = 1'b0;
@@ -404,53 +336,26 @@ module recport_read_tb;
     check(outstanding.size() == 0, "every read returned");
     check(idle, "every slot free once the records are delivered");
     check(read_events == reads_accepted, "one read event per accepted read");
-    check(multi_release > 0, "several fill room releases in one cycle");
 
-    // Fill response room: with the response port stopped and every fill making a response,
-    // the room's worth of records goes to the slices and the rest wait in the buffer although the slices have
-    // return credits. Six entries given back in one cycle, two by the port and four by miss
-    // pulses, let exactly six more go, and fills that make no response give their room back by
-    // their pulses alone.
-    port_stopped = 1'b1;
-    no_fill_percent = 0;
+    // Return credits: with no fill consuming, each slice takes exactly its four credits' worth
+    // of records and the rest wait in the buffer. Credits given back let the waiting records go.
     request_percent = 80;
     accept_percent = 100;
     return_percent = 100;
-    consume_percent = 100;
-    accepted_before = transfers;
+    consume_percent = 0;
+    for (int s = 0; s < SLICE_COUNT; s++) begin
+      delivered_before[s] = slice_transfers[s];
+    end
     run(200);
     request_percent = 0;
-    run(150);
-    check(transfers - accepted_before == FILL_ROOM, "the room's worth of records sent into a stopped response port");
-    check(fill_reserved_peak == FILL_ROOM, "transfers used all of the fill response room");
-    check(outstanding.size() == 0 && reads_accepted > records_delivered, "returned records wait for fill response room");
-    @(negedge clk);
-    release_burst = 1'b1;
-    accepted_before = transfers;
-    run(30);
-    check(transfers - accepted_before == 6, "six more records after six entries given back in one cycle");
-    no_fill_percent = 100;
-    @(negedge clk);
-    port_release = FILL_ROOM;
-    run(300);
-    check(reads_accepted == records_delivered, "fills without a response give their room back by their pulses");
-    port_stopped = 1'b0;
-    no_fill_percent = 30;
-    settle(300);
-    check(idle, "idle once the fill response room is back");
-    port_stopped = 1'b1;
-    no_fill_percent = 0;
-    requesting = 4'b0011;
-    request_percent = 100;
-    run(4);
-    request_percent = 0;
-    requesting = '1;
-    run(200);
-    check(reads_accepted == records_delivered && fill_waiting != 0 && !idle,
-          "not idle while delivered fills hold response room");
-    port_stopped = 1'b0;
     run(100);
-    check(idle, "idle once the port took the fill responses");
+    for (int s = 0; s < SLICE_COUNT; s++) begin
+      check(slice_transfers[s] - delivered_before[s] == RETURN_CREDITS, "a slice without credits takes no more records");
+    end
+    check(outstanding.size() == 0 && reads_accepted > records_delivered && !idle,
+          "returned records wait in the buffer for return credits");
+    settle(300);
+    check(reads_accepted == records_delivered && idle, "waiting records go once the credits come back");
 
     // Fairness inside a slice: slice 0 alone, consuming slowly, keeps every entry busy, and a
     // returned record waits for the others' turns only, never for ever.

@@ -69,8 +69,6 @@ module recport_write_tb;
     .rret_data              (),
     .rret_entry             (),
     .rret_credit            ('0),
-    .fill_release           ('0),
-    .rsp_no_fill            ('0),
     .wb_valid               (wb_valid),
     .wb_data                (wb_data),
     .wb_ready               (wb_ready),
