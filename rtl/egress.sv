@@ -1,4 +1,4 @@
-// Response port: the shared hit response queue and one fill response register per slice, hits first, into the output register.
+// Response port: the shared hit response queue and one fill response register per slice, with take-over on arrival, hits first.
 module egress
   import vqc_pkg::*;
 (
@@ -11,7 +11,8 @@ module egress
   output logic [63:0]                  rsp_data,
   output logic                         hit_release,      // a hit response left the port
   output logic [SLICE_COUNT-1:0]       rsp_fill_credit,  // the slice's fill register was emptied
-  output logic                         fill_late,        // a fill register has waited FILL_LATE cycles
+  output logic [SLICE_COUNT-1:0]       fill_late,        // the register has held its response FILL_LATE cycles
+  output logic                         merge_sat,        // a take-over held its grants at 255
   output logic                         idle
 );
 
@@ -28,26 +29,24 @@ module egress
   logic [SLICE_COUNT-1:0][ITEM_W-1:0] fill_item_q;
   logic [SLICE_COUNT-1:0][AGE_W-1:0]  fill_age_q;
   logic [SLICE_COUNT-1:0]             fill_credit_q;
-  logic                               fill_late_q;
+  logic [SLICE_COUNT-1:0]             fill_late_q;
+  logic                               merge_sat_q;
 
   logic [SLICE_COUNT-1:0][ITEM_W-1:0] slice_item;
   logic [SLICE_COUNT-1:0]             hit_in;
   logic [SLICE_COUNT-1:0]             fill_in;
   logic [SLICE_COUNT-1:0]             same_queue;
-  logic [SLICE_COUNT-1:0]             flag_in;
+  logic [SLICE_COUNT-1:0]             take_over;
+  logic [SLICE_COUNT-1:0][COUNT_W:0]  grant_sum;
+  logic [SLICE_COUNT-1:0]             saturated;
+  logic [SLICE_COUNT-1:0][ITEM_W-1:0] hit_item;
   logic                               hit_valid;
   logic [ITEM_W-1:0]                  hit_head;
-  logic [1:0]                         head_slice;
-  logic                               head_flag;
   logic                               out_free;
-  logic                               hit_go;
-  logic                               flagged;
   logic                               hit_pop;
   logic                               turn_advance;
   logic [SLICE_COUNT-1:0]             turn_grant;
   logic [1:0]                         turn_index;
-  logic [SLICE_COUNT-1:0]             fill_pick;
-  logic [1:0]                         fill_index;
   logic [SLICE_COUNT-1:0]             fill_leave;
   logic [SLICE_COUNT-1:0]             fill_valid_next;
   logic [SLICE_COUNT-1:0][AGE_W-1:0]  fill_age_next;
@@ -62,13 +61,24 @@ module egress
     assign fill_in[s] = slice_rsp_valid[s] & slice_rsp_data[s][RSP_FILL_BIT];
   end
 
-  // ORDER FLAGS
+  // TAKE-OVER
   // A hit that arrives while its slice's fill register holds a response of its queue is the newer
-  // of the two, so it is flagged to let that response go first. A register that leaves on this
-  // edge is ahead of the hit already and flags nothing.
-  for (genvar s = 0; s < SLICE_COUNT; s++) begin : g_flag
+  // of the two, so it takes the response over: it enters the hit queue with the grants of both,
+  // held at 255, and the register is emptied on the same edge. A register that moves to the
+  // output register on this edge is shown already and stays ahead of the hit.
+  for (genvar s = 0; s < SLICE_COUNT; s++) begin : g_take_over
     assign same_queue[s] = slice_item[s][RSP_QID_LSB +: QID_W] == fill_item_q[s][RSP_QID_LSB +: QID_W];
-    assign flag_in[s] = hit_in[s] & fill_valid_q[s] & same_queue[s] & ~fill_leave[s];
+    assign take_over[s] = hit_in[s] & fill_valid_q[s] & same_queue[s] & ~fill_leave[s];
+    assign grant_sum[s] = (COUNT_W + 1)'(slice_item[s][RSP_GRANTS_LSB +: COUNT_W])
+                        + (COUNT_W + 1)'(fill_item_q[s][RSP_GRANTS_LSB +: COUNT_W]);
+    assign saturated[s] = take_over[s] & grant_sum[s][COUNT_W];
+
+    always_comb begin
+      hit_item[s] = slice_item[s];
+      if (take_over[s]) begin
+        hit_item[s][RSP_GRANTS_LSB +: COUNT_W] = grant_sum[s][COUNT_W] ? '1 : grant_sum[s][COUNT_W-1:0];
+      end
+    end
   end
 
   // HIT QUEUE
@@ -79,23 +89,16 @@ module egress
     .clk        (clk),
     .rst_n      (rst_n),
     .in_valid   (hit_in),
-    .in_item    (slice_item),
-    .in_flag    (flag_in),
-    .clear      (fill_leave),
+    .in_item    (hit_item),
     .head_valid (hit_valid),
     .head_item  (hit_head),
-    .head_slice (head_slice),
-    .head_flag  (head_flag),
     .pop        (hit_pop)
   );
 
   // OUTPUT CHOICE
-  // The head hit goes first, unless it is flagged, in which case its slice's fill register goes
-  // ahead of it. With no hit waiting, the fill registers take turns.
+  // The head hit goes first. With no hit waiting, the fill registers take turns.
   assign out_free = ~out_valid_q | rsp_ready;
-  assign flagged = hit_valid & head_flag;
-  assign hit_go = hit_valid & ~head_flag;
-  assign hit_pop = out_free & hit_go;
+  assign hit_pop = out_free & hit_valid;
   assign turn_advance = out_free & ~hit_valid & |fill_valid_q;
 
   slice_round_robin u_fill_turn (
@@ -107,13 +110,7 @@ module egress
     .grant_index (turn_index)
   );
 
-  for (genvar s = 0; s < SLICE_COUNT; s++) begin : g_pick
-    assign fill_pick[s] = flagged ? head_slice == 2'(s) : ~hit_valid & turn_grant[s];
-  end
-
-  assign fill_index = flagged ? head_slice : turn_index;
-  assign fill_leave = fill_pick & {SLICE_COUNT{out_free}};
-  // The same as a hit or fill leaving, written so that rsp_ready meets only registered terms.
+  assign fill_leave = turn_grant & {SLICE_COUNT{turn_advance}};
   assign load = out_free & (hit_valid | |fill_valid_q);
   assign port_take = out_valid_q & rsp_ready;
 
@@ -130,19 +127,20 @@ module egress
 
   always_ff @(posedge clk) begin
     if (load) begin
-      if (hit_go) begin
+      if (hit_valid) begin
         out_data_q <= {hit_head[ITEM_W-1:RSP_FILL_BIT], 1'b0, hit_head[RSP_FILL_BIT-1:0]};
       end else begin
-        out_data_q <= {fill_item_q[fill_index][ITEM_W-1:RSP_FILL_BIT], 1'b1, fill_item_q[fill_index][RSP_FILL_BIT-1:0]};
+        out_data_q <= {fill_item_q[turn_index][ITEM_W-1:RSP_FILL_BIT], 1'b1, fill_item_q[turn_index][RSP_FILL_BIT-1:0]};
       end
     end
   end
 
   // FILL REGISTERS
   // A slice sends a fill response only with its credit, which comes back in the cycle after its
-  // register was emptied, so a response never arrives at a full register.
+  // register was emptied, by the output register or a take-over, so a response never arrives at a
+  // full register.
   for (genvar s = 0; s < SLICE_COUNT; s++) begin : g_fill
-    assign fill_valid_next[s] = fill_in[s] | (fill_valid_q[s] & ~fill_leave[s]);
+    assign fill_valid_next[s] = fill_in[s] | (fill_valid_q[s] & ~fill_leave[s] & ~take_over[s]);
     assign fill_age_next[s] = fill_in[s] ? '0
                             : fill_age_q[s] == AGE_W'(FILL_LATE - 1) ? fill_age_q[s]
                             : fill_age_q[s] + AGE_W'(1);
@@ -160,11 +158,13 @@ module egress
     if (!rst_n) begin
       fill_valid_q <= '0;
       fill_credit_q <= '0;
-      fill_late_q <= 1'b0;
+      fill_late_q <= '0;
+      merge_sat_q <= 1'b0;
     end else begin
       fill_valid_q <= fill_valid_next;
-      fill_credit_q <= fill_leave;
-      fill_late_q <= |fill_late_next;
+      fill_credit_q <= fill_leave | take_over;
+      fill_late_q <= fill_late_next;
+      merge_sat_q <= |saturated;
     end
   end
 
@@ -173,6 +173,7 @@ module egress
   assign hit_release = hit_release_q;
   assign rsp_fill_credit = fill_credit_q;
   assign fill_late = fill_late_q;
+  assign merge_sat = merge_sat_q;
   assign idle = ~hit_valid & ~|fill_valid_q & ~out_valid_q & ~hit_release_q & ~|fill_credit_q;
 
   // CHECKS
@@ -189,8 +190,5 @@ module egress
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) (fill_in & fill_valid_q) == '0)
     else $error("fill response sent into a full register");
-
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) !flagged || fill_valid_q[head_slice])
-    else $error("flagged hit without its fill register");
 
 endmodule

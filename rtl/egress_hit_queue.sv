@@ -9,12 +9,8 @@ module egress_hit_queue
   input  logic                               rst_n,
   input  logic [SLICE_COUNT-1:0]             in_valid,
   input  logic [SLICE_COUNT-1:0][ITEM_W-1:0] in_item,
-  input  logic [SLICE_COUNT-1:0]             in_flag,         // the hit must follow its slice's fill register
-  input  logic [SLICE_COUNT-1:0]             clear,           // drop the flags of that slice's waiting hits
   output logic                               head_valid,
   output logic [ITEM_W-1:0]                  head_item,
-  output logic [1:0]                         head_slice,
-  output logic                               head_flag,
   input  logic                               pop
 );
 
@@ -37,8 +33,6 @@ module egress_hit_queue
   localparam int LEVEL_W = $clog2(DEPTH + 1);
 
   logic [BANKS-1:0][ROWS-1:0][ITEM_W-1:0] item_q;
-  logic [BANKS-1:0][ROWS-1:0][1:0]        slice_q;
-  logic [BANKS-1:0][ROWS-1:0]             flag_q;
   logic [ROW_W-1:0]                       write_row_q;
   logic [BANK_W-1:0]                      write_bank_q;
   logic [ROW_W-1:0]                       read_row_q;
@@ -72,8 +66,6 @@ module egress_hit_queue
     logic [BANK_W-1:0]      distance;
     logic [SLICE_COUNT-1:0] select;
     logic [ITEM_W-1:0]      chosen;
-    logic [1:0]             chosen_slice;
-    logic                   chosen_flag;
     logic [ROW_W-1:0]       row;
 
     assign distance = BANK_W'(b) >= write_bank_q ? BANK_W'(b) - write_bank_q
@@ -86,28 +78,15 @@ module egress_hit_queue
 
     always_comb begin
       chosen = '0;
-      chosen_slice = '0;
       for (int s = 0; s < SLICE_COUNT; s++) begin
         chosen = chosen | ({ITEM_W{select[s]}} & in_item[s]);
-        chosen_slice = chosen_slice | ({2{select[s]}} & 2'(s));
       end
     end
 
-    assign chosen_flag = |(select & in_flag);
-
-    // A flag falls when its slice's fill register leaves, since the hit is then behind it.
     for (genvar i = 0; i < ROWS; i++) begin : g_entry
-      logic writing;
-
-      assign writing = |select && row == ROW_W'(i);
-
       always_ff @(posedge clk) begin
-        if (writing) begin
+        if (|select && row == ROW_W'(i)) begin
           item_q[b][i] <= chosen;
-          slice_q[b][i] <= chosen_slice;
-          flag_q[b][i] <= chosen_flag;
-        end else if (clear[slice_q[b][i]]) begin
-          flag_q[b][i] <= 1'b0;
         end
       end
     end
@@ -146,8 +125,6 @@ module egress_hit_queue
 
   assign head_valid = count_q != '0;
   assign head_item = item_q[read_bank_q][read_row_q];
-  assign head_slice = slice_q[read_bank_q][read_row_q];
-  assign head_flag = flag_q[read_bank_q][read_row_q];
 
   // CHECKS
   // The checks wait for the first reset, since the queue holds anything before it.
