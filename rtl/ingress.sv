@@ -12,35 +12,36 @@ module ingress
   output logic                   crd_ready,
   input  logic [63:0]            crd_data,
   output logic [SLICE_COUNT-1:0] upd_enq_valid,
-  output logic [63:0]            upd_enq_data,
+  output logic [53:0]            upd_enq_data,   // bits 53:0 of the enqueue format
   input  logic [SLICE_COUNT-1:0] upd_enq_credit,
   output logic [SLICE_COUNT-1:0] upd_crd_valid,
-  output logic [63:0]            upd_crd_data,
+  output logic [36:0]            upd_crd_data,   // {grant, qid}
   input  logic [SLICE_COUNT-1:0] upd_crd_credit,
+  input  logic [SLICE_COUNT-1:0] upd_crd_pause,  // a slice asks for an empty credit cycle
   input  logic                   hit_release,
   input  logic [SLICE_COUNT-1:0] rsp_no_hit,
-  input  logic [SLICE_COUNT-1:0] rsp_fill_late,  // a slice's oldest waiting fill response is late
-  input  logic                   fill_late,      // a fill register at the port is late
+  input  logic [SLICE_COUNT-1:0] fill_late,      // a fill register at the port has waited too long
   output logic                   idle
 );
 
-  // Only the fields that the slices use are carried; the ignored bits go out as 0.
+  // Only the fields that the slices use are carried.
   localparam int ENQ_W = ENQ_POINTER_LSB + POINTER_W;
   localparam int CRD_W = QID_W + GRANT_W;
-  localparam int HOLE_SPACING = 8;
-  localparam int SPACING_W = $clog2(HOLE_SPACING);
+  localparam int GAP_WINDOW = 8;
 
-  logic [ENQ_W-1:0]     enq_lane;
-  logic [CRD_W-1:0]     crd_lane;
-  logic                 enq_idle;
-  logic                 crd_idle;
-  logic                 crd_send;
-  logic                 hit_room;
-  logic                 hit_room_next;
-  logic                 hit_full;
-  logic [SPACING_W-1:0] spacing_q;  // cycles left before another hole may be made
-  logic                 hole;
-  logic                 crd_close;
+  logic [ENQ_W-1:0]      enq_lane;
+  logic [CRD_W-1:0]      crd_lane;
+  logic                  enq_idle;
+  logic                  crd_idle;
+  logic                  crd_send;
+  logic                  hit_room;
+  logic                  hit_room_next;
+  logic                  hit_full;
+  logic [GAP_WINDOW-2:0] gaps_q;    // empty credit cycles made in the cycles before this one
+  logic                  gap_q;
+  logic [3:0]            asked;
+  logic [3:0]            given;
+  logic                  gap_next;
 
   // ENQUEUE LANE
   ingress_lane #(
@@ -50,6 +51,8 @@ module ingress
     .clk         (clk),
     .rst_n       (rst_n),
     .close       (close),
+    .gap         (1'b0),
+    .gap_next    (1'b0),
     .in_valid    (enq_valid),
     .in_ready    (enq_ready),
     .in_data     (enq_data[ENQ_W-1:0]),
@@ -62,25 +65,36 @@ module ingress
     .idle        (enq_idle)
   );
 
-  assign upd_enq_data = {{(64 - ENQ_W){1'b0}}, enq_lane};
+  assign upd_enq_data = enq_lane;
 
-  // LATE FILL RESPONSES
-  // Hits go first at the response port, and the credit stream can fill it, so a late fill
-  // response gets a cycle without a grant: the credit port closes for one cycle, at most once in
-  // HOLE_SPACING cycles.
-  assign hole = (fill_late | |rsp_fill_late) & spacing_q == '0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      spacing_q <= '0;
-    end else if (hole) begin
-      spacing_q <= SPACING_W'(HOLE_SPACING - 1);
-    end else if (spacing_q != '0) begin
-      spacing_q <= spacing_q - SPACING_W'(1);
+  // EMPTY CREDIT CYCLES
+  // A slice's aged op or late fill response, and a fill register that has waited too long, each
+  // ask for an empty cycle of the credit lane, since credits take every slot and hits go first at
+  // the response port. While more are asked for than the lane has left empty in the last
+  // GAP_WINDOW cycles, this one included, the credit port closes and the lane stays empty for one
+  // more cycle.
+  always_comb begin
+    asked = '0;
+    given = '0;
+    for (int s = 0; s < SLICE_COUNT; s++) begin
+      asked = asked + 4'(upd_crd_pause[s]) + 4'(fill_late[s]);
+    end
+    for (int i = 0; i < GAP_WINDOW - 1; i++) begin
+      given = given + 4'(gaps_q[i]);
     end
   end
 
-  assign crd_close = close | hole;
+  assign gap_next = asked > given;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gaps_q <= '0;
+      gap_q <= 1'b0;
+    end else begin
+      gaps_q <= {gaps_q[GAP_WINDOW-3:0], gap_next};
+      gap_q <= gap_next;
+    end
+  end
 
   // CREDIT LANE
   ingress_lane #(
@@ -89,7 +103,9 @@ module ingress
   ) u_crd_lane (
     .clk         (clk),
     .rst_n       (rst_n),
-    .close       (crd_close),
+    .close       (close),
+    .gap         (gap_q),
+    .gap_next    (gap_next),
     .in_valid    (crd_valid),
     .in_ready    (crd_ready),
     .in_data     ({crd_data[CRD_GRANT_LSB +: GRANT_W], crd_data[QID_W-1:0]}),
@@ -121,8 +137,7 @@ module ingress
     .full          (hit_full)
   );
 
-  assign upd_crd_data = {{(64 - CRD_GRANT_LSB - GRANT_W){1'b0}}, crd_lane[QID_W +: GRANT_W],
-                         {(CRD_GRANT_LSB - QID_W){1'b0}}, crd_lane[QID_W-1:0]};
+  assign upd_crd_data = crd_lane;
 
   assign idle = enq_idle & crd_idle & hit_full;
 

@@ -8,6 +8,8 @@ module ingress_lane
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   close,
+  input  logic                   gap,        // the lane stays empty in this cycle
+  input  logic                   gap_next,   // and in the next one
   input  logic                   in_valid,
   output logic                   in_ready,
   input  logic [DATA_W-1:0]      in_data,
@@ -57,7 +59,7 @@ module ingress_lane
     assign credit_ok[s] = valid_q[s] ? two_left_q[s] : one_left_q[s];
   end
 
-  assign send = head_valid & credit_ok[head_slice] & space;
+  assign send = head_valid & credit_ok[head_slice] & space & ~gap;
   assign held_next = head_valid & ~send;
 
   always_ff @(posedge clk) begin
@@ -66,7 +68,7 @@ module ingress_lane
       held_q <= 1'b0;
       valid_q <= '0;
     end else begin
-      ready_q <= ~close & ~held_next & space_next;
+      ready_q <= ~close & ~gap_next & ~held_next & space_next;
       held_q <= held_next;
       for (int s = 0; s < SLICE_COUNT; s++) begin
         valid_q[s] <= send && head_slice == 2'(s);
