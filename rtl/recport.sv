@@ -43,6 +43,7 @@ module recport
   output logic [RECORD_W-1:0]                 writeback_buffer_rdata,
   output logic                                read_event,
   output logic                                write_event,
+  output logic                                stale,          // a slot waits for a return from before a core reset
   output logic                                idle
 );
 
@@ -75,9 +76,6 @@ module recport
 
   logic                                       return_write;
   logic [SLICE_COUNT-1:0]                     request_take;
-  logic [SLICE_COUNT-1:0]                     request_hold;
-  logic [SLICE_COUNT-1:0][ENTRY_W-1:0]        request_entry_next;
-  logic [SLICE_COUNT-1:0]                     request_open;
   logic [SLICE_COUNT-1:0]                     request_grant;
   logic [1:0]                                 request_index;
   logic [SLICE_COUNT-1:0]                     request_valid_next;
@@ -97,8 +95,7 @@ module recport
   logic                                       writeback_idle;
 
   // REFETCH REQUESTS
-  // One request per slice waits here, so the slices' ready comes from a register. A request whose
-  // slot still holds a read from before a core reset waits, and keeps its slice's ready low.
+  // One request per slice waits here, so the slices' ready comes from a register.
   assign request_take = rreq_valid & request_ready_q;
   assign request_valid_next = request_take | (request_valid_q & ~issue_grant);
 
@@ -113,30 +110,26 @@ module recport
   end
 
   for (genvar s = 0; s < SLICE_COUNT; s++) begin : g_request
-    assign request_entry_next[s] = request_take[s] ? rreq_entry[s] : request_entry_q[s];
-
     always_ff @(posedge clk) begin
       if (request_take[s]) begin
         request_qid_q[s] <= rreq_qid[s];
+        request_entry_q[s] <= rreq_entry[s];
       end
-      request_entry_q[s] <= request_entry_next[s];
     end
   end
 
   assign rreq_ready = request_ready_q;
 
-  assign request_open = request_valid_q & ~request_hold;
-
   slice_round_robin u_read_arbiter (
     .clk         (clk),
     .rst_n       (rst_n),
-    .request     (request_open),
+    .request     (request_valid_q),
     .advance     (issue),
     .grant       (request_grant),
     .grant_index (request_index)
   );
 
-  assign issue = |request_open & ~skid_valid_q & ~bist_sel;
+  assign issue = |request_valid_q & ~skid_valid_q & ~bist_sel;
   assign issue_grant = request_grant & {SLICE_COUNT{issue}};
 
   // Each miss entry has its own slot.
@@ -151,12 +144,11 @@ module recport
     .accept_slot   (accept_slot_q),
     .return_valid  (return_valid_q),
     .return_slot   (return_tag_q),
-    .request_entry (request_entry_next),
-    .request_hold  (request_hold),
     .credit_ok     (credit_ok_q),
     .pick_next     (pick_next),
     .pick_valid    (pick_valid),
     .pick_slot     (pick_slot),
+    .stale         (stale),
     .idle          (slots_idle)
   );
 

@@ -9,12 +9,11 @@ module slot_table
   input  logic [SLOT_W-1:0]                   accept_slot,
   input  logic                                return_valid,
   input  logic [SLOT_W-1:0]                   return_slot,
-  input  logic [SLICE_COUNT-1:0][ENTRY_W-1:0] request_entry,  // entry of each slice's request after this edge
-  output logic [SLICE_COUNT-1:0]              request_hold,   // the entry's slot is not free yet
   input  logic [SLICE_COUNT-1:0]              credit_ok,
   output logic                                pick_next,      // a slot is picked on this edge
   output logic                                pick_valid,
   output logic [SLOT_W-1:0]                   pick_slot,
+  output logic                                stale,          // a slot waits for a return from before a core reset
   output logic                                idle
 );
 
@@ -34,10 +33,11 @@ module slot_table
   logic                                  pick_valid_q;
   logic [SLOT_W-1:0]                     pick_slot_q;
   logic [SLICE_COUNT-1:0][ENTRY_W-1:0]   last_entry_q;
-  logic [SLICE_COUNT-1:0]                hold_q;
+  logic                                  stale_q;
 
   logic [SLOTS-1:0]                      returned;
   logic [SLOTS-1:0]                      free;
+  logic [SLOTS-1:0]                      waiting;
   logic [SLICE_COUNT-1:0]                slice_request;
   logic [SLICE_COUNT-1:0]                slice_grant;
   logic [1:0]                            chosen_slice;
@@ -82,19 +82,18 @@ module slot_table
 
     assign returned[i] = state_q[i] == RETURNED && !leaving;
     assign free[i] = state_q[i] == FREE;
+    assign waiting[i] = state_q[i] == STALE;
   end
 
-  // REQUEST HOLD
-  // After a core reset a new read of an entry waits until the stale read of its slot has returned.
-  // The check is registered to keep the slot lookup off the read choice; a read then goes one
-  // cycle after its slot is freed.
+  // STALE SLOTS
+  // The update ports stay closed while a slot is stale, so no miss entry asks for a slot that
+  // still waits for its old return. The flag is registered off the 128 slots, and a core reset
+  // lasts long enough for it to rise before the ports could open.
   always_ff @(posedge clk) begin
-    for (int s = 0; s < SLICE_COUNT; s++) begin
-      hold_q[s] <= !free[{2'(s), request_entry[s]}];
-    end
+    stale_q <= |waiting;
   end
 
-  assign request_hold = hold_q;
+  assign stale = stale_q;
 
   // TRANSFER CHOICE
   // Slices with a returned record and a return credit take turns; inside a slice the entries
