@@ -63,16 +63,16 @@ module vqc_top
 
   // SLICE INTERFACES
   logic [SLICE_COUNT-1:0]              upd_enq_valid;
-  logic [63:0]                         upd_enq_data;
+  logic [53:0]                         upd_enq_data;
   logic [SLICE_COUNT-1:0]              upd_enq_credit;
   logic [SLICE_COUNT-1:0]              upd_crd_valid;
-  logic [63:0]                         upd_crd_data;
+  logic [36:0]                         upd_crd_data;
   logic [SLICE_COUNT-1:0]              upd_crd_credit;
+  logic [SLICE_COUNT-1:0]              upd_crd_pause;
   logic [SLICE_COUNT-1:0]              slice_rsp_valid;
   logic [SLICE_COUNT-1:0][63:0]        slice_rsp_data;
   logic [SLICE_COUNT-1:0]              rsp_no_hit;
   logic [SLICE_COUNT-1:0]              rsp_fill_credit;
-  logic [SLICE_COUNT-1:0]              rsp_fill_late;
   logic [SLICE_COUNT-1:0]              rreq_valid;
   logic [SLICE_COUNT-1:0][QID_W-1:0]   rreq_qid;
   logic [SLICE_COUNT-1:0][ENTRY_W-1:0] rreq_entry;
@@ -105,8 +105,10 @@ module vqc_top
   logic                                ingress_idle;
   logic                                egress_idle;
   logic                                recport_idle;
+  logic                                recport_stale;
+  logic                                egress_merge_sat;
   logic                                hit_release;
-  logic                                fill_late;
+  logic [SLICE_COUNT-1:0]              fill_late;
   logic                                read_event;
   logic                                write_event;
   logic                                quiesced;
@@ -162,7 +164,8 @@ module vqc_top
   );
 
   // UPDATES
-  assign close = cfg_close | bist_busy;
+  // The update ports stay closed after a core reset while a return-buffer slot is stale.
+  assign close = cfg_close | bist_busy | recport_stale;
 
   ingress u_ingress (
     .clk            (clk),
@@ -180,9 +183,9 @@ module vqc_top
     .upd_crd_valid  (upd_crd_valid),
     .upd_crd_data   (upd_crd_data),
     .upd_crd_credit (upd_crd_credit),
+    .upd_crd_pause  (upd_crd_pause),
     .hit_release    (hit_release),
     .rsp_no_hit     (rsp_no_hit),
-    .rsp_fill_late  (rsp_fill_late),
     .fill_late      (fill_late),
     .idle           (ingress_idle)
   );
@@ -199,6 +202,7 @@ module vqc_top
     .hit_release     (hit_release),
     .rsp_fill_credit (rsp_fill_credit),
     .fill_late       (fill_late),
+    .merge_sat       (egress_merge_sat),
     .idle            (egress_idle)
   );
 
@@ -245,12 +249,12 @@ module vqc_top
     .writeback_buffer_rdata (writeback_buffer_rdata),
     .read_event             (read_event),
     .write_event            (write_event),
+    .stale                  (recport_stale),
     .idle                   (recport_idle)
   );
 
   // CONFIGURATION
-  // MASK and BASE reads come from slice 0's copy; the other copies are written alike. Grant sums
-  // are held at 255 only in the slices now, so the top adds no event of its own.
+  // MASK and BASE reads come from slice 0's copy; the other copies are written alike.
   cfg u_cfg (
     .clk              (clk),
     .axi_clk          (axi_clk),
@@ -287,7 +291,7 @@ module vqc_top
     .bist_sel         (bist_sel),
     .slice_overflow   (sts_overflow),
     .slice_merge_sat  (sts_merge_sat),
-    .egress_merge_sat (1'b0),
+    .egress_merge_sat (egress_merge_sat),
     .read_event       (read_event),
     .write_event      (write_event),
     .quiesced         (quiesced)
@@ -366,11 +370,11 @@ module vqc_top
     .upd_crd_valid   (upd_crd_valid[0]),
     .upd_crd_data    (upd_crd_data),
     .upd_crd_credit  (upd_crd_credit[0]),
+    .upd_crd_pause   (upd_crd_pause[0]),
     .rsp_valid       (slice_rsp_valid[0]),
     .rsp_data        (slice_rsp_data[0]),
     .rsp_no_hit      (rsp_no_hit[0]),
     .rsp_fill_credit (rsp_fill_credit[0]),
-    .rsp_fill_late   (rsp_fill_late[0]),
     .rreq_valid      (rreq_valid[0]),
     .rreq_qid        (rreq_qid[0]),
     .rreq_entry      (rreq_entry[0]),
@@ -414,11 +418,11 @@ module vqc_top
     .upd_crd_valid   (upd_crd_valid[1]),
     .upd_crd_data    (upd_crd_data),
     .upd_crd_credit  (upd_crd_credit[1]),
+    .upd_crd_pause   (upd_crd_pause[1]),
     .rsp_valid       (slice_rsp_valid[1]),
     .rsp_data        (slice_rsp_data[1]),
     .rsp_no_hit      (rsp_no_hit[1]),
     .rsp_fill_credit (rsp_fill_credit[1]),
-    .rsp_fill_late   (rsp_fill_late[1]),
     .rreq_valid      (rreq_valid[1]),
     .rreq_qid        (rreq_qid[1]),
     .rreq_entry      (rreq_entry[1]),
@@ -462,11 +466,11 @@ module vqc_top
     .upd_crd_valid   (upd_crd_valid[2]),
     .upd_crd_data    (upd_crd_data),
     .upd_crd_credit  (upd_crd_credit[2]),
+    .upd_crd_pause   (upd_crd_pause[2]),
     .rsp_valid       (slice_rsp_valid[2]),
     .rsp_data        (slice_rsp_data[2]),
     .rsp_no_hit      (rsp_no_hit[2]),
     .rsp_fill_credit (rsp_fill_credit[2]),
-    .rsp_fill_late   (rsp_fill_late[2]),
     .rreq_valid      (rreq_valid[2]),
     .rreq_qid        (rreq_qid[2]),
     .rreq_entry      (rreq_entry[2]),
@@ -510,11 +514,11 @@ module vqc_top
     .upd_crd_valid   (upd_crd_valid[3]),
     .upd_crd_data    (upd_crd_data),
     .upd_crd_credit  (upd_crd_credit[3]),
+    .upd_crd_pause   (upd_crd_pause[3]),
     .rsp_valid       (slice_rsp_valid[3]),
     .rsp_data        (slice_rsp_data[3]),
     .rsp_no_hit      (rsp_no_hit[3]),
     .rsp_fill_credit (rsp_fill_credit[3]),
-    .rsp_fill_late   (rsp_fill_late[3]),
     .rreq_valid      (rreq_valid[3]),
     .rreq_qid        (rreq_qid[3]),
     .rreq_entry      (rreq_entry[3]),
