@@ -1,4 +1,4 @@
-// Unit bench of the response port: hits first, flagged hits behind their slice's fill register, fill registers in turn, fill credits and late fill registers.
+// Unit bench of the response port: hits first, take-over of a waiting fill register by a newer hit, fill registers in turn, fill credits and late fill registers.
 module egress_tb;
   import vqc_pkg::*;
 
@@ -25,7 +25,8 @@ module egress_tb;
   logic [63:0]                  rsp_data;
   logic                         hit_release;
   logic [SLICE_COUNT-1:0]       rsp_fill_credit;
-  logic                         fill_late;
+  logic [SLICE_COUNT-1:0]       fill_late;
+  logic                         merge_sat;
   logic                         idle;
 
   int          passed;
@@ -50,7 +51,10 @@ module egress_tb;
   bit          took_hit;
   bit          out_free_before;   // the output register could load on the last edge
   int          shown_total;
-  int          flagged_loads;
+  int          take_overs;
+  int          saturations;
+  bit          took_over[SLICE_COUNT];   // a take-over emptied the register on the last edge
+  bit          saturated_before;         // a take-over on the last edge held its grants at 255
   int          turn_loads;
   int          late_cycles;
   response_t   shown[$];          // responses as they appear at the port, since the last clear
@@ -66,6 +70,7 @@ module egress_tb;
     .hit_release     (hit_release),
     .rsp_fill_credit (rsp_fill_credit),
     .fill_late       (fill_late),
+    .merge_sat       (merge_sat),
     .idle            (idle)
   );
 
@@ -172,7 +177,8 @@ module egress_tb;
     bit new_visible;
     bit eligible_hit;
     bit any_candidate;
-    bit expected_late;
+    bit turn_now;
+    int leaving;
     cycle++;
     if (!rst_n) begin
       held_valid <= 1'b0;
@@ -196,11 +202,14 @@ module egress_tb;
         visible(rsp_data);
       end
       for (int s = 0; s < SLICE_COUNT; s++) begin
-        check(rsp_fill_credit[s] == (new_visible && rsp_data[RSP_FILL_BIT] && slice_of(rsp_data[RSP_QID_LSB +: QID_W]) == s),
-              "fill credit given back exactly when the register's response is loaded into the output register");
+        check(rsp_fill_credit[s] == ((new_visible && rsp_data[RSP_FILL_BIT] && slice_of(rsp_data[RSP_QID_LSB +: QID_W]) == s)
+                                     || took_over[s]),
+              "fill credit given back exactly when the register is loaded into the output register or taken over");
         credit[s] += int'(rsp_fill_credit[s]);
         check(credit[s] >= 0 && credit[s] <= 1, "a slice holds at most its one fill credit");
       end
+      check(merge_sat == saturated_before, "merge_sat pulses once for a take-over held at 255");
+      saturated_before = 1'b0;
       check(hit_release == took_hit, "hit room given back once for each hit that left the port");
       hit_room += int'(hit_release);
       took_hit <= rsp_valid && rsp_ready && !rsp_data[RSP_FILL_BIT];
@@ -209,36 +218,80 @@ module egress_tb;
       out_free_before <= !rsp_valid || rsp_ready;
 
       // late fill registers
-      expected_late = 1'b0;
       for (int s = 0; s < SLICE_COUNT; s++) begin
         if (holding[s]) begin
           held_cycles[s]++;
-          expected_late |= held_cycles[s] >= FILL_LATE;
+        end
+        check(fill_late[s] == (holding[s] && held_cycles[s] >= FILL_LATE),
+              "fill_late high exactly while its register has held its response 12 cycles or more");
+        late_cycles += int'(fill_late[s]);
+      end
+
+      // The register that the output register takes on this edge, if any: with the output free
+      // and no hit waiting, the next valid register after the last turn.
+      eligible_hit = waiting_hits.size() != 0;
+      turn_now = (!rsp_valid || rsp_ready) && !eligible_hit;
+      leaving = -1;
+      if (turn_now) begin
+        for (int offset = SLICE_COUNT; offset >= 1; offset--) begin
+          int candidate;
+          candidate = (last_turn + offset) % SLICE_COUNT;
+          if (holding[candidate] && fill_register[candidate].arrival <= cycle - 1) begin
+            leaving = candidate;
+          end
         end
       end
-      check(fill_late == expected_late, "fill_late high exactly while a fill register has held its response 12 cycles or more");
-      late_cycles += int'(fill_late);
 
       // arrivals
       for (int s = 0; s < SLICE_COUNT; s++) begin
+        took_over[s] = 1'b0;
         if (slice_rsp_valid[s]) begin
           response_t item;
           item = unpack(slice_rsp_data[s]);
           item.arrival = cycle;
           check(item.slice == s, "lane carries its own slice's queues");
-          expected[item.qid].push_back(item);
           if (item.fill) begin
             check(!holding[s], "a fill response never arrives at a full register");
             holding[s] = 1'b1;
             held_cycles[s] = 0;
             fill_register[s] = item;
+            expected[item.qid].push_back(item);
           end else begin
+            if (holding[s] && fill_register[s].qid == item.qid && leaving != s) begin
+              take_over(s, item);
+            end
             waiting_hits.push_back(item);
+            expected[item.qid].push_back(item);
           end
         end
       end
     end
   end
+
+  // A hit takes over its slice's waiting fill response of its queue: the response is never shown,
+  // and the hit carries the grants of both, held at 255.
+  task automatic take_over(int slice, inout response_t item);
+    int index;
+    index = -1;
+    for (int i = 0; i < expected[item.qid].size(); i++) begin
+      if (expected[item.qid][i].fill && expected[item.qid][i].order == fill_register[slice].order) begin
+        index = i;
+      end
+    end
+    check(index >= 0, "taken-over response still outstanding");
+    if (index >= 0) begin
+      expected[item.qid].delete(index);
+    end
+    item.grants += fill_register[slice].grants;
+    if (item.grants > 255) begin
+      item.grants = 255;
+      saturated_before = 1'b1;
+      saturations++;
+    end
+    holding[slice] = 1'b0;
+    took_over[slice] = 1'b1;
+    take_overs++;
+  endtask
 
   // A response loaded on the last edge. Per queue the port shows the slice's order; the top
   // never merges responses; a hit leaves in arrival order; a fill passes a waiting hit only when
@@ -256,19 +309,15 @@ module egress_tb;
     end
     sent = expected[item.qid].pop_front();
     check(item.order == sent.order && item.fill == sent.fill, "per queue, responses leave in the order their slice sent them");
-    check(item.grants == sent.grants && item.pkt_count == sent.pkt_count, "response leaves as the slice sent it, never merged at the top");
+    check(item.grants == sent.grants && item.pkt_count == sent.pkt_count, "response leaves with its own state and the grants it answers");
     item.arrival = sent.arrival;
     shown.push_back(item);
     eligible_hit = waiting_hits.size() != 0 && waiting_hits[0].arrival <= cycle - 2;
     if (item.fill) begin
       check(holding[item.slice] && fill_register[item.slice].order == item.order,
             "a fill response leaves from its slice's register");
-      if (eligible_hit) begin
-        check(waiting_hits[0].slice == item.slice && waiting_hits[0].qid == item.qid
-              && waiting_hits[0].arrival > fill_register[item.slice].arrival,
-              "a fill passes a waiting hit only for the newer hit of its queue at the head");
-        flagged_loads++;
-      end else begin
+      check(!eligible_hit, "no fill response leaves while a hit waits");
+      begin
         expected_turn = -1;
         for (int offset = SLICE_COUNT; offset >= 1; offset--) begin
           int candidate;
@@ -342,6 +391,10 @@ module egress_tb;
     end
     hit_room = HIT_ROOM;
     last_turn = 0;
+    saturated_before = 1'b0;
+    for (int s = 0; s < SLICE_COUNT; s++) begin
+      took_over[s] = 1'b0;
+    end
   endtask
 
   task automatic reset_design();
@@ -365,7 +418,7 @@ module egress_tb;
   // SEQUENCE
   initial begin
     int seed;
-    int flagged_before;
+    int take_before;
     int late_before;
     bit seen;
     bit rotation_kept;
@@ -377,7 +430,12 @@ module egress_tb;
     failed = 0;
     cycle = 0;
     shown_total = 0;
-    flagged_loads = 0;
+    take_overs = 0;
+    saturations = 0;
+    saturated_before = 1'b0;
+    for (int s = 0; s < SLICE_COUNT; s++) begin
+      took_over[s] = 1'b0;
+    end
     turn_loads = 0;
     late_cycles = 0;
     greedy_fills = 1'b0;
@@ -389,14 +447,15 @@ module egress_tb;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
     @(negedge clk);
-    check(idle && !rsp_valid && rsp_fill_credit == '0 && !fill_late, "empty after reset");
+    check(idle && !rsp_valid && rsp_fill_credit == '0 && fill_late == '0, "empty after reset");
 
-    // Flagged hit. Slice 2's hit of queue 0 arrives before its fill and leaves in its place
-    // among the hits; the two hits of queue 0 after the fill are flagged, so the fill leaves
-    // ahead of the first of them; the hit of queue 1 between them is not flagged. The top
-    // takes nothing over: the fill keeps its 5 grants and each hit its own one.
+    // Take-over. Slice 2's hit of queue 0 arrives before its fill and leaves in its place among
+    // the hits. The next hit of queue 0 arrives while the fill waits in slice 2's register and
+    // takes it over: the fill is never shown, the hit carries 1 + 5 grants and the register's
+    // credit comes back at once. The later hits of queues 1 and 0 leave as sent.
     reset_design();
     rsp_ready = 1'b0;
+    take_before = take_overs;
     send(0, 1'b0, 0, 1);
     next_cycle();
     send(0, 1'b0, 0, 1);
@@ -407,24 +466,46 @@ module egress_tb;
     next_cycle();
     send(2, 1'b0, 0, 1);
     next_cycle();
+    check(rsp_fill_credit[2], "credit back in the cycle after the take-over");
     send(2, 1'b0, 1, 1);
     next_cycle();
     send(2, 1'b0, 0, 1);
     next_cycle();
     repeat (3) next_cycle();
-    flagged_before = flagged_loads;
     drain(20);
-    check(shown.size() == 8, "every response of the flagged case at the port");
+    check(shown.size() == 7, "every response of the take-over case at the port");
     check(shown_is(0, 0, 1'b0, 0) && shown_is(1, 0, 1'b0, 0) && shown_is(2, 2, 1'b0, 0) && shown_is(3, 0, 1'b0, 0),
-          "hits ahead of the fill leave first, the older hit of the fill's queue among them");
-    check(shown_is(4, 2, 1'b1, 0) && shown_is(5, 2, 1'b0, 0) && shown_is(6, 2, 1'b0, 1) && shown_is(7, 2, 1'b0, 0),
-          "the flagged hit sends its slice's fill register first, then the hits in order");
-    check(shown.size() == 8 && shown[4].grants == 5 && shown[5].grants == 1, "no take-over at the top");
-    check(flagged_loads - flagged_before == 1, "one fill sent ahead of a flagged hit");
-    check(model_empty() && idle, "flagged case answered");
+          "hits leave in arrival order, the older hit of the fill's queue among them");
+    check(shown_is(4, 2, 1'b0, 0) && shown_is(5, 2, 1'b0, 1) && shown_is(6, 2, 1'b0, 0),
+          "the taken-over fill is never shown");
+    check(shown.size() == 7 && shown[4].grants == 6 && shown[6].grants == 1, "the hit carries the grants of both");
+    check(take_overs - take_before == 1, "one take-over");
+    check(model_empty() && idle, "take-over case answered");
 
-    // A hit that arrives on the edge on which its fill register leaves is behind the fill
-    // already and is not flagged, so a later fill of its queue leaves after it.
+    // A take-over that would pass 255 grants holds at 255 and pulses merge_sat.
+    reset_design();
+    rsp_ready = 1'b1;
+    for (int i = 0; i < 20; i++) begin
+      send(0, 1'b0, 1, 1);
+      if (i == 1) begin
+        send(3, 1'b1, 2, 255);
+      end
+      if (i == 3) begin
+        send(3, 1'b0, 2, 3);
+      end
+      next_cycle();
+    end
+    drain(10);
+    check(saturations == 1, "grant sum held at 255");
+    seen = 1'b0;
+    foreach (shown[i]) begin
+      seen |= shown[i].slice == 3 && !shown[i].fill && shown[i].grants == 255;
+    end
+    check(shown.size() == 21 && seen, "saturated hit leaves with 255 grants and the fill is never shown");
+    check(model_empty() && idle, "saturation case answered");
+
+    // A hit that arrives on the edge on which its fill register moves to the output register
+    // does not take it over: the fill is shown first and the hit and a later fill follow.
     reset_design();
     rsp_ready = 1'b1;
     send(1, 1'b1, 2, 7);
@@ -478,7 +559,7 @@ module egress_tb;
       next_cycle();
     end
     check(holding[2] && held_cycles[2] >= 30, "fill waits behind hits that fill the port");
-    check(fill_late, "fill_late high for a waiting fill register");
+    check(fill_late[2], "fill_late high for a waiting fill register");
     late_before = shown.size();
     next_cycle();
     for (int i = 0; i < 10; i++) begin
@@ -491,7 +572,7 @@ module egress_tb;
       seen |= shown[i].fill && shown[i].slice == 2;
     end
     check(seen, "the late fill goes at the first free port cycle");
-    check(!fill_late, "fill_late low once the register left");
+    check(fill_late == '0, "fill_late low once the register left");
     drain(20);
     check(model_empty() && idle, "late case answered");
 
@@ -518,8 +599,8 @@ module egress_tb;
     drain(80);
     check(model_empty() && idle, "every response answered after the reset");
 
-    check(flagged_loads > 20 && turn_loads > 100 && late_cycles > 0, "random traffic reached flagged hits, turns and late registers");
-    $display("%0d responses, %0d flagged loads, %0d turns, %0d late cycles", shown_total, flagged_loads, turn_loads, late_cycles);
+    check(take_overs > 20 && turn_loads > 100 && late_cycles > 0, "random traffic reached take-overs, turns and late registers");
+    $display("%0d responses, %0d take-overs, %0d turns, %0d late cycles", shown_total, take_overs, turn_loads, late_cycles);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1);

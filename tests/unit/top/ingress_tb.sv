@@ -1,11 +1,11 @@
-// Unit bench of the update ports: steering, input queue credits, hit response room, the held update, port closing and the late fill hole.
+// Unit bench of the update ports: steering, input queue credits, hit response room, the held update, port closing and empty credit cycles.
 module ingress_tb;
   import vqc_pkg::*;
 
   localparam int ENQ_DEPTH = 8;
   localparam int CRD_DEPTH = 4;
   localparam int HIT_ROOM = 10;
-  localparam int HOLE_SPACING = 8;
+  localparam int GAP_WINDOW = 8;
 
   logic                   clk;
   logic                   rst_n;
@@ -17,15 +17,15 @@ module ingress_tb;
   logic                   crd_ready;
   logic [63:0]            crd_data;
   logic [SLICE_COUNT-1:0] upd_enq_valid;
-  logic [63:0]            upd_enq_data;
+  logic [53:0]            upd_enq_data;
   logic [SLICE_COUNT-1:0] upd_enq_credit;
   logic [SLICE_COUNT-1:0] upd_crd_valid;
-  logic [63:0]            upd_crd_data;
+  logic [36:0]            upd_crd_data;
   logic [SLICE_COUNT-1:0] upd_crd_credit;
   logic                   hit_release;
   logic [SLICE_COUNT-1:0] rsp_no_hit;
-  logic [SLICE_COUNT-1:0] rsp_fill_late;
-  logic                   fill_late;
+  logic [SLICE_COUNT-1:0] upd_crd_pause;
+  logic [SLICE_COUNT-1:0] fill_late;
   logic                   idle;
 
   int          passed;
@@ -50,8 +50,9 @@ module ingress_tb;
   bit          release_burst;   // the port and all four slices give room back in one cycle
   int          single_releases; // hits that a stopped port still takes, one a cycle
   int          late_percent;    // chance that a late input is high in a cycle
-  int          hole_wait;       // cycles before the reference allows another hole
+  bit [GAP_WINDOW-2:0] gap_history;   // the reference's empty cycles asked for before this cycle
   bit          hole_due;        // the credit port must be closed in this cycle
+  bit          lane_empty_due;  // and the credit lane empty in this one
   int          holes;
   int          holes_taken;     // holes in which a grant would otherwise have been accepted
 
@@ -76,9 +77,9 @@ module ingress_tb;
     .upd_crd_valid  (upd_crd_valid),
     .upd_crd_data   (upd_crd_data),
     .upd_crd_credit (upd_crd_credit),
+    .upd_crd_pause  (upd_crd_pause),
     .hit_release    (hit_release),
     .rsp_no_hit     (rsp_no_hit),
-    .rsp_fill_late  (rsp_fill_late),
     .fill_late      (fill_late),
     .idle           (idle)
   );
@@ -128,12 +129,12 @@ module ingress_tb;
   endfunction
 
   // The fields that reach a slice; the rest travel as 0.
-  function automatic logic [63:0] enq_fields(logic [63:0] data);
-    return {10'd0, data[53:0]};
+  function automatic logic [53:0] enq_fields(logic [63:0] data);
+    return data[53:0];
   endfunction
 
-  function automatic logic [63:0] crd_fields(logic [63:0] data);
-    return {24'd0, data[39:20], 3'd0, data[16:0]};
+  function automatic logic [36:0] crd_fields(logic [63:0] data);
+    return {data[39:20], data[16:0]};
   endfunction
 
   // SLICE MODEL
@@ -245,25 +246,30 @@ module ingress_tb;
     close_before <= close;
   end
 
-  // LATE FILL HOLE
-  // A late input in a cycle closes the credit port in the next one, unless a hole was made in
-  // the last HOLE_SPACING - 1 cycles.
+  // EMPTY CREDIT CYCLES
+  // While more pause requests and late registers are raised in a cycle than the reference has
+  // made empty cycles in the last GAP_WINDOW cycles, this one included, the credit port is closed
+  // in the next cycle, and the credit lane is empty in the cycle after, whatever update waits in
+  // the port register.
   always @(posedge clk) begin
+    int asked;
     if (!rst_n) begin
-      hole_wait = 0;
+      gap_history = '0;
       hole_due = 1'b0;
+      lane_empty_due = 1'b0;
     end else begin
+      if (lane_empty_due) begin
+        check(upd_crd_valid == '0, "credit lane empty in the cycle after the port closed for a gap");
+      end
+      lane_empty_due = hole_due;
       if (hole_due) begin
-        check(!crd_ready, "credit port closed in the cycle after a late fill response is reported");
+        check(!crd_ready, "credit port closed in the cycle after an empty credit cycle is asked for");
         holes++;
         holes_taken += int'(crd_valid && !held_credit());
       end
-      hole_due = (fill_late || |rsp_fill_late) && hole_wait == 0;
-      if (hole_due) begin
-        hole_wait = HOLE_SPACING - 1;
-      end else if (hole_wait != 0) begin
-        hole_wait--;
-      end
+      asked = $countones(upd_crd_pause) + $countones(fill_late);
+      hole_due = asked > $countones(gap_history);
+      gap_history = {gap_history[GAP_WINDOW-3:0], hole_due};
     end
   end
 
@@ -273,9 +279,9 @@ module ingress_tb;
 
   always @(negedge clk) begin
     if (late_percent != 0) begin
-      fill_late = random_below(100) < late_percent;
       for (int s = 0; s < SLICE_COUNT; s++) begin
-        rsp_fill_late[s] = random_below(100 * SLICE_COUNT) < late_percent;
+        fill_late[s] = random_below(100 * SLICE_COUNT) < late_percent;
+        upd_crd_pause[s] = random_below(100 * SLICE_COUNT) < late_percent;
       end
     end
   end
@@ -331,11 +337,11 @@ module ingress_tb;
   task automatic low_cycles_quiet();
     int low_cycles;
     low_cycles = 0;
-    repeat (4 * HOLE_SPACING) begin
+    repeat (4 * GAP_WINDOW) begin
       @(negedge clk);
       low_cycles += int'(!crd_ready);
     end
-    check(low_cycles == 0, "no hole without a late fill response");
+    check(low_cycles == 0, "no empty credit cycle without a request");
   endtask
 
   // SEQUENCE
@@ -362,12 +368,13 @@ module ingress_tb;
     release_burst = 1'b0;
     single_releases = 0;
     late_percent = 0;
-    hole_wait = 0;
+    gap_history = '0;
     hole_due = 1'b0;
+    lane_empty_due = 1'b0;
     holes = 0;
     holes_taken = 0;
-    fill_late = 1'b0;
-    rsp_fill_late = '0;
+    fill_late = '0;
+    upd_crd_pause = '0;
     for (int s = 0; s < SLICE_COUNT; s++) begin
       no_hit_waiting[s] = 0;
     end
@@ -549,47 +556,94 @@ module ingress_tb;
     drive(5);
     check(enq_ready || crd_ready || enq_expected.size() != 0 || crd_expected.size() != 0, "ports open again");
 
-    // Late fill hole. With every source of ready kept open, a late input held high closes the
-    // credit port for exactly one cycle in every eight and leaves the enqueue port alone; each
-    // late input alone makes a hole; with none high the credit port stays open.
+    // Empty credit cycles. With every source of ready kept open, each pause request or late
+    // register held high alone closes the credit port for exactly one cycle in every eight and
+    // leaves the enqueue port alone; two or three held together close it two or three times in
+    // eight; with none high the credit port stays open.
     pop_percent = 100;
     leave_percent = 100;
     miss_percent = 30;
     quiet(30);
-    for (int source = 0; source <= SLICE_COUNT; source++) begin
+    for (int source = 0; source < 2 * SLICE_COUNT + 2; source++) begin
       int low_cycles;
       int enq_low_cycles;
       int last_low;
+      int raised;
       bit spaced;
       @(negedge clk);
-      if (source == SLICE_COUNT) begin
-        fill_late = 1'b1;
+      if (source < SLICE_COUNT) begin
+        upd_crd_pause[source] = 1'b1;
+        raised = 1;
+      end else if (source < 2 * SLICE_COUNT) begin
+        fill_late[source - SLICE_COUNT] = 1'b1;
+        raised = 1;
+      end else if (source == 2 * SLICE_COUNT) begin
+        upd_crd_pause[1] = 1'b1;
+        fill_late[2] = 1'b1;
+        raised = 2;
       end else begin
-        rsp_fill_late[source] = 1'b1;
+        upd_crd_pause[0] = 1'b1;
+        upd_crd_pause[3] = 1'b1;
+        fill_late[0] = 1'b1;
+        raised = 3;
       end
       low_cycles = 0;
       enq_low_cycles = 0;
       last_low = -1;
       spaced = 1'b1;
-      for (int n = 0; n < 8 * HOLE_SPACING; n++) begin
+      for (int n = 0; n < 8 * GAP_WINDOW; n++) begin
         @(negedge clk);
         if (!crd_ready) begin
-          spaced &= last_low < 0 || n - last_low == HOLE_SPACING;
+          spaced &= raised != 1 || last_low < 0 || n - last_low == GAP_WINDOW;
           last_low = n;
           low_cycles++;
         end
         enq_low_cycles += int'(!enq_ready);
       end
-      check(low_cycles == 8, "a held late input closes the credit port once in eight cycles");
-      check(spaced, "holes exactly eight cycles apart, one cycle each");
-      check(enq_low_cycles == 0, "the enqueue port stays open through the holes");
-      fill_late = 1'b0;
-      rsp_fill_late = '0;
-      quiet(HOLE_SPACING);
+      check(low_cycles == 8 * raised, "the raised requests close the credit port as often in eight cycles as they number");
+      check(spaced, "a single request's empty cycles exactly eight cycles apart");
+      check(enq_low_cycles == 0, "the enqueue port stays open through the empty credit cycles");
+      fill_late = '0;
+      upd_crd_pause = '0;
+      quiet(GAP_WINDOW);
     end
     low_cycles_quiet();
 
-    // Random late inputs in random traffic: every hole the reference asks for is seen.
+    // An update held in the port register for want of a slice credit must not go out in an
+    // empty credit cycle: its credit comes back in the cycle before the gap, so it could be sent
+    // in the gap itself, and the lane check above sees it if it is.
+    for (int delay = 0; delay < 3; delay++) begin
+      int sent_before;
+      pop_percent = 0;
+      focus = 1'b1;
+      only_slice = 2'd1;
+      crd_valid = 1'b0;
+      repeat (12) begin
+        @(negedge clk);
+        if (!crd_valid || crd_ready) begin
+          crd_valid = 1'b1;
+          crd_data = new_update();
+        end
+      end
+      @(negedge clk);
+      crd_valid = crd_valid && !crd_ready;
+      check(crd_queue[1].size() == CRD_DEPTH && crd_expected.size() == 1, "a credit update held for a full slice");
+      sent_before = crd_sent;
+      pop_percent = 100;
+      @(negedge clk);
+      pop_percent = 0;
+      repeat (delay) @(negedge clk);
+      upd_crd_pause[3] = 1'b1;
+      @(negedge clk);
+      upd_crd_pause[3] = 1'b0;
+      repeat (4) @(negedge clk);
+      check(crd_sent - sent_before == 1, "the held update goes once the gap has passed");
+      pop_percent = 100;
+      focus = 1'b0;
+      quiet(2 * GAP_WINDOW);
+    end
+
+    // Random requests in random traffic: every empty cycle that the reference asks for is seen.
     late_percent = 15;
     for (int phase = 0; phase < 3; phase++) begin
       pop_percent = 40 + 30 * phase;
@@ -597,8 +651,8 @@ module ingress_tb;
       drive(800);
     end
     late_percent = 0;
-    fill_late = 1'b0;
-    rsp_fill_late = '0;
+    fill_late = '0;
+    upd_crd_pause = '0;
     pop_percent = 100;
     leave_percent = 100;
     quiet(40);

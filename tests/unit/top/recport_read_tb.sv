@@ -1,4 +1,4 @@
-// Unit bench of the record reads: fixed slots, returns to the slices under their return credits, and stale slots across resets.
+// Unit bench of the record reads: fixed slots, returns to the slices under their return credits, and stale slots across resets with the flag that closes the update ports.
 module recport_read_tb;
   import vqc_pkg::*;
 
@@ -34,6 +34,7 @@ module recport_read_tb;
   logic [RECORD_W-1:0]                 rm_rdata;
   logic [SLOT_W-1:0]                   rm_rdata_tag;
   logic                                read_event;
+  logic                                stale;
   logic                                idle;
 
   int          passed;
@@ -55,6 +56,8 @@ module recport_read_tb;
   logic [SLICE_COUNT-1:0] requesting;   // slices that make new requests
   int          return_cycle[SLICE_COUNT][ENTRIES];
   int          longest_wait;            // cycles from a return to its transfer
+  int          stale_history[3];        // the model's stale slots at the last three edges
+  int          stale_cycles;
 
   // Slice model: an entry is free, waits for its read, or holds its record until its fill.
   logic [QID_W-1:0] entry_qid[SLICE_COUNT][ENTRIES];
@@ -106,6 +109,7 @@ module recport_read_tb;
     .writeback_buffer_rdata (),
     .read_event             (read_event),
     .write_event            (),
+    .stale                  (stale),
     .idle                   (idle)
   );
 
@@ -179,8 +183,8 @@ module recport_read_tb;
           entry_state[s][held[s].pop_front()] = 0;
           rret_credit[s] <= 1'b1;
         end
-        // next request
-        if (!(rreq_valid[s] && !rreq_ready[s]) && requesting[s] && random_below(100) < request_percent) begin
+        // next request; the update ports are closed while a slot is stale, so no miss asks
+        if (!(rreq_valid[s] && !rreq_ready[s]) && requesting[s] && !stale && random_below(100) < request_percent) begin
           int entry;
           entry = random_below(ENTRIES);
           if (entry_state[s][entry] == 0) begin
@@ -193,6 +197,24 @@ module recport_read_tb;
         end
       end
     end
+  end
+
+  // STALE FLAG
+  // The flag follows the model's stale slots two edges behind: one for the return register and
+  // one for the flag's own. Samples are taken between edges, and a reset makes them unknown (-1).
+  always @(negedge clk) begin
+    stale_history[2] = stale_history[1];
+    stale_history[1] = stale_history[0];
+    stale_history[0] = rst_n && full_rst_n ? stale_count() : -1;
+    if (stale_history[2] >= 0 && stale_history[1] >= 0 && stale_history[0] >= 0) begin
+      if (stale_history[0] != 0 && stale_history[1] != 0 && stale_history[2] != 0) begin
+        check(stale, "stale flag high while a slot is stale");
+      end
+      if (stale_history[0] == 0 && stale_history[1] == 0 && stale_history[2] == 0) begin
+        check(!stale, "stale flag low once no slot is stale");
+      end
+    end
+    stale_cycles += int'(stale === 1'b1);
   end
 
   // RECORD MEMORY
@@ -296,6 +318,8 @@ module recport_read_tb;
     records_delivered = 0;
     stale_dropped = 0;
     transfers = 0;
+    stale_cycles = 0;
+    stale_history = '{-1, -1, -1};
     requesting = '1;
     longest_wait = 0;
     memory_holds = 1'b0;
@@ -395,15 +419,14 @@ module recport_read_tb;
       check(idle, "no slot lost across the core reset");
     end
 
-    // A read that the record memory accepts on the last edge before a core reset turns stale. A
-    // new request of its entry is taken into the top and waits there, with its slice's ready
-    // low, until the stale return has come; another slice goes on meanwhile.
+    // A read that the record memory accepts on the last edge before a core reset turns stale. The
+    // stale flag, which keeps the update ports closed, is high from the first cycle after the
+    // reset until the stale return has come, and the entry's next read goes after it.
     settle(300);
     memory_holds = 1'b1;
     request_percent = 0;
     accept_percent = 0;
     stale_entry = 7;
-    free_entry = 9;
     @(negedge clk);
     entry_state[1][stale_entry] = 3;
     entry_qid[1][stale_entry] = QID_W'(random64());
@@ -416,31 +439,25 @@ module recport_read_tb;
     @(negedge clk);
     core_reset(3);
     check(tag_stale[{2'd1, 5'(stale_entry)}], "read accepted on the last edge before the reset");
-    accept_percent = 100;
+    check(stale, "stale flag high in the first cycle after the reset");
+    ready_cycles = 0;
+    repeat (40) begin
+      @(negedge clk);
+      ready_cycles += int'(stale);
+    end
+    check(ready_cycles == 40, "stale flag stays high while the return is held");
+    memory_holds = 1'b0;
+    repeat (20) @(negedge clk);
+    check(!stale && stale_count() == 0, "stale flag low once the stale return came");
     @(negedge clk);
     entry_state[1][stale_entry] = 3;
     entry_qid[1][stale_entry] = QID_W'(random64());
     rreq_valid[1] = 1'b1;
     rreq_qid[1] = entry_qid[1][stale_entry];
     rreq_entry[1] = ENTRY_W'(stale_entry);
-    entry_state[2][free_entry] = 3;
-    entry_qid[2][free_entry] = QID_W'(random64());
-    rreq_valid[2] = 1'b1;
-    rreq_qid[2] = entry_qid[2][free_entry];
-    rreq_entry[2] = ENTRY_W'(free_entry);
-    run(3);
-    check(entry_state[1][stale_entry] == 1, "request of a stale entry taken into the top");
-    ready_cycles = 0;
-    repeat (40) begin
-      @(negedge clk);
-      ready_cycles += int'(rreq_ready[1]);
-    end
-    check(ready_cycles == 0, "slice ready low while its request waits for a stale slot");
-    check(tag_busy[{2'd2, 5'(free_entry)}] && tag_stale[{2'd1, 5'(stale_entry)}], "another slice's read goes while one waits");
-    memory_holds = 1'b0;
     settle(400);
-    check(entry_state[1][stale_entry] == 0, "waiting request read once its stale return came");
-    check(stale_count() == 0 && idle, "stale slots freed after the waiting request");
+    check(entry_state[1][stale_entry] == 0, "the entry reads again after its stale return");
+    check(stale_count() == 0 && idle, "stale slot freed");
 
     // Resets in a row while the memory holds its returns: the table keeps the stale slots across
     // the later core resets, and new reads use only the other slots.
@@ -501,6 +518,7 @@ module recport_read_tb;
     settle(400);
     check(idle, "idle after BIST");
 
+    check(stale_cycles > 100, "the stale flag was exercised");
     $display("%0d reads, %0d records delivered, %0d stale returns dropped", reads_accepted, records_delivered, stale_dropped);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
