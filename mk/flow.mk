@@ -229,7 +229,8 @@ outline-top: outline-slice synth-top
 floorplan-top: outline-top views-slice
 	$(STAGE) $(FLOW_DIR)/vqc_top/floorplan.sha \
 	  --inputs $(TOP_NETLIST) constraints/vqc_top.sdc constraints/vqc_top_flow.sdc $(FLOW_DIR)/vqc_top/outline.mk \
-	    $(SLICE_VIEWS)/slow.sha $(SLICE_VIEWS)/fast.sha flow/vqc_top/grid.tcl $(call FLOORPLAN_SCRIPTS,vqc_top) \
+	    $(SLICE_VIEWS)/slow.sha $(SLICE_VIEWS)/fast.sha flow/vqc_top/grid.tcl flow/vqc_top/arms.tcl \
+	    $(call FLOORPLAN_SCRIPTS,vqc_top) \
 	  --outputs $(call results,vqc_top)/2_floorplan.odb -- \
 	  $(call orfs,vqc_top) do-yosys do-1_synth do-floorplan
 
@@ -248,20 +249,28 @@ report-place-top: place-top
 	  || { tail -20 $(FLOW_DIR)/vqc_top/placed.log; exit 1; }
 	@cat $(FLOW_DIR)/vqc_top/placed/timing.txt $(FLOW_DIR)/vqc_top/placed/area.txt
 
-# SPINE ROUTING
-# A global route of the placed top gives the overflow at the cuts across the arms, and the
-# placement density along them.
+# SPINE BUDGET
+# Before placement: the nets across each centre cut by class, from the pin map and the netlist,
+# and the cell area of each arm against its rows. After a global route: the nets and overflow at
+# each cut and the placed density of each arm.
+TOP_BUDGET := $(FLOW_DIR)/vqc_top/budget
 TOP_ROUTE := $(FLOW_DIR)/vqc_top/route
-.PHONY: arm-cuts
-arm-cuts: report-place-top
+.PHONY: arm-budget arm-cuts
+arm-budget: SHELL := /bin/bash
+arm-budget: floorplan-top
+	@mkdir -p $(TOP_BUDGET)
+	@ODB=$(call results,vqc_top)/2_floorplan.odb DEF=$(TOP_BUDGET)/floorplan.def $(PNR_RUN) flow/write_def.tcl \
+	  > $(TOP_BUDGET)/write_def.log 2>&1 || { tail -20 $(TOP_BUDGET)/write_def.log; exit 1; }
+	$(PYTHON) scripts/arm_cuts.py budget --netlist $(TOP_NETLIST) --def $(TOP_BUDGET)/floorplan.def \
+	  --lef $(ASAP7_LEFS) $(SLICE_VIEWS)/vqc_slice.lef --arms flow/vqc_top/arms.tcl | tee $(TOP_BUDGET)/budget.txt; \
+	  exit $${PIPESTATUS[0]}
+
+arm-cuts: grt-top
 	@mkdir -p $(TOP_ROUTE)
-	ODB=$(call results,vqc_top)/3_place.odb OUT=$(TOP_ROUTE) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
-	  ROUTE_LAYERS_TCL=flow/vqc_top/route_layers.tcl \
-	  $(PNR_RUN) -threads $(THREADS) flow/global_route.tcl > $(TOP_ROUTE)/global_route.log 2>&1 \
-	  || { tail -20 $(TOP_ROUTE)/global_route.log; exit 1; }
-	@grep -A12 "Final congestion report" $(TOP_ROUTE)/global_route.log
-	$(PYTHON) scripts/arm_cuts.py --def $(FLOW_DIR)/vqc_top/placed/vqc_top.def --lef $(ASAP7_LEFS) \
-	  $(SLICE_VIEWS)/vqc_slice.lef --guide $(TOP_ROUTE)/route.guide --congestion $(TOP_ROUTE)/congestion.rpt \
+	@ODB=$(call results,vqc_top)/5_1_grt.odb DEF=$(TOP_ROUTE)/5_1_grt.def $(PNR_RUN) flow/write_def.tcl \
+	  > $(TOP_ROUTE)/write_def.log 2>&1 || { tail -20 $(TOP_ROUTE)/write_def.log; exit 1; }
+	$(PYTHON) scripts/arm_cuts.py routed --def $(TOP_ROUTE)/5_1_grt.def --lef $(ASAP7_LEFS) $(SLICE_VIEWS)/vqc_slice.lef \
+	  --guide $(call results,vqc_top)/route.guide --congestion $(FLOW_DIR)/vqc_top/reports/asap7/vqc_top/base/congestion.rpt \
 	  | tee $(TOP_ROUTE)/arm_cuts.txt
 
 # TOP CLOCK TREE AND ROUTING
@@ -359,8 +368,10 @@ clock-top:
 	done
 
 # The grid of the routed top: each rail in one piece, and its static drop with the bumps as
-# sources, the same feed points that sign-off reads from signoff/vqc_top.toml.
+# sources, the same feed points that sign-off reads from signoff/vqc_top.toml. Each slice draws
+# its power of the slice's sign-off run.
 TOP_POWER := $(FLOW_DIR)/vqc_top/power
+SLICE_POWER_MW ?= $(shell awk -F, '$$1 == "vqc_slice" && $$2 == "power_mw" {print $$3}' runs/signoff.csv)
 power-top: handoff-top
 	@mkdir -p $(TOP_POWER)
 	ODB=$(call results,vqc_top)/6_final.odb OUT=$(TOP_POWER) VOLTAGE=0.7 \
@@ -371,7 +382,7 @@ power-top: handoff-top
 	  || { echo "FAIL power sources in signoff/vqc_top.toml differ from the bumps over this grid"; exit 1; }
 	ODB=$(call results,vqc_top)/6_final.odb SPEF=$(TOP_FINAL)/vqc_top_typical.spef OUT=$(TOP_POWER) \
 	  LIBS="$(TOP_LIBS_typical)" SDC=constraints/vqc_top_func.sdc PLATFORM_DIR=$(PLATFORM_DIR) VOLTAGE=0.7 \
-	  $(PNR_RUN) -threads $(THREADS) flow/vqc_top/power_grid.tcl > $(TOP_POWER)/power_grid.log 2>&1 \
+	  SLICE_POWER_MW=$(SLICE_POWER_MW) $(PNR_RUN) -threads $(THREADS) flow/vqc_top/power_grid.tcl > $(TOP_POWER)/power_grid.log 2>&1 \
 	  || { tail -20 $(TOP_POWER)/power_grid.log; exit 1; }
 	@cat $(TOP_POWER)/power_grid.txt
 

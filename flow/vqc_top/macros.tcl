@@ -60,3 +60,5 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus FIRM
     }
 }
+
+source [file join [file dirname [info script]] arms.tcl]

@@ -1,0 +1,230 @@
+Top arm budget before placement
+===============================
+
+We counted the nets across each centre cut and the cell area of each arm for the second top
+floorplan before placing anything, with ``make arm-budget`` (``scripts/arm_cuts.py budget``). The
+count reads the floorplan's DEF, which holds the top's pin map and the slices in place, the
+synthesized top netlist, and the slice's LEF for its pin positions. The run is
+``top_arm_budget``, in a scratch copy at 4 threads, on the top RTL of commit 8ef35a1 (the record
+port slimmed, the buffers' BIST engine as ``u_buffer_bist``) and the pins of commit 28e1886. The
+slice's abstract with the two-edge pin map of commit 146c2b2 did not exist yet, so we wrote a
+stand-in from a placement of the slice's working RTL in the same copy (fill credit and late
+flags at the ports).
+
+How the count works
+-------------------
+
+- Every slice pin lies in the arm that its edge faces, and the clock pin at the inner corner.
+  Every top port lies in the arm whose span it is in; one over a slice counts in the east-west
+  arm, which is the only place that its M7 wire can reach.
+- Registers and macros stand in their unit's arm, by the table in ``flow/vqc_top/arms.tcl``,
+  which also makes the floorplan's regions. The logic between registers goes to the arm where
+  most of its connections are, since the regions hold registers only.
+- The spine is a cross, so a net with pins in an arm and anywhere else crosses that arm's cut to
+  the centre, and a net between two arms crosses both cuts.
+- The top's 13 chains are stitched after placement by horizontal strips, so each arm's scan
+  flops are spread over its rows and walked as the stitch walks them. ``scan_en`` reaches every
+  arm that holds scan flops. Tie cells are copied for each load and are left out.
+- The limit is 60% of each cut's tracks after the router's 25% reduction: 289 nets across the
+  north-south arm (642 tracks on M3, M5 and M7) and 280 across the east-west arm (623 on M2, M4
+  and M6). Cell area is grown by the scan flops' extra area and 10% for repair and the clock
+  tree, and held to 70% of each arm's rows and 60% of the spine's.
+
+Counts with the planned units
+-----------------------------
+
+The table puts ``ingress`` west, ``egress`` east, the buffers, ``u_buffer_bist`` and the record
+port's own registers north, and ``tap``, ``mbist_ctrl``, the reset synchronizers, the AXI clock
+gate, ``cfg``, the slot table and the writeback path south.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cut
+     - update
+     - response
+     - record
+     - config
+     - BIST
+     - scan
+     - ports
+     - clock
+     - other
+     - total
+     - limit
+   * - west
+     - 99
+     - 131
+     - 0
+     - 7
+     - 3
+     - 7
+     - 0
+     - 1
+     - 1
+     - 249
+     - 280
+   * - east
+     - 99
+     - 139
+     - 0
+     - 5
+     - 2
+     - 13
+     - 0
+     - 1
+     - 0
+     - 259
+     - 280
+   * - north
+     - 0
+     - 0
+     - 638
+     - 48
+     - 30
+     - 8
+     - 0
+     - 1
+     - 1
+     - 726
+     - 289
+   * - south
+     - 0
+     - 0
+     - 638
+     - 52
+     - 31
+     - 18
+     - 0
+     - 1
+     - 2
+     - 742
+     - 289
+
+.. list-table::
+   :header-rows: 1
+
+   * - arm
+     - cells (um2)
+     - grown (um2)
+     - rows (um2)
+     - share
+   * - west
+     - 94.7
+     - 108.1
+     - 1,416.5
+     - 7.6%
+   * - east
+     - 722.8
+     - 799.7
+     - 1,416.5
+     - 56.5%
+   * - north
+     - 216.1
+     - 245.6
+     - 340.5
+     - 72.1%
+   * - south
+     - 895.6
+     - 1,007.7
+     - 976.1
+     - 103.2%
+   * - spine
+     - 1,929.2
+     - 2,161.4
+     - 4,248.7
+     - 50.9%
+
+The east-west cuts hold. The update lanes to the far pair (99) and the west pair's responses
+(131) cross both of them whatever the placement, so about 230 of the 280 are spent by the data
+flow itself. Synthesis builds the ingress's idle flag inside ``cfg`` from 37 of the ingress's
+nets. Holding every ``cfg`` cell south put those 37 across the west cut (281 nets, counted on the
+netlist before the record port was slimmed); with only the registers held, that logic stands by
+the ingress and one net crosses.
+
+The north-south cuts fail by 2.5 times. The record port is one unit for all four slices: its
+core, slot table and writeback path pass 369 nets among themselves across the centre when they
+are split between the arms, and every slice's record pins go to one place.
+
+Other places for the record port
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - record port logic
+     - north cut
+     - south cut
+     - west cut
+     - north arm
+     - south arm
+     - west arm
+   * - core north, slot table and writeback south (plan)
+     - 726
+     - 742
+     - 249
+     - 72%
+     - 103%
+     - 8%
+   * - all of it north
+     - 322
+     - 338
+     - 249
+     - 278%
+     - 31%
+     - 8%
+   * - slot table north, writeback south
+     - 629
+     - 645
+     - 249
+     - 172%
+     - 68%
+     - 8%
+   * - all of it west
+     - 675
+     - 339
+     - 977
+     - 24%
+     - 31%
+     - 69%
+
+Even with the whole record port beside the buffers, the south pair's own record pins cross the
+south cut: the return data (69, shared with the north pair), writebacks (68), refetch requests
+(48) and writeback heads (38), 246 nets with the 21 that the port passes, and with
+configuration, BIST, scan and clock the cut carries 338. The north arm has 340.5 um2 of rows
+beside the buffers and that placement needs 948.
+
+So no placement of the present units meets the budget. What would:
+
+- A record front end for each pair in its own arm, as the plan's unit list has it: the south
+  pair's refetch requests arbitrated and its writebacks and heads merged there, so that one
+  request (about 25 nets), one writeback (about 35) and one head (about 20) cross instead of 154.
+  That takes the south cut to about 265.
+- The slot table and the writeback path split by pair with the front ends. Their slot state and
+  address FIFOs are per slice already (slot {slice, entry}, one region and FIFO a slice). Whole,
+  they take 521 um2, which the north arm cannot hold beside the buffers; split, the north pair's
+  half still needs more than the 340.5 um2 of rows there leave once the port registers and the
+  BIST engine (about 130 um2 grown) are in. The north arm's share has to be planned from the
+  front end's measured size, or part of the north pair's record state moved into the slices.
+
+Both are changes to the record port's RTL and are not ours to make in the floorplan.
+
+Bad inputs
+----------
+
+The check fails as it should on the old pin maps, with the same netlist.
+
+- The top's earlier pin map, which spread the south and north ports over the slices, puts 121
+  port and 119 scan nets across the west cut and 62 and 126 across the east cut: 482 and 434, where
+  the new map gives 249 and 259.
+- The slice's one-edge pin map (``--slice-edge update=east response=east``) sends the update lanes
+  and responses along the north-south arm: the east cut then carries 285 and fails.
+
+What was not checked
+--------------------
+
+- The slice's abstract is a stand-in from our own placement of the slice's uncommitted RTL; the
+  pins' edges and order follow commit 146c2b2, which is all that the count reads.
+- No placement was run, since the budget fails; the regions of ``flow/vqc_top/arms.tcl`` were
+  built in the floorplan (registers: south 1,248, north 294, east 1,017, west 156) but have not
+  been through global placement.
