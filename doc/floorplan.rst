@@ -152,8 +152,17 @@ centre record), so the room stays at 10 um and unfenced.
 Spine contents
 ~~~~~~~~~~~~~~
 
-The plan puts ``ingress`` in the west arm, the lane fan-out and clock branch at the centre, the
-buffers and the ``rm_*`` port registers in the north arm, the rest of ``recport`` at the inner
+The second version stands the units by arm as the specification lists them, by the table in
+``flow/vqc_top/arms.tcl``. The floorplan holds each unit's registers inside its arm by an
+inclusive region, and the logic between them follows its connections. Before placement,
+``make arm-budget`` counts the nets across each centre cut by class and the area of each arm
+(``scripts/arm_cuts.py``). On the top of the slimmed record port the east-west cuts hold (249 and
+259 nets against 280), but the north and south cuts carry 726 and 742 against 289, and the south
+arm is 103% full: the record port serves all four slices from one place, and no split of it
+between the arms holds both budgets. The top's arm budget record gives the counts.
+
+In the first version the plan put ``ingress`` in the west arm, the lane fan-out and clock
+branch at the centre, the buffers and the ``rm_*`` port registers in the north arm, the rest of ``recport`` at the inner
 ends of the east and west arms, ``egress`` in the east arm, and ``cfg``, ``tap``,
 ``mbist_ctrl``, the AXI clock gate and the reset synchronizers in the south arm. Placement has
 no fences, and the placed top puts the units as follows (tenth, median and ninetieth
@@ -245,8 +254,13 @@ Ports
 - Update streams on the west edge and responses on the east edge, both inside the east-west
   arm on M4 and M6.
 - The record memory port on the north edge and AXI, TAP, clock, resets and test on the south
-  edge, on M7 at two tracks' pitch, centred on the north-south arm and clear of the M7 straps.
-- Each slice's scan ports on the edge nearer to it, the top's own chains on the south edge.
+  edge, all inside the north-south arm's span, spread over the free tracks of M3, M5 and M7.
+  Pins clear the straps of their layer, and M3 pins also the via stacks under the M5 straps.
+  The north edge holds 294 ports and the south edge 255, against the arm's 641 tracks on those
+  layers.
+- Each slice's scan ports on the edge nearer to it and on its own side of the arm, found by the
+  slice that each port's net reaches; the top's own chains on the south edge beside the TAP.
+- ``clk`` on the free M7 track nearest the arm's centre line.
 
 Scan
 ----
@@ -327,13 +341,20 @@ Power grid
   (0.288 um) at a 5.4 um pitch, and the block's supply pins on the M6 straps. A macro grid
   adds M5 straps at 2.7 um over the macros to join their M4 rails.
 - At the top, the same rails and M5 and M6 straps in the arms, M7 straps of 0.544 um in pairs at a
-  10.8 um pitch over the whole die that land on the slices' M6 pins, and M8 and M9 straps of
-  1.6 um with a VDD and VSS pair every 25 um, half the bump pitch. The M7 straps take 1.29 um
-  of each 10.8 um, 12% of the M7 tracks.
+  5.4 um pitch over the whole die that land on the slices' M6 pins, and M8 and M9 straps of
+  2.0 um with 1.0 um spacing, a VDD and VSS pair every 6.25 um. The M7 pairs are placed so that
+  the north-south arm holds one whole pair and the edges of two more. Each 16 um bump lands on
+  two or three M9 straps of its rail.
+- The record buffers' grid halo is 0.2 um, inside the rows' 0.3 um, so that the arm's M5 straps
+  reach the first rail beyond each buffer.
 - Vias between M6 and M7 use a cut pitch of 0.078 um and those between M8 and M9 one of
   0.114 um, to keep the deck's spacing.
 
-Static IR drop is not measured yet.
+With each slice drawing its sign-off power (67 mW) through its M6 pins and the top's cells at
+vectorless power, the grid drops at most 10.5 mV (1.50%) on VDD and 12.4 mV (1.77%) on VSS,
+against the top's 1.8% share, on the first pass's placement; the previous grid dropped 3.44% and
+5.10%. The worst point is the west end of the east-west arm, 40 um from the nearest VSS bump
+column. The top's power grid record gives the analysis.
 
 Clock tree
 ----------

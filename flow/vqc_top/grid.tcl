@@ -8,21 +8,27 @@ set ::m6_strap_width 0.288
 set ::m6_strap_spacing 0.096
 set ::m6_strap_pitch 5.4
 set ::m6_strap_offset 0.513
+# M7 pairs every 5.4 um carry the slices' current from M8 down to their M6 pins. The offset
+# leaves one whole pair inside the north-south arm and only the edges of the two beside it, so
+# that the arm keeps its M7 tracks for the cut.
 set ::m7_strap_width 0.544
 set ::m7_strap_spacing 0.2
-set ::m7_strap_pitch 10.8
-set ::m7_strap_offset 2.0
-set ::m8_strap_width 1.6
-set ::m8_strap_spacing 1.6
-set ::m8_strap_pitch 25.0
-set ::m8_strap_offset 5.0
-set ::m9_strap_width 1.6
-set ::m9_strap_spacing 1.6
-set ::m9_strap_pitch 25.0
-set ::m9_strap_offset 13.4
+set ::m7_strap_pitch 5.4
+set ::m7_strap_offset 1.3
+
+# M8 and M9 carry power alone, so their pairs stand as close as the spacing of 2 um straps
+# allows. Each 16 um bump then lands on two or three straps of its rail.
+set ::m8_strap_width 2.0
+set ::m8_strap_spacing 1.0
+set ::m8_strap_pitch 6.25
+set ::m8_strap_offset 1.0
+set ::m9_strap_width 2.0
+set ::m9_strap_spacing 1.0
+set ::m9_strap_pitch 6.25
+set ::m9_strap_offset 1.0
 
 # Bumps of each rail at 50 um in both directions, VSS's offset from VDD's by half that both
-# ways. A VDD and VSS pair of M9 straps runs under every column of bumps, centred on it.
+# ways.
 set ::bump_pitch 50.0
 set ::bump_size 16.0
 set ::bump_first {VDD {15.0 10.0} VSS {40.0 35.0}}

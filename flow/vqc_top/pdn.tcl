@@ -37,7 +37,9 @@ define_pdn_grid -name slices -voltage_domains CORE -macro -cells vqc_slice -halo
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
 # RECORD BUFFERS
-define_pdn_grid -name buffers -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {0.3 0.3 0.3 0.3}
+# The halo stops short of the rows' 0.3 um, so that the arm's M5 straps reach the first rail
+# beyond each buffer; at 0.3 that rail was fed from one end alone.
+define_pdn_grid -name buffers -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {0.2 0.2 0.2 0.2}
 add_pdn_stripe -grid buffers -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
 add_pdn_connect -grid buffers -layers {M4 M5}
 add_pdn_connect -grid buffers -layers {M5 M6}
