@@ -22,37 +22,43 @@ module egress
   localparam int FILL_LATE = 12;
   localparam int AGE_W = $clog2(FILL_LATE);
 
-  logic                               out_valid_q;
-  logic [63:0]                        out_data_q;
-  logic                               hit_release_q;
-  logic [SLICE_COUNT-1:0]             fill_valid_q;
-  logic [SLICE_COUNT-1:0][ITEM_W-1:0] fill_item_q;
-  logic [SLICE_COUNT-1:0][AGE_W-1:0]  fill_age_q;
-  logic [SLICE_COUNT-1:0]             fill_credit_q;
-  logic [SLICE_COUNT-1:0]             fill_late_q;
-  logic                               merge_sat_q;
+  logic                                out_valid_q;
+  logic [63:0]                         out_data_q;
+  logic                                hit_release_q;
+  logic [SLICE_COUNT-1:0]              fill_valid_q;
+  logic [SLICE_COUNT-1:0][ITEM_W-1:0]  fill_item_q;
+  logic [SLICE_COUNT-1:0][AGE_W-1:0]   fill_age_q;
+  logic [SLICE_COUNT-1:0]              fill_credit_q;
+  logic [SLICE_COUNT-1:0]              fill_late_q;
+  logic                                merge_sat_q;
 
-  logic [SLICE_COUNT-1:0][ITEM_W-1:0] slice_item;
-  logic [SLICE_COUNT-1:0]             hit_in;
-  logic [SLICE_COUNT-1:0]             fill_in;
-  logic [SLICE_COUNT-1:0]             same_queue;
-  logic [SLICE_COUNT-1:0]             take_over;
-  logic [SLICE_COUNT-1:0][COUNT_W:0]  grant_sum;
-  logic [SLICE_COUNT-1:0]             saturated;
-  logic [SLICE_COUNT-1:0][ITEM_W-1:0] hit_item;
-  logic                               hit_valid;
-  logic [ITEM_W-1:0]                  hit_head;
-  logic                               out_free;
-  logic                               hit_pop;
-  logic                               turn_advance;
-  logic [SLICE_COUNT-1:0]             turn_grant;
-  logic [1:0]                         turn_index;
-  logic [SLICE_COUNT-1:0]             fill_leave;
-  logic [SLICE_COUNT-1:0]             fill_valid_next;
-  logic [SLICE_COUNT-1:0][AGE_W-1:0]  fill_age_next;
-  logic [SLICE_COUNT-1:0]             fill_late_next;
-  logic                               load;
-  logic                               port_take;
+  logic [SLICE_COUNT-1:0][ITEM_W-1:0]  slice_item;
+  logic [SLICE_COUNT-1:0]              hit_in;
+  logic [SLICE_COUNT-1:0]              fill_in;
+  logic [SLICE_COUNT-1:0]              same_queue;
+  logic [SLICE_COUNT-1:0]              matching;
+  logic [SLICE_COUNT-1:0]              take_over;
+  logic [SLICE_COUNT-1:0][COUNT_W:0]   grant_sum;
+  logic [SLICE_COUNT-1:0][COUNT_W-1:0] merged_grants;
+  logic [SLICE_COUNT-1:0][COUNT_W-1:0] own_grants;
+  logic [SLICE_COUNT-1:0][COUNT_W-1:0] grants_if_free;
+  logic [SLICE_COUNT-1:0][COUNT_W-1:0] grants_if_held;
+  logic [SLICE_COUNT-1:0]              turn_next;   // leaves if the output register is free
+  logic [SLICE_COUNT-1:0]              saturated;
+  logic [SLICE_COUNT-1:0][ITEM_W-1:0]  hit_item;
+  logic                                hit_valid;
+  logic [ITEM_W-1:0]                   hit_head;
+  logic                                out_free;
+  logic                                hit_pop;
+  logic                                turn_advance;
+  logic [SLICE_COUNT-1:0]              turn_grant;
+  logic [1:0]                          turn_index;
+  logic [SLICE_COUNT-1:0]              fill_leave;
+  logic [SLICE_COUNT-1:0]              fill_valid_next;
+  logic [SLICE_COUNT-1:0][AGE_W-1:0]   fill_age_next;
+  logic [SLICE_COUNT-1:0]              fill_late_next;
+  logic                                load;
+  logic                                port_take;
 
   // ARRIVALS
   for (genvar s = 0; s < SLICE_COUNT; s++) begin : g_arrival
@@ -66,18 +72,23 @@ module egress
   // of the two, so it takes the response over: it enters the hit queue with the grants of both,
   // held at 255, and the register is emptied on the same edge. A register that moves to the
   // output register on this edge is shown already and stays ahead of the hit.
+  // The grants are chosen for both states of the output register and picked by out_free last,
+  // so that rsp_ready meets one multiplexer before the hit queue.
   for (genvar s = 0; s < SLICE_COUNT; s++) begin : g_take_over
     assign same_queue[s] = slice_item[s][RSP_QID_LSB +: QID_W] == fill_item_q[s][RSP_QID_LSB +: QID_W];
-    assign take_over[s] = hit_in[s] & fill_valid_q[s] & same_queue[s] & ~fill_leave[s];
+    assign matching[s] = hit_in[s] & fill_valid_q[s] & same_queue[s];
+    assign take_over[s] = matching[s] & ~(turn_next[s] & out_free);
     assign grant_sum[s] = (COUNT_W + 1)'(slice_item[s][RSP_GRANTS_LSB +: COUNT_W])
                         + (COUNT_W + 1)'(fill_item_q[s][RSP_GRANTS_LSB +: COUNT_W]);
+    assign merged_grants[s] = grant_sum[s][COUNT_W] ? '1 : grant_sum[s][COUNT_W-1:0];
+    assign own_grants[s] = slice_item[s][RSP_GRANTS_LSB +: COUNT_W];
+    assign grants_if_free[s] = matching[s] & ~turn_next[s] ? merged_grants[s] : own_grants[s];
+    assign grants_if_held[s] = matching[s] ? merged_grants[s] : own_grants[s];
     assign saturated[s] = take_over[s] & grant_sum[s][COUNT_W];
 
     always_comb begin
       hit_item[s] = slice_item[s];
-      if (take_over[s]) begin
-        hit_item[s][RSP_GRANTS_LSB +: COUNT_W] = grant_sum[s][COUNT_W] ? '1 : grant_sum[s][COUNT_W-1:0];
-      end
+      hit_item[s][RSP_GRANTS_LSB +: COUNT_W] = out_free ? grants_if_free[s] : grants_if_held[s];
     end
   end
 
@@ -110,7 +121,8 @@ module egress
     .grant_index (turn_index)
   );
 
-  assign fill_leave = turn_grant & {SLICE_COUNT{turn_advance}};
+  assign turn_next = turn_grant & {SLICE_COUNT{~hit_valid}};
+  assign fill_leave = turn_next & {SLICE_COUNT{out_free}};
   assign load = out_free & (hit_valid | |fill_valid_q);
   assign port_take = out_valid_q & rsp_ready;
 
