@@ -30,7 +30,7 @@ module fill_response_store
 
   // TOP
   input  logic                        rsp_fill_credit,
-  output logic                        rsp_fill_late,
+  output logic                        late,
 
   // STATUS
   output logic [FREE_W-1:0]           free_count,
@@ -199,20 +199,25 @@ module fill_response_store
 
   assign empty = entry_valid == '0;
 
-  // FILL CREDIT AND LATE FLAG
+  // FILL CREDIT
   // The slice holds one fill credit after reset, and the top returns it when its fill response
-  // register empties. The flag rises once a response has spent LATE whole cycles here.
+  // register empties.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_held <= 1'b1;
-      rsp_fill_late <= 1'b0;
     end else begin
       credit_held <= (credit_held && !send) || rsp_fill_credit;
-      rsp_fill_late <= 1'b0;
-      for (int entry = 0; entry < DEPTH; entry++) begin
-        if (entry_valid[entry] && !leave[entry] && entry_wait[entry] == WAIT_W'(LATE - 1)) begin
-          rsp_fill_late <= 1'b1;
-        end
+    end
+  end
+
+  // LATE RESPONSE
+  // Set when a response that stays past this edge will have spent LATE whole cycles here; the
+  // slice registers it into its pause request.
+  always_comb begin
+    late = 1'b0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (entry_valid[entry] && !leave[entry] && entry_wait[entry] == WAIT_W'(LATE - 1)) begin
+        late = 1'b1;
       end
     end
   end

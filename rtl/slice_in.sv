@@ -16,11 +16,12 @@ module slice_in
 
   // UPDATE LANES
   input  logic                  upd_enq_valid,
-  input  logic [63:0]           upd_enq_data,
+  input  logic [ENQ_LANE_W-1:0] upd_enq_data,
   output logic                  upd_enq_credit,
   input  logic                  upd_crd_valid,
-  input  logic [63:0]           upd_crd_data,
+  input  logic [CRD_LANE_W-1:0] upd_crd_data,
   output logic                  upd_crd_credit,
+  output logic                  upd_crd_pause,
 
   // MISS QUEUE AND WRITEBACK PATH
   input  logic [FREE_W-1:0]     free_count,
@@ -34,6 +35,7 @@ module slice_in
   // FILL RESPONSE STORE
   input  logic [RESPONSE_FREE_W-1:0] response_free,
   input  logic                  response_empty,
+  input  logic                  response_late,
 
   // FLUSH
   input  logic                  ctl_flush,
@@ -83,7 +85,8 @@ module slice_in
   logic [1:0]                fills_in_flight;
   logic [AGE_W-1:0]          enq_age;
   logic [AGE_W-1:0]          fill_age;
-  logic                      credit_owed;
+  logic [AGE_W-1:0]          enq_age_next;
+  logic [AGE_W-1:0]          fill_age_next;
 
   logic                      credit_ok;
   logic                      enqueue_ok;
@@ -91,7 +94,6 @@ module slice_in
   logic                      evict_ok;
   logic                      enqueue_aged;
   logic                      fill_aged;
-  logic                      aged_turn;
 
   logic                      flush_drain;
   logic                      flush_walk;
@@ -109,7 +111,7 @@ module slice_in
 
   always_ff @(posedge clk) begin
     if (upd_crd_valid) begin
-      crd_store[crd_tail] <= {upd_crd_data[CRD_QID_LSB +: QID_W], upd_crd_data[CRD_GRANT_LSB +: GRANT_W]};
+      crd_store[crd_tail] <= {upd_crd_data[CRD_LANE_QID_LSB +: QID_W], upd_crd_data[CRD_LANE_GRANT_LSB +: GRANT_W]};
     end
   end
 
@@ -172,40 +174,58 @@ module slice_in
                     && free_count > FREE_W'(updates_in_flight) + FREE_W'(CREDIT_RESERVE);
   assign fill_ok = fill_ready
                  && writeback_room
-                 && response_free > fills_in_flight;
+                 && response_free > RESPONSE_FREE_W'(fills_in_flight);
   assign evict_ok = flush_walk
                   && lookup_valid != '0
                   && writeback_room;
 
   // AGE BOUND
   // Only cycles in which the operation could have issued count. An operation that has just
-  // become ready after a wait for miss entries or writeback room would otherwise take a credit's
-  // slot at once, and each such slot delays a hit response on a port that has no spare cycle.
+  // become ready after a wait for miss entries or writeback room would otherwise ask for a
+  // credit cycle at once.
+  always_comb begin
+    enq_age_next = enq_age;
+    if (!enq_waiting || issue_enqueue) begin
+      enq_age_next = '0;
+    end else if (enqueue_ok && enq_age != AGE_W'(AGE_LIMIT)) begin
+      enq_age_next = enq_age + 1'b1;
+    end
+  end
+
+  always_comb begin
+    fill_age_next = fill_age;
+    if (!fill_ready || issue_fill) begin
+      fill_age_next = '0;
+    end else if (fill_ok && fill_age != AGE_W'(AGE_LIMIT)) begin
+      fill_age_next = fill_age + 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       enq_age <= '0;
       fill_age <= '0;
-      credit_owed <= 1'b0;
     end else begin
-      if (!enq_waiting || issue_enqueue) begin
-        enq_age <= '0;
-      end else if (enqueue_ok && enq_age != AGE_W'(AGE_LIMIT)) begin
-        enq_age <= enq_age + 1'b1;
-      end
-      if (!fill_ready || issue_fill) begin
-        fill_age <= '0;
-      end else if (fill_ok && fill_age != AGE_W'(AGE_LIMIT)) begin
-        fill_age <= fill_age + 1'b1;
-      end
-      credit_owed <= aged_turn && credit_ok;
+      enq_age <= enq_age_next;
+      fill_age <= fill_age_next;
     end
   end
 
-  // An aged operation passes a credit only if no credit was passed in the slot before, so a
-  // credit waits one cycle at most.
   assign enqueue_aged = enqueue_ok && enq_age == AGE_W'(AGE_LIMIT);
   assign fill_aged = fill_ok && fill_age == AGE_W'(AGE_LIMIT);
-  assign aged_turn = (enqueue_aged || fill_aged) && !(credit_ok && credit_owed);
+
+  // PAUSE REQUEST
+  // Credits always go first, so an aged operation asks the top for an empty credit cycle and
+  // holds the request until it issues; a late fill response in the store asks alike.
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      upd_crd_pause <= 1'b0;
+    end else begin
+      upd_crd_pause <= enq_age_next == AGE_W'(AGE_LIMIT)
+                    || fill_age_next == AGE_W'(AGE_LIMIT)
+                    || response_late;
+    end
+  end
 
   // ARBITER
   always_comb begin
@@ -213,11 +233,12 @@ module slice_in
     issue_enqueue = 1'b0;
     issue_fill = 1'b0;
     issue_evict = 1'b0;
-    if (aged_turn) begin
-      issue_fill = fill_aged;
-      issue_enqueue = !fill_aged;
-    end else if (credit_ok) begin
+    if (credit_ok) begin
       issue_credit = 1'b1;
+    end else if (fill_aged) begin
+      issue_fill = 1'b1;
+    end else if (enqueue_aged) begin
+      issue_enqueue = 1'b1;
     end else if (fill_ok) begin
       issue_fill = 1'b1;
     end else if (enqueue_ok) begin

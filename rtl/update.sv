@@ -55,11 +55,11 @@ module update
   output logic [63:0]           rsp_data,
   output logic                  rsp_no_hit,
   input  logic                  rsp_fill_credit,
-  output logic                  rsp_fill_late,
 
   // FILL RESPONSE STORE
   output logic [RESPONSE_FREE_W-1:0] response_free,
   output logic                  response_empty,
+  output logic                  response_late,
   output logic                  response_saturated
 );
 
@@ -268,7 +268,7 @@ module update
     .send_credit     (send_credit),
     .send_pkt_count  (send_pkt_count),
     .rsp_fill_credit (rsp_fill_credit),
-    .rsp_fill_late   (rsp_fill_late),
+    .late            (response_late),
     .free_count      (response_free),
     .empty           (response_empty),
     .saturated       (response_saturated)

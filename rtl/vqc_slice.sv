@@ -20,18 +20,18 @@ module vqc_slice
 
   // UPDATES
   input  logic                     upd_enq_valid,
-  input  logic [63:0]              upd_enq_data,
+  input  logic [ENQ_LANE_W-1:0]    upd_enq_data,
   output logic                     upd_enq_credit,
   input  logic                     upd_crd_valid,
-  input  logic [63:0]              upd_crd_data,
+  input  logic [CRD_LANE_W-1:0]    upd_crd_data,
   output logic                     upd_crd_credit,
+  output logic                     upd_crd_pause,
 
   // RESPONSES
   output logic                     rsp_valid,
   output logic [63:0]              rsp_data,
   output logic                     rsp_no_hit,
   input  logic                     rsp_fill_credit,
-  output logic                     rsp_fill_late,
 
   // RECORD PORT
   output logic                     rreq_valid,
@@ -82,6 +82,7 @@ module vqc_slice
   logic                                writeback_idle;
   logic [RESPONSE_FREE_W-1:0]          response_free;
   logic                                response_empty;
+  logic                                response_late;
   logic [SET_W-1:0]                    lookup_set;
   logic [WAY_COUNT-1:0]                lookup_valid;
   logic                                flush_clear;
@@ -180,6 +181,7 @@ module vqc_slice
     .upd_crd_valid  (upd_crd_valid),
     .upd_crd_data   (upd_crd_data),
     .upd_crd_credit (upd_crd_credit),
+    .upd_crd_pause  (upd_crd_pause),
     .free_count     (free_count),
     .fill_ready     (fill_ready),
     .fill_qid       (fill_qid),
@@ -189,6 +191,7 @@ module vqc_slice
     .writeback_idle (writeback_idle),
     .response_free  (response_free),
     .response_empty (response_empty),
+    .response_late  (response_late),
     .ctl_flush      (ctl_flush),
     .lookup_set     (lookup_set),
     .lookup_valid   (lookup_valid),
@@ -300,9 +303,9 @@ module vqc_slice
     .rsp_data           (rsp_data),
     .rsp_no_hit         (rsp_no_hit),
     .rsp_fill_credit    (rsp_fill_credit),
-    .rsp_fill_late      (rsp_fill_late),
     .response_free      (response_free),
     .response_empty     (response_empty),
+    .response_late      (response_late),
     .response_saturated (response_saturated)
   );
 

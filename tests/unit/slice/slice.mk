@@ -3,6 +3,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../../../tools/tools.mk
 endif
 
 VERILATOR ?= verilator
+SLICE_UNIT_THREADS ?= 4
 SLICE_UNIT_BUILD := build/unit/slice
 SLICE_UNIT_BENCHES := tb_sram tb_pipe tb_slice
 
@@ -17,5 +18,5 @@ unit-slice-sim-%:
 
 unit-slice-vl-%:
 	mkdir -p $(SLICE_UNIT_BUILD)/$*
-	$(VERILATOR) --binary --timing -j 4 -Wno-fatal --top-module $* -Mdir $(SLICE_UNIT_BUILD)/$* -f tests/unit/slice/$*.f
+	$(VERILATOR) --binary --timing -j $(SLICE_UNIT_THREADS) -Wno-fatal --top-module $* -Mdir $(SLICE_UNIT_BUILD)/$* -f tests/unit/slice/$*.f
 	$(SLICE_UNIT_BUILD)/$*/V$*

@@ -42,6 +42,11 @@ module tb_pipe;
   } outcome_t;
 
   typedef struct {
+    logic [QID_W-1:0]      qid;
+    logic [OPERAND_W-1:0]  operand;
+  } lane_update_t;
+
+  typedef struct {
     longint                cycle;
     bit                    credit_hit;
     bit                    fill;
@@ -56,11 +61,12 @@ module tb_pipe;
   logic                  rst_n;
   logic                  bist_sel;
   logic                  upd_enq_valid;
-  logic [63:0]           upd_enq_data;
+  logic [ENQ_LANE_W-1:0] upd_enq_data;
   logic                  upd_enq_credit;
   logic                  upd_crd_valid;
-  logic [63:0]           upd_crd_data;
+  logic [CRD_LANE_W-1:0] upd_crd_data;
   logic                  upd_crd_credit;
+  logic                  upd_crd_pause;
   logic [FREE_W-1:0]     free_count;
   logic                  fill_ready;
   logic [QID_W-1:0]      fill_qid;
@@ -117,7 +123,7 @@ module tb_pipe;
   logic [63:0]           rsp_data;
   logic                  rsp_no_hit;
   logic                  rsp_fill_credit;
-  logic                  rsp_fill_late;
+  logic                  response_late;
   logic [RESPONSE_FREE_W-1:0] response_free;
   logic                  response_empty;
   logic                  response_saturated;
@@ -174,8 +180,19 @@ module tb_pipe;
   int                    ready_after_wait_seen;
   int                    enq_wait_max;
   int                    fill_wait_max;
-  bit                    credit_passed;
-  int                    credits_passed;
+  bit                    pause_grants;           // the bench, as the top, answers pause requests
+  int                    pause_lag_min;          // cycles from a pause request seen to the empty lane cycle
+  int                    pause_lag_max;
+  longint                last_gap_request;
+  longint                gap_cycles [$];         // credit lane cycles left empty for a pause request
+  bit                    pause_aged;             // aged term of the pause request expected in this cycle
+  bit                    pause_aged_next;
+  int                    pause_cycles;
+  int                    gap_slots_taken;        // aged operations issued in the slot after an empty lane cycle
+  longint                credit_lane [$];        // lane cycle of each credit in the input queue
+  lane_update_t          sent_enqueues [$];      // updates on the lanes, in the order sent
+  lane_update_t          sent_credits [$];
+  int                    credit_delay_max;
   bit [2:0]              update_stages;
   bit [2:0]              fill_stages;
   int                    victim_miss_seen [5];
@@ -202,6 +219,7 @@ module tb_pipe;
     .upd_crd_valid    (upd_crd_valid),
     .upd_crd_data     (upd_crd_data),
     .upd_crd_credit   (upd_crd_credit),
+    .upd_crd_pause    (upd_crd_pause),
     .free_count       (free_count),
     .fill_ready       (fill_ready),
     .fill_qid         (fill_qid),
@@ -211,6 +229,7 @@ module tb_pipe;
     .writeback_idle   (writeback_idle),
     .response_free    (response_free),
     .response_empty   (response_empty),
+    .response_late    (response_late),
     .ctl_flush        (ctl_flush),
     .lookup_set       (lookup_set),
     .lookup_valid     (lookup_valid),
@@ -312,9 +331,9 @@ module tb_pipe;
     .victim_line      (victim_line),
     .rsp_no_hit       (rsp_no_hit),
     .rsp_fill_credit  (rsp_fill_credit),
-    .rsp_fill_late    (rsp_fill_late),
     .response_free    (response_free),
     .response_empty   (response_empty),
+    .response_late    (response_late),
     .response_saturated (response_saturated),
     .write_enable     (write_enable),
     .write_set        (write_set),
@@ -506,9 +525,12 @@ module tb_pipe;
       enq_wait = 0;
       fill_wait = 0;
       enq_waited = 0;
-      credit_passed = 1'b0;
+      pause_aged_next = 1'b0;
+      sent_enqueues.delete();
+      sent_credits.delete();
       update_stages = '0;
       fill_stages = '0;
+      credit_lane.delete();
     end else begin
       int in_flight;
       int fills_in_flight;
@@ -529,36 +551,77 @@ module tb_pipe;
       check(!issue_credit || credit_ok, "credit issued only with a queue entry and free miss entries");
       check(!issue_enqueue || enqueue_ok, "enqueue issued only with the credit reserve free");
       check(!issue_fill || fill_ok, "fill issued only with its record, writeback room and store room");
-      if (credit_ok && !issue_credit) begin
-        check((issue_enqueue && enq_wait >= 8) || (issue_fill && fill_wait >= 8),
-              "a credit is passed only by an aged enqueue or fill");
-        check(!credit_passed, "a credit is passed at most once in a row");
-        credits_passed++;
-      end
-      if (enqueue_ok && enq_wait < 8 && enq_waited >= 8 && credit_ok) begin
-        check(issue_credit, "an enqueue that has waited long but was ready for fewer than 8 cycles does not pass a credit");
-        ready_after_wait_seen++;
-      end
-      if ((enqueue_aged || fill_aged) && !(credit_ok && credit_passed)) begin
-        check(fill_aged ? issue_fill : issue_enqueue, "an aged fill, else an aged enqueue, takes the slot");
+      check(!credit_ok || issue_credit, "credits always go first");
+      if (!credit_ok && fill_aged) begin
+        check(issue_fill, "an aged fill takes a slot that no credit needs");
+      end else if (!credit_ok && enqueue_aged) begin
+        check(issue_enqueue, "an aged enqueue goes ahead of a fill");
       end else if (!credit_ok && fill_ok) begin
         check(issue_fill, "a fill goes ahead of enqueues");
       end else if (!credit_ok && enqueue_ok) begin
         check(issue_enqueue, "an enqueue takes a free slot");
       end
+      if (enqueue_ok && enq_wait < 8 && enq_waited >= 8 && credit_ok) begin
+        ready_after_wait_seen++;
+      end
+      if (lane_closed(cycle - 1) && ((issue_enqueue && enqueue_aged) || (issue_fill && fill_aged))) begin
+        gap_slots_taken++;
+      end
       if (issue_enqueue && enq_wait_max < enq_wait) begin
         enq_wait_max = enq_wait;
       end
-      credit_passed = credit_ok && !issue_credit;
+      if (upd_crd_valid) begin
+        credit_lane.push_back(cycle);
+      end
+      if (issue_credit) begin
+        if (credit_delay_max < int'(cycle - credit_lane[0])) begin
+          credit_delay_max = int'(cycle - credit_lane[0]);
+        end
+        void'(credit_lane.pop_front());
+      end
+      if (issue_enqueue) begin
+        check(sent_enqueues.size() > 0 && issue_qid == sent_enqueues[0].qid && issue_operand == sent_enqueues[0].operand,
+              "enqueue at L as it was sent on the lane");
+        void'(sent_enqueues.pop_front());
+      end
+      if (issue_credit) begin
+        check(sent_credits.size() > 0 && issue_qid == sent_credits[0].qid
+              && issue_operand[GRANT_W-1:0] == sent_credits[0].operand[GRANT_W-1:0],
+              "credit at L as it was sent on the lane");
+        void'(sent_credits.pop_front());
+      end
       enq_wait = (lane_enqueues == 0 || issue_enqueue) ? 0 : enq_wait + int'(enqueue_ok);
       fill_wait = (!fill_ready || issue_fill) ? 0 : fill_wait + int'(fill_ok);
       enq_waited = (lane_enqueues == 0 || issue_enqueue) ? 0 : enq_waited + 1;
+      pause_aged_next = enq_wait >= 8 || fill_wait >= 8;
       lane_enqueues += int'(upd_enq_valid) - int'(issue_enqueue);
       lane_credits += int'(upd_crd_valid) - int'(issue_credit);
       update_stages = {update_stages[1:0], issue_credit || issue_enqueue};
       fill_stages = {fill_stages[1:0], issue_fill};
     end
   end
+
+  // THE TOP'S ANSWER TO A PAUSE REQUEST
+  // A request seen high leaves one cycle of the credit lane empty a few cycles later, at most
+  // once in 8 cycles.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      gap_cycles.delete();
+      last_gap_request = -8;
+    end else if (upd_crd_pause && pause_grants && cycle >= last_gap_request + 8) begin
+      gap_cycles.push_back(cycle + longint'($urandom_range(pause_lag_max, pause_lag_min)));
+      last_gap_request = cycle;
+    end
+  end
+
+  function automatic bit lane_closed(input longint lane_cycle);
+    foreach (gap_cycles[index]) begin
+      if (gap_cycles[index] == lane_cycle) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
 
   // RESPONSES THAT ARE NOT MADE
   // A credit that missed says so in the cycle its response would have left W.
@@ -586,7 +649,10 @@ module tb_pipe;
     end else if (!bist_sel) begin
       x_op_t op;
       response_t response;
-      check(rsp_fill_late == store.late(cycle), "late flag");
+      check(upd_crd_pause == (pause_aged || store.late(cycle)),
+            $sformatf("pause request %b, expected %b for an aged operation and %b for a late response",
+                      upd_crd_pause, pause_aged, store.late(cycle)));
+      pause_cycles += int'(upd_crd_pause);
       check(response_empty == (store.waiting.size() == 0), "store empty flag");
       op = '{cycle, 1'b0, 1'b0, '0, 0, '0, '0};
       if (x_ops.size() > 0 && x_ops[0].cycle == cycle) begin
@@ -615,6 +681,7 @@ module tb_pipe;
   // the model changes.
   always @(negedge clk) begin
     store_size = store.waiting.size();
+    pause_aged = pause_aged_next;
     rsp_fill_credit <= 1'b0;
     if (rst_n && fill_register_busy && cycle >= fill_register_release) begin
       rsp_fill_credit <= 1'b1;
@@ -776,27 +843,20 @@ module tb_pipe;
       @(negedge clk);
     end
     upd_enq_valid = 1'b1;
-    upd_enq_data = '0;
-    upd_enq_data[ENQ_QID_LSB +: QID_W] = qid;
-    upd_enq_data[ENQ_CLASS_LSB +: CLASS_W] = CLASS_W'(traffic_class);
-    upd_enq_data[ENQ_LENGTH_LSB +: LENGTH_W] = LENGTH_W'(length);
-    upd_enq_data[ENQ_POINTER_LSB +: POINTER_W] = POINTER_W'(pointer);
-    upd_enq_data[63:54] = 10'h3ff;
+    upd_enq_data = {POINTER_W'(pointer), LENGTH_W'(length), CLASS_W'(traffic_class), qid};
+    sent_enqueues.push_back('{qid, {POINTER_W'(pointer), LENGTH_W'(length), CLASS_W'(traffic_class)}});
     @(negedge clk);
     upd_enq_valid = 1'b0;
     upd_enq_data = 'x;
   endtask
 
   task automatic send_credit(input logic [QID_W-1:0] qid, input int grant);
-    while (crd_credits == 0) begin
+    while (crd_credits == 0 || lane_closed(cycle)) begin
       @(negedge clk);
     end
     upd_crd_valid = 1'b1;
-    upd_crd_data = '0;
-    upd_crd_data[CRD_QID_LSB +: QID_W] = qid;
-    upd_crd_data[CRD_GRANT_LSB +: GRANT_W] = GRANT_W'(grant);
-    upd_crd_data[19:17] = 3'b111;
-    upd_crd_data[63:40] = 24'hffffff;
+    upd_crd_data = {GRANT_W'(grant), qid};
+    sent_credits.push_back('{qid, OPERAND_W'(GRANT_W'(grant))});
     @(negedge clk);
     upd_crd_valid = 1'b0;
     upd_crd_data = 'x;
@@ -901,9 +961,15 @@ module tb_pipe;
     victim_in_flight_seen = 0;
     hold_fills = 1'b0;
     standin_depth = MISS_DEPTH;
-    credits_passed = 0;
     enq_wait_max = 0;
     ready_after_wait_seen = 0;
+    pause_grants = 1'b1;
+    pause_lag_min = 2;
+    pause_lag_max = 2;
+    pause_aged = 1'b0;
+    pause_cycles = 0;
+    gap_slots_taken = 0;
+    credit_delay_max = 0;
     victim_miss_seen = '{default: 0};
     responses_seen = 0;
     evictions_seen = 0;
@@ -1009,20 +1075,28 @@ module tb_pipe;
     end
 
     // AGE BOUND
-    // A credit on every cycle to a cached queue, with enqueues waiting behind them.
-    enq_wait_max = 0;
-    credits_passed = 0;
-    fork
-      for (int n = 0; n < 200; n++) begin
-        send_credit(queue_a, 1);
-      end
-      for (int n = 0; n < 12; n++) begin
-        send_enqueue(queue_a, 1, 700 + n, 1);
-      end
-    join
-    wait_idle();
-    check(credits_passed > 5, $sformatf("credits passed by aged enqueues: %0d", credits_passed));
-    check(enq_wait_max == 8, $sformatf("longest enqueue wait under credits: %0d", enq_wait_max));
+    // A credit on every cycle to a cached queue, with enqueues waiting behind them. Every credit
+    // issues in the cycle after its lane cycle. Each enqueue is passed over 8 times, asks for an
+    // empty credit cycle, which comes 2 cycles after the request, and takes the slot after it.
+    begin
+      int taken_before;
+      enq_wait_max = 0;
+      credit_delay_max = 0;
+      taken_before = gap_slots_taken;
+      fork
+        for (int n = 0; n < 200; n++) begin
+          send_credit(queue_a, 1);
+        end
+        for (int n = 0; n < 12; n++) begin
+          send_enqueue(queue_a, 1, 700 + n, 1);
+        end
+      join
+      wait_idle();
+      check(credit_delay_max == 1, $sformatf("longest credit wait at L: %0d cycles, expected 1", credit_delay_max));
+      check(gap_slots_taken - taken_before == 12,
+            $sformatf("aged enqueues in the slot after an empty credit cycle: %0d of 12", gap_slots_taken - taken_before));
+      check(enq_wait_max == 11, $sformatf("longest enqueue wait under credits: %0d, expected 11", enq_wait_max));
+    end
 
     // AGE AFTER A WAIT FOR MISS ENTRIES
     // Three held fills leave too few entries for the credit reserve while credits flow, so an
@@ -1059,6 +1133,8 @@ module tb_pipe;
     fill_delay_max = 40;
     room_percent = 70;
     fill_hold_max = 30;
+    pause_lag_min = 1;
+    pause_lag_max = 5;
     random_traffic(3000, 3, 9);
     wait_idle();
     random_traffic(2000, 16, 3);
@@ -1112,6 +1188,9 @@ module tb_pipe;
              store.sent, store.taken_over, store.merged);
     check(store.taken_over > 50, $sformatf("fill responses taken over: %0d", store.taken_over));
     check(saturations_seen == store.saturated, "store saturation reports");
+    $display("pause requests: %0d cycles high, %0d aged operations in the slot after an empty credit cycle",
+             pause_cycles, gap_slots_taken);
+    check(pause_cycles > 0 && gap_slots_taken > 12, "traffic raised pause requests and aged operations took the empty cycles");
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "tb_pipe failed");

@@ -32,6 +32,11 @@ module tb_slice;
   } x_op_t;
 
   typedef struct {
+    logic [QID_W-1:0]      qid;
+    logic [OPERAND_W-1:0]  operand;
+  } lane_update_t;
+
+  typedef struct {
     logic [ENTRY_W-1:0]    entry;
     logic [QID_W-1:0]      qid;
     logic [RECORD_W-1:0]   record;
@@ -44,16 +49,16 @@ module tb_slice;
   logic                    cfg_rst_n;
   logic [SLICE_CHAINS-1:0] scan_out;
   logic                    upd_enq_valid;
-  logic [63:0]             upd_enq_data;
+  logic [ENQ_LANE_W-1:0]   upd_enq_data;
   logic                    upd_enq_credit;
   logic                    upd_crd_valid;
-  logic [63:0]             upd_crd_data;
+  logic [CRD_LANE_W-1:0]   upd_crd_data;
   logic                    upd_crd_credit;
+  logic                    upd_crd_pause;
   logic                    rsp_valid;
   logic [63:0]             rsp_data;
   logic                    rsp_no_hit;
   logic                    rsp_fill_credit;
-  logic                    rsp_fill_late;
   logic                    rreq_valid;
   logic [QID_W-1:0]        rreq_qid;
   logic [ENTRY_W-1:0]      rreq_entry;
@@ -150,6 +155,25 @@ module tb_slice;
   longint                  credit_lane_cycles [$];
   int                      hit_latency_max;
   int                      requests_seen;
+  int                      credit_delay_max;
+  int                      lane_enqueues;
+  int                      lane_credits;
+  int                      enq_wait;               // cycles in which the head enqueue could have issued
+  int                      fill_wait;
+  bit [2:0]                update_stages;
+  bit [2:0]                issue_fill_stages;
+  int                      store_size;             // entries waiting in the store in this cycle
+  bit                      pause_aged;             // aged term of the pause request expected in this cycle
+  bit                      pause_aged_next;
+  bit                      pause_grants;           // the bench, as the top, answers pause requests
+  longint                  pause_lag;              // cycles from a pause request seen to the empty lane cycle
+  longint                  last_gap_request;
+  longint                  gap_cycles [$];         // credit lane cycles left empty for a pause request
+  bit                      stream_on;
+  lane_update_t            sent_enqueues [$];      // updates on the lanes, in the order sent
+  lane_update_t            sent_credits [$];
+  logic [QID_W-1:0]        stream_queue;
+  logic [QID_W-1:0]        stream_inject [$];
 
   always #5 clk = ~clk;
 
@@ -173,11 +197,11 @@ module tb_slice;
     .upd_crd_valid  (upd_crd_valid),
     .upd_crd_data   (upd_crd_data),
     .upd_crd_credit (upd_crd_credit),
+    .upd_crd_pause  (upd_crd_pause),
     .rsp_valid      (rsp_valid),
     .rsp_data       (rsp_data),
     .rsp_no_hit     (rsp_no_hit),
     .rsp_fill_credit (rsp_fill_credit),
-    .rsp_fill_late  (rsp_fill_late),
     .rreq_valid     (rreq_valid),
     .rreq_qid       (rreq_qid),
     .rreq_entry     (rreq_entry),
@@ -431,6 +455,9 @@ module tb_slice;
               && hit_latency_max < int'(cycle + 4 - credit_lane_cycles[0])) begin
             hit_latency_max = int'(cycle + 4 - credit_lane_cycles[0]);
           end
+          if (credit_lane_cycles.size() > 0 && credit_delay_max < int'(cycle - credit_lane_cycles[0])) begin
+            credit_delay_max = int'(cycle - credit_lane_cycles[0]);
+          end
           void'(credit_lane_cycles.pop_front());
           credit_issue_cycle[qid] = cycle;
           if (hit) begin
@@ -485,8 +512,10 @@ module tb_slice;
       x_op_t op;
       response_t response;
       int in_flight;
-      check(rsp_fill_late == store.late(cycle), $sformatf("late flag %b with %0d responses waiting", rsp_fill_late, store.waiting.size()));
-      late_seen += int'(rsp_fill_late);
+      check(upd_crd_pause == (pause_aged || store.late(cycle)),
+            $sformatf("pause request %b, expected %b for an aged operation and %b for a late response (%0d waiting)",
+                      upd_crd_pause, pause_aged, store.late(cycle), store.waiting.size()));
+      late_seen += int'(store.late(cycle));
       in_flight = int'(fill_stages[0]) + int'(fill_stages[1]) + int'(fill_stages[2]);
       if (u_dut.issue_fill) begin
         check(store.waiting.size() + in_flight < FILL_RSP_DEPTH,
@@ -519,6 +548,86 @@ module tb_slice;
       end
     end
   end
+
+  // AGE BOUND AND PAUSE REQUEST
+  // The bench counts the cycles in which the head enqueue or fill could have issued and was
+  // passed over, from the arbiter's inputs, and expects the pause request in the cycle after
+  // the eighth.
+  always @(posedge clk) begin
+    if (!rst_n || bist_sel) begin
+      lane_enqueues = 0;
+      lane_credits = 0;
+      enq_wait = 0;
+      fill_wait = 0;
+      pause_aged_next = 1'b0;
+      sent_enqueues.delete();
+      sent_credits.delete();
+      update_stages = '0;
+      issue_fill_stages = '0;
+    end else begin
+      int in_flight;
+      int fills_in_flight;
+      bit credit_ok;
+      bit enqueue_ok;
+      bit fill_ok;
+      in_flight = int'(update_stages[0]) + int'(update_stages[1]) + int'(update_stages[2]);
+      fills_in_flight = int'(issue_fill_stages[0]) + int'(issue_fill_stages[1]) + int'(issue_fill_stages[2]);
+      credit_ok = lane_credits > 0 && int'(u_dut.free_count) > in_flight;
+      enqueue_ok = lane_enqueues > 0 && int'(u_dut.free_count) > in_flight + 4;
+      fill_ok = u_dut.fill_ready && u_dut.writeback_room && store_size + fills_in_flight < FILL_RSP_DEPTH;
+      check(!credit_ok || u_dut.issue_credit, "credits always go first");
+      if (!credit_ok && fill_ok && fill_wait >= 8) begin
+        check(u_dut.issue_fill, "an aged fill takes a slot that no credit needs");
+      end else if (!credit_ok && enqueue_ok && enq_wait >= 8) begin
+        check(u_dut.issue_enqueue, "an aged enqueue goes ahead of a fill");
+      end
+      if (u_dut.issue_enqueue) begin
+        check(sent_enqueues.size() > 0 && u_dut.issue_qid == sent_enqueues[0].qid && u_dut.issue_operand == sent_enqueues[0].operand,
+              "enqueue at L as it was sent on the lane");
+        void'(sent_enqueues.pop_front());
+      end
+      if (u_dut.issue_credit) begin
+        check(sent_credits.size() > 0 && u_dut.issue_qid == sent_credits[0].qid
+              && u_dut.issue_operand[GRANT_W-1:0] == sent_credits[0].operand[GRANT_W-1:0],
+              "credit at L as it was sent on the lane");
+        void'(sent_credits.pop_front());
+      end
+      enq_wait = (lane_enqueues == 0 || u_dut.issue_enqueue) ? 0 : enq_wait + int'(enqueue_ok);
+      fill_wait = (!u_dut.fill_ready || u_dut.issue_fill) ? 0 : fill_wait + int'(fill_ok);
+      pause_aged_next = enq_wait >= 8 || fill_wait >= 8;
+      lane_enqueues += int'(upd_enq_valid) - int'(u_dut.issue_enqueue);
+      lane_credits += int'(upd_crd_valid) - int'(u_dut.issue_credit);
+      update_stages = {update_stages[1:0], u_dut.issue_credit || u_dut.issue_enqueue};
+      issue_fill_stages = {issue_fill_stages[1:0], u_dut.issue_fill};
+    end
+  end
+
+  always @(negedge clk) begin
+    store_size = store.waiting.size();
+    pause_aged = pause_aged_next;
+  end
+
+  // THE TOP'S ANSWER TO A PAUSE REQUEST
+  // A request seen high leaves one cycle of the credit lane empty pause_lag cycles later, at
+  // most once in 8 cycles.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      gap_cycles.delete();
+      last_gap_request = -8;
+    end else if (upd_crd_pause && pause_grants && cycle >= last_gap_request + 8) begin
+      gap_cycles.push_back(cycle + longint'(pause_lag));
+      last_gap_request = cycle;
+    end
+  end
+
+  function automatic bit lane_closed(input longint lane_cycle);
+    foreach (gap_cycles[index]) begin
+      if (gap_cycles[index] == lane_cycle) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
 
   always @(negedge clk) begin
     rsp_fill_credit <= 1'b0;
@@ -677,28 +786,21 @@ module tb_slice;
       @(negedge clk);
     end
     upd_enq_valid = 1'b1;
-    upd_enq_data = '0;
-    upd_enq_data[ENQ_QID_LSB +: QID_W] = qid;
-    upd_enq_data[ENQ_CLASS_LSB +: CLASS_W] = CLASS_W'(traffic_class);
-    upd_enq_data[ENQ_LENGTH_LSB +: LENGTH_W] = LENGTH_W'(length);
-    upd_enq_data[ENQ_POINTER_LSB +: POINTER_W] = POINTER_W'(pointer);
-    upd_enq_data[63:54] = 10'h3ff;
+    upd_enq_data = {POINTER_W'(pointer), LENGTH_W'(length), CLASS_W'(traffic_class), qid};
+    sent_enqueues.push_back('{qid, {POINTER_W'(pointer), LENGTH_W'(length), CLASS_W'(traffic_class)}});
     @(negedge clk);
     upd_enq_valid = 1'b0;
     upd_enq_data = 'x;
   endtask
 
   task automatic send_credit(input logic [QID_W-1:0] qid, input int grant);
-    while (crd_credits == 0 || !rst_n || lanes_paused) begin
+    while (crd_credits == 0 || !rst_n || lanes_paused || lane_closed(cycle)) begin
       @(negedge clk);
     end
     upd_crd_valid = 1'b1;
     credit_lane_cycles.push_back(cycle);
-    upd_crd_data = '0;
-    upd_crd_data[CRD_QID_LSB +: QID_W] = qid;
-    upd_crd_data[CRD_GRANT_LSB +: GRANT_W] = GRANT_W'(grant);
-    upd_crd_data[19:17] = 3'b111;
-    upd_crd_data[63:40] = 24'hffffff;
+    upd_crd_data = {GRANT_W'(grant), qid};
+    sent_credits.push_back('{qid, OPERAND_W'(GRANT_W'(grant))});
     @(negedge clk);
     upd_crd_valid = 1'b0;
     upd_crd_data = 'x;
@@ -818,6 +920,34 @@ module tb_slice;
     cbus_we = 1'b0;
   endtask
 
+  // CREDIT STREAM
+  // A credit in every cycle that the lane is open, to stream_queue unless a queue waits to be
+  // slipped in, until stream_on falls.
+  task automatic credit_stream();
+    while (stream_on) begin
+      if (stream_inject.size() > 0) begin
+        send_credit(stream_inject.pop_front(), 1);
+      end else begin
+        send_credit(stream_queue, 1);
+      end
+    end
+  endtask
+
+  // Slips a credit to an uncached queue into the stream and lets its record return; gives the
+  // first cycle in which the fill is ready.
+  task automatic stream_miss(input logic [QID_W-1:0] queue, output longint ready);
+    hold_returns = 1'b1;
+    stream_inject.push_back(queue);
+    while (reads.size() == 0 || reads[0].due > cycle) begin
+      @(negedge clk);
+    end
+    release_one_return();
+    while (!u_dut.fill_ready) begin
+      @(negedge clk);
+    end
+    ready = cycle;
+  endtask
+
   // RANDOM TRAFFIC
   task automatic random_traffic(input int updates, input int sets, input int per_set);
     fork
@@ -845,14 +975,12 @@ module tb_slice;
     credit_lane_cycles.delete();
     rst_n = 1'b1;
     upd_enq_valid = 1'b1;
-    upd_enq_data = '0;
-    upd_enq_data[ENQ_QID_LSB +: QID_W] = queue_in_set(2, 1);
-    upd_enq_data[ENQ_LENGTH_LSB +: LENGTH_W] = 14'd9;
+    upd_enq_data = {POINTER_W'(0), LENGTH_W'(9), CLASS_W'(0), queue_in_set(2, 1)};
+    sent_enqueues.push_back('{queue_in_set(2, 1), {POINTER_W'(0), LENGTH_W'(9), CLASS_W'(0)}});
     upd_crd_valid = 1'b1;
     credit_lane_cycles.push_back(cycle);
-    upd_crd_data = '0;
-    upd_crd_data[CRD_QID_LSB +: QID_W] = queue_in_set(2, 1);
-    upd_crd_data[CRD_GRANT_LSB +: GRANT_W] = 20'd2;
+    upd_crd_data = {GRANT_W'(2), queue_in_set(2, 1)};
+    sent_credits.push_back('{queue_in_set(2, 1), OPERAND_W'(GRANT_W'(2))});
     @(negedge clk);
     upd_enq_valid = 1'b0;
     upd_crd_valid = 1'b0;
@@ -902,6 +1030,11 @@ module tb_slice;
     fill_hold_max = 4;
     store_full_held = 0;
     late_seen = 0;
+    credit_delay_max = 0;
+    pause_aged = 1'b0;
+    pause_grants = 1'b1;
+    pause_lag = 2;
+    stream_on = 1'b0;
     taken_at_send = 0;
     decoy_index = 0;
     hit_latency_max = 0;
@@ -954,7 +1087,7 @@ module tb_slice;
     check(cbus_rdata == mask[1][23:16], "configuration byte read back");
     rst_n = 1'b1;
     @(negedge clk);
-    check(!$isunknown({upd_enq_credit, upd_crd_credit, rsp_valid, rsp_no_hit, rsp_fill_late, rreq_valid,
+    check(!$isunknown({upd_enq_credit, upd_crd_credit, rsp_valid, rsp_no_hit, upd_crd_pause, rreq_valid,
                        rret_credit, wb_valid, wb_head_valid, sts_idle, sts_overflow, sts_merge_sat,
                        bist_done, scan_out}),
           "control outputs known after reset");
@@ -1132,7 +1265,7 @@ module tb_slice;
             "store full");
       check(store_full_held > held_before, "a ready fill held while the store is full");
       check(u_dut.fill_ready && !u_dut.missq_empty, "records wait in the fill buffer");
-      check(rsp_fill_late, "late flag while the store is full");
+      check(upd_crd_pause, "pause request while the store is full");
       hold_fill_credit = 1'b0;
       wait_idle();
       for (int n = 0; n < 6; n++) begin
@@ -1140,9 +1273,9 @@ module tb_slice;
       end
     end
 
-    // LATE FLAG
-    // A waiting response raises the flag after 12 whole cycles in the store, counted from the
-    // X of its fill.
+    // LATE RESPONSE
+    // A waiting response raises the pause request after 12 whole cycles in the store, counted
+    // from the X of its fill.
     begin
       logic [QID_W-1:0] queue_f;
       longint fill_x;
@@ -1156,16 +1289,174 @@ module tb_slice;
       while (cycle < fill_x + 12) begin
         @(negedge clk);
       end
-      check(!rsp_fill_late, "late flag low 12 cycles after the fill's X");
+      check(!upd_crd_pause, "pause request low 12 cycles after the fill's X");
       @(negedge clk);
-      check(rsp_fill_late, "late flag high 13 cycles after the fill's X");
+      check(upd_crd_pause, "pause request high 13 cycles after the fill's X");
       hold_fill_credit = 1'b0;
       wait_idle();
-      check(!rsp_fill_late, "late flag low once the response has left");
+      check(!upd_crd_pause, "pause request low once the response has left");
     end
     write_latency = 4;
     read_latency_min = 48;
     read_latency_max = 48;
+
+    // AGED ENQUEUE UNDER A FULL CREDIT STREAM
+    // Every credit goes to this slice, one a cycle, and each issues in the cycle after its lane
+    // cycle. An enqueue is passed over 8 times and raises the pause request in the next cycle;
+    // the bench, as the top, leaves the lane empty 2 cycles later, and the enqueue takes the
+    // slot after that empty cycle. The request falls in the cycle after the enqueue issues.
+    begin
+      longint enqueue_lane;
+      longint pause_rise;
+      longint issued;
+      stream_queue = queue_a;
+      credit_delay_max = 0;
+      stream_on = 1'b1;
+      fork
+        credit_stream();
+        begin
+          repeat (10) @(negedge clk);
+          enqueue_lane = cycle;
+          send_enqueue(queue_a, 3, 1300, 2);
+          pause_rise = -1;
+          while (!u_dut.issue_enqueue) begin
+            if (upd_crd_pause && pause_rise < 0) begin
+              pause_rise = cycle;
+            end
+            @(negedge clk);
+          end
+          issued = cycle;
+          check(pause_rise == enqueue_lane + 9,
+                $sformatf("pause request %0d cycles after the enqueue's lane cycle, expected 9", pause_rise - enqueue_lane));
+          check(issued == pause_rise + pause_lag + 1 && lane_closed(issued - 1),
+                $sformatf("aged enqueue issues %0d cycles after the request, in the slot after the empty credit cycle", issued - pause_rise));
+          check(upd_crd_pause, "pause request held until the enqueue issues");
+          @(negedge clk);
+          check(!upd_crd_pause, "pause request low in the cycle after the enqueue issues");
+          $display("aged enqueue: on the lane in %0d, pause request from %0d, empty credit cycle %0d, at L in %0d, request low from %0d",
+                   enqueue_lane, pause_rise, issued - 1, issued, cycle);
+          repeat (20) @(negedge clk);
+          stream_on = 1'b0;
+        end
+      join
+      wait_idle();
+      check(credit_delay_max == 1, $sformatf("longest credit wait at L under the stream: %0d cycles, expected 1", credit_delay_max));
+    end
+
+    // AGED FILL, THEN ITS LATE RESPONSE
+    // A miss slips into the stream. Its fill is passed over 8 times, asks for an empty credit
+    // cycle and takes the slot after it. Its response then waits behind the stream's hits, asks
+    // again 13 cycles after the fill's X, and leaves W 5 cycles after the next empty credit cycle.
+    begin
+      logic [QID_W-1:0] queue_g;
+      longint ready;
+      longint pause_rise;
+      longint fill_issue;
+      longint late_rise;
+      bit dropped;
+      queue_g = queue_in_set(53, 4);
+      stream_queue = queue_a;
+      credit_delay_max = 0;
+      stream_on = 1'b1;
+      fork
+        credit_stream();
+        begin
+          stream_miss(queue_g, ready);
+          pause_rise = -1;
+          while (!u_dut.issue_fill) begin
+            if (upd_crd_pause && pause_rise < 0) begin
+              pause_rise = cycle;
+            end
+            @(negedge clk);
+          end
+          fill_issue = cycle;
+          check(pause_rise == ready + 8, $sformatf("pause request %0d cycles after the fill is ready, expected 8", pause_rise - ready));
+          check(fill_issue == pause_rise + pause_lag + 1 && lane_closed(fill_issue - 1),
+                "aged fill issues in the slot after the empty credit cycle");
+          @(negedge clk);
+          check(!upd_crd_pause, "pause request low in the cycle after the fill issues");
+          late_rise = -1;
+          dropped = 1'b0;
+          while (!(rsp_valid && rsp_data[RSP_FILL_BIT])) begin
+            if (upd_crd_pause && late_rise < 0) begin
+              late_rise = cycle;
+            end
+            dropped |= late_rise >= 0 && !upd_crd_pause;
+            @(negedge clk);
+          end
+          check(rsp_data[RSP_QID_LSB +: QID_W] == queue_g, "the late response is the fill's");
+          check(late_rise == fill_issue + 3 + 13,
+                $sformatf("late pause request %0d cycles after the fill's X, expected 13", late_rise - fill_issue - 3));
+          check(!dropped && cycle == late_rise + pause_lag + 5 && lane_closed(cycle - 5),
+                $sformatf("late response at W %0d cycles after its request, 5 after the empty credit cycle", cycle - late_rise));
+          check(!upd_crd_pause, "pause request low once the late response is at W");
+          $display("aged fill: ready in %0d, pause request from %0d, at L in %0d; late request from %0d, response at W in %0d",
+                   ready, pause_rise, fill_issue, late_rise, cycle);
+          repeat (20) @(negedge clk);
+          stream_on = 1'b0;
+        end
+      join
+      hold_returns = 1'b0;
+      wait_idle();
+      check(credit_delay_max == 1, $sformatf("longest credit wait at L under the stream: %0d cycles, expected 1", credit_delay_max));
+    end
+
+    // BOTH CAUSES TOGETHER
+    // The bench, as the top, holds back its answer until an enqueue has aged and a fill
+    // response is late, then leaves one empty credit cycle. The enqueue takes the slot after it,
+    // and at the enqueue's X the late response leaves, so the one empty cycle serves both. The
+    // request stays high until the response has left.
+    begin
+      logic [QID_W-1:0] queue_h;
+      longint ready;
+      longint enqueue_lane;
+      longint issued;
+      longint gap;
+      int gaps_before;
+      bit dropped;
+      queue_h = queue_in_set(54, 4);
+      stream_queue = queue_a;
+      credit_delay_max = 0;
+      stream_on = 1'b1;
+      fork
+        credit_stream();
+        begin
+          stream_miss(queue_h, ready);
+          while (!u_dut.issue_fill) begin
+            @(negedge clk);
+          end
+          pause_grants = 1'b0;
+          enqueue_lane = cycle;
+          send_enqueue(queue_a, 4, 1400, 3);
+          repeat (30) @(negedge clk);
+          check(upd_crd_pause && store.late(cycle) && enq_wait >= 8, "an aged enqueue and a late response both wait");
+          gaps_before = gap_cycles.size();
+          pause_grants = 1'b1;
+          issued = -1;
+          dropped = 1'b0;
+          while (!(rsp_valid && rsp_data[RSP_FILL_BIT])) begin
+            if (u_dut.issue_enqueue) begin
+              issued = cycle;
+            end
+            dropped |= !upd_crd_pause;
+            @(negedge clk);
+          end
+          check(gap_cycles.size() == gaps_before + 1, "one empty credit cycle serves both causes");
+          gap = gap_cycles[gaps_before];
+          check(gap - cycle + 5 == 0 && issued == gap + 1,
+                $sformatf("enqueue at L %0d and response at W %0d cycles after the empty credit cycle", issued - gap, cycle - gap));
+          check(rsp_data[RSP_QID_LSB +: QID_W] == queue_h, "the late response is the fill's");
+          check(!dropped && !upd_crd_pause, "pause request held until the late response is at W");
+          $display("both causes: empty credit cycle %0d, enqueue at L in %0d, late response at W in %0d, request low from %0d",
+                   gap, issued, cycle, cycle);
+          repeat (20) @(negedge clk);
+          stream_on = 1'b0;
+        end
+      join
+      hold_returns = 1'b0;
+      wait_idle();
+      check(credit_delay_max == 1, $sformatf("longest credit wait at L under the stream: %0d cycles, expected 1", credit_delay_max));
+    end
 
     // MERGE COUNT HELD AT 255
     // With the return held back, 260 grants merge into one entry; the fill answers 255. With
