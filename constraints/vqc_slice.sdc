@@ -76,7 +76,10 @@ set_output_delay {*}$outside -max $output_budget $update_outputs
 set_output_delay {*}$outside -min 0 $update_outputs
 
 # RESPONSES
+set response_inputs [get_ports -filter "direction == input" rsp_*]
 set response_outputs [get_ports -filter "direction == output" rsp_*]
+set_input_delay {*}$outside -max $input_budget $response_inputs
+set_input_delay {*}$outside -min 0 $response_inputs
 set_output_delay {*}$outside -max $output_budget $response_outputs
 set_output_delay {*}$outside -min 0 $response_outputs
 

@@ -40,14 +40,6 @@ stage = "layout"
 reason = "scan flops, chains and their end latches are added by the layout flow after synthesis"
 
 [[allow]]
-what = "unread_input"
-names = ["upd_enq_data[54]", "upd_enq_data[55]", "upd_enq_data[56]", "upd_enq_data[57]", "upd_enq_data[58]",
-         "upd_enq_data[59]", "upd_enq_data[60]", "upd_enq_data[61]", "upd_enq_data[62]", "upd_enq_data[63]",
-         "upd_crd_data[17]", "upd_crd_data[18]", "upd_crd_data[19]", "upd_crd_data[4*]", "upd_crd_data[5*]",
-         "upd_crd_data[6*]"]
-reason = "the update formats leave these bits unused; the lanes keep the full word at the slice edge and the top ties them low"
-
-[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches end every scan chain at the slice edge"
