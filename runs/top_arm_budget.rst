@@ -209,6 +209,48 @@ So no placement of the present units meets the budget. What would:
 
 Both are changes to the record port's RTL and are not ours to make in the floorplan.
 
+Recount on the amended interface
+--------------------------------
+
+Commit 5d848dd narrowed the update lanes to 54 and 37 bits and added each slice's credit pause.
+We counted again on that top RTL, with a stand-in abstract from the slice's matching working RTL
+(415 pins). The picture is the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record port logic
+     - west cut
+     - east cut
+     - north cut
+     - south cut
+     - north arm
+     - south arm
+   * - core north, slot table and writeback south (plan)
+     - 251
+     - 262
+     - 687
+     - 704
+     - 71.5%
+     - 101.5%
+   * - all of it north
+     - 251
+     - 262
+     - 327
+     - 340
+     - 273.4%
+     - 31.1%
+   * - all of it south, buffers north
+     - 249
+     - 262
+     - 660
+     - 676
+     - 23.9%
+     - 118.1%
+
+The update lanes (101 nets with their valids, credits and pauses) and the west pair's responses
+(132) still take about 233 of each east-west cut's 280.
+
 Bad inputs
 ----------
 
