@@ -366,6 +366,12 @@ def check_top(design, sizes, settings, check, arm_limit):
         for name, pin in design.pins.items():
             if name.startswith(("enq_", "crd_", "rsp_")) and not band[0] <= pin["y"] <= band[1]:
                 wrong.append(f"{name} outside the arm")
+        # A north or south port over a slice could reach the spine only down M7 into the
+        # east-west arm.
+        span = (boxes["u_slice0"][2], boxes["u_slice1"][0])
+        for name, pin in design.pins.items():
+            if edge_of(design, pin) in ("north", "south") and not span[0] <= pin["x"] <= span[1]:
+                wrong.append(f"{name} outside the north-south arm")
     check.judge("pin sides", not wrong, f"{len(wrong)} misplaced {wrong[:3]}")
     check_chains(design, check)
 
