@@ -211,7 +211,7 @@ module fill_response_store
   end
 
   // LATE RESPONSE
-  // Set when a response that stays past this edge will have spent LATE whole cycles here; the
+  // Set when a response that stays past this edge will have spent LATE whole cycles here. The
   // slice registers it into its pause request.
   always_comb begin
     late = 1'b0;

@@ -216,7 +216,7 @@ module slice_in
 
   // PAUSE REQUEST
   // Credits always go first, so an aged operation asks the top for an empty credit cycle and
-  // holds the request until it issues; a late fill response in the store asks alike.
+  // holds the request until it issues. A late fill response in the store asks alike.
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       upd_crd_pause <= 1'b0;

@@ -52,8 +52,8 @@ package vqc_pkg;
   localparam int CRD_GRANT_LSB = 20;
 
   // SLICE LANES
-  // The lanes to a slice carry only the fields that it reads: the enqueue format's low bits as
-  // they are, and a credit as {grant, qid}.
+  // The lanes to a slice carry only the fields that it reads, the enqueue format's low bits as
+  // they are and a credit as {grant, qid}.
   localparam int ENQ_LANE_W = ENQ_POINTER_LSB + POINTER_W;
   localparam int CRD_LANE_QID_LSB = 0;
   localparam int CRD_LANE_GRANT_LSB = QID_W;

@@ -933,7 +933,7 @@ module tb_slice;
     end
   endtask
 
-  // Slips a credit to an uncached queue into the stream and lets its record return; gives the
+  // Slips a credit to an uncached queue into the stream, lets its record return and gives the
   // first cycle in which the fill is ready.
   task automatic stream_miss(input logic [QID_W-1:0] queue, output longint ready);
     hold_returns = 1'b1;
@@ -1302,8 +1302,8 @@ module tb_slice;
 
     // AGED ENQUEUE UNDER A FULL CREDIT STREAM
     // Every credit goes to this slice, one a cycle, and each issues in the cycle after its lane
-    // cycle. An enqueue is passed over 8 times and raises the pause request in the next cycle;
-    // the bench, as the top, leaves the lane empty 2 cycles later, and the enqueue takes the
+    // cycle. An enqueue is passed over 8 times and raises the pause request in the next cycle.
+    // The bench, as the top, leaves the lane empty 2 cycles later, and the enqueue takes the
     // slot after that empty cycle. The request falls in the cycle after the enqueue issues.
     begin
       longint enqueue_lane;
