@@ -21,12 +21,14 @@ module slot_table
   localparam int ENTRIES = 1 << ENTRY_W;
 
   // A read enters the table when the record memory accepts it; one still in the port registers
-  // is cleared with them by a reset.
+  // is cleared with them by a reset. The high bit of a state is a read outstanding at the record
+  // memory and the low bit a live miss entry behind the slot, a code that synthesis maps into
+  // less logic than the states counted in order.
   typedef enum logic [1:0] {
-    FREE     = 2'd0,
-    ACCEPTED = 2'd1,
-    RETURNED = 2'd2,
-    STALE    = 2'd3
+    FREE     = 2'b00,
+    ACCEPTED = 2'b11,
+    RETURNED = 2'b01,
+    STALE    = 2'b10
   } slot_state_t;
 
   slot_state_t [SLOTS-1:0]               state_q;
