@@ -26,6 +26,7 @@ module record_memory (
   input  logic [63:0] rm_wr_data,
   output int          errors,
   output int          outstanding,
+  output int          stale_outstanding,
   output int          stale_returns
 );
 
@@ -54,6 +55,7 @@ module record_memory (
     now = 0;
     errors = 0;
     outstanding = 0;
+    stale_outstanding = 0;
     stale_returns = 0;
   end
 
@@ -160,6 +162,10 @@ module record_memory (
         stale_returns++;
     end
     outstanding = reads.size() + (presenting ? 1 : 0);
+    stale_outstanding = (presenting && returning.generation != generation) ? 1 : 0;
+    foreach (reads[index])
+      if (reads[index].generation != generation)
+        stale_outstanding++;
   end
 
 endmodule

@@ -128,6 +128,7 @@ module vqc_tb;
   int        rready_percent;
   int        memory_errors;
   int        memory_outstanding;
+  int        stale_outstanding;
   int        stale_returns;
   longint    written_at[int];
   int        refetches_after_write;
@@ -177,8 +178,8 @@ module vqc_tb;
   // FILL TIMING SWEEPS
   typedef enum {SWEEP_IDLE, SWEEP_BUSY, SWEEP_HELD, SWEEP_RELEASE} sweep_t;
   logic        busy_stream;
-  logic        busy_pause;
   int          busy_slice;
+  int          sweep_serial;
 
   // WORKLOAD STATE
   logic      generating;
@@ -295,6 +296,7 @@ module vqc_tb;
     .rm_wr_data         (rm_wr_data),
     .errors             (memory_errors),
     .outstanding        (memory_outstanding),
+    .stale_outstanding  (stale_outstanding),
     .stale_returns      (stale_returns)
   );
 
@@ -401,8 +403,8 @@ module vqc_tb;
       slice_writes[index] = 0;
     end
     busy_stream = 1'b0;
-    busy_pause = 1'b0;
     busy_slice = 0;
+    sweep_serial = 0;
     generating = 1'b0;
     cold_permille = 500;
     grant_cold_permille = 500;
@@ -483,6 +485,9 @@ module vqc_tb;
         fail("update port ready during the core reset");
       if (core_quiet && rsp_valid)
         fail("response valid during the core reset");
+      if (rst_n && stale_outstanding > 0 && (enq_ready || crd_ready))
+        fail($sformatf("update port ready (enqueue %0b credit %0b) after a core reset with %0d reads from before it still out",
+                       enq_ready, crd_ready, stale_outstanding));
       if (cfg_clk_en && ((core_quiet && core_low >= 6) || (cfg_quiet && cfg_low >= 6)) &&
           (cfg_awready || cfg_wready || cfg_arready))
         fail($sformatf("AXI ready (aw %0b w %0b ar %0b) during a %s reset", cfg_awready, cfg_wready, cfg_arready,
@@ -1116,11 +1121,13 @@ module vqc_tb;
   endtask
 
   // FILL TIMING
-  // A grant stream of cached queues of one slice, one a cycle, so that credit hits take every
-  // slot at X and a waiting fill response gets out only through the credit port's hole.
+  // A grant stream of cached queues of one slice, one a cycle with two queued, so that credit
+  // hits take every slot at X and a waiting fill response gets out only through the credit
+  // port's hole. The sweep's own grants join the same queue.
   always @(posedge sample_tick) begin
-    if (busy_stream && !busy_pause && u_credit.waiting() == 0)
-      send_grant(qid_for(busy_slice, $urandom_range(7), 230), small_grant());
+    if (busy_stream)
+      while (u_credit.waiting() < 2)
+        send_grant(qid_for(busy_slice, $urandom_range(7), 230), small_grant());
   end
 
   task automatic wait_until(longint target);
@@ -1128,15 +1135,17 @@ module vqc_tb;
       @(posedge sample_tick);
   endtask
 
-  // One queue misses with a grant, and two more grants of it, back to back, are accepted at an
-  // offset from a reference cycle that steps by one cycle a trial. For SWEEP_IDLE, SWEEP_BUSY and
-  // SWEEP_HELD the reference is the return of the queue's record, so the grants merge into the
-  // miss entry, hit in the fill's own cycle at X or one to four cycles behind it, or come later.
-  // SWEEP_BUSY runs the grant stream above on the queue's slice, SWEEP_HELD holds the response
-  // port and keeps the fill response in the slice. For SWEEP_RELEASE the port is held until the
-  // reference, with another fill response of the slice at the top, so the second grant's hit
-  // meets the queue's fill response in the cycle in which the slice would send it on.
-  task automatic fill_sweep(sweep_t mode, int first, int last, int cover_first, int cover_last, int upper);
+  // One queue misses with a grant, and two more grants of it, back to back, are accepted at a
+  // chosen offset from a reference cycle. For SWEEP_IDLE, SWEEP_BUSY and SWEEP_HELD the reference
+  // is the return of the queue's record, so the grants merge into the miss entry, hit in the
+  // fill's own cycle at X or one to four cycles behind it, or come later. SWEEP_BUSY runs the grant
+  // stream above on the queue's slice, SWEEP_HELD holds the response port and keeps the fill
+  // response in the slice. For SWEEP_RELEASE the port is held until the reference, with another
+  // fill response of the slice in its register at the top, so the second grant's hit meets the
+  // queue's fill response in the cycle in which the slice would send it on. The offset reached
+  // is measured at the ports, and a trial that misses its offset is repeated with the grants
+  // moved by the difference, up to four times.
+  task automatic fill_sweep(sweep_t mode, int first, int last, int cover_first, int cover_last);
     logic [16:0] queue;
     logic [16:0] other;
     logic [16:0] blockers[4];
@@ -1146,17 +1155,20 @@ module vqc_tb;
     longint start;
     int slice_index;
     int offset;
+    int shift;
     int fill_grants;
     logic took_over;
     int merged;
     int taken;
     int after;
+    int trials;
     bit covered[int];
     string name;
     name = mode.name();
     merged = 0;
     taken = 0;
     after = 0;
+    trials = 0;
     for (int index = 0; index < 4; index++) begin
       blockers[index] = qid_for(index, 62, 272);
       send_grant(blockers[index], 1);
@@ -1165,89 +1177,91 @@ module vqc_tb;
     end
     drain({name, " warm"});
     sb.strict_latency = mode == SWEEP_IDLE || mode == SWEEP_BUSY;
-    for (int trial = 0; trial <= last - first; trial++) begin
-      slice_index = trial % 4;
-      queue = qid_for(slice_index, 8 + trial, upper);
-      other = qid_for(slice_index, 40 + trial % 20, upper + 1 + trial / 20);
-      watch_queue = queue;
-      watch_log.delete();
-      watch_grants.delete();
-      read_cycle_of.delete(int'(queue));
-      return_cycle_of.delete(int'(queue));
-      if (mode == SWEEP_HELD || mode == SWEEP_RELEASE)
-        send_grant(other, 5);
-      send_grant(queue, 11);
-      start = cycle;
-      while (!read_cycle_of.exists(int'(queue)) && cycle - start < 300)
-        @(posedge sample_tick);
-      if (!read_cycle_of.exists(int'(queue))) begin
-        fail($sformatf("%s trial %0d: queue %05h never read", name, trial, queue));
-        break;
-      end
-      read_at = read_cycle_of[int'(queue)];
-      reference = read_at + ((mode == SWEEP_RELEASE) ? 80 : delay_min);
-      release_at = (mode == SWEEP_RELEASE) ? reference : reference + last + 12;
-      fork
-        if (mode == SWEEP_BUSY) begin
-          wait_until(read_at + 30);
-          busy_slice = slice_index;
-          busy_stream = 1'b1;
-          wait_until(reference + last + 30);
-          busy_stream = 1'b0;
+    for (int target = first; target <= last; target++) begin
+      shift = 0;
+      for (int attempt = 0; attempt < 4; attempt++) begin
+        slice_index = sweep_serial % 4;
+        queue = qid_for(slice_index, 8 + (sweep_serial / 4) % 32, 280 + sweep_serial / 128);
+        other = qid_for(slice_index, 40 + (sweep_serial / 4) % 20, 300 + sweep_serial / 80);
+        sweep_serial++;
+        trials++;
+        watch_queue = queue;
+        watch_log.delete();
+        watch_grants.delete();
+        read_cycle_of.delete(int'(queue));
+        return_cycle_of.delete(int'(queue));
+        if (mode == SWEEP_HELD || mode == SWEEP_RELEASE)
+          send_grant(other, 5);
+        send_grant(queue, 11);
+        start = cycle;
+        while (!read_cycle_of.exists(int'(queue)) && cycle - start < 300)
+          @(posedge sample_tick);
+        if (!read_cycle_of.exists(int'(queue))) begin
+          fail($sformatf("%s: queue %05h never read", name, queue));
+          break;
         end
-        if (mode == SWEEP_HELD || mode == SWEEP_RELEASE) begin
-          wait_until(read_at + 30);
-          send_grant(blockers[(slice_index + 1) % 4], 2);
-          wait_until(read_at + 32);
-          rsp_hold = 1'b1;
-          wait_until(release_at);
-          rsp_hold = 1'b0;
-        end
-        begin
-          wait_until(reference + first + trial - 3);
-          busy_pause = 1'b1;
-          wait_until(reference + first + trial - 1);
-          send_grant(queue, 13);
-          wait_cycles(1);
-          send_grant(queue, 17);
-          while (u_credit.waiting() != 0)
-            @(posedge sample_tick);
-          busy_pause = 1'b0;
-        end
-      join
-      drain({name, " trial"});
+        read_at = read_cycle_of[int'(queue)];
+        reference = read_at + ((mode == SWEEP_RELEASE) ? 80 : delay_min);
+        release_at = (mode == SWEEP_RELEASE) ? reference : reference + last + 12;
+        fork
+          if (mode == SWEEP_BUSY) begin
+            wait_until(read_at + 30);
+            busy_slice = slice_index;
+            busy_stream = 1'b1;
+            wait_until(reference + last + 30);
+            busy_stream = 1'b0;
+          end
+          if (mode == SWEEP_HELD || mode == SWEEP_RELEASE) begin
+            wait_until(read_at + 30);
+            send_grant(blockers[(slice_index + 1) % 4], 2);
+            wait_until(read_at + 32);
+            rsp_hold = 1'b1;
+            wait_until(release_at);
+            rsp_hold = 1'b0;
+          end
+          begin
+            wait_until(reference + target + shift - 1);
+            send_grant(queue, 13);
+            wait_cycles(1);
+            send_grant(queue, 17);
+          end
+        join
+        drain({name, " trial"});
 
-      // where the second grant landed, and who answered it
-      if (watch_grants.size() == 3 && (mode == SWEEP_RELEASE || return_cycle_of.exists(int'(queue)))) begin
+        // where the second grant landed, and who answered it
+        if (watch_grants.size() != 3 || (mode != SWEEP_RELEASE && !return_cycle_of.exists(int'(queue)))) begin
+          fail($sformatf("%s: queue %05h with %0d grants accepted and no return seen", name, queue, watch_grants.size()));
+          break;
+        end
         offset = int'(watch_grants[1] - ((mode == SWEEP_RELEASE) ? release_at : return_cycle_of[int'(queue)]));
         covered[offset] = 1'b1;
-      end else begin
-        fail($sformatf("%s trial %0d: queue %05h with %0d grants accepted and no return seen", name, trial, queue,
-                       watch_grants.size()));
+        fill_grants = 0;
+        took_over = 1'b0;
+        foreach (watch_log[index]) begin
+          if (watch_log[index].fill)
+            fill_grants += watch_log[index].grants;
+          else if (watch_log[index].grants > 1)
+            took_over = 1'b1;
+        end
+        if (took_over)
+          taken++;
+        else if (fill_grants > 1)
+          merged++;
+        else
+          after++;
+        if (tracing)
+          $display("trace %s offset %0d for %0d: fill response answers %0d, taken over %0b", name, offset, target,
+                   fill_grants, took_over);
+        if (offset == target)
+          break;
+        shift += target - offset;
       end
-      fill_grants = 0;
-      took_over = 1'b0;
-      foreach (watch_log[index]) begin
-        if (watch_log[index].fill)
-          fill_grants += watch_log[index].grants;
-        else if (watch_log[index].grants > 1)
-          took_over = 1'b1;
-      end
-      if (took_over)
-        taken++;
-      else if (fill_grants > 1)
-        merged++;
-      else
-        after++;
-      if (tracing)
-        $display("trace %s trial %0d offset %0d: fill response answers %0d, taken over %0b", name, trial, offset,
-                 fill_grants, took_over);
     end
     watch_queue = '1;
     sb.strict_latency = 1'b0;
 
-    $display("bench: %s sweep, second grant at offsets %0d to %0d: %0d merged into the fill, %0d taken over by a hit, %0d answered apart",
-             name, first, last, merged, taken, after);
+    $display("bench: %s sweep, second grant at offsets %0d to %0d in %0d trials: %0d merged into the fill, %0d taken over by a hit, %0d answered apart",
+             name, first, last, trials, merged, taken, after);
     for (int index = cover_first; index <= cover_last; index++)
       if (!covered.exists(index))
         fail($sformatf("%s sweep: no trial had its second grant accepted at offset %0d", name, index));
@@ -1260,10 +1274,10 @@ module vqc_tb;
   endtask
 
   task automatic fill_timing();
-    fill_sweep(SWEEP_IDLE, -6, 22, -4, 16, 240);
-    fill_sweep(SWEEP_BUSY, -6, 22, -4, 16, 248);
-    fill_sweep(SWEEP_HELD, -6, 22, -4, 16, 256);
-    fill_sweep(SWEEP_RELEASE, -10, 14, -8, 12, 264);
+    fill_sweep(SWEEP_IDLE, -6, 22, -4, 16);
+    fill_sweep(SWEEP_BUSY, -6, 22, -4, 16);
+    fill_sweep(SWEEP_HELD, -6, 22, -4, 16);
+    fill_sweep(SWEEP_RELEASE, -10, 14, -8, 12);
   endtask
 
   task automatic run_fill_timing();
@@ -1325,12 +1339,12 @@ module vqc_tb;
       drain("victim in flight");
     end
 
-    // A hit takes over the fill response of its queue while that response still waits in its
-    // slice. The response port is held with another queue's hit in the output register, and the
-    // fill response of a second queue of the target's slice takes that slice's place at the top,
-    // so the target's fill response stays in the slice while hits of its queue arrive. A fill
-    // response of the target shown after the release and followed by a hit for a grant accepted
-    // 20 cycles before it was not taken over.
+    // A hit takes over the fill response of its queue until that response is shown at the port.
+    // The port is held with another queue's hit in the output register, and the fill response of
+    // a second queue of the target's slice takes that slice's register at the top, so the target's
+    // fill response stays in the slice while hits of its queue arrive. A fill response of the
+    // target shown after the release and followed by a hit for a grant accepted 20 cycles before
+    // it was not taken over.
     absorbed_before = sb.absorbed_responses;
     for (int trial = 0; trial < 4; trial++) begin
       target = qid_for(trial, 50, 110);
