@@ -273,6 +273,11 @@ def check_tag_column(design, sizes, check):
         pitches = (entry["y"] - y0) / 0.048
         if abs(pitches - round(pitches)) > 0.01:
             problems.append(f"{name} at y {entry['y']}, off the M4 pitch")
+    # Two M4 pitches between neighbours keep the wire into a macro's lowest pin clear of the
+    # obstruction below it.
+    for (_, lower_y, lower, entry), (_, upper_y, upper, _) in zip(found, found[1:]):
+        if abs(upper_y - footprint(entry, sizes)[3] - 0.096) > 1e-3:
+            problems.append(f"{lower} and {upper} not two M4 pitches apart")
     check.judge("fakeram7_64x28 column", found and not problems,
                 "; ".join(problems[:3]) or f"{len(found)} macros against the west edge, pins east")
 
@@ -302,12 +307,14 @@ def check_slice(design, sizes, settings, check, utilization_range):
     state = macros(design, sizes, "fakeregfile_128x64")
     tags = macros(design, sizes, "fakeram7_64x28")
     # The state macros stand upside down with their origin on the M4 pin grid, up to one M4
-    # pitch (0.048 um) below the north edge, and so does the top of the tag column.
+    # pitch (0.048 um) below the north edge. The tag column keeps 8 um of rows below their
+    # 1 um halo, where the west channel's wires leave.
     north = all(0 <= y1 - footprint(entry, sizes)[3] < 0.048 + 1e-3 for *_, entry in state)
-    column_top = max((footprint(entry, sizes)[3] for *_, entry in tags), default=y0)
-    corner = 0 <= y1 - column_top < 0.048 + 1e-3
-    check.judge("macro edges", state and north and corner,
-                f"state macros flush north, tag column flush west up to {column_top:.3f} of {y1:.3f} um")
+    state_bottom = min((entry["y"] for *_, entry in state), default=y1)
+    column_top = max((footprint(entry, sizes)[3] for *_, entry in tags), default=y1)
+    clear = state_bottom - column_top >= 9.0 - 1e-3
+    check.judge("macro edges", state and tags and north and clear,
+                f"state macros flush north down to {state_bottom:.3f} um, tag column up to {column_top:.3f} um")
     # Update lanes and responses face the east-west arm on M5, the rest the north-south arm on
     # M6; the die's own edges, north and west, hold none.
     south = ("upd_", "rsp_")

@@ -65,42 +65,45 @@ proc place_facing_pairs {names x y width channel orientations} {
     }
 }
 
-# TAG MACROS
-# A column flush with the west edge at its north end, turned (MY) so that every pin row faces
-# east into the compare logic. The macros are 6 um tall, 125 M4 pitches, so with the top one's
-# origin on a whole pitch every pin of the column lies on an M4 track.
-set tag_width 14.63
-set tag_height 6.0
-set tag_names [macros_of fakeram7_64x28]
-set tag_x 0.0
-while {![clear_of_m5 [list [expr {$tag_x + $tag_width - 0.012}]]]} {
-    set tag_x [expr {$tag_x + 0.001}]
-}
-set tag_y [expr {floor(($die_height - $tag_height) / $m4_pitch) * $m4_pitch}]
-foreach name $tag_names {
-    place_macro -macro_name $name -location [list [format %.3f $tag_x] [format %.3f $tag_y]] \
-        -orientation MY -exact
-    set tag_y [expr {$tag_y - $tag_height}]
-}
-
 # STATE MACROS
-# Two facing pairs flush with the north edge east of the tags, channels opening south into the
-# update logic; the backs of the inner two touch. The gap to the tags holds rows of the
-# 14 um that a tap needs beside the macros' 1 um halos, for the compare logic between the tag
-# pins and the state macros.
-# The macros stand upside down (R180 and MX), because their clock pins lie 2 um from one end:
-# at the channel's closed north end they got 33 um of wire from the rows and a clock slew of
-# 88 to 129 ps at typical.
+# Two facing pairs flush with the north edge at the west end, channels opening south into the
+# update logic; the backs of the inner two touch. The macros stand upside down (R180 and MX),
+# because their clock pins lie 2 um from one end: at the channel's closed north end they got
+# 33 um of wire from the rows and a clock slew of 88 to 129 ps at typical.
 set state_width 8.36
 set state_channel 6.0
 set state_names [macros_of fakeregfile_128x64]
-set state_x [expr {$tag_x + $tag_width + 16.2}]
 set state_y [expr {$die_height - 33.6}]
 
 # Upside down, the macros' pins lie on the M4 tracks only when the origin is half an M4 pitch
 # past a whole number of pitches. Off them, the router finds no way into any pin.
 set state_y [expr {floor(($state_y - $m4_pitch / 2) / $m4_pitch) * $m4_pitch + $m4_pitch / 2}]
-place_facing_pairs $state_names $state_x $state_y $state_width $state_channel {R180 MX}
+place_facing_pairs $state_names 0.0 $state_y $state_width $state_channel {R180 MX}
+
+# TAG MACROS
+# A column against the west edge below the state macros, turned (MY) so that every pin row faces
+# east into the rows of the compare logic. The column stays 8 um below the state macros' 1 um
+# halo, so that the west channel's wires leave south through rows and not over the tags. The
+# macros are 6 um tall, 125 M4 pitches, so with the top one's origin on a whole pitch every pin
+# of the column lies on an M4 track.
+set tag_width 14.63
+set tag_height 6.0
+
+# Abutted, a macro's lowest pin lies 0.048 um above its neighbour's M4 obstruction, and the wire
+# into it broke the M4 spacing at each of the three joints. Two M4 pitches between the macros
+# keep the column on the pin grid.
+set tag_gap [expr {2 * $m4_pitch}]
+set tag_names [macros_of fakeram7_64x28]
+set tag_x 0.0
+while {![clear_of_m5 [list [expr {$tag_x + $tag_width - 0.012}]]]} {
+    set tag_x [expr {$tag_x + 0.001}]
+}
+set tag_y [expr {floor(($state_y - 1.0 - 8.0 - $tag_height) / $m4_pitch) * $m4_pitch}]
+foreach name $tag_names {
+    place_macro -macro_name $name -location [list [format %.3f $tag_x] [format %.3f $tag_y]] \
+        -orientation MY -exact
+    set tag_y [expr {$tag_y - $tag_height - $tag_gap}]
+}
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
