@@ -280,13 +280,13 @@ Resets
      - what it clears
      - what it keeps
    * - ``rst_n`` alone (core)
-     - update ports (not ready), input queues, pipelines, cache valid bits and LRU, miss queues, writeback buffer and pending FIFOs, response queues, status counters and sticky bits, flush and BIST control. Return-buffer slots whose read was accepted and has not returned become stale; their returns are accepted after the reset and dropped, and the slot is free again. Other slots are freed.
-     - codec masks and bases in the top and in the slices, the AXI slave state
+     - update ports (not ready), input queues, pipelines, cache valid bits and LRU, miss queues, writeback buffer and pending FIFOs, response queues, status counters and sticky bits, flush and BIST control. Reads that the record memory accepted before the reset and has not returned are counted; their returns are accepted after the reset and dropped, and the update ports stay closed until the last has returned.
+     - codec masks and bases in the slices, the AXI slave state
    * - ``cfg_rst_n`` alone (configuration)
      - the AXI slave: an access in progress is abandoned without a response
      - codec masks and bases, everything on the core reset
    * - ``rst_n`` and ``cfg_rst_n`` together (full reset)
-     - all of the above, the codec masks and bases (to zero) and the stale marks of the slot table
+     - all of the above, the codec masks and bases (to zero) and the count of outstanding reads
      -
    * - ``trst_n`` (TAP)
      - TAP controller and instruction (to IDCODE); a running BIST is aborted, which clears the cache
@@ -294,7 +294,7 @@ Resets
 
 Queues held in the cache are lost on a core reset. Software flushes first when the queues must survive; after the flush the records in the record memory are current and are refetched after the reset under the kept masks. "Together" means that both resets are active for at least one common core cycle.
 
-After a core reset the update ports stay closed until no return-buffer slot is stale, that is until every read that the record memory held at the reset has returned. With no read outstanding at the reset, the update ports may already show ready in the first cycle after the reset ends, and an update accepted then is processed normally.
+After a core reset the update ports stay closed until every read that the record memory held at the reset has returned. With no read outstanding at the reset, the update ports may already show ready in the first cycle after the reset ends, and an update accepted then is processed normally.
 
 AXI4-Lite registers
 -------------------
@@ -483,12 +483,17 @@ Each slice has the ports below; every output is driven from a register and every
      - ``rret_valid``, ``rret_data``, ``rret_entry``
      - in
      - 1, 64 (broadcast), 5 (broadcast)
-     - a returned record for a miss entry; the top sends only while it holds a return credit for the slice
+     - a returned record for a miss entry, sent one for each accepted pull
    * - return
-     - ``rret_credit``
-     - out
-     - 1
-     - one return entry of the slice freed
+     - ``rret_notify_valid``, ``rret_notify_entry``
+     - in
+     - 1, 5 (broadcast)
+     - the record of this miss entry has returned and waits in the return buffer
+   * - return
+     - ``rret_pull_valid``, ``rret_pull_entry``, ``rret_pull_ready``
+     - out, out, in
+     - 1, 5, 1
+     - the slice asks for the returned record of this entry; it pulls only while its fill buffer has room for every accepted pull whose record has not arrived
    * - writeback
      - ``wb_valid``, ``wb_data``, ``wb_ready``
      - out, out, in

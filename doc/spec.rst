@@ -196,15 +196,15 @@ At two updates a cycle the credit stream brings one grant a cycle and the port s
 Record memory protocol
 ----------------------
 
-Each miss entry owns one return-buffer slot, ``{slice, entry}``, so the 128 slots cover four slices of up to 32 entries and the top stores no slice or entry per slot. A return is written into the buffer at its slot; a transfer reads it and sends it to its slice while that slice has a return credit, then frees the slot. The top keeps two bits a slot (busy and stale), since the slot itself names the slice and the entry.
+Each miss entry owns one return-buffer slot, ``{slice, entry}``, so the 128 slots cover four slices of up to 32 entries and the top stores no slice or entry per slot. A return is written into the buffer at its slot, and the top tells the slice which entry has returned (``rret_notify``). The slice keeps a returned flag in each miss entry and pulls its returned records (``rret_pull``), oldest entry first, while its fill buffer has room for every pull it has made. The top serves one pull a cycle, reads the buffer at the slot and sends the record to the slice. The top keeps no state per slot.
 
-The slot table survives a core reset, but not a full reset, so the record memory must hold no read when a full reset is applied (as at power-up, or with the memory reset too). A return for a slot that the cleared table does not expect would otherwise be installed under a reused tag.
+The record port is split so that the north-south arm carries only one pair's merged traffic. A record front end for each pair of slices (``u_record_north`` for slices 0 and 1, ``u_record_south`` for slices 2 and 3) stands in the arm that the pair's record pins face. It merges its two slices' refetch requests and pulls, keeps their writeback address FIFOs, and assembles their 32-bit writeback beats into whole records. The record port core stands in the north arm beside the two buffers and the ``rm_*`` pins: the read port with its choice between the two front ends, the return path and notifications, the transfer of pulled records, the writeback buffer's four regions and the write channel, which takes the regions in turn.
 
-The slot table survives a core reset. A slot whose read was accepted and has not returned becomes stale: its return is accepted after the reset and dropped. Slots whose record had returned, or whose request was not yet accepted, are freed. Only a full reset clears the stale marks. The update ports stay closed after a core reset until no slot is stale (at most the record memory's 200 cycles). A miss entry whose slot is stale would otherwise wait up to 200 cycles for its request while grants of its queue merge one a cycle, and its 8-bit counts would saturate and lose them; a second read of a queue whose stale read is still outstanding would also be possible.
+The core counts the reads that the record memory has accepted and not yet returned. A core reset does not clear the count. While it is not zero after a core reset, the engine drains: every return is accepted and dropped, and the update ports stay closed (at most the record memory's 200 cycles). A request still in the port registers at the reset is cleared with them and never counted. Only a full reset clears the count, so the record memory must hold no read when a full reset is applied (as at power-up, or with the memory reset too). With the ports closed no miss can be made while old reads are out, so a new read never meets an old return of its slot. A miss entry that had to wait for an old read would otherwise wait up to 200 cycles while grants of its queue merge one a cycle, and its 8-bit counts would saturate and lose them.
 
 Each slice keeps a writeback-pending FIFO of victim queue IDs (16 entries). It sends the IDs in order, up to 4 ahead of their acknowledgments, over ``wb_head`` into an address FIFO per slice at the top. The writeback buffer is split into four regions of 32 records, one per slice, so a record needs no slice number and a record that waits for its address holds back only its own slice. The write channel takes the regions in turn, the address of each write comes from the head of that slice's address FIFO, and the slice is acknowledged when the record memory accepts the write. Writes of one slice keep their order; writes of different slices interleave. The acknowledgment removes the oldest pending entry. A single ``wb_head`` per write, with a 3-cycle loop through the acknowledgment, would space one slice's writes 3 cycles apart. The workload's average of one write in four cycles would fit, but a flush, whose evictions come one a cycle, and the bursts of victims behind a run of returns would be held to a third of the write channel's rate.
 
-The engine is quiesced when the ingress stage, input queues, pipelines, miss queues, fill buffers, fill response stores, fill response registers and the hit response queue are empty, all response room is released, no slot is busy, and the writeback buffer and pending FIFOs are empty. Cached lines may stay valid. A BIST start closes the update ports for 4 cycles before it checks, so that the check cannot race an update.
+The engine is quiesced when the ingress stage, input queues, pipelines, miss queues, fill buffers, fill response stores, fill response registers and the hit response queue are empty, all response room is released, no read is outstanding, and the writeback buffer and pending FIFOs are empty. Cached lines may stay valid. A BIST start closes the update ports for 4 cycles before it checks, so that the check cannot race an update.
 
 Codec
 -----
