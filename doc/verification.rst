@@ -1,7 +1,11 @@
 Verification
 ============
 
-The top-level testbench (``tb/``) drives ``vqc_top`` only through its ports and checks it against the rules of the interface note. It was written from the specification, apart from the RTL. A scoreboard keeps every queue's expected state and checks each response: the credit exactly, in credit-stream order; the grant counts, which must add up to the grants sent; per-queue order; and a ``pkt_count`` that never falls and never exceeds the enqueues accepted so far. A record memory model returns reads after a set or random delay, in or out of order, takes read data at acceptance, and checks the tags, one read per queue at a time, and no read of a queue whose write waits. Every run ends with a flush, after which each record in the memory must equal the bench's own packing of its queue's state.
+The top-level testbench (``tb/``) drives ``vqc_top`` only through its ports and checks it against the rules of the interface note. It was written from the specification, apart from the RTL. A scoreboard keeps every queue's expected state and checks each response: the credit exactly, in credit-stream order; the grant counts, which must add up to the grants sent; per-queue order; and a ``pkt_count`` that never falls and never exceeds the enqueues accepted so far. A record memory model returns reads after a set or random delay, in or out of order, takes read data at acceptance, and checks the tags, one read per queue at a time, and no read of a queue whose write waits. Every run ends with a flush, after which each record in the memory must equal the bench's own packing of its queue's state, and the grants answered by all responses, with those that core resets dropped, must add up to the grants accepted.
+
+Every run also times the fill responses. When a queue's record is accepted on ``rm_rdata`` (the bench maps the return's tag to the address of its read), the grants of that queue that are still unanswered were merged into its miss entry, since a queue being fetched is not cached. The response that answers the last of them, the fill response or the hit that took it over, must leave the port within 96 cycles, counted only while ``rsp_ready`` and ``rm_wr_ready`` have stayed high since the return. A fill response for grants that came after the return is timed from the return too. The bench fails a wait at its 97th cycle without waiting for the response, and prints ``FIGURE fill_wait_max_cycles`` (the worst wait of the run, warm-up included) in every run that timed one. Waits behind a held port are counted apart and not judged.
+
+After a core reset the update ports must stay closed while any read from before the reset is still out at the record memory.
 
 Bench runs
 ----------
@@ -18,13 +22,13 @@ Each run is one entry of the bench's plusargs and passes on its last line, ``BEN
    * - ``test=same_queue``
      - back-to-back updates to one queue; bursts to one queue, one slice and one set, each hit answered within 10 cycles
    * - ``test=misses``
-     - an empty way filled before any eviction; merges; fills whose victim has updates in flight, with misses on the victim's queue in the following cycles while the write channel is held; a hit taking over a waiting fill response; one slice's writes on consecutive cycles; hit latency with a nearly full miss queue; misses held for 15 or 16 pending writebacks in miss entries 3 to 22, the youngest at an even and at an odd place of the writeback FIFO; an enqueue merged into the last miss entry
+     - an empty way filled before any eviction; the fill timing sweeps below; merges; fills whose victim has updates in flight, with misses on the victim's queue in the following cycles while the write channel is held; hits taking over a fill response that waits in its slice while another fill response of that slice holds its register at the top and the port is held; one slice's writes on consecutive cycles; hit latency with a nearly full miss queue; misses held for 15 or 16 pending writebacks in miss entries 3 to 22, the youngest at an even and at an odd place of the writeback FIFO; an enqueue merged into the last miss entry
    * - ``test=backpressure``
      - random readiness on every port, late and out-of-order returns, AXI response back-pressure
    * - ``test=reset_core``
      - core reset in mid-traffic with an access in the first cycle after it; two resets in quick succession with reads outstanding; a reset with returns held and reads not yet accepted, then a flush that must finish
    * - ``test=reset_cfg``
-     - configuration reset alone in mid-traffic: a write abandoned, masks kept, an access right after; then a full reset clears masks and bases
+     - configuration reset alone in mid-traffic: a write abandoned, masks kept, an access right after; a zero grant to every queue touched so far, so that each slice unpacks the records written before the reset with its own copy, and the final flush packs every line with it; a second configuration reset 20 cycles after a core reset, while reads from before the core reset are still due (150 to 199 cycles), whose returns must still be dropped; then a full reset clears masks and bases
    * - ``test=reset_tap``
      - instruction capture, IDCODE, BYPASS and unused codes; ``trst_n`` in mid-traffic with ``tck`` stopped, then IDCODE on the first scan after
    * - ``test=flush``
@@ -38,12 +42,47 @@ Each run is one entry of the bench's plusargs and passes on its last line, ``BEN
    * - ``test=mixed +seed=7``
      - random phases of load, back-pressure and memory timing, with flushes and core resets in between
 
+``test=fill_timing`` runs the fill timing sweeps alone. It is not among the design's runs, which are limited to twelve.
+
+Fill timing sweeps
+^^^^^^^^^^^^^^^^^^
+
+The slice's stages cannot be seen from the ports, so we sweep. In each trial one queue misses with a grant, and two more grants of it, back to back, are accepted at a chosen offset from a reference cycle, and the offsets step by one cycle. Each trial uses a fresh queue, one slice after the other. The memory answers 48 cycles after it accepts a read, so the reference is known before the grants are sent. The bench measures the offset that was reached at the ports, and repeats a trial that missed its offset with the grants moved by the difference, up to four times, since a closed credit port or a queued grant can delay them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sweep
+     - reference
+     - condition
+     - offsets that every run must reach
+   * - ``SWEEP_IDLE``
+     - the record's return
+     - nothing else runs
+     - -4 to 16
+   * - ``SWEEP_BUSY``
+     - the record's return
+     - a grant a cycle to cached queues of the same slice, so credit hits take every slot at X and the fill response needs the credit port's hole
+     - -4 to 16
+   * - ``SWEEP_HELD``
+     - the record's return
+     - the port held by another queue's hit, and a second fill response of the slice in its register at the top
+     - -4 to 16
+   * - ``SWEEP_RELEASE``
+     - the port's release
+     - as ``SWEEP_HELD`` until the release, so the second grant's hit meets the fill response in the cycle in which the slice would send it on
+     - -4 to 12
+
+In ``SWEEP_RELEASE`` the credit port took no grant at offsets -7 and -6 in any trial, which the empty credit cycles for the two fill responses that have waited 12 cycles by then explain, so the offsets from -10 are tried but only those from -4 must be reached. Over the return sweeps the second grant merges into the miss entry, hits in the cycle of the fill at X or one to four cycles behind it, or comes later; over the release sweep it hits before, in or after the cycle in which the fill response leaves the slice. The scoreboard checks the order and credit of every response and that each grant is answered once. Each sweep must also show what its timing makes happen: a second grant merged into the fill (all but ``SWEEP_RELEASE``), a hit taking over a waiting fill response (all), and a fill response leaving before a later hit of its queue (``SWEEP_IDLE`` and ``SWEEP_RELEASE``). Hits are held to 10 cycles in ``SWEEP_IDLE`` and ``SWEEP_BUSY``.
+
 The workload
 ------------
 
 Both streams are always valid and ``rsp_ready`` is high, with a 48-cycle record memory. Each stream visits the slices in turn. Enqueues go to idle queues, which miss, in 95% of cases, and grants go to queues that stay cached, as the fabric scheduler grants queues that it knows to be backlogged. Each slice then misses about once in four cycles, which fills the record read port.
 
-Every grant needs a response of its own, and the response port carries one a cycle, so at one grant a cycle the port has no spare cycle. Grants that miss are answered later by fill responses, which can only use the cycles that missing grants leave free. With half the grants missing (``+grant_cold=500``) the engine is held by the response port and sustains about 1.4 updates a cycle (see the sizing record in runs/). We report that figure beside the workload's and do not count it as the workload.
+Every grant needs a response of its own, and the response port carries one a cycle, so at one grant a cycle the port has no spare cycle. Grants that miss are answered later by fill responses, which use the cycles that missing grants leave free and the credit port's hole for late fill responses. We run the workload with a stated share of grants going to queues that are not cached (``+grant_cold=250`` and ``500``, 25% and 50%) and report its updates a cycle and worst fill wait beside the workload's, without counting them as the workload.
+
+``make bench-figures`` runs the workload at seeds 1 to 40 and at both shares, two runs at a time with ``BENCH_THREADS=2``, and prints one row a run. It fails when a run fails, or when a seed's run stays below 1.98 updates a cycle or 0.23 misses a slice cycle or has a hit slower than 10 cycles. It builds the bench with ``VQC_STORE_PROBE`` defined, which adds the bench's only reference into the engine: the valid bits of each slice's fill response store, named once in the ``FILL_STORE_VALID`` macro of the testbench. The run then prints each slice's high-water mark and ``FIGURE fill_store_high_water``. The design's runs leave the probe out, since they see the ports alone and also run on netlists.
 
 Other checks
 ------------

@@ -72,6 +72,9 @@ bench-vectors:
 # $(BENCH_DIR)/figures and one table row per run.
 BENCH_SEEDS ?= $(shell seq 1 40)
 BENCH_GRANT_COLD ?= 250 500
+BENCH_TARGET_UPDATES := 1.98
+BENCH_TARGET_MISSES := 0.23
+BENCH_TARGET_HIT := 10
 BENCH_FIGURE_RUNS = $(foreach seed,$(BENCH_SEEDS),seed=$(seed)) $(foreach share,$(BENCH_GRANT_COLD),grant_cold=$(share))
 
 $(BENCH_DIR)/figures/verilator/Vvqc_tb: $(BENCH_DIR)/files.f
@@ -86,15 +89,20 @@ bench-figures: SHELL := /bin/bash
 bench-figures: $(BENCH_DIR)/figures/verilator/Vvqc_tb
 	@printf '%s\n' $(BENCH_FIGURE_RUNS) | xargs -P $(BENCH_THREADS) -I{} \
 	  sh -c '$< +test=workload +{} +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/figures/{}.log 2>&1'
-	@printf '%-16s %-11s %8s %8s %5s %5s %5s\n' run verdict updates misses hit fill store
+	@printf '%-16s %-11s %8s %8s %5s %5s %s\n' run verdict updates misses hit fill 'store by slice'
 	@failed=0; \
 	for run in $(BENCH_FIGURE_RUNS); do \
 	  log=$(BENCH_DIR)/figures/$$run.log; \
 	  figure() { awk -v name=$$1 '$$1 == "FIGURE" && $$2 == name { print $$3 }' $$log; }; \
 	  verdict=$$(grep -v '^- ' $$log | grep -v '^ *$$' | tail -1); \
-	  printf '%-16s %-11s %8s %8s %5s %5s %5s\n' $$run "$$verdict" "$$(figure updates_per_cycle)" \
+	  printf '%-16s %-11s %8s %8s %5s %5s %s\n' $$run "$$verdict" "$$(figure updates_per_cycle)" \
 	    "$$(figure misses_per_slice_cycle)" "$$(figure hit_latency_max_cycles)" "$$(figure fill_wait_max_cycles)" \
-	    "$$(figure fill_store_high_water)"; \
+	    "$$(awk '/store high-water by slice/ { print $$8, $$9, $$10, $$11 }' $$log)"; \
 	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
+	  case $$run in seed=*) \
+	    awk -v u="$$(figure updates_per_cycle)" -v m="$$(figure misses_per_slice_cycle)" -v h="$$(figure hit_latency_max_cycles)" \
+	      'BEGIN { exit !(u >= $(BENCH_TARGET_UPDATES) && m >= $(BENCH_TARGET_MISSES) && h <= $(BENCH_TARGET_HIT) && h != "") }' \
+	      || { echo "  $$run misses a workload target"; failed=1; } ;; \
+	  esac; \
 	done; \
 	exit $$failed

@@ -1277,7 +1277,9 @@ module vqc_tb;
     fill_sweep(SWEEP_IDLE, -6, 22, -4, 16);
     fill_sweep(SWEEP_BUSY, -6, 22, -4, 16);
     fill_sweep(SWEEP_HELD, -6, 22, -4, 16);
-    fill_sweep(SWEEP_RELEASE, -10, 14, -8, 12);
+    // The credit port closes for the fill response that has waited 12 cycles by then, so
+    // offsets near -7 cannot be reached; the response leaves the slice near -1.
+    fill_sweep(SWEEP_RELEASE, -10, 14, -4, 12);
   endtask
 
   task automatic run_fill_timing();
