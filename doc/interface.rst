@@ -263,8 +263,8 @@ Where requests meet
 Record memory port
 ------------------
 
-- A read carries the queue ID as its address and a tag of 7 bits, the return-buffer slot, which is the slice number (bits 6:5) and the miss entry (bits 4:0). The engine issues a read only for a free slot, and ``rm_rdata_ready`` is low only while the core reset is active or BIST runs.
-- The record memory must return every accepted read once, in any order, with its tag, within 200 cycles, and must hold no read when a full reset is applied; a read accepted after a write to the same address has been accepted returns that write's data; the write channel never waits on read returns.
+- A read carries the queue ID as its address and a tag of 7 bits, the return-buffer slot, which is the slice number (bits 6:5) and the miss entry (bits 4:0). The engine issues a read only for a slot whose last read has returned, and ``rm_rdata_ready`` is low only while the core reset is active or BIST runs.
+- The record memory must return every accepted read once, in any order, with its tag, within 200 cycles of the read's request counted while ``rm_rdata_ready`` is high, and must hold no read when a full reset is applied; a read accepted after a write to the same address has been accepted returns that write's data; the write channel never waits on read returns.
 - ``rm_rd_valid`` and ``rm_wr_valid`` are low while the core reset is active and while BIST runs.
 - At most one read per queue is outstanding, and a queue is read again only after its last write was accepted.
 
@@ -362,7 +362,7 @@ Flush
 
 Writing 1 to ``CONTROL.FLUSH`` closes the update ports. The engine lets every accepted update finish, fills every miss, then writes back every valid line, waits for every write to be accepted, clears the cache's valid bits, and reopens the ports. ``FLUSH`` reads 0 again once the engine is quiesced. A flush started while one is running has no further effect.
 
-The engine is quiesced when the ingress stage, input queues, pipelines, miss queues, fill buffers, fill response stores and registers and the hit response queue are empty, no return-buffer slot is busy, and the writeback buffer and every writeback-pending FIFO are empty. Valid lines may stay in the cache. ``STATUS.QUIESCED`` shows it, so it reads 1 whenever the engine is idle with no traffic offered, and at the end of a flush. A mask or base write checks it when the write is accepted, so software stops both update streams before it writes the configuration.
+The engine is quiesced when the ingress stage, input queues, pipelines, miss queues, fill buffers, fill response stores and registers and the hit response queue are empty, no record read is outstanding, and the writeback buffer and every writeback-pending FIFO are empty. Valid lines may stay in the cache. ``STATUS.QUIESCED`` shows it, so it reads 1 whenever the engine is idle with no traffic offered, and at the end of a flush. A mask or base write checks it when the write is accepted, so software stops both update streams before it writes the configuration.
 
 Codec
 -----
@@ -493,7 +493,7 @@ Each slice has the ports below; every output is driven from a register and every
      - ``rret_pull_valid``, ``rret_pull_entry``, ``rret_pull_ready``
      - out, out, in
      - 1, 5, 1
-     - the slice asks for the returned record of this entry; it pulls only while its fill buffer has room for every accepted pull whose record has not arrived
+     - the slice asks for the returned record of this entry; it offers a pull only while the records in its fill buffer, the accepted pulls whose record has not arrived and the pull offered together fit in the fill buffer (4 records)
    * - writeback
      - ``wb_valid``, ``wb_data``, ``wb_ready``
      - out, out, in

@@ -48,7 +48,7 @@ Top (``vqc_top``):
 
 - ``ingress``: port registers with skid buffers, queue hash, credit counters for the slices' input queues, update lanes.
 - ``egress``: a hit response queue shared by the slices, one fill response register per slice, and the output register. Hits go first.
-- ``recport``: refetch arbiter, slot table, return buffer, writeback buffer and its per-slice address FIFOs.
+- ``recport``: the record port core (read port, count of outstanding reads, return buffer, notifications and pulled transfers, writeback buffer in four regions, write channel) and a record front end per pair of slices (request and pull merge, writeback address FIFOs, writeback beat assembly).
 - ``cfg``: AXI4-Lite slave on ``axi_clk``, registers on ``core_clk``, configuration bus, flush control, status counters.
 - ``tap``: IEEE 1149.1 TAP and its data registers on ``tck``.
 - ``mbist_ctrl``: BIST start and result collection for all 34 macros, and the BIST engine for the two top macros.
@@ -154,7 +154,7 @@ Miss queue
 
 Each of the ``MISS_DEPTH`` entries holds the queue ID and set, and the pending deltas: number of enqueues and their bytes, the first and last pointer, the last class, the credit sum and the number of grants. An update that misses at X merges into the entry of its queue if there is one, otherwise allocates a free entry. An entry asks for its record (``rreq``) as soon as no writeback of its queue is pending, oldest first. A returned record goes through ``decompress`` into the fill buffer, and the fill applies the deltas in the order of the interface note: ``pkt_count`` plus the count, ``depth`` plus the bytes, ``tail`` the last pointer, ``head`` the first pointer if the fetched ``pkt_count`` was 0, ``class`` the last class, ``credit`` plus the sum. The fill frees the entry at its X.
 
-Merge counts are 8 bits. The credit stream brings at most one grant per cycle and the record memory answers within 200 cycles, so they cannot pass 255 in use; if they would, they hold at 255 and ``sts_merge_sat`` pulses.
+Merge counts are 8 bits. The credit stream brings at most one grant per cycle and the record memory returns a read within 200 cycles of its request while it is not held in reset, so they cannot pass 255 in use; if they would, they hold at 255 and ``sts_merge_sat`` pulses.
 
 Slice details
 -------------
@@ -198,9 +198,9 @@ Record memory protocol
 
 Each miss entry owns one return-buffer slot, ``{slice, entry}``, so the 128 slots cover four slices of up to 32 entries and the top stores no slice or entry per slot. A return is written into the buffer at its slot, and the top tells the slice which entry has returned (``rret_notify``). The slice keeps a returned flag in each miss entry and pulls its returned records (``rret_pull``), oldest entry first, while its fill buffer has room for every pull it has made. The top serves one pull a cycle, reads the buffer at the slot and sends the record to the slice. The top keeps no state per slot.
 
-The record port is split so that the north-south arm carries only one pair's merged traffic. A record front end for each pair of slices (``u_record_north`` for slices 0 and 1, ``u_record_south`` for slices 2 and 3) stands in the arm that the pair's record pins face. It merges its two slices' refetch requests and pulls, keeps their writeback address FIFOs, and assembles their 32-bit writeback beats into whole records. The record port core stands in the north arm beside the two buffers and the ``rm_*`` pins: the read port with its choice between the two front ends, the return path and notifications, the transfer of pulled records, the writeback buffer's four regions and the write channel, which takes the regions in turn.
+The record port is split so that the north-south arm carries only one pair's merged traffic. A record front end for each pair of slices (``u_record_north`` for slices 0 and 1, ``u_record_south`` for slices 2 and 3) stands in the arm that the pair's record pins face. It merges its two slices' refetch requests and pulls, keeps their writeback address FIFOs, and assembles their 32-bit writeback beats into whole records. The north slices' scan ports are on the north die edge and the south slices' on the south edge, so no slice chain crosses the centre. Before a layout run, the north arm's cells are counted from the synthesized top against its rows beside the buffers. The record port core stands in the north arm beside the two buffers and the ``rm_*`` pins: the read port with its choice between the two front ends, the return path and notifications, the transfer of pulled records, the writeback buffer's four regions and the write channel, which takes the regions in turn.
 
-The core counts the reads that the record memory has accepted and not yet returned. A core reset does not clear the count. While it is not zero after a core reset, the engine drains: every return is accepted and dropped, and the update ports stay closed (at most the record memory's 200 cycles). A request still in the port registers at the reset is cleared with them and never counted. Only a full reset clears the count, so the record memory must hold no read when a full reset is applied (as at power-up, or with the memory reset too). With the ports closed no miss can be made while old reads are out, so a new read never meets an old return of its slot. A miss entry that had to wait for an old read would otherwise wait up to 200 cycles while grants of its queue merge one a cycle, and its 8-bit counts would saturate and lose them.
+The core counts the reads that the record memory has accepted and not yet returned. A core reset does not clear the count, and after power-up or a scan test the engine needs a full reset, which does. While it is not zero after a core reset, the engine drains: every return is accepted and dropped, and the update ports stay closed (at most the record memory's 200 cycles). A request still in the port registers at the reset is cleared with them and never counted. Only a full reset clears the count, so the record memory must hold no read when a full reset is applied (as at power-up, or with the memory reset too). With the ports closed no miss can be made while old reads are out, so a new read never meets an old return of its slot. A miss entry that had to wait for an old read would otherwise wait up to 200 cycles while grants of its queue merge one a cycle, and its 8-bit counts would saturate and lose them.
 
 Each slice keeps a writeback-pending FIFO of victim queue IDs (16 entries). It sends the IDs in order, up to 4 ahead of their acknowledgments, over ``wb_head`` into an address FIFO per slice at the top. The writeback buffer is split into four regions of 32 records, one per slice, so a record needs no slice number and a record that waits for its address holds back only its own slice. The write channel takes the regions in turn, the address of each write comes from the head of that slice's address FIFO, and the slice is acknowledged when the record memory accepts the write. Writes of one slice keep their order; writes of different slices interleave. The acknowledgment removes the oldest pending entry. A single ``wb_head`` per write, with a 3-cycle loop through the acknowledgment, would space one slice's writes 3 cycles apart. The workload's average of one write in four cycles would fit, but a flush, whose evictions come one a cycle, and the bursts of victims behind a run of returns would be held to a third of the write channel's rate.
 
@@ -239,7 +239,7 @@ The chip's clock controller drives ``cfg_clk_en`` high in the core cycle before 
 Resets
 ------
 
-``rst_n`` (core) and ``cfg_rst_n`` (configuration) are each taken through a two-flop synchronizer on ``core_clk`` without asynchronous clear, on both edges, before they reach any logic. An asynchronous assertion would otherwise reach the D inputs of synchronous-reset flops and of state that must survive a reset (the slot table) inside their setup window. Functional flops use synchronous resets, since no ASAP7 scan flop has an asynchronous one. In test mode the synchronizers are bypassed, so the tester controls the resets directly.
+``rst_n`` (core) and ``cfg_rst_n`` (configuration) are each taken through a two-flop synchronizer on ``core_clk`` without asynchronous clear, on both edges, before they reach any logic. An asynchronous assertion would otherwise reach the D inputs of synchronous-reset flops and of state that must survive a reset (the count of outstanding reads) inside their setup window. Functional flops use synchronous resets, since no ASAP7 scan flop has an asynchronous one. In test mode the synchronizers are bypassed, so the tester controls the resets directly.
 
 ``trst_n`` clears the TAP's flops asynchronously, as IEEE 1149.1 requires, and ``tck`` need not run. Those flops are outside scan. The core sees a TAP reset only through a two-flop synchronizer, as a BIST abort.
 
