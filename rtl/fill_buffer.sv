@@ -12,7 +12,6 @@ module fill_buffer
   input  logic                  rret_valid,
   input  logic [RECORD_W-1:0]   rret_data,
   input  logic [ENTRY_W-1:0]    rret_entry,
-  output logic                  rret_credit,
 
   // DECOMPRESS
   output logic                  decode_valid,
@@ -69,14 +68,6 @@ module fill_buffer
       write_pointer <= write_pointer + (INDEX_W+1)'(decoded_valid);
       issue_pointer <= issue_pointer + (INDEX_W+1)'(issue_fill);
       free_pointer <= free_pointer + INDEX_W'(fill_done);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rret_credit <= 1'b0;
-    end else begin
-      rret_credit <= fill_done;
     end
   end
 

@@ -68,7 +68,11 @@ module missq
   input  logic                  rret_valid,
   input  logic [RECORD_W-1:0]   rret_data,
   input  logic [ENTRY_W-1:0]    rret_entry,
-  output logic                  rret_credit,
+  input  logic                  rret_notify_valid,
+  input  logic [ENTRY_W-1:0]    rret_notify_entry,
+  output logic                  rret_pull_valid,
+  output logic [ENTRY_W-1:0]    rret_pull_entry,
+  input  logic                  rret_pull_ready,
   output logic                  wb_valid,
   output logic [31:0]           wb_data,
   input  logic                  wb_ready,
@@ -83,6 +87,7 @@ module missq
   localparam int PENDING_PLACE_W = $clog2(PENDING_DEPTH) + 1;
   localparam int REQUEST_W = $clog2(MISS_DEPTH);
   localparam int COUNT_MAX = (1 << COUNT_W) - 1;
+  localparam int RESERVED_W = $clog2(FILL_DEPTH + 1);
 
   // ENTRIES
   logic [MISS_DEPTH-1:0]         entry_valid;
@@ -158,6 +163,13 @@ module missq
   logic [REQUEST_W:0]            request_added;
   logic [REQUEST_W-1:0]          request_second;
   logic                          request_load;
+
+  // PULLS
+  logic [MISS_DEPTH-1:0]         entry_returned;
+  logic [MISS_DEPTH-1:0]         pull_pick;
+  logic [ENTRY_W-1:0]            pull_pick_entry;
+  logic                          pull_load;
+  logic [RESERVED_W-1:0]         fill_reserved;
 
   // FILL AND WRITEBACK
   logic [QID_W-1:0]              decoded_qid;
@@ -459,6 +471,72 @@ module missq
     end
   end
 
+  // RETURNED FLAGS
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      entry_returned <= '0;
+    end else begin
+      for (int entry = 0; entry < MISS_DEPTH; entry++) begin
+        if (rret_notify_valid && rret_notify_entry == ENTRY_W'(entry)) begin
+          entry_returned[entry] <= 1'b1;
+        end else if (pull_load && pull_pick[entry]) begin
+          entry_returned[entry] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // PULL CHOICE
+  // Returned entries are pulled in turn by entry number, starting after the last one pulled,
+  // so none waits behind more than MISS_DEPTH - 1 others.
+  always_comb begin
+    pull_pick = '0;
+    pull_pick_entry = '0;
+    for (int entry = MISS_DEPTH - 1; entry >= 0; entry--) begin
+      if (entry_returned[entry]) begin
+        pull_pick = '0;
+        pull_pick[entry] = 1'b1;
+        pull_pick_entry = ENTRY_W'(entry);
+      end
+    end
+    for (int entry = MISS_DEPTH - 1; entry >= 0; entry--) begin
+      if (entry_returned[entry] && ENTRY_W'(entry) > rret_pull_entry) begin
+        pull_pick = '0;
+        pull_pick[entry] = 1'b1;
+        pull_pick_entry = ENTRY_W'(entry);
+      end
+    end
+  end
+
+  // FILL ROOM
+  // A pull holds its place in the fill buffer from the cycle it is loaded until its fill
+  // reaches X, so the records of accepted pulls always find room.
+  assign pull_load = (!rret_pull_valid || rret_pull_ready) && entry_returned != '0
+                     && fill_reserved != RESERVED_W'(FILL_DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      fill_reserved <= '0;
+    end else begin
+      fill_reserved <= fill_reserved + RESERVED_W'(pull_load) - RESERVED_W'(fill_done);
+    end
+  end
+
+  // PULL REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      rret_pull_valid <= 1'b0;
+      rret_pull_entry <= '0;
+    end else begin
+      if (pull_load) begin
+        rret_pull_valid <= 1'b1;
+        rret_pull_entry <= pull_pick_entry;
+      end else if (rret_pull_ready) begin
+        rret_pull_valid <= 1'b0;
+      end
+    end
+  end
+
   // FILL BUFFER
   assign decoded_qid = entry_qid[decoded_entry];
 
@@ -469,7 +547,6 @@ module missq
     .rret_valid    (rret_valid),
     .rret_data     (rret_data),
     .rret_entry    (rret_entry),
-    .rret_credit   (rret_credit),
     .decode_valid  (decode_valid),
     .decode_record (decode_record),
     .decode_entry  (decode_entry),
@@ -531,5 +608,49 @@ module missq
 
   assign writeback_room = pending_room && record_room;
   assign writeback_idle = pending_empty && record_empty;
+
+  // CHECKS
+  // The checks wait for the first reset. Each entry's place in the exchange with the top is
+  // followed here alone, so these flops drive nothing but the checks.
+  logic                  checks_on;
+  logic [MISS_DEPTH-1:0] check_requested;
+  logic [MISS_DEPTH-1:0] check_pulled;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+    if (!rst_n || clear) begin
+      check_requested <= '0;
+      check_pulled <= '0;
+    end else begin
+      for (int entry = 0; entry < MISS_DEPTH; entry++) begin
+        if (rreq_valid && rreq_ready && rreq_entry == ENTRY_W'(entry)) begin
+          check_requested[entry] <= 1'b1;
+        end else if (rret_notify_valid && rret_notify_entry == ENTRY_W'(entry)) begin
+          check_requested[entry] <= 1'b0;
+        end
+        if (rret_pull_valid && rret_pull_ready && rret_pull_entry == ENTRY_W'(entry)) begin
+          check_pulled[entry] <= 1'b1;
+        end else if (rret_valid && rret_entry == ENTRY_W'(entry)) begin
+          check_pulled[entry] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || clear !== 1'b0 || !checks_on)
+                   !rret_notify_valid || check_requested[rret_notify_entry])
+    else $error("return notified for an entry that waits for no record");
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || clear !== 1'b0 || !checks_on)
+                   !rret_valid || check_pulled[rret_entry])
+    else $error("record returned for an entry that was not pulled");
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || clear !== 1'b0 || !checks_on)
+                   int'(fill_reserved) <= FILL_DEPTH)
+    else $error("fill buffer reserved beyond its depth");
 
 endmodule
