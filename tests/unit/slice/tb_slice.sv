@@ -3,8 +3,9 @@ module tb_slice;
   import vqc_pkg::*;
   import fill_store_model_pkg::*;
 
-  parameter int MISS_DEPTH = 24;
+  parameter int MISS_DEPTH = 32;
   parameter int FILL_RSP_DEPTH = 4;
+  parameter int FILL_DEPTH = 4;
 
   localparam int OPERAND_W = POINTER_W + LENGTH_W + CLASS_W;
 
@@ -66,7 +67,11 @@ module tb_slice;
   logic                    rret_valid;
   logic [RECORD_W-1:0]     rret_data;
   logic [ENTRY_W-1:0]      rret_entry;
-  logic                    rret_credit;
+  logic                    rret_notify_valid;
+  logic [ENTRY_W-1:0]      rret_notify_entry;
+  logic                    rret_pull_valid;
+  logic [ENTRY_W-1:0]      rret_pull_entry;
+  logic                    rret_pull_ready;
   logic                    wb_valid;
   logic [31:0]             wb_data;
   logic                    wb_ready;
@@ -94,7 +99,12 @@ module tb_slice;
   longint                  cycle;
   int                      enq_credits;
   int                      crd_credits;
-  int                      return_credits;
+  int                      notify_percent;         // chance that a returned record is announced in a cycle
+  int                      pull_ready_percent;
+  int                      pull_latency_min;       // cycles from an accepted pull to its record
+  int                      pull_latency_max;
+  bit                      hold_pulls;             // rret_pull_ready held low
+  bit                      hold_records;           // pulled records held at the top
   int                      ready_percent;
   int                      read_latency_min;
   int                      read_latency_max;
@@ -124,7 +134,16 @@ module tb_slice;
   logic [63:0]             responses_of [logic [QID_W-1:0]][$];
   write_t                  expected_writes [$];
   int                      writes_pending [logic [QID_W-1:0]];
-  read_t                   reads [$];
+  read_t                   reads [$];              // reads at the record memory
+  read_t                   buffered [$];           // returned and announced, not yet pulled
+  read_t                   pulled [$];             // pulled, record not yet sent
+  bit [31:0]               model_returned;         // the slice's returned flags as predicted
+  bit                      model_pull_valid;
+  logic [ENTRY_W-1:0]      model_pull_entry;
+  int                      model_reserved;         // fill buffer places held by pulls
+  int                      pulls_open;             // accepted pulls whose fills have not reached X
+  int                      pulls_open_max;
+  int                      notify_with_pull_seen;  // a notification and an accepted pull of another entry in one cycle
   bit                      entry_busy [32];
   logic [RECORD_W-1:0]     written_records [$];
   logic [QID_W-1:0]        addresses [$];
@@ -184,7 +203,7 @@ module tb_slice;
     $fatal(1, "tb_slice timed out");
   end
 
-  vqc_slice #(.MISS_DEPTH(MISS_DEPTH), .FILL_RSP_DEPTH(FILL_RSP_DEPTH)) u_dut (
+  vqc_slice #(.MISS_DEPTH(MISS_DEPTH), .FILL_DEPTH(FILL_DEPTH), .FILL_RSP_DEPTH(FILL_RSP_DEPTH)) u_dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .cfg_rst_n      (cfg_rst_n),
@@ -209,7 +228,11 @@ module tb_slice;
     .rret_valid     (rret_valid),
     .rret_data      (rret_data),
     .rret_entry     (rret_entry),
-    .rret_credit    (rret_credit),
+    .rret_notify_valid (rret_notify_valid),
+    .rret_notify_entry (rret_notify_entry),
+    .rret_pull_valid (rret_pull_valid),
+    .rret_pull_entry (rret_pull_entry),
+    .rret_pull_ready (rret_pull_ready),
     .wb_valid       (wb_valid),
     .wb_data        (wb_data),
     .wb_ready       (wb_ready),
@@ -654,7 +677,8 @@ module tb_slice;
   // Records and queue IDs pair up in order, as at the top, and each accepted write is
   // acknowledged. A read takes the record as the memory holds it when the read is accepted,
   // after any write accepted on the same edge, and returns it after a random delay, in any
-  // order, against the slice's return credits.
+  // order. The top then announces it, and sends it some cycles after the slice pulls it,
+  // again in any order.
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (!rst_n) begin
@@ -665,7 +689,9 @@ module tb_slice;
       write_wait = 0;
       ack_due = 1'b0;
       reads.delete();
-      return_credits = 4;
+      buffered.delete();
+      pulled.delete();
+      pulls_open = 0;
       for (int entry = 0; entry < 32; entry++) begin
         entry_busy[entry] = 1'b0;
       end
@@ -714,6 +740,12 @@ module tb_slice;
         foreach (reads[index]) begin
           outstanding |= reads[index].qid == rreq_qid;
         end
+        foreach (buffered[index]) begin
+          outstanding |= buffered[index].qid == rreq_qid;
+        end
+        foreach (pulled[index]) begin
+          outstanding |= pulled[index].qid == rreq_qid;
+        end
         check(!outstanding, $sformatf("one read at a time for %h", rreq_qid));
         check(!entry_busy[rreq_entry], "request of an entry whose record is on its way");
         check(!writes_pending.exists(rreq_qid) || writes_pending[rreq_qid] == 0,
@@ -727,22 +759,40 @@ module tb_slice;
         reads.push_back('{rreq_entry, rreq_qid, memory.exists(rreq_qid) ? memory[rreq_qid] : '0,
                           cycle + longint'($urandom_range(read_latency_max, read_latency_min))});
       end
-      if (rret_valid) begin
-        return_credits--;
+      if (rret_pull_valid && rret_pull_ready) begin
+        int found;
+        found = -1;
+        foreach (buffered[index]) begin
+          if (buffered[index].entry == rret_pull_entry) begin
+            found = index;
+          end
+        end
+        check(found >= 0, $sformatf("pull of entry %0d, whose record was announced", rret_pull_entry));
+        if (found >= 0) begin
+          pulled.push_back('{buffered[found].entry, buffered[found].qid, buffered[found].record,
+                             cycle + longint'($urandom_range(pull_latency_max, pull_latency_min))});
+          buffered.delete(found);
+        end
+        pulls_open++;
+        if (rret_notify_valid && rret_notify_entry != rret_pull_entry) begin
+          notify_with_pull_seen++;
+        end
       end
-      if (rret_credit) begin
-        return_credits++;
+      pulls_open -= int'(u_dut.fill_done);
+      check(pulls_open >= 0 && pulls_open <= FILL_DEPTH,
+            $sformatf("%0d accepted pulls held in a fill buffer of %0d", pulls_open, FILL_DEPTH));
+      if (pulls_open_max < pulls_open) begin
+        pulls_open_max = pulls_open;
       end
-      check(return_credits >= 0 && return_credits <= 4, "return credits in range");
     end
   end
 
+  // Announcements, one a cycle, of records that the memory has returned.
   always @(negedge clk) begin
     rreq_ready <= $urandom_range(99, 0) < ready_percent;
-    rret_valid <= 1'b0;
-    rret_data <= 'x;
-    rret_entry <= 'x;
-    if (rst_n && !hold_returns && return_credits > 0 && !rret_valid) begin
+    rret_notify_valid <= 1'b0;
+    rret_notify_entry <= 'x;
+    if (rst_n && !hold_returns && $urandom_range(99, 0) < notify_percent) begin
       automatic int due [$];
       foreach (reads[index]) begin
         if (reads[index].due <= cycle) begin
@@ -752,11 +802,76 @@ module tb_slice;
       if (due.size() > 0) begin
         int pick;
         pick = due[$urandom_range(due.size() - 1, 0)];
-        rret_valid <= 1'b1;
-        rret_data <= reads[pick].record;
-        rret_entry <= reads[pick].entry;
-        entry_busy[reads[pick].entry] = 1'b0;
+        rret_notify_valid <= 1'b1;
+        rret_notify_entry <= reads[pick].entry;
+        buffered.push_back(reads[pick]);
         reads.delete(pick);
+      end
+    end
+  end
+
+  // Records of accepted pulls, one a cycle, at least a cycle after their pulls.
+  always @(negedge clk) begin
+    rret_pull_ready <= !hold_pulls && $urandom_range(99, 0) < pull_ready_percent;
+    rret_valid <= 1'b0;
+    rret_data <= 'x;
+    rret_entry <= 'x;
+    if (rst_n && !hold_records) begin
+      automatic int due [$];
+      foreach (pulled[index]) begin
+        if (pulled[index].due <= cycle) begin
+          due.push_back(index);
+        end
+      end
+      if (due.size() > 0) begin
+        int pick;
+        pick = due[$urandom_range(due.size() - 1, 0)];
+        rret_valid <= 1'b1;
+        rret_data <= pulled[pick].record;
+        rret_entry <= pulled[pick].entry;
+        entry_busy[pulled[pick].entry] = 1'b0;
+        pulled.delete(pick);
+      end
+    end
+  end
+
+  // PULL MODEL
+  // The pull register is predicted from the announcements, rret_pull_ready and the fills at X:
+  // returned entries in turn by entry number after the last one pulled, a pull loaded while the
+  // fill buffer has a place that no loaded pull holds, and a place given back by each fill.
+  function automatic int next_returned(input bit [31:0] returned, input int last);
+    for (int step = 1; step <= 32; step++) begin
+      if (returned[(last + step) % 32]) begin
+        return (last + step) % 32;
+      end
+    end
+    return -1;
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n || bist_sel) begin
+      model_returned = '0;
+      model_pull_valid = 1'b0;
+      model_pull_entry = '0;
+      model_reserved = 0;
+    end else begin
+      int pick;
+      bit load;
+      check(rret_pull_valid == model_pull_valid && (!model_pull_valid || rret_pull_entry == model_pull_entry),
+            $sformatf("pull register %b/%0d, predicted %b/%0d", rret_pull_valid, rret_pull_entry,
+                      model_pull_valid, model_pull_entry));
+      pick = next_returned(model_returned, int'(model_pull_entry));
+      load = (!model_pull_valid || rret_pull_ready) && pick >= 0 && model_reserved < FILL_DEPTH;
+      model_reserved += int'(load) - int'(u_dut.fill_done);
+      if (load) begin
+        model_returned[pick] = 1'b0;
+        model_pull_valid = 1'b1;
+        model_pull_entry = ENTRY_W'(pick);
+      end else if (rret_pull_ready) begin
+        model_pull_valid = 1'b0;
+      end
+      if (rret_notify_valid) begin
+        model_returned[rret_notify_entry] = 1'b1;
       end
     end
   end
@@ -810,7 +925,7 @@ module tb_slice;
     int waited;
     waited = 0;
     repeat (3) @(negedge clk);
-    while (!(sts_idle && reads.size() == 0 && expected_writes.size() == 0) && waited < 20000) begin
+    while (!(sts_idle && records_out() == 0 && expected_writes.size() == 0) && waited < 20000) begin
       @(negedge clk);
       waited++;
     end
@@ -877,13 +992,40 @@ module tb_slice;
     touch_cycle.delete();
   endtask
 
-  // Lets exactly one due return out, in the cycle after the next edge.
-  task automatic release_one_return();
+  // Lets exactly one due return be announced, in the cycle after the next edge.
+  task automatic announce_one();
     @(posedge clk);
     hold_returns = 1'b0;
     @(posedge clk);
     hold_returns = 1'b1;
   endtask
+
+  // Announces one due return and waits for the edge that takes its record into the slice.
+  task automatic release_one_return();
+    announce_one();
+    while (!rret_valid) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_reads_due(input int count);
+    int waited;
+    waited = 0;
+    while (reads.size() < count && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    foreach (reads[index]) begin
+      while (reads[index].due > cycle) begin
+        @(negedge clk);
+      end
+    end
+    check(reads.size() == count, $sformatf("%0d reads out, expected %0d", reads.size(), count));
+  endtask
+
+  function automatic int records_out();
+    return reads.size() + buffered.size() + pulled.size();
+  endfunction
 
   // Parks a fill response in the top's fill register and keeps the credit there, so that the
   // next fill responses wait in the store.
@@ -904,7 +1046,7 @@ module tb_slice;
     int waited;
     waited = 0;
     repeat (3) @(negedge clk);
-    while (!(u_dut.u_slice_in.drained && u_dut.writeback_idle && reads.size() == 0
+    while (!(u_dut.u_slice_in.drained && u_dut.writeback_idle && records_out() == 0
              && expected_writes.size() == 0) && waited < 20000) begin
       @(negedge clk);
       waited++;
@@ -1013,6 +1155,14 @@ module tb_slice;
     read_latency_max = 48;
     write_latency = 4;
     hold_returns = 1'b0;
+    notify_percent = 100;
+    pull_ready_percent = 100;
+    pull_latency_min = 1;
+    pull_latency_max = 1;
+    hold_pulls = 1'b0;
+    hold_records = 1'b0;
+    pulls_open_max = 0;
+    notify_with_pull_seen = 0;
     last_victim_valid = 1'b0;
     last_fill_cycle = 0;
     victim_in_flight_seen = 0;
@@ -1088,7 +1238,7 @@ module tb_slice;
     rst_n = 1'b1;
     @(negedge clk);
     check(!$isunknown({upd_enq_credit, upd_crd_credit, rsp_valid, rsp_no_hit, upd_crd_pause, rreq_valid,
-                       rret_credit, wb_valid, wb_head_valid, sts_idle, sts_overflow, sts_merge_sat,
+                       rret_pull_valid, wb_valid, wb_head_valid, sts_idle, sts_overflow, sts_merge_sat,
                        bist_done, scan_out}),
           "control outputs known after reset");
 
@@ -1486,6 +1636,124 @@ module tb_slice;
       merge_sat_seen = 0;
     end
 
+    // ANNOUNCEMENT AND PULL OF DIFFERENT ENTRIES IN ONE CYCLE
+    // The first entry's pull waits for rret_pull_ready; the second entry is announced in the
+    // cycle in which that pull is taken, and is pulled two cycles later.
+    begin
+      logic [ENTRY_W-1:0] first_entry;
+      logic [ENTRY_W-1:0] second_entry;
+      int seen_before;
+      seen_before = notify_with_pull_seen;
+      hold_returns = 1'b1;
+      hold_pulls = 1'b1;
+      send_credit(queue_in_set(20, 7), 1);
+      send_credit(queue_in_set(21, 7), 2);
+      wait_reads_due(2);
+      announce_one();
+      first_entry = buffered[0].entry;
+      second_entry = reads[0].entry;
+      while (!rret_pull_valid) begin
+        @(negedge clk);
+      end
+      @(posedge clk);
+      hold_pulls = 1'b0;
+      hold_returns = 1'b0;
+      @(posedge clk);
+      hold_returns = 1'b1;
+      check(rret_pull_valid && rret_pull_ready && rret_pull_entry == first_entry
+            && rret_notify_valid && rret_notify_entry == second_entry,
+            "pull of one entry taken in the cycle another is announced");
+      @(posedge clk);
+      check(!rret_pull_valid, "no pull in the cycle after the announcement");
+      @(posedge clk);
+      check(rret_pull_valid && rret_pull_entry == second_entry, "the announced entry pulled two cycles later");
+      wait_idle();
+      check(notify_with_pull_seen == seen_before + 1, "announcement and pull counted in one cycle");
+      check(response_count(queue_in_set(20, 7)) == 1 && response_count(queue_in_set(21, 7)) == 1,
+            "both entries answered");
+    end
+
+    // FULL FILL BUFFER HOLDS PULLS
+    // With the top holding pulled records, two more announced entries than the fill buffer
+    // has places make exactly FILL_DEPTH pulls; the other two are pulled as fills give places
+    // back.
+    begin
+      hold_returns = 1'b1;
+      hold_records = 1'b1;
+      for (int n = 0; n < FILL_DEPTH + 2; n++) begin
+        send_credit(queue_in_set(22 + n, 8), n + 1);
+      end
+      wait_reads_due(FILL_DEPTH + 2);
+      hold_returns = 1'b0;
+      repeat (40) @(negedge clk);
+      check(pulled.size() == FILL_DEPTH && buffered.size() == 2,
+            $sformatf("%0d pulls taken and %0d held with no record arrived, expected %0d and 2",
+                      pulled.size(), buffered.size(), FILL_DEPTH));
+      hold_records = 1'b0;
+      wait_idle();
+      for (int n = 0; n < FILL_DEPTH + 2; n++) begin
+        check(response_count(queue_in_set(22 + n, 8)) == 1, "every entry behind the full buffer answered");
+      end
+    end
+
+    // PULL HELD BY RRET_PULL_READY
+    // A pull stays shown and unchanged for 60 cycles of rret_pull_ready low while a second
+    // entry is announced behind it.
+    begin
+      logic [ENTRY_W-1:0] entry;
+      int held;
+      hold_returns = 1'b1;
+      hold_pulls = 1'b1;
+      send_credit(queue_in_set(28, 7), 3);
+      send_credit(queue_in_set(29, 7), 4);
+      wait_reads_due(2);
+      announce_one();
+      while (!rret_pull_valid) begin
+        @(negedge clk);
+      end
+      entry = rret_pull_entry;
+      hold_returns = 1'b0;
+      held = 0;
+      repeat (60) begin
+        @(negedge clk);
+        held += int'(rret_pull_valid && rret_pull_entry == entry);
+      end
+      check(held == 60, $sformatf("pull held for %0d of 60 cycles", held));
+      hold_pulls = 1'b0;
+      wait_idle();
+      check(response_count(queue_in_set(28, 7)) == 1 && response_count(queue_in_set(29, 7)) == 1,
+            "both entries answered after the held pull");
+    end
+
+    // ALL 32 ENTRIES OUT
+    // Every miss entry waits for its record; they are announced, pulled and sent back in
+    // random order and with random delays.
+    begin
+      int answered;
+      hold_returns = 1'b1;
+      for (int n = 0; n < 32; n++) begin
+        send_credit(queue_in_set(n, 11), n);
+      end
+      wait_reads_due(32);
+      check(u_dut.free_count == '0, "every miss entry in use");
+      notify_percent = 50;
+      pull_ready_percent = 60;
+      pull_latency_max = 8;
+      pulls_open_max = 0;
+      hold_returns = 1'b0;
+      wait_idle();
+      answered = 0;
+      for (int n = 0; n < 32; n++) begin
+        answered += int'(response_count(queue_in_set(n, 11)) == 1);
+      end
+      check(answered == 32, $sformatf("%0d of 32 entries answered", answered));
+      check(pulls_open_max == FILL_DEPTH, $sformatf("at most %0d accepted pulls open, expected %0d",
+                                                    pulls_open_max, FILL_DEPTH));
+      notify_percent = 100;
+      pull_ready_percent = 100;
+      pull_latency_max = 1;
+    end
+
     // FLUSH
     flush_all();
 
@@ -1497,6 +1765,9 @@ module tb_slice;
     read_latency_max = 90;
     write_latency = 6;
     fill_hold_max = 30;
+    notify_percent = 60;
+    pull_ready_percent = 70;
+    pull_latency_max = 12;
     random_traffic(3000, 3, 9);
     wait_idle();
     random_traffic(3000, 24, 3);
@@ -1515,15 +1786,19 @@ module tb_slice;
 
     // SUSTAINED LOAD
     // Half an update per cycle, alternating lanes, and half of them to queues never seen
-    // before, against a record round trip of 48 cycles plus the top's 7. The slice must take
-    // every update as offered, miss about once in four cycles, and answer every hit credit
-    // within 7 cycles of its lane, which leaves the top its 3 of the 10.
+    // before, against a record round trip of 48 cycles plus the top's 7, with each pulled
+    // record sent in the cycle after its pull. The slice must take every update as offered,
+    // miss about once in four cycles, and answer every hit credit within 7 cycles of its lane,
+    // which leaves the top its 3 of the 10.
     begin
       longint start;
       int accepted;
       int fresh;
       int requests_before;
       ready_percent = 100;
+      notify_percent = 100;
+      pull_ready_percent = 100;
+      pull_latency_max = 1;
       write_latency = 2;
       read_latency_min = 55;
       read_latency_max = 55;
@@ -1567,6 +1842,9 @@ module tb_slice;
       wait_idle();
       flush_all();
       ready_percent = 70;
+      notify_percent = 60;
+      pull_ready_percent = 70;
+      pull_latency_max = 12;
       write_latency = 6;
     end
 
@@ -1602,6 +1880,7 @@ module tb_slice;
              store.sent, store.taken_over, store.merged, late_seen, store_full_held);
     check(store.taken_over > 100 && store.merged > 0 && late_seen > 0 && store_full_held > 0,
           "traffic took fill responses over, merged them, let them grow late and filled the store");
+    check(notify_with_pull_seen > 1, $sformatf("announcements with a pull of another entry: %0d", notify_with_pull_seen));
     check(overflow_seen == 0, "every record fits a format");
     check(merge_sat_seen == 0, "no merge count saturated in traffic");
     check(responses_seen > 2000, $sformatf("responses seen: %0d", responses_seen));
