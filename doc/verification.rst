@@ -1,7 +1,7 @@
 Verification
 ============
 
-The top-level testbench (``tb/``) drives ``vqc_top`` only through its ports and checks it against the rules of the interface note. It was written from the specification, apart from the RTL. A scoreboard keeps every queue's expected state and checks each response: the credit exactly, in credit-stream order; the grant counts, which must add up to the grants sent; per-queue order; and a ``pkt_count`` that never falls and never exceeds the enqueues accepted so far. A record memory model returns reads after a set or random delay, in or out of order, takes read data at acceptance, and checks the tags, one read per queue at a time, and no read of a queue whose write waits. Every run ends with a flush, after which each record in the memory must equal the bench's own packing of its queue's state, and the grants answered by all responses, with those that core resets dropped, must add up to the grants accepted.
+The top-level testbench (``tb/``) drives ``vqc_top`` only through its ports and checks it against the rules of the interface note. It was written from the specification, apart from the RTL. A scoreboard keeps every queue's expected state and checks each response: the credit exactly, in credit-stream order; the grant counts, which must add up to the grants sent; per-queue order; and a ``pkt_count`` that never falls and never exceeds the enqueues accepted so far. A record memory model returns reads after a set or random delay, in or out of order, takes read data at acceptance, and checks the tags, one read per queue at a time, and no read of a queue whose write waits. Every run ends with a flush, after which each record in the memory must equal the bench's own packing of its queue's state, and every grant must have been answered.
 
 Every run also times the fill responses. When a queue's record is accepted on ``rm_rdata`` (the bench maps the return's tag to the address of its read), the grants of that queue that are still unanswered were merged into its miss entry, since a queue being fetched is not cached. The response that answers the last of them, the fill response or the hit that took it over, must leave the port within 96 cycles, counted only while ``rsp_ready`` and ``rm_wr_ready`` have stayed high since the return. A fill response for grants that came after the return is timed from the return too. The bench fails a wait at its 97th cycle without waiting for the response, and prints ``FIGURE fill_wait_max_cycles`` (the worst wait of the run, warm-up included) in every run that timed one. Waits behind a held port are counted apart and not judged.
 

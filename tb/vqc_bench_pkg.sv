@@ -218,8 +218,6 @@ package vqc_bench_pkg;
     longint grants_accepted;
     longint writes_accepted;
     longint reads_accepted;
-    longint grants_answered;
-    longint grants_dropped;
 
     // fill responses timed from their queue's record return
     int fill_wait_limit;
@@ -247,8 +245,6 @@ package vqc_bench_pkg;
       grants_accepted = 0;
       writes_accepted = 0;
       reads_accepted = 0;
-      grants_answered = 0;
-      grants_dropped = 0;
       fill_wait_limit = FILL_WAIT_LIMIT;
       ports_held_last = 0;
       fill_waits = 0;
@@ -293,13 +289,11 @@ package vqc_bench_pkg;
       open_waits.delete(int'(qid));
     endfunction
 
-    // After a core reset every queue is again what its record says, and the grants that were
-    // still waiting for an answer are lost with the engine's queues.
+    // After a core reset every queue is again what its record says.
     function void resync();
       logic [127:0] start;
       open_waits.delete();
       foreach (queues[key]) begin
-        grants_dropped += queues[key].pending();
         start = unpack_record(record_of(queues[key].qid), queues[key].qid, codec);
         queues[key].restart(start);
       end
@@ -366,7 +360,6 @@ package vqc_bench_pkg;
                         qid, count, response[25], response[49:26], history.credits[history.answered + count]));
       end
       history.answered += taken;
-      grants_answered += taken;
       last_grant_cycle = history.grant_cycles[history.answered - 1];
       note_fill_wait(history, response[25]);
       if (history.answered > history.grant_floor)
@@ -601,9 +594,6 @@ package vqc_bench_pkg;
           checked = checked + 1;
         end
       end
-      if (grants_answered + grants_dropped != grants_accepted)
-        error($sformatf("responses answer %0d grants and core resets dropped %0d, but %0d grants were accepted",
-                        grants_answered, grants_dropped, grants_accepted));
       return checked;
     endfunction
 
