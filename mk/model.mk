@@ -1,7 +1,7 @@
 MODEL_BUILD := build/model
 MODEL_THREADS := 4
 MODEL_TIME_LIMIT := 300
-MODEL_NAMES := record_protocol slice_pipeline
+MODEL_NAMES := record_protocol slice_pipeline fill_responses
 
 .PHONY: model $(MODEL_NAMES:%=model-%)
 
