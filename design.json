@@ -22,13 +22,13 @@
     "rtl/mbist_march.sv",
     "rtl/missq.sv",
     "rtl/recport.sv",
+    "rtl/record_front.sv",
     "rtl/reset_bypass.sv",
     "rtl/reset_sync.sv",
     "rtl/slice_cfg.sv",
     "rtl/slice_in.sv",
     "rtl/slice_mbist.sv",
     "rtl/slice_round_robin.sv",
-    "rtl/slot_table.sv",
     "rtl/space_counter.sv",
     "rtl/sram_state_128x64.sv",
     "rtl/sram_tag_64x28.sv",
@@ -41,8 +41,7 @@
     "rtl/vqc_slice.sv",
     "rtl/vqc_top.sv",
     "rtl/wb_out.sv",
-    "rtl/wb_pending.sv",
-    "rtl/writeback_path.sv"
+    "rtl/wb_pending.sv"
   ],
   "inc": [],
   "clocks": [

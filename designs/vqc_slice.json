@@ -57,16 +57,15 @@
       "rtl/ingress_lane.sv",
       "rtl/mbist_ctrl.sv",
       "rtl/recport.sv",
+      "rtl/record_front.sv",
       "rtl/reset_bypass.sv",
       "rtl/reset_sync.sv",
       "rtl/slice_round_robin.sv",
-      "rtl/slot_table.sv",
       "rtl/space_counter.sv",
       "rtl/status_counter.sv",
       "rtl/sync_2ff.sv",
       "rtl/tap.sv",
       "rtl/vqc_top.sv",
-      "rtl/writeback_path.sv",
       "tb/vqc_bench_pkg.sv",
       "tb/update_driver.sv",
       "tb/record_memory.sv",

@@ -1,59 +1,193 @@
-// Unit bench of the record writes: two-beat assembly, buffer regions, address FIFOs and acknowledgments.
+// Unit bench of the record writes through both front ends and the core: whole records in each slice's order at the address of its head, acknowledgments, and the write channel held back.
 module recport_write_tb;
   import vqc_pkg::*;
 
   localparam int PENDING_DEPTH = 16;
   localparam int HEADS_AHEAD = 4;
+  localparam int RECORD_DELAY = 3;
 
-  typedef struct {
-    logic [QID_W-1:0]    qid;
-    logic [RECORD_W-1:0] record;
-  } victim_t;
+  logic                                clk;
+  logic                                rst_n;
+  logic                                full_rst_n;
+  logic                                bist_sel;
+  logic                                bist_exit;
 
-  logic                              clk;
-  logic                              rst_n;
-  logic                              full_rst_n;
-  logic                              bist_exit;
-  logic                              bist_sel;
-  logic [SLICE_COUNT-1:0]            wb_valid;
-  logic [SLICE_COUNT-1:0][31:0]      wb_data;
-  logic [SLICE_COUNT-1:0]            wb_ready;
-  logic [SLICE_COUNT-1:0]            wb_head_valid;
-  logic [SLICE_COUNT-1:0][QID_W-1:0] wb_head_qid;
-  logic [SLICE_COUNT-1:0]            wb_head_ready;
-  logic [SLICE_COUNT-1:0]            wb_ack;
-  logic                              rm_wr_valid;
-  logic                              rm_wr_ready;
-  logic [QID_W-1:0]                  rm_wr_addr;
-  logic [RECORD_W-1:0]               rm_wr_data;
-  logic                              write_event;
-  logic                              idle;
+  // SLICE PORTS
+  logic [SLICE_COUNT-1:0]              wb_valid;
+  logic [SLICE_COUNT-1:0][31:0]        wb_data;
+  logic [SLICE_COUNT-1:0]              wb_ready;
+  logic [SLICE_COUNT-1:0]              wb_head_valid;
+  logic [SLICE_COUNT-1:0][QID_W-1:0]   wb_head_qid;
+  logic [SLICE_COUNT-1:0]              wb_head_ready;
+  logic [SLICE_COUNT-1:0]              wb_ack;
+
+  // FRONT ENDS TO THE CORE
+  logic [1:0]                          request_valid;
+  logic [1:0]                          request_slice;
+  logic [1:0][QID_W-1:0]               request_qid;
+  logic [1:0][ENTRY_W-1:0]             request_entry;
+  logic [SLICE_COUNT-1:0]              request_pop;
+  logic [1:0]                          pull_valid;
+  logic [1:0]                          pull_slice;
+  logic [1:0][ENTRY_W-1:0]             pull_entry;
+  logic [SLICE_COUNT-1:0]              pull_pop;
+  logic [SLICE_COUNT-1:0]              transfer_valid;
+  logic [RECORD_W-1:0]                 transfer_data;
+  logic [ENTRY_W-1:0]                  transfer_entry;
+  logic [SLICE_COUNT-1:0]              notify_valid;
+  logic [ENTRY_W-1:0]                  notify_entry;
+  logic [1:0]                          record_turn;
+  logic [1:0]                          record_valid;
+  logic [1:0]                          record_slice;
+  logic [1:0][RECORD_W-1:0]            record_data;
+  logic [1:0]                          write_valid;
+  logic [1:0]                          write_slice;
+  logic [1:0][QID_W-1:0]               write_addr;
+  logic [1:0]                          write_pop;
+  logic [SLICE_COUNT-1:0]              write_ack;
+  logic [1:0]                          front_idle;
+
+  // RECORD MEMORY
+  logic                                rm_rd_valid;
+  logic                                rm_wr_valid;
+  logic                                rm_wr_ready;
+  logic [QID_W-1:0]                    rm_wr_addr;
+  logic [RECORD_W-1:0]                 rm_wr_data;
+  logic                                write_event;
+  logic                                core_idle;
 
   int          passed;
   int          failed;
   logic [63:0] random_state;
-  int          make_percent;
-  int          head_percent;
-  int          beat_percent;
-  int          accept_percent;
-  int          epoch;
+  int          cycle;
+  int          victim_percent;
+  int          ready_percent;
+  bit          ready_held_low;
+  logic [SLICE_COUNT-1:0] producing;
   int          writes;
   int          write_events;
   int          acks;
-  int          address_waits;   // cycles with a buffered record whose address has not come
-  bit          head_stopped[SLICE_COUNT];
-  int          slice_writes[SLICE_COUNT];
-  int          made[SLICE_COUNT];
-  bit          high_beat[SLICE_COUNT];
-  int          heads_sent[SLICE_COUNT];      // heads taken by the top and not yet acknowledged
-  victim_t     pending[SLICE_COUNT][$];      // the slice's writeback-pending FIFO
-  victim_t     unsent_head[SLICE_COUNT][$];
-  victim_t     unsent_record[SLICE_COUNT][$];
-  victim_t     unwritten[SLICE_COUNT][$];
-  int          written[SLICE_COUNT];         // writes accepted and not yet acknowledged
-  logic        held_valid;
+  int          consecutive[SLICE_COUNT];   // runs of three writes of a slice on consecutive cycles
+  int          last_write[SLICE_COUNT];
+  int          run_length[SLICE_COUNT];
+  bit          held_valid;
   logic [QID_W-1:0]    held_addr;
   logic [RECORD_W-1:0] held_data;
+  bit          reset_had_write;     // a write waited in the port when a core reset began
+  int          window_writes;
+  bit          window_on;
+
+  // SLICE MODEL
+  // Victims of a slice in order, kept until the next reset: made, heads sent, records sent,
+  // written, acknowledged.
+  logic [QID_W-1:0]    victim_qid[SLICE_COUNT][$];
+  logic [RECORD_W-1:0] victim_record[SLICE_COUNT][$];
+  int                  victim_made[SLICE_COUNT][$];
+  int                  heads_sent[SLICE_COUNT];
+  int                  records_sent[SLICE_COUNT];
+  bit                  upper_half[SLICE_COUNT];
+  int                  written[SLICE_COUNT];
+  int                  acked[SLICE_COUNT];
+  int                  serial[SLICE_COUNT];
+
+  // DESIGN
+  record_front u_record_north (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .bist_exit         (bist_exit),
+    .rreq_valid        (2'b00),
+    .rreq_qid          ('0),
+    .rreq_entry        ('0),
+    .rreq_ready        (),
+    .rret_valid        (),
+    .rret_data         (),
+    .rret_entry        (),
+    .rret_notify_valid (),
+    .rret_notify_entry (),
+    .rret_pull_valid   (2'b00),
+    .rret_pull_entry   ('0),
+    .rret_pull_ready   (),
+    .wb_valid          (wb_valid[1:0]),
+    .wb_data           (wb_data[1:0]),
+    .wb_ready          (wb_ready[1:0]),
+    .wb_head_valid     (wb_head_valid[1:0]),
+    .wb_head_qid       (wb_head_qid[1:0]),
+    .wb_head_ready     (wb_head_ready[1:0]),
+    .wb_ack            (wb_ack[1:0]),
+    .request_valid     (request_valid[0]),
+    .request_slice     (request_slice[0]),
+    .request_qid       (request_qid[0]),
+    .request_entry     (request_entry[0]),
+    .request_pop       (request_pop[1:0]),
+    .pull_valid        (pull_valid[0]),
+    .pull_slice        (pull_slice[0]),
+    .pull_entry        (pull_entry[0]),
+    .pull_pop          (pull_pop[1:0]),
+    .transfer_valid    (transfer_valid[1:0]),
+    .transfer_data     (transfer_data),
+    .transfer_entry    (transfer_entry),
+    .notify_valid      (notify_valid[1:0]),
+    .notify_entry      (notify_entry),
+    .record_turn       (record_turn[0]),
+    .record_valid      (record_valid[0]),
+    .record_slice      (record_slice[0]),
+    .record_data       (record_data[0]),
+    .write_valid       (write_valid[0]),
+    .write_slice       (write_slice[0]),
+    .write_addr        (write_addr[0]),
+    .write_pop         (write_pop[0]),
+    .write_ack         (write_ack[1:0]),
+    .idle              (front_idle[0])
+  );
+
+  record_front u_record_south (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .bist_exit         (bist_exit),
+    .rreq_valid        (2'b00),
+    .rreq_qid          ('0),
+    .rreq_entry        ('0),
+    .rreq_ready        (),
+    .rret_valid        (),
+    .rret_data         (),
+    .rret_entry        (),
+    .rret_notify_valid (),
+    .rret_notify_entry (),
+    .rret_pull_valid   (2'b00),
+    .rret_pull_entry   ('0),
+    .rret_pull_ready   (),
+    .wb_valid          (wb_valid[3:2]),
+    .wb_data           (wb_data[3:2]),
+    .wb_ready          (wb_ready[3:2]),
+    .wb_head_valid     (wb_head_valid[3:2]),
+    .wb_head_qid       (wb_head_qid[3:2]),
+    .wb_head_ready     (wb_head_ready[3:2]),
+    .wb_ack            (wb_ack[3:2]),
+    .request_valid     (request_valid[1]),
+    .request_slice     (request_slice[1]),
+    .request_qid       (request_qid[1]),
+    .request_entry     (request_entry[1]),
+    .request_pop       (request_pop[3:2]),
+    .pull_valid        (pull_valid[1]),
+    .pull_slice        (pull_slice[1]),
+    .pull_entry        (pull_entry[1]),
+    .pull_pop          (pull_pop[3:2]),
+    .transfer_valid    (transfer_valid[3:2]),
+    .transfer_data     (transfer_data),
+    .transfer_entry    (transfer_entry),
+    .notify_valid      (notify_valid[3:2]),
+    .notify_entry      (notify_entry),
+    .record_turn       (record_turn[1]),
+    .record_valid      (record_valid[1]),
+    .record_slice      (record_slice[1]),
+    .record_data       (record_data[1]),
+    .write_valid       (write_valid[1]),
+    .write_slice       (write_slice[1]),
+    .write_addr        (write_addr[1]),
+    .write_pop         (write_pop[1]),
+    .write_ack         (write_ack[3:2]),
+    .idle              (front_idle[1])
+  );
 
   recport u_recport (
     .clk                    (clk),
@@ -61,22 +195,30 @@ module recport_write_tb;
     .full_rst_n             (full_rst_n),
     .bist_exit              (bist_exit),
     .bist_sel               (bist_sel),
-    .rreq_valid             ('0),
-    .rreq_qid               ('0),
-    .rreq_entry             ('0),
-    .rreq_ready             (),
-    .rret_valid             (),
-    .rret_data              (),
-    .rret_entry             (),
-    .rret_credit            ('0),
-    .wb_valid               (wb_valid),
-    .wb_data                (wb_data),
-    .wb_ready               (wb_ready),
-    .wb_head_valid          (wb_head_valid),
-    .wb_head_qid            (wb_head_qid),
-    .wb_head_ready          (wb_head_ready),
-    .wb_ack                 (wb_ack),
-    .rm_rd_valid            (),
+    .request_valid          (request_valid),
+    .request_slice          (request_slice),
+    .request_qid            (request_qid),
+    .request_entry          (request_entry),
+    .request_pop            (request_pop),
+    .pull_valid             (pull_valid),
+    .pull_slice             (pull_slice),
+    .pull_entry             (pull_entry),
+    .pull_pop               (pull_pop),
+    .transfer_valid         (transfer_valid),
+    .transfer_data          (transfer_data),
+    .transfer_entry         (transfer_entry),
+    .notify_valid           (notify_valid),
+    .notify_entry           (notify_entry),
+    .record_turn            (record_turn),
+    .record_valid           (record_valid),
+    .record_slice           (record_slice),
+    .record_data            (record_data),
+    .write_valid            (write_valid),
+    .write_slice            (write_slice),
+    .write_addr             (write_addr),
+    .write_pop              (write_pop),
+    .write_ack              (write_ack),
+    .rm_rd_valid            (rm_rd_valid),
     .rm_rd_ready            (1'b1),
     .rm_rd_addr             (),
     .rm_rd_tag              (),
@@ -97,7 +239,8 @@ module recport_write_tb;
     .writeback_buffer_rdata (),
     .read_event             (),
     .write_event            (write_event),
-    .idle                   (idle)
+    .drain                  (),
+    .idle                   (core_idle)
   );
 
   initial begin
@@ -127,154 +270,150 @@ module recport_write_tb;
     end
   endtask
 
-  // A record names its slice and reset epoch, so a write can be traced to its victim.
-  function automatic logic [RECORD_W-1:0] record_for(int slice, int number);
-    return {8'(epoch), 2'(slice), 22'(number), 32'(random64())};
-  endfunction
-
-  function automatic int slice_of(logic [RECORD_W-1:0] record);
-    return int'(record[55:54]);
-  endfunction
+  always @(negedge clk) begin
+    cycle++;
+  end
 
   // SLICES
+  // Each slice model makes victims while its pending FIFO has room, sends their queue IDs up to
+  // four ahead of the acknowledgments, and sends each record in two beats a few cycles later.
   always @(posedge clk) begin
+    write_events += int'(write_event === 1'b1);
     if (rst_n) begin
       for (int s = 0; s < SLICE_COUNT; s++) begin
+        if (wb_ack[s]) begin
+          check(acked[s] < written[s], "acknowledgment only for a write the memory accepted");
+          acked[s]++;
+          acks++;
+        end
+
+        // heads
         if (wb_head_valid[s] && wb_head_ready[s]) begin
-          void'(unsent_head[s].pop_front());
           heads_sent[s]++;
           wb_head_valid[s] <= 1'b0;
         end
-        if (wb_valid[s] && wb_ready[s]) begin
-          if (high_beat[s]) begin
-            void'(unsent_record[s].pop_front());
+        if ((!wb_head_valid[s] || wb_head_ready[s])) begin
+          int next;
+          next = heads_sent[s];
+          if (next < victim_qid[s].size() && next - acked[s] < HEADS_AHEAD) begin
+            wb_head_valid[s] <= 1'b1;
+            wb_head_qid[s] <= victim_qid[s][next];
           end
-          high_beat[s] = !high_beat[s];
+        end
+
+        // beats
+        if (wb_valid[s] && wb_ready[s]) begin
+          if (upper_half[s]) begin
+            records_sent[s]++;
+          end
+          upper_half[s] = !upper_half[s];
           wb_valid[s] <= 1'b0;
         end
-        if (wb_ack[s]) begin
-          acks++;
-          check(written[s] > 0, "acknowledgment follows an accepted write of that slice");
-          check(pending[s].size() > 0, "acknowledgment with a pending writeback");
-          if (written[s] > 0 && pending[s].size() > 0) begin
-            written[s]--;
-            heads_sent[s]--;
-            void'(pending[s].pop_front());
+        if (!wb_valid[s] || wb_ready[s]) begin
+          int index;
+          index = records_sent[s];
+          if (index < victim_qid[s].size() && cycle - victim_made[s][index] >= RECORD_DELAY) begin
+            wb_valid[s] <= 1'b1;
+            wb_data[s] <= upper_half[s] ? victim_record[s][index][63:32] : victim_record[s][index][31:0];
           end
         end
-        check(heads_sent[s] <= HEADS_AHEAD, "at most four heads ahead of acknowledgments");
 
-        // new victim
-        if (pending[s].size() < PENDING_DEPTH && random_below(100) < make_percent) begin
-          victim_t item;
-          item.qid = QID_W'(random64());
-          item.record = record_for(s, made[s]);
-          made[s]++;
-          pending[s].push_back(item);
-          unsent_head[s].push_back(item);
-          unsent_record[s].push_back(item);
-          unwritten[s].push_back(item);
-        end
-
-        // next head, at most four ahead of the acknowledgments
-        if (!(wb_head_valid[s] && !wb_head_ready[s]) && unsent_head[s].size() != 0
-            && heads_sent[s] < HEADS_AHEAD && !head_stopped[s]
-            && random_below(100) < head_percent) begin
-          wb_head_valid[s] <= 1'b1;
-          wb_head_qid[s] <= unsent_head[s][0].qid;
-        end
-
-        // next beat
-        if (!(wb_valid[s] && !wb_ready[s]) && unsent_record[s].size() != 0 && random_below(100) < beat_percent) begin
-          wb_valid[s] <= 1'b1;
-          wb_data[s] <= high_beat[s] ? unsent_record[s][0].record[63:32] : unsent_record[s][0].record[31:0];
+        // new victims; each queue ID carries its slice and a serial number
+        if (producing[s] && victim_qid[s].size() - acked[s] < PENDING_DEPTH && random_below(100) < victim_percent) begin
+          victim_qid[s].push_back({2'(s), 15'(serial[s])});
+          victim_record[s].push_back(random64());
+          victim_made[s].push_back(cycle);
+          serial[s]++;
         end
       end
     end
   end
 
   // RECORD MEMORY
+  // Every accepted write must be its slice's next victim, with its record. While the channel
+  // waits, its valid, address and data hold.
   always @(posedge clk) begin
     if (!rst_n) begin
-      check(!rm_wr_valid, "no write offered during the core reset");
-      held_valid <= 1'b0;
-    end else begin
-      if (held_valid) begin
-        check(rm_wr_valid && rm_wr_addr == held_addr && rm_wr_data == held_data, "write held while not taken");
-      end
-      held_valid <= rm_wr_valid && !rm_wr_ready;
-      held_addr <= rm_wr_addr;
-      held_data <= rm_wr_data;
-      if (write_event) begin
-        write_events++;
-      end
-      for (int s = 0; s < SLICE_COUNT; s++) begin
-        if (u_recport.u_writeback.count_q[s] != 0 && u_recport.u_writeback.address_count_q[s] == 0) begin
-          address_waits++;
-        end
-      end
-      if (rm_wr_valid && rm_wr_ready) begin
-        int s;
-        writes++;
-        s = slice_of(rm_wr_data);
-        check(int'(rm_wr_data[63:56]) == (epoch & 255), "no write of a record from before the reset");
-        check(unwritten[s].size() != 0, "write of a record that a slice sent");
-        if (unwritten[s].size() != 0) begin
-          check(rm_wr_data == unwritten[s][0].record, "records of a slice written in order and whole");
-          check(rm_wr_addr == unwritten[s][0].qid, "address from the slice's head FIFO");
-          void'(unwritten[s].pop_front());
-        end
-        written[s]++;
-        slice_writes[s]++;
-      end
+      check(!rm_wr_valid, "write channel closed during the core reset");
+      reset_had_write |= held_valid;
     end
-    rm_wr_ready <= random_below(100) < accept_percent;
+    if (held_valid && rst_n) begin
+      check(rm_wr_valid && rm_wr_addr == held_addr && rm_wr_data == held_data, "a waiting write holds");
+    end
+    held_valid = rm_wr_valid && !rm_wr_ready && rst_n;
+    held_addr = rm_wr_addr;
+    held_data = rm_wr_data;
+    if (rm_wr_valid && rm_wr_ready) begin
+      int s;
+      int index;
+      s = int'(rm_wr_addr[QID_W-1 -: 2]);
+      index = written[s];
+      check(index < victim_qid[s].size() && rm_wr_addr == victim_qid[s][index], "write at its slice's next head, in order");
+      check(index < victim_qid[s].size() && rm_wr_data == victim_record[s][index], "write carries the record of its address");
+      check(written[s] < records_sent[s], "write only after its record was sent");
+      // The write waiting in the port and the next issued make two; a third needs the next
+      // address offered in the cycle of the pop.
+      run_length[s] = last_write[s] == cycle - 1 ? run_length[s] + 1 : 1;
+      if (run_length[s] == 3) begin
+        consecutive[s]++;
+      end
+      last_write[s] = cycle;
+      written[s]++;
+      writes++;
+      window_writes += int'(window_on);
+    end
+    rm_wr_ready <= !ready_held_low && random_below(100) < ready_percent;
   end
+
+  // RESETS
+  task automatic reset_slices();
+    writes = 0;
+    write_events = 0;
+    acks = 0;
+    for (int s = 0; s < SLICE_COUNT; s++) begin
+      victim_qid[s].delete();
+      victim_record[s].delete();
+      victim_made[s].delete();
+      heads_sent[s] = 0;
+      records_sent[s] = 0;
+      upper_half[s] = 1'b0;
+      written[s] = 0;
+      acked[s] = 0;
+      last_write[s] = -10;
+      run_length[s] = 0;
+    end
+    wb_valid = '0;
+    wb_head_valid = '0;
+    held_valid = 1'b0;
+  endtask
+
+  task automatic core_reset(int cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (cycles) @(negedge clk);
+    reset_slices();
+    rst_n = 1'b1;
+  endtask
 
   task automatic run(int cycles);
     repeat (cycles) @(negedge clk);
   endtask
 
-  task automatic drain(int cycles);
-    make_percent = 0;
-    head_percent = 100;
-    beat_percent = 100;
-    accept_percent = 100;
+  task automatic settle(int cycles);
+    victim_percent = 0;
+    ready_percent = 100;
+    ready_held_low = 1'b0;
     run(cycles);
   endtask
 
-  // Every record made so far has both its beats in the top.
-  function automatic bit records_in();
+  function automatic bit all_done();
+    bit done;
+    done = core_idle && front_idle == 2'b11 && wb_valid == '0 && wb_head_valid == '0;
     for (int s = 0; s < SLICE_COUNT; s++) begin
-      if (unsent_record[s].size() != 0 || wb_valid[s]) begin
-        return 1'b0;
-      end
+      done = done && victim_qid[s].size() == acked[s];
     end
-    return 1'b1;
+    return done;
   endfunction
-
-  function automatic bit all_acknowledged();
-    for (int s = 0; s < SLICE_COUNT; s++) begin
-      if (pending[s].size() != 0 || written[s] != 0) begin
-        return 1'b0;
-      end
-    end
-    return 1'b1;
-  endfunction
-
-  task automatic clear_slices();
-    for (int s = 0; s < SLICE_COUNT; s++) begin
-      pending[s].delete();
-      unsent_head[s].delete();
-      unsent_record[s].delete();
-      unwritten[s].delete();
-      written[s] = 0;
-      heads_sent[s] = 0;
-      high_beat[s] = 1'b0;
-    end
-    wb_valid = '0;
-    wb_head_valid = '0;
-  endtask
 
   // SEQUENCE
   initial begin
@@ -286,133 +425,131 @@ module recport_write_tb;
     random_state = 64'(seed);
     passed = 0;
     failed = 0;
-    epoch = 1;
-    writes = 0;
-    write_events = 0;
-    acks = 0;
-    address_waits = 0;
-    bist_exit = 1'b0;
+    cycle = 0;
+    window_writes = 0;
+    window_on = 1'b0;
+    for (int s = 0; s < SLICE_COUNT; s++) begin
+      consecutive[s] = 0;
+      serial[s] = 0;
+    end
+    producing = '1;
     bist_sel = 1'b0;
+    bist_exit = 1'b0;
     wb_data = '0;
     wb_head_qid = '0;
     rm_wr_ready = 1'b0;
-    for (int s = 0; s < SLICE_COUNT; s++) begin
-      made[s] = 0;
-      head_stopped[s] = 1'b0;
-      slice_writes[s] = 0;
-    end
-    clear_slices();
+    ready_held_low = 1'b0;
+    victim_percent = 0;
+    ready_percent = 100;
+    reset_slices();
+
     rst_n = 1'b0;
     full_rst_n = 1'b0;
     run(4);
     rst_n = 1'b1;
     full_rst_n = 1'b1;
     run(2);
-    check(idle, "idle after reset");
+    check(all_done(), "idle after the full reset");
 
-    // Traffic at several loads, heads sometimes behind their records.
-    for (int phase = 0; phase < 8; phase++) begin
-      make_percent = 10 + 10 * phase;
-      head_percent = 20 + 10 * phase;
-      beat_percent = 40 + 8 * phase;
-      accept_percent = 30 + 10 * phase;
-      run(1500);
-    end
-    drain(200);
-    check(all_acknowledged(), "every write accepted and acknowledged");
-    check(idle, "idle once drained");
-    check(write_events == writes && acks == writes, "one event and one acknowledgment per write");
-    check(address_waits > 0, "records waited for their addresses");
+    // Random victims on every slice, the write channel ready at random.
+    victim_percent = 40;
+    ready_percent = 70;
+    run(3000);
+    settle(300);
+    check(all_done(), "random writes complete and acknowledged");
 
-    // Full rate: every slice evicting, the memory always ready.
+    // The write channel held by rm_wr_ready low: nothing is written and the waiting write holds.
+    victim_percent = 60;
+    ready_percent = 100;
+    run(200);
+    ready_held_low = 1'b1;
+    run(1);
     writes_before = writes;
-    make_percent = 100;
-    head_percent = 100;
-    beat_percent = 100;
-    accept_percent = 100;
-    run(1000);
-    $display("%0d writes in 1000 cycles at full load", writes - writes_before);
-    check(writes - writes_before >= 950, "about one write a cycle at full load");
-    drain(200);
-    check(all_acknowledged() && idle, "drained after full load");
+    run(200);
+    check(writes == writes_before, "no write accepted while rm_wr_ready is low");
+    check(rm_wr_valid, "a write waits at the channel");
+    ready_held_low = 1'b0;
+    settle(400);
+    check(all_done(), "held writes complete");
 
-    // A record whose address has not come holds back only its own slice: slice 0 sends records
-    // but no queue IDs, and the other slices keep writing at full rate.
-    head_stopped[0] = 1'b1;
-    make_percent = 100;
-    head_percent = 100;
-    beat_percent = 100;
-    accept_percent = 100;
-    run(50);
-    writes_before = writes;
+    // One slice alone, with a backlog: its writes go on consecutive cycles.
     for (int s = 0; s < SLICE_COUNT; s++) begin
-      slice_writes[s] = 0;
+      int earlier;
+      earlier = consecutive[s];
+      producing = '0;
+      producing[s] = 1'b1;
+      victim_percent = 100;
+      ready_held_low = 1'b1;
+      run(60);
+      ready_held_low = 1'b0;
+      ready_percent = 100;
+      run(100);
+      check(consecutive[s] > earlier, "three of one slice's writes on consecutive cycles");
+      settle(200);
+      check(all_done(), "one slice's writes complete");
     end
-    run(300);
-    check(slice_writes[0] == 0, "no write of a slice without its address");
-    check(writes - writes_before >= 280, "other slices write at full rate while one waits for addresses");
-    head_stopped[0] = 1'b0;
-    drain(200);
-    check(all_acknowledged() && idle, "the waiting slice's records go once their addresses come");
+    producing = '1;
 
-    // BIST holds writes back and clears the pointers at its exit. The slices finish their records
-    // and stop first, as they do once the engine is quiesced.
-    make_percent = 30;
-    head_percent = 50;
-    beat_percent = 60;
-    accept_percent = 60;
+    // Every slice busy with the channel always ready: the channel's rate.
+    victim_percent = 100;
+    ready_percent = 100;
     run(300);
-    make_percent = 0;
-    head_percent = 0;
-    beat_percent = 100;
-    for (int n = 0; n < 100 && !records_in(); n++) begin
-      run(1);
-    end
-    run(4);
+    window_on = 1'b1;
+    run(1000);
+    window_on = 1'b0;
+    $display("write channel: %0d writes in 1000 cycles with every slice busy", window_writes);
+    check(window_writes >= 950, "the write channel carries a write nearly every cycle");
+    settle(300);
+    check(all_done(), "busy writes complete");
+
+    // A core reset in mid-traffic: the slices start empty and the regions with them.
+    victim_percent = 50;
+    ready_percent = 60;
+    run(500);
+    reset_had_write = 1'b0;
+    core_reset(3);
+    check(reset_had_write, "a write waited in the port at the core reset");
+    run(1000);
+    settle(300);
+    check(all_done(), "writes after a core reset complete");
+
+    // BIST holds the records waiting in the regions back. The write already in the port
+    // register may still go; it would not be there, since BIST starts only when quiesced.
+    victim_percent = 60;
+    ready_percent = 100;
+    run(200);
+    ready_held_low = 1'b1;
+    run(30);
+    victim_percent = 0;
+    run(60);
     bist_sel = 1'b1;
-    run(3);
+    @(negedge clk);
+    ready_held_low = 1'b0;
     writes_before = writes;
     run(40);
-    check(writes - writes_before <= 1, "no write issued while BIST runs");
+    check(writes - writes_before <= 1, "no write issued while BIST is selected");
     bist_sel = 1'b0;
-    drain(200);
-    check(all_acknowledged() && idle, "buffered writes complete after BIST");
+    settle(300);
+    check(writes - writes_before > 4 && all_done(), "writes held by BIST complete afterwards");
+
+    // A BIST exit clears the regions and address FIFOs; traffic goes on after it.
     bist_sel = 1'b1;
     run(20);
     @(negedge clk);
     bist_exit = 1'b1;
-    bist_sel = 1'b0;
     @(negedge clk);
     bist_exit = 1'b0;
-    make_percent = 40;
-    head_percent = 60;
-    beat_percent = 60;
-    accept_percent = 70;
-    run(1500);
-    drain(200);
-    check(all_acknowledged() && idle, "writes after a BIST exit");
+    bist_sel = 1'b0;
+    check(all_done(), "idle after a BIST exit");
+    victim_percent = 40;
+    ready_percent = 80;
+    run(1000);
+    settle(300);
+    check(all_done(), "writes after BIST complete");
 
-    // Core reset in mid-traffic drops what is buffered; later writes carry only new records.
-    for (int round = 0; round < 4; round++) begin
-      make_percent = 60;
-      head_percent = 70;
-      beat_percent = 70;
-      accept_percent = 40;
-      run(300 + random_below(200));
-      @(negedge clk);
-      rst_n = 1'b0;
-      run(3 + round);
-      clear_slices();
-      epoch++;
-      rst_n = 1'b1;
-      run(1);
-      check(idle, "empty after the core reset");
-      run(800);
-      drain(200);
-      check(all_acknowledged() && idle, "writes after the core reset");
-    end
-
-    $display("%0d writes, %0d acknowledgments, %0d cycles a record waited for its address", writes, acks, address_waits);
+    check(write_events == writes && acks == writes, "a write event and an acknowledgment for every write");
+    $display("%0d writes since the last reset, runs of three per slice %0d %0d %0d %0d", writes, consecutive[0], consecutive[1],
+             consecutive[2], consecutive[3]);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1);

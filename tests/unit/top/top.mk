@@ -12,8 +12,8 @@ VERILATOR ?= verilator
 TOP_UNIT_SOURCES_ingress := rtl/vqc_pkg.sv rtl/space_counter.sv rtl/ingress_lane.sv rtl/ingress.sv
 TOP_UNIT_SOURCES_egress := rtl/vqc_pkg.sv rtl/slice_round_robin.sv rtl/egress_hit_queue.sv rtl/egress.sv
 TOP_UNIT_SOURCES_cfg := rtl/vqc_pkg.sv rtl/axi_slave.sv rtl/status_counter.sv rtl/cfg.sv rtl/slice_cfg.sv
-TOP_UNIT_SOURCES_recport := rtl/vqc_pkg.sv rtl/find_first_set.sv rtl/slice_round_robin.sv rtl/slot_table.sv \
-	rtl/writeback_path.sv rtl/sram_state_128x64.sv models/fakeregfile_128x64.sv rtl/recport.sv
+TOP_UNIT_SOURCES_recport := rtl/vqc_pkg.sv rtl/sram_state_128x64.sv models/fakeregfile_128x64.sv rtl/record_front.sv \
+	rtl/recport.sv
 TOP_UNIT_SOURCES_recport_read := $(TOP_UNIT_SOURCES_recport)
 TOP_UNIT_SOURCES_recport_write := $(TOP_UNIT_SOURCES_recport)
 

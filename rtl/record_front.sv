@@ -1,0 +1,261 @@
+// Record front end of a pair of slices: merged requests and pulls, writeback addresses and whole writeback records.
+module record_front
+  import vqc_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        bist_exit,
+
+  // SLICES
+  input  logic [1:0]                  rreq_valid,
+  input  logic [1:0][QID_W-1:0]       rreq_qid,
+  input  logic [1:0][ENTRY_W-1:0]     rreq_entry,
+  output logic [1:0]                  rreq_ready,
+  output logic [1:0]                  rret_valid,
+  output logic [RECORD_W-1:0]         rret_data,
+  output logic [ENTRY_W-1:0]          rret_entry,
+  output logic [1:0]                  rret_notify_valid,
+  output logic [ENTRY_W-1:0]          rret_notify_entry,
+  input  logic [1:0]                  rret_pull_valid,
+  input  logic [1:0][ENTRY_W-1:0]     rret_pull_entry,
+  output logic [1:0]                  rret_pull_ready,
+  input  logic [1:0]                  wb_valid,
+  input  logic [1:0][31:0]            wb_data,
+  output logic [1:0]                  wb_ready,
+  input  logic [1:0]                  wb_head_valid,
+  input  logic [1:0][QID_W-1:0]       wb_head_qid,
+  output logic [1:0]                  wb_head_ready,
+  output logic [1:0]                  wb_ack,
+
+  // RECORD PORT CORE
+  output logic                        request_valid,
+  output logic                        request_slice,
+  output logic [QID_W-1:0]            request_qid,
+  output logic [ENTRY_W-1:0]          request_entry,
+  input  logic [1:0]                  request_pop,
+  output logic                        pull_valid,
+  output logic                        pull_slice,
+  output logic [ENTRY_W-1:0]          pull_entry,
+  input  logic [1:0]                  pull_pop,
+  input  logic [1:0]                  transfer_valid,
+  input  logic [RECORD_W-1:0]         transfer_data,
+  input  logic [ENTRY_W-1:0]          transfer_entry,
+  input  logic [1:0]                  notify_valid,
+  input  logic [ENTRY_W-1:0]          notify_entry,
+  input  logic                        record_turn,     // the next cycle may carry a record
+  output logic                        record_valid,
+  output logic                        record_slice,
+  output logic [RECORD_W-1:0]         record_data,
+  output logic                        write_valid,
+  output logic                        write_slice,
+  output logic [QID_W-1:0]            write_addr,
+  input  logic                        write_pop,
+  input  logic [1:0]                  write_ack,
+  output logic                        idle
+);
+
+  // Two addresses a slice keep one slice's writes back to back; the slice sends its heads up to
+  // 4 ahead of their acknowledgments and waits for room here.
+  localparam int ADDRESS_DEPTH = 2;
+  localparam int ADDRESS_POINTER_W = $clog2(ADDRESS_DEPTH);
+  localparam int ADDRESS_LEVEL_W = ADDRESS_POINTER_W + 1;
+  localparam int WAITING_W = 5;                   // records of one slice in the core, at most 16
+
+  logic                               request_prefer_q;
+  logic                               pull_prefer_q;
+  logic [31:0]                        low_q;
+  logic                               low_valid_q;
+  logic                               low_slice_q;
+  logic [1:0]                         beat_ready_q;
+  logic                               beat_last_q;
+  logic [1:0][ADDRESS_DEPTH-1:0][QID_W-1:0] address_q;
+  logic [1:0][ADDRESS_POINTER_W-1:0]  address_write_q;
+  logic [1:0][ADDRESS_POINTER_W-1:0]  address_read_q;
+  logic [1:0][ADDRESS_LEVEL_W-1:0]    address_count_q;
+  logic [1:0]                         head_ready_q;
+  logic [1:0][WAITING_W-1:0]          waiting_q;
+  logic [1:0]                         have_one_q;      // a record and its address wait
+  logic [1:0]                         have_two_q;      // and another behind them
+  logic                               write_prefer_q;
+  logic                               offered_q;
+
+  logic [1:0]                         request_open;
+  logic                               request_pick;
+  logic [1:0]                         pull_open;
+  logic                               pull_pick;
+  logic [1:0]                         beat;
+  logic                               beat_slice;
+  logic                               high_beat;
+  logic                               low_beat;
+  logic                               low_valid_next;
+  logic                               low_slice_next;
+  logic [1:0]                         beat_waiting;
+  logic                               beat_pick;
+  logic [1:0]                         head_take;
+  logic [1:0]                         popped;
+  logic [1:0]                         write_open;
+  logic [1:0][ADDRESS_POINTER_W-1:0]  write_read;
+  logic                               write_prefer;
+  logic                               write_pick;
+
+  // REQUESTS
+  // The slices' request registers are offered as they are. The core's pop of a taken request
+  // is the slice's ready on the next edge, and that request is no longer offered meanwhile.
+  assign request_open = rreq_valid & ~request_pop;
+  assign request_pick = request_open[request_prefer_q] ? request_prefer_q : ~request_prefer_q;
+  assign request_valid = |request_open;
+  assign request_slice = request_pick;
+  assign request_qid = rreq_qid[request_pick];
+  assign request_entry = rreq_entry[request_pick];
+  assign rreq_ready = request_pop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_prefer_q <= 1'b0;
+    end else if (|request_pop) begin
+      request_prefer_q <= request_pop[0];
+    end
+  end
+
+  // PULLS
+  assign pull_open = rret_pull_valid & ~pull_pop;
+  assign pull_pick = pull_open[pull_prefer_q] ? pull_prefer_q : ~pull_prefer_q;
+  assign pull_valid = |pull_open;
+  assign pull_slice = pull_pick;
+  assign pull_entry = rret_pull_entry[pull_pick];
+  assign rret_pull_ready = pull_pop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pull_prefer_q <= 1'b0;
+    end else if (|pull_pop) begin
+      pull_prefer_q <= pull_pop[0];
+    end
+  end
+
+  // RETURNS
+  // Returns, notifications and acknowledgments come from the core's registers and the return
+  // buffer's read register, which stand beside the north pair and reach the south pair within
+  // the slices' input budget.
+  assign rret_valid = transfer_valid;
+  assign rret_data = transfer_data;
+  assign rret_entry = transfer_entry;
+  assign rret_notify_valid = notify_valid;
+  assign rret_notify_entry = notify_entry;
+  assign wb_ack = write_ack;
+
+  // BEAT ASSEMBLY
+  // One low half is held for the pair, since the pair's records enter the writeback buffer one
+  // every other cycle at most. While it is free one slice may send a first beat; a slice whose
+  // beat waits is chosen, otherwise the slice that sent the last record, since its next one
+  // often follows. The second beat is taken in a cycle that the core gave this pair.
+  assign beat = wb_valid & beat_ready_q;
+  assign beat_slice = beat[1];
+  assign high_beat = |beat && low_valid_q;
+  assign low_beat = |beat && !low_valid_q;
+  assign low_valid_next = low_valid_q ? !high_beat : low_beat;
+  assign low_slice_next = low_valid_q ? low_slice_q : beat_slice;
+  assign beat_waiting = wb_valid & ~beat;
+  assign beat_pick = beat_waiting[~beat_last_q] ? ~beat_last_q : beat_last_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      low_valid_q <= 1'b0;
+      low_slice_q <= 1'b0;
+      beat_ready_q <= '0;
+      beat_last_q <= 1'b0;
+    end else begin
+      low_valid_q <= low_valid_next;
+      low_slice_q <= low_slice_next;
+      if (low_valid_next) begin
+        beat_ready_q[0] <= record_turn && !low_slice_next;
+        beat_ready_q[1] <= record_turn && low_slice_next;
+      end else begin
+        beat_ready_q[0] <= !beat_pick;
+        beat_ready_q[1] <= beat_pick;
+      end
+      if (high_beat) begin
+        beat_last_q <= low_slice_q;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (low_beat) begin
+      low_q <= wb_data[beat_slice];
+    end
+  end
+
+  assign wb_ready = beat_ready_q;
+  assign record_valid = high_beat;
+  assign record_slice = low_slice_q;
+  assign record_data = {wb_data[low_slice_q], low_q};
+
+  // WRITEBACK ADDRESSES
+  // A slice's write is offered once its record is in the core and its address is here. The
+  // core's pop of a taken write reaches these counts on the next edge, so in that cycle the
+  // offer already skips the taken write.
+  assign head_take = wb_head_valid & head_ready_q;
+
+  for (genvar s = 0; s < 2; s++) begin : g_address
+    logic [ADDRESS_LEVEL_W-1:0]address_next;
+    logic [WAITING_W-1:0] waiting_next;
+
+    assign popped[s] = write_pop && offered_q == 1'(s);
+    assign address_next = address_count_q[s] + ADDRESS_LEVEL_W'(head_take[s]) - ADDRESS_LEVEL_W'(popped[s]);
+    assign waiting_next = waiting_q[s] + WAITING_W'(high_beat && low_slice_q == 1'(s)) - WAITING_W'(popped[s]);
+    assign write_open[s] = popped[s] ? have_two_q[s] : have_one_q[s];
+    assign write_read[s] = address_read_q[s] + ADDRESS_POINTER_W'(popped[s]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || bist_exit) begin
+        address_write_q[s] <= '0;
+        address_read_q[s] <= '0;
+        address_count_q[s] <= '0;
+        head_ready_q[s] <= 1'b0;
+        waiting_q[s] <= '0;
+        have_one_q[s] <= 1'b0;
+        have_two_q[s] <= 1'b0;
+      end else begin
+        address_write_q[s] <= address_write_q[s] + ADDRESS_POINTER_W'(head_take[s]);
+        address_read_q[s] <= write_read[s];
+        address_count_q[s] <= address_next;
+        // A pop on this edge is not counted, which costs a head one cycle at most.
+        head_ready_q[s] <= address_next < ADDRESS_LEVEL_W'(ADDRESS_DEPTH);
+        waiting_q[s] <= waiting_next;
+        have_one_q[s] <= address_next != '0 && waiting_next != '0;
+        have_two_q[s] <= address_next > ADDRESS_LEVEL_W'(1) && waiting_next > WAITING_W'(1);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (head_take[s]) begin
+        address_q[s][address_write_q[s]] <= wb_head_qid[s];
+      end
+    end
+  end
+
+  assign wb_head_ready = head_ready_q;
+
+  // WRITE OFFER
+  // After a pop the other slice goes first, so the two slices' writes interleave.
+  assign write_prefer = write_pop ? ~offered_q : write_prefer_q;
+  assign write_pick = write_open[write_prefer] ? write_prefer : ~write_prefer;
+  assign write_valid = |write_open;
+  assign write_slice = write_pick;
+  assign write_addr = address_q[write_pick][write_read[write_pick]];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_prefer_q <= 1'b0;
+      offered_q <= 1'b0;
+    end else begin
+      write_prefer_q <= write_prefer;
+      offered_q <= write_pick;
+    end
+  end
+
+  assign idle = ~low_valid_q & ~|address_count_q[0] & ~|address_count_q[1] & ~|waiting_q[0]
+              & ~|waiting_q[1];
+
+endmodule
