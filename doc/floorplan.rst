@@ -50,8 +50,9 @@ specification, 56%, counted as standard cells with taps plus macros over the par
    * - spine rows less the record buffers
      - 4,833 um2
 
-The core of the slice stops 1.08 um (20 sites) short of its east edge, so that the power
-straps end before the pin column and leave every M6 track there to the ports.
+The core of the slice stops 1.08 um (20 sites, four rows) short of its east and south edges,
+so that the power straps end before the pins and leave every M5 and M6 track there to the
+ports.
 
 Slice
 -----
@@ -59,68 +60,104 @@ Slice
 Pins
 ~~~~
 
-Every port is on the east edge in R0, on M6. Along the edge from the end at the die centre
-(south in R0) the groups are packed as follows.
+A corner slice faces the spine along its two inner edges, south and east in R0, and has no
+port on the die's own edges. Each edge is filled from the inner corner outward, on the layer
+whose tracks cross it: M5 along the south edge and M6 along the east edge. The first eight
+tracks at each end stay free. Distances run along the edge from the inner corner, so they hold
+for every copy.
 
 .. list-table::
    :header-rows: 1
 
    * - group
+     - edge in R0
+     - layer
      - pins
      - from (um)
      - to (um)
      - spacing
+   * - responses
+     - south
+     - M5
+     - 67
+     - 0.42
+     - 3.59
+     - every track
+   * - update lanes
+     - south
+     - M5
+     - 96
+     - 3.64
+     - 8.20
+     - every track
    * - clock and resets
+     - east
+     - M6
      - 3
      - 0.53
      - 0.66
      - every track
-   * - update lanes
-     - 132
-     - 0.72
-     - 9.10
-     - every track
-   * - responses
-     - 67
-     - 9.17
-     - 13.39
-     - every track
    * - record interface
-     - 149
-     - 13.46
-     - 22.93
+     - east
+     - M6
+     - 161
+     - 0.72
+     - 10.96
      - every track
    * - configuration, status, BIST
+     - east
+     - M6
      - 41
-     - 22.99
-     - 53.71
-     - twelve tracks
-   * - test and scan
-     - 54
-     - 54.48
-     - 95.18
-     - twelve tracks
+     - 11.02
+     - 13.58
+     - every track
+   * - scan
+     - east
+     - M6
+     - 57
+     - 13.65
+     - 99.66
+     - 24 tracks
 
-The update lanes, responses and record interface are packed on every M6 track, so that they
-lie within the first 23 um from the centre. In the north slices that is beside the free centre
-end of the north arm, below the record buffers. The configuration, status, BIST and scan pins
-carry little traffic and share the rest of the edge, with scan at the outer end.
+- Responses lie nearest the corner on the south edge. They go to ``egress`` in the east arm, so
+  the west copies' responses cross the centre and the east copies' enter the arm at its inner
+  end. From the outer end the west copies' responses would run the length of the west arm.
+- The update lanes follow. They are shared by all four slices and come from ``ingress`` in the
+  west arm, so they pass the west copies' pins on their way to the centre in either order.
+  ``u_slice0`` (R0) and ``u_slice2`` (MX) mirror each other across the east-west arm, so a lane
+  bit lies at the same x on both, and likewise on ``u_slice1`` and ``u_slice3``.
+- On the east edge the clock and resets sit at the corner, where the top's tree branches. The
+  record interface, the busiest group, comes next, toward its pair's record front end in the
+  arm that the edge faces.
+- Configuration, status and BIST follow. They come from ``cfg`` in the south arm, so the north
+  copies' cross the centre.
+- The scan ports share the rest of the east edge, each chain's input and output side by side in
+  chain order. The stitch walks the flops in strips from south to north, so each pair lies near
+  its chain's strip, and the outer end faces the die edge that carries the chains' top ports.
 
 Macros
 ~~~~~~
 
-All macro pins are on the left edge on M4, so an MY copy has them on its right. Macros stand
-in facing pairs, whose pins share one channel.
+All macro pins are on the left edge on M4, so an MY copy has them on its right. The macros
+stand on the die's own edges, north and west in R0, with their pins toward the logic, which
+gathers toward the inner corner.
 
 - The four state macros are two facing pairs flush with the north edge at the west end, from
   x = 0 to 45.44 um, with 6 um channels that open south into the update logic. The backs of the
-  two inner macros touch.
-- The four tag macros are two facing pairs flush with the south edge, from x = 74.63 to
-  139.15 um, with 3 um channels, which leaves 14 um toward the east edge for the input queues
-  and port registers.
+  two inner macros touch. They stand upside down (R180 and MX), which brings their clock pins
+  to the open end of the channels, with the origin half an M4 pitch past a whole pitch so that
+  the pins lie on the M4 tracks.
+- The four tag macros stand in one column against the west edge, from y = 37.58 to 61.87 um,
+  turned (MY) so that their pins face east into the rows of the compare logic. The column keeps
+  8 um of rows below the state macros' 1 um halo, where the west channel's wires leave south.
+  Two M4 pitches separate neighbouring tag macros. Abutted, the wire into a macro's lowest pin
+  came within 0.048 um of the obstruction below it and broke the M4 spacing at each joint.
 
 Rows narrower than 14 um (the channels) are dropped by the tap step, so no cell stands where a
-tap cannot reach it.
+tap cannot reach it. With the tags at the north end of the west edge and the state macros east
+of them, global routing left three or four more gcell edges over capacity and 4 to 10 ps less
+setup slack at the slow corner, on the netlist of RTL freeze and on that with the fill response
+store. The slice's second floorplan record in runs/ gives the figures.
 
 Top
 ---

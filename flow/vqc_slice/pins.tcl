@@ -15,8 +15,8 @@ set south_groups {
 }
 
 # On the east edge the record interface, the busiest group, lies next to the clock and resets,
-# then configuration, status and BIST, which come up from the south arm. The scan ports share
-# the rest of the edge.
+# then configuration, status and BIST, which come from the south arm. The scan ports share
+# the rest of the edge, toward the die edge that holds their pair's top ports.
 set east_groups {
     dense {clk rst_n cfg_rst_n}
     dense {rreq_* rret_* wb_*}
