@@ -193,10 +193,14 @@ The second version stands the units by arm as the specification lists them, by t
 ``flow/vqc_top/arms.tcl``. The floorplan holds each unit's registers inside its arm by an
 inclusive region, and the logic between them follows its connections. Before placement,
 ``make arm-budget`` counts the nets across each centre cut by class and the area of each arm
-(``scripts/arm_cuts.py``). On the top of the slimmed record port the east-west cuts hold (249 and
-259 nets against 280), but the north and south cuts carry 726 and 742 against 289, and the south
-arm is 103% full: the record port serves all four slices from one place, and no split of it
-between the arms holds both budgets. The top's arm budget record gives the counts.
+(``scripts/arm_cuts.py``). The record port is now split into a front end per slice pair and a
+core beside the buffers, with ``u_record_north`` in the north arm and ``u_record_south`` in the
+south arm. The east-west cuts hold (253 and 268 nets against 280) and the spine is 37% full, but
+the north and south cuts carry 426 and 443 against 289 and the north arm is 82.6% full against
+70%. Synthesis optimizes over the front ends' borders, so the netlist has no narrow interface
+between a front end and the core. With the borders kept the north cut holds (284), the south cut
+carries 302, 21 of them the top's own chains, and the north arm stays at 81%. The top's arm
+budget record gives the counts and what would make both limits hold.
 
 In the first version the plan put ``ingress`` in the west arm, the lane fan-out and clock
 branch at the centre, the buffers and the ``rm_*`` port registers in the north arm, the rest of ``recport`` at the inner

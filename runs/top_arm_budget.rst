@@ -270,3 +270,211 @@ What was not checked
 - No placement was run, since the budget fails; the regions of ``flow/vqc_top/arms.tcl`` were
   built in the floorplan (registers: south 1,248, north 294, east 1,017, west 156) but have not
   been through global placement.
+
+Count on the split record port
+------------------------------
+
+Commit c0dd69b split the record port into a front end per slice pair (``u_record_north`` for
+slices 0 and 1, ``u_record_south`` for slices 2 and 3) and a core beside the buffers. The table in
+``flow/vqc_top/arms.tcl`` now puts the buffers, ``u_buffer_bist``, the core (``u_recport``) and
+``u_record_north`` north, and ``u_record_south``, ``tap``, ``mbist_ctrl``, ``cfg`` with the AXI
+slave, the reset synchronizers and the AXI clock gate south. The run is
+``top_arm_budget_split``, in a scratch copy at 6 threads, on the top RTL of commit c0dd69b
+(8,901 cells, 2,003 registers, 1,807.3 um2 in synthesis). The slice abstract and views come from
+a routed run of the slice flow on the slice RTL of commit 5738f52, which is the current one, with
+the committed pin map (427 pins); no stand-in was needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cut
+     - update
+     - response
+     - record
+     - config
+     - BIST
+     - scan
+     - clock
+     - other
+     - total
+     - limit
+   * - west
+     - 101
+     - 132
+     - 1
+     - 7
+     - 3
+     - 7
+     - 1
+     - 1
+     - 253
+     - 280
+   * - east
+     - 101
+     - 140
+     - 0
+     - 7
+     - 2
+     - 17
+     - 1
+     - 0
+     - 268
+     - 280
+   * - north
+     - 0
+     - 0
+     - 326
+     - 58
+     - 30
+     - 8
+     - 1
+     - 3
+     - 426
+     - 289
+   * - south
+     - 0
+     - 0
+     - 325
+     - 62
+     - 31
+     - 22
+     - 1
+     - 2
+     - 443
+     - 289
+
+.. list-table::
+   :header-rows: 1
+
+   * - arm
+     - cells (um2)
+     - grown with taps (um2)
+     - rows (um2)
+     - share
+     - limit
+   * - west
+     - 98.5
+     - 112.4
+     - 1,416.5
+     - 7.9%
+     - 70%
+   * - east
+     - 713.4
+     - 789.3
+     - 1,416.5
+     - 55.7%
+     - 70%
+   * - north
+     - 248.5
+     - 281.3
+     - 340.5
+     - 82.6%
+     - 70%
+   * - south
+     - 337.1
+     - 393.4
+     - 976.1
+     - 40.3%
+     - 70%
+   * - spine
+     - 1,397.6
+     - 1,576.6
+     - 4,248.7
+     - 37.1%
+     - 60%
+
+The east-west cuts and the spine hold. The north and south cuts fail by 137 and 154 nets and
+the north arm by 12.6 points, so no layout run was started.
+
+The front ends do not reach the netlist as a border. Synthesis optimizes over module borders and
+then gives each cell back to a module, so the request merge of each pair is folded into the
+core's choice between the pairs, and the writeback address FIFOs are read by the core's own
+gates. The north cut then carries, instead of the front end's 200 ports:
+
+- the return data, entry and notification entry (74), which the core sends to all four slices;
+- both south slices' 32-bit writeback beats straight into the writeback buffer's input logic (64),
+  and the front end's low-half register (32);
+- every bit of the south front end's four writeback addresses (68), where the write offer has 20;
+- both south slices' refetch requests and pulls (58), where the merged request and pull have 35.
+
+Kept as a border
+----------------
+
+We synthesized the same RTL again in the scratch copy with the front ends' module border kept, so
+that nothing is optimized across it (9,089 cells and 1,818.0 um2, 188 cells and 10.7 um2 more,
+with the same estimated timing), and counted on the same floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - west
+     - east
+     - north
+     - south
+     - north arm
+   * - flat synthesis (committed flow)
+     - 253
+     - 268
+     - 426
+     - 443
+     - 82.6%
+   * - front ends kept as a border
+     - 252
+     - 267
+     - 284
+     - 302
+     - 81.0%
+   * - kept border, no top chain across a cut
+     - 246
+     - 251
+     - 278
+     - 282
+     - 81.0%
+   * - kept border, rows in the gaps beside the buffers
+     - 252
+     - 267
+     - 284
+     - 302
+     - 71.4%
+
+With the border kept, the north cut holds (284 against 289) and carries exactly the front end's
+200 ports as record nets. The south cut still fails by 13: beyond the 199 record nets it carries
+the north slices' configuration, status and BIST to ``cfg`` and ``mbist_ctrl`` (49 and 30) and
+22 scan nets, 21 of them the top's own chains, which are stitched by horizontal strips over the
+whole spine and start and end on the south edge.
+
+The third row leaves the top's chain crossings out of the count. The 1,937 scan flops stand 991
+east, 480 south, 305 north and 161 west, so 13 chains of about 149 can be cut by arm with three
+chains that run on into the next arm, and the cuts would carry about 2 more each than the row
+shows.
+
+The north arm fails in every variant. It holds 243.5 um2 of cells with the border kept (core
+85.3 with 31.1 of logic, north front end 67.6 with 47.0 of logic, ``u_buffer_bist`` 33.8, buffer
+wrappers 26.3, the rest by neighbours), 275.7 um2 grown, against 238.4 um2 allowed. The 1.6 um
+gaps between the north-west slice and the buffers have no rows, since ``TAP_ROW_MIN_WIDTH`` drops
+pieces under 5 um. Allowed at 0.5 um, they add 66.2 um2 of rows but 14.7 um2 of end caps, one at
+each end of every 18-site piece, and the arm comes to 71.4%, still 5.7 um2 over. That gap is also
+where the router reaches the buffers' pins along M4. Moving ``u_buffer_bist`` south frees 36 um2
+but puts 70 more nets across each cut (354 and 372).
+
+What would make both limits hold:
+
+- Synthesis keeping the record front ends' border (north 284, south 302).
+- The top's own chains cut by arm, their ``scan_in`` and ``scan_out`` ports on the die edge of the
+  arm whose flops they hold (east chains on the east edge inside the east-west arm, the north
+  chains on the north edge beside ``rm_*``), stitched arm by arm (south about 284, north about
+  280).
+- About 37 um2 of cells out of the north arm (grown), or 6 um2 with the gaps beside the buffers
+  in rows, which the record port's RTL decides. The core's and the north front end's logic
+  (78 um2 together) are the largest parts.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+- The free logic's arm is the script's estimate. In the flat netlist the merged request and
+  address gates take inputs from both pairs, so a placer can halve some of those crossings, but
+  not the 74 return nets, the 64 writeback data nets or the configuration, BIST and scan nets
+  (96 on the north cut, 115 on the south).
+- The kept border and the rows beside the buffers were tried only in the scratch copy; neither is
+  committed, and no placement ran.

@@ -305,7 +305,7 @@ def unit_class(names):
         return "BIST"
     if "u_cfg" in text or "u_tap" in text:
         return "configuration"
-    if "u_recport" in text:
+    if "u_recport" in text or "u_record_" in text:
         return "record"
     if "u_egress" in text:
         return "response"

@@ -2,8 +2,8 @@
 set ::arm_units {
     west {u_ingress}
     east {u_egress}
-    north {u_recport.u_return_buffer u_recport.u_writeback_buffer u_buffer_bist u_recport}
-    south {u_tap u_mbist_ctrl u_core_reset_sync u_cfg_reset_sync u_axi_clock_gate u_cfg u_recport.u_slot_table u_recport.u_writeback}
+    north {u_recport.u_return_buffer u_recport.u_writeback_buffer u_buffer_bist u_recport u_record_north}
+    south {u_record_south u_tap u_mbist_ctrl u_core_reset_sync u_cfg_reset_sync u_axi_clock_gate u_cfg}
 }
 
 proc arm_of {name} {
