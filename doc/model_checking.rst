@@ -2,7 +2,8 @@ Model checking of the record protocol and the slice pipeline
 ============================================================
 
 We checked the record memory protocol and the slice pipeline in two Murphi models before writing the
-miss queue RTL. Both run in Rumur, each at the smallest size at which requests to one set collide.
+miss queue RTL, and the fill responses of the second floorplan in a third before changing their RTL.
+Each runs in Rumur at the smallest size at which requests to one set collide.
 ``make model`` generates each verifier, compiles it with ``-O2 -mcx16``, runs it on 4 threads with a
 five-minute limit and fails on any error, crash or time-out. The target runs outside CI.
 
@@ -208,7 +209,8 @@ write move later, so we keep it.
 Results
 -------
 
-Measured with Rumur 2025.02.02 on 4 threads, over two runs each. A whole ``make model`` took 145 s.
+Measured with Rumur 2025.02.02 on 4 threads, over two runs each. A whole ``make model`` with the three
+models took 254 s.
 
 .. list-table::
    :header-rows: 1
@@ -306,7 +308,249 @@ Rules for the RTL
 - Hold a new miss whose queue is in the pending FIFO or is the victim of the fill in W, and re-check
   every held entry in every cycle.
 - A miss merges into its queue's entry until the fill reads the entry at X.
-- A hit response absorbs every waiting fill response of its queue and slice.
+- A credit hit at X takes over its queue's waiting fill response in the slice, from the store as it
+  stands after the previous edge. A fill whose queue's response leaves the store on the edge that ends
+  its X writes a new entry. The top flags a hit against its slice's fill register after the edge and
+  never merges responses.
 - Hold credits and fills while their response queue lacks room for every response between L and W.
 - At a core reset, mark only accepted slots stale, free issued and returned slots, and drop stale
   returns. Only a full reset clears the table, and the record memory holds no read at a full reset.
+
+Fill response model
+-------------------
+
+In the second floorplan a fill response waits in the slice that made it, and the top keeps the hit
+response queue and one fill response register a slice (specification, Fill responses). The slice
+pipeline model above keeps the first floorplan's egress, where fill responses waited at the top and a
+hit absorbed them there. ``model/murphi/fill_responses.m`` replaces that part. It checks the new rules
+before the RTL changes, in a model of its own, because the response path added to the pipeline model
+would take it far past the time limit.
+
+One rule is one clock edge for slice 0 and the top together. In it the port takes the output
+register when ``rsp_ready`` is high (a free choice in every cycle), the output register is loaded,
+the slices' response registers move into the top, and slice 0 runs X, T and the new op at L. The
+record memory, the grants accepted at the credit port, enqueue misses and slice 1 are separate rules
+between edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - size in the model
+   * - slice 0, one set
+     - 2 queues, 1 way, 2 miss entries, tag and valid flops, the line's state as a version
+   * - fill response store
+     - 2 entries, oldest first, at most one a queue
+   * - fill credit
+     - one a slice, returned by a ``rsp_fill_credit`` pulse one cycle after the fill register empties,
+       usable by the slice one cycle after the pulse
+   * - top
+     - hit response queue and hit room of 2, a fill register a slice with its turn, the output register
+   * - slice 1
+     - one queue of its own, 2 grants, answered by hits and fill responses in any order a correct slice
+       may use, with its own fill credit
+   * - grants
+     - 3 to queue 0, 2 to queue 1, and enqueue misses without limit
+   * - credit reserve
+     - 1 entry, for enqueue misses
+
+Each queue's state holds a version, the number of grants applied to it, and
+every response carries its queue, its grant count and the version of the state it shows. The stages
+do the following:
+
+- T compares the op's queue with the tag and valid flops as they stood before this cycle's fill write.
+- X applies a hit to the line. A credit hit takes over the waiting response of its queue, if the store
+  holds one, adds its grants and frees the entry, and loads W with the hit response. Otherwise W takes
+  the oldest waiting response while the slice holds its fill credit. A credit that misses merges into
+  its queue's entry or allocates one and raises ``rsp_no_hit``. A fill installs the fetched version
+  plus its entry's grants, writes the victim's version to the record memory, and writes its response
+  into the store, adding to its queue's waiting response if there is one.
+- A fill issues only while the store has a free entry for it and for every fill in T, D and X, and a
+  credit only while the miss queue has a free entry for it and for every credit in T, D and X.
+- The top puts an arriving hit at the tail of the hit queue, flagged if its slice's fill register
+  holds a response of its queue, and an arriving fill response into its slice's fill register. The
+  output register takes the head of the hit queue, or its slice's fill register first when the head is
+  flagged (clearing that slice's flags), or with no hit waiting the fill registers in turn.
+- The credit port accepts a grant only while hit room is left. Room is released when a hit response
+  is taken at the port or by ``rsp_no_hit``.
+
+It checks the following:
+
+- every grant answered exactly once, both at the port, where a response's grant count must bring its
+  queue's answered grants to the version it shows, and in every state, where the grants answered plus
+  those held anywhere (input, pipeline, miss entries, store, response registers, fill registers, hit
+  queue, output register) equal the grants accepted;
+- per queue no response with an older version after a newer one;
+- no hit applied out of order, and no fill that misses a grant issued before its L;
+- the store never overflows and never holds two entries of one queue, no fill register is written
+  while full, a slice holds exactly one fill credit (in the slice, in flight or spent on a response in
+  W or in the fill register), and the hit room equals the grants and hit responses it covers;
+- no deadlock, by Rumur's stuttering check with the inputs stopped, as in the pipeline model.
+
+Cover properties show the cases of concern: a hit at X taking over, a take-over in a cycle in which the
+slice holds its credit and the entry is the oldest (case B of the design review), a hit one and two
+cycles behind its fill (case A), a fill response sent while a hit of its queue is at X, flagged hits
+in one and in both slices, a fill adding to a waiting response of its queue, a fill whose queue's
+response leaves the store on the edge that ends its X, a full store, a fill held for store room, both
+fill registers full and the hit room used up.
+
+The model leaves out the record port and the writeback holds (a refetch returns in one step and the
+victim's record is written at the fill's X), the bypasses (the line's version is read at X, which the
+pipeline model shows the bypasses deliver), enqueue hits and the enqueue stream's order, the age bound
+(the arbiter picks any eligible op or none), more than one set, the miss queue's merge counts beyond
+the grant limit, the late fill rule (``FILL_LATE``) and the fill response bound, flush, resets and
+MBIST. The store has 2 entries and the hit room 2, against 4 and 10 in the design. Slice 1 stands for the other three slices. It checks deadlock, not that a fill response
+leaves within a bound.
+
+Fill response decisions
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- The take-over is decided at X, from the store as it stands after the previous edge. A lookup at D
+  misses the response that the fill in X writes on the same edge, and a lookup at D with that write
+  forwarded still sees an entry sent on the edge that ends D. Both lose or double grants (see the
+  findings below).
+- A fill whose queue's waiting response is sent to W on the edge that ends the fill's X writes a new
+  entry with its own grants and state instead of adding to that entry. The specification's rule, that
+  a fill adds to its queue's waiting response, loses the fill's grants in that cycle. This is a fault in
+  the specification's rule, which must change to match.
+- An arriving hit is flagged against its slice's fill register as it stands after the edge, so a fill
+  response that moves to the output register on the same edge does not flag it.
+- The output register takes a flagged head's fill register at once and clears only that slice's flags.
+- A fill that answers no grant still needs a free store entry at L, as the specification states.
+- The fill credit comes back as a registered pulse in the cycle after the fill register empties, and
+  the slice can use it one cycle later.
+
+Fill response findings
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each counterexample is a directed scenario in ``tests/cases/murphi/``. The base size is the one in the
+table above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - size
+     - check that failed
+     - scenario
+   * - no take-over in the slice
+     - base
+     - grant lost
+     - ``hit_behind_fill_without_takeover.txt``
+   * - take-over looked up at D
+     - base
+     - every grant held once (a grant lost)
+     - ``takeover_looked_up_before_fill_write.txt``
+   * - take-over looked up at D, with the fill's write forwarded
+     - base
+     - every grant held once (a grant counted twice)
+     - ``takeover_and_send_of_one_response.txt``
+   * - the fill adds to its queue's waiting response although it leaves on the same edge, as the
+       specification reads
+     - base
+     - every grant held once (a grant lost)
+     - ``fill_adds_to_leaving_store_entry.txt``
+   * - the top merges an arriving hit with its fill register as it stood before the edge
+     - base
+     - every grant held once (a grant counted twice)
+     - ``hit_absorbs_leaving_fill_register.txt``
+   * - no flag
+     - base
+     - grant lost
+     - ``hit_overtakes_fill_register_without_flag.txt``
+   * - flag from the fill register before the edge
+     - base
+     - flagged hit with an empty fill register
+     - ``flag_set_on_leaving_fill_register.txt``
+   * - the same, with a flagged head leaving alone when its fill register is empty
+     - base
+     - grant lost
+     - ``stale_flag_takes_newer_fill_response.txt``
+   * - a flagged head clears the flags of every slice
+     - base
+     - grant lost
+     - ``flags_cleared_across_slices.txt``
+   * - a flagged head waits for its fill register, which leaves only with no hit waiting
+     - base
+     - deadlock
+     - ``flagged_hit_waits_for_fill_register.txt``
+   * - the compare at T sees the tag that the fill at L writes in the same cycle
+     - base
+     - read of an undefined line (a hit at X before its fill)
+     - ``compare_sees_fill_tag_same_cycle.txt``
+   * - the fill takes its entry's grant count at L
+     - base
+     - fill lost a grant
+     - ``fill_reads_entry_at_issue.txt``
+   * - no forward from X to X, a hit's result reaching the line a cycle late
+     - base
+     - grant applied out of order
+     - ``back_to_back_hits_without_forward.txt``
+   * - a fill never adds to its queue's waiting response
+     - base
+     - store holds one entry a queue
+     - ``store_holds_two_entries_of_a_queue.txt``
+   * - the fill credit also returned when the fill register is loaded
+     - base
+     - one fill credit a slice
+     - ``fill_credit_returned_twice.txt``
+   * - the credit port accepts a grant without hit room
+     - base
+     - hit room covers every grant in flight and every hit response
+     - ``grant_accepted_without_hit_room.txt``
+   * - a fill issues without store room
+     - store of 1
+     - fill response store overflow
+     - ``fill_response_store_full.txt``
+   * - a fill's room check leaves out the fills in T, D and X
+     - 3 queues, store of 1
+     - fill response store overflow
+     - ``fills_in_flight_overflow_store.txt``
+
+At the base size the store cannot overflow even without its room check, because it holds at most one
+entry a queue and there are two queues. We ran the store of one entry for that reason. The fills in
+flight matter only with three queues, where two fills with grants can follow each other at L, which
+one way and two queues never allow. The correct model at three queues runs past the time limit, so
+only the counterexample comes from that size.
+
+Fill response results
+~~~~~~~~~~~~~~~~~~~~~
+
+Measured with Rumur 2025.02.02 on 4 threads, over two or three runs each, while other jobs shared the
+machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - states
+     - rules fired
+     - time
+     - result
+   * - base size
+     - 8,956,280
+     - 35,945,419
+     - 122 to 132 s
+     - no error, no deadlock
+   * - store of 1 entry
+     - 5,647,948
+     - 22,698,953
+     - 76 to 78 s
+     - no error, no deadlock
+
+The checks at the port were also seen to fail alone, with the invariant on grants held removed:
+without the take-over and without the grant lost check, a fill response older than the hit that
+passed it (older state after a newer one); with the top merging a leaving fill register, grant
+answered twice; with a fill adding to a leaving entry, every grant answered once quiesced. These runs
+reproduce the scenarios above. The assertions on a hit's line and on the victim, the check that a
+miss finds an entry, and the assertions that the fill register and the hit queue overflow and that a
+slice gets a second credit were not seen to fail. The last three are covered by the invariants, which
+fail first. A miss always finds an entry at this size, since there is one for each
+queue, and the pipeline model shows the entry check failing.
+
+The base run used about 500 MB. Three changes gave no error: a fill without the store's room check
+at the base size (9,702,214 states), and a room check without the fills in flight at the base size
+(8,956,280 states) and with a store of one entry (5,764,854 states), for the reasons above. The
+counterexamples took under 1 s each, except the fill adding to a leaving entry (2.3 million states,
+30 s) and the stale and the cleared flags (1.8 million states, 21 to 23 s). Their state counts vary a
+little from run to run, since the threads share the search.
