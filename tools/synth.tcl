@@ -59,6 +59,10 @@ set_keep_registers
 set_design_rules -same_polarity -keep_macros
 set_keep_hierarchy -all -across
 
+# The record front ends and the record port core stand in different arms of the spine, so their
+# borders are kept: logic merged across them would cross the centre cuts.
+set_keep_hierarchy -in_place record_front recport
+
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $sdc
 
