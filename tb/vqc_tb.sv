@@ -1163,6 +1163,8 @@ module vqc_tb;
     int after;
     int trials;
     bit covered[int];
+    int outcome_at[int];
+    logic flipped;
     string name;
     name = mode.name();
     merged = 0;
@@ -1243,12 +1245,16 @@ module vqc_tb;
           else if (watch_log[index].grants > 1)
             took_over = 1'b1;
         end
-        if (took_over)
+        if (took_over) begin
           taken++;
-        else if (fill_grants > 1)
+          outcome_at[offset] = 1;
+        end else if (fill_grants > 1) begin
           merged++;
-        else
+          outcome_at[offset] = 3;
+        end else begin
           after++;
+          outcome_at[offset] = 2;
+        end
         if (tracing)
           $display("trace %s offset %0d for %0d: fill response answers %0d, taken over %0b", name, offset, target,
                    fill_grants, took_over);
@@ -1271,15 +1277,23 @@ module vqc_tb;
       fail($sformatf("%s sweep: no second grant merged into the miss entry", name));
     if ((mode == SWEEP_IDLE || mode == SWEEP_RELEASE) && after == 0)
       fail($sformatf("%s sweep: no fill response left before a later hit of its queue", name));
+
+    // the cycle in which a hit stops taking the fill response over
+    flipped = 1'b0;
+    foreach (outcome_at[index])
+      if (outcome_at[index] == 1 && outcome_at.exists(index + 1) && outcome_at[index + 1] == 2)
+        flipped = 1'b1;
+    if ((mode == SWEEP_IDLE || mode == SWEEP_RELEASE) && !flipped)
+      fail($sformatf("%s sweep: no offset with a take-over followed at the next offset by a fill response sent first", name));
   endtask
 
   task automatic fill_timing();
     fill_sweep(SWEEP_IDLE, -6, 22, -4, 16);
     fill_sweep(SWEEP_BUSY, -6, 22, -4, 16);
     fill_sweep(SWEEP_HELD, -6, 22, -4, 16);
-    // The credit port closes for the fill response that has waited 12 cycles by then, so
-    // offsets near -7 cannot be reached; the response leaves the slice near -1.
-    fill_sweep(SWEEP_RELEASE, -10, 14, -4, 12);
+    // The credit port leaves empty cycles for the late fill responses here, so some offsets
+    // cannot be reached, and the sweep is held to the offset at which the outcome changes.
+    fill_sweep(SWEEP_RELEASE, -10, 14, 0, -1);
   endtask
 
   task automatic run_fill_timing();
@@ -1299,6 +1313,8 @@ module vqc_tb;
     int absorbed_before;
     int absorbed_held;
     longint released;
+    longint read_at;
+    longint waited_from;
     logic [16:0] blocker;
     program_codec(traffic_codec);
 
@@ -1344,9 +1360,9 @@ module vqc_tb;
     // A hit takes over the fill response of its queue until that response is shown at the port.
     // The port is held with another queue's hit in the output register, and the fill response of
     // a second queue of the target's slice takes that slice's register at the top, so the target's
-    // fill response stays in the slice while hits of its queue arrive. A fill response of the
-    // target shown after the release and followed by a hit for a grant accepted 20 cycles before
-    // it was not taken over.
+    // fill response stays in the slice while hits of its queue arrive from 30 cycles after its
+    // record's return. A fill response of the target shown after the release and followed by a hit
+    // for a grant accepted 20 cycles before it was not taken over.
     absorbed_before = sb.absorbed_responses;
     for (int trial = 0; trial < 4; trial++) begin
       target = qid_for(trial, 50, 110);
@@ -1355,12 +1371,18 @@ module vqc_tb;
       drain("blocker warm");
       watch_queue = target;
       watch_log.delete();
+      read_cycle_of.delete(int'(target));
       send_grant(qid_for(trial, 52, 112), 5);
       send_grant(target, 11);
-      wait_cycles(40 + 4 * trial);
+      waited_from = cycle;
+      while (!read_cycle_of.exists(int'(target)) && cycle - waited_from < 300)
+        @(posedge sample_tick);
+      read_at = read_cycle_of.exists(int'(target)) ? read_cycle_of[int'(target)] : cycle;
+      wait_until(read_at + 36);
       send_grant(blocker, 2);
-      wait_cycles(2);
+      wait_until(read_at + 38);
       rsp_hold = 1'b1;
+      wait_until(read_at + 78 + 4 * trial);
       for (int index = 0; index < 30; index++)
         send_grant(target, 13 + index);
       wait_cycles(60);
