@@ -99,7 +99,10 @@ module recport
   logic                                       issue;
   logic                                       read_accept;
   logic                                       return_accept;
+  logic [OUTSTANDING_W-1:0]                   outstanding_up;
+  logic [OUTSTANDING_W-1:0]                   outstanding_down;
   logic [OUTSTANDING_W-1:0]                   outstanding_next;
+  logic                                       none_next;      // no read outstanding after this edge
   logic                                       return_write;
   logic                                       pull_pick;
   logic [1:0]                                 pull_region;
@@ -154,9 +157,14 @@ module recport
   // OUTSTANDING READS
   // The count survives a core reset, and the returns that it still expects are dropped after
   // it. A read left in the port register at the reset was never accepted, so it is not counted.
+  // The port inputs arrive late, so they only choose among sums and tests made from the count.
   assign read_accept = rm_rd_valid & rm_rd_ready;
   assign return_accept = rm_rdata_valid & rm_rdata_ready;
-  assign outstanding_next = outstanding_q + OUTSTANDING_W'(read_accept) - OUTSTANDING_W'(return_accept);
+  assign outstanding_up = outstanding_q + 1'b1;
+  assign outstanding_down = outstanding_q - 1'b1;
+  assign outstanding_next = read_accept == return_accept ? outstanding_q
+                          : read_accept ? outstanding_up : outstanding_down;
+  assign none_next = !read_accept && (return_accept ? outstanding_q == OUTSTANDING_W'(1) : outstanding_q == '0);
 
   always_ff @(posedge clk) begin
     if (!full_rst_n) begin
@@ -172,7 +180,7 @@ module recport
     end else if (!rst_n) begin
       drain_q <= outstanding_q != '0;
     end else begin
-      drain_q <= drain_q && outstanding_next != '0;
+      drain_q <= drain_q && !none_next;
     end
   end
 
