@@ -61,11 +61,9 @@ type
   end;
 
   hit_entry_t: record
-    slice: slice_t;
     queue: any_queue_t;
     grants: tally_t;
     version: grant_t;
-    flagged: boolean;
   end;
 
   entry_state_t: enum { ENTRY_FREE, ENTRY_WAITING, ENTRY_LOADED, ENTRY_FILLING };
@@ -306,7 +304,6 @@ end;
 -- TOP CYCLE
 
 procedure top_clock(ready: boolean);
-var head_slice: slice_t;
 begin
   for p: slice_t do
     credit_return[p] := false;
@@ -324,29 +321,18 @@ begin
   -- OUTPUT REGISTER
   if !output.valid then
     if hit_count > 0 then
-      if hit_queue[0].flagged then
-        head_slice := hit_queue[0].slice;
-        assert fill_register[head_slice].valid "flagged hit with an empty fill register";
-        empty_fill_register(head_slice);
-        for i: 0..HIT_ROOM-1 do
-          if i < hit_count & hit_queue[i].slice = head_slice then
-            hit_queue[i].flagged := false;
-          end;
+      output.valid := true;
+      output.kind := HIT_RESPONSE;
+      output.queue := hit_queue[0].queue;
+      output.grants := hit_queue[0].grants;
+      output.version := hit_queue[0].version;
+      for i: 0..HIT_ROOM-1 do
+        if i + 1 < hit_count then
+          hit_queue[i] := hit_queue[i + 1];
         end;
-      else
-        output.valid := true;
-        output.kind := HIT_RESPONSE;
-        output.queue := hit_queue[0].queue;
-        output.grants := hit_queue[0].grants;
-        output.version := hit_queue[0].version;
-        for i: 0..HIT_ROOM-1 do
-          if i + 1 < hit_count then
-            hit_queue[i] := hit_queue[i + 1];
-          end;
-        end;
-        undefine hit_queue[hit_count - 1];
-        hit_count := hit_count - 1;
       end;
+      undefine hit_queue[hit_count - 1];
+      hit_count := hit_count - 1;
     elsif fill_register[fill_turn].valid then
       empty_fill_register(fill_turn);
     elsif fill_register[(fill_turn + 1) % SLICE_COUNT].valid then
@@ -355,19 +341,22 @@ begin
   end;
 
   -- LANES INTO THE TOP
-  -- A hit is flagged against its slice's fill register as it stands after this edge, so a fill
-  -- response that moves to the output register on this edge does not flag it.
+  -- A hit takes over its slice's fill register as it stands after this edge, so a fill response
+  -- that moves to the output register on this edge is not taken over and leaves first.
   if no_hit then
     room_used := room_used - 1;
   end;
   for p: slice_t do
     if lane[p].valid & lane[p].kind = HIT_RESPONSE then
       assert hit_count < HIT_ROOM "hit response queue overflow";
-      hit_queue[hit_count].slice := p;
       hit_queue[hit_count].queue := lane[p].queue;
       hit_queue[hit_count].grants := lane[p].grants;
       hit_queue[hit_count].version := lane[p].version;
-      hit_queue[hit_count].flagged := fill_register[p].valid & fill_register[p].queue = lane[p].queue;
+      if fill_register[p].valid & fill_register[p].queue = lane[p].queue then
+        hit_queue[hit_count].grants := lane[p].grants + fill_register[p].grants;
+        clear_response(fill_register[p]);
+        credit_return[p] := true;
+      end;
       hit_count := hit_count + 1;
     end;
     if lane[p].valid & lane[p].kind = FILL_RESPONSE then
@@ -782,14 +771,21 @@ cover "fill response sent while a hit of its queue is in X"
   lane[0].valid & lane[0].kind = FILL_RESPONSE
   & pipe[STAGE_X].kind = OP_CREDIT & pipe[STAGE_X].hit & pipe[STAGE_X].queue = lane[0].queue;
 
-cover "hit flagged behind the fill register"
-  exists i: 0..HIT_ROOM-1 do i < hit_count & hit_queue[i].slice = 0 & hit_queue[i].flagged end;
+cover "hit arrives while its slice's fill register holds its queue"
+  exists p: slice_t do
+    lane[p].valid & lane[p].kind = HIT_RESPONSE & fill_register[p].valid & fill_register[p].queue = lane[p].queue
+  end;
 
-cover "flagged hits of both slices"
-  exists i: 0..HIT_ROOM-1 do exists j: 0..HIT_ROOM-1 do
-    i < hit_count & j < hit_count & hit_queue[i].flagged & hit_queue[j].flagged
-    & hit_queue[i].slice = 0 & hit_queue[j].slice = OTHER_SLICE
-  end end;
+cover "the same, with the fill register free to leave on that edge"
+  hit_count = 0 & !output.valid
+  & exists p: slice_t do
+    lane[p].valid & lane[p].kind = HIT_RESPONSE & fill_register[p].valid & fill_register[p].queue = lane[p].queue
+  end;
+
+cover "hits of both slices arrive while their fill registers hold their queues"
+  forall p: slice_t do
+    lane[p].valid & lane[p].kind = HIT_RESPONSE & fill_register[p].valid & fill_register[p].queue = lane[p].queue
+  end;
 
 cover "fill adds to a waiting response of its queue"
   pipe[STAGE_X].kind = OP_FILL & store_index(pipe[STAGE_X].queue) < STORE_DEPTH;
