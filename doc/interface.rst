@@ -497,13 +497,13 @@ Each slice has the ports below; every output is driven from a register and every
    * - writeback
      - ``wb_valid``, ``wb_data``, ``wb_ready``
      - out, out, in
-     - 1, 32, 1
-     - one record in two beats, bits 31:0 first
+     - 1, 64, 1
+     - one whole record a beat; the top takes one of a pair's records every other cycle at most
    * - writeback
      - ``wb_head_valid``, ``wb_head_qid``, ``wb_head_ready``
      - out, out, in
      - 1, 17, 1
-     - queue IDs of pending writebacks, in order, sent ahead of their records' acknowledgments
+     - queue IDs of pending writebacks, in order, sent up to 4 ahead of their records' acknowledgments
    * - writeback
      - ``wb_ack``
      - in

@@ -48,7 +48,7 @@ Top (``vqc_top``):
 
 - ``ingress``: port registers with skid buffers, queue hash, credit counters for the slices' input queues, update lanes.
 - ``egress``: a hit response queue shared by the slices, one fill response register per slice, and the output register. Hits go first.
-- ``recport``: the record port core (read port, count of outstanding reads, return buffer, notifications and pulled transfers, writeback buffer in four regions, write channel) and a record front end per pair of slices (request and pull merge, writeback address FIFOs, writeback beat assembly).
+- ``recport``: the record port core (read port, count of outstanding reads, return buffer, notifications and pulled transfers, writeback buffer in four regions, write channel) and a record front end per pair of slices (request and pull merge, writeback address FIFOs, writeback record merge).
 - ``cfg``: AXI4-Lite slave on ``axi_clk``, registers on ``core_clk``, configuration bus, flush control, status counters.
 - ``tap``: IEEE 1149.1 TAP and its data registers on ``tck``.
 - ``mbist_ctrl``: BIST start and result collection for all 34 macros, and the BIST engine for the two top macros.
@@ -198,7 +198,7 @@ Record memory protocol
 
 Each miss entry owns one return-buffer slot, ``{slice, entry}``, so the 128 slots cover four slices of up to 32 entries and the top stores no slice or entry per slot. A return is written into the buffer at its slot, and the top tells the slice which entry has returned (``rret_notify``). The slice keeps a returned flag in each miss entry and pulls its returned records (``rret_pull``), oldest entry first, while its fill buffer has room for every pull it has made. The top serves one pull a cycle, reads the buffer at the slot and sends the record to the slice. The top keeps no state per slot.
 
-The record port is split so that the north-south arm carries only one pair's merged traffic. A record front end for each pair of slices (``u_record_north`` for slices 0 and 1, ``u_record_south`` for slices 2 and 3) stands in the arm that the pair's record pins face. It merges its two slices' refetch requests and pulls, keeps their writeback address FIFOs, and assembles their 32-bit writeback beats into whole records. The north slices' scan ports are on the north die edge and the south slices' on the south edge, so no slice chain crosses the centre. Before a layout run, the north arm's cells are counted from the synthesized top against its rows beside the buffers. The record port core stands in the north arm beside the two buffers and the ``rm_*`` pins: the read port with its choice between the two front ends, the return path and notifications, the transfer of pulled records, the writeback buffer's four regions and the write channel, which takes the regions in turn.
+The record port is split so that the north-south arm carries only one pair's merged traffic. A record front end for each pair of slices (``u_record_north`` for slices 0 and 1, ``u_record_south`` for slices 2 and 3) stands in the arm that the pair's record pins face. It merges its two slices' refetch requests and pulls, keeps their writeback address FIFOs, and merges their whole writeback records, one a beat from each slice, into one stream to the core, which takes the pair's records in alternate cycles. The north slices' scan ports are on the north die edge and the south slices' on the south edge, so no slice chain crosses the centre. Before a layout run, the north arm's cells are counted from the synthesized top against its rows beside the buffers. The record port core stands in the north arm beside the two buffers and the ``rm_*`` pins: the read port with its choice between the two front ends, the return path and notifications, the transfer of pulled records, the writeback buffer's four regions and the write channel, which takes the regions in turn.
 
 The core counts the reads that the record memory has accepted and not yet returned. A core reset does not clear the count, and after power-up or a scan test the engine needs a full reset, which does. While it is not zero after a core reset, the engine drains: every return is accepted and dropped, and the update ports stay closed (at most the record memory's 200 cycles). A request still in the port registers at the reset is cleared with them and never counted. Only a full reset clears the count, so the record memory must hold no read when a full reset is applied (as at power-up, or with the memory reset too). With the ports closed no miss can be made while old reads are out, so a new read never meets an old return of its slot. A miss entry that had to wait for an old read would otherwise wait up to 200 cycles while grants of its queue merge one a cycle, and its 8-bit counts would saturate and lose them.
 

@@ -74,7 +74,7 @@ module missq
   output logic [ENTRY_W-1:0]    rret_pull_entry,
   input  logic                  rret_pull_ready,
   output logic                  wb_valid,
-  output logic [31:0]           wb_data,
+  output logic [RECORD_W-1:0]   wb_data,
   input  logic                  wb_ready,
   output logic                  wb_head_valid,
   output logic [QID_W-1:0]      wb_head_qid,

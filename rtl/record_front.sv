@@ -20,7 +20,7 @@ module record_front
   input  logic [1:0][ENTRY_W-1:0]     rret_pull_entry,
   output logic [1:0]                  rret_pull_ready,
   input  logic [1:0]                  wb_valid,
-  input  logic [1:0][31:0]            wb_data,
+  input  logic [1:0][RECORD_W-1:0]    wb_data,
   output logic [1:0]                  wb_ready,
   input  logic [1:0]                  wb_head_valid,
   input  logic [1:0][QID_W-1:0]       wb_head_qid,
@@ -63,11 +63,8 @@ module record_front
 
   logic                               request_prefer_q;
   logic                               pull_prefer_q;
-  logic [31:0]                        low_q;
-  logic                               low_valid_q;
-  logic                               low_slice_q;
-  logic [1:0]                         beat_ready_q;
-  logic                               beat_last_q;
+  logic [1:0]                         take_ready_q;
+  logic                               take_last_q;
   logic [1:0][ADDRESS_DEPTH-1:0][QID_W-1:0] address_q;
   logic [1:0][ADDRESS_POINTER_W-1:0]  address_write_q;
   logic [1:0][ADDRESS_POINTER_W-1:0]  address_read_q;
@@ -83,14 +80,9 @@ module record_front
   logic                               request_pick;
   logic [1:0]                         pull_open;
   logic                               pull_pick;
-  logic [1:0]                         beat;
-  logic                               beat_slice;
-  logic                               high_beat;
-  logic                               low_beat;
-  logic                               low_valid_next;
-  logic                               low_slice_next;
-  logic [1:0]                         beat_waiting;
-  logic                               beat_pick;
+  logic [1:0]                         take;
+  logic [1:0]                         record_waiting;
+  logic                               take_pick;
   logic [1:0]                         head_take;
   logic [1:0]                         popped;
   logic [1:0]                         write_open;
@@ -144,52 +136,32 @@ module record_front
   assign rret_notify_entry = notify_entry;
   assign wb_ack = write_ack;
 
-  // BEAT ASSEMBLY
-  // One low half is held for the pair, since the pair's records enter the writeback buffer one
-  // every other cycle at most. While it is free one slice may send a first beat; a slice whose
-  // beat waits is chosen, otherwise the slice that sent the last record, since its next one
-  // often follows. The second beat is taken in a cycle that the core gave this pair.
-  assign beat = wb_valid & beat_ready_q;
-  assign beat_slice = beat[1];
-  assign high_beat = |beat && low_valid_q;
-  assign low_beat = |beat && !low_valid_q;
-  assign low_valid_next = low_valid_q ? !high_beat : low_beat;
-  assign low_slice_next = low_valid_q ? low_slice_q : beat_slice;
-  assign beat_waiting = wb_valid & ~beat;
-  assign beat_pick = beat_waiting[~beat_last_q] ? ~beat_last_q : beat_last_q;
+  // RECORDS
+  // A slice's whole record goes straight from its output register into the core, in a cycle
+  // that the core gave this pair; the ready for that cycle is set a cycle ahead. A waiting
+  // slice is chosen, the other slice first when both wait, otherwise the slice that sent the
+  // last record, since its next one often follows.
+  assign take = wb_valid & take_ready_q;
+  assign record_waiting = wb_valid & ~take;
+  assign take_pick = record_waiting[~take_last_q] ? ~take_last_q : take_last_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      low_valid_q <= 1'b0;
-      low_slice_q <= 1'b0;
-      beat_ready_q <= '0;
-      beat_last_q <= 1'b0;
+      take_ready_q <= '0;
+      take_last_q <= 1'b0;
     end else begin
-      low_valid_q <= low_valid_next;
-      low_slice_q <= low_slice_next;
-      if (low_valid_next) begin
-        beat_ready_q[0] <= record_turn && !low_slice_next;
-        beat_ready_q[1] <= record_turn && low_slice_next;
-      end else begin
-        beat_ready_q[0] <= !beat_pick;
-        beat_ready_q[1] <= beat_pick;
-      end
-      if (high_beat) begin
-        beat_last_q <= low_slice_q;
+      take_ready_q[0] <= record_turn && !take_pick;
+      take_ready_q[1] <= record_turn && take_pick;
+      if (|take) begin
+        take_last_q <= take[1];
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (low_beat) begin
-      low_q <= wb_data[beat_slice];
-    end
-  end
-
-  assign wb_ready = beat_ready_q;
-  assign record_valid = high_beat;
-  assign record_slice = low_slice_q;
-  assign record_data = {wb_data[low_slice_q], low_q};
+  assign wb_ready = take_ready_q;
+  assign record_valid = |take;
+  assign record_slice = take_ready_q[1];
+  assign record_data = wb_data[take_ready_q[1]];
 
   // WRITEBACK ADDRESSES
   // A slice's write is offered once its record is in the core and its address is here. The
@@ -203,7 +175,7 @@ module record_front
 
     assign popped[s] = write_pop && offered_q == 1'(s);
     assign address_next = address_count_q[s] + ADDRESS_LEVEL_W'(head_take[s]) - ADDRESS_LEVEL_W'(popped[s]);
-    assign waiting_next = waiting_q[s] + WAITING_W'(high_beat && low_slice_q == 1'(s)) - WAITING_W'(popped[s]);
+    assign waiting_next = waiting_q[s] + WAITING_W'(take[s]) - WAITING_W'(popped[s]);
     assign write_open[s] = popped[s] ? have_two_q[s] : have_one_q[s];
     assign write_read[s] = address_read_q[s] + ADDRESS_POINTER_W'(popped[s]);
 
@@ -255,7 +227,6 @@ module record_front
     end
   end
 
-  assign idle = ~low_valid_q & ~|address_count_q[0] & ~|address_count_q[1] & ~|waiting_q[0]
-              & ~|waiting_q[1];
+  assign idle = ~|address_count_q[0] & ~|address_count_q[1] & ~|waiting_q[0] & ~|waiting_q[1];
 
 endmodule

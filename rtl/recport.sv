@@ -273,8 +273,8 @@ module recport
 
   // RECORD WRITES
   // The pairs take the buffer's write port in alternate cycles, announced a cycle ahead so
-  // that each front end can time its slices' second beats. Each slice's records take their
-  // own quarter of the buffer in arrival order.
+  // that each front end can raise one slice's ready for its turn. Each slice's records take
+  // their own quarter of the buffer in arrival order.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       south_next_q <= 1'b0;

@@ -86,7 +86,7 @@ module vqc_top
   logic [SLICE_COUNT-1:0][ENTRY_W-1:0] rret_pull_entry;
   logic [SLICE_COUNT-1:0]              rret_pull_ready;
   logic [SLICE_COUNT-1:0]              wb_valid;
-  logic [SLICE_COUNT-1:0][31:0]        wb_data;
+  logic [SLICE_COUNT-1:0][RECORD_W-1:0] wb_data;
   logic [SLICE_COUNT-1:0]              wb_ready;
   logic [SLICE_COUNT-1:0]              wb_head_valid;
   logic [SLICE_COUNT-1:0][QID_W-1:0]   wb_head_qid;

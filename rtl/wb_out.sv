@@ -1,4 +1,4 @@
-// Compressed victim records waiting for the writeback port, sent in two 32-bit beats.
+// Compressed victim records waiting for the writeback port, sent whole, one a beat.
 module wb_out
   import vqc_pkg::*;
 #(
@@ -19,7 +19,7 @@ module wb_out
 
   // TOP
   output logic                  wb_valid,
-  output logic [31:0]           wb_data,
+  output logic [RECORD_W-1:0]   wb_data,
   input  logic                  wb_ready
 );
 
@@ -31,8 +31,6 @@ module wb_out
   logic [INDEX_W-1:0]    tail;
   logic [LEVEL_W-1:0]    count;
   logic [LEVEL_W-1:0]    reserved;
-  logic                  upper_half;
-  logic                  load;
   logic                  pop;
 
   // RECORD FIFO
@@ -42,8 +40,7 @@ module wb_out
     end
   end
 
-  assign load = (!wb_valid || wb_ready) && count != '0;
-  assign pop = load && upper_half;
+  assign pop = (!wb_valid || wb_ready) && count != '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -51,13 +48,11 @@ module wb_out
       tail <= '0;
       count <= '0;
       reserved <= '0;
-      upper_half <= 1'b0;
     end else begin
       tail <= tail + INDEX_W'(record_valid);
       head <= head + INDEX_W'(pop);
       count <= count + LEVEL_W'(record_valid) - LEVEL_W'(pop);
       reserved <= reserved + LEVEL_W'(reserve) - LEVEL_W'(pop);
-      upper_half <= upper_half ^ load;
     end
   end
 
@@ -65,11 +60,11 @@ module wb_out
   assign room = reserved < LEVEL_W'(DEPTH);
   assign empty = reserved == '0 && !wb_valid;
 
-  // BEATS
+  // OUTPUT REGISTER
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       wb_valid <= 1'b0;
-    end else if (load) begin
+    end else if (pop) begin
       wb_valid <= 1'b1;
     end else if (wb_ready) begin
       wb_valid <= 1'b0;
@@ -77,8 +72,8 @@ module wb_out
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      wb_data <= upper_half ? store[head][63:32] : store[head][31:0];
+    if (pop) begin
+      wb_data <= store[head];
     end
   end
 

@@ -5,6 +5,7 @@ module tb_slice;
 
   parameter int MISS_DEPTH = 32;
   parameter int FILL_RSP_DEPTH = 4;
+  parameter int PENDING_AHEAD = 4;
   parameter int FILL_DEPTH = 4;
 
   localparam int OPERAND_W = POINTER_W + LENGTH_W + CLASS_W;
@@ -73,7 +74,7 @@ module tb_slice;
   logic [ENTRY_W-1:0]      rret_pull_entry;
   logic                    rret_pull_ready;
   logic                    wb_valid;
-  logic [31:0]             wb_data;
+  logic [RECORD_W-1:0]     wb_data;
   logic                    wb_ready;
   logic                    wb_head_valid;
   logic [QID_W-1:0]        wb_head_qid;
@@ -147,8 +148,6 @@ module tb_slice;
   bit                      entry_busy [32];
   logic [RECORD_W-1:0]     written_records [$];
   logic [QID_W-1:0]        addresses [$];
-  logic [31:0]             low_beat;
-  bit                      upper_beat;
   int                      write_wait;
   int                      heads_ahead;
   bit                      ack_due;
@@ -203,7 +202,8 @@ module tb_slice;
     $fatal(1, "tb_slice timed out");
   end
 
-  vqc_slice #(.MISS_DEPTH(MISS_DEPTH), .FILL_DEPTH(FILL_DEPTH), .FILL_RSP_DEPTH(FILL_RSP_DEPTH)) u_dut (
+  vqc_slice #(.MISS_DEPTH(MISS_DEPTH), .FILL_DEPTH(FILL_DEPTH), .PENDING_AHEAD(PENDING_AHEAD),
+             .FILL_RSP_DEPTH(FILL_RSP_DEPTH)) u_dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .cfg_rst_n      (cfg_rst_n),
@@ -684,7 +684,6 @@ module tb_slice;
     if (!rst_n) begin
       written_records.delete();
       addresses.delete();
-      upper_beat = 1'b0;
       heads_ahead = 0;
       write_wait = 0;
       ack_due = 1'b0;
@@ -697,17 +696,12 @@ module tb_slice;
       end
     end else begin
       if (wb_valid && wb_ready) begin
-        if (upper_beat) begin
-          written_records.push_back({wb_data, low_beat});
-        end else begin
-          low_beat = wb_data;
-        end
-        upper_beat = !upper_beat;
+        written_records.push_back(wb_data);
       end
       if (wb_head_valid && wb_head_ready) begin
         addresses.push_back(wb_head_qid);
         heads_ahead++;
-        check(heads_ahead <= 4, "queue IDs sent at most 4 ahead of their acknowledgments");
+        check(heads_ahead <= PENDING_AHEAD, $sformatf("queue IDs sent at most %0d ahead of their acknowledgments", PENDING_AHEAD));
       end
       ack_due = 1'b0;
       if (written_records.size() > 0 && addresses.size() > 0) begin

@@ -14,7 +14,7 @@ module recport_write_tb;
 
   // SLICE PORTS
   logic [SLICE_COUNT-1:0]              wb_valid;
-  logic [SLICE_COUNT-1:0][31:0]        wb_data;
+  logic [SLICE_COUNT-1:0][RECORD_W-1:0] wb_data;
   logic [SLICE_COUNT-1:0]              wb_ready;
   logic [SLICE_COUNT-1:0]              wb_head_valid;
   logic [SLICE_COUNT-1:0][QID_W-1:0]   wb_head_qid;
@@ -85,7 +85,6 @@ module recport_write_tb;
   int                  victim_made[SLICE_COUNT][$];
   int                  heads_sent[SLICE_COUNT];
   int                  records_sent[SLICE_COUNT];
-  bit                  upper_half[SLICE_COUNT];
   int                  written[SLICE_COUNT];
   int                  acked[SLICE_COUNT];
   int                  serial[SLICE_COUNT];
@@ -276,7 +275,7 @@ module recport_write_tb;
 
   // SLICES
   // Each slice model makes victims while its pending FIFO has room, sends their queue IDs up to
-  // four ahead of the acknowledgments, and sends each record in two beats a few cycles later.
+  // HEADS_AHEAD ahead of the acknowledgments, and sends each record whole a few cycles later.
   always @(posedge clk) begin
     write_events += int'(write_event === 1'b1);
     if (rst_n) begin
@@ -301,12 +300,9 @@ module recport_write_tb;
           end
         end
 
-        // beats
+        // records
         if (wb_valid[s] && wb_ready[s]) begin
-          if (upper_half[s]) begin
-            records_sent[s]++;
-          end
-          upper_half[s] = !upper_half[s];
+          records_sent[s]++;
           wb_valid[s] <= 1'b0;
         end
         if (!wb_valid[s] || wb_ready[s]) begin
@@ -314,7 +310,7 @@ module recport_write_tb;
           index = records_sent[s];
           if (index < victim_qid[s].size() && cycle - victim_made[s][index] >= RECORD_DELAY) begin
             wb_valid[s] <= 1'b1;
-            wb_data[s] <= upper_half[s] ? victim_record[s][index][63:32] : victim_record[s][index][31:0];
+            wb_data[s] <= victim_record[s][index];
           end
         end
 
@@ -376,7 +372,6 @@ module recport_write_tb;
       victim_made[s].delete();
       heads_sent[s] = 0;
       records_sent[s] = 0;
-      upper_half[s] = 1'b0;
       written[s] = 0;
       acked[s] = 0;
       last_write[s] = -10;
