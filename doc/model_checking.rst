@@ -310,8 +310,8 @@ Rules for the RTL
 - A miss merges into its queue's entry until the fill reads the entry at X.
 - A credit hit at X takes over its queue's waiting fill response in the slice, from the store as it
   stands after the previous edge. A fill whose queue's response leaves the store on the edge that ends
-  its X writes a new entry. The top flags a hit against its slice's fill register after the edge and
-  never merges responses.
+  its X writes a new entry. A hit arriving at the top takes over its slice's fill register unless the
+  register moves to the output register on that edge, and gives the fill credit back.
 - Hold credits and fills while their response queue lacks room for every response between L and W.
 - At a core reset, mark only accepted slots stale, free issued and returned slots, and drop stale
   returns. Only a full reset clears the table, and the record memory holds no read at a full reset.
@@ -325,6 +325,11 @@ pipeline model above keeps the first floorplan's egress, where fill responses wa
 hit absorbed them there. ``model/murphi/fill_responses.m`` replaces that part. It checks the new rules
 before the RTL changes, in a model of its own, because the response path added to the pipeline model
 would take it far past the time limit.
+
+That section first flagged a hit that found its queue's response in its slice's fill register, and
+the output register then took that register first. It was amended so that the hit takes the register
+over at the top. We model the amended rule. The flag rule passed the same checks
+before the amendment (8,956,280 states), and its counterexamples were dropped with it.
 
 One rule is one clock edge for slice 0 and the top together. In it the port takes the output
 register when ``rsp_ready`` is high (a free choice in every cycle), the output register is loaded,
@@ -354,9 +359,8 @@ between edges.
    * - credit reserve
      - 1 entry, for enqueue misses
 
-Each queue's state holds a version, the number of grants applied to it, and
-every response carries its queue, its grant count and the version of the state it shows. The stages
-do the following:
+Each queue's state holds a version, the number of grants applied to it, and every response carries
+its queue, its grant count and the version of the state it shows. The stages do the following:
 
 - T compares the op's queue with the tag and valid flops as they stood before this cycle's fill write.
 - X applies a hit to the line. A credit hit takes over the waiting response of its queue, if the store
@@ -367,10 +371,11 @@ do the following:
   into the store, adding to its queue's waiting response if there is one.
 - A fill issues only while the store has a free entry for it and for every fill in T, D and X, and a
   credit only while the miss queue has a free entry for it and for every credit in T, D and X.
-- The top puts an arriving hit at the tail of the hit queue, flagged if its slice's fill register
-  holds a response of its queue, and an arriving fill response into its slice's fill register. The
-  output register takes the head of the hit queue, or its slice's fill register first when the head is
-  flagged (clearing that slice's flags), or with no hit waiting the fill registers in turn.
+- The top puts an arriving hit at the tail of the hit queue and an arriving fill response into its
+  slice's fill register. A hit whose slice's fill register holds a response of its queue, and does not
+  move to the output register on that edge, takes it over, empties it and gives the fill credit back.
+  The output register takes the head of the hit queue, or with no hit waiting the fill registers in
+  turn.
 - The credit port accepts a grant only while hit room is left. Room is released when a hit response
   is taken at the port or by ``rsp_no_hit``.
 
@@ -389,18 +394,19 @@ It checks the following:
 
 Cover properties show the cases of concern: a hit at X taking over, a take-over in a cycle in which the
 slice holds its credit and the entry is the oldest (case B of the design review), a hit one and two
-cycles behind its fill (case A), a fill response sent while a hit of its queue is at X, flagged hits
-in one and in both slices, a fill adding to a waiting response of its queue, a fill whose queue's
-response leaves the store on the edge that ends its X, a full store, a fill held for store room, both
-fill registers full and the hit room used up.
+cycles behind its fill (case A), a fill response sent while a hit of its queue is at X, a hit
+arriving while its slice's fill register holds its queue (also with the register free to leave on
+that edge, and in both slices at once), a fill adding to a waiting response of its queue, a fill
+whose queue's response leaves the store on the edge that ends its X, a full store, a fill held for
+store room, both fill registers full and the hit room used up.
 
 The model leaves out the record port and the writeback holds (a refetch returns in one step and the
 victim's record is written at the fill's X), the bypasses (the line's version is read at X, which the
 pipeline model shows the bypasses deliver), enqueue hits and the enqueue stream's order, the age bound
 (the arbiter picks any eligible op or none), more than one set, the miss queue's merge counts beyond
 the grant limit, the late fill rule (``FILL_LATE``) and the fill response bound, flush, resets and
-MBIST. The store has 2 entries and the hit room 2, against 4 and 10 in the design. Slice 1 stands for the other three slices. It checks deadlock, not that a fill response
-leaves within a bound.
+MBIST. The store has 2 entries and the hit room 2, against 4 and 10 in the design. Slice 1 stands for
+the other three slices. The model checks deadlock, not that a fill response leaves within a bound.
 
 Fill response decisions
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -413,9 +419,9 @@ Fill response decisions
   entry with its own grants and state instead of adding to that entry. The specification's rule, that
   a fill adds to its queue's waiting response, loses the fill's grants in that cycle. This is a fault in
   the specification's rule, which must change to match.
-- An arriving hit is flagged against its slice's fill register as it stands after the edge, so a fill
-  response that moves to the output register on the same edge does not flag it.
-- The output register takes a flagged head's fill register at once and clears only that slice's flags.
+- A hit takes over its slice's fill register as it stands after the edge, which is the amended rule's
+  condition that the register is not moving to the output register. Compared with the register before
+  the edge, a grant is counted twice.
 - A fill that answers no grant still needs a free store entry at L, as the specification states.
 - The fill credit comes back as a registered pulse in the cycle after the fill register empties, and
   the slice can use it one cycle later.
@@ -450,30 +456,19 @@ table above.
      - base
      - every grant held once (a grant lost)
      - ``fill_adds_to_leaving_store_entry.txt``
-   * - the top merges an arriving hit with its fill register as it stood before the edge
+   * - no take-over at the top
+     - base
+     - grant lost
+     - ``hit_passes_fill_register_without_takeover.txt``
+   * - a hit takes over its fill register as it stood before the edge, also one moving to the output
+       register
      - base
      - every grant held once (a grant counted twice)
      - ``hit_absorbs_leaving_fill_register.txt``
-   * - no flag
+   * - a take-over at the top keeps the slice's fill credit
      - base
-     - grant lost
-     - ``hit_overtakes_fill_register_without_flag.txt``
-   * - flag from the fill register before the edge
-     - base
-     - flagged hit with an empty fill register
-     - ``flag_set_on_leaving_fill_register.txt``
-   * - the same, with a flagged head leaving alone when its fill register is empty
-     - base
-     - grant lost
-     - ``stale_flag_takes_newer_fill_response.txt``
-   * - a flagged head clears the flags of every slice
-     - base
-     - grant lost
-     - ``flags_cleared_across_slices.txt``
-   * - a flagged head waits for its fill register, which leaves only with no hit waiting
-     - base
-     - deadlock
-     - ``flagged_hit_waits_for_fill_register.txt``
+     - one fill credit a slice, and deadlock with that invariant removed
+     - ``top_takeover_without_credit.txt``
    * - the compare at T sees the tag that the fill at L writes in the same cycle
      - base
      - read of an undefined line (a hit at X before its fill)
@@ -516,8 +511,7 @@ only the counterexample comes from that size.
 Fill response results
 ~~~~~~~~~~~~~~~~~~~~~
 
-Measured with Rumur 2025.02.02 on 4 threads, over two or three runs each, while other jobs shared the
-machine.
+Measured with Rumur 2025.02.02 on 4 threads, over two runs each, while other jobs shared the machine.
 
 .. list-table::
    :header-rows: 1
@@ -528,29 +522,31 @@ machine.
      - time
      - result
    * - base size
-     - 8,956,280
-     - 35,945,419
-     - 122 to 132 s
+     - 8,789,766
+     - 35,410,494
+     - 119 to 127 s
      - no error, no deadlock
    * - store of 1 entry
-     - 5,647,948
-     - 22,698,953
-     - 76 to 78 s
+     - 5,574,242
+     - 22,457,047
+     - 72 to 75 s
      - no error, no deadlock
 
 The checks at the port were also seen to fail alone, with the invariant on grants held removed:
 without the take-over and without the grant lost check, a fill response older than the hit that
-passed it (older state after a newer one); with the top merging a leaving fill register, grant
+passed it (older state after a newer one); with the top taking over a leaving fill register, grant
 answered twice; with a fill adding to a leaving entry, every grant answered once quiesced. These runs
 reproduce the scenarios above. The assertions on a hit's line and on the victim, the check that a
 miss finds an entry, and the assertions that the fill register and the hit queue overflow and that a
 slice gets a second credit were not seen to fail. The last three are covered by the invariants, which
-fail first. A miss always finds an entry at this size, since there is one for each
-queue, and the pipeline model shows the entry check failing.
+fail first. A miss always finds an entry at this size, since there is one for each queue, and the
+pipeline model shows the entry check failing.
 
-The base run used about 500 MB. Three changes gave no error: a fill without the store's room check
-at the base size (9,702,214 states), and a room check without the fills in flight at the base size
-(8,956,280 states) and with a store of one entry (5,764,854 states), for the reasons above. The
-counterexamples took under 1 s each, except the fill adding to a leaving entry (2.3 million states,
-30 s) and the stale and the cleared flags (1.8 million states, 21 to 23 s). Their state counts vary a
-little from run to run, since the threads share the search.
+The base run used about 480 MB. Three changes gave no error: a fill without the store's room check
+at the base size (9,488,528 states), and a room check without the fills in flight at the base size
+(8,789,766 states) and with a store of one entry (5,691,148 states), for the reasons above.
+The counterexamples took under 2 s each, except the fill adding to a leaving entry (1.6 million
+states, 20 s), the fill that never adds (2.1 million states, 26 s), the fill adding to a leaving entry
+without the invariant on grants held (14 s), the take-over keeping the credit without its invariant
+(7 s) and the three-queue run (2.8 million states, 38 s). Their state counts vary from run to run,
+since the threads share the search.
