@@ -210,7 +210,7 @@ Results
 -------
 
 Measured with Rumur 2025.02.02 on 4 threads, over two runs each. A whole ``make model`` with the three
-models took 254 s.
+models took 251 s.
 
 .. list-table::
    :header-rows: 1
