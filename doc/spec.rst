@@ -191,7 +191,7 @@ A fill response therefore never takes a port cycle while a hit waits, and the 10
 
 So per queue no response shows an older state after a newer one, and every grant is answered exactly once: a grant is counted in a fill response while it waits in the store, in the hit that takes it over, or in the fill register, and each move frees the place that it leaves on the same edge.
 
-At two updates a cycle the credit stream brings one grant a cycle and the port sends one response a cycle, so the sustained figure uses the whole response port. A grant that misses leaves a free cycle at the port, but about 60 cycles before its fill response exists, so with hits first a fill response could wait without bound. A slice raises its pause request also when its oldest waiting fill response has waited ``FILL_LATE`` cycles (12), and the top treats a fill register that has held its response 12 cycles alike. In every cycle in which more pause requests and late registers are raised than the top has left empty credit cycles in the last 8 cycles, it closes the credit port for one more cycle. The missing grant leaves a free slot at every slice's L about two cycles later, a free cycle on every slice's lane about five cycles later and at the port about seven cycles later, in which the aged op issues or the late response moves on. With ``rsp_ready`` high, a fill response leaves the port at most 64 cycles after its fill's X. The bound is checked in every bench run and measured with a stated share of grants missing (verification note). Closing the credit port costs updates only while fill responses or aged ops wait, which the sustained workload, whose grants go to cached queues, seldom causes.
+At two updates a cycle the credit stream brings one grant a cycle and the port sends one response a cycle, so the sustained figure uses the whole response port. A grant that misses leaves a free cycle at the port, but about 60 cycles before its fill response exists, so with hits first a fill response could wait without bound. A slice raises its pause request also when its oldest waiting fill response has waited ``FILL_LATE`` cycles (48), and the top treats a fill register that has held its response 48 cycles alike. In every cycle in which more pause requests and late registers are raised than the top has left empty credit cycles in the last 8 cycles, it closes the credit port for one more cycle. The missing grant leaves a free slot at every slice's L about two cycles later, a free cycle on every slice's lane about five cycles later and at the port about seven cycles later, in which the aged op issues or the late response moves on. With ``rsp_ready`` high, a fill response leaves the port at most 64 cycles after its fill's X. The bound is checked in every bench run and measured with a stated share of grants missing (verification note). Closing the credit port costs updates only while fill responses or aged ops wait, which the sustained workload, whose grants go to cached queues, seldom causes.
 
 Record memory protocol
 ----------------------

@@ -73,7 +73,7 @@ The slice's stages cannot be seen from the ports, so we sweep. In each trial one
      - as ``SWEEP_HELD`` until the release, so the second grant's hit meets the fill response in the cycle in which the slice would send it on
      - -10 to 14 are tried; two neighbouring offsets must be reached, the first taken over and the second sent first
 
-In ``SWEEP_RELEASE`` the credit port leaves empty cycles for the two fill responses that have waited 12 cycles by then, and the offsets it cannot take move with the RTL (-7 and -6 in one version, 1 and 2 in the next), so this sweep is held instead to the pair of neighbouring offsets at which the outcome changes, which is the cycle of the take-over against the send. ``SWEEP_IDLE`` must show that pair too, a hit one cycle behind the fill at X taking over and a hit two cycles behind it coming after the fill response. Over the return sweeps the second grant merges into the miss entry, hits in the cycle of the fill at X or one to four cycles behind it, or comes later; over the release sweep it hits before, in or after the cycle in which the fill response leaves the slice. The scoreboard checks the order and credit of every response and that each grant is answered once. Each sweep must also show what its timing makes happen: a second grant merged into the fill (all but ``SWEEP_RELEASE``), a hit taking over a waiting fill response (all), and a fill response leaving before a later hit of its queue (``SWEEP_IDLE`` and ``SWEEP_RELEASE``). Hits are held to 10 cycles in ``SWEEP_IDLE`` and ``SWEEP_BUSY``.
+In ``SWEEP_RELEASE`` the credit port leaves empty cycles for any fill response that has waited ``FILL_LATE`` cycles (48) by then, and the offsets it cannot take move with the RTL (-7 and -6 in one version, 1 and 2 in the next), so this sweep is held instead to the pair of neighbouring offsets at which the outcome changes, which is the cycle of the take-over against the send. ``SWEEP_IDLE`` must show that pair too, a hit one cycle behind the fill at X taking over and a hit two cycles behind it coming after the fill response. Over the return sweeps the second grant merges into the miss entry, hits in the cycle of the fill at X or one to four cycles behind it, or comes later; over the release sweep it hits before, in or after the cycle in which the fill response leaves the slice. The scoreboard checks the order and credit of every response and that each grant is answered once. Each sweep must also show what its timing makes happen: a second grant merged into the fill (all but ``SWEEP_RELEASE``), a hit taking over a waiting fill response (all), and a fill response leaving before a later hit of its queue (``SWEEP_IDLE`` and ``SWEEP_RELEASE``). Hits are held to 10 cycles in ``SWEEP_IDLE`` and ``SWEEP_BUSY``.
 
 The workload
 ------------

@@ -19,7 +19,6 @@ module egress
   // An item is a response without its fill bit.
   localparam int ITEM_W = 63;
   localparam int HIT_DEPTH = 10;
-  localparam int FILL_LATE = 12;
   localparam int AGE_W = $clog2(FILL_LATE);
 
   logic                                out_valid_q;

@@ -3,7 +3,7 @@ module fill_response_store
   import vqc_pkg::*;
 #(
   parameter int DEPTH = 4,
-  parameter int LATE = 12,
+  parameter int LATE = FILL_LATE,
   localparam int FREE_W = $clog2(DEPTH + 1)
 ) (
   input  logic                        clk,

@@ -27,6 +27,11 @@ package vqc_pkg;
   localparam int COMPRESS_LATENCY = 3;
   localparam int DECOMPRESS_LATENCY = 3;
 
+  // FILL RESPONSES
+  // A fill response that has waited this many cycles closes the credit port for a cycle. Each
+  // closed cycle costs a credit, and at 12 they held the workload below 1.98 updates a cycle.
+  localparam int FILL_LATE = 48;
+
   // SCAN CHAINS
   localparam int SLICE_CHAINS = 28;
   localparam int TOP_CHAINS = 13;

@@ -2,9 +2,6 @@
 package fill_store_model_pkg;
   import vqc_pkg::*;
 
-  // A response waits this many whole cycles before the slice asks for an empty credit cycle.
-  localparam int FILL_LATE = 12;
-
   typedef struct {
     logic [QID_W-1:0]      qid;
     int                    grants;

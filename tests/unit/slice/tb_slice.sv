@@ -1404,7 +1404,7 @@ module tb_slice;
       for (int n = 0; n < 6; n++) begin
         send_credit(queue_in_set(30 + n, 2), n + 1);
       end
-      repeat (60) @(negedge clk);
+      repeat (FILL_LATE + 48) @(negedge clk);
       check(u_dut.u_update.u_fill_response_store.free_count == '0 && store.waiting.size() == FILL_RSP_DEPTH,
             "store full");
       check(store_full_held > held_before, "a ready fill held while the store is full");
@@ -1418,7 +1418,7 @@ module tb_slice;
     end
 
     // LATE RESPONSE
-    // A waiting response raises the pause request after 12 whole cycles in the store, counted
+    // A waiting response raises the pause request after FILL_LATE whole cycles in the store, counted
     // from the X of its fill.
     begin
       logic [QID_W-1:0] queue_f;
@@ -1430,12 +1430,12 @@ module tb_slice;
         @(negedge clk);
       end
       fill_x = fill_issue_cycle[queue_f] + 3;
-      while (cycle < fill_x + 12) begin
+      while (cycle < fill_x + FILL_LATE) begin
         @(negedge clk);
       end
-      check(!upd_crd_pause, "pause request low 12 cycles after the fill's X");
+      check(!upd_crd_pause, $sformatf("pause request low %0d cycles after the fill's X", FILL_LATE));
       @(negedge clk);
-      check(upd_crd_pause, "pause request high 13 cycles after the fill's X");
+      check(upd_crd_pause, $sformatf("pause request high %0d cycles after the fill's X", FILL_LATE + 1));
       hold_fill_credit = 1'b0;
       wait_idle();
       check(!upd_crd_pause, "pause request low once the response has left");
@@ -1490,7 +1490,8 @@ module tb_slice;
     // AGED FILL, THEN ITS LATE RESPONSE
     // A miss slips into the stream. Its fill is passed over 8 times, asks for an empty credit
     // cycle and takes the slot after it. Its response then waits behind the stream's hits, asks
-    // again 13 cycles after the fill's X, and leaves W 5 cycles after the next empty credit cycle.
+    // again FILL_LATE + 1 cycles after the fill's X, and leaves W 5 cycles after the next empty credit
+    // cycle.
     begin
       logic [QID_W-1:0] queue_g;
       longint ready;
@@ -1529,8 +1530,9 @@ module tb_slice;
             @(negedge clk);
           end
           check(rsp_data[RSP_QID_LSB +: QID_W] == queue_g, "the late response is the fill's");
-          check(late_rise == fill_issue + 3 + 13,
-                $sformatf("late pause request %0d cycles after the fill's X, expected 13", late_rise - fill_issue - 3));
+          check(late_rise == fill_issue + 3 + FILL_LATE + 1,
+                $sformatf("late pause request %0d cycles after the fill's X, expected %0d", late_rise - fill_issue - 3,
+                          FILL_LATE + 1));
           check(!dropped && cycle == late_rise + pause_lag + 5 && lane_closed(cycle - 5),
                 $sformatf("late response at W %0d cycles after its request, 5 after the empty credit cycle", cycle - late_rise));
           check(!upd_crd_pause, "pause request low once the late response is at W");
@@ -1572,7 +1574,7 @@ module tb_slice;
           pause_grants = 1'b0;
           enqueue_lane = cycle;
           send_enqueue(queue_a, 4, 1400, 3);
-          repeat (30) @(negedge clk);
+          repeat (FILL_LATE + 18) @(negedge clk);
           check(upd_crd_pause && store.late(cycle) && enq_wait >= 8, "an aged enqueue and a late response both wait");
           gaps_before = gap_cycles.size();
           pause_grants = 1'b1;

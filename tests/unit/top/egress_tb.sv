@@ -3,7 +3,6 @@ module egress_tb;
   import vqc_pkg::*;
 
   localparam int HIT_ROOM = 10;
-  localparam int FILL_LATE = 12;
   localparam int QUEUES_PER_SLICE = 3;
 
   typedef struct {
@@ -223,7 +222,7 @@ module egress_tb;
           held_cycles[s]++;
         end
         check(fill_late[s] == (holding[s] && held_cycles[s] >= FILL_LATE),
-              "fill_late high exactly while its register has held its response 12 cycles or more");
+              $sformatf("fill_late high exactly while its register has held its response %0d cycles or more", FILL_LATE));
         late_cycles += int'(fill_late[s]);
       end
 
@@ -547,18 +546,18 @@ module egress_tb;
     check(model_empty() && idle, "rotation answered");
 
     // Late fill register. Hits arrive every cycle and keep slice 2's fill waiting; fill_late
-    // rises in its twelfth cycle of waiting. One cycle without a hit, as the credit port's hole
+    // rises once it has waited FILL_LATE cycles. One cycle without a hit, as the credit port's hole
     // gives, lets it leave, and fill_late falls.
     reset_design();
     rsp_ready = 1'b1;
-    for (int i = 0; i < 40; i++) begin
+    for (int i = 0; i < FILL_LATE + 28; i++) begin
       send(i % 2, 1'b0, i % QUEUES_PER_SLICE, 1);
       if (i == 2) begin
         send(2, 1'b1, 1, 9);
       end
       next_cycle();
     end
-    check(holding[2] && held_cycles[2] >= 30, "fill waits behind hits that fill the port");
+    check(holding[2] && held_cycles[2] >= FILL_LATE + 18, "fill waits behind hits that fill the port");
     check(fill_late[2], "fill_late high for a waiting fill register");
     late_before = shown.size();
     next_cycle();
