@@ -503,7 +503,7 @@ Each slice has the ports below; every output is driven from a register and every
      - ``wb_head_valid``, ``wb_head_qid``, ``wb_head_ready``
      - out, out, in
      - 1, 17, 1
-     - queue IDs of pending writebacks, in order, sent up to 4 ahead of their records' acknowledgments
+     - queue IDs of pending writebacks, in order, sent up to 2 ahead of their records' acknowledgments
    * - writeback
      - ``wb_ack``
      - in

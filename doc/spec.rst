@@ -202,7 +202,7 @@ The record port is split so that the north-south arm carries only one pair's mer
 
 The core counts the reads that the record memory has accepted and not yet returned. A core reset does not clear the count, and after power-up or a scan test the engine needs a full reset, which does. While it is not zero after a core reset, the engine drains: every return is accepted and dropped, and the update ports stay closed (at most the record memory's 200 cycles). A request still in the port registers at the reset is cleared with them and never counted. Only a full reset clears the count, so the record memory must hold no read when a full reset is applied (as at power-up, or with the memory reset too). With the ports closed no miss can be made while old reads are out, so a new read never meets an old return of its slot. A miss entry that had to wait for an old read would otherwise wait up to 200 cycles while grants of its queue merge one a cycle, and its 8-bit counts would saturate and lose them.
 
-Each slice keeps a writeback-pending FIFO of victim queue IDs (16 entries). It sends the IDs in order, up to 4 ahead of their acknowledgments, over ``wb_head`` into an address FIFO per slice at the top. The writeback buffer is split into four regions of 32 records, one per slice, so a record needs no slice number and a record that waits for its address holds back only its own slice. The write channel takes the regions in turn, the address of each write comes from the head of that slice's address FIFO, and the slice is acknowledged when the record memory accepts the write. Writes of one slice keep their order; writes of different slices interleave. The acknowledgment removes the oldest pending entry. A single ``wb_head`` per write, with a 3-cycle loop through the acknowledgment, would space one slice's writes 3 cycles apart. The workload's average of one write in four cycles would fit, but a flush, whose evictions come one a cycle, and the bursts of victims behind a run of returns would be held to a third of the write channel's rate.
+Each slice keeps a writeback-pending FIFO of victim queue IDs (16 entries). It sends the IDs in order, up to 2 ahead of their acknowledgments, over ``wb_head`` into a 2-entry address FIFO per slice at the top. The writeback buffer is split into four regions of 32 records, one per slice, so a record needs no slice number and a record that waits for its address holds back only its own slice. The write channel takes the regions in turn, the address of each write comes from the head of that slice's address FIFO, and the slice is acknowledged when the record memory accepts the write. Writes of one slice keep their order; writes of different slices interleave. The acknowledgment removes the oldest pending entry. A single ``wb_head`` per write, with a 3-cycle loop through the acknowledgment, would space one slice's writes 3 cycles apart. The workload's average of one write in four cycles would fit, but a flush, whose evictions come one a cycle, and the bursts of victims behind a run of returns would be held to a third of the write channel's rate.
 
 The engine is quiesced when the ingress stage, input queues, pipelines, miss queues, fill buffers, fill response stores, fill response registers and the hit response queue are empty, all response room is released, no read is outstanding, and the writeback buffer and pending FIFOs are empty. Cached lines may stay valid. A BIST start closes the update ports for 4 cycles before it checks, so that the check cannot race an update.
 

@@ -5,7 +5,7 @@ module missq
   parameter int MISS_DEPTH = 24,
   parameter int FILL_DEPTH = 4,
   parameter int PENDING_DEPTH = 16,
-  parameter int PENDING_AHEAD = 4,
+  parameter int PENDING_AHEAD = 2,
   parameter int RECORD_DEPTH = 4,
   localparam int OPERAND_W = POINTER_W + LENGTH_W + CLASS_W,
   localparam int FREE_W = $clog2(MISS_DEPTH + 1)

@@ -55,7 +55,7 @@ module record_front
 );
 
   // Two addresses a slice keep one slice's writes back to back; the slice sends its heads up to
-  // 4 ahead of their acknowledgments and waits for room here.
+  // 2 ahead of their acknowledgments and waits for room here.
   localparam int ADDRESS_DEPTH = 2;
   localparam int ADDRESS_POINTER_W = $clog2(ADDRESS_DEPTH);
   localparam int ADDRESS_LEVEL_W = ADDRESS_POINTER_W + 1;

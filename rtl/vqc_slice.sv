@@ -7,7 +7,7 @@ module vqc_slice
   parameter int CRD_DEPTH = 4,
   parameter int FILL_DEPTH = 4,
   parameter int PENDING_DEPTH = 16,
-  parameter int PENDING_AHEAD = 4,
+  parameter int PENDING_AHEAD = 2,
   parameter int FILL_RSP_DEPTH = 4
 ) (
   // CLOCK AND TEST

@@ -5,7 +5,7 @@ module tb_slice;
 
   parameter int MISS_DEPTH = 32;
   parameter int FILL_RSP_DEPTH = 4;
-  parameter int PENDING_AHEAD = 4;
+  parameter int PENDING_AHEAD = 2;
   parameter int FILL_DEPTH = 4;
 
   localparam int OPERAND_W = POINTER_W + LENGTH_W + CLASS_W;
