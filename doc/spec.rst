@@ -172,7 +172,7 @@ Slice details
 Fill responses
 --------------
 
-A fill whose miss entry merged grants answers them with one fill response. The response waits in the slice that made it, in a fill response store of ``FILL_RSP_DEPTH`` entries (4), not in the miss entry, which the fill frees at its X as before. The store holds at most one response a queue: a fill whose queue already has a waiting response adds its grants to that entry and replaces its state, which is the older one.
+A fill whose miss entry merged grants answers them with one fill response. The response waits in the slice that made it, in a fill response store of ``FILL_RSP_DEPTH`` entries (4), not in the miss entry, which the fill frees at its X as before. The store holds at most one response a queue: a fill whose queue already has a waiting response adds its grants to that entry and replaces its state, which is the older one. If that entry leaves the store on the edge that ends the fill's X, the fill writes an entry of its own, for which its reservation keeps a place; adding to the leaving entry would lose the fill's grants.
 
 The slice decides everything at X, from registers:
 
