@@ -115,7 +115,8 @@ if {$chain_count == 0 || $chain_count != [llength $scan_out]} {
 
 # ORDER
 # Flops are walked in horizontal strips of alternating direction, and the walk is cut into
-# chains of equal length, one for each scan port pair of this level.
+# chains of equal length, one for each scan port pair of this level. A level whose chains must
+# keep to parts of its die gives its own walk, a proc scan_walk in SCAN_WALK_TCL.
 set flops {}
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -127,16 +128,21 @@ if {$flop_count < $chain_count} {
     error "scan stitch: $flop_count scan flops for $chain_count chains"
 }
 set die [$block getDieArea]
-set strip_height [expr {max(1, [$die dy] / (2 * $chain_count))}]
-set keyed {}
-foreach inst $flops {
-    lassign [inst_center $inst] x y
-    set strip [expr {($y - [$die yMin]) / $strip_height}]
-    set along [expr {$strip % 2 ? -$x : $x}]
-    lappend keyed [list $strip $along [$inst getName] $inst]
+if {[info exists ::env(SCAN_WALK_TCL)]} {
+    source $::env(SCAN_WALK_TCL)
+    set ordered [scan_walk $block $flops]
+} else {
+    set strip_height [expr {max(1, [$die dy] / (2 * $chain_count))}]
+    set keyed {}
+    foreach inst $flops {
+        lassign [inst_center $inst] x y
+        set strip [expr {($y - [$die yMin]) / $strip_height}]
+        set along [expr {$strip % 2 ? -$x : $x}]
+        lappend keyed [list $strip $along [$inst getName] $inst]
+    }
+    set keyed [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]]
+    set ordered [lmap entry $keyed {lindex $entry 3}]
 }
-set keyed [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]]
-set ordered [lmap entry $keyed {lindex $entry 3}]
 
 # CHAINS
 # A lockup latch ends each chain at the edge and sits wherever a chain passes from one clock
@@ -210,7 +216,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     [$latch findITerm CLK] connect $previous_clock
     [$latch findITerm Q] connect $out_net
     set pin_box [[lindex [$out_bterm getBPins] 0] getBBox]
-    $latch setLocation [expr {[$pin_box xMin] - [ord::microns_to_dbu 2.0]}] [$pin_box yMin]
+    $latch setLocation [expr {max([$die xMin], [$pin_box xMin] - [ord::microns_to_dbu 2.0])}] [$pin_box yMin]
     $latch setPlacementStatus PLACED
     incr lockups
 

@@ -230,13 +230,14 @@ floorplan-top: outline-top views-slice
 	$(STAGE) $(FLOW_DIR)/vqc_top/floorplan.sha \
 	  --inputs $(TOP_NETLIST) constraints/vqc_top.sdc constraints/vqc_top_flow.sdc $(FLOW_DIR)/vqc_top/outline.mk \
 	    $(SLICE_VIEWS)/slow.sha $(SLICE_VIEWS)/fast.sha flow/vqc_top/grid.tcl flow/vqc_top/arms.tcl \
-	    $(call FLOORPLAN_SCRIPTS,vqc_top) \
+	    flow/vqc_top/arm_units.tcl flow/vqc_top/scan_plan.tcl $(call FLOORPLAN_SCRIPTS,vqc_top) \
 	  --outputs $(call results,vqc_top)/2_floorplan.odb -- \
 	  $(call orfs,vqc_top) do-yosys do-1_synth do-floorplan
 
 place-top: floorplan-top
 	$(STAGE) $(FLOW_DIR)/vqc_top/place.sha \
-	  --inputs $(FLOW_DIR)/vqc_top/floorplan.sha $(call PLACE_SCRIPTS,vqc_top) \
+	  --inputs $(FLOW_DIR)/vqc_top/floorplan.sha $(call PLACE_SCRIPTS,vqc_top) flow/vqc_top/scan_plan.tcl \
+	    flow/vqc_top/global_place_done.tcl \
 	  --outputs $(call results,vqc_top)/3_place.odb -- \
 	  $(call orfs,vqc_top) do-place
 
@@ -262,7 +263,7 @@ arm-budget: floorplan-top
 	@ODB=$(call results,vqc_top)/2_floorplan.odb DEF=$(TOP_BUDGET)/floorplan.def $(PNR_RUN) flow/write_def.tcl \
 	  > $(TOP_BUDGET)/write_def.log 2>&1 || { tail -20 $(TOP_BUDGET)/write_def.log; exit 1; }
 	$(PYTHON) scripts/arm_cuts.py budget --netlist $(TOP_NETLIST) --def $(TOP_BUDGET)/floorplan.def \
-	  --lef $(ASAP7_LEFS) $(SLICE_VIEWS)/vqc_slice.lef --arms flow/vqc_top/arms.tcl | tee $(TOP_BUDGET)/budget.txt; \
+	  --lef $(ASAP7_LEFS) $(SLICE_VIEWS)/vqc_slice.lef --arms flow/vqc_top/arm_units.tcl | tee $(TOP_BUDGET)/budget.txt; \
 	  exit $${PIPESTATUS[0]}
 
 arm-cuts: grt-top

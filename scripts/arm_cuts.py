@@ -162,14 +162,9 @@ def unit_of(name, table):
     return best
 
 
-def is_held(master):
-    return master.startswith(("DFF", "SDF", "DHL", "DLL", "ICG", "fake"))
-
-
 def cell_arms(netlist, table, fixed):
-    """Arm of each top cell. Registers and macros stand in their unit's arm, as the floorplan's
-    regions hold them; the logic between them goes where most of its connections are, its own
-    unit's arm breaking ties."""
+    """Arm of each top cell. A unit's cells stand in its arm, as the floorplan's regions hold
+    them through global placement; a cell of no unit goes where most of its connections are."""
     arms = {}
     home = {}
     for name, master in netlist.instances.items():
@@ -179,7 +174,7 @@ def cell_arms(netlist, table, fixed):
         prefix = unit_of(name, table)
         home[name] = table[prefix] if prefix else None
         arms[name] = home[name]
-    free = {name for name in arms if not is_held(netlist.instances[name])}
+    free = {name for name in arms if home[name] is None}
     neighbours = defaultdict(list)
     for net, terms in netlist.nets.items():
         cells = [inst for inst, _ in terms if inst in arms]
@@ -323,37 +318,34 @@ def port_class(port):
 
 
 # TOP CHAINS
-# The flow walks scan flops in horizontal strips of alternating direction and cuts the walk into
-# chains of equal length. Before placement each arm's flops are spread evenly over its rows.
-def chain_crossings(spine, flops_by_arm, chain_ports):
-    rectangles = spine.rectangles()
-    flops = []
-    for arm, count in flops_by_arm.items():
-        if not count:
-            continue
-        x0, y0, x1, y1 = rectangles[arm]
-        rows = max(1, int((y1 - y0) / 0.27))
-        per_row = -(-count // rows)
-        for index in range(count):
-            row, column = divmod(index, per_row)
-            flops.append((x0 + (column + 0.5) * (x1 - x0) / per_row, y0 + (row + 0.5) * 0.27, arm))
+# The flow walks the arms in the table's scan order, each arm's flops together, and cuts the
+# walk into chains of equal length. A chain crosses the cuts where it passes from one arm to the
+# next, and where a port stands in another arm than the flop beside it.
+def read_scan_order(path):
+    match = re.search(r"set ::scan_arm_order \{([^}]*)\}", open(path).read())
+    if not match or sorted(match.group(1).split()) != sorted(ARMS):
+        sys.exit(f"{path}: no scan_arm_order naming the four arms")
+    return match.group(1).split()
+
+
+def chain_crossings(order, flops_by_arm, chain_ports):
+    walk = [arm for arm in order for _ in range(flops_by_arm.get(arm, 0))]
     chains = len(chain_ports)
-    strip = (spine.die[3] - spine.die[1]) / (2 * chains)
-    keyed = []
-    for x, y, arm in flops:
-        band = int((y - spine.die[1]) / strip)
-        keyed.append((band, x if band % 2 == 0 else -x, arm))
-    walk = [arm for _, _, arm in sorted(keyed)]
     crossings = Counter()
+    plan = []
     start = 0
     for chain, (port_in, port_out) in enumerate(chain_ports):
         length = len(walk) // chains + (1 if chain < len(walk) % chains else 0)
         stops = [port_in] + walk[start:start + length] + [port_out]
         start += length
+        walked = [arm for index, arm in enumerate(stops[1:-1]) if index == 0 or arm != stops[index]]
+        crossed_cuts = Counter()
         for first, second in zip(stops, stops[1:]):
             for cut in crossed({first, second}):
-                crossings[cut] += 1
-    return crossings, len(flops)
+                crossed_cuts[cut] += 1
+        crossings.update(crossed_cuts)
+        plan.append((chain, length, walked, port_in, port_out, crossed_cuts))
+    return crossings, plan
 
 
 def crossed(regions):
@@ -459,8 +451,9 @@ def budget(args):
     for name in top_in:
         partner = "scan_out" + name[7:]
         chain_ports.append((port_regions.get(name), port_regions.get(partner)))
+    plan = []
     if chain_ports:
-        crossings, chained = chain_crossings(spine, scan_flops, chain_ports)
+        crossings, plan = chain_crossings(read_scan_order(args.arms), scan_flops, chain_ports)
         for cut, number in crossings.items():
             counts[cut]["scan"] += number
 
@@ -470,7 +463,12 @@ def budget(args):
     print(f"arms: north-south x {spine.west:.3f} to {spine.east:.3f}, east-west y {spine.south:.3f} to {spine.north:.3f}")
     print(f"slice pins facing no arm: {len(outer)} {outer[:4]}")
     print(f"ports outside the arms' spans: {len(off_arm)} {off_arm[:4]}")
-    print(f"top chains: {len(chain_ports)} over {sum(scan_flops.values())} scan flops; tie nets left out: {len(ties)}")
+    print(f"top chains: {len(chain_ports)} over {sum(scan_flops.values())} scan flops "
+          f"({', '.join(f'{arm} {scan_flops[arm]}' for arm in ARMS)}); tie nets left out: {len(ties)}")
+    for chain, length, walked, port_in, port_out, crossed_cuts in plan:
+        cuts = ", ".join(f"{cut} {number}" for cut, number in sorted(crossed_cuts.items())) or "none"
+        print(f"  chain {chain}: {length} flops in {' then '.join(walked)}, scan_in {port_in}, scan_out {port_out}, "
+              f"cuts crossed: {cuts}")
     print()
     print(f"{'cut':6s} " + " ".join(f"{kind[:7]:>7s}" for kind in CLASSES) + f" {'total':>6s} {'usable':>7s} {'share':>6s}")
     for cut in ARMS:

@@ -228,7 +228,7 @@ def check_chains(design, check, expect_latch=True):
         if not match or name not in pin_net:
             continue
         net = pin_net[name]
-        length = 0
+        flops = []
         ends_in_latch = False
         visited = set()
         while net is not None:
@@ -238,23 +238,23 @@ def check_chains(design, check, expect_latch=True):
             visited.add(inst)
             net = outputs.get(inst)
             if kind == "flop":
-                length += 1
+                flops.append(inst)
             elif net is not None and reaches_scan_out(net):
                 ends_in_latch = True
                 break
-        if length:
-            chains.append((int(match.group(1)), length, ends_in_latch))
+        if flops:
+            chains.append((int(match.group(1)), len(flops), ends_in_latch, flops[0], flops[-1]))
     if not chains:
         check.judge("scan chains", not scan_flops, f"no chain stitched, {len(scan_flops)} scan flops")
         return []
-    total = sum(length for _, length, _ in chains)
-    longest = max(length for _, length, _ in chains)
-    shortest = min(length for _, length, _ in chains)
+    total = sum(chain[1] for chain in chains)
+    longest = max(chain[1] for chain in chains)
+    shortest = min(chain[1] for chain in chains)
     check.judge("chain flops", total == len(scan_flops), f"{total} flops in chains of {len(scan_flops)} scan flops")
     check.judge("chain length", longest <= MAX_CHAIN, f"{len(chains)} chains, longest {longest} flops")
     check.judge("chain balance", shortest >= (1 - CHAIN_SPREAD) * longest, f"shortest {shortest}, longest {longest}")
     if expect_latch:
-        open_ends = [index for index, _, latch in chains if not latch]
+        open_ends = [chain[0] for chain in chains if not chain[2]]
         check.judge("chain end latches", not open_ends, f"chains without an end latch {open_ends[:5]}")
     return chains
 
@@ -371,7 +371,7 @@ def check_top(design, sizes, settings, check, arm_limit):
     if len(boxes) == 4:
         band = (boxes["u_slice2"][3], boxes["u_slice0"][1])
         for name, pin in design.pins.items():
-            if name.startswith(("enq_", "crd_", "rsp_")) and not band[0] <= pin["y"] <= band[1]:
+            if edge_of(design, pin) in ("west", "east") and not band[0] <= pin["y"] <= band[1]:
                 wrong.append(f"{name} outside the arm")
         # A north or south port over a slice could reach the spine only down M7 into the
         # east-west arm.
@@ -380,7 +380,30 @@ def check_top(design, sizes, settings, check, arm_limit):
             if edge_of(design, pin) in ("north", "south") and not span[0] <= pin["x"] <= span[1]:
                 wrong.append(f"{name} outside the north-south arm")
     check.judge("pin sides", not wrong, f"{len(wrong)} misplaced {wrong[:3]}")
-    check_chains(design, check)
+    chains = check_chains(design, check)
+    if len(boxes) == 4 and chains:
+        west, east = boxes["u_slice0"][2], boxes["u_slice1"][0]
+        south, north = boxes["u_slice2"][3], boxes["u_slice0"][1]
+
+        def arm_at(x, y):
+            if west <= x <= east:
+                return "south" if y < south else "north" if y > north else "centre"
+            if south <= y <= north:
+                return "west" if x < west else "east"
+            return "slice"
+
+        # Each of the top's own chains has its ports on the edges of the arms that hold its first
+        # and last flops, so no wire between a port and its chain crosses a centre cut.
+        wrong = []
+        for index, _, _, first, last in chains:
+            for port, flop in ((f"scan_in[{index}]", first), (f"scan_out[{index}]", last)):
+                x0, y0, x1, y1 = footprint(design.components[flop], sizes)
+                pin_arm = arm_at(design.pins[port]["x"], design.pins[port]["y"])
+                flop_arm = arm_at((x0 + x1) / 2, (y0 + y1) / 2)
+                if pin_arm != flop_arm:
+                    wrong.append(f"{port} {pin_arm}, {flop} {flop_arm}")
+        check.judge("chain ports by arm", not wrong,
+                    f"{len(chains)} chains; ports away from their end flops' arm: {len(wrong)} {wrong[:2]}")
 
 
 def main():

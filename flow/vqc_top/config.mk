@@ -30,8 +30,9 @@ export TAPCELL_TCL = $(PROJECT_ROOT)/flow/tapcell.tcl
 export TAP_ROW_MIN_WIDTH = 5
 export PDN_TCL = $(PROJECT_ROOT)/flow/vqc_top/pdn.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/vqc_top/global_place_done.tcl
 export SCAN_EXCLUDE = u_core_reset_sync.* u_cfg_reset_sync.*
+export SCAN_WALK_TCL = $(PROJECT_ROOT)/flow/vqc_top/scan_plan.tcl
 
 # ROUTING LAYERS
 # Signals up to M7; M8 and M9 carry power only.
@@ -39,7 +40,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
+# The arms' regions close their rows to cells outside their groups, so buffers on the ports would
+# find no row near them.
 export PLACE_DENSITY = 0.70
+export DONT_BUFFER_PORTS = 1
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 

@@ -2,8 +2,9 @@
 # east-west arm on M4 and M6. The record memory port is on the north edge and AXI, TAP, clock,
 # resets and test on the south, all inside the north-south arm's span on M3, M5 and M7, where
 # their logic stands. Each slice's scan ports lie on the edge nearer to it, on its own side of the
-# arm, and the top's own chains south.
+# arm, and each of the top's own chains has its ports on the edges of the arms that hold its ends.
 source [file join [file dirname [info script]] grid.tcl]
+source [file join [file dirname [info script]] scan_plan.tcl]
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set ::die_width [ord::dbu_to_microns [$die dx]]
@@ -143,20 +144,42 @@ set band_low [expr {$slice_height + 0.2}]
 set band_high [expr {$slice_height + $arm - 0.2}]
 set vertical {M3 M5 M7}
 
+# TOP CHAINS
+# The stitch walks the arms in turn and cuts the walk into equal chains, so the arm of each
+# chain's first and last flop follows from the scan flops in each arm. A chain's scan_in goes to
+# the die edge of its first flop's arm and its scan_out to that of its last.
+set counts [dict create]
+foreach inst [scan_candidates $block] {
+    dict incr counts [scan_arm $inst]
+}
+set top_chains {}
+foreach name [ports_matching {scan_in*}] {
+    if {[port_slice $name] eq ""} {
+        lappend top_chains [string range $name 8 end-1]
+    }
+}
+set chain_ports [dict create west {} east {} north {} south {}]
+foreach index $top_chains ends [chain_arm_ends $counts [llength $top_chains]] {
+    lassign $ends first last
+    dict lappend chain_ports $first "scan_in\[$index\]"
+    dict lappend chain_ports $last "scan_out\[$index\]"
+}
+puts "top chains by arm: scan flops $counts, ports $chain_ports"
+
 # WEST AND EAST
-place_along [ports_matching {enq_* crd_*}] west {M4 M6} $band_low $band_high
-place_along [ports_matching {rsp_*}] east {M4 M6} $band_low $band_high
+place_along [concat [ports_matching {enq_* crd_*}] [dict get $chain_ports west]] west {M4 M6} $band_low $band_high
+place_along [concat [ports_matching {rsp_*}] [dict get $chain_ports east]] east {M4 M6} $band_low $band_high
 
 # NORTH
-# The north-west slice's scan ports on the arm's west side, the record port in the middle, and
-# the north-east slice's scan ports on the east side.
-place_groups [list [scan_ports u_slice0] [ports_matching {rm_*}] [scan_ports u_slice1]] \
+# The north-west slice's scan ports on the arm's west side, the record port and after it the
+# top's north chains in the middle, and the north-east slice's scan ports on the east side.
+place_groups [list [scan_ports u_slice0] [concat [ports_matching {rm_*}] [dict get $chain_ports north]] [scan_ports u_slice1]] \
     north $vertical [expr {$arm_west + 0.1}] [expr {$arm_east - 0.1}]
 
 # SOUTH
 # clk takes the free M7 track nearest the arm's centre line. West of it the south-west slice's
-# scan ports, the AXI port and the resets; east of it test, the TAP, the top's own chains and the
-# south-east slice's scan ports.
+# scan ports, the AXI port and the resets; east of it test, the TAP, the top's south chains and
+# the south-east slice's scan ports.
 set centre [expr {$slice_width + $arm / 2}]
 set clock_x ""
 foreach track [free_tracks M7 [expr {$centre - 3}] [expr {$centre + 3}]] {
@@ -169,7 +192,7 @@ place_pin -pin_name clk -layer M7 -location [list $clock_x 0.2] -pin_size {0.032
 set axi [ports_matching {cfg_aw* cfg_w* cfg_b* cfg_ar* cfg_rvalid cfg_rready cfg_rdata* cfg_rresp*}]
 place_groups [list [scan_ports u_slice2] [concat $axi [ports_matching {rst_n cfg_rst_n cfg_clk_en}]]] \
     south $vertical [expr {$arm_west + 0.1}] [expr {$clock_x - 0.1}]
-place_groups [list [ports_matching {test_mode scan_en tck trst_n tms tdi tdo}] [scan_ports ""] [scan_ports u_slice3]] \
+place_groups [list [concat [ports_matching {test_mode scan_en tck trst_n tms tdi tdo}] [dict get $chain_ports south]] [scan_ports u_slice3]] \
     south $vertical [expr {$clock_x + 0.1}] [expr {$arm_east - 0.1}]
 
 foreach bterm [$block getBTerms] {
