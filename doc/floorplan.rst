@@ -190,17 +190,17 @@ Spine contents
 ~~~~~~~~~~~~~~
 
 The second version stands the units by arm as the specification lists them, by the table in
-``flow/vqc_top/arms.tcl``. The floorplan holds each unit's registers inside its arm by an
-inclusive region, and the logic between them follows its connections. Before placement,
-``make arm-budget`` counts the nets across each centre cut by class and the area of each arm
-(``scripts/arm_cuts.py``). The record port is now split into a front end per slice pair and a
-core beside the buffers, with ``u_record_north`` in the north arm and ``u_record_south`` in the
-south arm. The east-west cuts hold (253 and 268 nets against 280) and the spine is 37% full, but
-the north and south cuts carry 426 and 443 against 289 and the north arm is 82.6% full against
-70%. Synthesis optimizes over the front ends' borders, so the netlist has no narrow interface
-between a front end and the core. With the borders kept the north cut holds (284), the south cut
-carries 302, 21 of them the top's own chains, and the north arm stays at 81%. The top's arm
-budget record gives the counts and what would make both limits hold.
+``flow/vqc_top/arm_units.tcl``. During global placement the floorplan holds every cell of a unit
+inside its arm's rows by a region. The placer closes a region's rows to all other cells, so the
+ports go unbuffered, and the regions are taken off once the cells are placed and the chains
+stitched, before repair and the clock tree add buffers. Before placement, ``make arm-budget``
+counts the nets across each centre cut by class and the area of each arm
+(``scripts/arm_cuts.py``). The record port is split into a front end per slice pair and a core
+beside the buffers, with ``u_record_north`` in the north arm and ``u_record_south`` in the south
+arm, and synthesis keeps their borders. With the top's own chains walked arm by arm (see Scan),
+the cuts carry 243, 253, 272 and 276 nets (west, east, north, south) against 280 and 289, but
+the north arm is 85.1% full against 70%. The top's arm budget and chain plan records give the
+counts and what would make the arm hold.
 
 In the first version the plan put ``ingress`` in the west arm, the lane fan-out and clock
 branch at the centre, the buffers and the ``rm_*`` port registers in the north arm, the rest of ``recport`` at the inner
@@ -300,15 +300,22 @@ Ports
   The north edge holds 294 ports and the south edge 255, against the arm's 641 tracks on those
   layers.
 - Each slice's scan ports on the edge nearer to it and on its own side of the arm, found by the
-  slice that each port's net reaches; the top's own chains on the south edge beside the TAP.
+  slice that each port's net reaches.
+- Each of the top's own chains with its ``scan_in`` on the edge of the arm that holds its first
+  flop and its ``scan_out`` on that of its last: beside the TAP on the south edge, after
+  ``rsp_*`` on the east, after the update streams on the west and after ``rm_*`` on the north.
 - ``clk`` on the free M7 track nearest the arm's centre line.
 
 Scan
 ----
 
-Flops are swapped for scan flops after the floorplan and stitched after global placement by
-walking horizontal strips in alternating direction. The chain counts come from the scan ports
-of the RTL package, so a change of ``MISS_DEPTH`` needs only a new ``SLICE_CHAINS``.
+Flops are swapped for scan flops after the floorplan and stitched after global placement. The
+slice's walk takes horizontal strips in alternating direction. The top's walks the arms in turn
+(south, west, east, north), the AXI branch first within its arm and then two strips along each
+arm, out from the centre and back, so that only a chain holding the end of one arm and the start
+of the next crosses a centre cut. Each walk is cut into chains of equal length. The chain counts
+come from the scan ports of the RTL package, so a change of ``MISS_DEPTH`` needs only a new
+``SLICE_CHAINS``.
 
 .. list-table::
    :header-rows: 1
@@ -324,13 +331,16 @@ of the RTL package, so a change of ``MISS_DEPTH`` needs only a new ``SLICE_CHAIN
      - 342 or 343
      - one at each chain end
    * - top
-     - 4,504
+     - 1,877
      - 13
-     - 346 or 347
+     - 144 or 145
      - one at each chain end, one where the chain with AXI flops changes branch
 
-Every chain of both levels is within 1.5% of the longest (347) and under 350. The TAP's 62
-flops on ``tck`` and the four reset synchronizer flops stay out of scan.
+The chains of the two levels are not balanced at present. At commit e898578 the slice's 10,062
+flops give 359 or 360 a chain, over 350, and no number of top chains comes within 5% of them. With
+32 slice chains (314 or 315) and 6 top chains (312 or 313) every chain would be within 1% of the
+longest. The top's chain plan record gives the range of each. The TAP's 62 flops on ``tck`` and
+the four reset synchronizer flops stay out of scan.
 
 Layers
 ------
