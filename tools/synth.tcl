@@ -59,9 +59,11 @@ set_keep_registers
 set_design_rules -same_polarity -keep_macros
 set_keep_hierarchy -all -across
 
-# The record front ends and the record port core stand in different arms of the spine, so their
-# borders are kept: logic merged across them would cross the centre cuts.
-set_keep_hierarchy -in_place record_front recport
+# Modules that stand apart in the floorplan keep their borders (SYNTH_KEEP_MODULES), since logic
+# merged across them would cross the spine's centre cuts.
+if {[info exists env(SYNTH_KEEP_MODULES)] && $env(SYNTH_KEEP_MODULES) ne ""} {
+    set_keep_hierarchy -in_place {*}$env(SYNTH_KEEP_MODULES)
+}
 
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $sdc
