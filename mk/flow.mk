@@ -21,6 +21,8 @@ SYNTH_DIR := build/synth
 SYNTH_PARAMETERS ?=
 SLICE_NETLIST := $(SYNTH_DIR)/vqc_slice/vqc_slice.v
 TOP_NETLIST := $(SYNTH_DIR)/vqc_top/vqc_top.v
+# The record front ends and the record port core stand in different arms of the spine.
+TOP_KEEP_MODULES := record_front recport
 UTILIZATION ?= 0.56
 
 .PHONY: synth synth-slice synth-top synth-count
@@ -37,7 +39,7 @@ synth-slice:
 
 synth-top:
 	@mkdir -p $(SYNTH_DIR)/vqc_top
-	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_BLACKBOXES=vqc_slice \
+	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_BLACKBOXES=vqc_slice SYNTH_KEEP_MODULES="$(TOP_KEEP_MODULES)" \
 	$(STAGE) $(SYNTH_DIR)/vqc_top/stage.sha \
 	  --inputs $(SYNTH_SCRIPT) tools/tools.mk constraints/vqc_top.sdc constraints/vqc_top_flow.sdc $(TOP_FILES) \
 	  --outputs $(TOP_NETLIST) -- \
