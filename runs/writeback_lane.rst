@@ -111,11 +111,35 @@ Each build's stimulus follows the design's own timing, so these runs differ by a
 (flush wrote 2514, 2543 and 2537 records). 2 ahead costs no throughput within that noise, and we
 took it.
 
-Every build fails the same bench checks, none of them about records: seeds 1, 6, 7, 8 and 10
+We ran both again after the late threshold of waiting fill responses went from 12 to 48 cycles.
+All ten seeds then give identical figures at 2 and 4 ahead (1.9912 updates a cycle and 0.2493
+misses a slice cycle on average, worst hit 8), and every seed reaches the workload's targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test, late threshold 48
+     - Cycles, ahead 4
+     - Cycles, ahead 2
+   * - flush
+     - 6592
+     - 6614
+   * - misses
+     - 36916
+     - 36984
+   * - reset_core
+     - 4498
+     - 4548
+
+At 2 ahead reset_core took 46 and 50 cycles longer in the two pairs of runs, with the same reads
+and writes; flush was 20 cycles faster in one pair and 22 slower in the other.
+
+At the threshold of 12, every build fails the same bench checks, none of them about records: seeds 1, 6, 7, 8 and 10
 before, 6, 7 and 10 after, and flush, misses and reset_core in all three, each with fill responses
 still unanswered 96 cycles after their record returned, and no seed reaches the workload's 1.98
 updates a cycle. The writes, the memory image and the records checked after the final flush
-match in every run.
+match in every run. At 48 every seed, flush, misses and reset_core fail that check at both
+depths, again with no other error.
 
 Synthesis
 ---------
