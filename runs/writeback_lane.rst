@@ -134,10 +134,10 @@ misses a slice cycle on average, worst hit 8), and every seed reaches the worklo
 At 2 ahead reset_core took 46 and 50 cycles longer in the two pairs of runs, with the same reads
 and writes; flush was 20 cycles faster in one pair and 22 slower in the other.
 
-At the threshold of 12, every build fails the same bench checks, none of them about records: seeds 1, 6, 7, 8 and 10
-before, 6, 7 and 10 after, and flush, misses and reset_core in all three, each with fill responses
-still unanswered 96 cycles after their record returned, and no seed reaches the workload's 1.98
-updates a cycle. The writes, the memory image and the records checked after the final flush
+At the threshold of 12, every build fails the same bench checks, none of them about records:
+seeds 1, 6, 7, 8 and 10 before, 6, 7 and 10 after, and flush, misses and reset_core in all three,
+each with fill responses still unanswered 96 cycles after their record returned, and no seed
+reaches the workload's 1.98 updates a cycle. The writes, the memory image and the records checked after the final flush
 match in every run. At 48 every seed, flush, misses and reset_core fail that check at both
 depths, again with no other error.
 
