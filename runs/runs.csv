@@ -27,4 +27,6 @@ top_first_route,vqc_top,final (GDS; congestion allowed),-199.7,-126330.1,-31.8,9
 slice_signoff,vqc_slice,sign-off (whole run; SIGNOFF PASS),29.5,0.0,13.0,,0,7521.6,runs/slice_signoff.rst
 top_second_route,vqc_top,final (GDS; congestion allowed; whole sign-off FAIL),-201.8,-133819.9,-52.6,95993,332886,,runs/top_first_route.rst
 top_arm_budget_split,vqc_top,arm budget before placement (north and south cuts and north arm failed),,,,,,1807.3,runs/top_arm_budget.rst
+slice_second_floorplan,vqc_slice,final (ECO; views; sign-off slack electrical clocks pass; RTL 7bf75e4),36.3,0.0,12.6,1,0,7737.2,runs/slice_second_floorplan.rst
+slice_second_floorplan_pull,vqc_slice,final (ECO; views; sign-off slack electrical pass; RTL 5738f52),34.7,0.0,12.5,1,0,7758.0,runs/slice_second_floorplan.rst
 top_chain_plan,vqc_top,detailed placement (chains by arm; cuts pass; north arm 85.1% failed),,,,,,1832.7,runs/top_chain_plan.rst
