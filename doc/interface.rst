@@ -45,7 +45,7 @@ All ports are sampled or driven on the rising edge of the clock named in the tab
      - in, out
      - ``SCAN_CHAINS``
      - ``clk``
-     - one port pair per scan chain
+     - one port pair per scan chain, 134 in all: 32 for each slice in slice order, then the top's own 6
    * - ``enq_valid``, ``enq_ready``, ``enq_data``
      - in, out, in
      - 1, 1, 64

@@ -33,8 +33,8 @@ package vqc_pkg;
   localparam int FILL_LATE = 48;
 
   // SCAN CHAINS
-  localparam int SLICE_CHAINS = 28;
-  localparam int TOP_CHAINS = 13;
+  localparam int SLICE_CHAINS = 32;
+  localparam int TOP_CHAINS = 6;
   localparam int SCAN_CHAINS = SLICE_COUNT * SLICE_CHAINS + TOP_CHAINS;
 
   // STATE LINE FIELDS

@@ -1,5 +1,5 @@
 module scan_shift #(
-  parameter int CHAINS = 28
+  parameter int CHAINS = 32
 ) (
   output logic              clk,
   output logic [CHAINS-1:0] scan_in,
