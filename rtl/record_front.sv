@@ -10,22 +10,14 @@ module record_front
   input  logic [1:0]                  rreq_valid,
   input  logic [1:0][QID_W-1:0]       rreq_qid,
   input  logic [1:0][ENTRY_W-1:0]     rreq_entry,
-  output logic [1:0]                  rreq_ready,
-  output logic [1:0]                  rret_valid,
-  output logic [RECORD_W-1:0]         rret_data,
-  output logic [ENTRY_W-1:0]          rret_entry,
-  output logic [1:0]                  rret_notify_valid,
-  output logic [ENTRY_W-1:0]          rret_notify_entry,
   input  logic [1:0]                  rret_pull_valid,
   input  logic [1:0][ENTRY_W-1:0]     rret_pull_entry,
-  output logic [1:0]                  rret_pull_ready,
   input  logic [1:0]                  wb_valid,
   input  logic [1:0][RECORD_W-1:0]    wb_data,
   output logic [1:0]                  wb_ready,
   input  logic [1:0]                  wb_head_valid,
   input  logic [1:0][QID_W-1:0]       wb_head_qid,
   output logic [1:0]                  wb_head_ready,
-  output logic [1:0]                  wb_ack,
 
   // RECORD PORT CORE
   output logic                        request_valid,
@@ -37,11 +29,6 @@ module record_front
   output logic                        pull_slice,
   output logic [ENTRY_W-1:0]          pull_entry,
   input  logic [1:0]                  pull_pop,
-  input  logic [1:0]                  transfer_valid,
-  input  logic [RECORD_W-1:0]         transfer_data,
-  input  logic [ENTRY_W-1:0]          transfer_entry,
-  input  logic [1:0]                  notify_valid,
-  input  logic [ENTRY_W-1:0]          notify_entry,
   input  logic                        record_turn,     // the next cycle may carry a record
   output logic                        record_valid,
   output logic                        record_slice,
@@ -50,7 +37,6 @@ module record_front
   output logic                        write_slice,
   output logic [QID_W-1:0]            write_addr,
   input  logic                        write_pop,
-  input  logic [1:0]                  write_ack,
   output logic                        idle
 );
 
@@ -99,7 +85,6 @@ module record_front
   assign request_slice = request_pick;
   assign request_qid = rreq_qid[request_pick];
   assign request_entry = rreq_entry[request_pick];
-  assign rreq_ready = request_pop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -115,7 +100,6 @@ module record_front
   assign pull_valid = |pull_open;
   assign pull_slice = pull_pick;
   assign pull_entry = rret_pull_entry[pull_pick];
-  assign rret_pull_ready = pull_pop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -124,17 +108,6 @@ module record_front
       pull_prefer_q <= pull_pop[0];
     end
   end
-
-  // RETURNS
-  // Returns, notifications and acknowledgments come from the core's registers and the return
-  // buffer's read register, which stand beside the north pair and reach the south pair within
-  // the slices' input budget.
-  assign rret_valid = transfer_valid;
-  assign rret_data = transfer_data;
-  assign rret_entry = transfer_entry;
-  assign rret_notify_valid = notify_valid;
-  assign rret_notify_entry = notify_entry;
-  assign wb_ack = write_ack;
 
   // RECORDS
   // A slice's whole record goes straight from its output register into the core, in a cycle

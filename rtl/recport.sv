@@ -53,8 +53,6 @@ module recport
   input  logic [SLOT_W-1:0]                   buffer_bist_raddr,
   input  logic [SLOT_W-1:0]                   buffer_bist_waddr,
   input  logic [RECORD_W-1:0]                 buffer_bist_wdata,
-  output logic [RECORD_W-1:0]                 return_buffer_rdata,
-  output logic [RECORD_W-1:0]                 writeback_buffer_rdata,
 
   // STATUS
   output logic                                read_event,
@@ -117,6 +115,8 @@ module recport
   logic                                       write_issue;
   logic                                       write_accept;
   logic                                       writeback_empty;
+  logic [RECORD_W-1:0]                        return_buffer_rdata;
+  logic [RECORD_W-1:0]                        writeback_buffer_rdata;
 
   // READ PORT
   // A request is taken straight from its slice's register into the port register. The pop

@@ -76,22 +76,14 @@ module vqc_top
   logic [SLICE_COUNT-1:0]              rreq_valid;
   logic [SLICE_COUNT-1:0][QID_W-1:0]   rreq_qid;
   logic [SLICE_COUNT-1:0][ENTRY_W-1:0] rreq_entry;
-  logic [SLICE_COUNT-1:0]              rreq_ready;
-  logic [SLICE_COUNT-1:0]              rret_valid;
-  logic [1:0][RECORD_W-1:0]            rret_data;
-  logic [1:0][ENTRY_W-1:0]             rret_entry;
-  logic [SLICE_COUNT-1:0]              rret_notify_valid;
-  logic [1:0][ENTRY_W-1:0]             rret_notify_entry;
   logic [SLICE_COUNT-1:0]              rret_pull_valid;
   logic [SLICE_COUNT-1:0][ENTRY_W-1:0] rret_pull_entry;
-  logic [SLICE_COUNT-1:0]              rret_pull_ready;
   logic [SLICE_COUNT-1:0]              wb_valid;
   logic [SLICE_COUNT-1:0][RECORD_W-1:0] wb_data;
   logic [SLICE_COUNT-1:0]              wb_ready;
   logic [SLICE_COUNT-1:0]              wb_head_valid;
   logic [SLICE_COUNT-1:0][QID_W-1:0]   wb_head_qid;
   logic [SLICE_COUNT-1:0]              wb_head_ready;
-  logic [SLICE_COUNT-1:0]              wb_ack;
   logic                                cbus_we;
   logic [7:0]                          cbus_addr;
   logic [7:0]                          cbus_wdata;
@@ -165,8 +157,6 @@ module vqc_top
   logic [SLOT_W-1:0]                   buffer_bist_raddr;
   logic [SLOT_W-1:0]                   buffer_bist_waddr;
   logic [RECORD_W-1:0]                 buffer_bist_wdata;
-  logic [RECORD_W-1:0]                 return_buffer_rdata;
-  logic [RECORD_W-1:0]                 writeback_buffer_rdata;
 
   // RESET SYNCHRONIZERS
   reset_sync u_core_reset_sync (
@@ -239,7 +229,9 @@ module vqc_top
 
   // RECORD MEMORY
   // Each pair's front end stands in the arm that its record pins face; the core stands beside
-  // the buffers and the record memory pins in the north arm.
+  // the buffers and the record memory pins in the north arm. Pops, returns, notifications and
+  // acknowledgments go from the core's registers and the return buffer's read register straight
+  // to the slices, and reach the south pair within the slices' input budget.
   record_front u_record_north (
     .clk               (clk),
     .rst_n             (core_rst_n),
@@ -247,22 +239,14 @@ module vqc_top
     .rreq_valid        (rreq_valid[1:0]),
     .rreq_qid          (rreq_qid[1:0]),
     .rreq_entry        (rreq_entry[1:0]),
-    .rreq_ready        (rreq_ready[1:0]),
-    .rret_valid        (rret_valid[1:0]),
-    .rret_data         (rret_data[0]),
-    .rret_entry        (rret_entry[0]),
-    .rret_notify_valid (rret_notify_valid[1:0]),
-    .rret_notify_entry (rret_notify_entry[0]),
     .rret_pull_valid   (rret_pull_valid[1:0]),
     .rret_pull_entry   (rret_pull_entry[1:0]),
-    .rret_pull_ready   (rret_pull_ready[1:0]),
     .wb_valid          (wb_valid[1:0]),
     .wb_data           (wb_data[1:0]),
     .wb_ready          (wb_ready[1:0]),
     .wb_head_valid     (wb_head_valid[1:0]),
     .wb_head_qid       (wb_head_qid[1:0]),
     .wb_head_ready     (wb_head_ready[1:0]),
-    .wb_ack            (wb_ack[1:0]),
     .request_valid     (request_valid[0]),
     .request_slice     (request_slice[0]),
     .request_qid       (request_qid[0]),
@@ -272,11 +256,6 @@ module vqc_top
     .pull_slice        (pull_slice[0]),
     .pull_entry        (pull_entry[0]),
     .pull_pop          (pull_pop[1:0]),
-    .transfer_valid    (transfer_valid[1:0]),
-    .transfer_data     (transfer_data),
-    .transfer_entry    (transfer_entry),
-    .notify_valid      (notify_valid[1:0]),
-    .notify_entry      (notify_entry),
     .record_turn       (record_turn[0]),
     .record_valid      (record_valid[0]),
     .record_slice      (record_slice[0]),
@@ -285,7 +264,6 @@ module vqc_top
     .write_slice       (write_slice[0]),
     .write_addr        (write_addr[0]),
     .write_pop         (write_pop[0]),
-    .write_ack         (write_ack[1:0]),
     .idle              (front_idle[0])
   );
 
@@ -296,22 +274,14 @@ module vqc_top
     .rreq_valid        (rreq_valid[3:2]),
     .rreq_qid          (rreq_qid[3:2]),
     .rreq_entry        (rreq_entry[3:2]),
-    .rreq_ready        (rreq_ready[3:2]),
-    .rret_valid        (rret_valid[3:2]),
-    .rret_data         (rret_data[1]),
-    .rret_entry        (rret_entry[1]),
-    .rret_notify_valid (rret_notify_valid[3:2]),
-    .rret_notify_entry (rret_notify_entry[1]),
     .rret_pull_valid   (rret_pull_valid[3:2]),
     .rret_pull_entry   (rret_pull_entry[3:2]),
-    .rret_pull_ready   (rret_pull_ready[3:2]),
     .wb_valid          (wb_valid[3:2]),
     .wb_data           (wb_data[3:2]),
     .wb_ready          (wb_ready[3:2]),
     .wb_head_valid     (wb_head_valid[3:2]),
     .wb_head_qid       (wb_head_qid[3:2]),
     .wb_head_ready     (wb_head_ready[3:2]),
-    .wb_ack            (wb_ack[3:2]),
     .request_valid     (request_valid[1]),
     .request_slice     (request_slice[1]),
     .request_qid       (request_qid[1]),
@@ -321,11 +291,6 @@ module vqc_top
     .pull_slice        (pull_slice[1]),
     .pull_entry        (pull_entry[1]),
     .pull_pop          (pull_pop[3:2]),
-    .transfer_valid    (transfer_valid[3:2]),
-    .transfer_data     (transfer_data),
-    .transfer_entry    (transfer_entry),
-    .notify_valid      (notify_valid[3:2]),
-    .notify_entry      (notify_entry),
     .record_turn       (record_turn[1]),
     .record_valid      (record_valid[1]),
     .record_slice      (record_slice[1]),
@@ -334,7 +299,6 @@ module vqc_top
     .write_slice       (write_slice[1]),
     .write_addr        (write_addr[1]),
     .write_pop         (write_pop[1]),
-    .write_ack         (write_ack[3:2]),
     .idle              (front_idle[1])
   );
 
@@ -384,8 +348,6 @@ module vqc_top
     .buffer_bist_raddr      (buffer_bist_raddr),
     .buffer_bist_waddr      (buffer_bist_waddr),
     .buffer_bist_wdata      (buffer_bist_wdata),
-    .return_buffer_rdata    (return_buffer_rdata),
-    .writeback_buffer_rdata (writeback_buffer_rdata),
     .read_event             (read_event),
     .write_event            (write_event),
     .drain                  (record_drain),
@@ -493,8 +455,8 @@ module vqc_top
     .buffer_bist_raddr      (buffer_bist_raddr),
     .buffer_bist_waddr      (buffer_bist_waddr),
     .buffer_bist_wdata      (buffer_bist_wdata),
-    .return_buffer_rdata    (return_buffer_rdata),
-    .writeback_buffer_rdata (writeback_buffer_rdata)
+    .return_buffer_rdata    (transfer_data),
+    .writeback_buffer_rdata (rm_wr_data)
   );
 
   // SLICES
@@ -519,22 +481,22 @@ module vqc_top
     .rreq_valid        (rreq_valid[0]),
     .rreq_qid          (rreq_qid[0]),
     .rreq_entry        (rreq_entry[0]),
-    .rreq_ready        (rreq_ready[0]),
-    .rret_valid        (rret_valid[0]),
-    .rret_data         (rret_data[0]),
-    .rret_entry        (rret_entry[0]),
-    .rret_notify_valid (rret_notify_valid[0]),
-    .rret_notify_entry (rret_notify_entry[0]),
+    .rreq_ready        (request_pop[0]),
+    .rret_valid        (transfer_valid[0]),
+    .rret_data         (transfer_data),
+    .rret_entry        (transfer_entry),
+    .rret_notify_valid (notify_valid[0]),
+    .rret_notify_entry (notify_entry),
     .rret_pull_valid   (rret_pull_valid[0]),
     .rret_pull_entry   (rret_pull_entry[0]),
-    .rret_pull_ready   (rret_pull_ready[0]),
+    .rret_pull_ready   (pull_pop[0]),
     .wb_valid          (wb_valid[0]),
     .wb_data           (wb_data[0]),
     .wb_ready          (wb_ready[0]),
     .wb_head_valid     (wb_head_valid[0]),
     .wb_head_qid       (wb_head_qid[0]),
     .wb_head_ready     (wb_head_ready[0]),
-    .wb_ack            (wb_ack[0]),
+    .wb_ack            (write_ack[0]),
     .cbus_we           (cbus_we),
     .cbus_addr         (cbus_addr),
     .cbus_wdata        (cbus_wdata),
@@ -571,22 +533,22 @@ module vqc_top
     .rreq_valid        (rreq_valid[1]),
     .rreq_qid          (rreq_qid[1]),
     .rreq_entry        (rreq_entry[1]),
-    .rreq_ready        (rreq_ready[1]),
-    .rret_valid        (rret_valid[1]),
-    .rret_data         (rret_data[0]),
-    .rret_entry        (rret_entry[0]),
-    .rret_notify_valid (rret_notify_valid[1]),
-    .rret_notify_entry (rret_notify_entry[0]),
+    .rreq_ready        (request_pop[1]),
+    .rret_valid        (transfer_valid[1]),
+    .rret_data         (transfer_data),
+    .rret_entry        (transfer_entry),
+    .rret_notify_valid (notify_valid[1]),
+    .rret_notify_entry (notify_entry),
     .rret_pull_valid   (rret_pull_valid[1]),
     .rret_pull_entry   (rret_pull_entry[1]),
-    .rret_pull_ready   (rret_pull_ready[1]),
+    .rret_pull_ready   (pull_pop[1]),
     .wb_valid          (wb_valid[1]),
     .wb_data           (wb_data[1]),
     .wb_ready          (wb_ready[1]),
     .wb_head_valid     (wb_head_valid[1]),
     .wb_head_qid       (wb_head_qid[1]),
     .wb_head_ready     (wb_head_ready[1]),
-    .wb_ack            (wb_ack[1]),
+    .wb_ack            (write_ack[1]),
     .cbus_we           (cbus_we),
     .cbus_addr         (cbus_addr),
     .cbus_wdata        (cbus_wdata),
@@ -623,22 +585,22 @@ module vqc_top
     .rreq_valid        (rreq_valid[2]),
     .rreq_qid          (rreq_qid[2]),
     .rreq_entry        (rreq_entry[2]),
-    .rreq_ready        (rreq_ready[2]),
-    .rret_valid        (rret_valid[2]),
-    .rret_data         (rret_data[1]),
-    .rret_entry        (rret_entry[1]),
-    .rret_notify_valid (rret_notify_valid[2]),
-    .rret_notify_entry (rret_notify_entry[1]),
+    .rreq_ready        (request_pop[2]),
+    .rret_valid        (transfer_valid[2]),
+    .rret_data         (transfer_data),
+    .rret_entry        (transfer_entry),
+    .rret_notify_valid (notify_valid[2]),
+    .rret_notify_entry (notify_entry),
     .rret_pull_valid   (rret_pull_valid[2]),
     .rret_pull_entry   (rret_pull_entry[2]),
-    .rret_pull_ready   (rret_pull_ready[2]),
+    .rret_pull_ready   (pull_pop[2]),
     .wb_valid          (wb_valid[2]),
     .wb_data           (wb_data[2]),
     .wb_ready          (wb_ready[2]),
     .wb_head_valid     (wb_head_valid[2]),
     .wb_head_qid       (wb_head_qid[2]),
     .wb_head_ready     (wb_head_ready[2]),
-    .wb_ack            (wb_ack[2]),
+    .wb_ack            (write_ack[2]),
     .cbus_we           (cbus_we),
     .cbus_addr         (cbus_addr),
     .cbus_wdata        (cbus_wdata),
@@ -675,22 +637,22 @@ module vqc_top
     .rreq_valid        (rreq_valid[3]),
     .rreq_qid          (rreq_qid[3]),
     .rreq_entry        (rreq_entry[3]),
-    .rreq_ready        (rreq_ready[3]),
-    .rret_valid        (rret_valid[3]),
-    .rret_data         (rret_data[1]),
-    .rret_entry        (rret_entry[1]),
-    .rret_notify_valid (rret_notify_valid[3]),
-    .rret_notify_entry (rret_notify_entry[1]),
+    .rreq_ready        (request_pop[3]),
+    .rret_valid        (transfer_valid[3]),
+    .rret_data         (transfer_data),
+    .rret_entry        (transfer_entry),
+    .rret_notify_valid (notify_valid[3]),
+    .rret_notify_entry (notify_entry),
     .rret_pull_valid   (rret_pull_valid[3]),
     .rret_pull_entry   (rret_pull_entry[3]),
-    .rret_pull_ready   (rret_pull_ready[3]),
+    .rret_pull_ready   (pull_pop[3]),
     .wb_valid          (wb_valid[3]),
     .wb_data           (wb_data[3]),
     .wb_ready          (wb_ready[3]),
     .wb_head_valid     (wb_head_valid[3]),
     .wb_head_qid       (wb_head_qid[3]),
     .wb_head_ready     (wb_head_ready[3]),
-    .wb_ack            (wb_ack[3]),
+    .wb_ack            (write_ack[3]),
     .cbus_we           (cbus_we),
     .cbus_addr         (cbus_addr),
     .cbus_wdata        (cbus_wdata),

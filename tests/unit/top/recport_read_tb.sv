@@ -117,6 +117,15 @@ module recport_read_tb;
   read_t            returning;          // the return offered to the port
 
   // DESIGN
+  // The core's pops, returns and notifications reach the slices as the top wires them.
+  assign rreq_ready = request_pop;
+  assign rret_pull_ready = pull_pop;
+  assign rret_valid = transfer_valid;
+  assign rret_data = {2{transfer_data}};
+  assign rret_entry = {2{transfer_entry}};
+  assign rret_notify_valid = notify_valid;
+  assign rret_notify_entry = {2{notify_entry}};
+
   record_front u_record_north (
     .clk               (clk),
     .rst_n             (rst_n),
@@ -124,22 +133,14 @@ module recport_read_tb;
     .rreq_valid        (rreq_valid[1:0]),
     .rreq_qid          (rreq_qid[1:0]),
     .rreq_entry        (rreq_entry[1:0]),
-    .rreq_ready        (rreq_ready[1:0]),
-    .rret_valid        (rret_valid[1:0]),
-    .rret_data         (rret_data[0]),
-    .rret_entry        (rret_entry[0]),
-    .rret_notify_valid (rret_notify_valid[1:0]),
-    .rret_notify_entry (rret_notify_entry[0]),
     .rret_pull_valid   (rret_pull_valid[1:0]),
     .rret_pull_entry   (rret_pull_entry[1:0]),
-    .rret_pull_ready   (rret_pull_ready[1:0]),
     .wb_valid          (2'b00),
     .wb_data           ('0),
     .wb_ready          (),
     .wb_head_valid     (2'b00),
     .wb_head_qid       ('0),
     .wb_head_ready     (),
-    .wb_ack            (),
     .request_valid     (request_valid[0]),
     .request_slice     (request_slice[0]),
     .request_qid       (request_qid[0]),
@@ -149,11 +150,6 @@ module recport_read_tb;
     .pull_slice        (pull_slice[0]),
     .pull_entry        (pull_entry[0]),
     .pull_pop          (pull_pop[1:0]),
-    .transfer_valid    (transfer_valid[1:0]),
-    .transfer_data     (transfer_data),
-    .transfer_entry    (transfer_entry),
-    .notify_valid      (notify_valid[1:0]),
-    .notify_entry      (notify_entry),
     .record_turn       (record_turn[0]),
     .record_valid      (record_valid[0]),
     .record_slice      (record_slice[0]),
@@ -162,7 +158,6 @@ module recport_read_tb;
     .write_slice       (write_slice[0]),
     .write_addr        (write_addr[0]),
     .write_pop         (write_pop[0]),
-    .write_ack         (write_ack[1:0]),
     .idle              (front_idle[0])
   );
 
@@ -173,22 +168,14 @@ module recport_read_tb;
     .rreq_valid        (rreq_valid[3:2]),
     .rreq_qid          (rreq_qid[3:2]),
     .rreq_entry        (rreq_entry[3:2]),
-    .rreq_ready        (rreq_ready[3:2]),
-    .rret_valid        (rret_valid[3:2]),
-    .rret_data         (rret_data[1]),
-    .rret_entry        (rret_entry[1]),
-    .rret_notify_valid (rret_notify_valid[3:2]),
-    .rret_notify_entry (rret_notify_entry[1]),
     .rret_pull_valid   (rret_pull_valid[3:2]),
     .rret_pull_entry   (rret_pull_entry[3:2]),
-    .rret_pull_ready   (rret_pull_ready[3:2]),
     .wb_valid          (2'b00),
     .wb_data           ('0),
     .wb_ready          (),
     .wb_head_valid     (2'b00),
     .wb_head_qid       ('0),
     .wb_head_ready     (),
-    .wb_ack            (),
     .request_valid     (request_valid[1]),
     .request_slice     (request_slice[1]),
     .request_qid       (request_qid[1]),
@@ -198,11 +185,6 @@ module recport_read_tb;
     .pull_slice        (pull_slice[1]),
     .pull_entry        (pull_entry[1]),
     .pull_pop          (pull_pop[3:2]),
-    .transfer_valid    (transfer_valid[3:2]),
-    .transfer_data     (transfer_data),
-    .transfer_entry    (transfer_entry),
-    .notify_valid      (notify_valid[3:2]),
-    .notify_entry      (notify_entry),
     .record_turn       (record_turn[1]),
     .record_valid      (record_valid[1]),
     .record_slice      (record_slice[1]),
@@ -211,7 +193,6 @@ module recport_read_tb;
     .write_slice       (write_slice[1]),
     .write_addr        (write_addr[1]),
     .write_pop         (write_pop[1]),
-    .write_ack         (write_ack[3:2]),
     .idle              (front_idle[1])
   );
 
@@ -261,8 +242,6 @@ module recport_read_tb;
     .buffer_bist_raddr      ('0),
     .buffer_bist_waddr      ('0),
     .buffer_bist_wdata      ('0),
-    .return_buffer_rdata    (),
-    .writeback_buffer_rdata (),
     .read_event             (read_event),
     .write_event            (),
     .drain                  (drain),

@@ -90,6 +90,9 @@ module recport_write_tb;
   int                  serial[SLICE_COUNT];
 
   // DESIGN
+  // The core's acknowledgments reach the slices as the top wires them.
+  assign wb_ack = write_ack;
+
   record_front u_record_north (
     .clk               (clk),
     .rst_n             (rst_n),
@@ -97,22 +100,14 @@ module recport_write_tb;
     .rreq_valid        (2'b00),
     .rreq_qid          ('0),
     .rreq_entry        ('0),
-    .rreq_ready        (),
-    .rret_valid        (),
-    .rret_data         (),
-    .rret_entry        (),
-    .rret_notify_valid (),
-    .rret_notify_entry (),
     .rret_pull_valid   (2'b00),
     .rret_pull_entry   ('0),
-    .rret_pull_ready   (),
     .wb_valid          (wb_valid[1:0]),
     .wb_data           (wb_data[1:0]),
     .wb_ready          (wb_ready[1:0]),
     .wb_head_valid     (wb_head_valid[1:0]),
     .wb_head_qid       (wb_head_qid[1:0]),
     .wb_head_ready     (wb_head_ready[1:0]),
-    .wb_ack            (wb_ack[1:0]),
     .request_valid     (request_valid[0]),
     .request_slice     (request_slice[0]),
     .request_qid       (request_qid[0]),
@@ -122,11 +117,6 @@ module recport_write_tb;
     .pull_slice        (pull_slice[0]),
     .pull_entry        (pull_entry[0]),
     .pull_pop          (pull_pop[1:0]),
-    .transfer_valid    (transfer_valid[1:0]),
-    .transfer_data     (transfer_data),
-    .transfer_entry    (transfer_entry),
-    .notify_valid      (notify_valid[1:0]),
-    .notify_entry      (notify_entry),
     .record_turn       (record_turn[0]),
     .record_valid      (record_valid[0]),
     .record_slice      (record_slice[0]),
@@ -135,7 +125,6 @@ module recport_write_tb;
     .write_slice       (write_slice[0]),
     .write_addr        (write_addr[0]),
     .write_pop         (write_pop[0]),
-    .write_ack         (write_ack[1:0]),
     .idle              (front_idle[0])
   );
 
@@ -146,22 +135,14 @@ module recport_write_tb;
     .rreq_valid        (2'b00),
     .rreq_qid          ('0),
     .rreq_entry        ('0),
-    .rreq_ready        (),
-    .rret_valid        (),
-    .rret_data         (),
-    .rret_entry        (),
-    .rret_notify_valid (),
-    .rret_notify_entry (),
     .rret_pull_valid   (2'b00),
     .rret_pull_entry   ('0),
-    .rret_pull_ready   (),
     .wb_valid          (wb_valid[3:2]),
     .wb_data           (wb_data[3:2]),
     .wb_ready          (wb_ready[3:2]),
     .wb_head_valid     (wb_head_valid[3:2]),
     .wb_head_qid       (wb_head_qid[3:2]),
     .wb_head_ready     (wb_head_ready[3:2]),
-    .wb_ack            (wb_ack[3:2]),
     .request_valid     (request_valid[1]),
     .request_slice     (request_slice[1]),
     .request_qid       (request_qid[1]),
@@ -171,11 +152,6 @@ module recport_write_tb;
     .pull_slice        (pull_slice[1]),
     .pull_entry        (pull_entry[1]),
     .pull_pop          (pull_pop[3:2]),
-    .transfer_valid    (transfer_valid[3:2]),
-    .transfer_data     (transfer_data),
-    .transfer_entry    (transfer_entry),
-    .notify_valid      (notify_valid[3:2]),
-    .notify_entry      (notify_entry),
     .record_turn       (record_turn[1]),
     .record_valid      (record_valid[1]),
     .record_slice      (record_slice[1]),
@@ -184,7 +160,6 @@ module recport_write_tb;
     .write_slice       (write_slice[1]),
     .write_addr        (write_addr[1]),
     .write_pop         (write_pop[1]),
-    .write_ack         (write_ack[3:2]),
     .idle              (front_idle[1])
   );
 
@@ -234,8 +209,6 @@ module recport_write_tb;
     .buffer_bist_raddr      ('0),
     .buffer_bist_waddr      ('0),
     .buffer_bist_wdata      ('0),
-    .return_buffer_rdata    (),
-    .writeback_buffer_rdata (),
     .read_event             (),
     .write_event            (write_event),
     .drain                  (),
