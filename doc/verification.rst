@@ -84,6 +84,144 @@ Every grant needs a response of its own, and the response port carries one a cyc
 
 ``make bench-figures`` runs the workload at seeds 1 to 40 and at both shares, two runs at a time with ``BENCH_THREADS=2``, and prints one row a run. It fails when a run fails, or when a seed's run stays below 1.98 updates a cycle or 0.23 misses a slice cycle or has a hit slower than 10 cycles. It builds the bench with ``VQC_STORE_PROBE`` defined, which adds the bench's only reference into the engine: the valid bits of each slice's fill response store, named once in the ``FILL_STORE_VALID`` macro of the testbench. The run then prints each slice's high-water mark and ``FIGURE fill_store_high_water``. The design's runs leave the probe out, since they see the ports alone and also run on netlists.
 
+Results
+^^^^^^^
+
+We ran the design's twelve runs and ``test=fill_timing`` in Verilator, first on the RTL that still held fill responses in a shared queue at the top (commit e345257, with the bench of commit 8a8b5c4), then on the RTL with the fill response store as it stood at commit e898578. Each error count is the bench's own; ``ERROR`` lines stop at 40 a run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - e345257
+     - e898578
+     - worst fill wait, e345257 / e898578
+     - first failing line on e898578
+   * - ``workload``
+     - FAIL, 73
+     - FAIL, 5
+     - 221 / 116
+     - ``queue 1ff60: record returned in cycle 1401, grants 1 to 1 still unanswered after 96 cycles``
+   * - ``same_queue``
+     - PASS
+     - PASS
+     - 24 / 30
+     -
+   * - ``misses``
+     - FAIL, 2
+     - FAIL, 10
+     - 71 / 109
+     - ``queue 1370c: grants merged before its record returned in cycle 28237 answered 97 cycles later``
+   * - ``backpressure``
+     - FAIL, 1
+     - PASS
+     - 99 / 37
+     -
+   * - ``reset_core``
+     - FAIL, 4
+     - FAIL, 54
+     - 115 / 131
+     - ``queue 1ff5d: record returned in cycle 1764, grants 1 to 1 still unanswered after 96 cycles``
+   * - ``reset_cfg``
+     - FAIL, 187
+     - FAIL, 116
+     - 209 / 196
+     - ``queue 1debf: record returned in cycle 1158, grants 1 to 1 still unanswered after 96 cycles``
+   * - ``reset_tap``
+     - FAIL, 349
+     - FAIL, 81
+     - 236 / 221
+     - ``queue 1fffc: record returned in cycle 7153, grants 1 to 1 still unanswered after 96 cycles``
+   * - ``flush``
+     - FAIL, 74
+     - FAIL, 27
+     - 164 / 126
+     - ``queue 1ffb8: record returned in cycle 1199, grants 1 to 1 still unanswered after 96 cycles``
+   * - ``mbist``
+     - FAIL, 161
+     - FAIL, 45
+     - 161 / 182
+     - the same line as ``flush``, whose first phase it shares
+   * - ``axi``
+     - PASS
+     - PASS
+     - 78 / 83
+     -
+   * - ``codec``
+     - PASS
+     - PASS
+     - 25 / 37
+     -
+   * - ``mixed +seed=7``
+     - FAIL, 47
+     - FAIL, 6
+     - 154 / 119
+     - ``queue 1408d: record returned in cycle 2535, grants 1 to 1 still unanswered after 96 cycles``
+   * - ``fill_timing``
+     - FAIL, 2
+     - PASS
+     - 27 / 62
+     -
+
+On e345257 every failure is the fill wait bound, which that design did not have, except in the idle and busy sweeps, which found no take-over, since its fill responses left the slice at once. On e898578 every failure is the fill wait bound and nothing else. Its sweeps pass: the idle sweep has one take-over, at the single offset between the second grants that merge into the fill and those that come after its fill response, the busy sweep 16, the held sweep 15 and the release sweep 9, and 49 hits took over fill responses in ``misses``. There the late responses come from the two phases that load one slice with fill responses, every grant going to missing queues of slice 2, and 32 returns of slice 3 that the memory answers back to back after holding them. One slice's fill responses leave the port exactly 4 cycles apart, the loop of its single fill credit through its register at the top, so the 32 leave 16 to 109 cycles after their return. A copy of the store of commit 7bf75e4 whose take-over left the entry in place was caught in the idle sweep (``response for queue 11837 answers 2 grants, 1 waiting``) and in the workload.
+
+The workload (``make bench-figures``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - runs
+     - updates a cycle
+     - misses a slice cycle
+     - worst hit
+     - worst fill wait
+     - store high-water
+   * - e898578
+     - seeds 1 to 40
+     - 1.9823 to 1.9952
+     - 0.2472 to 0.2500
+     - 8
+     - 98 to 231, above 96 at every seed
+     - 4 at 39 seeds, 3 at one
+   * - e898578
+     - ``+grant_cold=250``
+     - 1.6925
+     - 0.2436
+     - 8
+     - 236
+     - 4 in every slice
+   * - e898578
+     - ``+grant_cold=500``
+     - 1.3185
+     - 0.2131
+     - 10
+     - 181
+     - 4 in every slice
+   * - 98363b3
+     - seeds 1 to 40
+     - 1.9565 to 1.9717
+     - 0.2479 to 0.2500
+     - 8
+     - 44 to 146, above 96 at 23 seeds
+     - 4 at 33 seeds, 3 at 7
+   * - 98363b3
+     - ``+grant_cold=250``
+     - 1.6730
+     - 0.2483
+     - 8
+     - 151
+     - 4 in every slice
+   * - 98363b3
+     - ``+grant_cold=500``
+     - 1.3587
+     - 0.2400
+     - 8
+     - 139
+     - 4 in every slice
+
+The two versions differ in the wait after which a fill response asks for an empty credit cycle, 12 cycles at 98363b3 and 48 at e898578. At 12 no seed reached 1.98 updates a cycle and 23 of 40 broke the 96-cycle bound; at 48 every seed meets the workload's three targets and every seed breaks the bound. Neither meets both, so the bound or the way fill responses reach the port is still open.
+
 Other checks
 ------------
 
