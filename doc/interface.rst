@@ -401,7 +401,7 @@ The instruction register has 4 bits and captures ``4'b0001``. Unused codes selec
      - ``BYPASS``
      - 1 bit, captures 0
 
-A start first closes the update ports for 4 cycles, so that no update can slip in, and then checks that the engine is quiesced and no BIST runs. If not, ``refused`` is set until the next start and the ports reopen; nothing else changes. An accepted start clears ``done``, ``refused`` and the fail bits, closes the update and record memory ports, and runs March C- with two data backgrounds on all 34 macros at once. When every engine has finished, ``done`` is set, the fail bits hold, and BIST exits. ``abort``, ``trst_n`` or the controller entering Test-Logic-Reset stops a running BIST; the fail bits then mean nothing and ``done`` stays 0. Every exit clears the cache valid bits, LRU state and buffer pointers before the ports reopen. A full BIST takes under 3,000 core cycles.
+A start first closes the update ports for 4 cycles, so that no update can slip in, and then checks that the engine is quiesced and no BIST runs. If not, ``refused`` is set until the next start and the ports reopen; nothing else changes. An accepted start clears ``done``, ``refused`` and the fail bits, closes the update and record memory ports, and runs March C- with two data backgrounds on the slices' 32 macros at once and on the two record buffers one after the other. When every engine has finished, ``done`` is set, the fail bits hold, and BIST exits. ``abort``, ``trst_n`` or the controller entering Test-Logic-Reset stops a running BIST; the fail bits then mean nothing and ``done`` stays 0. Every exit clears the cache valid bits, LRU state and buffer pointers before the ports reopen. A full BIST takes under 5,500 core cycles.
 
 .. list-table:: MBIST_STATUS fail bits
    :header-rows: 1

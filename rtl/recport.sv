@@ -50,9 +50,8 @@ module recport
   // BUFFER BIST
   input  logic                                buffer_bist_ren,
   input  logic                                buffer_bist_wen,
-  input  logic [SLOT_W-1:0]                   buffer_bist_raddr,
-  input  logic [SLOT_W-1:0]                   buffer_bist_waddr,
-  input  logic [RECORD_W-1:0]                 buffer_bist_wdata,
+  input  logic [SLOT_W-1:0]                   buffer_bist_addr,
+  input  logic [1:0]                          buffer_bist_pattern,   // write data of the odd and the even bits
 
   // STATUS
   output logic                                read_event,
@@ -117,6 +116,7 @@ module recport
   logic                                       writeback_empty;
   logic [RECORD_W-1:0]                        return_buffer_rdata;
   logic [RECORD_W-1:0]                        writeback_buffer_rdata;
+  logic [RECORD_W-1:0]                        buffer_bist_wdata;
 
   // READ PORT
   // A request is taken straight from its slice's register into the port register. The pop
@@ -255,6 +255,8 @@ module recport
   assign transfer_data = return_buffer_rdata;
   assign transfer_entry = transfer_entry_q;
 
+  assign buffer_bist_wdata = {(RECORD_W / 2){buffer_bist_pattern}};
+
   sram_state_128x64 u_return_buffer (
     .clk        (clk),
     .bist_sel   (bist_sel),
@@ -264,9 +266,9 @@ module recport
     .waddr      (rm_rdata_tag),
     .wdata      (rm_rdata),
     .bist_ren   (buffer_bist_ren),
-    .bist_raddr (buffer_bist_raddr),
+    .bist_raddr (buffer_bist_addr),
     .bist_wen   (buffer_bist_wen),
-    .bist_waddr (buffer_bist_waddr),
+    .bist_waddr (buffer_bist_addr),
     .bist_wdata (buffer_bist_wdata),
     .rdata      (return_buffer_rdata)
   );
@@ -345,9 +347,9 @@ module recport
     .waddr      ({record_region, write_q[record_region]}),
     .wdata      (record_data[record_pair]),
     .bist_ren   (buffer_bist_ren),
-    .bist_raddr (buffer_bist_raddr),
+    .bist_raddr (buffer_bist_addr),
     .bist_wen   (buffer_bist_wen),
-    .bist_waddr (buffer_bist_waddr),
+    .bist_waddr (buffer_bist_addr),
     .bist_wdata (buffer_bist_wdata),
     .rdata      (writeback_buffer_rdata)
   );

@@ -154,9 +154,8 @@ module vqc_top
   logic [1:0]                          buffer_bist_fail;
   logic                                buffer_bist_ren;
   logic                                buffer_bist_wen;
-  logic [SLOT_W-1:0]                   buffer_bist_raddr;
-  logic [SLOT_W-1:0]                   buffer_bist_waddr;
-  logic [RECORD_W-1:0]                 buffer_bist_wdata;
+  logic [SLOT_W-1:0]                   buffer_bist_addr;
+  logic [1:0]                          buffer_bist_pattern;
 
   // RESET SYNCHRONIZERS
   reset_sync u_core_reset_sync (
@@ -345,9 +344,8 @@ module vqc_top
     .rm_wr_data             (rm_wr_data),
     .buffer_bist_ren        (buffer_bist_ren),
     .buffer_bist_wen        (buffer_bist_wen),
-    .buffer_bist_raddr      (buffer_bist_raddr),
-    .buffer_bist_waddr      (buffer_bist_waddr),
-    .buffer_bist_wdata      (buffer_bist_wdata),
+    .buffer_bist_addr       (buffer_bist_addr),
+    .buffer_bist_pattern    (buffer_bist_pattern),
     .read_event             (read_event),
     .write_event            (write_event),
     .drain                  (record_drain),
@@ -452,9 +450,8 @@ module vqc_top
     .bist_fail              (buffer_bist_fail),
     .buffer_bist_ren        (buffer_bist_ren),
     .buffer_bist_wen        (buffer_bist_wen),
-    .buffer_bist_raddr      (buffer_bist_raddr),
-    .buffer_bist_waddr      (buffer_bist_waddr),
-    .buffer_bist_wdata      (buffer_bist_wdata),
+    .buffer_bist_addr       (buffer_bist_addr),
+    .buffer_bist_pattern    (buffer_bist_pattern),
     .return_buffer_rdata    (transfer_data),
     .writeback_buffer_rdata (rm_wr_data)
   );

@@ -45,8 +45,8 @@ module tb_mbist;
   logic [1:0]       buffer_fail;
   logic             buffer_bist_ren;
   logic             buffer_bist_wen;
-  logic [6:0]       buffer_bist_raddr;
-  logic [6:0]       buffer_bist_waddr;
+  logic [6:0]       buffer_bist_addr;
+  logic [1:0]       buffer_bist_pattern;
   logic [63:0]      buffer_bist_wdata;
   logic [63:0]      return_buffer_rdata;
   logic [63:0]      writeback_buffer_rdata;
@@ -99,9 +99,8 @@ module tb_mbist;
     .bist_fail              (buffer_fail),
     .buffer_bist_ren        (buffer_bist_ren),
     .buffer_bist_wen        (buffer_bist_wen),
-    .buffer_bist_raddr      (buffer_bist_raddr),
-    .buffer_bist_waddr      (buffer_bist_waddr),
-    .buffer_bist_wdata      (buffer_bist_wdata),
+    .buffer_bist_addr       (buffer_bist_addr),
+    .buffer_bist_pattern    (buffer_bist_pattern),
     .return_buffer_rdata    (return_buffer_rdata),
     .writeback_buffer_rdata (writeback_buffer_rdata)
   );
@@ -110,6 +109,9 @@ module tb_mbist;
   bist_slice_harness u_slice1 (.clk(clk), .rst_n(rst_n), .bist_sel(bist_sel), .bist_start(bist_start), .bist_abort(bist_abort), .bist_done(bist_done[1]), .bist_fail(bist_fail[1]));
   bist_slice_harness u_slice2 (.clk(clk), .rst_n(rst_n), .bist_sel(bist_sel), .bist_start(bist_start), .bist_abort(bist_abort), .bist_done(bist_done[2]), .bist_fail(bist_fail[2]));
   bist_slice_harness u_slice3 (.clk(clk), .rst_n(rst_n), .bist_sel(bist_sel), .bist_start(bist_start), .bist_abort(bist_abort), .bist_done(bist_done[3]), .bist_fail(bist_fail[3]));
+
+  // The record port core repeats the two pattern bits over the buffers' width.
+  assign buffer_bist_wdata = {32{buffer_bist_pattern}};
 
   sram_state_128x64 u_return_buffer (
     .clk        (clk),
@@ -120,9 +122,9 @@ module tb_mbist;
     .waddr      ('0),
     .wdata      ('0),
     .bist_ren   (buffer_bist_ren),
-    .bist_raddr (buffer_bist_raddr),
+    .bist_raddr (buffer_bist_addr),
     .bist_wen   (buffer_bist_wen),
-    .bist_waddr (buffer_bist_waddr),
+    .bist_waddr (buffer_bist_addr),
     .bist_wdata (buffer_bist_wdata),
     .rdata      (return_buffer_rdata)
   );
@@ -136,9 +138,9 @@ module tb_mbist;
     .waddr      ('0),
     .wdata      ('0),
     .bist_ren   (buffer_bist_ren),
-    .bist_raddr (buffer_bist_raddr),
+    .bist_raddr (buffer_bist_addr),
     .bist_wen   (buffer_bist_wen),
-    .bist_waddr (buffer_bist_waddr),
+    .bist_waddr (buffer_bist_addr),
     .bist_wdata (buffer_bist_wdata),
     .rdata      (writeback_buffer_rdata)
   );
@@ -294,7 +296,7 @@ module tb_mbist;
     check(status.refused === 1'b0, "an accepted start clears refused");
     check(status.quiesced === 1'b1, "quiesced reads 1");
     check(status.fail === expected_fail, $sformatf("first run fail bits %h, expected %h", status.fail, expected_fail));
-    check(last_run_cycles > 0 && last_run_cycles < 3000, $sformatf("BIST select high for %0d cycles", last_run_cycles));
+    check(last_run_cycles > 0 && last_run_cycles < 5500, $sformatf("BIST select high for %0d cycles", last_run_cycles));
     $display("BIST run: select high for %0d core cycles, %0d cycles from the TAP update to the exit pulse", last_run_cycles, last_request_cycles);
     held = status;
 
@@ -331,9 +333,24 @@ module tb_mbist;
       check(status.running === 1'b0 && status.done === 1'b0, "abort stops the run with done low");
       check(exits == exits_before + 1 && aborts == aborts_before + 1, "abort gives one exit and one abort pulse");
       check(bist_done === 4'b0000, "slice engines show done low after an abort");
-      repeat (3000) @(posedge clk);
+      repeat (6000) @(posedge clk);
       read_status(status);
       check(status.done === 1'b0 && status.running === 1'b0, "an aborted run never reports done");
+
+      // Abort while the buffers' engine checks the second buffer.
+      exits_before = exits;
+      aborts_before = aborts;
+      request(1'b1, 1'b0);
+      repeat (3500) @(posedge clk);
+      check(bist_sel === 1'b1 && bist_done === 4'b1111 && buffer_done === 1'b0, "run in the buffers' second pass");
+      request(1'b0, 1'b1);
+      read_status(status);
+      check(status.running === 1'b0 && status.done === 1'b0, "abort in the second pass stops the run with done low");
+      check(exits == exits_before + 1 && aborts == aborts_before + 1, "abort in the second pass gives one exit and one abort pulse");
+      repeat (6000) @(posedge clk);
+      read_status(status);
+      check(status.done === 1'b0 && status.running === 1'b0 && buffer_done === 1'b0,
+            "a run aborted in the second pass never reports done");
 
       // trst_n during a run.
       exits_before = exits;
