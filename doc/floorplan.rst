@@ -100,23 +100,23 @@ for every copy.
    * - record interface
      - east
      - M6
-     - 161
+     - 193
      - 0.72
-     - 10.96
+     - 13.01
      - every track
    * - configuration, status, BIST
      - east
      - M6
      - 41
-     - 11.02
-     - 13.58
+     - 13.07
+     - 15.63
      - every track
    * - scan
      - east
      - M6
      - 57
-     - 13.65
-     - 99.66
+     - 15.70
+     - 101.71
      - 24 tracks
 
 - Responses lie nearest the corner on the south edge. They go to ``egress`` in the east arm, so
