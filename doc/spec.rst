@@ -191,7 +191,9 @@ A fill response therefore never takes a port cycle while a hit waits, and the 10
 
 So per queue no response shows an older state after a newer one, and every grant is answered exactly once: a grant is counted in a fill response while it waits in the store, in the hit that takes it over, or in the fill register, and each move frees the place that it leaves on the same edge.
 
-At two updates a cycle the credit stream brings one grant a cycle and the port sends one response a cycle, so the sustained figure uses the whole response port. A grant that misses leaves a free cycle at the port, but about 60 cycles before its fill response exists, so with hits first a fill response could wait without bound. A slice raises its pause request also when its oldest waiting fill response has waited ``FILL_LATE`` cycles (48), and the top treats a fill register that has held its response 48 cycles alike. In every cycle in which more pause requests and late registers are raised than the top has left empty credit cycles in the last 8 cycles, it closes the credit port for one more cycle. The missing grant leaves a free slot at every slice's L about two cycles later, a free cycle on every slice's lane about five cycles later and at the port about seven cycles later, in which the aged op issues or the late response moves on. With ``rsp_ready`` high, a fill response leaves the port at most 64 cycles after its fill's X. The bound is checked in every bench run and measured with a stated share of grants missing (verification note). Closing the credit port costs updates only while fill responses or aged ops wait, which the sustained workload, whose grants go to cached queues, seldom causes.
+At two updates a cycle the credit stream brings one grant a cycle and the port sends one response a cycle, so the sustained figure uses the whole response port. A grant that misses leaves a free cycle at the port, but about 60 cycles before its fill response exists, so with hits first a fill response could wait without bound. A slice raises its pause request also when its oldest waiting fill response has waited ``FILL_LATE`` cycles (48), and the top treats a fill register that has held its response 48 cycles alike. In every cycle in which more pause requests and late registers are raised than the top has left empty credit cycles in the last 8 cycles, it closes the credit port for one more cycle. The missing grant leaves a free slot at every slice's L about two cycles later, a free cycle on every slice's lane about five cycles later and at the port about nine cycles later, in which the aged op issues or the late response moves on. Closing the credit port costs updates only while fill responses or aged ops wait, which the sustained workload, whose grants go to cached queues, seldom causes.
+
+We sized the threshold and the store from the workload (the fill store sizing record in runs/). Each late response costs an empty credit cycle, and at 12 cycles they came often enough to hold the workload at 1.958 to 1.968 updates a cycle. At 48 cycles the 40 seeds give 1.982 to 1.993 with a worst hit of 8 cycles, and 8 store entries instead of 4 change little. With ``rsp_ready`` high, a fill response leaves the port at most 128 cycles after its fill's X, and at most 320 cycles after its record's return while ``rm_wr_ready`` is also high. These bounds are set with margin over what we measured, not derived: the worst over the 40 seeds and the runs with a quarter and half of the grants missing was 108 cycles after X and 236 after the return. The time from the return to the fill is the larger part, since at the miss-heavy point the write channel runs near one write a cycle and fills wait for writeback room. The bench checks the port figure in every run.
 
 Record memory protocol
 ----------------------
@@ -329,7 +331,7 @@ The workload run at each size (enqueues carry the misses, grants go to cached qu
 
 We hold the workload to at least 1.98 updates a cycle, 0.23 misses a slice cycle and a worst hit of 10 cycles at each of 40 seeds in Verilator, over a 4,000-cycle window after 2,000 cycles of warm-up. Two updates a cycle is the ceiling of two ports that take one update each, so we read the requirement as sustained within 1%. The cycles that are lost come from the credit port closing for hit room and from enqueue stalls in the slice that a seed loads most.
 
-Only 32 entries meet 1.98 updates a cycle, and only at some seeds, so ``MISS_DEPTH`` is 32 and the margin is thin. Once the age bound counted only the cycles in which an op could issue, 32 entries gave 1.982 to 1.996 updates a cycle over 40 seeds in Verilator, but 1.975 to 1.996 over 30 seeds of the four-state simulator, so the margin is still thin (the workload margin record in runs/). Since a single take-over costs no port cycle, the worst hit is 8 cycles at every one of those 40 seeds in Verilator, with 1.968 to 2.000 updates a cycle. The lowest, seed 31, loses its cycles in the enqueue stream behind returned records. Eight entries carry one miss in 18 cycles, not the one in 6 that the requirements expected, because a miss lives about 61 cycles rather than the bare 48-cycle round trip. With half the grants missing (``+grant_cold=500``) the response port, which must answer every grant, holds the engine at about 1.4 updates a cycle at 24 and 32 entries.
+Only 32 entries meet 1.98 updates a cycle, and only at some seeds, so ``MISS_DEPTH`` is 32 and the margin is thin. Once the age bound counted only the cycles in which an op could issue, 32 entries gave 1.982 to 1.996 updates a cycle over 40 seeds in Verilator, but 1.975 to 1.996 over 30 seeds of the four-state simulator, so the margin is still thin (the workload margin record in runs/). Since a single take-over costs no port cycle, the worst hit is 8 cycles at every one of those 40 seeds in Verilator, with 1.968 to 2.000 updates a cycle. The lowest, seed 31, loses its cycles in the enqueue stream behind returned records. Eight entries carry one miss in 18 cycles, not the one in 6 that the requirements expected, because a miss lives about 61 cycles rather than the bare 48-cycle round trip. With half the grants missing (``+grant_cold=500``) the response port, which must answer every grant, holds the engine at about 1.4 updates a cycle at 24 and 32 entries with the earlier shared fill response queue, and at 1.32 with the fill responses held in the slices (4 store entries; 1.42 with 8). With a quarter missing it sustains 1.69.
 
 Floorplan
 ---------
