@@ -87,7 +87,7 @@ Every grant needs a response of its own, and the response port carries one a cyc
 Results
 ^^^^^^^
 
-We ran the design's twelve runs and ``test=fill_timing`` in Verilator, first on the RTL that still held fill responses in a shared queue at the top (commit e345257, with the bench of commit 8a8b5c4), then on the RTL with the fill response store as it stood at commit e898578. Each error count is the bench's own; ``ERROR`` lines stop at 40 a run.
+We ran the design's twelve runs and ``test=fill_timing`` in Verilator, first on the RTL that still held fill responses in a shared queue at the top (commit e345257, with the bench of commit 8a8b5c4), then on the RTL with the fill response store as it stood at commit e898578. The RTL of commit dfaee87, with the record port core wired straight to the slices and new scan chains, gave the same results and figures in every run. Each error count is the bench's own; ``ERROR`` lines stop at 40 a run.
 
 .. list-table::
    :header-rows: 1
