@@ -88,7 +88,6 @@ module recport
   logic [QID_W-1:0]                           wport_addr_q;
   logic [1:0]                                 wport_region_q;
   logic [SLICE_COUNT-1:0]                     ack_q;
-  logic                                       write_event_q;
 
   logic                                       request_pick;
   logic [1:0]                                 request_region;
@@ -358,17 +357,15 @@ module recport
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ack_q <= '0;
-      write_event_q <= 1'b0;
     end else begin
       for (int s = 0; s < SLICE_COUNT; s++) begin
         ack_q[s] <= write_accept && wport_region_q == 2'(s);
       end
-      write_event_q <= write_accept;
     end
   end
 
   assign write_ack = ack_q;
-  assign write_event = write_event_q;
+  assign write_event = |ack_q;
 
   always_comb begin
     writeback_empty = 1'b1;
