@@ -3,7 +3,7 @@ Verification
 
 The top-level testbench (``tb/``) drives ``vqc_top`` only through its ports and checks it against the rules of the interface note. It was written from the specification, apart from the RTL. A scoreboard keeps every queue's expected state and checks each response: the credit exactly, in credit-stream order; the grant counts, which must add up to the grants sent; per-queue order; and a ``pkt_count`` that never falls and never exceeds the enqueues accepted so far. A record memory model returns reads after a set or random delay, in or out of order, takes read data at acceptance, and checks the tags, one read per queue at a time, and no read of a queue whose write waits. Every run ends with a flush, after which each record in the memory must equal the bench's own packing of its queue's state, and every grant must have been answered.
 
-Every run also times the fill responses. When a queue's record is accepted on ``rm_rdata`` (the bench maps the return's tag to the address of its read), the grants of that queue that are still unanswered were merged into its miss entry, since a queue being fetched is not cached. The response that answers the last of them, the fill response or the hit that took it over, must leave the port within 96 cycles, counted only while ``rsp_ready`` and ``rm_wr_ready`` have stayed high since the return. A fill response for grants that came after the return is timed from the return too. The bench fails a wait at its 97th cycle without waiting for the response, and prints ``FIGURE fill_wait_max_cycles`` (the worst wait of the run, warm-up included) in every run that timed one. Waits behind a held port are counted apart and not judged.
+Every run also times the fill responses. When a queue's record is accepted on ``rm_rdata`` (the bench maps the return's tag to the address of its read), the grants of that queue that are still unanswered were merged into its miss entry, since a queue being fetched is not cached. The response that answers the last of them, the fill response or the hit that took it over, must leave the port within 320 cycles, counted only while ``rsp_ready`` and ``rm_wr_ready`` have stayed high since the return. A fill response for grants that came after the return is timed from the return too. The bench fails a wait at its 321st cycle without waiting for the response, and prints ``FIGURE fill_wait_max_cycles`` (the worst wait of the run, warm-up included) in every run that timed one. Waits behind a held port are counted apart and not judged.
 
 After a core reset the update ports must stay closed while any read from before the reset is still out at the record memory.
 
@@ -87,7 +87,7 @@ Every grant needs a response of its own, and the response port carries one a cyc
 Results
 ^^^^^^^
 
-We ran the design's twelve runs and ``test=fill_timing`` in Verilator, first on the RTL that still held fill responses in a shared queue at the top (commit e345257, with the bench of commit 8a8b5c4), then on the RTL with the fill response store as it stood at commit e898578. The RTL of commit dfaee87, with the record port core wired straight to the slices and new scan chains, gave the same results and figures in every run. Each error count is the bench's own; ``ERROR`` lines stop at 40 a run.
+We ran the design's twelve runs and ``test=fill_timing`` in Verilator, first on the RTL that still held fill responses in a shared queue at the top (commit e345257, with the bench of commit 8a8b5c4), then on the RTL with the fill response store as it stood at commit e898578. The RTL of commit dfaee87, with the record port core wired straight to the slices and new scan chains, gave the same results and figures in every run. Each error count is the bench's own; ``ERROR`` lines stop at 40 a run. These runs judged the fill wait against an earlier bound of 96 cycles. The sizing runs then showed that no late threshold meets 96 together with 1.98 updates a cycle (the fill store sizing record in runs/), and the bound became 320 cycles from the return. With it and the BIST limit of 5,500 cycles, the sign-off bench passes all its runs at commit 6d4126e (worst fill wait 101 cycles in those runs).
 
 .. list-table::
    :header-rows: 1

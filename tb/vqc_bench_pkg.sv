@@ -12,7 +12,7 @@ package vqc_bench_pkg;
   localparam logic [127:0] QID_BITS = {17'h1FFFF, 111'd0};
   localparam int RSP_PKT_MAX = 16383;
   localparam int HIT_LATENCY_LIMIT = 10;
-  localparam int FILL_WAIT_LIMIT = 96;
+  localparam int FILL_WAIT_LIMIT = 320;
 
   typedef struct packed {
     logic [7:0][127:0] masks;

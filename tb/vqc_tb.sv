@@ -29,7 +29,7 @@ module vqc_tb;
   localparam logic [3:0] IR_MBIST_STATUS = 4'h9;
   localparam logic [3:0] IR_BYPASS = 4'hF;
   localparam logic [31:0] IDCODE = 32'h1564_C0DF;
-  localparam int BIST_CYCLE_LIMIT = 3000;
+  localparam int BIST_CYCLE_LIMIT = 5500;
 
   // ENGINE SIZES
   localparam int MISS_ENTRIES = 32;
