@@ -24,10 +24,10 @@ The block is tested through full scan of every flop on ``core_clk`` and ``axi_cl
 Scan chains
 -----------
 
-There are 125 chains, each with its own port pair on the top (``scan_in[n]``, ``scan_out[n]``):
+There are 134 chains (``SLICE_CHAINS`` 32 in each slice and ``TOP_CHAINS`` 6 at the top), each with its own port pair on the top (``scan_in[n]``, ``scan_out[n]``):
 
-- Ports 0 to 111 reach the slices' chains. Port 28s + i enters chain i of ``u_slice<s>`` at its ``scan_in[i]`` and leaves from its ``scan_out[i]``, through repeaters only, with no flop or latch of the top on the way.
-- Ports 112 to 124 are the top's own 13 chains.
+- Ports 0 to 127 reach the slices' chains. Port 32s + i enters chain i of ``u_slice<s>`` at its ``scan_in[i]`` and leaves from its ``scan_out[i]``, through repeaters only, with no flop or latch of the top on the way.
+- Ports 128 to 133 are the top's own 6 chains, walked arm by arm, with each chain's ports on the die edge of the arm that holds its end flops.
 
 No chain crosses a partition edge. Every chain ends in a lockup latch (``DLLx1``, open while the clock is low) next to its scan output, at the slice edge for a slice chain and at the block edge for a top chain. One more latch sits where a top chain passes from the AXI gated branch to the core clock tree.
 
@@ -206,7 +206,7 @@ Registers shift least significant bit first. ``tms`` and ``tdi`` change on the f
 1. Reset the TAP with ``trst_n`` low, or with ``tms`` high for 5 ``tck``, and go to Run-Test/Idle. ``clk`` runs at 1 GHz with ``test_mode`` and ``scan_en`` low, and the core is out of reset.
 2. Load ``MBIST_STATUS`` (``1001``) and shift 38 bits. ``quiesced`` must read 1 and ``running`` 0, or the start will be refused. Traffic must be stopped and the engine flushed before BIST.
 3. Load ``MBIST_CTRL`` (``1000``) and shift ``01`` (``start`` 1, ``abort`` 0). BIST starts at Update-DR. The update ports close and the record memory port stays quiet until BIST exits.
-4. Load ``MBIST_STATUS`` and shift 38 bits until ``done`` reads 1. A full run takes under 3,000 core cycles and must end within 20,000.
+4. Load ``MBIST_STATUS`` and shift 38 bits until ``done`` reads 1. A full run takes under 5,500 core cycles (the two record buffers are tested one after the other) and must end within 20,000.
 5. ``refused`` must read 0. Bits 4 to 37 give the 34 macros, 0 for pass.
 
 Every BIST exit leaves the cache empty, so traffic may start again at once but every queue misses first. ``abort``, ``trst_n`` or Test-Logic-Reset stop a running BIST, and the fail bits then mean nothing.
@@ -214,7 +214,7 @@ Every BIST exit leaves the cache empty, so traffic may start again at once but e
 Results on the routed netlists
 ------------------------------
 
-We ran the gate-level simulations of "Verification" (section "Gate-level simulations") on netlists written from the routed databases: the slice at RTL freeze (95793ff) after its ECO, and the top's second pass at the same RTL with the flow of 436323f. The top's layout still has open nets (run record "Top from placement to GDS, first pass"), which a netlist does not show, so these runs prove the netlists' scan and BIST logic and not the top's wiring. The command was ``make gate-scan-slice gate-scan-top gate-mbist-good gate-mbist-stuck gate-xcheck-netlist GATE_DIR=build/handoff/gate GATE_THREADS=2``.
+The figures below are from the first full pass, before the second floorplan changed the chains and the record port, and are kept until both levels' new layouts give their own. We ran the gate-level simulations of "Verification" (section "Gate-level simulations") on netlists written from the routed databases: the slice at RTL freeze (95793ff) after its ECO, and the top's second pass at the same RTL with the flow of 436323f. The top's layout still has open nets (run record "Top from placement to GDS, first pass"), which a netlist does not show, so these runs prove the netlists' scan and BIST logic and not the top's wiring. The command was ``make gate-scan-slice gate-scan-top gate-mbist-good gate-mbist-stuck gate-xcheck-netlist GATE_DIR=build/handoff/gate GATE_THREADS=2``.
 
 .. list-table::
    :header-rows: 1
