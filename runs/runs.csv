@@ -30,3 +30,4 @@ top_arm_budget_split,vqc_top,arm budget before placement (north and south cuts a
 slice_second_floorplan,vqc_slice,final (ECO; views; sign-off slack electrical clocks pass; RTL 7bf75e4),36.3,0.0,12.6,1,0,7737.2,runs/slice_second_floorplan.rst
 slice_second_floorplan_pull,vqc_slice,final (ECO; views; sign-off slack electrical pass; RTL 5738f52),34.7,0.0,12.5,1,0,7758.0,runs/slice_second_floorplan.rst
 top_chain_plan,vqc_top,detailed placement (chains by arm; cuts pass; north arm 85.1% failed),,,,,,1832.7,runs/top_chain_plan.rst
+slice_second_floorplan_wb64,vqc_slice,final (ECO; views; sign-off slack electrical drc routing lvs pass; power and ir stop on the workload; RTL 28dba1b),27.2,0.0,12.7,2,0,7815.7,runs/slice_second_floorplan.rst
