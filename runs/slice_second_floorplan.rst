@@ -252,7 +252,8 @@ edge or on M6; a response and an update pin swapped; a configuration and a recor
 
 On the routed slice the check fails on chain length: the netlist of 28dba1b has 10,062 scan
 flops in 28 chains, 360 in the longest (358 at 5738f52, 357 at 7bf75e4), against at most 350.
-``SLICE_CHAINS`` must go to 29.
+Commit 6f16746, after these runs, cut the slice into 32 chains of 314 or 315 flops; its 65 scan
+pins spread over the same part of the east edge, and no layout has been run with them.
 
 Open and unchecked
 ------------------
