@@ -114,10 +114,10 @@ for every copy.
    * - scan
      - east
      - M6
-     - 57
+     - 65
      - 15.70
      - 101.71
-     - 24 tracks
+     - 21 tracks
 
 - Responses lie nearest the corner on the south edge. They go to ``egress`` in the east arm, so
   the west copies' responses cross the centre and the east copies' enter the arm at its inner
