@@ -254,11 +254,11 @@ report-place-top: place-top
 
 # SPINE BUDGET
 # Before placement: the nets across each centre cut by class, from the pin map and the netlist,
-# and the cell area of each arm against its rows. After a global route: the nets and overflow at
-# each cut and the placed density of each arm.
+# and the cell area of each arm against its rows. After placement: the placed density of each arm.
+# After a global route: the nets and overflow at each cut and the placed density of each arm.
 TOP_BUDGET := $(FLOW_DIR)/vqc_top/budget
 TOP_ROUTE := $(FLOW_DIR)/vqc_top/route
-.PHONY: arm-budget arm-cuts
+.PHONY: arm-budget arm-density arm-cuts
 arm-budget: SHELL := /bin/bash
 arm-budget: floorplan-top
 	@mkdir -p $(TOP_BUDGET)
@@ -268,13 +268,22 @@ arm-budget: floorplan-top
 	  --lef $(ASAP7_LEFS) $(SLICE_VIEWS)/vqc_slice.lef --arms flow/vqc_top/arm_units.tcl | tee $(TOP_BUDGET)/budget.txt; \
 	  exit $${PIPESTATUS[0]}
 
+arm-density: SHELL := /bin/bash
+arm-density: place-top
+	@mkdir -p $(TOP_BUDGET)
+	@ODB=$(call results,vqc_top)/3_place.odb DEF=$(TOP_BUDGET)/3_place.def $(PNR_RUN) flow/write_def.tcl \
+	  > $(TOP_BUDGET)/write_def.log 2>&1 || { tail -20 $(TOP_BUDGET)/write_def.log; exit 1; }
+	$(PYTHON) scripts/arm_cuts.py routed --def $(TOP_BUDGET)/3_place.def --lef $(ASAP7_LEFS) $(SLICE_VIEWS)/vqc_slice.lef \
+	  | tee $(TOP_BUDGET)/density.txt; exit $${PIPESTATUS[0]}
+
+arm-cuts: SHELL := /bin/bash
 arm-cuts: grt-top
 	@mkdir -p $(TOP_ROUTE)
 	@ODB=$(call results,vqc_top)/5_1_grt.odb DEF=$(TOP_ROUTE)/5_1_grt.def $(PNR_RUN) flow/write_def.tcl \
 	  > $(TOP_ROUTE)/write_def.log 2>&1 || { tail -20 $(TOP_ROUTE)/write_def.log; exit 1; }
 	$(PYTHON) scripts/arm_cuts.py routed --def $(TOP_ROUTE)/5_1_grt.def --lef $(ASAP7_LEFS) $(SLICE_VIEWS)/vqc_slice.lef \
 	  --guide $(call results,vqc_top)/route.guide --congestion $(FLOW_DIR)/vqc_top/reports/asap7/vqc_top/base/congestion.rpt \
-	  | tee $(TOP_ROUTE)/arm_cuts.txt
+	  | tee $(TOP_ROUTE)/arm_cuts.txt; exit $${PIPESTATUS[0]}
 
 # TOP CLOCK TREE AND ROUTING
 # As for the slice, each stage starts from the stamp of the one before. The top's hooks build the

@@ -577,7 +577,7 @@ def routed(args):
     design = Def(args.def_file)
     sizes = lef_sizes(args.lef)
     spine = Spine(design, sizes)
-    guides = read_guides(args.guide, design.units)
+    guides = read_guides(args.guide, design.units) if args.guide else {}
     tracks = cut_tracks(args.def_file, spine)
     lines = {
         "north": ("y", spine.north, spine.west, spine.east, "Vertical"),
@@ -585,8 +585,9 @@ def routed(args):
         "west": ("x", spine.west, spine.south, spine.north, "Horizontal"),
         "east": ("x", spine.east, spine.south, spine.north, "Horizontal"),
     }
-    print(f"{'cut':6s} {'nets':>6s} {'usable':>7s} {'share':>6s} {'overflow':>9s}")
-    for cut, (along, at, low, high, kind) in lines.items():
+    if args.guide:
+        print(f"{'cut':6s} {'nets':>6s} {'usable':>7s} {'share':>6s} {'overflow':>9s}")
+    for cut, (along, at, low, high, kind) in lines.items() if args.guide else ():
         nets = set()
         for net, boxes in guides.items():
             for x0, y0, x1, y1, layer in boxes:
@@ -613,9 +614,22 @@ def routed(args):
     print(f"\n{'arm':7s} {'cells um2':>10s} {'rows um2':>9s} {'share':>6s}")
     for arm in ARMS + ("centre",):
         print(f"{arm:7s} {used[arm]:10.1f} {rows[arm]:9.1f} {100.0 * used[arm] / rows[arm]:5.1f}%")
-    print(f"{'spine':7s} {sum(used[arm] for arm in ARMS + ('centre',)):10.1f} {sum(rows.values()):9.1f} "
-          f"{100.0 * sum(used[arm] for arm in ARMS + ('centre',)) / sum(rows.values()):5.1f}%")
-    return 0
+    spine_used = sum(used[arm] for arm in ARMS + ("centre",))
+    print(f"{'spine':7s} {spine_used:10.1f} {sum(rows.values()):9.1f} {100.0 * spine_used / sum(rows.values()):5.1f}%")
+
+    # The placed cells, taps included, against the specification's shares of the rows.
+    print()
+    failed = False
+    for arm in ARMS:
+        share = used[arm] / rows[arm]
+        failed |= share > args.arm_limit
+        print(f"{'FAIL' if share > args.arm_limit else 'PASS'} {arm} arm: {100.0 * share:.1f}% of its rows, "
+              f"limit {100.0 * args.arm_limit:.0f}%")
+    share = spine_used / sum(rows.values())
+    failed |= share > args.spine_limit
+    print(f"{'FAIL' if share > args.spine_limit else 'PASS'} spine: {100.0 * share:.1f}% of its rows, "
+          f"limit {100.0 * args.spine_limit:.0f}%")
+    return 1 if failed else 0
 
 
 def main():
@@ -637,9 +651,11 @@ def main():
     after = commands.add_parser("routed", help="nets and overflow at the cuts after a global route")
     after.add_argument("--def", dest="def_file", required=True)
     after.add_argument("--lef", nargs="+", required=True)
-    after.add_argument("--guide", required=True)
+    after.add_argument("--guide", help="the global route's guides; without them only the arms' density")
     after.add_argument("--congestion")
     after.add_argument("--adjustment", type=float, default=0.25)
+    after.add_argument("--arm-limit", type=float, default=0.70)
+    after.add_argument("--spine-limit", type=float, default=0.60)
     args = parser.parse_args()
     if args.command == "budget":
         sys.exit(budget(args))

@@ -24,10 +24,13 @@ include $(PROJECT_ROOT)/build/flow/vqc_top/outline.mk
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/vqc_top/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/vqc_top/macros.tcl
 export MACRO_PLACE_HALO = 0.5 0.5
-export MACRO_ROWS_HALO_X = 0.3
+# The gap between the north-west slice and the record buffers holds rows of 22 sites, which the
+# north arm needs to stay within 70% of its rows. Rows come to 0.2 um from a macro, no closer
+# than the buffers' grid halo.
+export MACRO_ROWS_HALO_X = 0.2
 export MACRO_ROWS_HALO_Y = 0.3
 export TAPCELL_TCL = $(PROJECT_ROOT)/flow/tapcell.tcl
-export TAP_ROW_MIN_WIDTH = 5
+export TAP_ROW_MIN_WIDTH = 0.5
 export PDN_TCL = $(PROJECT_ROOT)/flow/vqc_top/pdn.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/vqc_top/global_place_done.tcl
