@@ -341,7 +341,6 @@ handoff-top: final-top
 	    --outputs $(TOP_FINAL)/vqc_top_$$corner.spef $(TOP_FINAL)/timing_$$corner.txt -- \
 	    env DESIGN=vqc_top ODB=$(call results,vqc_top)/6_final.odb SDC=constraints/vqc_top_flow.sdc \
 	      CORNER=$$corner LIBS="$$libs" OUT=$(TOP_FINAL) PLATFORM_DIR=$(PLATFORM_DIR) \
-	      EXTRACT_ARGS="$(if $(call config_value,vqc_top,ROUTE_OPENS_ALLOWED),-allow_connection_faults)" \
 	      $(PNR_RUN) -threads $(THREADS) flow/write_parasitics.tcl > $(TOP_FINAL)/parasitics.$$corner.log 2>&1 \
 	  || { tail -20 $(TOP_FINAL)/parasitics.$$corner.log; exit 1; }; \
 	done

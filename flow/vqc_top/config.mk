@@ -70,12 +70,8 @@ export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/vqc_top/clock_tree.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/vqc_top/clock_balance.tcl
 
 # ROUTING
-# The centre cuts still overflow, so this pass routes with congestion allowed and a bounded
-# number of detailed routing iterations, to reach GDS and count what is left.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/vqc_top/route_layers.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-export DETAILED_ROUTE_END_ITERATION = 10
-export ROUTE_OPENS_ALLOWED = 1
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/vqc_top/route_check.tcl
 
 # FINAL

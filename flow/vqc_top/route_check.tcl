@@ -18,14 +18,3 @@ dict for {kind count} $violations {
 puts $report "wiring faults $faults"
 puts $report "every net routed $routed"
 close $report
-
-# OPEN NETS
-# While the centre cuts overflow, this pass goes on to GDS with the nets that the router left
-# open, so that sign-off counts them with the rest, instead of stopping here.
-if {!$routed && [info exists ::env(ROUTE_OPENS_ALLOWED)]} {
-    puts "route check: nets left open, counted in 5_route_result.txt"
-    rename design_is_routed design_is_routed_strict
-    proc design_is_routed {args} {
-        return 1
-    }
-}
