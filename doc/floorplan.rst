@@ -174,12 +174,17 @@ Record buffers
 ~~~~~~~~~~~~~~
 
 The return buffer and the writeback buffer are stacked lengthwise in the north arm against its
-east side, with their pins facing the 1.62 um gap beside the north-west slice. The arm is
-105.03 um long and the pair 67.2 um, which leaves 37.8 um. We keep 10.1 um of it at the north
-end for the ``rm_*`` port registers, so the writeback buffer (y = 176.31 to 209.91 um) ends
-there, and the return buffer (from y = 142.71 um) sits below it. The other 27.7 um at the
+east side, with their pins facing the 1.6 um gap beside the north-west slice. The arm is
+104.49 um long and the pair 67.2 um, which leaves 37.3 um. We keep 10.0 um of it at the north
+end for the ``rm_*`` port registers, so the writeback buffer (y = 175.34 to 208.94 um) ends
+there, and the return buffer (from y = 141.72 um) sits below it. The other 27.2 um at the
 centre end hold the north slices' record pins, the logic between them and the wires that pass
 the centre on every layer up to M7.
+
+The gap holds rows of 22 sites. Rows come to 0.2 um from every macro, no closer than the
+buffers' grid halo, and pieces down to 0.5 um keep their rows, so that the north arm has
+429.2 um2 of rows instead of 340.5. One VDD and one VSS strap on M5 run the length of the gap
+and feed its rails.
 
 With the buffers at the centre end instead, global routing of the earlier netlists overflowed
 by 52,657 tracks against 34,472 (see the top's spine record). A 16 um port room with the port
@@ -198,9 +203,12 @@ counts the nets across each centre cut by class and the area of each arm
 (``scripts/arm_cuts.py``). The record port is split into a front end per slice pair and a core
 beside the buffers, with ``u_record_north`` in the north arm and ``u_record_south`` in the south
 arm, and synthesis keeps their borders. With the top's own chains walked arm by arm (see Scan),
-the cuts carry 243, 253, 272 and 276 nets (west, east, north, south) against 280 and 289, but
-the north arm is 85.1% full against 70%. The top's arm budget and chain plan records give the
-counts and what would make the arm hold.
+the cuts carry 243, 251, 271 and 275 nets (west, east, north, south) against 280 and 289. With
+rows in the gap beside the buffers the north arm is 67.1% full in the budget and 68.4% placed,
+against 70%, and ``make arm-density`` judges each arm's placed share. Global routing then finds
+no overflow at the four cuts but 3,007 tracks of overflow along the north arm beside the
+buffers, where 293 to 394 nets cross each line across the arm and the router counts 275
+vertical tracks. The top's arm budget, chain plan and north arm records give the counts.
 
 In the first version the plan put ``ingress`` in the west arm, the lane fan-out and clock
 branch at the centre, the buffers and the ``rm_*`` port registers in the north arm, the rest of ``recport`` at the inner
@@ -297,7 +305,7 @@ Ports
 - The record memory port on the north edge and AXI, TAP, clock, resets and test on the south
   edge, all inside the north-south arm's span, spread over the free tracks of M3, M5 and M7.
   Pins clear the straps of their layer, and M3 pins also the via stacks under the M5 straps.
-  The north edge holds 294 ports and the south edge 255, against the arm's 641 tracks on those
+  The north edge holds 311 ports and the south edge 248, against the arm's 641 tracks on those
   layers.
 - Each slice's scan ports on the edge nearer to it and on its own side of the arm, found by the
   slice that each port's net reaches.

@@ -31,3 +31,5 @@ slice_second_floorplan,vqc_slice,final (ECO; views; sign-off slack electrical cl
 slice_second_floorplan_pull,vqc_slice,final (ECO; views; sign-off slack electrical pass; RTL 5738f52),34.7,0.0,12.5,1,0,7758.0,runs/slice_second_floorplan.rst
 top_chain_plan,vqc_top,detailed placement (chains by arm; cuts pass; north arm 85.1% failed),,,,,,1832.7,runs/top_chain_plan.rst
 slice_second_floorplan_wb64,vqc_slice,final (ECO; views; sign-off slack electrical drc routing lvs pass; power and ir stop on the workload; RTL 28dba1b),27.2,0.0,12.7,2,0,7815.7,runs/slice_second_floorplan.rst
+top_north_arm_rows,vqc_top,detailed placement (rows in the buffer gaps; cuts pass; north arm 68.4%),,,,,,1540.7,runs/top_north_arm_route.rst
+top_strict_route,vqc_top,global route (failed with congestion not allowed; north arm beside the buffers),-72.4,-360.7,-20.0,3455,,1575.0,runs/top_north_arm_route.rst
