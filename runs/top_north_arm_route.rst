@@ -126,6 +126,11 @@ all 311 north ports cross except those whose register stands there. So the arm n
 nets past the buffers, or more vertical tracks there, and the layer adjustments (0.10 on M5 and
 M7) leave little to gain.
 
+The three gcell columns over the gap (x = 159.0 to 160.7 um) hold 1,036 of the arm's 3,007
+tracks of overflow, all on vertical layers. That is where the buffers' M4 pins must turn onto M3
+or M5, so their reach is in doubt until the arm routes. The router's pin access step on the
+placed top found access points for every standard cell pin, but it does not count macro pins.
+
 We also tried the writeback buffer mirrored and the return buffer upright, so that each buffer's
 read data face their destination. Global routing then overflowed by 5,232 tracks, with 515 nets
 against 275 tracks into the port room, so the buffers stay as they were.
