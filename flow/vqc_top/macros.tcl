@@ -22,9 +22,13 @@ place_macro -macro_name u_slice3 -location [list $east_x 0] -orientation R180 -e
 
 # RECORD BUFFERS
 # Stacked lengthwise in the north arm against its east side, pins facing the gap beside the
-# north-west slice. The writeback buffer, which feeds the write port, is the upper one and ends
-# port_room below the north edge, where the rm_* port registers stand; the arm's centre end
-# stays free for the north slices' record pins and the wires that pass the centre.
+# north-west slice. Each buffer's write pins face the end its data come from and its read pins
+# the end they go to, so its own data cross the arm through the macro. The return buffer, written
+# from the port, is the upper one and ends port_room below the north edge, where the rm_* port
+# registers stand; the writeback buffer, written from the slices, stands below it. Only the read
+# data of each buffer then pass the other one, and the two read buses meet at the junction, where
+# the BIST comparator reads both. The arm's centre end stays free for the north slices' record
+# pins and the wires that pass the centre.
 set port_room 10.0
 set buffers {}
 foreach inst [$block getInsts] {
@@ -46,14 +50,15 @@ lassign [master_size $return_buffer] buffer_width buffer_height
 set m4_pitch 0.048
 set buffer_x [expr {$slice_width + $arm - $buffer_width}]
 set buffer_x [expr {floor(($buffer_x - $m4_pitch / 2) / $m4_pitch) * $m4_pitch + $m4_pitch / 2}]
-set writeback_y [expr {floor(($die_height - $port_room - $buffer_height) / $m4_pitch) * $m4_pitch}]
+set return_y [expr {floor(($die_height - $port_room - $buffer_height) / $m4_pitch) * $m4_pitch}]
 
-# The return buffer is mirrored, so that its clock pins, at the top of the pin edge in R0, come
-# to its south end beside the rows there, where their buffer can stand. Mirrored, the pins sit
-# on the tracks from half a pitch up.
-set return_y [expr {$writeback_y - $buffer_height - $m4_pitch / 2}]
-place_macro -macro_name $return_buffer -location [list $buffer_x $return_y] -orientation MX -exact
-place_macro -macro_name $writeback_buffer -location [list $buffer_x $writeback_y] -orientation R0 -exact
+# Upright, the return buffer has its read pins at its south end and its write pins above them;
+# the writeback buffer is mirrored, so that its read pins come to its north end and its clock
+# pins to its south end beside the rows there. Mirrored, the pins sit on the tracks from half a
+# pitch up.
+set writeback_y [expr {$return_y - $buffer_height - $m4_pitch / 2}]
+place_macro -macro_name $return_buffer -location [list $buffer_x $return_y] -orientation R0 -exact
+place_macro -macro_name $writeback_buffer -location [list $buffer_x $writeback_y] -orientation MX -exact
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
