@@ -176,10 +176,16 @@ Record buffers
 The return buffer and the writeback buffer are stacked lengthwise in the north arm against its
 east side, with their pins facing the 1.6 um gap beside the north-west slice. The arm is
 104.49 um long and the pair 67.2 um, which leaves 37.3 um. We keep 10.0 um of it at the north
-end for the ``rm_*`` port registers, so the writeback buffer (y = 175.34 to 208.94 um) ends
-there, and the return buffer (from y = 141.72 um) sits below it. The other 27.2 um at the
-centre end hold the north slices' record pins, the logic between them and the wires that pass
-the centre on every layer up to M7.
+end for the ``rm_*`` port registers, so the return buffer (y = 175.34 to 208.94 um) ends there,
+and the writeback buffer (from y = 141.72 um) sits below it. The other 27.2 um at the centre
+end hold the north slices' record pins, the logic between them and the wires that pass the
+centre on every layer up to M7.
+
+The return buffer is upright, with its read pins at its south end and its write pins above
+them, and the writeback buffer is mirrored, with its read pins at its north end. Each buffer's
+own data then cross the arm through the macro, only the read data of each pass the other, and
+both read buses end at the junction. Beside the buffers 128 data nets cross each line, against
+192 with the writeback buffer upper (see the top's buffer order record).
 
 The gap holds rows of 22 sites. Rows come to 0.2 um from every macro, no closer than the
 buffers' grid halo, and pieces down to 0.5 um keep their rows, so that the north arm has
@@ -204,11 +210,16 @@ counts the nets across each centre cut by class and the area of each arm
 beside the buffers, with ``u_record_north`` in the north arm and ``u_record_south`` in the south
 arm, and synthesis keeps their borders. With the top's own chains walked arm by arm (see Scan),
 the cuts carry 243, 251, 271 and 275 nets (west, east, north, south) against 280 and 289. With
-rows in the gap beside the buffers the north arm is 67.1% full in the budget and 68.4% placed,
-against 70%, and ``make arm-density`` judges each arm's placed share. Global routing then finds
-no overflow at the four cuts but 3,007 tracks of overflow along the north arm beside the
-buffers, where 293 to 394 nets cross each line across the arm and the router counts 275
-vertical tracks. The top's arm budget, chain plan and north arm records give the counts.
+rows in the gap beside the buffers the north arm is 67.1% full in the budget and 68.4% placed
+with the writeback buffer upper, against 70%, and ``make arm-density`` judges each arm's placed
+share. With the return buffer upper it is 71.8% placed, since repair buffers the return
+buffer's read data up to the BIST comparator in the port room. Global routing finds no overflow
+at the four cuts. With the return buffer upper, the overflow beside the buffers is 96 tracks,
+and the rest lies at the arm's port end, where 429 and 445 nets cross the lines at y = 200 and
+209 um against the router's 275 tracks. The north edge holds 311 ports
+in the arm's span, 128 of them the north slices' scan chains, whose slice pins lie along the
+whole east edge of the slice. The top's arm budget, chain plan, north arm and buffer order
+records give the counts.
 
 In the first version the plan put ``ingress`` in the west arm, the lane fan-out and clock
 branch at the centre, the buffers and the ``rm_*`` port registers in the north arm, the rest of ``recport`` at the inner

@@ -33,3 +33,5 @@ top_chain_plan,vqc_top,detailed placement (chains by arm; cuts pass; north arm 8
 slice_second_floorplan_wb64,vqc_slice,final (ECO; views; sign-off slack electrical drc routing lvs pass; power and ir stop on the workload; RTL 28dba1b),27.2,0.0,12.7,2,0,7815.7,runs/slice_second_floorplan.rst
 top_north_arm_rows,vqc_top,detailed placement (rows in the buffer gaps; cuts pass; north arm 68.4%),,,,,,1540.7,runs/top_north_arm_route.rst
 top_strict_route,vqc_top,global route (failed with congestion not allowed; north arm beside the buffers),-72.4,-360.7,-20.0,3455,,1575.0,runs/top_north_arm_route.rst
+top_buffer_order,vqc_top,global route (failed; return buffer upper; port end of the north arm; north arm 71.8%),-61.8,-426.4,-8.2,3394,,1588.6,runs/top_buffer_order.rst
+top_bist_band,vqc_top,global route (failed; buffer BIST in a band between the buffers; 4 um port room),,,,4121,,,runs/top_buffer_order.rst
