@@ -151,10 +151,10 @@ four centre cuts in any run.
 The port end
 ------------
 
-The north edge carries 311 ports within the arm's 10 um, 183 of the record port and 128 of the
-north slices' scan chains, and every one of them has its logic or its slice pin below the port
-room. Counted from placed pins, with nets joined through repair buffers, the lines across the
-arm are crossed by:
+The north edge carries 311 ports within the arm's 10 um, 182 of the record port, 128 of the
+north slices' scan chains and one of the top's own, and every one of them, or the wire that
+continues it, leaves the port room downward. Counted from placed pins, with nets joined through
+repair buffers, the lines across the arm are crossed by:
 
 .. list-table:: Nets across a line across the north arm, ``top_buffer_order`` placed
    :header-rows: 1
@@ -229,9 +229,9 @@ Three groups make the port end full.
   the buffers nothing changed (92 tracks), but with the 311 ports entering 4 um of rows the
   arm's last 10 um overflowed by 781 tracks against 61, so we kept the 10 um room and took the
   band out again.
-- The north slices' scan pins lie along the slice's east edge from 15.7 to 101.7 um from the
-  inner corner (y = 130.2 to 216.2 um for both north slices), so their 128 nets run up the arm
-  from wherever their pin is. Counted from the pins alone, 30, 46, 60, 76, 90, 104 and 118 of
+- The north slices' scan pins lie along the slice's east edge from 17.0 to 101.7 um from the
+  inner corner (y = 131.5 to 216.2 um for both north slices), so their 128 nets run up the arm
+  from wherever their pin is. Counted from the pins alone, 28, 44, 58, 74, 88, 102 and 116 of
   them cross the lines at y = 150, 160, 170, 180, 190, 200 and 209 um. With the 64 scan pins of
   each slice on every other M6 track at the outer end of its east edge (the last 8.4 um), none
   would cross a line below y = 210.6 um. The placed counts above are higher because repair put
