@@ -326,6 +326,12 @@ def check_slice(design, sizes, settings, check, utilization_range):
     ordered, detail = edge_order(design, [("clk", "rst_n", "cfg_rst_n"), ("rreq_", "rret_", "wb_"),
                                           ("cbus_", "ctl_", "sts_", "bist_"), ("scan_",)], "east")
     check.judge("pin order east", ordered, "from the inner corner: " + detail)
+    # The scan ports stand in the outer tenth of the east edge, next to the die edge that holds
+    # their pair's top ports, so that no scan net runs along the north-south arm.
+    scan_y = [pin["y"] for name, pin in design.pins.items() if name.startswith("scan_")]
+    outer = bool(scan_y) and min(scan_y) >= y0 + 0.9 * (y1 - y0)
+    check.judge("scan pins outer", outer,
+                f"scan pins from {min(scan_y, default=0):.2f} um, outer tenth from {y0 + 0.9 * (y1 - y0):.2f} um")
     check_chains(design, check)
 
 

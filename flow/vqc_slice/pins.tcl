@@ -15,17 +15,19 @@ set south_groups {
 }
 
 # On the east edge the record interface, the busiest group, lies next to the clock and resets,
-# then configuration, status and BIST, which come from the south arm. The scan ports share
-# the rest of the edge, toward the die edge that holds their pair's top ports.
+# then configuration, status and BIST, which come from the south arm. The scan ports stand at
+# the outer end, on every other track, beside the die edge that holds their pair's top ports:
+# spread along the edge, the north pair's scan nets ran the length of the north arm beside the
+# record buffers, where the top's global route had no track left.
 set east_groups {
     dense {clk rst_n cfg_rst_n}
     dense {rreq_* rret_* wb_*}
     dense {cbus_* ctl_flush sts_* bist_*}
-    spread {scan_en scan_in* scan_out*}
+    outer {scan_en scan_in* scan_out*}
 }
 
-# Dense groups go by name. Spread groups go by bit index, so that a chain's input and output lie
-# side by side, near the strip of flops that the chain walks.
+# Dense groups go by name. Outer groups go by bit index, so that a chain's input and output lie
+# side by side.
 proc ports_matching {kind patterns} {
     set keyed {}
     foreach bterm [[ord::get_db_block] getBTerms] {
@@ -40,14 +42,15 @@ proc ports_matching {kind patterns} {
         }
     }
     set keyed [lsort -dictionary -index 1 $keyed]
-    if {$kind eq "spread"} {
+    if {$kind eq "outer"} {
         set keyed [lsort -integer -index 0 $keyed]
     }
     return [lmap entry $keyed {lindex $entry 1}]
 }
 
-# Dense groups take one track each; spread groups share what is left of the edge. Track n is
-# counted along the edge from the inner corner, and the first eight stay free at each end.
+# Dense groups take one track each from the inner corner; an outer group takes every other track
+# up to the outer end. Track n is counted along the edge from the inner corner, and the first
+# eight stay free at each end.
 proc place_edge {groups layer offset pitch width length corner_at_far_end} {
     set die [[ord::get_db_block] getDieArea]
     set die_width [ord::dbu_to_microns [$die dx]]
@@ -55,23 +58,21 @@ proc place_edge {groups layer offset pitch width length corner_at_far_end} {
     set corner_tracks 8
     set tracks [expr {int(($length - $offset) / $pitch) + 1}]
     set placed {}
-    set dense_count 0
-    set spread_count 0
     foreach {kind patterns} $groups {
-        set names [ports_matching $kind $patterns]
-        lappend placed $kind $names
-        if {$kind eq "dense"} {
-            incr dense_count [llength $names]
-        } else {
-            incr spread_count [llength $names]
-        }
+        lappend placed $kind [ports_matching $kind $patterns]
     }
-    set free [expr {$tracks - 2 * $corner_tracks - $dense_count}]
-    set spread_step [expr {max(1, $free / max(1, $spread_count))}]
 
     set track $corner_tracks
     foreach {kind names} $placed {
-        set step [expr {$kind eq "dense" ? 1 : $spread_step}]
+        set step 1
+        if {$kind eq "outer"} {
+            set step 2
+            set outer_start [expr {$tracks - $corner_tracks - $step * [llength $names]}]
+            if {$outer_start < $track} {
+                error "the edge holds $tracks $layer tracks, too few for the ports"
+            }
+            set track $outer_start
+        }
         foreach name $names {
             if {$track >= $tracks - $corner_tracks} {
                 error "the edge holds $tracks $layer tracks, too few for the ports"
