@@ -79,6 +79,11 @@ puts "eco: $port_buffers port buffers"
 # HOLD ON EXTRACTED WIRES
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
+# SLEW ON EXTRACTED WIRES
+# Hold buffers and the extracted wires can leave a pin just over the library's 320 ps, which
+# the flow's estimates did not see; the margin keeps the repair clear of it.
+repair_design -slew_margin 10 -cap_margin 10
+
 # LEGAL PLACES
 # Unchanged cells are held, so that only new and resized cells move.
 set held {}

@@ -41,6 +41,8 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.62
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+# Repair aims 10% under the slew limit, since routing adds to what placement estimates.
+export SLEW_MARGIN = 10
 
 # CLOCK TREE
 # The tree starts at the clock pin at the centre end of the port edge. Skew is bounded, or the
