@@ -166,18 +166,22 @@ Slices and arms
 ~~~~~~~~~~~~~~~
 
 ``u_slice0`` is at the north-west corner in R0, ``u_slice1`` north-east in MY, ``u_slice2``
-south-west in MX and ``u_slice3`` south-east in R180. The north-south arm runs from x = 160.002
-to 169.992 um and the east-west arm from y = 105.030 to 115.020 um. Each slice's clock pin and
-update lanes are at the centre end of its port edge.
+south-west in MX and ``u_slice3`` south-east in R180. The slice's pins lie on its own M5 and M6
+tracks, so each copy moves by less than a pitch from its corner to where they meet the top's
+tracks (flush, the router found no access point for 1,453 of the 1,860 pins). The north slices
+stand at y = 114.432 um, 0.048 um below the north edge, the south slices at y = 0.054 um and the
+east slices at x = 168.936 um. The north-south arm then runs from x = 158.976 to 168.936 um
+(9.960 um) and the east-west arm from y = 104.544 to 114.432 um (9.888 um). Each slice's clock
+pin and update lanes are at the centre end of its port edge.
 
 Record buffers
 ~~~~~~~~~~~~~~
 
 The return buffer and the writeback buffer are stacked lengthwise in the north arm against its
 east side, with their pins facing the 1.6 um gap beside the north-west slice. The arm is
-104.49 um long and the pair 67.2 um, which leaves 37.3 um. We keep 10.0 um of it at the north
-end for the ``rm_*`` port registers, so the return buffer (y = 175.34 to 208.94 um) ends there,
-and the writeback buffer (from y = 141.72 um) sits below it. The other 27.2 um at the centre
+104.49 um long and the pair 67.2 um. We keep 10.0 um at the north end for the ``rm_*`` port
+registers, so the return buffer (y = 175.34 to 208.94 um) ends there. A 7.2 um band of rows
+separates it from the writeback buffer (y = 134.52 to 168.12 um), and the 20.1 um at the centre
 end hold the north slices' record pins, the logic between them and the wires that pass the
 centre on every layer up to M7.
 
@@ -185,7 +189,10 @@ The return buffer is upright, with its read pins at its south end and its write 
 them, and the writeback buffer is mirrored, with its read pins at its north end. Each buffer's
 own data then cross the arm through the macro, only the read data of each pass the other, and
 both read buses end at the junction. Beside the buffers 128 data nets cross each line, against
-192 with the writeback buffer upper (see the top's buffer order record).
+192 with the writeback buffer upper (see the top's buffer order record). The band between the
+buffers holds the buffers' BIST comparator, which reads both read buses, in a region of its own
+through global placement, so that the return buffer's read data stop there instead of running
+up to the port room.
 
 The gap holds rows of 22 sites. Rows come to 0.2 um from every macro, no closer than the
 buffers' grid halo, and pieces down to 0.5 um keep their rows, so that the north arm has
@@ -213,13 +220,14 @@ the cuts carry 243, 251, 271 and 275 nets (west, east, north, south) against 280
 rows in the gap beside the buffers the north arm is 67.1% full in the budget and 68.4% placed
 with the writeback buffer upper, against 70%, and ``make arm-density`` judges each arm's placed
 share. With the return buffer upper it is 71.8% placed, since repair buffers the return
-buffer's read data up to the BIST comparator in the port room. Global routing finds no overflow
-at the four cuts. With the return buffer upper, the overflow beside the buffers is 96 tracks,
-and the rest lies at the arm's port end, where 429 and 445 nets cross the lines at y = 200 and
-209 um against the router's 275 tracks. The north edge holds 311 ports
-in the arm's span, 128 of them the north slices' scan chains, whose slice pins lie along the
-whole east edge of the slice. The top's arm budget, chain plan, north arm and buffer order
-records give the counts.
+buffer's read data up to the BIST comparator in the port room. With the comparator in the band
+and the slices on tracks it is 70.4% placed (295.1 of 419.1 um2), over the 70% by the site
+column that the narrower arm loses. Global routing finds no overflow at the four cuts. With the
+slices' scan pins at the outer end of their edge and the band, the global route finishes with
+free tracks on every edge, and the port end carries 276 and 280 nets at y = 200 and 209 um
+against the router's 275 tracks. Detailed routing leaves 1,204 violations, 781 of them above
+y = 200 um. The top's arm budget, chain plan, north arm, buffer order and BIST band records give
+the counts.
 
 In the first version the plan put ``ingress`` in the west arm, the lane fan-out and clock
 branch at the centre, the buffers and the ``rm_*`` port registers in the north arm, the rest of ``recport`` at the inner

@@ -1,8 +1,6 @@
 set block [ord::get_db_block]
 set die [$block getDieArea]
-set die_width [ord::dbu_to_microns [$die dx]]
 set die_height [ord::dbu_to_microns [$die dy]]
-set arm $::env(ARM)
 
 proc master_size {name} {
     set master [[[ord::get_db_block] findInst $name] getMaster]
@@ -12,13 +10,42 @@ proc master_size {name} {
 # SLICES
 # One slice at each corner, mirrored so that every copy's port edge faces the north-south arm
 # and its clock pin lies at the centre.
-lassign [master_size u_slice0] slice_width slice_height
-set east_x [expr {$slice_width + $arm}]
-set north_y [expr {$slice_height + $arm}]
+#
+# The slice's pins lie on its own tracks, whose pattern is the top's, so each copy moves by less
+# than a pitch to where its pins meet the top's tracks: M6 for the east edge, M5 for the south
+# edge. A mirrored copy needs its length less twice the offset to be a whole number of pitches.
+# Flush with the die edges, the copies' pins fell between the tracks and the router found no
+# access point for 1,453 of them.
+proc track_pattern {layer axis} {
+    set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    set lines [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+    return [list [lindex $lines 0] [expr {[lindex $lines 1] - [lindex $lines 0]}]]
+}
+
+proc onto_tracks {position length mirrored pattern direction} {
+    lassign $pattern origin step
+    set residue [expr {$mirrored ? 2 * $origin - $length : 0}]
+    set offset [expr {($position - $residue) % $step}]
+    if {$offset == 0} {
+        return $position
+    }
+    return [expr {$direction eq "down" ? $position - $offset : $position + $step - $offset}]
+}
+
+set master [[$block findInst u_slice0] getMaster]
+set width_dbu [$master getWidth]
+set height_dbu [$master getHeight]
+set east_x [onto_tracks [expr {[$die xMax] - $width_dbu}] $width_dbu 1 [track_pattern M5 x] down]
+set north_y [onto_tracks [expr {[$die yMax] - $height_dbu}] $height_dbu 0 [track_pattern M6 y] down]
+set south_y [onto_tracks [$die yMin] $height_dbu 1 [track_pattern M6 y] up]
+set east_x [ord::dbu_to_microns $east_x]
+set north_y [ord::dbu_to_microns $north_y]
+set south_y [ord::dbu_to_microns $south_y]
 place_macro -macro_name u_slice0 -location [list 0 $north_y] -orientation R0 -exact
 place_macro -macro_name u_slice1 -location [list $east_x $north_y] -orientation MY -exact
-place_macro -macro_name u_slice2 -location [list 0 0] -orientation MX -exact
-place_macro -macro_name u_slice3 -location [list $east_x 0] -orientation R180 -exact
+place_macro -macro_name u_slice2 -location [list 0 $south_y] -orientation MX -exact
+place_macro -macro_name u_slice3 -location [list $east_x $south_y] -orientation R180 -exact
+puts "slices on tracks: east x $east_x, north y $north_y, south y $south_y"
 
 # RECORD BUFFERS
 # Stacked lengthwise in the north arm against its east side, pins facing the gap beside the
@@ -48,15 +75,17 @@ lassign [master_size $return_buffer] buffer_width buffer_height
 # (0.012 um plus a whole pitch), where a via onto a pin breaks the spacing to the macro's own
 # rails. Half a pitch between two M5 tracks meets both.
 set m4_pitch 0.048
-set buffer_x [expr {$slice_width + $arm - $buffer_width}]
+set buffer_x [expr {$east_x - $buffer_width}]
 set buffer_x [expr {floor(($buffer_x - $m4_pitch / 2) / $m4_pitch) * $m4_pitch + $m4_pitch / 2}]
 set return_y [expr {floor(($die_height - $port_room - $buffer_height) / $m4_pitch) * $m4_pitch}]
 
 # Upright, the return buffer has its read pins at its south end and its write pins above them;
 # the writeback buffer is mirrored, so that its read pins come to its north end and its clock
 # pins to its south end beside the rows there. Mirrored, the pins sit on the tracks from half a
-# pitch up.
-set writeback_y [expr {$return_y - $buffer_height - $m4_pitch / 2}]
+# pitch up. A band of rows between the two holds the BIST comparator where both read buses end
+# (150 M4 pitches, 24 rows inside the halos).
+set bist_band [expr {150 * $m4_pitch}]
+set writeback_y [expr {$return_y - $bist_band - $buffer_height - $m4_pitch / 2}]
 place_macro -macro_name $return_buffer -location [list $buffer_x $return_y] -orientation R0 -exact
 place_macro -macro_name $writeback_buffer -location [list $buffer_x $writeback_y] -orientation MX -exact
 

@@ -9,3 +9,10 @@ set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M5 0.10
 set_global_routing_layer_adjustment M6 0.15
 set_global_routing_layer_adjustment M7 0.10
+
+# TOOL SETTINGS
+# Settings of the router's own for the repairs on global routes, kept in tools/.
+set tool_settings [file join $::env(PROJECT_ROOT) tools route_settings.tcl]
+if {[file exists $tool_settings]} {
+    source $tool_settings
+}
