@@ -35,3 +35,6 @@ top_north_arm_rows,vqc_top,detailed placement (rows in the buffer gaps; cuts pas
 top_strict_route,vqc_top,global route (failed with congestion not allowed; north arm beside the buffers),-72.4,-360.7,-20.0,3455,,1575.0,runs/top_north_arm_route.rst
 top_buffer_order,vqc_top,global route (failed; return buffer upper; port end of the north arm; north arm 71.8%),-61.8,-426.4,-8.2,3394,,1588.6,runs/top_buffer_order.rst
 top_bist_band,vqc_top,global route (failed; buffer BIST in a band between the buffers; 4 um port room),,,,4121,,,runs/top_buffer_order.rst
+top_bist_band_oldpins,vqc_top,global route (failed; BIST band between the buffers; slice scan pins along the edge; 398 nets across the port room edge),,,,2160,,,runs/top_bist_band_route.rst
+top_bist_band_flush,vqc_top,global route (finished over adjusted capacity only; repair against switching neighbours off; slices flush; detailed route stopped at pin access; north arm 70.0% placed),-10.2,-13.7,-14.0,1161,,,runs/top_bist_band_route.rst
+top_bist_band_tracks,vqc_top,detailed route (router stopped with violations; timing at global route; slices on tracks; no extraction; north arm 70.4% placed),17.6,0.0,2.3,1254,1204,1602.2,runs/top_bist_band_route.rst
