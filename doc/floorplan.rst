@@ -220,14 +220,15 @@ the cuts carry 243, 251, 271 and 275 nets (west, east, north, south) against 280
 rows in the gap beside the buffers the north arm is 67.1% full in the budget and 68.4% placed
 with the writeback buffer upper, against 70%, and ``make arm-density`` judges each arm's placed
 share. With the return buffer upper it is 71.8% placed, since repair buffers the return
-buffer's read data up to the BIST comparator in the port room. With the comparator in the band
-and the slices on tracks it is 70.4% placed (295.1 of 419.1 um2), over the 70% by the site
-column that the narrower arm loses. Global routing finds no overflow at the four cuts. With the
-slices' scan pins at the outer end of their edge and the band, the global route finishes with
-free tracks on every edge, and the port end carries 276 and 280 nets at y = 200 and 209 um
-against the router's 275 tracks. Detailed routing leaves 1,204 violations, 781 of them above
-y = 200 um. The top's arm budget, chain plan, north arm, buffer order and BIST band records give
-the counts.
+buffer's read data up to the BIST comparator in the port room. The comparator now stands in
+the band between the buffers, and ``u_record_north``, which talks to the north slices and the
+record core, is held below the band by a region of its own. With the slices on tracks the arm
+is then 69.9% placed (292.7 of 419.1 um2). Global routing finds no overflow at the four cuts.
+With the slices' scan pins at the outer end of their edge, the global route finishes with free
+tracks on every edge, and the port end carries 232 and 231 nets at y = 200 and 209 um against
+the router's 275 tracks. Detailed routing leaves 316 violations, most where the slices' record
+pins meet the arm on both sides of the centre. The top's arm budget, chain plan, north arm,
+buffer order and BIST band records give the counts.
 
 In the first version the plan put ``ingress`` in the west arm, the lane fan-out and clock
 branch at the centre, the buffers and the ``rm_*`` port registers in the north arm, the rest of ``recport`` at the inner

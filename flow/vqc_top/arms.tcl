@@ -38,11 +38,21 @@ $region setRegionType INCLUSIVE
 odb::dbBox_create $region {*}$band
 dict set groups band [odb::dbGroup_create $region bist_band_units]
 
+# The north record front end talks to the north slices and the record core at the centre end,
+# so its cells stay below the band.
+set region [odb::dbRegion_create $block north_front]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region $north_west $north_south $north_east [lindex $band 1]
+dict set groups front [odb::dbGroup_create $region north_front_units]
+
 set members [dict create]
 foreach inst [$block getInsts] {
     set arm [arm_of [$inst getName]]
     if {[string match u_buffer_bist.* [$inst getName]]} {
         set arm band
+    }
+    if {[string match u_record_north.* [$inst getName]]} {
+        set arm front
     }
     if {$arm ne "" && ![[$inst getMaster] isBlock] && [$inst getPlacementStatus] ni {FIRM FIXED LOCKED}} {
         [dict get $groups $arm] addInst $inst
