@@ -285,22 +285,74 @@ loses a site column. After the global route stage it is 81.3% (340.6 um2), with 
 buffers from the fast-corner hold of the return buffer's write data and ``recport``'s
 notification registers.
 
+Record front end at the centre end
+----------------------------------
+
+At y = 205 um, 27 of the nets counted with ``recport`` and the rest joined cells of
+``u_record_north`` to each other, since the placer had spread the north record front end over
+the whole arm. That unit talks to the north slices and the record core at the centre end, so a
+third region now holds its 531 cells below the band (``top_bist_band_front``).
+
+.. list-table:: Nets across a line across the north arm, placed
+   :header-rows: 1
+
+   * - run
+     - 140
+     - 150
+     - 160
+     - 170
+     - 180
+     - 190
+     - 200
+     - 209
+   * - ``top_bist_band_tracks``
+     - 279
+     - 279
+     - 252
+     - 291
+     - 255
+     - 239
+     - 276
+     - 280
+   * - ``top_bist_band_front``
+     - 311
+     - 284
+     - 235
+     - 284
+     - 220
+     - 208
+     - 232
+     - 231
+
+The arm is 69.9% full placed (292.7 of 419.1 um2), and ``make arm-density`` passes. The global
+route finishes with 879 tracks over the adjusted capacity in its first route (M2 37, M3 110,
+M4 37, M5 468, M6 34, M7 193) and 1,079 after the repairs, now 806 of them beside the lower half
+of the writeback buffer and 14 beside the return buffer. The tightest place moves to (163.0,
+134.5) to (165.3, 136.8) um, at 148%. The cuts carry 295, 304, 284 and 291 nets. As the stage
+ends, setup is +20.8 ps at the slow corner and hold -2.4 ps (TNS -5.6 ps) at the fast one, after
+265 buffers and 369 hold buffers of repair, and the arm is 84.8% full.
+
+Detailed routing falls to 128 violations by the ninth pass and stops after ten rounds at 316,
+since the count no longer falls: 135 end-of-line keep-outs, 76 shorts, 56 cut spacings, 25 metal
+spacings, 18 end-of-line spacings, 5 ties and 1 corner spacing. They lie at the centre end of
+the north arm (147, y 104 to 140 um), just south of the centre (146, y 90 to 104 um, M5 and M6
+where the south slices' pins meet the arm), and 14 at the port end. There is again no final
+stage, hand-off or grid analysis, since the shorts stop extraction.
+
 Diagnosis
 ---------
 
 The band and the scan pins take the return buffer's read data and the scan nets out of the arm,
-and the global route now finishes. The port end is still at its limit, with 276 to 280 nets
-across the lines above the return buffer against 275 tracks, and detailed routing fails there.
-The nets that remain are the port's own: the return buffer's write data from ``rm_rdata``, the
-writeback buffer's read data to ``rm_wr_data``, the ``rm_*`` controls and ``recport``'s logic at
-the port end. Fewer of them past the top of the return buffer, or more tracks there, is the
-next step.
+and the global route now finishes. With the record front end held at the centre end, the port
+end routes, and the violations left lie where the slices' record pins meet the arm at both
+sides of the centre, beside the writeback buffer's write pins. Fewer nets there, or a centre
+end with more room, is the next step.
 
 What was not run
 ----------------
 
-- No final stage, hand-off, timing after routing or grid analysis, since the routed top has
-  shorts and the extraction stops on them.
+- No final stage, hand-off, timing after routing or grid analysis in any run, since each routed
+  top has shorts and the extraction stops on them.
 - The clock report at global route was not rerun.
 - The on-track positions leave the north slices 0.048 um below the die's north edge, the south
   slices 0.054 um above its south edge and the east slices 0.030 um inside its east edge. The
