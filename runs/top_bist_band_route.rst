@@ -336,7 +336,9 @@ Detailed routing falls to 128 violations by the ninth pass and stops after ten r
 since the count no longer falls: 135 end-of-line keep-outs, 76 shorts, 56 cut spacings, 25 metal
 spacings, 18 end-of-line spacings, 5 ties and 1 corner spacing. They lie at the centre end of
 the north arm (147, y 104 to 140 um), just south of the centre (146, y 90 to 104 um, M5 and M6
-where the south slices' pins meet the arm), and 14 at the port end. There is again no final
+where the south slices' pins meet the arm), and 14 at the port end. check_wiring finds 5 faults,
+on ``scan_out[123]`` to ``scan_out[127]`` at the south edge beside the south-east slice, whose
+ports the pin script still spreads to 0.1 um short of the flush slice's edge. There is again no final
 stage, hand-off or grid analysis, since the shorts stop extraction.
 
 Diagnosis
