@@ -130,8 +130,8 @@ The first top route failed at the centre cuts and in the crowded spine, so the f
    * - 13
      - The north-south arms hold about 1,430 um2 of rows beside the buffers against about 1,350 um2 of ``recport``, ``cfg``, ``tap``, ``mbist_ctrl``, synchronizers and clock gate, 88% of the rows.
      - high
-     - PENDING
-     - PENDING
+     - The record port was slimmed and then split into a front end per slice pair and a core beside the buffers, the slot table gave way to a count of outstanding reads, and the fill response queue left the spine for the slices. The buffers' BIST engine stands beside them, rows fill the 1.2 um gaps beside the buffers, and the north arm is counted from the synthesized top before any layout run.
+     - arm budget and placed density (the top arm budget, north arm route and BIST band records): north arm 70.0% placed with the slices flush and 70.4% on tracks against 70%, spine 36.6%
    * - 14
      - The top buffers' BIST engine in the south arm drives about 80 nets to the buffers in the north arm and reads 128 back across both cuts, and north-edge ports over a partition detour through the east-west arm.
      - high
@@ -155,8 +155,8 @@ The first top route failed at the centre cuts and in the crowded spine, so the f
    * - 18
      - The fill response store adds about 375 um2 to each slice, from 54.5% to about 57% at the frozen outline.
      - medium
-     - PENDING
-     - PENDING
+     - The outline stays as frozen; the store is four entries, sized from the runs (the fill store sizing record).
+     - the floorplan check on the routed slice: 56.1% at the frozen outline (55.1% placed), from 276 um2 of cells added after RTL freeze by the fill response store, the pulls and the whole-record writeback lane
 
 The amended specification, with every architecture change made since the plan (the shared hit response queue and its room, the credit port opening only with hit room, the return slot fixed as {slice, entry}, the per-slice writeback regions, ``MISS_DEPTH`` 32, the fill responses held in the slices and the two-edge floorplan), was then reviewed by a reviewer who had no part in it and was given only the requirements and the specification. Rows 19 to 30 are the findings. Cases that the reviewer worked through without a fault included the outline and IR arithmetic, the miss entry lifetime, slot and region sizes, the five-bank hit ring, the take-over example of the Fill responses section, the deadlock loops of credits, stores, miss entries and writeback room, flush and BIST entry with fill responses waiting, and the AXI clock's edges.
 
@@ -203,12 +203,12 @@ The amended specification, with every architecture change made since the plan (t
      - From the port widths, neither edge for the configuration group keeps every centre cut within 290 nets: the east-west cuts carry 272 nets of lanes and responses, 333 with a pair's configuration group; the north-south cuts 323 with the north pair's scan ports routed south.
      - medium
      - Configuration, status and BIST pins on the north-south edges with ``cfg`` in the south arm, the north pair's scan ports on the north die edge, and the update lanes narrowed to the 54 and 37 bits that the slices use, 37 nets fewer across the east-west cuts.
-     - PENDING
+     - cut counts before placement 271 north, 275 south, 243 west, 251 east; after the top's global route 290, 300, 284 and 272 against 481 and 462 usable tracks, with no overflow at the cuts (top BIST band record)
    * - 26
      - The routed slice at 54.5% plus about 375 um2 of fill response store comes to 56.8% at the frozen outline, above 56%.
      - low
      - The outline stays frozen and the utilization is reported as measured, with its reason.
-     - PENDING
+     - as row 18
    * - 27
      - The interface said a hit response always carries one grant, while a hit that takes over a fill response carries more.
      - low
@@ -249,8 +249,8 @@ The record port split that the cut counts then called for (the Record memory pro
    * - 32
      - The north arm holds at least 512 flops of port registers, count, regions, the north front end and the buffers' BIST engine, 107% of its row allowance with logic.
      - medium
-     - The return data and write data take no port registers (written into and read from the buffers directly), and the north arm is counted from the synthesized top before any layout run.
-     - PENDING
+     - The return data and write data take no port registers, pass-through signals are wired at the top, the buffers' BIST engine has one comparator and stands in a band between the buffers, and rows fill the gaps beside the buffers.
+     - placed density 70.0 to 70.4% (top BIST band record); 0.4 points over with the slices on tracks, listed with the top's route
    * - 33
      - The sizing section still describes the return path of the credits, and the fill buffer's depth was not stated.
      - medium
