@@ -29,6 +29,8 @@ commit. The run ended SIGNOFF FAIL on two checks; every other check passed.
    FAIL  rtl          4 of 6 items passed
            fail registers: 349 of 10061 registers' next states differ from the RTL: sts_merge_sat,
                 u_slice_in.upd_crd_pause, u_update.rsp_data[0] ... and 344 more
+           error macros: 4 of 732 macro inputs are undecided, with differences elsewhere:
+                u_tag.u_way3.u_macro/ce_in, u_tag.u_way2.u_macro/ce_in, ...
            note: 4 registers of the RTL have no partner: u_update.u_fill_response_store.ahead[2][0], ...
            note: 3 registers of the final netlist have no partner: u_update.u_fill_response_store.ahead[0][3], ...
 
@@ -52,7 +54,8 @@ RTL check
 Every register reported as different is the fill response store's or fed by it. The store's age
 matrix is declared as an unpacked square array of which only the upper triangle is used, and the
 check pairs its bits by name: four RTL bits and three netlist bits find no partner, so the store's
-oldest-entry choice cannot be proved and everything after it differs. CI's equivalence proof of
+oldest-entry choice cannot be proved and everything after it differs. The tag macros' enables
+are left undecided with it, since they depend on the slots that the store's room grants. CI's equivalence proof of
 the placed slice against the RTL passes on the same RTL, and the bench passes on the final
 netlist from random and all-ones starts (``gatesim``). Declaring the matrix packed, or as one
 flop a pair of entries in a generate block, should let the check pair it.
