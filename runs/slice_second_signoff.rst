@@ -55,7 +55,7 @@ Every register reported as different is the fill response store's or fed by it. 
 matrix is declared as an unpacked square array of which only the upper triangle is used, and the
 check pairs its bits by name: four RTL bits and three netlist bits find no partner, so the store's
 oldest-entry choice cannot be proved and everything after it differs. The tag macros' enables
-are left undecided with it, since they depend on the slots that the store's room grants. CI's equivalence proof of
+were left undecided too; whether that follows from the same pairing was not traced. CI's equivalence proof of
 the placed slice against the RTL passes on the same RTL, and the bench passes on the final
 netlist from random and all-ones starts (``gatesim``). Declaring the matrix packed, or as one
 flop a pair of entries in a generate block, should let the check pair it.
