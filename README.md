@@ -50,7 +50,7 @@ Open, with their figures in `signoff/pending`:
 | `rtl/` | SystemVerilog of both levels, one module per file |
 | `models/` | behavioural models of the two SRAM macros |
 | `tb/` | the self-checking top-level testbench |
-| `model/` | the reference model in Python, and the Murphi models of the record protocol and the slice pipeline |
+| `model/` | the reference model in Python, and the Murphi models of the record protocol, the slice pipeline and the fill responses |
 | `tests/` | unit benches, the reference model's tests, generated vectors (`cases/`) |
 | `constraints/` | constraints of both levels by mode |
 | `flow/` | floorplan, pins, macros, power grid, scan swap and stitching, placement reports |
