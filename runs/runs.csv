@@ -39,4 +39,4 @@ top_bist_band_oldpins,vqc_top,global route (failed; BIST band between the buffer
 top_bist_band_flush,vqc_top,global route (finished over adjusted capacity only; repair against switching neighbours off; slices flush; detailed route stopped at pin access; north arm 70.0% placed),-10.2,-13.7,-14.0,1161,,,runs/top_bist_band_route.rst
 top_bist_band_tracks,vqc_top,detailed route (router stopped with violations; timing at global route; slices on tracks; no extraction; north arm 70.4% placed),17.6,0.0,2.3,1254,1204,1602.2,runs/top_bist_band_route.rst
 top_bist_band_front,vqc_top,detailed route (router stopped with violations; timing at global route; record front end held at the centre end; north arm 69.9% placed),20.8,0.0,-2.4,1079,316,,runs/top_bist_band_route.rst
-slice_second_signoff,vqc_slice,whole sign-off (SIGNOFF FAIL on ir and rtl; RTL 60d1ebb),48.1,0.0,13.0,1,0,,runs/slice_second_signoff.rst
+slice_second_signoff,vqc_slice,whole sign-off (SIGNOFF FAIL on ir and rtl; RTL 60d1ebb),55.2,0.0,12.8,1,0,7797.7,runs/slice_second_signoff.rst

@@ -5,7 +5,16 @@ We ran the whole sign-off of ``vqc_slice`` with ``--record`` at 8 cores on commi
 fill response store, return pulls, the whole-record writeback lane, 32 scan chains, the
 two-edge pin map with the scan ports at the outer end of the east edge, and the slew margin in
 the flow and the ECO. The layout was built by ``make views-slice THREADS=6`` in a copy of that
-commit. The run ended SIGNOFF FAIL on two checks; every other check passed.
+commit. The run ended SIGNOFF FAIL with 26 checks passed, ``ir`` and ``rtl`` failed, and levels,
+faults, frozen, rebuilt, antenna and record not applicable (the record was written, not compared).
+
+.. code-block:: text
+
+   figures: bench_updates_per_cycle=1.9912 bench_misses_per_slice_cycle=0.2488
+   bench_hit_latency_max_cycles=8 bench_fill_wait_max_cycles=101 synth_cells=46239
+   die_area_um2=16611 core_area_um2=16328 cell_area_um2=7797.7 power_mw=67.905
+   setup_slack_ns=0.055223 hold_slack_ns=0.012782 timed_endpoints=82591
+   SIGNOFF FAIL vqc_slice (not signed off): 26 passed; failed: rtl, ir
 
 .. code-block:: text
 

@@ -16,7 +16,7 @@ This pass changed the architecture so that the top can route, after two outside 
 | misses per slice cycle, workload | at least 0.23 | 0.2488; 0.2472 to 0.2500 over 40 seeds | as above |
 | worst hit response | at most 10 cycles | 8 at every seed; 8 and 10 with a quarter and half of the grants missing | as above |
 | fill response wait | at most 320 cycles from the record's return (our bound, set over measurement) | 101 (sign-off bench); 98 to 231 over 40 seeds; 236 with a quarter of grants missing | as above; runs/fill_store_sizing.rst |
-| slice sign-off, every mode, slow and fast | SIGNOFF PASS | SIGNOFF FAIL: ir and rtl fail, every other check passes (setup and hold met in every mode) | runs/slice_second_signoff.rst, 60d1ebb |
+| slice sign-off, every mode, slow and fast | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, ir and rtl fail; setup +55.2 ps, hold +12.8 ps over every mode and corner; 67.9 mW | runs/slice_second_signoff.rst, 60d1ebb |
 | top sign-off | SIGNOFF PASS | not run at this RTL: no clean routed top | signoff/pending |
 | top centre cuts, before placement | at most 60% of usable tracks (289 N-S, 280 E-W) | north 271, south 275, west 243, east 251 | runs/top_north_arm_route.rst |
 | top arm rows, placed | at most 70% of an arm, 60% of the spine | north arm 69.9%, spine 36.6% | runs/top_bist_band_route.rst (run `top_bist_band_front`) |
