@@ -47,7 +47,9 @@ module fill_response_store
   logic [CREDIT_W-1:0]           entry_credit [DEPTH];
   logic [RSP_PKT_COUNT_W-1:0]    entry_pkt_count [DEPTH];
   logic [WAIT_W-1:0]             entry_wait [DEPTH];
-  logic                          ahead [DEPTH][DEPTH];   // [i][j] for i < j, set if entry i is older
+  // Age matrix, one flop a pair of entries: bit pair_bit(i, j), for i < j, is set if entry i is older.
+  localparam int PAIRS = DEPTH * (DEPTH - 1) / 2;
+  logic [PAIRS-1:0]              ahead;
   logic                          credit_held;
 
   logic [DEPTH-1:0]              match;
@@ -66,6 +68,11 @@ module fill_response_store
   logic [COUNT_W:0]              merge_sum;
   logic [COUNT_W-1:0]            merged_grants;
 
+  // Position of pair (i, j), i < j, in the age vector: pairs are numbered row by row.
+  function automatic int pair_bit(input int i, input int j);
+    return i * DEPTH - (i * (i + 1)) / 2 + (j - i - 1);
+  endfunction
+
   // QUEUE MATCH AT X
   // Every term comes from flops, so the compare starts at the clock edge.
   always_comb begin
@@ -80,9 +87,9 @@ module fill_response_store
       oldest[entry] = entry_valid[entry];
       for (int other = 0; other < DEPTH; other++) begin
         if (other < entry) begin
-          oldest[entry] = oldest[entry] && (!entry_valid[other] || !ahead[other][entry]);
+          oldest[entry] = oldest[entry] && (!entry_valid[other] || !ahead[pair_bit(other, entry)]);
         end else if (other > entry) begin
-          oldest[entry] = oldest[entry] && (!entry_valid[other] || ahead[entry][other]);
+          oldest[entry] = oldest[entry] && (!entry_valid[other] || ahead[pair_bit(entry, other)]);
         end
       end
     end
@@ -179,9 +186,9 @@ module fill_response_store
     for (int entry = 0; entry < DEPTH; entry++) begin
       for (int other = entry + 1; other < DEPTH; other++) begin
         if (allocate[entry]) begin
-          ahead[entry][other] <= 1'b0;
+          ahead[pair_bit(entry, other)] <= 1'b0;
         end else if (allocate[other]) begin
-          ahead[entry][other] <= 1'b1;
+          ahead[pair_bit(entry, other)] <= 1'b1;
         end
       end
     end
