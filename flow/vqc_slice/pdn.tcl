@@ -16,9 +16,10 @@ add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offs
 
 # One M6 pair lies just inside the state macros' south edge, so that their lowest rails are fed
 # from below as well as from above. The core starts 1.08 um above the die's south edge, so the
-# pairs lie at 0.9 um past a whole pitch of the die. Each 6 um tag macro has at least one pair
-# across it.
-add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 5.22
+# pairs lie at 0.9 um past a whole pitch of the die. At a 5.4 um pitch a tag macro had one pair
+# across it, near one end, and its far rails drew their current through 5 um of M5 (7.8 mV at
+# the tag column). At 2.7 um each tag macro has two pairs across it.
+add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 2.52
 add_pdn_connect -grid slice -layers {M1 M2}
 add_pdn_connect -grid slice -layers {M2 M5}
 add_pdn_connect -grid slice -layers {M5 M6}
@@ -27,7 +28,8 @@ add_pdn_connect -grid slice -layers {M5 M6}
 # The drop analysis draws a macro's current at the middle of its M4 supply rails, so one VDD
 # and VSS pair of M5 straps straddles each macro's centre line, and the rest repeat from it at a
 # pitch that keeps the outer straps clear of the pin edge. They join every M6 pair that crosses
-# the macro.
+# the macro. The tags' straps are 0.216 um wide, since the whole current of a tag's rail
+# leaves through the strap beside its middle.
 proc centred_offset {cell width spacing pitch} {
     set master [[ord::get_db] findMaster $cell]
     set half_width [expr {[ord::dbu_to_microns [$master getWidth]] / 2.0}]
@@ -36,8 +38,8 @@ proc centred_offset {cell width spacing pitch} {
 
 define_pdn_grid -name tags -voltage_domains CORE -macro -cells fakeram7_64x28 \
     -halo {0.3 0.3 0.3 0.3}
-add_pdn_stripe -grid tags -layer M5 -width 0.12 -spacing 0.072 -pitch 1.6 \
-    -offset [centred_offset fakeram7_64x28 0.12 0.072 1.6]
+add_pdn_stripe -grid tags -layer M5 -width 0.216 -spacing 0.072 -pitch 1.6 \
+    -offset [centred_offset fakeram7_64x28 0.216 0.072 1.6]
 add_pdn_connect -grid tags -layers {M4 M5}
 add_pdn_connect -grid tags -layers {M5 M6}
 
