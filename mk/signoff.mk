@@ -1,8 +1,10 @@
 # SIGN-OFF
-# Rebuilds both levels to GDS and their hand-off files, then runs the sign-off command on the
-# slice and on the top, the project's own checks and the gate-level simulations. Every step
-# runs even when one before it fails, and the target fails when any of them did.
-SIGNOFF_STEPS := handoff-slice views-slice handoff-top signoff-slice signoff-top checks gate
+# Rebuilds both levels to GDS and their hand-off views, then runs the sign-off command on the
+# slice and on the top, the project's own checks, the gate-level simulations and the test
+# hand-off. Every step runs even when one before it fails, and the target fails when any of
+# them did.
+SIGNOFF_STEPS := handoff-slice views-slice handoff-top views-top handoff-sdc signoff-slice signoff-top \
+	checks gate handoff
 
 .PHONY: signoff signoff-slice signoff-top
 signoff:
