@@ -232,14 +232,15 @@ floorplan-top: outline-top views-slice
 	$(STAGE) $(FLOW_DIR)/vqc_top/floorplan.sha \
 	  --inputs $(TOP_NETLIST) constraints/vqc_top.sdc constraints/vqc_top_flow.sdc $(FLOW_DIR)/vqc_top/outline.mk \
 	    $(SLICE_VIEWS)/slow.sha $(SLICE_VIEWS)/fast.sha flow/vqc_top/grid.tcl flow/vqc_top/arms.tcl \
-	    flow/vqc_top/arm_units.tcl flow/vqc_top/scan_plan.tcl $(call FLOORPLAN_SCRIPTS,vqc_top) \
+	    flow/vqc_top/arm_units.tcl flow/vqc_top/scan_plan.tcl flow/vqc_top/slices.tcl flow/vqc_top/pdn_done.tcl \
+	    $(call FLOORPLAN_SCRIPTS,vqc_top) \
 	  --outputs $(call results,vqc_top)/2_floorplan.odb -- \
 	  $(call orfs,vqc_top) do-yosys do-1_synth do-floorplan
 
 place-top: floorplan-top
 	$(STAGE) $(FLOW_DIR)/vqc_top/place.sha \
 	  --inputs $(FLOW_DIR)/vqc_top/floorplan.sha $(call PLACE_SCRIPTS,vqc_top) flow/vqc_top/scan_plan.tcl \
-	    flow/vqc_top/global_place_done.tcl \
+	    flow/vqc_top/global_place_done.tcl flow/vqc_top/place_repair.tcl tools/route_settings.tcl \
 	  --outputs $(call results,vqc_top)/3_place.odb -- \
 	  $(call orfs,vqc_top) do-place
 
@@ -292,7 +293,7 @@ arm-cuts: grt-top
 TOP_FINAL := $(FLOW_DIR)/vqc_top/final
 TOP_CTS_SCRIPTS := $(call CTS_SCRIPTS,vqc_top) flow/vqc_top/clock_tree.tcl flow/vqc_top/clock_balance.tcl \
 	flow/vqc_top/clock_view.tcl
-TOP_ROUTE_SCRIPTS := $(call ROUTE_SCRIPTS,vqc_top) flow/vqc_top/route_layers.tcl flow/vqc_top/route_check.tcl
+TOP_ROUTE_SCRIPTS := $(call ROUTE_SCRIPTS,vqc_top) flow/vqc_top/route_layers.tcl flow/vqc_top/route_check.tcl tools/route_settings.tcl
 TOP_LIBS_slow := $(SLOW_LIBS) $(MACRO_LIBS) $(SLICE_VIEWS)/vqc_slice_slow.lib
 TOP_LIBS_fast := $(FAST_LIBS) $(MACRO_LIBS) $(SLICE_VIEWS)/vqc_slice_fast.lib
 TOP_LIBS_typical := $(TYPICAL_LIBS) $(MACRO_LIBS) $(SLICE_VIEWS)/vqc_slice_typical.lib

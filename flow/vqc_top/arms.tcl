@@ -39,11 +39,51 @@ odb::dbBox_create $region {*}$band
 dict set groups band [odb::dbGroup_create $region bist_band_units]
 
 # The north record front end talks to the north slices and the record core at the centre end,
-# so its cells stay below the band.
+# so its cells stay below the band. So do the writeback buffer's wrapper cells, which drive its
+# write pins at that end: left to the arm's region, 44 of them went above the band in one
+# placement, and 363 nets then crossed the band's lower edge against 273 tracks. The return
+# buffer's wrapper stays above the band, beside its write pins and the port room, for the same
+# reason.
 set region [odb::dbRegion_create $block north_front]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region $north_west $north_south $north_east [lindex $band 1]
 dict set groups front [odb::dbGroup_create $region north_front_units]
+set region [odb::dbRegion_create $block north_port]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region $north_west [lindex $band 3] $north_east $north_top
+dict set groups port [odb::dbGroup_create $region north_port_units]
+
+# The record memory port's own registers stand at the port end too: the flops that drive an rm_*
+# output, directly or through one inverter, that inverter, and the flops that capture an rm_*
+# input. Left to the arm's region, the read port's 17 address and 7 tag registers went to the
+# centre end in one placement, and 302 nets crossed the band's lower edge.
+set port_cells [dict create]
+foreach bterm [$block getBTerms] {
+    if {![string match rm_* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+        continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        if {[[$inst getMaster] isSequential]} {
+            dict set port_cells [$inst getName] 1
+        } elseif {[$iterm isOutputSignal] && [regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
+            dict set port_cells [$inst getName] 1
+            foreach input [$inst getITerms] {
+                if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+                    continue
+                }
+                foreach driver [[$input getNet] getITerms] {
+                    if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] isSequential]} {
+                        dict set port_cells [[$driver getInst] getName] 1
+                    }
+                }
+            }
+        }
+    }
+}
 
 set members [dict create]
 foreach inst [$block getInsts] {
@@ -51,8 +91,11 @@ foreach inst [$block getInsts] {
     if {[string match u_buffer_bist.* [$inst getName]]} {
         set arm band
     }
-    if {[string match u_record_north.* [$inst getName]]} {
+    if {[string match u_record_north.* [$inst getName]] || [string match u_recport.u_writeback_buffer.* [$inst getName]]} {
         set arm front
+    }
+    if {[string match u_recport.u_return_buffer.* [$inst getName]] || [dict exists $port_cells [$inst getName]]} {
+        set arm port
     }
     if {$arm ne "" && ![[$inst getMaster] isBlock] && [$inst getPlacementStatus] ni {FIRM FIXED LOCKED}} {
         [dict get $groups $arm] addInst $inst

@@ -32,6 +32,7 @@ export MACRO_ROWS_HALO_Y = 0.3
 export TAPCELL_TCL = $(PROJECT_ROOT)/flow/tapcell.tcl
 export TAP_ROW_MIN_WIDTH = 0.5
 export PDN_TCL = $(PROJECT_ROOT)/flow/vqc_top/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_ROOT)/flow/vqc_top/pdn_done.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/vqc_top/global_place_done.tcl
 export SCAN_EXCLUDE = u_core_reset_sync.* u_cfg_reset_sync.*
@@ -47,6 +48,8 @@ export MAX_ROUTING_LAYER = M7
 # find no row near them.
 export PLACE_DENSITY = 0.70
 export DONT_BUFFER_PORTS = 1
+# The repair after placement takes the tool settings of the repairs on the global routes.
+export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/vqc_top/place_repair.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 

@@ -9,38 +9,12 @@ proc master_size {name} {
 
 # SLICES
 # One slice at each corner, mirrored so that every copy's port edge faces the north-south arm
-# and its clock pin lies at the centre.
-#
-# The slice's pins lie on its own tracks, whose pattern is the top's, so each copy moves by less
-# than a pitch to where its pins meet the top's tracks: M6 for the east edge, M5 for the south
-# edge. A mirrored copy needs its length less twice the offset to be a whole number of pitches.
-# Flush with the die edges, the copies' pins fell between the tracks and the router found no
-# access point for 1,453 of them.
-proc track_pattern {layer axis} {
-    set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
-    set lines [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
-    return [list [lindex $lines 0] [expr {[lindex $lines 1] - [lindex $lines 0]}]]
-}
-
-proc onto_tracks {position length mirrored pattern direction} {
-    lassign $pattern origin step
-    set residue [expr {$mirrored ? 2 * $origin - $length : 0}]
-    set offset [expr {($position - $residue) % $step}]
-    if {$offset == 0} {
-        return $position
-    }
-    return [expr {$direction eq "down" ? $position - $offset : $position + $step - $offset}]
-}
-
-set master [[$block findInst u_slice0] getMaster]
-set width_dbu [$master getWidth]
-set height_dbu [$master getHeight]
-set east_x [onto_tracks [expr {[$die xMax] - $width_dbu}] $width_dbu 1 [track_pattern M5 x] down]
-set north_y [onto_tracks [expr {[$die yMax] - $height_dbu}] $height_dbu 0 [track_pattern M6 y] down]
-set south_y [onto_tracks [$die yMin] $height_dbu 1 [track_pattern M6 y] up]
-set east_x [ord::dbu_to_microns $east_x]
-set north_y [ord::dbu_to_microns $north_y]
-set south_y [ord::dbu_to_microns $south_y]
+# and its clock pin lies at the centre, each moved onto the top's tracks.
+source [file join [file dirname [info script]] slices.tcl]
+set positions [slice_positions]
+set east_x [dict get $positions east_x]
+set north_y [dict get $positions north_y]
+set south_y [dict get $positions south_y]
 place_macro -macro_name u_slice0 -location [list 0 $north_y] -orientation R0 -exact
 place_macro -macro_name u_slice1 -location [list $east_x $north_y] -orientation MY -exact
 place_macro -macro_name u_slice2 -location [list 0 $south_y] -orientation MX -exact

@@ -6,6 +6,26 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# SLICE PORT EDGES
+# The M6 straps of the north-south arm would run on to the M7 straps over the east slices' edge
+# and end 0.1 um from those slices' M6 pins. Every pin behind a strap then had to drop to M5 on
+# the one track left between, at the M6 pitch, and the router stopped on 280 cut spacing, end of
+# line and short violations there. V6 is kept free for a micron beside each slice edge that faces
+# the arm while the grid is built, so each M6 strap ends at its last M5 strap and the pins have
+# the 19 M5 tracks beyond it. The hook after the grid takes the keep-out off.
+set block [ord::get_db_block]
+set keep_out [ord::microns_to_dbu 1.0]
+foreach name {u_slice0 u_slice2} {
+    set box [[$block findInst $name] getBBox]
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer V6] \
+        [$box xMax] [$box yMin] [expr {[$box xMax] + $keep_out}] [$box yMax]
+}
+foreach name {u_slice1 u_slice3} {
+    set box [[$block findInst $name] getBBox]
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer V6] \
+        [expr {[$box xMin] - $keep_out}] [$box yMin] [$box xMin] [$box yMax]
+}
+
 # ARMS AND MESH
 # Rails under the arms' rows, M5 and M6 straps in the arms, M7 straps over the whole die that
 # land on the slices' M6 pins, and an M8/M9 mesh of VDD and VSS pairs that reaches the die's

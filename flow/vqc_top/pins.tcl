@@ -5,11 +5,11 @@
 # arm, and each of the top's own chains has its ports on the edges of the arms that hold its ends.
 source [file join [file dirname [info script]] grid.tcl]
 source [file join [file dirname [info script]] scan_plan.tcl]
+source [file join [file dirname [info script]] slices.tcl]
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set ::die_width [ord::dbu_to_microns [$die dx]]
 set ::die_height [ord::dbu_to_microns [$die dy]]
-set arm $::env(ARM)
 set slice [[$block findInst u_slice0] getMaster]
 set slice_width [ord::dbu_to_microns [$slice getWidth]]
 set slice_height [ord::dbu_to_microns [$slice getHeight]]
@@ -138,10 +138,13 @@ proc place_groups {groups edge layers lo hi} {
     }
 }
 
+# The arms' real spans, between the slices as the macro placement puts them on the tracks. The
+# outline's nominal arm is up to 0.054 um wider on each side.
+set positions [slice_positions]
 set arm_west $slice_width
-set arm_east [expr {$slice_width + $arm}]
-set band_low [expr {$slice_height + 0.2}]
-set band_high [expr {$slice_height + $arm - 0.2}]
+set arm_east [dict get $positions east_x]
+set band_low [expr {[dict get $positions south_y] + $slice_height + 0.2}]
+set band_high [expr {[dict get $positions north_y] - 0.2}]
 set vertical {M3 M5 M7}
 
 # TOP CHAINS
@@ -180,7 +183,7 @@ place_groups [list [scan_ports u_slice0] [concat [ports_matching {rm_*}] [dict g
 # clk takes the free M7 track nearest the arm's centre line. West of it the south-west slice's
 # scan ports, the AXI port and the resets; east of it test, the TAP, the top's south chains and
 # the south-east slice's scan ports.
-set centre [expr {$slice_width + $arm / 2}]
+set centre [expr {($arm_west + $arm_east) / 2}]
 set clock_x ""
 foreach track [free_tracks M7 [expr {$centre - 3}] [expr {$centre + 3}]] {
     set at [lindex $track 0]
