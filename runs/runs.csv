@@ -40,3 +40,9 @@ top_bist_band_flush,vqc_top,global route (finished over adjusted capacity only; 
 top_bist_band_tracks,vqc_top,detailed route (router stopped with violations; timing at global route; slices on tracks; no extraction; north arm 70.4% placed),17.6,0.0,2.3,1254,1204,1602.2,runs/top_bist_band_route.rst
 top_bist_band_front,vqc_top,detailed route (router stopped with violations; timing at global route; record front end held at the centre end; north arm 69.9% placed),20.8,0.0,-2.4,1079,316,,runs/top_bist_band_route.rst
 slice_second_signoff,vqc_slice,whole sign-off (SIGNOFF FAIL on ir and rtl; RTL 60d1ebb),55.2,0.0,12.8,1,0,7797.7,runs/slice_second_signoff.rst
+top_clean_base,vqc_top,detailed route (router stopped with violations; timing at global route; scripts unchanged; north arm 70.3% placed),3.6,0.0,9.9,658,339,,runs/top_clean_route.rst
+top_clean_grid,vqc_top,final (routed clean; timing after extraction; M6 straps kept off the east slices' pins; ports in the arms' real spans; north arm 70.5% placed),7.8,0.0,9.9,1081,0,1634.2,runs/top_clean_route.rst
+top_clean_place,vqc_top,final (routed clean; timing after extraction; repair after placement without the repair against switching neighbours; north arm 65.9% placed),11.7,0.0,8.3,971,0,1648.2,runs/top_clean_route.rst
+top_clean_slice2,vqc_top,global route (failed; slice views with the 2.7 um M6 supply pitch; 363 nets across the band's lower edge against 273 tracks),,,,751,,,runs/top_clean_route.rst
+top_clean_wrapper,vqc_top,global route (failed; writeback buffer wrapper held below the band; 301 nets across the band's lower edge),,,,499,,,runs/top_clean_route.rst
+top_clean_route,vqc_top,final (routed clean; timing after extraction; return buffer wrapper and record port registers held above the band; north arm 65.3% placed; 83.8% after global route),10.8,0.0,8.9,769,0,1641.7,runs/top_clean_route.rst
