@@ -416,9 +416,12 @@ of each cut across it.
 Power grid
 ----------
 
-- In the slice, rails on M1 and M2 under every row (0.018 um), M5 straps (0.12 um) and M6 straps
-  (0.288 um) at a 5.4 um pitch, and the block's supply pins on the M6 straps. A macro grid
-  adds M5 straps at 2.7 um over the macros to join their M4 rails.
+- In the slice, rails on M1 and M2 under every row (0.018 um), M5 straps (0.12 um) at a 2.7 um
+  pitch, M6 straps (0.288 um) at a 2.7 um pitch, and the block's supply pins on the M6 straps.
+  Macro grids add M5 straps over the macros to join their M4 rails, at 1.8 um over the state
+  macros and at 1.6 um over the tag macros. The tags' straps are 0.216 um wide, and each tag
+  macro has two M6 pairs across it, since the drop analysis draws a macro's whole rail current
+  at the rail's middle (the slice grid record in runs/).
 - At the top, the same rails and M5 and M6 straps in the arms, M7 straps of 0.544 um in pairs at a
   5.4 um pitch over the whole die that land on the slices' M6 pins, and M8 and M9 straps of
   2.0 um with 1.0 um spacing, a VDD and VSS pair every 6.25 um. The M7 pairs are placed so that
