@@ -44,13 +44,14 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
-# The arms' regions close their rows to cells outside their groups, so buffers on the ports would
-# find no row near them.
+# The arms' regions close their rows to cells outside their groups, so the ports are buffered
+# by our hook after global placement, once the regions are off, and not before it.
 export PLACE_DENSITY = 0.70
 export DONT_BUFFER_PORTS = 1
 # The repair after placement takes the tool settings of the repairs on the global routes.
 export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/vqc_top/place_repair.tcl
-export HOLD_SLACK_MARGIN = 10
+# At 10 ps, the ingress lanes behind their port buffers missed hold by 0.3 ps once routed.
+export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
 # CLOCK TREE

@@ -10,3 +10,28 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 puts "arm regions taken off"
+
+# PORT BUFFERS
+# With the regions off, each port that meets the top's own logic gets a buffer beside its pin.
+# A port wired straight to a slice pin meets the slice's own port buffer, so its net is held
+# while the ports are buffered.
+set slice_nets {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set logic 0
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] ne "vqc_slice"} {
+            set logic 1
+        }
+    }
+    if {!$logic} {
+        lappend slice_nets [get_nets [$net getName]]
+    }
+}
+set_dont_touch $slice_nets
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
+unset_dont_touch $slice_nets
+puts "port buffers: [llength $slice_nets] ports left to the slices' buffers"
