@@ -89,14 +89,15 @@ bench-figures: SHELL := /bin/bash
 bench-figures: $(BENCH_DIR)/figures/verilator/Vvqc_tb
 	@printf '%s\n' $(BENCH_FIGURE_RUNS) | xargs -P $(BENCH_THREADS) -I{} \
 	  sh -c '$< +test=workload +{} +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/figures/{}.log 2>&1'
-	@printf '%-16s %-11s %8s %8s %5s %5s %s\n' run verdict updates misses hit fill 'store by slice'
+	@printf '%-16s %-11s %8s %8s %5s %5s %6s %9s %s\n' run verdict updates misses hit fill 'fill X' 'miss life' 'store by slice'
 	@failed=0; \
 	for run in $(BENCH_FIGURE_RUNS); do \
 	  log=$(BENCH_DIR)/figures/$$run.log; \
 	  figure() { awk -v name=$$1 '$$1 == "FIGURE" && $$2 == name { print $$3 }' $$log; }; \
 	  verdict=$$(grep -v '^- ' $$log | grep -v '^ *$$' | tail -1); \
-	  printf '%-16s %-11s %8s %8s %5s %5s %s\n' $$run "$$verdict" "$$(figure updates_per_cycle)" \
+	  printf '%-16s %-11s %8s %8s %5s %5s %6s %9s %s\n' $$run "$$verdict" "$$(figure updates_per_cycle)" \
 	    "$$(figure misses_per_slice_cycle)" "$$(figure hit_latency_max_cycles)" "$$(figure fill_wait_max_cycles)" \
+	    "$$(figure fill_x_wait_max_cycles)" "$$(figure miss_lifetime_mean_cycles)/$$(figure miss_lifetime_max_cycles)" \
 	    "$$(awk '/store high-water by slice/ { print $$8, $$9, $$10, $$11 }' $$log)"; \
 	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
 	  case $$run in seed=*) \
@@ -106,3 +107,14 @@ bench-figures: $(BENCH_DIR)/figures/verilator/Vvqc_tb
 	  esac; \
 	done; \
 	exit $$failed
+
+# FILL RESPONSE BOUND
+# The directed case that drives a fill response toward its longest wait after X, on the figure
+# build, whose probe times it. It fails when the wait passes the bench's limit.
+.PHONY: bench-fill-bound
+bench-fill-bound: $(BENCH_DIR)/figures/verilator/Vvqc_tb
+	@$< +test=fill_bound +period_ns=$(BENCH_PERIOD) $(BENCH_FILL_BOUND_ARGS) > $(BENCH_DIR)/figures/fill_bound.log 2>&1; \
+	grep '^bench: fill_bound\|fill responses timed\|^FIGURE\|^ERROR' $(BENCH_DIR)/figures/fill_bound.log; \
+	verdict=$$(grep -v '^- ' $(BENCH_DIR)/figures/fill_bound.log | grep -v '^ *$$' | tail -1); \
+	echo "$$verdict"; \
+	[ "$$verdict" = "BENCH PASS" ]

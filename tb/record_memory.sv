@@ -34,6 +34,7 @@ module record_memory (
     logic [16:0] address;
     logic [6:0]  tag;
     logic [63:0] word;
+    longint      accepted;
     longint      due;
     int          generation;
   } read_t;
@@ -44,6 +45,7 @@ module record_memory (
   logic        presenting;
   longint      now;
   int          late_limit;
+  bit          held[int];   // addresses whose returns wait for a release
 
   initial begin
     rm_rd_ready = 1'b0;
@@ -73,6 +75,15 @@ module record_memory (
     records[int'(address)] = word;
   endfunction
 
+  // A held address returns only after its release, and still within 200 cycles of its read.
+  function automatic void hold(logic [16:0] address);
+    held[int'(address)] = 1'b1;
+  endfunction
+
+  function automatic void release_hold(logic [16:0] address);
+    held.delete(int'(address));
+  endfunction
+
   // DRIVE
   always @(posedge drive_tick) begin
     int pick;
@@ -91,6 +102,8 @@ module record_memory (
     if (!presenting && !hold_returns) begin
       pick = -1;
       foreach (reads[index]) begin
+        if (held.exists(int'(reads[index].address)))
+          continue;
         if (reads[index].due <= now && (pick < 0 || reads[index].due < reads[pick].due))
           pick = index;
       end
@@ -137,6 +150,7 @@ module record_memory (
       entry.address = rm_rd_addr;
       entry.tag = rm_rd_tag;
       entry.word = peek(rm_rd_addr);
+      entry.accepted = now;
       entry.due = now + longint'($urandom_range(delay_max, delay_min));
       entry.generation = generation;
       reads.push_back(entry);
@@ -161,6 +175,9 @@ module record_memory (
       if (returning.generation != generation)
         stale_returns++;
     end
+    foreach (reads[index])
+      if (held.exists(int'(reads[index].address)) && now - reads[index].accepted == 200)
+        fail($sformatf("read of %05h held for 200 cycles", reads[index].address));
     outstanding = reads.size() + (presenting ? 1 : 0);
     stale_outstanding = (presenting && returning.generation != generation) ? 1 : 0;
     foreach (reads[index])

@@ -13,6 +13,7 @@ package vqc_bench_pkg;
   localparam int RSP_PKT_MAX = 16383;
   localparam int HIT_LATENCY_LIMIT = 10;
   localparam int FILL_WAIT_LIMIT = 320;
+  localparam int FILL_X_WAIT_LIMIT = 258;
 
   typedef struct packed {
     logic [7:0][127:0] masks;

@@ -605,26 +605,146 @@ module vqc_tb;
     end
   end
 
-  // FILL RESPONSE STORE PROBE
-  // The only reference into the engine. It is compiled only for the figure runs of the bench's
-  // make file, since the bench's own runs see the ports alone and also run on netlists.
+  // ENGINE PROBE
+  // The only references into the engine: the fill response store's valid bits, the fill that
+  // writes its response at X, and the miss entries' valid bits. It is compiled only for the
+  // figure runs of the bench's make file, since the bench's own runs see the ports alone and also
+  // run on netlists.
 `ifdef VQC_STORE_PROBE
   `define FILL_STORE_VALID u_update.u_fill_response_store.entry_valid
+  `define FILL_STORE_ANSWER u_update.u_fill_response_store.answers
+  `define FILL_STORE_QID u_update.u_fill_response_store.x_qid
+  `define MISS_ENTRY_VALID u_missq.entry_valid
   int store_high[4];
 
-  initial
+  // fill responses timed from their fill's X to the first response of their queue on the port
+  int          x_wait_limit;
+  longint      x_open[int];
+  int          x_slice[int];
+  bit          x_reported[int];
+  int          x_waited[int];   // the last wait of each queue
+  longint      rsp_held_last;
+  int          x_waits;
+  int          x_waits_excused;
+  int          x_wait_worst;
+  string       x_wait_worst_case;
+  int          probe_answers[4];
+  longint      probe_answer_cycle[4][$];
+  logic [16:0] probe_answer_queue[4][$];
+
+  // miss entry lifetimes, from allocation at X to the fill's X, for entries allocated in the window
+  logic [31:0] entry_seen[4];
+  longint      entry_since[4][32];
+  bit          entry_counted[4][32];
+  longint      lifetime_sum;
+  int          lifetime_count;
+  int          lifetime_worst;
+
+  initial begin
     store_high = '{0, 0, 0, 0};
+    if (!$value$plusargs("fill_x_wait_limit=%d", x_wait_limit))
+      x_wait_limit = FILL_X_WAIT_LIMIT;
+    rsp_held_last = 0;
+    x_waits = 0;
+    x_waits_excused = 0;
+    x_wait_worst = 0;
+    x_wait_worst_case = "";
+    probe_answers = '{0, 0, 0, 0};
+    entry_seen = '{0, 0, 0, 0};
+    lifetime_sum = 0;
+    lifetime_count = 0;
+    lifetime_worst = 0;
+  end
 
   always @(posedge sample_tick) begin
     int level[4];
+    logic answer[4];
+    logic [16:0] answer_qid[4];
+    logic [31:0] valid[4];
+    logic [16:0] qid;
+    int waited;
     level[0] = $countones(dut.u_slice0.`FILL_STORE_VALID);
     level[1] = $countones(dut.u_slice1.`FILL_STORE_VALID);
     level[2] = $countones(dut.u_slice2.`FILL_STORE_VALID);
     level[3] = $countones(dut.u_slice3.`FILL_STORE_VALID);
-    if (checking)
+    answer[0] = dut.u_slice0.`FILL_STORE_ANSWER;
+    answer[1] = dut.u_slice1.`FILL_STORE_ANSWER;
+    answer[2] = dut.u_slice2.`FILL_STORE_ANSWER;
+    answer[3] = dut.u_slice3.`FILL_STORE_ANSWER;
+    answer_qid[0] = dut.u_slice0.`FILL_STORE_QID;
+    answer_qid[1] = dut.u_slice1.`FILL_STORE_QID;
+    answer_qid[2] = dut.u_slice2.`FILL_STORE_QID;
+    answer_qid[3] = dut.u_slice3.`FILL_STORE_QID;
+    valid[0] = 32'(dut.u_slice0.`MISS_ENTRY_VALID);
+    valid[1] = 32'(dut.u_slice1.`MISS_ENTRY_VALID);
+    valid[2] = 32'(dut.u_slice2.`MISS_ENTRY_VALID);
+    valid[3] = 32'(dut.u_slice3.`MISS_ENTRY_VALID);
+    if (!checking || !rst_n || core_high < 2) begin
+      x_open.delete();
+      x_reported.delete();
+      entry_seen = valid;
+    end else begin
       for (int index = 0; index < 4; index++)
         if (level[index] > store_high[index])
           store_high[index] = level[index];
+
+      // The bound holds with rsp_ready high, so a wait over a held port is counted apart.
+      if (!rsp_ready)
+        rsp_held_last = cycle;
+      if (rsp_valid && rsp_ready && x_open.exists(int'(rsp_data[16:0]))) begin
+        qid = rsp_data[16:0];
+        waited = int'(cycle - x_open[int'(qid)]);
+        if (rsp_held_last >= x_open[int'(qid)]) begin
+          x_waits_excused++;
+        end else begin
+          x_waits++;
+          if (waited > x_wait_worst) begin
+            x_wait_worst = waited;
+            x_wait_worst_case = $sformatf("queue %05h of slice %0d, fill at X in cycle %0d, answered in cycle %0d by a %s response",
+                                          qid, x_slice[int'(qid)], x_open[int'(qid)], cycle, rsp_data[25] ? "fill" : "hit");
+          end
+          if (waited > x_wait_limit && !x_reported.exists(int'(qid)))
+            fail($sformatf("queue %05h: fill at X in cycle %0d answered on the port %0d cycles later, over %0d",
+                           qid, x_open[int'(qid)], waited, x_wait_limit));
+        end
+        x_waited[int'(qid)] = waited;
+        x_open.delete(int'(qid));
+        x_reported.delete(int'(qid));
+      end
+      foreach (x_open[key])
+        if (!x_reported.exists(key) && rsp_held_last < x_open[key] && cycle - x_open[key] > x_wait_limit) begin
+          x_reported[key] = 1'b1;
+          fail($sformatf("queue %05h: fill at X in cycle %0d still unanswered on the port after %0d cycles",
+                         key, x_open[key], x_wait_limit));
+        end
+      for (int index = 0; index < 4; index++)
+        if (answer[index]) begin
+          probe_answers[index]++;
+          probe_answer_cycle[index].push_back(cycle);
+          probe_answer_queue[index].push_back(answer_qid[index]);
+          if (!x_open.exists(int'(answer_qid[index]))) begin
+            x_open[int'(answer_qid[index])] = cycle;
+            x_slice[int'(answer_qid[index])] = index;
+          end
+        end
+
+      // miss entries
+      for (int index = 0; index < 4; index++) begin
+        for (int entry = 0; entry < 32; entry++) begin
+          if (valid[index][entry] && !entry_seen[index][entry]) begin
+            entry_since[index][entry] = cycle;
+            entry_counted[index][entry] = measuring;
+          end
+          if (!valid[index][entry] && entry_seen[index][entry] && entry_counted[index][entry]) begin
+            lifetime_sum += cycle - entry_since[index][entry];
+            lifetime_count++;
+            if (int'(cycle - entry_since[index][entry]) > lifetime_worst)
+              lifetime_worst = int'(cycle - entry_since[index][entry]);
+          end
+        end
+        entry_seen[index] = valid[index];
+      end
+    end
   end
 
   function automatic void report_store();
@@ -636,6 +756,16 @@ module vqc_tb;
     $display("bench: fill response store high-water by slice %0d %0d %0d %0d", store_high[0], store_high[1],
              store_high[2], store_high[3]);
     $display("FIGURE fill_store_high_water %0d", highest);
+    $display("bench: %0d fill responses timed from their fill's X with rsp_ready high, worst %0d cycles (%s); %0d more behind a held port; limit %0d",
+             x_waits, x_wait_worst, x_wait_worst_case, x_waits_excused, x_wait_limit);
+    if (x_waits > 0)
+      $display("FIGURE fill_x_wait_max_cycles %0d", x_wait_worst);
+    if (lifetime_count > 0) begin
+      $display("bench: %0d miss entries allocated in the window, lifetime mean %.1f, worst %0d cycles", lifetime_count,
+               real'(lifetime_sum) / real'(lifetime_count), lifetime_worst);
+      $display("FIGURE miss_lifetime_mean_cycles %.1f", real'(lifetime_sum) / real'(lifetime_count));
+      $display("FIGURE miss_lifetime_max_cycles %0d", lifetime_worst);
+    end
   endfunction
 `else
   function automatic void report_store();
@@ -1301,6 +1431,210 @@ module vqc_tb;
     fill_timing();
     finish_clean("fill_timing");
     check_counters("fill_timing");
+  endtask
+
+  // FILL RESPONSE BOUND
+  // Grants of one cached queue of slice 0 every cycle, so that credit hits take every slot at X
+  // there; while bound_spread is set they go to cached queues of the other three slices instead.
+  logic        bound_stream;
+  logic        bound_spread;
+  int          bound_turn;
+  logic [16:0] bound_hot[4];
+
+  initial begin
+    bound_stream = 1'b0;
+    bound_spread = 1'b0;
+    bound_turn = 0;
+  end
+
+  always @(posedge sample_tick) begin
+    if (bound_stream)
+      while (u_credit.waiting() < 2) begin
+        if (bound_spread) begin
+          bound_turn = bound_turn % 3 + 1;
+          send_grant(bound_hot[bound_turn], small_grant());
+        end else begin
+          send_grant(bound_hot[0], small_grant());
+        end
+      end
+  end
+
+  // Slice 0 gets five fill responses at X within a few cycles while every later grant hits
+  // there, so the first goes to its register at the top and four wait in the store, the last of
+  // them the response timed. The other slices' registers are kept full of young responses, so
+  // that they take their turns at the port ahead of slice 0 and seldom ask for an empty credit
+  // cycle: each of their records is held at the memory and released when that slice's previous
+  // response leaves its register. A register whose response, or the next one in its store, has
+  // waited 30 cycles is emptied by a grant of its queue, whose hit takes the response over
+  // without a port cycle.
+  task automatic run_fill_bound();
+`ifdef VQC_STORE_PROBE
+    logic [16:0] own[5];
+    logic [16:0] supply[4][$];
+    int          supply_count;
+    int          released[4];
+    int          removed[4];
+    int          answer_base[4];
+    longint      removed_at[4];
+    logic        refreshing[4];
+    int          base;
+    int          refreshes;
+    longint      start;
+    longint      timed_x;
+    longint      since;
+    logic [16:0] timed;
+    logic [16:0] held_queue;
+    logic        all_read;
+    logic [1:0]  rsp_slice;
+    if (!$value$plusargs("supply=%d", supply_count))
+      supply_count = 8;
+    program_codec(traffic_codec);
+    for (int index = 0; index < 4; index++) begin
+      bound_hot[index] = qid_for(index, 60, 400);
+      send_grant(bound_hot[index], 1);
+    end
+    drain("fill_bound warm");
+
+    // the last fill response before the run is slice 0's, so the port's turn starts at slice 1
+    send_grant(qid_for(0, 61, 400), 1);
+    drain("fill_bound turn");
+
+    // cold queues in sets of their own, so that no fill has a valid victim
+    for (int k = 0; k < 5; k++) begin
+      own[k] = qid_for(0, 8 + k, 410);
+      u_memory.hold(own[k]);
+      send_grant(own[k], small_grant());
+    end
+    for (int k = 0; k < supply_count; k++)
+      for (int index = 1; index < 4; index++) begin
+        supply[index].push_back(qid_for(index, 8 + k, 420));
+        u_memory.hold(supply[index][k]);
+        send_grant(supply[index][k], small_grant());
+      end
+    for (int index = 0; index < 4; index++) begin
+      released[index] = 0;
+      removed[index] = 0;
+      removed_at[index] = 0;
+      refreshing[index] = 1'b0;
+      answer_base[index] = probe_answers[index];
+    end
+    bound_stream = 1'b1;
+    start = cycle;
+    all_read = 1'b0;
+    while (!all_read && cycle - start < 400) begin
+      @(posedge sample_tick);
+      all_read = 1'b1;
+      foreach (own[k])
+        if (!read_cycle_of.exists(int'(own[k])))
+          all_read = 1'b0;
+      for (int index = 1; index < 4; index++)
+        foreach (supply[index][k])
+          if (!read_cycle_of.exists(int'(supply[index][k])))
+            all_read = 1'b0;
+    end
+    if (!all_read)
+      fail("fill_bound: cold queues not all read");
+
+    // slice 0's five fills, with the grants moved to the other slices until they have issued
+    base = probe_answers[0];
+    bound_spread = 1'b1;
+    foreach (own[k])
+      u_memory.release_hold(own[k]);
+    start = cycle;
+    while (probe_answers[0] < base + 5 && cycle - start < 200)
+      @(posedge sample_tick);
+    bound_spread = 1'b0;
+    if (probe_answers[0] < base + 5) begin
+      fail("fill_bound: slice 0's five fills not at X");
+      timed = own[4];
+      timed_x = cycle;
+    end else begin
+      timed = probe_answer_queue[0][base + 4];
+      timed_x = probe_answer_cycle[0][base + 4];
+    end
+    for (int k = 0; k < 5; k++)
+      $display("bench: fill_bound slice 0 fill %0d of queue %05h at X in cycle %0d", k,
+               probe_answer_queue[0][base + k], probe_answer_cycle[0][base + k]);
+
+    // the other slices' supply: a first response for the register, a second for the store, then
+    // one more each time that slice's register empties
+    wait_cycles(8);
+    for (int index = 1; index < 4; index++) begin
+      u_memory.release_hold(supply[index][0]);
+      released[index] = 1;
+    end
+    wait_cycles(20);
+    for (int index = 1; index < 4; index++) begin
+      u_memory.release_hold(supply[index][1]);
+      released[index] = 2;
+    end
+    refreshes = 0;
+    start = cycle;
+    while (x_open.exists(int'(timed)) && cycle - start < 1000) begin
+      @(posedge sample_tick);
+      rsp_slice = slice_of(rsp_data[16:0]);
+      // a response of the queue believed in a register: it left, or a hit took it over
+      if (rsp_valid && rsp_ready && rsp_slice != 2'd0 &&
+          probe_answers[rsp_slice] > answer_base[rsp_slice] + removed[rsp_slice] &&
+          rsp_data[16:0] == probe_answer_queue[rsp_slice][answer_base[rsp_slice] + removed[rsp_slice]] &&
+          (rsp_data[25] || rsp_data[24:17] > 8'd1)) begin
+        if (tracing)
+          $display("trace %0d fill_bound slice %0d register emptied by a %s response", cycle, rsp_slice,
+                   rsp_data[25] ? "fill" : "hit");
+        removed[rsp_slice]++;
+        removed_at[rsp_slice] = cycle;
+        refreshing[rsp_slice] = 1'b0;
+        if (released[rsp_slice] < supply_count) begin
+          u_memory.release_hold(supply[rsp_slice][released[rsp_slice]]);
+          released[rsp_slice]++;
+        end
+      end
+
+      // registers and stores kept young
+      for (int index = 1; index < 4; index++)
+        if (!refreshing[index] && probe_answers[index] > answer_base[index] + removed[index] + 1) begin
+          since = probe_answer_cycle[index][answer_base[index] + removed[index]] + 3;
+          if (removed_at[index] + 3 > since)
+            since = removed_at[index] + 3;
+          if (cycle - since >= 30 || cycle - probe_answer_cycle[index][answer_base[index] + removed[index] + 1] >= 30) begin
+            held_queue = probe_answer_queue[index][answer_base[index] + removed[index]];
+            if (tracing)
+              $display("trace %0d fill_bound slice %0d register of queue %05h emptied by a grant", cycle, index,
+                       held_queue);
+            send_grant(held_queue, small_grant());
+            refreshing[index] = 1'b1;
+            refreshes++;
+          end
+        end
+
+      // the record memory's 200-cycle bound
+      for (int index = 1; index < 4; index++)
+        while (released[index] < supply_count &&
+               cycle - read_cycle_of[int'(supply[index][released[index]])] >= 185) begin
+          u_memory.release_hold(supply[index][released[index]]);
+          released[index]++;
+        end
+    end
+    // A much shorter wait means the case no longer drives the response toward its bound.
+    if (x_open.exists(int'(timed)) || !x_waited.exists(int'(timed)))
+      fail($sformatf("fill_bound: the fill response of queue %05h never left", timed));
+    else if (x_waited[int'(timed)] < 200)
+      fail($sformatf("fill_bound: the fill response of queue %05h left %0d cycles after its X, under 200",
+                     timed, x_waited[int'(timed)]));
+    else
+      $display("bench: fill_bound timed response of queue %05h, fill at X in cycle %0d, on the port %0d cycles later, %0d registers emptied by grants",
+               timed, timed_x, x_waited[int'(timed)], refreshes);
+    bound_stream = 1'b0;
+    for (int index = 1; index < 4; index++)
+      while (released[index] < supply_count) begin
+        u_memory.release_hold(supply[index][released[index]]);
+        released[index]++;
+      end
+    finish_clean("fill_bound");
+    check_counters("fill_bound");
+`else
+    fail("test=fill_bound needs the bench built with VQC_STORE_PROBE, which times a fill from its X");
+`endif
   endtask
 
   // MISSES, FILLS AND EVICTIONS
@@ -2297,6 +2631,7 @@ module vqc_tb;
       "same_queue": run_same_queue();
       "misses": run_misses();
       "fill_timing": run_fill_timing();
+      "fill_bound": run_fill_bound();
       "backpressure": run_backpressure();
       "reset_core": run_reset_core();
       "reset_cfg": run_reset_cfg();
