@@ -140,8 +140,8 @@ The first top route failed at the centre cuts and in the crowded spine, so the f
    * - 15
      - At two updates a cycle the port sends one response a cycle, so fill responses get only the cycles that hits leave free and their backlog has no downward drift; a waiting fill response that held its miss entry would stall the update ports.
      - high
-     - Fill responses wait in a store of four entries in each slice; the fill frees its miss entry at X as before. A response that has waited 48 cycles asks for an empty credit cycle. The specification states that the sustained figure uses the whole port and gives the wait bounds (128 cycles after the fill's X, 320 after the return) as set over measurement.
-     - ``make bench-figures``: 40 seeds give 1.9823 to 1.9952 updates a cycle, worst hit 8, worst fill wait 98 to 231 cycles, store high-water 4; a quarter of grants missing 1.6925 (wait 236), half 1.3185 (wait 181, worst hit 10); the fill store sizing record
+     - Fill responses wait in a store of four entries in each slice; the fill frees its miss entry at X as before. A response that has waited 48 cycles asks for an empty credit cycle. The specification states that the sustained figure uses the whole port and derives the wait after the fill's X (at most 258 cycles, 234 while no credit waits at L, against 128 stated before from measurement). The wait after the record's return has no bound without a limit on a slice's backlog of fills and ``rm_wr_ready`` high, so its 320 cycles stay a bench limit set over measurement.
+     - ``make bench-figures``: 40 seeds give 1.9823 to 1.9952 updates a cycle, worst hit 8, worst fill wait 98 to 231 cycles, store high-water 4; a quarter of grants missing 1.6925 (wait 236), half 1.3185 (wait 181, worst hit 10); fill's X to port 75 to 118 cycles at 40 seeds, 82 and 45 with grants missing, 224 in ``make bench-fill-bound``; the fill store sizing record
    * - 16
      - (A) The fill of Q installs its line at L in cycle 100, a grant of Q hits in cycle 101, and its hit response leaves ahead of the fill's. (B) A hit absorbs a waiting fill response in the cycle in which the top takes it, and both leave, answering three grants as five.
      - high
@@ -182,8 +182,8 @@ The amended specification, with every architecture change made since the plan (t
    * - 21
      - Twenty grants to cold queues, five a slice, miss, and from then on every grant hits. One hole in 8 cycles frees one port cycle, so the eighth fill response left 69 cycles after its X and the twentieth 153, over the 64-cycle bound.
      - medium
-     - The top closes the credit port in every cycle in which more late fill responses and aged ops are raised than empty credit cycles were left in the last 8 cycles.
-     - ingress unit bench (the empty cycles against a reference); the fill waits measured in every bench run and in the fill store sizing record, against the restated bounds
+     - The top closes the credit port in every cycle in which more late fill responses and aged ops are raised than empty credit cycles were left in the last 8 cycles. With it a fill response leaves at most 234 cycles after its X, 258 if credits wait at L, as the specification's Fill responses section derives; the 64 and the later 128 cycles had not been derived and are withdrawn.
+     - ingress unit bench (the empty cycles against a reference); ``make bench-fill-bound``, five fill responses of one slice behind a grant a cycle that hits there, with the other slices' registers kept full ahead of it (224 cycles, and a failure when run with a limit of 223); the figure runs time every fill from X against 258 (75 to 118 cycles at 40 seeds); the return to port in every bench run against the bench's 320
    * - 22
      - A hit was flagged against a fill response that left its register on the same edge, and the flagged head then waited on an empty register, which could deadlock the response port.
      - medium

@@ -219,7 +219,7 @@ Every accepted grant is answered exactly once, by one response on ``rsp_data``.
 - A grant that finds its queue in the cache is answered by a hit response of its own, with ``grants`` equal to 1, or more when the hit took over a waiting fill response of its queue (below).
 - Grants that arrive while the queue's record is being fetched are merged, and the fill that installs the queue answers all of them with one fill response.
 - A fill response waits until the port has a cycle that no hit needs. A later hit of the same queue takes over its grants, with its own newer state, and the fill response is dropped, so that the port never shows an older state after a newer one. A fill response already shown on ``rsp_data`` stays until it is taken, as the valid/ready rule requires, and the hits of its queue that follow it leave after it.
-- While ``rsp_ready`` and ``rm_wr_ready`` are high, a fill response leaves the port at most 320 cycles after the record memory returned its queue's record. A fill response that has waited 48 cycles closes the credit port for a cycle, to make room for it.
+- While ``rsp_ready`` is high, a fill response leaves the port at most 258 cycles after the fill that made it, as the specification derives. The time from the record memory's return of the queue's record is not bounded by the block alone: it grows with the records of the same slice returned ahead of it and waits for ``rm_wr_ready``. The bench's workloads keep it within 320 cycles. A fill response that has waited 48 cycles closes the credit port for a cycle, to make room for it.
 - ``grants`` counts at most 255. A miss entry or a merged response that would pass 255 holds at 255 and sets the sticky ``MERGE_SAT`` status bit. The credit stream brings at most one grant per cycle and a record read returns within 200 cycles (a requirement on the record memory), so this cannot happen in normal use.
 
 Ordering

@@ -191,9 +191,56 @@ A fill response therefore never takes a port cycle while a hit waits, and the 10
 
 So per queue no response shows an older state after a newer one, and every grant is answered exactly once: a grant is counted in a fill response while it waits in the store, in the hit that takes it over, or in the fill register, and each move frees the place that it leaves on the same edge.
 
-At two updates a cycle the credit stream brings one grant a cycle and the port sends one response a cycle, so the sustained figure uses the whole response port. A grant that misses leaves a free cycle at the port, but about 60 cycles before its fill response exists, so with hits first a fill response could wait without bound. A slice raises its pause request also when its oldest waiting fill response has waited ``FILL_LATE`` cycles (48), and the top treats a fill register that has held its response 48 cycles alike. In every cycle in which more pause requests and late registers are raised than the top has left empty credit cycles in the last 8 cycles, it closes the credit port for one more cycle. The missing grant leaves a free slot at every slice's L about two cycles later, a free cycle on every slice's lane about five cycles later and at the port about nine cycles later, in which the aged op issues or the late response moves on. Closing the credit port costs updates only while fill responses or aged ops wait, which the sustained workload, whose grants go to cached queues, seldom causes.
+At two updates a cycle the credit stream brings one grant a cycle and the port sends one response a cycle, so the sustained figure uses the whole response port. A grant that misses leaves a free cycle at the port, but about 60 cycles before its fill response exists, so with hits first a fill response could wait without bound. A slice raises its pause request also when its oldest waiting fill response has waited ``FILL_LATE`` cycles (48), and the top treats a fill register that has held its response 48 cycles alike. In every cycle in which more pause requests and late registers are raised than the top has left empty credit cycles in the last 8 cycles, it closes the credit port for one more cycle. An empty credit cycle decided in cycle d keeps the credit port closed in d+1 and the lane empty in d+2. Every slice's L then has a slot with no new credit in d+3, which an aged op takes, and its X holds no credit hit in d+6, so a slice that holds its fill credit sends its oldest waiting response, which reaches its fill register at the top in d+8. In d+8 the hit queue is empty, the output register takes a fill register, and that response is on the port in d+9. Closing the credit port costs updates only while fill responses or aged ops wait, which the sustained workload, whose grants go to cached queues, seldom causes.
 
-We sized the threshold and the store from the workload (the fill store sizing record in runs/). Each late response costs an empty credit cycle, and at 12 cycles they came often enough to hold the workload at 1.958 to 1.968 updates a cycle. At 48 cycles the 40 seeds give 1.982 to 1.993 with a worst hit of 8 cycles, and 8 store entries instead of 4 change little. With ``rsp_ready`` high, a fill response leaves the port at most 128 cycles after its fill's X, and at most 320 cycles after its record's return while ``rm_wr_ready`` is also high. These bounds are set with margin over what we measured, not derived: the worst over the 40 seeds and the runs with a quarter and half of the grants missing was 108 cycles after X and 236 after the return. The time from the return to the fill is the larger part, since at the miss-heavy point the write channel runs near one write a cycle and fills wait for writeback room. The bench checks the port figure in every run.
+We sized the threshold and the store from the workload (the fill store sizing record in runs/). Each late response costs an empty credit cycle, and at 12 cycles they came often enough to hold the workload at 1.958 to 1.968 updates a cycle. At 48 cycles the 40 seeds give 1.982 to 1.993 with a worst hit of 8 cycles, and 8 store entries instead of 4 change little. The threshold makes a fill response wait longer than its 48 cycles, and the next section bounds by how much.
+
+Fill response wait
+~~~~~~~~~~~~~~~~~~
+
+We bound the time from a fill's X to the cycle in which its response, or the hit that took it over, is on the port, with ``rsp_ready`` high and no reset, flush or BIST in between. Let the fill be at X in cycle x in slice s. The bound rests on these steps:
+
+- At most four responses of slice s are ahead of it. The store has four entries and sends the oldest first, and a merge keeps an entry's age, so at most three older ones wait there. The slice holds one fill credit, so at most one more is in its response register or its fill register at the top.
+- The entry raises ``late`` once it has waited 48 cycles, so the slice's pause request is up from x+49 at the latest and stays up until the response leaves the store. A fill register that received its response in cycle r asks from r+47.
+- While a request is up, the top makes at least one empty credit cycle in every 8, since it closes the credit port in any cycle in which the requests outnumber the empty cycles it made in the last 8.
+- The empty cycle decided in d frees the port in d+8 and refills every waiting slice's register in time for it, as above. More generally, a port cycle f is free of hits only if no slice had a credit hit at X in f-2, so a slice whose register was emptied in f-4 or earlier, and whose store holds a response, has refilled it by f. A register emptied in p gets its credit back in p+2, so it misses at most the free port cycles p+1 to p+3.
+- The round robin among the fill registers serves every other slice at most once between two services of slice s while s's register is full, so each departure from s's register takes at most 4 free port cycles.
+
+The worst case has a response in s's register and three in its store, all late by x+49, and the other three slices' registers full and ahead of s at every turn. Requests raised earlier, by older responses or by other slices, only add empty cycles.
+
+- Both requests are up until the register's response leaves. The empty cycles decided in x+49, x+50, x+57 and x+58 free the port in x+57, x+58, x+65 and x+66, and the fourth takes it.
+- One request is up from then on, so one empty cycle comes in 8. Each older store entry is sent two cycles before the first free port cycle after the credit comes back, and leaves at the fourth free port cycle after the one before it, in x+90, x+122 and x+154.
+- The response is sent in x+160 and reaches its register in x+162, where the free port cycle goes to the next slice. Its store no longer asks, and nothing else is sure to ask until its register does, in x+209.
+- The empty cycles decided in x+209, x+217 and x+225 serve the two remaining slices and then it, in x+233, so it is on the port in x+234.
+
+The threshold enters twice, once in the store and once in the register, so this worst case comes to 2 x ``FILL_LATE`` + 138 cycles. With s's register empty at x the same count gives x+225.
+
+A credit that waits at L, which happens only while every free miss entry of its slice is claimed by updates in flight, reaches the hit queue late, and hits arriving together can take a port cycle that an empty credit cycle had freed. At most 10 credits hold hit room at any time, and while no credit waits at L at most 7 of them are on their way to the hit queue, so in any stretch of port cycles the hits take at most 3 more than the credits sent 7 cycles earlier. At most 3 empty cycles are lost this way, 24 cycles at one in 8. A fill response therefore leaves the port at most 258 cycles after its fill's X, and at most 234 cycles while no credit waits at L. This is well above the 128 cycles that we stated before from measurement.
+
+The figure runs of the bench time every fill from its X to the port and fail over 258 cycles. The directed case ``test=fill_bound`` drives toward the worst case above. Slice 0 makes five fill responses while every grant hits there, one to its register and four to its store, and the other three slices' registers are kept full of young responses that take their turns ahead of slice 0 without asking for empty cycles. Each of their records is held at the record memory until that slice's register empties, and a register whose response, or the next one in its store, has waited 30 cycles is emptied by a grant of its queue, whose hit takes the response over without a port cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run (``make bench-figures``, ``make bench-fill-bound``)
+     - fill's X to port, worst
+     - record's return to port, worst
+   * - workload, ``+seed=1`` to ``40``
+     - 75 to 118
+     - 98 to 231
+   * - workload, ``+grant_cold=250``
+     - 82
+     - 236
+   * - workload, ``+grant_cold=500``
+     - 45
+     - 181
+   * - ``test=fill_bound``
+     - 224
+     - 236
+
+The directed case comes within 10 cycles of the 234 derived for it. Slice 0's records reached X 2 cycles apart, also when they were all due at the record memory at once, and the fifth fill waited for a store place, so the five fills spanned 11 cycles and the requests started 39 cycles after the timed fill's X rather than 49. Waits with a credit held at L were not driven.
+
+The time from a record's return to the port has no bound that follows from the RTL alone. After its return the record waits for a pull while its slice's fill buffer is full, then its fill waits for writeback room, which only the write channel frees, for a store place, which only the port frees as the slice's earlier responses leave, and for a slot at L, which at one grant a cycle it gets only through its own pause request. The slice's other returned records stand ahead of it at every step, and up to 31 other miss entries of the slice can hold returned records at once. Each response ahead costs up to 4 free port cycles, 32 cycles while only slice s asks, so the wait grows with the backlog that the workload builds. A bound needs ``rm_wr_ready`` high and a limit on the fill responses of one slice that are between their return and the port at once. Neither the interface nor the workload states such a limit, so 320 cycles is kept only as the bench's limit for this time, set over the 236 measured, and is not a bound. Most of it passes before X, since at the miss-heavy point the write channel runs near one write a cycle and fills wait for writeback room.
 
 Record memory protocol
 ----------------------
@@ -291,7 +338,7 @@ Each slice's BIST engine runs its eight macros in parallel, all started together
 Sizing
 ------
 
-Slice slots at the miss-heavy point are 0.5 updates and 0.25 fills a cycle. A miss entry lives from allocation to its fill's X: request and port 3 cycles, round trip 48, return register and buffer 3, transfer and decompress 3, fill L to X 4, about 61 cycles, plus the waits at a record read port that the workload keeps nearly full. At 0.25 misses a cycle that is over 15 busy entries on average, plus up to 4 held for updates between L and X and the credit reserve of 4.
+Slice slots at the miss-heavy point are 0.5 updates and 0.25 fills a cycle. A miss entry lives from its allocation at X to its fill's X. Unloaded that is 63 cycles: 3 from the miss's X to the read's acceptance, the 48-cycle round trip, and 12 from the return to the fill's X through the return buffer, the pull and transfer, ``decompress`` and L to X. The workload adds the waits at a record read port that it keeps nearly full, for pulls and for writeback room. Its entries live 81.0 cycles on average and 203 at the longest (``make bench-figures`` at ``+seed=1`` to ``40`` in Verilator on the RTL of commit c38953a, every entry allocated in the 4,000-cycle window, means 68.0 to 93.3 by seed). At 0.25 misses a cycle that is about 20 busy entries on average, plus up to 4 held for updates between L and X and the credit reserve of 4.
 
 The workload run at each size (enqueues carry the misses, grants go to cached queues; ``+seed=1`` to ``3``; 24 fill response entries, 10 hit response entries) and the slice's cells and flops from a trial synthesis at the slow corner:
 
@@ -331,7 +378,7 @@ The workload run at each size (enqueues carry the misses, grants go to cached qu
 
 We hold the workload to at least 1.98 updates a cycle, 0.23 misses a slice cycle and a worst hit of 10 cycles at each of 40 seeds in Verilator, over a 4,000-cycle window after 2,000 cycles of warm-up. Two updates a cycle is the ceiling of two ports that take one update each, so we read the requirement as sustained within 1%. The cycles that are lost come from the credit port closing for hit room and from enqueue stalls in the slice that a seed loads most.
 
-Only 32 entries meet 1.98 updates a cycle, and only at some seeds, so ``MISS_DEPTH`` is 32 and the margin is thin. Once the age bound counted only the cycles in which an op could issue, 32 entries gave 1.982 to 1.996 updates a cycle over 40 seeds in Verilator, but 1.975 to 1.996 over 30 seeds of the four-state simulator, so the margin is still thin (the workload margin record in runs/). Since a single take-over costs no port cycle, the worst hit is 8 cycles at every one of those 40 seeds in Verilator, with 1.968 to 2.000 updates a cycle. The lowest, seed 31, loses its cycles in the enqueue stream behind returned records. Eight entries carry one miss in 18 cycles, not the one in 6 that the requirements expected, because a miss lives about 61 cycles rather than the bare 48-cycle round trip. With half the grants missing (``+grant_cold=500``) the response port, which must answer every grant, holds the engine at about 1.4 updates a cycle at 24 and 32 entries with the earlier shared fill response queue, and at 1.32 with the fill responses held in the slices (4 store entries; 1.42 with 8). With a quarter missing it sustains 1.69.
+Only 32 entries meet 1.98 updates a cycle, and only at some seeds, so ``MISS_DEPTH`` is 32 and the margin is thin. Once the age bound counted only the cycles in which an op could issue, 32 entries gave 1.982 to 1.996 updates a cycle over 40 seeds in Verilator, but 1.975 to 1.996 over 30 seeds of the four-state simulator, so the margin is still thin (the workload margin record in runs/). Since a single take-over costs no port cycle, the worst hit is 8 cycles at every one of those 40 seeds in Verilator, with 1.968 to 2.000 updates a cycle. The lowest, seed 31, loses its cycles in the enqueue stream behind returned records. On the RTL of commit c38953a with ``MISS_DEPTH`` set to 8 in a copy, ``make bench-figures`` at ``+seed=1`` to ``3`` gives 0.0489 to 0.0496 misses a slice cycle and 1.17 to 1.18 updates a cycle, so eight entries carry one miss in about 20 cycles, not the one in 6 that the requirements expected. A miss then lives 64 cycles on average, close to its unloaded 63, but the credit reserve keeps 4 of the 8 entries from enqueues and updates in flight claim more, so enqueue misses hold only about 3 entries on average. With half the grants missing (``+grant_cold=500``) the response port, which must answer every grant, holds the engine at about 1.4 updates a cycle at 24 and 32 entries with the earlier shared fill response queue, and at 1.32 with the fill responses held in the slices (4 store entries; 1.42 with 8). With a quarter missing it sustains 1.69.
 
 Floorplan
 ---------

@@ -1,9 +1,9 @@
 Verification
 ============
 
-The top-level testbench (``tb/``) drives ``vqc_top`` only through its ports and checks it against the rules of the interface note. It was written from the specification, apart from the RTL. A scoreboard keeps every queue's expected state and checks each response: the credit exactly, in credit-stream order; the grant counts, which must add up to the grants sent; per-queue order; and a ``pkt_count`` that never falls and never exceeds the enqueues accepted so far. A record memory model returns reads after a set or random delay, in or out of order, takes read data at acceptance, and checks the tags, one read per queue at a time, and no read of a queue whose write waits. Every run ends with a flush, after which each record in the memory must equal the bench's own packing of its queue's state, and every grant must have been answered.
+The top-level testbench (``tb/``) drives ``vqc_top`` only through its ports and checks it against the rules of the interface note. It was written from the specification, apart from the RTL. A scoreboard keeps every queue's expected state and checks each response: the credit exactly, in credit-stream order; the grant counts, which must add up to the grants sent; per-queue order; and a ``pkt_count`` that never falls and never exceeds the enqueues accepted so far. A record memory model returns reads after a set or random delay, in or out of order, or holds the returns of chosen queues until the bench releases them (failing a hold that reaches 200 cycles), takes read data at acceptance, and checks the tags, one read per queue at a time, and no read of a queue whose write waits. Every run ends with a flush, after which each record in the memory must equal the bench's own packing of its queue's state, and every grant must have been answered.
 
-Every run also times the fill responses. When a queue's record is accepted on ``rm_rdata`` (the bench maps the return's tag to the address of its read), the grants of that queue that are still unanswered were merged into its miss entry, since a queue being fetched is not cached. The response that answers the last of them, the fill response or the hit that took it over, must leave the port within 320 cycles, counted only while ``rsp_ready`` and ``rm_wr_ready`` have stayed high since the return. A fill response for grants that came after the return is timed from the return too. The bench fails a wait at its 321st cycle without waiting for the response, and prints ``FIGURE fill_wait_max_cycles`` (the worst wait of the run, warm-up included) in every run that timed one. Waits behind a held port are counted apart and not judged.
+Every run also times the fill responses. When a queue's record is accepted on ``rm_rdata`` (the bench maps the return's tag to the address of its read), the grants of that queue that are still unanswered were merged into its miss entry, since a queue being fetched is not cached. The response that answers the last of them, the fill response or the hit that took it over, must leave the port within 320 cycles, counted only while ``rsp_ready`` and ``rm_wr_ready`` have stayed high since the return. The 320 cycles are the bench's limit, set over measurement, since the specification finds no bound on this time without a limit on a slice's backlog of returned records. A fill response for grants that came after the return is timed from the return too. The bench fails a wait at its 321st cycle without waiting for the response, and prints ``FIGURE fill_wait_max_cycles`` (the worst wait of the run, warm-up included) in every run that timed one. Waits behind a held port are counted apart and not judged.
 
 After a core reset the update ports must stay closed while any read from before the reset is still out at the record memory.
 
@@ -42,7 +42,7 @@ Each run is one entry of the bench's plusargs and passes on its last line, ``BEN
    * - ``test=mixed +seed=7``
      - random phases of load, back-pressure and memory timing, with flushes and core resets in between
 
-``test=fill_timing`` runs the fill timing sweeps alone. It is not among the design's runs, which are limited to twelve.
+``test=fill_timing`` runs the fill timing sweeps alone, and ``test=fill_bound`` drives a fill response toward its longest wait after its fill's X, as the specification's Fill responses section describes. Neither is among the design's runs, which are limited to twelve. ``test=fill_bound`` needs the probe below to see the fill's X, so it fails on a build without it and runs through ``make bench-fill-bound``. Besides the probe's limit it fails when the timed response leaves less than 200 cycles after its X, since the case would then no longer drive toward the bound. ``+supply=N`` sets the records held for each of the other slices (8); with 2 the timed response left after 105 cycles and the run failed on that line.
 
 Fill timing sweeps
 ^^^^^^^^^^^^^^^^^^
@@ -82,7 +82,13 @@ Both streams are always valid and ``rsp_ready`` is high, with a 48-cycle record 
 
 Every grant needs a response of its own, and the response port carries one a cycle, so at one grant a cycle the port has no spare cycle. Grants that miss are answered later by fill responses, which use the cycles that missing grants leave free and the credit port's hole for late fill responses. We run the workload with a stated share of grants going to queues that are not cached (``+grant_cold=250`` and ``500``, 25% and 50%) and report its updates a cycle and worst fill wait beside the workload's, without counting them as the workload.
 
-``make bench-figures`` runs the workload at seeds 1 to 40 and at both shares, two runs at a time with ``BENCH_THREADS=2``, and prints one row a run. It fails when a run fails, or when a seed's run stays below 1.98 updates a cycle or 0.23 misses a slice cycle or has a hit slower than 10 cycles. It builds the bench with ``VQC_STORE_PROBE`` defined, which adds the bench's only reference into the engine: the valid bits of each slice's fill response store, named once in the ``FILL_STORE_VALID`` macro of the testbench. The run then prints each slice's high-water mark and ``FIGURE fill_store_high_water``. The design's runs leave the probe out, since they see the ports alone and also run on netlists.
+``make bench-figures`` runs the workload at seeds 1 to 40 and at both shares, two runs at a time with ``BENCH_THREADS=2``, and prints one row a run. It fails when a run fails, or when a seed's run stays below 1.98 updates a cycle or 0.23 misses a slice cycle or has a hit slower than 10 cycles. It builds the bench with ``VQC_STORE_PROBE`` defined, which adds the bench's only references into the engine, each named once in a macro of the testbench: the valid bits of each slice's fill response store (``FILL_STORE_VALID``), the fill at X that writes a response and its queue (``FILL_STORE_ANSWER``, ``FILL_STORE_QID``), and the valid bits of each slice's miss entries (``MISS_ENTRY_VALID``). The run then prints:
+
+- each slice's store high-water mark and ``FIGURE fill_store_high_water``;
+- ``FIGURE fill_x_wait_max_cycles``, the longest time from a fill's X to the first response of its queue on the port, with ``rsp_ready`` high since the X. A wait over the specification's bound of 258 cycles fails the run, at the port or at its 259th cycle (``+fill_x_wait_limit=N`` sets another limit);
+- ``FIGURE miss_lifetime_mean_cycles`` and ``FIGURE miss_lifetime_max_cycles``, from a miss entry's allocation at X to its fill's X, for the entries allocated in the window.
+
+The design's runs leave the probe out, since they see the ports alone and also run on netlists.
 
 Results
 ^^^^^^^
@@ -221,6 +227,34 @@ The workload (``make bench-figures``):
      - 4 in every slice
 
 The two versions differ in the wait after which a fill response asks for an empty credit cycle, 12 cycles at 98363b3 and 48 at e898578. At 12 no seed reached 1.98 updates a cycle and 23 of 40 broke the 96-cycle bound; at 48 every seed meets the workload's three targets and every seed breaks the bound. Neither meets both, so the bound or the way fill responses reach the port is still open.
+
+The specification has since derived the wait after the fill's X and kept 320 cycles from the return as the bench's limit. On the RTL of commit c38953a, ``make bench-figures`` gives the same updates, misses, worst hits and waits from the return as e898578 in every run of the table above, and with the probe's new figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - runs
+     - fill's X to port, worst
+     - miss entry lifetime, mean
+     - miss entry lifetime, worst
+   * - seeds 1 to 40
+     - 75 to 118
+     - 68.0 to 93.3, 81.0 over all 159,151 entries
+     - 96 to 203
+   * - ``+grant_cold=250``
+     - 82
+     - 91.1
+     - 198
+   * - ``+grant_cold=500``
+     - 45
+     - 92.4
+     - 205
+   * - ``test=fill_bound`` (``make bench-fill-bound``)
+     - 224
+     -
+     -
+
+The check of the wait after X was seen to fail on a bad limit. ``make bench-fill-bound BENCH_FILL_BOUND_ARGS=+fill_x_wait_limit=223`` ends in ``BENCH FAIL`` after ``ERROR cycle 1301: queue 19aab: fill at X in cycle 1077 answered on the port 224 cycles later, over 223``, and the workload at ``+seed=11`` fails with ``+fill_x_wait_limit=117`` on queue 1ff6d, answered 118 cycles after its X.
 
 Other checks
 ------------

@@ -15,7 +15,7 @@ This pass changed the architecture so that the top can route, after two outside 
 | updates per cycle, workload | at least 1.98 at every seed | 1.9912 (sign-off bench); 1.9823 to 1.9952 over 40 seeds | slice sign-off run, 60d1ebb; `make bench-figures` at e898578 (doc/verification.rst) |
 | misses per slice cycle, workload | at least 0.23 | 0.2488; 0.2472 to 0.2500 over 40 seeds | as above |
 | worst hit response | at most 10 cycles | 8 at every seed; 8 and 10 with a quarter and half of the grants missing | as above |
-| fill response wait | at most 320 cycles from the record's return (our bound, set over measurement) | 101 (sign-off bench); 98 to 231 over 40 seeds; 236 with a quarter of grants missing | as above; runs/fill_store_sizing.rst |
+| fill response wait | at most 258 cycles from the fill's X (derived in the specification's Fill responses section); from the record's return no bound, 320 cycles as the bench's limit | from X: 75 to 118 over 40 seeds, 224 in the directed case; from the return: 101 (sign-off bench), 98 to 231 over 40 seeds, 236 with a quarter of grants missing | `make bench-figures`, `make bench-fill-bound`; runs/fill_store_sizing.rst |
 | slice sign-off, every mode, slow and fast | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, ir and rtl fail; setup +55.2 ps, hold +12.8 ps over every mode and corner; 67.9 mW | runs/slice_second_signoff.rst, 60d1ebb |
 | top sign-off | SIGNOFF PASS | not run at this RTL: no clean routed top | signoff/pending |
 | top centre cuts, before placement | at most 60% of usable tracks (289 N-S, 280 E-W) | north 271, south 275, west 243, east 251 | runs/top_north_arm_route.rst |
@@ -39,7 +39,7 @@ Open, with their figures in `signoff/pending`:
 - The top does not route clean: 316 violations remain where the slices' record pins meet the arms, and the north arm's rows fill to 85% once the flow's hold buffers are in. None of the top's sign-off checks can run until it routes.
 - The slice's static drop is 1.1% against its 0.6% share at the tag macros, which the second floorplan moved to the west edge, away from the grid's feeds.
 - Sign-off's RTL check of the slice pairs the fill response store's age matrix wrongly: the RTL declares it as an unpacked square array and the netlist names its bits in another order, so 349 registers downstream are reported as different. CI's equivalence proof of the placed slice against the RTL passes, and the gate-level runs pass. Declaring the matrix as a packed array, or one flop a pair, is the fix.
-- The fill response bounds are set over measurement, not derived.
+- The wait of a fill response after its record's return has no derived bound; it needs a limit on a slice's backlog of returned records, which the interface does not state.
 - The top's reset bypass fix (a kit AND-OR cell in a wrapper) and its 41 unread inputs have not been through sign-off on a final netlist.
 - Flat timing across both levels and the sum of the IR shares wait for a routed top.
 
