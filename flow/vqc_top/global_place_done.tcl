@@ -12,13 +12,12 @@ foreach region [$block getRegions] {
 puts "arm regions taken off"
 
 # PORT BUFFERS
-# With the regions off, each port that meets the top's own logic gets a buffer beside its pin.
-# A port wired straight to a slice pin meets the slice's own port buffer, so its net is held
-# while the ports are buffered.
+# With the regions off, each port gets a buffer beside its pin, but for an output that a slice
+# drives straight from its own output buffer, whose net is held while the ports are buffered.
 set slice_nets {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getIoType] ne "OUTPUT"} {
         continue
     }
     set logic 0
@@ -34,4 +33,4 @@ foreach bterm [$block getBTerms] {
 set_dont_touch $slice_nets
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
 unset_dont_touch $slice_nets
-puts "port buffers: [llength $slice_nets] ports left to the slices' buffers"
+puts "port buffers: [llength $slice_nets] outputs left to the slices' buffers"
