@@ -7,7 +7,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # STANDARD CELL GRID
 # Rails on M1 and M2 under the rows, M5 and M6 straps over them, and the block's supply pins
 # on the M6 straps, where the top's M7 straps land. A rail reaches M5 through a stack of
-# single vias, so the M5 straps come at half the M6 pitch. At the same pitch, the cells by the
+# single vias, so the M5 straps come every 2.7 um. At twice that pitch, the cells by the
 # macros' clock buffers dropped 3.4 mV.
 define_pdn_grid -name slice -voltage_domains CORE -pins M6
 add_pdn_stripe -grid slice -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
