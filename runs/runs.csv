@@ -46,3 +46,10 @@ top_clean_place,vqc_top,final (routed clean; timing after extraction; repair aft
 top_clean_slice2,vqc_top,global route (failed; slice views with the 2.7 um M6 supply pitch; 363 nets across the band's lower edge against 273 tracks),,,,751,,,runs/top_clean_route.rst
 top_clean_wrapper,vqc_top,global route (failed; writeback buffer wrapper held below the band; 301 nets across the band's lower edge),,,,499,,,runs/top_clean_route.rst
 top_clean_route,vqc_top,final (routed clean; timing after extraction; return buffer wrapper and record port registers held above the band; north arm 65.3% placed; 83.8% after global route),10.8,0.0,8.9,769,0,1641.7,runs/top_clean_route.rst
+slice_grid_m6_thin,vqc_slice,final (M6 supply straps 0.160 um at 2.7 um; tag column 4.3 mV in the flow's analysis),14.6,0.0,12.8,,0,,runs/slice_tag_grid.rst
+slice_grid_m6_half,vqc_slice,final (M6 supply straps 0.288 um at 2.7 um; tag column 3.6 mV in the flow's analysis),19.9,0.0,12.6,,0,,runs/slice_tag_grid.rst
+slice_third_signoff,vqc_slice,whole sign-off (every check passed but two stale pending rows; drop 0.27%; RTL 9d74cf7),38.6,0.0,12.4,,0,7799.3,runs/slice_tag_grid.rst
+top_portbuf,vqc_top,final (every port buffered with BUFx3; north arm 71.8% placed),16.9,0.0,8.8,,0,,runs/top_port_buffers.rst
+top_bufx2_selective,vqc_top,global route (failed; one buffer on each port net that meets the top's logic; 351 nets across the return buffer's lower edge),,,,,,,runs/top_port_buffers.rst
+top_bufx2_ports,vqc_top,final (ports that meet the top's logic buffered before the port; hold margin 15 ps; north arm 68.5% placed),8.5,0.0,0.9,,0,,runs/top_port_buffers.rst
+top_bufx2_inputs,vqc_top,final (every input and the outputs not driven by a slice buffered; north arm 69.6% placed),8.0,0.0,11.0,,0,,runs/top_port_buffers.rst
