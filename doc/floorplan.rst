@@ -226,9 +226,12 @@ record core, is held below the band by a region of its own. With the slices on t
 is then 69.9% placed (292.7 of 419.1 um2). Global routing finds no overflow at the four cuts.
 With the slices' scan pins at the outer end of their edge, the global route finishes with free
 tracks on every edge, and the port end carries 232 and 231 nets at y = 200 and 209 um against
-the router's 275 tracks. Detailed routing leaves 316 violations, most where the slices' record
-pins meet the arm on both sides of the centre. The top's arm budget, chain plan, north arm,
-buffer order and BIST band records give the counts.
+the router's 275 tracks. The arm's M6 supply straps stop at their last M5 strap, a micron short
+of the east slices' M6 pins, the writeback buffer's wrapper is held below the band, and the
+return buffer's wrapper and the ``rm_*`` port registers above it. Every input and every output
+that the top's own logic drives has a BUFx2 beside its pin. The arm is then 69.6% placed, and the
+top routes with no violation and no open net. The top's arm budget, chain plan, north arm,
+buffer order, BIST band, clean route and port buffer records give the counts.
 
 In the first version the plan put ``ingress`` in the west arm, the lane fan-out and clock
 branch at the centre, the buffers and the ``rm_*`` port registers in the north arm, the rest of ``recport`` at the inner
