@@ -227,10 +227,8 @@ The GDS holds the macros as empty cells, and the chip needs real memories of the
 Open items
 ----------
 
-The block is not signed off. The README's status section gives the current figures against the targets, and each miss stands with its figure in the sign-off pending list (``signoff/pending``). We do not repeat them here, since they change with every layout. At the time of writing these items touch the chip directly:
+The README's status section gives the current figures against the targets, and each miss stands with its figure in the sign-off pending list (``signoff/pending``). We do not repeat them here, since they change with every layout. At the time of writing these items touch the chip directly:
 
-- The top's routing leaves nets open, so its parasitics, timing views, flat timing and IR drop are not yet valid. The top will be laid out again with the slices' pins on two edges ("VOQ state cache and record codec", section "Pins on two edges"). Every view above is then written again by make.
 - The top's LEF gives ``VDD`` and ``VSS`` only as the ends of the M8 and M9 straps at the block's edge. The full M9 straps that the bumps land on are in the DEF and GDS, and the abstract must carry them before the chip places its bumps.
-- The top's static drop has been measured only from its own cells, without the slices' current.
-- The reset synchronizers' test bypass keeps a timing arc from the raw resets in functional mode, which the crossing check finds.
 - The macros' views are typical only (section "Estimates").
+- The wait of a fill response after its record's return has no bound without one on the write channel and on a slice's backlog of returned records ("VOQ state cache and record codec", section "Fill response wait"), so the chip's scheduler must not rely on one.
