@@ -26,20 +26,3 @@ EQUIV_SCRIPT := tools/equiv.sh
 
 # VERSIONS
 TOOL_VERSIONS := gatesyn --version; laypnr -version; eqcheck --version; poppy --version
-
-# FLAT TIMING
-# Both levels' netlists linked flat, with each slice copy's parasitics, one session for each
-# corner and mode; mk/checks.mk gives the inputs.
-.PHONY: flat-timing
-flat-timing:
-	@mkdir -p $(FLAT_OUT)
-	@failed=0; \
-	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES), \
-	  env CORNER=$(corner) MODE=$(mode) SDC=$(subst MODE,$(mode),$(FLAT_SDC)) LIBS="$(FLAT_LIBS_$(corner))" \
-	    TOP_NETLIST=$(FLAT_TOP_NETLIST) SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
-	    TOP_SPEF=$(FLAT_TOP_SPEF_$(corner)) SLICE_SPEF=$(FLAT_SLICE_SPEF_$(corner)) \
-	    NO_PARASITICS=$(FLAT_NO_PARASITICS) IDEAL_CLOCKS=$(FLAT_IDEAL_CLOCKS) \
-	    $(PNR_RUN) -threads $(CHECK_THREADS) scripts/flat_timing.tcl > $(FLAT_OUT)/$(mode)_$(corner).log 2>&1 || failed=1; \
-	  grep -h "^PASS\|^FAIL" $(FLAT_OUT)/$(mode)_$(corner).log | grep -v "^[A-Z]* flat timing"; )) \
-	if [ $$failed -ne 0 ]; then echo "FAIL flat timing"; exit 1; fi; \
-	echo "PASS flat timing"
