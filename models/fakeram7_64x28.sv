@@ -1,4 +1,15 @@
 // Behavioural model of the 64-word by 28-bit single-port tag macro.
+package tag_macro_fault;
+
+  // While armed, every tag macro reads one cell stuck, so that a bench can show BIST finding it.
+  // The bench arms it only around a BIST run, since the cache reads the same cell.
+  bit armed = 1'b0;
+  int word = 0;
+  int position = 0;
+  bit value = 1'b0;
+
+endpackage
+
 module fakeram7_64x28 (
   input  logic        clk,
   input  logic        ce_in,
@@ -20,6 +31,9 @@ module fakeram7_64x28 (
   always_ff @(posedge clk) begin
     if (ce_in && !we_in) begin
       rd_out <= memory[addr_in];
+      if (tag_macro_fault::armed && int'(addr_in) == tag_macro_fault::word) begin
+        rd_out[tag_macro_fault::position] <= tag_macro_fault::value;
+      end
     end
   end
 

@@ -1824,6 +1824,11 @@ module vqc_tb;
 
     // an enqueue merged into the last miss entry
     merge_into_last_entry(3, 340);
+
+    // the last fill response store entry, late under a saturated credit stream and merged with a
+    // second fill of its queue
+    late_fill_in_last_entry(1, 360);
+    merged_fill_in_last_entry(2, 370);
     finish_clean("misses");
     check_counters("misses");
   endtask
@@ -1893,6 +1898,128 @@ module vqc_tb;
     wait_cycles(2 * MISS_ENTRIES + 60);
     hold_returns = 1'b0;
     drain("merge into the last entry", 4000);
+  endtask
+
+  // Four fill responses of one slice wait while the port is held, with one fill response shown
+  // there and the next in the slice's register at the top, so they take the slice's four store
+  // entries in the order of their fills. Grants of the register's queue and of the first three
+  // queues then lead a grant a cycle to cached queues of the slice, which takes every slot at X.
+  // They take over those responses or follow them out, and none of it waits 48 cycles, so the
+  // last entry's response stays alone in the store with the slice's fill credit back. It can then
+  // leave only through the empty credit cycle that its slice asks for once it has waited 48
+  // cycles. The bench allows it the specification's bound of 258 cycles after a fill, counted
+  // here from the port's release.
+  task automatic late_fill_in_last_entry(int slice_index, int upper);
+    logic [16:0] early[2];
+    logic [16:0] waiting[4];
+    longint start;
+    longint released;
+    longint left_at;
+    flush_engine("flush before the late fill in the last entry");
+    drain("after the flush before the late fill in the last entry");
+    for (int set_index = 0; set_index < 8; set_index++)
+      send_grant(qid_for(slice_index, set_index, 230), 1);
+    drain("late fill warm");
+
+    rsp_hold = 1'b1;
+    for (int k = 0; k < 2; k++) begin
+      early[k] = qid_for(slice_index, 40 + k, upper);
+      return_cycle_of.delete(int'(early[k]));
+      send_grant(early[k], small_grant());
+    end
+    for (int k = 0; k < 4; k++) begin
+      waiting[k] = qid_for(slice_index, 42 + k, upper);
+      u_memory.hold(waiting[k]);
+      send_grant(waiting[k], small_grant());
+    end
+    start = cycle;
+    while (!return_cycle_of.exists(int'(early[1])) && cycle - start < 300)
+      @(posedge sample_tick);
+    wait_cycles(20);
+    for (int k = 0; k < 4; k++) begin
+      u_memory.release_hold(waiting[k]);
+      wait_cycles(2);
+    end
+    wait_cycles(16);
+
+    watch_queue = waiting[3];
+    watch_log.delete();
+    for (int k = 0; k < 3; k++)
+      send_grant(waiting[k], small_grant());
+    send_grant(early[1], small_grant());
+    busy_slice = slice_index;
+    busy_stream = 1'b1;
+    wait_cycles(2);
+    rsp_hold = 1'b0;
+    released = cycle;
+    left_at = -1;
+    while (left_at < 0 && cycle - released <= FILL_X_WAIT_LIMIT) begin
+      @(posedge sample_tick);
+      foreach (watch_log[index])
+        if (watch_log[index].fill)
+          left_at = watch_log[index].cycle;
+    end
+    busy_stream = 1'b0;
+    watch_queue = '1;
+    if (left_at < 0)
+      fail($sformatf("late fill in the last entry: the fill response of queue %05h still waits %0d cycles after the port's release, with every credit slot of its slice taken by a hit",
+                     waiting[3], FILL_X_WAIT_LIMIT));
+    else
+      $display("bench: late fill response of queue %05h in the last store entry left %0d cycles after the port's release",
+               waiting[3], left_at - released);
+    drain("late fill in the last entry");
+  endtask
+
+  // Four fill responses take the slice's four store entries as above, hits take over the first
+  // three, and the queue of the last is evicted by four enqueue misses of its own set while the port
+  // stays held. Its next grant misses, so its second fill meets its first response still waiting
+  // in the last entry, and the one response must then answer both grants.
+  task automatic merged_fill_in_last_entry(int slice_index, int upper);
+    logic [16:0] early[2];
+    logic [16:0] waiting[4];
+    logic [16:0] last;
+    longint start;
+    flush_engine("flush before the merged fill in the last entry");
+    drain("after the flush before the merged fill in the last entry");
+
+    rsp_hold = 1'b1;
+    for (int k = 0; k < 2; k++) begin
+      early[k] = qid_for(slice_index, 40 + k, upper);
+      send_grant(early[k], small_grant());
+    end
+    for (int k = 0; k < 4; k++) begin
+      waiting[k] = qid_for(slice_index, 42 + k, upper);
+      u_memory.hold(waiting[k]);
+      send_grant(waiting[k], small_grant());
+    end
+    last = waiting[3];
+    written_at.delete(int'(last));
+    wait_cycles(delay_min + 40);
+    for (int k = 0; k < 4; k++) begin
+      u_memory.release_hold(waiting[k]);
+      wait_cycles(8);
+    end
+    wait_cycles(20);
+    for (int k = 0; k < 3; k++)
+      send_grant(waiting[k], small_grant());
+
+    // The set was empty after the flush, so the last queue holds way 0 and the fourth enqueue
+    // miss evicts it.
+    for (int k = 0; k < 4; k++)
+      send_enqueue(qid_for(slice_index, 45, upper + 1 + k));
+    start = cycle;
+    while (!written_at.exists(int'(last)) && cycle - start < 300)
+      @(posedge sample_tick);
+    if (!written_at.exists(int'(last)))
+      fail($sformatf("merged fill in the last entry: queue %05h not written back", last));
+    return_cycle_of.delete(int'(last));
+    send_grant(last, small_grant());
+    start = cycle;
+    while (!return_cycle_of.exists(int'(last)) && cycle - start < 300)
+      @(posedge sample_tick);
+    wait_cycles(20);
+    rsp_hold = 1'b0;
+    drain("merged fill in the last entry");
   endtask
 
   // BACKPRESSURE
@@ -2180,6 +2307,7 @@ module vqc_tb;
   task automatic run_mbist();
     logic [37:0] status;
     logic [37:0] previous;
+    logic [33:0] expected_fail;
     logic [31:0] word;
     longint started;
     longint busy_seen;
@@ -2242,6 +2370,35 @@ module vqc_tb;
 
     // the cache comes out of BIST empty
     fill_order(0, 12, 160, "fill order after BIST");
+
+    // A full run with one read cell stuck in every tag macro, which only the tag ways' fail bits
+    // may show. The macro model holds the fault, armed for this run alone.
+    flush_engine("flush before the stuck cell run");
+    drain("before the stuck cell run");
+    tag_macro_fault::word = 37;
+    tag_macro_fault::position = 13;
+    tag_macro_fault::value = 1'b1;
+    tag_macro_fault::armed = 1'b1;
+    bist_window = 1'b1;
+    sb.generation++;
+    memory_generation++;
+    mbist_control(1'b1, 1'b0);
+    started = cycle;
+    forever begin
+      mbist_status(status);
+      if (status[0] || cycle - started > 20000)
+        break;
+    end
+    expected_fail = '0;
+    for (int slice_index = 0; slice_index < 4; slice_index++)
+      expected_fail[8 * slice_index +: 4] = 4'hF;
+    if (status[2:0] !== 3'b001 || status[37:4] !== expected_fail)
+      fail($sformatf("BIST with a stuck cell in every tag macro: MBIST_STATUS %010h, expected %010h, done with the tag ways failing",
+                     status, {expected_fail, 4'b0001}));
+    tag_macro_fault::armed = 1'b0;
+    wait_cycles(10);
+    bist_window = 1'b0;
+    drain("after the stuck cell run");
 
     // aborted by TRST_N
     traffic(300, 300);
