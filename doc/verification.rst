@@ -7,6 +7,8 @@ Every run also times the fill responses. When a queue's record is accepted on ``
 
 After a core reset the update ports must stay closed while any read from before the reset is still out at the record memory.
 
+The bench reaches past the ports in one place only. The tag macro model has a stuck read cell in a package of its own, which the bench arms for one BIST run in ``test=mbist`` and disarms before traffic resumes. It applies to every tag macro, so no instance name is needed, and it works the same under the RTL and the netlists.
+
 Bench runs
 ----------
 
@@ -22,7 +24,7 @@ Each run is one entry of the bench's plusargs and passes on its last line, ``BEN
    * - ``test=same_queue``
      - back-to-back updates to one queue; bursts to one queue, one slice and one set, each hit answered within 10 cycles
    * - ``test=misses``
-     - an empty way filled before any eviction; the fill timing sweeps below; merges; fills whose victim has updates in flight, with misses on the victim's queue in the following cycles while the write channel is held; hits taking over a fill response that waits in its slice while another fill response of that slice holds its register at the top and the port is held; one slice's writes on consecutive cycles; hit latency with a nearly full miss queue; misses held for 15 or 16 pending writebacks in miss entries 3 to 22, the youngest at an even and at an odd place of the writeback FIFO; an enqueue merged into the last miss entry
+     - an empty way filled before any eviction; the fill timing sweeps below; merges; fills whose victim has updates in flight, with misses on the victim's queue in the following cycles while the write channel is held; hits taking over a fill response that waits in its slice while another fill response of that slice holds its register at the top and the port is held; one slice's writes on consecutive cycles; hit latency with a nearly full miss queue; misses held for 15 or 16 pending writebacks in miss entries 3 to 22, the youngest at an even and at an odd place of the writeback FIFO; an enqueue merged into the last miss entry; a fill response alone in a slice's last store entry under a grant a cycle to that slice's cached queues, which must leave within 258 cycles of the port's release through the empty credit cycle that it asks for at 48 cycles; a second fill of a queue merged into its response waiting in the last store entry
    * - ``test=backpressure``
      - random readiness on every port, late and out-of-order returns, AXI response back-pressure
    * - ``test=reset_core``
@@ -34,7 +36,7 @@ Each run is one entry of the bench's plusargs and passes on its last line, ``BEN
    * - ``test=flush``
      - no update accepted while a flush runs, ``FLUSH_BUSY`` shown, then a core reset and every queue fetched again under the kept masks
    * - ``test=mbist``
-     - BIST refused in mid-traffic; a full run after a flush with all 34 fail bits read back clear and the record port quiet; aborts by ``trst_n`` and by the abort bit; traffic checked after each
+     - BIST refused in mid-traffic; a full run after a flush with all 34 fail bits read back clear and the record port quiet; a full run with one read cell stuck in every tag macro, which must set exactly the 16 tag ways' fail bits; aborts by ``trst_n`` and by the abort bit; traffic checked after each
    * - ``test=axi``
      - ID, reset values, write strobes, ``DECERR``, read-only writes, address and data apart, ``SLVERR`` under traffic, counters, sticky bits set and cleared, configuration kept over a core reset
    * - ``test=codec``

@@ -78,3 +78,79 @@ Each was applied by hand to a copy of the RTL and failed its run with seed 1, an
    figures: bench_updates_per_cycle=1.9863 bench_misses_per_slice_cycle=0.2461 bench_hit_latency_max_cycles=8
 
 The twelve runs take 11.2 s of processor time together, against 9.3 s before. ``test=misses`` goes from 1.1 s to 2.1 s and ``test=codec`` from 0.3 s to 0.5 s.
+
+The second whole run of the slice's mutants, on commit c3754cb, caught 26 of 30 in the general draw (86.7%) and 18 of 20 in control logic (90%), so it passed its bars with six survivors. The draw numbers have moved since the first run: 7, 29, 95 and 103 are the four left above (6, 25, 94 and 103 then), and 4 and 24 are new, both in the fill response store's last entry.
+
+.. code-block:: text
+
+   vqc_slice, --only mutants, commit c3754cb
+   PASS  mutants      2 of 2 items passed, 506 s
+   all      pass  86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent)
+   control  pass  90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+   survivor 4 (all): rtl/fill_response_store.sv:226: 'entry_wait[entry] == WAIT_W'(LATE - 1)' stuck at 0 ...
+   survivor 7 (all): rtl/mbist_march.sv:132: u_slice_mbist.u_state_march.abort stuck at 1 in '!abort', in the logic of u_slice_mbist.u_tag_march.check_q
+   survivor 24 (all): rtl/fill_response_store.sv:144: '!sent[entry]' inverted, in the logic of u_update.u_fill_response_store.merge_base
+   survivor 29 (all): rtl/missq.sv:195: bit 4 of 'pointer - head' stuck at 0, in the logic of u_missq.pending_now
+   survivor 95 (control): rtl/mbist_march.sv:158: '!rst_n' stuck at 0, in the logic of u_slice_mbist.u_tag_march.done_q
+   survivor 103 (control): rtl/wb_pending.sv:75: u_missq.u_wb_pending.empty stuck at 1
+
+Mutants 4 and 24 act on store entry 3 alone, and 29 on miss entry 2 alone. The store takes its lowest free entry, so the bench had never left a response alone in entry 3, nor merged a fill into one waiting there.
+
+Commit 11ef743 adds three directed phases:
+
+- ``test=misses``, late fill in the last entry. The port is held with one fill response of slice 1 shown and the next in the slice's register at the top, and four more fills of the slice take its four store entries in turn. Grants of those queues then lead a grant a cycle to cached queues of the slice, so every slot at X is a hit, and none of the other responses waits 48 cycles. The fourth response is left alone in entry 3 with the fill credit back, and can only leave through the empty credit cycle that it asks for at 48 cycles. It must leave within 258 cycles of the port's release. It left after 51.
+- ``test=misses``, merged fill in the last entry. The same four responses take the store of slice 2, hits take over the first three, and four enqueue misses of the fourth queue's set evict it while the port stays held. Its next grant misses, so its second fill merges into its own response waiting in entry 3, which must then answer both grants.
+- ``test=mbist``, a full BIST run with one read cell (word 37, bit 13, stuck at 1) in every tag macro, after the clean run. MBIST_STATUS must show done with exactly the 16 tag ways' fail bits. The fault sits in the tag macro model, in a package that the bench arms for this run alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change at the ports
+     - caught by
+   * - 4, store entry 3's late compare stuck at 0
+     - a fill response alone in entry 3 never asks for an empty credit cycle, so it waits for as long as hits take every slot of its slice
+     - late fill in the last entry (``the fill response of queue 168dc still waits 258 cycles after the port's release, with every credit slot of its slice taken by a hit``)
+   * - 24, store entry 3's ``!sent`` inverted in the merge base
+     - a fill merging into the response waiting in entry 3 drops the grants that it held, so the response answers one grant with the credit of two, and the other is never answered
+     - merged fill in the last entry (``response for queue 172c5 (grants 1 fill 1): credit 00009a, expected 000052``, then the drain times out)
+   * - 7, the tag March engine's compare held off
+     - a faulty tag macro passes BIST
+     - stuck cell run (``MBIST_STATUS 0000000009, expected 00f0f0f0f1, done with the tag ways failing``)
+
+Each was applied by hand to a copy of the RTL outside the repository (for entry 3 or the tag engine alone, as the draw places it) and failed its run as shown, while the RTL as it is passes.
+
+Three survive, and we leave them:
+
+- 29 clears bit 4 of miss entry 2's offset into the writeback-pending FIFO. The cut only matters for an entry that is still held after its write was acknowledged, since a pending place lies fewer than 16 places past the head. A held entry is released in the first cycle after its acknowledgment unless a lower entry is released in the same cycle, and one acknowledgment a cycle frees one queue, so that never happens. In that cycle the cut offset reads 15, which is still pending only with 16 writes in the FIFO. The FIFO's room is reserved at L for every victim, so a FIFO of 16 has no victim in flight, and the acknowledgment leaves at most 15. The first analysis above missed the reservation. So the mutant's difference is unreachable. A probe on a scratch copy over the twelve runs found no counter-case, though it saw little: entry 2 was held in only 20 cycles, the cut offset never disagreed there, and the reserved count never fell below the FIFO's count.
+- 95 takes the core reset off the tag March engine's done flag. The reasoning above still holds: the slice's ``bist_done`` is the AND with the state engine's flag, which the core reset clears and only a start sets again, and every start clears the tag flag too. No bench can see it at the slice's ports. The March unit bench catches it.
+- 103 forces the writeback-pending FIFO's empty flag. A probe on the engine's quiesced signal over the twelve runs showed it rising 5 cycles after the last write's acceptance in 51 cases on the RTL and 4 cycles after it in 48 cases with the mutant, with the later rises unchanged. It always rises after every write was accepted, which is all the interface asks of ``QUIESCED``, so this is a freedom of the interface and no test should fix the cycle.
+
+The rerun on commit 11ef743:
+
+.. code-block:: text
+
+   vqc_slice, --only bench,mutants, commit 11ef743
+   PASS  bench        15 of 15 items passed, 461 s
+   PASS  mutants      2 of 2 items passed, 729 s
+   all      pass  96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent)
+   control  pass  90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+   survivor 29 (all): rtl/missq.sv:195: bit 4 of 'pointer - head' stuck at 0, in the logic of u_missq.pending_now
+   survivor 95 (control): rtl/mbist_march.sv:158: '!rst_n' stuck at 0, in the logic of u_slice_mbist.u_tag_march.done_q
+   survivor 103 (control): rtl/wb_pending.sv:75: u_missq.u_wb_pending.empty stuck at 1
+   figures: bench_updates_per_cycle=1.9912 bench_misses_per_slice_cycle=0.2488 bench_hit_latency_max_cycles=8 bench_fill_wait_max_cycles=101
+
+The twelve runs take 13.7 s of processor time together on commit 11ef743, against 12.5 s on c3754cb, measured side by side four at a time on a loaded machine. ``test=misses`` runs 956 cycles longer (4.1 s to 4.2 s) and ``test=mbist`` 6,832 cycles longer (1.7 s to 2.3 s), and the other runs are unchanged but for noise.
+
+The top's mutants use the same bench, so we ran them before and after as well. The stuck cell run catches 2, the top's own draw of the tag engine's compare enable in slice 0. Five survive there, which this work did not take up: 1 in the hit response queue's bank select, 10 in the writeback buffer's write enable, 91 in a fill buffer's clear, 97 in the flush walk's drain condition and 106 in the fill age compare.
+
+.. code-block:: text
+
+   vqc_top, --only mutants, commit c3754cb
+   all      pass  90 % (at least 85), 27 of 30 caught (4 others proved equivalent)
+   control  pass  85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+
+   vqc_top, --only mutants, commit 11ef743
+   PASS  mutants      2 of 2 items passed, 985 s
+   all      pass  93.333 % (at least 85), 28 of 30 caught (4 others proved equivalent)
+   control  pass  85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
