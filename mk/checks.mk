@@ -32,7 +32,6 @@ FLAT_IDEAL_CLOCKS = 0
 endif
 
 # FLAT TIMING INPUTS
-# The rule that runs the timer is in tools/tools.mk.
 FLAT_OUT = $(CHECK_DIR)/flat_timing
 FLAT_CORNERS = slow fast
 FLAT_MODES = $(CHECK_MODES)
@@ -45,6 +44,35 @@ FLAT_TOP_SPEF_slow = $(FLOW_DIR)/vqc_top/final/vqc_top_slow.spef
 FLAT_TOP_SPEF_fast = $(FLOW_DIR)/vqc_top/final/vqc_top_fast.spef
 FLAT_SLICE_SPEF_slow = $(FLOW_DIR)/vqc_slice/final/vqc_slice_slow.spef
 FLAT_SLICE_SPEF_fast = $(FLOW_DIR)/vqc_slice/final/vqc_slice_fast.spef
+
+# FLAT TIMING
+# Both levels' netlists linked flat in OpenSTA, with each slice copy's parasitics, one session
+# for each mode and corner, four at a time. A session that stops without its verdict fails.
+FLAT_TIMER ?= sta -no_init -no_splash -exit
+FLAT_JOBS ?= 4
+FLAT_RUNS = $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(mode)_$(corner)))
+flat_mode = $(word 1,$(subst _, ,$(1)))
+flat_corner = $(word 2,$(subst _, ,$(1)))
+
+.PHONY: flat-timing
+flat-timing:
+	@mkdir -p $(FLAT_OUT)
+	@rm -f $(addprefix $(FLAT_OUT)/,$(addsuffix .log,$(FLAT_RUNS)))
+	@$(MAKE) --no-print-directory -j $(FLAT_JOBS) $(addprefix flat-run-,$(FLAT_RUNS))
+	@failed=0; \
+	for run in $(FLAT_RUNS); do \
+	  grep -h "^PASS\|^FAIL" $(FLAT_OUT)/$$run.log | grep -v "^[A-Z]* flat timing"; \
+	  grep -q "^PASS flat timing" $(FLAT_OUT)/$$run.log || { echo "FAIL flat timing $$run: no passing verdict"; failed=1; }; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "FAIL flat timing"; exit 1; fi; \
+	echo "PASS flat timing"
+
+flat-run-%:
+	@env CORNER=$(call flat_corner,$*) MODE=$(call flat_mode,$*) SDC=$(subst MODE,$(call flat_mode,$*),$(FLAT_SDC)) \
+	  LIBS="$(FLAT_LIBS_$(call flat_corner,$*))" TOP_NETLIST=$(FLAT_TOP_NETLIST) SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+	  TOP_SPEF=$(FLAT_TOP_SPEF_$(call flat_corner,$*)) SLICE_SPEF=$(FLAT_SLICE_SPEF_$(call flat_corner,$*)) \
+	  NO_PARASITICS=$(FLAT_NO_PARASITICS) IDEAL_CLOCKS=$(FLAT_IDEAL_CLOCKS) \
+	  $(FLAT_TIMER) scripts/flat_timing.tcl > $(FLAT_OUT)/$*.log 2>&1 || true
 
 mode_sdcs = $(foreach mode,$(CHECK_MODES),$(mode)=constraints/$(1)_$(mode).sdc)
 

@@ -51,8 +51,33 @@ if {$found != [llength $slices]} {
     fail_and_exit "link $mode $corner" "$found of [llength $slices] slice instances found"
 }
 
+# PARASITICS
+# The port budgets stand against the mean clock arrival of the routed trees, which the
+# constraints measure when they are read, so the wires are read first. The constraints' output
+# loads are timed only once the wires are read again after them.
+proc read_parasitics {} {
+    global top_spef slice_spef slices mode corner
+    if {[catch {read_spef $top_spef} message]} {
+        fail_and_exit "parasitics $mode $corner" $message
+    }
+    foreach inst $slices {
+        if {[catch {read_spef -path $inst $slice_spef} message]} {
+            fail_and_exit "parasitics $mode $corner" "$inst: $message"
+        }
+    }
+}
+
+if {$no_parasitics} {
+    puts "note: no parasitics were read"
+} else {
+    read_parasitics
+}
+
 # CONSTRAINTS
 set sdc_mode $mode
+if {!$no_parasitics && ![env_value IDEAL_CLOCKS 0]} {
+    set ::clock_tree_built 1
+}
 if {[catch {source $sdc} message]} {
     fail_and_exit "constraints $mode $corner" $message
 }
@@ -68,19 +93,8 @@ if {[env_value IDEAL_CLOCKS 0]} {
 } else {
     set_propagated_clock [all_clocks]
 }
-
-# PARASITICS
-if {$no_parasitics} {
-    puts "note: no parasitics were read"
-} else {
-    if {[catch {read_spef $top_spef} message]} {
-        fail_and_exit "parasitics $mode $corner" $message
-    }
-    foreach inst $slices {
-        if {[catch {read_spef -path $inst $slice_spef} message]} {
-            fail_and_exit "parasitics $mode $corner" "$inst: $message"
-        }
-    }
+if {!$no_parasitics} {
+    read_parasitics
 }
 
 # SLACK
