@@ -40,7 +40,10 @@ define_pdn_grid -name tags -voltage_domains CORE -macro -cells fakeram7_64x28 \
     -halo {0.3 0.3 0.3 0.3}
 add_pdn_stripe -grid tags -layer M5 -width 0.216 -spacing 0.072 -pitch 1.6 \
     -offset [centred_offset fakeram7_64x28 0.216 0.072 1.6]
-add_pdn_connect -grid tags -layers {M4 M5}
+# The wide power via rule that fits a 0.216 um strap covers the whole height of the macro's M4
+# rail, 96 nm, which the deck forbids as an even multiple of the M4 width (M4.W.3). Single-cut
+# vias in a row leave a 24 nm tall M4 landing, as on the state macros.
+add_pdn_connect -grid tags -layers {M4 M5} -dont_use_vias {M5_M4widePWR0p864}
 add_pdn_connect -grid tags -layers {M5 M6}
 
 define_pdn_grid -name states -voltage_domains CORE -macro -cells fakeregfile_128x64 \
