@@ -38,6 +38,8 @@ def main():
     parser.add_argument("--slice", required=True, help="the slice's sign-off folder")
     parser.add_argument("--top", required=True, help="the top's sign-off folder")
     parser.add_argument("--limit", type=float, default=3.0)
+    parser.add_argument("--power-factor", type=float, default=1.25,
+                        help="the workload's power over that of the sign-off runs' drops")
     args = parser.parse_args()
 
     verdict = Verdict()
@@ -53,9 +55,11 @@ def main():
         if missing:
             verdict.fail(f"drop {rail}", f"no figure at the {' and '.join(missing)}")
             continue
-        total = levels["slice"][rail] + levels["top"][rail]
+        # A static drop scales with the current, so the sum at the workload's power is scaled.
+        total = args.power_factor * (levels["slice"][rail] + levels["top"][rail])
         verdict.judge(f"drop {rail}", total <= args.limit,
-                      f"slice {levels['slice'][rail]:.3g}% + top {levels['top'][rail]:.3g}% = {total:.3g}%, limit {args.limit:g}%")
+                      f"{args.power_factor:g} x (slice {levels['slice'][rail]:.3g}% + top {levels['top'][rail]:.3g}%) "
+                      f"= {total:.3g}%, limit {args.limit:g}%")
     sys.exit(verdict.finish("IR drop share"))
 
 
