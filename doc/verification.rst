@@ -366,13 +366,13 @@ Sign-off does not judge the scan chain plan, the floorplan targets, the hold buf
      - both DEFs and the LEFs
      - a DEF whose component list is shorter than its count
    * - ``flat_timing.tcl``
-     - Setup and hold WNS and TNS of the linked engine with each slice copy's parasitics read under its instance, per mode and corner, failing on negative slack. The slices' tag and state macros get the same 10% derate as the top's record buffers, since their views are typical only.
-     - both levels' netlists, each level's SPEF per corner, the top's SDC of each mode, one session for each mode and corner
+     - Setup and hold WNS and TNS of the linked engine with each slice copy's parasitics read under its instance, per mode and corner, in OpenSTA, failing on negative slack. The wires are read before the constraints with the tree marked built, so that the port budgets count from the routed trees' mean arrival as in sign-off, and again after them for the output loads. The slices' tag and state macros get the same 10% derate as the top's record buffers, since their views are typical only.
+     - both levels' netlists, each level's SPEF per corner, the top's SDC of each mode, one session for each mode and corner, four at a time
      - a two-level netlist under 200 ps of hold uncertainty, and a missing SPEF
    * - ``ir_share.py``
-     - The slice's and the top's worst static drop added per rail, at most 3%.
+     - The slice's and the top's worst static drop added per rail and scaled by 1.25 to the workload's power, at most 3%.
      - each level's ``report.json`` from sign-off
-     - drops of 0.55% and 2.6% on VDD (3.15%), and a missing report
+     - drops of 0.55% and 2.6% on VDD (3.94% scaled), and a missing report
 
 For the utilization target the documents give the value, 56%, and the outline derived from it. We take the band as 50 to 56% on the placed slice, which still has the 10% growth for the tree and repair to come, and 54 to 58% on the routed one.
 
