@@ -12,25 +12,7 @@ foreach region [$block getRegions] {
 puts "arm regions taken off"
 
 # PORT BUFFERS
-# With the regions off, each port gets a buffer beside its pin, but for an output that a slice
-# drives straight from its own output buffer, whose net is held while the ports are buffered.
-set slice_nets {}
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getIoType] ne "OUTPUT"} {
-        continue
-    }
-    set logic 0
-    foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] getName] ne "vqc_slice"} {
-            set logic 1
-        }
-    }
-    if {!$logic} {
-        lappend slice_nets [get_nets [$net getName]]
-    }
-}
-set_dont_touch $slice_nets
+# With the regions off, every port gets a buffer beside its pin. Sign-off counts a slice pin as
+# logic, so the outputs that a slice drives straight to a port get one too.
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
-unset_dont_touch $slice_nets
-puts "port buffers: [llength $slice_nets] outputs left to the slices' buffers"
+puts "port buffers inserted"
