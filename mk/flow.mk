@@ -240,7 +240,7 @@ floorplan-top: outline-top views-slice
 place-top: floorplan-top
 	$(STAGE) $(FLOW_DIR)/vqc_top/place.sha \
 	  --inputs $(FLOW_DIR)/vqc_top/floorplan.sha $(call PLACE_SCRIPTS,vqc_top) flow/vqc_top/scan_plan.tcl \
-	    flow/vqc_top/global_place_done.tcl flow/vqc_top/place_repair.tcl tools/route_settings.tcl \
+	    flow/vqc_top/global_place_done.tcl flow/vqc_top/place_repair.tcl flow/vqc_top/place_repair_done.tcl tools/route_settings.tcl \
 	  --outputs $(call results,vqc_top)/3_place.odb -- \
 	  $(call orfs,vqc_top) do-place
 

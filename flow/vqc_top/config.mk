@@ -50,9 +50,13 @@ export PLACE_DENSITY = 0.70
 export DONT_BUFFER_PORTS = 1
 # The repair after placement takes the tool settings of the repairs on the global routes.
 export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/vqc_top/place_repair.tcl
+export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/vqc_top/place_repair_done.tcl
 # At 10 ps, the ingress lanes behind their port buffers missed hold by 0.3 ps once routed.
 export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 0
+# The return buffer's write data from rm_rdata carry hold buffers against the macro's hold time
+# and close with little setup slack. Routing moved that slack by up to 30 ps between runs that
+# differed only in a few port buffers (+7.6, -19.6 and -22.5 ps), so the repairs aim 30 ps high.
+export SETUP_SLACK_MARGIN = 30
 
 # CLOCK TREE
 # Our hook builds the trunk up the south arm, the branch point and the four slice branches, and
