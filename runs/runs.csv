@@ -53,3 +53,11 @@ top_portbuf,vqc_top,final (every port buffered with BUFx3; north arm 71.8% place
 top_bufx2_selective,vqc_top,global route (failed; one buffer on each port net that meets the top's logic; 351 nets across the return buffer's lower edge),,,,,,,runs/top_port_buffers.rst
 top_bufx2_ports,vqc_top,final (ports that meet the top's logic buffered before the port; hold margin 15 ps; north arm 68.5% placed),8.5,0.0,0.9,,0,,runs/top_port_buffers.rst
 top_bufx2_inputs,vqc_top,final (every input and the outputs not driven by a slice buffered; north arm 69.6% placed),8.0,0.0,11.0,,0,,runs/top_port_buffers.rst
+release_trial_slice,vqc_slice,whole sign-off in the first release run (SIGNOFF PASS; make signoff on a fresh clone of c3754cb),38.6,0.0,12.4,,0,7799.3,runs/release_trial.rst
+release_trial_top,vqc_top,whole sign-off in the first release run (SIGNOFF FAIL on port buffers of 128 outputs; 613 deck markers in M4.W.3 and V5.M5.EN.1; stale recorded figures),11.2,0.0,14.8,,0,1672.6,runs/release_trial.rst
+top_all_ports,vqc_top,final (every port buffered; north arm 70.6% placed),7.6,0.0,6.0,,0,,runs/release_trial.rst
+top_one_tie,vqc_top,detailed route (failed; one tie cell a record buffer; 14 violations beside the return buffer's mask pins; north arm 69.3%),,,,,14,,runs/release_trial.rst
+top_tie_groups,vqc_top,final (one tie cell for eight mask pins; north arm 69.5%; setup missed at the return buffer's write data),-19.6,-122.5,14.8,,0,,runs/release_trial.rst
+top_writeback_tie,vqc_top,final (one tie cell for the writeback buffer alone; north arm 70.0%),-22.5,-26.6,5.3,,0,,runs/release_trial.rst
+top_margin_20,vqc_top,final (tie groups of eight; repairs aim 20 ps above setup),17.5,0.0,3.5,,0,,runs/release_trial.rst
+top_margin_30,vqc_top,final (tie groups of eight; repairs aim 30 ps above setup),22.3,0.0,13.9,,0,,runs/release_trial.rst
