@@ -27,13 +27,15 @@ module fakeram7_64x28 (
     end
   end
 
+  // PLANTED FAULT
+  logic [27:0] stuck_mask;
+  assign stuck_mask = (tag_macro_fault::armed && int'(addr_in) == tag_macro_fault::word)
+                    ? 28'(1) << tag_macro_fault::position : '0;
+
   // A write leaves the read port holding its last word.
   always_ff @(posedge clk) begin
     if (ce_in && !we_in) begin
-      rd_out <= memory[addr_in];
-      if (tag_macro_fault::armed && int'(addr_in) == tag_macro_fault::word) begin
-        rd_out[tag_macro_fault::position] <= tag_macro_fault::value;
-      end
+      rd_out <= (memory[addr_in] & ~stuck_mask) | (stuck_mask & {28{tag_macro_fault::value}});
     end
   end
 
