@@ -28,8 +28,8 @@ add_pdn_connect -grid slice -layers {M5 M6}
 # The drop analysis draws a macro's current at the middle of its M4 supply rails, so one VDD
 # and VSS pair of M5 straps straddles each macro's centre line, and the rest repeat from it at a
 # pitch that keeps the outer straps clear of the pin edge. They join every M6 pair that crosses
-# the macro. The tags' straps are 0.216 um wide, since the whole current of a tag's rail
-# leaves through the strap beside its middle.
+# the macro. The tags' straps come every 0.8 um, since the whole current of a tag's rail leaves
+# through the straps beside its middle.
 proc centred_offset {cell width spacing pitch} {
     set master [[ord::get_db] findMaster $cell]
     set half_width [expr {[ord::dbu_to_microns [$master getWidth]] / 2.0}]
@@ -38,12 +38,12 @@ proc centred_offset {cell width spacing pitch} {
 
 define_pdn_grid -name tags -voltage_domains CORE -macro -cells fakeram7_64x28 \
     -halo {0.3 0.3 0.3 0.3}
-add_pdn_stripe -grid tags -layer M5 -width 0.216 -spacing 0.072 -pitch 1.6 \
-    -offset [centred_offset fakeram7_64x28 0.216 0.072 1.6]
-# The wide power via rule that fits a 0.216 um strap covers the whole height of the macro's M4
-# rail, 96 nm, which the deck forbids as an even multiple of the M4 width (M4.W.3). Single-cut
-# vias in a row leave a 24 nm tall M4 landing, as on the state macros.
-add_pdn_connect -grid tags -layers {M4 M5} -dont_use_vias {M5_M4widePWR0p864}
+# The straps are 0.12 um wide, as on the state macros. On a wider strap the grid's via to the
+# macro's M4 rail lands over the rail's whole height of 96 nm, an even multiple of the M4 width,
+# which the deck forbids (M4.W.3); on 0.12 um its landing is 24 nm tall.
+add_pdn_stripe -grid tags -layer M5 -width 0.12 -spacing 0.072 -pitch 0.8 \
+    -offset [centred_offset fakeram7_64x28 0.12 0.072 0.8]
+add_pdn_connect -grid tags -layers {M4 M5}
 add_pdn_connect -grid tags -layers {M5 M6}
 
 define_pdn_grid -name states -voltage_domains CORE -macro -cells fakeregfile_128x64 \
