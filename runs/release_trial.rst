@@ -117,11 +117,14 @@ DRC
 The deck runs on a sample of windows, 36 of 176 in the slice's own run and 146 of 726 at the top,
 and the top's sample fell on the tag macros of the two south slices where the slice's did not.
 
-- M4.W.3: every marker was a via between a tag macro's M4 supply rail and its 0.216 um M5 strap.
-  The grid took the kit's wide power via rule for that strap width, whose M4 landing covers the
-  rail's whole 96 nm, an even multiple of the 24 nm M4 width. The tag grid now bars that rule,
-  and the grid uses three single cuts in a row with a 24 nm tall landing, as on the state macros
-  (``VIA45_1_3_58_58``, 522 of them). The slice's routing and timing did not change.
+- M4.W.3: every marker was a via between a tag macro's M4 supply rail and its 0.216 um M5 strap,
+  whose M4 landing covers the rail's whole height of 96 nm, an even multiple of the 24 nm M4
+  width. Barring the kit's wide power via rule for that strap width did not help: the grid then
+  built three single cuts in a row (``VIA45_1_3_58_58``) and still landed them over the whole
+  rail, and the top's run on that slice gave the same 612 markers. On the state macros' 0.12 um
+  straps the same rails get a 24 nm tall landing (``VIA45_1_2_58_58``). The tag straps are now
+  0.12 um wide at 0.8 um pitch, which the grid trials of the slice tag grid record put at
+  2.68 mV against 2.50 mV for the 0.216 um straps at 1.6 um.
 - V5.M5.EN.1: the top's grid leaves a VSS strap of one M5 track, 24 nm wide, beside the north
   edge, and its via to the M6 strap has no M5 enclosure. Taking the strap out cut the top row's
   VSS rail off the grid (PSM-0069 in the flow's final report), so only its via to M6 comes off;
@@ -160,6 +163,20 @@ at the fast one.
 
 The IR share check summed the two levels' drops at the workload's power against 3%. It now
 scales the sum by 1.25 first: 1.59% on VDD and 2.0% on VSS on those levels.
+
+Coverage build
+--------------
+
+The stuck cell that the BIST run plants in the tag macro model was first written as a bit
+assignment at a variable index. In the coverage check's build of the RTL without the bench,
+where the fault's settings never change, the simulator stopped on it:
+
+.. code-block:: text
+
+   ERROR coverage  error run: the RTL does not build alone: %Error: Internal Error:
+         models/fakeram7_64x28.sv:35:15: ../V3Gate.cpp:968: Consumer doesn't match lhs of assign
+
+The model now masks the whole read word with the stuck bit instead.
 
 What was not run
 ----------------
