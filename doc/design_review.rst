@@ -131,7 +131,7 @@ The first top route failed at the centre cuts and in the crowded spine, so the f
      - The north-south arms hold about 1,430 um2 of rows beside the buffers against about 1,350 um2 of ``recport``, ``cfg``, ``tap``, ``mbist_ctrl``, synchronizers and clock gate, 88% of the rows.
      - high
      - The record port was slimmed and then split into a front end per slice pair and a core beside the buffers, the slot table gave way to a count of outstanding reads, and the fill response queue left the spine for the slices. The buffers' BIST engine stands beside them, rows fill the 1.2 um gaps beside the buffers, and the north arm is counted from the synthesized top before any layout run.
-     - arm budget and placed density (the top arm budget, north arm route and BIST band records): north arm 70.0% placed with the slices flush and 70.4% on tracks against 70%, spine 36.6%
+     - arm budget and placed density (the top arm budget, north arm route and BIST band records): north arm 70.0% placed with the slices flush and 70.4% on tracks against 70%, spine 36.6%; on the release's layout, with every port buffered and one tie cell for eight of the record buffers' mask pins, 69.9% and 36.9% (the first release run record)
    * - 14
      - The top buffers' BIST engine in the south arm drives about 80 nets to the buffers in the north arm and reads 128 back across both cuts, and north-edge ports over a partition detour through the east-west arm.
      - high
@@ -250,7 +250,7 @@ The record port split that the cut counts then called for (the Record memory pro
      - The north arm holds at least 512 flops of port registers, count, regions, the north front end and the buffers' BIST engine, 107% of its row allowance with logic.
      - medium
      - The return data and write data take no port registers, pass-through signals are wired at the top, the buffers' BIST engine has one comparator and stands in a band between the buffers, and rows fill the gaps beside the buffers.
-     - placed density 70.0 to 70.4% (top BIST band record); 0.4 points over with the slices on tracks, listed with the top's route
+     - placed density 70.0 to 70.4% (top BIST band record); 69.9% on the release's layout (the first release run record)
    * - 33
      - The sizing section still describes the return path of the credits, and the fill buffer's depth was not stated.
      - medium

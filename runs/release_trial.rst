@@ -104,6 +104,13 @@ now aim 30 ps above setup (``SETUP_SLACK_MARGIN``).
      - clean
      - +22.3 / +13.9
 
+With the slice's final grid (section DRC below) the slice's views changed, and the top placed
+and routed again with the same settings: north arm 69.9%, no router violation, +5.8 ps setup at
+the slow corner and +11.4 ps hold at the fast one by the flow's final report, +8.3 ps and
++5.9 ps by sign-off's timer over every mode and corner. The setup margin held the return
+buffer's write data, and the worst hold end is now the return buffer's write address from
+``rm_rdata_tag`` at the fast corner.
+
 DRC
 ---
 

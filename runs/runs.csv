@@ -61,3 +61,5 @@ top_tie_groups,vqc_top,final (one tie cell for eight mask pins; north arm 69.5%;
 top_writeback_tie,vqc_top,final (one tie cell for the writeback buffer alone; north arm 70.0%),-22.5,-26.6,5.3,,0,,runs/release_trial.rst
 top_margin_20,vqc_top,final (tie groups of eight; repairs aim 20 ps above setup),17.5,0.0,3.5,,0,,runs/release_trial.rst
 top_margin_30,vqc_top,final (tie groups of eight; repairs aim 30 ps above setup),22.3,0.0,13.9,,0,,runs/release_trial.rst
+top_release_layout,vqc_top,final (slice with 0.12 um tag straps; tie groups of eight; repairs aim 30 ps above setup; north arm 69.9% placed; sign-off +8.3 ps setup and +5.9 ps hold),5.8,0.0,11.4,,0,1697.8,runs/release_trial.rst
+slice_tag_straps,vqc_slice,final (tag M5 straps 0.12 um at 0.8 um; whole sign-off PASS with drop 0.41% and +39.2 ps setup),31.7,0.0,12.5,,0,7837.1,runs/release_trial.rst
