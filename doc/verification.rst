@@ -376,72 +376,16 @@ Sign-off does not judge the scan chain plan, the floorplan targets, the hold buf
 
 For the utilization target the documents give the value, 56%, and the outline derived from it. We take the band as 50 to 56% on the placed slice, which still has the 10% growth for the tree and repair to come, and 54 to 58% on the routed one.
 
-Results so far
-^^^^^^^^^^^^^^
+Results
+^^^^^^^
 
-No level is routed in the shared build yet, so we ran ``make checks CHECK_STAGE=placed`` on the placed slice of commit 32e260d and the placed top of commit a578ac6. The flat timing there has ideal clocks and no parasitics, and the placed netlists have no hold buffers, so those two rows only show that the scripts run. The top was placed against a smaller slice with 26 chains, and the checks that compare the two levels fail on that.
-
-.. list-table::
-   :header-rows: 1
-
-   * - check
-     - result
-     - figures
-   * - chain report
-     - FAIL
-     - slice 28 chains of 342 or 343 flops, top 10 of 337 or 338, 1.7% apart, 39 latches; the top has 10 chains where the package now has 13, and reaches 26 of each slice's 28
-   * - utilization
-     - PASS
-     - 53.4% placed (7,503.8 um2 of cells and taps, 1,474.7 um2 of macros, 16,805.0 um2)
-   * - channel widths
-     - FAIL
-     - three slices over the die edge with the present slice outline; 9.99 um for all four channels with a copy of the slice LEF at the outline that the top was placed with (153.144 x 100.440 um)
-   * - SLVT share
-     - PASS
-     - slice 8.5%, top 7.1%, engine 8.4% of 215,368 cells
-   * - hold buffers
-     - PASS
-     - no hold buffers before the clock tree
-   * - instance total
-     - PASS
-     - 4 x 50,606 + 21,356 = 223,780, 1.86 times the estimate, 34 macros
-   * - flat timing
-     - FAIL
-     - setup slack +74.9 ps slow and +162.3 ps fast in the functional mode, hold -12.0 ps slow and -11.3 ps fast at scan inputs before hold repair
-   * - IR drop share
-     - FAIL
-     - no sign-off report with an ir check yet
-
-We also ran the slice's scripts on a routed slice from a separate trial build of the routing flow, with the placed top beside it.
-
-.. list-table::
-   :header-rows: 1
-
-   * - check
-     - result
-     - figures
-   * - chain report, slice
-     - PASS
-     - 28 chains of 342 or 343 flops through the routed netlist's repeaters and hold buffers, 9,596 flops
-   * - utilization
-     - PASS
-     - 54.5% routed (7,685.2 um2 of cells and taps, 1,474.7 um2 of macros; 6,834.3 um2 of fill and decap left out)
-   * - SLVT share, slice
-     - PASS
-     - 5.6% of 49,766 cells
-   * - hold buffers, slice
-     - PASS
-     - 1,172 hold buffers, 99.5 um2, 1.30% in all; 1.28% in func, 1.30% in shift and capture, 1.07% in mbist (fast corner, extracted parasitics)
-
-Flat timing read the routed slice's parasitics under all four copies in about 15 s a session (1.2 GB). Its slack is not a result, because the placed top has no clock tree and its clock reaches the top's flops 6.5 ns late. The slice's extracted file left 4,380 loads of 401 nets without a resistor to their driver, which the timer reported.
+On the release run of commit befdb6a (``make signoff`` on a fresh clone, recorded in the release 1.0 sign-off run record in runs/) every own check passed on the routed levels: chains of 312 to 315 flops, 1.0% apart, with 39 lockup latches; the slice at 56.4% of its outline; channels of 9.960 and 9.888 um; SLVT 6.7% of the engine's cells; hold buffers at most 1.05% of the slice's and 5.26% of the top's cell area; 228,390 placed instances; flat timing in every mode at both corners, at worst +25.7 ps setup and +2.5 ps hold at the slow corner and +10.5 ps hold at the fast one; and the summed drops at 1.25 times the workload's power at 1.77% on VDD and 2.19% on VSS. The first release run, at commit c3754cb, failed flat timing because the port budgets counted from ideal clocks (the first release run record in runs/).
 
 What is not checked yet
 -----------------------
 
-- The bench on the top's routed netlist: sign-off's gate-level runs pass on the slice's
-  synthesized and routed netlists under the top's RTL, but the top's own whole run stops at its
-  layout (runs/top_first_route.rst).
 - The test-mode branch of the reset synchronizer and the saturation of the status counters.
-- Flat timing across both levels with the top's parasitics, since the top's layout has open nets.
-- BIST fault detection through the ports is covered by the stuck-cell run of ``make gate``, for
-  one cell of one macro; other macros rest on the BIST unit bench.
+- BIST fault detection through the ports is covered for one stuck cell in every tag macro by the
+  sign-off bench and for one cell of one tag macro on the routed netlist by ``make gate``; the
+  state and record buffer macros rest on the BIST unit bench.
+- The DRC deck runs on a sample of each level's windows.

@@ -63,3 +63,5 @@ top_margin_20,vqc_top,final (tie groups of eight; repairs aim 20 ps above setup)
 top_margin_30,vqc_top,final (tie groups of eight; repairs aim 30 ps above setup),22.3,0.0,13.9,,0,,runs/release_trial.rst
 top_release_layout,vqc_top,final (slice with 0.12 um tag straps; tie groups of eight; repairs aim 30 ps above setup; north arm 69.9% placed; sign-off +8.3 ps setup and +5.9 ps hold),5.8,0.0,11.4,,0,1697.8,runs/release_trial.rst
 slice_tag_straps,vqc_slice,final (tag M5 straps 0.12 um at 0.8 um; whole sign-off PASS with drop 0.41% and +39.2 ps setup),31.7,0.0,12.5,,0,7837.1,runs/release_trial.rst
+release_1_0_slice,vqc_slice,release 1.0: whole sign-off in make signoff on a fresh clone of befdb6a (SIGNOFF PASS),39.2,0.0,12.4,,0,7837.1,runs/release_signoff.rst
+release_1_0_top,vqc_top,release 1.0: whole sign-off in make signoff on a fresh clone of befdb6a (SIGNOFF PASS; own checks and gate-level simulations pass),8.3,0.0,5.9,,0,1697.8,runs/release_signoff.rst
