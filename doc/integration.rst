@@ -140,7 +140,7 @@ Resets
      - clears
      - keeps
    * - full
-     - ``rst_n`` and ``cfg_rst_n`` low together for at least one common core cycle
+     - ``rst_n`` and ``cfg_rst_n`` low together ("Interface of vqc_top", section "Resets")
      - everything, codec masks and bases and the record slot table included
      -
    * - core

@@ -227,9 +227,9 @@ Ordering
 
 - Per queue, responses leave in the order of the grants that they answer. The ``credit`` field of successive responses of one queue shows every grant applied exactly once, in the credit stream's order.
 - Responses of different queues may leave in any order.
-- The order between the two streams is free. Within one stream the order of acceptance is kept. So the ``pkt_count`` of successive responses of one queue never falls, never exceeds the enqueues of that queue accepted before the response leaves, and after a flush the record holds every accepted enqueue.
+- The order between the two streams is free, also for updates accepted on different edges, since credits go first in the slice. Within one stream the order of acceptance is kept. So the ``pkt_count`` of successive responses of one queue never falls, never exceeds the enqueues of that queue accepted before the response leaves, and after a flush the record holds every accepted enqueue.
 - A hit grant's response leaves (``rsp_valid`` first high) at most 10 cycles after the grant was accepted, while ``rsp_ready`` is high and the engine runs the sustained workload. Eight cycles is the unloaded figure.
-- An update sees the result of the previous update to the same queue, even when the two are accepted on consecutive cycles.
+- An update sees the result of the previous update to the same queue in the engine's order, even when the two are accepted on consecutive cycles.
 
 Where requests meet
 -------------------
@@ -271,7 +271,7 @@ Record memory port
 Resets
 ------
 
-``rst_n`` and ``cfg_rst_n`` are asserted and released through two-flop synchronizers on ``core_clk``, so each takes effect two or three edges after the pin changes and lasts while the pin is low. A reset that lasts at least 4 core cycles is enough. ``trst_n`` acts on the TAP at once, without ``tck``.
+``rst_n`` and ``cfg_rst_n`` are asserted and released through two-flop synchronizers on ``core_clk``, so each takes effect two or three edges after the pin changes, and at the AXI ports on the first AXI clock edge after that. It lasts while the pin is low. A reset that lasts at least 4 core cycles is enough. ``trst_n`` acts on the TAP at once, without ``tck``.
 
 .. list-table::
    :header-rows: 1
@@ -292,14 +292,14 @@ Resets
      - TAP controller and instruction (to IDCODE); a running BIST is aborted, which clears the cache
      - everything on the core clock otherwise
 
-Queues held in the cache are lost on a core reset. Software flushes first when the queues must survive; after the flush the records in the record memory are current and are refetched after the reset under the kept masks. "Together" means that both resets are active for at least one common core cycle.
+Queues held in the cache are lost on a core reset. Software flushes first when the queues must survive; after the flush the records in the record memory are current and are refetched after the reset under the kept masks. "Together" means that both pins are low for at least 2 common core cycles. Resets meant to stay separate must be at least 1 core cycle apart. Between the two, either can happen.
 
 After a core reset the update ports stay closed until every read that the record memory held at the reset has returned. With no read outstanding at the reset, the update ports may already show ready in the first cycle after the reset ends, and an update accepted then is processed normally.
 
 AXI4-Lite registers
 -------------------
 
-Addresses are byte addresses; accesses are 32-bit, and a write honours ``cfg_wstrb``. An unmapped address answers ``DECERR`` (``2'b11``), and reads 0. A write to a read-only register is ignored with ``OKAY``.
+Addresses are byte addresses; accesses are 32-bit, and a write honours ``cfg_wstrb``. An unmapped address answers ``DECERR`` (``2'b11``), and reads 0. A write to a read-only register is ignored with ``OKAY``. Bits that the table does not name read 0 and ignore writes, and ``STATUS_CLEAR`` reads 0.
 
 .. list-table::
    :header-rows: 1
@@ -322,7 +322,7 @@ Addresses are byte addresses; accesses are 32-bit, and a write honours ``cfg_wst
    * - 0x008
      - ``STATUS``
      - RO
-     - 0
+     - 0x1
      - bit 0 ``QUIESCED``, bit 1 ``FLUSH_BUSY``, bit 2 ``BIST_ACTIVE``, bit 3 ``OVERFLOW`` (sticky), bit 4 ``MERGE_SAT`` (sticky)
    * - 0x00C
      - ``STATUS_CLEAR``
@@ -338,12 +338,12 @@ Addresses are byte addresses; accesses are 32-bit, and a write honours ``cfg_wst
      - ``READ_COUNT``
      - RO
      - 0
-     - record reads accepted, wrapping
+     - record reads accepted, wrapping, each counted 2 core cycles after its transfer
    * - 0x018
      - ``WRITE_COUNT``
      - RO
      - 0
-     - record writes accepted, wrapping
+     - record writes accepted, wrapping, each counted 2 core cycles after its transfer
    * - 0x100 + 16f + 4w
      - ``MASK[f][w]``
      - RW
@@ -353,14 +353,14 @@ Addresses are byte addresses; accesses are 32-bit, and a write honours ``cfg_wst
      - ``BASE[c]``
      - RW
      - 0
-     - bits 23:0, credit base of class c (c 0 to 7); bits 31:24 read 0
+     - bits 23:0, credit base of class c (c 0 to 7)
 
 The status counters and sticky bits are on the core reset; ``MASK`` and ``BASE`` only on a full reset. ``MASK`` and ``BASE`` reads return the copy held in slice 0.
 
 Flush
 -----
 
-Writing 1 to ``CONTROL.FLUSH`` closes the update ports. The engine lets every accepted update finish, fills every miss, then writes back every valid line, waits for every write to be accepted, clears the cache's valid bits, and reopens the ports. ``FLUSH`` reads 0 again once the engine is quiesced. A flush started while one is running has no further effect.
+Writing 1 to ``CONTROL.FLUSH`` closes the update ports. The engine lets every accepted update finish, fills every miss, then writes back every valid line, waits for every write to be accepted, clears the cache's valid bits, and reopens the ports. ``FLUSH`` reads 0 again once the engine is quiesced. A flush started while one is running has no further effect. A flush started while BIST runs begins when BIST has ended.
 
 The engine is quiesced when the ingress stage, input queues, pipelines, miss queues, fill buffers, fill response stores and registers and the hit response queue are empty, no record read is outstanding, and the writeback buffer and every writeback-pending FIFO are empty. Valid lines may stay in the cache. ``STATUS.QUIESCED`` shows it, so it reads 1 whenever the engine is idle with no traffic offered, and at the end of a flush. A mask or base write checks it when the write is accepted, so software stops both update streams before it writes the configuration.
 
@@ -401,7 +401,7 @@ The instruction register has 4 bits and captures ``4'b0001``. Unused codes selec
      - ``BYPASS``
      - 1 bit, captures 0
 
-A start first closes the update ports for 4 cycles, so that no update can slip in, and then checks that the engine is quiesced and no BIST runs. If not, ``refused`` is set until the next start and the ports reopen; nothing else changes. An accepted start clears ``done``, ``refused`` and the fail bits, closes the update and record memory ports, and runs March C- with two data backgrounds on the slices' 32 macros at once and on the two record buffers one after the other. When every engine has finished, ``done`` is set, the fail bits hold, and BIST exits. ``abort``, ``trst_n`` or the controller entering Test-Logic-Reset stops a running BIST; the fail bits then mean nothing and ``done`` stays 0. Every exit clears the cache valid bits, LRU state and buffer pointers before the ports reopen. A full BIST takes under 5,500 core cycles.
+A start acts when it reaches the core, 4 or 5 core cycles after the ``tck`` rising edge that leaves Update-DR. One that reaches it during a core reset is dropped. A start first closes the update ports for 4 cycles, so that no update can slip in, and then checks that the engine is quiesced and no BIST runs. If not, ``refused`` is set until the next start and the ports reopen; nothing else changes. An accepted start clears ``done``, ``refused`` and the fail bits, closes the update and record memory ports, and runs March C- with two data backgrounds on the slices' 32 macros at once and on the two record buffers one after the other. When every engine has finished, ``done`` is set, the fail bits hold, and BIST exits. ``abort``, ``trst_n`` or the controller entering Test-Logic-Reset stops a running BIST; the fail bits then mean nothing and ``done`` stays 0. A core reset ends a running BIST and clears ``done`` and ``refused``. Every exit clears the cache valid bits, LRU state and buffer pointers before the ports reopen. A full BIST takes under 5,500 core cycles.
 
 .. list-table:: MBIST_STATUS fail bits
    :header-rows: 1

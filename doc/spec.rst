@@ -17,7 +17,7 @@ The engine holds the active virtual output queues of 128K queues (``qid[16:0]``)
    * - hit latency
      - 8 cycles from acceptance to ``rsp_valid`` unloaded, at most 10 at the sustained load
    * - same queue
-     - an update sees the previous update's result on the next cycle
+     - an update sees the previous update's result, in the engine's order, on the next cycle
    * - levels
      - ``vqc_slice`` hardened and placed four times, ``vqc_top`` with its own logic in the spine
    * - macros

@@ -201,7 +201,7 @@ The fail bits read 0 until ``done`` is set, and a fail bit of 1 means that its m
 BIST sequence
 ~~~~~~~~~~~~~
 
-Registers shift least significant bit first. ``tms`` and ``tdi`` change on the falling edge of ``tck``, and ``tdo`` is taken on the rising edge.
+Registers shift least significant bit first. ``tms`` and ``tdi`` change on the falling edge of ``tck``, and ``tdo`` is taken on the next falling edge of ``tck``, one period after it changes.
 
 1. Reset the TAP with ``trst_n`` low, or with ``tms`` high for 5 ``tck``, and go to Run-Test/Idle. ``clk`` runs at 1 GHz with ``test_mode`` and ``scan_en`` low, and the core is out of reset.
 2. Load ``MBIST_STATUS`` (``1001``) and shift 38 bits. ``quiesced`` must read 1 and ``running`` 0, or the start will be refused. Traffic must be stopped and the engine flushed before BIST.
@@ -209,7 +209,7 @@ Registers shift least significant bit first. ``tms`` and ``tdi`` change on the f
 4. Load ``MBIST_STATUS`` and shift 38 bits until ``done`` reads 1. A full run takes under 5,500 core cycles (the two record buffers are tested one after the other) and must end within 20,000.
 5. ``refused`` must read 0. Bits 4 to 37 give the 34 macros, 0 for pass.
 
-Every BIST exit leaves the cache empty, so traffic may start again at once but every queue misses first. ``abort``, ``trst_n`` or Test-Logic-Reset stop a running BIST, and the fail bits then mean nothing.
+Every BIST exit leaves the cache empty, so traffic may start again at once but every queue misses first. ``abort``, ``trst_n``, Test-Logic-Reset or a core reset stop a running BIST, and the fail bits then mean nothing.
 
 Results on the routed netlists
 ------------------------------
