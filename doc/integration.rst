@@ -177,10 +177,10 @@ The block, for its part, issues a read only for a free tag (128 tags), keeps at 
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V nominal (0.63 V at the slow corner). Its grid runs to M9: M8 and M9 straps of 1.6 um, with a ``VDD`` and ``VSS`` pair every 25 um, over M7 straps that land on the slices' M6 supply pins.
+The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V nominal (0.63 V at the slow corner). Its grid runs to M9: M8 and M9 straps of 2 um, with a ``VDD`` and ``VSS`` pair every 6.25 um, over M7 straps that land on the slices' M6 supply pins.
 
-- Bumps of 16 um sit at a 50 um pitch over the whole block. ``VDD`` bumps are centred at (15 + 50i, 10 + 50j) um from the block's origin and ``VSS`` bumps 25 um away in both directions, at (40 + 50i, 35 + 50j) um. Inside the outline that gives 35 ``VDD`` and 24 ``VSS`` bumps.
-- Each bump lands on the M9 strap of its rail under it. ``make power-top`` writes the feed points from the grid and compares them with those that sign-off reads.
+- Bumps of 16 um sit in one array at a 50 um pitch over the whole block, shared by both rails in a checkerboard. The array is centred on the outline, so its sites are at (13.95 + 50i, 9.5 + 50j) um from the block's origin for i = 0 to 6 and j = 0 to 4. A site is ``VDD`` when i + j is even and ``VSS`` when it is odd, which gives 18 ``VDD`` and 17 ``VSS`` bumps.
+- Each bump lands on the M9 straps of its rail under it. ``make power-top`` writes the feed points from the grid and compares them with those that sign-off reads.
 - The chip feeds the block through these bumps, and the grid is analysed with them as its only sources.
 
 Static drop

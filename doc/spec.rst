@@ -424,7 +424,7 @@ Partitions route signals on M1 to M6 and the top on M1 to M7; M8 and M9 carry po
 Power
 -----
 
-Slice grid on M1/M2 rails and M5/M6 straps, pins on M6. Top: M7 straps joining the slices' M6 pins, and M8/M9 meshes. Bumps sit at 50 um pitch over the whole top, VDD and VSS offset by 25 um. The 3% static drop at 1.25 times the miss-heavy workload's power is shared as 1.8% at the top and 0.6% in a slice, both at the workload's own power, since 2.4% x 1.25 = 3.0%.
+Slice grid on M1/M2 rails and M5/M6 straps, pins on M6. Top: M7 straps joining the slices' M6 pins, and M8/M9 meshes. Bumps sit in one 50 um array over the whole top, VDD and VSS in a checkerboard. The 3% static drop at 1.25 times the miss-heavy workload's power is shared as 1.8% at the top and 0.6% in a slice, both at the workload's own power, since 2.4% x 1.25 = 3.0%.
 
 Clock tree
 ----------

@@ -23,20 +23,31 @@ foreach net_name {VDD VSS} {
     }
 }
 
+# BUMP SITES
+# As many columns and rows as fit whole pads, centred on the die.
+set columns [expr {int(floor(($die_width - $::bump_size) / $::bump_pitch)) + 1}]
+set rows [expr {int(floor(($die_height - $::bump_size) / $::bump_pitch)) + 1}]
+set origin_x [expr {($die_width - ($columns - 1) * $::bump_pitch) / 2}]
+set origin_y [expr {($die_height - ($rows - 1) * $::bump_pitch) / 2}]
+
 # FEED POINTS
-# Every bump whose pad lies inside the die feeds its rail at points 2 um apart along each strap
-# of that rail under the pad. The flow's drop analysis takes each bump as one source of the
-# pad's size.
+# Every bump feeds its rail at points 2 um apart along each strap of that rail under the pad.
+# The flow's drop analysis takes each bump as one source of the pad's size.
 file mkdir $::env(OUT)
 set toml [open $::env(OUT)/power_sources.toml w]
 foreach net_name {VDD VSS} {
     set sources [open $::env(OUT)/bumps_$net_name.vsrc w]
     set volts [expr {$net_name eq "VDD" ? $::env(VOLTAGE) : 0.0}]
+    set parity [expr {$net_name eq "VDD" ? 0 : 1}]
     set points {}
     set bumps 0
-    lassign [dict get $::bump_first $net_name] first_x first_y
-    for {set x $first_x} {$x + $half <= $die_width} {set x [expr {$x + $::bump_pitch}]} {
-        for {set y $first_y} {$y + $half <= $die_height} {set y [expr {$y + $::bump_pitch}]} {
+    for {set column 0} {$column < $columns} {incr column} {
+        for {set row 0} {$row < $rows} {incr row} {
+            if {($column + $row) % 2 != $parity} {
+                continue
+            }
+            set x [expr {$origin_x + $column * $::bump_pitch}]
+            set y [expr {$origin_y + $row * $::bump_pitch}]
             set under 0
             foreach strap [dict get $straps $net_name] {
                 lassign $strap x_min x_max y_min y_max

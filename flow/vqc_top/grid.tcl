@@ -27,8 +27,8 @@ set ::m9_strap_spacing 1.0
 set ::m9_strap_pitch 6.25
 set ::m9_strap_offset 1.0
 
-# Bumps of each rail at 50 um in both directions, VSS's offset from VDD's by half that both
-# ways.
+# One bump array at 50 um over the whole top, shared by both rails in a checkerboard: the
+# site in column i and row j is VDD when i + j is even, so each bump's four neighbours are of
+# the other rail. The array is centred on the outline.
 set ::bump_pitch 50.0
 set ::bump_size 16.0
-set ::bump_first {VDD {15.0 10.0} VSS {40.0 35.0}}
