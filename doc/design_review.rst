@@ -173,7 +173,7 @@ The amended specification, with every architecture change made since the plan (t
      - Three cold queues of three slices each get a grant that misses, their fill responses reach the top's fill registers, and a grant of each queue follows. Each later hit was flagged and sent its slice's fill response first, in port cycles that the hit room did not count, so hot grants behind them left 11 cycles after acceptance (12 with four slices).
      - high
      - A hit that arrives while its slice's fill register holds a response of its queue takes it over on arrival (grants added, its own newer state) and the register is emptied. A fill response never uses a port cycle while a hit waits.
-     - egress unit bench (take-over on arrival, none on the edge the register leaves, the sum held at 255); fill response model (take-over at the top missing or made before the edge: both fail); worst hit 8 at every one of 40 seeds and with a quarter of grants missing
+     - egress unit bench (take-over on arrival, none on the edge the register leaves, a sum of 255); fill response model (take-over at the top missing or made before the edge: both fail); worst hit 8 at every one of 40 seeds and with a quarter of grants missing
    * - 20
      - All grants go to one slice and hit, one a cycle, and that slice's enqueue ages every 9 cycles. Each aged enqueue took a credit's slot and shifted every later credit by a cycle until the stream had a gap, so hits settled near 11.3 cycles.
      - medium

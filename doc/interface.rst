@@ -220,7 +220,7 @@ Every accepted grant is answered exactly once, by one response on ``rsp_data``.
 - Grants that arrive while the queue's record is being fetched are merged, and the fill that installs the queue answers all of them with one fill response.
 - A fill response waits until the port has a cycle that no hit needs. A later hit of the same queue takes over its grants, with its own newer state, and the fill response is dropped, so that the port never shows an older state after a newer one. A fill response already shown on ``rsp_data`` stays until it is taken, as the valid/ready rule requires, and the hits of its queue that follow it leave after it.
 - While ``rsp_ready`` is high, a fill response leaves the port at most 258 cycles after the fill that made it, as the specification derives. The time from the record memory's return of the queue's record is not bounded by the block alone: it grows with the records of the same slice returned ahead of it and waits for ``rm_wr_ready``. The bench's workloads keep it within 320 cycles. A fill response that has waited 48 cycles closes the credit port for a cycle, to make room for it.
-- ``grants`` counts at most 255. A miss entry or a merged response that would pass 255 holds at 255 and sets the sticky ``MERGE_SAT`` status bit. The credit stream brings at most one grant per cycle and a record read returns within 200 cycles (a requirement on the record memory), so this cannot happen in normal use.
+- ``grants`` counts at most 255. A slice holds at most 255 grants whose response has not yet entered the top's hit response queue or left the slice's fill response register at the top, and at most 255 enqueues not yet applied to a cached state. Further updates of that stream wait in the slice's input queue, and the update port stops accepting once that queue and the port registers are full. It resumes as responses leave and fills complete, so no grant or enqueue is lost, however long ``rsp_ready`` or ``rm_wr_ready`` stays low.
 
 Ordering
 --------
@@ -323,12 +323,12 @@ Addresses are byte addresses; accesses are 32-bit, and a write honours ``cfg_wst
      - ``STATUS``
      - RO
      - 0
-     - bit 0 ``QUIESCED``, bit 1 ``FLUSH_BUSY``, bit 2 ``BIST_ACTIVE``, bit 3 ``OVERFLOW`` (sticky), bit 4 ``MERGE_SAT`` (sticky)
+     - bit 0 ``QUIESCED``, bit 1 ``FLUSH_BUSY``, bit 2 ``BIST_ACTIVE``, bit 3 ``OVERFLOW`` (sticky); bits 31:4 read 0
    * - 0x00C
      - ``STATUS_CLEAR``
      - W1C
      - 0
-     - write 1 to bit 3 or 4 to clear that sticky bit
+     - write 1 to bit 3 to clear ``OVERFLOW``
    * - 0x010
      - ``OVERFLOW_COUNT``
      - RO
@@ -525,10 +525,10 @@ Each slice has the ports below; every output is driven from a register and every
      - 1
      - one-cycle pulse: write back every valid line and clear the valid bits
    * - status
-     - ``sts_idle``, ``sts_overflow``, ``sts_merge_sat``
+     - ``sts_idle``, ``sts_overflow``
      - out
      - 1
-     - slice quiesced; one record packed without a covering mask; a merge count held at 255
+     - slice quiesced; one record packed without a covering mask
    * - BIST
      - ``bist_sel``, ``bist_start``, ``bist_abort``
      - in

@@ -154,7 +154,12 @@ Miss queue
 
 Each of the ``MISS_DEPTH`` entries holds the queue ID and set, and the pending deltas: number of enqueues and their bytes, the first and last pointer, the last class, the credit sum and the number of grants. An update that misses at X merges into the entry of its queue if there is one, otherwise allocates a free entry. An entry asks for its record (``rreq``) as soon as no writeback of its queue is pending, oldest first. A returned record goes through ``decompress`` into the fill buffer, and the fill applies the deltas in the order of the interface note: ``pkt_count`` plus the count, ``depth`` plus the bytes, ``tail`` the last pointer, ``head`` the first pointer if the fetched ``pkt_count`` was 0, ``class`` the last class, ``credit`` plus the sum. The fill frees the entry at its X.
 
-Merge counts are 8 bits. The credit stream brings at most one grant per cycle and the record memory returns a read within 200 cycles of its request while it is not held in reset, so they cannot pass 255 in use; if they would, they hold at 255 and ``sts_merge_sat`` pulses.
+Merge counts are 8 bits. A fill can wait without bound after its record has returned, for a fill response store place, which only ``rsp_ready`` frees, or for writeback room, which only ``rm_wr_ready`` frees, while the update ports stay open. So ``slice_in`` keeps two counts of updates that can still merge:
+
+- grants: plus one a credit issued; minus a hit response's ``grants`` as it leaves W; minus a fill response's ``grants`` when the top returns the fill credit of its register. The slice keeps the ``grants`` of the one fill response that it has sent.
+- enqueues: plus one an enqueue issued; minus one an enqueue hit at X; minus the entry's enqueue count at its fill's X.
+
+Every merge sums a part of its slice's count, since a counted grant sits in the pipeline, a miss entry, the fill response store, the response register or the top's fill response register of its slice, and a counted enqueue in the pipeline or a miss entry. This covers a miss entry's counts, a fill added to a waiting response, a hit taking over a store entry, and a hit taking over the top's register. A credit or an enqueue issues only while a registered flag shows its count below 253. The count takes the registered issue pulse, so it shows an issue from the second edge after it, and the flag lags the count by one edge, so three issues can follow a count of 252 and the count peaks at 255. The enqueue count also takes its decrement a cycle late, which only holds it higher. The L stage sees only the two flags, so its timing is unchanged, and the miss queue needs no search at L. Fills are never held by the counts, so the merged updates always drain and the held stream reopens.
 
 Slice details
 -------------
@@ -177,7 +182,7 @@ A fill whose miss entry merged grants answers them with one fill response. The r
 The slice decides everything at X, from registers:
 
 - A fill at X that answers grants writes its response into the store on the edge that ends X.
-- A credit op that hits at X takes over the waiting response of its queue, if the store holds one. Its hit response carries the grants of both and its own state, which is the newer, and the store entry is freed on the same edge. The sum holds at 255 and raises ``sts_merge_sat``, as a merge count does.
+- A credit op that hits at X takes over the waiting response of its queue, if the store holds one. Its hit response carries the grants of both and its own state, which is the newer, and the store entry is freed on the same edge. The sum stays within 255 by the merge counts of the Miss queue section.
 - The response register (W) is loaded from X with the hit response when the op at X is a credit hit. Otherwise it takes the oldest waiting fill response, if the slice holds its fill credit, and that entry leaves the store on the same edge. A hit response and a fill response are never sent in one cycle, so a waiting response is either taken over or sent, never both.
 - A response written into the store at the end of X can be sent one cycle later at the earliest. A hit at X one cycle after its queue's fill finds the response in the store. For example, the fill of queue Q is at L in cycle 100 and at X in 103, and a grant of Q that reaches L in 101 hits at X in 104 and takes the response over.
 
@@ -249,7 +254,7 @@ Each miss entry owns one return-buffer slot, ``{slice, entry}``, so the 128 slot
 
 The record port is split so that the north-south arm carries only one pair's merged traffic. A record front end for each pair of slices (``u_record_north`` for slices 0 and 1, ``u_record_south`` for slices 2 and 3) stands in the arm that the pair's record pins face. It merges its two slices' refetch requests and pulls, keeps their writeback address FIFOs, and merges their whole writeback records, one a beat from each slice, into one stream to the core, which takes the pair's records in alternate cycles. The north slices' scan ports are on the north die edge and the south slices' on the south edge, so no slice chain crosses the centre. Before a layout run, the north arm's cells are counted from the synthesized top against its rows beside the buffers. The record port core stands in the north arm beside the two buffers and the ``rm_*`` pins: the read port with its choice between the two front ends, the return path and notifications, the transfer of pulled records, the writeback buffer's four regions and the write channel, which takes the regions in turn.
 
-The core counts the reads that the record memory has accepted and not yet returned. A core reset does not clear the count, and after power-up or a scan test the engine needs a full reset, which does. While it is not zero after a core reset, the engine drains: every return is accepted and dropped, and the update ports stay closed (at most the record memory's 200 cycles). A request still in the port registers at the reset is cleared with them and never counted. Only a full reset clears the count, so the record memory must hold no read when a full reset is applied (as at power-up, or with the memory reset too). With the ports closed no miss can be made while old reads are out, so a new read never meets an old return of its slot. A miss entry that had to wait for an old read would otherwise wait up to 200 cycles while grants of its queue merge one a cycle, and its 8-bit counts would saturate and lose them.
+The core counts the reads that the record memory has accepted and not yet returned. A core reset does not clear the count, and after power-up or a scan test the engine needs a full reset, which does. While it is not zero after a core reset, the engine drains: every return is accepted and dropped, and the update ports stay closed (at most the record memory's 200 cycles). A request still in the port registers at the reset is cleared with them and never counted. Only a full reset clears the count, so the record memory must hold no read when a full reset is applied (as at power-up, or with the memory reset too). With the ports closed no miss can be made while old reads are out, so a new read never meets an old return of its slot. A miss entry that had to wait for an old read would otherwise wait up to 200 cycles while grants of its queue merge one a cycle, and the merge limit would hold the credit stream.
 
 Each slice keeps a writeback-pending FIFO of victim queue IDs (16 entries). It sends the IDs in order, up to 2 ahead of their acknowledgments, over ``wb_head`` into a 2-entry address FIFO per slice at the top. The writeback buffer is split into four regions of 32 records, one per slice, so a record needs no slice number and a record that waits for its address holds back only its own slice. The write channel takes the regions in turn, the address of each write comes from the head of that slice's address FIFO, and the slice is acknowledged when the record memory accepts the write. Writes of one slice keep their order; writes of different slices interleave. The acknowledgment removes the oldest pending entry. A single ``wb_head`` per write, with a 3-cycle loop through the acknowledgment, would space one slice's writes 3 cycles apart. The workload's average of one write in four cycles would fit, but a flush, whose evictions come one a cycle, and the bursts of victims behind a run of returns would be held to a third of the write channel's rate.
 

@@ -26,7 +26,7 @@ Each run is one entry of the bench's plusargs and passes on its last line, ``BEN
    * - ``test=misses``
      - an empty way filled before any eviction; the fill timing sweeps below; merges; fills whose victim has updates in flight, with misses on the victim's queue in the following cycles while the write channel is held; hits taking over a fill response that waits in its slice while another fill response of that slice holds its register at the top and the port is held; one slice's writes on consecutive cycles; hit latency with a nearly full miss queue; misses held for 15 or 16 pending writebacks in miss entries 3 to 22, the youngest at an even and at an odd place of the writeback FIFO; an enqueue merged into the last miss entry; a fill response alone in a slice's last store entry under a grant a cycle to that slice's cached queues, which must leave within 258 cycles of the port's release through the empty credit cycle that it asks for at 48 cycles; a second fill of a queue merged into its response waiting in the last store entry
    * - ``test=backpressure``
-     - random readiness on every port, late and out-of-order returns, AXI response back-pressure
+     - the merge limits (also alone as ``test=merge_limit``): ten fill responses of one slice behind a held response port, then a grant a cycle offered for 703 cycles to one more cold queue of that slice; every way of one slice valid with the write channel held, 24 grant misses, then 450 enqueues of length 1 to a cold queue of that slice and a flush after the release. Every grant must be answered once with the balance after its last grant, and the record must hold ``pkt_count`` and ``depth`` 450. Then random readiness on every port, late and out-of-order returns, AXI response back-pressure
    * - ``test=reset_core``
      - core reset in mid-traffic with an access in the first cycle after it; two resets in quick succession with reads outstanding; a reset with returns held and reads not yet accepted, then a flush that must finish
    * - ``test=reset_cfg``
@@ -38,7 +38,7 @@ Each run is one entry of the bench's plusargs and passes on its last line, ``BEN
    * - ``test=mbist``
      - BIST refused in mid-traffic; a full run after a flush with all 34 fail bits read back clear and the record port quiet; a full run with one read cell stuck in every tag macro, which must set exactly the 16 tag ways' fail bits; aborts by ``trst_n`` and by the abort bit; traffic checked after each
    * - ``test=axi``
-     - ID, reset values, write strobes, ``DECERR``, read-only writes, address and data apart, ``SLVERR`` under traffic, counters, sticky bits set and cleared, configuration kept over a core reset
+     - ID, reset values, write strobes, ``DECERR``, read-only writes, address and data apart, ``SLVERR`` under traffic, counters, the sticky bit set and cleared, 300 grants of one queue offered while its return is held past the memory's limit (all answered), configuration kept over a core reset
    * - ``test=codec``
      - 128 vectors under four mask sets from the reference model: formats, negative deltas, overflow and ``OVERFLOW_COUNT``; then random masks with random records, among them masks of more than 61 ones whose records must pack again under their first 61 ones
    * - ``test=mixed +seed=7``

@@ -171,7 +171,6 @@ class MissEntry:
     last_class: int = 0
     credit_sum: int = 0
     grants: int = 0
-    saturated: bool = False
 
     def merge(self, kind, data):
         if kind == "enq":
@@ -183,10 +182,9 @@ class MissEntry:
             self.last_class = get(data, "class", ENQ_FIELDS)
         else:
             self.credit_sum += sign_extend(get(data, "grant", CRD_FIELDS), 20)
-            if self.grants == GRANTS_MAX:
-                self.saturated = True
-            else:
-                self.grants += 1
+            self.grants += 1
+        if max(self.enqueues, self.grants) > GRANTS_MAX:
+            raise RuntimeError(f"merge count of {self.qid:05x} past {GRANTS_MAX}")
 
     def apply(self, fetched):
         """The fill: deltas on top of the fetched state, as the pipeline applies them."""
@@ -230,14 +228,26 @@ class Engine:
         self.hits = []                  # hit response queue, oldest first
         self.output = None              # the response shown on rsp_data
         self.overflow_count = 0
-        self.merge_sat = False
         self.takeovers = 0
 
     def record(self, qid):
         return self.memory.get(qid, 0)
 
+    def can_take(self, kind, qid):
+        """A slice takes an update only while no merge count can pass 255 with it: its grants not
+        yet answered beyond the slice, or its enqueues not yet applied to a line, are below 255."""
+        slice_index = queue_slice(qid)
+        entries = [entry for entry in self.miss.values() if queue_slice(entry.qid) == slice_index]
+        if kind == "enq":
+            return sum(entry.enqueues for entry in entries) < GRANTS_MAX
+        waiting = self.stores[slice_index] + [word for word in [self.registers[slice_index]] if word is not None]
+        counted = sum(entry.grants for entry in entries) + sum(get(word, "grants", RSP_FIELDS) for word in waiting)
+        return counted < GRANTS_MAX
+
     def update(self, kind, data):
         qid = get(data, "qid", ENQ_FIELDS)
+        if not self.can_take(kind, qid):
+            raise RuntimeError(f"update of {qid:05x} past its slice's merge limit")
         if qid in self.cache:
             apply = apply_enqueue if kind == "enq" else apply_grant
             self.cache[qid] = apply(self.cache[qid], data)
@@ -250,8 +260,6 @@ class Engine:
             if not any(pending == qid for pending, _ in self.writes):
                 self.reads.append(qid)
         self.miss[qid].merge(kind, data)
-        if self.miss[qid].saturated:
-            self.merge_sat = True
         return "miss"
 
     def accept_write(self, index=0):
@@ -334,10 +342,9 @@ class Engine:
         line.remove(qid)
         line.append(qid)
 
-    def _saturate(self, grants):
+    def _limited(self, grants):
         if grants > GRANTS_MAX:
-            self.merge_sat = True
-            return GRANTS_MAX
+            raise RuntimeError(f"response answers {grants} grants, past {GRANTS_MAX}")
         return grants
 
     # A hit takes over the fill response of its queue while that response waits in the slice's
@@ -357,7 +364,7 @@ class Engine:
             grants += get(register, "grants", RSP_FIELDS)
             self.registers[slice_index] = None
             self.takeovers += 1
-        self.hits.append(response(qid, self._saturate(grants), False, self.cache[qid]))
+        self.hits.append(response(qid, self._limited(grants), False, self.cache[qid]))
 
     # A fill whose queue still has a response waiting in the store adds its grants there and
     # replaces the older state.
@@ -365,7 +372,7 @@ class Engine:
         store = self.stores[queue_slice(qid)]
         for index, word in enumerate(store):
             if get(word, "qid", RSP_FIELDS) == qid:
-                total = self._saturate(get(word, "grants", RSP_FIELDS) + grants)
+                total = self._limited(get(word, "grants", RSP_FIELDS) + grants)
                 store[index] = response(qid, total, True, state)
                 return
         store.append(response(qid, grants, True, state))

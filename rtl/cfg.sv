@@ -36,8 +36,6 @@ module cfg
   input  logic                   bist_busy,
   input  logic                   bist_sel,
   input  logic [SLICE_COUNT-1:0] slice_overflow,
-  input  logic [SLICE_COUNT-1:0] slice_merge_sat,
-  input  logic                   egress_merge_sat,
   input  logic                   read_event,
   input  logic                   write_event,
   output logic                   quiesced
@@ -83,7 +81,6 @@ module cfg
   logic [7:0]    cbus_wdata_q;
   logic          flush_start_q;
   logic          clear_overflow_q;
-  logic          clear_merge_sat_q;
 
   flush_state_t  flush_q;
   logic [2:0]    flush_wait_q;
@@ -96,9 +93,7 @@ module cfg
   logic          write_event_q;
   logic          quiesced_q;
   logic          overflow_q;
-  logic          merge_sat_q;
   logic [2:0]    overflow_events_q;
-  logic          merge_event_q;
   logic [31:0]   overflow_count;
   logic [31:0]   read_count;
   logic [31:0]   write_count;
@@ -166,7 +161,7 @@ module cfg
     case (request_word[2:0])
       3'd0:    register_value = ID_VALUE;
       3'd1:    register_value = {31'd0, flush_busy};
-      3'd2:    register_value = {27'd0, merge_sat_q, overflow_q, bist_sel, flush_busy, quiesced_q};
+      3'd2:    register_value = {28'd0, overflow_q, bist_sel, flush_busy, quiesced_q};
       3'd4:    register_value = overflow_count;
       3'd5:    register_value = read_count;
       3'd6:    register_value = write_count;
@@ -188,12 +183,10 @@ module cfg
       cbus_we_q <= 1'b0;
       flush_start_q <= 1'b0;
       clear_overflow_q <= 1'b0;
-      clear_merge_sat_q <= 1'b0;
     end else begin
       cbus_we_q <= 1'b0;
       flush_start_q <= 1'b0;
       clear_overflow_q <= 1'b0;
-      clear_merge_sat_q <= 1'b0;
       case (engine_q)
         ENGINE_IDLE: begin
           step_q <= '0;
@@ -210,7 +203,6 @@ module cfg
               end
               if (request_write && is_register && request_word[2:0] == 3'd3 && request_wstrb[0]) begin
                 clear_overflow_q <= request_wdata[3];
-                clear_merge_sat_q <= request_wdata[4];
               end
               done_toggle_q <= ~done_toggle_q;
               engine_q <= ENGINE_IDLE;
@@ -353,16 +345,12 @@ module cfg
     if (!rst_n) begin
       quiesced_q <= 1'b0;
       overflow_events_q <= '0;
-      merge_event_q <= 1'b0;
       overflow_q <= 1'b0;
-      merge_sat_q <= 1'b0;
     end else begin
       quiesced_q <= ingress_idle & ingress_idle_q & egress_idle_q & recport_idle_q & &slice_idle_q;
       overflow_events_q <= 3'(slice_overflow[0]) + 3'(slice_overflow[1])
                          + 3'(slice_overflow[2]) + 3'(slice_overflow[3]);
-      merge_event_q <= |slice_merge_sat | egress_merge_sat;
       overflow_q <= |overflow_events_q | (overflow_q & ~clear_overflow_q);
-      merge_sat_q <= merge_event_q | (merge_sat_q & ~clear_merge_sat_q);
     end
   end
 

@@ -12,7 +12,6 @@ module egress
   output logic                         hit_release,      // a hit response left the port
   output logic [SLICE_COUNT-1:0]       rsp_fill_credit,  // the slice's fill register was emptied
   output logic [SLICE_COUNT-1:0]       fill_late,        // the register has held its response FILL_LATE cycles
-  output logic                         merge_sat,        // a take-over held its grants at 255
   output logic                         idle
 );
 
@@ -29,7 +28,6 @@ module egress
   logic [SLICE_COUNT-1:0][AGE_W-1:0]   fill_age_q;
   logic [SLICE_COUNT-1:0]              fill_credit_q;
   logic [SLICE_COUNT-1:0]              fill_late_q;
-  logic                                merge_sat_q;
 
   logic [SLICE_COUNT-1:0][ITEM_W-1:0]  slice_item;
   logic [SLICE_COUNT-1:0]              hit_in;
@@ -38,12 +36,10 @@ module egress
   logic [SLICE_COUNT-1:0]              matching;
   logic [SLICE_COUNT-1:0]              take_over;
   logic [SLICE_COUNT-1:0][COUNT_W:0]   grant_sum;
-  logic [SLICE_COUNT-1:0][COUNT_W-1:0] merged_grants;
   logic [SLICE_COUNT-1:0][COUNT_W-1:0] own_grants;
   logic [SLICE_COUNT-1:0][COUNT_W-1:0] grants_if_free;
   logic [SLICE_COUNT-1:0][COUNT_W-1:0] grants_if_held;
   logic [SLICE_COUNT-1:0]              turn_next;   // leaves if the output register is free
-  logic [SLICE_COUNT-1:0]              saturated;
   logic [SLICE_COUNT-1:0][ITEM_W-1:0]  hit_item;
   logic                                hit_valid;
   logic [ITEM_W-1:0]                   hit_head;
@@ -69,8 +65,9 @@ module egress
   // TAKE-OVER
   // A hit that arrives while its slice's fill register holds a response of its queue is the newer
   // of the two, so it takes the response over: it enters the hit queue with the grants of both,
-  // held at 255, and the register is emptied on the same edge. A register that moves to the
-  // output register on this edge is shown already and stays ahead of the hit.
+  // and the register is emptied on the same edge. The slice's merge limits keep the sum within 8
+  // bits. A register that moves to the output register on this edge is shown already and stays
+  // ahead of the hit.
   // The grants are chosen for both states of the output register and picked by out_free last,
   // so that rsp_ready meets one multiplexer before the hit queue.
   for (genvar s = 0; s < SLICE_COUNT; s++) begin : g_take_over
@@ -79,11 +76,9 @@ module egress
     assign take_over[s] = matching[s] & ~(turn_next[s] & out_free);
     assign grant_sum[s] = (COUNT_W + 1)'(slice_item[s][RSP_GRANTS_LSB +: COUNT_W])
                         + (COUNT_W + 1)'(fill_item_q[s][RSP_GRANTS_LSB +: COUNT_W]);
-    assign merged_grants[s] = grant_sum[s][COUNT_W] ? '1 : grant_sum[s][COUNT_W-1:0];
     assign own_grants[s] = slice_item[s][RSP_GRANTS_LSB +: COUNT_W];
-    assign grants_if_free[s] = matching[s] & ~turn_next[s] ? merged_grants[s] : own_grants[s];
-    assign grants_if_held[s] = matching[s] ? merged_grants[s] : own_grants[s];
-    assign saturated[s] = take_over[s] & grant_sum[s][COUNT_W];
+    assign grants_if_free[s] = matching[s] & ~turn_next[s] ? grant_sum[s][COUNT_W-1:0] : own_grants[s];
+    assign grants_if_held[s] = matching[s] ? grant_sum[s][COUNT_W-1:0] : own_grants[s];
 
     always_comb begin
       hit_item[s] = slice_item[s];
@@ -170,12 +165,10 @@ module egress
       fill_valid_q <= '0;
       fill_credit_q <= '0;
       fill_late_q <= '0;
-      merge_sat_q <= 1'b0;
     end else begin
       fill_valid_q <= fill_valid_next;
       fill_credit_q <= fill_leave | take_over;
       fill_late_q <= fill_late_next;
-      merge_sat_q <= |saturated;
     end
   end
 
@@ -184,7 +177,6 @@ module egress
   assign hit_release = hit_release_q;
   assign rsp_fill_credit = fill_credit_q;
   assign fill_late = fill_late_q;
-  assign merge_sat = merge_sat_q;
   assign idle = ~hit_valid & ~|fill_valid_q & ~out_valid_q & ~hit_release_q & ~|fill_credit_q;
 
   // CHECKS
@@ -201,5 +193,10 @@ module egress
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) (fill_in & fill_valid_q) == '0)
     else $error("fill response sent into a full register");
+
+  for (genvar s = 0; s < SLICE_COUNT; s++) begin : g_check
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) !(matching[s] && grant_sum[s][COUNT_W]))
+      else $error("take-over grants past their limit");
+  end
 
 endmodule

@@ -34,8 +34,7 @@ module fill_response_store
 
   // STATUS
   output logic [FREE_W-1:0]           free_count,
-  output logic                        empty,
-  output logic                        saturated
+  output logic                        empty
 );
 
   localparam int WAIT_W = $clog2(LATE);
@@ -61,12 +60,9 @@ module fill_response_store
   logic [DEPTH-1:0]              first_free;
   logic [DEPTH-1:0]              allocate;
   logic                          answers;
-  logic                          hit_saturated;
-  logic                          fill_saturated;
   logic [COUNT_W-1:0]            taken_grants;
   logic [COUNT_W-1:0]            merge_base;
   logic [COUNT_W:0]              merge_sum;
-  logic [COUNT_W-1:0]            merged_grants;
 
   // Position of pair (i, j), i < j, in the age vector: pairs are numbered row by row.
   function automatic int pair_bit(input int i, input int j);
@@ -129,8 +125,7 @@ module fill_response_store
 
   // HIT GRANTS
   // With no waiting response of its queue the hit answers its own grant alone.
-  assign hit_saturated = taken_grants == COUNT_W'(COUNT_MAX);
-  assign hit_grants = hit_saturated ? taken_grants : taken_grants + 1'b1;
+  assign hit_grants = taken_grants + 1'b1;
 
   // FILL WRITE
   // A fill joins the waiting response of its queue unless that one leaves on this edge; it then
@@ -159,10 +154,6 @@ module fill_response_store
 
   assign allocate = (answers && merge == '0) ? first_free : '0;
   assign merge_sum = merge_base + fill_grants;
-  assign fill_saturated = merge_sum[COUNT_W];
-  assign merged_grants = fill_saturated ? COUNT_W'(COUNT_MAX) : merge_sum[COUNT_W-1:0];
-
-  assign saturated = (x_credit_hit && hit_saturated) || (answers && fill_saturated);
 
   // ENTRIES
   // A merge replaces the older state and keeps the entry's age and place in the order.
@@ -170,7 +161,7 @@ module fill_response_store
     for (int entry = 0; entry < DEPTH; entry++) begin
       if (merge[entry] || allocate[entry]) begin
         entry_qid[entry] <= x_qid;
-        entry_grants[entry] <= merged_grants;
+        entry_grants[entry] <= merge_sum[COUNT_W-1:0];
         entry_credit[entry] <= fill_credit;
         entry_pkt_count[entry] <= fill_pkt_count;
       end
@@ -249,6 +240,10 @@ module fill_response_store
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) !(rsp_fill_credit && credit_held))
     else $error("fill credit returned while the slice holds it");
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
+                   !(x_credit_hit && taken_grants == COUNT_W'(COUNT_MAX)) && !(answers && merge_sum[COUNT_W]))
+    else $error("fill response grants past their limit");
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) int'(free_count) == DEPTH - $countones(entry_valid))
     else $error("fill response store free count");

@@ -79,8 +79,7 @@ module missq
   output logic                  wb_head_valid,
   output logic [QID_W-1:0]      wb_head_qid,
   input  logic                  wb_head_ready,
-  input  logic                  wb_ack,
-  output logic                  sts_merge_sat
+  input  logic                  wb_ack
 );
 
   localparam int BYTES_W = LENGTH_W + COUNT_W;
@@ -134,7 +133,6 @@ module missq
   logic [CLASS_W-1:0]            new_class;
   logic [CREDIT_W-1:0]           new_credit;
   logic [COUNT_W-1:0]            new_grants;
-  logic                          saturated;
   logic [CLASS_W-1:0]            operand_class;
   logic [LENGTH_W-1:0]           operand_length;
   logic [POINTER_W-1:0]          operand_pointer;
@@ -296,10 +294,8 @@ module missq
     new_class = old_class;
     new_credit = old_credit;
     new_grants = old_grants;
-    saturated = 1'b0;
     if (miss_enqueue) begin
-      saturated = old_count == COUNT_W'(COUNT_MAX);
-      new_count = saturated ? old_count : old_count + 1'b1;
+      new_count = old_count + 1'b1;
       new_bytes = old_bytes + BYTES_W'(operand_length);
       new_last = operand_pointer;
       new_class = operand_class;
@@ -307,8 +303,7 @@ module missq
         new_first = operand_pointer;
       end
     end else begin
-      saturated = old_grants == COUNT_W'(COUNT_MAX);
-      new_grants = saturated ? old_grants : old_grants + 1'b1;
+      new_grants = old_grants + 1'b1;
       new_credit = old_credit + {{(CREDIT_W - GRANT_W){operand_grant[GRANT_W-1]}}, operand_grant};
     end
   end
@@ -328,14 +323,6 @@ module missq
           entry_hold[entry] <= hold_pointer;
         end
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      sts_merge_sat <= 1'b0;
-    end else begin
-      sts_merge_sat <= miss_valid && saturated;
     end
   end
 
@@ -652,5 +639,9 @@ module missq
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || clear !== 1'b0 || !checks_on)
                    int'(fill_reserved) <= FILL_DEPTH)
     else $error("fill buffer reserved beyond its depth");
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || clear !== 1'b0 || !checks_on)
+                   !(miss_valid && (miss_enqueue ? old_count : old_grants) == COUNT_W'(COUNT_MAX)))
+    else $error("merge count past its limit");
 
 endmodule

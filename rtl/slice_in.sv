@@ -37,6 +37,13 @@ module slice_in
   input  logic                  response_empty,
   input  logic                  response_late,
 
+  // MERGE LIMITS
+  input  logic                  rsp_valid,
+  input  logic                  rsp_fill,
+  input  logic [COUNT_W-1:0]    rsp_grants,
+  input  logic                  rsp_fill_credit,
+  input  logic [COUNT_W-1:0]    enqueues_applied,
+
   // FLUSH
   input  logic                  ctl_flush,
   output logic [SET_W-1:0]      lookup_set,
@@ -64,6 +71,10 @@ module slice_in
   localparam int CREDIT_RESERVE = 4;
   localparam int AGE_LIMIT = 8;
   localparam int AGE_W = $clog2(AGE_LIMIT + 1);
+  // A count shows an issue from the second edge after it and its limit flag lags the count by
+  // one edge, so three issues can follow a count of MERGE_LIMIT - 1, which reaches COUNT_MAX.
+  localparam int COUNT_MAX = (1 << COUNT_W) - 1;
+  localparam int MERGE_LIMIT = COUNT_MAX - 2;
 
   logic [ENQ_ENTRY_W-1:0]    enq_store [ENQ_DEPTH];
   logic [ENQ_PTR_W-1:0]      enq_head;
@@ -94,6 +105,15 @@ module slice_in
   logic                      evict_ok;
   logic                      enqueue_aged;
   logic                      fill_aged;
+
+  logic [COUNT_W-1:0]        grants_out;
+  logic [COUNT_W-1:0]        grants_sent;
+  logic [COUNT_W-1:0]        hit_grants;
+  logic [COUNT_W-1:0]        grants_returned;
+  logic                      grant_limit;
+  logic [COUNT_W-1:0]        enqueues_out;
+  logic [COUNT_W-1:0]        enqueues_done;
+  logic                      enqueue_limit;
 
   logic                      flush_drain;
   logic                      flush_walk;
@@ -165,12 +185,42 @@ module slice_in
   assign updates_in_flight = 2'(update_stages[0]) + 2'(update_stages[1]) + 2'(update_stages[2]);
   assign fills_in_flight = 2'(fill_stages[0]) + 2'(fill_stages[1]) + 2'(fill_stages[2]);
 
+  // MERGE LIMITS
+  // A grant counts until its response leaves for the top (a hit at W, a fill response when the
+  // top returns the fill credit of its register), an enqueue until it reaches a line. Every merge
+  // count sums a part of these, so holding issue at the limit keeps each within 8 bits. Fills are
+  // never held, so the merged updates always drain.
+  assign hit_grants = (rsp_valid && !rsp_fill) ? rsp_grants : '0;
+  assign grants_returned = rsp_fill_credit ? grants_sent : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      grants_out <= '0;
+      grants_sent <= '0;
+      grant_limit <= 1'b0;
+      enqueues_out <= '0;
+      enqueues_done <= '0;
+      enqueue_limit <= 1'b0;
+    end else begin
+      grants_out <= grants_out + COUNT_W'(upd_crd_credit) - hit_grants - grants_returned;
+      if (rsp_valid && rsp_fill) begin
+        grants_sent <= rsp_grants;
+      end
+      grant_limit <= grants_out >= COUNT_W'(MERGE_LIMIT);
+      enqueues_out <= enqueues_out + COUNT_W'(upd_enq_credit) - enqueues_done;
+      enqueues_done <= enqueues_applied;
+      enqueue_limit <= enqueues_out >= COUNT_W'(MERGE_LIMIT);
+    end
+  end
+
   // ISSUE CONDITIONS
   // Every update from T to X may still allocate a miss entry, and every fill from T to X a fill
   // response entry, so each one holds a free entry.
   assign credit_ok = crd_waiting
+                   && !grant_limit
                    && free_count > FREE_W'(updates_in_flight);
   assign enqueue_ok = enq_waiting
+                    && !enqueue_limit
                     && free_count > FREE_W'(updates_in_flight) + FREE_W'(CREDIT_RESERVE);
   assign fill_ok = fill_ready
                  && writeback_room
@@ -325,5 +375,27 @@ module slice_in
                && writeback_idle;
     end
   end
+
+  // CHECKS
+  // The checks wait for the first reset.
+  logic checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || clear !== 1'b0 || !checks_on)
+                   int'(grants_out) + int'(upd_crd_credit) >= int'(hit_grants) + int'(grants_returned)
+                   && int'(grants_out) + int'(upd_crd_credit) <= COUNT_MAX)
+    else $error("grant count out of range");
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || clear !== 1'b0 || !checks_on)
+                   int'(enqueues_out) + int'(upd_enq_credit) >= int'(enqueues_done)
+                   && int'(enqueues_out) + int'(upd_enq_credit) <= COUNT_MAX)
+    else $error("enqueue count out of range");
 
 endmodule

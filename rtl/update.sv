@@ -60,7 +60,9 @@ module update
   output logic [RESPONSE_FREE_W-1:0] response_free,
   output logic                  response_empty,
   output logic                  response_late,
-  output logic                  response_saturated
+
+  // APPLIED ENQUEUES AT X
+  output logic [COUNT_W-1:0]    enqueues_applied
 );
 
   localparam int PKT_MAX = (1 << RSP_PKT_COUNT_W) - 1;
@@ -216,6 +218,7 @@ module update
   assign miss_operand = x_operand;
 
   assign fill_done = x_fill;
+  assign enqueues_applied = x_fill ? merge_count : COUNT_W'(x_enqueue && x_hit);
 
   assign victim_valid = (x_fill || x_evict) && x_victim_valid;
   assign victim_line = line;
@@ -270,8 +273,7 @@ module update
     .rsp_fill_credit (rsp_fill_credit),
     .late            (response_late),
     .free_count      (response_free),
-    .empty           (response_empty),
-    .saturated       (response_saturated)
+    .empty           (response_empty)
   );
 
   // RESPONSE REGISTER

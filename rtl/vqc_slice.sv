@@ -62,7 +62,6 @@ module vqc_slice
   input  logic                     ctl_flush,
   output logic                     sts_idle,
   output logic                     sts_overflow,
-  output logic                     sts_merge_sat,
 
   // BIST
   input  logic                     bist_sel,
@@ -135,8 +134,7 @@ module vqc_slice
   logic [SET_W-1:0]                    write_set;
   logic [1:0]                          write_way;
   logic [STATE_W-1:0]                  write_line;
-  logic                                response_saturated;
-  logic                                miss_merge_saturated;
+  logic [COUNT_W-1:0]                  enqueues_applied;
 
   // CODEC
   logic [FORMAT_COUNT-1:0][STATE_W-1:0] cfg_mask;
@@ -176,39 +174,44 @@ module vqc_slice
     .CRD_DEPTH      (CRD_DEPTH),
     .FILL_RSP_DEPTH (FILL_RSP_DEPTH)
   ) u_slice_in (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .clear          (bist_sel),
-    .upd_enq_valid  (upd_enq_valid),
-    .upd_enq_data   (upd_enq_data),
-    .upd_enq_credit (upd_enq_credit),
-    .upd_crd_valid  (upd_crd_valid),
-    .upd_crd_data   (upd_crd_data),
-    .upd_crd_credit (upd_crd_credit),
-    .upd_crd_pause  (upd_crd_pause),
-    .free_count     (free_count),
-    .fill_ready     (fill_ready),
-    .fill_qid       (fill_qid),
-    .fill_set       (fill_set),
-    .writeback_room (writeback_room),
-    .missq_empty    (missq_empty),
-    .writeback_idle (writeback_idle),
-    .response_free  (response_free),
-    .response_empty (response_empty),
-    .response_late  (response_late),
-    .ctl_flush      (ctl_flush),
-    .lookup_set     (lookup_set),
-    .lookup_valid   (lookup_valid),
-    .flush_clear    (flush_clear),
-    .sts_idle       (sts_idle),
-    .issue_credit   (issue_credit),
-    .issue_enqueue  (issue_enqueue),
-    .issue_fill     (issue_fill),
-    .issue_evict    (issue_evict),
-    .issue_qid      (issue_qid),
-    .issue_set      (issue_set),
-    .issue_way      (issue_way),
-    .issue_operand  (issue_operand)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .clear            (bist_sel),
+    .upd_enq_valid    (upd_enq_valid),
+    .upd_enq_data     (upd_enq_data),
+    .upd_enq_credit   (upd_enq_credit),
+    .upd_crd_valid    (upd_crd_valid),
+    .upd_crd_data     (upd_crd_data),
+    .upd_crd_credit   (upd_crd_credit),
+    .upd_crd_pause    (upd_crd_pause),
+    .free_count       (free_count),
+    .fill_ready       (fill_ready),
+    .fill_qid         (fill_qid),
+    .fill_set         (fill_set),
+    .writeback_room   (writeback_room),
+    .missq_empty      (missq_empty),
+    .writeback_idle   (writeback_idle),
+    .response_free    (response_free),
+    .response_empty   (response_empty),
+    .response_late    (response_late),
+    .rsp_valid        (rsp_valid),
+    .rsp_fill         (rsp_data[RSP_FILL_BIT]),
+    .rsp_grants       (rsp_data[RSP_GRANTS_LSB +: COUNT_W]),
+    .rsp_fill_credit  (rsp_fill_credit),
+    .enqueues_applied (enqueues_applied),
+    .ctl_flush        (ctl_flush),
+    .lookup_set       (lookup_set),
+    .lookup_valid     (lookup_valid),
+    .flush_clear      (flush_clear),
+    .sts_idle         (sts_idle),
+    .issue_credit     (issue_credit),
+    .issue_enqueue    (issue_enqueue),
+    .issue_fill       (issue_fill),
+    .issue_evict      (issue_evict),
+    .issue_qid        (issue_qid),
+    .issue_set        (issue_set),
+    .issue_way        (issue_way),
+    .issue_operand    (issue_operand)
   );
 
   // TAGS
@@ -310,7 +313,7 @@ module vqc_slice
     .response_free      (response_free),
     .response_empty     (response_empty),
     .response_late      (response_late),
-    .response_saturated (response_saturated)
+    .enqueues_applied   (enqueues_applied)
   );
 
   // MISS QUEUE
@@ -375,8 +378,7 @@ module vqc_slice
     .wb_head_valid     (wb_head_valid),
     .wb_head_qid       (wb_head_qid),
     .wb_head_ready     (wb_head_ready),
-    .wb_ack            (wb_ack),
-    .sts_merge_sat     (miss_merge_saturated)
+    .wb_ack            (wb_ack)
   );
 
   // CODEC
@@ -412,16 +414,6 @@ module vqc_slice
       sts_overflow <= 1'b0;
     end else begin
       sts_overflow <= record_valid && record_overflow;
-    end
-  end
-
-  // MERGE SATURATION
-  // Miss entries report a cycle later than the fill response store, from their own flop.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      sts_merge_sat <= 1'b0;
-    end else begin
-      sts_merge_sat <= miss_merge_saturated || response_saturated;
     end
   end
 

@@ -91,7 +91,6 @@ module vqc_top
   logic                                ctl_flush;
   logic [SLICE_COUNT-1:0]              sts_idle;
   logic [SLICE_COUNT-1:0]              sts_overflow;
-  logic [SLICE_COUNT-1:0]              sts_merge_sat;
   logic [SLICE_COUNT-1:0]              bist_done;
   logic [SLICE_COUNT-1:0][7:0]         bist_fail;
 
@@ -104,7 +103,6 @@ module vqc_top
   logic [1:0]                          front_idle;
   logic                                record_idle;
   logic                                record_drain;
-  logic                                egress_merge_sat;
   logic                                hit_release;
   logic [SLICE_COUNT-1:0]              fill_late;
   logic                                read_event;
@@ -222,7 +220,6 @@ module vqc_top
     .hit_release     (hit_release),
     .rsp_fill_credit (rsp_fill_credit),
     .fill_late       (fill_late),
-    .merge_sat       (egress_merge_sat),
     .idle            (egress_idle)
   );
 
@@ -391,8 +388,6 @@ module vqc_top
     .bist_busy        (bist_busy),
     .bist_sel         (bist_sel),
     .slice_overflow   (sts_overflow),
-    .slice_merge_sat  (sts_merge_sat),
-    .egress_merge_sat (egress_merge_sat),
     .read_event       (read_event),
     .write_event      (write_event),
     .quiesced         (quiesced)
@@ -501,7 +496,6 @@ module vqc_top
     .ctl_flush         (ctl_flush),
     .sts_idle          (sts_idle[0]),
     .sts_overflow      (sts_overflow[0]),
-    .sts_merge_sat     (sts_merge_sat[0]),
     .bist_sel          (bist_sel),
     .bist_start        (bist_start),
     .bist_abort        (bist_abort),
@@ -553,7 +547,6 @@ module vqc_top
     .ctl_flush         (ctl_flush),
     .sts_idle          (sts_idle[1]),
     .sts_overflow      (sts_overflow[1]),
-    .sts_merge_sat     (sts_merge_sat[1]),
     .bist_sel          (bist_sel),
     .bist_start        (bist_start),
     .bist_abort        (bist_abort),
@@ -605,7 +598,6 @@ module vqc_top
     .ctl_flush         (ctl_flush),
     .sts_idle          (sts_idle[2]),
     .sts_overflow      (sts_overflow[2]),
-    .sts_merge_sat     (sts_merge_sat[2]),
     .bist_sel          (bist_sel),
     .bist_start        (bist_start),
     .bist_abort        (bist_abort),
@@ -657,7 +649,6 @@ module vqc_top
     .ctl_flush         (ctl_flush),
     .sts_idle          (sts_idle[3]),
     .sts_overflow      (sts_overflow[3]),
-    .sts_merge_sat     (sts_merge_sat[3]),
     .bist_sel          (bist_sel),
     .bist_start        (bist_start),
     .bist_abort        (bist_abort),

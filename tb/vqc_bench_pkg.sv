@@ -206,7 +206,6 @@ package vqc_bench_pkg;
     int errors;
     int generation;
     bit strict_latency;
-    bit saturation_allowed;
     int overflow_writes;
     int hit_responses;
     int fill_responses;
@@ -234,7 +233,6 @@ package vqc_bench_pkg;
       errors = 0;
       generation = 0;
       strict_latency = 1'b0;
-      saturation_allowed = 1'b0;
       overflow_writes = 0;
       hit_responses = 0;
       fill_responses = 0;
@@ -323,7 +321,6 @@ package vqc_bench_pkg;
     function int on_response(logic [63:0] response, longint first_valid);
       logic [16:0] qid;
       int count;
-      int taken;
       int latency;
       int match;
       queue_history history;
@@ -345,22 +342,11 @@ package vqc_bench_pkg;
       end
 
       // credit after the last grant answered
-      taken = count;
-      if (count == 255 && saturation_allowed) begin
-        taken = -1;
-        for (int extra = 255; extra <= history.pending(); extra++) begin
-          if (taken < 0 && history.credits[history.answered + extra] == response[49:26])
-            taken = extra;
-        end
-        if (taken < 0) begin
-          error($sformatf("saturated response for queue %05h: credit %06h matches no grant", qid, response[49:26]));
-          taken = count;
-        end
-      end else if (history.credits[history.answered + count] != response[49:26]) begin
+      if (history.credits[history.answered + count] != response[49:26]) begin
         error($sformatf("response for queue %05h (grants %0d fill %0d): credit %06h, expected %06h",
                         qid, count, response[25], response[49:26], history.credits[history.answered + count]));
       end
-      history.answered += taken;
+      history.answered += count;
       last_grant_cycle = history.grant_cycles[history.answered - 1];
       note_fill_wait(history, response[25]);
       if (history.answered > history.grant_floor)
@@ -381,10 +367,10 @@ package vqc_bench_pkg;
 
       if (response[25]) begin
         fill_responses++;
-        merged_grants += taken;
+        merged_grants += count;
       end else begin
         hit_responses++;
-        if (taken > 1)
+        if (count > 1)
           absorbed_responses++;
         latency = int'(first_valid - history.grant_cycles[history.answered - 1]);
         if (strict_latency && latency > HIT_LATENCY_LIMIT)

@@ -21,7 +21,6 @@ module vqc_tb;
   localparam int FLUSH_BUSY_BIT = 1;
   localparam int BIST_ACTIVE_BIT = 2;
   localparam int OVERFLOW_BIT = 3;
-  localparam int MERGE_SAT_BIT = 4;
 
   // TAP
   localparam logic [3:0] IR_IDCODE = 4'h1;
@@ -888,7 +887,7 @@ module vqc_tb;
   // Counters and sticky bits against the ports' history since the last core reset.
   // OVERFLOW is expected when the bench's own codec packed a record without a covering
   // mask since the bit was last cleared.
-  task automatic check_counters(string what, logic expect_merge_sat = 1'b0);
+  task automatic check_counters(string what);
     logic [31:0] word;
     logic expect_overflow;
     expect_overflow = sb.overflow_writes > overflow_sticky_base;
@@ -896,8 +895,8 @@ module vqc_tb;
     axi_expect(REG_WRITE_COUNT, 32'(writes_since_reset), what);
     axi_expect(REG_OVERFLOW_COUNT, 32'(sb.overflow_writes - overflow_base), what);
     axi_read(REG_STATUS, word, OKAY, what);
-    if (word[OVERFLOW_BIT] !== expect_overflow || word[MERGE_SAT_BIT] !== expect_merge_sat)
-      fail($sformatf("%s: STATUS %08h, expected OVERFLOW %0b MERGE_SAT %0b", what, word, expect_overflow, expect_merge_sat));
+    if (word[OVERFLOW_BIT] !== expect_overflow || word[31:OVERFLOW_BIT+1] !== '0)
+      fail($sformatf("%s: STATUS %08h, expected OVERFLOW %0b and bits 31:4 clear", what, word, expect_overflow));
   endtask
 
   // FLUSH
@@ -2025,6 +2024,7 @@ module vqc_tb;
   // BACKPRESSURE
   task automatic run_backpressure();
     logic [31:0] word;
+    run_merge_limit();
     program_codec(traffic_codec);
     read_ready_percent = 70;
     write_ready_percent = 60;
@@ -2058,6 +2058,93 @@ module vqc_tb;
     rready_percent = 100;
     finish_clean("backpressure");
     check_counters("backpressure");
+  endtask
+
+  // MERGE LIMIT
+  // A response answers at most 255 grants, and neither rsp_ready nor rm_wr_ready has a bound on
+  // how long it stays low. Updates past what the engine can hold must wait at the ports.
+  // The codec keeps every field that the two cases reach, so each record is exact.
+  task automatic run_merge_limit();
+    codec_t codec;
+    codec = '0;
+    for (int format = 0; format < 8; format++) begin
+      codec.masks[format][CLASS_LSB +: 3] = '1;
+      codec.masks[format][PKT_LSB +: 12] = '1;
+      codec.masks[format][DEPTH_LSB +: 14] = '1;
+      codec.masks[format][CREDIT_LSB +: 16] = '1;
+      codec.masks[format][HEAD_LSB +: 8] = '1;
+      codec.masks[format][TAIL_LSB +: 8] = '1;
+    end
+    program_codec(codec);
+    merge_limit_response_port(1, 9'h120);
+    merge_limit_write_channel(2, 9'h130);
+  endtask
+
+  // Ten fill responses of one slice fill its store, its register at the top and the output
+  // register while rsp_ready is low, so the fills behind them wait. A grant a cycle to one more
+  // cold queue of the slice is offered for 703 cycles meanwhile, more than a response can answer.
+  task automatic merge_limit_response_port(int slice_index, int upper);
+    logic [16:0] target;
+    int accepted;
+    int answered;
+    int responses;
+    target = qid_for(slice_index, 20, upper);
+    watch_queue = target;
+    watch_log.delete();
+    rsp_hold = 1'b1;
+    for (int index = 0; index < 10; index++)
+      send_grant(qid_for(slice_index, index, upper), 1);
+    wait_cycles(110);
+    for (int index = 0; index < 703; index++)
+      send_grant(target, 1);
+    wait_cycles(703);
+    u_credit.drop_unoffered();
+    rsp_hold = 1'b0;
+    drain("merge limit behind a held response port", 6000);
+    accepted = sb.lookup(target).grants();
+    answered = 0;
+    responses = 0;
+    foreach (watch_log[index]) begin
+      answered += watch_log[index].grants;
+      responses++;
+    end
+    $display("bench: merge limit, response port held: %0d grants of queue %05h accepted, %0d answered by %0d responses",
+             accepted, target, answered, responses);
+    if (answered != accepted)
+      fail($sformatf("merge limit, response port held: %0d of %0d grants of queue %05h answered", answered, accepted,
+                     target));
+    watch_queue = '1;
+  endtask
+
+  // Every way of one slice is valid and the write channel is held, so the fills of further
+  // misses take up the slice's writeback room. A cold queue then gets an enqueue of length 1 in
+  // every cycle for 450 cycles, whose fill waits for writeback room. The flush after the release
+  // must write its record with all of them.
+  task automatic merge_limit_write_channel(int slice_index, int upper);
+    logic [16:0] target;
+    logic [127:0] state;
+    for (int set_index = 0; set_index < 64; set_index++)
+      for (int way = 0; way < 4; way++)
+        u_enqueue.push(enqueue_word(qid_for(slice_index, set_index, upper + way), 1, 1, way));
+    drain("merge limit ways warm");
+    hold_writes = 1'b1;
+    for (int index = 0; index < 24; index++)
+      send_grant(qid_for(slice_index, index, upper + 4), 1);
+    wait_cycles(120);
+    target = qid_for(slice_index, 40, upper + 5);
+    for (int index = 0; index < 450; index++)
+      u_enqueue.push(enqueue_word(target, 2, 1, index % 256));
+    wait_cycles(560);
+    hold_writes = 1'b0;
+    drain("merge limit behind a held write channel", 6000);
+    flush_engine("flush after the merge limit");
+    drain("after the merge limit flush");
+    state = unpack_record(u_memory.peek(target), target, sb.codec);
+    $display("bench: merge limit, write channel held: %0d enqueues of queue %05h accepted, record pkt_count %0d depth %0d",
+             sb.lookup(target).enqueues(), target, state[20:PKT_LSB], state[46:DEPTH_LSB]);
+    if (state[20:PKT_LSB] != 18'd450 || state[46:DEPTH_LSB] != 26'd450)
+      fail($sformatf("merge limit, write channel held: record of queue %05h holds pkt_count %0d depth %0d, expected 450 and 450",
+                     target, state[20:PKT_LSB], state[46:DEPTH_LSB]));
   endtask
 
   // CORE RESET
@@ -2570,20 +2657,17 @@ module vqc_tb;
     overflow_sticky_base = sb.overflow_writes;
     check_counters("after clearing OVERFLOW");
 
-    // A merge count held at 255 when a return is late beyond the memory's limit. The
-    // saturated fill response then waits behind another queue's hit held in the output
-    // register, and a hit of its own queue takes it over, so the sum passes 255 again.
+    // Grants of one queue offered for 300 cycles while its return is late beyond the memory's
+    // limit, more than a miss entry can count. Its fill response then waits behind another
+    // queue's hit held in the output register, and a later grant of its own queue follows.
     target = qid_for(2, 61, 171);
     blocker = qid_for(3, 62, 172);
     send_grant(blocker, 1);
     drain("blocker warm");
-    sb.saturation_allowed = 1'b1;
     hold_returns = 1'b1;
     for (int index = 0; index < 300; index++)
       send_grant(target, 1);
-    while (u_credit.waiting() != 0)
-      @(posedge sample_tick);
-    wait_cycles(10);
+    wait_cycles(310);
     send_grant(blocker, 1);
     wait_cycles(2);
     rsp_hold = 1'b1;
@@ -2593,11 +2677,8 @@ module vqc_tb;
     send_grant(target, 1);
     wait_cycles(30);
     rsp_hold = 1'b0;
-    drain("saturated merge");
-    sb.saturation_allowed = 1'b0;
-    check_counters("after a saturated merge", 1'b1);
-    axi_write(REG_STATUS_CLEAR, 32'h0000_0010, OKAY, "clear MERGE_SAT");
-    check_counters("after clearing MERGE_SAT");
+    drain("grants past the merge count");
+    check_counters("after grants past the merge count");
 
     // a core reset clears counters and sticky bits and keeps the configuration
     traffic(200, 300);
@@ -2790,6 +2871,11 @@ module vqc_tb;
       "fill_timing": run_fill_timing();
       "fill_bound": run_fill_bound();
       "backpressure": run_backpressure();
+      "merge_limit": begin
+        run_merge_limit();
+        finish_clean("merge limit");
+        check_counters("merge limit");
+      end
       "reset_core": run_reset_core();
       "reset_cfg": run_reset_cfg();
       "reset_tap": run_reset_tap();

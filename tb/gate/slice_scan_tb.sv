@@ -66,7 +66,6 @@ module slice_scan_tb;
     .ctl_flush     (1'b0),
     .sts_idle      (),
     .sts_overflow  (),
-    .sts_merge_sat (),
     .bist_sel      (1'b0),
     .bist_start    (1'b0),
     .bist_abort    (1'b0),

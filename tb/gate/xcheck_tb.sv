@@ -149,22 +149,22 @@ module xcheck_tb;
             cfg_bvalid, cfg_arready, cfg_rvalid, tdo, 4'd0};
   endfunction
 
-  function automatic logic [SLICES*21-1:0] slice_controls();
+  function automatic logic [SLICES*20-1:0] slice_controls();
     return {dut.u_slice0.upd_enq_credit, dut.u_slice0.upd_crd_credit, dut.u_slice0.rsp_valid, dut.u_slice0.rsp_no_hit,
             dut.u_slice0.upd_crd_pause, dut.u_slice0.rreq_valid, dut.u_slice0.rret_pull_valid, dut.u_slice0.wb_valid,
-            dut.u_slice0.wb_head_valid, dut.u_slice0.sts_idle, dut.u_slice0.sts_overflow, dut.u_slice0.sts_merge_sat,
+            dut.u_slice0.wb_head_valid, dut.u_slice0.sts_idle, dut.u_slice0.sts_overflow,
             dut.u_slice0.bist_done, dut.u_slice0.bist_fail,
             dut.u_slice1.upd_enq_credit, dut.u_slice1.upd_crd_credit, dut.u_slice1.rsp_valid, dut.u_slice1.rsp_no_hit,
             dut.u_slice1.upd_crd_pause, dut.u_slice1.rreq_valid, dut.u_slice1.rret_pull_valid, dut.u_slice1.wb_valid,
-            dut.u_slice1.wb_head_valid, dut.u_slice1.sts_idle, dut.u_slice1.sts_overflow, dut.u_slice1.sts_merge_sat,
+            dut.u_slice1.wb_head_valid, dut.u_slice1.sts_idle, dut.u_slice1.sts_overflow,
             dut.u_slice1.bist_done, dut.u_slice1.bist_fail,
             dut.u_slice2.upd_enq_credit, dut.u_slice2.upd_crd_credit, dut.u_slice2.rsp_valid, dut.u_slice2.rsp_no_hit,
             dut.u_slice2.upd_crd_pause, dut.u_slice2.rreq_valid, dut.u_slice2.rret_pull_valid, dut.u_slice2.wb_valid,
-            dut.u_slice2.wb_head_valid, dut.u_slice2.sts_idle, dut.u_slice2.sts_overflow, dut.u_slice2.sts_merge_sat,
+            dut.u_slice2.wb_head_valid, dut.u_slice2.sts_idle, dut.u_slice2.sts_overflow,
             dut.u_slice2.bist_done, dut.u_slice2.bist_fail,
             dut.u_slice3.upd_enq_credit, dut.u_slice3.upd_crd_credit, dut.u_slice3.rsp_valid, dut.u_slice3.rsp_no_hit,
             dut.u_slice3.upd_crd_pause, dut.u_slice3.rreq_valid, dut.u_slice3.rret_pull_valid, dut.u_slice3.wb_valid,
-            dut.u_slice3.wb_head_valid, dut.u_slice3.sts_idle, dut.u_slice3.sts_overflow, dut.u_slice3.sts_merge_sat,
+            dut.u_slice3.wb_head_valid, dut.u_slice3.sts_idle, dut.u_slice3.sts_overflow,
             dut.u_slice3.bist_done, dut.u_slice3.bist_fail};
   endfunction
 

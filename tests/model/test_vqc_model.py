@@ -153,11 +153,12 @@ def test_merged_deltas_equal_sequential_updates():
         assert entry.apply(fetched) == sequential(fetched, updates), trial
 
 
-def test_merge_count_holds_at_255():
+def test_merge_count_past_255_is_refused():
     entry = m.MissEntry(3)
-    for _ in range(300):
+    for _ in range(255):
         entry.merge("crd", m.make(m.CRD_FIELDS, qid=3, grant=1))
-    assert entry.grants == 255 and entry.saturated and entry.credit_sum == 300
+    with pytest.raises(RuntimeError):
+        entry.merge("crd", m.make(m.CRD_FIELDS, qid=3, grant=1))
 
 
 # ENGINE
@@ -180,6 +181,8 @@ def run_engine(seed, operations=3000, queues=40, store_depth=m.FILL_RSP_DEPTH):
                               length=rng.randrange(1, 30), pointer=rng.getrandbits(10))
             else:
                 data = m.make(m.CRD_FIELDS, qid=qid, grant=rng.randrange(1, 50))
+            if not engine.can_take(kind, qid):
+                continue
             state = truth.get(qid, m.unpack(0, qid, config))
             truth[qid] = m.apply_enqueue(state, data) if kind == "enq" else m.apply_grant(state, data)
             if kind == "crd":
@@ -253,6 +256,26 @@ def test_engine_answers_every_grant_in_order(seed, depth):
 
 def grant(qid, value):
     return m.make(m.CRD_FIELDS, qid=qid, grant=value)
+
+
+def test_engine_holds_grants_at_the_merge_limit():
+    """A slice takes no more grants while 255 of them wait in it or in its fill response register."""
+    engine = m.Engine(m.traffic_config())
+    qid = m.qid_for(1, 5, 7)
+    other = m.qid_for(1, 6, 7)
+    taken = 0
+    for _ in range(300):
+        if engine.can_take("crd", qid):
+            engine.update("crd", grant(qid, 1))
+            taken += 1
+    assert taken == m.GRANTS_MAX
+    assert not engine.can_take("crd", other) and engine.can_take("enq", other)
+    engine.fill(qid)
+    engine.send_fill(1)
+    assert not engine.can_take("crd", other)
+    engine.show(1)
+    assert engine.can_take("crd", other)
+    assert m.get(engine.take(), "grants", m.RSP_FIELDS) == m.GRANTS_MAX
 
 
 def fetched_with_grants(engine, qid, values):

@@ -26,7 +26,7 @@ package fill_store_model_pkg;
     int                    taken_over;
     int                    merged;
     int                    sent;
-    int                    saturated;
+    int                    past_limit;             // sums that passed 255 grants
     int                    overflowed;
 
     function new(int depth);
@@ -34,7 +34,7 @@ package fill_store_model_pkg;
       taken_over = 0;
       merged = 0;
       sent = 0;
-      saturated = 0;
+      past_limit = 0;
       overflowed = 0;
       reset();
     endfunction
@@ -80,8 +80,7 @@ package fill_store_model_pkg;
         if (index >= 0) begin
           response.grants = waiting[index].grants + 1;
           if (response.grants > 255) begin
-            response.grants = 255;
-            saturated++;
+            past_limit++;
           end
           waiting.delete(index);
           taken_over++;
@@ -98,8 +97,7 @@ package fill_store_model_pkg;
         if (index >= 0) begin
           waiting[index].grants += grants;
           if (waiting[index].grants > 255) begin
-            waiting[index].grants = 255;
-            saturated++;
+            past_limit++;
           end
           waiting[index].credit = credit;
           waiting[index].pkt_count = pkt_count;

@@ -8,6 +8,7 @@ module tb_pipe;
   localparam int OPERAND_W = POINTER_W + LENGTH_W + CLASS_W;
   localparam int FREE_W = $clog2(MISS_DEPTH + 1);
   localparam int RESPONSE_FREE_W = $clog2(FILL_RSP_DEPTH + 1);
+  localparam int MERGE_LIMIT = 253;
 
   typedef struct {
     int                    count;
@@ -126,7 +127,7 @@ module tb_pipe;
   logic                  response_late;
   logic [RESPONSE_FREE_W-1:0] response_free;
   logic                  response_empty;
-  logic                  response_saturated;
+  logic [COUNT_W-1:0]    enqueues_applied;
   logic [3:0]            tag_bist_ce;
   logic [3:0]            tag_bist_we;
   logic [3:0][5:0]       tag_bist_addr;
@@ -173,7 +174,14 @@ module tb_pipe;
   bit                    fill_register_busy;
   longint                fill_register_release;
   int                    fill_hold_max;
-  int                    saturations_seen;
+  int                    model_grants;           // grants not answered beyond the slice
+  int                    model_grants_sent;      // grants of the fill response at the top
+  int                    model_enqueues;         // enqueues not applied to a line
+  int                    model_enqueues_done;
+  bit                    grant_held;
+  bit                    enqueue_held;
+  int                    enqueues_merged [logic [QID_W-1:0]];
+  int                    enqueues_applied_at [longint];
   int                    enq_wait;               // cycles in which the head enqueue could have issued
   int                    fill_wait;
   int                    enq_waited;             // every cycle since the head enqueue arrived
@@ -230,6 +238,11 @@ module tb_pipe;
     .response_free    (response_free),
     .response_empty   (response_empty),
     .response_late    (response_late),
+    .rsp_valid        (rsp_valid),
+    .rsp_fill         (rsp_data[RSP_FILL_BIT]),
+    .rsp_grants       (rsp_data[RSP_GRANTS_LSB +: COUNT_W]),
+    .rsp_fill_credit  (rsp_fill_credit),
+    .enqueues_applied (enqueues_applied),
     .ctl_flush        (ctl_flush),
     .lookup_set       (lookup_set),
     .lookup_valid     (lookup_valid),
@@ -334,7 +347,7 @@ module tb_pipe;
     .response_free    (response_free),
     .response_empty   (response_empty),
     .response_late    (response_late),
-    .response_saturated (response_saturated),
+    .enqueues_applied (enqueues_applied),
     .write_enable     (write_enable),
     .write_set        (write_set),
     .write_way        (write_way),
@@ -454,6 +467,10 @@ module tb_pipe;
           void'(touch_cycle.pop_front());
         end
         lru[set] = lru_touch(lru[set], expected_way);
+        if (enqueues_merged.exists(qid)) begin
+          enqueues_applied_at[cycle + 3] = enqueues_merged[qid];
+          enqueues_merged.delete(qid);
+        end
         if (unanswered.exists(qid) && unanswered[qid] > 0) begin
           line = state_of(qid);
           x_ops.push_back('{cycle + 3, 1'b0, 1'b1, qid, unanswered[qid], line[ST_CREDIT_LSB +: CREDIT_W],
@@ -491,6 +508,11 @@ module tb_pipe;
         line = state_of(qid);
         if (issue_enqueue) begin
           logic [PKT_COUNT_W-1:0] count;
+          if (hit) begin
+            enqueues_applied_at[cycle + 3] = 1;
+          end else begin
+            enqueues_merged[qid] = (enqueues_merged.exists(qid) ? enqueues_merged[qid] : 0) + 1;
+          end
           count = line[ST_PKT_COUNT_LSB +: PKT_COUNT_W];
           line[ST_CLASS_LSB +: CLASS_W] = issue_operand[0 +: CLASS_W];
           line[ST_PKT_COUNT_LSB +: PKT_COUNT_W] = count + 1'b1;
@@ -531,6 +553,14 @@ module tb_pipe;
       update_stages = '0;
       fill_stages = '0;
       credit_lane.delete();
+      model_grants = 0;
+      model_grants_sent = 0;
+      model_enqueues = 0;
+      model_enqueues_done = 0;
+      grant_held = 1'b0;
+      enqueue_held = 1'b0;
+      enqueues_merged.delete();
+      enqueues_applied_at.delete();
     end else begin
       int in_flight;
       int fills_in_flight;
@@ -540,8 +570,8 @@ module tb_pipe;
       bit enqueue_aged;
       bit fill_aged;
       in_flight = int'(update_stages[0]) + int'(update_stages[1]) + int'(update_stages[2]);
-      credit_ok = lane_credits > 0 && int'(free_count) > in_flight;
-      enqueue_ok = lane_enqueues > 0 && int'(free_count) > in_flight + 4;
+      credit_ok = lane_credits > 0 && !grant_held && int'(free_count) > in_flight;
+      enqueue_ok = lane_enqueues > 0 && !enqueue_held && int'(free_count) > in_flight + 4;
       fills_in_flight = int'(fill_stages[0]) + int'(fill_stages[1]) + int'(fill_stages[2]);
       fill_ok = fill_ready && writeback_room && store_size + fills_in_flight < FILL_RSP_DEPTH;
       enqueue_aged = enqueue_ok && enq_wait >= 8;
@@ -598,6 +628,27 @@ module tb_pipe;
       lane_credits += int'(upd_crd_valid) - int'(issue_credit);
       update_stages = {update_stages[1:0], issue_credit || issue_enqueue};
       fill_stages = {fill_stages[1:0], issue_fill};
+
+      // Merge limits, from the ports: a grant counts from the edge after its lane credit until
+      // its hit response leaves or the fill credit of its fill response returns, and an enqueue
+      // until the cycle after it reaches a line. The flags lag the counts by an edge.
+      grant_held = model_grants >= MERGE_LIMIT;
+      enqueue_held = model_enqueues >= MERGE_LIMIT;
+      model_grants += int'(upd_crd_credit);
+      if (rsp_valid && !rsp_data[RSP_FILL_BIT]) begin
+        model_grants -= int'(rsp_data[RSP_GRANTS_LSB +: COUNT_W]);
+      end
+      if (rsp_fill_credit) begin
+        model_grants -= model_grants_sent;
+      end
+      if (rsp_valid && rsp_data[RSP_FILL_BIT]) begin
+        model_grants_sent = int'(rsp_data[RSP_GRANTS_LSB +: COUNT_W]);
+      end
+      model_enqueues += int'(upd_enq_credit) - model_enqueues_done;
+      model_enqueues_done = enqueues_applied_at.exists(cycle) ? enqueues_applied_at[cycle] : 0;
+      enqueues_applied_at.delete(cycle);
+      check(model_grants >= 0 && model_grants <= 255 && model_enqueues >= 0 && model_enqueues <= 255,
+            $sformatf("merge limit counts %0d grants and %0d enqueues", model_grants, model_enqueues));
     end
   end
 
@@ -673,7 +724,6 @@ module tb_pipe;
         fill_register_busy = 1'b1;
         fill_register_release = cycle + longint'($urandom_range(fill_hold_max, 1));
       end
-      saturations_seen += int'(response_saturated);
     end
   end
 
@@ -943,7 +993,6 @@ module tb_pipe;
     store_size = 0;
     fill_register_busy = 1'b0;
     fill_hold_max = 4;
-    saturations_seen = 0;
     cycle = 0;
     rst_n = 1'b0;
     bist_sel = 1'b0;
@@ -1187,7 +1236,7 @@ module tb_pipe;
     $display("fill responses: %0d sent, %0d taken over, %0d merged in the store",
              store.sent, store.taken_over, store.merged);
     check(store.taken_over > 50, $sformatf("fill responses taken over: %0d", store.taken_over));
-    check(saturations_seen == store.saturated, "store saturation reports");
+    check(store.past_limit == 0, "no fill response sum past 255 grants");
     $display("pause requests: %0d cycles high, %0d aged operations in the slot after an empty credit cycle",
              pause_cycles, gap_slots_taken);
     check(pause_cycles > 0 && gap_slots_taken > 12, "traffic raised pause requests and aged operations took the empty cycles");

@@ -9,6 +9,7 @@ module tb_slice;
   parameter int FILL_DEPTH = 4;
 
   localparam int OPERAND_W = POINTER_W + LENGTH_W + CLASS_W;
+  localparam int MERGE_LIMIT = 253;
 
   typedef struct {
     bit                    fill;
@@ -87,7 +88,6 @@ module tb_slice;
   logic                    ctl_flush;
   logic                    sts_idle;
   logic                    sts_overflow;
-  logic                    sts_merge_sat;
   logic                    bist_sel;
   logic                    bist_start;
   logic                    bist_abort;
@@ -166,7 +166,16 @@ module tb_slice;
   int                      held_refetch_seen;
   int                      responses_seen;
   int                      writes_seen;
-  int                      merge_sat_seen;
+  int                      model_grants;           // grants not answered beyond the slice
+  int                      model_grants_sent;      // grants of the fill response at the top
+  int                      model_enqueues;         // enqueues not applied to a line
+  int                      model_enqueues_done;
+  int                      model_grant_peak;
+  int                      model_enqueue_peak;
+  bit                      grant_held;
+  bit                      enqueue_held;
+  int                      enqueues_merged [logic [QID_W-1:0]];
+  int                      enqueues_applied_at [longint];
   int                      overflow_seen;
   bit                      lanes_paused;
   event                    reset_test;
@@ -247,7 +256,6 @@ module tb_slice;
     .ctl_flush      (ctl_flush),
     .sts_idle       (sts_idle),
     .sts_overflow   (sts_overflow),
-    .sts_merge_sat  (sts_merge_sat),
     .bist_sel       (bist_sel),
     .bist_start     (bist_start),
     .bist_abort     (bist_abort),
@@ -426,9 +434,14 @@ module tb_slice;
         line_qid[set][expected_way] = qid;
         apply_touches();
         lru[set] = lru_touch(lru[set], expected_way);
+        if (enqueues_merged.exists(qid)) begin
+          enqueues_applied_at[cycle + 3] = enqueues_merged[qid];
+          enqueues_merged.delete(qid);
+        end
         if (unanswered.exists(qid) && unanswered[qid] > 0) begin
           line = state_of(qid);
-          x_ops.push_back('{cycle + 3, 1'b0, 1'b1, qid, unanswered[qid] > 255 ? 255 : unanswered[qid],
+          check(unanswered[qid] <= 255, $sformatf("%0d grants of %h merged in one entry", unanswered[qid], qid));
+          x_ops.push_back('{cycle + 3, 1'b0, 1'b1, qid, unanswered[qid],
                             line[ST_CREDIT_LSB +: CREDIT_W],
                             saturated(line[ST_PKT_COUNT_LSB +: PKT_COUNT_W])});
           unanswered[qid] = 0;
@@ -462,6 +475,11 @@ module tb_slice;
         line = state_of(qid);
         if (u_dut.issue_enqueue) begin
           logic [PKT_COUNT_W-1:0] count;
+          if (hit) begin
+            enqueues_applied_at[cycle + 3] = 1;
+          end else begin
+            enqueues_merged[qid] = (enqueues_merged.exists(qid) ? enqueues_merged[qid] : 0) + 1;
+          end
           count = line[ST_PKT_COUNT_LSB +: PKT_COUNT_W];
           line[ST_CLASS_LSB +: CLASS_W] = operand[0 +: CLASS_W];
           line[ST_PKT_COUNT_LSB +: PKT_COUNT_W] = count + 1'b1;
@@ -587,6 +605,14 @@ module tb_slice;
       sent_credits.delete();
       update_stages = '0;
       issue_fill_stages = '0;
+      model_grants = 0;
+      model_grants_sent = 0;
+      model_enqueues = 0;
+      model_enqueues_done = 0;
+      grant_held = 1'b0;
+      enqueue_held = 1'b0;
+      enqueues_merged.delete();
+      enqueues_applied_at.delete();
     end else begin
       int in_flight;
       int fills_in_flight;
@@ -595,9 +621,11 @@ module tb_slice;
       bit fill_ok;
       in_flight = int'(update_stages[0]) + int'(update_stages[1]) + int'(update_stages[2]);
       fills_in_flight = int'(issue_fill_stages[0]) + int'(issue_fill_stages[1]) + int'(issue_fill_stages[2]);
-      credit_ok = lane_credits > 0 && int'(u_dut.free_count) > in_flight;
-      enqueue_ok = lane_enqueues > 0 && int'(u_dut.free_count) > in_flight + 4;
+      credit_ok = lane_credits > 0 && !grant_held && int'(u_dut.free_count) > in_flight;
+      enqueue_ok = lane_enqueues > 0 && !enqueue_held && int'(u_dut.free_count) > in_flight + 4;
       fill_ok = u_dut.fill_ready && u_dut.writeback_room && store_size + fills_in_flight < FILL_RSP_DEPTH;
+      check(!(u_dut.issue_credit && grant_held) && !(u_dut.issue_enqueue && enqueue_held),
+            "no update issued at its merge limit");
       check(!credit_ok || u_dut.issue_credit, "credits always go first");
       if (!credit_ok && fill_ok && fill_wait >= 8) begin
         check(u_dut.issue_fill, "an aged fill takes a slot that no credit needs");
@@ -622,6 +650,34 @@ module tb_slice;
       lane_credits += int'(upd_crd_valid) - int'(u_dut.issue_credit);
       update_stages = {update_stages[1:0], u_dut.issue_credit || u_dut.issue_enqueue};
       issue_fill_stages = {issue_fill_stages[1:0], u_dut.issue_fill};
+
+      // Merge limits, from the slice's ports: a grant counts from the edge after its lane
+      // credit until its hit response leaves or the fill credit of its fill response returns,
+      // and an enqueue until the cycle after it reaches a line. The flags lag the counts by an
+      // edge.
+      grant_held = model_grants >= MERGE_LIMIT;
+      enqueue_held = model_enqueues >= MERGE_LIMIT;
+      model_grants += int'(upd_crd_credit);
+      if (rsp_valid && !rsp_data[RSP_FILL_BIT]) begin
+        model_grants -= int'(rsp_data[RSP_GRANTS_LSB +: COUNT_W]);
+      end
+      if (rsp_fill_credit) begin
+        model_grants -= model_grants_sent;
+      end
+      if (rsp_valid && rsp_data[RSP_FILL_BIT]) begin
+        model_grants_sent = int'(rsp_data[RSP_GRANTS_LSB +: COUNT_W]);
+      end
+      model_enqueues += int'(upd_enq_credit) - model_enqueues_done;
+      model_enqueues_done = enqueues_applied_at.exists(cycle) ? enqueues_applied_at[cycle] : 0;
+      enqueues_applied_at.delete(cycle);
+      check(model_grants >= 0 && model_grants <= 255 && model_enqueues >= 0 && model_enqueues <= 255,
+            $sformatf("merge limit counts %0d grants and %0d enqueues", model_grants, model_enqueues));
+      if (model_grants > model_grant_peak) begin
+        model_grant_peak = model_grants;
+      end
+      if (model_enqueues > model_enqueue_peak) begin
+        model_enqueue_peak = model_enqueues;
+      end
     end
   end
 
@@ -668,7 +724,6 @@ module tb_slice;
       if (no_hit_due) begin
         void'(no_hit_cycles.pop_front());
       end
-      merge_sat_seen += int'(sts_merge_sat);
       overflow_seen += int'(sts_overflow);
     end
   end
@@ -1164,8 +1219,9 @@ module tb_slice;
     held_refetch_seen = 0;
     responses_seen = 0;
     writes_seen = 0;
-    merge_sat_seen = 0;
     overflow_seen = 0;
+    model_grant_peak = 0;
+    model_enqueue_peak = 0;
     lanes_paused = 1'b0;
     store = new(FILL_RSP_DEPTH);
     fill_register_busy = 1'b0;
@@ -1232,7 +1288,7 @@ module tb_slice;
     rst_n = 1'b1;
     @(negedge clk);
     check(!$isunknown({upd_enq_credit, upd_crd_credit, rsp_valid, rsp_no_hit, upd_crd_pause, rreq_valid,
-                       rret_pull_valid, wb_valid, wb_head_valid, sts_idle, sts_overflow, sts_merge_sat,
+                       rret_pull_valid, wb_valid, wb_head_valid, sts_idle, sts_overflow,
                        bist_done, scan_out}),
           "control outputs known after reset");
 
@@ -1604,32 +1660,37 @@ module tb_slice;
       check(credit_delay_max == 1, $sformatf("longest credit wait at L under the stream: %0d cycles, expected 1", credit_delay_max));
     end
 
-    // MERGE COUNT HELD AT 255
-    // With the return held back, 260 grants merge into one entry; the fill answers 255. With
-    // the credit held, a hit then takes that response over, and its sum also holds at 255.
+    // MERGE LIMIT
+    // With the return held back and a decoy's fill response holding the fill credit, grants of
+    // one queue merge until the slice counts 255 grants, and the rest wait in the lane. The
+    // fill's response then waits in the store, so they issue only after it has left, and hit.
     begin
       logic [QID_W-1:0] queue_c;
+      int merged;
       queue_c = queue_in_set(33, 1);
       take_fill_credit();
-      merge_sat_seen = 0;
       hold_returns = 1'b1;
-      for (int n = 0; n < 260; n++) begin
-        send_credit(queue_c, 1);
-      end
-      repeat (10) @(negedge clk);
+      fork
+        for (int n = 0; n < 260; n++) begin
+          send_credit(queue_c, 1);
+        end
+      join_none
+      repeat (300) @(negedge clk);
+      merged = unanswered[queue_c];
+      check(model_grants == 255 && merged == 254,
+            $sformatf("grants merged at the limit: %0d, count %0d", merged, model_grants));
       hold_returns = 1'b0;
-      wait_drained();
-      check(merge_sat_seen == 5, $sformatf("merge saturation reports: %0d, expected 5", merge_sat_seen));
-      send_credit(queue_c, 1);
-      wait_drained();
-      check(merge_sat_seen == 6, $sformatf("merge saturation reports after the take-over: %0d, expected 6", merge_sat_seen));
-      check(response_count(queue_c) == 1
-            && !responses_of[queue_c][0][RSP_FILL_BIT]
-            && responses_of[queue_c][0][RSP_GRANTS_LSB +: COUNT_W] == 8'd255,
-            "hit answers 255 grants after the take-over");
+      repeat (150) @(negedge clk);
+      check(response_count(queue_c) == 0 && unanswered[queue_c] == 0 && model_grants == 255,
+            "grants wait in the lane while the fill response waits in the store");
       hold_fill_credit = 1'b0;
+      wait fork;
       wait_idle();
-      merge_sat_seen = 0;
+      check(response_count(queue_c) == 7
+            && responses_of[queue_c][0][RSP_FILL_BIT]
+            && int'(responses_of[queue_c][0][RSP_GRANTS_LSB +: COUNT_W]) == merged
+            && !responses_of[queue_c][6][RSP_FILL_BIT],
+            $sformatf("fill answers the merged grants and hits the rest: %0d responses", response_count(queue_c)));
     end
 
     // ANNOUNCEMENT AND PULL OF DIFFERENT ENTRIES IN ONE CYCLE
@@ -1878,7 +1939,8 @@ module tb_slice;
           "traffic took fill responses over, merged them, let them grow late and filled the store");
     check(notify_with_pull_seen > 1, $sformatf("announcements with a pull of another entry: %0d", notify_with_pull_seen));
     check(overflow_seen == 0, "every record fits a format");
-    check(merge_sat_seen == 0, "no merge count saturated in traffic");
+    $display("merge limit model: peaks of %0d grants and %0d enqueues", model_grant_peak, model_enqueue_peak);
+    check(store.past_limit == 0, "no fill response sum past 255 grants");
     check(responses_seen > 2000, $sformatf("responses seen: %0d", responses_seen));
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin

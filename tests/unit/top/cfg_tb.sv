@@ -43,8 +43,6 @@ module cfg_tb;
   logic                   bist_busy;
   logic                   bist_sel;
   logic [SLICE_COUNT-1:0] slice_overflow;
-  logic [SLICE_COUNT-1:0] slice_merge_sat;
-  logic                   egress_merge_sat;
   logic                   read_event;
   logic                   write_event;
   logic                   quiesced;
@@ -90,8 +88,6 @@ module cfg_tb;
     .bist_busy        (bist_busy),
     .bist_sel         (bist_sel),
     .slice_overflow   (slice_overflow),
-    .slice_merge_sat  (slice_merge_sat),
-    .egress_merge_sat (egress_merge_sat),
     .read_event       (read_event),
     .write_event      (write_event),
     .quiesced         (quiesced)
@@ -245,8 +241,6 @@ module cfg_tb;
     bist_busy = 1'b0;
     bist_sel = 1'b0;
     slice_overflow = '0;
-    slice_merge_sat = '0;
-    egress_merge_sat = 1'b0;
     read_event = 1'b0;
     write_event = 1'b0;
     core_cycles(6);
@@ -328,9 +322,6 @@ module cfg_tb;
     slice_overflow = 4'b0001;
     @(negedge clk);
     slice_overflow = 4'b0000;
-    egress_merge_sat = 1'b1;
-    @(negedge clk);
-    egress_merge_sat = 1'b0;
     repeat (5) begin
       @(negedge clk);
       read_event = 1'b1;
@@ -344,17 +335,11 @@ module cfg_tb;
     read_check(12'h010, 32'd4, OKAY, "OVERFLOW_COUNT counts every slice's pulse");
     read_check(12'h014, 32'd5, OKAY, "READ_COUNT");
     read_check(12'h018, 32'd3, OKAY, "WRITE_COUNT");
-    read_check(12'h008, 32'h19, OKAY, "STATUS sticky OVERFLOW and MERGE_SAT");
+    read_check(12'h008, 32'h09, OKAY, "STATUS sticky OVERFLOW");
     write_ok(12'h00C, 32'h08, 4'h0, OKAY, "STATUS_CLEAR without strobes");
-    read_check(12'h008, 32'h19, OKAY, "no clear without strobes");
-    write_ok(12'h00C, 32'h08, 4'h1, OKAY, "STATUS_CLEAR of OVERFLOW");
-    read_check(12'h008, 32'h11, OKAY, "OVERFLOW cleared, MERGE_SAT kept");
-    @(negedge clk);
-    slice_merge_sat = 4'b0100;
-    @(negedge clk);
-    slice_merge_sat = 4'b0000;
-    write_ok(12'h00C, 32'h10, 4'h1, OKAY, "STATUS_CLEAR of MERGE_SAT");
-    read_check(12'h008, 32'h01, OKAY, "both sticky bits cleared");
+    read_check(12'h008, 32'h09, OKAY, "no clear without strobes");
+    write_ok(12'h00C, 32'h18, 4'h1, OKAY, "STATUS_CLEAR of OVERFLOW");
+    read_check(12'h008, 32'h01, OKAY, "OVERFLOW cleared, bits 31:4 read 0");
     read_check(12'h00C, 32'h0, OKAY, "STATUS_CLEAR reads 0");
 
     // The low half of a counter carries into the high half on the same edge.

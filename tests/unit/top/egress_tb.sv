@@ -25,7 +25,6 @@ module egress_tb;
   logic                         hit_release;
   logic [SLICE_COUNT-1:0]       rsp_fill_credit;
   logic [SLICE_COUNT-1:0]       fill_late;
-  logic                         merge_sat;
   logic                         idle;
 
   int          passed;
@@ -51,9 +50,7 @@ module egress_tb;
   bit          out_free_before;   // the output register could load on the last edge
   int          shown_total;
   int          take_overs;
-  int          saturations;
   bit          took_over[SLICE_COUNT];   // a take-over emptied the register on the last edge
-  bit          saturated_before;         // a take-over on the last edge held its grants at 255
   int          turn_loads;
   int          late_cycles;
   response_t   shown[$];          // responses as they appear at the port, since the last clear
@@ -69,7 +66,6 @@ module egress_tb;
     .hit_release     (hit_release),
     .rsp_fill_credit (rsp_fill_credit),
     .fill_late       (fill_late),
-    .merge_sat       (merge_sat),
     .idle            (idle)
   );
 
@@ -207,8 +203,6 @@ module egress_tb;
         credit[s] += int'(rsp_fill_credit[s]);
         check(credit[s] >= 0 && credit[s] <= 1, "a slice holds at most its one fill credit");
       end
-      check(merge_sat == saturated_before, "merge_sat pulses once for a take-over held at 255");
-      saturated_before = 1'b0;
       check(hit_release == took_hit, "hit room given back once for each hit that left the port");
       hit_room += int'(hit_release);
       took_hit <= rsp_valid && rsp_ready && !rsp_data[RSP_FILL_BIT];
@@ -268,7 +262,7 @@ module egress_tb;
   end
 
   // A hit takes over its slice's waiting fill response of its queue: the response is never shown,
-  // and the hit carries the grants of both, held at 255.
+  // and the hit carries the grants of both. The slices' merge limits keep the sum within 255.
   task automatic take_over(int slice, inout response_t item);
     int index;
     index = -1;
@@ -282,11 +276,7 @@ module egress_tb;
       expected[item.qid].delete(index);
     end
     item.grants += fill_register[slice].grants;
-    if (item.grants > 255) begin
-      item.grants = 255;
-      saturated_before = 1'b1;
-      saturations++;
-    end
+    check(item.grants <= 255, "take-over sum within 255 grants");
     holding[slice] = 1'b0;
     took_over[slice] = 1'b1;
     take_overs++;
@@ -347,10 +337,10 @@ module egress_tb;
       for (int s = 0; s < SLICE_COUNT; s++) begin
         slice_rsp_valid[s] = 1'b0;
         if (greedy_fills && fill_credit_now(s)) begin
-          send(s, 1'b1, random_below(QUEUES_PER_SLICE), 1 + random_below(255));
+          send(s, 1'b1, random_below(QUEUES_PER_SLICE), 1 + random_below(254));
         end else if (random_below(100) < send_percent) begin
           if (fill_credit_now(s) && random_below(100) < fill_percent) begin
-            send(s, 1'b1, random_below(QUEUES_PER_SLICE), 1 + random_below(255));
+            send(s, 1'b1, random_below(QUEUES_PER_SLICE), 1 + random_below(254));
           end else if (hit_room > 0) begin
             send(s, 1'b0, random_below(QUEUES_PER_SLICE), 1);
           end
@@ -390,7 +380,6 @@ module egress_tb;
     end
     hit_room = HIT_ROOM;
     last_turn = 0;
-    saturated_before = 1'b0;
     for (int s = 0; s < SLICE_COUNT; s++) begin
       took_over[s] = 1'b0;
     end
@@ -430,8 +419,6 @@ module egress_tb;
     cycle = 0;
     shown_total = 0;
     take_overs = 0;
-    saturations = 0;
-    saturated_before = 1'b0;
     for (int s = 0; s < SLICE_COUNT; s++) begin
       took_over[s] = 1'b0;
     end
@@ -481,27 +468,26 @@ module egress_tb;
     check(take_overs - take_before == 1, "one take-over");
     check(model_empty() && idle, "take-over case answered");
 
-    // A take-over that would pass 255 grants holds at 255 and pulses merge_sat.
+    // A take-over that reaches 255 grants, the most that the slices' merge limits allow.
     reset_design();
     rsp_ready = 1'b1;
     for (int i = 0; i < 20; i++) begin
       send(0, 1'b0, 1, 1);
       if (i == 1) begin
-        send(3, 1'b1, 2, 255);
+        send(3, 1'b1, 2, 254);
       end
       if (i == 3) begin
-        send(3, 1'b0, 2, 3);
+        send(3, 1'b0, 2, 1);
       end
       next_cycle();
     end
     drain(10);
-    check(saturations == 1, "grant sum held at 255");
     seen = 1'b0;
     foreach (shown[i]) begin
       seen |= shown[i].slice == 3 && !shown[i].fill && shown[i].grants == 255;
     end
-    check(shown.size() == 21 && seen, "saturated hit leaves with 255 grants and the fill is never shown");
-    check(model_empty() && idle, "saturation case answered");
+    check(shown.size() == 21 && seen, "hit leaves with 255 grants and the fill is never shown");
+    check(model_empty() && idle, "take-over to 255 answered");
 
     // A hit that arrives on the edge on which its fill register moves to the output register
     // does not take it over: the fill is shown first and the hit and a later fill follow.
