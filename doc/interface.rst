@@ -242,7 +242,7 @@ Where requests meet
    * - an enqueue and a grant to one queue accepted on the same edge
      - both applied, in either order; the grant's response shows ``pkt_count`` with or without that enqueue
    * - updates to a queue whose record is being fetched
-     - merged into its miss entry, in stream order, and applied on top of the fetched record
+     - merged into its miss entry, in stream order, and applied on top of the fetched record, with one exception: where the merged enqueues carry ``pkt_count`` through 0 after the first of them, ``head`` keeps its fetched value instead of taking the pointer of the enqueue that found ``pkt_count`` at 0
    * - an update to a queue that a fill is evicting at that moment
      - applied before the eviction if it reached the cache first, else it misses and refetches after the writeback is accepted by the record memory; never lost
    * - a miss on a queue whose writeback is still pending
