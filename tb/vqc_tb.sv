@@ -193,6 +193,20 @@ module vqc_tb;
   longint    window_updates;
   longint    window_reads;
   int        window_latency;
+  logic      miss_placed;          // misses placed by stream share and slice order
+  int        pair_miss_permille;   // update pairs that carry a miss
+  int        grant_miss_percent;   // share of the misses that grants carry
+  logic      miss_random;          // each miss draws its slice
+  logic      hit_random;           // each hit draws its slice
+  int        miss_turn;
+
+  // PORT USE IN THE WINDOW
+  longint    window_hit_responses;
+  longint    window_fill_responses;
+  longint    window_response_idle;
+  longint    window_response_held;
+  longint    window_enqueue_closed;
+  longint    window_credit_closed;
 
   // DESIGN UNDER TEST
   vqc_top dut (
@@ -416,6 +430,18 @@ module vqc_tb;
     window_updates = 0;
     window_reads = 0;
     window_latency = 0;
+    miss_placed = 1'b0;
+    pair_miss_permille = 950;
+    grant_miss_percent = 0;
+    miss_random = 1'b0;
+    hit_random = 1'b0;
+    miss_turn = 0;
+    window_hit_responses = 0;
+    window_fill_responses = 0;
+    window_response_idle = 0;
+    window_response_held = 0;
+    window_enqueue_closed = 0;
+    window_credit_closed = 0;
   end
 
   initial begin
@@ -579,8 +605,15 @@ module vqc_tb;
         if (crd_data[16:0] == watch_queue)
           watch_grants.push_back(cycle);
       end
-      if (measuring)
+      if (measuring) begin
         window_updates += (enq_valid && enq_ready) + (crd_valid && crd_ready);
+        window_enqueue_closed += enq_valid && !enq_ready;
+        window_credit_closed += crd_valid && !crd_ready;
+        window_hit_responses += rsp_valid && rsp_ready && !rsp_data[25];
+        window_fill_responses += rsp_valid && rsp_ready && rsp_data[25];
+        window_response_idle += !rsp_valid;
+        window_response_held += rsp_valid && !rsp_ready;
+      end
       accepted_log[cycle % 4096] = (enq_valid && enq_ready) || (crd_valid && crd_ready);
       memory_log[cycle % 4096] = rm_rd_valid || rm_wr_valid;
       if (rsp_valid || rm_rd_valid || rm_wr_valid || enq_valid || crd_valid || memory_outstanding != 0)
@@ -607,7 +640,8 @@ module vqc_tb;
 
   // ENGINE PROBE
   // The only references into the engine: the fill response store's valid bits, the fill that
-  // writes its response at X, and the miss entries' valid bits. It is compiled only for the
+  // writes its response at X, the miss entries' valid bits, and the port and arbiter conditions
+  // counted below (ingress, egress fill registers, slice_in). It is compiled only for the
   // figure runs of the bench's make file, since the bench's own runs see the ports alone and also
   // run on netlists.
 `ifdef VQC_STORE_PROBE
@@ -767,8 +801,130 @@ module vqc_tb;
       $display("FIGURE miss_lifetime_max_cycles %0d", lifetime_worst);
     end
   endfunction
+
+  // WHERE THE WINDOW'S CYCLES GO
+  // Why each update port was closed, who asked for empty credit cycles, and what held the
+  // slices' operations at L, summed over the four slices.
+  `define INGRESS dut.u_ingress
+  `define EGRESS dut.u_egress
+  `define SLICE_IN(slice) dut.slice.u_slice_in
+  longint cause_credit_gap;
+  longint cause_credit_lane;
+  longint cause_credit_room;
+  longint cause_enqueue_lane;
+  longint cause_gaps;
+  longint cause_pause;
+  longint cause_store_late;
+  longint cause_aged;
+  longint cause_register_late;
+  longint cause_credit_entries;
+  longint cause_enqueue_entries;
+  longint cause_enqueue_slot;
+  longint cause_fill_writeback;
+  longint cause_fill_store;
+  longint cause_fill_slot;
+  longint cause_entries_out;
+  longint cause_idle_store;
+  longint cause_idle_register;
+
+  initial begin
+    cause_credit_gap = 0;
+    cause_credit_lane = 0;
+    cause_credit_room = 0;
+    cause_enqueue_lane = 0;
+    cause_gaps = 0;
+    cause_pause = 0;
+    cause_store_late = 0;
+    cause_aged = 0;
+    cause_register_late = 0;
+    cause_credit_entries = 0;
+    cause_enqueue_entries = 0;
+    cause_enqueue_slot = 0;
+    cause_fill_writeback = 0;
+    cause_fill_store = 0;
+    cause_fill_slot = 0;
+    cause_entries_out = 0;
+    cause_idle_store = 0;
+    cause_idle_register = 0;
+  end
+
+  function automatic void count_slice(logic crd_waiting, logic credit_ok, logic enq_waiting, logic enqueue_ok,
+                                      logic issue_enqueue, logic fill_ready, logic writeback_room, logic fill_ok,
+                                      logic issue_fill, logic response_late, logic aged, int free_count,
+                                      int updates_in_flight);
+    cause_credit_entries += crd_waiting && !credit_ok;
+    cause_enqueue_entries += enq_waiting && !enqueue_ok && free_count <= updates_in_flight + 4;
+    cause_enqueue_slot += enqueue_ok && !issue_enqueue;
+    cause_fill_writeback += fill_ready && !writeback_room;
+    cause_fill_store += fill_ready && writeback_room && !fill_ok;
+    cause_fill_slot += fill_ok && !issue_fill;
+    cause_store_late += response_late;
+    cause_aged += aged;
+    cause_entries_out += free_count == 0;
+  endfunction
+
+  always @(posedge sample_tick) begin
+    if (measuring) begin
+      // the port's ready register was loaded from these on the last edge
+      if (crd_valid && !crd_ready) begin
+        if (`INGRESS.gap_q)
+          cause_credit_gap++;
+        else if (`INGRESS.u_crd_lane.held_q)
+          cause_credit_lane++;
+        else if (!`INGRESS.hit_room)
+          cause_credit_room++;
+      end
+      if (enq_valid && !enq_ready && `INGRESS.u_enq_lane.held_q)
+        cause_enqueue_lane++;
+      cause_gaps += `INGRESS.gap_next;
+      cause_pause += $countones(`INGRESS.upd_crd_pause);
+      cause_register_late += $countones(`INGRESS.fill_late);
+      if (!rsp_valid && `EGRESS.fill_valid_q != '0)
+        cause_idle_register++;
+      if (!rsp_valid && `EGRESS.fill_valid_q == '0 &&
+          (dut.u_slice0.`FILL_STORE_VALID != '0 || dut.u_slice1.`FILL_STORE_VALID != '0 ||
+           dut.u_slice2.`FILL_STORE_VALID != '0 || dut.u_slice3.`FILL_STORE_VALID != '0))
+        cause_idle_store++;
+      count_slice(`SLICE_IN(u_slice0).crd_waiting, `SLICE_IN(u_slice0).credit_ok, `SLICE_IN(u_slice0).enq_waiting,
+                  `SLICE_IN(u_slice0).enqueue_ok, `SLICE_IN(u_slice0).issue_enqueue, `SLICE_IN(u_slice0).fill_ready,
+                  `SLICE_IN(u_slice0).writeback_room, `SLICE_IN(u_slice0).fill_ok, `SLICE_IN(u_slice0).issue_fill,
+                  `SLICE_IN(u_slice0).response_late, `SLICE_IN(u_slice0).enqueue_aged || `SLICE_IN(u_slice0).fill_aged,
+                  int'(`SLICE_IN(u_slice0).free_count), int'(`SLICE_IN(u_slice0).updates_in_flight));
+      count_slice(`SLICE_IN(u_slice1).crd_waiting, `SLICE_IN(u_slice1).credit_ok, `SLICE_IN(u_slice1).enq_waiting,
+                  `SLICE_IN(u_slice1).enqueue_ok, `SLICE_IN(u_slice1).issue_enqueue, `SLICE_IN(u_slice1).fill_ready,
+                  `SLICE_IN(u_slice1).writeback_room, `SLICE_IN(u_slice1).fill_ok, `SLICE_IN(u_slice1).issue_fill,
+                  `SLICE_IN(u_slice1).response_late, `SLICE_IN(u_slice1).enqueue_aged || `SLICE_IN(u_slice1).fill_aged,
+                  int'(`SLICE_IN(u_slice1).free_count), int'(`SLICE_IN(u_slice1).updates_in_flight));
+      count_slice(`SLICE_IN(u_slice2).crd_waiting, `SLICE_IN(u_slice2).credit_ok, `SLICE_IN(u_slice2).enq_waiting,
+                  `SLICE_IN(u_slice2).enqueue_ok, `SLICE_IN(u_slice2).issue_enqueue, `SLICE_IN(u_slice2).fill_ready,
+                  `SLICE_IN(u_slice2).writeback_room, `SLICE_IN(u_slice2).fill_ok, `SLICE_IN(u_slice2).issue_fill,
+                  `SLICE_IN(u_slice2).response_late, `SLICE_IN(u_slice2).enqueue_aged || `SLICE_IN(u_slice2).fill_aged,
+                  int'(`SLICE_IN(u_slice2).free_count), int'(`SLICE_IN(u_slice2).updates_in_flight));
+      count_slice(`SLICE_IN(u_slice3).crd_waiting, `SLICE_IN(u_slice3).credit_ok, `SLICE_IN(u_slice3).enq_waiting,
+                  `SLICE_IN(u_slice3).enqueue_ok, `SLICE_IN(u_slice3).issue_enqueue, `SLICE_IN(u_slice3).fill_ready,
+                  `SLICE_IN(u_slice3).writeback_room, `SLICE_IN(u_slice3).fill_ok, `SLICE_IN(u_slice3).issue_fill,
+                  `SLICE_IN(u_slice3).response_late, `SLICE_IN(u_slice3).enqueue_aged || `SLICE_IN(u_slice3).fill_aged,
+                  int'(`SLICE_IN(u_slice3).free_count), int'(`SLICE_IN(u_slice3).updates_in_flight));
+    end
+  end
+
+  function automatic void report_causes();
+    $display("bench: credit port closed %0d for empty credit cycles, %0d for input queue credit, %0d for hit room; enqueue port closed %0d for input queue credit",
+             cause_credit_gap, cause_credit_lane, cause_credit_room, cause_enqueue_lane);
+    $display("bench: empty credit cycles %0d, asked in %0d slice cycles of pause (%0d store late, %0d aged op) and %0d of late fill registers",
+             cause_gaps, cause_pause, cause_store_late, cause_aged, cause_register_late);
+    $display("bench: slice cycles at L: credit held for miss entries %0d, enqueue held for miss entries %0d, ready enqueue passed over %0d, no free miss entry %0d",
+             cause_credit_entries, cause_enqueue_entries, cause_enqueue_slot, cause_entries_out);
+    $display("bench: slice cycles at L: returned fill held for writeback room %0d, for store room %0d, ready fill passed over %0d",
+             cause_fill_writeback, cause_fill_store, cause_fill_slot);
+    $display("bench: response port idle with a fill register full %0d, with only store entries waiting %0d",
+             cause_idle_register, cause_idle_store);
+  endfunction
 `else
   function automatic void report_store();
+  endfunction
+
+  function automatic void report_causes();
   endfunction
 `endif
 
@@ -977,15 +1133,45 @@ module vqc_tb;
     return chosen;
   endfunction
 
+  // MISS PLACEMENT
+  // A stated share of the enqueue and grant pairs brings one miss, and grants carry the stated
+  // share of the misses. The misses of both streams visit the slices in one turn, or each draws
+  // its slice as the queue hash would. Hot queues that lose their lines add misses of their own,
+  // which the default share of 95% leaves room for on the record read port. A hit enqueue goes to
+  // a set's hot queue only while that queue's state stays inside the traffic masks.
+  function automatic logic [16:0] placed_queue(logic enqueue);
+    int slice_index;
+    logic [16:0] qid;
+    logic [127:0] state;
+    int stream_percent;
+    stream_percent = enqueue ? 100 - grant_miss_percent : grant_miss_percent;
+    if ($urandom_range(99999) >= pair_miss_permille * stream_percent) begin
+      if (hit_random)
+        slice_index = $urandom_range(3);
+      else if (enqueue)
+        slice_index = next_slice(enqueue_turn);
+      else
+        slice_index = next_slice(credit_turn);
+      for (int attempt = 0; attempt < 8; attempt++) begin
+        qid = qid_for(slice_index, $urandom_range(63), 9'h1FF);
+        state = sb.truth_of(qid);
+        if (!enqueue || (state[20:3] < 18'd50 && state[46:21] < 26'd28000))
+          return qid;
+      end
+    end
+    slice_index = miss_random ? $urandom_range(3) : next_slice(miss_turn);
+    return qid_for(slice_index, $urandom_range(63), $urandom_range(9'h1FE));
+  endfunction
+
   always @(posedge sample_tick) begin
     logic [16:0] qid;
     if (generating) begin
       while (u_enqueue.waiting() < 3) begin
-        qid = pick_queue(next_slice(enqueue_turn), 1'b1);
+        qid = miss_placed ? placed_queue(1'b1) : pick_queue(next_slice(enqueue_turn), 1'b1);
         u_enqueue.push(enqueue_word(qid, $urandom_range(7), $urandom_range(1023, 1), $urandom_range(1023)));
       end
       while (u_credit.waiting() < 3) begin
-        qid = pick_queue(next_slice(credit_turn), 1'b0);
+        qid = miss_placed ? placed_queue(1'b0) : pick_queue(next_slice(credit_turn), 1'b0);
         u_credit.push(grant_word(qid, workload_grant(qid)));
       end
     end
@@ -1106,6 +1292,7 @@ module vqc_tb;
   task automatic run_workload();
     int warm;
     int window;
+    string order;
     if (!$value$plusargs("warm=%d", warm))
       warm = 2000;
     if (!$value$plusargs("window=%d", window))
@@ -1119,6 +1306,33 @@ module vqc_tb;
       grant_cold_permille = 0;
     if (!$value$plusargs("credit_percent=%d", credit_valid_percent))
       credit_valid_percent = 100;
+
+    // +pair_misses=N (permille), +grant_miss_share=N (percent) and +miss_order, +hit_order (turn
+    // or random) replace the cold draws by misses placed per update pair
+    if ($value$plusargs("pair_misses=%d", pair_miss_permille))
+      miss_placed = 1'b1;
+    if ($value$plusargs("grant_miss_share=%d", grant_miss_percent))
+      miss_placed = 1'b1;
+    if ($value$plusargs("miss_order=%s", order)) begin
+      miss_placed = 1'b1;
+      miss_random = order == "random";
+      if (order != "random" && order != "turn")
+        fail($sformatf("workload: miss_order %s is neither turn nor random", order));
+    end
+    if ($value$plusargs("hit_order=%s", order)) begin
+      miss_placed = 1'b1;
+      hit_random = order == "random";
+      if (order != "random" && order != "turn")
+        fail($sformatf("workload: hit_order %s is neither turn nor random", order));
+    end
+    if (grant_miss_percent < 0 || grant_miss_percent > 100)
+      fail($sformatf("workload: grant_miss_share %0d is not a percentage", grant_miss_percent));
+    if (pair_miss_permille < 0 || pair_miss_permille > 1000)
+      fail($sformatf("workload: pair_misses %0d is not a permille", pair_miss_permille));
+    if (miss_placed)
+      $display("bench: misses in %0d of 1000 update pairs, %0d%% of them from grants, misses %0s, hits %0s",
+               pair_miss_permille, grant_miss_percent, miss_random ? "random" : "in turn",
+               hit_random ? "random" : "in turn");
     program_codec(traffic_codec);
     generating = 1'b1;
     wait_cycles(warm);
@@ -1129,6 +1343,10 @@ module vqc_tb;
     generating = 1'b0;
     credit_valid_percent = 100;
     $display("bench: worst hit latency in the window %0d (%s)", sb.latency_worst, sb.latency_worst_case);
+    $display("bench: window of %0d cycles, response port %0d hits, %0d fills, %0d idle, %0d held; enqueue port closed %0d, credit port closed %0d",
+             window, window_hit_responses, window_fill_responses, window_response_idle, window_response_held,
+             window_enqueue_closed, window_credit_closed);
+    report_causes();
     $display("FIGURE updates_per_cycle %.4f", real'(window_updates) / real'(window));
     $display("FIGURE misses_per_slice_cycle %.4f", real'(window_reads) / real'(4 * window));
     $display("FIGURE hit_latency_max_cycles %0d", window_latency);
