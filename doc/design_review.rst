@@ -35,7 +35,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - 5
      - A fill took the victim's queue ID from a line with no valid bit, so after BIST or power-up each first fill wrote a random state to a random queue.
      - high
-     - 256 valid flops and pseudo-LRU per slice, cleared by core reset, flush end and BIST exit; invalid victims make no writeback.
+     - 256 valid flops and LRU order per slice, cleared by core reset, flush end and BIST exit; invalid victims make no writeback.
      - ``test=misses`` (no write before a fifth queue comes to a set); ``test=mbist`` (traffic after BIST)
    * - 6
      - The victim joined the pending set at L, before its queue ID was known, so a miss one cycle later could refetch before the writeback.

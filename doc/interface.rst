@@ -248,7 +248,7 @@ Where requests meet
    * - a miss on a queue whose writeback is still pending
      - its read is issued only after the record memory has accepted the write
    * - two misses to queues of one set, with every way busy
-     - each fill evicts the least recently used way; a way is never evicted twice by one fill
+     - each fill evicts the least recently used way of the set, not yet counting a hit that the slice issued in either of the two cycles before the fill; a way is never evicted twice by one fill
    * - AXI write of a mask or base while the engine is not quiesced
      - refused with ``SLVERR``, configuration unchanged
    * - AXI write of a mask or base while quiesced

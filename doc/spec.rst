@@ -36,7 +36,7 @@ Units
 Slice (``vqc_slice``, instances ``u_slice0`` to ``u_slice3``):
 
 - ``slice_in``: enqueue and credit input queues, and the arbiter that issues one update, fill or flush eviction per cycle.
-- ``tag``: four tag macros, 4-way compare, 256 valid flops and tree pseudo-LRU in flops.
+- ``tag``: four tag macros, 4-way compare, 256 valid flops and the LRU order of each set in flops.
 - ``state``: four state macros; a pair holds two ways, each 128-bit line split over a low and a high macro.
 - ``update``: line bypass, update ALU, response formation, and the fill response store, where a fill's response waits until the top can take it or a later hit of its queue takes it over.
 - ``missq``: miss entries with pending deltas, refetch requests, the fill buffer and the writeback-pending FIFO.
@@ -109,7 +109,7 @@ Rules between the stages:
 - Credits go first at the arbiter, always. Fills, then enqueues, take every slot that no credit needs. When the waiting enqueue or fill has been passed over in 8 cycles in which it could have issued, the slice raises its pause request (``upd_crd_pause``), and the top leaves a cycle of the credit stream empty, whose slot the aged op takes. An aged op that took a credit's slot would delay every credit behind it by a cycle until the stream had a gap, and with all grants going to one slice the hit latency would settle near 11 cycles.
 - A credit issues only while the miss queue has a free entry for it and for every update in flight from T to X. An enqueue issues only while, beyond that, 4 more entries are free (the credit reserve), so a burst of enqueue misses never blocks hit credits.
 - The slice never waits for hit response space. The top reserves an entry of its hit response queue (10 entries) when it sends a credit to a slice. The credit port opens only while hit room is left for the grant it would accept, so an accepted grant never waits for room, and the 10 entries bound a hit's time from acceptance to the port. The entry is released when its response is taken at the port, or when the slice reports at W that the credit op missed (``rsp_no_hit``). The queue is shared because any one slice may take all of the traffic.
-- A fill takes one slot. At L it picks the victim way (an invalid way first, else pseudo-LRU), writes the new tag, sets the valid bit and updates LRU. Each line keeps its own queue ID, so the victim needs no tag read. At X the victim's state (with bypass) goes to ``compress``, and the decompressed record plus the entry's merged deltas becomes the new line. An invalid victim makes no writeback. The fill's response, for the grants merged into the entry, leaves from W.
+- A fill takes one slot. At L it picks the victim way (an invalid way first, else the least recently used), writes the new tag, sets the valid bit and updates LRU. Each line keeps its own queue ID, so the victim needs no tag read. At X the victim's state (with bypass) goes to ``compress``, and the decompressed record plus the entry's merged deltas becomes the new line. An invalid victim makes no writeback. The fill's response, for the grants merged into the entry, leaves from W.
 - A fill issues only when its decompressed record is in the fill buffer, the fill response store has a free entry for it and for every fill in flight from T to X, the writeback path has room for a record, and the writeback-pending FIFO has room for its own victim and for the victims of fills still in T, D and X, which have not joined it yet.
 - A valid victim joins the writeback-pending FIFO at the fill's X. A held miss entry re-checks in every cycle whether its queue is in that FIFO or is the victim of a fill in X or W, and asks for its record only when it is in neither. A release on the acknowledgment alone can deadlock: if the victim's write was acknowledged before the miss was held, no later acknowledgment comes.
 - An update that read the tags before a fill's tag write and misses merges into that fill's entry, because the fill reads the entry's deltas at its own X, after every older update has merged.
@@ -162,7 +162,7 @@ Slice details
 - The miss search runs at D by queue ID, for misses and fills alike, together with the search of the writeback-pending FIFO. Back-to-back misses to one queue are carried along as a chain, so the second merges into the entry that the first allocates. The search of a fill in W covers the victim that has not yet joined the FIFO.
 - A held entry keeps the FIFO position of its victim's write and re-checks in every cycle whether that position is still in the FIFO.
 - Refetch requests leave in the order entries become ready; a released held entry goes ahead of a new one in the same cycle.
-- A hit touches the LRU at D. A fill writes its valid bit and LRU at T, with a forward to a fill right behind it in the same set, and when a fill at T and a hit at D touch one set the fill's touch is applied first.
+- The LRU order of a set is an age matrix of 6 bits, one for each pair of ways, so the oldest way is decoded from the flops with no arithmetic. A hit touches it at D. A fill writes its valid bit and LRU at T, with a forward to a fill right behind it in the same set, and when a fill at T and a hit at D touch one set the fill's touch is applied first. A hit issued in either of the two cycles before a fill is still in T or D at the fill's L, so it does not count for that fill's victim. Taking it from T would put the tag compare on the victim path.
 - A fill or flush eviction issues only with a free place in the 4-record writeback FIFO and in the 16-entry pending FIFO; places are reserved at L only for valid victims.
 - The enqueue byte sum of an entry is 22 bits, exact up to 255 enqueues. A fill with no merged enqueues keeps class, head and tail as fetched.
 - The age bound counts the cycles in which the head of that queue could have issued and another op took the slot (an enqueue with the credit reserve free, a fill with its record and writeback room). Cycles spent waiting for miss entries or writeback room do not count, because an op that has just become ready would otherwise take a credit's slot at once, and each such slot delays a hit response on a port that has no spare cycle. An aged op keeps the pause request raised until it issues.
@@ -331,7 +331,7 @@ The BIST select is a core register set by an accepted BIST start and cleared at 
 Test
 ----
 
-Full scan of every flop on ``core_clk`` and ``axi_clk`` with muxed-D scan flops. The TAP's flops on ``tck`` and the reset synchronizers' flops are left out. Each chain holds at most 350 flops, and every chain of both levels is within 5% of the longest. A slice has 32 chains (``SLICE_CHAINS``) and the top 6 of its own (``TOP_CHAINS``), so the slice's 10,062 scan flops make chains of 314 or 315 and the top's 1,877 chains of 312 or 313, all within 1% of the longest. Each slice has its own chains with scan ports on its edge, and each chain has its own top port pair, so no chain crosses a partition edge. Every slice chain ends in a lockup latch at the slice edge, and a lockup latch sits wherever a chain passes between the ``core_clk`` tree and the AXI gated branch. Chains are ordered by placement after a first global placement.
+Full scan of every flop on ``core_clk`` and ``axi_clk`` with muxed-D scan flops. The TAP's flops on ``tck`` and the reset synchronizers' flops are left out. Each chain holds at most 350 flops, and every chain of both levels is within 5% of the longest. A slice has 32 chains (``SLICE_CHAINS``) and the top 6 of its own (``TOP_CHAINS``), so the slice's 10,254 scan flops make chains of 320 or 321 and the top's 1,877 chains of 312 or 313, all within 3% of the longest. Each slice has its own chains with scan ports on its edge, and each chain has its own top port pair, so no chain crosses a partition edge. Every slice chain ends in a lockup latch at the slice edge, and a lockup latch sits wherever a chain passes between the ``core_clk`` tree and the AXI gated branch. Chains are ordered by placement after a first global placement.
 
 Each slice's BIST engine runs its eight macros in parallel, all started together with the top's engine, which tests the two record buffers one after the other with a single data comparator to save area in the north arm. March C- (10 operations a word) with two data backgrounds on 128 words takes about 2,560 cycles, so the slices finish after about 2,600 cycles and the top after about 5,130, inside the 20,000 allowed. The TAP's instructions are in the interface note. TDO changes on the falling edge of ``tck``, as IEEE 1149.1 requires, and the tester samples it one ``tck`` period later, so its 10 ns budget is taken against the falling edge.
 

@@ -1,4 +1,4 @@
-// Tag macros, valid bits and pseudo-LRU, with the T and D pipeline registers and the 4-way compare.
+// Tag macros, valid bits and LRU order, with the T and D pipeline registers and the 4-way compare.
 module tag
   import vqc_pkg::*;
 #(
@@ -51,12 +51,13 @@ module tag
 
   localparam int SET_COUNT = 1 << SET_W;
   localparam int TAG_W = 28;
+  localparam int ORDER_W = WAY_COUNT * (WAY_COUNT - 1) / 2;
 
   logic [WAY_COUNT-1:0]      valid [SET_COUNT];
-  logic [2:0]                lru [SET_COUNT];
+  logic [ORDER_W-1:0]        lru [SET_COUNT];
 
   logic [WAY_COUNT-1:0]      fill_valid;
-  logic [2:0]                fill_lru;
+  logic [ORDER_W-1:0]        fill_lru;
   logic [1:0]                victim_way;
   logic                      victim_valid;
   logic [WAY_COUNT-1:0]      way_ce;
@@ -80,31 +81,58 @@ module tag
   logic [1:0]                t_hit_way;
 
   logic [WAY_COUNT-1:0]      stored_valid;
-  logic [2:0]                stored_lru;
+  logic [ORDER_W-1:0]        stored_lru;
   logic                      t_forward;
   logic                      d_touch;
-  logic [2:0]                t_filled_lru;
-  logic [2:0]                d_base_lru;
+  logic [ORDER_W-1:0]        t_filled_lru;
+  logic [ORDER_W-1:0]        d_base_lru;
 
-  // Tree pseudo-LRU: bit 2 points to the half to replace next, bit 1 to the way in the upper
-  // half, bit 0 to the way in the lower half. A touch points every bit on its path away.
-  function automatic logic [2:0] lru_touch(input logic [2:0] bits, input logic [1:0] way);
-    logic [2:0] result;
-    result = bits;
-    result[2] = !way[1];
-    if (way[1]) begin
-      result[1] = !way[0];
-    end else begin
-      result[0] = !way[0];
+  // LRU order as an age matrix: one bit for each pair of ways i < j, set when way i was used
+  // after way j. The cleared value orders the ways from 0, the oldest, to 3. A touch makes its
+  // way newer than the other three.
+  function automatic logic [ORDER_W-1:0] lru_touch(input logic [ORDER_W-1:0] order, input logic [1:0] way);
+    logic [ORDER_W-1:0] result;
+    int pair;
+    result = order;
+    pair = 0;
+    for (int first = 0; first < WAY_COUNT; first++) begin
+      for (int second = first + 1; second < WAY_COUNT; second++) begin
+        if (way == 2'(first)) begin
+          result[pair] = 1'b1;
+        end
+        if (way == 2'(second)) begin
+          result[pair] = 1'b0;
+        end
+        pair++;
+      end
     end
     return result;
   endfunction
 
+  // The oldest way is the one that every other way was used after.
+  function automatic logic [1:0] lru_oldest(input logic [ORDER_W-1:0] order);
+    logic [WAY_COUNT-1:0] oldest;
+    int pair;
+    oldest = '1;
+    pair = 0;
+    for (int first = 0; first < WAY_COUNT; first++) begin
+      for (int second = first + 1; second < WAY_COUNT; second++) begin
+        if (order[pair]) begin
+          oldest[first] = 1'b0;
+        end else begin
+          oldest[second] = 1'b0;
+        end
+        pair++;
+      end
+    end
+    return {oldest[3] || oldest[2], oldest[3] || oldest[1]};
+  endfunction
+
   // VICTIM AT L
-  // An invalid way goes first, else the way the pseudo-LRU points to. The lookup set is the
-  // fill's own set whenever a fill issues. A fill writes its valid bit and LRU at T, to keep the
-  // write decode off the victim path, so a fill right behind it in the same set takes them
-  // from T.
+  // An invalid way goes first, else the least recently used. The lookup set is the fill's own
+  // set whenever a fill issues. A fill writes its valid bit and LRU at T, to keep the write
+  // decode off the victim path, so a fill right behind it in the same set takes them from T.
+  // Hits still in T or D are not counted, which keeps the tag compare off this path.
   assign stored_valid = valid[lookup_set];
   assign stored_lru = lru[lookup_set];
   assign t_forward = t_fill && t_set == lookup_set;
@@ -113,7 +141,7 @@ module tag
 
   always_comb begin
     victim_valid = &fill_valid;
-    victim_way = {fill_lru[2], fill_lru[2] ? fill_lru[1] : fill_lru[0]};
+    victim_way = lru_oldest(fill_lru);
     if (!victim_valid) begin
       for (int way = WAY_COUNT - 1; way >= 0; way--) begin
         if (!fill_valid[way]) begin

@@ -154,7 +154,7 @@ module tb_pipe;
   outcome_t              outcomes [$];
   bit                    line_valid [64][4];
   logic [QID_W-1:0]      line_qid [64][4];
-  logic [2:0]            lru [64];
+  logic [3:0][1:0]       lru [64];     // ways by last use, [0] the oldest
   logic [SET_W-1:0]      touch_set [$];
   logic [1:0]            touch_way [$];
   longint                touch_cycle [$];
@@ -389,15 +389,20 @@ module tb_pipe;
     return 1'b0;
   endfunction
 
-  function automatic logic [2:0] lru_touch(input logic [2:0] bits, input int way);
-    logic [2:0] result;
-    result = bits;
-    result[2] = way < 2;
-    if (way >= 2) begin
-      result[1] = way == 2;
-    end else begin
-      result[0] = way == 0;
+  localparam logic [3:0][1:0] LRU_START = {2'd3, 2'd2, 2'd1, 2'd0};
+
+  // A used way moves to the newest place, and each way used after it moves one place down.
+  function automatic logic [3:0][1:0] lru_touch(input logic [3:0][1:0] order, input int way);
+    logic [3:0][1:0] result;
+    int place;
+    place = 0;
+    for (int index = 0; index < 4; index++) begin
+      if (int'(order[index]) != way) begin
+        result[place] = order[index];
+        place++;
+      end
     end
+    result[3] = 2'(way);
     return result;
   endfunction
 
@@ -426,7 +431,7 @@ module tb_pipe;
           end
         end
         if (all_valid) begin
-          expected_way = lru[set][2] ? (lru[set][1] ? 3 : 2) : (lru[set][0] ? 1 : 0);
+          expected_way = int'(lru[set][0]);
         end
         check(int'(u_tag.victim_way) == expected_way,
               $sformatf("fill of %h picks way %0d, expected %0d", qid, u_tag.victim_way, expected_way));
@@ -895,7 +900,7 @@ module tb_pipe;
       for (int way = 0; way < 4; way++) begin
         line_valid[set][way] = 1'b0;
       end
-      lru[set] = '0;
+      lru[set] = LRU_START;
     end
   endtask
 
@@ -978,7 +983,7 @@ module tb_pipe;
     tag_bist_addr = '0;
     tag_bist_wdata = '0;
     for (int set = 0; set < 64; set++) begin
-      lru[set] = '0;
+      lru[set] = LRU_START;
       for (int way = 0; way < 4; way++) begin
         line_valid[set][way] = 1'b0;
         line_qid[set][way] = '0;
@@ -1046,7 +1051,7 @@ module tb_pipe;
     fill_delay_max = 1;
     for (int round = 0; round < 4; round++) begin
       logic [QID_W-1:0] victim;
-      victim_way = lru[9][2] ? (lru[9][1] ? 3 : 2) : (lru[9][0] ? 1 : 0);
+      victim_way = int'(lru[9][0]);
       victim = line_qid[9][victim_way];
       hold_fills = 1'b1;
       send_enqueue(queue_in_set(9, 60 + round), 5, 400 + round, 3);
@@ -1166,7 +1171,7 @@ module tb_pipe;
     tag_bist_we = '0;
     bist_sel = 1'b0;
     for (int set = 0; set < 64; set++) begin
-      lru[set] = '0;
+      lru[set] = LRU_START;
       for (int way = 0; way < 4; way++) begin
         if (line_valid[set][way]) begin
           golden[line_qid[set][way]] = memory.exists(line_qid[set][way]) ? memory[line_qid[set][way]] : '0;

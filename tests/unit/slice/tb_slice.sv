@@ -153,7 +153,7 @@ module tb_slice;
   bit                      ack_due;
   bit                      line_valid [64][4];
   logic [QID_W-1:0]        line_qid [64][4];
-  logic [2:0]              lru [64];
+  logic [3:0][1:0]         lru [64];   // ways by last use, [0] the oldest
   logic [SET_W-1:0]        touch_set [$];
   logic [1:0]              touch_way [$];
   longint                  touch_cycle [$];
@@ -356,15 +356,20 @@ module tb_slice;
     return 1'b0;
   endfunction
 
-  function automatic logic [2:0] lru_touch(input logic [2:0] bits, input int way);
-    logic [2:0] result;
-    result = bits;
-    result[2] = way < 2;
-    if (way >= 2) begin
-      result[1] = way == 2;
-    end else begin
-      result[0] = way == 0;
+  localparam logic [3:0][1:0] LRU_START = {2'd3, 2'd2, 2'd1, 2'd0};
+
+  // A used way moves to the newest place, and each way used after it moves one place down.
+  function automatic logic [3:0][1:0] lru_touch(input logic [3:0][1:0] order, input int way);
+    logic [3:0][1:0] result;
+    int place;
+    place = 0;
+    for (int index = 0; index < 4; index++) begin
+      if (int'(order[index]) != way) begin
+        result[place] = order[index];
+        place++;
+      end
     end
+    result[3] = 2'(way);
     return result;
   endfunction
 
@@ -379,7 +384,7 @@ module tb_slice;
 
   // MODEL AT L
   // Updates are applied in the order in which the arbiter issues them; the bench mirrors the
-  // tags, valid bits and pseudo-LRU to know which updates hit and which line each fill evicts.
+  // tags, valid bits and LRU order to know which updates hit and which line each fill evicts.
   always @(posedge clk) begin
     if (rst_n && !bist_sel) begin
       int way;
@@ -402,7 +407,7 @@ module tb_slice;
           end
         end
         if (all_valid) begin
-          expected_way = lru[set][2] ? (lru[set][1] ? 3 : 2) : (lru[set][0] ? 1 : 0);
+          expected_way = int'(lru[set][0]);
         end
         check(int'(u_dut.u_tag.victim_way) == expected_way,
               $sformatf("fill of %h picks way %0d, expected %0d", qid, u_dut.u_tag.victim_way, expected_way));
@@ -958,7 +963,7 @@ module tb_slice;
       for (int way = 0; way < 4; way++) begin
         line_valid[set][way] = 1'b0;
       end
-      lru[set] = '0;
+      lru[set] = LRU_START;
     end
     foreach (golden[qid]) begin
       check(memory.exists(qid) && memory[qid] == pack(golden[qid]), $sformatf("record of %h after the flush", qid));
@@ -969,7 +974,7 @@ module tb_slice;
   // Queues held in the cache are lost; they read back their last written records.
   task automatic forget_cache();
     for (int set = 0; set < 64; set++) begin
-      lru[set] = '0;
+      lru[set] = LRU_START;
       for (int way = 0; way < 4; way++) begin
         line_valid[set][way] = 1'b0;
       end
@@ -1184,7 +1189,7 @@ module tb_slice;
     hit_latency_max = 0;
     requests_seen = 0;
     for (int set = 0; set < 64; set++) begin
-      lru[set] = '0;
+      lru[set] = LRU_START;
       for (int way = 0; way < 4; way++) begin
         line_valid[set][way] = 1'b0;
         line_qid[set][way] = '0;
@@ -1294,7 +1299,7 @@ module tb_slice;
     for (int round = 0; round < 4; round++) begin
       logic [QID_W-1:0] victim;
       int victim_way;
-      victim_way = lru[9][2] ? (lru[9][1] ? 3 : 2) : (lru[9][0] ? 1 : 0);
+      victim_way = int'(lru[9][0]);
       victim = line_qid[9][victim_way];
       hold_returns = 1'b1;
       send_enqueue(queue_in_set(9, 60 + round), 5, 400 + round, 3);
