@@ -24,7 +24,7 @@ Each run is one entry of the bench's plusargs and passes on its last line, ``BEN
    * - ``test=same_queue``
      - back-to-back updates to one queue; bursts to one queue, one slice and one set, each hit answered within 10 cycles
    * - ``test=misses``
-     - an empty way filled before any eviction; the fill timing sweeps below; merges; fills whose victim has updates in flight, with misses on the victim's queue in the following cycles while the write channel is held; hits taking over a fill response that waits in its slice while another fill response of that slice holds its register at the top and the port is held; one slice's writes on consecutive cycles; hit latency with a nearly full miss queue; misses held for 15 or 16 pending writebacks in miss entries 3 to 22, the youngest at an even and at an odd place of the writeback FIFO; an enqueue merged into the last miss entry; a fill response alone in a slice's last store entry under a grant a cycle to that slice's cached queues, which must leave within 258 cycles of the port's release through the empty credit cycle that it asks for at 48 cycles; a second fill of a queue merged into its response waiting in the last store entry
+     - an empty way filled before any eviction; the fill timing sweeps below; merges; fills whose victim has updates in flight, with misses on the victim's queue in the following cycles while the write channel is held; hits taking over a fill response that waits in its slice while another fill response of that slice holds its register at the top and the port is held; one slice's writes on consecutive cycles; hit latency with a nearly full miss queue; misses held for 15 or 16 pending writebacks in miss entries 3 to 22, the youngest at an even and at an odd place of the writeback FIFO; an enqueue merged into the last miss entry; a fill response alone in a slice's last store entry under a grant a cycle to that slice's cached queues, which must leave within 258 cycles of the port's release through the empty credit cycle that it asks for at 48 cycles; a second fill of a queue merged into its response waiting in the last store entry; the replacement orders below
    * - ``test=backpressure``
      - random readiness on every port, late and out-of-order returns, AXI response back-pressure
    * - ``test=reset_core``
@@ -44,7 +44,26 @@ Each run is one entry of the bench's plusargs and passes on its last line, ``BEN
    * - ``test=mixed +seed=7``
      - random phases of load, back-pressure and memory timing, with flushes and core resets in between
 
-``test=fill_timing`` runs the fill timing sweeps alone, and ``test=fill_bound`` drives a fill response toward its longest wait after its fill's X, as the specification's Fill responses section describes. Neither is among the design's runs, which are limited to twelve. ``test=fill_bound`` needs the probe below to see the fill's X, so it fails on a build without it and runs through ``make bench-fill-bound``. Besides the probe's limit it fails when the timed response leaves less than 200 cycles after its X, since the case would then no longer drive toward the bound. ``+supply=N`` sets the records held for each of the other slices (8); with 2 the timed response left after 105 cycles and the run failed on that line.
+``test=fill_timing`` runs the fill timing sweeps alone, ``test=replacement`` the replacement orders, and ``test=fill_bound`` drives a fill response toward its longest wait after its fill's X, as the specification's Fill responses section describes. None is among the design's runs, which are limited to twelve. ``test=fill_bound`` needs the probe below to see the fill's X, so it fails on a build without it and runs through ``make bench-fill-bound``. Besides the probe's limit it fails when the timed response leaves less than 200 cycles after its X, since the case would then no longer drive toward the bound. ``+supply=N`` sets the records held for each of the other slices (8); with 2 the timed response left after 105 cycles and the run failed on that line.
+
+Replacement orders
+^^^^^^^^^^^^^^^^^^
+
+Each order sends grants to queues of one set of one slice, a step at a time with the engine idle in between, from an empty cache. The bench keeps the set's queues in the order of their last use and takes each fill's victim from it, as the interface defines it. A step must read exactly the queues that the order does not hold, and write back exactly the expected victims.
+
+.. list-table::
+   :header-rows: 1
+
+   * - order
+     - what it shows
+   * - A B C C D E F C D E F B
+     - F evicts B, the oldest after C was used third and fourth; C to F then hit, and B evicts C
+   * - A B C D B A E F
+     - hits on the two oldest ways, so E evicts C and F evicts D
+   * - A B C D B, then E with B enqueued in every cycle, then F G
+     - hits of B right ahead of E's fill and right behind it; E evicts A, F evicts C and G evicts D
+   * - A B C D C, then E and F back to back, then D C E F A
+     - two fills in consecutive cycles, their records held at the memory and then kept back by grants to another queue of the slice, take A and B; A then evicts D
 
 Fill timing sweeps
 ^^^^^^^^^^^^^^^^^^

@@ -1829,8 +1829,148 @@ module vqc_tb;
     // second fill of its queue
     late_fill_in_last_entry(1, 360);
     merged_fill_in_last_entry(2, 370);
+
+    // victims by order of use, from an empty cache
+    flush_engine("flush before the replacement orders");
+    drain("after the flush before the replacement orders");
+    replacement();
     finish_clean("misses");
     check_counters("misses");
+  endtask
+
+  // REPLACEMENT
+  // The queues of one set in the order of their last use, oldest first, which gives each fill's
+  // victim by the interface's rule alone.
+  logic [16:0] recency[$];
+
+  function automatic logic use_way(logic [16:0] qid, output logic [16:0] victim);
+    victim = '0;
+    for (int index = 0; index < recency.size(); index++) begin
+      if (recency[index] == qid) begin
+        recency.delete(index);
+        recency.push_back(qid);
+        return 1'b0;
+      end
+    end
+    recency.push_back(qid);
+    if (recency.size() <= 4)
+      return 1'b0;
+    victim = recency.pop_front();
+    return 1'b1;
+  endfunction
+
+  function automatic logic cached(logic [16:0] qid);
+    foreach (recency[index])
+      if (recency[index] == qid)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Grants to queues of the set go back to back, then the engine drains. A queue not in the
+  // set must be read, and the record writes must be exactly those of the victims that the
+  // order of use gives. A streamed queue of the set is also enqueued in every cycle from the
+  // first grant on, so that its hits sit in the pipeline right ahead of each fill and right
+  // behind it, and its last use comes after the fills.
+  task automatic replacement_step(logic [16:0] queues[$], string what, logic [16:0] streamed = '1);
+    longint start;
+    longint reads_before;
+    longint writes_before;
+    int misses;
+    logic [16:0] victims[$];
+    logic [16:0] victim;
+    start = cycle;
+    reads_before = sb.reads_accepted;
+    writes_before = sb.writes_accepted;
+    misses = 0;
+    foreach (queues[index]) begin
+      misses += int'(!cached(queues[index]));
+      if (use_way(queues[index], victim))
+        victims.push_back(victim);
+      send_grant(queues[index], 1);
+    end
+    if (streamed != '1) begin
+      if (!cached(streamed))
+        fail($sformatf("%s: streamed queue %05h is not in the set", what, streamed));
+      void'(use_way(streamed, victim));
+      for (int index = 0; index < 120; index++)
+        send_enqueue(streamed);
+    end
+    drain(what);
+    if (sb.reads_accepted - reads_before != misses)
+      fail($sformatf("%s: %0d record reads, expected %0d", what, sb.reads_accepted - reads_before, misses));
+    if (sb.writes_accepted - writes_before != victims.size())
+      fail($sformatf("%s: %0d record writes, expected %0d", what, sb.writes_accepted - writes_before, victims.size()));
+    foreach (victims[index])
+      if (!written_at.exists(int'(victims[index])) || written_at[int'(victims[index])] < start)
+        fail($sformatf("%s: the least recently used queue %05h was not written back (last write of queue %05h)",
+                       what, victims[index], last_write_queue));
+  endtask
+
+  // One grant a step, to the set's queues named by letter from A.
+  task automatic replacement_order(int slice_index, int set_index, int upper, string steps, string name);
+    logic [16:0] queues[$];
+    for (int index = 0; index < steps.len(); index++) begin
+      queues.delete();
+      queues.push_back(qid_for(slice_index, set_index, upper + int'(steps[index]) - 65));
+      replacement_step(queues, $sformatf("replacement %s, step %0d (%s)", name, index + 1, steps.substr(index, index)));
+    end
+  endtask
+
+  task automatic replacement();
+    logic [16:0] queues[$];
+    logic [16:0] hot;
+
+    // C used third and fourth, so F evicts B; C to F then hit, and B evicts C
+    recency.delete();
+    replacement_order(0, 16, 420, "ABCCDEFCDEFB", "ABCCDEFCDEFB");
+
+    // hits on the two oldest ways
+    recency.delete();
+    replacement_order(1, 17, 430, "ABCDBAEF", "ABCDBAEF");
+
+    // E filled between hits of B
+    recency.delete();
+    replacement_order(2, 18, 440, "ABCDB", "ABCDB(E)FG");
+    queues.push_back(qid_for(2, 18, 444));
+    replacement_step(queues, "replacement ABCDB(E)FG, step E with B enqueued in every cycle", qid_for(2, 18, 441));
+    replacement_order(2, 18, 440, "FG", "ABCDB(E)FG");
+
+    // Two misses back to back. Their records are held at the memory and let go together, and
+    // grants to a cached queue of the slice take every slot while the two records reach the
+    // fill buffer, so that the two fills then issue in consecutive cycles.
+    hot = qid_for(3, 20, 459);
+    send_grant(hot, 1);
+    drain("replacement, hot queue warm");
+    recency.delete();
+    replacement_order(3, 19, 450, "ABCDC", "ABCDC(EF)");
+    queues.delete();
+    queues.push_back(qid_for(3, 19, 454));
+    queues.push_back(qid_for(3, 19, 455));
+    foreach (queues[index]) begin
+      u_memory.hold(queues[index]);
+      read_cycle_of.delete(int'(queues[index]));
+    end
+    fork
+      begin
+        while (!read_cycle_of.exists(int'(queues[0])) || !read_cycle_of.exists(int'(queues[1])))
+          @(posedge sample_tick);
+        wait_cycles(60);
+        u_memory.release_hold(queues[0]);
+        u_memory.release_hold(queues[1]);
+        wait_cycles(6);
+        for (int index = 0; index < 7; index++)
+          send_grant(hot, 1);
+      end
+    join_none
+    replacement_step(queues, "replacement ABCDC(EF), E and F back to back");
+    replacement_order(3, 19, 450, "DCEFA", "ABCDC(EF)");
+  endtask
+
+  task automatic run_replacement();
+    program_codec(traffic_codec);
+    replacement();
+    finish_clean("replacement");
+    check_counters("replacement");
   endtask
 
   // Misses held while their queues' writebacks wait, placed in chosen miss entries. After a
@@ -2789,6 +2929,7 @@ module vqc_tb;
       "misses": run_misses();
       "fill_timing": run_fill_timing();
       "fill_bound": run_fill_bound();
+      "replacement": run_replacement();
       "backpressure": run_backpressure();
       "reset_core": run_reset_core();
       "reset_cfg": run_reset_cfg();
