@@ -149,7 +149,7 @@ Resets
      - codec masks and bases, the AXI slave, slots of reads still outstanding (marked stale)
    * - configuration
      - ``cfg_rst_n`` alone
-     - the AXI slave, abandoning an access in progress without a response
+     - the AXI slave, abandoning an access in progress without a response; a write whose address and data were both accepted is still carried out whole
      - everything on the core reset
    * - TAP
      - ``trst_n``

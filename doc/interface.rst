@@ -283,14 +283,16 @@ Resets
      - update ports (not ready), input queues, pipelines, cache valid bits and LRU, miss queues, writeback buffer and pending FIFOs, response queues, status counters and sticky bits, flush and BIST control. Reads that the record memory accepted before the reset and has not returned are counted; their returns are accepted after the reset and dropped, and the update ports stay closed until the last has returned.
      - codec masks and bases in the slices, the AXI slave state
    * - ``cfg_rst_n`` alone (configuration)
-     - the AXI slave: an access in progress is abandoned without a response
+     - the AXI slave: an access in progress gets no response, and a write whose address or data was not yet accepted is dropped. A write whose address and data were both accepted is still carried out whole, so a ``MASK`` or ``BASE`` write reaches the register and every slice's copy in full.
      - codec masks and bases, everything on the core reset
    * - ``rst_n`` and ``cfg_rst_n`` together (full reset)
-     - all of the above, the codec masks and bases (to zero) and the count of outstanding reads
+     - all of the above, an accepted write not yet carried out, the codec masks and bases (to zero) and the count of outstanding reads
      -
    * - ``trst_n`` (TAP)
      - TAP controller and instruction (to IDCODE); a running BIST is aborted, which clears the cache
      - everything on the core clock otherwise
+
+A handshake on the edge at which the configuration reset takes effect counts as accepted. A write carried out across the reset is done before the AXI port accepts another access, so the first access after the reset sees it. A mask or base write that finds the engine not quiesced is refused as usual, and changes nothing.
 
 Queues held in the cache are lost on a core reset. Software flushes first when the queues must survive; after the flush the records in the record memory are current and are refetched after the reset under the kept masks. "Together" means that both resets are active for at least one common core cycle.
 

@@ -1,7 +1,8 @@
 // AXI4-Lite slave on the AXI clock, passing one access at a time to the core-clock register engine.
 module axi_slave (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        rst_n,           // configuration reset
+  input  logic        full_rst_n,      // both resets together, held for an AXI edge
   input  logic        core_ready,      // the core reset is not active
   input  logic        awvalid,
   output logic        awready,
@@ -45,6 +46,7 @@ module axi_slave (
   logic        last_write_q;
   logic        toggle_q;
   logic        done_seen_q;
+  logic        quiet_q;
   logic        bvalid_q;
   logic [1:0]  bresp_q;
   logic        rvalid_q;
@@ -63,6 +65,9 @@ module axi_slave (
   logic        aw_held_next;
   logic        w_held_next;
   logic        ar_held_next;
+  logic        busy_next;
+  logic        write_kept;
+  logic        quiet_next;
 
   // ADDRESS AND DATA
   // The low two address bits are ignored, since every access is a whole word.
@@ -95,28 +100,54 @@ module axi_slave (
   assign aw_held_next = (aw_held_q & ~write_done) | aw_take;
   assign w_held_next = (w_held_q & ~write_done) | w_take;
   assign ar_held_next = (ar_held_q & ~read_done) | ar_take;
+  assign busy_next = (busy_q & ~done) | start_write | start_read;
+
+  // CONFIGURATION RESET
+  // A write whose address and data have both been taken, this edge included, is kept and carried
+  // out whole, so a mask or base write is never cut between its bytes. The access in progress
+  // and the kept write get no response, and the ports stay closed until both are done.
+  assign write_kept = aw_held_next & w_held_next;
+  assign quiet_next = (quiet_q | ~rst_n) & (busy_next | write_kept);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!full_rst_n) begin
       awready_q <= 1'b0;
       wready_q <= 1'b0;
       arready_q <= 1'b0;
       aw_held_q <= 1'b0;
       w_held_q <= 1'b0;
       ar_held_q <= 1'b0;
+      quiet_q <= 1'b0;
+    end else if (!rst_n) begin
+      awready_q <= 1'b0;
+      wready_q <= 1'b0;
+      arready_q <= 1'b0;
+      aw_held_q <= write_kept;
+      w_held_q <= write_kept;
+      ar_held_q <= 1'b0;
+      quiet_q <= quiet_next;
+    end else begin
+      awready_q <= core_ready & ~aw_held_next & ~quiet_next;
+      wready_q <= core_ready & ~w_held_next & ~quiet_next;
+      arready_q <= core_ready & ~ar_held_next & ~quiet_next;
+      aw_held_q <= aw_held_next;
+      w_held_q <= w_held_next;
+      ar_held_q <= ar_held_next;
+      quiet_q <= quiet_next;
+    end
+  end
+
+  // The request handshake with the register engine clears only on a full reset, which also
+  // clears the engine, so both ends stay in step.
+  always_ff @(posedge clk) begin
+    if (!full_rst_n) begin
       busy_q <= 1'b0;
       write_q <= 1'b0;
       last_write_q <= 1'b0;
       toggle_q <= 1'b0;
       done_seen_q <= 1'b0;
     end else begin
-      awready_q <= core_ready & ~aw_held_next;
-      wready_q <= core_ready & ~w_held_next;
-      arready_q <= core_ready & ~ar_held_next;
-      aw_held_q <= aw_held_next;
-      w_held_q <= w_held_next;
-      ar_held_q <= ar_held_next;
-      busy_q <= (busy_q & ~done) | start_write | start_read;
+      busy_q <= busy_next;
       if (start_write || start_read) begin
         write_q <= start_write;
         last_write_q <= start_write;
@@ -136,12 +167,12 @@ module axi_slave (
 
   // RESPONSES
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !full_rst_n) begin
       bvalid_q <= 1'b0;
       rvalid_q <= 1'b0;
     end else begin
-      bvalid_q <= write_done | (bvalid_q & ~bready);
-      rvalid_q <= read_done | (rvalid_q & ~rready);
+      bvalid_q <= (write_done & ~quiet_q) | (bvalid_q & ~bready);
+      rvalid_q <= (read_done & ~quiet_q) | (rvalid_q & ~rready);
     end
   end
 

@@ -72,6 +72,9 @@ module cfg
   logic [31:0]   request_wdata;
   logic [3:0]    request_wstrb;
 
+  logic          full_reset_q;
+  logic          full_rst_n;
+
   engine_state_t engine_q;
   logic          request_seen_q;
   logic [2:0]    step_q;
@@ -113,10 +116,20 @@ module cfg
   logic [31:0]   register_value;
   logic          flush_busy;
 
+  // FULL RESET
+  // Both resets active in one cycle. The AXI slave sees a reset only on an AXI edge, so the full
+  // reset is held one core cycle longer, and the access engine takes the same stretched reset.
+  always_ff @(posedge clk) begin
+    full_reset_q <= ~rst_n & ~cfg_rst_n;
+  end
+
+  assign full_rst_n = ~full_reset_q & (rst_n | cfg_rst_n);
+
   // AXI SIDE
   axi_slave u_axi_slave (
     .clk            (axi_clk),
     .rst_n          (cfg_rst_n),
+    .full_rst_n     (full_rst_n),
     .core_ready     (rst_n),
     .awvalid        (awvalid),
     .awready        (awready),
@@ -176,11 +189,12 @@ module cfg
 
   // ACCESS ENGINE
   // It waits while the core reset is active, so register writes are never lost to it; an access
-  // taken in that window completes after the reset.
+  // taken in that window completes after the reset. A configuration reset alone does not stop it,
+  // so a mask or base write always reaches every byte, and the AXI slave drops the response.
   assign start = engine_q == ENGINE_IDLE && (request_toggle ^ request_seen_q) && rst_n;
 
   always_ff @(posedge clk) begin
-    if (!cfg_rst_n) begin
+    if (!full_rst_n) begin
       engine_q <= ENGINE_IDLE;
       request_seen_q <= 1'b0;
       step_q <= '0;

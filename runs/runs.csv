@@ -65,3 +65,4 @@ top_release_layout,vqc_top,final (slice with 0.12 um tag straps; tie groups of e
 slice_tag_straps,vqc_slice,final (tag M5 straps 0.12 um at 0.8 um; whole sign-off PASS with drop 0.41% and +39.2 ps setup),31.7,0.0,12.5,,0,7837.1,runs/release_trial.rst
 release_1_0_slice,vqc_slice,release 1.0: whole sign-off in make signoff on a fresh clone of befdb6a (SIGNOFF PASS),39.2,0.0,12.4,,0,7837.1,runs/release_signoff.rst
 release_1_0_top,vqc_top,release 1.0: whole sign-off in make signoff on a fresh clone of befdb6a (SIGNOFF PASS; own checks and gate-level simulations pass),8.3,0.0,5.9,,0,1697.8,runs/release_signoff.rst
+cfg_reset_write,vqc_top,top bench and configuration unit bench (mask and base writes cut by a configuration reset),,,,,,,runs/cfg_reset_write.rst

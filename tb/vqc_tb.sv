@@ -110,6 +110,7 @@ module vqc_tb;
   int        cfg_low;
   logic      core_quiet;
   logic      cfg_quiet;
+  logic      cfg_axi_quiet;
   logic      return_ready_free;
   logic      memory_reset;
   logic      bist_window;
@@ -303,7 +304,7 @@ module vqc_tb;
   axi_lite_driver u_axi (
     .drive_tick        (drive_tick),
     .sample_tick       (sample_tick),
-    .checking          (checking && (cfg_rst_n ? 1'b1 : cfg_quiet)),
+    .checking          (checking && (cfg_rst_n ? 1'b1 : cfg_axi_quiet)),
     .abandon           (!cfg_rst_n),
     .bready_percent    (bready_percent),
     .rready_percent    (rready_percent),
@@ -357,6 +358,7 @@ module vqc_tb;
     cfg_low = 0;
     core_quiet = 1'b0;
     cfg_quiet = 1'b0;
+    cfg_axi_quiet = 1'b0;
     return_ready_free = 1'b1;
     memory_reset = 1'b1;
     bist_window = 1'b0;
@@ -469,6 +471,10 @@ module vqc_tb;
     // the synchronizers take up to three edges each way
     core_quiet = !rst_n && core_low >= 4;
     cfg_quiet = !cfg_rst_n && cfg_low >= 4;
+
+    // The AXI outputs change only on AXI edges, so they follow a configuration reset at the first
+    // AXI edge after it takes effect, one core cycle later at most.
+    cfg_axi_quiet = !cfg_rst_n && cfg_low >= 5;
     return_ready_free = !rst_n || core_high < 6 || bist_window;
     rsp_ready = !rsp_hold && $urandom_range(99) < rsp_ready_percent;
   end
@@ -2200,6 +2206,320 @@ module vqc_tb;
     sb.set_codec(cleared);
     axi_expect(REG_ID, ID_VALUE, "after a full reset");
     check_counters("after a full reset");
+
+    // writes of MASK[0][0] and BASE[CUT_CLASS] cut by the configuration reset
+    run_cut_writes();
+    finish_clean("reset_cfg cut writes");
+    check_counters("reset_cfg cut writes");
+  endtask
+
+  // WRITES CUT BY THE CONFIGURATION RESET
+  // A write whose address and data were both accepted is applied whole, without a response, and
+  // one whose address was not is dropped. Every slice's copy must hold what the register reads.
+  // The pin falls a number of core cycles after the W handshake, while BRESP is held back, and
+  // stays low for 10 cycles. A read is offered in the first cycle after the pin rises.
+  localparam int CUT_CLASS = 1;
+  localparam logic [31:0] CUT_MASK_OLD = 32'h1fe0_007f;
+  localparam logic [31:0] CUT_MASK_NEW = 32'h1f1f_0080;
+  localparam logic [31:0] CUT_BASE_OLD = 32'h00b1_b3c4;
+  localparam logic [31:0] CUT_BASE_NEW = 32'h00fb_b334;
+  logic cut_address_taken;   // handshakes seen since the cut write was offered
+  logic cut_data_taken;
+
+  // Mask 0 keeps only its low word, so that a record of format 0 depends on that word alone.
+  function automatic codec_t cut_codec(logic [31:0] mask_word, logic [31:0] base);
+    codec_t codec;
+    codec = traffic_codec;
+    codec.masks[0] = {96'd0, mask_word};
+    codec.bases[CUT_CLASS] = base[23:0];
+    return codec;
+  endfunction
+
+  task automatic run_cut_writes();
+    int after[3] = '{1, 2, 10};
+    int lags[3] = '{0, -3, -4};
+    int lag;
+    int upper;
+    logic [31:0] mask_value;
+    logic [31:0] base_value;
+    upper = 400;
+    program_codec(cut_codec(CUT_MASK_OLD, CUT_BASE_OLD));
+    mask_value = CUT_MASK_OLD;
+    base_value = CUT_BASE_OLD;
+
+    // address and data together, then the address after the data, which a pin falling 1 or 2
+    // cycles after the data may keep out
+    foreach (lags[lag_index]) begin
+      lag = lags[lag_index];
+      foreach (after[index]) begin
+        cut_write(REG_MASK, CUT_MASK_OLD, CUT_MASK_NEW, lag, after[index], mask_value);
+        sb.set_codec(cut_codec(mask_value, base_value));
+        check_slice_copies(upper++, $sformatf("MASK[0][0] cut %0d cycles after the W handshake, lag %0d", after[index],
+                                              lag));
+        cut_write(REG_BASE + 12'(4 * CUT_CLASS), CUT_BASE_OLD, CUT_BASE_NEW, lag, after[index], base_value);
+        sb.set_codec(cut_codec(mask_value, base_value));
+        check_slice_copies(upper++, $sformatf("BASE[%0d] cut %0d cycles after the W handshake, lag %0d", CUT_CLASS,
+                                              after[index], lag));
+      end
+    end
+
+    // a write waiting behind a read whose data is held back
+    cut_behind_read(mask_value);
+    sb.set_codec(cut_codec(mask_value, base_value));
+    check_slice_copies(upper++, "MASK[0][0] cut while waiting behind a read");
+
+    // a write refused while the engine is busy stays refused
+    axi_write(REG_MASK, CUT_MASK_OLD, OKAY, "mask write before the refused write");
+    sb.set_codec(cut_codec(CUT_MASK_OLD, base_value));
+    cut_refused(mask_value);
+    sb.set_codec(cut_codec(mask_value, base_value));
+    check_slice_copies(upper++, "MASK[0][0] refused and cut");
+
+    // a core reset alone lets the write finish; a full reset drops it and clears the copies
+    write_across_core_reset();
+    for (int after = 2; after <= 3; after++) begin
+      cut_by_full_reset(after, 0, REG_MASK, CUT_MASK_OLD);
+      cut_by_full_reset(after, 0, REG_CONTROL, 32'd1);
+      cut_by_full_reset(after, 1, REG_CONTROL, 32'd1);
+    end
+  endtask
+
+  task automatic write_across_core_reset();
+    logic [1:0] response;
+    logic [31:0] value;
+    bit completed;
+    bit finished;
+    string what;
+    what = "write of MASK[0][0] across a core reset";
+    axi_write(REG_MASK, CUT_MASK_OLD, OKAY, what);
+    finished = 1'b0;
+    fork
+      begin
+        u_axi.write_lagged(REG_MASK, CUT_MASK_NEW, 4'hF, 0, response, completed);
+        finished = 1'b1;
+      end
+    join_none
+    wait_data_taken();
+    wait_cycles(2);
+    core_reset_countdown = 10;
+    while (!finished)
+      @(posedge sample_tick);
+    if (!completed || response !== OKAY)
+      fail($sformatf("%s: answered %b, completed %0b", what, response, completed));
+    axi_read(REG_MASK, value, OKAY, what);
+    if (value !== CUT_MASK_NEW)
+      fail($sformatf("%s: reads %08h, expected %08h", what, value, CUT_MASK_NEW));
+    $display("bench: %s reads %08h", what, value);
+  endtask
+
+  // The two pins overlap for one cycle at the end of the configuration reset, on either phase of
+  // the AXI clock, after an odd and an even number of accesses. Neither the write in flight nor
+  // the masks written before it survive, and no flush runs after the reset.
+  task automatic cut_by_full_reset(int after, int extra, logic [11:0] address, logic [31:0] word);
+    logic [1:0] response;
+    logic [31:0] value;
+    bit completed;
+    codec_t cleared;
+    string what;
+    what = $sformatf("write of %08h at %03h cut by a full reset, pin %0d cycles after the W handshake, %0d more accesses",
+                     word, address, after, extra);
+    axi_write(REG_MASK, CUT_MASK_NEW, OKAY, what);
+    axi_write(REG_BASE + 12'(4 * CUT_CLASS), CUT_BASE_NEW, OKAY, what);
+    repeat (extra)
+      axi_expect(REG_ID, ID_VALUE, what);
+    bready_percent = 0;
+    completed = 1'b0;
+    fork
+      u_axi.write_lagged(address, word, 4'hF, 0, response, completed);
+    join_none
+    wait_data_taken();
+    wait_cycles(after);
+    cfg_reset_countdown = 10;
+    wait_cycles(9);
+    core_reset_countdown = 10;
+    while (core_reset_countdown != 0 || !rst_n || !cfg_rst_n)
+      @(posedge sample_tick);
+    bready_percent = 100;
+    axi_read(REG_CONTROL, value, OKAY, what);
+    if (value[0] !== 1'b0)
+      fail($sformatf("%s: CONTROL reads %08h after the reset", what, value));
+    axi_read(REG_MASK, value, OKAY, what);
+    if (completed)
+      fail($sformatf("%s: answered %b", what, response));
+    if (value !== 32'd0)
+      fail($sformatf("%s: MASK[0][0] reads %08h, expected 0", what, value));
+    $display("bench: %s, MASK[0][0] reads %08h", what, value);
+    cleared = '0;
+    expect_codec(cleared, what);
+    sb.set_codec(cleared);
+    axi_write(REG_MASK, CUT_MASK_NEW, OKAY, what);
+    axi_expect(REG_MASK, CUT_MASK_NEW, what);
+    axi_write(REG_MASK, 32'd0, OKAY, what);
+  endtask
+
+  // Waits for the AXI edge of the W handshake.
+  task automatic wait_data_taken();
+    do
+      @(posedge sample_tick);
+    while (!(cfg_clk_en && cfg_wvalid && cfg_wready));
+  endtask
+
+  always @(posedge sample_tick) begin
+    if (cfg_clk_en && cfg_awvalid && cfg_awready)
+      cut_address_taken = 1'b1;
+    if (cfg_clk_en && cfg_wvalid && cfg_wready)
+      cut_data_taken = 1'b1;
+  end
+
+  // Pulls the pin low for 10 cycles, starting the given number of cycles after the last sample.
+  task automatic pulse_cfg_reset(int after);
+    wait_cycles(after);
+    cfg_reset_countdown = 10;
+    while (cfg_reset_countdown != 0 || !cfg_rst_n)
+      @(posedge sample_tick);
+  endtask
+
+  task automatic cut_write(logic [11:0] address, logic [31:0] old_value, logic [31:0] new_value, int lag, int after,
+                           output logic [31:0] value);
+    logic [1:0] response;
+    logic [31:0] expected;
+    bit completed;
+    string what;
+    what = $sformatf("write of %08h over %08h at %03h, lag %0d, pin %0d cycles after the W handshake", new_value,
+                     old_value, address, lag, after);
+    axi_write(address, old_value, OKAY, what);
+    axi_expect(address, old_value, what);
+    bready_percent = 0;
+    completed = 1'b0;
+    cut_address_taken = 1'b0;
+    cut_data_taken = 1'b0;
+    fork
+      u_axi.write_lagged(address, new_value, 4'hF, lag, response, completed);
+    join_none
+    wait_data_taken();
+    pulse_cfg_reset(after);
+    bready_percent = 100;
+    axi_read(address, value, OKAY, what);
+    expected = (cut_address_taken && cut_data_taken) ? new_value : old_value;
+    if (completed)
+      fail($sformatf("%s: answered %b", what, response));
+    if (value !== expected)
+      fail($sformatf("%s: reads %08h, expected %08h", what, value, expected));
+    $display("bench: %s, address %0s, reads %08h", what, cut_address_taken ? "taken" : "not taken", value);
+  endtask
+
+  // The write waits while the read before it holds its data, and the reset abandons the read.
+  task automatic cut_behind_read(output logic [31:0] value);
+    logic [1:0] read_response;
+    logic [1:0] response;
+    logic [31:0] word;
+    bit read_completed;
+    bit completed;
+    string what;
+    what = "write of MASK[0][0] behind a held read";
+    axi_write(REG_MASK, CUT_MASK_OLD, OKAY, what);
+    rready_percent = 0;
+    bready_percent = 0;
+    read_completed = 1'b0;
+    completed = 1'b0;
+    fork
+      u_axi.read(REG_ID, word, read_response, read_completed);
+    join_none
+    while (!cfg_rvalid)
+      @(posedge sample_tick);
+    fork
+      u_axi.write_lagged(REG_MASK, CUT_MASK_NEW, 4'hF, 0, response, completed);
+    join_none
+    wait_data_taken();
+    wait_cycles(20);
+    pulse_cfg_reset(1);
+    rready_percent = 100;
+    bready_percent = 100;
+    axi_read(REG_MASK, value, OKAY, what);
+    if (read_completed || completed)
+      fail($sformatf("%s: the read or the write was answered across the reset", what));
+    if (value !== CUT_MASK_NEW)
+      fail($sformatf("%s: reads %08h, expected %08h", what, value, CUT_MASK_NEW));
+    $display("bench: %s reads %08h", what, value);
+  endtask
+
+  // A mask write while updates flow is refused; the reset drops its SLVERR and nothing changes.
+  task automatic cut_refused(output logic [31:0] value);
+    logic [1:0] response;
+    bit completed;
+    string what;
+    what = "write of MASK[0][0] refused and cut";
+    cold_permille = 300;
+    grant_cold_permille = cold_permille;
+    generating = 1'b1;
+    wait_cycles(200);
+    bready_percent = 0;
+    completed = 1'b0;
+    fork
+      u_axi.write_lagged(REG_MASK, CUT_MASK_NEW, 4'hF, 0, response, completed);
+    join_none
+    wait_data_taken();
+    pulse_cfg_reset(10);
+    bready_percent = 100;
+    generating = 1'b0;
+    drain(what);
+    flush_engine(what);
+    drain(what);
+    axi_read(REG_MASK, value, OKAY, what);
+    if (completed)
+      fail($sformatf("%s: answered %b across the reset", what, response));
+    if (value !== CUT_MASK_OLD)
+      fail($sformatf("%s: reads %08h, expected %08h", what, value, CUT_MASK_OLD));
+    $display("bench: %s reads %08h", what, value);
+  endtask
+
+  // Each slice's copy against the bench's codec, through records. Per slice: a record of format 0
+  // fetched by a zero grant, then an enqueue and a grant; a record of class CUT_CLASS in another
+  // format, then a grant; and a state that mask 0 covers, in another format, which the flush packs
+  // in format 0. The responses show the unpacked states and the flush the packed ones.
+  task automatic check_slice_copies(int upper, string what);
+    codec_t other;
+    logic [127:0] state;
+    logic [63:0] record;
+    logic [16:0] qid;
+    bit overflow;
+    other = sb.codec;
+    other.masks[0] = '0;
+    for (int slice_index = 0; slice_index < 4; slice_index++) begin
+      qid = qid_for(slice_index, 0, upper);
+      record = {3'd0, 29'($urandom), $urandom};
+      u_memory.preload(qid, record);
+      sb.preload(qid, record);
+      send_grant(qid, 0);
+      send_enqueue(qid);
+      send_grant(qid, small_grant());
+
+      qid = qid_for(slice_index, 1, upper);
+      state = '0;
+      state[2:0] = 3'(CUT_CLASS);
+      state[20:3] = 18'($urandom_range(3));
+      state[70:47] = sb.codec.bases[CUT_CLASS] + 24'($urandom_range(2000)) - 24'd1000;
+      record = pack_state(state, other, overflow);
+      if (overflow)
+        fail($sformatf("%s: bench state of class %0d packs only without a covering mask", what, CUT_CLASS));
+      u_memory.preload(qid, record);
+      sb.preload(qid, record);
+      send_grant(qid, 0);
+      send_grant(qid, small_grant());
+
+      qid = qid_for(slice_index, 2, upper);
+      state = '0;
+      state[46:21] = 26'($urandom_range(31, 1)) << 3;
+      state[70:47] = sb.codec.bases[0];
+      record = pack_state(state, other, overflow);
+      u_memory.preload(qid, record);
+      sb.preload(qid, record);
+      send_grant(qid, 0);
+    end
+    drain(what);
+    flush_engine(what);
+    drain(what);
+    $display("bench: %s: %0d records checked in the four slices", what, sb.final_check());
   endtask
 
   // TAP RESET

@@ -430,6 +430,34 @@ module cfg_tb;
     check(!bvalid && !rvalid, "no response for an abandoned access");
     read_check(12'h138, 32'h00BB_56DD, OKAY, "masks survive a configuration reset");
 
+    // A write whose address and data were both taken is applied whole in every copy, without a
+    // response, wherever the reset cuts it.
+    for (int lead = 0; lead < 10; lead++) begin
+      write_ok(12'h104, 32'h1FE0_007F, 4'hF, OKAY, "mask before the cut write");
+      #1;
+      awvalid = 1'b1;
+      awaddr = 12'h104;
+      wvalid = 1'b1;
+      wdata = 32'h1F1F_0080;
+      wstrb = 4'hF;
+      do @(posedge axi_clk); while (!(awready && wready));
+      #1;
+      awvalid = 1'b0;
+      wvalid = 1'b0;
+      core_cycles(lead);
+      cfg_rst_n = 1'b0;
+      core_cycles(5);
+      cfg_rst_n = 1'b1;
+      core_cycles(12);
+      check(!bvalid, $sformatf("no response for the write cut %0d cycles after its handshake", lead));
+      copies_equal = 1'b1;
+      for (int s = 0; s < SLICE_COUNT; s++) begin
+        copies_equal &= mask_word(s, 0, 1) == 32'h1F1F_0080;
+      end
+      check(copies_equal, $sformatf("write cut %0d cycles after its handshake applied whole in every copy", lead));
+      read_check(12'h104, 32'h1F1F_0080, OKAY, "cut write read back");
+    end
+
     // FULL RESET
     @(negedge clk);
     rst_n = 1'b0;
