@@ -16,9 +16,13 @@ signoff:
 	echo "failed steps:$${failed:- none}"; \
 	[ -z "$$failed" ]
 
-# The top's run reads the slice's report, so the slice runs first.
+# The top's run reads the slice's report, so the slice runs first. A whole run writes its figures
+# to runs/signoff.csv, which its record check reads on the next run, so the file is committed with
+# the run's record.
+SIGNOFF_ARGS ?= --record
+
 signoff-slice:
-	signoff run signoff/vqc_slice.toml
+	signoff run signoff/vqc_slice.toml $(SIGNOFF_ARGS)
 
 signoff-top:
-	signoff run signoff/vqc_top.toml
+	signoff run signoff/vqc_top.toml $(SIGNOFF_ARGS)
