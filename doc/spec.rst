@@ -188,7 +188,7 @@ The slice decides everything at X, from registers:
 
 The top's ``egress`` has one fill response register a slice, and the slice holds one fill credit, given back by ``rsp_fill_credit`` when that register is emptied. Hits and fill responses of one slice share its response lane, so they reach the top in the order in which the slice sent them, never two in one cycle.
 
-- A hit that arrives from a slice while that slice's fill register holds a response of the same queue, and the register is not moving to the output register on that edge, takes it over on arrival. The hit enters the hit queue with the grants of both (held at 255) and its own state, which is the newer one, since the fill response left the slice before the hit was formed. The register is emptied and the credit given back on the same edge.
+- A hit that arrives from a slice while that slice's fill register holds a response of the same queue, and the register is not moving to the output register on that edge, takes it over on arrival. The hit enters the hit queue with the grants of both, at most 255 under the slice's grant limit, and its own state, which is the newer one, since the fill response left the slice before the hit was formed. The register is emptied and the credit given back on the same edge.
 - The output register takes the head of the hit queue. With no hit waiting, the fill registers leave in turn.
 - A hit that arrived before the fill response is the older one and leaves first, since hits go first.
 
@@ -220,7 +220,7 @@ The worst case has a response in s's register and three in its store, all late b
 
 The threshold enters twice, once in the store and once in the register, so this worst case comes to 2 x ``FILL_LATE`` + 138 cycles. With s's register empty at x the same count gives x+225.
 
-A credit that waits at L, which happens only while every free miss entry of its slice is claimed by updates in flight, reaches the hit queue late, and hits arriving together can take a port cycle that an empty credit cycle had freed. At most 10 credits hold hit room at any time, and while no credit waits at L at most 7 of them are on their way to the hit queue, so in any stretch of port cycles the hits take at most 3 more than the credits sent 7 cycles earlier. At most 3 empty cycles are lost this way, 24 cycles at one in 8. A fill response therefore leaves the port at most 258 cycles after its fill's X, and at most 234 cycles while no credit waits at L. This is well above the 128 cycles that we stated before from measurement.
+A credit that waits at L, which happens only while every free miss entry of its slice is claimed by updates in flight or while the slice's grant count is at its limit, reaches the hit queue late, and hits arriving together can take a port cycle that an empty credit cycle had freed. At most 10 credits hold hit room at any time, and while no credit waits at L at most 7 of them are on their way to the hit queue, so in any stretch of port cycles the hits take at most 3 more than the credits sent 7 cycles earlier. At most 3 empty cycles are lost this way, 24 cycles at one in 8. A fill response therefore leaves the port at most 258 cycles after its fill's X, and at most 234 cycles while no credit waits at L. This is well above the 128 cycles that we stated before from measurement.
 
 The figure runs of the bench time every fill from its X to the port and fail over 258 cycles. The directed case ``test=fill_bound`` drives toward the worst case above. Slice 0 makes five fill responses while every grant hits there, one to its register and four to its store, and the other three slices' registers are kept full of young responses that take their turns ahead of slice 0 without asking for empty cycles. Each of their records is held at the record memory until that slice's register empties, and a register whose response, or the next one in its store, has waited 30 cycles is emptied by a grant of its queue, whose hit takes the response over without a port cycle.
 
