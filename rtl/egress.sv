@@ -35,7 +35,7 @@ module egress
   logic [SLICE_COUNT-1:0]              same_queue;
   logic [SLICE_COUNT-1:0]              matching;
   logic [SLICE_COUNT-1:0]              take_over;
-  logic [SLICE_COUNT-1:0][COUNT_W:0]   grant_sum;
+  (* keep *) logic [SLICE_COUNT-1:0][COUNT_W:0] grant_sum;  // whole sum before the choice by out_free
   logic [SLICE_COUNT-1:0][COUNT_W-1:0] own_grants;
   logic [SLICE_COUNT-1:0][COUNT_W-1:0] grants_if_free;
   logic [SLICE_COUNT-1:0][COUNT_W-1:0] grants_if_held;
@@ -69,7 +69,9 @@ module egress
   // bits. A register that moves to the output register on this edge is shown already and stays
   // ahead of the hit.
   // The grants are chosen for both states of the output register and picked by out_free last,
-  // so that rsp_ready meets one multiplexer before the hit queue.
+  // so that rsp_ready meets one multiplexer before the hit queue. The sum is kept whole, because
+  // synthesis otherwise folds the choice into the adder's inputs and puts rsp_ready ahead of the
+  // carry chain.
   for (genvar s = 0; s < SLICE_COUNT; s++) begin : g_take_over
     assign same_queue[s] = slice_item[s][RSP_QID_LSB +: QID_W] == fill_item_q[s][RSP_QID_LSB +: QID_W];
     assign matching[s] = hit_in[s] & fill_valid_q[s] & same_queue[s];
