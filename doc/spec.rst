@@ -167,7 +167,7 @@ Slice details
 - The miss search runs at D by queue ID, for misses and fills alike, together with the search of the writeback-pending FIFO. Back-to-back misses to one queue are carried along as a chain, so the second merges into the entry that the first allocates. The search of a fill in W covers the victim that has not yet joined the FIFO.
 - A held entry keeps the FIFO position of its victim's write and re-checks in every cycle whether that position is still in the FIFO.
 - Refetch requests leave in the order entries become ready; a released held entry goes ahead of a new one in the same cycle.
-- The LRU order of a set is an age matrix of 6 bits, one for each pair of ways, so the oldest way is decoded from the flops with no arithmetic. A hit touches it at D. A fill writes its valid bit and LRU at T, with a forward to a fill right behind it in the same set, and when a fill at T and a hit at D touch one set the fill's touch is applied first. A hit issued in either of the two cycles before a fill is still in T or D at the fill's L, so it does not count for that fill's victim. Taking it from T would put the tag compare on the victim path.
+- The LRU order of a set is an age matrix of 6 bits, one for each pair of ways, so the oldest way is decoded from the flops with no arithmetic. A hit touches it at D. A fill writes its valid bit and LRU at T, with a forward to a fill right behind it in the same set, and when a fill at T and a hit at D touch one set the hit's touch is applied first, because the hit issued first. A hit issued in either of the two cycles before a fill is still in T or D at the fill's L, so it does not count for that fill's victim. Taking it from T would put the tag compare on the victim path.
 - A fill or flush eviction issues only with a free place in the 4-record writeback FIFO and in the 16-entry pending FIFO; places are reserved at L only for valid victims.
 - The enqueue byte sum of an entry is 22 bits, exact up to 255 enqueues. A fill with no merged enqueues keeps class, head and tail as fetched.
 - The age bound counts the cycles in which the head of that queue could have issued and another op took the slot (an enqueue with the credit reserve free, a fill with its record and writeback room). Cycles spent waiting for miss entries or writeback room do not count, because an op that has just become ready would otherwise take a credit's slot at once, and each such slot delays a hit response on a port that has no spare cycle. An aged op keeps the pause request raised until it issues.

@@ -84,8 +84,8 @@ module tag
   logic [ORDER_W-1:0]        stored_lru;
   logic                      t_forward;
   logic                      d_touch;
-  logic [ORDER_W-1:0]        t_filled_lru;
-  logic [ORDER_W-1:0]        d_base_lru;
+  logic [ORDER_W-1:0]        d_touched_lru;
+  logic [ORDER_W-1:0]        t_base_lru;
 
   // LRU order as an age matrix: one bit for each pair of ways i < j, set when way i was used
   // after way j. The cleared value orders the ways from 0, the oldest, to 3. A touch makes its
@@ -301,11 +301,11 @@ module tag
   end
 
   // VALID BITS AND LRU
-  // A hit touches its way at D and a fill at T. When both meet in one set, the fill was at L a
-  // cycle before the hit reached D, so its touch goes first.
+  // A hit touches its way at D and a fill at T. When both meet in one set, the hit issued a
+  // cycle before the fill, so its touch goes first and the fill's write carries both.
   assign d_touch = (d_credit || d_enqueue) && d_hit;
-  assign t_filled_lru = lru_touch(lru[t_set], t_way);
-  assign d_base_lru = t_fill && t_set == d_set ? t_filled_lru : lru[d_set];
+  assign d_touched_lru = lru_touch(lru[d_set], d_way);
+  assign t_base_lru = d_touch && d_set == t_set ? d_touched_lru : lru[t_set];
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear || flush_clear) begin
@@ -314,12 +314,12 @@ module tag
         lru[set] <= '0;
       end
     end else begin
+      if (d_touch) begin
+        lru[d_set] <= d_touched_lru;
+      end
       if (t_fill) begin
         valid[t_set][t_way] <= 1'b1;
-        lru[t_set] <= t_filled_lru;
-      end
-      if (d_touch) begin
-        lru[d_set] <= lru_touch(d_base_lru, d_way);
+        lru[t_set] <= lru_touch(t_base_lru, t_way);
       end
       if (issue_evict) begin
         valid[issue_set][issue_way] <= 1'b0;

@@ -2142,6 +2142,7 @@ module vqc_tb;
   task automatic replacement();
     logic [16:0] queues[$];
     logic [16:0] hot;
+    logic [16:0] victim;
 
     // C used third and fourth, so F evicts B; C to F then hit, and B evicts C
     recency.delete();
@@ -2187,6 +2188,31 @@ module vqc_tb;
     join_none
     replacement_step(queues, "replacement ABCDC(EF), E and F back to back");
     replacement_order(3, 19, 450, "DCEFA", "ABCDC(EF)");
+
+    // C hit right ahead of the fill of E. The record of E is held until grants to C take every
+    // slot, so that the fill issues in the cycle after the last of them. E evicts A either way,
+    // and then F must evict C, used before E, and not E.
+    recency.delete();
+    replacement_order(0, 21, 460, "ABCD", "ABCD(CE)BDF");
+    hot = qid_for(0, 21, 462);
+    queues.delete();
+    queues.push_back(qid_for(0, 21, 464));
+    u_memory.hold(queues[0]);
+    read_cycle_of.delete(int'(queues[0]));
+    fork
+      begin
+        while (!read_cycle_of.exists(int'(queues[0])))
+          @(posedge sample_tick);
+        wait_cycles(60);
+        u_memory.release_hold(queues[0]);
+        wait_cycles(6);
+        for (int index = 0; index < 7; index++)
+          send_grant(hot, 1);
+      end
+    join_none
+    void'(use_way(hot, victim));
+    replacement_step(queues, "replacement ABCD(CE)BDF, step E with C hit in the cycles before it");
+    replacement_order(0, 21, 460, "BDF", "ABCD(CE)BDF");
   endtask
 
   task automatic run_replacement();

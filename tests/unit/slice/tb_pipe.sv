@@ -159,6 +159,7 @@ module tb_pipe;
   logic [SET_W-1:0]      touch_set [$];
   logic [1:0]            touch_way [$];
   longint                touch_cycle [$];
+  bit                    touch_fill [$];
   longint                last_fill_cycle;
   logic [QID_W-1:0]      last_victim;
   bit                    last_victim_valid;
@@ -419,6 +420,34 @@ module tb_pipe;
     return result;
   endfunction
 
+  // Uses of a set are kept in issue order. The order in lru holds those issued three or more
+  // cycles ago. A fill's victim also counts the fills of the last two cycles, but not their hits.
+  function automatic void commit_uses();
+    while (touch_cycle.size() > 0 && touch_cycle[0] <= cycle - 3) begin
+      lru[touch_set[0]] = lru_touch(lru[touch_set[0]], int'(touch_way[0]));
+      void'(touch_set.pop_front());
+      void'(touch_way.pop_front());
+      void'(touch_cycle.pop_front());
+      void'(touch_fill.pop_front());
+    end
+  endfunction
+
+  function automatic logic [3:0][1:0] use_order(int set, bit fills_only);
+    logic [3:0][1:0] order;
+    order = lru[set];
+    foreach (touch_set[index])
+      if (int'(touch_set[index]) == set && (touch_fill[index] || !fills_only))
+        order = lru_touch(order, int'(touch_way[index]));
+    return order;
+  endfunction
+
+  function automatic void add_use(logic [SET_W-1:0] set, int way, bit fill);
+    touch_set.push_back(set);
+    touch_way.push_back(2'(way));
+    touch_cycle.push_back(cycle);
+    touch_fill.push_back(fill);
+  endfunction
+
   // GOLDEN MODEL AT L
   // Updates are applied in the order in which the arbiter issues them.
   always @(posedge clk) begin
@@ -428,6 +457,7 @@ module tb_pipe;
       logic [STATE_W-1:0] line;
       logic [QID_W-1:0] qid;
       qid = issue_qid;
+      commit_uses();
 
       // expected victim, before this edge's LRU changes
       if (issue_fill) begin
@@ -444,7 +474,7 @@ module tb_pipe;
           end
         end
         if (all_valid) begin
-          expected_way = int'(lru[set][0]);
+          expected_way = int'(use_order(set, 1'b1)[0]);
         end
         check(int'(u_tag.victim_way) == expected_way,
               $sformatf("fill of %h picks way %0d, expected %0d", qid, u_tag.victim_way, expected_way));
@@ -465,13 +495,7 @@ module tb_pipe;
         last_fill_cycle = cycle;
         line_valid[set][expected_way] = 1'b1;
         line_qid[set][expected_way] = qid;
-        while (touch_cycle.size() > 0 && touch_cycle[0] <= cycle) begin
-          lru[touch_set[0]] = lru_touch(lru[touch_set[0]], int'(touch_way[0]));
-          void'(touch_set.pop_front());
-          void'(touch_way.pop_front());
-          void'(touch_cycle.pop_front());
-        end
-        lru[set] = lru_touch(lru[set], expected_way);
+        add_use(issue_set, expected_way, 1'b1);
         if (enqueues_merged.exists(qid)) begin
           enqueues_applied_at[cycle + 3] = enqueues_merged[qid];
           enqueues_merged.delete(qid);
@@ -482,13 +506,6 @@ module tb_pipe;
                             saturated(line[ST_PKT_COUNT_LSB +: PKT_COUNT_W])});
           unanswered[qid] = 0;
         end
-      end
-
-      while (touch_cycle.size() > 0 && touch_cycle[0] <= cycle) begin
-        lru[touch_set[0]] = lru_touch(lru[touch_set[0]], int'(touch_way[0]));
-        void'(touch_set.pop_front());
-        void'(touch_way.pop_front());
-        void'(touch_cycle.pop_front());
       end
 
       if (issue_evict) begin
@@ -502,9 +519,7 @@ module tb_pipe;
         hit = resident(qid, way);
         outcomes.push_back('{cycle + 3, !hit, qid});
         if (hit) begin
-          touch_set.push_back(issue_set);
-          touch_way.push_back(2'(way));
-          touch_cycle.push_back(cycle + 2);
+          add_use(issue_set, way, 1'b0);
         end
         if (last_victim_valid && qid == last_victim && cycle > last_fill_cycle
             && cycle <= last_fill_cycle + 4) begin
@@ -1100,7 +1115,7 @@ module tb_pipe;
     fill_delay_max = 1;
     for (int round = 0; round < 4; round++) begin
       logic [QID_W-1:0] victim;
-      victim_way = int'(lru[9][0]);
+      victim_way = int'(use_order(9, 1'b0)[0]);
       victim = line_qid[9][victim_way];
       hold_fills = 1'b1;
       send_enqueue(queue_in_set(9, 60 + round), 5, 400 + round, 3);
@@ -1228,6 +1243,10 @@ module tb_pipe;
         line_valid[set][way] = 1'b0;
       end
     end
+    touch_set.delete();
+    touch_way.delete();
+    touch_cycle.delete();
+    touch_fill.delete();
     @(negedge clk);
     for (int set = 0; set < 64; set++) begin
       check(u_tag.valid[set] == '0 && u_tag.lru[set] == '0, "valid bits and LRU clear after BIST");

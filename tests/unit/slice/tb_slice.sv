@@ -157,6 +157,7 @@ module tb_slice;
   logic [SET_W-1:0]        touch_set [$];
   logic [1:0]              touch_way [$];
   longint                  touch_cycle [$];
+  bit                      touch_fill [$];
   longint                  last_fill_cycle;
   logic [QID_W-1:0]        last_victim;
   bit                      last_victim_valid;
@@ -381,13 +382,32 @@ module tb_slice;
     return result;
   endfunction
 
-  function automatic void apply_touches();
-    while (touch_cycle.size() > 0 && touch_cycle[0] <= cycle) begin
+  // Uses of a set are kept in issue order. The order in lru holds those issued three or more
+  // cycles ago. A fill's victim also counts the fills of the last two cycles, but not their hits.
+  function automatic void commit_uses();
+    while (touch_cycle.size() > 0 && touch_cycle[0] <= cycle - 3) begin
       lru[touch_set[0]] = lru_touch(lru[touch_set[0]], int'(touch_way[0]));
       void'(touch_set.pop_front());
       void'(touch_way.pop_front());
       void'(touch_cycle.pop_front());
+      void'(touch_fill.pop_front());
     end
+  endfunction
+
+  function automatic logic [3:0][1:0] use_order(int set, bit fills_only);
+    logic [3:0][1:0] order;
+    order = lru[set];
+    foreach (touch_set[index])
+      if (int'(touch_set[index]) == set && (touch_fill[index] || !fills_only))
+        order = lru_touch(order, int'(touch_way[index]));
+    return order;
+  endfunction
+
+  function automatic void add_use(logic [SET_W-1:0] set, int way, bit fill);
+    touch_set.push_back(set);
+    touch_way.push_back(2'(way));
+    touch_cycle.push_back(cycle);
+    touch_fill.push_back(fill);
   endfunction
 
   // MODEL AT L
@@ -400,6 +420,7 @@ module tb_slice;
       logic [STATE_W-1:0] line;
       logic [QID_W-1:0] qid;
       qid = u_dut.issue_qid;
+      commit_uses();
 
       if (u_dut.issue_fill) begin
         int set;
@@ -415,7 +436,7 @@ module tb_slice;
           end
         end
         if (all_valid) begin
-          expected_way = int'(lru[set][0]);
+          expected_way = int'(use_order(set, 1'b1)[0]);
         end
         check(int'(u_dut.u_tag.victim_way) == expected_way,
               $sformatf("fill of %h picks way %0d, expected %0d", qid, u_dut.u_tag.victim_way, expected_way));
@@ -437,8 +458,7 @@ module tb_slice;
         fill_issue_cycle[qid] = cycle;
         line_valid[set][expected_way] = 1'b1;
         line_qid[set][expected_way] = qid;
-        apply_touches();
-        lru[set] = lru_touch(lru[set], expected_way);
+        add_use(u_dut.issue_set, expected_way, 1'b1);
         if (enqueues_merged.exists(qid)) begin
           enqueues_applied_at[cycle + 3] = enqueues_merged[qid];
           enqueues_merged.delete(qid);
@@ -452,8 +472,6 @@ module tb_slice;
           unanswered[qid] = 0;
         end
       end
-
-      apply_touches();
 
       if (u_dut.issue_evict) begin
         logic [QID_W-1:0] victim;
@@ -469,9 +487,7 @@ module tb_slice;
         operand = u_dut.issue_operand;
         hit = resident(qid, way);
         if (hit) begin
-          touch_set.push_back(u_dut.issue_set);
-          touch_way.push_back(2'(way));
-          touch_cycle.push_back(cycle + 2);
+          add_use(u_dut.issue_set, way, 1'b0);
         end
         if (last_victim_valid && qid == last_victim && cycle > last_fill_cycle
             && cycle <= last_fill_cycle + 4) begin
@@ -1044,6 +1060,7 @@ module tb_slice;
     touch_set.delete();
     touch_way.delete();
     touch_cycle.delete();
+    touch_fill.delete();
   endtask
 
   // Lets exactly one due return be announced, in the cycle after the next edge.
@@ -1355,7 +1372,7 @@ module tb_slice;
     for (int round = 0; round < 4; round++) begin
       logic [QID_W-1:0] victim;
       int victim_way;
-      victim_way = int'(lru[9][0]);
+      victim_way = int'(use_order(9, 1'b0)[0]);
       victim = line_qid[9][victim_way];
       hold_returns = 1'b1;
       send_enqueue(queue_in_set(9, 60 + round), 5, 400 + round, 3);
