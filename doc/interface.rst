@@ -292,11 +292,11 @@ Resets
      - TAP controller and instruction (to IDCODE); a running BIST is aborted, which clears the cache
      - everything on the core clock otherwise
 
-A handshake on the edge at which the configuration reset takes effect counts as accepted. A write carried out across the reset is done before the AXI port accepts another access, so the first access after the reset sees it. A mask or base write that finds the engine not quiesced is refused as usual, and changes nothing.
+A handshake on the edge at which the configuration reset takes effect counts as accepted. A write carried out across the reset is done before the AXI port accepts another access, so the first access after the reset sees it, also when a core reset follows before the write has started. A kept mask or base write that finds the engine not quiesced, for example after a core reset with reads still outstanding, is refused without a response and changes nothing.
 
 Queues held in the cache are lost on a core reset. Software flushes first when the queues must survive; after the flush the records in the record memory are current and are refetched after the reset under the kept masks. "Together" means that both pins are low for at least 2 common core cycles. Resets meant to stay separate must be at least 1 core cycle apart. Between the two, either can happen.
 
-After a core reset the update ports stay closed until every read that the record memory held at the reset has returned. With no read outstanding at the reset, the update ports may already show ready in the first cycle after the reset ends, and an update accepted then is processed normally.
+After a core reset the update ports stay closed until every read that the record memory held at the reset has returned. With no read outstanding at the reset, the update ports may already show ready in the first cycle after the reset ends, and an update accepted then is processed normally. The register engine starts no AXI access until ``QUIESCED`` has been rebuilt from the units' idle flags, 3 core cycles after a core reset ends, so a mask or base write taken in the first cycle after the reset is refused only if the engine is not quiesced by then.
 
 AXI4-Lite registers
 -------------------

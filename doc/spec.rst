@@ -299,7 +299,7 @@ Resets
 
 The codec configuration is held only in the slices' copies (``cfg`` forwards each write to all four and reads slice 0's), and the copies are cleared only by a full reset, both resets at once. A configuration reset alone would otherwise wipe the masks under live queues: the next fill would unpack its record under zero masks, and the flush that software needs before it may write masks again would pack every line under them. What each reset does is given in the interface note.
 
-A configuration reset alone clears the AXI slave's ready and response registers and the reads and part-taken writes it holds, but neither the register engine nor the request handshake between the two. A write whose address and data are both held therefore goes on, or starts once the slave is free, and writes every byte of its copies, since a mask or base left half old and half new would unpack every record of that format wrongly. The slave drops the responses of the accesses from before the reset and keeps its ports closed until they are done. A full reset clears the engine and the handshake too, at both ends. The slave sees a reset only on an AXI edge, so ``cfg`` holds the full reset one core cycle longer, and a full reset of a single common cycle still reaches both.
+A configuration reset alone clears the AXI slave's ready and response registers and the reads and part-taken writes it holds, but neither the register engine nor the request handshake between the two. A write whose address and data are both held therefore goes on, or starts once the slave is free, and writes every byte of its copies, since a mask or base left half old and half new would unpack every record of that format wrongly. The slave drops the responses of the accesses from before the reset and keeps its ports closed until they are done. A full reset clears the engine and the handshake too, at both ends. The slave sees a reset only on an AXI edge, so ``cfg`` holds the full reset one core cycle longer, and a full reset of a single common cycle still reaches both. A core reset clears the quiesced flag and the idle registers it is built from, and the flag is valid again on the third edge after the reset (slice idle register, its register in ``cfg``, the flag), so the engine counts those edges and starts no access before, to avoid refusing a mask or base write on the flag's reset value.
 
 Modes
 -----

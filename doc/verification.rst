@@ -30,7 +30,7 @@ Each run is one entry of the bench's plusargs and passes on its last line, ``BEN
    * - ``test=reset_core``
      - core reset in mid-traffic with an access in the first cycle after it; two resets in quick succession with reads outstanding; a reset with returns held and reads not yet accepted, then a flush that must finish
    * - ``test=reset_cfg``
-     - configuration reset alone in mid-traffic: a write abandoned, masks kept, an access right after; a zero grant to every queue touched so far, so that each slice unpacks the records written before the reset with its own copy, and the final flush packs every line with it; a second configuration reset 20 cycles after a core reset, while reads from before the core reset are still due (150 to 199 cycles), whose returns must still be dropped; then a full reset clears masks and bases. Then ``MASK[0][0]`` (0x1f1f0080 over 0x1fe0007f) and ``BASE[1]`` (0x00fbb334 over 0x00b1b3c4) written with every strobe while the pin falls 1, 2 or 10 cycles after the W handshake, with the address together with the data or 2 and 3 AXI cycles after it, ``BRESP`` held back: no response, the register reads the new value if both handshakes were seen and the old one otherwise, read in the first cycle after the pin rises, and every slice's copy agrees, shown by records of format 0 and of class 1 fetched, updated and flushed under the value read back; the same for a write waiting behind a read whose data is held back, and for a write refused while updates flow; a write across a core reset alone completes with ``OKAY``; and a full reset whose pins overlap for one cycle, on either AXI phase, drops the write in flight and clears the copies
+     - configuration reset alone in mid-traffic: a write abandoned, masks kept, an access right after; a zero grant to every queue touched so far, so that each slice unpacks the records written before the reset with its own copy, and the final flush packs every line with it; a second configuration reset 20 cycles after a core reset, while reads from before the core reset are still due (150 to 199 cycles), whose returns must still be dropped; then a full reset clears masks and bases. Then ``MASK[0][0]`` (0x1f1f0080 over 0x1fe0007f) and ``BASE[1]`` (0x00fbb334 over 0x00b1b3c4) written with every strobe while the pin falls 1, 2 or 10 cycles after the W handshake, with the address together with the data or 2 and 3 AXI cycles after it, ``BRESP`` held back: no response, the register reads the new value if both handshakes were seen and the old one otherwise, read in the first cycle after the pin rises, and every slice's copy agrees, shown by records of format 0 and of class 1 fetched, updated and flushed under the value read back; the same for a write waiting behind a read whose data is held back, and for a write refused while updates flow; a write across a core reset alone completes with ``OKAY``; and a full reset whose pins overlap for one cycle, on either AXI phase, drops the write in flight and clears the copies; a write kept by the configuration reset behind a mask read and reaching the engine only after a core reset that follows 1 or 3 cycles later is applied without a response, and a mask write taken in the first cycle after a core reset, on either AXI phase, is answered ``OKAY`` and applied, each checked in every slice's copy through records
    * - ``test=reset_tap``
      - instruction capture, IDCODE, BYPASS and unused codes; ``trst_n`` in mid-traffic with ``tck`` stopped, then IDCODE on the first scan after
    * - ``test=flush``

@@ -95,12 +95,14 @@ module cfg
   logic          read_event_q;
   logic          write_event_q;
   logic          quiesced_q;
+  logic [1:0]    status_age_q;
   logic          overflow_q;
   logic [2:0]    overflow_events_q;
   logic [31:0]   overflow_count;
   logic [31:0]   read_count;
   logic [31:0]   write_count;
 
+  logic          status_valid;
   logic          start;
   logic          is_register;
   logic          is_mask;
@@ -186,7 +188,9 @@ module cfg
   // It waits while the core reset is active, so register writes are never lost to it; an access
   // taken in that window completes after the reset. A configuration reset alone does not stop it,
   // so a mask or base write always reaches every byte, and the AXI slave drops the response.
-  assign start = engine_q == ENGINE_IDLE && (request_toggle ^ request_seen_q) && rst_n;
+  // After a core reset it also waits until the quiesced flag has been rebuilt from the idle
+  // flags, so that a mask or base write is never refused on the flag's reset value.
+  assign start = engine_q == ENGINE_IDLE && (request_toggle ^ request_seen_q) && rst_n && status_valid;
 
   always_ff @(posedge clk) begin
     if (!full_rst_n) begin
@@ -369,6 +373,18 @@ module cfg
   end
 
   assign quiesced = quiesced_q;
+
+  // The flag is valid on the third edge after a core reset: the slices' idle registers, their
+  // registers here, then the flag.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status_age_q <= '0;
+    end else if (!status_valid) begin
+      status_age_q <= status_age_q + 2'd1;
+    end
+  end
+
+  assign status_valid = status_age_q == 2'd3;
 
   // COUNTERS
   status_counter #(

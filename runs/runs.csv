@@ -67,3 +67,4 @@ release_1_0_slice,vqc_slice,release 1.0: whole sign-off in make signoff on a fre
 release_1_0_top,vqc_top,release 1.0: whole sign-off in make signoff on a fresh clone of befdb6a (SIGNOFF PASS; own checks and gate-level simulations pass),8.3,0.0,5.9,,0,1697.8,runs/release_signoff.rst
 slice_true_lru,vqc_slice,synthesis (true LRU in the tag unit; estimate 5 ps to spare),,,,,,8182.8,runs/replacement_lru.rst
 cfg_reset_write,vqc_top,top bench and configuration unit bench (mask and base writes cut by a configuration reset),,,,,,,runs/cfg_reset_write.rst
+cfg_core_reset_lag,vqc_top,top bench and configuration unit bench (mask and base writes judged on the quiesced flag after a core reset),,,,,,,runs/cfg_core_reset_lag.rst

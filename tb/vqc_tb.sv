@@ -2722,6 +2722,19 @@ module vqc_tb;
 
     // a core reset alone lets the write finish; a full reset drops it and clears the copies
     write_across_core_reset();
+
+    // a kept write that reaches the engine only after a core reset, then a write taken in the
+    // first cycle after a core reset
+    for (int gap = 1; gap <= 3; gap += 2) begin
+      kept_across_core_reset(gap, mask_value);
+      sb.set_codec(cut_codec(mask_value, base_value));
+      check_slice_copies(upper++, $sformatf("MASK[0][0] kept, core reset %0d cycles after", gap));
+    end
+    for (int phase = 0; phase < 2; phase++) begin
+      write_after_core_reset(phase, mask_value);
+      sb.set_codec(cut_codec(mask_value, base_value));
+      check_slice_copies(upper++, $sformatf("MASK[0][0] written after a core reset, phase %0d", phase));
+    end
     for (int after = 2; after <= 3; after++) begin
       cut_by_full_reset(after, 0, REG_MASK, CUT_MASK_OLD);
       cut_by_full_reset(after, 0, REG_CONTROL, 32'd1);
@@ -2755,6 +2768,85 @@ module vqc_tb;
     if (value !== CUT_MASK_NEW)
       fail($sformatf("%s: reads %08h, expected %08h", what, value, CUT_MASK_NEW));
     $display("bench: %s reads %08h", what, value);
+  endtask
+
+  // A read of another mask holds the engine while the configuration reset keeps the write, and a
+  // core reset follows the configuration reset after the gap. The write is applied without a
+  // response, since the engine is quiesced after the core reset.
+  task automatic kept_across_core_reset(int gap, output logic [31:0] value);
+    logic [1:0] read_response;
+    logic [1:0] response;
+    logic [31:0] word;
+    bit read_completed;
+    bit completed;
+    string what;
+    what = $sformatf("write of MASK[0][0] kept, core reset %0d cycles after the configuration reset", gap);
+    axi_write(REG_MASK, CUT_MASK_OLD, OKAY, what);
+    bready_percent = 0;
+    rready_percent = 0;
+    read_completed = 1'b0;
+    completed = 1'b0;
+    fork
+      u_axi.read(REG_MASK + 12'd4, word, read_response, read_completed);
+    join_none
+    do
+      @(posedge sample_tick);
+    while (!(cfg_clk_en && cfg_arvalid && cfg_arready));
+    fork
+      u_axi.write_lagged(REG_MASK, CUT_MASK_NEW, 4'hF, 0, response, completed);
+    join_none
+    wait_data_taken();
+    cfg_reset_countdown = 4;
+    while (cfg_reset_countdown != 0 || !cfg_rst_n)
+      @(posedge sample_tick);
+    wait_cycles(gap - 1);
+    core_reset_countdown = (gap == 1) ? 4 : 8;
+    while (core_reset_countdown != 0 || !rst_n)
+      @(posedge sample_tick);
+    bready_percent = 100;
+    rready_percent = 100;
+    wait_cycles(20);
+    axi_read(REG_MASK, value, OKAY, what);
+    if (read_completed || completed)
+      fail($sformatf("%s: the read or the write was answered across the resets", what));
+    if (value !== CUT_MASK_NEW)
+      fail($sformatf("%s: reads %08h, expected %08h", what, value, CUT_MASK_NEW));
+    $display("bench: %s reads %08h", what, value);
+  endtask
+
+  // The write is offered during the core reset, so the port takes it at the first AXI edge at
+  // which it is ready.
+  task automatic write_after_core_reset(int phase, output logic [31:0] value);
+    logic [1:0] response;
+    bit completed;
+    bit finished;
+    longint rise;
+    string what;
+    what = $sformatf("write of MASK[0][0] in the first cycle after a core reset, phase %0d", phase);
+    axi_write(REG_MASK, CUT_MASK_OLD, OKAY, what);
+    wait_cycles(phase);
+    core_reset_countdown = 8;
+    while (!core_quiet)
+      @(posedge sample_tick);
+    finished = 1'b0;
+    fork
+      begin
+        u_axi.write_lagged(REG_MASK, CUT_MASK_NEW, 4'hF, 0, response, completed);
+        finished = 1'b1;
+      end
+    join_none
+    while (!rst_n)
+      @(posedge sample_tick);
+    rise = cycle;
+    while (!finished)
+      @(posedge sample_tick);
+    if (!completed || response !== OKAY)
+      fail($sformatf("%s: answered %b, completed %0b", what, response, completed));
+    axi_read(REG_MASK, value, OKAY, what);
+    if (value !== CUT_MASK_NEW)
+      fail($sformatf("%s: reads %08h, expected %08h", what, value, CUT_MASK_NEW));
+    $display("bench: %s taken %0d cycles after the pin rose, answered %b, reads %08h", what,
+             u_axi.write_accept_cycle - rise, response, value);
   endtask
 
   // The two pins overlap for one cycle at the end of the configuration reset, on either phase of

@@ -443,6 +443,115 @@ module cfg_tb;
       read_check(12'h104, 32'h1F1F_0080, OKAY, "cut write read back");
     end
 
+    // KEPT WRITE, THEN A CORE RESET
+    // A mask read holds the engine, so the kept write reaches it only after the core reset. The
+    // slices' idle flags are low during a core reset and in the cycle after it, as their idle
+    // registers are.
+    for (int gap = 1; gap <= 3; gap += 2) begin
+      write_ok(12'h104, 32'h1FE0_007F, 4'hF, OKAY, "mask before the kept write");
+      @(posedge axi_clk);
+      #1;
+      arvalid = 1'b1;
+      araddr = 12'h100;
+      do @(posedge axi_clk); while (!arready);
+      #1;
+      arvalid = 1'b0;
+      awvalid = 1'b1;
+      awaddr = 12'h104;
+      wvalid = 1'b1;
+      wdata = 32'hCAFE_F00D;
+      wstrb = 4'hF;
+      do @(posedge axi_clk); while (!(awready && wready));
+      #1;
+      awvalid = 1'b0;
+      wvalid = 1'b0;
+      @(negedge clk);
+      cfg_rst_n = 1'b0;
+      repeat (4) @(negedge clk);
+      cfg_rst_n = 1'b1;
+      repeat (gap) @(negedge clk);
+      rst_n = 1'b0;
+      slice_idle = '0;
+      repeat (gap == 1 ? 4 : 8) @(negedge clk);
+      rst_n = 1'b1;
+      @(negedge clk);
+      slice_idle = '1;
+      core_cycles(20);
+      check(!bvalid && !rvalid, $sformatf("no response for the kept write and the read, core reset %0d cycles after", gap));
+      copies_equal = 1'b1;
+      for (int s = 0; s < SLICE_COUNT; s++) begin
+        copies_equal &= mask_word(s, 0, 1) == 32'hCAFE_F00D;
+      end
+      check(copies_equal, $sformatf("kept write applied in every copy, core reset %0d cycles after", gap));
+      read_check(12'h104, 32'hCAFE_F00D, OKAY, $sformatf("kept write read back, core reset %0d cycles after", gap));
+    end
+
+    // With reads still outstanding after the core reset the kept write is refused, without a
+    // response.
+    write_ok(12'h104, 32'h1FE0_007F, 4'hF, OKAY, "mask before the refused kept write");
+    @(posedge axi_clk);
+    #1;
+    arvalid = 1'b1;
+    araddr = 12'h100;
+    do @(posedge axi_clk); while (!arready);
+    #1;
+    arvalid = 1'b0;
+    awvalid = 1'b1;
+    awaddr = 12'h104;
+    wvalid = 1'b1;
+    wdata = 32'hCAFE_F00D;
+    wstrb = 4'hF;
+    do @(posedge axi_clk); while (!(awready && wready));
+    #1;
+    awvalid = 1'b0;
+    wvalid = 1'b0;
+    @(negedge clk);
+    cfg_rst_n = 1'b0;
+    repeat (4) @(negedge clk);
+    cfg_rst_n = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b0;
+    recport_idle = 1'b0;
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    core_cycles(20);
+    check(!bvalid && !rvalid, "no response for the kept write refused after a core reset");
+    recport_idle = 1'b1;
+    core_cycles(4);
+    copies_equal = 1'b1;
+    for (int s = 0; s < SLICE_COUNT; s++) begin
+      copies_equal &= mask_word(s, 0, 1) == 32'h1FE0_007F;
+    end
+    check(copies_equal, "kept write refused after a core reset leaves every copy");
+    read_check(12'h104, 32'h1FE0_007F, OKAY, "kept write refused after a core reset read back");
+
+    // A mask write taken in the first AXI cycle after a core reset ends, on either phase.
+    for (int phase = 0; phase < 2; phase++) begin
+      write_ok(12'h108, 32'h1FE0_007F, 4'hF, OKAY, "mask before the write after a core reset");
+      repeat (phase + 1) @(negedge clk);
+      rst_n = 1'b0;
+      slice_idle = '0;
+      fork
+        begin
+          axi_write(12'h108, 32'h1F1F_0080, 4'hF, 0, 0, response);
+        end
+        begin
+          repeat (6) @(negedge clk);
+          rst_n = 1'b1;
+          @(negedge clk);
+          slice_idle = '1;
+        end
+      join
+      check(response == OKAY, $sformatf("mask write in the first cycle after a core reset, phase %0d, answered %0d",
+                                        phase, response));
+      copies_equal = 1'b1;
+      for (int s = 0; s < SLICE_COUNT; s++) begin
+        copies_equal &= mask_word(s, 0, 2) == 32'h1F1F_0080;
+      end
+      check(copies_equal, $sformatf("mask write after a core reset applied in every copy, phase %0d", phase));
+      read_check(12'h108, 32'h1F1F_0080, OKAY, $sformatf("mask write after a core reset read back, phase %0d", phase));
+    end
+
     // FULL RESET
     @(negedge clk);
     rst_n = 1'b0;
