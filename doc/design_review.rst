@@ -286,3 +286,37 @@ The record port split that the cut counts then called for (the Record memory pro
      - low
      - Rewritten.
      - this note
+
+Fourth round: merge limits, replacement and the kept configuration write
+------------------------------------------------------------------------
+
+Three changes were then read for faults by a reviewer who had no part in them, from the requirements, the specification and the RTL: the per-slice merge limits that hold credits and enqueues at L (the Miss queue section), least recently used replacement by a 6-bit age matrix a set, and a mask or base write carried whole across a configuration reset (the Resets section). Rows 40 to 43 are the findings. Cases worked through without a fault included the flag's lag against the counts' peak of 255, every merge and take-over summing only counted grants, the counts at a core reset, a BIST start and a flush, the deadlock loops of held credits against fills, stores and writeback room, the victim with an invalid way, two fills in one set on consecutive cycles, a configuration reset cutting a read at eight offsets, and one-cycle full resets during a mask write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run that covers it
+   * - 40
+     - A mask write kept across a configuration reset, followed 1 or 3 cycles later by a core reset, started while the quiesced flag still held its reset value, took the refusal path and was dropped without a response.
+     - medium
+     - The engine starts an access only once the quiesced flag has been formed again, 3 core cycles after a core reset.
+     - ``test=reset_cfg`` (gaps of 1 and 3 cycles, and a mask write in the first cycle after a core reset); configuration unit bench
+   * - 41
+     - A hit issued one cycle before a fill in the same set was recorded as used after that fill, so a later fill evicted the fill's way instead of the hit's.
+     - medium
+     - When a fill at T and a hit at D meet in one set, the hit's touch is applied first.
+     - ``test=replacement`` (order ABCD(CE)BDF); slice unit benches with uses kept in issue order
+   * - 42
+     - The Fill responses section still said that a take-over at the top holds its grants at 255.
+     - low
+     - Rewritten: the slice's grant count bounds the sum.
+     - this note
+   * - 43
+     - The fill response wait bound named only missing miss entries as a reason for a credit to wait at L.
+     - low
+     - The grant limit is named too; the bound's counting does not depend on the reason.
+     - this note
