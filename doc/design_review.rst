@@ -287,8 +287,8 @@ The record port split that the cut counts then called for (the Record memory pro
      - Rewritten.
      - this note
 
-Fourth round: merge limits, replacement and the kept configuration write
-------------------------------------------------------------------------
+Third round: merge limits, replacement and the kept configuration write
+-----------------------------------------------------------------------
 
 Three changes were then read for faults by a reviewer who had no part in them, from the requirements, the specification and the RTL: the per-slice merge limits that hold credits and enqueues at L (the Miss queue section), least recently used replacement by a 6-bit age matrix a set, and a mask or base write carried whole across a configuration reset (the Resets section). Rows 40 to 43 are the findings. Cases worked through without a fault included the flag's lag against the counts' peak of 255, every merge and take-over summing only counted grants, the counts at a core reset, a BIST start and a flush, the deadlock loops of held credits against fills, stores and writeback room, the victim with an invalid way, two fills in one set on consecutive cycles, a configuration reset cutting a read at eight offsets, and one-cycle full resets during a mask write.
 
