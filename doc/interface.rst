@@ -228,8 +228,54 @@ Ordering
 - Per queue, responses leave in the order of the grants that they answer. The ``credit`` field of successive responses of one queue shows every grant applied exactly once, in the credit stream's order.
 - Responses of different queues may leave in any order.
 - The order between the two streams is free, also for updates accepted on different edges, since credits go first in the slice. Within one stream the order of acceptance is kept. So the ``pkt_count`` of successive responses of one queue never falls, never exceeds the enqueues of that queue accepted before the response leaves, and after a flush the record holds every accepted enqueue.
-- A hit grant's response leaves (``rsp_valid`` first high) at most 10 cycles after the grant was accepted, while ``rsp_ready`` is high and the engine runs the sustained workload. Eight cycles is the unloaded figure.
+- A hit grant's response leaves (``rsp_valid`` first high) 8 cycles after the grant was accepted in an otherwise idle engine. Under load it can take longer, as the next section states.
 - An update sees the result of the previous update to the same queue in the engine's order, even when the two are accepted on consecutive cycles.
+
+Throughput and hit latency
+--------------------------
+
+The figures below hold with both update ports offered an update in every cycle, ``rsp_ready`` high, the record memory answering each read 48 cycles after accepting it and taking every write at once, and misses of either stream at most 0.25 a slice cycle on average. They depend on which stream misses and on how the misses fall on the slices. Each range is taken over 12 seeds of the workload in the verification note, with a 4,000-cycle window after 2,000 cycles of warm-up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - misses
+     - slices of the misses
+     - updates a cycle
+     - misses a slice cycle
+     - worst hit response, cycles
+   * - enqueues only
+     - in turn
+     - 1.978 to 1.995
+     - 0.248 to 0.250
+     - 8
+   * - enqueues only
+     - at random
+     - 1.958 to 1.980
+     - 0.240 to 0.247
+     - 8
+   * - a quarter from grants
+     - in turn
+     - 1.929 to 1.987
+     - 0.236 to 0.246
+     - 8
+   * - a quarter from grants
+     - at random
+     - 1.841 to 1.947
+     - 0.223 to 0.241
+     - 10
+   * - half from grants
+     - in turn
+     - 1.343 to 1.721
+     - 0.165 to 0.213
+     - 11
+   * - half from grants
+     - at random
+     - 1.305 to 1.732
+     - 0.162 to 0.221
+     - 27
+
+So the engine reaches 1.98 updates a cycle only with every miss from an enqueue, and even then not at every seed, and a hit can take more than 10 cycles once half of the misses come from grants. Every grant needs a response of its own on a port of one response a cycle, so fills that answer grants wait for a place in their slice's four-entry fill response store, hold their returned records, and leave miss entries short, which holds first the enqueues and then the credits of that slice. Misses that land on one slice at random use up its miss entries and writeback room for a while, and its full enqueue input queue then holds the enqueue port for every slice.
 
 Where requests meet
 -------------------

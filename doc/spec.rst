@@ -15,7 +15,7 @@ The engine holds the active virtual output queues of 128K queues (``qid[16:0]``)
    * - record memory
      - one 64-bit read and one 64-bit write per cycle, 48-cycle round trip at the port
    * - hit latency
-     - 8 cycles from acceptance to ``rsp_valid`` unloaded, at most 10 at the sustained load
+     - 8 cycles from acceptance to ``rsp_valid`` unloaded; under load, the interface note's throughput table
    * - same queue
      - an update sees the previous update's result, in the engine's order, on the next cycle
    * - levels
