@@ -122,6 +122,19 @@ dict for {inst_name pin_names} $macro_pins {
             set input_net [$leaf_iterm getNet]
         }
     }
+    # A macro named in CLOCK_EARLY_MACROS takes its clock one tree level up, from the input of
+    # the buffer that drives that leaf, so that it is clocked a stage ahead of the registers
+    # around it: its write pins then need less hold padding from data launched at the mean
+    # arrival.
+    if {[info exists ::env(CLOCK_EARLY_MACROS)] && $inst_name in $::env(CLOCK_EARLY_MACROS)} {
+        set parent [[$input_net getFirstOutput] getInst]
+        foreach parent_iterm [$parent getITerms] {
+            if {[$parent_iterm isInputSignal] && [$parent_iterm getNet] ne "NULL"} {
+                set input_net [$parent_iterm getNet]
+            }
+        }
+        set nearest "the input of [$parent getName]"
+    }
     set master [$leaf getMaster]
     if {[info exists ::env(CLOCK_MACRO_CELL)]} {
         set master [[ord::get_db] findMaster $::env(CLOCK_MACRO_CELL)]
