@@ -84,8 +84,6 @@ module tag
   logic [ORDER_W-1:0]        stored_lru;
   logic                      t_forward;
   logic                      d_touch;
-  logic [ORDER_W-1:0]        d_touched_lru;
-  logic [ORDER_W-1:0]        t_base_lru;
 
   // LRU order as an age matrix: one bit for each pair of ways i < j, set when way i was used
   // after way j. The cleared value orders the ways from 0, the oldest, to 3. A touch makes its
@@ -107,6 +105,11 @@ module tag
       end
     end
     return result;
+  endfunction
+
+  function automatic logic [ORDER_W-1:0] lru_touch_if(input logic [ORDER_W-1:0] order, input logic touch,
+                                                     input logic [1:0] way);
+    return touch ? lru_touch(order, way) : order;
   endfunction
 
   // The oldest way is the one that every other way was used after.
@@ -302,10 +305,10 @@ module tag
 
   // VALID BITS AND LRU
   // A hit touches its way at D and a fill at T. When both meet in one set, the hit issued a
-  // cycle before the fill, so its touch goes first and the fill's write carries both.
+  // cycle before the fill, so its touch goes first and the fill's after it. A touch sets its
+  // way's bits to constants, so each set's matrix is updated from its own flops and needs no
+  // read port beyond the victim's.
   assign d_touch = (d_credit || d_enqueue) && d_hit;
-  assign d_touched_lru = lru_touch(lru[d_set], d_way);
-  assign t_base_lru = d_touch && d_set == t_set ? d_touched_lru : lru[t_set];
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear || flush_clear) begin
@@ -314,12 +317,12 @@ module tag
         lru[set] <= '0;
       end
     end else begin
-      if (d_touch) begin
-        lru[d_set] <= d_touched_lru;
+      for (int set = 0; set < SET_COUNT; set++) begin
+        lru[set] <= lru_touch_if(lru_touch_if(lru[set], d_touch && d_set == SET_W'(set), d_way),
+                                 t_fill && t_set == SET_W'(set), t_way);
       end
       if (t_fill) begin
         valid[t_set][t_way] <= 1'b1;
-        lru[t_set] <= lru_touch(t_base_lru, t_way);
       end
       if (issue_evict) begin
         valid[issue_set][issue_way] <= 1'b0;
