@@ -2139,10 +2139,74 @@ module vqc_tb;
     end
   endtask
 
+  // The same rule in every set of one slice at once. Each step grants the next queue of every
+  // set, so that a fault in the order logic of any one set shows in its victims.
+  logic [16:0] set_recency[int][$];
+
+  function automatic logic use_way_in(int set_index, logic [16:0] qid, output logic [16:0] victim);
+    victim = '0;
+    for (int index = 0; index < set_recency[set_index].size(); index++) begin
+      if (set_recency[set_index][index] == qid) begin
+        set_recency[set_index].delete(index);
+        set_recency[set_index].push_back(qid);
+        return 1'b0;
+      end
+    end
+    set_recency[set_index].push_back(qid);
+    if (set_recency[set_index].size() <= 4)
+      return 1'b0;
+    victim = set_recency[set_index].pop_front();
+    return 1'b1;
+  endfunction
+
+  task automatic replacement_all_sets(int slice_index, int upper, string steps);
+    for (int set_index = 0; set_index < 64; set_index++)
+      set_recency[set_index] = {};
+    for (int index = 0; index < steps.len(); index++) begin
+      longint start;
+      longint reads_before;
+      longint writes_before;
+      int misses;
+      logic [16:0] victims[$];
+      logic [16:0] victim;
+      logic [16:0] qid;
+      string what;
+      what = $sformatf("replacement %s in every set of slice %0d, step %0d (%s)", steps, slice_index, index + 1,
+                       steps.substr(index, index));
+      start = cycle;
+      reads_before = sb.reads_accepted;
+      writes_before = sb.writes_accepted;
+      misses = 0;
+      for (int set_index = 0; set_index < 64; set_index++) begin
+        qid = qid_for(slice_index, set_index, upper + int'(steps[index]) - 65);
+        misses++;
+        foreach (set_recency[set_index][place])
+          if (set_recency[set_index][place] == qid)
+            misses--;
+        if (use_way_in(set_index, qid, victim))
+          victims.push_back(victim);
+        send_grant(qid, 1);
+      end
+      drain(what);
+      if (sb.reads_accepted - reads_before != misses)
+        fail($sformatf("%s: %0d record reads, expected %0d", what, sb.reads_accepted - reads_before, misses));
+      if (sb.writes_accepted - writes_before != victims.size())
+        fail($sformatf("%s: %0d record writes, expected %0d", what, sb.writes_accepted - writes_before, victims.size()));
+      foreach (victims[place])
+        if (!written_at.exists(int'(victims[place])) || written_at[int'(victims[place])] < start)
+          fail($sformatf("%s: the least recently used queue %05h was not written back", what, victims[place]));
+    end
+  endtask
+
   task automatic replacement();
     logic [16:0] queues[$];
     logic [16:0] hot;
     logic [16:0] victim;
+
+    // every set of slice 0 through one order, from an empty cache
+    replacement_all_sets(0, 470, "ABCCDEFCDEFBGBHCIJ");
+    flush_engine("flush after the replacement in every set");
+    drain("after the flush after the replacement in every set");
 
     // C used third and fourth, so F evicts B; C to F then hit, and B evicts C
     recency.delete();
