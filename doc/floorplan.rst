@@ -357,21 +357,18 @@ come from the scan ports of the RTL package, so a change of ``MISS_DEPTH`` needs
      - flops a chain
      - lockup latches
    * - slice
-     - 9,596
-     - 28
-     - 342 or 343
+     - 10,286
+     - 32
+     - 321 or 322
      - one at each chain end
    * - top
      - 1,877
-     - 13
-     - 144 or 145
+     - 6
+     - 312 or 313
      - one at each chain end, one where the chain with AXI flops changes branch
 
-The chains of the two levels are not balanced at present. At commit e898578 the slice's 10,062
-flops give 359 or 360 a chain, over 350, and no number of top chains comes within 5% of them. With
-32 slice chains (314 or 315) and 6 top chains (312 or 313) every chain would be within 1% of the
-longest. The top's chain plan record gives the range of each. The TAP's 62 flops on ``tck`` and
-the four reset synchronizer flops stay out of scan.
+Every chain of both levels is within 3.2% of the longest. The TAP's 62 flops on ``tck`` and the
+four reset synchronizer flops stay out of scan.
 
 Layers
 ------
@@ -435,11 +432,11 @@ Power grid
 - Vias between M6 and M7 use a cut pitch of 0.078 um and those between M8 and M9 one of
   0.114 um, to keep the deck's spacing.
 
-With each slice drawing its sign-off power (67 mW) through its M6 pins and the top's cells at
-vectorless power, the grid drops at most 10.5 mV (1.50%) on VDD and 12.4 mV (1.77%) on VSS,
-against the top's 1.8% share, on the first pass's placement; the previous grid dropped 3.44% and
-5.10%. The worst point is the west end of the east-west arm, 40 um from the nearest VSS bump
-column. The top's power grid record gives the analysis.
+Bumps of 16 um stand in one 50 um array over the whole top, shared by the two rails in a
+checkerboard (the integration note gives the sites). With each slice drawing its sign-off power
+(68.15 mW) through its M6 pins, sign-off reads 9.25 mV (1.32%) on VDD at the return buffer and
+9.68 mV (1.38%) on VSS at the writeback buffer, against the top's 1.8% share, on the layout of
+commit 0c65980. The worst points are the north arm's record buffers.
 
 Clock tree
 ----------

@@ -232,5 +232,5 @@ The README's status section gives the current figures against the targets, and e
 - The top's LEF gives ``VDD`` and ``VSS`` only as the ends of the M8 and M9 straps at the block's edge. The full M9 straps that the bumps land on are in the DEF and GDS, and the abstract must carry them before the chip places its bumps.
 - The macros' views are typical only (section "Estimates").
 - The wait of a fill response after its record's return has no bound without one on the write channel and on a slice's backlog of returned records ("VOQ state cache and record codec", section "Fill response wait"), so the chip's scheduler must not rely on one.
-- Sign-off runs the kit's DRC deck on a sample of windows, 36 of the slice's 176 and 146 of the top's 726. The top's sample found a via fault in the slice's grid that the slice's own sample had missed, so the chip's DRC of the whole merged GDS is the first to see every window.
-- The record port's inputs leave little hold margin at the return buffer at the fast corner (about 6 ps from ``rm_rdata_tag`` to the buffer's write address, against a minimum input delay of 0). The chip's record memory must not drive them earlier than the budget's minimum.
+- Sign-off runs the kit's DRC deck on a sample of windows, 36 of the slice's 176 and 146 of the top's 726, so the chip's DRC of the whole merged GDS is the first to see every window.
+- The return buffer is clocked one level of the register tree early, so its write data from ``rm_rdata`` close with the least setup margin of the top, +17.4 ps at the slow corner. The worst hold at the ports is +11.8 ps at the fast corner, from the update inputs (``enq_data``) to the lanes' registers, against a minimum input delay of 0. The chip must not drive these inputs earlier than the budget's minimum.

@@ -338,7 +338,7 @@ The BIST select is a core register set by an accepted BIST start and cleared at 
 Test
 ----
 
-Full scan of every flop on ``core_clk`` and ``axi_clk`` with muxed-D scan flops. The TAP's flops on ``tck`` and the reset synchronizers' flops are left out. Each chain holds at most 350 flops, and every chain of both levels is within 5% of the longest. A slice has 32 chains (``SLICE_CHAINS``) and the top 6 of its own (``TOP_CHAINS``), so the slice's 10,254 scan flops make chains of 320 or 321 and the top's 1,877 chains of 312 or 313, all within 3% of the longest. Each slice has its own chains with scan ports on its edge, and each chain has its own top port pair, so no chain crosses a partition edge. Every slice chain ends in a lockup latch at the slice edge, and a lockup latch sits wherever a chain passes between the ``core_clk`` tree and the AXI gated branch. Chains are ordered by placement after a first global placement.
+Full scan of every flop on ``core_clk`` and ``axi_clk`` with muxed-D scan flops. The TAP's flops on ``tck`` and the reset synchronizers' flops are left out. Each chain holds at most 350 flops, and every chain of both levels is within 5% of the longest. A slice has 32 chains (``SLICE_CHAINS``) and the top 6 of its own (``TOP_CHAINS``), so the slice's 10,286 scan flops make chains of 321 or 322 and the top's 1,877 chains of 312 or 313, all within 3.2% of the longest. Each slice has its own chains with scan ports on its edge, and each chain has its own top port pair, so no chain crosses a partition edge. Every slice chain ends in a lockup latch at the slice edge, and a lockup latch sits wherever a chain passes between the ``core_clk`` tree and the AXI gated branch. Chains are ordered by placement after a first global placement.
 
 Each slice's BIST engine runs its eight macros in parallel, all started together with the top's engine, which tests the two record buffers one after the other with a single data comparator to save area in the north arm. March C- (10 operations a word) with two data backgrounds on 128 words takes about 2,560 cycles, so the slices finish after about 2,600 cycles and the top after about 5,130, inside the 20,000 allowed. The TAP's instructions are in the interface note. TDO changes on the falling edge of ``tck``, as IEEE 1149.1 requires, and the tester samples it one ``tck`` period later, so its 10 ns budget is taken against the falling edge.
 

@@ -194,7 +194,7 @@ We ran the design's twelve runs and ``test=fill_timing`` in Verilator, first on 
 
 On e345257 every failure is the fill wait bound, which that design did not have, except in the idle and busy sweeps, which found no take-over, since its fill responses left the slice at once. On e898578 every failure is the fill wait bound and nothing else. Its sweeps pass: the idle sweep has one take-over, at the single offset between the second grants that merge into the fill and those that come after its fill response, the busy sweep 16, the held sweep 15 and the release sweep 9, and 49 hits took over fill responses in ``misses``. There the late responses come from the two phases that load one slice with fill responses, every grant going to missing queues of slice 2, and 32 returns of slice 3 that the memory answers back to back after holding them. One slice's fill responses leave the port exactly 4 cycles apart, the loop of its single fill credit through its register at the top, so the 32 leave 16 to 109 cycles after their return. A copy of the store of commit 7bf75e4 whose take-over left the entry in place was caught in the idle sweep (``response for queue 11837 answers 2 grants, 1 waiting``) and in the workload.
 
-The workload (``make bench-figures``):
+The workload (``make bench-figures``). Commit 2c74047 has the merge limits and least recently used replacement; the later commits change the configuration engine's resets and how the LRU matrix is written, not the order, and give the sign-off bench the same workload figures:
 
 .. list-table::
    :header-rows: 1
@@ -206,6 +206,27 @@ The workload (``make bench-figures``):
      - worst hit
      - worst fill wait
      - store high-water
+   * - 2c74047
+     - seeds 1 to 40
+     - 1.9795 to 1.9940, below 1.98 at seed 4
+     - 0.2467 to 0.2500
+     - 8
+     - 97 to 231
+     - 4 at every seed
+   * - 2c74047
+     - ``+grant_cold=250``
+     - 1.6863
+     - 0.2414
+     - 8
+     - 236
+     - 4 in every slice
+   * - 2c74047
+     - ``+grant_cold=500``
+     - 1.2660
+     - 0.2051
+     - 10
+     - 186
+     - 4 in every slice
    * - e898578
      - seeds 1 to 40
      - 1.9823 to 1.9952
@@ -400,7 +421,7 @@ For the utilization target the documents give the value, 56%, and the outline de
 Results
 ^^^^^^^
 
-On the release run of commit befdb6a (``make signoff`` on a fresh clone, recorded in the release 1.0 sign-off run record in runs/) every own check passed on the routed levels: chains of 312 to 315 flops, 1.0% apart, with 39 lockup latches; the slice at 56.4% of its outline; channels of 9.960 and 9.888 um; SLVT 6.7% of the engine's cells; hold buffers at most 1.05% of the slice's and 5.26% of the top's cell area; 228,390 placed instances; flat timing in every mode at both corners, at worst +25.7 ps setup and +2.5 ps hold at the slow corner and +10.5 ps hold at the fast one; and the summed drops at 1.25 times the workload's power at 1.77% on VDD and 2.19% on VSS. The first release run, at commit c3754cb, failed flat timing because the port budgets counted from ideal clocks (the first release run record in runs/).
+On the run of commit 0c65980 (the steps of ``make signoff`` on a fresh clone, in the merge limits' layout record in runs/) every own check passed on the routed levels: chains of 312 to 322 flops, 3.1% apart, with 39 lockup latches; the slice at 56.8% of its outline (55.8% placed); channels of 9.960 and 9.888 um; SLVT 3.1% of the engine's cells; hold buffers at most 0.93% of the slice's and 4.70% of the top's cell area; 225,882 placed instances; flat timing in every mode at both corners, at worst +19.8 ps setup and +4.0 ps hold at the slow corner and +12.5 ps hold at the fast one; and the summed drops at 1.25 times the workload's power at 2.17% on VDD and 2.25% on VSS.
 
 What is not checked yet
 -----------------------

@@ -68,3 +68,11 @@ release_1_0_top,vqc_top,release 1.0: whole sign-off in make signoff on a fresh c
 slice_true_lru,vqc_slice,synthesis (true LRU in the tag unit; estimate 5 ps to spare),,,,,,8182.8,runs/replacement_lru.rst
 cfg_reset_write,vqc_top,top bench and configuration unit bench (mask and base writes cut by a configuration reset),,,,,,,runs/cfg_reset_write.rst
 cfg_core_reset_lag,vqc_top,top bench and configuration unit bench (mask and base writes judged on the quiesced flag after a core reset),,,,,,,runs/cfg_core_reset_lag.rst
+top_merge_limits_first,vqc_top,global route after repairs (failed GRT-0232),,,,1083,,,runs/merge_lru_layout.rst
+top_merge_limits_second,vqc_top,first global route (failed GRT-0116),,,,1484,,,runs/merge_lru_layout.rst
+top_release_rebuilt,vqc_top,first global route (release 1.0 rebuilt for comparison),,,,935,,,runs/merge_lru_layout.rst
+top_adjust_m5_m7,vqc_top,global route after repairs (failed; trial),,,,1855,,,runs/merge_lru_layout.rst
+top_no_timing_driven_place,vqc_top,first global route (failed; trial),,,,1475,,,runs/merge_lru_layout.rst
+top_early_return_buffer_clock,vqc_top,global route after repairs (passes; trial),,,,995,,,runs/merge_lru_layout.rst
+merge_lru_slice,vqc_slice,whole sign-off on a fresh clone of 0c65980 (SIGNOFF PASS; first run at d4a2a17 failed mutants 83.3%),19.6,0.0,12.4,,0,7912.8,runs/merge_lru_layout.rst
+merge_lru_top,vqc_top,whole sign-off on a fresh clone of 0c65980 (SIGNOFF PASS; own checks and gate-level simulations pass),17.4,0.0,11.8,,0,1678.9,runs/merge_lru_layout.rst

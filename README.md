@@ -6,50 +6,52 @@ The block keeps the active virtual output queues of a chassis ingress traffic ma
 
 ## Status
 
-**Release 1.0 is commit befdb6a.** `make signoff` on a fresh clone of it, with an empty build folder and 8 threads, gave SIGNOFF PASS on `vqc_slice` and on `vqc_top`, and the own checks, the gate-level simulations and the test hand-off passed (runs/release_signoff.rst). Every figure below comes from that run unless its row names another. The commits after it add this README, the release record and the run table's rows, and change no RTL, constraint or flow file.
+**Figures of commit 0c65980.** Both levels were rebuilt on a fresh clone with an empty build folder and 6 threads, and the steps of `make signoff` ran in that checkout: SIGNOFF PASS on `vqc_slice` and on `vqc_top`, every own check, the gate-level simulations and the test hand-off (runs/merge_lru_layout.rst). The steps ran as two chains side by side instead of in one `make signoff`, and the slice's sign-off ran again after a testbench change that came during the run. Release 1.0 (commit befdb6a) is the previous signed-off state. Since then the miss queue, the fill response store and the egress hold updates at a merge limit instead of clamping counts at 255, replacement is least recently used, a mask or base write survives a configuration reset whole, the bumps form one 50 um array, and the throughput and hit latency are stated for every load that the requirement allows, where four figures miss (below). Every figure comes from that run unless its row names another.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| sign-off, `vqc_slice`, every mode at the slow and fast corners | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable; setup +39.2 ps, hold +12.4 ps | release run, befdb6a |
-| sign-off, `vqc_top` | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, 4 not applicable; setup +8.3 ps, hold +5.9 ps; 293.9 mW with the four slices | release run, befdb6a |
-| flat timing over both levels, every mode, slow and fast | no negative slack | every mode passes at both corners: worst setup +25.7 ps and hold +2.5 ps at the slow corner, hold +10.5 ps at the fast one | release run (`make checks`), befdb6a |
-| updates per cycle, workload | at least 1.98 | 1.9912 (sign-off bench); 1.9823 to 1.9952 over 40 seeds | release run; `make bench-figures` at befdb6a |
-| misses per slice cycle, workload | at least 0.23 | 0.2488; 0.2472 to 0.2500 over 40 seeds | as above |
-| worst hit response | at most 10 cycles | 8 (sign-off bench); 8 at every one of 40 seeds; 8 and 10 with a quarter and half of the grants missing | as above |
-| fill response wait | at most 258 cycles from the fill's X (derived in the specification); no bound from the record's return, 320 cycles as the bench's limit | 101 from the return in the sign-off bench; from the fill's X 75 to 118 over 40 seeds (224 in `make bench-fill-bound`); from the return 98 to 231 | as above; runs/fill_store_sizing.rst |
-| static IR drop, slice | 0.6% share of 3% | 0.414% VDD, 0.414% VSS (2.9 mV at the tag macros) | release run, befdb6a |
-| static IR drop, top, with the slices' power | 1.8% share of 3% | 1.002% VDD, 1.335% VSS (7.0 and 9.3 mV at the return buffer), with each slice drawing its own run's 68.07 mW | release run, befdb6a |
-| static IR drop, both levels at 1.25 times the workload's power | at most 3% per rail | 1.77% VDD, 2.19% VSS | release run (`make checks`) |
-| partition utilization | 56%, outline fixed at RTL freeze | 56.4% routed at the frozen outline (cells, taps and macros over 16,611 um2); the fill response store, the pulls and the writeback lane added cells after RTL freeze | release run (`make checks`) |
-| top channels | at most 10 um | 9.960 um north-south, 9.888 um east-west | release run (`make checks`) |
-| SLVT share | at most 32% of cells | slice 6.5%, top 10.2%, engine 6.7% of 219,536 cells | release run (`make checks`) |
-| hold buffers | under 10% of cell area in every mode | slice 1.05%, top 5.26% of cell area (all hold buffers; each mode counts fewer) | release run (`make checks`) |
-| scan chains | at most 350 flops, within 5% of the longest | 32 chains a slice and 6 of the top's own, 312 to 315 flops, 1.0% apart; 39 lockup latches at every chain end and clock branch change | release run (`make checks`, `make handoff`) |
-| scan shift, routed netlists | every chain | 32 slice chains of 314 to 315 flops, and all 134 chains at the top's ports, each shifting its pattern | release run (`make gate`) |
-| BIST through the TAP, routed netlists | 34 macros within 20,000 cycles, each status read back | 34 macros tested, ports reopened 5,138 cycles after the start, 34 statuses read back; with a stuck cell in `u_slice2.u_tag.u_way1` that macro alone fails | release run (`make gate`) |
-| unknown control outputs after reset, routed netlist | none | every control output known in 2,600 cycles after reset, idle and under traffic | release run (`make gate`) |
-| port budgets, uncertainty, derates, driver and load | as the specification states | sign-off's sdc check passes at both levels (38 items each) | release run |
-| clock skew over both levels | reported | 71.1 ps slow, 41.5 ps fast; slice clock pins within 0.3 ps of each other | `make clock-top CLOCK_STAGE=6_final` on the release's layout |
-| top arms placed | at most 70% of an arm's rows, 60% of the spine | north arm 69.9%, spine 36.9% | `make arm-density` on the release's layout |
-| top centre cuts before placement | at most 60% of usable tracks (289 north-south, 280 east-west) | north 271, south 275, west 243, east 251 | runs/top_north_arm_route.rst |
-| mutants | 85% of 30 and 70% of 20 in control logic | slice 96.7% and 90%; top 93.3% and 85% | release run, befdb6a |
-| coverage | 90% of lines and branches | passes at both levels | release run |
-| placed instances | about 120,000 (estimate) | 228,390 with taps (4 x 53,464 + 14,534), macros apart; 34 macros | release run (`make checks`) |
-| cells of the slice and of the top | about 26,000 and 16,000 (estimates) | 46,239 and 9,150 synthesized | release run |
+| sign-off, `vqc_slice`, every mode at the slow and fast corners | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable; setup +19.6 ps, hold +12.4 ps; 68.15 mW | 0c65980 |
+| sign-off, `vqc_top` | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable; setup +17.4 ps, hold +11.8 ps; 294.3 mW with the four slices | 0c65980 |
+| flat timing over both levels, every mode, slow and fast | no negative slack | every mode passes at both corners: worst setup +19.8 ps and hold +4.0 ps at the slow corner, hold +12.5 ps at the fast one | 0c65980 (`make checks`) |
+| updates per cycle, the workload (every miss from an enqueue, misses in turn) | at least 1.98 | 1.9932 (sign-off bench); 1.9795 to 1.9940 over 40 seeds, **below 1.98 at seed 4** | sign-off run; `make bench-figures` at 2c74047 |
+| updates per cycle under the rest of the requirement's condition | at least 1.98 | **missed**: enqueue misses at random slices 1.958 to 1.980; a quarter of the misses from grants 1.929 to 1.987 in turn and 1.841 to 1.947 at random; half from grants 1.343 to 1.721 and 1.305 to 1.732 (interface note, "Throughput and hit latency") | `make bench-conditions`, seeds 1 to 12, at 2c74047 |
+| misses per slice cycle, workload | at least 0.23 | 0.2498; 0.2467 to 0.2500 over 40 seeds | as the workload |
+| worst hit response | at most 10 cycles | 8 in the workload at every seed, and with up to a quarter of the misses from grants 8 (in turn) and 10 (at random); **missed with half from grants: 11 in turn, 27 at random** | `make bench-figures`, `make bench-conditions` at 2c74047 |
+| fill response wait | at most 258 cycles from the fill's X (derived in the specification); no bound from the record's return, 320 cycles as the bench's limit | 113 from the return in the sign-off bench; from the return 97 to 231 over 40 seeds | as the workload |
+| static IR drop, slice | 0.6% share of 3% | 0.414% VDD, 0.414% VSS (2.9 mV at the tag macros) | 0c65980 |
+| static IR drop, top, with the slices' power, one 50 um bump array for both rails | 1.8% share of 3% | 1.321% VDD, 1.384% VSS (9.25 and 9.68 mV at the record buffers), with each slice drawing its own run's 68.15 mW | 0c65980 |
+| static IR drop, both levels at 1.25 times the workload's power | at most 3% per rail | 2.17% VDD, 2.25% VSS | 0c65980 (`make checks`) |
+| partition utilization | 56%, outline fixed at RTL freeze | 55.8% placed and 56.8% routed at the frozen outline (cells, taps and macros over 16,611 um2) | 0c65980 (`make checks`; placed: CI floorplan check) |
+| top channels | at most 10 um | 9.960 um north-south, 9.888 um east-west | 0c65980 (`make checks`) |
+| SLVT share | at most 32% of cells | slice 2.6%, top 11.2%, engine 3.1% of 217,028 cells | 0c65980 (`make checks`) |
+| hold buffers | under 10% of cell area in every mode | slice 0.93%, top 4.70% of cell area (all hold buffers; each mode counts fewer) | 0c65980 (`make checks`) |
+| scan chains | at most 350 flops, within 5% of the longest | 32 chains a slice and 6 of the top's own, 312 to 322 flops, 3.1% apart; 39 lockup latches at every chain end and clock branch change | 0c65980 (`make checks`, `make handoff`) |
+| scan shift, routed netlists | every chain | 32 slice chains of 321 to 322 flops, and all 134 chains at the top's ports, each shifting its pattern | 0c65980 (`make gate`) |
+| BIST through the TAP, routed netlists | 34 macros within 20,000 cycles, each status read back | 34 macros tested, ports reopened 5,138 cycles after the start, 34 statuses read back; with a stuck cell in `u_slice2.u_tag.u_way1` that macro alone fails | 0c65980 (`make gate`) |
+| unknown control outputs after reset, routed netlist | none | every control output known in 2,600 cycles after reset, idle and under traffic | 0c65980 (`make gate`) |
+| port budgets, uncertainty, derates, driver and load | as the specification states | sign-off's sdc check passes at both levels (38 items each) | 0c65980 |
+| top arms placed | at most 70% of an arm's rows, 60% of the spine | north arm 68.6%, spine 36.7% (budget before placement) | `make arm-budget` at b38dfa1 |
+| top centre cuts before placement | at most 60% of usable tracks (288 north-south, 277 east-west) | north 269, south 274, west 247, east 252 | `make arm-budget` at b38dfa1 |
+| mutants | 85% of 30 and 70% of 20 in control logic | slice 86.7% and 90%; top 90% and 85% | 0c65980 |
+| coverage | 90% of lines and branches | slice 100% and 100%; top 100% and 99.7% | 0c65980 |
+| placed instances | about 120,000 (estimate) | 225,882 with taps, macros apart; 34 macros | 0c65980 (`make checks`) |
+| cells of the slice and of the top | about 26,000 and 16,000 (estimates) | 46,172 and 9,158 synthesized | 0c65980 |
 
-Closed: the amended specification and its reviews (doc/design_review.rst, rows 1 to 39); the RTL of both levels with its unit benches, the reference model and the three Murphi models; the self-checking testbench with its 40-seed workload; both layouts, routed clean at the frozen outline; sign-off of both levels in every mode at both corners; the own checks; scan shift, BIST through the TAP and the unknown-output run on the routed netlists; the hand-off views and the test hand-off files.
+Closed: the amended specification and its reviews (doc/design_review.rst, rows 1 to 43); the RTL of both levels with its unit benches, the reference model and the three Murphi models; the self-checking testbench with its 40-seed workload and its workload conditions; both layouts, routed clean at the frozen outline; sign-off of both levels in every mode at both corners; the own checks; scan shift, BIST through the TAP and the unknown-output run on the routed netlists; the hand-off views and the test hand-off files.
 
-Open, or weak, with its figure:
+Open, or weak, with its figure (the first four stand in signoff/pending):
 
-- The design is larger than the requirements' estimates: 46,239 cells a slice and 228,390 placed instances against about 26,000 and 120,000. The miss queue at `MISS_DEPTH` 32, the codec and the configuration copies dominate. The estimates are no bars, and no function was cut.
+- Throughput under the requirement's whole condition: 1.98 updates a cycle is reached only with every miss from an enqueue and the misses in turn, and even there seed 4 of 40 gives 1.9795. Grant misses fill the slices' four-entry fill response stores, whose waiting fills hold returned records and miss entries, and misses at random slices use up one slice's entries and writeback room (runs/workload_conditions.rst). Trials with 8 store entries and 16 enqueue entries a slice reached 1.98 at more seeds but not under every load, and would take the slice past its frozen outline.
+- Hit latency with half of the misses from grants: up to 11 cycles in turn and 27 at random, since credits of a slice whose miss entries are all held by waiting fills wait at L.
+- A fill sets `head` from the first merged pointer only when the fetched `pkt_count` is 0, so merged enqueues that carry `pkt_count` through 0 after the first keep the fetched head (interface note, "Where requests meet"). An exact head needs every merged pointer until the record is decoded (about 2,000 cells a slice) or a hold of merges against requirement 3.
+- The design is larger than the requirements' estimates: 46,172 cells a slice and 225,882 placed instances against about 26,000 and 120,000. The miss queue at `MISS_DEPTH` 32, the codec and the configuration copies dominate. The estimates are no bars, and no function was cut.
 - The kit's SRAM macros have a typical view only and no layout, so every figure of a path through a macro, and every power and IR figure, is an estimate (doc/integration.rst, section "Estimates").
-- Sign-off's DRC runs on a sample of windows, 36 of the slice's 176 and 146 of the top's 726. The top's sample found a via fault in the slice's grid that the slice's own sample had missed (runs/release_trial.rst); the other windows are unchecked.
-- The RTL check proves 31,114 of the slice's 31,117 compare points; 3 prefix counts of the decompressor rest on 20,000 random cycles.
+- Sign-off's DRC runs on a sample of windows, 36 of the slice's 176 and 146 of the top's 726; the other windows are unchecked.
 - The wait of a fill response after its record's return has no derived bound; 320 cycles is the bench's limit.
-- Mutants that survive: slice 29, 95 and 103, each shown invisible at the slice's ports (runs/signoff_function.rst); top 1, 10, 91, 97 and 106, each argued unreachable from reset or a freedom of the interface without a test that shows it (runs/signoff_function.rst).
+- Mutants that survive: slice 0, 23, 26 and 27 in the LRU touch that a fill forwards to a fill right behind it in one set, which only back-to-back fills in one set reach and one directed order drives, and slice 95 and 103 (runs/signoff_function.rst); top 1, 9, 11, 91, 96 and 106, of which 1, 91 and 106 are argued in runs/signoff_function.rst, 9 is the same LRU forward in one slice, and 11 (the writeback buffer's write enable held on) and 96 (the flush walk's term in the drain's clear) have no test or argument yet.
 - The sign-off bench plants a stuck cell in every tag macro model for one BIST run; the state and record buffer macros' faults are covered by the BIST unit bench and, for one cell of one tag macro, by `make gate`.
-- Hold margins are thin at the record port: +5.9 ps at the fast corner from `rm_rdata_tag` to the return buffer's write address, and +2.5 ps in flat timing at the slow corner.
-- Flat timing runs in OpenSTA, not in the layout tool, whose timer read one slice path 67 ps slower than sign-off's (tools/README.rst).
+- Hold in flat timing is thin at the slow corner (+4.0 ps). Flat timing runs in OpenSTA, not in the layout tool, whose timer read one slice path 67 ps slower than sign-off's (tools/README.rst).
+- The return buffer is clocked one register tree level early so that the north arm's port room routes; the room's margin in global routing is small and moved with the netlist (runs/merge_lru_layout.rst).
 
 ## Hand-off
 
@@ -96,6 +98,7 @@ The project needs the installed `signoff` command, which is its sign-off, OpenRO
 | `make unit` | unit benches |
 | `make bench-verilator` | the top-level bench in Verilator, one line a run |
 | `make bench-figures` | the workload at 40 seeds and with a quarter and half of the grants missing, one row a run |
+| `make bench-conditions` | the workload with misses of either stream placed in turn or at random, at seeds of `BENCH_CONDITION_SEEDS`, one row a run |
 | `make model` | the Murphi models, outside CI |
 | `make synth` | synthesis of both levels |
 | `make arm-budget`, `make arm-density` | the top's centre cut counts by net class before placement, and its arms' placed density |
