@@ -39,7 +39,7 @@ The block keeps the active virtual output queues of a chassis ingress traffic ma
 
 Closed: the amended specification and its reviews (doc/design_review.rst, rows 1 to 43); the RTL of both levels with its unit benches, the reference model and the three Murphi models; the self-checking testbench with its 40-seed workload and its workload conditions; both layouts, routed clean at the frozen outline; sign-off of both levels in every mode at both corners; the own checks; scan shift, BIST through the TAP and the unknown-output run on the routed netlists; the hand-off views and the test hand-off files.
 
-Open, or weak, with its figure (the first four stand in signoff/pending):
+Open, or weak, with its figure (the first three stand in signoff/pending):
 
 - Throughput under the requirement's whole condition: 1.98 updates a cycle is reached only with every miss from an enqueue and the misses in turn, and even there seed 4 of 40 gives 1.9795. Grant misses fill the slices' four-entry fill response stores, whose waiting fills hold returned records and miss entries, and misses at random slices use up one slice's entries and writeback room (runs/workload_conditions.rst). Trials with 8 store entries and 16 enqueue entries a slice reached 1.98 at more seeds but not under every load, and would take the slice past its frozen outline.
 - Hit latency with half of the misses from grants: up to 11 cycles in turn and 27 at random, since credits of a slice whose miss entries are all held by waiting fills wait at L.
