@@ -120,33 +120,19 @@ bench-fill-bound: $(BENCH_DIR)/figures/verilator/Vvqc_tb
 	[ "$$verdict" = "BENCH PASS" ]
 
 # WORKLOAD CONDITIONS
-# The workload with misses placed per update pair, at each condition and seed, on the figure
-# build. A condition is SHARE-MISSES or SHARE-MISSES-HITS: the percent of the misses that grants
-# carry, and the slice order of the misses and of the hits (turn or random; hits in turn by
-# default). BENCH_PAIR_MISSES is the permille of update pairs that bring a miss.
-BENCH_CONDITIONS ?= 0-turn 0-random 25-turn 50-turn 25-random 50-random
-BENCH_CONDITION_SEEDS ?= 1 2 3 4
-BENCH_PAIR_MISSES ?= 950
+# Both miss workloads at every share of misses from grants, with the misses in turn or at random
+# slices, at each rate of update pairs with a miss (permille) and each seed, on the figure
+# build. The hot workload sends hits to one hot queue a set, so hot queues that lose their
+# lines add misses of their own, and its top rate is 950. The resident workload sends hits to
+# 384 resident queues and misses to queues never used before. One log per run in
+# $(BENCH_DIR)/conditions, and tables by workload and by load.
+BENCH_CONDITION_SEEDS ?= 100
+BENCH_SHARES ?= 0 25 50 75 100
+BENCH_HOT_PAIRS ?= 500 750 950
+BENCH_RESIDENT_PAIRS ?= 500 750 1000
 
 .PHONY: bench-conditions
-bench-conditions: SHELL := /bin/bash
 bench-conditions: $(BENCH_DIR)/figures/verilator/Vvqc_tb
-	@for condition in $(BENCH_CONDITIONS); do \
-	  for seed in $(BENCH_CONDITION_SEEDS); do echo $$condition $$seed; done; \
-	done | xargs -P $(BENCH_THREADS) -L 1 bash -c 'IFS=- read share misses hits <<< "$$0"; \
-	  $< +test=workload +grant_miss_share=$$share +miss_order=$$misses +hit_order=$${hits:-turn} +pair_misses=$(BENCH_PAIR_MISSES) +seed=$$1 \
-	  +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/figures/condition=$$0,pairs=$(BENCH_PAIR_MISSES),seed=$$1.log 2>&1'
-	@printf '%-16s %4s %-11s %8s %8s %5s %s\n' condition seed verdict updates misses hit 'responses hit/fill/idle'
-	@failed=0; \
-	for condition in $(BENCH_CONDITIONS); do \
-	  for seed in $(BENCH_CONDITION_SEEDS); do \
-	    log=$(BENCH_DIR)/figures/condition=$$condition,pairs=$(BENCH_PAIR_MISSES),seed=$$seed.log; \
-	    figure() { awk -v name=$$1 '$$1 == "FIGURE" && $$2 == name { print $$3 }' $$log; }; \
-	    verdict=$$(grep -v '^- ' $$log | grep -v '^ *$$' | tail -1); \
-	    printf '%-16s %4s %-11s %8s %8s %5s %s\n' $$condition $$seed "$$verdict" "$$(figure updates_per_cycle)" \
-	      "$$(figure misses_per_slice_cycle)" "$$(figure hit_latency_max_cycles)" \
-	      "$$(awk '/^bench: window of/ { print $$8 "/" $$10 "/" $$12 }' $$log | tr -d ',')"; \
-	    [ "$$verdict" = "BENCH PASS" ] || failed=1; \
-	  done; \
-	done; \
-	exit $$failed
+	$(PYTHON) scripts/workload_conditions.py --binary $< --out $(BENCH_DIR)/conditions --threads $(BENCH_THREADS) \
+	  --period $(BENCH_PERIOD) --seeds $(BENCH_CONDITION_SEEDS) --shares '$(BENCH_SHARES)' \
+	  --hot-pairs '$(BENCH_HOT_PAIRS)' --resident-pairs '$(BENCH_RESIDENT_PAIRS)'

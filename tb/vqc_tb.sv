@@ -199,6 +199,11 @@ module vqc_tb;
   logic      miss_random;          // each miss draws its slice
   logic      hit_random;           // each hit draws its slice
   int        miss_turn;
+  logic      resident_hits;        // hits to resident queues, misses to fresh ones
+  logic [1:0] pair_plan[longint];  // per update pair: enqueue misses, grant misses
+  longint    enqueue_pairs;
+  longint    credit_pairs;
+  int        fresh_upper[128];     // next unused queue of each fresh set
 
   // PORT USE IN THE WINDOW
   longint    window_hit_responses;
@@ -437,6 +442,11 @@ module vqc_tb;
     miss_random = 1'b0;
     hit_random = 1'b0;
     miss_turn = 0;
+    resident_hits = 1'b0;
+    enqueue_pairs = 0;
+    credit_pairs = 0;
+    foreach (fresh_upper[index])
+      fresh_upper[index] = 0;
     window_hit_responses = 0;
     window_fill_responses = 0;
     window_response_idle = 0;
@@ -1168,9 +1178,96 @@ module vqc_tb;
     return qid_for(slice_index, $urandom_range(63), $urandom_range(9'h1FE));
   endfunction
 
+  // RESIDENT QUEUES
+  // Three queues in each of sets 0 to 31 of every slice are made resident first and take every
+  // hit. Each update pair draws one plan that both streams read, so a pair brings at most one
+  // miss, and a miss goes to a queue never used before in sets 32 to 63, whose fills never
+  // evict a resident queue.
+  function automatic logic [1:0] pair_draw(logic enqueue);
+    longint index;
+    logic [1:0] plan;
+    if (enqueue) begin
+      index = enqueue_pairs;
+      enqueue_pairs++;
+    end
+    else begin
+      index = credit_pairs;
+      credit_pairs++;
+    end
+    if (!pair_plan.exists(index)) begin
+      plan = 2'b00;
+      if ($urandom_range(999) < pair_miss_permille)
+        plan = ($urandom_range(99) < grant_miss_percent) ? 2'b10 : 2'b01;
+      pair_plan[index] = plan;
+    end
+    plan = pair_plan[index];
+    if ((enqueue ? credit_pairs : enqueue_pairs) > index)
+      pair_plan.delete(index);
+    return plan;
+  endfunction
+
+  function automatic logic [16:0] resident_queue(int slice_index, int set_index, int upper);
+    return qid_for(slice_index, set_index, upper);
+  endfunction
+
+  function automatic logic [16:0] resident_pick(logic enqueue);
+    logic [16:0] qid;
+    logic [127:0] state;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      qid = resident_queue($urandom_range(3), $urandom_range(31), $urandom_range(2));
+      state = sb.truth_of(qid);
+      if (!enqueue || (state[20:3] < 18'd50 && state[46:21] < 26'd28000))
+        return qid;
+    end
+    fail("workload: no resident queue left inside the traffic masks");
+    return qid;
+  endfunction
+
+  function automatic logic [16:0] fresh_queue();
+    int slice_index;
+    int set_index;
+    int upper;
+    slice_index = miss_random ? $urandom_range(3) : next_slice(miss_turn);
+    set_index = 32 + $urandom_range(31);
+    upper = fresh_upper[slice_index * 32 + set_index - 32];
+    if (upper > 9'h1FF)
+      fail($sformatf("workload: no fresh queue left in set %0d of slice %0d", set_index, slice_index));
+    fresh_upper[slice_index * 32 + set_index - 32] = upper + 1;
+    return qid_for(slice_index, set_index, upper);
+  endfunction
+
+  function automatic int resident_grant(logic [16:0] qid);
+    int credit;
+    int grant;
+    logic [127:0] state;
+    state = sb.truth_of(qid);
+    credit = int'(signed'(state[70:47]));
+    grant = $urandom_range(300, 1);
+    if (credit > 6000 || (credit > -6000 && $urandom_range(99) < 50))
+      grant = -grant;
+    return grant;
+  endfunction
+
   always @(posedge sample_tick) begin
     logic [16:0] qid;
-    if (generating) begin
+    logic [1:0] plan;
+    if (generating && resident_hits) begin
+      while (u_enqueue.waiting() < 3) begin
+        plan = pair_draw(1'b1);
+        qid = plan[0] ? fresh_queue() : resident_pick(1'b1);
+        u_enqueue.push(enqueue_word(qid, $urandom_range(7), $urandom_range(15), $urandom_range(1023)));
+      end
+      while (u_credit.waiting() < 3) begin
+        plan = pair_draw(1'b0);
+        if (plan[1])
+          u_credit.push(grant_word(fresh_queue(), $urandom_range(300, 1)));
+        else begin
+          qid = resident_pick(1'b0);
+          u_credit.push(grant_word(qid, resident_grant(qid)));
+        end
+      end
+    end
+    else if (generating) begin
       while (u_enqueue.waiting() < 3) begin
         qid = miss_placed ? placed_queue(1'b1) : pick_queue(next_slice(enqueue_turn), 1'b1);
         u_enqueue.push(enqueue_word(qid, $urandom_range(7), $urandom_range(1023, 1), $urandom_range(1023)));
@@ -1330,6 +1427,16 @@ module vqc_tb;
       if (order != "random" && order != "turn")
         fail($sformatf("workload: hit_order %s is neither turn nor random", order));
     end
+    // +resident_hits sends every hit to resident queues and every miss to a fresh queue, with
+    // one miss in every update pair unless +pair_misses says otherwise
+    if ($test$plusargs("resident_hits")) begin
+      resident_hits = 1'b1;
+      miss_placed = 1'b1;
+      if (!$value$plusargs("pair_misses=%d", pair_miss_permille))
+        pair_miss_permille = 1000;
+      if (hit_random)
+        fail("workload: resident hits draw their queue at random, so hit_order does not apply");
+    end
     if (grant_miss_percent < 0 || grant_miss_percent > 100)
       fail($sformatf("workload: grant_miss_share %0d is not a percentage", grant_miss_percent));
     if (pair_miss_permille < 0 || pair_miss_permille > 1000)
@@ -1337,8 +1444,15 @@ module vqc_tb;
     if (miss_placed)
       $display("bench: misses in %0d of 1000 update pairs, %0d%% of them from grants, misses %0s, hits %0s",
                pair_miss_permille, grant_miss_percent, miss_random ? "random" : "in turn",
-               hit_random ? "random" : "in turn");
+               resident_hits ? "to 384 resident queues" : hit_random ? "random" : "in turn");
     program_codec(traffic_codec);
+    if (resident_hits) begin
+      for (int slice_index = 0; slice_index < 4; slice_index++)
+        for (int set_index = 0; set_index < 32; set_index++)
+          for (int upper = 0; upper < 3; upper++)
+            send_grant(resident_queue(slice_index, set_index, upper), 1);
+      drain("workload residents");
+    end
     generating = 1'b1;
     wait_cycles(warm);
     measuring = 1'b1;
