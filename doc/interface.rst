@@ -219,7 +219,7 @@ Every accepted grant is answered exactly once, by one response on ``rsp_data``.
 - A grant that finds its queue in the cache is answered by a hit response of its own, with ``grants`` equal to 1, or more when the hit took over a waiting fill response of its queue (below).
 - Grants that arrive while the queue's record is being fetched are merged, and the fill that installs the queue answers all of them with one fill response.
 - A fill response waits until the port has a cycle that no hit needs. A later hit of the same queue takes over its grants, with its own newer state, and the fill response is dropped, so that the port never shows an older state after a newer one. A fill response already shown on ``rsp_data`` stays until it is taken, as the valid/ready rule requires, and the hits of its queue that follow it leave after it.
-- While ``rsp_ready`` is high, a fill response leaves the port at most 258 cycles after the fill that made it, as the specification derives. The time from the record memory's return of the queue's record is not bounded by the block alone: it grows with the records of the same slice returned ahead of it and waits for ``rm_wr_ready``. The bench's workloads keep it within 320 cycles. A fill response that has waited 48 cycles closes the credit port for a cycle, to make room for it.
+- While ``rsp_ready`` is high, a fill response leaves the port at most 258 cycles after the fill that made it, as the specification derives. The time from the record memory's return of the queue's record is not bounded by the block alone: it grows with the records of the same slice returned ahead of it and waits for ``rm_wr_ready``. It stays within 320 cycles in the runs of the verification note's sign-off bench, and reached 369 cycles under the loads of the throughput table below. A fill response that has waited 48 cycles closes the credit port for a cycle, to make room for it.
 - ``grants`` counts at most 255. A slice holds at most 255 grants whose response has not yet entered the top's hit response queue or left the slice's fill response register at the top, and at most 255 enqueues not yet applied to a cached state. Further updates of that stream wait in the slice's input queue, and the update port stops accepting once that queue and the port registers are full. It resumes as responses leave and fills complete, so no grant or enqueue is lost, however long ``rsp_ready`` or ``rm_wr_ready`` stays low.
 
 Ordering
@@ -234,48 +234,57 @@ Ordering
 Throughput and hit latency
 --------------------------
 
-The figures below hold with both update ports offered an update in every cycle, ``rsp_ready`` high, the record memory answering each read 48 cycles after accepting it and taking every write at once, and misses of either stream at most 0.25 a slice cycle on average. They depend on which stream misses and on how the misses fall on the slices. Each range is taken over 12 seeds of the workload in the verification note, with a 4,000-cycle window after 2,000 cycles of warm-up.
+The engine takes two updates a cycle and answers a hit within 10 cycles only while grants seldom miss. For each load below we give the lowest updates a cycle and the slowest hit response that we measured, with both update ports offered an update in every cycle, ``rsp_ready`` high, and the record memory answering each read 48 cycles after accepting it and taking every write at once. A load is the share of the misses that grants carry and whether the misses of both streams visit the slices in one turn or each land on a random slice. Each figure is the extreme of 600 runs of its load: the two miss workloads of the verification note, each at three rates of misses between about 0.12 and 0.25 a slice cycle, at 100 seeds, with a 4,000-cycle window after 2,000 cycles of warm-up. These are measurements, not bounds, and other traffic within 0.25 misses a slice cycle can give fewer updates or slower hits.
 
 .. list-table::
    :header-rows: 1
 
-   * - misses
+   * - misses from grants
      - slices of the misses
-     - updates a cycle
-     - misses a slice cycle
-     - worst hit response, cycles
-   * - enqueues only
+     - lowest updates a cycle
+     - slowest hit response, cycles
+   * - none
      - in turn
-     - 1.978 to 1.995
-     - 0.248 to 0.250
+     - 1.976
      - 8
-   * - enqueues only
+   * - none
      - at random
-     - 1.958 to 1.980
-     - 0.240 to 0.247
+     - 1.938
      - 8
-   * - a quarter from grants
+   * - a quarter
      - in turn
-     - 1.929 to 1.987
-     - 0.236 to 0.246
-     - 8
-   * - a quarter from grants
+     - 1.890
+     - 13
+   * - a quarter
      - at random
-     - 1.841 to 1.947
-     - 0.223 to 0.241
-     - 10
-   * - half from grants
+     - 1.803
+     - 17
+   * - half
      - in turn
-     - 1.343 to 1.721
-     - 0.165 to 0.213
-     - 11
-   * - half from grants
+     - 1.030
+     - 22
+   * - half
      - at random
-     - 1.305 to 1.732
-     - 0.162 to 0.221
-     - 27
+     - 1.130
+     - 32
+   * - three quarters
+     - in turn
+     - 1.000
+     - 21
+   * - three quarters
+     - at random
+     - 1.020
+     - 31
+   * - all
+     - in turn
+     - 0.995
+     - 19
+   * - all
+     - at random
+     - 0.924
+     - 33
 
-So the engine reaches 1.98 updates a cycle only with every miss from an enqueue, and even then not at every seed, and a hit can take more than 10 cycles once half of the misses come from grants. Every grant needs a response of its own on a port of one response a cycle, so fills that answer grants wait for a place in their slice's four-entry fill response store, hold their returned records, and leave miss entries short, which holds first the enqueues and then the credits of that slice. Misses that land on one slice at random use up its miss entries and writeback room for a while, and its full enqueue input queue then holds the enqueue port for every slice.
+The lowest figures come at the highest miss rate, and at half that rate every load with at most half of the misses from grants stays above 1.97 updates a cycle. Slow hits come with grant misses at every rate. Every grant needs a response of its own on a port of one response a cycle, so fills that answer grants wait for a place in their slice's four-entry fill response store, hold their returned records, and leave miss entries short, which holds first the enqueues and then the credits of that slice. A credit that waits at L while every free miss entry of its slice is claimed makes a slow hit. Misses that land on one slice at random use up its miss entries and writeback room for a while, and its full enqueue input queue then holds the enqueue port for every slice.
 
 Where requests meet
 -------------------

@@ -103,7 +103,11 @@ Both streams are always valid and ``rsp_ready`` is high, with a 48-cycle record 
 
 Every grant needs a response of its own, and the response port carries one a cycle, so at one grant a cycle the port has no spare cycle. Grants that miss are answered later by fill responses, which use the cycles that missing grants leave free and the credit port's hole for late fill responses. We run the workload with a stated share of grants going to queues that are not cached (``+grant_cold=250`` and ``500``, 25% and 50%) and report its updates a cycle and worst fill wait beside the workload's, without counting them as the workload.
 
-The workload can also place its misses by plusargs instead of by cold draws. ``+pair_misses=N`` is the permille of enqueue and grant pairs that bring one miss (950 by default, which leaves room on the record read port for the misses of hot queues that lose their lines), ``+grant_miss_share=N`` the percent of those misses that grants carry, and ``+miss_order`` and ``+hit_order`` (``turn`` or ``random``) say whether misses and hits visit the slices in turn, the misses of both streams in one turn, or each draw a slice as the queue hash would. Without them the workload runs as above. ``make bench-conditions`` runs each of ``BENCH_CONDITIONS`` (share and orders, for example ``25-random``) at the seeds of ``BENCH_CONDITION_SEEDS`` (1 to 4 by default; the interface note's throughput table takes 1 to 12) on the probe build below and prints one row a run. With the probe, a run also prints where the window's cycles went: why each update port was closed, who asked for empty credit cycles, and what held the slices' operations at L.
+The workload can also place its misses by plusargs instead of by cold draws, which we call the hot-queue miss workload. ``+pair_misses=N`` is the permille of enqueue and grant pairs that bring one miss (950 by default, which leaves room on the record read port for the misses of hot queues that lose their lines), ``+grant_miss_share=N`` the percent of those misses that grants carry, and ``+miss_order`` and ``+hit_order`` (``turn`` or ``random``) say whether misses and hits visit the slices in turn, the misses of both streams in one turn, or each draw a slice as the queue hash would. Without them the workload runs as above. With the probe, a run also prints where the window's cycles went: why each update port was closed, who asked for empty credit cycles, and what held the slices' operations at L.
+
+``+resident_hits`` gives the second miss workload. Three queues in each of sets 0 to 31 of every slice, 384 in all, are made resident first and take every hit, and every miss goes to a queue never used before in sets 32 to 63, so fills never evict a resident queue and no miss comes from a lost line. Each update pair draws one plan that both streams follow, so a pair brings at most one miss, and ``+pair_misses`` is 1000 unless given. Enqueue lengths are 0 to 15, grants to new queues 1 to 300, and grants to resident queues 1 to 300 of either sign.
+
+``make bench-conditions`` runs both workloads at 0, 25, 50, 75 and 100% of the misses from grants, with the misses in turn and at random, at pair rates of 500, 750 and 950 (hot queues) or 500, 750 and 1000 (resident queues), each at seeds 1 to ``BENCH_CONDITION_SEEDS`` (100), on the probe build below. It prints the lowest and highest updates a cycle, the range of misses a slice cycle and the slowest hit of each workload and of each load over both workloads, which the interface note's throughput table gives, and lists every failed run with its first error. Those runs hold the fill wait from the record's return to the bench's 320 cycles too, and 11 of the 6,000 fail on it alone (369 cycles at most, all with the misses at random slices), while the wait from the fill's X stays within 131 cycles against 258.
 
 ``make bench-figures`` runs the workload at seeds 1 to 40 and at both shares, two runs at a time with ``BENCH_THREADS=2``, and prints one row a run. It fails when a run fails, or when a seed's run stays below 1.98 updates a cycle or 0.23 misses a slice cycle or has a hit slower than 10 cycles. It builds the bench with ``VQC_STORE_PROBE`` defined, which adds the bench's only references into the engine, each named once in a macro of the testbench: the valid bits of each slice's fill response store (``FILL_STORE_VALID``), the fill at X that writes a response and its queue (``FILL_STORE_ANSWER``, ``FILL_STORE_QID``), the valid bits of each slice's miss entries (``MISS_ENTRY_VALID``), and the update ports' hold, empty credit cycle and hit room flags, the fill response registers and the issue conditions of each slice's arbiter (``INGRESS``, ``EGRESS``, ``SLICE_IN``). The run then prints:
 

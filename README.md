@@ -13,11 +13,11 @@ The block keeps the active virtual output queues of a chassis ingress traffic ma
 | sign-off, `vqc_slice`, every mode at the slow and fast corners | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable; setup +19.6 ps, hold +12.4 ps; 68.15 mW | 0c65980 |
 | sign-off, `vqc_top` | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable; setup +17.4 ps, hold +11.8 ps; 294.3 mW with the four slices | 0c65980 |
 | flat timing over both levels, every mode, slow and fast | no negative slack | every mode passes at both corners: worst setup +19.8 ps and hold +4.0 ps at the slow corner, hold +12.5 ps at the fast one | 0c65980 (`make checks`) |
-| updates per cycle, the workload (every miss from an enqueue, misses in turn) | at least 1.98 | 1.9932 (sign-off bench); 1.9795 to 1.9940 over 40 seeds, **below 1.98 at seed 4** | sign-off run; `make bench-figures` at 2c74047 |
-| updates per cycle under the rest of the requirement's condition | at least 1.98 | **missed**: enqueue misses at random slices 1.958 to 1.980; a quarter of the misses from grants 1.929 to 1.987 in turn and 1.841 to 1.947 at random; half from grants 1.343 to 1.721 and 1.305 to 1.732 (interface note, "Throughput and hit latency") | `make bench-conditions`, seeds 1 to 12, at 2c74047 |
+| updates per cycle, the workload (every miss from an enqueue, misses in turn) | at least 1.98 | 1.9932 (sign-off bench); 1.9795 to 1.9940 over 40 seeds, **below 1.98 at seed 4** | sign-off run; `make bench-figures` at 500a7e2 |
+| updates per cycle under the rest of the requirement's condition | at least 1.98 | **missed**: lowest over 600 runs of each load, 1.976 and 1.938 with no grant misses (misses in turn and at random slices), 1.890 and 1.803 with a quarter of the misses from grants, 1.030 and 1.130 with half, 1.000 and 1.020 with three quarters, 0.995 and 0.924 with all (interface note, "Throughput and hit latency") | `make bench-conditions` at 500a7e2 |
 | misses per slice cycle, workload | at least 0.23 | 0.2498; 0.2467 to 0.2500 over 40 seeds | as the workload |
-| worst hit response | at most 10 cycles | 8 in the workload at every seed, and with up to a quarter of the misses from grants 8 (in turn) and 10 (at random); **missed with half from grants: 11 in turn, 27 at random** | `make bench-figures`, `make bench-conditions` at 2c74047 |
-| fill response wait | at most 258 cycles from the fill's X (derived in the specification); no bound from the record's return, 320 cycles as the bench's limit | 113 from the return in the sign-off bench; from the return 97 to 231 over 40 seeds | as the workload |
+| worst hit response | at most 10 cycles | 8 in the workload at every seed, and 8 over every load with no grant misses; **missed with grant misses**: 13 and 17 with a quarter of the misses from grants (in turn and at random slices), 22 and 32 with half, 21 and 31 with three quarters, 19 and 33 with all | `make bench-figures`, `make bench-conditions` at 500a7e2 |
+| fill response wait | at most 258 cycles from the fill's X (derived in the specification); no bound from the record's return, 320 cycles as the bench's limit | 113 from the return in the sign-off bench; from the return 97 to 231 over 40 seeds; under the loads of `make bench-conditions` at most 131 from X and **369 from the return, over 320 in 11 of 6,000 runs** | as the workload; `make bench-conditions` at 500a7e2 |
 | static IR drop, slice | 0.6% share of 3% | 0.414% VDD, 0.414% VSS (2.9 mV at the tag macros) | 0c65980 |
 | static IR drop, top, with the slices' power, one 50 um bump array for both rails | 1.8% share of 3% | 1.321% VDD, 1.384% VSS (9.25 and 9.68 mV at the record buffers), with each slice drawing its own run's 68.15 mW | 0c65980 |
 | static IR drop, both levels at 1.25 times the workload's power | at most 3% per rail | 2.17% VDD, 2.25% VSS | 0c65980 (`make checks`) |
@@ -41,13 +41,13 @@ Closed: the amended specification and its reviews (doc/design_review.rst, rows 1
 
 Open, or weak, with its figure (the first three stand in signoff/pending):
 
-- Throughput under the requirement's whole condition: 1.98 updates a cycle is reached only with every miss from an enqueue and the misses in turn, and even there seed 4 of 40 gives 1.9795. Grant misses fill the slices' four-entry fill response stores, whose waiting fills hold returned records and miss entries, and misses at random slices use up one slice's entries and writeback room (runs/workload_conditions.rst). Trials with 8 store entries and 16 enqueue entries a slice reached 1.98 at more seeds but not under every load, and would take the slice past its frozen outline.
-- Hit latency with half of the misses from grants: up to 11 cycles in turn and 27 at random, since credits of a slice whose miss entries are all held by waiting fills wait at L.
+- Throughput under the requirement's whole condition: 1.98 updates a cycle is missed at every load at some seed, and even the workload gives 1.9795 at seed 4 of 40. With half or more of the misses from grants the engine falls to about one update a cycle. Grant misses fill the slices' four-entry fill response stores, whose waiting fills hold returned records and miss entries, and misses at random slices use up one slice's entries and writeback room (runs/workload_conditions.rst, runs/workload_floors.rst). Trials with 8 store entries and 16 enqueue entries a slice reached 1.98 at more seeds but not under every load, and would take the slice past its frozen outline. The interface note gives the lowest figure measured for each load; they are measurements over two workloads, not bounds.
+- Hit latency with grant misses: up to 13 to 33 cycles by load, since credits of a slice whose miss entries are all held by waiting fills wait at L.
 - A fill sets `head` from the first merged pointer only when the fetched `pkt_count` is 0, so merged enqueues that carry `pkt_count` through 0 after the first keep the fetched head (interface note, "Where requests meet"). An exact head needs every merged pointer until the record is decoded (about 2,000 cells a slice) or a hold of merges against requirement 3.
 - The design is larger than the requirements' estimates: 46,172 cells a slice and 225,882 placed instances against about 26,000 and 120,000. The miss queue at `MISS_DEPTH` 32, the codec and the configuration copies dominate. The estimates are no bars, and no function was cut.
 - The kit's SRAM macros have a typical view only and no layout, so every figure of a path through a macro, and every power and IR figure, is an estimate (doc/integration.rst, section "Estimates").
 - Sign-off's DRC runs on a sample of windows, 36 of the slice's 176 and 146 of the top's 726; the other windows are unchecked.
-- The wait of a fill response after its record's return has no derived bound; 320 cycles is the bench's limit.
+- The wait of a fill response after its record's return has no derived bound; 320 cycles is the bench's limit, which the sign-off bench's runs meet and 11 of the 6,000 runs of `make bench-conditions` break (369 cycles at most).
 - Mutants that survive: slice 0, 23, 26 and 27 in the LRU touch that a fill forwards to a fill right behind it in one set, which only back-to-back fills in one set reach and one directed order drives, and slice 95 and 103 (runs/signoff_function.rst); top 1, 9, 11, 91, 96 and 106, of which 1, 91 and 106 are argued in runs/signoff_function.rst, 9 is the same LRU forward in one slice, and 11 (the writeback buffer's write enable held on) and 96 (the flush walk's term in the drain's clear) have no test or argument yet.
 - The sign-off bench plants a stuck cell in every tag macro model for one BIST run; the state and record buffer macros' faults are covered by the BIST unit bench and, for one cell of one tag macro, by `make gate`.
 - Hold in flat timing is thin at the slow corner (+4.0 ps). Flat timing runs in OpenSTA, not in the layout tool, whose timer read one slice path 67 ps slower than sign-off's (tools/README.rst).
@@ -98,7 +98,7 @@ The project needs the installed `signoff` command, which is its sign-off, OpenRO
 | `make unit` | unit benches |
 | `make bench-verilator` | the top-level bench in Verilator, one line a run |
 | `make bench-figures` | the workload at 40 seeds and with a quarter and half of the grants missing, one row a run |
-| `make bench-conditions` | the workload with misses of either stream placed in turn or at random, at seeds of `BENCH_CONDITION_SEEDS`, one row a run |
+| `make bench-conditions` | both miss workloads at every share of misses from grants, misses in turn and at random, three miss rates and 100 seeds, with the lowest figures by load |
 | `make model` | the Murphi models, outside CI |
 | `make synth` | synthesis of both levels |
 | `make arm-budget`, `make arm-density` | the top's centre cut counts by net class before placement, and its arms' placed density |
