@@ -24,7 +24,7 @@ Each run is one entry of the bench's plusargs and passes on its last line, ``BEN
    * - ``test=same_queue``
      - back-to-back updates to one queue; bursts to one queue, one slice and one set, each hit answered within 10 cycles
    * - ``test=misses``
-     - an empty way filled before any eviction; the fill timing sweeps below; merges; fills whose victim has updates in flight, with misses on the victim's queue in the following cycles while the write channel is held; hits taking over a fill response that waits in its slice while another fill response of that slice holds its register at the top and the port is held; one slice's writes on consecutive cycles; hit latency with a nearly full miss queue; misses held for 15 or 16 pending writebacks in miss entries 3 to 22, the youngest at an even and at an odd place of the writeback FIFO; an enqueue merged into the last miss entry; a fill response alone in a slice's last store entry under a grant a cycle to that slice's cached queues, which must leave within 258 cycles of the port's release through the empty credit cycle that it asks for at 48 cycles; a second fill of a queue merged into its response waiting in the last store entry; the replacement orders below
+     - an empty way filled before any eviction; the fill timing sweeps below; merges; fills whose victim has updates in flight, with misses on the victim's queue in the following cycles while the write channel is held; hits taking over a fill response that waits in its slice while another fill response of that slice holds its register at the top and the port is held; one slice's writes on consecutive cycles; hit latency with a nearly full miss queue; misses held for 15 or 16 pending writebacks in miss entries 3 to 22, the youngest at an even and at an odd place of the writeback FIFO; an enqueue merged into the last miss entry; a fill response alone in a slice's last store entry under a grant a cycle to that slice's cached queues, which must leave within 258 cycles of the port's release through the empty credit cycle that it asks for at 48 cycles; a second fill of a queue merged into its response waiting in the last store entry; the replacement orders and the random replacement below
    * - ``test=backpressure``
      - the merge limits (also alone as ``test=merge_limit``): ten fill responses of one slice behind a held response port, then a grant a cycle offered for 703 cycles to one more cold queue of that slice; every way of one slice valid with the write channel held, 24 grant misses, then 450 enqueues of length 1 to a cold queue of that slice and a flush after the release. Every grant must be answered once with the balance after its last grant, and the record must hold ``pkt_count`` and ``depth`` 450. Then random readiness on every port, late and out-of-order returns, AXI response back-pressure
    * - ``test=reset_core``
@@ -64,6 +64,8 @@ Each order sends grants to queues of one set of one slice, a step at a time with
      - hits of B right ahead of E's fill and right behind it; E evicts A, F evicts C and G evicts D
    * - A B C D C, then E and F back to back, then D C E F A
      - two fills in consecutive cycles, their records held at the memory and then kept back by grants to another queue of the slice, take A and B; A then evicts D
+
+The orders use a few sets, and each set's age matrix has logic of its own, so a random phase follows them, in all 64 sets of all four slices from an empty cache. Each set draws its grants from a pool of six queues that no other phase uses, never the queue of its last grant, for 32 steps by default (``+replacement_steps=N``). A set sends its next grant only after the last one was answered, so its order of use, and with it every victim, is known exactly. The sets take turns, the slices alternating, so the grants go back to back and many misses are in flight at once. Every record read must come from the miss of its set's grant, and every record write must be a victim that the set's order of use gives. At the end each miss must have been read and each victim written. The run prints ``bench: random replacement, N steps in 256 sets, V victims checked in C cycles``.
 
 Fill timing sweeps
 ^^^^^^^^^^^^^^^^^^

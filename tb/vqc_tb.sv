@@ -443,6 +443,7 @@ module vqc_tb;
     hit_random = 1'b0;
     miss_turn = 0;
     resident_hits = 1'b0;
+    random_checking = 1'b0;
     enqueue_pairs = 0;
     credit_pairs = 0;
     foreach (fresh_upper[index])
@@ -593,6 +594,8 @@ module vqc_tb;
         if (last_write_cycle[written_slice] == cycle - 1)
           back_to_back_writes[written_slice]++;
         last_write_cycle[written_slice] = cycle;
+        if (random_checking)
+          random_write(rm_wr_addr);
       end
       if (rm_rd_valid && rm_rd_ready) begin
         sb.on_read(rm_rd_addr, 1'b0);
@@ -607,6 +610,8 @@ module vqc_tb;
           refetches_after_write++;
         if (measuring)
           window_reads++;
+        if (random_checking)
+          random_read(rm_rd_addr);
       end
 
       // updates
@@ -2253,74 +2258,148 @@ module vqc_tb;
     end
   endtask
 
-  // The same rule in every set of one slice at once. Each step grants the next queue of every
-  // set, so that a fault in the order logic of any one set shows in its victims.
-  logic [16:0] set_recency[int][$];
+  // RANDOM REPLACEMENT
+  // Each set of each slice, a line (slice * 64 + set), takes grants in a random order over a
+  // pool of six queues of its own. A line has at most one grant out, and its next grant is sent
+  // only after the last one was answered, so its victims follow from its own order of use. The
+  // lines' grants go back to back, slices in turn, which keeps the misses of many sets in flight.
+  // Every record read and write of the phase is checked against the line's order as it happens.
+  localparam int POOL_SIZE = 6;
+  logic        random_checking;
+  logic [16:0] line_victims[int][$];    // evicted by the order, not yet written back
+  logic [16:0] line_queue[int];         // queue of the line's last grant
+  int          line_grants[int];        // its accepted grants once that grant is in
+  logic        line_reading[int];       // that grant missed, its read not yet seen
+  int          line_of_queue[int];
+  int          random_victims;
+  logic [16:0] line_recency[int][$];    // the line's queues, oldest first
 
-  function automatic logic use_way_in(int set_index, logic [16:0] qid, output logic [16:0] victim);
+  function automatic logic use_way_in(int line, logic [16:0] qid, output logic [16:0] victim);
     victim = '0;
-    for (int index = 0; index < set_recency[set_index].size(); index++) begin
-      if (set_recency[set_index][index] == qid) begin
-        set_recency[set_index].delete(index);
-        set_recency[set_index].push_back(qid);
+    for (int index = 0; index < line_recency[line].size(); index++) begin
+      if (line_recency[line][index] == qid) begin
+        line_recency[line].delete(index);
+        line_recency[line].push_back(qid);
         return 1'b0;
       end
     end
-    set_recency[set_index].push_back(qid);
-    if (set_recency[set_index].size() <= 4)
+    line_recency[line].push_back(qid);
+    if (line_recency[line].size() <= 4)
       return 1'b0;
-    victim = set_recency[set_index].pop_front();
+    victim = line_recency[line].pop_front();
     return 1'b1;
   endfunction
 
-  task automatic replacement_all_sets(int slice_index, int upper, string steps);
-    for (int set_index = 0; set_index < 64; set_index++)
-      set_recency[set_index] = {};
-    for (int index = 0; index < steps.len(); index++) begin
-      longint start;
-      longint reads_before;
-      longint writes_before;
-      int misses;
-      logic [16:0] victims[$];
-      logic [16:0] victim;
-      logic [16:0] qid;
-      string what;
-      what = $sformatf("replacement %s in every set of slice %0d, step %0d (%s)", steps, slice_index, index + 1,
-                       steps.substr(index, index));
-      start = cycle;
-      reads_before = sb.reads_accepted;
-      writes_before = sb.writes_accepted;
-      misses = 0;
-      for (int set_index = 0; set_index < 64; set_index++) begin
-        qid = qid_for(slice_index, set_index, upper + int'(steps[index]) - 65);
-        misses++;
-        foreach (set_recency[set_index][place])
-          if (set_recency[set_index][place] == qid)
-            misses--;
-        if (use_way_in(set_index, qid, victim))
-          victims.push_back(victim);
-        send_grant(qid, 1);
-      end
-      drain(what);
-      if (sb.reads_accepted - reads_before != misses)
-        fail($sformatf("%s: %0d record reads, expected %0d", what, sb.reads_accepted - reads_before, misses));
-      if (sb.writes_accepted - writes_before != victims.size())
-        fail($sformatf("%s: %0d record writes, expected %0d", what, sb.writes_accepted - writes_before, victims.size()));
-      foreach (victims[place])
-        if (!written_at.exists(int'(victims[place])) || written_at[int'(victims[place])] < start)
-          fail($sformatf("%s: the least recently used queue %05h was not written back", what, victims[place]));
+  function automatic string line_name(int line);
+    return $sformatf("set %0d of slice %0d", line % 64, line / 64);
+  endfunction
+
+  function automatic void random_write(logic [16:0] qid);
+    int line;
+    if (!line_of_queue.exists(int'(qid))) begin
+      fail($sformatf("random replacement: queue %05h written back, which no set's pool holds", qid));
+      return;
     end
+    line = line_of_queue[int'(qid)];
+    for (int index = 0; index < line_victims[line].size(); index++) begin
+      if (line_victims[line][index] == qid) begin
+        line_victims[line].delete(index);
+        random_victims++;
+        return;
+      end
+    end
+    fail($sformatf("random replacement: queue %05h of %s written back, not the least recently used (%0d victims due)",
+                   qid, line_name(line), line_victims[line].size()));
+  endfunction
+
+  function automatic void random_read(logic [16:0] qid);
+    int line;
+    if (!line_of_queue.exists(int'(qid))) begin
+      fail($sformatf("random replacement: queue %05h read, which no set's pool holds", qid));
+      return;
+    end
+    line = line_of_queue[int'(qid)];
+    if (!line_reading[line] || line_queue[line] != qid)
+      fail($sformatf("random replacement: queue %05h of %s read, though the order of use keeps it cached", qid,
+                     line_name(line)));
+    line_reading[line] = 1'b0;
+  endfunction
+
+  function automatic logic line_busy(int line);
+    queue_history history;
+    if (!line_queue.exists(line))
+      return 1'b0;
+    history = sb.lookup(line_queue[line]);
+    return history.grants() < line_grants[line] || history.pending() != 0;
+  endfunction
+
+  task automatic random_replacement(int steps, int upper);
+    longint start;
+    int line;
+    int pick;
+    int last_pick[256];
+    logic [16:0] qid;
+    logic [16:0] victim;
+    start = cycle;
+    random_victims = 0;
+    line_of_queue.delete();
+    line_queue.delete();
+    for (line = 0; line < 256; line++) begin
+      line_recency[line] = {};
+      line_victims[line] = {};
+      line_reading[line] = 1'b0;
+      last_pick[line] = -1;
+      for (pick = 0; pick < POOL_SIZE; pick++)
+        line_of_queue[int'(qid_for(line / 64, line % 64, upper + pick))] = line;
+    end
+    random_checking = 1'b1;
+
+    // one grant per line a round, never the line's last queue again
+    for (int step = 0; step < steps; step++) begin
+      for (int place = 0; place < 256; place++) begin
+        line = (place % 4) * 64 + place / 4;
+        while (line_busy(line))
+          @(posedge sample_tick);
+        if (line_reading[line])
+          fail($sformatf("random replacement: grant of queue %05h of %s answered without a read", line_queue[line],
+                         line_name(line)));
+        do
+          pick = $urandom_range(POOL_SIZE - 1);
+        while (pick == last_pick[line]);
+        last_pick[line] = pick;
+        qid = qid_for(line / 64, line % 64, upper + pick);
+        line_reading[line] = 1'b1;
+        foreach (line_recency[line][index])
+          if (line_recency[line][index] == qid)
+            line_reading[line] = 1'b0;
+        if (use_way_in(line, qid, victim))
+          line_victims[line].push_back(victim);
+        line_queue[line] = qid;
+        line_grants[line] = sb.lookup(qid).grants() + 1;
+        send_grant(qid, small_grant());
+      end
+    end
+    drain("random replacement");
+    random_checking = 1'b0;
+
+    // every miss read, every victim written back
+    for (line = 0; line < 256; line++) begin
+      if (line_reading[line])
+        fail($sformatf("random replacement: grant of queue %05h of %s answered without a read", line_queue[line],
+                       line_name(line)));
+      foreach (line_victims[line][place])
+        fail($sformatf("random replacement: the least recently used queue %05h of %s was not written back",
+                       line_victims[line][place], line_name(line)));
+    end
+    $display("bench: random replacement, %0d steps in 256 sets, %0d victims checked in %0d cycles", steps * 256,
+             random_victims, cycle - start);
   endtask
 
   task automatic replacement();
     logic [16:0] queues[$];
     logic [16:0] hot;
     logic [16:0] victim;
-
-    // every set of slice 0 through one order, from an empty cache
-    replacement_all_sets(0, 470, "ABCCDEFCDEFBGBHCIJ");
-    flush_engine("flush after the replacement in every set");
-    drain("after the flush after the replacement in every set");
+    int steps;
 
     // C used third and fourth, so F evicts B; C to F then hit, and B evicts C
     recency.delete();
@@ -2391,6 +2470,13 @@ module vqc_tb;
     void'(use_way(hot, victim));
     replacement_step(queues, "replacement ABCD(CE)BDF, step E with C hit in the cycles before it");
     replacement_order(0, 21, 460, "BDF", "ABCD(CE)BDF");
+
+    // random orders in every set of every slice, from an empty cache
+    flush_engine("flush before the random replacement");
+    drain("after the flush before the random replacement");
+    if (!$value$plusargs("replacement_steps=%d", steps))
+      steps = 32;
+    random_replacement(steps, 480);
   endtask
 
   task automatic run_replacement();
