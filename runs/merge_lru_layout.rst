@@ -148,8 +148,8 @@ them and the own checks after them. The layout is the same, since only the testb
      - 96.7% and 90%, 93.3% and 85%
      - 86.7% and 90%, 90% and 85%
 
-Four slice mutants still survive in the touch that a fill forwards to a fill right behind it
-in one set, which only back-to-back fills in one set reach; one directed order drives it.
+Four slice mutants still survive. Each sits in the hit touch of one set's age matrix (sets 28,
+15, 30 and 60 of the mutant netlist), which none of the directed orders reaches.
 
 Not run: ``make signoff`` as one command (its steps ran as listed, in one checkout); DRC beyond
 sign-off's sampled windows; ``make clock-top`` and ``make arm-density`` on this layout.

@@ -199,3 +199,28 @@ The check reports all five as survivors and none as proved equivalent. The reaso
    survivor 97 (control): rtl/slice_in.sv:292: u_slice2.u_slice_in.flush_walk stuck at 0 in '!flush_walk', in the logic of u_slice2.u_slice_in.flush_drain
    survivor 106 (control): rtl/slice_in.sv:215: 'fill_age == AGE_W'(AGE_LIMIT)' stuck at 1, in the logic of u_slice3.u_slice_in.fill_aged
    figures: bench_updates_per_cycle=1.9912 bench_misses_per_slice_cycle=0.2488 bench_hit_latency_max_cycles=8 bench_fill_wait_max_cycles=101
+
+The LRU age matrices
+--------------------
+
+With least recently used replacement, each set has an age matrix of its own, and the mutant draw at commit 0c65980 left four slice mutants (0, 23, 26 and 27) and one top mutant (9) alive in the hit touch of single sets: 28, 15, 30 and 60 in the slice's netlist, 13 of slice 1 in the top's. The directed replacement orders use a few sets, and one order that ran in every set of slice 0 never hit in the right way at those sets.
+
+``test=misses`` now ends its replacement part with random orders in all 64 sets of all four slices (verification note, "Replacement orders"), which replace the one order in every set of slice 0. On the mutant netlists, run by hand with the new bench, each of the five fails ``test=misses`` with a victim that the set's order does not give (for mutant 0, "queue 1e293 of set 28 of slice 0 written back, not the least recently used"), and both netlists pass with no mutant selected. Top mutant 9 sits in one set of one slice, and a small model of the touch gives the phase about a 57% chance of reaching it in a run, so its catch rests on the bench's fixed seed. ``test=misses`` takes 52,098 cycles instead of 48,380.
+
+.. code-block:: text
+
+   vqc_slice, --only bench,mutants,coverage, commit a6ad5d1
+   all      pass  100 % (at least 85), 30 of 30 caught (2 others proved equivalent)
+   control  pass  90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+   survivor 95 (control): rtl/mbist_march.sv:158: '!rst_n' stuck at 0, in the logic of u_slice_mbist.u_tag_march.done_q
+   survivor 103 (control): rtl/wb_pending.sv:75: u_missq.u_wb_pending.empty stuck at 1
+   vqc_top, --only bench,mutants,coverage, commit a6ad5d1
+   all      pass  93.333 % (at least 85), 28 of 30 caught (4 others proved equivalent)
+   control  pass  85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+   survivor 1 (all): rtl/egress_hit_queue.sv:73: 'BANK_W'(b) >= write_bank_q' stuck at 1, in the logic of u_egress.u_hit_queue.g_bank[4].row
+   survivor 11 (all): rtl/sram_state_128x64.sv:32: u_recport.u_writeback_buffer.macro_wen stuck at 1 at pin wen_in of u_recport.u_writeback_buffer.u_macro
+   survivor 91 (control): rtl/missq.sv:422: u_slice0.u_missq.u_fill_buffer.clear stuck at 0 in '!rst_n || clear', in the logic of u_slice2.u_missq.request_count
+   survivor 96 (control): rtl/slice_in.sv:342: u_slice2.u_slice_in.flush_walk stuck at 0 in '!flush_walk', in the logic of u_slice2.u_slice_in.flush_drain
+   survivor 106 (control): rtl/slice_in.sv:265: 'fill_age == AGE_W'(AGE_LIMIT)' stuck at 1, in the logic of u_slice3.u_slice_in.fill_aged
+
+The top's five survivors are the five of the table above, under the draw's new numbers (11 was 10 and 96 was 97) and the RTL's new line numbers, and the reasoning there still holds for them.

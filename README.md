@@ -48,7 +48,7 @@ Open, or weak, with its figure (the first three stand in signoff/pending):
 - The kit's SRAM macros have a typical view only and no layout, so every figure of a path through a macro, and every power and IR figure, is an estimate (doc/integration.rst, section "Estimates").
 - Sign-off's DRC runs on a sample of windows, 36 of the slice's 176 and 146 of the top's 726; the other windows are unchecked.
 - The wait of a fill response after its record's return has no derived bound; 320 cycles is the bench's limit, which the sign-off bench's runs meet and 11 of the 6,000 runs of `make bench-conditions` break (369 cycles at most).
-- Mutants that survive: slice 0, 23, 26 and 27 in the LRU touch that a fill forwards to a fill right behind it in one set, which only back-to-back fills in one set reach and one directed order drives, and slice 95 and 103 (runs/signoff_function.rst); top 1, 9, 11, 91, 96 and 106, of which 1, 91 and 106 are argued in runs/signoff_function.rst, 9 is the same LRU forward in one slice, and 11 (the writeback buffer's write enable held on) and 96 (the flush walk's term in the drain's clear) have no test or argument yet.
+- Mutants that survive: slice 95 and 103, and top 1, 11, 91, 96 and 106, each argued in runs/signoff_function.rst. The top's mutant 9, in the age matrix of one set of one slice, is caught by the random replacement orders at the bench's fixed seed, which a model of the touch gives about a 57% chance a run.
 - The sign-off bench plants a stuck cell in every tag macro model for one BIST run; the state and record buffer macros' faults are covered by the BIST unit bench and, for one cell of one tag macro, by `make gate`.
 - Hold in flat timing is thin at the slow corner (+4.0 ps). Flat timing runs in OpenSTA, not in the layout tool, whose timer read one slice path 67 ps slower than sign-off's (tools/README.rst).
 - The return buffer is clocked one register tree level early so that the north arm's port room routes; the room's margin in global routing is small and moved with the netlist (runs/merge_lru_layout.rst).
