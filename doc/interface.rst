@@ -234,7 +234,7 @@ Ordering
 Throughput and hit latency
 --------------------------
 
-The engine takes two updates a cycle and answers a hit within 10 cycles only while grants seldom miss. For each load below we give the lowest updates a cycle and the slowest hit response that we measured, with both update ports offered an update in every cycle, ``rsp_ready`` high, and the record memory answering each read 48 cycles after accepting it and taking every write at once. A load is the share of the misses that grants carry and whether the misses of both streams visit the slices in one turn or each land on a random slice. Each figure is the extreme of 600 runs of its load: the two miss workloads of the verification note, each at three rates of misses between about 0.12 and 0.25 a slice cycle, at 100 seeds, with a 4,000-cycle window after 2,000 cycles of warm-up. These are measurements, not bounds, and other traffic within 0.25 misses a slice cycle can give fewer updates or slower hits.
+Without grant misses the engine takes 1.938 to 2.000 updates a cycle in our runs and answers every hit within 8 cycles. Grant misses slow both: with half or more of the misses from grants it can fall to about one update a cycle, and hits take up to 33 cycles. For each load below we give the lowest updates a cycle and the slowest hit response that we measured, with both update ports offered an update in every cycle, ``rsp_ready`` high, and the record memory answering each read 48 cycles after accepting it and taking every write at once. A load is the share of the misses that grants carry and whether the misses of both streams visit the slices in one turn or each land on a random slice. Each figure is the extreme of 600 runs of its load: the two miss workloads of the verification note, each at three rates of misses between about 0.12 and 0.25 a slice cycle, at 100 seeds, with a 4,000-cycle window after 2,000 cycles of warm-up. These are measurements, not bounds, and other traffic within 0.25 misses a slice cycle can give fewer updates or slower hits.
 
 .. list-table::
    :header-rows: 1
