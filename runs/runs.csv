@@ -76,3 +76,5 @@ top_no_timing_driven_place,vqc_top,first global route (failed; trial),,,,1475,,,
 top_early_return_buffer_clock,vqc_top,global route after repairs (passes; trial),,,,995,,,runs/merge_lru_layout.rst
 merge_lru_slice,vqc_slice,whole sign-off on a fresh clone of 0c65980 (SIGNOFF PASS; first run at d4a2a17 failed mutants 83.3%),19.6,0.0,12.4,,0,7912.8,runs/merge_lru_layout.rst
 merge_lru_top,vqc_top,whole sign-off on a fresh clone of 0c65980 (SIGNOFF PASS; own checks and gate-level simulations pass),17.4,0.0,11.8,,0,1678.9,runs/merge_lru_layout.rst
+release_rebuild_slice,vqc_slice,make signoff as one command on a fresh clone of c9e3244 (SIGNOFF PASS; same layout as 0c65980),19.6,0.0,12.4,,0,7912.8,runs/release_rebuild.rst
+release_rebuild_top,vqc_top,make signoff as one command on a fresh clone of c9e3244 (SIGNOFF PASS; own checks and gate-level simulations pass),17.4,0.0,11.8,,0,1678.9,runs/release_rebuild.rst
