@@ -149,7 +149,7 @@ Bits not listed are ignored.
 Queue state
 -----------
 
-Each queue has a 128-bit state. All arithmetic wraps at the field's width.
+Each queue has a 128-bit state. ``pkt_count`` holds at its largest value, 262,143, so it is 0 only before a queue's first enqueue. All other arithmetic wraps at the field's width.
 
 .. list-table::
    :header-rows: 1
@@ -164,7 +164,7 @@ Each queue has a 128-bit state. All arithmetic wraps at the field's width.
      - unchanged
    * - 20:3
      - ``pkt_count``
-     - plus 1
+     - plus 1, up to 262,143
      - unchanged
    * - 46:21
      - ``depth``
@@ -297,7 +297,7 @@ Where requests meet
    * - an enqueue and a grant to one queue accepted on the same edge
      - both applied, in either order; the grant's response shows ``pkt_count`` with or without that enqueue
    * - updates to a queue whose record is being fetched
-     - merged into its miss entry, in stream order, and applied on top of the fetched record, with one exception: where the merged enqueues carry ``pkt_count`` through 0 after the first of them, ``head`` keeps its fetched value instead of taking the pointer of the enqueue that found ``pkt_count`` at 0
+     - merged into its miss entry and applied on top of the fetched record, with the same result as the updates applied one at a time in stream order
    * - an update to a queue that a fill is evicting at that moment
      - applied before the eviction if it reached the cache first, else it misses and refetches after the writeback is accepted by the record memory; never lost
    * - a miss on a queue whose writeback is still pending

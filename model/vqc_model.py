@@ -30,6 +30,7 @@ RSP_FIELDS = {"qid": (0, 17), "grants": (17, 8), "fill": (25, 1), "credit": (26,
 
 GRANTS_MAX = 255
 RSP_PKT_MAX = (1 << 14) - 1
+PKT_COUNT_MAX = (1 << 18) - 1
 
 
 def get(value, name, table=FIELDS):
@@ -144,7 +145,7 @@ def apply_enqueue(state, data):
     if pkt_count == 0:
         state = put(state, "head", get(data, "pointer", ENQ_FIELDS))
     state = put(state, "class", get(data, "class", ENQ_FIELDS))
-    state = put(state, "pkt_count", pkt_count + 1)
+    state = put(state, "pkt_count", min(pkt_count + 1, PKT_COUNT_MAX))
     state = put(state, "depth", get(state, "depth") + get(data, "length", ENQ_FIELDS))
     return put(state, "tail", get(data, "pointer", ENQ_FIELDS))
 
@@ -192,7 +193,7 @@ class MissEntry:
         if self.enqueues:
             if get(fetched, "pkt_count") == 0:
                 state = put(state, "head", self.first_pointer)
-            state = put(state, "pkt_count", get(state, "pkt_count") + self.enqueues)
+            state = put(state, "pkt_count", min(get(state, "pkt_count") + self.enqueues, PKT_COUNT_MAX))
             state = put(state, "depth", get(state, "depth") + self.bytes)
             state = put(state, "tail", self.last_pointer)
             state = put(state, "class", self.last_class)

@@ -104,6 +104,8 @@ module update
   logic [STATE_W-1:0]    result;
   logic [PKT_COUNT_W-1:0] line_pkt_count;
   logic [PKT_COUNT_W-1:0] record_pkt_count;
+  logic [PKT_COUNT_W:0]   enqueue_pkt_sum;
+  logic [PKT_COUNT_W:0]   fill_pkt_sum;
 
   logic                  credit_hit;
   logic [COUNT_W-1:0]    hit_grants;
@@ -173,11 +175,15 @@ module update
   assign grant = x_operand[0 +: GRANT_W];
   assign line_pkt_count = line[ST_PKT_COUNT_LSB +: PKT_COUNT_W];
 
+  // The packet count holds at its largest value, so it reads 0 only before a queue's first
+  // enqueue and a fill can set the head from the entry's first pointer alone.
+  assign enqueue_pkt_sum = {1'b0, line_pkt_count} + 1'b1;
+
   always_comb begin
     updated = line;
     if (x_enqueue) begin
       updated[ST_CLASS_LSB +: CLASS_W] = enq_class;
-      updated[ST_PKT_COUNT_LSB +: PKT_COUNT_W] = line_pkt_count + 1'b1;
+      updated[ST_PKT_COUNT_LSB +: PKT_COUNT_W] = enqueue_pkt_sum[PKT_COUNT_W-1:0] | {PKT_COUNT_W{enqueue_pkt_sum[PKT_COUNT_W]}};
       updated[ST_DEPTH_LSB +: DEPTH_W] = line[ST_DEPTH_LSB +: DEPTH_W] + DEPTH_W'(enq_length);
       updated[ST_TAIL_LSB +: POINTER_W] = enq_pointer;
       if (line_pkt_count == '0) begin
@@ -191,13 +197,14 @@ module update
 
   // FILL MERGE
   // The fetched record takes the deltas that its miss entry gathered, in the order of the
-  // stream: the head moves only when the fetched queue was empty.
+  // stream: the head moves only when the fetched queue has never taken an enqueue.
   assign record_pkt_count = fill_record[ST_PKT_COUNT_LSB +: PKT_COUNT_W];
+  assign fill_pkt_sum = {1'b0, record_pkt_count} + (PKT_COUNT_W + 1)'(merge_count);
 
   always_comb begin
     filled = fill_record;
     filled[ST_QID_LSB +: QID_W] = x_qid;
-    filled[ST_PKT_COUNT_LSB +: PKT_COUNT_W] = record_pkt_count + PKT_COUNT_W'(merge_count);
+    filled[ST_PKT_COUNT_LSB +: PKT_COUNT_W] = fill_pkt_sum[PKT_COUNT_W-1:0] | {PKT_COUNT_W{fill_pkt_sum[PKT_COUNT_W]}};
     filled[ST_DEPTH_LSB +: DEPTH_W] = fill_record[ST_DEPTH_LSB +: DEPTH_W] + merge_bytes;
     filled[ST_CREDIT_LSB +: CREDIT_W] = fill_record[ST_CREDIT_LSB +: CREDIT_W] + merge_credit;
     if (merge_count != '0) begin

@@ -137,6 +137,19 @@ def test_enqueue_sets_head_only_on_empty_queue():
     assert m.get(state, "pkt_count") == 2 and m.get(state, "depth") == 30
 
 
+def test_pkt_count_holds_at_its_largest_value():
+    pointers = [0x300 + index for index in range(5)]
+    fetched = m.put(m.put(m.put(m.put(0, "pkt_count", m.PKT_COUNT_MAX - 2), "head", 0x111), "tail", 0x222), "depth", 10)
+    updates = [("enq", m.make(m.ENQ_FIELDS, qid=5, length=1, pointer=pointer)) for pointer in pointers]
+    state = sequential(fetched, updates)
+    assert m.get(state, "pkt_count") == m.PKT_COUNT_MAX
+    assert m.get(state, "head") == 0x111 and m.get(state, "tail") == 0x304 and m.get(state, "depth") == 15
+    entry = m.MissEntry(5)
+    for kind, data in updates:
+        entry.merge(kind, data)
+    assert entry.apply(fetched) == state
+
+
 def test_grant_is_sign_extended():
     state = m.apply_grant(m.put(0, "credit", 10), m.make(m.CRD_FIELDS, qid=0, grant=(-25) & 0xFFFFF))
     assert m.get(state, "credit") == (-15) & 0xFFFFFF
@@ -145,7 +158,8 @@ def test_grant_is_sign_extended():
 def test_merged_deltas_equal_sequential_updates():
     rng = random.Random(11)
     for trial in range(300):
-        fetched = m.put(rng.getrandbits(111), "pkt_count", rng.choice([0, 1, rng.getrandbits(12)]))
+        count = rng.choice([0, 1, rng.getrandbits(12), m.PKT_COUNT_MAX - rng.randrange(12), m.PKT_COUNT_MAX])
+        fetched = m.put(rng.getrandbits(111), "pkt_count", count)
         updates = [random_update(rng, 9) for _ in range(rng.randrange(1, 12))]
         entry = m.MissEntry(9)
         for kind, data in updates:

@@ -535,7 +535,7 @@ module tb_pipe;
           end
           count = line[ST_PKT_COUNT_LSB +: PKT_COUNT_W];
           line[ST_CLASS_LSB +: CLASS_W] = issue_operand[0 +: CLASS_W];
-          line[ST_PKT_COUNT_LSB +: PKT_COUNT_W] = count + 1'b1;
+          line[ST_PKT_COUNT_LSB +: PKT_COUNT_W] = (count == '1) ? count : count + 1'b1;
           line[ST_DEPTH_LSB +: DEPTH_W] = line[ST_DEPTH_LSB +: DEPTH_W]
                                         + DEPTH_W'(issue_operand[CLASS_W +: LENGTH_W]);
           line[ST_TAIL_LSB +: POINTER_W] = issue_operand[CLASS_W + LENGTH_W +: POINTER_W];

@@ -39,11 +39,10 @@ The block keeps the active virtual output queues of a chassis ingress traffic ma
 
 Closed: the amended specification and its reviews (doc/design_review.rst, rows 1 to 43); the RTL of both levels with its unit benches, the reference model and the three Murphi models; the self-checking testbench with its 40-seed workload and its workload conditions; both layouts, routed clean at the frozen outline; sign-off of both levels in every mode at both corners; the own checks; scan shift, BIST through the TAP and the unknown-output run on the routed netlists; the hand-off views and the test hand-off files.
 
-Open, or weak, with its figure (the first three and the fill wait from the return stand in signoff/pending):
+Open, or weak, with its figure (the first two and the fill wait from the return stand in signoff/pending):
 
 - Throughput under the requirement's whole condition: 1.98 updates a cycle is missed at every load at some seed, and even the workload gives 1.9795 at seed 4 of 40. With half or more of the misses from grants the engine falls to about one update a cycle. Grant misses fill the slices' four-entry fill response stores, whose waiting fills hold returned records and miss entries, and misses at random slices use up one slice's entries and writeback room (runs/workload_conditions.rst, runs/workload_floors.rst). Trials with 8 store entries and 16 enqueue entries a slice reached 1.98 at more seeds but not under every load, and would take the slice past its frozen outline. The interface note gives the lowest figure measured for each load; they are measurements over two workloads, not bounds.
 - Hit latency with grant misses: up to 13 to 33 cycles by load, since credits of a slice whose miss entries are all held by waiting fills wait at L.
-- A fill sets `head` from the first merged pointer only when the fetched `pkt_count` is 0, so merged enqueues that carry `pkt_count` through 0 after the first keep the fetched head (interface note, "Where requests meet"). An exact head needs every merged pointer until the record is decoded (about 2,000 cells a slice) or a hold of merges against requirement 3.
 - The design is larger than the requirements' estimates: 46,172 cells a slice and 225,882 placed instances against about 26,000 and 120,000. The miss queue at `MISS_DEPTH` 32, the codec and the configuration copies dominate. The estimates are no bars, and no function was cut.
 - The kit's SRAM macros have a typical view only and no layout, so every figure of a path through a macro, and every power and IR figure, is an estimate (doc/integration.rst, section "Estimates").
 - Sign-off's DRC runs on a sample of windows, 36 of the slice's 176 and 146 of the top's 726; the other windows are unchecked.
