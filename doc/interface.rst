@@ -234,57 +234,93 @@ Ordering
 Throughput and hit latency
 --------------------------
 
-Without grant misses the engine takes 1.938 to 2.000 updates a cycle in our runs and answers every hit within 8 cycles. Grant misses slow both: with half or more of the misses from grants it can fall to about one update a cycle, and hits take up to 33 cycles. For each load below we give the lowest updates a cycle and the slowest hit response that we measured, with both update ports offered an update in every cycle, ``rsp_ready`` high, and the record memory answering each read 48 cycles after accepting it and taking every write at once. A load is the share of the misses that grants carry and whether the misses of both streams visit the slices in one turn or each land on a random slice. Each figure is the extreme of 600 runs of its load: the two miss workloads of the verification note, each at three rates of misses between about 0.12 and 0.25 a slice cycle, at 100 seeds, with a 4,000-cycle window after 2,000 cycles of warm-up. These are measurements, not bounds, and other traffic within 0.25 misses a slice cycle can give fewer updates or slower hits.
+The engine misses the requirement's two updates a cycle, and with grant misses its 10-cycle hit response. The figures in this section hold with both update ports offered an update in every cycle, ``rsp_ready`` high, the record memory answering each read 48 cycles after accepting it and taking every write at once, and no flush, BIST or reset under way. A grant misses when its queue is not in the cache as it reaches X, which includes a grant that merges into a miss entry.
+
+For any traffic under that condition we can state these limits:
+
+- With no grant misses, every hit response is on the port 8 cycles after its grant was accepted, and the engine takes at least 0.5 updates a cycle.
+- With grant misses we have derived neither a floor of updates a cycle nor a ceiling of the hit response, so none is stated.
+- No load has a floor above one update a cycle, since its traffic may send every update to one slice, and a slice issues one operation a cycle. The hash of the queue ID spreads queues evenly on average, but not every set of busy queues.
+
+The 8 cycles hold because, without grant misses, only enqueue misses take miss entries, and an enqueue issues only while 4 entries stay free beyond those that updates in flight may take. A credit therefore never waits at L for an entry, and its slice's count of outstanding grants stays under the 10 of hit room, far below the limit of 253. Credits go first at the arbiter, so each issues in the cycle after it reaches the slice. The top holds 4 credits of each slice's credit input queue and gets each back 4 cycles after the send that used it, so an accepted grant never waits in the port register. With no fill responses, the hits reach the hit response queue in the order of acceptance, at most one a cycle, and each leaves on the next cycle.
+
+The 0.5 comes from the credit port alone. The top leaves a cycle of the credit stream empty only while the pause requests of the slices and the late fill registers outnumber the empty cycles of the last 8. Without fill responses only the four pause requests count, so at most 4 cycles in any 8 are empty, and the credit port accepts a grant in each of the others. Hit room does not close it: a hit grant holds its entry from the cycle after its acceptance to 9 cycles after it, so at one grant a cycle 8 of the 10 entries are held, which leaves the 2 that the next acceptance checks for.
+
+With grant misses the chain is longer. A credit waits at L while every free miss entry of its slice is claimed, and entries are freed only by fills. A fill that answers grants needs a place in its slice's four-entry fill response store, and the store empties only in port cycles that no hit takes. The top then makes empty credit cycles for the late responses, up to one in every cycle while all eight requests are up, and a slice whose entries are all claimed holds the enqueue port once its enqueue input queue is full. So both ports can be closed at once, for a time that grows with the records that each slice holds returned, up to its 32 miss entries. We have not derived a bound for that time, and so state no floor or ceiling for these loads.
+
+The measured columns give the lowest updates a cycle and the slowest hit response over 600 runs of each load: the two miss workloads of the verification note, each at three rates of misses between about 0.12 and 0.25 a slice cycle, at 100 seeds, with a 4,000-cycle window after 2,000 cycles of warm-up. A load is the share of the misses that grants carry and whether the misses of both streams visit the slices in one turn or each land on a random slice. These figures describe those workloads only. Other traffic within 0.25 misses a slice cycle can give fewer updates or slower hits than these, as far as the limits above allow.
 
 .. list-table::
    :header-rows: 1
 
    * - misses from grants
      - slices of the misses
-     - lowest updates a cycle
-     - slowest hit response, cycles
+     - floor, updates a cycle
+     - ceiling, hit response in cycles
+     - lowest updates a cycle measured
+     - slowest hit response measured, cycles
    * - none
      - in turn
+     - 0.5
+     - 8
      - 1.976
      - 8
    * - none
      - at random
+     - 0.5
+     - 8
      - 1.938
      - 8
    * - a quarter
      - in turn
+     - none derived
+     - none derived
      - 1.890
      - 13
    * - a quarter
      - at random
+     - none derived
+     - none derived
      - 1.803
      - 17
    * - half
      - in turn
+     - none derived
+     - none derived
      - 1.030
      - 22
    * - half
      - at random
+     - none derived
+     - none derived
      - 1.130
      - 32
    * - three quarters
      - in turn
+     - none derived
+     - none derived
      - 1.000
      - 21
    * - three quarters
      - at random
+     - none derived
+     - none derived
      - 1.020
      - 31
    * - all
      - in turn
+     - none derived
+     - none derived
      - 0.995
      - 19
    * - all
      - at random
+     - none derived
+     - none derived
      - 0.924
      - 33
 
-The lowest figures come at the highest miss rate, and at half that rate every load with at most half of the misses from grants stays above 1.97 updates a cycle. Slow hits come with grant misses at every rate. Every grant needs a response of its own on a port of one response a cycle, so fills that answer grants wait for a place in their slice's four-entry fill response store, hold their returned records, and leave miss entries short, which holds first the enqueues and then the credits of that slice. A credit that waits at L while every free miss entry of its slice is claimed makes a slow hit. Misses that land on one slice at random use up its miss entries and writeback room for a while, and its full enqueue input queue then holds the enqueue port for every slice.
+Every grant needs a response of its own on a port of one response a cycle, so fills that answer grants wait for a place in their slice's fill response store, hold their returned records, and leave miss entries short, which holds first the enqueues and then the credits of that slice. Misses that land on one slice at random use up its miss entries and writeback room for a while, and its full enqueue input queue then holds the enqueue port for every slice.
 
 Where requests meet
 -------------------

@@ -96,3 +96,30 @@ Not checked
 -----------
 
 The floors are measurements over two workloads, not bounds. Traffic that aims its misses at one slice for longer than a random order does, or that mixes shares over time, was not run, and can give fewer updates or slower hits within 0.25 misses a slice cycle.
+
+Derived limits
+--------------
+
+The measured extremes above are not limits, since other traffic inside the same condition can pass them, and a chip team cannot size from them. The interface note now gives beside them the limits that hold for any traffic, derived from the RTL's issue rules and counters rather than from runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - loads
+     - floor, updates a cycle
+     - ceiling, hit response
+     - from
+   * - no grant misses
+     - 0.5
+     - 8 cycles
+     - credit reserve of 4 miss entries, lane credits (4, returned 4 cycles after the send), hit room (8 of 10 entries held at one grant a cycle), at most 4 empty credit cycles in 8 while only pause requests ask
+   * - grant misses
+     - none derived
+     - none derived
+     - a credit waits at L for miss entries that only fills free, fills that answer grants wait for store places that only free port cycles give, and up to eight requests can close the credit port in every cycle
+   * - any load
+     - not above 1.0
+     -
+     - traffic that sends every update to one slice, which issues one operation a cycle
+
+No run or RTL changed for this section. The 8-cycle ceiling agrees with every run of the table above that has no grant misses (1,200 runs, all at 8 cycles); the 0.5 floor was not driven, and no run aimed every update at one slice.

@@ -6,7 +6,7 @@ The block keeps the active virtual output queues of a chassis ingress traffic ma
 
 ## Status
 
-**Figures of commit c9e3244.** `make signoff` ran as one command on a fresh clone with an empty build folder and 6 threads, with the locked limits compared, and finished with no failed step in 70 minutes: SIGNOFF PASS on `vqc_slice` and on `vqc_top`, every own check, the gate-level simulations and the test hand-off (runs/release_rebuild.rst). Its RTL and layout scripts are those of commit 0c65980, whose layout it reproduced to the same figures. Later commits change documents only. Release 1.0 (commit befdb6a) is the previous signed-off state. Since then the miss queue, the fill response store and the egress hold updates at a merge limit instead of clamping counts at 255, replacement is least recently used, a mask or base write survives a configuration reset whole, and the bumps form one 50 um array. The throughput and hit latency are given as the lowest figures measured for each load that the requirement allows, and they miss 1.98 updates a cycle at every load and the 10-cycle hit bound wherever grants miss (below). Every figure comes from that run unless its row names another.
+**Figures of commit c9e3244.** `make signoff` ran as one command on a fresh clone with an empty build folder and 6 threads, with the locked limits compared, and finished with no failed step in 70 minutes: SIGNOFF PASS on `vqc_slice` and on `vqc_top`, every own check, the gate-level simulations and the test hand-off (runs/release_rebuild.rst). Its RTL and layout scripts are those of commit 0c65980, whose layout it reproduced to the same figures. Later commits change documents only. Release 1.0 (commit befdb6a) is the previous signed-off state. Since then the miss queue, the fill response store and the egress hold updates at a merge limit instead of clamping counts at 255, replacement is least recently used, a mask or base write survives a configuration reset whole, and the bumps form one 50 um array. The throughput and hit latency miss 1.98 updates a cycle at every load and the 10-cycle hit bound wherever grants miss; the limits that hold for any traffic are derived in the interface note, with the lowest figures measured for each load beside them (below). Every figure comes from that run unless its row names another.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -14,9 +14,9 @@ The block keeps the active virtual output queues of a chassis ingress traffic ma
 | sign-off, `vqc_top` | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable; setup +17.4 ps, hold +11.8 ps; 294.3 mW with the four slices | c9e3244 |
 | flat timing over both levels, every mode, slow and fast | no negative slack | every mode passes at both corners: worst setup +19.8 ps and hold +4.0 ps at the slow corner, hold +12.5 ps at the fast one | c9e3244 (`make checks`) |
 | updates per cycle, the workload (every miss from an enqueue, misses in turn) | at least 1.98 | 1.9932 (sign-off bench); 1.9795 to 1.9940 over 40 seeds, **below 1.98 at seed 4** | sign-off run; `make bench-figures` at 500a7e2 |
-| updates per cycle under the rest of the requirement's condition | at least 1.98 | **missed**: lowest over 600 runs of each load, 1.976 and 1.938 with no grant misses (misses in turn and at random slices), 1.890 and 1.803 with a quarter of the misses from grants, 1.030 and 1.130 with half, 1.000 and 1.020 with three quarters, 0.995 and 0.924 with all (interface note, "Throughput and hit latency") | `make bench-conditions` at 500a7e2 |
+| updates per cycle under the rest of the requirement's condition | at least 1.98 | **missed**: for any traffic, at least 0.5 with no grant misses, and no floor derived with grant misses; no load has a floor above 1.0, since its traffic may go to one slice (interface note, "Throughput and hit latency"). Lowest measured over 600 runs of each load: 1.976 and 1.938 with no grant misses (misses in turn and at random slices), 1.890 and 1.803 with a quarter of the misses from grants, 1.030 and 1.130 with half, 1.000 and 1.020 with three quarters, 0.995 and 0.924 with all | derived; `make bench-conditions` at 500a7e2 |
 | misses per slice cycle, workload | at least 0.23 | 0.2498; 0.2467 to 0.2500 over 40 seeds | as the workload |
-| worst hit response | at most 10 cycles | 8 in the workload at every seed, and 8 over every load with no grant misses; **missed with grant misses**: 13 and 17 with a quarter of the misses from grants (in turn and at random slices), 22 and 32 with half, 21 and 31 with three quarters, 19 and 33 with all | `make bench-figures`, `make bench-conditions` at 500a7e2 |
+| worst hit response | at most 10 cycles | 8 for any traffic with no grant misses (derived), and 8 in the workload at every seed; **missed with grant misses**: no ceiling derived, and measured up to 13 and 17 with a quarter of the misses from grants (in turn and at random slices), 22 and 32 with half, 21 and 31 with three quarters, 19 and 33 with all | derived; `make bench-figures`, `make bench-conditions` at 500a7e2 |
 | fill response wait | at most 258 cycles from the fill's X (derived in the specification); no bound from the record's return, 320 cycles as the bench's limit | 113 from the return in the sign-off bench; from the return 97 to 231 over 40 seeds; under the loads of `make bench-conditions` at most 131 from X and **369 from the return, over 320 in 11 of 6,000 runs** | as the workload; `make bench-conditions` at 500a7e2 |
 | static IR drop, slice | 0.6% share of 3% | 0.414% VDD, 0.414% VSS (2.9 mV at the tag macros) | c9e3244 |
 | static IR drop, top, with the slices' power, one 50 um bump array for both rails | 1.8% share of 3% | 1.321% VDD, 1.384% VSS (9.25 and 9.68 mV at the record buffers), with each slice drawing its own run's 68.15 mW | c9e3244 |
@@ -41,8 +41,8 @@ Closed: the amended specification and its reviews (doc/design_review.rst, rows 1
 
 Open, or weak, with its figure (the first two and the fill wait from the return stand in signoff/pending):
 
-- Throughput under the requirement's whole condition: 1.98 updates a cycle is missed at every load at some seed, and even the workload gives 1.9795 at seed 4 of 40. With half or more of the misses from grants the engine falls to about one update a cycle. Grant misses fill the slices' four-entry fill response stores, whose waiting fills hold returned records and miss entries, and misses at random slices use up one slice's entries and writeback room (runs/workload_conditions.rst, runs/workload_floors.rst). Trials with 8 store entries and 16 enqueue entries a slice reached 1.98 at more seeds but not under every load, and would take the slice past its frozen outline. The interface note gives the lowest figure measured for each load; they are measurements over two workloads, not bounds.
-- Hit latency with grant misses: up to 13 to 33 cycles by load, since credits of a slice whose miss entries are all held by waiting fills wait at L.
+- Throughput under the requirement's whole condition: 1.98 updates a cycle is missed. For any traffic we can state only at least 0.5 updates a cycle with no grant misses, and no floor with grant misses; no load has a floor above 1.0, since its traffic may send every update to one slice. Measured, 1.98 is missed at every load at some seed, and even the workload gives 1.9795 at seed 4 of 40; with half or more of the misses from grants the engine falls to about one update a cycle. Grant misses fill the slices' four-entry fill response stores, whose waiting fills hold returned records and miss entries, and misses at random slices use up one slice's entries and writeback room (runs/workload_conditions.rst, runs/workload_floors.rst). Trials with 8 store entries and 16 enqueue entries a slice reached 1.98 at more seeds but not under every load, and would take the slice past its frozen outline.
+- Hit latency with grant misses: no ceiling is derived, and the runs measured up to 13 to 33 cycles by load, since credits of a slice whose miss entries are all held by waiting fills wait at L. With no grant misses every hit takes 8 cycles, for any traffic.
 - The design is larger than the requirements' estimates: 46,172 cells a slice and 225,882 placed instances against about 26,000 and 120,000. The miss queue at `MISS_DEPTH` 32, the codec and the configuration copies dominate. The estimates are no bars, and no function was cut.
 - The kit's SRAM macros have a typical view only and no layout, so every figure of a path through a macro, and every power and IR figure, is an estimate (doc/integration.rst, section "Estimates").
 - Sign-off's DRC runs on a sample of windows, 36 of the slice's 176 and 146 of the top's 726; the other windows are unchecked.
