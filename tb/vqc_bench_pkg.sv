@@ -10,6 +10,7 @@ package vqc_bench_pkg;
   localparam int QID_LSB = 111;
   localparam logic [127:0] CREDIT_BITS = {57'd0, 24'hFFFFFF, 47'd0};
   localparam logic [127:0] QID_BITS = {17'h1FFFF, 111'd0};
+  localparam int PKT_MAX = 262143;
   localparam int RSP_PKT_MAX = 16383;
   localparam int HIT_LATENCY_LIMIT = 10;
   localparam int FILL_WAIT_LIMIT = 320;
@@ -110,7 +111,8 @@ package vqc_bench_pkg;
     if (state[20:PKT_LSB] == '0)
       next[90:HEAD_LSB] = update[53:34];
     next[2:0] = update[19:17];
-    next[20:PKT_LSB] = state[20:PKT_LSB] + 18'd1;
+    if (state[20:PKT_LSB] != 18'(PKT_MAX))
+      next[20:PKT_LSB] = state[20:PKT_LSB] + 18'd1;
     next[46:DEPTH_LSB] = state[46:DEPTH_LSB] + {12'd0, update[33:20]};
     next[110:TAIL_LSB] = update[53:34];
     return next;

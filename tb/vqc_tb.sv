@@ -2172,6 +2172,9 @@ module vqc_tb;
     late_fill_in_last_entry(1, 360);
     merged_fill_in_last_entry(2, 370);
 
+    // pkt_count at its largest value, merged and cached
+    packet_count_limit();
+
     // victims by order of use, from an empty cache
     flush_engine("flush before the replacement orders");
     drain("after the flush before the replacement orders");
@@ -2673,6 +2676,118 @@ module vqc_tb;
     wait_cycles(20);
     rsp_hold = 1'b0;
     drain("merged fill in the last entry");
+  endtask
+
+  // PACKET COUNT LIMIT
+  // pkt_count holds at its largest value while every other field wraps. Records two below it
+  // take five enqueues, merged into the miss entry of their fetch or applied to the cached line,
+  // and a record at 0 takes five merged enqueues, of which only the first sets head. The codec
+  // keeps every field that the cases reach, so each record is exact. A new codec drops the
+  // bench's histories, so the records written so far are checked first.
+  task automatic packet_count_limit();
+    codec_t codec;
+    flush_engine("flush before the packet count limit");
+    drain("after the flush before the packet count limit");
+    void'(sb.final_check());
+    codec = '0;
+    for (int format = 0; format < 8; format++) begin
+      codec.masks[format][CLASS_LSB +: 3] = '1;
+      codec.masks[format][PKT_LSB +: 18] = '1;
+      codec.masks[format][DEPTH_LSB +: 12] = '1;
+      codec.masks[format][CREDIT_LSB +: 8] = '1;
+      codec.masks[format][HEAD_LSB +: 10] = '1;
+      codec.masks[format][TAIL_LSB +: 10] = '1;
+    end
+    program_codec(codec);
+    delay_min = 100;
+    delay_max = 100;
+    five_enqueues(0, PKT_MAX - 2, 1'b0, "merged at the limit");
+    five_enqueues(1, PKT_MAX - 2, 1'b1, "cached at the limit");
+    five_enqueues(2, 0, 1'b0, "merged from 0");
+    delay_min = 48;
+    delay_max = 48;
+    $display("bench: packet count limit: %0d queue records checked", sb.final_check());
+    program_codec(traffic_codec);
+  endtask
+
+  // Five enqueues, one a cycle, to a queue whose record holds start_count. A cached queue is
+  // fetched first by a zero grant. Otherwise its record is held at the memory until 30 cycles
+  // after the fifth enqueue, so that all five meet the miss entry of its one read.
+  task automatic five_enqueues(int slice_index, int start_count, logic cached, string what);
+    logic [16:0] qid;
+    logic [127:0] start;
+    logic [127:0] expected;
+    logic [127:0] state;
+    logic [63:0] record;
+    bit overflow;
+    longint reads_before;
+    longint offered;
+    int length;
+    qid = qid_for(slice_index, 24, 400);
+    start = '0;
+    start[2:CLASS_LSB] = 3'd2;
+    start[20:PKT_LSB] = 18'(start_count);
+    start[46:DEPTH_LSB] = 26'd10;
+    start[70:CREDIT_LSB] = 24'd40;
+    start[90:HEAD_LSB] = 20'h111;
+    start[110:TAIL_LSB] = 20'h222;
+    record = pack_state(start, sb.codec, overflow);
+    if (overflow)
+      fail($sformatf("packet count limit, %s: the starting state packs only without a covering mask", what));
+    u_memory.preload(qid, record);
+    sb.preload(qid, record);
+    read_cycle_of.delete(int'(qid));
+    return_cycle_of.delete(int'(qid));
+    reads_before = sb.reads_accepted;
+
+    // cached, or held at the memory
+    if (cached) begin
+      send_grant(qid, 0);
+      drain({"packet count limit, ", what, " fetch"});
+    end
+    else
+      u_memory.hold(qid);
+
+    // five enqueues
+    expected = start;
+    offered = cycle;
+    for (int index = 0; index < 5; index++) begin
+      length = 60 + 7 * index;
+      u_enqueue.push(enqueue_word(qid, 2, length, 20'h300 + index));
+      expected[46:DEPTH_LSB] = expected[46:DEPTH_LSB] + 26'(length);
+    end
+    while (u_enqueue.waiting() != 0 && cycle - offered < 100)
+      @(posedge sample_tick);
+    if (last_enqueue_cycle - offered != 5)
+      fail($sformatf("packet count limit, %s: the five enqueues of queue %05h took %0d cycles", what, qid,
+                     last_enqueue_cycle - offered));
+    wait_cycles(30);
+    if (!cached) begin
+      if (!read_cycle_of.exists(int'(qid)) || return_cycle_of.exists(int'(qid)))
+        fail($sformatf("packet count limit, %s: queue %05h not being fetched after its fifth enqueue (read %0b, returned %0b)",
+                       what, qid, read_cycle_of.exists(int'(qid)), return_cycle_of.exists(int'(qid))));
+      u_memory.release_hold(qid);
+    end
+    drain({"packet count limit, ", what});
+    if (sb.reads_accepted - reads_before != 1)
+      fail($sformatf("packet count limit, %s: %0d record reads, expected 1", what, sb.reads_accepted - reads_before));
+
+    // the flushed record
+    flush_engine({"packet count limit, ", what, " flush"});
+    drain({"packet count limit, ", what, " after the flush"});
+    expected[20:PKT_LSB] = (start_count + 5 > PKT_MAX) ? 18'(PKT_MAX) : 18'(start_count + 5);
+    if (start_count == 0)
+      expected[90:HEAD_LSB] = 20'h300;
+    expected[110:TAIL_LSB] = 20'h304;
+    expected[127:QID_LSB] = qid;
+    state = unpack_record(u_memory.peek(qid), qid, sb.codec);
+    $display("bench: packet count limit, %s: queue %05h record pkt_count %0d head %03h tail %03h depth %0d",
+             what, qid, state[20:PKT_LSB], state[90:HEAD_LSB], state[110:TAIL_LSB], state[46:DEPTH_LSB]);
+    if (state !== expected)
+      fail($sformatf("packet count limit, %s: record of queue %05h is %016h, pkt_count %0d head %03h tail %03h depth %0d, expected %016h, %0d, %03h, %03h and %0d",
+                     what, qid, u_memory.peek(qid), state[20:PKT_LSB], state[90:HEAD_LSB], state[110:TAIL_LSB],
+                     state[46:DEPTH_LSB], pack_state(expected, sb.codec, overflow), expected[20:PKT_LSB],
+                     expected[90:HEAD_LSB], expected[110:TAIL_LSB], expected[46:DEPTH_LSB]));
   endtask
 
   // BACKPRESSURE
