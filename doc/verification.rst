@@ -24,7 +24,7 @@ Each run is one entry of the bench's plusargs and passes on its last line, ``BEN
    * - ``test=same_queue``
      - back-to-back updates to one queue; bursts to one queue, one slice and one set, each hit answered within 10 cycles
    * - ``test=misses``
-     - an empty way filled before any eviction; the fill timing sweeps below; merges; fills whose victim has updates in flight, with misses on the victim's queue in the following cycles while the write channel is held; hits taking over a fill response that waits in its slice while another fill response of that slice holds its register at the top and the port is held; one slice's writes on consecutive cycles; hit latency with a nearly full miss queue; misses held for 15 or 16 pending writebacks in miss entries 3 to 22, the youngest at an even and at an odd place of the writeback FIFO; an enqueue merged into the last miss entry; a fill response alone in a slice's last store entry under a grant a cycle to that slice's cached queues, which must leave within 258 cycles of the port's release through the empty credit cycle that it asks for at 48 cycles; a second fill of a queue merged into its response waiting in the last store entry; the replacement orders and the random replacement below
+     - an empty way filled before any eviction; the fill timing sweeps below; merges; fills whose victim has updates in flight, with misses on the victim's queue in the following cycles while the write channel is held; hits taking over a fill response that waits in its slice while another fill response of that slice holds its register at the top and the port is held; one slice's writes on consecutive cycles; hit latency with a nearly full miss queue; misses held for 15 or 16 pending writebacks in miss entries 3 to 22, the youngest at an even and at an odd place of the writeback FIFO; an enqueue merged into the last miss entry; a fill response alone in a slice's last store entry under a grant a cycle to that slice's cached queues, which must leave within 258 cycles of the port's release through the empty credit cycle that it asks for at 48 cycles; a second fill of a queue merged into its response waiting in the last store entry; five enqueues, one a cycle, to a queue whose record holds ``pkt_count`` 262,141, once merged into its miss entry behind a held read and once cached, each of which must leave ``pkt_count`` at 262,143 and the fetched head, and the same five merged into a queue at ``pkt_count`` 0, whose head must become the first pointer; the replacement orders and the random replacement below
    * - ``test=backpressure``
      - the merge limits (also alone as ``test=merge_limit``): ten fill responses of one slice behind a held response port, then a grant a cycle offered for 703 cycles to one more cold queue of that slice; every way of one slice valid with the write channel held, 24 grant misses, then 450 enqueues of length 1 to a cold queue of that slice and a flush after the release. Every grant must be answered once with the balance after its last grant, and the record must hold ``pkt_count`` and ``depth`` 450. Then random readiness on every port, late and out-of-order returns, AXI response back-pressure
    * - ``test=reset_core``
