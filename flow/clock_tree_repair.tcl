@@ -122,18 +122,24 @@ dict for {inst_name pin_names} $macro_pins {
             set input_net [$leaf_iterm getNet]
         }
     }
-    # A macro named in CLOCK_EARLY_MACROS takes its clock one tree level up, from the input of
-    # the buffer that drives that leaf, so that it is clocked a stage ahead of the registers
-    # around it: its write pins then need less hold padding from data launched at the mean
-    # arrival.
+    # A macro named in CLOCK_EARLY_MACROS takes its clock CLOCK_EARLY_LEVELS tree levels up (one
+    # unless set), from the input of the buffer that drives that leaf or of its parents, so that
+    # it is clocked ahead of the registers around it: its write pins then need less hold padding
+    # from data launched at the mean arrival.
     if {[info exists ::env(CLOCK_EARLY_MACROS)] && $inst_name in $::env(CLOCK_EARLY_MACROS)} {
-        set parent [[$input_net getFirstOutput] getInst]
-        foreach parent_iterm [$parent getITerms] {
-            if {[$parent_iterm isInputSignal] && [$parent_iterm getNet] ne "NULL"} {
-                set input_net [$parent_iterm getNet]
-            }
+        set levels 1
+        if {[info exists ::env(CLOCK_EARLY_LEVELS)]} {
+            set levels $::env(CLOCK_EARLY_LEVELS)
         }
-        set nearest "the input of [$parent getName]"
+        for {set level 0} {$level < $levels} {incr level} {
+            set parent [[$input_net getFirstOutput] getInst]
+            foreach parent_iterm [$parent getITerms] {
+                if {[$parent_iterm isInputSignal] && [$parent_iterm getNet] ne "NULL"} {
+                    set input_net [$parent_iterm getNet]
+                }
+            }
+            set nearest "the input of [$parent getName]"
+        }
     }
     set master [$leaf getMaster]
     if {[info exists ::env(CLOCK_MACRO_CELL)]} {

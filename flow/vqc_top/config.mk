@@ -63,17 +63,20 @@ export SETUP_SLACK_MARGIN = 30
 # the tree builder works only below them. The record buffers' clock pins leave the clock for the
 # build and join the register tree after it. The register subtree is then delayed to the slices'
 # insertion delay, and timing is repaired by our own hook against the finished tree.
-# The return buffer takes its clock one tree level early, so that its write pins from rm_rdata
-# need fewer hold buffers: they all stand in the north arm's port room, whose vertical tracks
-# ran out in global routing with the buffers of a leaf-level clock (542 after the tree, 400 with
-# the early clock).
+# Both record buffers take their clock two tree levels above the leaves, so that their write
+# pins need fewer hold buffers. The return buffer's write data come straight from rm_rdata, and
+# their hold buffers stand in the north arm's port room, whose lower edge about 260 nets must
+# cross on 273 vertical tracks. One level up, the repairs on the global routes added 431 hold
+# buffers and 315 nets crossed; two levels up, with the writeback buffer alike, they add 212 and
+# 273 cross.
 export CLOCK_WIRE_LAYER = M5
 export CLOCK_TREE_MACROS = fakeregfile_128x64
 export CLOCK_TRUNK_CELL = BUFx12_ASAP7_75t_R
 export CLOCK_BRANCH_CELL = BUFx4_ASAP7_75t_R
 export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
 export CLOCK_MACRO_CELL = BUFx12f_ASAP7_75t_R
-export CLOCK_EARLY_MACROS = u_recport.u_return_buffer.u_macro
+export CLOCK_EARLY_MACROS = u_recport.u_return_buffer.u_macro u_recport.u_writeback_buffer.u_macro
+export CLOCK_EARLY_LEVELS = 2
 export CLOCK_MACRO_ROW_SITE = 1
 export CLOCK_BALANCE_PS = 10
 export AXI_CLOCK_GATE = u_axi_clock_gate.u_cell
