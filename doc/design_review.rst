@@ -320,3 +320,32 @@ Three changes were then read for faults by a reviewer who had no part in them, f
      - low
      - The grant limit is named too; the bound's counting does not depend on the reason.
      - this note
+
+Fourth round: the packet count limit and the stated throughput limits
+----------------------------------------------------------------------
+
+Two changes were read for faults by a reviewer who had no part in them, from the requirements, the documents and the RTL: ``pkt_count`` held at its largest value instead of wrapping, so that enqueues merged into a miss entry give the head and count of the same enqueues applied one at a time, and the throughput and hit latency limits that the interface note states for any traffic. Rows 44 to 46 are the findings. Cases worked through without a fault included every state field on the merged and cached paths (class, count, depth, credit, head and tail, with merge counts up to 255), the response's count held at 16,383, an enqueue and a grant on one edge, a queue evicted and refetched between enqueues, and, for the limits, the credit reserve against enqueue misses, the credit loop of the lane (four credits, back four cycles after the send), the hit room at one grant a cycle, and the empty credit cycles while only pause requests ask.
+
+.. list-table::
+   :header-rows: 1
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run that covers it
+   * - 44
+     - The README's sign-off figures came from the RTL before the count limit, which adds a saturating sum on the same-queue loop at X, and no run covered the new RTL.
+     - medium
+     - ``make signoff`` again on a fresh clone of the new RTL, its figures in the README.
+     - the sign-off run record in runs/
+   * - 45
+     - A queue at ``pkt_count`` 128 evicted under a mask that keeps 7 bits of it is refetched at 0, and its next enqueue sets the head, against the note's "0 only before a queue's first enqueue" and "never falls".
+     - low
+     - Both statements name the record packed without a covering mask. The merged and cached paths still agree, since both start from the same fetched record.
+     - this note; the reference model's merge test
+   * - 46
+     - With the misses in turn, traffic whose hits all go to one slice still gets up to 1 + m/2 updates a cycle, so "every update to one slice" did not fit those loads.
+     - low
+     - The limit is stated as 1 + m/2 with the misses in turn and 1 - m where they may all land on one slice; m can be near 0, so no load has a floor above one.
+     - this note

@@ -149,7 +149,7 @@ Bits not listed are ignored.
 Queue state
 -----------
 
-Each queue has a 128-bit state. ``pkt_count`` holds at its largest value, 262,143, so it is 0 only before a queue's first enqueue. All other arithmetic wraps at the field's width.
+Each queue has a 128-bit state. ``pkt_count`` holds at its largest value, 262,143, so an enqueue finds it at 0 only as a queue's first, or after a record packed without a covering mask lost its set bits (see Codec). All other arithmetic wraps at the field's width.
 
 .. list-table::
    :header-rows: 1
@@ -227,7 +227,7 @@ Ordering
 
 - Per queue, responses leave in the order of the grants that they answer. The ``credit`` field of successive responses of one queue shows every grant applied exactly once, in the credit stream's order.
 - Responses of different queues may leave in any order.
-- The order between the two streams is free, also for updates accepted on different edges, since credits go first in the slice. Within one stream the order of acceptance is kept. So the ``pkt_count`` of successive responses of one queue never falls, never exceeds the enqueues of that queue accepted before the response leaves, and after a flush the record holds every accepted enqueue.
+- The order between the two streams is free, also for updates accepted on different edges, since credits go first in the slice. Within one stream the order of acceptance is kept. So, unless a record of the queue was packed without a covering mask, the ``pkt_count`` of successive responses of one queue never falls, never exceeds the enqueues of that queue accepted before the response leaves, and after a flush the record holds every accepted enqueue.
 - A hit grant's response leaves (``rsp_valid`` first high) 8 cycles after the grant was accepted in an otherwise idle engine. Under load it can take longer, as the next section states.
 - An update sees the result of the previous update to the same queue in the engine's order, even when the two are accepted on consecutive cycles.
 
@@ -240,7 +240,7 @@ For any traffic under that condition we can state these limits:
 
 - With no grant misses, every hit response is on the port 8 cycles after its grant was accepted, and the engine takes at least 0.5 updates a cycle.
 - With grant misses we have derived neither a floor of updates a cycle nor a ceiling of the hit response, so none is stated.
-- No load has a floor above one update a cycle, since its traffic may send every update to one slice, and a slice issues one operation a cycle. The hash of the queue ID spreads queues evenly on average, but not every set of busy queues.
+- No load has a floor above one update a cycle. Its hits may all go to one slice, which issues one operation a cycle and spends two on each of its own misses (the update and its fill). Such traffic gets at most 1 + m/2 updates a cycle when its m misses a cycle take the slices in turn, and 1 - m when they may all land on that slice, and m may be anywhere from 0 to 1. The hash of the queue ID spreads queues evenly on average, but not every set of busy queues.
 
 The 8 cycles hold because, without grant misses, only enqueue misses take miss entries, and an enqueue issues only while 4 entries stay free beyond those that updates in flight may take. A credit therefore never waits at L for an entry, and its slice's count of outstanding grants stays under the 10 of hit room, far below the limit of 253. Credits go first at the arbiter, so each issues in the cycle after it reaches the slice. The top holds 4 credits of each slice's credit input queue and gets each back 4 cycles after the send that used it, so an accepted grant never waits in the port register. With no fill responses, the hits reach the hit response queue in the order of acceptance, at most one a cycle, and each leaves on the next cycle.
 

@@ -152,7 +152,7 @@ The kit ships no model for ``fakeram7_64x28`` and one with other ports for ``fak
 Miss queue
 ----------
 
-Each of the ``MISS_DEPTH`` entries holds the queue ID and set, and the pending deltas: number of enqueues and their bytes, the first and last pointer, the last class, the credit sum and the number of grants. An update that misses at X merges into the entry of its queue if there is one, otherwise allocates a free entry. An entry asks for its record (``rreq``) as soon as no writeback of its queue is pending, oldest first. A returned record goes through ``decompress`` into the fill buffer, and the fill applies the deltas in the order of the interface note: ``pkt_count`` plus the count, held at 262,143, ``depth`` plus the bytes, ``tail`` the last pointer, ``head`` the first pointer if the fetched ``pkt_count`` was 0, ``class`` the last class, ``credit`` plus the sum. The fill frees the entry at its X. The result equals the enqueues applied one at a time because ``pkt_count`` never returns to 0 once a queue has taken an enqueue.
+Each of the ``MISS_DEPTH`` entries holds the queue ID and set, and the pending deltas: number of enqueues and their bytes, the first and last pointer, the last class, the credit sum and the number of grants. An update that misses at X merges into the entry of its queue if there is one, otherwise allocates a free entry. An entry asks for its record (``rreq``) as soon as no writeback of its queue is pending, oldest first. A returned record goes through ``decompress`` into the fill buffer, and the fill applies the deltas in the order of the interface note: ``pkt_count`` plus the count, held at 262,143, ``depth`` plus the bytes, ``tail`` the last pointer, ``head`` the first pointer if the fetched ``pkt_count`` was 0, ``class`` the last class, ``credit`` plus the sum. The fill frees the entry at its X. The result equals the enqueues applied one at a time because, within one entry's merged enqueues, ``pkt_count`` cannot return to 0 after the first.
 
 Merge counts are 8 bits. A fill can wait without bound after its record has returned, for a fill response store place, which only ``rsp_ready`` frees, or for writeback room, which only ``rm_wr_ready`` frees, while the update ports stay open. So ``slice_in`` keeps two counts of updates that can still merge:
 

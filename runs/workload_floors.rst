@@ -120,6 +120,6 @@ The measured extremes above are not limits, since other traffic inside the same 
    * - any load
      - not above 1.0
      -
-     - traffic that sends every update to one slice, which issues one operation a cycle
+     - traffic whose hits all go to one slice, which issues one operation a cycle and two for each of its misses: at most 1 + m/2 with m misses a cycle in turn, 1 - m where they all land there, and m can be near 0
 
-No run or RTL changed for this section. The 8-cycle ceiling agrees with every run of the table above that has no grant misses (1,200 runs, all at 8 cycles); the 0.5 floor was not driven, and no run aimed every update at one slice.
+No run or RTL changed for this section. The 8-cycle ceiling agrees with every run of the table above that has no grant misses (1,200 runs, all at 8 cycles); the 0.5 floor was not driven, and no run aimed every hit at one slice.

@@ -14,7 +14,7 @@ The block keeps the active virtual output queues of a chassis ingress traffic ma
 | sign-off, `vqc_top` | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable; setup +17.4 ps, hold +11.8 ps; 294.3 mW with the four slices | c9e3244 |
 | flat timing over both levels, every mode, slow and fast | no negative slack | every mode passes at both corners: worst setup +19.8 ps and hold +4.0 ps at the slow corner, hold +12.5 ps at the fast one | c9e3244 (`make checks`) |
 | updates per cycle, the workload (every miss from an enqueue, misses in turn) | at least 1.98 | 1.9932 (sign-off bench); 1.9795 to 1.9940 over 40 seeds, **below 1.98 at seed 4** | sign-off run; `make bench-figures` at 500a7e2 |
-| updates per cycle under the rest of the requirement's condition | at least 1.98 | **missed**: for any traffic, at least 0.5 with no grant misses, and no floor derived with grant misses; no load has a floor above 1.0, since its traffic may go to one slice (interface note, "Throughput and hit latency"). Lowest measured over 600 runs of each load: 1.976 and 1.938 with no grant misses (misses in turn and at random slices), 1.890 and 1.803 with a quarter of the misses from grants, 1.030 and 1.130 with half, 1.000 and 1.020 with three quarters, 0.995 and 0.924 with all | derived; `make bench-conditions` at 500a7e2 |
+| updates per cycle under the rest of the requirement's condition | at least 1.98 | **missed**: for any traffic, at least 0.5 with no grant misses, and no floor derived with grant misses; no load has a floor above 1.0, since its hits may all go to one slice (at most 1 + m/2 with m misses a cycle in turn) (interface note, "Throughput and hit latency"). Lowest measured over 600 runs of each load: 1.976 and 1.938 with no grant misses (misses in turn and at random slices), 1.890 and 1.803 with a quarter of the misses from grants, 1.030 and 1.130 with half, 1.000 and 1.020 with three quarters, 0.995 and 0.924 with all | derived; `make bench-conditions` at 500a7e2 |
 | misses per slice cycle, workload | at least 0.23 | 0.2498; 0.2467 to 0.2500 over 40 seeds | as the workload |
 | worst hit response | at most 10 cycles | 8 for any traffic with no grant misses (derived), and 8 in the workload at every seed; **missed with grant misses**: no ceiling derived, and measured up to 13 and 17 with a quarter of the misses from grants (in turn and at random slices), 22 and 32 with half, 21 and 31 with three quarters, 19 and 33 with all | derived; `make bench-figures`, `make bench-conditions` at 500a7e2 |
 | fill response wait | at most 258 cycles from the fill's X (derived in the specification); no bound from the record's return, 320 cycles as the bench's limit | 113 from the return in the sign-off bench; from the return 97 to 231 over 40 seeds; under the loads of `make bench-conditions` at most 131 from X and **369 from the return, over 320 in 11 of 6,000 runs** | as the workload; `make bench-conditions` at 500a7e2 |
@@ -41,7 +41,7 @@ Closed: the amended specification and its reviews (doc/design_review.rst, rows 1
 
 Open, or weak, with its figure (the first two and the fill wait from the return stand in signoff/pending):
 
-- Throughput under the requirement's whole condition: 1.98 updates a cycle is missed. For any traffic we can state only at least 0.5 updates a cycle with no grant misses, and no floor with grant misses; no load has a floor above 1.0, since its traffic may send every update to one slice. Measured, 1.98 is missed at every load at some seed, and even the workload gives 1.9795 at seed 4 of 40; with half or more of the misses from grants the engine falls to about one update a cycle. Grant misses fill the slices' four-entry fill response stores, whose waiting fills hold returned records and miss entries, and misses at random slices use up one slice's entries and writeback room (runs/workload_conditions.rst, runs/workload_floors.rst). Trials with 8 store entries and 16 enqueue entries a slice reached 1.98 at more seeds but not under every load, and would take the slice past its frozen outline.
+- Throughput under the requirement's whole condition: 1.98 updates a cycle is missed. For any traffic we can state only at least 0.5 updates a cycle with no grant misses, and no floor with grant misses; no load has a floor above 1.0, since its hits may all go to one slice. Measured, 1.98 is missed at every load at some seed, and even the workload gives 1.9795 at seed 4 of 40; with half or more of the misses from grants the engine falls to about one update a cycle. Grant misses fill the slices' four-entry fill response stores, whose waiting fills hold returned records and miss entries, and misses at random slices use up one slice's entries and writeback room (runs/workload_conditions.rst, runs/workload_floors.rst). Trials with 8 store entries and 16 enqueue entries a slice reached 1.98 at more seeds but not under every load, and would take the slice past its frozen outline.
 - Hit latency with grant misses: no ceiling is derived, and the runs measured up to 13 to 33 cycles by load, since credits of a slice whose miss entries are all held by waiting fills wait at L. With no grant misses every hit takes 8 cycles, for any traffic.
 - The design is larger than the requirements' estimates: 46,172 cells a slice and 225,882 placed instances against about 26,000 and 120,000. The miss queue at `MISS_DEPTH` 32, the codec and the configuration copies dominate. The estimates are no bars, and no function was cut.
 - The kit's SRAM macros have a typical view only and no layout, so every figure of a path through a macro, and every power and IR figure, is an estimate (doc/integration.rst, section "Estimates").
