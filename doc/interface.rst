@@ -246,7 +246,7 @@ The 8 cycles hold because, without grant misses, only enqueue misses take miss e
 
 The 0.5 comes from the credit port alone. The top leaves a cycle of the credit stream empty only while the pause requests of the slices and the late fill registers outnumber the empty cycles of the last 8. Without fill responses only the four pause requests count, so at most 4 cycles in any 8 are empty, and the credit port accepts a grant in each of the others. Hit room does not close it: a hit grant holds its entry from the cycle after its acceptance to 9 cycles after it, so at one grant a cycle 8 of the 10 entries are held, which leaves the 2 that the next acceptance checks for.
 
-With grant misses the chain is longer. A credit waits at L while every free miss entry of its slice is claimed, and entries are freed only by fills. A fill that answers grants needs a place in its slice's four-entry fill response store, and the store empties only in port cycles that no hit takes. The top then makes empty credit cycles for the late responses, up to one in every cycle while all eight requests are up, and a slice whose entries are all claimed holds the enqueue port once its enqueue input queue is full. So both ports can be closed at once, for a time that grows with the records that each slice holds returned, up to its 32 miss entries. We have not derived a bound for that time, and so state no floor or ceiling for these loads.
+With grant misses the chain is longer. A credit waits at L while every free miss entry of its slice is claimed, and entries are freed only by fills. Every fill issues only with a free place in its slice's four-entry fill response store, and with grant misses the store holds fill responses, which leave only in port cycles that no hit takes. The top then makes empty credit cycles for the late responses, up to one in every cycle while all eight requests are up, and a slice whose entries are all claimed holds the enqueue port once its enqueue input queue is full. So both ports can be closed at once, for a time that grows with the records that each slice holds returned, up to its 32 miss entries. We have not derived a bound for that time, and so state no floor or ceiling for these loads.
 
 The measured columns give the lowest updates a cycle and the slowest hit response over 600 runs of each load: the two miss workloads of the verification note, each at three rates of misses between about 0.12 and 0.25 a slice cycle, at 100 seeds, with a 4,000-cycle window after 2,000 cycles of warm-up. A load is the share of the misses that grants carry and whether the misses of both streams visit the slices in one turn or each land on a random slice. These figures describe those workloads only. Other traffic within 0.25 misses a slice cycle can give fewer updates or slower hits than these, as far as the limits above allow.
 
