@@ -24,7 +24,7 @@ Each run is one entry of the bench's plusargs and passes on its last line, ``BEN
    * - ``test=same_queue``
      - back-to-back updates to one queue; bursts to one queue, one slice and one set, each hit answered within 10 cycles
    * - ``test=misses``
-     - an empty way filled before any eviction; the fill timing sweeps below; merges; fills whose victim has updates in flight, with misses on the victim's queue in the following cycles while the write channel is held; hits taking over a fill response that waits in its slice while another fill response of that slice holds its register at the top and the port is held; one slice's writes on consecutive cycles; hit latency with a nearly full miss queue; misses held for 15 or 16 pending writebacks in miss entries 3 to 22, the youngest at an even and at an odd place of the writeback FIFO; an enqueue merged into the last miss entry; a fill response alone in a slice's last store entry under a grant a cycle to that slice's cached queues, which must leave within 258 cycles of the port's release through the empty credit cycle that it asks for at 48 cycles; a second fill of a queue merged into its response waiting in the last store entry; five enqueues, one a cycle, to a queue whose record holds ``pkt_count`` 262,141, once merged into its miss entry behind a held read and once cached, each of which must leave ``pkt_count`` at 262,143 and the fetched head, and the same five merged into a queue at ``pkt_count`` 0, whose head must become the first pointer; the replacement orders and the random replacement below
+     - an empty way filled before any eviction; the fill timing sweeps below; merges; fills whose victim has updates in flight, with misses on the victim's queue in the following cycles while the write channel is held; hits taking over a fill response that waits in its slice while another fill response of that slice holds its register at the top and the port is held; one slice's writes on consecutive cycles; hit latency with a nearly full miss queue; misses held for 15 or 16 pending writebacks in miss entries 3 to 22, the youngest at an even and at an odd place of the writeback FIFO; an enqueue merged into the last miss entry; a fill response alone in a slice's last store entry under a grant a cycle to that slice's cached queues, which must leave within 258 cycles of the port's release through the empty credit cycle that it asks for at 48 cycles; a second fill of a queue merged into its response waiting in the last store entry; five enqueues, one a cycle, to a queue whose record holds ``pkt_count`` 262,141, once merged into its miss entry behind a held read and once cached, each of which must leave ``pkt_count`` at 262,143 and the fetched head, and the same five merged into a queue at ``pkt_count`` 0, whose head must become the first pointer; the replacement orders below, then directed and random orders in every set
    * - ``test=backpressure``
      - the merge limits (also alone as ``test=merge_limit``): ten fill responses of one slice behind a held response port, then a grant a cycle offered for 703 cycles to one more cold queue of that slice; every way of one slice valid with the write channel held, 24 grant misses, then 450 enqueues of length 1 to a cold queue of that slice and a flush after the release. Every grant must be answered once with the balance after its last grant, and the record must hold ``pkt_count`` and ``depth`` 450. Then random readiness on every port, late and out-of-order returns, AXI response back-pressure
    * - ``test=reset_core``
@@ -65,7 +65,13 @@ Each order sends grants to queues of one set of one slice, a step at a time with
    * - A B C D C, then E and F back to back, then D C E F A
      - two fills in consecutive cycles, their records held at the memory and then kept back by grants to another queue of the slice, take A and B; A then evicts D
 
-The orders use a few sets, and each set's age matrix has logic of its own, so a random phase follows them, in all 64 sets of all four slices from an empty cache. Each set draws its grants from a pool of six queues that no other phase uses, never the queue of its last grant, for 32 steps by default (``+replacement_steps=N``). A set sends its next grant only after the last one was answered, so its order of use, and with it every victim, is known exactly. The sets take turns, the slices alternating, so the grants go back to back and many misses are in flight at once. Every record read must come from the miss of its set's grant, and every record write must be a victim that the set's order of use gives. At the end each miss must have been read and each victim written. The run prints ``bench: random replacement, N steps in 256 sets, V victims checked in C cycles``.
+The orders use a few sets, and each set's age matrix has logic of its own, so two phases follow in all 64 sets of all four slices, from an empty cache. In both, a set sends its next grant only after the last one was answered, so its order of use, and with it every victim, is known exactly. The sets take turns, the slices alternating, so the grants go back to back and many misses are in flight at once. Every record read must come from the miss of its set's grant. Every record write must be the set's oldest victim not yet written, because one slice's writes keep their order. At the end of each phase each miss must have been read and each victim written.
+
+The directed phase sends every set the same 35 grants, named by way, ``----1--2-0---2--0---2-23--3-1-1--3-``. A digit is a grant to the queue held in that way, and a dash a grant to a new queue, which fills ways 0 to 3 in turn and then its victim's way. The 19 victims show the age order that each hit and fill left. We picked the steps with a small model of one set's age matrix, in which any comparator of a hit's or a fill's touch that matches the wrong ways, in any one pair, changes at least one victim. Note that a matrix with a wrong bit can have no oldest way, and then gives way 0. An order that only ends with a hit on each way in turn misses such a fault whenever the expected victim is in way 0.
+
+We tried it on a copy of the RTL in which one comparator of the hit's touch in set 45 of slice 1 saw a ``d_way`` bit stuck. With the comparator for way 2 of pair (0, 2) and ``d_way[1]`` stuck at 1, the phase failed on ``directed replacement: queue 1ea5e of set 45 of slice 1 written back, not the least recently used (2 victims due, next 1eb5f)``. It failed for all 44 of the 48 stuck inputs of that set's twelve comparators that change the touch, and the four others only let a pair's first comparator match its second way as well, which the second comparator overrides. With that same mutant moved to each set of slice 1 in turn, the run failed in all 64, 63 times in this phase and once, in set 17, already in the order A B C D B A E F. The bench without this phase passed in 12 of the 64 at its fixed seed. The fill's touch was checked in the model only. The phase prints ``bench: directed replacement orders, 256 sets, V victims checked in C cycles``, with 4,864 victims in about 9,800 cycles, so ``test=misses`` takes about 64,000 cycles and its watchdog is 72,000 cycles, where the other runs have 60,000.
+
+The random phase goes on from the queues that the directed phase left in each set. Each set draws its grants from a pool of six queues that no other phase uses, never the queue of its last grant, for 32 steps by default (``+replacement_steps=N``). The run prints ``bench: random replacement, N steps in 256 sets, V victims checked in C cycles``.
 
 Fill timing sweeps
 ^^^^^^^^^^^^^^^^^^

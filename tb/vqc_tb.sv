@@ -443,7 +443,7 @@ module vqc_tb;
     hit_random = 1'b0;
     miss_turn = 0;
     resident_hits = 1'b0;
-    random_checking = 1'b0;
+    line_checking = 1'b0;
     enqueue_pairs = 0;
     credit_pairs = 0;
     foreach (fresh_upper[index])
@@ -594,8 +594,8 @@ module vqc_tb;
         if (last_write_cycle[written_slice] == cycle - 1)
           back_to_back_writes[written_slice]++;
         last_write_cycle[written_slice] = cycle;
-        if (random_checking)
-          random_write(rm_wr_addr);
+        if (line_checking)
+          line_write(rm_wr_addr);
       end
       if (rm_rd_valid && rm_rd_ready) begin
         sb.on_read(rm_rd_addr, 1'b0);
@@ -610,8 +610,8 @@ module vqc_tb;
           refetches_after_write++;
         if (measuring)
           window_reads++;
-        if (random_checking)
-          random_read(rm_rd_addr);
+        if (line_checking)
+          line_read(rm_rd_addr);
       end
 
       // updates
@@ -949,9 +949,14 @@ module vqc_tb;
 `endif
 
   // WATCHDOG
+  // test=misses runs about 64,000 cycles, with the replacement orders of all 256 sets.
   initial begin
-    if (!$value$plusargs("timeout=%d", timeout_cycles))
+    string run_name;
+    if (!$value$plusargs("timeout=%d", timeout_cycles)) begin
       timeout_cycles = 60000;
+      if ($value$plusargs("test=%s", run_name) && run_name == "misses")
+        timeout_cycles = 72000;
+    end
     while (cycle < timeout_cycles)
       @(posedge sample_tick);
     fail($sformatf("watchdog: run %s still going after %0d cycles", test, timeout_cycles));
@@ -2261,20 +2266,22 @@ module vqc_tb;
     end
   endtask
 
-  // RANDOM REPLACEMENT
-  // Each set of each slice, a line (slice * 64 + set), takes grants in a random order over a
-  // pool of six queues of its own. A line has at most one grant out, and its next grant is sent
-  // only after the last one was answered, so its victims follow from its own order of use. The
-  // lines' grants go back to back, slices in turn, which keeps the misses of many sets in flight.
-  // Every record read and write of the phase is checked against the line's order as it happens.
+  // LINE ORDERS
+  // Each set of each slice, a line (slice * 64 + set), takes grants in an order of its own. A
+  // line has at most one grant out, and its next grant is sent only after the last one was
+  // answered, so its victims follow from its own order of use. The lines' grants go back to
+  // back, slices in turn, which keeps the misses of many sets in flight. Every record read and
+  // write is checked against the line's order as it happens. One slice's writes keep their
+  // order, so a line's victims must be written back in the order that they were evicted.
   localparam int POOL_SIZE = 6;
-  logic        random_checking;
+  logic        line_checking;
+  string       line_phase;
   logic [16:0] line_victims[int][$];    // evicted by the order, not yet written back
   logic [16:0] line_queue[int];         // queue of the line's last grant
   int          line_grants[int];        // its accepted grants once that grant is in
   logic        line_reading[int];       // that grant missed, its read not yet seen
   int          line_of_queue[int];
-  int          random_victims;
+  int          line_victims_checked;
   logic [16:0] line_recency[int][$];    // the line's queues, oldest first
 
   function automatic logic use_way_in(int line, logic [16:0] qid, output logic [16:0] victim);
@@ -2297,33 +2304,32 @@ module vqc_tb;
     return $sformatf("set %0d of slice %0d", line % 64, line / 64);
   endfunction
 
-  function automatic void random_write(logic [16:0] qid);
+  function automatic void line_write(logic [16:0] qid);
     int line;
     if (!line_of_queue.exists(int'(qid))) begin
-      fail($sformatf("random replacement: queue %05h written back, which no set's pool holds", qid));
+      fail($sformatf("%s: queue %05h written back, which no set's order holds", line_phase, qid));
       return;
     end
     line = line_of_queue[int'(qid)];
-    for (int index = 0; index < line_victims[line].size(); index++) begin
-      if (line_victims[line][index] == qid) begin
-        line_victims[line].delete(index);
-        random_victims++;
-        return;
-      end
+    if (line_victims[line].size() == 0 || line_victims[line][0] != qid) begin
+      fail($sformatf("%s: queue %05h of %s written back, not the least recently used (%0d victims due, next %05h)",
+                     line_phase, qid, line_name(line), line_victims[line].size(),
+                     line_victims[line].size() == 0 ? 17'h0 : line_victims[line][0]));
+      return;
     end
-    fail($sformatf("random replacement: queue %05h of %s written back, not the least recently used (%0d victims due)",
-                   qid, line_name(line), line_victims[line].size()));
+    void'(line_victims[line].pop_front());
+    line_victims_checked++;
   endfunction
 
-  function automatic void random_read(logic [16:0] qid);
+  function automatic void line_read(logic [16:0] qid);
     int line;
     if (!line_of_queue.exists(int'(qid))) begin
-      fail($sformatf("random replacement: queue %05h read, which no set's pool holds", qid));
+      fail($sformatf("%s: queue %05h read, which no set's order holds", line_phase, qid));
       return;
     end
     line = line_of_queue[int'(qid)];
     if (!line_reading[line] || line_queue[line] != qid)
-      fail($sformatf("random replacement: queue %05h of %s read, though the order of use keeps it cached", qid,
+      fail($sformatf("%s: queue %05h of %s read, though the order of use keeps it cached", line_phase, qid,
                      line_name(line)));
     line_reading[line] = 1'b0;
   endfunction
@@ -2336,66 +2342,139 @@ module vqc_tb;
     return history.grants() < line_grants[line] || history.pending() != 0;
   endfunction
 
+  // lines empty, after a flush
+  function automatic void lines_clear();
+    line_of_queue.delete();
+    line_queue.delete();
+    for (int line = 0; line < 256; line++) begin
+      line_recency[line] = {};
+      line_victims[line] = {};
+      line_reading[line] = 1'b0;
+    end
+  endfunction
+
+  task automatic line_wait(int line);
+    while (line_busy(line))
+      @(posedge sample_tick);
+    if (line_reading[line])
+      fail($sformatf("%s: grant of queue %05h of %s answered without a read", line_phase, line_queue[line],
+                     line_name(line)));
+  endtask
+
+  task automatic line_grant(int line, logic [16:0] qid, output logic evicted, output logic [16:0] victim);
+    line_reading[line] = 1'b1;
+    foreach (line_recency[line][index])
+      if (line_recency[line][index] == qid)
+        line_reading[line] = 1'b0;
+    evicted = use_way_in(line, qid, victim);
+    if (evicted)
+      line_victims[line].push_back(victim);
+    line_queue[line] = qid;
+    line_grants[line] = sb.lookup(qid).grants() + 1;
+    send_grant(qid, small_grant());
+  endtask
+
+  // every miss read, every victim written back
+  function automatic void lines_settled();
+    for (int line = 0; line < 256; line++) begin
+      if (line_reading[line])
+        fail($sformatf("%s: grant of queue %05h of %s answered without a read", line_phase, line_queue[line],
+                       line_name(line)));
+      foreach (line_victims[line][place])
+        fail($sformatf("%s: the least recently used queue %05h of %s was not written back", line_phase,
+                       line_victims[line][place], line_name(line)));
+    end
+  endfunction
+
+  // DIRECTED REPLACEMENT
+  // Every line takes the same steps, named by way. A digit is a grant to the queue that the
+  // line holds in that way, and a dash is a grant to a queue new to the set, which fills ways 0
+  // to 3 in turn and then its victim's way. The steps were picked on a model of one set's age
+  // matrix, in which any comparator of a hit's or a fill's touch that matches the wrong ways
+  // changes at least one victim. Hitting every way last in turn is not enough, because a matrix
+  // left with no oldest way gives way 0, which can be the expected victim.
+  localparam string DIRECTED_STEPS = "----1--2-0---2--0---2-23--3-1-1--3-";
+
+  task automatic directed_replacement(int upper);
+    longint start;
+    int line;
+    int fresh;
+    int way;
+    logic [16:0] line_ways[256][4];
+    logic [16:0] qid;
+    logic evicted;
+    logic [16:0] victim;
+    start = cycle;
+    line_phase = "directed replacement";
+    line_victims_checked = 0;
+    lines_clear();
+    line_checking = 1'b1;
+
+    fresh = 0;
+    for (int step = 0; step < DIRECTED_STEPS.len(); step++) begin
+      for (int place = 0; place < 256; place++) begin
+        line = (place % 4) * 64 + place / 4;
+        line_wait(line);
+        if (DIRECTED_STEPS[step] == "-") begin
+          qid = qid_for(line / 64, line % 64, upper + fresh);
+          line_of_queue[int'(qid)] = line;
+          line_grant(line, qid, evicted, victim);
+          way = fresh;
+          for (int index = 0; index < 4; index++)
+            if (evicted && line_ways[line][index] == victim)
+              way = index;
+          line_ways[line][way] = qid;
+        end
+        else
+          line_grant(line, line_ways[line][DIRECTED_STEPS[step] - "0"], evicted, victim);
+      end
+      if (DIRECTED_STEPS[step] == "-")
+        fresh++;
+    end
+    drain("directed replacement");
+    line_checking = 1'b0;
+    lines_settled();
+    $display("bench: directed replacement orders, 256 sets, %0d victims checked in %0d cycles", line_victims_checked,
+             cycle - start);
+  endtask
+
+  // RANDOM REPLACEMENT
+  // Each line draws its grants from a pool of six queues of its own, never the queue of its
+  // last grant, and goes on from the queues that the directed steps left in it.
   task automatic random_replacement(int steps, int upper);
     longint start;
     int line;
     int pick;
     int last_pick[256];
-    logic [16:0] qid;
+    logic evicted;
     logic [16:0] victim;
     start = cycle;
-    random_victims = 0;
-    line_of_queue.delete();
-    line_queue.delete();
+    line_phase = "random replacement";
+    line_victims_checked = 0;
     for (line = 0; line < 256; line++) begin
-      line_recency[line] = {};
-      line_victims[line] = {};
-      line_reading[line] = 1'b0;
       last_pick[line] = -1;
       for (pick = 0; pick < POOL_SIZE; pick++)
         line_of_queue[int'(qid_for(line / 64, line % 64, upper + pick))] = line;
     end
-    random_checking = 1'b1;
+    line_checking = 1'b1;
 
     // one grant per line a round, never the line's last queue again
     for (int step = 0; step < steps; step++) begin
       for (int place = 0; place < 256; place++) begin
         line = (place % 4) * 64 + place / 4;
-        while (line_busy(line))
-          @(posedge sample_tick);
-        if (line_reading[line])
-          fail($sformatf("random replacement: grant of queue %05h of %s answered without a read", line_queue[line],
-                         line_name(line)));
+        line_wait(line);
         do
           pick = $urandom_range(POOL_SIZE - 1);
         while (pick == last_pick[line]);
         last_pick[line] = pick;
-        qid = qid_for(line / 64, line % 64, upper + pick);
-        line_reading[line] = 1'b1;
-        foreach (line_recency[line][index])
-          if (line_recency[line][index] == qid)
-            line_reading[line] = 1'b0;
-        if (use_way_in(line, qid, victim))
-          line_victims[line].push_back(victim);
-        line_queue[line] = qid;
-        line_grants[line] = sb.lookup(qid).grants() + 1;
-        send_grant(qid, small_grant());
+        line_grant(line, qid_for(line / 64, line % 64, upper + pick), evicted, victim);
       end
     end
     drain("random replacement");
-    random_checking = 1'b0;
-
-    // every miss read, every victim written back
-    for (line = 0; line < 256; line++) begin
-      if (line_reading[line])
-        fail($sformatf("random replacement: grant of queue %05h of %s answered without a read", line_queue[line],
-                       line_name(line)));
-      foreach (line_victims[line][place])
-        fail($sformatf("random replacement: the least recently used queue %05h of %s was not written back",
-                       line_victims[line][place], line_name(line)));
-    end
+    line_checking = 1'b0;
+    lines_settled();
     $display("bench: random replacement, %0d steps in 256 sets, %0d victims checked in %0d cycles", steps * 256,
-             random_victims, cycle - start);
+             line_victims_checked, cycle - start);
   endtask
 
   task automatic replacement();
@@ -2474,9 +2553,10 @@ module vqc_tb;
     replacement_step(queues, "replacement ABCD(CE)BDF, step E with C hit in the cycles before it");
     replacement_order(0, 21, 460, "BDF", "ABCD(CE)BDF");
 
-    // random orders in every set of every slice, from an empty cache
-    flush_engine("flush before the random replacement");
-    drain("after the flush before the random replacement");
+    // directed and then random orders in every set of every slice, from an empty cache
+    flush_engine("flush before the line orders");
+    drain("after the flush before the line orders");
+    directed_replacement(486);
     if (!$value$plusargs("replacement_steps=%d", steps))
       steps = 32;
     random_replacement(steps, 480);
