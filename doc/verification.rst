@@ -67,7 +67,7 @@ Each order sends grants to queues of one set of one slice, a step at a time with
 
 The orders use a few sets, and each set's age matrix has logic of its own, so two phases follow in all 64 sets of all four slices, from an empty cache. In both, a set sends its next grant only after the last one was answered, so its order of use, and with it every victim, is known exactly. The sets take turns, the slices alternating, so the grants go back to back and many misses are in flight at once. Every record read must come from the miss of its set's grant. Every record write must be the set's oldest victim not yet written, because one slice's writes keep their order. At the end of each phase each miss must have been read and each victim written.
 
-The directed phase sends every set the same 35 grants, named by way, ``----1--2-0---2--0---2-23--3-1-1--3-``. A digit is a grant to the queue held in that way, and a dash a grant to a new queue, which fills ways 0 to 3 in turn and then its victim's way. The 19 victims show the age order that each hit and fill left. We picked the steps with a small model of one set's age matrix, in which any comparator of a hit's or a fill's touch that matches the wrong ways, in any one pair, changes at least one victim. Note that a matrix with a wrong bit can have no oldest way, and then gives way 0. An order that only ends with a hit on each way in turn misses such a fault whenever the expected victim is in way 0.
+The directed phase sends every set the same 35 grants, named by way, ``----1--2-0---2--0---2-23--3-1-1--3-``. A digit is a grant to the queue held in that way, and a dash a grant to a new queue, which fills ways 0 to 3 in turn and then its victim's way. The 19 victims show the age order that each hit and fill left. We picked the steps with a small model of one set's age matrix, in which any comparator of a hit's or a fill's touch that matches the wrong ways, in any one pair, changes at least one victim. ``scripts/lru_steps.py`` runs that model on the bench's steps and fails if any of the 348 wrong touches leaves the victims unchanged; on the shorter order that ends with a hit on each way in turn (``----1230---0230---0130---0120---``) it fails with 112 unseen. Note that a matrix with a wrong bit can have no oldest way, and then gives way 0. An order that only ends with a hit on each way in turn misses such a fault whenever the expected victim is in way 0.
 
 We tried it on a copy of the RTL in which one comparator of the hit's touch in set 45 of slice 1 saw a ``d_way`` bit stuck. With the comparator for way 2 of pair (0, 2) and ``d_way[1]`` stuck at 1, the phase failed on ``directed replacement: queue 1ea5e of set 45 of slice 1 written back, not the least recently used (2 victims due, next 1eb5f)``. It failed for all 44 of the 48 stuck inputs of that set's twelve comparators that change the touch, and the four others only let a pair's first comparator match its second way as well, which the second comparator overrides. With that same mutant moved to each set of slice 1 in turn, the run failed in all 64, 63 times in this phase and once, in set 17, already in the order A B C D B A E F. The bench without this phase passed in 12 of the 64 at its fixed seed. The fill's touch was checked in the model only. The phase prints ``bench: directed replacement orders, 256 sets, V victims checked in C cycles``, with 4,864 victims in about 9,800 cycles, so ``test=misses`` takes about 64,000 cycles and its watchdog is 72,000 cycles, where the other runs have 60,000.
 

@@ -2389,10 +2389,11 @@ module vqc_tb;
   // DIRECTED REPLACEMENT
   // Every line takes the same steps, named by way. A digit is a grant to the queue that the
   // line holds in that way, and a dash is a grant to a queue new to the set, which fills ways 0
-  // to 3 in turn and then its victim's way. The steps were picked on a model of one set's age
-  // matrix, in which any comparator of a hit's or a fill's touch that matches the wrong ways
-  // changes at least one victim. Hitting every way last in turn is not enough, because a matrix
-  // left with no oldest way gives way 0, which can be the expected victim.
+  // to 3 in turn and then its victim's way. With these steps any comparator of a hit's or a
+  // fill's touch that matches the wrong ways changes at least one victim, which
+  // scripts/lru_steps.py checks on a model of one set's age matrix. Hitting every way last in
+  // turn is not enough, because a matrix left with no oldest way gives way 0, which can be the
+  // expected victim.
   localparam string DIRECTED_STEPS = "----1--2-0---2--0---2-23--3-1-1--3-";
 
   task automatic directed_replacement(int upper);
