@@ -233,4 +233,4 @@ The README's status section gives the current figures against the targets, and e
 - The macros' views are typical only (section "Estimates").
 - The wait of a fill response after its record's return has no bound without one on the write channel and on a slice's backlog of returned records ("VOQ state cache and record codec", section "Fill response wait"), so the chip's scheduler must not rely on one.
 - Sign-off runs the kit's DRC deck on a sample of windows, 36 of the slice's 176 and 146 of the top's 726, so the chip's DRC of the whole merged GDS is the first to see every window.
-- The return buffer is clocked one level of the register tree early, so its write data from ``rm_rdata`` close with the least setup margin of the top, +17.4 ps at the slow corner. The worst hold at the ports is +11.8 ps at the fast corner, from the update inputs (``enq_data``) to the lanes' registers, against a minimum input delay of 0. The chip must not drive these inputs earlier than the budget's minimum.
+- Both record buffers are clocked two levels of the register tree early, so the return buffer's write data from ``rm_rdata`` close with the least setup margin of the top, +19.3 ps at the slow corner. The update inputs (``enq_data``, ``crd_data``) go straight into the lanes' registers against a minimum input delay of 0, and the layout pads their hold for flat timing, where they had the least room (+13.3 ps flat at the slow corner). The chip must not drive these inputs earlier than the budget's minimum.

@@ -78,3 +78,8 @@ merge_lru_slice,vqc_slice,whole sign-off on a fresh clone of 0c65980 (SIGNOFF PA
 merge_lru_top,vqc_top,whole sign-off on a fresh clone of 0c65980 (SIGNOFF PASS; own checks and gate-level simulations pass),17.4,0.0,11.8,,0,1678.9,runs/merge_lru_layout.rst
 release_rebuild_slice,vqc_slice,make signoff as one command on a fresh clone of c9e3244 (SIGNOFF PASS; same layout as 0c65980),19.6,0.0,12.4,,0,7912.8,runs/release_rebuild.rst
 release_rebuild_top,vqc_top,make signoff as one command on a fresh clone of c9e3244 (SIGNOFF PASS; own checks and gate-level simulations pass),17.4,0.0,11.8,,0,1678.9,runs/release_rebuild.rst
+count_limit_top_first,vqc_top,global route after repairs (failed GRT-0232; 315 nets across the port room's edge on 273 tracks),,,,1270,,,runs/count_limit_layout.rst
+count_limit_top_early_clocks,vqc_top,global route after repairs (passes; trial with both record buffers two levels early),,,,472,,,runs/count_limit_layout.rst
+count_limit_flat,vqc_top,make signoff on a fresh clone of f90ef58 (SIGNOFF PASS at both levels; flat timing hold -17.9 ps at the slow corner),19.9,0.0,9.0,,0,1649.5,runs/count_limit_layout.rst
+count_limit_slice,vqc_slice,make signoff as one command on a fresh clone of 4a98e94 (SIGNOFF PASS),28.8,0.0,12.4,,0,7918.3,runs/count_limit_layout.rst
+count_limit_top,vqc_top,make signoff as one command on a fresh clone of 4a98e94 (SIGNOFF PASS; own checks and gate-level simulations pass),19.3,0.0,13.9,601,0,1657.9,runs/count_limit_layout.rst

@@ -205,7 +205,7 @@ The LRU age matrices
 
 With least recently used replacement, each set has an age matrix of its own, and the mutant draw at commit 0c65980 left four slice mutants (0, 23, 26 and 27) and one top mutant (9) alive in the hit touch of single sets: 28, 15, 30 and 60 in the slice's netlist, 13 of slice 1 in the top's. The directed replacement orders use a few sets, and one order that ran in every set of slice 0 never hit in the right way at those sets.
 
-``test=misses`` now ends its replacement part with random orders in all 64 sets of all four slices (verification note, "Replacement orders"), which replace the one order in every set of slice 0. On the mutant netlists, run by hand with the new bench, each of the five fails ``test=misses`` with a victim that the set's order does not give (for mutant 0, "queue 1e293 of set 28 of slice 0 written back, not the least recently used"), and both netlists pass with no mutant selected. Top mutant 9 sits in one set of one slice, and a small model of the touch gives the phase about a 57% chance of reaching it in a run, so its catch rests on the bench's fixed seed. ``test=misses`` takes 52,098 cycles instead of 48,380.
+``test=misses`` now ends its replacement part with random orders in all 64 sets of all four slices (verification note, "Replacement orders"), which replace the one order in every set of slice 0. On the mutant netlists, run by hand with the new bench, each of the five fails ``test=misses`` with a victim that the set's order does not give (for mutant 0, "queue 1e293 of set 28 of slice 0 written back, not the least recently used"), and both netlists pass with no mutant selected. Top mutant 9 sits in one set of one slice, and a small model of the touch gives the phase about a 57% chance of reaching it in a run, so its catch rests on the bench's fixed seed. (It escaped at commit 4a98e94; see Directed replacement steps below.) ``test=misses`` takes 52,098 cycles instead of 48,380.
 
 .. code-block:: text
 
@@ -224,3 +224,27 @@ With least recently used replacement, each set has an age matrix of its own, and
    survivor 106 (control): rtl/slice_in.sv:265: 'fill_age == AGE_W'(AGE_LIMIT)' stuck at 1, in the logic of u_slice3.u_slice_in.fill_aged
 
 The top's five survivors are the five of the table above, under the draw's new numbers (11 was 10 and 96 was 97) and the RTL's new line numbers, and the reasoning there still holds for them.
+
+Directed replacement steps
+--------------------------
+
+With the packet count case added to ``test=misses`` ahead of the replacement part, the random orders took a different course, and the full sign-off at commit 4a98e94 let top mutant 9 through:
+
+.. code-block:: text
+
+   vqc_top, make signoff, commit 4a98e94
+   all      pass  90 % (at least 85), 27 of 30 caught (4 others proved equivalent)
+   survivor 9 (all): rtl/tag.sv:101: u_slice1.u_tag.d_way[1] stuck at 1 in 'way == 2'(second)', in the logic of u_slice1.u_tag.lru (Yosys's $eq, pin A, bit 1 of 2)
+
+Every set now first takes the same 35 directed steps (verification note, "Replacement orders"), whose victims change under any wrong comparator of a hit's or a fill's touch in one pair; ``scripts/lru_steps.py`` checks that on a model of the matrix, and fails with 112 unseen faults on the shorter order that only ends with a hit on each way in turn. On a scratch copy of the RTL with this mutant in each of the 64 sets of slice 1 in turn, ``test=misses`` failed in all 64, where the bench without the steps had passed in 12. The bench, coverage and mutant checks at commit d754fcf:
+
+.. code-block:: text
+
+   vqc_slice, --only bench,coverage,mutants, commit d754fcf
+   all      pass  100 % (at least 85), 30 of 30 caught (2 others proved equivalent)
+   control  pass  90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+   vqc_top, --only bench,coverage,mutants, commit d754fcf
+   all      pass  93.333 % (at least 85), 28 of 30 caught (4 others proved equivalent)
+   control  pass  85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+
+The survivors are those above: slice 95 and 103, top 1, 11, 91, 96 and 106. ``test=misses`` takes 64,052 cycles, and its watchdog is 72,000.

@@ -6,51 +6,51 @@ The block keeps the active virtual output queues of a chassis ingress traffic ma
 
 ## Status
 
-**Figures of commit c9e3244.** `make signoff` ran as one command on a fresh clone with an empty build folder and 6 threads, with the locked limits compared, and finished with no failed step in 70 minutes: SIGNOFF PASS on `vqc_slice` and on `vqc_top`, every own check, the gate-level simulations and the test hand-off (runs/release_rebuild.rst). Its RTL and layout scripts are those of commit 0c65980, whose layout it reproduced to the same figures. Later commits change documents only. Release 1.0 (commit befdb6a) is the previous signed-off state. Since then the miss queue, the fill response store and the egress hold updates at a merge limit instead of clamping counts at 255, replacement is least recently used, a mask or base write survives a configuration reset whole, and the bumps form one 50 um array. The throughput and hit latency miss 1.98 updates a cycle at every load and the 10-cycle hit bound wherever grants miss; the limits that hold for any traffic are derived in the interface note, with the lowest figures measured for each load beside them (below). Every figure comes from that run unless its row names another.
+**Figures of commits 4a98e94 and d754fcf.** `make signoff` ran as one command on a fresh clone of 4a98e94 with an empty build folder and 6 threads, with the locked limits compared, and finished with no failed step in 83 minutes: SIGNOFF PASS on `vqc_slice` and on `vqc_top`, every own check, the gate-level simulations and the test hand-off (runs/count_limit_layout.rst). Commit d754fcf then changed the testbench only, with directed replacement orders in every set, and sign-off's bench, coverage and mutant checks ran again on a fresh clone of it at both levels (`signoff run --only bench,coverage,mutants`), all passing; the mutant and coverage rows come from that run. Later commits change documents only. Release 1.0 (commit befdb6a) is the previous signed-off release. Since then the miss queue, the fill response store and the egress hold updates at a merge limit instead of clamping counts at 255, replacement is least recently used, a mask or base write survives a configuration reset whole, the bumps form one 50 um array, `pkt_count` holds at its largest value so that merged enqueues give the same head as enqueues applied one at a time, both record buffers take their clock two tree levels above the leaves, and the layout pads the update ports' hold for flat timing. The throughput and hit latency miss 1.98 updates a cycle at every load and the 10-cycle hit bound wherever grants miss; the limits that hold for any traffic are derived in the interface note, with the lowest figures measured for each load beside them (below). Every figure comes from those runs unless its row names another.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| sign-off, `vqc_slice`, every mode at the slow and fast corners | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable; setup +19.6 ps, hold +12.4 ps; 68.15 mW | c9e3244 |
-| sign-off, `vqc_top` | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable; setup +17.4 ps, hold +11.8 ps; 294.3 mW with the four slices | c9e3244 |
-| flat timing over both levels, every mode, slow and fast | no negative slack | every mode passes at both corners: worst setup +19.8 ps and hold +4.0 ps at the slow corner, hold +12.5 ps at the fast one | c9e3244 (`make checks`) |
-| updates per cycle, the workload (every miss from an enqueue, misses in turn) | at least 1.98 | 1.9932 (sign-off bench); 1.9795 to 1.9940 over 40 seeds, **below 1.98 at seed 4** | sign-off run; `make bench-figures` at 500a7e2 |
+| sign-off, `vqc_slice`, every mode at the slow and fast corners | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable; setup +28.8 ps, hold +12.4 ps; 68.25 mW | 4a98e94 |
+| sign-off, `vqc_top` | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable; setup +19.3 ps, hold +13.9 ps; 294.6 mW with the four slices | 4a98e94 |
+| flat timing over both levels, every mode, slow and fast | no negative slack | every mode passes at both corners: worst setup +22.3 ps and hold +13.3 ps at the slow corner, hold +12.8 ps at the fast one | 4a98e94 (`make checks`) |
+| updates per cycle, the workload (every miss from an enqueue, misses in turn) | at least 1.98 | 1.9932 (sign-off bench); 1.9795 to 1.9940 over 40 seeds, **below 1.98 at seed 4** | sign-off run; `make bench-figures` at 500a7e2, the same figures again on the RTL of f90ef58 |
 | updates per cycle under the rest of the requirement's condition | at least 1.98 | **missed**: for any traffic, at least 0.5 with no grant misses, and no floor derived with grant misses; no load has a floor above 1.0, since its hits may all go to one slice (at most 1 + m/2 with m misses a cycle in turn) (interface note, "Throughput and hit latency"). Lowest measured over 600 runs of each load: 1.976 and 1.938 with no grant misses (misses in turn and at random slices), 1.890 and 1.803 with a quarter of the misses from grants, 1.030 and 1.130 with half, 1.000 and 1.020 with three quarters, 0.995 and 0.924 with all | derived; `make bench-conditions` at 500a7e2 |
 | misses per slice cycle, workload | at least 0.23 | 0.2498; 0.2467 to 0.2500 over 40 seeds | as the workload |
 | worst hit response | at most 10 cycles | 8 for any traffic with no grant misses (derived), and 8 in the workload at every seed; **missed with grant misses**: no ceiling derived, and measured up to 13 and 17 with a quarter of the misses from grants (in turn and at random slices), 22 and 32 with half, 21 and 31 with three quarters, 19 and 33 with all | derived; `make bench-figures`, `make bench-conditions` at 500a7e2 |
 | fill response wait | at most 258 cycles from the fill's X (derived in the specification); no bound from the record's return, 320 cycles as the bench's limit | 113 from the return in the sign-off bench; from the return 97 to 231 over 40 seeds; under the loads of `make bench-conditions` at most 131 from X and **369 from the return, over 320 in 11 of 6,000 runs** | as the workload; `make bench-conditions` at 500a7e2 |
-| static IR drop, slice | 0.6% share of 3% | 0.414% VDD, 0.414% VSS (2.9 mV at the tag macros) | c9e3244 |
-| static IR drop, top, with the slices' power, one 50 um bump array for both rails | 1.8% share of 3% | 1.321% VDD, 1.384% VSS (9.25 and 9.68 mV at the record buffers), with each slice drawing its own run's 68.15 mW | c9e3244 |
-| static IR drop, both levels at 1.25 times the workload's power | at most 3% per rail | 2.17% VDD, 2.25% VSS | c9e3244 (`make checks`) |
-| partition utilization | 56%, outline fixed at RTL freeze | 55.8% placed and 56.8% routed at the frozen outline (cells, taps and macros over 16,611 um2) | c9e3244 (`make checks`; placed: CI floorplan check) |
-| top channels | at most 10 um | 9.960 um north-south, 9.888 um east-west | c9e3244 (`make checks`) |
-| SLVT share | at most 32% of cells | slice 2.6%, top 11.2%, engine 3.1% of 217,028 cells | c9e3244 (`make checks`) |
-| hold buffers | under 10% of cell area in every mode | slice 0.93%, top 4.70% of cell area (all hold buffers; each mode counts fewer) | c9e3244 (`make checks`) |
-| scan chains | at most 350 flops, within 5% of the longest | 32 chains a slice and 6 of the top's own, 312 to 322 flops, 3.1% apart; 39 lockup latches at every chain end and clock branch change | c9e3244 (`make checks`, `make handoff`) |
-| scan shift, routed netlists | every chain | 32 slice chains of 321 to 322 flops, and all 134 chains at the top's ports, each shifting its pattern | c9e3244 (`make gate`) |
-| BIST through the TAP, routed netlists | 34 macros within 20,000 cycles, each status read back | 34 macros tested, ports reopened 5,138 cycles after the start, 34 statuses read back; with a stuck cell in `u_slice2.u_tag.u_way1` that macro alone fails | c9e3244 (`make gate`) |
-| unknown control outputs after reset, routed netlist | none | every control output known in 2,600 cycles after reset, idle and under traffic | c9e3244 (`make gate`) |
-| port budgets, uncertainty, derates, driver and load | as the specification states | sign-off's sdc check passes at both levels (38 items each) | c9e3244 |
+| static IR drop, slice | 0.6% share of 3% | 0.414% VDD, 0.414% VSS (2.9 mV at the tag macros) | 4a98e94 |
+| static IR drop, top, with the slices' power, one 50 um bump array for both rails | 1.8% share of 3% | 1.318% VDD, 1.383% VSS (9.22 and 9.68 mV at the record buffers), with each slice drawing its own run's 68.25 mW | 4a98e94 |
+| static IR drop, both levels at 1.25 times the workload's power | at most 3% per rail | 2.16% VDD, 2.25% VSS | 4a98e94 (`make checks`) |
+| partition utilization | 56%, outline fixed at RTL freeze | 55.7% placed and 56.9% routed at the frozen outline (cells, taps and macros over 16,611 um2) | 4a98e94 (`make checks`; placed: CI floorplan check at d754fcf) |
+| top channels | at most 10 um | 9.960 um north-south, 9.888 um east-west | 4a98e94 (`make checks`) |
+| SLVT share | at most 32% of cells | slice 3.8%, top 10.3%, engine 4.1% of 217,699 cells | 4a98e94 (`make checks`) |
+| hold buffers | under 10% of cell area in every mode | slice 1.05%, top 2.78% of cell area (all hold buffers; each mode counts fewer) | 4a98e94 (`make checks`) |
+| scan chains | at most 350 flops, within 5% of the longest | 32 chains a slice and 6 of the top's own, 312 to 322 flops, 3.1% apart; 39 lockup latches at every chain end and clock branch change | 4a98e94 (`make checks`, `make handoff`) |
+| scan shift, routed netlists | every chain | 32 slice chains of 321 to 322 flops, and all 134 chains at the top's ports, each shifting its pattern | 4a98e94 (`make gate`) |
+| BIST through the TAP, routed netlists | 34 macros within 20,000 cycles, each status read back | 34 macros tested, ports reopened 5,138 cycles after the start, 34 statuses read back; with a stuck cell in `u_slice2.u_tag.u_way1` that macro alone fails | 4a98e94 (`make gate`) |
+| unknown control outputs after reset, routed netlist | none | every control output known in 2,600 cycles after reset, idle and under traffic | 4a98e94 (`make gate`) |
+| port budgets, uncertainty, derates, driver and load | as the specification states | sign-off's sdc check passes at both levels (38 items each) | 4a98e94 |
 | top arms placed | at most 70% of an arm's rows, 60% of the spine | north arm 68.6%, spine 36.7% (budget before placement) | `make arm-budget` at b38dfa1 |
 | top centre cuts before placement | at most 60% of usable tracks (288 north-south, 277 east-west) | north 269, south 274, west 247, east 252 | `make arm-budget` at b38dfa1 |
-| mutants | 85% of 30 and 70% of 20 in control logic | slice 100% and 90%; top 93.3% and 85% | c9e3244 |
-| coverage | 90% of lines and branches | slice 100% and 100%; top 100% and 99.7% | c9e3244 |
-| placed instances | about 120,000 (estimate) | 225,882 with taps, macros apart; 34 macros | c9e3244 (`make checks`) |
-| cells of the slice and of the top | about 26,000 and 16,000 (estimates) | 46,172 and 9,158 synthesized | c9e3244 |
+| mutants | 85% of 30 and 70% of 20 in control logic | slice 100% and 90%; top 93.3% and 85% | d754fcf |
+| coverage | 90% of lines and branches | slice 100% and 100%; top 100% and 99.7% | d754fcf |
+| placed instances | about 120,000 (estimate) | 226,553 with taps, macros apart; 34 macros | 4a98e94 (`make checks`) |
+| cells of the slice and of the top | about 26,000 and 16,000 (estimates) | 46,050 and 9,158 synthesized | 4a98e94 |
 
-Closed: the amended specification and its reviews (doc/design_review.rst, rows 1 to 43); the RTL of both levels with its unit benches, the reference model and the three Murphi models; the self-checking testbench with its 40-seed workload and its workload conditions; both layouts, routed clean at the frozen outline; sign-off of both levels in every mode at both corners; the own checks; scan shift, BIST through the TAP and the unknown-output run on the routed netlists; the hand-off views and the test hand-off files.
+Closed: the amended specification and its reviews (doc/design_review.rst, rows 1 to 46); the RTL of both levels with its unit benches, the reference model and the three Murphi models; the self-checking testbench with its 40-seed workload and its workload conditions; both layouts, routed clean at the frozen outline; sign-off of both levels in every mode at both corners; the own checks; scan shift, BIST through the TAP and the unknown-output run on the routed netlists; the hand-off views and the test hand-off files.
 
 Open, or weak, with its figure (the first two and the fill wait from the return stand in signoff/pending):
 
 - Throughput under the requirement's whole condition: 1.98 updates a cycle is missed. For any traffic we can state only at least 0.5 updates a cycle with no grant misses, and no floor with grant misses; no load has a floor above 1.0, since its hits may all go to one slice. Measured, 1.98 is missed at every load at some seed, and even the workload gives 1.9795 at seed 4 of 40; with half or more of the misses from grants the engine falls to about one update a cycle. Grant misses fill the slices' four-entry fill response stores, whose waiting fills hold returned records and miss entries, and misses at random slices use up one slice's entries and writeback room (runs/workload_conditions.rst, runs/workload_floors.rst). Trials with 8 store entries and 16 enqueue entries a slice reached 1.98 at more seeds but not under every load, and would take the slice past its frozen outline.
 - Hit latency with grant misses: no ceiling is derived, and the runs measured up to 13 to 33 cycles by load, since credits of a slice whose miss entries are all held by waiting fills wait at L. With no grant misses every hit takes 8 cycles, for any traffic.
-- The design is larger than the requirements' estimates: 46,172 cells a slice and 225,882 placed instances against about 26,000 and 120,000. The miss queue at `MISS_DEPTH` 32, the codec and the configuration copies dominate. The estimates are no bars, and no function was cut.
+- The design is larger than the requirements' estimates: 46,050 cells a slice and 226,553 placed instances against about 26,000 and 120,000. The miss queue at `MISS_DEPTH` 32, the codec and the configuration copies dominate. The estimates are no bars, and no function was cut.
 - The kit's SRAM macros have a typical view only and no layout, so every figure of a path through a macro, and every power and IR figure, is an estimate (doc/integration.rst, section "Estimates").
 - Sign-off's DRC runs on a sample of windows, 36 of the slice's 176 and 146 of the top's 726; the other windows are unchecked.
 - The wait of a fill response after its record's return has no derived bound; 320 cycles is the bench's limit, which the sign-off bench's runs meet and 11 of the 6,000 runs of `make bench-conditions` break (369 cycles at most).
-- Mutants that survive: slice 95 and 103, and top 1, 11, 91, 96 and 106, each argued in runs/signoff_function.rst. The top's mutant 9, in the age matrix of one set of one slice, is caught by the random replacement orders at the bench's fixed seed, which a model of the touch gives about a 57% chance a run.
+- Mutants that survive: slice 95 and 103, and top 1, 11, 91, 96 and 106, each argued in runs/signoff_function.rst. The top's mutant 9, in the age matrix of one set of one slice, survived the full run at 4a98e94 and is caught at d754fcf by the directed replacement orders in every set, which `scripts/lru_steps.py` checks against every wrong comparator of a touch on a model of the matrix.
 - The sign-off bench plants a stuck cell in every tag macro model for one BIST run; the state and record buffer macros' faults are covered by the BIST unit bench and, for one cell of one tag macro, by `make gate`.
-- Hold in flat timing is thin at the slow corner (+4.0 ps). Flat timing runs in OpenSTA, not in the layout tool, whose timer read one slice path 67 ps slower than sign-off's (tools/README.rst).
-- The return buffer is clocked one register tree level early so that the north arm's port room routes; the room's margin in global routing is small and moved with the netlist (runs/merge_lru_layout.rst).
+- Flat timing takes the port budgets from the mean clock arrival of every register, the slices' included, which at the slow corner sits below the top's own registers; the update ports' hold is padded in the layout for it, and flat hold is +13.3 ps at the slow corner and +12.8 ps at the fast one (runs/count_limit_layout.rst). Flat timing runs in OpenSTA, not in the layout tool, whose timer read one slice path 67 ps slower than sign-off's (tools/README.rst).
+- Both record buffers are clocked two register tree levels early so that the north arm's port room routes: about 273 nets cross its lower edge on 273 vertical tracks, and global routing passes with free tracks on every edge (runs/count_limit_layout.rst). The margin there is small and moves with the netlist.
 
 ## Hand-off
 
